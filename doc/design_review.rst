@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it
+and who worked concrete cases through it. Findings R1 to R12 came from the first
+review, S1 to S6 from a second reading of the plan. Each row names the case that
+fails, the fix now in the Penknife specification, and the test or run that covers
+it. A cover marked *open* has not run yet and is listed in the known issues.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - cover
+   * - R1
+     - A one-gate fix changes the D logic of a named register that others read. Splitting pairs whose next state differs turns it into added and removed state, and the split spreads to every reader.
+     - high
+     - Registers pair by name, then by structure. A named pair with a different next state stays paired and its D is a failing point.
+     - unit case ``r1_named_register``: one failing point, one-cell patch (open)
+   * - R2
+     - A baseline matched against the routed database loses partners for most cells (clock nets renamed, gates resized, generated names renumbered), so bar 2 would pass whatever the tool did.
+     - high
+     - The baseline compares the start's own synthesis netlist with the revised one, by RTL names and then forward through gates of equal function and buffers.
+     - baseline proved equal on every change, counts recorded beside the tool's (open); cost of renumbering stated in the baseline run record (open)
+   * - R3
+     - Fill on every free site stops legalization of new cells and diodes (DPL-0036), and refill would be counted.
+     - high
+     - Apply removes fill and decap, route refills after the antenna loop, and the counter ignores fill and decap and lists diodes apart.
+     - apply and route on the filled full-size pktbuf, and a counter case where refill adds fill and the count stays (open)
+   * - R4
+     - A walk from each failing D patches 32 enable muxes where one gate on the shared enable net suffices. A moved header comparator fails the same way, since each point is only right together with the others.
+     - medium
+     - Candidates by function, deepest first, accepted jointly in one SAT call, pin moves as fixes of their own.
+     - unit cases ``r4_inverted_enable`` (one-cell patch) and ``r4_moved_comparator`` (open)
+   * - R5
+     - Spare flip-flops have a clock pin on the tree, so a rule of all inputs tied rejects them. A new bit without reset gets the domain reset.
+     - high
+     - Clock pins are left out of the spare test, spares out of the diff, and a used spare's reset follows the revised register's own.
+     - pktbuf changes with a new state bit with and without reset, each through signoff's equiv (open); unit case ``r5_spare_flop`` (open)
+   * - R6
+     - A change that gates a domain reset, or the clock-mux select, touches no D pin and is never seen.
+     - high
+     - Every input pin of a register, latch, macro or clock-network cell except the clock pin is a pseudo-output.
+     - unit cases ``r6_reset_condition`` and ``r6_clock_select`` (open)
+   * - R7
+     - Rewiring onto a reset leaf that already has 8 loads breaks the fanout limit while every slack holds.
+     - high
+     - Fanout, transition and capacitance limits are hard limits on every changed net at every corner.
+     - unit case ``r7_full_leaf``; signoff's electrical check on every patched block (open)
+   * - R8
+     - A used spare's D has no reference slack, an endpoint already failing could fail further, and a hold endpoint inside its band was unprotected or untouchable.
+     - high
+     - Every changed endpoint is judged, new endpoints meet with margin, WNS and TNS are constraints.
+     - unit cases ``r8_new_endpoint``, ``r8_failing_endpoint``, ``r8_hold_in_margin`` (open)
+   * - R9
+     - The max of one arrival per pin hides a delay added to a path from another launching clock.
+     - medium
+     - Arrivals are kept and propagated per timing group.
+     - unit case ``r9_two_clocks`` against OpenSTA on the edited netlist (open)
+   * - R10
+     - The flow's nominal extraction reads tens of picoseconds optimistic at slow against sign-off's maximum RC.
+     - high
+     - Export reads the SPEF of each corner that the start's sign-off run extracted.
+     - export of the full-size pktbuf start against signoff's slacks, within 1 ps at each mode and corner (open)
+   * - R11
+     - Patch nets to scattered spares run 50 to 100 um where the old ones ran 10 to 30, and no fixed guard band fits both long and short paths.
+     - high
+     - Each changed endpoint carries a margin summed from per-wire and per-cell error bounds on its path.
+     - correlation record after each full-size reroute (open)
+   * - R12
+     - A delay cell fixing hold at fast costs more than twice as much at slow, and was never judged there.
+     - high
+     - A hold fix is part of the candidate and is judged at every corner.
+     - unit case ``r12_hold_fix`` (open)
+   * - S1
+     - A reset made equal by proof (kq + k'q) can pulse low when k falls, so an equal patch glitches eight flip-flops.
+     - high
+     - Asynchronous pins and clock selects are rectified at their own net by a structural copy of the revised gates, and frontier nets there match structurally.
+     - unit case ``s1_reset_glitch`` (open)
+   * - S2
+     - A metal-only patch still changes the base layers: a dead NAND is removed, fill is redone and diodes are added.
+     - high
+     - With ``-metal_only`` no cell is added or removed, fill and decap stay, antennas are repaired by routing only, and signoff's frozen check keeps the base layers.
+     - metal-only run on a pktbuf change judged by signoff's frozen check (open)
+   * - S3
+     - Comparing clocks by source and edge misses a move from one clock gate to another, and maps gated state onto an ungated spare.
+     - medium
+     - Registers are compared by clock function, gating conditions included, and added state maps only onto a spare of equal clock function.
+     - unit case ``s3_gated_clock`` (open)
+   * - S4
+     - A frontier net in the fanout of a rectification pin closes a combinational loop that the joint proof accepted.
+     - high
+     - The fanout of every accepted pin is excluded from the frontier, and each set is checked for cycles.
+     - unit case ``s4_frontier_loop`` (open)
+   * - S5
+     - An endpoint whose slack is below its margin was only asked to lose no predicted slack, so an error within the bound makes it fail.
+     - high
+     - A changed endpoint that met keeps s + Δ − e ≥ 0, and one that failed needs Δ − e ≥ 0.
+     - unit case ``s5_inside_margin`` (open)
+   * - S6
+     - One arrival per launching clock merges a multicycle path with a single-cycle one, so a delay added to the latter is hidden.
+     - medium
+     - Timing is exported and propagated per timing group (clock, edge and exception state), each against its own required time.
+     - unit case ``s6_multicycle_group`` (open)

@@ -1,0 +1,291 @@
+Penknife interface formats
+==========================
+
+The export tables, the logic patch, the change list and the plan's outputs are
+plain text. Tables are tab-separated with one header line naming the columns in
+the order given here. A missing value is ``-``. Lengths are in um, times in ns,
+capacitance in pF, resistance in kOhm. Instance pins are written ``INSTANCE/PIN``
+and top-level ports by their bit name (``data_in[3]``). Names are written as the
+database spells them, with escapes removed. A reader rejects a file whose header
+differs, a row with the wrong number of fields and a number it can't parse, naming
+the file and line.
+
+Export tables
+-------------
+
+design.tsv
+~~~~~~~~~~
+
+Two columns, ``key`` and ``value``. A value that is a list is space-separated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - value
+   * - ``top``
+     - top module
+   * - ``dbu``
+     - database units per um
+   * - ``die``, ``core``
+     - x0 y0 x1 y1
+   * - ``site``
+     - site name, width, height
+   * - ``modes``, ``corners``
+     - names
+   * - ``lib.CORNER``
+     - Liberty files of the corner
+   * - ``spef.CORNER``
+     - SPEF of the corner
+   * - ``sdc.MODE``
+     - SDC of the mode
+   * - ``lef``
+     - LEF files
+   * - ``derate``
+     - late and early cell and net derates as set by the SDC, for example ``1.05 0.95``
+   * - ``source.NAME``
+     - sha256 of each input file, NAME being the setup key
+
+cells.tsv
+~~~~~~~~~
+
+``instance master class x y width height orient status dont_touch``
+
+``class`` is the LEF class of the master (``CORE``, ``CORE SPACER``,
+``CORE ANTENNACELL``, ``CORE TIEHIGH``, ``CORE TIELOW``, ``CORE WELLTAP``,
+``ENDCAP``, ``BLOCK``), with the space replaced by ``_``. ``x`` and ``y`` are the
+lower-left corner. ``status`` is ``none``, ``placed``, ``firm``, ``locked``,
+``fixed`` or ``cover``. ``dont_touch`` is 0 or 1 (database flag or SDC). Cells whose
+masters Liberty describes as fill or decap keep their LEF class here, and the
+engine classes them by master.
+
+pins.tsv
+~~~~~~~~
+
+``pin instance net direction x y``
+
+One row per instance pin and per top-level port bit, supply pins excluded. For a
+port, ``instance`` is ``-``. ``direction`` is ``input``, ``output`` or ``inout``.
+``x`` and ``y`` are the centre of the pin's first shape (for a port, its first
+placed shape).
+
+nets.tsv
+~~~~~~~~
+
+``net kind dont_touch macro routed_length``
+
+``kind`` is ``signal``, ``clock`` (in the clock network of any mode, the tree's
+buffers included), ``reset`` (drives an asynchronous set or reset pin), ``tie``
+(driven by a tie cell) or ``supply``. ``macro`` is 1 if the net touches a pin of a
+``BLOCK`` cell. ``routed_length`` is the length of the routed wire.
+
+rows.tsv
+~~~~~~~~
+
+``row site x y orient sites step``
+
+blockages.tsv
+~~~~~~~~~~~~~
+
+``kind x0 y0 x1 y1 owner``
+
+``kind`` is ``placement``, ``soft``, ``partial`` or ``halo``. ``owner`` is the macro
+of a halo.
+
+clocks_MODE.tsv
+~~~~~~~~~~~~~~~
+
+``clock period waveform sources master``
+
+``waveform`` is the rise and fall times, space-separated. ``sources`` are the
+defining pins or ports. ``master`` is the master of a generated clock, else ``-``.
+
+clockpins_MODE.tsv
+~~~~~~~~~~~~~~~~~~
+
+``pin clock edge``
+
+One row for each clock arriving at each register, latch or macro clock pin in the
+mode, with its case analysis. ``edge`` is ``r`` where the pin sees the clock
+unchanged and ``f`` where it sees it inverted.
+
+groups_MODE_CORNER.tsv
+~~~~~~~~~~~~~~~~~~~~~~
+
+``group clock edge exception``
+
+A timing group is one launching clock, launch edge and exception state, as the
+timer's path tags separate them. ``group`` is an integer. ``clock`` is ``-`` for
+an unclocked start point. ``exception`` is a text label of the exception state
+(``-`` where no exception applies), the same label for the same state.
+
+timing_MODE_CORNER.tsv
+~~~~~~~~~~~~~~~~~~~~~~
+
+``pin group rf minmax arrival slew required slack``
+
+One row for each pin, group, transition (``r``, ``f``) and analysis (``max``,
+``min``) that the timer has an arrival for. ``required`` and ``slack`` are ``-``
+where no required time reaches the pin.
+
+endpoints_MODE_CORNER.tsv
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pin group rf check clock required slack``
+
+One row for each timing check at an endpoint. ``check`` is ``setup``, ``hold``,
+``recovery``, ``removal`` or ``output``; ``clock`` is the capturing clock. The
+worst row of each endpoint equals the sign-off timer's slack within 1 ps.
+
+current.v
+~~~~~~~~~
+
+The netlist written from the database by ``write_verilog``, without supply pins.
+
+Logic patch
+-----------
+
+``patch.tsv`` is what the logic difference hands to mapping. It is
+whitespace-separated, one record a line, with ``#`` comments. Literals are node
+numbers, with ``!`` in front for the complement; ``0`` and ``1`` are constants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - record
+     - meaning
+   * - ``input N NET POLARITY``
+     - node N is current net NET (``+``) or its complement (``-``), a frontier net
+   * - ``and N A B``
+     - node N is the AND of literals A and B
+   * - ``gate N CELL PIN=LIT ...``
+     - node N is the output of library cell CELL with the given inputs; used where the structure must be kept (``async`` points)
+   * - ``drive PIN LIT``
+     - current instance pin PIN (or output port) is to be driven by literal LIT
+   * - ``move PIN NET``
+     - current instance pin PIN moves onto existing current net NET, adding no cell
+   * - ``state NAME CLOCKPIN D RESET SET``
+     - added register NAME, clocked like current clock pin CLOCKPIN, with next state D and active-low reset and set literals (``1`` where tied inactive)
+   * - ``output NAME LIT``
+     - the added register NAME's output is literal LIT's node for later records
+   * - ``remove INSTANCE``
+     - current instance INSTANCE is removed state or dead logic
+   * - ``point KIND NAME``
+     - a failing point that these records fix (``data``, ``async``, ``clock``, ``state``), for the report
+
+Change list
+-----------
+
+A change list is a Tcl script for the ``penknife`` package. Commands name objects
+only. Sourcing the script records the commands. ``pk::end`` checks every command in
+order against the database as the earlier commands would leave it, and makes no
+edit at all unless every check passes.
+
+.. code-block:: tcl
+
+   package require penknife
+   pk::begin pktbuf
+   pk::use_spare spare_c17_nand2_0
+   pk::disconnect spare_c17_nand2_0 A
+   pk::connect spare_c17_nand2_0 A sched_valid
+   pk::create_net eco_net_1
+   pk::disconnect u_sched/_0412_ B
+   pk::connect spare_c17_nand2_0 Y eco_net_1
+   pk::connect u_sched/_0412_ B eco_net_1
+   pk::create_instance eco_cell_1 sg13g2_buf_2 -at {120.48 88.20}
+   pk::end
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - checks
+   * - ``pk::begin TOP [-metal_only]``
+     - TOP is the database's top; once, first
+   * - ``pk::create_instance NAME MASTER -at {X Y}``
+     - NAME is new, MASTER is a library cell and no macro, the point lies in the core and outside blockages and halos; refused with ``-metal_only``
+   * - ``pk::create_net NAME``
+     - NAME is new
+   * - ``pk::use_spare NAME``
+     - NAME is a spare by structure; clears its dont_touch flag
+   * - ``pk::connect INSTANCE PIN NET``
+     - the instance, its pin and the net exist, the pin is unconnected at that point, neither the net nor the instance is dont_touch, no data pin joins a clock net and no clock pin joins a data net, the net keeps one driver
+   * - ``pk::disconnect INSTANCE PIN``
+     - the pin is connected, neither it nor its net is dont_touch, no data sink leaves a clock net
+   * - ``pk::remove_instance NAME``
+     - NAME exists, is no macro, not dont_touch, not fixed, and its outputs drive nothing at that point; refused with ``-metal_only``
+   * - ``pk::remove_net NAME``
+     - the net has no pin at that point
+   * - ``pk::end``
+     - runs the checks, then the edits; the error lists every failed command with its line
+
+Plan outputs
+------------
+
+summary.tsv
+~~~~~~~~~~~
+
+Two columns, ``key`` and ``value``: ``failing_points``, ``patch_cells``,
+``spares_used``, ``new_cells``, ``pin_moves``, ``removed``, ``unmapped``,
+``proved`` (``yes``, ``no`` or ``undecided``), ``seconds``.
+
+report.txt
+~~~~~~~~~~
+
+Plain text with these sections, each headed by its name in capitals: ``INPUTS``
+(files and their sha256), ``DIFFERENCE`` (pairing counts, failing points by kind),
+``PATCH`` (each accepted point and its records), ``MAPPING`` (each patch cell,
+its spare or site, and its distance), ``WIRE FIT`` (resistance and capacitance
+per um per corner, with the fit's residual), ``TIMING`` (worst predicted slack per
+mode, corner and check, against the reference), ``UNMAPPED`` (as below) and
+``PROOF``.
+
+unmapped.tsv
+~~~~~~~~~~~~
+
+``point kind reason detail``
+
+One row for each failing point or patch cell that could not be mapped. ``reason``
+is one of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reason
+     - meaning
+   * - ``NO_SPARE_FLOP``
+     - added state and no spare flip-flop of an equal clock function within the window
+   * - ``GATED_CLOCK``
+     - a clock function differs and no clock net or spare flip-flop of the revised clock function is available
+   * - ``NO_SITE``
+     - no spare fits and no free site lies within the window
+   * - ``METAL_ONLY``
+     - the patch needs a new or removed cell and ``-metal_only`` is set
+   * - ``DONT_TOUCH``
+     - every rectification of the point needs a dont_touch net or cell
+   * - ``CLOCK_NET``
+     - the fix would add or remove a data sink on a clock net
+   * - ``MACRO``
+     - the fix would move a macro or change a macro output
+   * - ``ELECTRICAL``
+     - every candidate breaks a fanout, transition or capacitance limit
+   * - ``TIMING``
+     - no candidate meets the feasibility rule
+   * - ``ASYNC_STRUCTURE``
+     - an ``async`` point whose revised gates can't be copied structurally onto what is free
+   * - ``LOOP``
+     - every accepted set would make a combinational cycle
+   * - ``UNDECIDED``
+     - a proof needed for the point was undecided within its limit
+   * - ``UNSUPPORTED``
+     - the point involves a construct the engine does not handle (a latch, a multi-driven net)
+
+predicted.tsv
+~~~~~~~~~~~~~
+
+``mode corner endpoint check group reference delta margin predicted new``
+
+One row for each endpoint whose timing the chosen patch changes, at each mode,
+corner and check. ``predicted`` is ``reference + delta``; for a new endpoint
+(``new`` is 1) ``reference`` and ``delta`` are ``-`` and ``predicted`` is the
+model's absolute slack.
