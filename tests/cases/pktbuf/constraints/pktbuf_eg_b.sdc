@@ -1,0 +1,2 @@
+set pktbuf_mode eg_b
+source [file join [file dirname [info script]] pktbuf.sdc]

@@ -1,0 +1,46 @@
+// Statistics counters of one clock domain, read out through a four-phase handshake.
+
+module pktbuf_stats #(
+  parameter int COUNTERS    = 8,
+  parameter int COUNT_WIDTH = 32,
+  parameter int STEP_WIDTH  = 8,
+  parameter int INDEX_BITS  = 5
+) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic [COUNTERS-1:0]             inc,
+  input  logic [COUNTERS*STEP_WIDTH-1:0]  step,
+
+  input  logic                            snap_req,    // from the register domain
+  input  logic [INDEX_BITS-1:0]           snap_index,  // held while snap_req is high
+  output logic                            snap_ack,
+  output logic [COUNT_WIDTH-1:0]          snap_data
+);
+
+  logic [COUNT_WIDTH-1:0] count [COUNTERS];
+  logic                   req_sync;
+
+  // COUNTERS
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_count
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n)      count[i] <= '0;
+      else if (inc[i]) count[i] <= count[i] + COUNT_WIDTH'(step[i*STEP_WIDTH +: STEP_WIDTH]);
+    end
+  end
+
+  // SNAPSHOT
+  pktbuf_sync u_req_sync (.clk(clk), .rst_n(rst_n), .d(snap_req), .q(req_sync));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snap_ack  <= 1'b0;
+      snap_data <= '0;
+    end else if (req_sync && !snap_ack) begin
+      snap_ack  <= 1'b1;
+      snap_data <= (32'(snap_index) < COUNTERS) ? count[snap_index] : '0;
+    end else if (!req_sync) begin
+      snap_ack  <= 1'b0;
+    end
+  end
+
+endmodule

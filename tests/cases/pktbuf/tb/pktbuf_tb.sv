@@ -1,0 +1,640 @@
+// Self-checking testbench of the packet buffer against a per-queue reference model.
+`timescale 1ns/1ps
+
+module pktbuf_tb;
+
+  localparam int QUEUES     = 8;
+  localparam int RING       = 128;
+  localparam int DESC_DEPTH = 16;
+  localparam int MAX_WORDS  = 64;
+  localparam int DW         = 32;
+
+  // CLOCKS
+  real in_ns   = 5.0;
+  real eg_a_ns = 7.0;
+  real eg_b_ns = 10.0;
+  real reg_ns  = 8.0;
+
+  logic clk_in = 0, clk_eg_a = 0, clk_eg_b = 0, clk_reg = 0;
+  logic rst_in_n = 0, rst_eg_n = 0, rst_reg_n = 0;
+  logic eg_clk_sel = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", in_ns));
+    forever #(in_ns / 2) clk_in = ~clk_in;
+  end
+  initial begin
+    #1.3;
+    forever #(eg_a_ns / 2) clk_eg_a = ~clk_eg_a;
+  end
+  initial begin
+    #2.9;
+    forever #(eg_b_ns / 2) clk_eg_b = ~clk_eg_b;
+  end
+  initial begin
+    #0.7;
+    forever #(reg_ns / 2) clk_reg = ~clk_reg;
+  end
+
+  wire clk_eg = eg_clk_sel ? clk_eg_b : clk_eg_a;
+
+  // DESIGN
+  logic          in_valid = 0;
+  logic          in_ready;
+  logic [DW-1:0] in_data = '0;
+  logic          in_last = 0;
+  logic          out_valid;
+  logic          out_ready = 1;
+  logic [DW-1:0] out_data;
+  logic          out_last;
+  logic [2:0]    out_queue;
+  logic          reg_valid = 0;
+  logic          reg_ready;
+  logic          reg_write = 0;
+  logic [11:0]   reg_addr = '0;
+  logic [31:0]   reg_wdata = '0;
+  logic          reg_rvalid;
+  logic [31:0]   reg_rdata;
+
+  pktbuf dut (
+    .clk_in, .rst_in_n, .in_valid, .in_ready, .in_data, .in_last,
+    .clk_eg_a, .clk_eg_b, .eg_clk_sel, .rst_eg_n, .out_valid, .out_ready, .out_data, .out_last,
+    .out_queue,
+    .clk_reg, .rst_reg_n, .reg_valid, .reg_ready, .reg_write, .reg_addr, .reg_wdata, .reg_rvalid,
+    .reg_rdata
+  );
+
+  // CHECKING
+  int    errors = 0;
+  string test = "traffic";
+  int    seed = 1;
+  bit    stalls = 0;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR %0t: %s", $time, message);
+  endfunction
+
+  // Reference data of packet seq, word index.
+  function automatic logic [DW-1:0] body(int seq, int index);
+    return {16'(seq) ^ 16'(index * 16'h9e37), 8'(index), 8'(seq * 7)};
+  endfunction
+
+  // REFERENCE MODEL
+  typedef struct {
+    int  seq;
+    int  length;
+    bit  optional;
+    time done;
+  } packet_t;
+
+  packet_t expected [QUEUES][$];
+  int      rx_packets [QUEUES], rx_words [QUEUES], tx_packets [QUEUES], tx_words [QUEUES];
+  int      drop_congested [QUEUES], drop_overflow [QUEUES], drop_other [QUEUES];
+  int      bad_headers;
+  int      outstanding_words [QUEUES], outstanding_packets [QUEUES];
+  time     released [QUEUES][$];
+  int      released_words [QUEUES][$];
+  int      delivered = 0;
+  int      order [$];
+  bit      queue_on [QUEUES];
+  bit      accepting = 1;
+
+  function automatic void clear_ingress_counts();
+    for (int q = 0; q < QUEUES; q++) begin
+      rx_packets[q] = 0; rx_words[q] = 0;
+      drop_congested[q] = 0; drop_overflow[q] = 0; drop_other[q] = 0;
+    end
+    bad_headers = 0;
+  endfunction
+
+  function automatic void clear_egress_counts();
+    for (int q = 0; q < QUEUES; q++) begin
+      tx_packets[q] = 0; tx_words[q] = 0;
+    end
+  endfunction
+
+  // Space that the design may still count as used: queued packets, and those sent out recently.
+  function automatic int words_held(int q);
+    int held = outstanding_words[q];
+    foreach (released[q][i]) if ($time - released[q][i] < time'(12 * in_ns)) held += released_words[q][i];
+    return held;
+  endfunction
+
+  function automatic int packets_held(int q);
+    int held = outstanding_packets[q];
+    foreach (released[q][i]) if ($time - released[q][i] < time'(12 * in_ns)) held++;
+    return held;
+  endfunction
+
+  // OUTPUT MONITOR
+  logic [DW-1:0] got [$];
+  bit            partial = 0;
+
+  always @(posedge clk_eg) begin
+    if (!rst_eg_n && out_valid) fail("out_valid while egress is in reset");
+    if (rst_eg_n && out_valid && out_ready) begin
+      got.push_back(out_data);
+      partial = 1;
+      if (out_last) begin
+        check_packet(int'(out_queue));
+        got.delete();
+        partial = 0;
+      end
+    end
+  end
+
+  task automatic check_packet(int q);
+    int seq, length;
+    bit found = 0;
+    seq    = int'(got[0][31:16]);
+    length = int'(got[0][7:0]);
+    while (expected[q].size() > 0) begin
+      packet_t head = expected[q].pop_front();
+      outstanding_words[q] -= head.length;
+      outstanding_packets[q]--;
+      if (head.seq == seq && head.length == got.size()) begin
+        found = 1;
+        break;
+      end
+      if (!head.optional) begin
+        fail($sformatf("queue %0d sent packet %0d of %0d words, expected packet %0d of %0d",
+                       q, seq, got.size(), head.seq, head.length));
+        return;
+      end
+    end
+    if (!found) begin
+      fail($sformatf("queue %0d sent packet %0d that was never admitted", q, seq));
+      return;
+    end
+    if (int'(got[0][15:13]) != q) fail($sformatf("packet %0d left on queue %0d", seq, q));
+    for (int i = 1; i < length; i++)
+      if (got[i] !== body(seq, i)) fail($sformatf("packet %0d word %0d is %h", seq, i, got[i]));
+    tx_packets[q]++;
+    tx_words[q] += length;
+    released[q].push_back($time);
+    released_words[q].push_back(length);
+    order.push_back(q);
+    delivered++;
+  endtask
+
+  // BACKPRESSURE
+  always @(negedge clk_eg) out_ready <= stalls ? ($urandom_range(0, 99) < 60) : 1'b1;
+
+  // PORT RULES
+  always @(posedge clk_in) begin
+    if (!rst_in_n && in_ready) fail("in_ready while ingress is in reset");
+    if (!rst_eg_n && in_ready) fail("in_ready while the buffer is flushed");
+  end
+
+  always @(posedge clk_reg) begin
+    if (!rst_reg_n && (reg_ready || reg_rvalid)) fail("register bus active in reset");
+  end
+
+  // SOURCE
+  bit  hold_source = 0;
+  bit  first_cycle = 0;  // the next packet starts without waiting for a clock edge
+  bit  abort_in = 0;  // ingress reset seen by the source
+  bit  flushed = 0;   // egress reset during the current packet
+  int  next_seq = 1;
+  time in_reset_at = 0;
+
+  // Sends one packet. words may differ from the header's length, to test the length check.
+  task automatic send(int q, int length, int kind, bit eligible, int words, int gap_percent = 0);
+    int  seq = next_seq++;
+    bit  lost = 0;
+    time done;
+    flushed = 0;
+    for (int i = 0; i < words; i++) begin
+      if (i > 0 || !first_cycle) @(negedge clk_in);
+      first_cycle = 0;
+      while (stalls && $urandom_range(0, 99) < gap_percent) begin
+        in_valid = 0;
+        @(negedge clk_in);
+      end
+      in_valid = 1;
+      in_last  = i == words - 1;
+      in_data  = i == 0 ? {16'(seq), 3'(q), eligible, 4'(kind), 8'(length)} : body(seq, i);
+      do @(posedge clk_in); while (!(in_ready && rst_in_n) && !abort_in);
+      if (abort_in) begin
+        lost = 1;
+        break;
+      end
+    end
+    done = $time;
+    @(negedge clk_in);
+    in_valid = 0;
+    in_last  = 0;
+    if (lost || flushed) return;
+    predict(q, length, kind, eligible, words, seq, done);
+  endtask
+
+  // Outcome of a packet that arrived whole.
+  function automatic void predict(int q, int length, int kind, bit eligible, int words, int seq, time done);
+    bit header_ok = length != 0 && length <= MAX_WORDS && kind != 0;
+    // a packet that completed just before an ingress reset may or may not have been committed
+    if (in_reset_at >= done && in_reset_at - done < time'(2.5 * in_ns)) begin
+      if (header_ok && words == length && queue_on[q] && accepting) begin
+        expected[q].push_back('{seq, length, 1, done});
+        outstanding_words[q] += length;
+        outstanding_packets[q]++;
+      end
+      return;
+    end
+    if (!header_ok) bad_headers++;
+    if (!accepting || !header_ok || !queue_on[q]) begin
+      drop_other[q]++;
+    end else if (eligible && outstanding_words[q] >= threshold[q]) begin
+      drop_congested[q]++;
+    end else if (outstanding_words[q] + length > RING || outstanding_packets[q] >= DESC_DEPTH) begin
+      drop_overflow[q]++;
+    end else if (words != length) begin
+      drop_other[q]++;
+    end else begin
+      expected[q].push_back('{seq, length, 0, done});
+      outstanding_words[q] += length;
+      outstanding_packets[q]++;
+      rx_packets[q]++;
+      rx_words[q] += length;
+    end
+  endfunction
+
+  int threshold [QUEUES];
+
+  // A queue with room for the packet even at the design's lagging view of the read pointers.
+  function automatic int pick_queue(int length, bit [QUEUES-1:0] allowed = '1);
+    int q = $urandom_range(0, QUEUES - 1);
+    for (int k = 0; k < QUEUES; k++) begin
+      int c = (q + k) % QUEUES;
+      if (allowed[c] && queue_on[c] && words_held(c) + length <= RING - 4 && packets_held(c) < DESC_DEPTH - 1)
+        return c;
+    end
+    return -1;
+  endfunction
+
+  task automatic random_traffic(int packets, bit [QUEUES-1:0] allowed = '1);
+    for (int n = 0; n < packets; n++) begin
+      int length = $urandom_range(0, 3) == 0 ? $urandom_range(1, MAX_WORDS) : $urandom_range(1, 6);
+      int q;
+      while (hold_source) @(negedge clk_in);
+      q = pick_queue(length, allowed);
+      while (q < 0) begin
+        repeat (4) @(negedge clk_in);
+        q = pick_queue(length, allowed);
+      end
+      send(q, length, $urandom_range(1, 15), 1'b0, length, 30);
+    end
+  endtask
+
+  // REGISTER BUS
+  bit abort_reg = 0;
+
+  task automatic reg_access(bit write, logic [11:0] addr, logic [31:0] data, output logic [31:0] rdata);
+    rdata = '0;
+    @(negedge clk_reg);
+    reg_valid = 1;
+    reg_write = write;
+    reg_addr  = addr;
+    reg_wdata = data;
+    do @(posedge clk_reg); while (!(reg_ready && rst_reg_n) && !abort_reg);
+    @(negedge clk_reg);
+    reg_valid = 0;
+    if (write || abort_reg) return;
+    while (!reg_rvalid && !abort_reg) @(posedge clk_reg);
+    rdata = reg_rdata;
+  endtask
+
+  task automatic reg_write_word(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1, addr, data, unused);
+  endtask
+
+  task automatic reg_read_word(logic [11:0] addr, output logic [31:0] data);
+    reg_access(0, addr, '0, data);
+  endtask
+
+  // Waits until both domains hold the latest configuration.
+  task automatic settle_config();
+    logic [31:0] status;
+    int tries = 0;
+    do begin
+      reg_read_word(12'h002, status);
+      tries++;
+    end while (status[2] && tries < 200);
+    if (status[2]) fail("configuration never reached both domains");
+  endtask
+
+  task automatic set_queue(int q, bit enable, bit strict, int quantum, int limit);
+    reg_write_word(12'h100 + 12'(q * 16), {8'd0, 8'(limit), 8'(quantum), 6'd0, strict, enable});
+    queue_on[q] = enable;
+    threshold[q] = limit;
+  endtask
+
+  task automatic check_counter(logic [11:0] addr, int want, string name);
+    logic [31:0] value;
+    reg_read_word(addr, value);
+    if (int'(value) != want) fail($sformatf("%s reads %0d, expected %0d", name, value, want));
+  endtask
+
+  task automatic check_stats();
+    for (int q = 0; q < QUEUES; q++) begin
+      logic [11:0] base = 12'h100 + 12'(q * 16);
+      check_counter(base + 4, rx_packets[q], $sformatf("rx_packets[%0d]", q));
+      check_counter(base + 5, rx_words[q], $sformatf("rx_words[%0d]", q));
+      check_counter(base + 6, drop_congested[q], $sformatf("drop_congested[%0d]", q));
+      check_counter(base + 7, drop_overflow[q], $sformatf("drop_overflow[%0d]", q));
+      check_counter(base + 8, drop_other[q], $sformatf("drop_other[%0d]", q));
+      check_counter(base + 12, tx_packets[q], $sformatf("tx_packets[%0d]", q));
+      check_counter(base + 13, tx_words[q], $sformatf("tx_words[%0d]", q));
+    end
+    check_counter(12'h003, bad_headers, "bad_headers");
+  endtask
+
+  // Waits until every packet that must arrive has arrived.
+  task automatic drain(int limit_cycles = 20000);
+    int waited = 0;
+    bit busy;
+    do begin
+      busy = 0;
+      for (int q = 0; q < QUEUES; q++)
+        foreach (expected[q][i]) if (!expected[q][i].optional) busy = 1;
+      if (busy) @(posedge clk_in);
+      waited++;
+    end while (busy && waited < limit_cycles);
+    if (busy) fail("packets still missing after the drain time");
+    repeat (40) @(posedge clk_in);
+  endtask
+
+  // RESETS
+  // Each reset is asserted between clock edges and released at a falling edge of its own clock.
+  task automatic reset_ingress(int cycles);
+    #(in_ns * 0.3);
+    rst_in_n = 0;
+    abort_in = 1;
+    in_reset_at = $time;
+    // a packet that completed in the last two cycles may or may not have been committed
+    for (int q = 0; q < QUEUES; q++)
+      foreach (expected[q][i])
+        if ($time - expected[q][i].done < time'(2.5 * in_ns)) expected[q][i].optional = 1;
+    clear_ingress_counts();
+    repeat (cycles) @(negedge clk_in);
+    abort_in = 0;
+    rst_in_n = 1;
+    first_cycle = 1;
+  endtask
+
+  task automatic reset_egress(int cycles);
+    #(eg_a_ns * 0.4);
+    rst_eg_n = 0;
+    flushed = 1;
+    for (int q = 0; q < QUEUES; q++) begin
+      expected[q].delete();
+      released[q].delete();
+      released_words[q].delete();
+      outstanding_words[q] = 0;
+      outstanding_packets[q] = 0;
+    end
+    got.delete();
+    partial = 0;
+    clear_egress_counts();
+    repeat (cycles) @(negedge clk_eg);
+    rst_eg_n = 1;
+  endtask
+
+  task automatic reset_register(int cycles);
+    logic [31:0] value;
+    #(reg_ns * 0.2);
+    rst_reg_n = 0;
+    abort_reg = 1;
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_on[q] = 1;
+      threshold[q] = RING * 3 / 4;
+    end
+    accepting = 1;
+    repeat (cycles) @(negedge clk_reg);
+    abort_reg = 0;
+    rst_reg_n = 1;
+    // a read offered in the first cycle after the reset ends
+    reg_valid = 1;
+    reg_write = 0;
+    reg_addr  = 12'h000;
+    do @(posedge clk_reg); while (!reg_ready);
+    @(negedge clk_reg);
+    reg_valid = 0;
+    while (!reg_rvalid) @(posedge clk_reg);
+    value = reg_rdata;
+    if (value != {8'h50, 8'(QUEUES), 8'(DW), 8'(DESC_DEPTH)}) fail($sformatf("ID reads %h after reset", value));
+  endtask
+
+  // TESTS
+  task automatic test_traffic();
+    random_traffic(400);
+    drain();
+    check_stats();
+  endtask
+
+  task automatic test_errors();
+    // bad headers and wrong lengths, on every queue
+    for (int n = 0; n < 60; n++) begin
+      int q = pick_queue(8);
+      while (q < 0) begin
+        repeat (4) @(negedge clk_in);
+        q = pick_queue(8);
+      end
+      case (n % 5)
+        0: send(q, 0, 3, 0, 2);
+        1: send(q, MAX_WORDS + 1 + $urandom_range(0, 20), 3, 0, 3);
+        2: send(q, 4, 0, 0, 4);
+        3: send(q, 5, 2, 0, 3);
+        4: send(q, 3, 2, 0, 6);
+      endcase
+      random_traffic(2);
+    end
+
+    // a disabled queue drops everything, and so does a stopped ingress
+    set_queue(5, 0, 0, 64, RING * 3 / 4);
+    settle_config();
+    for (int n = 0; n < 6; n++) send(5, 4, 1, 0, 4);
+    set_queue(5, 1, 0, 64, RING * 3 / 4);
+    reg_write_word(12'h001, 32'h1);
+    accepting = 0;
+    settle_config();
+    for (int n = 0; n < 6; n++) send(n, 2, 1, 0, 2);
+    reg_write_word(12'h001, 32'h3);
+    accepting = 1;
+    settle_config();
+    random_traffic(40);
+    drain();
+    check_stats();
+  endtask
+
+  // Runs the scheduler's own rules over queued packets and compares the order it sends them in.
+  task automatic test_scheduler();
+    int deficit [QUEUES];
+    int quantum [QUEUES] = '{8, 24, 64, 16, 64, 64, 64, 64};
+    int count [QUEUES];
+    int model [$];
+    int next;
+
+    // deficit round robin with unequal quanta
+    reg_write_word(12'h001, 32'h2);
+    for (int q = 0; q < 4; q++) set_queue(q, 1, 0, quantum[q], RING * 3 / 4);
+    settle_config();
+    for (int n = 0; n < 6; n++)
+      for (int q = 0; q < 4; q++) send(q, 8 + 4 * (q % 2), 1, 0, 8 + 4 * (q % 2));
+    for (int q = 0; q < QUEUES; q++) count[q] = q < 4 ? 6 : 0;
+    next = 0;
+    while (count[0] + count[1] + count[2] + count[3] > 0) begin
+      int q = next;
+      while (count[q] == 0) q = (q + 1) % QUEUES;
+      if (deficit[q] >= 8 + 4 * (q % 2)) begin
+        deficit[q] -= 8 + 4 * (q % 2);
+        count[q]--;
+        model.push_back(q);
+        if (count[q] == 0) deficit[q] = 0;
+      end else begin
+        deficit[q] += quantum[q];
+        next = (q + 1) % QUEUES;
+      end
+    end
+    reg_write_word(12'h001, 32'h3);
+    settle_config();
+    drain();
+    if (order.size() != model.size()) fail("the scheduler sent the wrong number of packets");
+    foreach (model[i]) begin
+      if (i < order.size() && order[i] != model[i]) begin
+        fail($sformatf("scheduler order differs at packet %0d: queue %0d, expected %0d", i, order[i], model[i]));
+        break;
+      end
+    end
+    order.delete();
+
+    // strict priority: everything of queue 6 leaves before anything of the others
+    reg_write_word(12'h001, 32'h2);
+    set_queue(6, 1, 1, 64, RING * 3 / 4);
+    settle_config();
+    for (int n = 0; n < 12; n++) send(n % 3 == 0 ? 6 : n % 3, 4, 1, 0, 4);
+    reg_write_word(12'h001, 32'h3);
+    settle_config();
+    drain();
+    for (int i = 0; i < 4; i++) if (order[i] != 6) fail("a strict queue waited behind another");
+    order.delete();
+    set_queue(6, 1, 0, 64, RING * 3 / 4);
+
+    // congestion and overflow on a stopped queue
+    reg_write_word(12'h001, 32'h2);
+    set_queue(7, 1, 0, 64, 20);
+    settle_config();
+    for (int n = 0; n < 8; n++) send(7, 6, 1, n % 2, 6);
+    for (int n = 0; n < 30; n++) send(7, 9, 1, 0, 9);
+    for (int n = 0; n < 20; n++) send(4, 1, 1, 0, 1);
+    reg_write_word(12'h001, 32'h3);
+    settle_config();
+    drain();
+    check_stats();
+  endtask
+
+  task automatic test_reset_ingress();
+    logic [31:0] value;
+    fork
+      random_traffic(150);
+      begin
+        repeat (300) @(posedge clk_in);
+        hold_source = 1;
+        reset_ingress(5);
+        // a header offered in the first cycle after the reset ends
+        send(2, 1, 1, 0, 1);
+        hold_source = 0;
+        repeat (200) @(posedge clk_in);
+        reset_ingress(12);
+      end
+    join
+    drain();
+    reg_read_word(12'h100 + 12'(2 * 16) + 4, value);
+    if (int'(value) != rx_packets[2]) fail("ingress counters did not restart with the ingress reset");
+  endtask
+
+  task automatic test_reset_egress();
+    logic [31:0] value;
+    fork
+      random_traffic(150);
+      begin
+        repeat (300) @(posedge clk_eg);
+        reset_egress(6);
+        // a register read of egress state in the first cycle after the reset ends
+        reg_read_word(12'h10c, value);
+        repeat (250) @(posedge clk_eg);
+        reset_egress(3);
+      end
+    join
+    drain();
+    check_counter(12'h100 + 12'(3 * 16) + 12, tx_packets[3], "tx_packets[3] after egress reset");
+  endtask
+
+  task automatic test_reset_register();
+    set_queue(1, 0, 0, 64, RING * 3 / 4);
+    settle_config();
+    fork
+      random_traffic(120, 8'b1111_1101);
+      begin
+        repeat (100) @(posedge clk_reg);
+        reset_register(4);
+        settle_config();
+        repeat (100) @(posedge clk_reg);
+        reset_register(2);
+        settle_config();
+      end
+    join
+    // the reset restored the default, so queue 1 carries traffic again
+    for (int n = 0; n < 10; n++) send(1, 3, 1, 0, 3);
+    drain();
+  endtask
+
+  // WATCHDOG
+  initial begin
+    #(3ms);
+    $display("ERROR: watchdog expired in test %s", test);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // SEQUENCE
+  initial begin
+    logic [31:0] id;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    stalls     = test != "traffic";
+    eg_clk_sel = test == "mode_b";
+    for (int q = 0; q < QUEUES; q++) begin
+      queue_on[q] = 1;
+      threshold[q] = RING * 3 / 4;
+    end
+    clear_ingress_counts();
+    clear_egress_counts();
+
+    #(3 * reg_ns);
+    rst_reg_n = 1;
+    rst_in_n  = 1;
+    rst_eg_n  = 1;
+    reg_read_word(12'h000, id);
+    if (id != {8'h50, 8'(QUEUES), 8'(DW), 8'(DESC_DEPTH)}) fail($sformatf("ID reads %h", id));
+
+    case (test)
+      "traffic", "stalls", "mode_b": test_traffic();
+      "errors":                      test_errors();
+      "scheduler":                   test_scheduler();
+      "reset_in":                    test_reset_ingress();
+      "reset_eg":                    test_reset_egress();
+      "reset_reg":                   test_reset_register();
+      default:                       fail({"no test named ", test});
+    endcase
+
+    if (delivered == 0) fail("no packet was delivered");
+    $display("%0d packets delivered", delivered);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
