@@ -1,0 +1,1141 @@
+#include "physical/timing.h"
+
+#include <algorithm>
+#include <cmath>
+#include <exception>
+#include <fstream>
+#include <limits>
+#include <mutex>
+#include <queue>
+#include <set>
+#include <thread>
+#include <unordered_map>
+#include <unordered_set>
+
+#include "physical/table_reader.h"
+
+namespace pk::physical {
+
+namespace {
+
+// Below these a change is taken as none: a slew or delay that moves by less
+// than 0.05 ps adds no error bound, so margins do not pile up through cells
+// whose delay did not really change.
+constexpr double kArrivalEpsilon = 1e-6;
+constexpr double kDelayEpsilon = 5e-5;
+
+// Bounds of the error model, in ns.
+constexpr double kNewWireShare = 0.25, kNewWireFloor = 0.002;
+constexpr double kChangedWireShare = 0.25, kChangedWireFloor = 0.001;
+constexpr double kNewCellShare = 0.10, kNewCellFloor = 0.003;
+constexpr double kChangedCellShare = 0.15, kChangedCellFloor = 0.001;
+
+// 20 to 80 percent of a single-pole response is ln(4) time constants.
+constexpr double kSlewPerElmore = 1.386;
+
+constexpr float kNaN = std::numeric_limits<float>::quiet_NaN();
+
+enum class ArcEdge : uint8_t { kNone, kRising, kFalling };
+enum class Sense : uint8_t { kPositive, kNegative, kNon };
+
+struct Arc {
+  std::string from, to;
+  Sense sense;
+  ArcEdge edge;
+  const TimingArc* table;
+};
+
+struct ConstraintArc {
+  std::string pin, related;
+  bool setup;  // else hold
+  bool rising_clock;
+  const TimingArc* table;
+};
+
+bool propagating(const std::string& type) {
+  return type.empty() || type == "combinational" || type == "combinational_rise" ||
+         type == "combinational_fall" || type == "rising_edge" || type == "falling_edge" || type == "clear" ||
+         type == "preset" || type == "three_state_enable" || type == "three_state_disable";
+}
+
+std::vector<Arc> arcs_of(const LibCell* cell) {
+  std::vector<Arc> arcs;
+  if (!cell) return arcs;
+  for (const auto& pin : cell->pins) {
+    if (pin.direction != PinDirection::kOutput && pin.direction != PinDirection::kInout) continue;
+    for (const auto& timing : pin.timing) {
+      if (!propagating(timing.timing_type)) continue;
+      Arc arc;
+      arc.from = timing.related_pin;
+      arc.to = pin.name;
+      arc.sense = timing.timing_sense == "positive_unate"   ? Sense::kPositive
+                  : timing.timing_sense == "negative_unate" ? Sense::kNegative
+                                                            : Sense::kNon;
+      arc.edge = timing.timing_type == "rising_edge"    ? ArcEdge::kRising
+                 : timing.timing_type == "falling_edge" ? ArcEdge::kFalling
+                                                        : ArcEdge::kNone;
+      arc.table = &timing;
+      // Latches pass D through when open; that path is cut like a register.
+      if (cell->latch && arc.edge == ArcEdge::kNone && timing.timing_type.find("clear") == std::string::npos &&
+          timing.timing_type.find("preset") == std::string::npos)
+        continue;
+      for (const auto& related : split_whitespace(timing.related_pin)) {
+        arc.from = related;
+        arcs.push_back(arc);
+      }
+    }
+  }
+  return arcs;
+}
+
+std::vector<ConstraintArc> constraints_of(const LibCell* cell) {
+  std::vector<ConstraintArc> arcs;
+  if (!cell) return arcs;
+  for (const auto& pin : cell->pins) {
+    if (pin.direction != PinDirection::kInput) continue;
+    for (const auto& timing : pin.timing) {
+      const auto& type = timing.timing_type;
+      bool setup = type == "setup_rising" || type == "setup_falling" || type == "recovery_rising" ||
+                   type == "recovery_falling";
+      bool hold = type == "hold_rising" || type == "hold_falling" || type == "removal_rising" ||
+                  type == "removal_falling";
+      if (!setup && !hold) continue;
+      arcs.push_back(ConstraintArc{pin.name, timing.related_pin, setup,
+                                   type.find("rising") != std::string::npos, &timing});
+    }
+  }
+  return arcs;
+}
+
+double table_lookup(const LookupTable& table, double slew, double load) {
+  if (table.empty()) return 0;
+  return table.lookup_slew_load(slew, load);
+}
+
+// Constraint tables are indexed by the data and clock slews in either order.
+double constraint_lookup(const LookupTable& table, double data_slew, double clock_slew) {
+  if (table.empty()) return 0;
+  if (table.variable_1 == "related_pin_transition") return table.lookup(clock_slew, data_slew);
+  return table.lookup(data_slew, clock_slew);
+}
+
+struct ArcLibrary {
+  std::unordered_map<std::string, std::vector<std::vector<Arc>>> arcs;  // master, corner
+  std::unordered_map<std::string, std::vector<std::vector<ConstraintArc>>> constraints;
+  std::mutex lock;
+
+  const std::vector<Arc>& get(const Design& design, const std::string& master, int corner) {
+    std::lock_guard<std::mutex> guard(lock);
+    auto found = arcs.find(master);
+    if (found == arcs.end()) {
+      std::vector<std::vector<Arc>> corners;
+      for (size_t c = 0; c < design.corners.size(); ++c)
+        corners.push_back(arcs_of(design.lib_cell(static_cast<int>(c), master)));
+      found = arcs.emplace(master, std::move(corners)).first;
+    }
+    return found->second[corner];
+  }
+  const std::vector<ConstraintArc>& checks(const Design& design, const std::string& master, int corner) {
+    std::lock_guard<std::mutex> guard(lock);
+    auto found = constraints.find(master);
+    if (found == constraints.end()) {
+      std::vector<std::vector<ConstraintArc>> corners;
+      for (size_t c = 0; c < design.corners.size(); ++c)
+        corners.push_back(constraints_of(design.lib_cell(static_cast<int>(c), master)));
+      found = constraints.emplace(master, std::move(corners)).first;
+    }
+    return found->second[corner];
+  }
+};
+
+ArcLibrary& arc_library() {
+  static ArcLibrary library;
+  return library;
+}
+
+}  // namespace
+
+// WIRE FIT
+WireFit fit_wire(const Design& design, const Spef& spef, int corner) {
+  const ExportData& data = design.data;
+  WireFit fit;
+  fit.corner = design.corners[corner];
+  double cl = 0, rl = 0, ll = 0;
+  int routed = 0;
+  std::vector<std::tuple<double, double, double>> samples;  // length, cap, res
+  for (size_t n = 0; n < data.nets.size(); ++n) {
+    const ExportNet& net = data.nets[n];
+    const SpefNet& parasitics = spef.nets[n];
+    if (!parasitics.present || net.kind == NetKind::kSupply || net.kind == NetKind::kTie) continue;
+    if (net.pins.size() < 2 || parasitics.wire_cap <= 0) continue;
+    double length = net.routed_length;
+    if (length >= 0) {
+      ++routed;
+    } else {
+      std::vector<Point> points;
+      for (int pin : net.pins) points.push_back(design.pin_point(pin));
+      length = steiner_length(points);
+    }
+    if (length <= 0.5) continue;
+    samples.emplace_back(length, parasitics.wire_cap, parasitics.resistance);
+  }
+  for (const auto& [length, cap, res] : samples) {
+    cl += cap * length;
+    rl += res * length;
+    ll += length * length;
+  }
+  if (samples.empty() || ll <= 0)
+    throw bad_input(spef.path, 0, "no net of the SPEF can be fitted against a length");
+  fit.capacitance = cl / ll;
+  fit.resistance = rl / ll;
+  double c_error = 0, c_total = 0, r_error = 0, r_total = 0;
+  for (const auto& [length, cap, res] : samples) {
+    c_error += std::pow(cap - fit.capacitance * length, 2);
+    c_total += cap * cap;
+    r_error += std::pow(res - fit.resistance * length, 2);
+    r_total += res * res;
+  }
+  fit.capacitance_residual = c_total > 0 ? std::sqrt(c_error / c_total) : 0;
+  fit.resistance_residual = r_total > 0 ? std::sqrt(r_error / r_total) : 0;
+  fit.nets = static_cast<int>(samples.size());
+  fit.length_source = routed * 2 >= fit.nets ? "routed_length" : "pin spread";
+  return fit;
+}
+
+SdcLimits read_sdc_limits(const std::string& path) {
+  SdcLimits limits;
+  std::ifstream in(path);
+  if (!in) throw bad_input(path, 0, "cannot read SDC");
+  std::string line;
+  int number = 0;
+  while (std::getline(in, line)) {
+    ++number;
+    auto words = split_whitespace(line);
+    if (words.size() < 2) continue;
+    double* target = nullptr;
+    if (words[0] == "set_max_fanout") target = &limits.max_fanout;
+    else if (words[0] == "set_max_transition") target = &limits.max_transition;
+    else if (words[0] == "set_max_capacitance") target = &limits.max_capacitance;
+    if (!target) continue;
+    // Only design-wide limits are taken; limits on single objects are left
+    // to the timer's own check.
+    bool design_wide = line.find("current_design") != std::string::npos;
+    bool options = false;
+    double value = NAN;
+    for (size_t i = 1; i < words.size(); ++i) {
+      if (words[i][0] == '-') {
+        options = true;
+        continue;
+      }
+      double parsed = 0;
+      if (parse_number(words[i], parsed)) {
+        value = parsed;
+        break;
+      }
+    }
+    if (std::isnan(value)) throw bad_input(path, number, words[0] + " without a value");
+    if (!design_wide || options) continue;
+    *target = std::isnan(*target) ? value : std::min(*target, value);
+  }
+  return limits;
+}
+
+// MODEL
+TimingModel::TimingModel(const Design& design, std::vector<Spef> spefs, std::vector<WireFit> fits)
+    : design_(design), spefs_(std::move(spefs)), fits_(std::move(fits)) {
+  const ExportData& data = design.data;
+  for (const auto& scenario : data.scenarios) {
+    int corner = static_cast<int>(std::find(design.corners.begin(), design.corners.end(), scenario.corner) -
+                                  design.corners.begin());
+    scenario_corner_.push_back(corner);
+    auto sdc = data.design.find("sdc." + scenario.mode);
+    if (sdc == data.design.end()) throw bad_input(data.folder + "/design.tsv", 0, "no sdc." + scenario.mode);
+    limits_.push_back(read_sdc_limits(sdc->second));
+  }
+  build_levels();
+  build_reference();
+}
+
+double TimingModel::reference_load(int corner, int net) const { return reference_load_[corner][net]; }
+
+std::string TimingModel::group_label(int scenario, int group) const {
+  const Scenario& entry = design_.data.scenarios[scenario];
+  if (group < 0 || group >= static_cast<int>(entry.groups.size())) return "-";
+  const TimingGroup& value = entry.groups[group];
+  std::string label = value.clock + ":" + value.edge;
+  if (value.exception != "-") label += ":" + value.exception;
+  return label;
+}
+
+double TimingModel::fanout_limit(int scenario, const std::string& master, const std::string& port) const {
+  int corner = scenario_corner_[scenario];
+  double limit = limits_[scenario].max_fanout;
+  const Library* library = design_.library(corner, master);
+  if (library && !std::isnan(library->default_max_fanout))
+    limit = std::isnan(limit) ? library->default_max_fanout : std::min(limit, library->default_max_fanout);
+  if (const LibCell* cell = design_.lib_cell(corner, master))
+    if (const LibPin* pin = cell->pin(port))
+      if (!std::isnan(pin->max_fanout)) limit = std::isnan(limit) ? pin->max_fanout : std::min(limit, pin->max_fanout);
+  return limit;
+}
+
+void TimingModel::build_levels() {
+  const ExportData& data = design_.data;
+  size_t count = data.pins.size();
+  std::vector<std::vector<int>> fanout(count);
+  std::vector<int> indegree(count, 0);
+  for (const auto& net : data.nets) {
+    if (net.driver < 0) continue;
+    for (int pin : net.pins)
+      if (pin != net.driver) {
+        fanout[net.driver].push_back(pin);
+        ++indegree[pin];
+      }
+  }
+  for (const auto& cell : data.cells) {
+    const auto& arcs = arc_library().get(design_, cell.master, 0);
+    if (arcs.empty()) continue;
+    std::unordered_map<std::string, int> by_port;
+    for (int pin : cell.pins) by_port[data.pins[pin].port] = pin;
+    for (const auto& arc : arcs) {
+      auto from = by_port.find(arc.from), to = by_port.find(arc.to);
+      if (from == by_port.end() || to == by_port.end()) continue;
+      fanout[from->second].push_back(to->second);
+      ++indegree[to->second];
+    }
+  }
+  level_.assign(count, 0);
+  std::vector<int> ready;
+  for (size_t p = 0; p < count; ++p)
+    if (indegree[p] == 0) ready.push_back(static_cast<int>(p));
+  size_t done = 0;
+  while (!ready.empty()) {
+    int pin = ready.back();
+    ready.pop_back();
+    ++done;
+    for (int next : fanout[pin]) {
+      level_[next] = std::max(level_[next], level_[pin] + 1);
+      if (--indegree[next] == 0) ready.push_back(next);
+    }
+  }
+  // Pins on a combinational loop keep the level reached so far; the
+  // propagation revisits a pin whenever a fanin moves, so order only costs time.
+  (void)done;
+}
+
+void TimingModel::build_reference() {
+  const ExportData& data = design_.data;
+  size_t corners = design_.corners.size();
+  reference_load_.assign(corners, std::vector<float>(data.nets.size(), 0));
+  for (size_t c = 0; c < corners; ++c) {
+    for (size_t n = 0; n < data.nets.size(); ++n) {
+      const ExportNet& net = data.nets[n];
+      double load = 0;
+      const SpefNet& parasitics = spefs_[c].nets[n];
+      if (parasitics.present) {
+        load = parasitics.wire_cap;
+      } else {
+        std::vector<Point> points;
+        for (int pin : net.pins) points.push_back(design_.pin_point(pin));
+        load = fits_[c].capacitance * steiner_length(points);
+      }
+      for (int pin : net.pins)
+        if (pin != net.driver) load += design_.pin_cap(static_cast<int>(c), pin);
+      reference_load_[c][n] = static_cast<float>(load);
+    }
+  }
+
+  // Output checks are typed late or early by which arrival their slack uses.
+  endpoint_late_.resize(data.scenarios.size());
+  reference_summary_.resize(data.scenarios.size());
+  for (size_t s = 0; s < data.scenarios.size(); ++s) {
+    const Scenario& scenario = data.scenarios[s];
+    auto& late = endpoint_late_[s];
+    late.resize(scenario.checks.size());
+    std::unordered_map<int, double> worst[2];
+    for (size_t r = 0; r < scenario.checks.size(); ++r) {
+      const EndpointCheck& row = scenario.checks[r];
+      bool is_late = is_late_check(row.check);
+      if (row.check == Check::kOutput) {
+        double best_late = 1e30, best_early = 1e30;
+        for (int t = scenario.timing_first[row.pin]; t < scenario.timing_first[row.pin + 1]; ++t) {
+          const PinTiming& entry = scenario.timing[t];
+          if (entry.group != row.group || entry.rise != row.rise) continue;
+          if (entry.late) best_late = std::fabs(row.required - entry.arrival - row.slack);
+          else best_early = std::fabs(entry.arrival - row.required - row.slack);
+        }
+        is_late = best_late <= best_early;
+      }
+      late[r] = is_late ? 1 : 0;
+      int kind = is_late ? 0 : 1;
+      auto found = worst[kind].find(row.pin);
+      if (found == worst[kind].end()) worst[kind][row.pin] = row.slack;
+      else found->second = std::min(found->second, static_cast<double>(row.slack));
+    }
+    for (int kind = 0; kind < 2; ++kind) {
+      ScenarioSummary& summary = reference_summary_[s];
+      double wns = 0, tns = 0, worst_value = 1e30;
+      for (const auto& [pin, slack] : worst[kind]) {
+        wns = std::min(wns, slack);
+        if (slack < 0) tns += slack;
+        worst_value = std::min(worst_value, slack);
+      }
+      summary.reference_wns[kind] = wns;
+      summary.reference_tns[kind] = tns;
+      summary.worst_reference[kind] = worst[kind].empty() ? 0 : worst_value;
+      summary.has_reference[kind] = !worst[kind].empty();
+    }
+  }
+}
+
+// OVERLAY
+// The edited block as the timing propagation sees it: existing pins and nets
+// with the edit's nets laid over them.
+struct TimingModel::Overlay {
+  const TimingModel& model;
+  const Design& design;
+  const ExportData& data;
+  const Edit& edit;
+  int pin_count, net_count;
+  std::unordered_map<int, int> pin_net;        // pins whose net changed, to overlay net
+  std::unordered_map<int, int> edit_net_of;    // existing net id to edit net index
+  std::unordered_map<int, int> edit_cell_of;   // existing cell to edit cell index
+  std::vector<int> new_pin_net;                // per edit pin
+  std::vector<double> steiner_new, steiner_old;
+  std::vector<int> pin_level;                  // per edit pin
+
+  Overlay(const TimingModel& model_in, const Edit& edit_in)
+      : model(model_in), design(model_in.design_), data(model_in.design_.data), edit(edit_in) {
+    pin_count = static_cast<int>(data.pins.size());
+    net_count = static_cast<int>(data.nets.size());
+    new_pin_net.assign(edit.pins.size(), -1);
+    for (size_t k = 0; k < edit.cells.size(); ++k)
+      if (edit.cells[k].existing >= 0) edit_cell_of[edit.cells[k].existing] = static_cast<int>(k);
+    for (size_t k = 0; k < edit.nets.size(); ++k) {
+      int id = net_id(static_cast<int>(k));
+      if (edit.nets[k].existing >= 0) edit_net_of[edit.nets[k].existing] = static_cast<int>(k);
+      for (int pin : edit.nets[k].pins) {
+        if (pin < pin_count) pin_net[pin] = id;
+        else new_pin_net[pin - pin_count] = id;
+      }
+    }
+    // Existing pins that left a changed net without joining another are now
+    // unconnected.
+    for (const auto& net : edit.nets) {
+      if (net.existing < 0) continue;
+      for (int pin : data.nets[net.existing].pins)
+        if (!pin_net.count(pin)) pin_net[pin] = -1;
+    }
+    for (const auto& net : edit.nets) {
+      std::vector<Point> points;
+      for (int pin : net.pins) points.push_back(point(pin));
+      steiner_new.push_back(steiner_length(points));
+      double old = 0;
+      if (net.existing >= 0) {
+        points.clear();
+        for (int pin : data.nets[net.existing].pins) points.push_back(design.pin_point(pin));
+        old = steiner_length(points);
+      }
+      steiner_old.push_back(old);
+    }
+    pin_level.assign(edit.pins.size(), -1);
+  }
+
+  int net_id(int edit_index) const {
+    const EditNet& net = edit.nets[edit_index];
+    return net.existing >= 0 ? net.existing : net_count + edit_index;
+  }
+  int edit_index_of_net(int id) const {
+    if (id >= net_count) return id - net_count;
+    auto found = edit_net_of.find(id);
+    return found == edit_net_of.end() ? -1 : found->second;
+  }
+
+  // PIN FACTS
+  bool is_new(int pin) const { return pin >= pin_count; }
+  const EditPin& edit_pin(int pin) const { return edit.pins[pin - pin_count]; }
+  Point point(int pin) const { return is_new(pin) ? edit_pin(pin).at : design.pin_point(pin); }
+  int net_of(int pin) const {
+    if (is_new(pin)) return new_pin_net[pin - pin_count];
+    auto found = pin_net.find(pin);
+    return found == pin_net.end() ? data.pins[pin].net : found->second;
+  }
+  bool is_port(int pin) const { return !is_new(pin) && data.pins[pin].cell < 0; }
+  int edit_cell(int pin) const {
+    if (is_new(pin)) return edit_pin(pin).cell;
+    int cell = data.pins[pin].cell;
+    if (cell < 0) return -1;
+    auto found = edit_cell_of.find(cell);
+    return found == edit_cell_of.end() ? -1 : found->second;
+  }
+  const std::string& master(int pin) const {
+    if (is_new(pin)) return edit.cells[edit_pin(pin).cell].master;
+    return data.cells[data.pins[pin].cell].master;
+  }
+  const std::string& port(int pin) const { return is_new(pin) ? edit_pin(pin).port : data.pins[pin].port; }
+  bool drives(int pin) const {
+    if (is_new(pin)) return edit_pin(pin).direction == Direction::kOutput;
+    return data.pins[pin].drives();
+  }
+  std::vector<int> cell_pins(int pin) const {
+    if (is_new(pin)) return edit.cells[edit_pin(pin).cell].pins;
+    return data.cells[data.pins[pin].cell].pins;
+  }
+  int sibling(int pin, const std::string& name) const {
+    for (int other : cell_pins(pin))
+      if (port(other) == name) return other;
+    return -1;
+  }
+  double pin_cap(int corner, int pin) const {
+    if (is_port(pin)) return 0;
+    const LibCell* cell = design.lib_cell(corner, master(pin));
+    const LibPin* lib = cell ? cell->pin(port(pin)) : nullptr;
+    return lib ? std::max(lib->rise_cap(), lib->fall_cap()) : 0;
+  }
+
+  // NETS
+  std::vector<int> net_pins(int id) const {
+    if (id < 0) return {};
+    int index = edit_index_of_net(id);
+    if (index >= 0) return edit.nets[index].pins;
+    return data.nets[id].pins;
+  }
+  int driver(int id) const {
+    if (id < 0) return -1;
+    int index = edit_index_of_net(id);
+    if (index < 0) return data.nets[id].driver;
+    for (int pin : edit.nets[index].pins)
+      if (drives(pin)) return pin;
+    return -1;
+  }
+  bool tied(int id) const {
+    int pin = driver(id);
+    if (pin < 0 || is_port(pin)) return false;
+    return design.master(master(pin)).tie;
+  }
+  double load(int corner, int id) const {
+    int index = edit_index_of_net(id);
+    if (index < 0) return model.reference_load_[corner][id];
+    const EditNet& net = edit.nets[index];
+    double cap = model.fits_[corner].capacitance;
+    if (net.existing < 0) {
+      double load = cap * steiner_new[index];
+      for (int pin : net.pins)
+        if (!drives(pin)) load += pin_cap(corner, pin);
+      return load;
+    }
+    double load = model.reference_load_[corner][net.existing] + cap * (steiner_new[index] - steiner_old[index]);
+    for (int pin : data.nets[net.existing].pins)
+      if (!drives(pin)) load -= design.pin_cap(corner, pin);
+    for (int pin : net.pins)
+      if (!drives(pin)) load += pin_cap(corner, pin);
+    return std::max(load, 0.0);
+  }
+  double wire_cap_change(int corner, int index) const {
+    return model.fits_[corner].capacitance * (steiner_new[index] - steiner_old[index]);
+  }
+
+  // Elmore delay of one driver-to-sink segment; side branches are left out.
+  double segment(int corner, const Point& from, const Point& to, double sink_cap) const {
+    double length = manhattan(from, to);
+    const WireFit& fit = model.fits_[corner];
+    return fit.resistance * length * (fit.capacitance * length / 2 + sink_cap);
+  }
+
+  int level(int pin) {
+    if (!is_new(pin)) return model.level_[pin];
+    int& value = pin_level[pin - pin_count];
+    if (value >= 0) return value;
+    value = 0;
+    if (drives(pin)) {
+      for (int other : cell_pins(pin))
+        if (!drives(other)) value = std::max(value, level(other) + 1);
+    } else {
+      int source = driver(net_of(pin));
+      if (source >= 0 && source != pin) value = level(source) + 1;
+    }
+    return value;
+  }
+
+  std::vector<int> fanout(int pin, int corner) const {
+    std::vector<int> result;
+    if (drives(pin)) {
+      for (int other : net_pins(net_of(pin)))
+        if (other != pin && !drives(other)) result.push_back(other);
+    } else if (!is_port(pin)) {
+      const auto& arcs = arc_library().get(design, master(pin), corner);
+      for (const auto& arc : arcs)
+        if (arc.from == port(pin)) {
+          int to = sibling(pin, arc.to);
+          if (to >= 0 && std::find(result.begin(), result.end(), to) == result.end()) result.push_back(to);
+        }
+    }
+    return result;
+  }
+};
+
+namespace {
+
+struct Entry {
+  int group;
+  uint8_t rise, late;
+  double arrival, slew, margin;
+};
+
+}  // namespace
+
+Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
+  const ExportData& data = design_.data;
+  Overlay overlay(*this, edit);
+  Judgement judgement;
+  for (size_t k = 0; k < edit.nets.size(); ++k) judgement.wire_length += overlay.steiner_new[k];
+
+  size_t scenario_count = data.scenarios.size();
+  std::vector<Judgement> partial(scenario_count);
+  std::vector<std::exception_ptr> failures(scenario_count);
+
+  // Levels of edit pins are computed before the threads share the overlay.
+  for (size_t p = 0; p < edit.pins.size(); ++p) overlay.level(overlay.pin_count + static_cast<int>(p));
+
+  auto run = [&](size_t s) {
+    try {
+      const Scenario& scenario = data.scenarios[s];
+      int corner = scenario_corner_[s];
+      Judgement& result = partial[s];
+      result.scenarios.resize(1);
+      ScenarioSummary& summary = result.scenarios[0];
+      summary = reference_summary_[s];
+
+      std::vector<TimingGroup> groups = scenario.groups;
+      auto group_for = [&](const std::string& clock, char edge, const std::string& exception) {
+        for (size_t g = 0; g < groups.size(); ++g)
+          if (groups[g].clock == clock && groups[g].edge == edge && groups[g].exception == exception)
+            return static_cast<int>(g);
+        groups.push_back(TimingGroup{clock, edge, exception});
+        return static_cast<int>(groups.size()) - 1;
+      };
+
+      auto reference_entries = [&](int pin) {
+        std::vector<Entry> entries;
+        if (overlay.is_new(pin)) return entries;
+        for (int t = scenario.timing_first[pin]; t < scenario.timing_first[pin + 1]; ++t) {
+          const PinTiming& row = scenario.timing[t];
+          entries.push_back(Entry{row.group, row.rise, row.late, row.arrival, row.slew, 0});
+        }
+        return entries;
+      };
+      auto reference_row = [&](int pin, int group, int rise, int late) -> const PinTiming* {
+        if (overlay.is_new(pin)) return nullptr;
+        for (int t = scenario.timing_first[pin]; t < scenario.timing_first[pin + 1]; ++t) {
+          const PinTiming& row = scenario.timing[t];
+          if (row.group == group && row.rise == rise && row.late == late) return &row;
+        }
+        return nullptr;
+      };
+
+      std::unordered_map<int, std::vector<Entry>> value;
+      auto current = [&](int pin) -> std::vector<Entry> {
+        auto found = value.find(pin);
+        if (found != value.end()) return found->second;
+        return reference_entries(pin);
+      };
+
+      // Cells modeled absolutely: used spares and new cells.
+      auto absolute = [&](int pin) { return overlay.edit_cell(pin) >= 0; };
+
+      // SINK PINS
+      auto evaluate_sink = [&](int pin) {
+        std::vector<Entry> result_entries;
+        int net = overlay.net_of(pin);
+        int source = overlay.driver(net);
+        if (net < 0 || source < 0 || overlay.tied(net)) return result_entries;
+        int index = overlay.edit_index_of_net(net);
+        bool changed = index >= 0;
+        bool kept = !overlay.is_new(pin) && !overlay.is_new(source) && data.pins[pin].net == net &&
+                    net < overlay.net_count && data.nets[net].driver == source;
+        double sink_cap = overlay.pin_cap(corner, pin);
+        double model_new = overlay.segment(corner, overlay.point(source), overlay.point(pin), sink_cap);
+        double model_old = kept ? overlay.segment(corner, design_.pin_point(source), design_.pin_point(pin), sink_cap) : 0;
+        for (const Entry& from : current(source)) {
+          double derate = from.late ? data.net_derate_late : data.net_derate_early;
+          Entry entry = from;
+          const PinTiming* sink_ref = kept ? reference_row(pin, from.group, from.rise, from.late) : nullptr;
+          const PinTiming* source_ref = kept ? reference_row(source, from.group, from.rise, from.late) : nullptr;
+          if (sink_ref && source_ref) {
+            double wire = sink_ref->arrival - source_ref->arrival;
+            double slew_offset = sink_ref->slew - source_ref->slew;
+            double change = changed ? (model_new - model_old) * derate : 0;
+            entry.arrival = from.arrival + wire + change;
+            entry.slew = std::max(0.0, from.slew + slew_offset + kSlewPerElmore * change);
+            if (std::fabs(change) >= kDelayEpsilon) entry.margin += kChangedWireShare * std::fabs(change) + kChangedWireFloor;
+          } else {
+            double wire = model_new * derate;
+            entry.arrival = from.arrival + wire;
+            entry.slew = std::sqrt(from.slew * from.slew + std::pow(kSlewPerElmore * wire, 2));
+            entry.margin += kNewWireShare * wire + kNewWireFloor;
+          }
+          result_entries.push_back(entry);
+        }
+        return result_entries;
+      };
+
+      // DRIVER PINS
+      auto evaluate_output = [&](int pin) {
+        std::vector<Entry> result_entries;
+        if (overlay.is_port(pin)) return reference_entries(pin);
+        const auto& arcs = arc_library().get(design_, overlay.master(pin), corner);
+        int net = overlay.net_of(pin);
+        double load_new = net >= 0 ? overlay.load(corner, net) : 0;
+        double load_ref = (!overlay.is_new(pin) && data.pins[pin].net >= 0)
+                              ? reference_load_[corner][data.pins[pin].net]
+                              : load_new;
+        bool is_absolute = absolute(pin);
+
+        struct Contribution {
+          int group;
+          uint8_t rise, late;
+          double arrival, slew, bound, in_margin;
+          bool referenced;
+          double reference_arrival, reference_slew;  // this arc at the reference point
+        };
+        std::vector<Contribution> contributions;
+        for (const Arc& arc : arcs) {
+          if (arc.to != overlay.port(pin)) continue;
+          int input = overlay.sibling(pin, arc.from);
+          if (input < 0) continue;
+          for (const Entry& in : current(input)) {
+            if (arc.edge == ArcEdge::kRising && !in.rise) continue;
+            if (arc.edge == ArcEdge::kFalling && in.rise) continue;
+            int group = in.group;
+            if (arc.edge != ArcEdge::kNone && group < static_cast<int>(groups.size()) &&
+                groups[group].exception != "-")
+              group = group_for(groups[group].clock, groups[group].edge, "-");
+            const PinTiming* in_ref = (!is_absolute && arc.edge == ArcEdge::kNone)
+                                          ? reference_row(input, in.group, in.rise, in.late)
+                                          : (!is_absolute ? reference_row(input, in.group, in.rise, in.late) : nullptr);
+            for (int out_rise = 0; out_rise < 2; ++out_rise) {
+              if (arc.edge == ArcEdge::kNone) {
+                if (arc.sense == Sense::kPositive && out_rise != in.rise) continue;
+                if (arc.sense == Sense::kNegative && out_rise == in.rise) continue;
+              }
+              const LookupTable& delay_table = out_rise ? arc.table->cell_rise : arc.table->cell_fall;
+              const LookupTable& slew_table = out_rise ? arc.table->rise_transition : arc.table->fall_transition;
+              if (delay_table.empty()) continue;
+              double derate = in.late ? data.cell_derate_late : data.cell_derate_early;
+              double delay = table_lookup(delay_table, in.slew, load_new) * derate;
+              double slew = table_lookup(slew_table, in.slew, load_new);
+              Contribution item{group, static_cast<uint8_t>(out_rise), in.late, in.arrival + delay, slew, 0,
+                                in.margin, false, 0, 0};
+              if (in_ref) {
+                double reference_delay = table_lookup(delay_table, in_ref->slew, load_ref) * derate;
+                item.referenced = true;
+                item.reference_arrival = in_ref->arrival + reference_delay;
+                item.reference_slew = table_lookup(slew_table, in_ref->slew, load_ref);
+                double change = delay - reference_delay;
+                item.bound = std::fabs(change) >= kDelayEpsilon ? kChangedCellShare * std::fabs(change) + kChangedCellFloor : 0;
+              } else {
+                item.bound = kNewCellShare * delay + kNewCellFloor;
+              }
+              contributions.push_back(item);
+            }
+          }
+        }
+
+        // One output entry per group, transition and analysis.
+        std::map<std::tuple<int, int, int>, std::vector<const Contribution*>> keyed;
+        for (const auto& item : contributions) keyed[{item.group, item.rise, item.late}].push_back(&item);
+        for (const auto& [key, items] : keyed) {
+          auto [group, rise, late] = key;
+          const PinTiming* out_ref = is_absolute ? nullptr : reference_row(pin, group, rise, late);
+          bool differential = out_ref != nullptr;
+          double offset = 0;
+          if (differential) {
+            // The timer's own arrival anchors the model: the offset carries
+            // whatever the lookup misses at the reference point.
+            double anchor = late ? -1e30 : 1e30;
+            bool any = false;
+            for (const Contribution* item : items)
+              if (item->referenced) {
+                anchor = late ? std::max(anchor, item->reference_arrival) : std::min(anchor, item->reference_arrival);
+                any = true;
+              }
+            if (any) offset = out_ref->arrival - anchor;
+            else differential = false;
+          }
+          Entry entry{group, static_cast<uint8_t>(rise), static_cast<uint8_t>(late), late ? -1e30 : 1e30, 0, 0};
+          double bound_edge = late ? -1e30 : 1e30;
+          const Contribution* critical = nullptr;
+          for (const Contribution* item : items) {
+            double arrival = item->arrival + (differential && item->referenced ? offset : 0);
+            if (late ? arrival > entry.arrival : arrival < entry.arrival) {
+              entry.arrival = arrival;
+              critical = item;
+            }
+            double edge = late ? arrival + item->in_margin + item->bound : arrival - item->in_margin - item->bound;
+            bound_edge = late ? std::max(bound_edge, edge) : std::min(bound_edge, edge);
+          }
+          if (!critical) continue;
+          entry.margin = late ? bound_edge - entry.arrival : entry.arrival - bound_edge;
+          if (differential && critical->referenced) entry.slew = std::max(0.0, out_ref->slew + critical->slew - critical->reference_slew);
+          else entry.slew = critical->slew;
+          result_entries.push_back(entry);
+        }
+        return result_entries;
+      };
+
+      // PROPAGATION
+      using Item = std::pair<int, int>;  // level, pin
+      std::priority_queue<Item, std::vector<Item>, std::greater<Item>> queue;
+      std::unordered_set<int> queued;
+      auto push = [&](int pin) {
+        if (queued.insert(pin).second) queue.emplace(overlay.level(pin), pin);
+      };
+      for (const auto& net : edit.nets)
+        for (int pin : net.pins) push(pin);
+      for (const auto& cell : edit.cells)
+        for (int pin : cell.pins)
+          if (overlay.drives(pin)) push(pin);
+      // Pins that left a changed net lose their arrivals.
+      for (const auto& [pin, net] : overlay.pin_net)
+        if (net < 0) push(pin);
+
+      auto same = [](const std::vector<Entry>& a, const std::vector<Entry>& b) {
+        if (a.size() != b.size()) return false;
+        for (const Entry& x : a) {
+          bool found = false;
+          for (const Entry& y : b)
+            if (x.group == y.group && x.rise == y.rise && x.late == y.late) {
+              found = std::fabs(x.arrival - y.arrival) < kArrivalEpsilon && std::fabs(x.slew - y.slew) < kDelayEpsilon &&
+                      std::fabs(x.margin - y.margin) < kArrivalEpsilon;
+              break;
+            }
+          if (!found) return false;
+        }
+        return true;
+      };
+
+      size_t evaluations = 0;
+      while (!queue.empty()) {
+        int pin = queue.top().second;
+        queue.pop();
+        queued.erase(pin);
+        ++evaluations;
+        if (overlay.is_port(pin) && overlay.drives(pin)) continue;
+        std::vector<Entry> entries = overlay.drives(pin) ? evaluate_output(pin) : evaluate_sink(pin);
+        if (same(entries, current(pin)) && value.count(pin)) continue;
+        bool unchanged = same(entries, current(pin));
+        value[pin] = std::move(entries);
+        if (unchanged && !overlay.is_new(pin)) continue;
+        for (int next : overlay.fanout(pin, corner)) push(next);
+      }
+
+      // ENDPOINTS
+      const Scenario& reference = scenario;
+      auto required_change = [&](int pin, const Entry& entry, bool late, double& bound) {
+        bound = 0;
+        if (overlay.is_port(pin)) return 0.0;
+        const PinTiming* ref = reference_row(pin, entry.group, entry.rise, entry.late);
+        if (!ref) return 0.0;
+        double change = 0;
+        for (const ConstraintArc& arc : arc_library().checks(design_, overlay.master(pin), corner)) {
+          if (arc.pin != overlay.port(pin) || arc.setup != late) continue;
+          int clock = overlay.sibling(pin, arc.related);
+          double clock_slew = 0;
+          for (const Entry& clock_entry : current(clock >= 0 ? clock : pin))
+            if (clock_entry.rise == (arc.rising_clock ? 1 : 0)) clock_slew = clock_entry.slew;
+          const LookupTable& table = entry.rise ? arc.table->rise_constraint : arc.table->fall_constraint;
+          double now = constraint_lookup(table, entry.slew, clock_slew);
+          double before = constraint_lookup(table, ref->slew, clock_slew);
+          change = late ? -(now - before) : (now - before);
+        }
+        if (std::fabs(change) >= kDelayEpsilon) bound = kChangedCellShare * std::fabs(change) + kChangedCellFloor;
+        return change;
+      };
+
+      std::unordered_map<int, double> touched_worst[2];
+      auto record = [&](EndpointResult endpoint, int kind) {
+        endpoint.scenario = static_cast<int>(s);
+        double judged = endpoint.is_new ? endpoint.predicted - endpoint.margin
+                                        : endpoint.reference + endpoint.delta - endpoint.margin;
+        if (endpoint.is_new) endpoint.feasible = judged >= 0;
+        else if (endpoint.reference >= 0) endpoint.feasible = judged >= 0;
+        else endpoint.feasible = endpoint.delta - endpoint.margin >= 0;
+        auto found = touched_worst[kind].find(endpoint.pin);
+        if (found == touched_worst[kind].end()) touched_worst[kind][endpoint.pin] = judged;
+        else found->second = std::min(found->second, judged);
+        result.worst_slack = std::min(result.worst_slack, judged);
+        if (endpoint.is_new) result.slack_loss += std::max(0.0, -judged);
+        else result.slack_loss += std::max(0.0, -(endpoint.delta - endpoint.margin));
+        if (!endpoint.feasible) {
+          result.feasible = false;
+          result.violations.push_back(reference.mode + " " + reference.corner + " " + check_name(endpoint.check) + " " +
+                                      endpoint.name + (endpoint.is_new ? " (new)" : "") + ": predicted " +
+                                      format_double(endpoint.predicted, 4) + " margin " +
+                                      format_double(endpoint.margin, 4));
+        }
+        result.endpoints.push_back(std::move(endpoint));
+      };
+
+      auto pin_name = [&](int pin) {
+        if (!overlay.is_new(pin)) return data.pins[pin].name;
+        const EditCell& cell = edit.cells[overlay.edit_pin(pin).cell];
+        return cell.master + "@" + format_double(cell.at.x, 2) + "," + format_double(cell.at.y, 2) + "/" +
+               overlay.edit_pin(pin).port;
+      };
+
+      for (const auto& [pin, entries] : value) {
+        if (overlay.is_new(pin)) continue;
+        int first = reference.check_first[pin], last = reference.check_first[pin + 1];
+        if (first == last) continue;
+        std::set<std::tuple<int, int, int>> seen;
+        for (int r = first; r < last; ++r) {
+          const EndpointCheck& row = reference.checks[r];
+          bool late = endpoint_late_[s][r];
+          seen.insert({row.group, row.rise, late});
+          const PinTiming* ref = reference_row(pin, row.group, row.rise, late);
+          const Entry* now = nullptr;
+          for (const Entry& entry : entries)
+            if (entry.group == row.group && entry.rise == row.rise && entry.late == late) now = &entry;
+          if (!now || !ref) continue;  // the path is gone, so the check no longer applies
+          double required_bound = 0;
+          double required_shift = required_change(pin, *now, late, required_bound);
+          double arrival_change = now->arrival - ref->arrival;
+          double delta = late ? required_shift - arrival_change : arrival_change - required_shift;
+          double margin = now->margin + required_bound;
+          if (std::fabs(delta) < kArrivalEpsilon && margin < kArrivalEpsilon) continue;
+          EndpointResult endpoint;
+          endpoint.pin = pin;
+          endpoint.name = data.pins[pin].name;
+          endpoint.check = row.check;
+          endpoint.late = late;
+          endpoint.group = group_label(static_cast<int>(s), row.group);
+          endpoint.reference = row.slack;
+          endpoint.delta = delta;
+          endpoint.margin = margin;
+          endpoint.predicted = row.slack + delta;
+          record(endpoint, late ? 0 : 1);
+        }
+        // A group that reaches a checked pin for the first time is judged as
+        // a new endpoint against the same pin's required time for that clock.
+        for (const Entry& entry : entries) {
+          if (seen.count({entry.group, entry.rise, entry.late})) continue;
+          const EndpointCheck* base = nullptr;
+          for (int r = first; r < last; ++r) {
+            const EndpointCheck& row = reference.checks[r];
+            if (endpoint_late_[s][r] != entry.late || row.rise != entry.rise) continue;
+            if (entry.group < static_cast<int>(groups.size()) && row.group < static_cast<int>(groups.size()) &&
+                groups[row.group].clock == groups[entry.group].clock && groups[row.group].edge == groups[entry.group].edge)
+              base = &row;
+          }
+          EndpointResult endpoint;
+          endpoint.pin = pin;
+          endpoint.name = data.pins[pin].name;
+          endpoint.late = entry.late;
+          endpoint.group = entry.group < static_cast<int>(scenario.groups.size())
+                               ? group_label(static_cast<int>(s), entry.group)
+                               : groups[entry.group].clock + ":" + groups[entry.group].edge;
+          endpoint.is_new = true;
+          endpoint.margin = entry.margin;
+          if (!base) {
+            endpoint.check = entry.late ? Check::kSetup : Check::kHold;
+            endpoint.predicted = -1e9;
+            endpoint.feasible = false;
+            record(endpoint, entry.late ? 0 : 1);
+            result.violations.back() += " (no required time for its launching clock)";
+            continue;
+          }
+          endpoint.check = base->check;
+          endpoint.predicted = entry.late ? base->required - entry.arrival : entry.arrival - base->required;
+          record(endpoint, entry.late ? 0 : 1);
+        }
+      }
+
+      // New endpoints on used spare flip-flops take the capture side of a
+      // current register with the same clock function.
+      for (const EditRegister& reg : edit.registers) {
+        const EditCell& cell = edit.cells[reg.cell];
+        for (int pin : cell.pins) {
+          if (overlay.drives(pin)) continue;
+          const LibCell* lib = design_.lib_cell(corner, cell.master);
+          const LibPin* lib_pin = lib ? lib->pin(overlay.port(pin)) : nullptr;
+          if (!lib_pin || lib_pin->clock) continue;
+          auto found = value.find(pin);
+          if (found == value.end() || found->second.empty()) continue;
+          int sibling_register = reg.sibling_pin;
+          for (const Entry& entry : found->second) {
+            EndpointResult endpoint;
+            endpoint.pin = pin;
+            endpoint.name = data.pins[pin].name;
+            endpoint.late = entry.late;
+            endpoint.is_new = true;
+            endpoint.margin = entry.margin;
+            endpoint.group = group_label(static_cast<int>(s), entry.group);
+            const EndpointCheck* base = nullptr;
+            int base_pin = -1;
+            bool same_port = sibling_register >= 0 && data.pins[sibling_register].port == overlay.port(pin);
+            // The sibling's own data pin first, then any check of that
+            // register on the same kind of pin.
+            std::vector<int> candidates;
+            if (sibling_register >= 0) {
+              int sibling_cell = data.pins[sibling_register].cell;
+              for (int other : data.cells[sibling_cell].pins)
+                if (data.pins[other].port == overlay.port(pin)) candidates.push_back(other);
+              if (same_port) candidates.push_back(sibling_register);
+            }
+            for (int candidate : candidates) {
+              for (int r = reference.check_first[candidate]; r < reference.check_first[candidate + 1] && !base; ++r) {
+                const EndpointCheck& row = reference.checks[r];
+                if (row.group == entry.group && row.rise == entry.rise && endpoint_late_[s][r] == entry.late) {
+                  base = &row;
+                  base_pin = candidate;
+                }
+              }
+              if (base) break;
+            }
+            if (!base) {
+              endpoint.check = entry.late ? Check::kSetup : Check::kHold;
+              endpoint.predicted = -1e9;
+              endpoint.feasible = false;
+              record(endpoint, entry.late ? 0 : 1);
+              result.violations.back() += " (no capture reference for its launching clock)";
+              continue;
+            }
+            // Clock arrival difference between the spare and the sibling.
+            auto clock_arrival = [&](int data_pin) {
+              int cell_pin = -1;
+              const LibCell* owner = design_.lib_cell(corner, overlay.master(data_pin));
+              if (owner)
+                for (const auto& candidate : owner->pins)
+                  if (candidate.clock) cell_pin = overlay.sibling(data_pin, candidate.name);
+              double arrival = 0;
+              if (cell_pin >= 0)
+                for (const Entry& clock_entry : current(cell_pin))
+                  if (clock_entry.rise && clock_entry.late == (entry.late ? 0 : 1)) arrival = clock_entry.arrival;
+              return arrival;
+            };
+            double skew = clock_arrival(pin) - clock_arrival(base_pin);
+            double required = base->required + skew;
+            endpoint.check = base->check;
+            endpoint.predicted = entry.late ? required - entry.arrival : entry.arrival - required;
+            // The capture side is the sibling's, moved by the clock skew, so
+            // a bound as for a changed cell covers the difference in setup.
+            endpoint.margin += kChangedCellFloor;
+            record(endpoint, entry.late ? 0 : 1);
+          }
+        }
+      }
+
+      // BLOCK
+      for (int kind = 0; kind < 2; ++kind) {
+        double wns = summary.reference_wns[kind], tns = summary.reference_tns[kind];
+        double worst = summary.worst_reference[kind];
+        for (const auto& [pin, judged] : touched_worst[kind]) {
+          double before = 1e30;
+          if (!overlay.is_new(pin))
+            for (int r = reference.check_first[pin]; r < reference.check_first[pin + 1]; ++r)
+              if ((endpoint_late_[s][r] ? 0 : 1) == kind) before = std::min(before, static_cast<double>(reference.checks[r].slack));
+          double after = std::min(before, judged);
+          // Rows the edit did not touch keep their reference slack.
+          if (before < 1e29) tns -= std::min(0.0, before);
+          tns += std::min(0.0, after);
+          wns = std::min(wns, std::min(0.0, after));
+          worst = std::min(worst, after);
+        }
+        summary.wns[kind] = wns;
+        summary.tns[kind] = tns;
+        summary.worst_predicted[kind] = worst;
+        if (wns < summary.reference_wns[kind] - 1e-9 || tns < summary.reference_tns[kind] - 1e-9) {
+          result.feasible = false;
+          result.violations.push_back(reference.mode + " " + reference.corner + (kind == 0 ? " setup" : " hold") +
+                                      ": WNS or TNS worse than the reference");
+        }
+      }
+
+      // ELECTRICAL LIMITS
+      for (size_t k = 0; k < edit.nets.size(); ++k) {
+        const EditNet& net = edit.nets[k];
+        int id = overlay.net_id(static_cast<int>(k));
+        int source = overlay.driver(id);
+        if (source < 0 || overlay.is_port(source)) continue;
+        bool grew = net.existing < 0;
+        if (!grew) {
+          for (int pin : net.pins)
+            if (overlay.is_new(pin) || data.pins[pin].net != net.existing) grew = true;
+        }
+        if (!grew) continue;
+        const std::string& master = overlay.master(source);
+        const std::string& port = overlay.port(source);
+        int sinks = 0;
+        for (int pin : net.pins)
+          if (!overlay.drives(pin)) ++sinks;
+        double fanout = fanout_limit(static_cast<int>(s), master, port);
+        if (!std::isnan(fanout) && sinks > fanout) {
+          result.electrical = false;
+          result.violations.push_back(reference.corner + " fanout " + std::to_string(sinks) + " over " +
+                                      format_double(fanout, 0) + " on net " + net.name);
+        }
+        const Library* library = design_.library(corner, master);
+        const LibCell* lib = design_.lib_cell(corner, master);
+        const LibPin* lib_pin = lib ? lib->pin(port) : nullptr;
+        double max_cap = lib_pin && !std::isnan(lib_pin->max_capacitance) ? lib_pin->max_capacitance
+                         : library ? library->default_max_capacitance
+                                   : NAN;
+        if (!std::isnan(limits_[s].max_capacitance))
+          max_cap = std::isnan(max_cap) ? limits_[s].max_capacitance : std::min(max_cap, limits_[s].max_capacitance);
+        double load = overlay.load(corner, id);
+        double cap_bound = kNewWireShare * std::fabs(net.existing < 0 ? fits_[corner].capacitance * overlay.steiner_new[k]
+                                                                        : overlay.wire_cap_change(corner, static_cast<int>(k)));
+        if (!std::isnan(max_cap) && load + cap_bound > max_cap) {
+          result.electrical = false;
+          result.violations.push_back(reference.corner + " capacitance " + format_double(load, 4) + " over " +
+                                      format_double(max_cap, 4) + " on net " + net.name);
+        }
+        for (int pin : net.pins) {
+          auto found = value.find(pin);
+          if (found == value.end()) continue;
+          double slew = 0;
+          for (const Entry& entry : found->second)
+            if (entry.late) slew = std::max(slew, entry.slew);
+          double max_transition = NAN;
+          const LibCell* owner = overlay.is_port(pin) ? nullptr : design_.lib_cell(corner, overlay.master(pin));
+          const LibPin* owner_pin = owner ? owner->pin(overlay.port(pin)) : nullptr;
+          if (owner_pin && !std::isnan(owner_pin->max_transition)) max_transition = owner_pin->max_transition;
+          else if (library) max_transition = library->default_max_transition;
+          if (!std::isnan(limits_[s].max_transition))
+            max_transition = std::isnan(max_transition) ? limits_[s].max_transition
+                                                        : std::min(max_transition, limits_[s].max_transition);
+          double bound = kNewCellShare * slew + kNewCellFloor;
+          if (!std::isnan(max_transition) && slew + bound > max_transition) {
+            result.electrical = false;
+            result.violations.push_back(reference.corner + " transition " + format_double(slew, 4) + " over " +
+                                        format_double(max_transition, 4) + " at " + pin_name(pin));
+          }
+        }
+      }
+      if (!result.electrical) result.feasible = false;
+      (void)evaluations;
+    } catch (...) {
+      failures[s] = std::current_exception();
+    }
+  };
+
+  std::vector<std::thread> workers;
+  for (size_t s = 0; s < scenario_count; ++s) workers.emplace_back(run, s);
+  for (auto& worker : workers) worker.join();
+  for (auto& failure : failures)
+    if (failure) std::rethrow_exception(failure);
+
+  for (auto& part : partial) {
+    judgement.feasible = judgement.feasible && part.feasible;
+    judgement.electrical = judgement.electrical && part.electrical;
+    judgement.violations.insert(judgement.violations.end(), part.violations.begin(), part.violations.end());
+    judgement.slack_loss += part.slack_loss;
+    judgement.worst_slack = std::min(judgement.worst_slack, part.worst_slack);
+    judgement.scenarios.push_back(part.scenarios[0]);
+    if (keep_endpoints)
+      judgement.endpoints.insert(judgement.endpoints.end(), part.endpoints.begin(), part.endpoints.end());
+  }
+  return judgement;
+}
+
+}  // namespace pk::physical
