@@ -1,0 +1,396 @@
+namespace eval baseline {
+  variable Loosened {}
+  variable NewRegisters {}
+}
+
+proc baseline::unmapped {point reason detail} {
+  lappend ::baseline::Unmapped [list $point $reason $detail]
+}
+
+# Signal of revised net RNET for a consumer at POINT: a tie net, the
+# nearest copy of its start net, or the net of a patch cell.
+proc baseline::target_net {rnet point} {
+  variable Image
+  variable NewNet
+  if {$rnet eq "1'b0"} { return [tie_net 0 $point] }
+  if {$rnet eq "1'b1"} { return [tie_net 1 $point] }
+  if {[info exists Image($rnet)]} {
+    set net [database_net $Image($rnet)]
+    if {$net eq ""} { return "" }
+    return [copy_near $net $point]
+  }
+  if {[info exists NewNet($rnet)]} { return $NewNet($rnet) }
+  return ""
+}
+
+# Where the signal of RNET comes from in the database, if known yet.
+proc baseline::source_point {rnet} {
+  variable Image
+  variable NewNet
+  if {[string match "1'b*" $rnet]} { return "" }
+  if {[info exists Image($rnet)]} {
+    set net [database_net $Image($rnet)]
+    if {$net ne ""} { return [net_point $net] }
+    return ""
+  }
+  if {[info exists NewNet($rnet)]} { return [net_point $NewNet($rnet)] }
+  return ""
+}
+
+# Database points of the paired registers, macros and ports that read RNET.
+proc baseline::load_points {rnet} {
+  variable Loads
+  variable Partner
+  variable DInst
+  set points {}
+  if {![info exists Loads(R,$rnet)]} { return $points }
+  foreach load $Loads(R,$rnet) {
+    lassign $load inst pin
+    if {$inst eq "port"} {
+      set bterm [[block] findBTerm $pin]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend points [net_point [$bterm getNet]] }
+    } elseif {[info exists Partner(R,$inst)] && [info exists DInst($Partner(R,$inst))]} {
+      lappend points [inst_point $DInst($Partner(R,$inst))]
+    }
+  }
+  return $points
+}
+
+proc baseline::output_net {inst pin rnet} {
+  variable NewNet
+  set iterm [$inst findITerm $pin]
+  set net [$iterm getNet]
+  if {$net ne "NULL" && [load_count $net] == 0 && [llength [$net getBTerms]] == 0} {
+    set NewNet($rnet) $net
+    return
+  }
+  if {$net ne "NULL"} { do_disconnect $inst $pin 0 }
+  set net [do_create_net]
+  do_connect $inst $pin $net
+  set NewNet($rnet) $net
+}
+
+proc baseline::connect_inputs {rinst inst pins} {
+  variable Master
+  variable Lib
+  set master $Master(R,$rinst)
+  set point [inst_point $inst]
+  foreach {pin rnet} [input_roots R $rinst] {
+    if {$pin in $Lib(clocks,$master)} continue
+    set dpin [dict get $pins $pin]
+    set current [[$inst findITerm $dpin] getNet]
+    if {[string match "1'b*" $rnet] && $current ne "NULL" && [tie_value $current] eq [string index $rnet end]} continue
+    set net [target_net $rnet $point]
+    if {$net eq ""} {
+      unmapped $rinst/$pin [reason_for $rnet] "no net for $rnet"
+      continue
+    }
+    connect_input $inst $dpin $net
+  }
+}
+
+proc baseline::reason_for {rnet} {
+  variable Image
+  if {[info exists Image($rnet)]} {
+    set net [database_net $Image($rnet)]
+    if {$net eq ""} { return UNSUPPORTED }
+    foreach copy [copies $net] {
+      if {[is_clock $copy]} { return CLOCK_NET }
+      if {[$copy isDoNotTouch]} { return DONT_TOUCH }
+    }
+    return ELECTRICAL
+  }
+  return NO_SITE
+}
+
+# ADDED STATE
+
+proc baseline::map_register {rinst} {
+  variable Master
+  variable Lib
+  variable Image
+  variable Cell
+  variable Spares
+  variable Placed
+  variable NewRegisters
+  set master $Master(R,$rinst)
+  set clock ""
+  foreach pin $Lib(clocks,$master) {
+    set rnet [root R [pin_net R $rinst $pin]]
+    if {![info exists Image($rnet)] || [database_net $Image($rnet)] eq ""} {
+      unmapped $rinst GATED_CLOCK "clock $rnet has no start net"
+      return
+    }
+    set clock [clock_source [database_net $Image($rnet)]]
+  }
+  set points {}
+  foreach {pin rnet} [input_roots R $rinst] {
+    if {$pin ni $Lib(clocks,$master)} { lappend points [source_point $rnet] }
+  }
+  foreach pin $Lib(outputs,$master) {
+    set net [pin_net R $rinst $pin]
+    if {$net ne ""} { lappend points {*}[load_points $net] }
+  }
+  set point [centroid $points]
+  set found [nearest_spare $master $point "" $clock]
+  if {$found eq ""} {
+    unmapped $rinst NO_SPARE_FLOP "no free spare of $master on [lindex $clock 0]"
+    return
+  }
+  lassign $found index map d
+  lassign [lindex $Spares $index] name smaster spoint
+  set inst $::baseline::DInst($name)
+  do_use_spare $inst
+  lappend Placed [list "register $rinst" $master spare $name $smaster $spoint [format %.1f $d]]
+  set pins {}
+  foreach pin [concat $Lib(inputs,$master) $Lib(outputs,$master)] { lappend pins $pin $pin }
+  set Cell($rinst) [list $inst $pins]
+  foreach pin $Lib(outputs,$master) {
+    set net [pin_net R $rinst $pin]
+    if {$net ne ""} { output_net $inst $pin $net }
+  }
+  lappend NewRegisters $rinst
+}
+
+# PATCH GATES
+
+proc baseline::map_gate {rinst} {
+  variable Master
+  variable Lib
+  variable Cell
+  set master $Master(R,$rinst)
+  set output_pin [lindex $Lib(outputs,$master) 0]
+  set output [pin_net R $rinst $output_pin]
+  set points {}
+  foreach {pin rnet} [input_roots R $rinst] { lappend points [source_point $rnet] }
+  lappend points {*}[load_points $output]
+  set cell [place_cell $master [centroid $points] "gate $rinst"]
+  if {$cell eq ""} {
+    unmapped $rinst NO_SITE "no spare of $master and no free site"
+    return
+  }
+  lassign $cell inst pins
+  set Cell($rinst) $cell
+  connect_inputs $rinst $inst $pins
+  output_net $inst [dict get $pins $output_pin] $output
+}
+
+# SINKS
+
+proc baseline::rewire {inst pin rnet what} {
+  set iterm [$inst findITerm $pin]
+  set current [$iterm getNet]
+  set blocked [check_touch $inst $current $what]
+  if {$blocked ne ""} {
+    unmapped $what DONT_TOUCH $blocked
+    return
+  }
+  set net [target_net $rnet [inst_point $inst]]
+  if {$net eq ""} {
+    unmapped $what [reason_for $rnet] "no net for $rnet"
+    return
+  }
+  if {$net eq $current} return
+  if {$current ne "NULL"} { do_disconnect $inst $pin }
+  do_connect $inst $pin $net
+}
+
+# An output port is moved at the input of its port buffer. Where the start
+# gate drives the port net itself, that gate and its other loads move to a
+# new net and a buffer drives the port.
+proc baseline::rewire_port {port rnet} {
+  variable Master
+  set bterm [[block] findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    unmapped $port UNSUPPORTED "port $port has no net in the database"
+    return
+  }
+  set net [$bterm getNet]
+  set driver [driver_iterm $net]
+  set buffer ""
+  while {$driver ne ""} {
+    set inst [$driver getInst]
+    set name [plain [$inst getName]]
+    if {[info exists Master(S,$name)] || [load_master [dmaster $inst]] ne "buffer"} break
+    set buffer $inst
+    set input [[$inst findITerm [lindex $::baseline::Lib(inputs,[dmaster $inst]) 0]] getNet]
+    if {$input eq "NULL"} break
+    set driver [driver_iterm $input]
+  }
+  if {$buffer ne ""} {
+    rewire $buffer [lindex $::baseline::Lib(inputs,[dmaster $buffer]) 0] $rnet "port $port"
+    return
+  }
+  if {[$net isDoNotTouch]} {
+    unmapped $port DONT_TOUCH "port net [plain [$net getName]]"
+    return
+  }
+  set driver [driver_iterm $net]
+  if {$driver ne ""} {
+    set inst [$driver getInst]
+    set pin [[$driver getMTerm] getName]
+    set moved [do_create_net]
+    do_disconnect $inst $pin 0
+    do_connect $inst $pin $moved
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      set load_pin [[$iterm getMTerm] getName]
+      do_disconnect $load $load_pin 0
+      do_connect $load $load_pin $moved
+    }
+  }
+  set cell [place_cell $::baseline::BufferMaster [net_point $net] "port $port"]
+  if {$cell eq ""} {
+    unmapped $port NO_SITE "no buffer for the port"
+    return
+  }
+  lassign $cell inst pins
+  set master $::baseline::BufferMaster
+  set source [target_net $rnet [inst_point $inst]]
+  if {$source eq ""} {
+    unmapped $port [reason_for $rnet] "no net for $rnet"
+    return
+  }
+  connect_input $inst [dict get $pins [lindex $::baseline::Lib(inputs,$master) 0]] $source
+  do_connect $inst [dict get $pins [lindex $::baseline::Lib(outputs,$master) 0]] $net
+}
+
+proc baseline::map_sinks {} {
+  variable Sinks
+  variable DInst
+  foreach sink $Sinks {
+    lassign $sink kind rname pin sinst rnet snet
+    switch $kind {
+      pin {
+        if {![info exists DInst($sinst)]} {
+          unmapped $rname/$pin UNSUPPORTED "start instance $sinst is not in the database"
+          continue
+        }
+        rewire $DInst($sinst) $pin $rnet "$rname/$pin"
+      }
+      port { rewire_port $rname $rnet }
+      clock { unmapped $rname/$pin GATED_CLOCK "clock $rnet against $snet in the start" }
+      unpaired_macro { unmapped $rname MACRO "macro without a partner" }
+    }
+  }
+}
+
+# FANOUT OF PATCH NETS
+
+proc baseline::split_fanout {} {
+  variable NewNet
+  variable FanoutLimit
+  variable BufferMaster
+  variable Lib
+  foreach rnet [array names NewNet] {
+    set net $NewNet($rnet)
+    while {[load_count $net] > $FanoutLimit} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[inst_point [$iterm getInst]]] }
+      }
+      set loads [lsort -real -index 1 $loads]
+      set groups {}
+      for {set i 0} {$i < [llength $loads]} {incr i $FanoutLimit} {
+        lappend groups [lrange $loads $i [expr {$i + $FanoutLimit - 1}]]
+      }
+      set groups [lrange $groups 0 [expr {$FanoutLimit - 1}]]
+      foreach group $groups {
+        set points {}
+        foreach load $group { lappend points [lrange $load 1 2] }
+        set cell [place_cell $BufferMaster [centroid $points] "fanout of [plain [$net getName]]"]
+        if {$cell eq ""} {
+          unmapped [plain [$net getName]] ELECTRICAL "no buffer to split the fanout"
+          return
+        }
+        lassign $cell inst pins
+        set output [do_create_net]
+        foreach load $group {
+          set iterm [lindex $load 0]
+          set load_inst [$iterm getInst]
+          set load_pin [[$iterm getMTerm] getName]
+          do_disconnect $load_inst $load_pin 0
+          do_connect $load_inst $load_pin $output
+        }
+        connect_input $inst [dict get $pins [lindex $Lib(inputs,$BufferMaster) 0]] $net
+        do_connect $inst [dict get $pins [lindex $Lib(outputs,$BufferMaster) 0]] $output
+      }
+    }
+  }
+}
+
+# DEAD LOGIC
+
+# Start cells whose outputs no longer reach a load are removed, walking back
+# from every net that lost a load. Spares, macros, clock nets and fixed or
+# dont_touch cells stay.
+proc baseline::sweep {} {
+  variable Loosened
+  variable SpareUsed
+  variable Created
+  variable Spares
+  variable Lib
+  set spare_names {}
+  foreach spare $Spares { dict set spare_names [lindex $spare 0] 1 }
+  set stack $Loosened
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {[info exists gone($net)]} continue
+    if {[load_count $net] > 0 || [llength [$net getBTerms]] > 0 || [is_clock $net]} continue
+    set driver [driver_iterm $net]
+    if {$driver eq ""} continue
+    set inst [$driver getInst]
+    set name [plain [$inst getName]]
+    if {[dict exists $spare_names $name] || [info exists Created($name)]} continue
+    set master [dmaster $inst]
+    if {[load_master $master] ni {logic buffer inverter sequential tie0 tie1}} continue
+    if {[$inst isDoNotTouch] || [$inst getPlacementStatus] in {FIXED LOCKED FIRM COVER}} continue
+    set live 0
+    set outputs {}
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set pin_net [$iterm getNet]
+      if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal]} {
+        if {[load_count $pin_net] > 0 || [llength [$pin_net getBTerms]] > 0} { set live 1 }
+        lappend outputs $pin_net
+      } elseif {![is_clock $pin_net]} {
+        lappend inputs $pin_net
+      }
+    }
+    if {$live} continue
+    do_remove_instance $inst
+    foreach output $outputs {
+      if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {
+        record pk::remove_net [plain [$output getName]]
+        set gone($output) 1
+        odb::dbNet_destroy $output
+      }
+    }
+    lappend stack {*}$inputs
+  }
+}
+
+proc baseline::map_patch {} {
+  variable Sinks
+  variable Order
+  variable Need
+  variable NewRegisters
+  variable Cell
+  variable Lib
+  foreach sink $Sinks {
+    if {[lindex $sink 0] eq "new_register"} { map_register [lindex $sink 1] }
+  }
+  foreach inst $Order {
+    if {[info exists Need($inst)]} { map_gate $inst }
+  }
+  foreach rinst $NewRegisters {
+    lassign $Cell($rinst) inst pins
+    connect_inputs $rinst $inst $pins
+  }
+  map_sinks
+  split_fanout
+  sweep
+}
