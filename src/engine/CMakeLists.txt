@@ -1,3 +1,13 @@
+if(CMAKE_SOURCE_DIR STREQUAL CMAKE_CURRENT_SOURCE_DIR)
+  cmake_minimum_required(VERSION 3.20)
+  project(penknife_engine CXX)
+  set(CMAKE_CXX_STANDARD 17)
+  set(CMAKE_CXX_STANDARD_REQUIRED ON)
+  if(NOT CMAKE_BUILD_TYPE)
+    set(CMAKE_BUILD_TYPE RelWithDebInfo)
+  endif()
+endif()
+
 find_path(CADICAL_INCLUDE_DIR cadical.hpp REQUIRED)
 find_library(CADICAL_LIBRARY NAMES libcadical.a cadical REQUIRED)
 
@@ -20,15 +30,18 @@ if(LOGIC_SOURCES)
 endif()
 
 # PHYSICAL
-file(GLOB PHYSICAL_SOURCES CONFIGURE_DEPENDS ${CMAKE_CURRENT_SOURCE_DIR}/physical/*.cpp)
-if(PHYSICAL_SOURCES)
-  add_library(penknife_physical STATIC ${PHYSICAL_SOURCES})
-  target_include_directories(penknife_physical PUBLIC ${CMAKE_CURRENT_SOURCE_DIR})
-  target_link_libraries(penknife_physical PUBLIC penknife_core)
+if(EXISTS ${CMAKE_CURRENT_SOURCE_DIR}/physical/CMakeLists.txt)
+  add_subdirectory(physical)
 endif()
 
 # ENGINE
 if(TARGET penknife_logic AND TARGET penknife_physical)
   add_executable(penknife-engine main.cpp)
+  if(EXISTS ${CMAKE_CURRENT_SOURCE_DIR}/physical/physical.cpp)
+    get_target_property(PHYSICAL_LIST penknife_physical SOURCES)
+    if(NOT "physical.cpp" IN_LIST PHYSICAL_LIST)
+      target_sources(penknife-engine PRIVATE physical/physical.cpp)
+    endif()
+  endif()
   target_link_libraries(penknife-engine PRIVATE penknife_logic penknife_physical penknife_core)
 endif()

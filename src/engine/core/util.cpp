@@ -93,8 +93,7 @@ TsvTable read_tsv(const std::string& path, const std::vector<std::string>& heade
   return table;
 }
 
-void write_tsv(const std::string& path, const std::vector<std::string>& header,
-               const std::vector<std::vector<std::string>>& rows) {
+std::string tsv_text(const std::vector<std::string>& header, const std::vector<std::vector<std::string>>& rows) {
   std::ostringstream out;
   for (size_t i = 0; i < header.size(); ++i) out << (i ? "\t" : "") << header[i];
   out << '\n';
@@ -102,7 +101,12 @@ void write_tsv(const std::string& path, const std::vector<std::string>& header,
     for (size_t i = 0; i < row.size(); ++i) out << (i ? "\t" : "") << (row[i].empty() ? "-" : row[i]);
     out << '\n';
   }
-  write_file(path, out.str());
+  return out.str();
+}
+
+void write_tsv(const std::string& path, const std::vector<std::string>& header,
+               const std::vector<std::vector<std::string>>& rows) {
+  write_file(path, tsv_text(header, rows));
 }
 
 bool parse_double(const std::string& text, double& value) {

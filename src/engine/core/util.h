@@ -49,7 +49,8 @@ struct TsvTable {
 // unreadable file, all as bad input.
 TsvTable read_tsv(const std::string& path, const std::vector<std::string>& header);
 
-// Writes header and rows, tab-separated, with "-" for empty fields.
+// Header and rows, tab-separated, with "-" for empty fields.
+std::string tsv_text(const std::vector<std::string>& header, const std::vector<std::vector<std::string>>& rows);
 void write_tsv(const std::string& path, const std::vector<std::string>& header,
                const std::vector<std::vector<std::string>>& rows);
 

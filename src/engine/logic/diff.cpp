@@ -1,0 +1,550 @@
+#include "logic/diff.h"
+
+#include <algorithm>
+#include <functional>
+#include <set>
+
+#include "core/util.h"
+
+namespace pk::logic {
+
+namespace {
+
+constexpr long kUnpaired = -1000000000;
+
+const char* element_kind_name(ElementKind kind) {
+  switch (kind) {
+    case ElementKind::kRegister: return "register";
+    case ElementKind::kLatch: return "latch";
+    case ElementKind::kMacro: return "macro";
+  }
+  return "?";
+}
+
+}  // namespace
+
+Diff::Diff(const Netlist& current_netlist, const Netlist& revised_netlist, const DiffOptions& options_in)
+    : options(options_in),
+      current(current_netlist, options_in.spare_pattern, true),
+      revised(revised_netlist, options_in.spare_pattern, true) {}
+
+void Diff::run() {
+  pair_ports();
+  pair_elements();
+  pair_by_structure();
+  assign_inputs();
+  simulation.reset(new Simulation(aig, options.words, options.seed));
+  prover.reset(new Prover(aig));
+  pair_outputs();
+  compare();
+}
+
+// PAIRING
+void Diff::pair_ports() {
+  const Netlist& a = current.netlist;
+  const Netlist& b = revised.netlist;
+  std::vector<std::string> problems;
+  for (const auto& port : a.ports) {
+    int other = b.find_port(port.name);
+    if (other < 0) problems.push_back("port " + port.name + " is missing from the revised netlist");
+    else if (b.ports[other].direction != port.direction) problems.push_back("port " + port.name + " changes direction");
+  }
+  for (const auto& port : b.ports)
+    if (a.find_port(port.name) < 0) problems.push_back("port " + port.name + " is new in the revised netlist");
+  if (!problems.empty()) {
+    std::string message = "top ports differ:";
+    for (size_t i = 0; i < problems.size() && i < 10; ++i) message += "\n  " + problems[i];
+    throw bad_input(b.file, 0, message);
+  }
+  for (const auto& port : a.ports) pairs.push_back(Pair{"port", port.name, port.name, "name"});
+}
+
+void Diff::pair_elements() {
+  auto link = [&](int c, int r, const std::string& method) {
+    current.elements[c].partner = r;
+    revised.elements[r].partner = c;
+    current.elements[c].method = method;
+    revised.elements[r].method = method;
+  };
+  auto compatible = [&](int c, int r) {
+    const Element& x = current.elements[c];
+    const Element& y = revised.elements[r];
+    if (x.partner >= 0 || y.partner >= 0 || x.kind != y.kind) return false;
+    if (x.kind == ElementKind::kMacro)
+      return current.netlist.instances[x.instance].master == revised.netlist.instances[y.instance].master;
+    return true;
+  };
+
+  // Exact instance names, then hints
+  std::map<std::string, int> revised_names;
+  for (size_t r = 0; r < revised.elements.size(); ++r)
+    revised_names[revised.netlist.instances[revised.elements[r].instance].name] = static_cast<int>(r);
+  for (size_t c = 0; c < current.elements.size(); ++c) {
+    const std::string& name = current.netlist.instances[current.elements[c].instance].name;
+    auto hint = options.register_hints.find(name);
+    auto found = revised_names.find(hint != options.register_hints.end() ? hint->second : name);
+    if (found != revised_names.end() && compatible(static_cast<int>(c), found->second))
+      link(static_cast<int>(c), found->second, hint != options.register_hints.end() ? "hint" : "name");
+  }
+
+  // Stripped names and output nets, where unique on both sides
+  std::map<std::string, std::vector<int>> current_keys, revised_keys;
+  for (size_t c = 0; c < current.elements.size(); ++c)
+    for (size_t k = 1; k < current.elements[c].keys.size(); ++k) current_keys[current.elements[c].keys[k]].push_back(static_cast<int>(c));
+  for (size_t r = 0; r < revised.elements.size(); ++r)
+    for (size_t k = 1; k < revised.elements[r].keys.size(); ++k) revised_keys[revised.elements[r].keys[k]].push_back(static_cast<int>(r));
+  for (size_t c = 0; c < current.elements.size(); ++c) {
+    if (current.elements[c].partner >= 0 || current.elements[c].kind == ElementKind::kMacro) continue;
+    const auto& keys = current.elements[c].keys;
+    for (size_t k = 1; k < keys.size(); ++k) {
+      auto mine = current_keys.find(keys[k]);
+      auto theirs = revised_keys.find(keys[k]);
+      if (theirs == revised_keys.end()) continue;
+      std::set<int> a(mine->second.begin(), mine->second.end()), b(theirs->second.begin(), theirs->second.end());
+      if (a.size() != 1 || b.size() != 1) continue;
+      int r = *b.begin();
+      if (!compatible(static_cast<int>(c), r)) continue;
+      link(static_cast<int>(c), r, k >= current.elements[c].first_net_key ? "qnet" : "name");
+      break;
+    }
+  }
+}
+
+void Diff::pair_by_structure() {
+  // Ports are numbered by their revised index on both sides.
+  std::vector<int> current_port_id(current.netlist.ports.size(), -1);
+  for (size_t p = 0; p < current.netlist.ports.size(); ++p)
+    current_port_id[p] = revised.netlist.find_port(current.netlist.ports[p].name);
+
+  auto neighbour_id = [&](bool is_current, int id) -> long {
+    if (id <= -2) {
+      int port = -2 - id;
+      return -2 - (is_current ? current_port_id[port] : port);
+    }
+    const Element& element = is_current ? current.elements[id] : revised.elements[id];
+    if (is_current) return element.partner >= 0 ? id : kUnpaired;
+    return element.partner >= 0 ? element.partner : kUnpaired;
+  };
+  auto clock_source = [&](bool is_current, const Element& element) -> long {
+    const Side& side = is_current ? current : revised;
+    if (element.clock_pins.empty()) return -1;
+    int net = side.netlist.instances[element.instance].connections[element.clock_pins[0]].net;
+    // Walk back through single-input cells to the source.
+    for (int guard = 0; net >= 0 && guard < 256; ++guard) {
+      if (side.port_of_net[net] >= 0) {
+        int port = side.port_of_net[net];
+        return -2 - (is_current ? current_port_id[port] : port);
+      }
+      const Net& entry = side.netlist.nets[net];
+      if (entry.drivers.empty() || entry.drivers[0].instance < 0) return -1;
+      const Instance& driver = side.netlist.instances[entry.drivers[0].instance];
+      int next = -1;
+      for (const auto& connection : driver.connections)
+        if (connection.direction == PinDirection::kInput && connection.net >= 0 && side.clock_net[connection.net]) {
+          next = connection.net;
+          break;
+        }
+      net = next;
+    }
+    return -1;
+  };
+  auto signature = [&](bool is_current, int index) {
+    const Element& element = is_current ? current.elements[index] : revised.elements[index];
+    std::vector<long> key{static_cast<long>(element.kind), clock_source(is_current, element)};
+    std::vector<long> in, out;
+    for (int id : element.fanin) in.push_back(neighbour_id(is_current, id));
+    for (int id : element.fanout) out.push_back(neighbour_id(is_current, id));
+    std::sort(in.begin(), in.end());
+    std::sort(out.begin(), out.end());
+    key.push_back(static_cast<long>(in.size()));
+    key.insert(key.end(), in.begin(), in.end());
+    key.push_back(-999999);
+    key.insert(key.end(), out.begin(), out.end());
+    return key;
+  };
+
+  for (int round = 0; round < 8; ++round) {
+    std::map<std::vector<long>, std::vector<int>> current_signatures, revised_signatures;
+    for (size_t c = 0; c < current.elements.size(); ++c)
+      if (current.elements[c].partner < 0 && current.elements[c].kind != ElementKind::kMacro)
+        current_signatures[signature(true, static_cast<int>(c))].push_back(static_cast<int>(c));
+    for (size_t r = 0; r < revised.elements.size(); ++r)
+      if (revised.elements[r].partner < 0 && revised.elements[r].kind != ElementKind::kMacro)
+        revised_signatures[signature(false, static_cast<int>(r))].push_back(static_cast<int>(r));
+    int added = 0;
+    for (const auto& entry : current_signatures) {
+      auto other = revised_signatures.find(entry.first);
+      if (entry.second.size() != 1 || other == revised_signatures.end() || other->second.size() != 1) continue;
+      // A signature made only of unpaired neighbours says nothing.
+      bool informative = false;
+      for (size_t i = 3; i < entry.first.size(); ++i)
+        if (entry.first[i] != kUnpaired && entry.first[i] != -999999) informative = true;
+      if (!informative) continue;
+      int c = entry.second[0], r = other->second[0];
+      current.elements[c].partner = r;
+      revised.elements[r].partner = c;
+      current.elements[c].method = revised.elements[r].method = "structure";
+      ++added;
+    }
+    if (!added) break;
+  }
+
+  for (size_t c = 0; c < current.elements.size(); ++c) {
+    const Element& element = current.elements[c];
+    if (element.partner < 0) continue;
+    pairs.push_back(Pair{element_kind_name(element.kind), current.netlist.instances[element.instance].name,
+                         revised.netlist.instances[revised.elements[element.partner].instance].name, element.method});
+  }
+}
+
+// AIG
+void Diff::assign_inputs() {
+  for (const auto& port : current.netlist.ports)
+    if (port.direction == PinDirection::kInput) port_inputs_[port.name] = aig.add_input();
+  current_state_.assign(current.elements.size(), kNoLit);
+  revised_state_.assign(revised.elements.size(), kNoLit);
+  for (size_t c = 0; c < current.elements.size(); ++c) {
+    if (current.elements[c].kind == ElementKind::kMacro) continue;
+    current_state_[c] = aig.add_input();
+    if (current.elements[c].partner >= 0) revised_state_[current.elements[c].partner] = current_state_[c];
+  }
+  for (size_t r = 0; r < revised.elements.size(); ++r) {
+    if (revised.elements[r].kind == ElementKind::kMacro || revised_state_[r] != kNoLit) continue;
+    revised_state_[r] = aig.add_input();
+    added_state[static_cast<int>(r)] = revised_state_[r];
+  }
+
+  auto build_side = [&](Side& side, bool is_current) {
+    auto& states = is_current ? current_state_ : revised_state_;
+    auto element_output = [&](int e, int c) -> Lit {
+      Element& element = side.elements[e];
+      const Instance& instance = side.netlist.instances[element.instance];
+      const Connection& connection = instance.connections[c];
+      if (element.kind == ElementKind::kMacro || !instance.cell || instance.cell->sequential.empty()) {
+        int owner = is_current ? e : element.partner;
+        if (owner < 0) return aig.add_input();
+        auto key = std::make_pair(owner, connection.pin);
+        auto found = macro_inputs_.find(key);
+        if (found != macro_inputs_.end()) return found->second;
+        return macro_inputs_[key] = aig.add_input();
+      }
+      const LibCell& cell = *instance.cell;
+      const LibPin& pin = cell.pins[connection.library_pin];
+      const Sequential& state = cell.sequential[0];
+      std::vector<Lit> values;
+      for (const auto& variable : pin.function.variables())
+        values.push_back(variable == state.state ? states[e]
+                         : variable == state.state_inverted ? negate(states[e])
+                                                            : kFalse);
+      element.state = states[e];
+      return expression_literal(aig, pin.function, values);
+    };
+    auto port_input = [&](int p) { return port_inputs_[side.netlist.ports[p].name]; };
+    side.build(aig, element_output, port_input);
+
+    // Clock functions
+    for (auto& element : side.elements) {
+      const Instance& instance = side.netlist.instances[element.instance];
+      if (element.clock_pins.empty()) continue;
+      if (instance.cell && !instance.cell->sequential.empty() && !instance.cell->sequential[0].clocked_on.empty()) {
+        const BoolExpr& clock = instance.cell->sequential[0].clocked_on;
+        std::vector<Lit> values;
+        for (const auto& variable : clock.variables()) {
+          int net = instance.net(variable);
+          values.push_back(net < 0 ? kFalse : side.net_literal[net]);
+        }
+        element.clock = expression_literal(aig, clock, values);
+      } else {
+        int net = instance.connections[element.clock_pins[0]].net;
+        element.clock = net < 0 ? kFalse : side.net_literal[net];
+      }
+    }
+  };
+  build_side(current, true);
+  build_side(revised, false);
+}
+
+void Diff::pair_outputs() {
+  std::map<std::string, int> revised_by_key;
+  // Downstream element of a clock-network cell, for pairing its selects.
+  auto downstream = [&](const Side& side, int instance, bool is_current) -> int {
+    std::vector<int> stack;
+    std::set<int> seen;
+    for (const auto& connection : side.netlist.instances[instance].connections)
+      if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
+    int best = -1;
+    while (!stack.empty() && seen.size() < 100000) {
+      int net = stack.back();
+      stack.pop_back();
+      if (!seen.insert(net).second) continue;
+      for (const auto& load : side.netlist.nets[net].loads) {
+        if (load.instance < 0) continue;
+        int e = side.element_of[load.instance];
+        if (e >= 0) {
+          int id = is_current ? (side.elements[e].partner >= 0 ? e : -1) : side.elements[e].partner;
+          if (id >= 0 && (best < 0 || id < best)) best = id;
+          continue;
+        }
+        if (!side.clock_cell[load.instance]) continue;
+        for (const auto& connection : side.netlist.instances[load.instance].connections)
+          if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
+      }
+    }
+    return best;
+  };
+  auto key_of = [&](const Side& side, const PseudoOutput& output, bool is_current, bool by_name) -> std::string {
+    if (output.port >= 0) return "port:" + output.pin;
+    if (output.element >= 0) {
+      int id = is_current ? output.element : side.elements[output.element].partner;
+      if (id < 0 || (is_current && side.elements[output.element].partner < 0)) return "";
+      return "element:" + std::to_string(id) + ":" + output.pin;
+    }
+    const Instance& instance = side.netlist.instances[output.instance];
+    if (by_name) return "clockcell:" + instance.name + ":" + output.pin;
+    std::string function;
+    for (const auto& connection : instance.connections)
+      if (connection.direction == PinDirection::kOutput && instance.cell)
+        function = instance.cell->pins[connection.library_pin].function_text;
+    return "clocktree:" + std::to_string(downstream(side, output.instance, is_current)) + ":" + function + ":" + output.pin;
+  };
+  for (int by_name = 1; by_name >= 0; --by_name) {
+    revised_by_key.clear();
+    for (size_t r = 0; r < revised.outputs.size(); ++r) {
+      if (revised.outputs[r].partner >= 0) continue;
+      std::string key = key_of(revised, revised.outputs[r], false, by_name);
+      if (!key.empty()) revised_by_key[key] = static_cast<int>(r);
+    }
+    for (size_t c = 0; c < current.outputs.size(); ++c) {
+      if (current.outputs[c].partner >= 0) continue;
+      std::string key = key_of(current, current.outputs[c], true, by_name);
+      auto found = revised_by_key.find(key);
+      if (key.empty() || found == revised_by_key.end()) continue;
+      current.outputs[c].partner = found->second;
+      revised.outputs[found->second].partner = static_cast<int>(c);
+    }
+  }
+  for (const auto& output : current.outputs)
+    if (output.partner < 0 && (output.element < 0 || current.elements[output.element].partner >= 0)) ++unpaired_current_outputs;
+  for (const auto& output : revised.outputs)
+    if (output.partner < 0 && (output.element < 0 || revised.elements[output.element].partner >= 0)) ++unpaired_revised_outputs;
+}
+
+// PROOF
+void Diff::add_counterexample() {
+  const int slots = options.words * 64;
+  simulation->set_pattern(counterexamples_ % slots, prover->counterexample());
+  ++counterexamples_;
+  if (counterexamples_ % 16 == 0) {
+    simulation->resimulate();
+    current_net_index_.clear();
+    indexed_nodes_ = 0;
+  }
+}
+
+Verdict Diff::prove(Lit a, Lit b) {
+  if (a == b) return Verdict::kEqual;
+  simulation->update();
+  if (!simulation->equal(a, b)) return Verdict::kDifferent;
+  auto key = std::make_pair(static_cast<int>(std::min(a, b)), std::max(a, b));
+  auto found = proofs_.find(key);
+  if (found != proofs_.end()) return found->second;
+  Verdict verdict = prover->equal(a, b, options.conflict_limit);
+  if (verdict == Verdict::kDifferent) add_counterexample();
+  if (verdict == Verdict::kUndecided) ++undecided;
+  proofs_[key] = verdict;
+  return verdict;
+}
+
+void Diff::compare() {
+  for (size_t c = 0; c < current.outputs.size(); ++c) {
+    const PseudoOutput& output = current.outputs[c];
+    if (output.partner < 0) continue;
+    const PseudoOutput& other = revised.outputs[output.partner];
+    Verdict verdict = prove(output.literal, other.literal);
+    if (verdict == Verdict::kEqual) continue;
+    FailingPoint point;
+    point.kind = output.kind;
+    point.current_output = static_cast<int>(c);
+    point.revised_output = output.partner;
+    point.current_element = output.element;
+    point.revised_element = other.element;
+    point.name = output.name;
+    point.verdict = verdict;
+    failing.push_back(point);
+  }
+  // Clock functions of paired elements
+  for (size_t c = 0; c < current.elements.size(); ++c) {
+    const Element& element = current.elements[c];
+    if (element.partner < 0) continue;
+    const Element& other = revised.elements[element.partner];
+    if (element.clock == kNoLit || other.clock == kNoLit) continue;
+    Verdict verdict = prove(element.clock, other.clock);
+    if (verdict == Verdict::kEqual) continue;
+    FailingPoint point;
+    point.kind = PointKind::kClock;
+    point.current_element = static_cast<int>(c);
+    point.revised_element = element.partner;
+    const Instance& instance = current.netlist.instances[element.instance];
+    point.name = instance.name + "/" + instance.connections[element.clock_pins[0]].pin;
+    point.verdict = verdict;
+    failing.push_back(point);
+  }
+  // Added and removed state
+  for (size_t r = 0; r < revised.elements.size(); ++r) {
+    if (revised.elements[r].partner >= 0) continue;
+    FailingPoint point;
+    point.kind = PointKind::kState;
+    point.revised_element = static_cast<int>(r);
+    point.name = revised.netlist.instances[revised.elements[r].instance].name;
+    point.note = revised.elements[r].kind == ElementKind::kRegister ? "added" : "added, unsupported";
+    failing.push_back(point);
+  }
+  for (size_t c = 0; c < current.elements.size(); ++c) {
+    if (current.elements[c].partner >= 0) continue;
+    FailingPoint point;
+    point.kind = PointKind::kState;
+    point.current_element = static_cast<int>(c);
+    point.name = current.netlist.instances[current.elements[c].instance].name;
+    point.note = "removed";
+    failing.push_back(point);
+  }
+}
+
+// NET COPIES
+void Diff::index_current_nets() {
+  simulation->update();
+  if (indexed_nodes_ == aig.size() && !current_net_index_.empty()) return;
+  current_net_index_.clear();
+  for (size_t n = 0; n < current.netlist.nets.size(); ++n) {
+    const Net& net = current.netlist.nets[n];
+    if (net.removed || net.constant >= 0 || current.clock_net[n]) continue;
+    if (net.drivers.empty() && current.port_of_net[n] < 0) continue;
+    Lit lit = current.net_literal[n];
+    if (lit == kNoLit || node_of(lit) == 0) continue;
+    bool flipped = false;
+    current_net_index_.emplace(simulation->key(node_of(lit), flipped), static_cast<int>(n));
+  }
+  indexed_nodes_ = aig.size();
+}
+
+std::vector<Copy> Diff::simulated_copies(Lit literal) {
+  std::vector<Copy> candidates;
+  if (node_of(literal) == 0) return candidates;
+  index_current_nets();
+  bool flipped = false;
+  uint64_t key = simulation->key(node_of(literal), flipped);
+  auto range = current_net_index_.equal_range(key);
+  for (auto it = range.first; it != range.second; ++it) {
+    Lit net_lit = current.net_literal[it->second];
+    if (simulation->equal(net_lit, literal)) candidates.push_back(Copy{it->second, false});
+    else if (simulation->equal(negate(net_lit), literal)) candidates.push_back(Copy{it->second, true});
+  }
+  // Plain polarity, then light load
+  std::sort(candidates.begin(), candidates.end(), [&](const Copy& a, const Copy& b) {
+    if (a.inverted != b.inverted) return !a.inverted;
+    size_t la = current.netlist.nets[a.net].loads.size(), lb = current.netlist.nets[b.net].loads.size();
+    if (la != lb) return la < lb;
+    return a.net < b.net;
+  });
+  return candidates;
+}
+
+// STRUCTURE THROUGH BUFFERS AND INVERTER PAIRS
+uint64_t Diff::structural_key(const Side& side, int net, bool& inverted) {
+  inverted = false;
+  // Through buffers and inverters
+  for (int guard = 0; net >= 0 && guard < 1000; ++guard) {
+    const Net& entry = side.netlist.nets[net];
+    if (entry.drivers.empty() || entry.drivers[0].instance < 0) break;
+    const Instance& driver = side.netlist.instances[entry.drivers[0].instance];
+    bool buffer = driver.assign || (driver.cell && driver.cell->buffer);
+    bool inverter = driver.cell && driver.cell->inverter;
+    if (!buffer && !inverter) break;
+    if (inverter) inverted = !inverted;
+    int next = -1;
+    for (const auto& connection : driver.connections)
+      if (connection.direction == PinDirection::kInput) next = connection.net;
+    net = next;
+  }
+  auto cached = structural_cache_.find(std::make_pair(&side, net));
+  if (cached != structural_cache_.end()) {
+    inverted ^= cached->second.second;
+    return cached->second.first;
+  }
+  std::vector<uint64_t> key;
+  bool base_inverted = false;
+  bool is_current = &side == &current;
+  if (net < 0) {
+    key = {0};
+  } else if (side.netlist.nets[net].constant >= 0) {
+    key = {1, static_cast<uint64_t>(side.netlist.nets[net].constant)};
+  } else if (side.port_of_net[net] >= 0) {
+    key = {2, static_cast<uint64_t>(revised.netlist.find_port(side.netlist.ports[side.port_of_net[net]].name))};
+  } else {
+    const Net& entry = side.netlist.nets[net];
+    const Terminal driver = entry.drivers.empty() ? Terminal{} : entry.drivers[0];
+    int element = driver.instance >= 0 ? side.element_of[driver.instance] : -1;
+    if (driver.instance < 0) {
+      key = {3, static_cast<uint64_t>(is_current), static_cast<uint64_t>(net)};
+    } else if (element >= 0) {
+      int id = is_current ? element : side.elements[element].partner;
+      if (id < 0) key = {4, static_cast<uint64_t>(is_current), static_cast<uint64_t>(element)};
+      else key = {5, static_cast<uint64_t>(id), std::hash<std::string>()(side.netlist.connection(driver).pin)};
+    } else {
+      const Instance& instance = side.netlist.instances[driver.instance];
+      const LibPin* output = side.netlist.library_pin(driver);
+      if (!output || output->function.empty() || output->function.variables().size() > 6) {
+        key = {6, static_cast<uint64_t>(is_current), static_cast<uint64_t>(net)};
+      } else {
+        std::vector<std::string> variables = output->function.variables();
+        std::sort(variables.begin(), variables.end());
+        key = {7, output->function.truth_table(variables)};
+        for (const auto& variable : variables) {
+          bool child_inverted = false;
+          uint64_t child = structural_key(side, instance.net(variable), child_inverted);
+          key.push_back(child * 2 + (child_inverted ? 1 : 0));
+        }
+      }
+    }
+  }
+  auto found = structural_ids_.find(key);
+  uint64_t id;
+  if (found == structural_ids_.end()) {
+    id = structural_ids_.size() + 1;
+    structural_ids_[key] = id;
+  } else {
+    id = found->second;
+  }
+  structural_cache_[std::make_pair(&side, net)] = std::make_pair(id, base_inverted);
+  return id;
+}
+
+// TABLES
+std::string pairs_text(const Diff& diff) {
+  std::vector<std::vector<std::string>> rows;
+  for (const auto& pair : diff.pairs) rows.push_back({pair.kind, pair.current, pair.revised, pair.method});
+  for (const auto& output : diff.current.outputs) {
+    if (output.partner < 0 || output.port >= 0) continue;
+    rows.push_back({"output", output.name, diff.revised.outputs[output.partner].name,
+                    output.element >= 0 ? "element" : "clock_tree"});
+  }
+  return tsv_text({"kind", "current", "revised", "method"}, rows);
+}
+
+std::string failing_text(const Diff& diff) {
+  std::vector<std::vector<std::string>> rows;
+  for (const auto& point : diff.failing) {
+    std::string current_name = "-", revised_name = "-";
+    if (point.current_output >= 0) current_name = diff.current.outputs[point.current_output].name;
+    else if (point.current_element >= 0) current_name = diff.current.netlist.instances[diff.current.elements[point.current_element].instance].name;
+    if (point.revised_output >= 0) revised_name = diff.revised.outputs[point.revised_output].name;
+    else if (point.revised_element >= 0) revised_name = diff.revised.netlist.instances[diff.revised.elements[point.revised_element].instance].name;
+    std::string result = point.kind == PointKind::kState ? point.note
+                         : point.verdict == Verdict::kUndecided ? "undecided"
+                                                                : "different";
+    rows.push_back({point_kind_name(point.kind), current_name, revised_name, result});
+  }
+  return tsv_text({"kind", "current", "revised", "result"}, rows);
+}
+
+}  // namespace pk::logic

@@ -1,0 +1,119 @@
+#pragma once
+
+#include <map>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "core/netlist.h"
+#include "logic/aig.h"
+#include "logic/model.h"
+
+namespace pk::logic {
+
+struct DiffOptions {
+  int conflict_limit = 20000;
+  int words = 64;  // 64 patterns a word
+  unsigned seed = 1;
+  std::string spare_pattern;
+  std::map<std::string, std::string> register_hints;  // current instance -> revised instance
+};
+
+struct Pair {
+  std::string kind;  // port, register, latch, macro, output
+  std::string current, revised;
+  std::string method;  // name, qnet, structure, hint
+};
+
+struct FailingPoint {
+  PointKind kind = PointKind::kData;
+  int current_output = -1;  // index into current.outputs
+  int revised_output = -1;
+  int current_element = -1;
+  int revised_element = -1;
+  std::string name;
+  Verdict verdict = Verdict::kDifferent;
+  std::string note;
+};
+
+// A current net equal (or complementary) to an AIG node.
+struct Copy {
+  int net = -1;
+  bool inverted = false;
+};
+
+class Diff {
+ public:
+  Diff(const Netlist& current, const Netlist& revised, const DiffOptions& options);
+
+  // Pairs, builds the AIG and finds the failing points.
+  void run();
+
+  DiffOptions options;
+  Side current;
+  Side revised;
+  Aig aig;
+  std::unique_ptr<Simulation> simulation;
+  std::unique_ptr<Prover> prover;
+  std::vector<Pair> pairs;
+  std::vector<FailingPoint> failing;
+  int undecided = 0;
+  int unpaired_current_outputs = 0;
+  int unpaired_revised_outputs = 0;
+
+  // Literal of revised element outputs that have no partner (added state).
+  std::map<int, Lit> added_state;  // revised element -> state literal
+
+  // Proves a == b with the options' limit, refining the simulation with the
+  // counterexample. Counts undecided results.
+  Verdict prove(Lit a, Lit b);
+  // Current nets proved equal to the literal, best first, skipping nets the
+  // filter rejects.
+  template <class Filter>
+  std::vector<Copy> copies(Lit literal, int limit, Filter reject);
+  std::vector<Copy> copies(Lit literal, int limit = 4) {
+    return copies(literal, limit, [](int) { return false; });
+  }
+  // Current nets whose simulation equals the literal, unproved.
+  std::vector<Copy> simulated_copies(Lit literal);
+  // Structural key of a net through buffers and inverter pairs (async rule).
+  uint64_t structural_key(const Side& side, int net, bool& inverted);
+
+ private:
+  void pair_ports();
+  void pair_elements();
+  void pair_by_structure();
+  void assign_inputs();
+  void pair_outputs();
+  void compare();
+  void index_current_nets();
+  void add_counterexample();
+
+  std::map<std::string, Lit> port_inputs_;
+  std::map<std::pair<int, std::string>, Lit> macro_inputs_;  // (current element, pin)
+  std::vector<Lit> current_state_, revised_state_;
+  std::multimap<uint64_t, int> current_net_index_;  // simulation key -> net
+  size_t indexed_nodes_ = 0;
+  int counterexamples_ = 0;
+  std::map<std::pair<int, Lit>, Verdict> proofs_;
+  std::map<std::pair<const Side*, int>, std::pair<uint64_t, bool>> structural_cache_;
+  std::map<std::vector<uint64_t>, uint64_t> structural_ids_;
+};
+
+template <class Filter>
+std::vector<Copy> Diff::copies(Lit literal, int limit, Filter reject) {
+  std::vector<Copy> result;
+  for (const auto& candidate : simulated_copies(literal)) {
+    if (static_cast<int>(result.size()) >= limit) break;
+    if (reject(candidate.net)) continue;
+    Lit net_lit = negate_if(current.net_literal[candidate.net], candidate.inverted);
+    if (prove(net_lit, literal) == Verdict::kEqual) result.push_back(candidate);
+  }
+  return result;
+}
+
+// TABLES
+std::string pairs_text(const Diff& diff);
+std::string failing_text(const Diff& diff);
+
+}  // namespace pk::logic

@@ -1,0 +1,1051 @@
+#include "logic/rectify.h"
+
+#include <algorithm>
+#include <functional>
+#include <set>
+#include <sstream>
+
+#include "core/util.h"
+
+namespace pk::logic {
+
+namespace {
+
+int popcount(uint64_t x) { return __builtin_popcountll(x); }
+
+// Word-parallel evaluation of a cell function over `words` words.
+void evaluate_words(const BoolExpr& expression, const std::vector<const uint64_t*>& inputs, int words,
+                    uint64_t* out, std::vector<uint64_t>& scratch) {
+  const auto& nodes = expression.nodes();
+  scratch.resize(nodes.size() * size_t(words));
+  for (size_t i = 0; i < nodes.size(); ++i) {
+    uint64_t* value = &scratch[i * words];
+    const auto& node = nodes[i];
+    switch (node.kind) {
+      case BoolExpr::kConst0: std::fill(value, value + words, 0); break;
+      case BoolExpr::kConst1: std::fill(value, value + words, ~0ull); break;
+      case BoolExpr::kVar: std::copy(inputs[node.left], inputs[node.left] + words, value); break;
+      case BoolExpr::kNot: {
+        const uint64_t* a = &scratch[size_t(node.left) * words];
+        for (int w = 0; w < words; ++w) value[w] = ~a[w];
+        break;
+      }
+      default: {
+        const uint64_t* a = &scratch[size_t(node.left) * words];
+        const uint64_t* b = &scratch[size_t(node.right) * words];
+        if (node.kind == BoolExpr::kAnd)
+          for (int w = 0; w < words; ++w) value[w] = a[w] & b[w];
+        else if (node.kind == BoolExpr::kOr)
+          for (int w = 0; w < words; ++w) value[w] = a[w] | b[w];
+        else
+          for (int w = 0; w < words; ++w) value[w] = a[w] ^ b[w];
+      }
+    }
+  }
+  const uint64_t* root = &scratch[size_t(expression.root()) * words];
+  std::copy(root, root + words, out);
+}
+
+}  // namespace
+
+Rectifier::Rectifier(Diff& diff, const RectifyOptions& options)
+    : diff_(diff), options_(options), current_(diff.current), words_(diff.options.words) {
+  forbidden_.assign(current_.netlist.nets.size(), 0);
+}
+
+// WINDOW
+void Rectifier::build_window() {
+  const Netlist& netlist = current_.netlist;
+  data_points_.clear();
+  for (size_t i = 0; i < diff_.failing.size(); ++i) {
+    const FailingPoint& point = diff_.failing[i];
+    if (point.kind == PointKind::kData && point.current_output >= 0 && point.revised_output >= 0)
+      data_points_.push_back(static_cast<int>(i));
+  }
+  in_window_.assign(netlist.instances.size(), 0);
+  position_.assign(netlist.instances.size(), -1);
+  for (size_t i = 0; i < current_.order.size(); ++i) position_[current_.order[i]] = static_cast<int>(i);
+
+  std::vector<int> stack;
+  point_net_.clear();
+  for (int index : data_points_) {
+    int net = current_.outputs[diff_.failing[index].current_output].net;
+    point_net_.push_back(net);
+    if (net >= 0) stack.push_back(net);
+  }
+  std::vector<char> seen(netlist.nets.size(), 0);
+  while (!stack.empty()) {
+    int net = stack.back();
+    stack.pop_back();
+    if (seen[net]) continue;
+    seen[net] = 1;
+    for (const auto& driver : netlist.nets[net].drivers) {
+      if (driver.instance < 0 || !current_.is_combinational(driver.instance) || current_.clock_cell[driver.instance])
+        continue;
+      if (in_window_[driver.instance]) continue;
+      in_window_[driver.instance] = 1;
+      for (const auto& connection : netlist.instances[driver.instance].connections)
+        if (connection.direction == PinDirection::kInput && connection.net >= 0) stack.push_back(connection.net);
+    }
+  }
+  window_order_.clear();
+  for (int index : current_.order)
+    if (in_window_[index]) window_order_.push_back(index);
+
+  // Net slots
+  net_slot_.assign(netlist.nets.size(), -1);
+  base_.clear();
+  auto slot = [&](int net) {
+    if (net < 0 || net_slot_[net] >= 0) return;
+    net_slot_[net] = static_cast<int>(base_.size());
+    base_.emplace_back(words_);
+  };
+  for (int index : window_order_)
+    for (const auto& connection : netlist.instances[index].connections) slot(connection.net);
+  for (int net : point_net_) slot(net);
+}
+
+void Rectifier::load_words(std::vector<uint64_t>& words, int net) const {
+  Lit lit = current_.net_literal[net];
+  for (int w = 0; w < words_; ++w) words[w] = diff_.simulation->word(lit, w);
+}
+
+// Evaluates the window with pin overrides into value_, recording the slots
+// that changed. The caller restores them from base_.
+void Rectifier::evaluate(const std::map<std::pair<int, int>, const uint64_t*>& overrides, std::vector<int>& touched) {
+  const Netlist& netlist = current_.netlist;
+  static thread_local std::vector<uint64_t> scratch;
+  std::vector<char> dirty(base_.size(), 0);
+  std::set<int> pinned;
+  for (const auto& entry : overrides) pinned.insert(entry.first.first);
+  std::vector<const uint64_t*> inputs;
+  std::vector<uint64_t> result(words_);
+  for (int index : window_order_) {
+    const Instance& instance = netlist.instances[index];
+    bool changed = pinned.count(index) > 0;
+    if (!changed)
+      for (const auto& connection : instance.connections)
+        if (connection.direction == PinDirection::kInput && connection.net >= 0 && dirty[net_slot_[connection.net]]) {
+          changed = true;
+          break;
+        }
+    if (!changed) continue;
+    auto pin_words = [&](int c) -> const uint64_t* {
+      auto found = overrides.find(std::make_pair(index, c));
+      if (found != overrides.end()) return found->second;
+      int net = instance.connections[c].net;
+      static const std::vector<uint64_t> zero(4096, 0);
+      return net < 0 ? zero.data() : value_[net_slot_[net]].data();
+    };
+    for (size_t c = 0; c < instance.connections.size(); ++c) {
+      const Connection& connection = instance.connections[c];
+      if (connection.direction != PinDirection::kOutput || connection.net < 0) continue;
+      if (instance.assign) {
+        const uint64_t* a = pin_words(instance.find("A"));
+        std::copy(a, a + words_, result.begin());
+      } else {
+        const BoolExpr& function = instance.cell->pins[connection.library_pin].function;
+        inputs.clear();
+        for (const auto& variable : function.variables()) {
+          int pin = instance.find(variable);
+          static const std::vector<uint64_t> zero(4096, 0);
+          inputs.push_back(pin < 0 ? zero.data() : pin_words(pin));
+        }
+        evaluate_words(function, inputs, words_, result.data(), scratch);
+      }
+      int slot = net_slot_[connection.net];
+      if (!std::equal(result.begin(), result.end(), value_[slot].begin())) {
+        std::copy(result.begin(), result.end(), value_[slot].begin());
+        if (!dirty[slot]) {
+          dirty[slot] = 1;
+          touched.push_back(slot);
+        }
+      }
+    }
+  }
+}
+
+long Rectifier::mismatches(const std::vector<int>& touched) const {
+  (void)touched;
+  long count = 0;
+  for (size_t p = 0; p < data_points_.size(); ++p) {
+    int net = point_net_[p];
+    if (net < 0) continue;
+    const auto& value = value_[net_slot_[net]];
+    for (int w = 0; w < words_; ++w) count += popcount(value[w] ^ target_[p][w]);
+  }
+  return count;
+}
+
+// CANDIDATES
+void Rectifier::find_candidates() {
+  const Netlist& netlist = current_.netlist;
+  candidates_.clear();
+  for (size_t n = 0; n < netlist.nets.size(); ++n)
+    if (net_slot_[n] >= 0) load_words(base_[net_slot_[n]], static_cast<int>(n));
+  value_ = base_;
+  target_.assign(data_points_.size(), std::vector<uint64_t>(words_));
+  for (size_t p = 0; p < data_points_.size(); ++p) {
+    Lit lit = diff_.revised.outputs[diff_.failing[data_points_[p]].revised_output].literal;
+    for (int w = 0; w < words_; ++w) target_[p][w] = diff_.simulation->word(lit, w);
+  }
+
+  // Depth: longest path in cells from the net to a failing point
+  std::vector<int> depth(netlist.nets.size(), -1);
+  for (int net : point_net_)
+    if (net >= 0) depth[net] = 0;
+  for (auto it = window_order_.rbegin(); it != window_order_.rend(); ++it) {
+    const Instance& instance = netlist.instances[*it];
+    int out = -1;
+    for (const auto& connection : instance.connections)
+      if (connection.direction == PinDirection::kOutput && connection.net >= 0) out = std::max(out, depth[connection.net]);
+    if (out < 0) continue;
+    for (const auto& connection : instance.connections)
+      if (connection.direction == PinDirection::kInput && connection.net >= 0)
+        depth[connection.net] = std::max(depth[connection.net], out + 1);
+  }
+
+  // Revised nodes that can serve as fixes: the cones of the failing points
+  std::vector<uint32_t> revised_nodes;
+  {
+    std::vector<char> seen(diff_.aig.size(), 0);
+    std::vector<uint32_t> stack;
+    for (int index : data_points_)
+      stack.push_back(node_of(diff_.revised.outputs[diff_.failing[index].revised_output].literal));
+    while (!stack.empty()) {
+      uint32_t node = stack.back();
+      stack.pop_back();
+      if (node == 0 || seen[node]) continue;
+      seen[node] = 1;
+      revised_nodes.push_back(node);
+      if (diff_.aig.is_and(node)) {
+        stack.push_back(node_of(diff_.aig.fanin0(node)));
+        stack.push_back(node_of(diff_.aig.fanin1(node)));
+      }
+    }
+  }
+  std::map<uint32_t, int> cone_cost;
+  auto new_cells = [&](uint32_t root) {
+    auto found = cone_cost.find(root);
+    if (found != cone_cost.end()) return found->second;
+    std::set<uint32_t> seen;
+    std::vector<uint32_t> stack{root};
+    int count = 0;
+    while (!stack.empty() && count < 64) {
+      uint32_t node = stack.back();
+      stack.pop_back();
+      if (node == 0 || !seen.insert(node).second) continue;
+      if (!diff_.simulated_copies(make_lit(node)).empty()) continue;
+      if (!diff_.aig.is_and(node)) continue;
+      ++count;
+      stack.push_back(node_of(diff_.aig.fanin0(node)));
+      stack.push_back(node_of(diff_.aig.fanin1(node)));
+    }
+    // An AND node maps to about half a cell on average.
+    int cells = (count + 1) / 2;
+    cone_cost[root] = cells;
+    return cells;
+  };
+
+  std::vector<uint64_t> zeros(words_, 0), ones(words_, ~0ull);
+  std::vector<std::vector<uint64_t>> v0(data_points_.size()), v1(data_points_.size());
+  for (size_t n = 0; n < netlist.nets.size() && static_cast<int>(candidates_.size()) < options_.max_candidates; ++n) {
+    if (net_slot_[n] < 0 || depth[n] < 0) continue;
+    const Net& net = netlist.nets[n];
+    if (net.constant >= 0 || current_.clock_net[n]) continue;
+
+    Fix fix;
+    fix.net = static_cast<int>(n);
+    fix.depth = depth[n];
+    size_t loads = 0;
+    for (const auto& load : net.loads) {
+      ++loads;
+      bool take = load.instance >= 0 && in_window_[load.instance];
+      if (!take)
+        for (size_t p = 0; p < data_points_.size(); ++p) {
+          const PseudoOutput& output = current_.outputs[diff_.failing[data_points_[p]].current_output];
+          if (output.net == static_cast<int>(n) &&
+              ((load.instance < 0 && output.port == load.index) ||
+               (load.instance >= 0 && load.instance == output.instance &&
+                netlist.connection(load).pin == output.pin)))
+            take = true;
+        }
+      if (take) fix.pins.push_back(load);
+    }
+    if (fix.pins.empty()) continue;
+
+    // Values at the failing points with the sinks at 0 and at 1
+    auto run = [&](const std::vector<uint64_t>& words, std::vector<std::vector<uint64_t>>& out) {
+      std::map<std::pair<int, int>, const uint64_t*> overrides;
+      bool direct = false;
+      for (const auto& pin : fix.pins) {
+        if (pin.instance >= 0 && in_window_[pin.instance]) overrides[{pin.instance, pin.index}] = words.data();
+        else direct = true;
+      }
+      std::vector<int> touched;
+      evaluate(overrides, touched);
+      for (size_t p = 0; p < data_points_.size(); ++p) {
+        int net = point_net_[p];
+        out[p] = net < 0 ? zeros : value_[net_slot_[net]];
+        if (direct && net == static_cast<int>(n)) out[p] = words;
+      }
+      for (int slot : touched) value_[slot] = base_[slot];
+    };
+    run(zeros, v0);
+    run(ones, v1);
+
+    std::vector<uint64_t> care(words_, 0), need(words_, 0);
+    bool any = false;
+    for (int w = 0; w < words_; ++w) {
+      uint64_t ok0 = ~0ull, ok1 = ~0ull, affected = 0;
+      for (size_t p = 0; p < data_points_.size(); ++p) {
+        if (v0[p][w] == v1[p][w]) {
+          continue;
+        }
+        affected |= v0[p][w] ^ v1[p][w];
+        ok0 &= ~(v0[p][w] ^ target_[p][w]);
+        ok1 &= ~(v1[p][w] ^ target_[p][w]);
+      }
+      care[w] = (ok0 ^ ok1) & affected;
+      need[w] = ok1 & ~ok0 & affected;
+      if (care[w]) any = true;
+    }
+    if (!any) continue;
+
+    auto matches = [&](Lit lit) {
+      for (int w = 0; w < words_; ++w)
+        if ((diff_.simulation->word(lit, w) ^ need[w]) & care[w]) return false;
+      return true;
+    };
+
+    // Existing current nets first: a pin move adds no cell.
+    std::set<int> fanout;
+    {
+      std::vector<int> stack;
+      for (const auto& pin : fix.pins)
+        if (pin.instance >= 0 && current_.is_combinational(pin.instance))
+          for (const auto& connection : netlist.instances[pin.instance].connections)
+            if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
+      while (!stack.empty()) {
+        int net_index = stack.back();
+        stack.pop_back();
+        if (!fanout.insert(net_index).second) continue;
+        for (int load : current_.fanout_cells()[net_index])
+          for (const auto& connection : netlist.instances[load].connections)
+            if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
+      }
+    }
+    // Re-driving every load of a net driven by a gate changes only the driver,
+    // so the loads are not counted.
+    bool gate_driven = !net.drivers.empty() && net.drivers[0].instance >= 0 &&
+                       current_.is_combinational(net.drivers[0].instance) && !net.inouts.size();
+    bool all_loads = loads == fix.pins.size() && gate_driven;
+    double rewires = all_loads ? 0 : static_cast<double>(fix.pins.size());
+    double best = 1e18;
+    for (size_t m = 0; m < netlist.nets.size(); ++m) {
+      if (net_slot_[m] < 0 || m == n || fanout.count(static_cast<int>(m)) || current_.clock_net[m]) continue;
+      Lit lit = current_.net_literal[m];
+      bool plain = matches(lit), inverted = !plain && matches(negate(lit));
+      if (!plain && !inverted) continue;
+      double cost = static_cast<double>(fix.pins.size()) + (inverted ? 1 : 0);
+      if (cost < best) {
+        best = cost;
+        fix.move_net = static_cast<int>(m);
+        fix.move_inverted = inverted;
+        fix.function = negate_if(lit, inverted);
+      }
+    }
+    for (uint32_t node : revised_nodes) {
+      Lit lit = make_lit(node);
+      bool plain = matches(lit), inverted = !plain && matches(negate(lit));
+      if (!plain && !inverted) continue;
+      double cost = rewires + std::max(1, new_cells(node)) + 0.01 * diff_.aig.level(node);
+      if (cost < best) {
+        best = cost;
+        fix.move_net = -1;
+        fix.function = negate_if(lit, inverted);
+      }
+    }
+    if (fix.function == kNoLit) continue;
+    fix.cost = best;
+    candidates_.push_back(fix);
+  }
+}
+
+// SELECTION
+std::vector<Rectifier::Fix> Rectifier::select() {
+  std::vector<Fix> chosen;
+  std::vector<std::vector<uint64_t>> words;  // function words per chosen fix
+  auto overrides_of = [&](const std::vector<Fix>& fixes, const std::vector<std::vector<uint64_t>>& values,
+                          std::map<std::pair<int, int>, const uint64_t*>& overrides,
+                          std::map<int, const uint64_t*>& direct) {
+    for (size_t f = 0; f < fixes.size(); ++f)
+      for (const auto& pin : fixes[f].pins) {
+        if (pin.instance >= 0 && in_window_[pin.instance]) overrides[{pin.instance, pin.index}] = values[f].data();
+        else direct[fixes[f].net] = values[f].data();
+      }
+  };
+  auto score = [&](const std::vector<Fix>& fixes, const std::vector<std::vector<uint64_t>>& values) {
+    std::map<std::pair<int, int>, const uint64_t*> overrides;
+    std::map<int, const uint64_t*> direct;
+    overrides_of(fixes, values, overrides, direct);
+    std::vector<int> touched;
+    evaluate(overrides, touched);
+    long count = 0;
+    for (size_t p = 0; p < data_points_.size(); ++p) {
+      int net = point_net_[p];
+      if (net < 0) continue;
+      const uint64_t* value = value_[net_slot_[net]].data();
+      // A failing pin driven directly takes the fix's value.
+      const PseudoOutput& output = current_.outputs[diff_.failing[data_points_[p]].current_output];
+      auto found = direct.find(net);
+      if (found != direct.end()) {
+        for (const auto& fix : fixes)
+          for (const auto& pin : fix.pins)
+            if (fix.net == net && ((pin.instance < 0 && output.port == pin.index) ||
+                                   (pin.instance == output.instance && pin.instance >= 0 &&
+                                    current_.netlist.connection(pin).pin == output.pin)))
+              value = found->second;
+      }
+      for (int w = 0; w < words_; ++w) count += popcount(value[w] ^ target_[p][w]);
+    }
+    for (int slot : touched) value_[slot] = base_[slot];
+    return count;
+  };
+  auto function_words = [&](const Fix& fix) {
+    std::vector<uint64_t> value(words_);
+    for (int w = 0; w < words_; ++w) value[w] = diff_.simulation->word(fix.function, w);
+    return value;
+  };
+
+  long error = score(chosen, words);
+  // Each candidate alone, to rank them
+  std::vector<std::pair<double, int>> ranking;
+  for (size_t c = 0; c < candidates_.size(); ++c) {
+    std::vector<Fix> one{candidates_[c]};
+    std::vector<std::vector<uint64_t>> one_words{function_words(candidates_[c])};
+    long after = score(one, one_words);
+    double gain = static_cast<double>(error - after);
+    ranking.push_back({-(gain / (candidates_[c].cost + 1)) - 1e-6 * candidates_[c].depth, static_cast<int>(c)});
+  }
+  std::sort(ranking.begin(), ranking.end());
+
+  std::set<int> used_nets;
+  while (error > 0) {
+    double best_ratio = 0;
+    int best = -1;
+    long best_error = error;
+    int tried = 0;
+    for (const auto& entry : ranking) {
+      const Fix& candidate = candidates_[entry.second];
+      if (used_nets.count(candidate.net)) continue;
+      if (++tried > 64) break;
+      std::vector<Fix> trial = chosen;
+      std::vector<std::vector<uint64_t>> trial_words = words;
+      trial.push_back(candidate);
+      trial_words.push_back(function_words(candidate));
+      long after = score(trial, trial_words);
+      double ratio = static_cast<double>(error - after) / (candidate.cost + 1);
+      if (after < error && (ratio > best_ratio + 1e-9 ||
+                            (std::abs(ratio - best_ratio) <= 1e-9 && best >= 0 && candidate.depth > candidates_[best].depth))) {
+        best_ratio = ratio;
+        best = entry.second;
+        best_error = after;
+      }
+    }
+    if (best < 0) break;
+    chosen.push_back(candidates_[best]);
+    words.push_back(function_words(candidates_[best]));
+    used_nets.insert(candidates_[best].net);
+    error = best_error;
+  }
+  return chosen;
+}
+
+// Nets in the fan-out of every rectification pin cannot be frontier nets.
+void Rectifier::forbid(const std::vector<Fix>& fixes) {
+  const Netlist& netlist = current_.netlist;
+  std::vector<int> stack;
+  for (const auto& fix : fixes)
+    for (const auto& pin : fix.pins)
+      if (pin.instance >= 0 && current_.is_combinational(pin.instance))
+        for (const auto& connection : netlist.instances[pin.instance].connections)
+          if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
+  while (!stack.empty()) {
+    int net = stack.back();
+    stack.pop_back();
+    if (forbidden_[net]) continue;
+    forbidden_[net] = 1;
+    for (int load : current_.fanout_cells()[net])
+      for (const auto& connection : netlist.instances[load].connections)
+        if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
+  }
+}
+
+// One SAT call: with the fixes in place every pseudo-output is equal.
+bool Rectifier::accept(std::vector<Fix>& fixes) {
+  const Netlist& netlist = current_.netlist;
+  forbidden_.assign(netlist.nets.size(), 0);
+  forbid(fixes);
+  // A move onto a net in the fan-out would close a loop.
+  for (const auto& fix : fixes)
+    if (fix.move_net >= 0 && forbidden_[fix.move_net]) return false;
+
+  std::map<std::pair<int, int>, Lit> overrides;
+  std::map<int, Lit> output_override;  // pseudo-output index -> literal
+  for (const auto& fix : fixes)
+    for (const auto& pin : fix.pins) {
+      if (pin.instance >= 0 && current_.is_combinational(pin.instance)) {
+        overrides[{pin.instance, pin.index}] = fix.function;
+        continue;
+      }
+      for (size_t o = 0; o < current_.outputs.size(); ++o) {
+        const PseudoOutput& output = current_.outputs[o];
+        if ((pin.instance < 0 && output.port == pin.index) ||
+            (pin.instance >= 0 && output.instance == pin.instance && netlist.connection(pin).pin == output.pin))
+          output_override[static_cast<int>(o)] = fix.function;
+      }
+    }
+  std::vector<Lit> literal = current_.net_literal;
+  std::vector<char> dirty(netlist.nets.size(), 0);
+  std::set<int> pinned;
+  for (const auto& entry : overrides) pinned.insert(entry.first.first);
+  for (int index : current_.order) {
+    const Instance& instance = netlist.instances[index];
+    bool changed = pinned.count(index) > 0;
+    for (const auto& connection : instance.connections)
+      if (connection.direction == PinDirection::kInput && connection.net >= 0 && dirty[connection.net]) changed = true;
+    if (!changed) continue;
+    for (size_t c = 0; c < instance.connections.size(); ++c) {
+      const Connection& connection = instance.connections[c];
+      if (connection.direction != PinDirection::kOutput || connection.net < 0) continue;
+      Lit lit = current_.cell_output(diff_.aig, index, static_cast<int>(c), literal, &overrides);
+      if (lit != literal[connection.net]) {
+        literal[connection.net] = lit;
+        dirty[connection.net] = 1;
+      }
+    }
+  }
+  std::vector<std::pair<Lit, Lit>> pairs;
+  for (size_t o = 0; o < current_.outputs.size(); ++o) {
+    const PseudoOutput& output = current_.outputs[o];
+    if (output.partner < 0 || output.net < 0) continue;
+    auto forced = output_override.find(static_cast<int>(o));
+    bool touched = dirty[output.net] || forced != output_override.end();
+    bool failing = false;
+    for (int index : data_points_)
+      if (diff_.failing[index].current_output == static_cast<int>(o)) failing = true;
+    if (!touched && !failing) continue;
+    Lit lit = forced != output_override.end() ? forced->second : literal[output.net];
+    pairs.emplace_back(lit, diff_.revised.outputs[output.partner].literal);
+  }
+  Verdict verdict = diff_.prover->all_equal(pairs, diff_.options.conflict_limit);
+  if (verdict == Verdict::kDifferent) {
+    diff_.simulation->update();
+    diff_.simulation->set_pattern(static_cast<int>(summary_.rounds * 7919) % (words_ * 64),
+                                  diff_.prover->counterexample());
+    diff_.simulation->resimulate();
+  }
+  if (verdict == Verdict::kUndecided) ++diff_.undecided;
+  return verdict == Verdict::kEqual;
+}
+
+// PATCH TEXT
+std::string Rectifier::input_record(int net, bool inverted) {
+  auto key = std::make_pair(net, inverted);
+  auto found = input_text_.find(key);
+  if (found != input_text_.end()) return found->second;
+  std::string node = std::to_string(next_node_++);
+  pending_.push_back("input " + node + " " + current_.netlist.nets[net].name + " " + (inverted ? "-" : "+"));
+  input_text_[key] = node;
+  return node;
+}
+
+std::string Rectifier::node_for(Lit literal, bool structural) {
+  (void)structural;
+  if (literal == kFalse) return "0";
+  if (literal == kTrue) return "1";
+  uint32_t node = node_of(literal);
+  bool complement = complemented(literal);
+  auto known = node_text_.find(make_lit(node));
+  if (known != node_text_.end()) return complement ? "!" + known->second : known->second;
+
+  std::string text;
+  auto reject = [&](int net) { return forbidden_[net] || current_.clock_net[net]; };
+  std::vector<Copy> copies = diff_.copies(make_lit(node), 4, reject);
+  if (!copies.empty()) {
+    text = input_record(copies[0].net, copies[0].inverted);
+    if (copies.size() > 1) {
+      std::string others;
+      for (size_t i = 1; i < copies.size(); ++i)
+        others += " " + current_.netlist.nets[copies[i].net].name + (copies[i].inverted ? "-" : "+");
+      pending_.back() += "  # copies" + others;
+    }
+  } else if (diff_.aig.is_input(node)) {
+    int element = -1;
+    for (const auto& entry : diff_.added_state)
+      if (node_of(entry.second) == node) element = entry.first;
+    if (element < 0) {
+      if (open_ && open_->unmapped.empty()) open_->unmapped = "UNSUPPORTED";
+      pending_.push_back("# no current net carries pseudo-input node " + std::to_string(node));
+      text = "0";
+    } else {
+      auto found = state_output_.find(element);
+      if (found == state_output_.end()) found = state_output_.emplace(element, std::to_string(next_node_++)).first;
+      text = found->second;
+    }
+  } else {
+    std::string a = node_for(diff_.aig.fanin0(node), false);
+    std::string b = node_for(diff_.aig.fanin1(node), false);
+    text = std::to_string(next_node_++);
+    pending_.push_back("and " + text + " " + a + " " + b);
+    ++summary_.nodes;
+  }
+  node_text_[make_lit(node)] = text;
+  if (text == "0" || text == "1") return complement ? (text == "0" ? "1" : "0") : text;
+  return complement ? "!" + text : text;
+}
+
+// Gate-for-gate copy of a revised net, frontier matched through buffers and
+// inverter pairs only.
+std::string Rectifier::structural_node(const Side& side, int net) {
+  auto cache_key = std::make_pair(&side, net);
+  auto cached = structural_text_.find(cache_key);
+  if (cached != structural_text_.end()) return cached->second;
+  const Netlist& netlist = side.netlist;
+  std::string text;
+  if (net < 0) {
+    text = "0";
+  } else if (netlist.nets[net].constant >= 0) {
+    text = netlist.nets[net].constant ? "1" : "0";
+  } else {
+    bool inverted = false;
+    uint64_t key = diff_.structural_key(side, net, inverted);
+    int match = -1;
+    // Current nets of the same structure
+    auto& index = structural_index_;
+    if (!structural_indexed_) {
+      for (size_t n = 0; n < current_.netlist.nets.size(); ++n) {
+        const Net& entry = current_.netlist.nets[n];
+        if (entry.removed || entry.constant >= 0 || current_.clock_net[n]) continue;
+        if (entry.drivers.empty() && current_.port_of_net[n] < 0) continue;
+        bool flip = false;
+        uint64_t id = diff_.structural_key(current_, static_cast<int>(n), flip);
+        index.emplace(id, std::make_pair(static_cast<int>(n), flip));
+      }
+      structural_indexed_ = true;
+    }
+    auto range = index.equal_range(key);
+    for (auto it = range.first; it != range.second; ++it)
+      if (it->second.second == inverted && !forbidden_[it->second.first]) {
+        match = it->second.first;
+        break;
+      }
+    if (match >= 0) {
+      text = input_record(match, false);
+    } else {
+      const Net& entry = netlist.nets[net];
+      const Terminal driver = entry.drivers.empty() ? Terminal{} : entry.drivers[0];
+      int element = driver.instance >= 0 ? side.element_of[driver.instance] : -1;
+      if (driver.instance < 0) {
+        // A port or undriven net of the revised netlist with no current copy.
+        int port = side.port_of_net[net];
+        int current_port = port >= 0 ? current_.netlist.find_port(netlist.ports[port].name) : -1;
+        if (current_port >= 0) text = input_record(current_.netlist.ports[current_port].net, false);
+        else text = "0";
+      } else if (element >= 0 && side.elements[element].partner < 0 && &side == &diff_.revised) {
+        auto found = state_output_.find(element);
+        if (found == state_output_.end()) found = state_output_.emplace(element, std::to_string(next_node_++)).first;
+        const LibPin* pin = netlist.library_pin(driver);
+        const Instance& instance = netlist.instances[driver.instance];
+        bool inverted_output = pin && instance.cell && !instance.cell->sequential.empty() &&
+                               pin->function.variable(instance.cell->sequential[0].state_inverted) >= 0;
+        text = inverted_output ? "!" + found->second : found->second;
+      } else if (element >= 0) {
+        // Paired element whose output net has no structural copy: its partner's pin.
+        int partner = side.elements[element].partner;
+        const Instance& other = current_.netlist.instances[current_.elements[partner].instance];
+        int other_net = other.net(netlist.connection(driver).pin);
+        text = other_net >= 0 ? input_record(other_net, false) : "0";
+      } else {
+        const Instance& instance = netlist.instances[driver.instance];
+        if (instance.assign || (instance.cell && instance.cell->buffer)) {
+          int input = -1;
+          for (const auto& connection : instance.connections)
+            if (connection.direction == PinDirection::kInput) input = connection.net;
+          text = structural_node(side, input);
+        } else {
+          std::string record;
+          std::vector<std::string> pins;
+          for (const auto& connection : instance.connections)
+            if (connection.direction == PinDirection::kInput)
+              pins.push_back(connection.pin + "=" + structural_node(side, connection.net));
+          text = std::to_string(next_node_++);
+          record = "gate " + text + " " + instance.master;
+          for (const auto& pin : pins) record += " " + pin;
+          pending_.push_back(record);
+          ++summary_.nodes;
+        }
+      }
+    }
+  }
+  structural_text_[cache_key] = text;
+  return text;
+}
+
+void Rectifier::emit_async() {
+  for (const auto& point : diff_.failing) {
+    if (point.kind != PointKind::kAsync || point.current_output < 0 || point.revised_output < 0) continue;
+    const PseudoOutput& output = current_.outputs[point.current_output];
+    const PseudoOutput& target = diff_.revised.outputs[point.revised_output];
+    points_.push_back(PatchPoint{PointKind::kAsync, point.name, "", {}});
+    open_ = &points_.back();
+    pending_.clear();
+    std::string lit = structural_node(diff_.revised, target.net);
+    pending_.push_back("drive " + output.name + " " + lit);
+    open_->records = pending_;
+    if (point.verdict == Verdict::kUndecided && open_->unmapped.empty()) open_->unmapped = "UNDECIDED";
+    ++summary_.async_points;
+    ++summary_.rectification_pins;
+  }
+}
+
+void Rectifier::emit_clock() {
+  const Netlist& netlist = current_.netlist;
+  for (const auto& point : diff_.failing) {
+    if (point.kind != PointKind::kClock) continue;
+    const Element& element = current_.elements[point.current_element];
+    const Element& other = diff_.revised.elements[point.revised_element];
+    points_.push_back(PatchPoint{PointKind::kClock, point.name, "", {}});
+    open_ = &points_.back();
+    ++summary_.clock_points;
+    const Instance& instance = netlist.instances[element.instance];
+    const Instance& revised_instance = diff_.revised.netlist.instances[other.instance];
+    const std::string& pin = instance.connections[element.clock_pins[0]].pin;
+    int revised_net = revised_instance.net(pin);
+    if (revised_net < 0) {
+      open_->unmapped = "GATED_CLOCK";
+      continue;
+    }
+    Lit target = diff_.revised.net_literal[revised_net];
+    int found = -1;
+    for (size_t n = 0; n < netlist.nets.size() && found < 0; ++n) {
+      if (!current_.clock_net[n] || static_cast<int>(n) == instance.connections[element.clock_pins[0]].net) continue;
+      if (diff_.prove(current_.net_literal[n], target) == Verdict::kEqual) found = static_cast<int>(n);
+    }
+    if (found < 0) {
+      open_->unmapped = "GATED_CLOCK";
+      continue;
+    }
+    open_->records.push_back("move " + instance.name + "/" + pin + " " + netlist.nets[found].name);
+    ++summary_.pin_moves;
+  }
+}
+
+void Rectifier::emit_state() {
+  const Netlist& revised = diff_.revised.netlist;
+  for (const auto& point : diff_.failing) {
+    if (point.kind != PointKind::kState || point.revised_element < 0) continue;
+    const Element& element = diff_.revised.elements[point.revised_element];
+    const Instance& instance = revised.instances[element.instance];
+    points_.push_back(PatchPoint{PointKind::kState, point.name, "", {}});
+    open_ = &points_.back();
+    pending_.clear();
+    ++summary_.state_points;
+    if (element.kind != ElementKind::kRegister || !instance.cell) {
+      open_->unmapped = "UNSUPPORTED";
+      continue;
+    }
+    // A current register with the same clock function
+    std::string clock_pin;
+    for (const auto& candidate : current_.elements) {
+      if (candidate.partner < 0 || candidate.kind != ElementKind::kRegister || candidate.clock_pins.empty()) continue;
+      if (diff_.prove(diff_.revised.elements[candidate.partner].clock, element.clock) != Verdict::kEqual) continue;
+      const Instance& owner = current_.netlist.instances[candidate.instance];
+      clock_pin = owner.name + "/" + owner.connections[candidate.clock_pins[0]].pin;
+      break;
+    }
+    if (clock_pin.empty()) {
+      open_->unmapped = "GATED_CLOCK";
+      continue;
+    }
+    const LibCell& cell = *instance.cell;
+    const Sequential& state = cell.sequential[0];
+    std::string data = "0";
+    if (state.next_state.variables().size() == 1) {
+      int net = instance.net(state.next_state.variables()[0]);
+      data = net < 0 ? "0" : node_for(diff_.revised.net_literal[net], false);
+    } else {
+      open_->unmapped = "UNSUPPORTED";
+    }
+    auto async_literal = [&](const BoolExpr& expression) -> std::string {
+      // Active-low literal of a clear or preset expression on one pin.
+      if (expression.empty() || expression.variables().size() != 1) return "1";
+      int net = instance.net(expression.variables()[0]);
+      uint64_t table = expression.truth_table({expression.variables()[0]});
+      bool active_low = table == 0x1;
+      std::string text = net < 0 ? "0" : structural_node(diff_.revised, net);
+      if (active_low) return text;
+      if (text == "0") return "1";
+      if (text == "1") return "0";
+      return text[0] == '!' ? text.substr(1) : "!" + text;
+    };
+    std::string reset = async_literal(state.clear);
+    std::string set = async_literal(state.preset);
+    auto output = state_output_.find(point.revised_element);
+    if (output == state_output_.end())
+      output = state_output_.emplace(point.revised_element, std::to_string(next_node_++)).first;
+    pending_.push_back("state " + instance.name + " " + clock_pin + " " + data + " " + reset + " " + set);
+    pending_.push_back("output " + instance.name + " " + output->second);
+    open_->records = pending_;
+  }
+}
+
+void Rectifier::emit_data(const std::vector<Fix>& fixes, const std::vector<int>& fallback) {
+  const Netlist& netlist = current_.netlist;
+  std::set<int> listed;
+  auto reached = [&](const Fix& fix) {
+    std::vector<int> result;
+    std::vector<int> stack;
+    std::set<int> seen;
+    for (const auto& pin : fix.pins) {
+      if (pin.instance >= 0 && current_.is_combinational(pin.instance)) {
+        for (const auto& connection : netlist.instances[pin.instance].connections)
+          if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
+      } else {
+        stack.push_back(fix.net);
+      }
+    }
+    while (!stack.empty()) {
+      int net = stack.back();
+      stack.pop_back();
+      if (!seen.insert(net).second) continue;
+      for (int load : current_.fanout_cells()[net])
+        for (const auto& connection : netlist.instances[load].connections)
+          if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
+    }
+    for (size_t p = 0; p < data_points_.size(); ++p)
+      if (point_net_[p] >= 0 && seen.count(point_net_[p])) result.push_back(data_points_[p]);
+    return result;
+  };
+  for (const auto& fix : fixes) {
+    std::vector<int> points = reached(fix);
+    bool opened = false;
+    for (int index : points) {
+      if (!listed.insert(index).second) continue;
+      points_.push_back(PatchPoint{PointKind::kData, diff_.failing[index].name, "", {}});
+      ++summary_.data_points;
+      opened = true;
+    }
+    if (!opened && points_.empty()) {
+      points_.push_back(PatchPoint{PointKind::kData, netlist.nets[fix.net].name, "", {}});
+    }
+    open_ = &points_.back();
+    pending_.clear();
+    ++summary_.rectification_pins;
+    if (fix.move_net >= 0 && !fix.move_inverted) {
+      for (const auto& pin : fix.pins) {
+        pending_.push_back("move " + netlist.terminal_name(pin) + " " + netlist.nets[fix.move_net].name);
+        ++summary_.pin_moves;
+      }
+    } else {
+      std::string lit = fix.move_net >= 0 ? input_record(fix.move_net, true) : node_for(fix.function, false);
+      for (const auto& pin : fix.pins) pending_.push_back("drive " + netlist.terminal_name(pin) + " " + lit);
+    }
+    for (const auto& record : pending_) open_->records.push_back(record);
+  }
+  for (int index : fallback) {
+    const FailingPoint& point = diff_.failing[index];
+    const PseudoOutput& output = current_.outputs[point.current_output];
+    points_.push_back(PatchPoint{PointKind::kData, point.name, "", {}});
+    open_ = &points_.back();
+    pending_.clear();
+    ++summary_.data_points;
+    ++summary_.fallback_points;
+    ++summary_.rectification_pins;
+    std::string lit = node_for(diff_.revised.outputs[point.revised_output].literal, false);
+    pending_.push_back("drive " + output.name + " " + lit);
+    if (point.verdict == Verdict::kUndecided) open_->unmapped = "UNDECIDED";
+    open_->records = pending_;
+  }
+}
+
+// Cells that fed a pseudo-output before the patch and feed none after it.
+void Rectifier::emit_removals(const std::vector<Fix>& fixes, const std::vector<int>& fallback) {
+  const Netlist& netlist = current_.netlist;
+  std::set<std::pair<int, int>> cut;  // (instance, connection) no longer reading its net
+  for (const auto& fix : fixes)
+    for (const auto& pin : fix.pins)
+      if (pin.instance >= 0) cut.insert({pin.instance, pin.index});
+  for (int index : fallback) {
+    const PseudoOutput& output = current_.outputs[diff_.failing[index].current_output];
+    if (output.instance >= 0) cut.insert({output.instance, netlist.instances[output.instance].find(output.pin)});
+  }
+  for (const auto& point : points_)
+    for (const auto& record : point.records)
+      if (starts_with(record, "drive ") || starts_with(record, "move ")) {
+        std::string pin = split_whitespace(record)[1];
+        size_t slash = pin.rfind('/');
+        if (slash == std::string::npos) continue;
+        int instance = netlist.find_instance(pin.substr(0, slash));
+        if (instance >= 0) cut.insert({instance, netlist.instances[instance].find(pin.substr(slash + 1))});
+      }
+  std::vector<int> extra_roots;
+  for (const auto& entry : input_text_) extra_roots.push_back(entry.first.first);
+  for (const auto& point : points_)
+    for (const auto& record : point.records)
+      if (starts_with(record, "move ")) {
+        int net = netlist.find_net(split_whitespace(record)[2]);
+        if (net >= 0) extra_roots.push_back(net);
+      }
+
+  auto live = [&](bool after) {
+    std::vector<char> cell(netlist.instances.size(), 0);
+    std::vector<char> seen(netlist.nets.size(), 0);
+    std::vector<int> stack;
+    auto add_pins = [&](int index) {
+      const Instance& instance = netlist.instances[index];
+      for (size_t c = 0; c < instance.connections.size(); ++c) {
+        const Connection& connection = instance.connections[c];
+        if (connection.direction != PinDirection::kInput || connection.net < 0) continue;
+        if (after && cut.count({index, static_cast<int>(c)})) continue;
+        stack.push_back(connection.net);
+      }
+    };
+    for (const auto& port : netlist.ports)
+      if (port.direction != PinDirection::kInput && port.net >= 0) stack.push_back(port.net);
+    for (const auto& element : current_.elements) {
+      if (after && element.partner < 0 && element.kind != ElementKind::kMacro) continue;
+      cell[element.instance] = 1;
+      add_pins(element.instance);
+    }
+    if (after) stack.insert(stack.end(), extra_roots.begin(), extra_roots.end());
+    while (!stack.empty()) {
+      int net = stack.back();
+      stack.pop_back();
+      if (seen[net]) continue;
+      seen[net] = 1;
+      for (const auto& driver : netlist.nets[net].drivers) {
+        if (driver.instance < 0 || cell[driver.instance]) continue;
+        cell[driver.instance] = 1;
+        add_pins(driver.instance);
+      }
+    }
+    return cell;
+  };
+  std::vector<char> before = live(false), after = live(true);
+  std::vector<int> removed_cells;
+  for (auto it = current_.order.rbegin(); it != current_.order.rend(); ++it)
+    if (before[*it] && !after[*it] && !current_.clock_cell[*it] && !netlist.instances[*it].assign &&
+        !(netlist.instances[*it].cell && netlist.instances[*it].cell->tie))
+      removed_cells.push_back(*it);
+  for (const auto& element : current_.elements)
+    if (element.partner < 0 && element.kind != ElementKind::kMacro && !after[element.instance])
+      removed_cells.push_back(element.instance);
+  if (removed_cells.empty()) return;
+  for (int index : removed_cells) {
+    int element = current_.element_of[index];
+    if (element >= 0 && current_.elements[element].partner < 0) {
+      points_.push_back(PatchPoint{PointKind::kState, netlist.instances[index].name, "", {}});
+      ++summary_.state_points;
+    }
+    if (points_.empty()) points_.push_back(PatchPoint{PointKind::kData, netlist.instances[index].name, "", {}});
+    points_.back().records.push_back("remove " + netlist.instances[index].name);
+    ++summary_.removed;
+  }
+}
+
+void Rectifier::run() {
+  build_window();
+  std::vector<Fix> fixes;
+  std::vector<int> fallback;
+  if (!data_points_.empty()) {
+    bool accepted = false;
+    for (int round = 0; round < options_.max_rounds && !accepted; ++round) {
+      summary_.rounds = round + 1;
+      find_candidates();
+      fixes = select();
+      // Points still wrong in simulation are fixed at their own pins.
+      fallback.clear();
+      {
+        std::map<std::pair<int, int>, const uint64_t*> overrides;
+        std::vector<std::vector<uint64_t>> values;
+        for (const auto& fix : fixes) {
+          values.emplace_back(words_);
+          for (int w = 0; w < words_; ++w) values.back()[w] = diff_.simulation->word(fix.function, w);
+        }
+        for (size_t f = 0; f < fixes.size(); ++f)
+          for (const auto& pin : fixes[f].pins)
+            if (pin.instance >= 0 && in_window_[pin.instance]) overrides[{pin.instance, pin.index}] = values[f].data();
+        std::vector<int> touched;
+        evaluate(overrides, touched);
+        for (size_t p = 0; p < data_points_.size(); ++p) {
+          int net = point_net_[p];
+          bool direct = false;
+          for (const auto& fix : fixes)
+            if (fix.net == net)
+              for (const auto& pin : fix.pins)
+                if (pin.instance < 0 || !in_window_[pin.instance]) direct = true;
+          if (direct || net < 0) continue;
+          bool wrong = false;
+          for (int w = 0; w < words_; ++w)
+            if (value_[net_slot_[net]][w] != target_[p][w]) wrong = true;
+          if (wrong) fallback.push_back(data_points_[p]);
+        }
+        for (int slot : touched) value_[slot] = base_[slot];
+      }
+      std::vector<Fix> joint = fixes;
+      for (int index : fallback) {
+        const FailingPoint& point = diff_.failing[index];
+        const PseudoOutput& output = current_.outputs[point.current_output];
+        Fix fix;
+        fix.net = output.net;
+        fix.function = diff_.revised.outputs[point.revised_output].literal;
+        fix.output = point.current_output;
+        fix.pins.push_back(output.port >= 0 ? Terminal{Terminal::kPort, output.port}
+                                            : Terminal{output.instance, current_.netlist.instances[output.instance].find(output.pin)});
+        joint.push_back(fix);
+      }
+      accepted = accept(joint);
+    }
+    if (!accepted) {
+      // No joint set held: every data point is rectified at its own pin.
+      fixes.clear();
+      fallback.clear();
+      for (int index : data_points_) fallback.push_back(index);
+      std::vector<Fix> joint;
+      for (int index : fallback) {
+        const FailingPoint& point = diff_.failing[index];
+        const PseudoOutput& output = current_.outputs[point.current_output];
+        Fix fix;
+        fix.net = output.net;
+        fix.function = diff_.revised.outputs[point.revised_output].literal;
+        fix.pins.push_back(output.port >= 0 ? Terminal{Terminal::kPort, output.port}
+                                            : Terminal{output.instance, current_.netlist.instances[output.instance].find(output.pin)});
+        joint.push_back(fix);
+      }
+      forbidden_.assign(current_.netlist.nets.size(), 0);
+      forbid(joint);
+    }
+  }
+  emit_state();
+  emit_async();
+  emit_clock();
+  emit_data(fixes, fallback);
+  if (!options_.metal_only) emit_removals(fixes, fallback);
+}
+
+std::string Rectifier::text() const {
+  std::ostringstream out;
+  out << "# logic patch: " << summary_.data_points << " data, " << summary_.async_points << " async, "
+      << summary_.clock_points << " clock, " << summary_.state_points << " state points\n";
+  for (const auto& point : points_) {
+    out << "point " << point_kind_name(point.kind) << " " << point.name;
+    if (!point.unmapped.empty()) out << "  # " << point.unmapped;
+    out << "\n";
+    for (const auto& record : point.records) out << record << "\n";
+  }
+  return out.str();
+}
+
+}  // namespace pk::logic

@@ -1,0 +1,113 @@
+#pragma once
+
+#include <map>
+#include <set>
+#include <string>
+#include <vector>
+
+#include "logic/diff.h"
+
+namespace pk::logic {
+
+struct RectifyOptions {
+  bool metal_only = false;
+  int max_rounds = 6;   // SAT refinements of the joint set
+  int max_candidates = 4000;
+};
+
+// patch.tsv as records, grouped under their failing point.
+struct PatchRecord {
+  std::string text;
+};
+
+struct PatchPoint {
+  PointKind kind = PointKind::kData;
+  std::string name;
+  std::string unmapped;  // reason when the logic found no fix (GATED_CLOCK, UNDECIDED, ...)
+  std::vector<std::string> records;
+};
+
+struct PatchSummary {
+  int data_points = 0, async_points = 0, clock_points = 0, state_points = 0;
+  int rectification_pins = 0;
+  int pin_moves = 0;
+  int nodes = 0;  // and and gate records
+  int removed = 0;
+  int fallback_points = 0;
+  int rounds = 0;
+};
+
+class Rectifier {
+ public:
+  Rectifier(Diff& diff, const RectifyOptions& options);
+
+  void run();
+  std::string text() const;  // patch.tsv
+  const PatchSummary& summary() const { return summary_; }
+  const std::vector<PatchPoint>& points() const { return points_; }
+
+ private:
+  struct Fix {
+    int net = -1;                // current net whose sinks are rectified
+    std::vector<int> sinks;      // load terminal indices on that net (instance, connection)
+    std::vector<Terminal> pins;  // the sink pins
+    Lit function = kNoLit;       // revised literal to drive them with
+    int move_net = -1;           // existing current net carrying the function
+    bool move_inverted = false;
+    double cost = 0;
+    int depth = 0;
+    int output = -1;             // fallback: current pseudo-output index
+  };
+
+  // Window and simulation
+  void build_window();
+  void load_words(std::vector<uint64_t>& words, int net) const;
+  void evaluate(const std::map<std::pair<int, int>, const uint64_t*>& overrides, std::vector<int>& touched);
+  long mismatches(const std::vector<int>& touched) const;
+  void find_candidates();
+  std::vector<Fix> select();
+  bool accept(std::vector<Fix>& fixes);
+  void forbid(const std::vector<Fix>& fixes);
+
+  // Patch building
+  std::string node_for(Lit literal, bool structural);
+  std::string structural_node(const Side& side, int net);
+  std::string input_record(int net, bool inverted);
+  void emit_data(const std::vector<Fix>& fixes, const std::vector<int>& fallback);
+  void emit_async();
+  void emit_clock();
+  void emit_state();
+  void emit_removals(const std::vector<Fix>& fixes, const std::vector<int>& fallback);
+
+  Diff& diff_;
+  RectifyOptions options_;
+  Side& current_;
+  int words_;
+
+  std::vector<int> data_points_;     // indices into diff.failing
+  std::vector<char> in_window_;      // per instance
+  std::vector<int> window_order_;    // instances, topological
+  std::vector<int> position_;        // per instance: index in side order
+  std::vector<std::vector<uint64_t>> base_;   // per window net (or -), words
+  std::vector<int> net_slot_;        // per net: slot in base_ or -1
+  std::vector<std::vector<uint64_t>> value_;  // working copy per slot
+  std::vector<std::vector<uint64_t>> target_; // per data point
+  std::vector<int> point_net_;       // per data point: current net at the pin
+  std::vector<Fix> candidates_;
+  std::vector<char> forbidden_;      // per net: in the fan-out of a rectification pin
+
+  // Patch text state
+  std::vector<PatchPoint> points_;
+  PatchPoint* open_ = nullptr;
+  std::map<Lit, std::string> node_text_;      // AIG literal -> patch literal (functional)
+  std::map<std::pair<const Side*, int>, std::string> structural_text_;
+  std::map<int, std::string> state_output_;   // revised element -> patch node of its output
+  std::map<std::pair<int, bool>, std::string> input_text_;
+  std::multimap<uint64_t, std::pair<int, bool>> structural_index_;  // current nets by structure
+  bool structural_indexed_ = false;
+  int next_node_ = 2;
+  std::vector<std::string> pending_;          // node records of the point being built
+  PatchSummary summary_;
+};
+
+}  // namespace pk::logic
