@@ -108,6 +108,7 @@ proc baseline::main {} {
 
   # MAPPING
   index_database
+  variable ReusedCount [reuse_start_gates]
   find_clock_nets
   find_spares [expr {[info exists block(spare_pattern)] ? $block(spare_pattern) : ""}]
   index_rows
@@ -169,6 +170,13 @@ if {[catch {baseline::main} result options]} {
       file mkdir $::env(PK_OUT)
       foreach name {changes.tcl report.txt prove} { file delete -force [file join $::env(PK_OUT) $name] }
       set channel [open [file join $::env(PK_OUT) error.txt] w]
+      puts $channel $result
+      close $channel
+    }
+  }
+  if {[info exists ::env(PK_ERROR)] && $::env(PK_ERROR) ne ""} {
+    catch {
+      set channel [open $::env(PK_ERROR) w]
       puts $channel $result
       close $channel
     }

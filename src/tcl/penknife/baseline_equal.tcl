@@ -7,7 +7,7 @@ namespace eval baseline {
 # macro output and input port, one output for each paired register or
 # macro input pin and output port. A Yosys equivalence run then says which
 # of those outputs the revision leaves as they were.
-proc baseline::write_cut {side file} {
+proc baseline::write_cut {side file {extra {}}} {
   variable Cells
   variable Master
   variable Lib
@@ -77,6 +77,10 @@ proc baseline::write_cut {side file} {
     lappend body "  $master [string tolower $side]_cell_[incr count] ([join $connections {, }]);"
   }
 
+  set own $inputs
+  foreach input $extra {
+    if {$input ni $inputs} { lappend inputs $input }
+  }
   set channel [open $file w]
   set ports [concat $inputs [lmap output $outputs { lindex $output 0 }]]
   puts $channel "module cut_$side ([join $ports {, }]);"
@@ -94,6 +98,7 @@ proc baseline::write_cut {side file} {
   puts $channel [join $body "\n"]
   puts $channel "endmodule"
   close $channel
+  return $own
 }
 
 proc baseline::wire {side net namesVar} {
@@ -121,8 +126,9 @@ proc baseline::prove_sinks {folder} {
     }
   }
   file mkdir $folder
-  write_cut S [file join $folder cut_start.v]
-  write_cut R [file join $folder cut_revised.v]
+  set start_inputs [write_cut S [file join $folder cut_start.v]]
+  set revised_inputs [write_cut R [file join $folder cut_revised.v] $start_inputs]
+  write_cut S [file join $folder cut_start.v] $revised_inputs
   set script [open [file join $folder prove.ys] w]
   foreach file $LibFiles {
     puts $script "read_liberty -ignore_miss_func -ignore_miss_dir -ignore_miss_data_latch [list $file]"
@@ -139,16 +145,20 @@ proc baseline::prove_sinks {folder} {
   puts $script "equiv_status"
   close $script
   set EquivLog [file join $folder prove.log]
-  if {[catch {exec yosys -q -l $EquivLog -s [file join $folder prove.ys]} message]} {
-    fail 1 "equivalence run failed (see $EquivLog): [lindex [split $message \n] end]"
+  set status [catch {exec yosys -q -l $EquivLog -s [file join $folder prove.ys]} message]
+  set text ""
+  if {[file readable $EquivLog]} {
+    set channel [open $EquivLog]
+    set text [read $channel]
+    close $channel
   }
-  set channel [open $EquivLog]
-  set text [read $channel]
-  close $channel
+  if {$status} {
+    fail 1 "equivalence run failed: [string trim $message]\n[join [lrange [split [string trim $text] \n] end-4 end] \n]"
+  }
   if {[regexp {Equivalence successfully proven} $text]} {
     set unproven 0
   } elseif {![regexp {Of those cells ([0-9]+) are proven and ([0-9]+) are unproven} $text -> proven unproven]} {
-    fail 1 "equivalence run: no status line in $EquivLog"
+    fail 1 "equivalence run: Yosys printed no equiv_status result"
   }
   set failing {}
   foreach {- wire} [regexp -all -inline -line {^\s*Unproven \$equiv \S+: \\?(\S+) \S+$} $text] {
@@ -156,7 +166,7 @@ proc baseline::prove_sinks {folder} {
     lappend failing $wire
   }
   if {[llength $failing] != $unproven} {
-    fail 1 "equivalence run: $unproven unproven points but [llength $failing] named in $EquivLog"
+    fail 1 "equivalence run: $unproven unproven points but [llength $failing] named by equiv_status"
   }
   set failing [lsort -unique $failing]
   foreach inst [array names PairIndex] {

@@ -1,5 +1,7 @@
 namespace eval baseline {
   variable Loosened {}
+  variable Crowded {}
+  variable Added
   variable NewRegisters {}
 }
 
@@ -7,34 +9,46 @@ proc baseline::unmapped {point reason detail} {
   lappend ::baseline::Unmapped [list $point $reason $detail]
 }
 
-# Signal of revised net RNET for a consumer at POINT: a tie net, the
-# nearest copy of its start net, or the net of a patch cell.
-proc baseline::target_net {rnet point} {
+# Database net that carries revised net RNET, before any copy is chosen:
+# the start net of its image or of the start gate it took over, or the net
+# of a patch cell. Constants and nets not yet built give "".
+proc baseline::root_net {rnet} {
   variable Image
   variable NewNet
-  if {$rnet eq "1'b0"} { return [tie_net 0 $point] }
-  if {$rnet eq "1'b1"} { return [tie_net 1 $point] }
-  if {[info exists Image($rnet)]} {
-    set net [database_net $Image($rnet)]
-    if {$net eq ""} { return "" }
-    return [copy_near $net $point]
-  }
+  variable Reuse
+  if {[string match "1'b*" $rnet]} { return "" }
+  if {[info exists Image($rnet)]} { return [database_net $Image($rnet)] }
+  if {[info exists Reuse($rnet)]} { return [database_net [lindex $Reuse($rnet) 3]] }
   if {[info exists NewNet($rnet)]} { return $NewNet($rnet) }
   return ""
 }
 
+# Signal of revised net RNET for a consumer at POINT: a tie net, the
+# nearest copy of its database net, or the net of a patch cell.
+proc baseline::target_net {rnet point} {
+  variable NewNet
+  if {$rnet eq "1'b0"} { return [tie_net 0 $point] }
+  if {$rnet eq "1'b1"} { return [tie_net 1 $point] }
+  set net [root_net $rnet]
+  if {$net eq ""} { return "" }
+  if {[info exists NewNet($rnet)] && $NewNet($rnet) eq $net} { return $net }
+  return [copy_near $net $point]
+}
+
+# A pin already on a copy of the wanted signal stays where it is.
+proc baseline::carries {current rnet} {
+  if {$current eq "NULL"} { return 0 }
+  if {[string match "1'b*" $rnet]} { return [expr {[tie_value $current] eq [string index $rnet end]}] }
+  set net [root_net $rnet]
+  if {$net eq ""} { return 0 }
+  return [expr {$current in [copies $net]}]
+}
+
 # Where the signal of RNET comes from in the database, if known yet.
 proc baseline::source_point {rnet} {
-  variable Image
-  variable NewNet
-  if {[string match "1'b*" $rnet]} { return "" }
-  if {[info exists Image($rnet)]} {
-    set net [database_net $Image($rnet)]
-    if {$net ne ""} { return [net_point $net] }
-    return ""
-  }
-  if {[info exists NewNet($rnet)]} { return [net_point $NewNet($rnet)] }
-  return ""
+  set net [root_net $rnet]
+  if {$net eq ""} { return "" }
+  return [net_point $net]
 }
 
 # Database points of the paired registers, macros and ports that read RNET.
@@ -79,7 +93,7 @@ proc baseline::connect_inputs {rinst inst pins} {
     if {$pin in $Lib(clocks,$master)} continue
     set dpin [dict get $pins $pin]
     set current [[$inst findITerm $dpin] getNet]
-    if {[string match "1'b*" $rnet] && $current ne "NULL" && [tie_value $current] eq [string index $rnet end]} continue
+    if {[carries $current $rnet]} continue
     set net [target_net $rnet $point]
     if {$net eq ""} {
       unmapped $rinst/$pin [reason_for $rnet] "no net for $rnet"
@@ -185,12 +199,12 @@ proc baseline::rewire {inst pin rnet what} {
     unmapped $what DONT_TOUCH $blocked
     return
   }
+  if {[carries $current $rnet]} return
   set net [target_net $rnet [inst_point $inst]]
   if {$net eq ""} {
     unmapped $what [reason_for $rnet] "no net for $rnet"
     return
   }
-  if {$net eq $current} return
   if {$current ne "NULL"} { do_disconnect $inst $pin }
   do_connect $inst $pin $net
 }
@@ -336,7 +350,7 @@ proc baseline::sweep {} {
   set stack $Loosened
   while {[llength $stack]} {
     set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
+    set stack [lreplace $stack[set stack {}] end end]
     if {[info exists gone($net)]} continue
     if {[load_count $net] > 0 || [llength [$net getBTerms]] > 0 || [is_clock $net]} continue
     set driver [driver_iterm $net]
@@ -373,6 +387,99 @@ proc baseline::sweep {} {
   }
 }
 
+# Loads added to a full net move to another copy with room, else behind a
+# buffer. Start loads follow onto the buffer only as far as the limit needs.
+proc baseline::relieve_fanout {} {
+  variable Crowded
+  variable Added
+  variable FanoutLimit
+  variable BufferMaster
+  variable Lib
+  foreach entry [lsort -unique $Crowded] {
+    lassign $entry net root
+    set excess [expr {[load_count $net] - $FanoutLimit}]
+    if {$excess <= 0} continue
+    set ours {}
+    foreach load [lsort -unique $Added($net)] {
+      lassign $load inst pin
+      if {[[$inst findITerm $pin] getNet] eq $net} { lappend ours $load }
+    }
+    set staying {}
+    foreach load $ours {
+      lassign $load inst pin
+      set moved 0
+      if {$excess > 0} {
+        foreach copy [copies $root] {
+          if {$copy eq $net || [$copy isDoNotTouch] || [is_clock $copy]} continue
+          if {[load_count $copy] >= $FanoutLimit} continue
+          do_disconnect $inst $pin 0
+          do_connect $inst $pin $copy
+          incr excess -1
+          set moved 1
+          break
+        }
+      }
+      if {!$moved} { lappend staying $load }
+    }
+    if {$excess <= 0} continue
+
+    set movers $staying
+    set points {}
+    foreach load $movers { lappend points [inst_point [lindex $load 0]] }
+    set center [centroid $points]
+    set needed [expr {$excess + 1 - [llength $movers]}]
+    if {$needed > 0} {
+      set others {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [list [$iterm getInst] [[$iterm getMTerm] getName]]
+        if {$load in $movers} continue
+        lappend others [list $load [distance [inst_point [$iterm getInst]] [net_point $net]]]
+      }
+      foreach other [lrange [lsort -real -decreasing -index 1 $others] 0 [expr {$needed - 1}]] {
+        lappend movers [lindex $other 0]
+      }
+    }
+    set cell [place_cell $BufferMaster $center "fanout of [plain [$net getName]]"]
+    if {$cell eq ""} {
+      unmapped [plain [$net getName]] ELECTRICAL "no buffer to relieve the fanout"
+      continue
+    }
+    lassign $cell buffer pins
+    set output [do_create_net]
+    foreach load $movers {
+      lassign $load inst pin
+      do_disconnect $inst $pin 0
+      do_connect $inst $pin $output
+    }
+    connect_input $buffer [dict get $pins [lindex $Lib(inputs,$BufferMaster) 0]] $net
+    do_connect $buffer [dict get $pins [lindex $Lib(outputs,$BufferMaster) 0]] $output
+  }
+}
+
+# The start gate taken over by a revised gate gets the revised inputs on
+# every pin, so that pins that repair swapped end up right too.
+proc baseline::rewire_reused {} {
+  variable Reuse
+  variable DInst
+  variable Master
+  variable Lib
+  foreach rnet [lsort [array names Reuse]] {
+    lassign $Reuse($rnet) rinst sinst map
+    set inst $DInst($sinst)
+    set dmap [master_map $Master(S,$sinst) [dmaster $inst]]
+    set to_database [lrange $dmap 2 end]
+    foreach {rpin spin} $map {
+      set dpin [dict get $to_database $spin]
+      set want [root R [pin_net R $rinst $rpin]]
+      set current [[$inst findITerm $dpin] getNet]
+      if {[carries $current $want]} continue
+      rewire $inst $dpin $want "gate $rinst on $sinst"
+    }
+    lappend ::baseline::Placed [list "gate $rinst" $Master(R,$rinst) reused $sinst [dmaster $inst] [inst_point $inst] 0.0]
+  }
+}
+
 proc baseline::map_patch {} {
   variable Sinks
   variable Order
@@ -383,14 +490,19 @@ proc baseline::map_patch {} {
   foreach sink $Sinks {
     if {[lindex $sink 0] eq "new_register"} { map_register [lindex $sink 1] }
   }
+  variable Reuse
+  set reused {}
+  foreach rnet [array names Reuse] { dict set reused [lindex $Reuse($rnet) 0] 1 }
   foreach inst $Order {
-    if {[info exists Need($inst)]} { map_gate $inst }
+    if {[info exists Need($inst)] && ![dict exists $reused $inst]} { map_gate $inst }
   }
+  rewire_reused
   foreach rinst $NewRegisters {
     lassign $Cell($rinst) inst pins
     connect_inputs $rinst $inst $pins
   }
   map_sinks
-  split_fanout
   sweep
+  split_fanout
+  relieve_fanout
 }

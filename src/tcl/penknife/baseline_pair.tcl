@@ -202,7 +202,7 @@ proc baseline::visit {start} {
     if {!$pushed} {
       set Mark($inst) 2
       lappend Order $inst
-      set stack [lrange $stack 0 end-1]
+      set stack [lreplace $stack[set stack {}] end end]
     }
   }
 }
@@ -232,13 +232,11 @@ proc baseline::forward {} {
       }
     }
     if {!$ready} continue
-    set candidates {}
+    set candidates ""
     foreach {pin net} $images {
       if {[string match "1'b*" $net]} continue
-      if {[info exists Readers($net)]} {
-        set candidates $Readers($net)
-      }
-      break
+      set readers [expr {[info exists Readers($net)] ? $Readers($net) : {}}]
+      if {$candidates eq "" || [llength $readers] < [llength $candidates]} { set candidates $readers }
     }
     set master $Master(R,$inst)
     set output [pin_net R $inst [lindex $Lib(outputs,$master) 0]]
@@ -441,7 +439,7 @@ proc baseline::need {rnet} {
   set stack [list $rnet]
   while {[llength $stack]} {
     set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
+    set stack [lreplace $stack[set stack {}] end end]
     if {[string match "1'b*" $net] || [info exists Image($net)]} continue
     if {![info exists Driver(R,$net)]} continue
     set inst [lindex $Driver(R,$net) 0]
@@ -451,4 +449,138 @@ proc baseline::need {rnet} {
     set Need($inst) 1
     foreach {pin input} [input_roots R $inst] { lappend stack $input }
   }
+}
+
+# START GATES REUSED IN PLACE
+
+# Start nets whose function the patched block still needs: the images of
+# revised nets, the nets at compare points that did not change, and the
+# fan-in of both.
+proc baseline::needed_start_nets {} {
+  variable Image
+  variable Driver
+  variable Master
+  variable Lib
+  variable Cells
+  variable Partner
+  variable PairIndex
+  variable Proven
+  variable Ports
+  variable PortDir
+  variable NeededS
+  array unset NeededS
+  set stack {}
+  foreach rnet [array names Image] { lappend stack $Image($rnet) }
+  foreach port $Ports(S) {
+    if {$PortDir(S,$port) ne "output"} continue
+    if {[info exists Proven(port_[lsearch -exact $Ports(S) $port])]} { lappend stack [root S [find S $port]] }
+  }
+  foreach inst $Cells(S) {
+    if {[kind S $inst] ni {sequential macro}} continue
+    set master $Master(S,$inst)
+    set paired [info exists PairIndex($inst)]
+    foreach pin $Lib(inputs,$master) {
+      set net [pin_net S $inst $pin]
+      if {$net eq ""} continue
+      if {$pin in $Lib(clocks,$master) || ($paired && [info exists Proven(d_$PairIndex($inst)_$pin)])} {
+        lappend stack [root S $net]
+      }
+    }
+  }
+  while {[llength $stack]} {
+    set net [lindex $stack end]
+    set stack [lreplace $stack[set stack {}] end end]
+    if {[string match "1'b*" $net] || [info exists NeededS($net)]} continue
+    set NeededS($net) 1
+    if {![info exists Driver(S,$net)]} continue
+    set inst [lindex $Driver(S,$net) 0]
+    if {$inst eq "port" || [kind S $inst] ni {logic inverter}} continue
+    foreach {pin input} [input_roots S $inst] { lappend stack $input }
+  }
+}
+
+# Walking back from each changed compare point, a revised gate takes over
+# the start gate that drives the same point when both have the same
+# function and the start gate's output is needed nowhere else. Only the
+# inputs that differ are then rewired.
+proc baseline::reuse_start_gates {} {
+  variable Sinks
+  variable Need
+  variable Driver
+  variable Master
+  variable Lib
+  variable Image
+  variable NeededS
+  variable Reuse
+  variable Claimed
+  variable DInst
+  array unset Reuse
+  array unset Claimed
+  needed_start_nets
+  set queue {}
+  foreach sink $Sinks {
+    lassign $sink kind rname pin sinst rnet snet
+    if {$kind in {pin port}} { lappend queue [list $rnet $snet] }
+  }
+  for {set index 0} {$index < [llength $queue]} {incr index} {
+    lassign [lindex $queue $index] rnet snet
+    if {[string match "1'b*" $rnet] || [string match "1'b*" $snet]} continue
+    if {[info exists Image($rnet)] || [info exists NeededS($snet)]} continue
+    if {[info exists Claimed($snet)] || [info exists Reuse($rnet)]} continue
+    if {![info exists Driver(R,$rnet)] || ![info exists Driver(S,$snet)]} continue
+    set rinst [lindex $Driver(R,$rnet) 0]
+    set sinst [lindex $Driver(S,$snet) 0]
+    if {$rinst eq "port" || $sinst eq "port" || ![info exists Need($rinst)]} continue
+    if {[kind S $sinst] ni {logic inverter}} continue
+    if {![info exists DInst($sinst)]} continue
+    set dinst $DInst($sinst)
+    if {[$dinst isDoNotTouch] || [master_map $Master(S,$sinst) [dmaster $dinst]] eq ""} continue
+    set best ""
+    foreach map [pin_maps $Master(R,$rinst) $Master(S,$sinst)] {
+      set score 0
+      foreach {rpin spin} $map {
+        set rinput [root R [pin_net R $rinst $rpin]]
+        set sinput [root S [pin_net S $sinst $spin]]
+        if {$rinput eq $sinput && [string match "1'b*" $rinput]} { incr score }
+        if {[info exists Image($rinput)] && $Image($rinput) eq $sinput} { incr score }
+      }
+      if {$best eq "" || $score > [lindex $best 1]} { set best [list $map $score] }
+    }
+    if {$best eq ""} continue
+    set Reuse($rnet) [list $rinst $sinst [lindex $best 0] $snet]
+    set Claimed($snet) $rnet
+    foreach {rpin spin} [lindex $best 0] {
+      set rinput [root R [pin_net R $rinst $rpin]]
+      set sinput [root S [pin_net S $sinst $spin]]
+      if {![string match "1'b*" $rinput] && ![info exists Image($rinput)]} {
+        lappend queue [list $rinput $sinput]
+      }
+    }
+  }
+  return [array size Reuse]
+}
+
+# Every input pin map from master FROM to master TO under which both
+# compute the same function.
+proc baseline::pin_maps {from to} {
+  variable Lib
+  if {[info exists Lib(maps,$from,$to)]} { return $Lib(maps,$from,$to) }
+  set result {}
+  if {[master_map $from $to] ne ""} {
+    set count [llength $Lib(inputs,$to)]
+    set out_from [lindex $Lib(outputs,$from) 0]
+    set out_to [lindex $Lib(outputs,$to) 0]
+    set target $Lib(table,$to,$out_to)
+    foreach order [permutations $Lib(inputs,$to)] {
+      set values {}
+      set map {}
+      foreach pin_from $Lib(inputs,$from) pin_to $order {
+        lappend values $pin_from [projection [lsearch -exact $Lib(inputs,$to) $pin_to] $count]
+        lappend map $pin_from $pin_to
+      }
+      if {[evaluate $Lib(expr,$from,$out_from) $values $count] == $target} { lappend result $map }
+    }
+  }
+  set Lib(maps,$from,$to) $result
+  return $result
 }

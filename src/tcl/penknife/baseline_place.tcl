@@ -113,7 +113,7 @@ proc baseline::find_clock_nets {} {
   }
   while {[llength $stack]} {
     set net [lindex $stack end]
-    set stack [lrange $stack 0 end-1]
+    set stack [lreplace $stack[set stack {}] end end]
     set name [plain [$net getName]]
     if {[info exists ClockNet($name)]} continue
     set ClockNet($name) 1
@@ -244,6 +244,7 @@ proc baseline::same_master_register {rmaster smaster} {
 # macro halos count as occupied.
 proc baseline::index_rows {} {
   variable Rows
+  variable RowY
   set Rows {}
   foreach row [[block] getRows] {
     set box [$row getBBox]
@@ -251,6 +252,7 @@ proc baseline::index_rows {} {
     lappend Rows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$site getWidth] [$row getOrient] {}]
   }
   set Rows [lsort -integer -index 1 $Rows]
+  set RowY [lmap row $Rows { lindex $row 1 }]
   set boxes {}
   foreach inst [[block] getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
@@ -268,20 +270,36 @@ proc baseline::index_rows {} {
     set box [$blockage getBBox]
     lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
-  foreach box $boxes { occupy $box }
+  foreach box $boxes {
+    foreach index [rows_under $box] { lappend spans($index) [list [lindex $box 0] [lindex $box 2]] }
+  }
+  foreach index [array names spans] {
+    lset Rows $index 6 [lsort -integer -index 0 $spans($index)]
+  }
+}
+
+proc baseline::rows_under {box} {
+  variable Rows
+  variable RowY
+  lassign $box x0 y0 x1 y1
+  set index [lsearch -sorted -integer -bisect $RowY $y0]
+  if {$index < 0} { set index 0 }
+  if {$index > 0 && [lindex $Rows $index 3] <= $y0} { incr index }
+  set result {}
+  for {} {$index < [llength $Rows]} {incr index} {
+    lassign [lindex $Rows $index] rx0 ry0 rx1 ry1
+    if {$ry0 >= $y1} break
+    if {$ry1 > $y0} { lappend result $index }
+  }
+  return $result
 }
 
 proc baseline::occupy {box} {
   variable Rows
-  lassign $box x0 y0 x1 y1
-  set index 0
-  foreach row $Rows {
-    lassign $row rx0 ry0 rx1 ry1
-    if {$ry0 >= $y1} break
-    if {$ry1 > $y0} {
-      lset Rows $index 6 [lsort -integer -index 0 [linsert [lindex $row 6] end [list $x0 $x1]]]
-    }
-    incr index
+  foreach index [rows_under $box] {
+    set spans [lindex $Rows $index 6]
+    lappend spans [list [lindex $box 0] [lindex $box 2]]
+    lset Rows $index 6 [lsort -integer -index 0 $spans]
   }
 }
 
@@ -360,6 +378,7 @@ proc baseline::do_disconnect {inst pin {loosen 1}} {
 
 proc baseline::do_connect {inst pin net} {
   [$inst findITerm $pin] connect $net
+  lappend ::baseline::Added($net) [list $inst $pin]
   record pk::connect [plain [$inst getName]] $pin [plain [$net getName]]
   touch $inst
 }
@@ -475,10 +494,11 @@ proc baseline::copies {net} {
 }
 
 # Copy of NET nearest POINT that takes one more load within the fanout
-# limit. Where every copy is full, the farthest load of the nearest copy
-# moves behind a new buffer, which then serves POINT too.
+# limit, else the nearest copy. A full copy is noted and relieved once the
+# dead logic is gone, since that frees loads.
 proc baseline::copy_near {net point} {
   variable FanoutLimit
+  variable Crowded
   set best ""
   set nearest ""
   foreach copy [copies $net] {
@@ -490,26 +510,8 @@ proc baseline::copy_near {net point} {
   }
   if {$best ne ""} { return [lindex $best 0] }
   if {$nearest eq ""} { return "" }
-  set copy [lindex $nearest 0]
-  set farthest ""
-  foreach iterm [$copy getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set d [distance [inst_point [$iterm getInst]] $point]
-    if {$farthest eq "" || $d > [lindex $farthest 1]} { set farthest [list $iterm $d] }
-  }
-  if {$farthest eq ""} { return "" }
-  set buffer [place_cell $::baseline::BufferMaster [net_point $copy] "fanout of [plain [$copy getName]]"]
-  if {$buffer eq ""} { return "" }
-  lassign $buffer inst map
-  set load [lindex $farthest 0]
-  set load_inst [$load getInst]
-  set load_pin [[$load getMTerm] getName]
-  set output [do_create_net]
-  do_disconnect $load_inst $load_pin 0
-  connect_input $inst [dict get $map [lindex $::baseline::Lib(inputs,$::baseline::BufferMaster) 0]] $copy
-  do_connect $inst [dict get $map [lindex $::baseline::Lib(outputs,$::baseline::BufferMaster) 0]] $output
-  do_connect $load_inst $load_pin $output
-  return $output
+  lappend Crowded [list [lindex $nearest 0] $net]
+  return [lindex $nearest 0]
 }
 
 proc baseline::connect_input {inst pin net} {

@@ -103,7 +103,8 @@ proc baseline::write_report {file setup} {
     [list "revised gates seen through (buffers, inverter pairs, ties)" [expr {$logic - [llength $gates]}]] \
     [list "revised gates unpaired, inputs paired but no start gate of equal function" $no_partner] \
     [list "revised gates unpaired, an input unpaired" $input_unpaired] \
-    [list "revised gates placed" [array size Need]] \
+    [list "revised gates in the patch" [array size Need]] \
+    [list "of which on start gates reused in place" $::baseline::ReusedCount] \
     [list "revised registers added" $unpaired_registers(R)] \
     [list "start registers left without a partner" $unpaired_registers(S)] \
     [list "register and macro pins changed" [dict get $sink_counts pin]] \
