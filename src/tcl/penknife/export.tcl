@@ -18,6 +18,20 @@ proc pk::export::um {dbu} {
     format %.4f [expr {double($dbu) / $dbu_per_um}]
 }
 
+# Runs a reading command and returns its error, with the tool's own message where it printed one.
+proc pk::export::failure {script} {
+    utl::teeStringBegin
+    set failed [catch {uplevel 1 $script} message]
+    set printed [utl::teeStringEnd]
+    if {!$failed} { return "" }
+    foreach line [lreverse [split $printed \n]] {
+        if {[regexp {^\[ERROR ([A-Z]+-\d+)\] (.*)$} $line -> code text]} {
+            return "$text ($code)"
+        }
+    }
+    return $message
+}
+
 proc pk::export::table {path header rows} {
     set channel [open $path w]
     fconfigure $channel -buffering full -translation lf
@@ -81,13 +95,13 @@ proc pk::export::load_design {setup mode corner} {
     variable dbu_per_um
 
     foreach path [dict get $setup lib,$corner] {
-        if {[catch {read_liberty $path} message]} {
+        if {[set message [failure {read_liberty $path}]] ne ""} {
             pk::input_error "Liberty $path can't be read: $message"
         }
     }
 
     set odb [dict get $setup odb]
-    if {[catch {read_db $odb} message]} {
+    if {[set message [failure {read_db $odb}]] ne ""} {
         pk::input_error "database $odb can't be read: $message"
     }
     set block [ord::get_db_block]
@@ -145,9 +159,9 @@ proc pk::export::read_parasitics {spef} {
 
     # A flat layout keeps the slash inside names, so the SPEF may divide with another character.
     sta::set_path_divider $divider
-    set failed [catch {read_spef $spef} message]
+    set message [failure {read_spef $spef}]
     sta::set_path_divider /
-    if {$failed} {
+    if {$message ne ""} {
         pk::input_error "SPEF $spef can't be read: $message"
     }
 
@@ -198,9 +212,14 @@ proc pk::export::constrain {files} {
     }
 
     foreach path $files {
-        if {[catch {uplevel #0 [list source $path]} message]} {
-            set line ?
-            regexp {\(file "[^"]*" line (\d+)\)} $::errorInfo -> line
+        set line ?
+        set message [failure {
+            if {[catch {uplevel #0 [list source $path]} message]} {
+                regexp {\(file "[^"]*" line (\d+)\)} $::errorInfo -> line
+                error $message
+            }
+        }]
+        if {$message ne ""} {
             pk::input_error "SDC $path line $line: $message"
         }
     }
