@@ -1,0 +1,251 @@
+source [file join [file dirname [file normalize [info script]]] session.tcl]
+
+proc net_names_of {inst} {
+    set names {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend names [pk::unescape [$net getName]]
+        }
+    }
+    return $names
+}
+
+proc find_by_name {block kind name} {
+    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object ne "NULL"} {
+        return $object
+    }
+    set objects [expr {$kind eq "inst" ? [$block getInsts] : [$block getNets]}]
+    foreach object $objects {
+        if {[pk::unescape [$object getName]] eq $name} {
+            return $object
+        }
+    }
+    return NULL
+}
+
+pk::session {
+    set setup [pk::setup::read [pk::environment PK_SETUP]]
+    set applied [file normalize [pk::environment PK_DB]]
+    set changes [file normalize [pk::environment PK_CHANGES]]
+    set out [pk::environment PK_OUT]
+    foreach file [list $applied $changes] {
+        if {![file isfile $file] || ![file readable $file]} {
+            pk::input_error "$file can't be read"
+        }
+    }
+    if {![info exists ::env(FLOW_HOME)]} {
+        error "FLOW_HOME is not set, so the platform's fill cells and GDS route can't be found"
+    }
+    set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
+
+    # DATABASES
+    set threads 4
+    if {[info exists ::env(PENKNIFE_THREADS)]} {
+        set threads $::env(PENKNIFE_THREADS)
+    }
+    set_thread_count $threads
+    read_db $applied
+    set block [ord::get_db_block]
+    if {[$block getName] ne [dict get $setup top]} {
+        pk::input_error "$applied: top is [$block getName], the setup says [dict get $setup top]"
+    }
+    set start_db [odb::dbDatabase_create]
+    odb::read_db $start_db [dict get $setup odb]
+    set start_block [[$start_db getChip] getBlock]
+
+    # CHANGE LIST
+    pk::configure -mode record
+    if {[catch {source $changes} message]} {
+        pk::input_error "$changes: $message"
+    }
+    if {![pk::finished]} {
+        pk::input_error "$changes: no pk::end"
+    }
+    set metal_only [pk::metal_only]
+
+    # TOUCHED NETS
+    # Named nets, the nets that disconnected or removed pins left, and every
+    # net of a cell that is new or moved.
+    set touched [dict create]
+    foreach command [pk::commands] {
+        lassign $command line name arguments
+        switch -- $name {
+            create_net { dict set touched [lindex $arguments 0] 1 }
+            connect { dict set touched [lindex $arguments 2] 1 }
+            disconnect {
+                set inst [find_by_name $start_block inst [lindex $arguments 0]]
+                if {$inst ne "NULL"} {
+                    set iterm [$inst findITerm [lindex $arguments 1]]
+                    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                        dict set touched [pk::unescape [[$iterm getNet] getName]] 1
+                    }
+                }
+            }
+            remove_instance {
+                set inst [find_by_name $start_block inst [lindex $arguments 0]]
+                if {$inst ne "NULL"} {
+                    foreach net [net_names_of $inst] { dict set touched $net 1 }
+                }
+            }
+        }
+    }
+    set moved 0
+    foreach inst [$block getInsts] {
+        set start_inst [$start_block findInst [$inst getName]]
+        if {$start_inst ne "NULL" && [$start_inst getLocation] eq [$inst getLocation]
+            && [$start_inst getOrient] eq [$inst getOrient]} {
+            continue
+        }
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} { continue }
+        incr moved
+        foreach net [net_names_of $inst] { dict set touched $net 1 }
+    }
+    set nets {}
+    foreach name [lsort [dict keys $touched]] {
+        set net [find_by_name $block net $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            lappend nets $net
+        }
+    }
+    puts "Touched nets: [llength $nets], new or moved cells: $moved"
+
+    # INCREMENTAL GLOBAL ROUTE
+    # The edits happened in another session, so the router would take every
+    # net as unchanged. Each touched net loses its wire and its first pin
+    # before -start_incremental and gets the pin back after it, which marks
+    # the net dirty with changed pins and has it rerouted whole.
+    set reconnect {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        set iterm [lindex [$net getITerms] 0]
+        if {$iterm eq ""} { continue }
+        set inst [$iterm getInst]
+        set flags [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $iterm disconnect
+        lappend reconnect [list $iterm $net $inst $flags]
+    }
+    global_route -start_incremental
+    foreach item $reconnect {
+        lassign $item iterm net inst flags
+        $iterm connect $net
+        $inst setDoNotTouch [lindex $flags 0]
+        $net setDoNotTouch [lindex $flags 1]
+    }
+    global_route -end_incremental
+    foreach net $nets {
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+            error "net [$net getName] has no global route after -end_incremental"
+        }
+    }
+
+    # DETAILED ROUTE
+    proc route_in_detail {out} {
+        set report [file join $out .drc.rpt]
+        detailed_route -verbose 1 -output_drc $report
+        set count 0
+        if {[file exists $report]} {
+            set channel [open $report]
+            set count [regexp -all -line {^\s*violation type} [read $channel]]
+            close $channel
+            file delete $report
+        }
+        if {$count} {
+            error "detailed_route left $count DRC violation(s)"
+        }
+    }
+    route_in_detail $out
+
+    # ANTENNAS
+    # Diodes go where apply took the fill out. With -metal_only the fill stays
+    # and only the router may mend a violation.
+    set rounds 5
+    set violations [check_antennas]
+    for {set round 1} {$violations > 0} {incr round} {
+        if {$round > $rounds} {
+            error "$violations antenna violation(s) left after $rounds rounds of repair"
+        }
+        if {$metal_only} {
+            if {[catch {repair_antennas -jumper_only} message]} {
+                error "repair_antennas -jumper_only is not available: $message"
+            }
+        } else {
+            repair_antennas
+        }
+        route_in_detail $out
+        set left [check_antennas]
+        puts "Antenna round $round: $violations violation(s) before, $left after"
+        if {$left >= $violations} {
+            error "antenna round $round did not reduce the violations ($violations before, $left after)"
+        }
+        set violations $left
+    }
+
+    # REFILL
+    # The platform's fill list less its decaps: a decap placed after detailed
+    # routing gave an M1.b space violation against its neighbour on this kit.
+    if {!$metal_only} {
+        filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+        check_placement -verbose
+    }
+    global_connect
+
+    # RESULTS
+    set def [file join $out routed.def]
+    write_db [file join $out routed.odb]
+    write_def $def
+    write_verilog [file join $out routed.v]
+
+    # GDS
+    # KLayout reads the LEFs named in the .lyt relative to the DEF's folder,
+    # so the technology file is made for that folder.
+    set lefs [dict get $setup lef]
+    set gds_files {}
+    foreach lef [lrange $lefs 1 end] {
+        set stem [file rootname [file tail $lef]]
+        set found ""
+        foreach candidate [list [file rootname $lef].gds [file join [file dirname [file dirname $lef]] gds $stem.gds]] {
+            if {[file isfile $candidate]} {
+                set found $candidate
+                break
+            }
+        }
+        if {$found eq ""} {
+            error "no GDS found for $lef"
+        }
+        lappend gds_files $found
+    }
+    set lyt [file join $out .klayout.lyt]
+    set python python3
+    if {[info exists ::env(PYTHON_EXE)]} {
+        set python $::env(PYTHON_EXE)
+    }
+    exec $python [file join $::env(FLOW_HOME) util generate_klayout_tech.py] \
+        --template [file join $platform sg13g2.lyt] --output $lyt \
+        --lef-files {*}$lefs --reference-dir $out \
+        --map-files [file join $platform sg13g2.map] >@ stdout 2>@ stdout
+    set config [open [file join $platform config.mk]]
+    if {[regexp -line {^export GDS_ALLOW_EMPTY = (.*)$} [read $config] -> pattern]} {
+        set ::env(GDS_ALLOW_EMPTY) $pattern
+    }
+    close $config
+    set gds [file join $out routed.gds]
+    if {[catch {
+        exec klayout -zz -rd design_name=[$block getName] -rd in_def=$def \
+            -rd in_files=[join $gds_files] -rd seal_file= -rd out_file=$gds \
+            -rd tech_file=$lyt -rd layer_map=[file join $platform sg13g2.map] \
+            -r [file join $::env(FLOW_HOME) util def2stream.py] >@ stdout 2>@ stdout
+    } message]} {
+        error "KLayout stream-out failed: $message"
+    }
+    file delete $lyt
+    if {![file isfile $gds] || [file size $gds] == 0} {
+        error "KLayout wrote no $gds"
+    }
+}
