@@ -1,0 +1,71 @@
+#pragma once
+
+#include <string>
+#include <vector>
+
+#include "harness.h"
+#include "netlist.h"
+
+namespace pk {
+
+// LOGIC DIFFERENCE
+struct DiffResult {
+  std::string work;
+  std::string out;
+  ToolRun run;
+  Patch patch;
+  Table failing;
+  Netlist current;
+  Netlist revised;
+  Netlist patched;
+  PatchSummary summary;
+};
+
+// Runs penknife-engine diff on a case folder holding current.v and revised.v,
+// reads its outputs and applies patch.tsv to the current netlist. Records
+// fatal failures; callers return on HasFatalFailure().
+void runDiff(const std::string& caseName, DiffResult& result, const std::string& revised = "revised.v");
+
+// Fails unless penknife-engine prove says the two netlists are equal (code 0),
+// or different (code 3) when expectEqual is false.
+void expectProve(const std::string& golden, const std::string& revised, bool expectEqual, const std::string& top,
+                 const std::string& work);
+
+std::vector<const PatchRecord*> pointsOfKind(const Patch& patch, const std::string& kind);
+bool mentions(const PatchRecord& record, const std::string& part);
+// The frontier net a literal stands for ("!net" for its complement), or empty
+// when the literal is a logic node.
+std::string literalNet(const Patch& patch, const std::string& literal);
+std::string gatePin(const PatchRecord& gate, const std::string& pin);
+
+// PLAN
+struct PlanResult {
+  std::string work;
+  std::string exportDir;
+  std::string out;
+  ToolRun run;
+  Patch patch;
+  Table summaryTable;
+  std::map<std::string, std::string> summary;
+  Table unmapped;
+  Table predicted;
+  std::vector<Change> changes;
+  Netlist current;
+  Netlist revised;
+  Netlist patched;
+  ChangeSummary changeSummary;
+};
+
+// Runs penknife-engine plan on a case's export with the given revised netlist
+// and checks every output against the formats. When the exit code is 0 it also
+// replays changes.tcl on the current netlist and proves the result equal to
+// the revised netlist.
+void runPlan(const std::string& caseName, PlanResult& result, const std::string& revised = "revised.v",
+             const std::vector<std::string>& options = {});
+
+// The feasibility rule of the specification, row by row of predicted.tsv.
+void expectFeasible(const PlanResult& result);
+std::vector<size_t> predictedRows(const PlanResult& result, const std::string& endpoint, const std::string& check);
+std::vector<std::string> unmappedReasons(const PlanResult& result);
+
+}  // namespace pk

@@ -1,0 +1,194 @@
+#include <set>
+
+#include "checks.h"
+
+using namespace pk;
+
+namespace {
+
+std::set<std::string> pointNames(const Patch& patch, const std::string& kind) {
+  std::set<std::string> names;
+  for (const auto* point : pointsOfKind(patch, kind)) names.insert(point->fields[1]);
+  return names;
+}
+
+std::string describe(const DiffResult& r) {
+  return "output in " + r.out + ", applied patch in " + r.work + "/patched.v\n" + readText(r.out + "/patch.tsv");
+}
+
+void expectEqualToRevised(const std::string& caseName, const DiffResult& r) {
+  expectProve(caseDir(caseName) + "/revised.v", r.work + "/patched.v", true, r.current.top, r.work);
+}
+
+}  // namespace
+
+// R1: the named register keeps its partner, one failing point, one cell of logic
+TEST(Diff, R1NamedRegister) {
+  DiffResult r;
+  runDiff("r1_named_register", r);
+  if (HasFatalFailure()) return;
+
+  EXPECT_EQ(1u, r.failing.rows.size()) << "failing.tsv rows\n" << describe(r);
+  auto points = pointsOfKind(r.patch, "data");
+  ASSERT_EQ(1u, points.size()) << describe(r);
+  EXPECT_TRUE(mentions(*points[0], "grant_q_reg_3_")) << describe(r);
+  EXPECT_EQ(1u, r.patch.of("point").size()) << describe(r);
+
+  EXPECT_EQ(1, r.summary.andNodes + r.summary.gateNodes) << describe(r);
+  EXPECT_EQ(0, r.patch.count("state")) << "a named register with a new next state is not added state";
+  EXPECT_EQ(0, r.patch.count("output"));
+  for (const auto& inst : r.summary.removed)
+    EXPECT_EQ("u_grant_d_3", inst) << "only the old gate of grant_q[3] may go";
+  for (const auto& inst : r.summary.touched)
+    EXPECT_TRUE(inst == "grant_q_reg_3_" || inst == "u_grant_d_3") << "the patch reaches " << inst;
+  EXPECT_LE(r.summary.estimate(), 2) << describe(r);
+
+  expectEqualToRevised("r1_named_register", r);
+}
+
+// R4: one gate on the shared enable instead of eight rewired muxes
+TEST(Diff, R4InvertedEnable) {
+  DiffResult r;
+  runDiff("r4_inverted_enable", r);
+  if (HasFatalFailure()) return;
+
+  EXPECT_EQ(8u, r.failing.rows.size()) << describe(r);
+  EXPECT_EQ(8u, pointsOfKind(r.patch, "data").size()) << describe(r);
+  EXPECT_LE(r.summary.andNodes + r.summary.gateNodes, 1) << describe(r);
+  for (const auto& inst : r.summary.touched)
+    EXPECT_EQ(std::string::npos, inst.find("u_data_mux_")) << "mux " << inst << " is rewired\n" << describe(r);
+  EXPECT_EQ(1, r.summary.estimate()) << "one-cell patch expected\n" << describe(r);
+
+  expectEqualToRevised("r4_inverted_enable", r);
+}
+
+// R4: a comparator moved to other header bits, fixed only by all four pin moves together
+TEST(Diff, R4MovedComparator) {
+  DiffResult r;
+  runDiff("r4_moved_comparator", r);
+  if (HasFatalFailure()) return;
+
+  EXPECT_EQ(1u, r.failing.rows.size()) << describe(r);
+  auto points = pointsOfKind(r.patch, "data");
+  ASSERT_EQ(1u, points.size()) << describe(r);
+  EXPECT_TRUE(mentions(*points[0], "match_q_reg")) << describe(r);
+
+  EXPECT_EQ(0, r.summary.andNodes + r.summary.gateNodes) << "no new logic is needed\n" << describe(r);
+  std::set<std::pair<std::string, std::string>> moves;
+  for (const auto* move : r.patch.of("move")) moves.insert({move->fields[0], move->fields[1]});
+  std::set<std::pair<std::string, std::string>> expected{
+      {"u_eq_0/A", "hdr[8]"}, {"u_eq_1/A", "hdr[9]"}, {"u_eq_2/A", "hdr[10]"}, {"u_eq_3/A", "hdr[11]"}};
+  EXPECT_EQ(expected, moves) << describe(r);
+  EXPECT_EQ(4, r.summary.estimate()) << describe(r);
+
+  expectEqualToRevised("r4_moved_comparator", r);
+}
+
+// R6: a gated domain reset is seen at the RESET_B pins and copied gate for gate
+TEST(Diff, R6ResetCondition) {
+  DiffResult r;
+  runDiff("r6_reset_condition", r);
+  if (HasFatalFailure()) return;
+
+  EXPECT_EQ(4u, r.failing.rows.size()) << describe(r);
+  auto points = pointNames(r.patch, "async");
+  EXPECT_EQ(4u, points.size()) << describe(r);
+  for (int i = 0; i < 4; ++i) {
+    bool found = false;
+    for (const auto& name : points) found = found || contains(name, "eg_q_reg_" + std::to_string(i) + "_");
+    EXPECT_TRUE(found) << "no async point for eg_q_reg_" << i << "_\n" << describe(r);
+  }
+  EXPECT_TRUE(pointsOfKind(r.patch, "data").empty()) << describe(r);
+
+  EXPECT_EQ(0, r.summary.andNodes) << "an async point is copied structurally, not as AND nodes\n" << describe(r);
+  auto gates = r.patch.of("gate");
+  ASSERT_EQ(1u, gates.size()) << describe(r);
+  EXPECT_EQ("sg13g2_nor2b_1", gates[0]->fields[1]);
+  EXPECT_EQ("dropped", literalNet(r.patch, gatePin(*gates[0], "A"))) << describe(r);
+  std::string reset = literalNet(r.patch, gatePin(*gates[0], "B_N"));
+  EXPECT_TRUE(reset == "rst_sync_n" || reset == "rst_eg_n") << "B_N reads " << reset << "\n" << describe(r);
+
+  expectEqualToRevised("r6_reset_condition", r);
+}
+
+// R6: the clock-mux select is a pseudo-output of kind async
+TEST(Diff, R6ClockSelect) {
+  DiffResult r;
+  runDiff("r6_clock_select", r);
+  if (HasFatalFailure()) return;
+
+  bool selectPoint = false;
+  for (const auto* point : pointsOfKind(r.patch, "async")) selectPoint = selectPoint || mentions(*point, "u_clk_mux");
+  EXPECT_TRUE(selectPoint) << "no async point on the select of u_clk_mux\n" << describe(r);
+  EXPECT_EQ(0, r.summary.andNodes) << describe(r);
+  auto gates = r.patch.of("gate");
+  ASSERT_EQ(1u, gates.size()) << describe(r);
+  EXPECT_EQ("sg13g2_nor2b_1", gates[0]->fields[1]);
+  EXPECT_EQ("held", literalNet(r.patch, gatePin(*gates[0], "A"))) << describe(r);
+  EXPECT_EQ("sel_q", literalNet(r.patch, gatePin(*gates[0], "B_N"))) << describe(r);
+
+  expectProve(caseDir("r6_clock_select") + "/revised.v", caseDir("r6_clock_select") + "/current.v", false,
+              r.current.top, r.work);
+  expectEqualToRevised("r6_clock_select", r);
+}
+
+// S1: a reset never takes a Boolean-equal net that can glitch
+TEST(Diff, S1ResetGlitch) {
+  DiffResult r;
+  runDiff("s1_reset_glitch", r);
+  if (HasFatalFailure()) return;
+
+  EXPECT_EQ(8u, pointsOfKind(r.patch, "async").size()) << describe(r);
+  EXPECT_EQ(0, r.summary.andNodes) << describe(r);
+  for (const auto& net : r.summary.inputNets) {
+    EXPECT_NE("mix_n", net) << "the reset patch reads the glitching net mix_n\n" << describe(r);
+    EXPECT_NE("k_n", net) << describe(r);
+    EXPECT_TRUE(net == "rst_sync_n" || net == "rst_eg_n" || net == "dropped")
+        << "frontier net " << net << " does not match the revised reset structurally\n" << describe(r);
+  }
+  bool nor = false;
+  for (const auto* gate : r.patch.of("gate")) nor = nor || gate->fields[1] == "sg13g2_nor2_1";
+  EXPECT_TRUE(nor) << "the revised nor2 is not copied\n" << describe(r);
+
+  expectEqualToRevised("s1_reset_glitch", r);
+}
+
+// S4: the net in the fanout of a rectification pin never closes a loop
+TEST(Diff, S4FrontierLoop) {
+  DiffResult r;
+  runDiff("s4_frontier_loop", r);
+  if (HasFatalFailure()) return;
+
+  EXPECT_EQ(2u, r.failing.rows.size()) << describe(r);
+  EXPECT_EQ(2u, pointsOfKind(r.patch, "data").size()) << describe(r);
+  EXPECT_LE(r.summary.estimate(), 2) << describe(r);
+
+  expectEqualToRevised("s4_frontier_loop", r);
+}
+
+// Every logic case: the current netlist differs from the revised one
+TEST(Prove, LogicCasesDifferBeforeThePatch) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingEngine());
+  const std::string work = freshDir(testName());
+  for (const std::string name : {"r1_named_register", "r4_inverted_enable", "r4_moved_comparator",
+                                 "r6_reset_condition", "s1_reset_glitch", "s4_frontier_loop"}) {
+    Netlist current;
+    ASSERT_EQ("", readNetlist(caseDir(name) + "/current.v", current));
+    SCOPED_TRACE(name);
+    expectProve(caseDir(name) + "/revised.v", caseDir(name) + "/current.v", false, current.top, work);
+  }
+}
+
+// Every logic case: a netlist equals itself
+TEST(Prove, NetlistEqualsItself) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingEngine());
+  const std::string work = freshDir(testName());
+  for (const std::string name : {"r1_named_register", "r6_clock_select", "s1_reset_glitch"}) {
+    Netlist current;
+    ASSERT_EQ("", readNetlist(caseDir(name) + "/current.v", current));
+    SCOPED_TRACE(name);
+    expectProve(caseDir(name) + "/current.v", caseDir(name) + "/current.v", true, current.top, work);
+  }
+}

@@ -1,0 +1,3 @@
+#include "checks.h"
+
+using namespace pk;
