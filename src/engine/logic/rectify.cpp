@@ -224,29 +224,6 @@ void Rectifier::find_candidates() {
       }
     }
   }
-  std::map<uint32_t, int> cone_cost;
-  auto new_cells = [&](uint32_t root) {
-    auto found = cone_cost.find(root);
-    if (found != cone_cost.end()) return found->second;
-    std::set<uint32_t> seen;
-    std::vector<uint32_t> stack{root};
-    int count = 0;
-    while (!stack.empty() && count < 64) {
-      uint32_t node = stack.back();
-      stack.pop_back();
-      if (node == 0 || !seen.insert(node).second) continue;
-      if (!diff_.simulated_copies(make_lit(node)).empty()) continue;
-      if (!diff_.aig.is_and(node)) continue;
-      ++count;
-      stack.push_back(node_of(diff_.aig.fanin0(node)));
-      stack.push_back(node_of(diff_.aig.fanin1(node)));
-    }
-    // An AND node maps to about half a cell on average.
-    int cells = (count + 1) / 2;
-    cone_cost[root] = cells;
-    return cells;
-  };
-
   std::vector<uint64_t> zeros(words_, 0), ones(words_, ~0ull);
   std::vector<std::vector<uint64_t>> v0(data_points_.size()), v1(data_points_.size());
   for (size_t n = 0; n < netlist.nets.size() && static_cast<int>(candidates_.size()) < options_.max_candidates; ++n) {
@@ -372,6 +349,169 @@ void Rectifier::find_candidates() {
   }
 }
 
+// Cells a revised node needs above the nets that already carry its inputs.
+int Rectifier::new_cells(uint32_t root) {
+  auto found = cone_cost_.find(root);
+  if (found != cone_cost_.end()) return found->second;
+  std::set<uint32_t> seen;
+  std::vector<uint32_t> stack{root};
+  int count = 0;
+  while (!stack.empty() && count < 64) {
+    uint32_t node = stack.back();
+    stack.pop_back();
+    if (node == 0 || !seen.insert(node).second) continue;
+    if (!diff_.simulated_copies(make_lit(node)).empty()) continue;
+    if (!diff_.aig.is_and(node)) continue;
+    ++count;
+    stack.push_back(node_of(diff_.aig.fanin0(node)));
+    stack.push_back(node_of(diff_.aig.fanin1(node)));
+  }
+  // An AND node maps to about half a cell on average.
+  int cells = (count + 1) / 2;
+  cone_cost_[root] = cells;
+  return cells;
+}
+
+Rectifier::Fix Rectifier::pin_fix(const Terminal& pin, int net, Lit function) const {
+  Fix fix;
+  fix.net = net;
+  fix.pins.push_back(pin);
+  fix.function = function;
+  return fix;
+}
+
+// CORRESPONDENCE
+// Walks the revised gate under a pin and the current gate on it together,
+// where both have the same function, and fixes only the inputs that differ.
+// A comparator moved to other bits becomes a few pin moves this way.
+double Rectifier::correspond(const Terminal& pin, int current_net, int revised_net, int depth, std::vector<Fix>& out) {
+  const Netlist& netlist = current_.netlist;
+  const Netlist& revised = diff_.revised.netlist;
+  Lit target = diff_.revised.net_literal[revised_net];
+  if (current_net >= 0 && diff_.simulation->equal(current_.net_literal[current_net], target)) return 0;
+
+  // Existing net of that function
+  for (const auto& copy : diff_.simulated_copies(target)) {
+    if (copy.net == current_net || current_.clock_net[copy.net]) continue;
+    Fix fix = pin_fix(pin, current_net, negate_if(current_.net_literal[copy.net], copy.inverted));
+    fix.move_net = copy.net;
+    fix.move_inverted = copy.inverted;
+    fix.cost = copy.inverted ? 2 : 1;
+    out.push_back(fix);
+    return fix.cost;
+  }
+  double fresh = 1 + std::max(1, new_cells(node_of(target)));
+
+  // Same gate on both sides: recurse into the inputs
+  auto driver_of = [](const Netlist& side, int net) -> int {
+    if (net < 0 || side.nets[net].drivers.empty()) return -1;
+    return side.nets[net].drivers[0].instance;
+  };
+  int current_gate = driver_of(netlist, current_net);
+  int revised_gate = driver_of(revised, revised_net);
+  bool private_net = current_net >= 0;
+  if (private_net)
+    for (const auto& load : netlist.nets[current_net].loads)
+      if (load.instance < 0 || !in_window_[load.instance]) {
+        if (!(load == pin)) private_net = false;
+      }
+  if (depth < 12 && private_net && current_gate >= 0 && revised_gate >= 0 && current_.is_combinational(current_gate) &&
+      !current_.clock_cell[current_gate] && diff_.revised.is_combinational(revised_gate)) {
+    const Instance& mine = netlist.instances[current_gate];
+    const Instance& theirs = revised.instances[revised_gate];
+    auto function_of = [](const Instance& instance, std::vector<std::string>& pins) -> uint64_t {
+      if (instance.assign || !instance.cell) return ~0ull;
+      for (const auto& connection : instance.connections)
+        if (connection.direction == PinDirection::kOutput) {
+          const LibPin& output = instance.cell->pins[connection.library_pin];
+          if (output.function.empty() || output.function.variables().size() > 6) return ~0ull;
+          pins = output.function.variables();
+          std::sort(pins.begin(), pins.end());
+          return output.function.truth_table(pins);
+        }
+      return ~0ull;
+    };
+    std::vector<std::string> mine_pins, their_pins;
+    uint64_t mine_function = function_of(mine, mine_pins), their_function = function_of(theirs, their_pins);
+    if (mine_function != ~0ull && mine_function == their_function && mine_pins == their_pins) {
+      // Pair inputs by name, then swap pairs where that makes more of them equal.
+      size_t count = mine_pins.size();
+      std::vector<int> order(count);
+      for (size_t i = 0; i < count; ++i) order[i] = static_cast<int>(i);
+      auto equal_inputs = [&](const std::vector<int>& map) {
+        int equal = 0;
+        for (size_t i = 0; i < count; ++i) {
+          int a = mine.net(mine_pins[i]), b = theirs.net(their_pins[map[i]]);
+          if (a >= 0 && b >= 0 && diff_.simulation->equal(current_.net_literal[a], diff_.revised.net_literal[b])) ++equal;
+        }
+        return equal;
+      };
+      std::vector<std::string> variables = mine_pins;
+      auto table_with = [&](const std::vector<int>& map) -> uint64_t {
+        std::vector<std::string> permuted(count);
+        for (size_t i = 0; i < count; ++i) permuted[map[i]] = variables[i];
+        for (const auto& connection : mine.connections)
+          if (connection.direction == PinDirection::kOutput) {
+            const BoolExpr& function = mine.cell->pins[connection.library_pin].function;
+            return function.truth_table(permuted);
+          }
+        return ~0ull;
+      };
+      std::vector<int> best = order;
+      int best_equal = equal_inputs(order);
+      if (count <= 4) {
+        std::vector<int> trial = order;
+        while (std::next_permutation(trial.begin(), trial.end())) {
+          if (table_with(trial) != mine_function) continue;  // only symmetric swaps
+          int equal = equal_inputs(trial);
+          if (equal > best_equal) {
+            best_equal = equal;
+            best = trial;
+          }
+        }
+      }
+      std::vector<Fix> inner;
+      double cost = 0;
+      for (size_t i = 0; i < count && cost < fresh; ++i) {
+        int c = mine.find(mine_pins[i]);
+        int b = theirs.net(their_pins[best[i]]);
+        if (c < 0 || b < 0) {
+          cost = fresh;
+          break;
+        }
+        cost += correspond(Terminal{current_gate, c}, mine.connections[c].net, b, depth + 1, inner);
+      }
+      if (cost < fresh) {
+        out.insert(out.end(), inner.begin(), inner.end());
+        return cost;
+      }
+    }
+  }
+  Fix fix = pin_fix(pin, current_net, target);
+  fix.cost = fresh;
+  out.push_back(fix);
+  return fresh;
+}
+
+std::vector<Rectifier::Fix> Rectifier::correspondence() {
+  std::vector<Fix> fixes;
+  for (int index : data_points_) {
+    const FailingPoint& point = diff_.failing[index];
+    const PseudoOutput& output = current_.outputs[point.current_output];
+    const PseudoOutput& target = diff_.revised.outputs[point.revised_output];
+    if (target.net < 0) return {};
+    Terminal pin = output.port >= 0 ? Terminal{Terminal::kPort, output.port}
+                                    : Terminal{output.instance, current_.netlist.instances[output.instance].find(output.pin)};
+    correspond(pin, output.net, target.net, 0, fixes);
+  }
+  // One fix a pin
+  std::vector<Fix> unique;
+  std::set<std::pair<int, int>> seen;
+  for (const auto& fix : fixes)
+    if (seen.insert({fix.pins[0].instance, fix.pins[0].index}).second) unique.push_back(fix);
+  return unique;
+}
+
 // SELECTION
 std::vector<Rectifier::Fix> Rectifier::select() {
   std::vector<Fix> chosen;
@@ -466,6 +606,15 @@ std::vector<Rectifier::Fix> Rectifier::select() {
 void Rectifier::forbid(const std::vector<Fix>& fixes) {
   const Netlist& netlist = current_.netlist;
   std::vector<int> stack;
+  // A net whose every load is rectified, or that carries a port, takes the
+  // new function itself.
+  for (const auto& fix : fixes) {
+    if (fix.net < 0) continue;
+    bool port = false;
+    for (const auto& pin : fix.pins)
+      if (pin.instance < 0) port = true;
+    if (port || fix.pins.size() >= netlist.nets[fix.net].loads.size()) forbidden_[fix.net] = 1;
+  }
   for (const auto& fix : fixes)
     for (const auto& pin : fix.pins)
       if (pin.instance >= 0 && current_.is_combinational(pin.instance))
@@ -480,6 +629,32 @@ void Rectifier::forbid(const std::vector<Fix>& fixes) {
       for (const auto& connection : netlist.instances[load].connections)
         if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
   }
+}
+
+// Current net literals with some input pins driven by other literals.
+std::vector<Lit> Rectifier::propagate(const std::map<std::pair<int, int>, Lit>& overrides, std::vector<char>& dirty) {
+  const Netlist& netlist = current_.netlist;
+  std::vector<Lit> literal = current_.net_literal;
+  dirty.assign(netlist.nets.size(), 0);
+  std::set<int> pinned;
+  for (const auto& entry : overrides) pinned.insert(entry.first.first);
+  for (int index : current_.order) {
+    const Instance& instance = netlist.instances[index];
+    bool changed = pinned.count(index) > 0;
+    for (const auto& connection : instance.connections)
+      if (connection.direction == PinDirection::kInput && connection.net >= 0 && dirty[connection.net]) changed = true;
+    if (!changed) continue;
+    for (size_t c = 0; c < instance.connections.size(); ++c) {
+      const Connection& connection = instance.connections[c];
+      if (connection.direction != PinDirection::kOutput || connection.net < 0) continue;
+      Lit lit = current_.cell_output(diff_.aig, index, static_cast<int>(c), literal, &overrides);
+      if (lit != literal[connection.net]) {
+        literal[connection.net] = lit;
+        dirty[connection.net] = 1;
+      }
+    }
+  }
+  return literal;
 }
 
 // One SAT call: with the fixes in place every pseudo-output is equal.
@@ -506,26 +681,8 @@ bool Rectifier::accept(std::vector<Fix>& fixes) {
           output_override[static_cast<int>(o)] = fix.function;
       }
     }
-  std::vector<Lit> literal = current_.net_literal;
-  std::vector<char> dirty(netlist.nets.size(), 0);
-  std::set<int> pinned;
-  for (const auto& entry : overrides) pinned.insert(entry.first.first);
-  for (int index : current_.order) {
-    const Instance& instance = netlist.instances[index];
-    bool changed = pinned.count(index) > 0;
-    for (const auto& connection : instance.connections)
-      if (connection.direction == PinDirection::kInput && connection.net >= 0 && dirty[connection.net]) changed = true;
-    if (!changed) continue;
-    for (size_t c = 0; c < instance.connections.size(); ++c) {
-      const Connection& connection = instance.connections[c];
-      if (connection.direction != PinDirection::kOutput || connection.net < 0) continue;
-      Lit lit = current_.cell_output(diff_.aig, index, static_cast<int>(c), literal, &overrides);
-      if (lit != literal[connection.net]) {
-        literal[connection.net] = lit;
-        dirty[connection.net] = 1;
-      }
-    }
-  }
+  std::vector<char> dirty;
+  std::vector<Lit> literal = propagate(overrides, dirty);
   std::vector<std::pair<Lit, Lit>> pairs;
   for (size_t o = 0; o < current_.outputs.size(); ++o) {
     const PseudoOutput& output = current_.outputs[o];
@@ -616,8 +773,8 @@ std::string Rectifier::structural_node(const Side& side, int net) {
   std::string text;
   if (net < 0) {
     text = "0";
-  } else if (netlist.nets[net].constant >= 0) {
-    text = netlist.nets[net].constant ? "1" : "0";
+  } else if (int value = 0; is_tied(netlist, net, &value)) {
+    text = value ? "1" : "0";
   } else {
     bool inverted = false;
     uint64_t key = diff_.structural_key(side, net, inverted);
@@ -712,10 +869,38 @@ void Rectifier::emit_async() {
 
 void Rectifier::emit_clock() {
   const Netlist& netlist = current_.netlist;
+  // Clock functions once the async points on clock-network cells are fixed
+  std::map<std::pair<int, int>, Lit> overrides;
+  for (const auto& point : diff_.failing) {
+    if (point.kind != PointKind::kAsync || point.current_output < 0 || point.revised_output < 0) continue;
+    const PseudoOutput& output = current_.outputs[point.current_output];
+    if (output.instance < 0 || !current_.is_combinational(output.instance)) continue;
+    overrides[{output.instance, netlist.instances[output.instance].find(output.pin)}] =
+        diff_.revised.outputs[point.revised_output].literal;
+  }
+  std::vector<char> dirty;
+  std::vector<Lit> literal = propagate(overrides, dirty);
   for (const auto& point : diff_.failing) {
     if (point.kind != PointKind::kClock) continue;
     const Element& element = current_.elements[point.current_element];
     const Element& other = diff_.revised.elements[point.revised_element];
+    {
+      const Instance& instance = netlist.instances[element.instance];
+      Lit clock = kNoLit;
+      if (instance.cell && !instance.cell->sequential.empty() && !instance.cell->sequential[0].clocked_on.empty()) {
+        const BoolExpr& expression = instance.cell->sequential[0].clocked_on;
+        std::vector<Lit> values;
+        for (const auto& variable : expression.variables()) {
+          int net = instance.net(variable);
+          values.push_back(net < 0 ? kFalse : literal[net]);
+        }
+        clock = expression_literal(diff_.aig, expression, values);
+      } else {
+        int net = instance.connections[element.clock_pins[0]].net;
+        clock = net < 0 ? kFalse : literal[net];
+      }
+      if (diff_.prove(clock, other.clock) == Verdict::kEqual) continue;
+    }
     points_.push_back(PatchPoint{PointKind::kClock, point.name, "", {}});
     open_ = &points_.back();
     ++summary_.clock_points;
@@ -801,7 +986,7 @@ void Rectifier::emit_state() {
   }
 }
 
-void Rectifier::emit_data(const std::vector<Fix>& fixes, const std::vector<int>& fallback) {
+void Rectifier::emit_data(const std::vector<Fix>& fixes) {
   const Netlist& netlist = current_.netlist;
   std::set<int> listed;
   auto reached = [&](const Fix& fix) {
@@ -834,6 +1019,7 @@ void Rectifier::emit_data(const std::vector<Fix>& fixes, const std::vector<int>&
     for (int index : points) {
       if (!listed.insert(index).second) continue;
       points_.push_back(PatchPoint{PointKind::kData, diff_.failing[index].name, "", {}});
+      if (diff_.failing[index].verdict == Verdict::kUndecided) points_.back().unmapped = "UNDECIDED";
       ++summary_.data_points;
       opened = true;
     }
@@ -843,44 +1029,29 @@ void Rectifier::emit_data(const std::vector<Fix>& fixes, const std::vector<int>&
     open_ = &points_.back();
     pending_.clear();
     ++summary_.rectification_pins;
-    if (fix.move_net >= 0 && !fix.move_inverted) {
+    bool port = false;
+    for (const auto& pin : fix.pins)
+      if (pin.instance < 0) port = true;
+    if (fix.move_net >= 0 && !fix.move_inverted && !port) {
       for (const auto& pin : fix.pins) {
         pending_.push_back("move " + netlist.terminal_name(pin) + " " + netlist.nets[fix.move_net].name);
         ++summary_.pin_moves;
       }
     } else {
-      std::string lit = fix.move_net >= 0 ? input_record(fix.move_net, true) : node_for(fix.function, false);
+      std::string lit = fix.move_net >= 0 ? input_record(fix.move_net, fix.move_inverted) : node_for(fix.function, false);
       for (const auto& pin : fix.pins) pending_.push_back("drive " + netlist.terminal_name(pin) + " " + lit);
     }
     for (const auto& record : pending_) open_->records.push_back(record);
   }
-  for (int index : fallback) {
-    const FailingPoint& point = diff_.failing[index];
-    const PseudoOutput& output = current_.outputs[point.current_output];
-    points_.push_back(PatchPoint{PointKind::kData, point.name, "", {}});
-    open_ = &points_.back();
-    pending_.clear();
-    ++summary_.data_points;
-    ++summary_.fallback_points;
-    ++summary_.rectification_pins;
-    std::string lit = node_for(diff_.revised.outputs[point.revised_output].literal, false);
-    pending_.push_back("drive " + output.name + " " + lit);
-    if (point.verdict == Verdict::kUndecided) open_->unmapped = "UNDECIDED";
-    open_->records = pending_;
-  }
 }
 
 // Cells that fed a pseudo-output before the patch and feed none after it.
-void Rectifier::emit_removals(const std::vector<Fix>& fixes, const std::vector<int>& fallback) {
+void Rectifier::emit_removals(const std::vector<Fix>& fixes) {
   const Netlist& netlist = current_.netlist;
   std::set<std::pair<int, int>> cut;  // (instance, connection) no longer reading its net
   for (const auto& fix : fixes)
     for (const auto& pin : fix.pins)
       if (pin.instance >= 0) cut.insert({pin.instance, pin.index});
-  for (int index : fallback) {
-    const PseudoOutput& output = current_.outputs[diff_.failing[index].current_output];
-    if (output.instance >= 0) cut.insert({output.instance, netlist.instances[output.instance].find(output.pin)});
-  }
   for (const auto& point : points_)
     for (const auto& record : point.records)
       if (starts_with(record, "drive ") || starts_with(record, "move ")) {
@@ -889,6 +1060,13 @@ void Rectifier::emit_removals(const std::vector<Fix>& fixes, const std::vector<i
         if (slash == std::string::npos) continue;
         int instance = netlist.find_instance(pin.substr(0, slash));
         if (instance >= 0) cut.insert({instance, netlist.instances[instance].find(pin.substr(slash + 1))});
+      }
+  std::set<std::string> driven_ports;
+  for (const auto& point : points_)
+    for (const auto& record : point.records)
+      if (starts_with(record, "drive ")) {
+        std::string pin = split_whitespace(record)[1];
+        if (pin.find('/') == std::string::npos && netlist.find_port(pin) >= 0) driven_ports.insert(pin);
       }
   std::vector<int> extra_roots;
   for (const auto& entry : input_text_) extra_roots.push_back(entry.first.first);
@@ -913,7 +1091,8 @@ void Rectifier::emit_removals(const std::vector<Fix>& fixes, const std::vector<i
       }
     };
     for (const auto& port : netlist.ports)
-      if (port.direction != PinDirection::kInput && port.net >= 0) stack.push_back(port.net);
+      if (port.direction != PinDirection::kInput && port.net >= 0 && !(after && driven_ports.count(port.name)))
+        stack.push_back(port.net);
     for (const auto& element : current_.elements) {
       if (after && element.partner < 0 && element.kind != ElementKind::kMacro) continue;
       cell[element.instance] = 1;
@@ -955,84 +1134,95 @@ void Rectifier::emit_removals(const std::vector<Fix>& fixes, const std::vector<i
   }
 }
 
+// Data points that a set of fixes leaves wrong in simulation.
+std::vector<int> Rectifier::still_wrong(const std::vector<Fix>& fixes) {
+  std::map<std::pair<int, int>, const uint64_t*> overrides;
+  std::vector<std::vector<uint64_t>> values;
+  values.reserve(fixes.size());
+  std::set<int> direct;
+  for (const auto& fix : fixes) {
+    values.emplace_back(words_);
+    for (int w = 0; w < words_; ++w) values.back()[w] = diff_.simulation->word(fix.function, w);
+    for (const auto& pin : fix.pins) {
+      if (pin.instance >= 0 && in_window_[pin.instance]) overrides[{pin.instance, pin.index}] = values.back().data();
+      else direct.insert(fix.net);
+    }
+  }
+  std::vector<int> touched;
+  evaluate(overrides, touched);
+  std::vector<int> wrong;
+  for (size_t p = 0; p < data_points_.size(); ++p) {
+    int net = point_net_[p];
+    if (net < 0 || direct.count(net)) continue;
+    for (int w = 0; w < words_; ++w)
+      if (value_[net_slot_[net]][w] != target_[p][w]) {
+        wrong.push_back(data_points_[p]);
+        break;
+      }
+  }
+  for (int slot : touched) value_[slot] = base_[slot];
+  return wrong;
+}
+
+Rectifier::Fix Rectifier::own_pin_fix(int point_index) {
+  const FailingPoint& point = diff_.failing[point_index];
+  const PseudoOutput& output = current_.outputs[point.current_output];
+  Terminal pin = output.port >= 0 ? Terminal{Terminal::kPort, output.port}
+                                  : Terminal{output.instance, current_.netlist.instances[output.instance].find(output.pin)};
+  Lit function = diff_.revised.outputs[point.revised_output].literal;
+  Fix fix = pin_fix(pin, output.net, function);
+  fix.output = point.current_output;
+  fix.cost = 1 + std::max(1, new_cells(node_of(function)));
+  return fix;
+}
+
 void Rectifier::run() {
   build_window();
   std::vector<Fix> fixes;
-  std::vector<int> fallback;
   if (!data_points_.empty()) {
     bool accepted = false;
     for (int round = 0; round < options_.max_rounds && !accepted; ++round) {
       summary_.rounds = round + 1;
       find_candidates();
-      fixes = select();
-      // Points still wrong in simulation are fixed at their own pins.
-      fallback.clear();
-      {
-        std::map<std::pair<int, int>, const uint64_t*> overrides;
-        std::vector<std::vector<uint64_t>> values;
-        for (const auto& fix : fixes) {
-          values.emplace_back(words_);
-          for (int w = 0; w < words_; ++w) values.back()[w] = diff_.simulation->word(fix.function, w);
+
+      // Two proposals: the greedy set from single candidates, with points it
+      // leaves wrong fixed at their own pins, and the gate correspondence.
+      std::vector<Fix> greedy = select();
+      for (int index : still_wrong(greedy)) greedy.push_back(own_pin_fix(index));
+      std::vector<Fix> matched = correspondence();
+      if (!still_wrong(matched).empty()) matched.clear();
+      auto total = [](const std::vector<Fix>& set) {
+        double sum = 0;
+        for (const auto& fix : set) sum += fix.cost;
+        return sum;
+      };
+      std::vector<std::vector<Fix>> proposals;
+      if (!matched.empty() && total(matched) < total(greedy)) proposals = {matched, greedy};
+      else if (!matched.empty()) proposals = {greedy, matched};
+      else proposals = {greedy};
+      for (auto& proposal : proposals) {
+        if (accept(proposal)) {
+          fixes = proposal;
+          accepted = true;
+          break;
         }
-        for (size_t f = 0; f < fixes.size(); ++f)
-          for (const auto& pin : fixes[f].pins)
-            if (pin.instance >= 0 && in_window_[pin.instance]) overrides[{pin.instance, pin.index}] = values[f].data();
-        std::vector<int> touched;
-        evaluate(overrides, touched);
-        for (size_t p = 0; p < data_points_.size(); ++p) {
-          int net = point_net_[p];
-          bool direct = false;
-          for (const auto& fix : fixes)
-            if (fix.net == net)
-              for (const auto& pin : fix.pins)
-                if (pin.instance < 0 || !in_window_[pin.instance]) direct = true;
-          if (direct || net < 0) continue;
-          bool wrong = false;
-          for (int w = 0; w < words_; ++w)
-            if (value_[net_slot_[net]][w] != target_[p][w]) wrong = true;
-          if (wrong) fallback.push_back(data_points_[p]);
-        }
-        for (int slot : touched) value_[slot] = base_[slot];
       }
-      std::vector<Fix> joint = fixes;
-      for (int index : fallback) {
-        const FailingPoint& point = diff_.failing[index];
-        const PseudoOutput& output = current_.outputs[point.current_output];
-        Fix fix;
-        fix.net = output.net;
-        fix.function = diff_.revised.outputs[point.revised_output].literal;
-        fix.output = point.current_output;
-        fix.pins.push_back(output.port >= 0 ? Terminal{Terminal::kPort, output.port}
-                                            : Terminal{output.instance, current_.netlist.instances[output.instance].find(output.pin)});
-        joint.push_back(fix);
-      }
-      accepted = accept(joint);
     }
     if (!accepted) {
       // No joint set held: every data point is rectified at its own pin.
       fixes.clear();
-      fallback.clear();
-      for (int index : data_points_) fallback.push_back(index);
-      std::vector<Fix> joint;
-      for (int index : fallback) {
-        const FailingPoint& point = diff_.failing[index];
-        const PseudoOutput& output = current_.outputs[point.current_output];
-        Fix fix;
-        fix.net = output.net;
-        fix.function = diff_.revised.outputs[point.revised_output].literal;
-        fix.pins.push_back(output.port >= 0 ? Terminal{Terminal::kPort, output.port}
-                                            : Terminal{output.instance, current_.netlist.instances[output.instance].find(output.pin)});
-        joint.push_back(fix);
-      }
+      for (int index : data_points_) fixes.push_back(own_pin_fix(index));
       forbidden_.assign(current_.netlist.nets.size(), 0);
-      forbid(joint);
+      forbid(fixes);
     }
+    for (const auto& fix : fixes)
+      if (fix.output >= 0) ++summary_.fallback_points;
   }
   emit_state();
   emit_async();
   emit_clock();
-  emit_data(fixes, fallback);
-  if (!options_.metal_only) emit_removals(fixes, fallback);
+  emit_data(fixes);
+  if (!options_.metal_only) emit_removals(fixes);
 }
 
 std::string Rectifier::text() const {

@@ -67,17 +67,24 @@ class Rectifier {
   void find_candidates();
   std::vector<Fix> select();
   bool accept(std::vector<Fix>& fixes);
+  std::vector<Lit> propagate(const std::map<std::pair<int, int>, Lit>& overrides, std::vector<char>& dirty);
+  double correspond(const Terminal& pin, int current_net, int revised_net, int depth, std::vector<Fix>& out);
+  std::vector<Fix> correspondence();
+  int new_cells(uint32_t node);
+  Fix pin_fix(const Terminal& pin, int net, Lit function) const;
+  Fix own_pin_fix(int point_index);
+  std::vector<int> still_wrong(const std::vector<Fix>& fixes);
   void forbid(const std::vector<Fix>& fixes);
 
   // Patch building
   std::string node_for(Lit literal, bool structural);
   std::string structural_node(const Side& side, int net);
   std::string input_record(int net, bool inverted);
-  void emit_data(const std::vector<Fix>& fixes, const std::vector<int>& fallback);
+  void emit_data(const std::vector<Fix>& fixes);
   void emit_async();
   void emit_clock();
   void emit_state();
-  void emit_removals(const std::vector<Fix>& fixes, const std::vector<int>& fallback);
+  void emit_removals(const std::vector<Fix>& fixes);
 
   Diff& diff_;
   RectifyOptions options_;
@@ -95,6 +102,7 @@ class Rectifier {
   std::vector<int> point_net_;       // per data point: current net at the pin
   std::vector<Fix> candidates_;
   std::vector<char> forbidden_;      // per net: in the fan-out of a rectification pin
+  std::map<uint32_t, int> cone_cost_;
 
   // Patch text state
   std::vector<PatchPoint> points_;
