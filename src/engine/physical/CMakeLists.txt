@@ -10,7 +10,9 @@ add_library(penknife_physical STATIC
   spares.cpp
   patch.cpp
   mapper.cpp
-  timing.cpp)
+  timing.cpp
+  plan.cpp
+  physical.cpp)
 target_include_directories(penknife_physical PUBLIC ${CMAKE_CURRENT_SOURCE_DIR}/.. PRIVATE ${LEMON_INCLUDE_DIRS})
 target_link_libraries(penknife_physical PUBLIC penknife_core ${LEMON_LIBRARIES} Threads::Threads)
 target_compile_options(penknife_physical PRIVATE -Wall -Wextra)

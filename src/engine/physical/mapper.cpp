@@ -239,7 +239,12 @@ MappedPatch map_patch(const Patch& patch, const std::vector<CellClass>& classes,
     const PatchNode& entry = patch.nodes[node];
     switch (entry.kind) {
       case PatchNode::kConstant: return 0;
-      case PatchNode::kInput: return (phase == 1) == entry.complement ? 0 : inverter_cost;
+      case PatchNode::kInput: {
+        if ((phase == 1) == entry.complement) return 0;
+        for (const auto& copy : entry.copies)
+          if (copy.second == (phase == 1)) return 0;
+        return inverter_cost;
+      }
       case PatchNode::kRegister: return (phase == 1) == entry.complement ? 0 : 0.25;
       default: break;
     }
@@ -343,14 +348,20 @@ MappedPatch map_patch(const Patch& patch, const std::vector<CellClass>& classes,
         signal.kind = Signal::kConstant;
         signal.value = phase;
         break;
-      case PatchNode::kInput:
-        if ((phase == 1) == entry.complement) {
-          signal.kind = Signal::kNet;
-          signal.net = entry.net;
-        } else {
+      case PatchNode::kInput: {
+        std::vector<std::string> nets;
+        if ((phase == 1) == entry.complement) nets.push_back(entry.net);
+        for (const auto& copy : entry.copies)
+          if (copy.second == (phase == 1)) nets.push_back(copy.first);
+        if (nets.empty()) {
           signal = invert_of(literal ^ 1);
+          break;
         }
+        signal.kind = Signal::kNet;
+        signal.net = nets[0];
+        signal.copies.assign(nets.begin() + 1, nets.end());
         break;
+      }
       case PatchNode::kRegister:
         signal.kind = Signal::kRegister;
         signal.state = entry.state;

@@ -13,6 +13,7 @@ struct Signal {
   enum Kind { kNone, kNet, kCell, kConstant, kRegister };
   Kind kind = kNone;
   std::string net;   // kNet: a current net
+  std::vector<std::string> copies;  // kNet: other current nets of the same value
   int cell = -1;     // kCell: mapped cell
   int value = 0;     // kConstant
   int state = -1;    // kRegister: patch state

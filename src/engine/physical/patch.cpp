@@ -22,10 +22,14 @@ class PatchReader {
     while (std::getline(in, text)) {
       ++line_;
       size_t hash = text.find('#');
-      if (hash != std::string::npos) text.erase(hash);
+      std::string comment;
+      if (hash != std::string::npos) {
+        comment = trim(text.substr(hash + 1));
+        text.erase(hash);
+      }
       auto words = split_whitespace(text);
       if (words.empty()) continue;
-      record(words);
+      record(words, comment);
       if (!patch_.points.empty() && words[0] != "point") patch_.points.back().records.push_back(trim(text));
     }
 
@@ -80,7 +84,7 @@ class PatchReader {
       throw error("record " + words[0] + " needs " + std::to_string(count - 1) + " fields");
   }
 
-  void record(const std::vector<std::string>& words) {
+  void record(const std::vector<std::string>& words, const std::string& comment) {
     const std::string& kind = words[0];
     if (kind == "input") {
       need(words, 4);
@@ -90,6 +94,14 @@ class PatchReader {
       entry.kind = PatchNode::kInput;
       entry.net = words[2];
       entry.complement = words[3] == "-";
+      // "# copies NET+ NET-": other nets of the same node, polarity relative to it.
+      auto notes = split_whitespace(comment);
+      if (!notes.empty() && notes[0] == "copies")
+        for (size_t i = 1; i < notes.size(); ++i) {
+          const std::string& copy = notes[i];
+          if (copy.size() < 2 || (copy.back() != '+' && copy.back() != '-')) throw error("bad copy '" + copy + "'");
+          entry.copies.emplace_back(copy.substr(0, copy.size() - 1), copy.back() == '-');
+        }
     } else if (kind == "and") {
       need(words, 4);
       int node = define(words[1]);
@@ -145,7 +157,7 @@ class PatchReader {
       need(words, 3);
       if (words[1] != "data" && words[1] != "async" && words[1] != "clock" && words[1] != "state")
         throw error("unknown point kind " + words[1]);
-      patch_.points.push_back(PatchPoint{words[1], words[2], line_, {}});
+      patch_.points.push_back(PatchPoint{words[1], words[2], comment, line_, {}});
     } else {
       throw error("unknown record " + kind);
     }

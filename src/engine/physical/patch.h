@@ -21,6 +21,7 @@ struct PatchNode {
   std::string cell;      // kGate: library cell
   std::vector<std::pair<std::string, int>> pins;  // kGate: input pin, literal
   int state = -1;        // kRegister: index into states
+  std::vector<std::pair<std::string, bool>> copies;  // kInput: other nets of the node, complemented or not
   int line = 0;
 };
 
@@ -44,6 +45,7 @@ struct PatchState {
 
 struct PatchPoint {
   std::string kind, name;
+  std::string unmapped;  // reason given by the logic stage, with its detail
   int line = 0;
   std::vector<std::string> records;  // the records that followed it
 };

@@ -80,6 +80,33 @@ std::string clock_function_key(const Design& design, int clock_pin) {
   return key.str();
 }
 
+int capture_sibling(const Design& design, int spare_cell) {
+  const ExportData& data = design.data;
+  const MasterInfo& master = design.master_of(spare_cell);
+  if (master.clock_pins.empty() || data.scenarios.empty()) return -1;
+  int clock = pin_on_cell(data, spare_cell, master.clock_pins[0]);
+  if (clock < 0) return -1;
+  std::string key = clock_function_key(design, clock);
+  const Scenario& first = data.scenarios[0];
+  int sibling = -1;
+  double best = std::numeric_limits<double>::infinity();
+  for (size_t c = 0; c < data.cells.size(); ++c) {
+    if (static_cast<int>(c) == spare_cell || !design.master_of(static_cast<int>(c)).flip_flop) continue;
+    int data_pin = -1, clock_pin = -1;
+    for (int pin : data.cells[c].pins) {
+      if (data.pins[pin].port == "D") data_pin = pin;
+      if (design.is_clock_pin(pin)) clock_pin = pin;
+    }
+    if (data_pin < 0 || clock_pin < 0 || first.check_first[data_pin] == first.check_first[data_pin + 1]) continue;
+    double distance = manhattan(design.pin_point(clock_pin), design.pin_point(clock));
+    if (distance < best && clock_function_key(design, clock_pin) == key) {
+      best = distance;
+      sibling = data_pin;
+    }
+  }
+  return sibling;
+}
+
 bool in_blockage(const ExportData& data, const Rect& box) {
   for (const auto& blockage : data.blockages)
     if (blockage.box.overlaps(box)) return true;

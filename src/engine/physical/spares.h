@@ -25,6 +25,11 @@ std::string function_key(const MasterInfo& master);
 
 bool net_is_tied(const Design& design, int net, int* value = nullptr);
 
+// Data pin of the current register nearest to a spare flip-flop that has the
+// same clock function and checks of its own; -1 when there is none. Its
+// capture side stands in for the spare's.
+int capture_sibling(const Design& design, int spare_cell);
+
 std::vector<Spare> find_spares(const Design& design, const std::string& pattern);
 
 bool in_blockage(const ExportData& data, const Rect& box);

@@ -1013,13 +1013,31 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
                   if (clock_entry.rise && clock_entry.late == (entry.late ? 0 : 1)) arrival = clock_entry.arrival;
               return arrival;
             };
+            // Setup or hold time of a data pin at a data slew, from the
+            // Liberty constraint tables and the clock pin's own slew.
+            auto constraint = [&](int data_pin, double data_slew) {
+              for (const ConstraintArc& arc : arc_library().checks(design_, overlay.master(data_pin), corner)) {
+                if (arc.pin != overlay.port(data_pin) || arc.setup != static_cast<bool>(entry.late)) continue;
+                int clock_pin = overlay.sibling(data_pin, arc.related);
+                double clock_slew = 0;
+                if (clock_pin >= 0)
+                  for (const Entry& clock_entry : current(clock_pin))
+                    if (clock_entry.rise == (arc.rising_clock ? 1 : 0)) clock_slew = clock_entry.slew;
+                const LookupTable& table = entry.rise ? arc.table->rise_constraint : arc.table->fall_constraint;
+                return constraint_lookup(table, data_slew, clock_slew);
+              }
+              return 0.0;
+            };
+            const PinTiming* base_timing = reference_row(base_pin, entry.group, entry.rise, entry.late);
+            double own = constraint(pin, entry.slew);
+            double theirs = base_timing ? constraint(base_pin, base_timing->slew) : own;
             double skew = clock_arrival(pin) - clock_arrival(base_pin);
-            double required = base->required + skew;
+            double required = base->required + skew + (entry.late ? -(own - theirs) : (own - theirs));
             endpoint.check = base->check;
             endpoint.predicted = entry.late ? required - entry.arrival : entry.arrival - required;
-            // The capture side is the sibling's, moved by the clock skew, so
-            // a bound as for a changed cell covers the difference in setup.
-            endpoint.margin += kChangedCellFloor;
+            // The capture side is the sibling's, moved by the clock skew and
+            // the difference in setup or hold time, bounded as a changed cell.
+            endpoint.margin += kChangedCellShare * std::fabs(own - theirs) + kChangedCellFloor;
             record(endpoint, entry.late ? 0 : 1);
           }
         }

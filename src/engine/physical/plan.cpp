@@ -1,0 +1,1700 @@
+#include "physical/plan.h"
+
+#include <lemon/list_graph.h>
+#include <lemon/network_simplex.h>
+
+#include <algorithm>
+#include <chrono>
+#include <cstdio>
+#include <cmath>
+#include <functional>
+#include <map>
+#include <numeric>
+#include <set>
+#include <sstream>
+
+#include "core/util.h"
+
+namespace pk::physical {
+
+namespace {
+
+constexpr double kNewCellPenalty = 150;  // um of wire a new cell must save over a spare
+constexpr double kMapNewCellPenalty = 1e-3;
+constexpr int kSpareCandidates = 12;
+constexpr int kHoldCandidates = 8;
+constexpr int kMaxJudgements = 400;
+constexpr double kImproveSeconds = 240;
+
+std::string fixed(double value, int digits) {
+  char text[64];
+  std::snprintf(text, sizeof(text), "%.*f", digits, value);
+  return text;
+}
+
+const char* const kHoldMasters[] = {"sg13g2_dlygate4sd1_1", "sg13g2_dlygate4sd3_1", "sg13g2_buf_1"};
+
+struct PinRef {
+  int pin = -1;   // existing pin
+  int cell = -1;  // placed cell, for pins of new cells
+  std::string port;
+  bool operator<(const PinRef& other) const {
+    return std::tie(pin, cell, port) < std::tie(other.pin, other.cell, other.port);
+  }
+};
+
+struct NetKey {
+  int existing = -1;
+  int fresh = -1;
+};
+
+struct Connection {
+  PinRef pin;
+  NetKey net;
+};
+
+struct ConnectionPlan {
+  std::vector<std::string> new_nets;
+  std::vector<Connection> connects;
+  std::vector<int> disconnects;  // existing pins, in order
+  std::vector<int> disconnect_outputs;  // spare outputs left on a loaded net
+};
+
+struct Sink {
+  int pin = -1;  // existing input pin or output port
+  Signal signal;
+  int component = -1;
+  std::string point, kind;  // for the report
+  bool move = false;
+  bool port = false;       // an output port: the driving cell takes the port's net
+  std::string unmapped;    // reason the logic stage gave for the point
+  int line = 0;
+};
+
+struct PlacedCell {
+  std::string role;  // logic, register, hold
+  int cell_class = -1;
+  int component = -1;
+  std::vector<Signal> inputs;  // logic and hold: by function input
+  int state = -1;              // register
+  Signal data, reset, set;     // register
+  int spare = -1;
+  std::string master;
+  Point at, corner;
+  bool fresh = false;
+  std::string name;
+  Point estimate;
+  bool dropped = false;
+  int sink = -1;  // hold: the sink it delays
+};
+
+struct Component {
+  Point centroid;
+  int weight = 0;
+  std::vector<int> roots;
+  std::string point, kind;
+  bool unmapped = false;
+  std::string reason, detail;
+  double window = 0;
+};
+
+struct Score {
+  int violations = 0;
+  int fresh = 0;
+  double loss = 0;
+  double length = 0;
+  bool better(const Score& other) const {
+    if (violations != other.violations) return violations < other.violations;
+    if (fresh != other.fresh) return fresh < other.fresh;
+    if (std::fabs(loss - other.loss) > 1e-6) return loss < other.loss;
+    return length < other.length - 1e-3;
+  }
+};
+
+std::string register_port(const MasterInfo& master, bool inverted);
+bool register_pins(const Design& design, int spare_cell, std::string& data, std::string& clear, std::string& preset);
+
+class Planner {
+ public:
+  Planner(const PlanOptions& options, const Design& design, const TimingModel& model, const Patch& patch,
+          PlanResult& result)
+      : options_(options), design_(design), data_(design.data), model_(model), patch_(patch), result_(result),
+        sites_(design) {}
+
+  void run(ChangeList& out);
+
+ private:
+  // SETUP
+  void read_spares();
+  void build_classes();
+  void resolve_records();
+  void build_components();
+  void map_components();
+  void map_registers();
+  void buffer_ports();
+
+  // PLACEMENT
+  void estimate_positions();
+  std::vector<std::pair<int, double>> spare_candidates(int cell, double window) const;
+  bool fresh_candidate(int cell, double window, Point& corner) const;
+  void assign();
+  void improve();
+  void fix_hold();
+  void drop_infeasible();
+
+  // CONNECTIONS
+  ConnectionPlan connections() const;
+  Edit to_edit(const ConnectionPlan& plan) const;
+  Judgement judge(bool keep);
+  Score score(const Judgement& judgement) const;
+  void emit(const ConnectionPlan& plan, ChangeList& out);
+
+  // HELPERS
+  int pin_of(int cell, const std::string& port) const;
+  Point source_point(const Signal& signal) const;
+  int net_for(const Signal& signal, const Point& consumer) const;
+  int tie_net(int value, const Point& consumer) const;
+  std::string master_of(const PlacedCell& cell) const;
+  std::vector<std::string> input_pins(const PlacedCell& cell) const;
+  void unmap(int component, const std::string& reason, const std::string& detail);
+  std::string fresh_name(const std::string& prefix, std::set<std::string>& used, int& counter) const;
+  double sink_weight(int pin) const;
+  std::pair<bool, bool> register_uses(int state) const;  // plain and inverted output used
+
+  const PlanOptions& options_;
+  const Design& design_;
+  const ExportData& data_;
+  const TimingModel& model_;
+  const Patch& patch_;
+  PlanResult& result_;
+  SiteMap sites_;
+
+  std::vector<Spare> spares_;
+  std::vector<bool> spare_taken_;
+  std::vector<CellClass> classes_;
+  std::map<std::string, int> class_index_;
+  std::vector<int> node_component_;
+  std::vector<Component> components_;
+  std::vector<Sink> sinks_;
+  std::vector<PlacedCell> cells_;
+  std::map<int, int> state_cell_;  // patch state to placed register
+  std::map<int, std::string> state_unmapped_;  // patch state to the logic stage's reason
+  std::vector<std::string> removals_;
+  std::vector<std::pair<int, int>> tie_nets_;  // net, value
+  mutable std::map<int, int> added_loads_;
+  std::chrono::steady_clock::time_point start_ = std::chrono::steady_clock::now();
+};
+
+// HELPERS
+int Planner::pin_of(int cell, const std::string& port) const {
+  for (int pin : data_.cells[cell].pins)
+    if (data_.pins[pin].port == port) return pin;
+  return -1;
+}
+
+void Planner::unmap(int component, const std::string& reason, const std::string& detail) {
+  Component& entry = components_[component];
+  if (entry.unmapped) return;
+  entry.unmapped = true;
+  entry.reason = reason;
+  entry.detail = detail;
+  for (auto& cell : cells_)
+    if (cell.component == component) cell.dropped = true;
+}
+
+std::string Planner::fresh_name(const std::string& prefix, std::set<std::string>& used, int& counter) const {
+  while (true) {
+    std::string name = prefix + std::to_string(++counter);
+    if (data_.find_net(name) < 0 && data_.find_cell(name) < 0 && used.insert(name).second) return name;
+  }
+}
+
+double Planner::sink_weight(int pin) const {
+  double worst = 1e9;
+  for (const auto& scenario : data_.scenarios)
+    for (int t = scenario.timing_first[pin]; t < scenario.timing_first[pin + 1]; ++t)
+      if (!std::isnan(scenario.timing[t].slack)) worst = std::min(worst, static_cast<double>(scenario.timing[t].slack));
+  if (worst > 1e8) return 1;
+  return 1 + 4 * std::exp(-std::max(0.0, worst) / 0.1);
+}
+
+std::string Planner::master_of(const PlacedCell& cell) const {
+  if (cell.spare >= 0) return data_.cells[spares_[cell.spare].cell].master;
+  return cell.master;
+}
+
+std::vector<std::string> Planner::input_pins(const PlacedCell& cell) const {
+  const MasterInfo& master = design_.master(master_of(cell));
+  if (cell.role == "logic" && cell.cell_class >= 0 && !classes_[cell.cell_class].pin_names.empty() &&
+      cell.spare < 0 && classes_[cell.cell_class].key.rfind("gate:", 0) == 0)
+    return classes_[cell.cell_class].pin_names;
+  return master.inputs;
+}
+
+std::pair<bool, bool> Planner::register_uses(int state) const {
+  std::pair<bool, bool> uses{false, false};
+  auto look = [&](const Signal& signal) {
+    if (signal.kind != Signal::kRegister || signal.state != state) return;
+    (signal.inverted ? uses.second : uses.first) = true;
+  };
+  for (const auto& sink : sinks_) look(sink.signal);
+  for (const auto& cell : cells_) {
+    if (cell.dropped) continue;
+    for (const auto& input : cell.inputs) look(input);
+    look(cell.data);
+    look(cell.reset);
+    look(cell.set);
+  }
+  return uses;
+}
+
+// SETUP
+void Planner::read_spares() {
+  spares_ = find_spares(design_, options_.spare_pattern);
+  spare_taken_.assign(spares_.size(), false);
+  for (size_t c = 0; c < data_.cells.size(); ++c) {
+    const MasterInfo& master = design_.master_of(static_cast<int>(c));
+    if (!master.tie) continue;
+    for (int pin : data_.cells[c].pins) {
+      int value = 0;
+      if (data_.pins[pin].drives() && data_.pins[pin].net >= 0 && net_is_tied(design_, data_.pins[pin].net, &value))
+        tie_nets_.emplace_back(data_.pins[pin].net, value);
+    }
+  }
+}
+
+void Planner::build_classes() {
+  auto add = [&](const std::string& key, const MasterInfo& master) -> int {
+    auto found = class_index_.find(key);
+    if (found != class_index_.end()) return found->second;
+    CellClass entry;
+    entry.key = key;
+    entry.inputs = static_cast<int>(master.inputs.size());
+    entry.function = master.function;
+    entry.inverter = master.inverter;
+    entry.buffer = master.buffer;
+    entry.pin_names = master.inputs;
+    class_index_[key] = static_cast<int>(classes_.size());
+    classes_.push_back(entry);
+    return static_cast<int>(classes_.size()) - 1;
+  };
+  for (const auto& spare : spares_) {
+    const MasterInfo& master = design_.master_of(spare.cell);
+    if (!master.single_output) continue;
+    add(spare.function_key, master);
+  }
+  if (!options_.metal_only) {
+    for (const auto& name : design_.placeable_masters()) {
+      const MasterInfo& master = design_.master(name);
+      if (!master.single_output) continue;
+      int index = add(function_key(master), master);
+      CellClass& entry = classes_[index];
+      const MasterInfo* current = entry.new_master.empty() ? nullptr : &design_.master(entry.new_master);
+      if (!current || master.cell->area < current->cell->area) entry.new_master = name;
+    }
+  }
+  // Kept gates match spares of the same function, pin for pin.
+  for (const auto& node : patch_.nodes) {
+    if (node.kind != PatchNode::kGate) continue;
+    const MasterInfo& master = design_.master(node.cell);
+    if (!master.in_liberty) throw bad_input(patch_.path, node.line, "unknown cell " + node.cell);
+    std::string key = "gate:" + node.cell;
+    if (class_index_.count(key)) continue;
+    CellClass entry;
+    entry.key = key;
+    entry.inputs = static_cast<int>(master.inputs.size());
+    entry.function = master.function;
+    entry.pin_names = master.inputs;
+    entry.inverter = master.inverter;
+    entry.buffer = master.buffer;
+    if (!options_.metal_only && master.single_output) entry.new_master = node.cell;
+    class_index_[key] = static_cast<int>(classes_.size());
+    classes_.push_back(entry);
+  }
+}
+
+void Planner::resolve_records() {
+  // Each record's point, for the report.
+  std::map<std::string, int> record_point;
+  for (size_t p = 0; p < patch_.points.size(); ++p)
+    for (const auto& text : patch_.points[p].records) {
+      auto words = split_whitespace(text);
+      if (words.size() >= 2) record_point[words[0] + " " + words[1]] = static_cast<int>(p);
+    }
+  auto point_of = [&](const std::string& kind, const std::string& name) {
+    auto found = record_point.find(kind + " " + name);
+    if (found == record_point.end()) return std::make_pair(name, std::string("patch"));
+    const PatchPoint& point = patch_.points[found->second];
+    return std::make_pair(point.name, point.kind);
+  };
+  auto reason_of = [&](const std::string& kind, const std::string& name) {
+    auto found = record_point.find(kind + " " + name);
+    return found == record_point.end() ? std::string() : patch_.points[found->second].unmapped;
+  };
+
+  for (const auto& node : patch_.nodes)
+    if (node.kind == PatchNode::kInput && data_.find_net(node.net) < 0)
+      throw bad_input(patch_.path, node.line, "frontier net " + node.net + " is not in the export");
+
+  for (const auto& drive : patch_.drives) {
+    int pin = data_.find_pin(drive.pin);
+    if (pin < 0) throw bad_input(patch_.path, drive.line, "pin " + drive.pin + " is not in the export");
+    Sink sink;
+    sink.pin = pin;
+    sink.line = drive.line;
+    sink.port = data_.pins[pin].cell < 0;
+    std::tie(sink.point, sink.kind) = point_of("drive", drive.pin);
+    sink.unmapped = reason_of("drive", drive.pin);
+    sinks_.push_back(sink);
+  }
+  for (const auto& move : patch_.moves) {
+    int pin = data_.find_pin(move.pin);
+    if (pin < 0) throw bad_input(patch_.path, move.line, "pin " + move.pin + " is not in the export");
+    if (data_.find_net(move.net) < 0) throw bad_input(patch_.path, move.line, "net " + move.net + " is not in the export");
+    Sink sink;
+    sink.pin = pin;
+    sink.move = true;
+    sink.signal.kind = Signal::kNet;
+    sink.signal.net = move.net;
+    sink.line = move.line;
+    std::tie(sink.point, sink.kind) = point_of("move", move.pin);
+    sink.unmapped = reason_of("move", move.pin);
+    sinks_.push_back(sink);
+  }
+  for (size_t s = 0; s < patch_.states.size(); ++s) {
+    const PatchState& state = patch_.states[s];
+    int clock = data_.find_pin(state.clock_pin);
+    if (clock < 0) throw bad_input(patch_.path, state.line, "clock pin " + state.clock_pin + " is not in the export");
+    std::string reason = reason_of("state", state.name);
+    if (!reason.empty()) state_unmapped_[static_cast<int>(s)] = reason;
+  }
+  for (size_t i = 0; i < patch_.removes.size(); ++i)
+    if (data_.find_cell(patch_.removes[i]) < 0)
+      throw bad_input(patch_.path, patch_.remove_lines[i], "instance " + patch_.removes[i] + " is not in the export");
+}
+
+void Planner::build_components() {
+  size_t count = patch_.nodes.size();
+  std::vector<int> parent(count);
+  std::iota(parent.begin(), parent.end(), 0);
+  std::function<int(int)> find = [&](int x) { return parent[x] == x ? x : parent[x] = find(parent[x]); };
+  auto joinable = [&](int node) {
+    auto kind = patch_.nodes[node].kind;
+    return kind == PatchNode::kAnd || kind == PatchNode::kGate || kind == PatchNode::kRegister;
+  };
+  auto unite = [&](int a, int b) {
+    if (joinable(a) && joinable(b)) parent[find(a)] = find(b);
+  };
+  for (size_t n = 0; n < count; ++n) {
+    const PatchNode& node = patch_.nodes[n];
+    if (node.kind == PatchNode::kAnd) {
+      unite(static_cast<int>(n), literal_node(node.left));
+      unite(static_cast<int>(n), literal_node(node.right));
+    } else if (node.kind == PatchNode::kGate) {
+      for (const auto& [pin, literal] : node.pins) unite(static_cast<int>(n), literal_node(literal));
+    } else if (node.kind == PatchNode::kRegister) {
+      const PatchState& state = patch_.states[node.state];
+      for (int literal : {state.data, state.reset, state.set}) unite(static_cast<int>(n), literal_node(literal));
+    }
+  }
+
+  node_component_.assign(count, -1);
+  std::map<int, int> root_component;
+  auto component_of_node = [&](int node) {
+    if (!joinable(node)) {
+      components_.emplace_back();
+      return static_cast<int>(components_.size()) - 1;
+    }
+    int root = find(node);
+    auto found = root_component.find(root);
+    if (found != root_component.end()) return found->second;
+    components_.emplace_back();
+    root_component[root] = static_cast<int>(components_.size()) - 1;
+    return static_cast<int>(components_.size()) - 1;
+  };
+  for (size_t n = 0; n < count; ++n)
+    if (joinable(static_cast<int>(n))) node_component_[n] = component_of_node(static_cast<int>(n));
+
+  auto add_point = [&](int component, const Point& at) {
+    Component& entry = components_[component];
+    entry.centroid.x = (entry.centroid.x * entry.weight + at.x) / (entry.weight + 1);
+    entry.centroid.y = (entry.centroid.y * entry.weight + at.y) / (entry.weight + 1);
+    ++entry.weight;
+  };
+  auto add_leaves = [&](int component, int literal) {
+    std::set<int> seen;
+    std::function<void(int)> walk = [&](int node) {
+      if (!seen.insert(node).second) return;
+      const PatchNode& entry = patch_.nodes[node];
+      if (entry.kind == PatchNode::kInput) {
+        int net = data_.find_net(entry.net);
+        int driver = data_.nets[net].driver;
+        if (driver >= 0) add_point(component, design_.pin_point(driver));
+      } else if (entry.kind == PatchNode::kAnd) {
+        walk(literal_node(entry.left));
+        walk(literal_node(entry.right));
+      } else if (entry.kind == PatchNode::kGate) {
+        for (const auto& [pin, value] : entry.pins) walk(literal_node(value));
+      }
+    };
+    walk(literal_node(literal));
+  };
+
+  // Drives: a sink of an AND, gate or register node joins its component.
+  size_t drive_index = 0;
+  for (auto& sink : sinks_) {
+    if (sink.move) {
+      sink.component = static_cast<int>(components_.size());
+      components_.emplace_back();
+      add_point(sink.component, design_.pin_point(sink.pin));
+      int net = data_.find_net(sink.signal.net);
+      if (data_.nets[net].driver >= 0) add_point(sink.component, design_.pin_point(data_.nets[net].driver));
+      components_[sink.component].point = sink.point;
+      components_[sink.component].kind = sink.kind;
+      continue;
+    }
+    const PatchDrive& drive = patch_.drives[drive_index++];
+    int node = literal_node(drive.literal);
+    sink.component = joinable(node) ? node_component_[node] : component_of_node(node);
+    components_[sink.component].roots.push_back(drive.literal);
+    add_point(sink.component, design_.pin_point(sink.pin));
+    add_leaves(sink.component, drive.literal);
+    if (components_[sink.component].point.empty()) {
+      components_[sink.component].point = sink.point;
+      components_[sink.component].kind = sink.kind;
+    }
+  }
+  for (size_t s = 0; s < patch_.states.size(); ++s) {
+    const PatchState& state = patch_.states[s];
+    int node = literal_node(state.output);
+    int component = node_component_[node];
+    for (int literal : {state.data, state.reset, state.set})
+      if (literal_node(literal) != 0) {
+        components_[component].roots.push_back(literal);
+        add_leaves(component, literal);
+      }
+    int clock = data_.find_pin(state.clock_pin);
+    add_point(component, design_.pin_point(clock));
+    if (components_[component].point.empty()) {
+      components_[component].point = state.name;
+      components_[component].kind = "state";
+    }
+  }
+  for (const auto& point : patch_.points)
+    for (auto& component : components_)
+      if (component.point == point.name) component.kind = point.kind;
+}
+
+void Planner::map_components() {
+  std::vector<int> claimed(classes_.size(), 0);
+  for (size_t c = 0; c < components_.size(); ++c) {
+    Component& component = components_[c];
+    if (component.roots.empty()) continue;
+    MappedPatch mapped;
+    for (double window : {options_.window, options_.window_max}) {
+      std::vector<CellClass> classes = classes_;
+      for (auto& entry : classes) entry.available = 0;
+      for (size_t s = 0; s < spares_.size(); ++s) {
+        if (spare_taken_[s] || spares_[s].blocked) continue;
+        if (manhattan(spares_[s].at, component.centroid) > window) continue;
+        auto found = class_index_.find(spares_[s].function_key);
+        if (found != class_index_.end()) ++classes[found->second].available;
+        for (auto& entry : classes)
+          if (entry.key.rfind("gate:", 0) == 0 &&
+              function_key(design_.master(entry.key.substr(5))) == spares_[s].function_key)
+            ++entry.available;
+      }
+      for (size_t k = 0; k < classes.size(); ++k) classes[k].available = std::max(0, classes[k].available - claimed[k]);
+      mapped = map_patch(patch_, classes, component.roots, node_component_, kMapNewCellPenalty);
+      component.window = window;
+      if (mapped.problems.empty()) break;
+    }
+    if (!mapped.problems.empty()) {
+      unmap(static_cast<int>(c), options_.metal_only ? "METAL_ONLY" : "NO_SITE", mapped.problems[0]);
+      continue;
+    }
+    int offset = static_cast<int>(cells_.size());
+    for (const auto& item : mapped.cells) {
+      PlacedCell cell;
+      cell.role = "logic";
+      cell.cell_class = item.cell_class;
+      cell.component = static_cast<int>(c);
+      cell.inputs = item.inputs;
+      for (auto& input : cell.inputs)
+        if (input.kind == Signal::kCell) input.cell += offset;
+      cells_.push_back(cell);
+      ++claimed[item.cell_class];
+    }
+    auto fix = [&](Signal signal) {
+      if (signal.kind == Signal::kCell) signal.cell += offset;
+      return signal;
+    };
+    size_t drive_index = 0;
+    for (auto& sink : sinks_) {
+      if (sink.move) continue;
+      const PatchDrive& drive = patch_.drives[drive_index++];
+      if (sink.component != static_cast<int>(c)) continue;
+      sink.signal = fix(mapped.literal_signal.at(drive.literal));
+    }
+    for (size_t s = 0; s < patch_.states.size(); ++s) {
+      const PatchState& state = patch_.states[s];
+      if (node_component_[literal_node(state.output)] != static_cast<int>(c)) continue;
+      PlacedCell reg;
+      reg.role = "register";
+      reg.state = static_cast<int>(s);
+      reg.component = static_cast<int>(c);
+      auto signal_of = [&](int literal) {
+        if (literal_node(literal) == 0) {
+          Signal constant;
+          constant.kind = Signal::kConstant;
+          constant.value = literal;
+          return constant;
+        }
+        return fix(mapped.literal_signal.at(literal));
+      };
+      reg.data = signal_of(state.data);
+      reg.reset = signal_of(state.reset);
+      reg.set = signal_of(state.set);
+      state_cell_[static_cast<int>(s)] = static_cast<int>(cells_.size());
+      cells_.push_back(reg);
+    }
+  }
+}
+
+// Register pins of a spare flip-flop master: data, active-low clear and
+// preset, each empty when the master lacks it. False when the next state is
+// not plainly D with the other inputs at their ties.
+bool register_pins(const Design& design, int spare_cell, std::string& data, std::string& clear, std::string& preset) {
+  const ExportData& export_data = design.data;
+  const MasterInfo& master = design.master_of(spare_cell);
+  if (!master.cell || master.cell->sequential.empty()) return false;
+  const Sequential& state = master.cell->sequential[0];
+  data.clear();
+  clear.clear();
+  preset.clear();
+  if (state.next_state.empty()) return false;
+  auto single_variable = [](const BoolExpr& expr, bool& active_low) -> std::string {
+    if (expr.empty() || expr.variables().size() != 1) return "";
+    uint64_t table = expr.truth_table(expr.variables());
+    active_low = table == 0x1;
+    return table == 0x1 || table == 0x2 ? expr.variables()[0] : "";
+  };
+  bool low = false;
+  if (!state.clear.empty()) {
+    clear = single_variable(state.clear, low);
+    if (clear.empty() || !low) return false;
+  }
+  if (!state.preset.empty()) {
+    preset = single_variable(state.preset, low);
+    if (preset.empty() || !low) return false;
+  }
+  // The next state must be D once every other input sits at its tie value.
+  const auto& variables = state.next_state.variables();
+  for (const auto& name : variables) {
+    if (name != "D") continue;
+    data = name;
+  }
+  if (data.empty()) return false;
+  std::vector<uint64_t> values;
+  for (const auto& name : variables) {
+    if (name == data) {
+      values.push_back(0xAAAAAAAAAAAAAAAAull);
+      continue;
+    }
+    int pin = -1;
+    for (int candidate : export_data.cells[spare_cell].pins)
+      if (export_data.pins[candidate].port == name) pin = candidate;
+    int value = 0;
+    if (pin < 0 || !net_is_tied(design, export_data.pins[pin].net, &value)) return false;
+    values.push_back(value ? ~0ull : 0ull);
+  }
+  return state.next_state.evaluate(values) == 0xAAAAAAAAAAAAAAAAull;
+}
+
+// Output of a flip-flop master that carries the state or its complement.
+std::string register_port(const MasterInfo& master, bool inverted) {
+  if (!master.cell || master.cell->sequential.empty()) return "";
+  const Sequential& state = master.cell->sequential[0];
+  const std::string& wanted = inverted ? state.state_inverted : state.state;
+  for (const auto& name : master.outputs) {
+    const LibPin* pin = master.cell->pin(name);
+    if (!pin || pin->function.empty()) continue;
+    if (pin->function.variables().size() == 1 && pin->function.variables()[0] == wanted &&
+        pin->function.nodes()[pin->function.root()].kind == BoolExpr::kVar)
+      return name;
+  }
+  return "";
+}
+
+void Planner::map_registers() {
+  // Registers are placed with the other cells; here only their feasibility
+  // of a spare at all is settled.
+  for (auto& cell : cells_) {
+    if (cell.role != "register" || cell.dropped) continue;
+    const PatchState& state = patch_.states[cell.state];
+    int clock = data_.find_pin(state.clock_pin);
+    std::string key = clock_function_key(design_, clock);
+    bool any = false;
+    for (size_t s = 0; s < spares_.size() && !any; ++s) {
+      if (!spares_[s].flip_flop || spares_[s].blocked || spares_[s].clock_key != key) continue;
+      std::string data, clear, preset;
+      if (!register_pins(design_, spares_[s].cell, data, clear, preset)) continue;
+      if (cell.reset.kind != Signal::kConstant && clear.empty()) continue;
+      if (cell.set.kind != Signal::kConstant && preset.empty()) continue;
+      if (cell.reset.kind == Signal::kConstant && cell.reset.value == 0) continue;
+      if (cell.set.kind == Signal::kConstant && cell.set.value == 0) continue;
+      any = manhattan(spares_[s].at, components_[cell.component].centroid) <= options_.window_max;
+    }
+    if (!any) unmap(cell.component, "NO_SPARE_FLOP", "no free spare flip-flop clocked like " + state.clock_pin +
+                                                          " within " + fixed(options_.window_max, 0) + " um");
+  }
+}
+
+// An output port takes the net of the cell that drives it. A port fed by a
+// current net, a register or a cell already on another port gets a buffer.
+void Planner::buffer_ports() {
+  int buffer_class = -1;
+  for (size_t k = 0; k < classes_.size(); ++k)
+    if (classes_[k].buffer && classes_[k].key.rfind("gate:", 0) != 0) buffer_class = static_cast<int>(k);
+  std::set<int> claimed;
+  for (auto& sink : sinks_) {
+    if (!sink.port || components_[sink.component].unmapped) continue;
+    if (sink.signal.kind == Signal::kCell && claimed.insert(sink.signal.cell).second) continue;
+    if (buffer_class < 0) {
+      unmap(sink.component, options_.metal_only ? "METAL_ONLY" : "NO_SITE",
+            "output port " + data_.pins[sink.pin].name + " needs a buffer and none is free");
+      continue;
+    }
+    PlacedCell buffer;
+    buffer.role = "logic";
+    buffer.cell_class = buffer_class;
+    buffer.component = sink.component;
+    buffer.inputs = {sink.signal};
+    cells_.push_back(buffer);
+    sink.signal = Signal();
+    sink.signal.kind = Signal::kCell;
+    sink.signal.cell = static_cast<int>(cells_.size()) - 1;
+    claimed.insert(sink.signal.cell);
+  }
+}
+
+// PLACEMENT
+Point Planner::source_point(const Signal& signal) const {
+  switch (signal.kind) {
+    case Signal::kNet: {
+      int net = data_.find_net(signal.net);
+      if (net >= 0 && data_.nets[net].driver >= 0) return design_.pin_point(data_.nets[net].driver);
+      break;
+    }
+    case Signal::kCell: return cells_[signal.cell].estimate;
+    case Signal::kRegister: {
+      auto found = state_cell_.find(signal.state);
+      if (found != state_cell_.end()) return cells_[found->second].estimate;
+      break;
+    }
+    default: break;
+  }
+  return Point{NAN, NAN};
+}
+
+void Planner::estimate_positions() {
+  for (auto& cell : cells_) cell.estimate = components_[cell.component].centroid;
+  for (int iteration = 0; iteration < 30; ++iteration) {
+    std::vector<Point> sum(cells_.size());
+    std::vector<double> weight(cells_.size(), 0);
+    auto add = [&](int cell, const Point& at, double w) {
+      if (std::isnan(at.x)) return;
+      sum[cell].x += at.x * w;
+      sum[cell].y += at.y * w;
+      weight[cell] += w;
+    };
+    auto link = [&](int cell, const Signal& signal) {
+      Point at = source_point(signal);
+      add(cell, at, 1);
+      if (signal.kind == Signal::kCell) add(signal.cell, cells_[cell].estimate, 1);
+      if (signal.kind == Signal::kRegister && state_cell_.count(signal.state))
+        add(state_cell_.at(signal.state), cells_[cell].estimate, 1);
+    };
+    for (size_t c = 0; c < cells_.size(); ++c) {
+      const PlacedCell& cell = cells_[c];
+      if (cell.spare >= 0 || cell.fresh) add(static_cast<int>(c), cell.at, 1000);
+      for (const auto& input : cell.inputs) link(static_cast<int>(c), input);
+      if (cell.role == "register") {
+        for (const Signal* signal : {&cell.data, &cell.reset, &cell.set}) link(static_cast<int>(c), *signal);
+        add(static_cast<int>(c), design_.pin_point(data_.find_pin(patch_.states[cell.state].clock_pin)), 1);
+      }
+    }
+    for (const auto& sink : sinks_) {
+      if (sink.signal.kind == Signal::kCell) add(sink.signal.cell, design_.pin_point(sink.pin), sink_weight(sink.pin));
+      if (sink.signal.kind == Signal::kRegister && state_cell_.count(sink.signal.state))
+        add(state_cell_.at(sink.signal.state), design_.pin_point(sink.pin), sink_weight(sink.pin));
+    }
+    for (size_t c = 0; c < cells_.size(); ++c)
+      if (weight[c] > 0) cells_[c].estimate = Point{sum[c].x / weight[c], sum[c].y / weight[c]};
+  }
+}
+
+std::vector<std::pair<int, double>> Planner::spare_candidates(int index, double window) const {
+  const PlacedCell& cell = cells_[index];
+  std::vector<std::pair<int, double>> found;
+  std::string key;
+  if (cell.role == "logic" || cell.role == "hold") {
+    const CellClass& entry = classes_[cell.cell_class];
+    key = entry.key.rfind("gate:", 0) == 0 ? function_key(design_.master(entry.key.substr(5))) : entry.key;
+  }
+  std::string clock_key;
+  if (cell.role == "register")
+    clock_key = clock_function_key(design_, data_.find_pin(patch_.states[cell.state].clock_pin));
+  for (size_t s = 0; s < spares_.size(); ++s) {
+    const Spare& spare = spares_[s];
+    if (spare.blocked) continue;
+    double distance = manhattan(spare.at, cell.estimate);
+    if (distance > window) continue;
+    if (cell.role == "register") {
+      if (!spare.flip_flop || spare.clock_key != clock_key) continue;
+      std::string data, clear, preset;
+      if (!register_pins(design_, spare.cell, data, clear, preset)) continue;
+      if (cell.reset.kind != Signal::kConstant && clear.empty()) continue;
+      if (cell.set.kind != Signal::kConstant && preset.empty()) continue;
+      const MasterInfo& master = design_.master_of(spare.cell);
+      auto uses = register_uses(cell.state);
+      if ((uses.first && register_port(master, false).empty()) || (uses.second && register_port(master, true).empty()))
+        continue;
+    } else if (spare.function_key != key) {
+      continue;
+    }
+    found.emplace_back(static_cast<int>(s), distance);
+  }
+  std::sort(found.begin(), found.end(), [](const auto& a, const auto& b) { return a.second < b.second; });
+  return found;
+}
+
+bool Planner::fresh_candidate(int index, double window, Point& corner) const {
+  const PlacedCell& cell = cells_[index];
+  if (options_.metal_only || cell.role == "register") return false;
+  std::string master = cell.role == "hold" && !cell.master.empty() ? cell.master : classes_[cell.cell_class].new_master;
+  if (master.empty()) return false;
+  return sites_.find(design_.master(master).width, cell.estimate, window, corner);
+}
+
+void Planner::assign() {
+  estimate_positions();
+
+  // Candidate spares and sites for every live cell; the window widens once.
+  struct Option {
+    int cell, spare;
+    double cost;
+    Point corner;
+  };
+  std::vector<Option> options;
+  std::vector<int> live;
+  for (size_t c = 0; c < cells_.size(); ++c) {
+    PlacedCell& cell = cells_[c];
+    if (cell.dropped) continue;
+    bool any = false;
+    for (double window : {options_.window, options_.window_max}) {
+      auto spares = spare_candidates(static_cast<int>(c), window);
+      int taken = 0;
+      for (const auto& [spare, distance] : spares) {
+        if (spare_taken_[spare]) continue;
+        if (++taken > kSpareCandidates * 2) break;
+        options.push_back(Option{static_cast<int>(c), spare, distance, Point{}});
+        any = true;
+      }
+      Point corner;
+      if (fresh_candidate(static_cast<int>(c), window, corner)) {
+        const MasterInfo& master = design_.master(classes_[cell.cell_class].new_master);
+        Point center{corner.x + master.width / 2, corner.y + master.height / 2};
+        options.push_back(Option{static_cast<int>(c), -1, manhattan(center, cell.estimate) + kNewCellPenalty, corner});
+        any = true;
+      }
+      if (any) break;
+    }
+    if (!any) {
+      std::string reason = cell.role == "register" ? "NO_SPARE_FLOP" : options_.metal_only ? "METAL_ONLY" : "NO_SITE";
+      unmap(cell.component, reason, "no spare or free site within " + fixed(options_.window_max, 0) + " um");
+      continue;
+    }
+    live.push_back(static_cast<int>(c));
+  }
+
+  // Wire cost of a candidate: distance to every connection, weighted by the
+  // slack of the sinks it drives.
+  auto wire_cost = [&](int c, const Point& at) {
+    const PlacedCell& cell = cells_[c];
+    double cost = 0;
+    auto from = [&](const Signal& signal) {
+      Point source = source_point(signal);
+      if (!std::isnan(source.x)) cost += manhattan(source, at);
+    };
+    for (const auto& input : cell.inputs) from(input);
+    if (cell.role == "register")
+      for (const Signal* signal : {&cell.data, &cell.reset, &cell.set}) from(*signal);
+    for (const auto& sink : sinks_) {
+      bool drives = (sink.signal.kind == Signal::kCell && sink.signal.cell == c) ||
+                    (sink.signal.kind == Signal::kRegister && cell.role == "register" && sink.signal.state == cell.state);
+      if (drives) cost += manhattan(design_.pin_point(sink.pin), at) * sink_weight(sink.pin);
+    }
+    for (size_t other = 0; other < cells_.size(); ++other)
+      for (const auto& input : cells_[other].inputs)
+        if (input.kind == Signal::kCell && input.cell == c) cost += manhattan(cells_[other].estimate, at);
+    return cost;
+  };
+
+  // MIN-COST MATCHING
+  lemon::ListDigraph graph;
+  auto source = graph.addNode(), target = graph.addNode();
+  std::map<int, lemon::ListDigraph::Node> cell_node, spare_node;
+  lemon::ListDigraph::ArcMap<long> capacity(graph), cost(graph);
+  std::vector<std::pair<lemon::ListDigraph::Arc, int>> option_arcs;
+  for (int c : live) {
+    auto node = graph.addNode();
+    cell_node[c] = node;
+    auto arc = graph.addArc(source, node);
+    capacity[arc] = 1;
+    cost[arc] = 0;
+    // Leaving a cell out is allowed at a price no placement reaches.
+    auto skip = graph.addArc(node, target);
+    capacity[skip] = 1;
+    cost[skip] = 1000000000L;
+  }
+  for (size_t o = 0; o < options.size(); ++o) {
+    const Option& option = options[o];
+    if (!cell_node.count(option.cell)) continue;
+    lemon::ListDigraph::Node to;
+    if (option.spare >= 0) {
+      auto found = spare_node.find(option.spare);
+      if (found == spare_node.end()) {
+        to = graph.addNode();
+        spare_node[option.spare] = to;
+        auto arc = graph.addArc(to, target);
+        capacity[arc] = 1;
+        cost[arc] = 0;
+      } else {
+        to = found->second;
+      }
+    } else {
+      to = graph.addNode();
+      auto arc = graph.addArc(to, target);
+      capacity[arc] = 1;
+      cost[arc] = 0;
+    }
+    Point at = option.spare >= 0 ? spares_[option.spare].at : option.corner;
+    double value = wire_cost(option.cell, at) + (option.spare < 0 ? kNewCellPenalty : 0);
+    auto arc = graph.addArc(cell_node[option.cell], to);
+    capacity[arc] = 1;
+    cost[arc] = static_cast<long>(std::llround(value * 100));
+    option_arcs.emplace_back(arc, static_cast<int>(o));
+  }
+  lemon::NetworkSimplex<lemon::ListDigraph, long, long> solver(graph);
+  solver.upperMap(capacity).costMap(cost).stSupply(source, target, static_cast<long>(live.size()));
+  if (solver.run() != lemon::NetworkSimplex<lemon::ListDigraph, long, long>::OPTIMAL)
+    throw Error(kExitOther, "placement matching found no solution");
+
+  std::set<int> placed;
+  for (const auto& [arc, o] : option_arcs) {
+    if (solver.flow(arc) <= 0) continue;
+    const Option& option = options[o];
+    PlacedCell& cell = cells_[option.cell];
+    placed.insert(option.cell);
+    if (option.spare >= 0) {
+      cell.spare = option.spare;
+      spare_taken_[option.spare] = true;
+      cell.at = spares_[option.spare].at;
+      cell.fresh = false;
+    } else {
+      cell.master = classes_[cell.cell_class].new_master;
+      const MasterInfo& master = design_.master(cell.master);
+      Point corner = option.corner;
+      // Sites are claimed in order; a later cell looks again if its site went.
+      Point again;
+      if (!sites_.find(master.width, Point{corner.x + master.width / 2, corner.y + master.height / 2}, 1e-3, again) &&
+          !sites_.find(master.width, cell.estimate, options_.window_max, corner)) {
+        unmap(cell.component, "NO_SITE", "free sites near the patch are all taken");
+        continue;
+      }
+      sites_.reserve(corner, master.width);
+      cell.corner = corner;
+      cell.at = Point{corner.x + master.width / 2, corner.y + master.height / 2};
+      cell.fresh = true;
+    }
+  }
+  for (int c : live)
+    if (!placed.count(c) && !cells_[c].dropped)
+      unmap(cells_[c].component, cells_[c].role == "register" ? "NO_SPARE_FLOP" : "NO_SITE",
+            "every spare within reach went to another cell");
+}
+
+// CONNECTIONS
+int Planner::tie_net(int value, const Point& consumer) const {
+  int best = -1;
+  double best_distance = 1e30;
+  for (const auto& [net, tie_value] : tie_nets_) {
+    if (tie_value != value || data_.nets[net].dont_touch) continue;
+    int driver = data_.nets[net].driver;
+    double distance = driver >= 0 ? manhattan(design_.pin_point(driver), consumer) : 1e20;
+    if (distance < best_distance) {
+      best_distance = distance;
+      best = net;
+    }
+  }
+  return best;
+}
+
+// A frontier net or one of its buffered copies: the nearest copy that keeps
+// within its fanout limit, else the named net itself.
+int Planner::net_for(const Signal& signal, const Point& consumer) const {
+  int net = data_.find_net(signal.net);
+  if (net < 0) return -1;
+  std::vector<int> copies;
+  auto add_tree = [&](int start) {
+    int root = start;
+    std::set<int> seen;
+    while (seen.insert(root).second) {
+      int driver = data_.nets[root].driver;
+      if (driver < 0 || data_.pins[driver].cell < 0) break;
+      const MasterInfo& master = design_.master_of(data_.pins[driver].cell);
+      if (!master.buffer) break;
+      int input = pin_of(data_.pins[driver].cell, master.inputs[0]);
+      if (input < 0 || data_.pins[input].net < 0) break;
+      root = data_.pins[input].net;
+    }
+    size_t first = copies.size();
+    if (std::find(copies.begin(), copies.end(), root) == copies.end()) copies.push_back(root);
+    for (size_t i = first; i < copies.size() && copies.size() < 64; ++i)
+      for (int pin : data_.nets[copies[i]].pins) {
+        if (data_.pins[pin].drives() || data_.pins[pin].cell < 0) continue;
+        const MasterInfo& master = design_.master_of(data_.pins[pin].cell);
+        if (!master.buffer || master.outputs.empty()) continue;
+        int output = pin_of(data_.pins[pin].cell, master.outputs[0]);
+        int next = output >= 0 ? data_.pins[output].net : -1;
+        if (next >= 0 && std::find(copies.begin(), copies.end(), next) == copies.end()) copies.push_back(next);
+      }
+  };
+  add_tree(net);
+  for (const auto& name : signal.copies) {
+    int copy = data_.find_net(name);
+    if (copy >= 0) add_tree(copy);
+  }
+  const ExportNet& named = data_.nets[net];
+  int best = net;
+  double best_score = 1e30;
+  for (int copy : copies) {
+    const ExportNet& entry = data_.nets[copy];
+    if (entry.dont_touch || entry.kind != named.kind || entry.driver < 0) continue;
+    int sinks = static_cast<int>(entry.pins.size()) - 1;
+    auto added = added_loads_.find(copy);
+    if (added != added_loads_.end()) sinks += added->second;
+    double limit = 1e9;
+    for (size_t s = 0; s < data_.scenarios.size(); ++s) {
+      int driver_cell = data_.pins[entry.driver].cell;
+      if (driver_cell < 0) continue;
+      double value = model_.fanout_limit(static_cast<int>(s), data_.cells[driver_cell].master, data_.pins[entry.driver].port);
+      if (!std::isnan(value)) limit = std::min(limit, value);
+    }
+    // The named net is kept unless it is full; the logic stage chose it.
+    double score = copy == net ? 0 : 1e3 + manhattan(design_.pin_point(entry.driver), consumer);
+    if (sinks + 1 > limit) score += 1e6;
+    if (score < best_score) {
+      best_score = score;
+      best = copy;
+    }
+  }
+  return best;
+}
+
+ConnectionPlan Planner::connections() const {
+  ConnectionPlan plan;
+  added_loads_.clear();
+  std::map<std::pair<int, std::string>, NetKey> output_net;  // placed cell and output pin
+  auto output_of = [&](int c, const std::string& port) -> NetKey {
+    auto key = std::make_pair(c, port);
+    auto found = output_net.find(key);
+    if (found != output_net.end()) return found->second;
+    NetKey net;
+    const PlacedCell& cell = cells_[c];
+    if (cell.spare >= 0) {
+      int pin = pin_of(spares_[cell.spare].cell, port);
+      int current = pin >= 0 ? data_.pins[pin].net : -1;
+      // A spare output on a net of its own keeps that net.
+      if (current >= 0 && data_.nets[current].pins.size() == 1 && !data_.nets[current].dont_touch) {
+        net.existing = current;
+        output_net[key] = net;
+        return net;
+      }
+      if (current >= 0) plan.disconnect_outputs.push_back(pin);
+    }
+    net.fresh = static_cast<int>(plan.new_nets.size());
+    plan.new_nets.push_back("");
+    output_net[key] = net;
+    PinRef ref;
+    if (cell.spare >= 0) ref.pin = pin_of(spares_[cell.spare].cell, port);
+    else ref.cell = c, ref.port = port;
+    plan.connects.push_back(Connection{ref, net});
+    return net;
+  };
+  auto register_output = [&](int c, bool inverted) -> NetKey {
+    std::string port = register_port(design_.master(master_of(cells_[c])), inverted);
+    if (port.empty()) return NetKey{};
+    return output_of(c, port);
+  };
+  auto resolve = [&](const Signal& signal, const Point& consumer, int tied_value, bool& keep) -> NetKey {
+    NetKey key;
+    keep = false;
+    switch (signal.kind) {
+      case Signal::kNet: key.existing = net_for(signal, consumer); break;
+      case Signal::kCell: {
+        const PlacedCell& cell = cells_[signal.cell];
+        const MasterInfo& master = design_.master(master_of(cell));
+        key = output_of(signal.cell, master.outputs[0]);
+        break;
+      }
+      case Signal::kRegister: {
+        auto found = state_cell_.find(signal.state);
+        if (found != state_cell_.end()) key = register_output(found->second, signal.inverted);
+        break;
+      }
+      case Signal::kConstant:
+        if (tied_value == signal.value) {
+          keep = true;
+          break;
+        }
+        key.existing = tie_net(signal.value, consumer);
+        break;
+      default: break;
+    }
+    if (key.existing >= 0) ++added_loads_[key.existing];
+    return key;
+  };
+
+  // Output ports: the driving cell's output joins the port's net, and the
+  // old driver moves with the net's other loads onto a new net.
+  for (const auto& sink : sinks_) {
+    if (!sink.port || components_[sink.component].unmapped || sink.signal.kind != Signal::kCell) continue;
+    const PlacedCell& cell = cells_[sink.signal.cell];
+    if (cell.dropped || (cell.spare < 0 && !cell.fresh)) continue;
+    int net = data_.pins[sink.pin].net;
+    const MasterInfo& master = design_.master(master_of(cell));
+    NetKey key;
+    key.existing = net;
+    output_net[{sink.signal.cell, master.outputs[0]}] = key;
+    PinRef ref;
+    if (cell.spare >= 0) {
+      ref.pin = pin_of(spares_[cell.spare].cell, master.outputs[0]);
+      if (data_.pins[ref.pin].net >= 0) plan.disconnect_outputs.push_back(ref.pin);
+    } else {
+      ref.cell = sink.signal.cell;
+      ref.port = master.outputs[0];
+    }
+    plan.connects.push_back(Connection{ref, key});
+    int old_driver = data_.nets[net].driver;
+    plan.disconnects.push_back(old_driver);
+    std::vector<int> others;
+    for (int pin : data_.nets[net].pins)
+      if (pin != old_driver && pin != sink.pin) others.push_back(pin);
+    if (others.empty()) continue;
+    NetKey moved;
+    moved.fresh = static_cast<int>(plan.new_nets.size());
+    plan.new_nets.push_back("");
+    plan.connects.push_back(Connection{PinRef{old_driver, -1, ""}, moved});
+    for (int pin : others) {
+      plan.disconnects.push_back(pin);
+      plan.connects.push_back(Connection{PinRef{pin, -1, ""}, moved});
+    }
+  }
+
+  // Inputs of placed cells.
+  for (size_t c = 0; c < cells_.size(); ++c) {
+    const PlacedCell& cell = cells_[c];
+    if (cell.dropped || (cell.spare < 0 && !cell.fresh)) continue;
+    std::vector<std::pair<std::string, const Signal*>> wanted;
+    if (cell.role == "register") {
+      std::string data, clear, preset;
+      register_pins(design_, spares_[cell.spare].cell, data, clear, preset);
+      wanted.emplace_back(data, &cell.data);
+      if (!clear.empty()) wanted.emplace_back(clear, &cell.reset);
+      if (!preset.empty()) wanted.emplace_back(preset, &cell.set);
+    } else {
+      auto pins = input_pins(cell);
+      for (size_t j = 0; j < pins.size() && j < cell.inputs.size(); ++j) wanted.emplace_back(pins[j], &cell.inputs[j]);
+    }
+    for (const auto& [port, signal] : wanted) {
+      PinRef ref;
+      int tied = -1;
+      if (cell.spare >= 0) {
+        ref.pin = pin_of(spares_[cell.spare].cell, port);
+        int value = 0;
+        if (ref.pin >= 0 && net_is_tied(design_, data_.pins[ref.pin].net, &value)) tied = value;
+      } else {
+        ref.cell = static_cast<int>(c);
+        ref.port = port;
+      }
+      bool keep = false;
+      NetKey key = resolve(*signal, cell.at, tied, keep);
+      if (keep) continue;
+      if (ref.pin >= 0 && data_.pins[ref.pin].net >= 0) plan.disconnects.push_back(ref.pin);
+      plan.connects.push_back(Connection{ref, key});
+    }
+  }
+
+  // Sinks: existing pins onto their new nets.
+  for (const auto& sink : sinks_) {
+    const Component& component = components_[sink.component];
+    if (component.unmapped || sink.port) continue;
+    bool keep = false;
+    NetKey key = resolve(sink.signal, design_.pin_point(sink.pin), -1, keep);
+    if (keep) continue;
+    if (key.existing >= 0 && key.existing == data_.pins[sink.pin].net) continue;
+    if (data_.pins[sink.pin].net >= 0) plan.disconnects.push_back(sink.pin);
+    PinRef ref;
+    ref.pin = sink.pin;
+    plan.connects.push_back(Connection{ref, key});
+  }
+  return plan;
+}
+
+Edit Planner::to_edit(const ConnectionPlan& plan) const {
+  Edit edit;
+  int pin_count = static_cast<int>(data_.pins.size());
+  std::map<int, int> edit_cell_of;  // placed cell to edit cell
+  std::map<std::pair<int, std::string>, int> new_pin;
+  for (size_t c = 0; c < cells_.size(); ++c) {
+    const PlacedCell& cell = cells_[c];
+    if (cell.dropped || (cell.spare < 0 && !cell.fresh)) continue;
+    EditCell entry;
+    entry.master = master_of(cell);
+    entry.at = cell.at;
+    int index = static_cast<int>(edit.cells.size());
+    if (cell.spare >= 0) {
+      entry.existing = spares_[cell.spare].cell;
+      entry.pins = data_.cells[entry.existing].pins;
+    } else {
+      const MasterInfo& master = design_.master(entry.master);
+      for (const auto& port : master.inputs) {
+        new_pin[{static_cast<int>(c), port}] = pin_count + static_cast<int>(edit.pins.size());
+        entry.pins.push_back(pin_count + static_cast<int>(edit.pins.size()));
+        edit.pins.push_back(EditPin{index, port, Direction::kInput, cell.at});
+      }
+      for (const auto& port : master.outputs) {
+        new_pin[{static_cast<int>(c), port}] = pin_count + static_cast<int>(edit.pins.size());
+        entry.pins.push_back(pin_count + static_cast<int>(edit.pins.size()));
+        edit.pins.push_back(EditPin{index, port, Direction::kOutput, cell.at});
+      }
+    }
+    edit_cell_of[static_cast<int>(c)] = index;
+    edit.cells.push_back(entry);
+    if (cell.role == "register") edit.registers.push_back(EditRegister{index, capture_sibling(design_, entry.existing)});
+  }
+  auto overlay_pin = [&](const PinRef& ref) {
+    if (ref.pin >= 0) return ref.pin;
+    auto found = new_pin.find({ref.cell, ref.port});
+    return found == new_pin.end() ? -1 : found->second;
+  };
+
+  std::map<int, std::set<int>> existing_pins;  // affected existing nets
+  std::map<int, std::vector<int>> fresh_pins;
+  auto touch = [&](int net) {
+    if (!existing_pins.count(net)) existing_pins[net] = std::set<int>(data_.nets[net].pins.begin(), data_.nets[net].pins.end());
+  };
+  for (int pin : plan.disconnects) {
+    int net = data_.pins[pin].net;
+    if (net < 0) continue;
+    touch(net);
+    existing_pins[net].erase(pin);
+  }
+  for (int pin : plan.disconnect_outputs) {
+    int net = data_.pins[pin].net;
+    touch(net);
+    existing_pins[net].erase(pin);
+  }
+  for (const auto& connection : plan.connects) {
+    int pin = overlay_pin(connection.pin);
+    if (pin < 0) continue;
+    if (connection.net.existing >= 0) {
+      touch(connection.net.existing);
+      existing_pins[connection.net.existing].insert(pin);
+    } else if (connection.net.fresh >= 0) {
+      fresh_pins[connection.net.fresh].push_back(pin);
+    }
+  }
+  for (const auto& [net, pins] : existing_pins)
+    edit.nets.push_back(EditNet{net, data_.nets[net].name, std::vector<int>(pins.begin(), pins.end())});
+  for (const auto& [index, pins] : fresh_pins)
+    edit.nets.push_back(EditNet{-1, "new net " + std::to_string(index), pins});
+  return edit;
+}
+
+Judgement Planner::judge(bool keep) {
+  ++result_.judgements;
+  return model_.judge(to_edit(connections()), keep);
+}
+
+Score Planner::score(const Judgement& judgement) const {
+  Score value;
+  value.violations = static_cast<int>(judgement.violations.size());
+  for (const auto& cell : cells_)
+    if (!cell.dropped && cell.fresh) ++value.fresh;
+  value.loss = judgement.slack_loss;
+  value.length = judgement.wire_length;
+  return value;
+}
+
+void Planner::improve() {
+  Judgement current = judge(false);
+  Score best = score(current);
+  auto elapsed = [&] { return std::chrono::duration<double>(std::chrono::steady_clock::now() - start_).count(); };
+  bool moved = true;
+  for (int round = 0; round < 3 && moved && best.violations + best.loss > 0; ++round) {
+    moved = false;
+    for (size_t c = 0; c < cells_.size(); ++c) {
+      PlacedCell& cell = cells_[c];
+      if (cell.dropped || (cell.spare < 0 && !cell.fresh)) continue;
+      if (result_.judgements >= kMaxJudgements || elapsed() > kImproveSeconds) return;
+      PlacedCell saved = cell;
+      int saved_spare = cell.spare;
+
+      // Other spares of the function, nearest first, then a free site.
+      auto spares = spare_candidates(static_cast<int>(c), components_[cell.component].window);
+      int tried = 0;
+      for (const auto& [spare, distance] : spares) {
+        if (spare_taken_[spare]) continue;
+        if (++tried > kSpareCandidates) break;
+        if (cell.fresh) sites_.release(cell.corner, design_.master(cell.master).width);
+        if (cell.spare >= 0) spare_taken_[cell.spare] = false;
+        cell.spare = spare;
+        cell.fresh = false;
+        cell.at = spares_[spare].at;
+        spare_taken_[spare] = true;
+        Score trial = score(judge(false));
+        if (trial.better(best)) {
+          best = trial;
+          saved = cell;
+          saved_spare = spare;
+          moved = true;
+        } else {
+          spare_taken_[spare] = false;
+          cell = saved;
+          if (saved_spare >= 0) spare_taken_[saved_spare] = true;
+          if (cell.fresh) sites_.reserve(cell.corner, design_.master(cell.master).width);
+        }
+      }
+      Point corner;
+      if (!cell.fresh && fresh_candidate(static_cast<int>(c), components_[cell.component].window, corner) &&
+          best.violations > 0) {
+        if (cell.spare >= 0) spare_taken_[cell.spare] = false;
+        std::string master = cell.role == "hold" && !cell.master.empty() ? cell.master : classes_[cell.cell_class].new_master;
+        const MasterInfo& info = design_.master(master);
+        cell.spare = -1;
+        cell.fresh = true;
+        cell.master = master;
+        cell.corner = corner;
+        cell.at = Point{corner.x + info.width / 2, corner.y + info.height / 2};
+        sites_.reserve(corner, info.width);
+        Score trial = score(judge(false));
+        if (trial.better(best)) {
+          best = trial;
+          moved = true;
+        } else {
+          sites_.release(corner, info.width);
+          cell = saved;
+          if (cell.spare >= 0) spare_taken_[cell.spare] = true;
+        }
+      }
+    }
+  }
+}
+
+// Hold fixes: a delay cell in front of each sink whose hold check the patch
+// breaks, judged with the rest at every corner.
+void Planner::fix_hold() {
+  Judgement current = judge(true);
+  if (current.feasible) return;
+  Score best = score(current);
+  std::set<int> failing;
+  for (const auto& endpoint : current.endpoints)
+    if (!endpoint.feasible && !endpoint.late && endpoint.pin < static_cast<int>(data_.pins.size()))
+      failing.insert(endpoint.pin);
+  for (int pin : failing) {
+    // The sink may be a patch sink or the data pin of a used spare flip-flop.
+    int sink_index = -1;
+    for (size_t s = 0; s < sinks_.size(); ++s)
+      if (sinks_[s].pin == pin && !components_[sinks_[s].component].unmapped) sink_index = static_cast<int>(s);
+    int register_index = -1;
+    for (size_t c = 0; c < cells_.size(); ++c)
+      if (cells_[c].role == "register" && !cells_[c].dropped && cells_[c].spare >= 0 &&
+          pin_of(spares_[cells_[c].spare].cell, data_.pins[pin].port) == pin)
+        register_index = static_cast<int>(c);
+    if (sink_index < 0 && register_index < 0) continue;
+
+    Signal* target = nullptr;
+    int component = -1;
+    if (sink_index >= 0) {
+      target = &sinks_[sink_index].signal;
+      component = sinks_[sink_index].component;
+    } else {
+      PlacedCell& reg = cells_[register_index];
+      std::string port = data_.pins[pin].port;
+      std::string data, clear, preset;
+      register_pins(design_, spares_[reg.spare].cell, data, clear, preset);
+      target = port == data ? &reg.data : port == clear ? &reg.reset : &reg.set;
+      component = reg.component;
+    }
+    Signal original = *target;
+    int buffer_class = -1;
+    for (size_t k = 0; k < classes_.size(); ++k)
+      if (classes_[k].buffer && classes_[k].key.rfind("gate:", 0) != 0) buffer_class = static_cast<int>(k);
+    if (buffer_class < 0) {
+      for (const char* name : kHoldMasters) {
+        const MasterInfo& master = design_.master(name);
+        if (master.in_liberty && master.buffer) {
+          CellClass entry;
+          entry.key = function_key(master);
+          entry.inputs = 1;
+          entry.function = master.function;
+          entry.buffer = true;
+          entry.pin_names = master.inputs;
+          class_index_[entry.key] = static_cast<int>(classes_.size());
+          classes_.push_back(entry);
+          buffer_class = static_cast<int>(classes_.size()) - 1;
+          break;
+        }
+      }
+    }
+    if (buffer_class < 0) continue;
+
+    PlacedCell hold;
+    hold.role = "hold";
+    hold.cell_class = buffer_class;
+    hold.component = component;
+    hold.inputs = {original};
+    hold.estimate = design_.pin_point(pin);
+    hold.sink = pin;
+    int index = static_cast<int>(cells_.size());
+    cells_.push_back(hold);
+    Signal delayed;
+    delayed.kind = Signal::kCell;
+    delayed.cell = index;
+    // Pointers into cells_ moved with the push; find the target again.
+    if (sink_index >= 0) target = &sinks_[sink_index].signal;
+    else {
+      PlacedCell& reg = cells_[register_index];
+      std::string data, clear, preset;
+      register_pins(design_, spares_[reg.spare].cell, data, clear, preset);
+      std::string port = data_.pins[pin].port;
+      target = port == data ? &reg.data : port == clear ? &reg.reset : &reg.set;
+    }
+    *target = delayed;
+
+    struct Trial {
+      int spare;
+      std::string master;
+      Point corner;
+    };
+    std::vector<Trial> trials;
+    int count = 0;
+    for (const auto& [spare, distance] : spare_candidates(index, options_.window_max)) {
+      if (spare_taken_[spare]) continue;
+      if (++count > kHoldCandidates) break;
+      trials.push_back(Trial{spare, "", Point{}});
+    }
+    if (!options_.metal_only)
+      for (const char* name : kHoldMasters) {
+        const MasterInfo& master = design_.master(name);
+        Point corner;
+        if (master.in_liberty && sites_.find(master.width, hold.estimate, options_.window_max, corner))
+          trials.push_back(Trial{-1, name, corner});
+      }
+
+    bool kept = false;
+    Trial chosen{-1, "", Point{}};
+    for (const auto& trial : trials) {
+      PlacedCell& cell = cells_[index];
+      if (trial.spare >= 0) {
+        cell.spare = trial.spare;
+        cell.fresh = false;
+        cell.at = spares_[trial.spare].at;
+        spare_taken_[trial.spare] = true;
+      } else {
+        const MasterInfo& master = design_.master(trial.master);
+        cell.spare = -1;
+        cell.fresh = true;
+        cell.master = trial.master;
+        cell.corner = trial.corner;
+        cell.at = Point{trial.corner.x + master.width / 2, trial.corner.y + master.height / 2};
+      }
+      Score value = score(judge(false));
+      if (trial.spare >= 0) spare_taken_[trial.spare] = false;
+      if (value.violations < best.violations || (value.violations == best.violations && kept && value.better(best))) {
+        best = value;
+        chosen = trial;
+        kept = true;
+      }
+    }
+    PlacedCell& cell = cells_[index];
+    if (!kept) {
+      cell.dropped = true;
+      *target = original;
+      continue;
+    }
+    if (chosen.spare >= 0) {
+      cell.spare = chosen.spare;
+      cell.fresh = false;
+      cell.at = spares_[chosen.spare].at;
+      spare_taken_[chosen.spare] = true;
+    } else {
+      const MasterInfo& master = design_.master(chosen.master);
+      cell.spare = -1;
+      cell.fresh = true;
+      cell.master = chosen.master;
+      cell.corner = chosen.corner;
+      cell.at = Point{chosen.corner.x + master.width / 2, chosen.corner.y + master.height / 2};
+      sites_.reserve(chosen.corner, master.width);
+    }
+  }
+}
+
+// Components that stay infeasible are judged one at a time and left out.
+void Planner::drop_infeasible() {
+  Judgement whole = judge(false);
+  if (whole.feasible) return;
+  std::vector<int> live;
+  for (size_t c = 0; c < components_.size(); ++c)
+    if (!components_[c].unmapped) live.push_back(static_cast<int>(c));
+  for (int c : live) {
+    // Judge the component alone by hiding every other one.
+    std::vector<bool> component_state(components_.size());
+    for (size_t k = 0; k < components_.size(); ++k) {
+      component_state[k] = components_[k].unmapped;
+      if (static_cast<int>(k) != c) components_[k].unmapped = true;
+    }
+    std::vector<bool> cell_state(cells_.size());
+    for (size_t k = 0; k < cells_.size(); ++k) {
+      cell_state[k] = cells_[k].dropped;
+      if (cells_[k].component != c) cells_[k].dropped = true;
+    }
+    Judgement alone = judge(false);
+    for (size_t k = 0; k < components_.size(); ++k) components_[k].unmapped = component_state[k];
+    for (size_t k = 0; k < cells_.size(); ++k) cells_[k].dropped = cell_state[k];
+    if (!alone.feasible) {
+      std::string detail = alone.violations.empty() ? "" : alone.violations[0];
+      unmap(c, alone.electrical ? "TIMING" : "ELECTRICAL", detail);
+      for (auto& cell : cells_)
+        if (cell.component == c && cell.spare >= 0) spare_taken_[cell.spare] = false;
+    }
+  }
+}
+
+// CHANGE LIST
+void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
+  std::set<std::string> used;
+  int net_counter = 0, cell_counter = 0;
+  std::vector<std::string> net_names(plan.new_nets.size());
+  for (auto& name : net_names) name = fresh_name("eco_net_", used, net_counter);
+  for (auto& cell : cells_) {
+    if (cell.dropped) continue;
+    if (cell.fresh) cell.name = fresh_name("eco_cell_", used, cell_counter);
+    else if (cell.spare >= 0) cell.name = data_.cells[spares_[cell.spare].cell].name;
+  }
+  auto net_name = [&](const NetKey& key) {
+    return key.existing >= 0 ? data_.nets[key.existing].name : net_names[key.fresh];
+  };
+  auto instance_and_port = [&](const PinRef& ref) -> std::pair<std::string, std::string> {
+    if (ref.pin >= 0) {
+      const ExportPin& pin = data_.pins[ref.pin];
+      return {pin.cell >= 0 ? data_.cells[pin.cell].name : "", pin.port};
+    }
+    return {cells_[ref.cell].name, ref.port};
+  };
+
+  out.begin(data_.top, options_.metal_only);
+  for (const auto& name : net_names) out.create_net(name);
+  for (const auto& cell : cells_)
+    if (!cell.dropped && cell.fresh) out.create_instance(cell.name, cell.master, cell.corner.x, cell.corner.y);
+  for (const auto& cell : cells_) {
+    if (cell.dropped || cell.spare < 0) continue;
+    out.use_spare(cell.name);
+    // The proof pairs a used spare flip-flop with the revised register named here.
+    if (cell.role == "register") out.commands.back().comment = patch_.states[cell.state].name;
+  }
+  for (int pin : plan.disconnect_outputs) {
+    auto [instance, port] = instance_and_port(PinRef{pin, -1, ""});
+    out.disconnect(instance, port);
+  }
+  std::set<int> disconnected;
+  for (int pin : plan.disconnects) {
+    if (!disconnected.insert(pin).second) continue;
+    auto [instance, port] = instance_and_port(PinRef{pin, -1, ""});
+    if (instance.empty()) continue;
+    out.disconnect(instance, port);
+  }
+  for (const auto& connection : plan.connects) {
+    auto [instance, port] = instance_and_port(connection.pin);
+    if (instance.empty()) continue;
+    out.connect(instance, port, net_name(connection.net));
+  }
+
+  // Removed cells go last, once nothing they drive is left on their nets.
+  if (!options_.metal_only) {
+    std::map<int, int> loads;  // net to remaining pin count
+    auto pins_after = [&](int net) {
+      auto found = loads.find(net);
+      if (found != loads.end()) return found->second;
+      int count = static_cast<int>(data_.nets[net].pins.size());
+      for (int pin : plan.disconnects)
+        if (data_.pins[pin].net == net) --count;
+      for (const auto& connection : plan.connects)
+        if (connection.net.existing == net) ++count;
+      loads[net] = count;
+      return count;
+    };
+    for (const auto& name : removals_) {
+      int cell = data_.find_cell(name);
+      std::vector<int> outputs;
+      bool free = true;
+      for (int pin : data_.cells[cell].pins) {
+        if (!data_.pins[pin].drives() || data_.pins[pin].net < 0) continue;
+        outputs.push_back(data_.pins[pin].net);
+        if (pins_after(data_.pins[pin].net) > 1) free = false;
+      }
+      if (!free) {
+        result_.unmapped.push_back(UnmappedRow{name, "patch", "UNSUPPORTED", "still drives a load after the patch, kept"});
+        continue;
+      }
+      out.remove_instance(name);
+      ++result_.removed;
+      for (int net : outputs) {
+        --loads[net];
+        if (loads[net] <= 0) out.remove_net(data_.nets[net].name);
+      }
+    }
+  }
+  out.end();
+
+  // COUNTS
+  std::set<int> rewired;  // existing cells with a pin on another net
+  for (int pin : plan.disconnects)
+    if (data_.pins[pin].cell >= 0) rewired.insert(data_.pins[pin].cell);
+  for (const auto& connection : plan.connects)
+    if (connection.pin.pin >= 0 && data_.pins[connection.pin.pin].cell >= 0) rewired.insert(data_.pins[connection.pin.pin].cell);
+  for (const auto& cell : cells_) {
+    if (cell.dropped) continue;
+    if (cell.spare >= 0) {
+      ++result_.spares_used;
+      rewired.insert(spares_[cell.spare].cell);
+    }
+    if (cell.fresh) ++result_.new_cells;
+  }
+  result_.patch_cells = static_cast<int>(rewired.size()) + result_.new_cells;
+  for (const auto& sink : sinks_)
+    if (sink.move && !components_[sink.component].unmapped) ++result_.pin_moves;
+}
+
+void Planner::run(ChangeList& out) {
+  result_.window = options_.window;
+  read_spares();
+  build_classes();
+  resolve_records();
+  build_components();
+
+  // The logic stage's own verdicts come first.
+  for (auto& sink : sinks_)
+    if (!sink.unmapped.empty()) {
+      auto words = split_whitespace(sink.unmapped);
+      unmap(sink.component, words[0], trim(sink.unmapped.substr(words[0].size())));
+    }
+  for (const auto& [state, reason] : state_unmapped_) {
+    auto words = split_whitespace(reason);
+    unmap(node_component_[literal_node(patch_.states[state].output)], words[0], trim(reason.substr(words[0].size())));
+  }
+
+  // EDIT RULES
+  for (auto& sink : sinks_) {
+    const ExportPin& pin = data_.pins[sink.pin];
+    int net = pin.net;
+    if (pin.cell >= 0 && data_.cells[pin.cell].dont_touch)
+      unmap(sink.component, "DONT_TOUCH", "instance " + data_.cells[pin.cell].name + " is dont_touch");
+    else if (net >= 0 && data_.nets[net].dont_touch)
+      unmap(sink.component, "DONT_TOUCH", "net " + data_.nets[net].name + " is dont_touch");
+    else if (pin.cell >= 0 && design_.master_of(pin.cell).macro && pin.drives())
+      unmap(sink.component, "MACRO", "pin " + pin.name + " is a macro output");
+    else if (pin.cell >= 0 && design_.is_clock_pin(sink.pin))
+      unmap(sink.component, "CLOCK_NET", "pin " + pin.name + " is a clock pin");
+    else if (net >= 0 && data_.nets[net].kind == NetKind::kClock)
+      unmap(sink.component, "CLOCK_NET", "pin " + pin.name + " would leave clock net " + data_.nets[net].name);
+    else if (pin.cell < 0 && pin.direction != Direction::kOutput)
+      throw bad_input(patch_.path, sink.line, "port " + pin.name + " is not an output");
+    else if (pin.cell < 0 && (net < 0 || data_.nets[net].driver < 0 || data_.pins[data_.nets[net].driver].cell < 0))
+      unmap(sink.component, "UNSUPPORTED", "output port " + pin.name + " is not driven by a cell");
+    if (sink.move) {
+      int target = data_.find_net(sink.signal.net);
+      if (data_.nets[target].dont_touch)
+        unmap(sink.component, "DONT_TOUCH", "net " + sink.signal.net + " is dont_touch");
+      else if (data_.nets[target].kind == NetKind::kClock && !design_.is_clock_pin(sink.pin))
+        unmap(sink.component, "CLOCK_NET", "data pin " + pin.name + " onto clock net " + sink.signal.net);
+    }
+  }
+  for (size_t i = 0; i < patch_.removes.size(); ++i) {
+    const std::string& name = patch_.removes[i];
+    int cell = data_.find_cell(name);
+    if (options_.metal_only) continue;  // left in place, its inputs as they are
+    if (design_.master_of(cell).macro)
+      result_.unmapped.push_back(UnmappedRow{name, "patch", "MACRO", "a macro is never removed"});
+    else if (data_.cells[cell].dont_touch)
+      result_.unmapped.push_back(UnmappedRow{name, "patch", "DONT_TOUCH", "instance is dont_touch, kept"});
+    else if (data_.cells[cell].status == "fixed")
+      result_.unmapped.push_back(UnmappedRow{name, "patch", "UNSUPPORTED", "fixed instance, kept"});
+    else
+      removals_.push_back(name);
+  }
+
+  map_components();
+  map_registers();
+  buffer_ports();
+  assign();
+  improve();
+  fix_hold();
+  drop_infeasible();
+
+  ConnectionPlan plan = connections();
+  Judgement final_judgement = model_.judge(to_edit(plan), true);
+  ++result_.judgements;
+  emit(plan, out);
+
+  // REPORT
+  result_.endpoints = final_judgement.endpoints;
+  result_.scenarios = final_judgement.scenarios;
+  result_.violations = final_judgement.violations;
+  result_.feasible = final_judgement.feasible;
+  for (const auto& scenario : data_.scenarios) result_.scenario_names.push_back(scenario.mode + " " + scenario.corner);
+  for (const auto& component : components_)
+    if (component.unmapped)
+      result_.unmapped.push_back(UnmappedRow{component.point, component.kind.empty() ? "patch" : component.kind,
+                                             component.reason, component.detail});
+  for (const auto& cell : cells_) {
+    if (cell.dropped) continue;
+    MappingRow row;
+    row.cell = cell.name;
+    row.function = cell.role == "register" ? "register " + patch_.states[cell.state].name
+                   : cell.role == "hold"   ? "hold fix for " + data_.pins[cell.sink].name
+                                           : classes_[cell.cell_class].key;
+    row.placement = cell.fresh ? "site " + fixed(cell.corner.x, 2) + " " + fixed(cell.corner.y, 2)
+                               : "spare " + data_.cells[spares_[cell.spare].cell].master;
+    row.distance = manhattan(cell.at, cell.estimate);
+    row.detail = "component " + std::to_string(cell.component);
+    result_.mapping.push_back(row);
+  }
+  for (const auto& point : patch_.points) {
+    result_.patch_lines.push_back(point.kind + " " + point.name);
+    for (const auto& text : point.records) result_.patch_lines.push_back("  " + text);
+  }
+}
+
+}  // namespace
+
+void plan_patch(const PlanOptions& options, const Design& design, const TimingModel& model, const Patch& patch,
+                ChangeList& out, PlanResult& result) {
+  Planner planner(options, design, model, patch, result);
+  planner.run(out);
+}
+
+}  // namespace pk::physical
