@@ -100,6 +100,7 @@ proc baseline::main {} {
   foreach side {S R} {
     foreach inst $::baseline::Cells($side) {
       set master $::baseline::Master($side,$inst)
+      if {$Lib(kind,$master) ni {logic buffer inverter tie0 tie1}} continue
       if {[info exists Lib(file,$master)] && $Lib(file,$master) ni $LibFiles} { lappend LibFiles $Lib(file,$master) }
     }
   }

@@ -35,7 +35,7 @@ proc baseline::write_cut {side file {extra {}}} {
   set unpaired 0
   foreach inst $Cells($side) {
     set kind [kind $side $inst]
-    if {$kind ni {sequential macro}} continue
+    if {$kind ni {sequential macro} && ![info exists ::baseline::Named($side,$inst)]} continue
     set master $Master($side,$inst)
     if {$side eq "R" && [info exists Partner(R,$inst)]} {
       set key $PairIndex($Partner(R,$inst))
@@ -47,15 +47,15 @@ proc baseline::write_cut {side file {extra {}}} {
     foreach pin $Lib(outputs,$master) {
       set net [pin_net $side $inst $pin]
       if {$net eq ""} continue
-      set name($side,$net) q_${key}_$pin
-      lappend inputs q_${key}_$pin
+      set name($side,$net) q_${key}_[cut_pin $pin]
+      lappend inputs q_${key}_[cut_pin $pin]
     }
     if {![string is integer $key]} continue
     foreach pin $Lib(inputs,$master) {
       if {$pin in $Lib(clocks,$master)} continue
       set net [pin_net $side $inst $pin]
       if {$net eq ""} { set net "1'b0" }
-      lappend outputs [list d_${key}_$pin $net]
+      lappend outputs [list d_${key}_[cut_pin $pin] $net]
     }
   }
 
@@ -63,7 +63,7 @@ proc baseline::write_cut {side file {extra {}}} {
   set count 0
   foreach inst $Cells($side) {
     set kind [kind $side $inst]
-    if {$kind in {sequential macro physical}} continue
+    if {$kind in {sequential macro physical} || [info exists ::baseline::Named($side,$inst)]} continue
     set master $Master($side,$inst)
     if {$kind in {tie0 tie1}} {
       set net [pin_net $side $inst [lindex $Lib(outputs,$master) 0]]
@@ -101,6 +101,11 @@ proc baseline::write_cut {side file {extra {}}} {
   return $own
 }
 
+proc baseline::cut_pin {pin} {
+  regsub -all {[^A-Za-z0-9_]} $pin _ pin
+  return $pin
+}
+
 proc baseline::wire {side net namesVar} {
   upvar 1 $namesVar name
   if {![info exists name($side,$net)]} {
@@ -121,7 +126,7 @@ proc baseline::prove_sinks {folder} {
   array unset Proven
   set index 0
   foreach inst $Cells(S) {
-    if {[info exists Partner(S,$inst)] && [kind S $inst] in {sequential macro}} {
+    if {[info exists Partner(S,$inst)] && ([kind S $inst] in {sequential macro} || [info exists ::baseline::Named(S,$inst)])} {
       set PairIndex($inst) [incr index]
     }
   }
@@ -171,7 +176,7 @@ proc baseline::prove_sinks {folder} {
   set failing [lsort -unique $failing]
   foreach inst [array names PairIndex] {
     foreach pin $Lib(inputs,$::baseline::Master(S,$inst)) {
-      set Proven(d_$PairIndex($inst)_$pin) 1
+      set Proven(d_$PairIndex($inst)_[cut_pin $pin]) 1
     }
   }
   foreach port $::baseline::Ports(S) {

@@ -104,18 +104,30 @@ proc baseline::load_master {name} {
   set iterator [$cell liberty_port_iterator]
   while {[$iterator has_next]} {
     set port [$iterator next]
-    if {[$port is_pwr_gnd] || [$port is_bus] || [$port is_bundle]} continue
-    set pin [$port name]
-    switch [sta::liberty_port_direction $port] {
-      input {
-        lappend Lib(inputs,$name) $pin
-        if {[sta::liberty_port_property $port is_clock]} { lappend Lib(clocks,$name) $pin }
+    if {[$port is_pwr_gnd] || [$port is_bundle]} continue
+    set members [list $port]
+    if {[$port is_bus]} {
+      set members {}
+      set member_iterator [$port member_iterator]
+      while {[$member_iterator has_next]} { lappend members [$member_iterator next] }
+      $member_iterator finish
+      set Lib(members,$name,[$port name]) [lmap member $members { $member name }]
+    }
+    set clock [sta::liberty_port_property $port is_clock]
+    set direction [sta::liberty_port_direction $port]
+    foreach member $members {
+      set pin [$member name]
+      switch $direction {
+        input {
+          lappend Lib(inputs,$name) $pin
+          if {$clock} { lappend Lib(clocks,$name) $pin }
+        }
+        output - tristate {
+          lappend Lib(outputs,$name) $pin
+          set Lib(function,$name,$pin) [$member function]
+        }
+        bidirect { lappend Lib(inouts,$name) $pin }
       }
-      output - tristate {
-        lappend Lib(outputs,$name) $pin
-        set Lib(function,$name,$pin) [$port function]
-      }
-      bidirect { lappend Lib(inouts,$name) $pin }
     }
   }
   $iterator finish
@@ -369,8 +381,7 @@ proc baseline::read_netlist {side file top} {
             set at [expr {$at + 3}]
             if {[lindex $Tokens $at] ne ")"} {
               set at [expression $file $side $at bits]
-              if {[llength $bits] != 1} { fail 2 "$file: pin $inst/$pin has [llength $bits] bits" }
-              lappend Pins($side,$inst) $pin [lindex $bits 0]
+              lappend Pins($side,$inst) $pin $bits
             }
             incr at
             if {[lindex $Tokens $at] eq ","} { incr at }
@@ -445,8 +456,22 @@ proc baseline::connect_netlist {side file} {
     set master $Master($side,$inst)
     set kind [load_master $master]
     if {$kind eq "none"} { fail 2 "$file: $inst is of $master, which no Liberty file describes" }
+    set bits {}
+    foreach {pin connected} $Pins($side,$inst) {
+      if {[info exists Lib(members,$master,$pin)]} {
+        set members $Lib(members,$master,$pin)
+        if {[llength $members] != [llength $connected]} {
+          fail 2 "$file: $inst/$pin takes [llength $members] bits, [llength $connected] given"
+        }
+        foreach member $members bit $connected { lappend bits $member $bit }
+      } elseif {[llength $connected] != 1} {
+        fail 2 "$file: pin $inst/$pin has [llength $connected] bits"
+      } else {
+        lappend bits $pin [lindex $connected 0]
+      }
+    }
     set pins {}
-    foreach {pin bit} $Pins($side,$inst) {
+    foreach {pin bit} $bits {
       set net [find $side $bit]
       lappend pins $pin $net
       if {$pin in $Lib(outputs,$master)} {

@@ -29,7 +29,7 @@ proc baseline::gates {side} {
   set result {}
   foreach inst $Cells($side) {
     set master $Master($side,$inst)
-    if {$Lib(kind,$master) ni {logic inverter}} continue
+    if {$Lib(kind,$master) ni {logic inverter} || [info exists ::baseline::Named($side,$inst)]} continue
     set output [pin_net $side $inst [lindex $Lib(outputs,$master) 0]]
     if {$output eq "" || [root $side $output] ne $output} continue
     lappend result $inst
@@ -83,6 +83,8 @@ proc baseline::pair_by_name {} {
       }
     } elseif {$kind eq "macro"} {
       dict set by_key "macro:$inst" $inst
+    } elseif {$kind eq "logic" && ![generated $inst]} {
+      dict set by_key "cell:$inst" $inst
     }
   }
 
@@ -92,6 +94,16 @@ proc baseline::pair_by_name {} {
     if {$kind eq "macro"} {
       if {[dict exists $by_key "macro:$inst"] && $Master(S,$inst) eq $master} {
         pair $inst $inst name
+        image_outputs $inst $inst
+      }
+      continue
+    }
+    if {$kind eq "logic" && [dict exists $by_key "cell:$inst"]} {
+      set map [master_map $master $Master(S,$inst)]
+      if {$map ne "" && [lrange $map 2 end] eq [lrange [master_map $master $master] 2 end]} {
+        pair $inst $inst name
+        set ::baseline::Named(R,$inst) 1
+        set ::baseline::Named(S,$inst) 1
         image_outputs $inst $inst
       }
       continue
@@ -383,7 +395,7 @@ proc baseline::sinks {} {
   }
   foreach inst $Cells(R) {
     set kind [kind R $inst]
-    if {$kind ni {sequential macro}} continue
+    if {$kind ni {sequential macro} && ![info exists ::baseline::Named(R,$inst)]} continue
     set master $Master(R,$inst)
     if {![info exists Partner(R,$inst)]} {
       if {$kind eq "macro"} {
@@ -410,7 +422,7 @@ proc baseline::sinks {} {
         }
         continue
       }
-      if {[info exists ::baseline::PairIndex($sinst)] && [info exists ::baseline::Proven(d_$::baseline::PairIndex($sinst)_$pin)]} continue
+      if {[info exists ::baseline::PairIndex($sinst)] && [info exists ::baseline::Proven(d_$::baseline::PairIndex($sinst)_[cut_pin $pin])]} continue
       add_sink pin $inst $pin $rnet $snet $sinst
     }
   }
@@ -476,13 +488,13 @@ proc baseline::needed_start_nets {} {
     if {[info exists Proven(port_[lsearch -exact $Ports(S) $port])]} { lappend stack [root S [find S $port]] }
   }
   foreach inst $Cells(S) {
-    if {[kind S $inst] ni {sequential macro}} continue
+    if {[kind S $inst] ni {sequential macro} && ![info exists ::baseline::Named(S,$inst)]} continue
     set master $Master(S,$inst)
     set paired [info exists PairIndex($inst)]
     foreach pin $Lib(inputs,$master) {
       set net [pin_net S $inst $pin]
       if {$net eq ""} continue
-      if {$pin in $Lib(clocks,$master) || ($paired && [info exists Proven(d_$PairIndex($inst)_$pin)])} {
+      if {$pin in $Lib(clocks,$master) || ($paired && [info exists Proven(d_$PairIndex($inst)_[cut_pin $pin])])} {
         lappend stack [root S $net]
       }
     }

@@ -370,7 +370,12 @@ proc baseline::do_disconnect {inst pin {loosen 1}} {
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
   if {$net eq "NULL"} return
+  # The spare hook marks its tie nets dont_touch, which the database also
+  # applies to disconnects. A used spare leaves its tie net all the same.
+  set held [expr {[$net isDoNotTouch] && [info exists ::baseline::SpareUsed([plain [$inst getName]])] && [tie_value $net] ne ""}]
+  if {$held} { $net setDoNotTouch 0 }
   $iterm disconnect
+  if {$held} { $net setDoNotTouch 1 }
   record pk::disconnect [plain [$inst getName]] $pin
   touch $inst
   if {$loosen} { lappend Loosened $net }
