@@ -28,6 +28,7 @@ pk::session {
     # A first reading only looks for -metal_only, which decides whether the fill goes.
     proc source_changes {mode} {
         pk::configure -mode $mode
+        pk::reset
         if {[catch {uplevel #0 [list source $::changes]} message options]} {
             if {[lrange [dict get $options -errorcode] 0 1] eq {PENKNIFE INPUT}} {
                 pk::input_error "$::changes: $message"

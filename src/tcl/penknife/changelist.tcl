@@ -52,15 +52,19 @@ proc pk::record {name arguments} {
     lappend commands [list $line $name $arguments]
 }
 
+# Forget the last change list before another is sourced
+proc pk::reset {} {
+    variable state idle
+    variable commands {}
+    variable metal_only 0
+}
+
 proc pk::begin {args} {
     variable state
-    variable commands
-    variable metal_only
-    if {$state ne "recording"} {
-        set commands {}
-        set metal_only 0
-        set state recording
+    if {$state eq "ended"} {
+        reset
     }
+    set state recording
     record begin $args
 }
 
@@ -389,32 +393,32 @@ proc pk::net_is_constant {net} {
 proc pk::spare_reason {name} {
     variable options
     if {![string match [dict get $options spare_pattern] $name]} {
-        return "does not match the spare pattern [dict get $options spare_pattern]"
+        return "the name does not match [dict get $options spare_pattern]"
     }
     set master [inst_master $name]
     set type [$master getType]
     if {$type ni {CORE CORE_FEEDTHRU}} {
-        return "is of class $type, which is never a spare"
+        return "class $type is never a spare"
     }
     if {[is_tie_master $master]} {
-        return "is a tie cell"
+        return "it is a tie cell"
     }
-    set master_name [$master getName]
-    foreach mterm [signal_mterms $master] {
+    set mterms [signal_mterms $master]
+    foreach mterm $mterms {
+        set net [pin_net $name [$mterm getName]]
+        if {[is_output_mterm $mterm] && $net ne "" && [llength [net_pins $net]] > 1} {
+            return "output [$mterm getName] drives net $net"
+        }
+    }
+    foreach mterm $mterms {
         set pin [$mterm getName]
+        if {[$mterm getIoType] ne "INPUT" || [is_clock_pin [$master getName] $pin]} { continue }
         set net [pin_net $name $pin]
-        if {[is_output_mterm $mterm]} {
-            if {$net ne "" && [llength [net_pins $net]] > 1} {
-                return "output $pin drives net $net"
-            }
-        } elseif {[$mterm getIoType] eq "INPUT"} {
-            if {[is_clock_pin $master_name $pin]} { continue }
-            if {$net eq ""} {
-                return "input $pin is unconnected"
-            }
-            if {![net_is_constant $net]} {
-                return "input $pin is on net $net, which is not tied"
-            }
+        if {$net eq ""} {
+            return "input $pin is unconnected"
+        }
+        if {![net_is_constant $net]} {
+            return "input $pin is on net $net, which is not tied"
         }
     }
     return ""
@@ -574,7 +578,7 @@ proc pk::check_command {index name arguments} {
             }
             set reason [spare_reason $inst]
             if {$reason ne ""} {
-                return "$inst is not a spare: it $reason"
+                return "$inst is not a spare: $reason"
             }
             set dont_touch_cleared($inst) 1
         }
@@ -713,7 +717,7 @@ proc pk::check {} {
             set reason "check could not run: $reason"
         }
         if {$reason ne ""} {
-            lappend failures "line $line: pk::$name [join $arguments]: $reason"
+            lappend failures "line $line: [list pk::$name {*}$arguments]: $reason"
         }
         incr index
     }

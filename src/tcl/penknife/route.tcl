@@ -57,6 +57,7 @@ pk::session {
 
     # CHANGE LIST
     pk::configure -mode record
+    pk::reset
     if {[catch {source $changes} message]} {
         pk::input_error "$changes: $message"
     }
