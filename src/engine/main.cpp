@@ -11,6 +11,7 @@
 #include "core/options.h"
 #include "core/util.h"
 #include "logic/diff.h"
+#include "logic/patch_apply.h"
 #include "logic/rectify.h"
 #include "physical/physical.h"
 
@@ -95,6 +96,12 @@ int integer_option(const Arguments& arguments, const std::string& name, int fall
   return static_cast<int>(value);
 }
 
+std::string join_lines(const std::vector<std::string>& lines) {
+  std::string text;
+  for (size_t i = 0; i < lines.size() && i < 20; ++i) text += (i ? "\n  " : "") + lines[i];
+  return text;
+}
+
 double seconds_since(std::chrono::steady_clock::time_point start) {
   return std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
 }
@@ -142,54 +149,6 @@ logic::DiffOptions diff_options(const Arguments& arguments) {
   return options;
 }
 
-std::string diff_summary(const logic::Diff& diff) {
-  int counts[4] = {0, 0, 0, 0};
-  for (const auto& point : diff.failing) ++counts[static_cast<int>(point.kind)];
-  int paired = 0;
-  for (const auto& element : diff.current.elements)
-    if (element.partner >= 0) ++paired;
-  return "elements " + std::to_string(diff.current.elements.size()) + " current, " +
-         std::to_string(diff.revised.elements.size()) + " revised, " + std::to_string(paired) +
-         " paired; failing data " + std::to_string(counts[0]) + ", async " + std::to_string(counts[1]) +
-         ", clock " + std::to_string(counts[2]) + ", state " + std::to_string(counts[3]) + "; undecided " +
-         std::to_string(diff.undecided) + "; SAT calls " + std::to_string(diff.prover->calls());
-}
-
-// Equal at every output, register, latch and macro input, and every clock.
-struct Proof {
-  bool equal = true;
-  bool undecided = false;
-  std::vector<std::string> lines;
-};
-
-Proof prove_equal(const Netlist& golden, const Netlist& revised, const logic::DiffOptions& options) {
-  logic::Diff diff(golden, revised, options);
-  diff.run();
-  Proof proof;
-  for (const auto& point : diff.failing) {
-    std::string verdict = point.verdict == logic::Verdict::kUndecided ? "undecided" : "different";
-    if (point.kind == logic::PointKind::kState) verdict = point.note;
-    proof.lines.push_back(std::string(logic::point_kind_name(point.kind)) + " " + point.name + " " + verdict);
-    if (point.verdict == logic::Verdict::kUndecided && point.kind != logic::PointKind::kState) proof.undecided = true;
-    else proof.equal = false;
-  }
-  for (const auto& output : diff.current.outputs)
-    if (output.partner < 0 && (output.element < 0 || diff.current.elements[output.element].partner >= 0)) {
-      proof.lines.push_back("unpaired " + output.name + " golden");
-      proof.equal = false;
-    }
-  for (const auto& output : diff.revised.outputs)
-    if (output.partner < 0 && (output.element < 0 || diff.revised.elements[output.element].partner >= 0)) {
-      proof.lines.push_back("unpaired " + output.name + " revised");
-      proof.equal = false;
-    }
-  int compared = 0;
-  for (const auto& output : diff.current.outputs)
-    if (output.partner >= 0) ++compared;
-  proof.lines.push_back("compared " + std::to_string(compared) + " pseudo-outputs, " + diff_summary(diff));
-  return proof;
-}
-
 // COMMANDS
 int run_diff(const Arguments& arguments) {
   auto start = std::chrono::steady_clock::now();
@@ -206,7 +165,7 @@ int run_diff(const Arguments& arguments) {
 
     logic::Diff diff(current, revised, diff_options(arguments));
     diff.run();
-    log(diff_summary(diff) + " in " + format_double(seconds_since(start), 3) + " s");
+    log(logic::summary_line(diff) + " in " + format_double(seconds_since(start), 3) + " s");
 
     logic::RectifyOptions rectify_options;
     rectify_options.metal_only = arguments.has("-metal_only");
@@ -221,6 +180,22 @@ int run_diff(const Arguments& arguments) {
     outputs.add("pairs.tsv", logic::pairs_text(diff));
     outputs.add("failing.tsv", logic::failing_text(diff));
     outputs.add("patch.tsv", rectifier.text());
+
+    // Self-check: the patch built with plain cells must make the netlists equal.
+    int unmapped = 0;
+    for (const auto& point : rectifier.points())
+      if (!point.unmapped.empty()) ++unmapped;
+    if (unmapped == 0) {
+      Netlist patched = current;
+      logic::apply_patch(rectifier.text(), patched, libraries);
+      logic::Proof proof = logic::prove_netlists(patched, revised, diff_options(arguments));
+      if (proof.undecided && proof.equal)
+        throw Error(kExitUndecided, "proof of the patch undecided:\n  " + join_lines(proof.lines));
+      if (!proof.equal) throw Error(kExitOther, "the patch does not make the netlists equal:\n  " + join_lines(proof.lines));
+      log("patch proved: " + proof.lines.back());
+    } else {
+      log("patch not proved: " + std::to_string(unmapped) + " points have no logic fix");
+    }
     if (diff.undecided > 0)
       throw Error(kExitUndecided, std::to_string(diff.undecided) + " proofs undecided within " +
                                       std::to_string(diff.options.conflict_limit) + " conflicts; see failing points");
@@ -239,7 +214,7 @@ int run_prove(const Arguments& arguments) {
   std::string top = arguments.one("-top");
   Netlist golden = load_netlist(arguments.required("-golden"), top, libraries);
   Netlist revised = load_netlist(arguments.required("-revised"), top.empty() ? golden.top : top, libraries);
-  Proof proof = prove_equal(golden, revised, diff_options(arguments));
+  logic::Proof proof = logic::prove_netlists(golden, revised, diff_options(arguments));
   for (const auto& line : proof.lines) std::cout << line << "\n";
   if (!proof.equal) {
     std::cout << "not equal\n";
@@ -306,7 +281,7 @@ int run_plan(const Arguments& arguments) {
     logic_options.spare_pattern = options.spare_pattern;
     logic::Diff diff(current, revised, logic_options);
     diff.run();
-    log(diff_summary(diff) + " in " + format_double(seconds_since(start), 3) + " s");
+    log(logic::summary_line(diff) + " in " + format_double(seconds_since(start), 3) + " s");
     if (diff.undecided > 0)
       throw Error(kExitUndecided, std::to_string(diff.undecided) + " proofs of the difference undecided within " +
                                       std::to_string(options.conflict_limit) + " conflicts");
@@ -334,7 +309,7 @@ int run_plan(const Arguments& arguments) {
       if (change.kind == Change::kUseSpare)
         for (const auto& word : split_whitespace(change.comment))
           if (revised.find_instance(word) >= 0) proof_options.register_hints[change.instance] = word;
-    Proof proof = prove_equal(patched, revised, proof_options);
+    logic::Proof proof = logic::prove_netlists(patched, revised, proof_options);
     std::string section = "PROOF\n";
     for (const auto& line : proof.lines) section += "  " + line + "\n";
     section += proof.equal ? (proof.undecided ? "  undecided\n" : "  equal\n") : "  not equal\n";

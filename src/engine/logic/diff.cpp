@@ -519,6 +519,49 @@ uint64_t Diff::structural_key(const Side& side, int net, bool& inverted) {
   return id;
 }
 
+// SUMMARY AND PROOF
+std::string summary_line(const Diff& diff) {
+  int counts[4] = {0, 0, 0, 0};
+  for (const auto& point : diff.failing) ++counts[static_cast<int>(point.kind)];
+  int paired = 0;
+  for (const auto& element : diff.current.elements)
+    if (element.partner >= 0) ++paired;
+  return "elements " + std::to_string(diff.current.elements.size()) + " current, " +
+         std::to_string(diff.revised.elements.size()) + " revised, " + std::to_string(paired) +
+         " paired; failing data " + std::to_string(counts[0]) + ", async " + std::to_string(counts[1]) +
+         ", clock " + std::to_string(counts[2]) + ", state " + std::to_string(counts[3]) + "; undecided " +
+         std::to_string(diff.undecided) + "; SAT calls " + std::to_string(diff.prover->calls());
+}
+
+Proof prove_netlists(const Netlist& golden, const Netlist& revised, const DiffOptions& options) {
+  Diff diff(golden, revised, options);
+  diff.run();
+  Proof proof;
+  for (const auto& point : diff.failing) {
+    std::string verdict = point.verdict == Verdict::kUndecided ? "undecided" : "different";
+    if (point.kind == PointKind::kState) verdict = point.note;
+    proof.lines.push_back(std::string(point_kind_name(point.kind)) + " " + point.name + " " + verdict);
+    if (point.verdict == Verdict::kUndecided && point.kind != PointKind::kState) proof.undecided = true;
+    else proof.equal = false;
+  }
+  for (const auto& output : diff.current.outputs)
+    if (output.partner < 0 && (output.element < 0 || diff.current.elements[output.element].partner >= 0)) {
+      proof.lines.push_back("unpaired " + output.name + " golden");
+      proof.equal = false;
+    }
+  for (const auto& output : diff.revised.outputs)
+    if (output.partner < 0 && (output.element < 0 || diff.revised.elements[output.element].partner >= 0)) {
+      proof.lines.push_back("unpaired " + output.name + " revised");
+      proof.equal = false;
+    }
+  int compared = 0;
+  for (const auto& output : diff.current.outputs)
+    if (output.partner >= 0) ++compared;
+  proof.lines.push_back("compared " + std::to_string(compared) + " pseudo-outputs, " + summary_line(diff));
+  return proof;
+}
+
+
 // TABLES
 std::string pairs_text(const Diff& diff) {
   std::vector<std::vector<std::string>> rows;

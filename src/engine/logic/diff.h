@@ -112,6 +112,17 @@ std::vector<Copy> Diff::copies(Lit literal, int limit, Filter reject) {
   return result;
 }
 
+// One line of pairing and failing-point counts.
+std::string summary_line(const Diff& diff);
+
+// Equal at every output, register, latch and macro input, and every clock.
+struct Proof {
+  bool equal = true;
+  bool undecided = false;
+  std::vector<std::string> lines;
+};
+Proof prove_netlists(const Netlist& golden, const Netlist& revised, const DiffOptions& options);
+
 // TABLES
 std::string pairs_text(const Diff& diff);
 std::string failing_text(const Diff& diff);
