@@ -39,6 +39,12 @@ proc baseline::read_setup {file} {
   return [array get block]
 }
 
+proc baseline::progress {message} {
+  variable Started
+  if {![info exists Started]} { set Started [clock milliseconds] }
+  puts [format "baseline: %s (%.1f s)" $message [expr {([clock milliseconds] - $Started) / 1000.0}]]
+}
+
 proc baseline::main {} {
   variable Ports
   variable PortDir
@@ -58,6 +64,7 @@ proc baseline::main {} {
   }
   array set block [read_setup $::env(PK_SETUP)]
   set start_time [clock seconds]
+  progress "setup read"
 
   # DATABASE AND LIBRARIES
   if {[catch {read_db $block(odb)} message]} { fail 2 "$block(odb): $message" }
@@ -83,6 +90,8 @@ proc baseline::main {} {
     set FanoutLimit [expr {min($FanoutLimit, int($value))}]
   }
 
+  progress "database and libraries read"
+
   # NETLISTS
   read_netlist S $::env(PK_START_SYNTH) $block(top)
   connect_netlist S $::env(PK_START_SYNTH)
@@ -94,8 +103,11 @@ proc baseline::main {} {
     fail 2 "$::env(PK_REVISED): top ports differ from those of $::env(PK_START_SYNTH)"
   }
 
+  progress "netlists read"
+
   # PAIRING
   variable Rounds [pair_all]
+  progress "pairing done"
   variable LibFiles {}
   foreach side {S R} {
     foreach inst $::baseline::Cells($side) {
@@ -105,6 +117,7 @@ proc baseline::main {} {
     }
   }
   variable Failing [prove_sinks [file join $Out prove]]
+  progress "$Failing compare points changed"
   sinks
 
   # MAPPING
@@ -114,7 +127,9 @@ proc baseline::main {} {
   find_spares [expr {[info exists block(spare_pattern)] ? $block(spare_pattern) : ""}]
   index_rows
   find_library_cells
+  progress "database indexed, [llength $::baseline::Spares] spares"
   map_patch
+  progress "patch mapped"
 
   variable Seconds [expr {[clock seconds] - $start_time}]
   write_changes [file join $Out changes.tcl] $block(top)
