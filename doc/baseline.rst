@@ -1,0 +1,262 @@
+Baseline ECO script
+===================
+
+The baseline is the script that a block owner would write for a late RTL fix,
+in Tcl inside OpenROAD. Bar 2 asks Penknife for a patch at least 30% smaller
+than the baseline's, so we keep the script as strong as an owner could honestly
+make it. It compares the start's own synthesis netlist with the revised one,
+never the routed database, because clock nets, repair buffers and sizes differ
+there for every cell. It then copies the logic that changed onto spares and free
+sites of the routed block and writes a change list in the format of the Penknife
+interface formats document. The baseline is applied, counted and proved equal in
+the same way as the tool.
+
+Running it
+----------
+
+``penknife baseline -setup FILE -start_synth FILE -revised FILE -out DIR`` runs
+the script in a fresh OpenROAD session. It can also be run by hand:
+
+.. code-block:: sh
+
+   PK_SETUP=setup.tcl PK_START_SYNTH=1_2_yosys.v PK_REVISED=revised.v PK_OUT=out \
+     openroad -no_init -no_splash -exit src/tcl/penknife/baseline.tcl
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - value
+   * - ``PK_SETUP``
+     - setup file of the Penknife specification (database, Liberty, SDC)
+   * - ``PK_START_SYNTH``
+     - the start's own synthesis netlist (``1_2_yosys.v``)
+   * - ``PK_REVISED``
+     - the revised synthesis netlist, made with the same settings
+   * - ``PK_OUT``
+     - output folder
+   * - ``PK_WINDOW``
+     - optional, how far a spare may lie from its gate, default 200 um
+   * - ``PK_ERROR``
+     - optional, a file that receives the error message
+
+The output folder gets ``changes.tcl``, ``report.txt`` and ``prove/`` (the two
+cut netlists and the Yosys log of the equivalence run below). The exit code is 0
+when every change is mapped, 3 when something is left unmapped (listed in the
+report), 2 for bad input and 1 for any other failure, a failed Yosys run
+included. On a failure the folder holds only ``error.txt``.
+
+Both netlists must be flat, as ORFS writes them. Yosys must be on the path.
+
+Pairing
+-------
+
+Buffers and inverter pairs are seen through in both netlists, so every net is
+taken at its root. Tie cells are constants.
+
+- Ports pair by name.
+- Registers pair by instance name with the Yosys suffix removed
+  (``ctrl.state.out[1]$_DFF_P_`` becomes ``ctrl.state.out[1]``), else by the
+  name of an output net that synthesis did not generate. Both must have the same
+  Liberty ``ff`` group, and every output the revision uses must exist on the
+  start's master.
+- Macros, and library cells that the RTL instantiates by name (a clock mux, for
+  example), pair by instance name and function.
+- Working forward in topological order, a revised gate pairs with a start gate
+  that reads the partners of its inputs and computes the same function of them.
+  Both gates are evaluated as truth tables over the distinct start nets that feed
+  them, from the Liberty functions. A different drive strength, pin order, a tied
+  input or an equivalent cell type therefore still pairs. Where several start
+  gates match, the one whose output keeps the revised net's RTL name is taken.
+- A revised register left without a partner pairs with a start register of the
+  same group whose inputs are the partners of its own. Forward pairing then runs
+  again from it, until no pair is added.
+
+Changed compare points
+~~~~~~~~~~~~~~~~~~~~~~
+
+Structural pairing can't tell a cone that synthesis restructured from one whose
+function changed. An owner runs an equivalence check first for that reason, and
+so does the script. Both netlists are cut at paired registers, macros, named
+cells and ports into combinational modules with the same port names. Yosys then
+runs ``equiv_make``, ``equiv_simple`` and ``equiv_status`` on them. Every register,
+macro or named-cell input pin and every output port that is not proved equal is
+a changed compare point. An unproved point is taken as changed, and the script
+fails if the status lines can't be read. Added registers are always changed.
+
+Patch
+-----
+
+The patch contains the unpaired revised gates in the fan-in of the changed
+compare points. Each is placed in one of three ways, in this order of
+preference:
+
+- **Reused in place.** Walking back from each changed point, the revised gate
+  that drives it takes over the start gate that drives the same point, if both
+  have the same function and the start gate's output is needed nowhere else. A
+  start net is needed if it is the partner of a revised net or lies in the
+  fan-in of a compare point that did not change. Only the inputs that differ are
+  rewired, and the walk goes on through them. Every input pin is set explicitly,
+  because repair may have swapped like pins.
+- **On a spare.** The nearest free spare of the same function within the window,
+  at any drive strength and pin order. Spares are found by structure: outputs
+  without a load and inputs tied to tie cells, Liberty clock pins aside, narrowed
+  by ``spare_pattern`` when the setup gives one.
+- **On a new cell.** The revised master at the nearest free site. Fill and decap
+  cells count as free, placement blockages and macro halos do not.
+
+An added register goes onto the nearest spare flip-flop of the same ``ff`` group
+whose clock pin leads through buffers and inverters to the same source net, with
+the same inversion, as the revised register's clock. Its reset stays on the tie
+where the revision ties it. Where no such spare is free, the register is reported
+as ``NO_SPARE_FLOP``, because a clock net gets no new sink in any other way.
+
+Connections use the names that survive into the routed database. A start net is
+found through its driver, whose instance name repair keeps, and otherwise
+through a net of the same name. Any net behind repair buffers carries the same
+signal, and the copy nearest the new load is used. A changed register or macro
+pin moves to its new net, and an output port moves at the input of its port
+buffer. Constants come from the nearest tie net with room.
+
+Once everything is connected, start cells whose outputs reach no load are
+removed, walking back from every net that lost a load. Spares, macros, clock
+nets, fixed cells and dont_touch cells stay.
+
+Fanout
+~~~~~~
+
+The limit is the lower of the Liberty ``default_max_fanout`` and any SDC
+``set_max_fanout`` (8 on SG13G2). A patch net over the limit is split behind
+buffers. A start net that a new load leaves over the limit, after the dead logic
+is gone, first loses the new load to another copy with room. Failing that, a
+buffer takes the new loads and as few of the start loads as the limit needs.
+Every such buffer and moved load counts in the patch.
+
+Edit rules
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - handling
+   * - dont_touch cell or net
+     - never rewired or removed; the point is reported as ``DONT_TOUCH``
+   * - used spare
+     - ``pk::use_spare`` comes before its first edit
+   * - clock net
+     - no data pin is connected to one; a clock change on a paired register is reported as ``GATED_CLOCK``
+   * - macro
+     - never moved or removed; a revised macro without a partner is reported as ``MACRO``
+   * - fixed, locked or firm cell
+     - never removed
+
+The report has five sections: ``INPUTS`` (files and sha256), ``PAIRING``
+(counts by kind of pair and reason), ``PATCH`` (spares used, new cells, rewired
+and removed cells, the predicted count), ``PLACED`` (every gate with its spare or
+site and distance) and ``UNMAPPED`` (point, reason, detail).
+
+What renumbered names cost
+--------------------------
+
+Synthesis keeps register and port names but renumbers every generated ``_N_``
+name after any change, so names pair nothing beyond registers and ports.
+Pairing by structure would make up for that if synthesis kept the structure, but
+ABC maps the whole combinational network at once and a one-operator change
+moves most of it. The baseline then pays for a changed point with its whole
+restructured cone, down to the nearest nets that still pair.
+
+We measured this on the ORFS ``gcd`` design (ihp-sg13g2, stock settings, 373
+cells from synthesis) with four clusters of 18 spares added to the routed
+database and five RTL changes, each resynthesized with the same settings. Each
+change list was applied with the change-list package, counted with the project's
+counter and proved equal to the revised netlist by ``dprove`` in ``yosys-abc``
+(sequential, from reset state zero). The runs are in ``build/baseline/runs/c1``
+to ``c5``, made on 2026-12-20 at commit ce35eb7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - revised cells
+     - gates paired forward
+     - changed points
+     - patch gates (reused)
+     - added
+     - rewired
+     - counted
+     - proof
+   * - c1, an extra term in one state transition
+     - 441
+     - 20
+     - 2
+     - 14 (0)
+     - 7
+     - 19
+     - 26
+     - equal
+   * - c2, ``<`` becomes ``<=`` in the comparator
+     - 486
+     - 35
+     - 18
+     - 293 (7)
+     - 252
+     - 79
+     - 331
+     - equal
+   * - c3, a new register with reset gates a transition
+     - 389
+     - 32
+     - 2
+     - 17 (2)
+     - 8
+     - 20
+     - 28
+     - equal
+   * - c4, a new register without reset gates a transition
+     - 365
+     - 39
+     - 2
+     - 11 (0)
+     - 9
+     - 16
+     - 25
+     - equal
+   * - c5, a narrower zero test and one inverted result bit
+     - 431
+     - 29
+     - 4
+     - 103 (3)
+     - 68
+     - 47
+     - 115
+     - equal
+
+Forward pairing found partners for only 20 to 39 of about 310 start gates, while
+the same netlist against itself pairs all of them. The equivalence step keeps this
+from spreading, since only 2 to 18 compare points changed in each case. The cost
+shows inside the changed cones. In c1 the next-state cone of the two changed
+state bits also holds the zero test of ``b``, which synthesis rebuilt with
+``nor4`` gates, so 14 gates and 5 fanout buffers went in for one changed term.
+In c2 the comparator decides the next value of the 16 bits of ``a`` and of two
+state bits, and each of those restructured cones was rebuilt, the subtractor
+included (293 gates). A tool that pairs nets by function would patch the
+comparator alone.
+
+Fanout adds to the count wherever the cone reads a register output that repair
+left at the limit: 5 of c1's 26 counted cells are buffers and 5 more are start
+loads moved behind them.
+
+Limits
+------
+
+- The script judges no timing. A gate goes to the nearest spare by distance
+  from the pins it connects, so long detours are possible (up to 162 um on
+  ``gcd``).
+- Pairing never takes a net for the complement of another, and internal nets
+  that keep an RTL name are not trusted, since their function may be what
+  changed.
+- A changed clock path on a paired register is reported, not patched.
+- Hierarchical netlists and parameterized instances are refused.
+- The full-size pktbuf change set has not been run yet, and these ``gcd``
+  figures are not the bar's.
