@@ -503,6 +503,7 @@ proc baseline::map_patch {} {
   }
   map_sinks
   sweep
+  array unset ::baseline::Copies
   split_fanout
   relieve_fanout
 }

@@ -483,6 +483,8 @@ proc baseline::database_net {snet} {
 
 # Nets that carry the same signal through buffers, the given one first.
 proc baseline::copies {net} {
+  variable Copies
+  if {[info exists Copies($net)]} { return $Copies($net) }
   set result [list $net]
   for {set index 0} {$index < [llength $result]} {incr index} {
     foreach iterm [[lindex $result $index] getITerms] {
@@ -495,6 +497,7 @@ proc baseline::copies {net} {
       if {$output ne "NULL" && $output ni $result} { lappend result $output }
     }
   }
+  set Copies($net) $result
   return $result
 }
 
