@@ -239,6 +239,12 @@ proc baseline::rewire_port {port rnet} {
     unmapped $port DONT_TOUCH "port net [plain [$net getName]]"
     return
   }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] isDoNotTouch]} {
+      unmapped $port DONT_TOUCH "[plain [[$iterm getInst] getName]] on the port net"
+      return
+    }
+  }
   set driver [driver_iterm $net]
   if {$driver ne ""} {
     set inst [$driver getInst]
@@ -366,12 +372,15 @@ proc baseline::sweep {} {
     set inputs {}
     foreach iterm [$inst getITerms] {
       set pin_net [$iterm getNet]
+      set pin_name [[$iterm getMTerm] getName]
       if {$pin_net eq "NULL" || [$pin_net getSigType] in {POWER GROUND}} continue
       if {[$iterm isOutputSignal]} {
         if {[load_count $pin_net] > 0 || [llength [$pin_net getBTerms]] > 0} { set live 1 }
         lappend outputs $pin_net
       } elseif {![is_clock $pin_net]} {
         lappend inputs $pin_net
+      } elseif {$pin_name ni $Lib(clocks,$master)} {
+        set live 1
       }
     }
     if {$live} continue
@@ -433,12 +442,16 @@ proc baseline::relieve_fanout {} {
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set load [list [$iterm getInst] [[$iterm getMTerm] getName]]
-        if {$load in $movers} continue
+        if {$load in $movers || [[$iterm getInst] isDoNotTouch]} continue
         lappend others [list $load [distance [inst_point [$iterm getInst]] [net_point $net]]]
       }
       foreach other [lrange [lsort -real -decreasing -index 1 $others] 0 [expr {$needed - 1}]] {
         lappend movers [lindex $other 0]
       }
+    }
+    if {[llength $movers] < $excess + 1} {
+      unmapped [plain [$net getName]] ELECTRICAL "too few movable loads to relieve the fanout"
+      continue
     }
     set cell [place_cell $BufferMaster $center "fanout of [plain [$net getName]]"]
     if {$cell eq ""} {
