@@ -171,11 +171,9 @@ cells from synthesis) with four clusters of 18 spares added to the routed
 database and five RTL changes, each resynthesized with the same settings. Each
 change list was applied with the change-list package, counted with the project's
 counter and proved equal to the revised netlist by ``dprove`` in ``yosys-abc``
-(sequential, from reset state zero). The project's apply step could not run yet,
-so a short script in the build folder replayed each list through the change-list
-package, with one difference: it took tie cells by their Liberty function as well
-as by LEF class, since SG13G2's ties are of class ``CORE``. The runs are in
-``build/baseline/runs/c1`` to ``c5``, made on 2026-12-20 at commit ce35eb7.
+(sequential, from reset state zero). Apply and counter were the project's own
+(``apply.tcl`` and ``count.tcl``). The runs are in ``build/baseline/runs/c1`` to
+``c5``, made on 2026-12-20 at commit 12a93de.
 
 .. list-table::
    :header-rows: 1
