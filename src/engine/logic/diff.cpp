@@ -330,15 +330,17 @@ void Diff::pair_outputs() {
 }
 
 // PROOF
+// Counterexamples wait in a batch, so that the simulation stays consistent
+// between resimulations.
 void Diff::add_counterexample() {
-  const int slots = options.words * 64;
-  simulation->set_pattern(counterexamples_ % slots, prover->counterexample());
-  ++counterexamples_;
-  if (counterexamples_ % 16 == 0) {
-    simulation->resimulate();
-    current_net_index_.clear();
-    indexed_nodes_ = 0;
-  }
+  pending_.push_back(prover->counterexample());
+  if (pending_.size() < 16) return;
+  simulation->update();
+  for (const auto& pattern : pending_) simulation->set_pattern(counterexamples_++ % (options.words * 64), pattern);
+  pending_.clear();
+  simulation->resimulate();
+  current_net_index_.clear();
+  indexed_nodes_ = 0;
 }
 
 Verdict Diff::prove(Lit a, Lit b) {
@@ -408,6 +410,16 @@ void Diff::compare() {
     point.note = "removed";
     failing.push_back(point);
   }
+}
+
+void Diff::refine() {
+  simulation->update();
+  pending_.push_back(prover->counterexample());
+  for (const auto& pattern : pending_) simulation->set_pattern(counterexamples_++ % (options.words * 64), pattern);
+  pending_.clear();
+  simulation->resimulate();
+  current_net_index_.clear();
+  indexed_nodes_ = 0;
 }
 
 // NET COPIES

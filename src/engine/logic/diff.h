@@ -74,6 +74,8 @@ class Diff {
   std::vector<Copy> copies(Lit literal, int limit = 4) {
     return copies(literal, limit, [](int) { return false; });
   }
+  // Adds the prover's last counterexample to the patterns and resimulates.
+  void refine();
   // Current nets whose simulation equals the literal, unproved.
   std::vector<Copy> simulated_copies(Lit literal);
   // Structural key of a net through buffers and inverter pairs (async rule).
@@ -95,6 +97,7 @@ class Diff {
   std::multimap<uint64_t, int> current_net_index_;  // simulation key -> net
   size_t indexed_nodes_ = 0;
   int counterexamples_ = 0;
+  std::vector<std::vector<bool>> pending_;
   std::map<std::pair<int, Lit>, Verdict> proofs_;
   std::map<std::pair<const Side*, int>, std::pair<uint64_t, bool>> structural_cache_;
   std::map<std::vector<uint64_t>, uint64_t> structural_ids_;

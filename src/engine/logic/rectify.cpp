@@ -1,6 +1,8 @@
 #include "logic/rectify.h"
 
 #include <algorithm>
+#include <cstdlib>
+#include <iostream>
 #include <functional>
 #include <set>
 #include <sstream>
@@ -12,6 +14,12 @@ namespace pk::logic {
 namespace {
 
 int popcount(uint64_t x) { return __builtin_popcountll(x); }
+
+// PENKNIFE_DEBUG=1 traces the rectification rounds on standard error.
+bool tracing() {
+  static const bool enabled = std::getenv("PENKNIFE_DEBUG") != nullptr;
+  return enabled;
+}
 
 // Word-parallel evaluation of a cell function over `words` words.
 void evaluate_words(const BoolExpr& expression, const std::vector<const uint64_t*>& inputs, int words,
@@ -88,6 +96,29 @@ void Rectifier::build_window() {
         if (connection.direction == PinDirection::kInput && connection.net >= 0) stack.push_back(connection.net);
     }
   }
+  // The fan-out of the window, so that outputs already equal stay so
+  {
+    std::vector<int> grow;
+    for (size_t i = 0; i < in_window_.size(); ++i)
+      if (in_window_[i] == 1)
+        for (const auto& connection : netlist.instances[i].connections)
+          if (connection.direction == PinDirection::kOutput && connection.net >= 0) grow.push_back(connection.net);
+    std::vector<char> reached(netlist.nets.size(), 0);
+    size_t added = 0;
+    while (!grow.empty() && added < 50000) {
+      int net = grow.back();
+      grow.pop_back();
+      if (reached[net]) continue;
+      reached[net] = 1;
+      for (int load : current_.fanout_cells()[net]) {
+        if (in_window_[load] || current_.clock_cell[load]) continue;
+        in_window_[load] = 2;
+        ++added;
+        for (const auto& connection : netlist.instances[load].connections)
+          if (connection.direction == PinDirection::kOutput && connection.net >= 0) grow.push_back(connection.net);
+      }
+    }
+  }
   window_order_.clear();
   for (int index : current_.order)
     if (in_window_[index]) window_order_.push_back(index);
@@ -103,6 +134,22 @@ void Rectifier::build_window() {
   for (int index : window_order_)
     for (const auto& connection : netlist.instances[index].connections) slot(connection.net);
   for (int net : point_net_) slot(net);
+  protected_.clear();
+  {
+    std::set<int> failing_outputs;
+    for (int index : data_points_) failing_outputs.insert(diff_.failing[index].current_output);
+    for (size_t o = 0; o < current_.outputs.size(); ++o) {
+      const PseudoOutput& output = current_.outputs[o];
+      if (output.partner < 0 || output.net < 0 || failing_outputs.count(static_cast<int>(o))) continue;
+      const Net& net = netlist.nets[output.net];
+      if (net.drivers.empty() || net.drivers[0].instance < 0 || !in_window_[net.drivers[0].instance]) continue;
+      slot(output.net);
+      protected_.push_back(output.net);
+    }
+  }
+  window_nets_.clear();
+  for (size_t n = 0; n < netlist.nets.size(); ++n)
+    if (net_slot_[n] >= 0 && netlist.nets[n].constant < 0) window_nets_.push_back(static_cast<int>(n));
 }
 
 void Rectifier::load_words(std::vector<uint64_t>& words, int net) const {
@@ -237,7 +284,7 @@ void Rectifier::find_candidates() {
     size_t loads = 0;
     for (const auto& load : net.loads) {
       ++loads;
-      bool take = load.instance >= 0 && in_window_[load.instance];
+      bool take = load.instance >= 0 && in_window_[load.instance] == 1;
       if (!take)
         for (size_t p = 0; p < data_points_.size(); ++p) {
           const PseudoOutput& output = current_.outputs[diff_.failing[data_points_[p]].current_output];
@@ -252,6 +299,7 @@ void Rectifier::find_candidates() {
     if (fix.pins.empty()) continue;
 
     // Values at the failing points with the sinks at 0 and at 1
+    std::vector<uint64_t> kept(words_);
     auto run = [&](const std::vector<uint64_t>& words, std::vector<std::vector<uint64_t>>& out) {
       std::map<std::pair<int, int>, const uint64_t*> overrides;
       bool direct = false;
@@ -266,15 +314,24 @@ void Rectifier::find_candidates() {
         out[p] = net < 0 ? zeros : value_[net_slot_[net]];
         if (direct && net == static_cast<int>(n)) out[p] = words;
       }
+      // Patterns where every protected output keeps its value
+      std::fill(kept.begin(), kept.end(), ~0ull);
+      for (int net : protected_) {
+        const auto& value = value_[net_slot_[net]];
+        const auto& base = base_[net_slot_[net]];
+        for (int w = 0; w < words_; ++w) kept[w] &= ~(value[w] ^ base[w]);
+      }
       for (int slot : touched) value_[slot] = base_[slot];
     };
     run(zeros, v0);
+    std::vector<uint64_t> kept0 = kept;
     run(ones, v1);
+    std::vector<uint64_t> kept1 = kept;
 
     std::vector<uint64_t> care(words_, 0), need(words_, 0);
     bool any = false;
     for (int w = 0; w < words_; ++w) {
-      uint64_t ok0 = ~0ull, ok1 = ~0ull, affected = 0;
+      uint64_t ok0 = kept0[w], ok1 = kept1[w], affected = ~(kept0[w] & kept1[w]);
       for (size_t p = 0; p < data_points_.size(); ++p) {
         if (v0[p][w] == v1[p][w]) {
           continue;
@@ -319,15 +376,15 @@ void Rectifier::find_candidates() {
     bool all_loads = loads == fix.pins.size() && gate_driven;
     double rewires = all_loads ? 0 : static_cast<double>(fix.pins.size());
     double best = 1e18;
-    for (size_t m = 0; m < netlist.nets.size(); ++m) {
-      if (net_slot_[m] < 0 || m == n || fanout.count(static_cast<int>(m)) || current_.clock_net[m]) continue;
+    for (int m : window_nets_) {
+      if (m == static_cast<int>(n) || fanout.count(m) || current_.clock_net[m]) continue;
       Lit lit = current_.net_literal[m];
       bool plain = matches(lit), inverted = !plain && matches(negate(lit));
       if (!plain && !inverted) continue;
       double cost = static_cast<double>(fix.pins.size()) + (inverted ? 1 : 0);
       if (cost < best) {
         best = cost;
-        fix.move_net = static_cast<int>(m);
+        fix.move_net = m;
         fix.move_inverted = inverted;
         fix.function = negate_if(lit, inverted);
       }
@@ -341,6 +398,59 @@ void Rectifier::find_candidates() {
         best = cost;
         fix.move_net = -1;
         fix.function = negate_if(lit, inverted);
+      }
+    }
+
+    // Resubstitution: the old value of the net gated by one existing signal,
+    // as most late fixes add a condition to an existing one.
+    long care_bits = 0;
+    for (int w = 0; w < words_; ++w) care_bits += popcount(care[w]);
+    // A small care set fits almost any signal, so resubstitution needs a
+    // few dozen patterns that decide.
+    if (best > rewires + 1.5 && care_bits >= 48) {
+      const std::vector<uint64_t>& old = base_[net_slot_[n]];
+      Lit old_lit = current_.net_literal[n];
+      struct Best {
+        Lit signal = kNoLit;
+        int op = 0;  // 0 and, 1 or, 2 xor
+      } found;
+      auto try_signal = [&](Lit signal, const uint64_t* words, double extra) {
+        for (int invert = 0; invert < 2; ++invert) {
+          uint64_t mask = invert ? ~0ull : 0;
+          for (int op = 0; op < 3; ++op) {
+            if (op == 2 && invert) continue;
+            bool ok = true;
+            for (int w = 0; w < words_ && ok; ++w) {
+              uint64_t other = words[w] ^ mask;
+              uint64_t value = op == 0 ? (old[w] & other) : op == 1 ? (old[w] | other) : (old[w] ^ other);
+              if ((value ^ need[w]) & care[w]) ok = false;
+            }
+            if (!ok) continue;
+            double cost = rewires + 1 + extra;
+            if (cost < best) {
+              best = cost;
+              found.signal = negate_if(signal, invert);
+              found.op = op;
+            }
+          }
+        }
+      };
+      std::vector<uint64_t> words(words_);
+      for (int m : window_nets_) {
+        if (m == static_cast<int>(n) || fanout.count(m) || current_.clock_net[m]) continue;
+        try_signal(current_.net_literal[m], base_[net_slot_[m]].data(), 0);
+      }
+      for (uint32_t node : revised_nodes) {
+        if (best <= rewires + 1) break;
+        for (int w = 0; w < words_; ++w) words[w] = diff_.simulation->word(make_lit(node), w);
+        try_signal(make_lit(node), words.data(), new_cells(node) + 0.01 * diff_.aig.level(node));
+      }
+      if (found.signal != kNoLit) {
+        fix.move_net = -1;
+        fix.function = found.op == 0   ? diff_.aig.add_and(old_lit, found.signal)
+                       : found.op == 1 ? diff_.aig.add_or(old_lit, found.signal)
+                                       : diff_.aig.add_xor(old_lit, found.signal);
+        diff_.simulation->update();
       }
     }
     if (fix.function == kNoLit) continue;
@@ -412,7 +522,7 @@ double Rectifier::correspond(const Terminal& pin, int current_net, int revised_n
   bool private_net = current_net >= 0;
   if (private_net)
     for (const auto& load : netlist.nets[current_net].loads)
-      if (load.instance < 0 || !in_window_[load.instance]) {
+      if (load.instance < 0 || in_window_[load.instance] != 1) {
         if (!(load == pin)) private_net = false;
       }
   if (depth < 12 && private_net && current_gate >= 0 && revised_gate >= 0 && current_.is_combinational(current_gate) &&
@@ -548,6 +658,11 @@ std::vector<Rectifier::Fix> Rectifier::select() {
               value = found->second;
       }
       for (int w = 0; w < words_; ++w) count += popcount(value[w] ^ target_[p][w]);
+    }
+    for (int net : protected_) {
+      const auto& value = value_[net_slot_[net]];
+      const auto& base = base_[net_slot_[net]];
+      for (int w = 0; w < words_; ++w) count += popcount(value[w] ^ base[w]);
     }
     for (int slot : touched) value_[slot] = base_[slot];
     return count;
@@ -697,12 +812,7 @@ bool Rectifier::accept(std::vector<Fix>& fixes) {
     pairs.emplace_back(lit, diff_.revised.outputs[output.partner].literal);
   }
   Verdict verdict = diff_.prover->all_equal(pairs, diff_.options.conflict_limit);
-  if (verdict == Verdict::kDifferent) {
-    diff_.simulation->update();
-    diff_.simulation->set_pattern(static_cast<int>(summary_.rounds * 7919) % (words_ * 64),
-                                  diff_.prover->counterexample());
-    diff_.simulation->resimulate();
-  }
+  if (verdict == Verdict::kDifferent) diff_.refine();
   if (verdict == Verdict::kUndecided) ++diff_.undecided;
   return verdict == Verdict::kEqual;
 }
@@ -1180,8 +1290,8 @@ void Rectifier::run() {
   build_window();
   std::vector<Fix> fixes;
   if (!data_points_.empty()) {
-    bool accepted = false;
-    for (int round = 0; round < options_.max_rounds && !accepted; ++round) {
+    bool accepted = false, cheapest = false;
+    for (int round = 0; round < options_.max_rounds; ++round) {
       summary_.rounds = round + 1;
       find_candidates();
 
@@ -1200,13 +1310,26 @@ void Rectifier::run() {
       if (!matched.empty() && total(matched) < total(greedy)) proposals = {matched, greedy};
       else if (!matched.empty()) proposals = {greedy, matched};
       else proposals = {greedy};
-      for (auto& proposal : proposals) {
+      for (size_t i = 0; i < proposals.size(); ++i) {
+        auto& proposal = proposals[i];
+        if (accepted && total(proposal) >= total(fixes)) break;
+        if (tracing()) {
+          std::cerr << "round " << round << " proposal of " << proposal.size() << " fixes, cost " << total(proposal) << ":";
+          for (const auto& fix : proposal)
+            std::cerr << " " << current_.netlist.nets[fix.net].name << "(" << fix.pins.size() << " pins, "
+                      << (fix.move_net >= 0 ? "move" : "new") << ", " << fix.cost << ")";
+          std::cerr << std::endl;
+        }
         if (accept(proposal)) {
           fixes = proposal;
           accepted = true;
+          cheapest = i == 0;
           break;
         }
       }
+      // A costlier set that held is kept while the cheaper ones get another
+      // round with the counterexamples in the patterns.
+      if (cheapest) break;
     }
     if (!accepted) {
       // No joint set held: every data point is rectified at its own pin.

@@ -92,11 +92,13 @@ class Rectifier {
   int words_;
 
   std::vector<int> data_points_;     // indices into diff.failing
-  std::vector<char> in_window_;      // per instance
+  std::vector<char> in_window_;      // per instance: 1 in the failing cones, 2 in their fan-out
   std::vector<int> window_order_;    // instances, topological
   std::vector<int> position_;        // per instance: index in side order
   std::vector<std::vector<uint64_t>> base_;   // per window net (or -), words
   std::vector<int> net_slot_;        // per net: slot in base_ or -1
+  std::vector<int> window_nets_;
+  std::vector<int> protected_;       // nets of equal pseudo-outputs in the window's fan-out
   std::vector<std::vector<uint64_t>> value_;  // working copy per slot
   std::vector<std::vector<uint64_t>> target_; // per data point
   std::vector<int> point_net_;       // per data point: current net at the pin
