@@ -173,6 +173,53 @@ numbers, with ``!`` in front for the complement; ``0`` and ``1`` are constants.
    * - ``point KIND NAME``
      - a failing point that these records fix (``data``, ``async``, ``clock``, ``state``), for the report
 
+Difference tables
+-----------------
+
+``penknife-engine diff`` writes two tables beside ``patch.tsv``. Names are
+those of the current and revised netlists as read, with escapes removed.
+
+pairs.tsv
+~~~~~~~~~
+
+``kind current revised method``
+
+One row for each pair the difference found. ``kind`` is ``port``,
+``register``, ``latch``, ``macro`` or ``output``. An ``output`` row pairs two
+pseudo-outputs, written ``INSTANCE/PIN``. ``method`` tells how the pair was
+made:
+
+.. list-table::
+   :header-rows: 1
+
+   * - method
+     - pair
+   * - ``name``
+     - same port or instance name, or the same instance name with synthesis suffixes removed
+   * - ``qnet``
+     - same output net name with synthesis suffixes removed
+   * - ``structure``
+     - same partners of the fan-in and fan-out registers and ports, and the same clock source
+   * - ``hint``
+     - named by the caller (the final proof pairs a used spare flip-flop with its revised register)
+   * - ``element``
+     - a pin of a paired register, latch or macro
+   * - ``clock_tree``
+     - a select or enable pin of a clock-network cell, paired by name or by the paired register it clocks
+
+failing.tsv
+~~~~~~~~~~~
+
+``kind current revised result``
+
+One row for each failing point. ``kind`` is that of the logic patch's
+``point`` record. ``current`` and ``revised`` are the pseudo-output pins of a
+``data`` or ``async`` point, the register instances of a ``clock`` or
+``state`` point, and ``-`` on the side that has none. ``result`` is
+``different`` (a counterexample or differing simulation), ``undecided`` (the
+proof hit its conflict limit), ``added`` or ``removed`` (state), or ``added,
+unsupported`` for an added latch or macro.
+
 Change list
 -----------
 
