@@ -63,7 +63,8 @@ proc pk::export::session {} {
     set out [file normalize $::env(PK_OUT)]
     file mkdir $out
 
-    load_design $setup $mode $corner
+    variable steps {}
+    step load { load_design $setup $mode $corner }
 
     # Every table goes to a staging folder first and is moved into place only once the whole
     # session has passed, so a failed session leaves nothing behind.
@@ -72,14 +73,14 @@ proc pk::export::session {} {
     file mkdir $stage
     try {
         if {$physical} {
-            check_netlist $setup $stage
+            step netlist { check_netlist $setup $stage }
         }
-        timing_tables $mode $corner $stage
+        step timing { timing_tables $mode $corner $stage }
         if {$corner eq [lindex [dict get $setup corners] 0]} {
-            clock_tables $mode $stage
+            step clocks { clock_tables $mode $stage }
         }
         if {$physical} {
-            physical_tables $setup $mode $stage
+            step physical { physical_tables $setup $mode $stage }
         }
         foreach path [glob -nocomplain -directory $stage *] {
             file rename -force $path [file join $out [file tail $path]]
@@ -87,6 +88,14 @@ proc pk::export::session {} {
     } finally {
         file delete -force $stage
     }
+    puts "penknife export: $mode $corner done, seconds [join $steps {, }]"
+}
+
+proc pk::export::step {name script} {
+    variable steps
+    set start [clock milliseconds]
+    uplevel 1 $script
+    lappend steps "$name [format %.1f [expr {([clock milliseconds] - $start) / 1000.0}]]"
 }
 
 # LOADING
@@ -234,19 +243,39 @@ proc pk::export::constrain {files} {
 # TIMING GROUPS
 
 # Splits a path tag into its group key: the clock edge and a label of the exception state. The
-# CRPR pin and the input delay are left out, so their paths share one group.
+# CRPR pin and the input delay are left out, so their paths share one group. The tag reads
+# "index scene rf/side clock edge (clock prop) clk_src pin crpr_pin pin side input pin exceptions".
 proc pk::export::tag_key {tag} {
-    set pattern {^\d+ \S+ [\^v](?:max|min)\S* (unclocked|\S+ [\^v])(?: \((clock (?:prop|ideal))? ?(genclk)?\))?(?: clk_src \S+)? crpr_pin (?:null|\S+ (?:min|max))(?: input \S+)?( segment_start)?(.*)$}
-    if {![regexp $pattern $tag -> edge clock genclk segment exception]} {
+    set at [string first " crpr_pin " $tag]
+    if {$at < 0 || ![regexp {^\d+ \S+ [\^v](?:max|min)\S* (\S+)( [\^v])?} $tag -> clock mark]} {
         error "path tag \"$tag\" can't be read"
     }
-    set label [string trim [regsub -all {\s+} "[expr {$clock ne {} ? {clock} : {}}] $genclk $segment $exception" { }]]
-    if {$label eq ""} { set label - }
-    if {$edge eq "unclocked"} {
+    set head [string range $tag 0 $at-1]
+    set rest [string range $tag [expr {$at + 10}] end]
+    if {[string match "null*" $rest]} {
+        set rest [string range $rest 4 end]
+    } elseif {[regexp -indices {^\S+ (?:min|max)} $rest span]} {
+        set rest [string range $rest [lindex $span 1]+1 end]
+    } else {
+        error "path tag \"$tag\" can't be read"
+    }
+    if {[regexp -indices {^ input \S+} $rest span]} {
+        set rest [string range $rest [lindex $span 1]+1 end]
+    }
+    set label {}
+    if {[string match "*(clock *" $head]} { lappend label clock }
+    if {[string match "*genclk)*" $head]} { lappend label genclk }
+    if {[string match " segment_start*" $rest]} {
+        lappend label segment_start
+        set rest [string range $rest 14 end]
+    }
+    set rest [string trim $rest]
+    if {$rest ne ""} { lappend label $rest }
+    set label [expr {[llength $label] ? [join $label { }] : "-"}]
+    if {$clock eq "unclocked"} {
         return [list - - $label]
     }
-    lassign $edge clock mark
-    return [list $clock [expr {$mark eq "^" ? "r" : "f"}] $label]
+    return [list $clock [expr {$mark eq " ^" ? "r" : "f"}] $label]
 }
 
 proc pk::export::group_of {tag} {
