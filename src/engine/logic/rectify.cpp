@@ -1140,9 +1140,21 @@ void Rectifier::emit_data(const std::vector<Fix>& fixes) {
     pending_.clear();
     ++summary_.rectification_pins;
     bool port = false;
+    int fix_move = -1;
     for (const auto& pin : fix.pins)
       if (pin.instance < 0) port = true;
-    if (fix.move_net >= 0 && !fix.move_inverted && !port) {
+    // A function some current net already carries is a plain move.
+    if (fix.move_net < 0 && !port) {
+      auto reject = [&](int net) { return forbidden_[net] || current_.clock_net[net]; };
+      std::vector<Copy> copies = diff_.copies(fix.function, 1, reject);
+      if (!copies.empty() && !copies[0].inverted) fix_move = copies[0].net;
+    }
+    if (fix_move >= 0) {
+      for (const auto& pin : fix.pins) {
+        pending_.push_back("move " + netlist.terminal_name(pin) + " " + netlist.nets[fix_move].name);
+        ++summary_.pin_moves;
+      }
+    } else if (fix.move_net >= 0 && !fix.move_inverted && !port) {
       for (const auto& pin : fix.pins) {
         pending_.push_back("move " + netlist.terminal_name(pin) + " " + netlist.nets[fix.move_net].name);
         ++summary_.pin_moves;
@@ -1232,6 +1244,24 @@ void Rectifier::emit_removals(const std::vector<Fix>& fixes) {
     if (element.partner < 0 && element.kind != ElementKind::kMacro && !after[element.instance])
       removed_cells.push_back(element.instance);
   if (removed_cells.empty()) return;
+  // A fix on a pin of a cell that the patch leaves dead is dropped.
+  std::set<std::string> removed_names;
+  for (int index : removed_cells) removed_names.insert(netlist.instances[index].name);
+  for (auto& point : points_) {
+    std::vector<std::string> kept;
+    for (const auto& record : point.records) {
+      if (starts_with(record, "drive ") || starts_with(record, "move ")) {
+        std::string pin = split_whitespace(record)[1];
+        size_t slash = pin.rfind('/');
+        if (slash != std::string::npos && removed_names.count(pin.substr(0, slash))) {
+          if (starts_with(record, "move ")) --summary_.pin_moves;
+          continue;
+        }
+      }
+      kept.push_back(record);
+    }
+    point.records = kept;
+  }
   for (int index : removed_cells) {
     int element = current_.element_of[index];
     if (element >= 0 && current_.elements[element].partner < 0) {
