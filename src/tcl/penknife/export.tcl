@@ -333,12 +333,11 @@ proc pk::export::vertex_timing {vertex} {
                 } else {
                     set slack [expr {$arrival - $required}]
                 }
+                set pair [list $arrival $slack]
                 if {[dict exists $result $group $rf $side]} {
-                    lassign [dict get $result $group $rf $side] worst lowest
-                    set arrival [expr {$side eq "max" ? max($arrival, $worst) : min($arrival, $worst)}]
-                    set slack [expr {min($slack, $lowest)}]
+                    set pair [worse $side $pair [dict get $result $group $rf $side]]
                 }
-                dict set result $group $rf $side [list $arrival $slack]
+                dict set result $group $rf $side $pair
             }
             $paths finish
         }
@@ -346,14 +345,23 @@ proc pk::export::vertex_timing {vertex} {
     return $result
 }
 
+# The worse of two {arrival slack} pairs of one group: the later or earlier arrival, the lesser slack.
+proc pk::export::worse {side one other} {
+    lassign $one arrival slack
+    lassign $other arrival_other slack_other
+    if {$side eq "max"} {
+        list [expr {max($arrival, $arrival_other)}] [expr {min($slack, $slack_other)}]
+    } else {
+        list [expr {min($arrival, $arrival_other)}] [expr {min($slack, $slack_other)}]
+    }
+}
+
 proc pk::export::merge_timing {timing more} {
     dict for {group values} $more {
         dict for {rf sides} $values {
             dict for {side pair} $sides {
                 if {[dict exists $timing $group $rf $side]} {
-                    lassign [dict get $timing $group $rf $side] worst lowest
-                    lassign $pair arrival slack
-                    set pair [list [expr {$side eq "max" ? max($arrival, $worst) : min($arrival, $worst)}] [expr {min($slack, $lowest)}]]
+                    set pair [worse $side $pair [dict get $timing $group $rf $side]]
                 }
                 dict set timing $group $rf $side $pair
             }
