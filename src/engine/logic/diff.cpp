@@ -148,42 +148,73 @@ void Diff::pair_by_structure() {
     }
     return -1;
   };
-  auto signature = [&](bool is_current, int index) {
+  // Paired neighbours as one set of ids, fan-in apart from fan-out.
+  auto neighbours = [&](bool is_current, int index) {
     const Element& element = is_current ? current.elements[index] : revised.elements[index];
-    std::vector<long> key{static_cast<long>(element.kind), clock_source(is_current, element)};
-    std::vector<long> in, out;
-    for (int id : element.fanin) in.push_back(neighbour_id(is_current, id));
-    for (int id : element.fanout) out.push_back(neighbour_id(is_current, id));
-    std::sort(in.begin(), in.end());
-    std::sort(out.begin(), out.end());
-    key.push_back(static_cast<long>(in.size()));
-    key.insert(key.end(), in.begin(), in.end());
-    key.push_back(-999999);
-    key.insert(key.end(), out.begin(), out.end());
-    return key;
+    std::vector<long> ids;
+    for (int id : element.fanin) {
+      long value = neighbour_id(is_current, id);
+      if (value != kUnpaired) ids.push_back(2 * value);
+    }
+    for (int id : element.fanout) {
+      long value = neighbour_id(is_current, id);
+      if (value != kUnpaired) ids.push_back(2 * value + 1);
+    }
+    std::sort(ids.begin(), ids.end());
+    ids.erase(std::unique(ids.begin(), ids.end()), ids.end());
+    return ids;
   };
 
-  for (int round = 0; round < 8; ++round) {
-    std::map<std::vector<long>, std::vector<int>> current_signatures, revised_signatures;
-    for (size_t c = 0; c < current.elements.size(); ++c)
-      if (current.elements[c].partner < 0 && current.elements[c].kind != ElementKind::kMacro)
-        current_signatures[signature(true, static_cast<int>(c))].push_back(static_cast<int>(c));
-    for (size_t r = 0; r < revised.elements.size(); ++r)
-      if (revised.elements[r].partner < 0 && revised.elements[r].kind != ElementKind::kMacro)
-        revised_signatures[signature(false, static_cast<int>(r))].push_back(static_cast<int>(r));
+  // Best match by the share of paired neighbours, taken only where it is
+  // mutual, unique and at least half.
+  for (int round = 0; round < 16; ++round) {
+    std::map<long, std::vector<int>> holders;  // neighbour id -> unpaired current elements
+    std::vector<std::vector<long>> current_sets(current.elements.size());
+    std::vector<long> current_clock(current.elements.size());
+    for (size_t c = 0; c < current.elements.size(); ++c) {
+      if (current.elements[c].partner >= 0 || current.elements[c].kind == ElementKind::kMacro) continue;
+      current_sets[c] = neighbours(true, static_cast<int>(c));
+      current_clock[c] = clock_source(true, current.elements[c]);
+      for (long id : current_sets[c]) holders[id].push_back(static_cast<int>(c));
+    }
+    struct Match {
+      int other = -1;
+      double score = 0;
+      bool unique = true;
+    };
+    std::vector<Match> best_for_revised(revised.elements.size()), best_for_current(current.elements.size());
+    for (size_t r = 0; r < revised.elements.size(); ++r) {
+      const Element& element = revised.elements[r];
+      if (element.partner >= 0 || element.kind == ElementKind::kMacro) continue;
+      std::vector<long> mine = neighbours(false, static_cast<int>(r));
+      long clock = clock_source(false, element);
+      std::map<int, int> overlap;
+      for (long id : mine) {
+        auto found = holders.find(id);
+        if (found == holders.end()) continue;
+        for (int c : found->second) ++overlap[c];
+      }
+      for (const auto& entry : overlap) {
+        int c = entry.first;
+        if (current.elements[c].kind != element.kind || current_clock[c] != clock) continue;
+        double score = double(entry.second) / double(mine.size() + current_sets[c].size() - entry.second);
+        auto update = [&](Match& match, int other) {
+          if (score > match.score + 1e-9) match = Match{other, score, true};
+          else if (std::abs(score - match.score) <= 1e-9) match.unique = false;
+        };
+        update(best_for_revised[r], c);
+        update(best_for_current[c], static_cast<int>(r));
+      }
+    }
     int added = 0;
-    for (const auto& entry : current_signatures) {
-      auto other = revised_signatures.find(entry.first);
-      if (entry.second.size() != 1 || other == revised_signatures.end() || other->second.size() != 1) continue;
-      // A signature made only of unpaired neighbours says nothing.
-      bool informative = false;
-      for (size_t i = 3; i < entry.first.size(); ++i)
-        if (entry.first[i] != kUnpaired && entry.first[i] != -999999) informative = true;
-      if (!informative) continue;
-      int c = entry.second[0], r = other->second[0];
-      current.elements[c].partner = r;
-      revised.elements[r].partner = c;
-      current.elements[c].method = revised.elements[r].method = "structure";
+    for (size_t r = 0; r < revised.elements.size(); ++r) {
+      const Match& match = best_for_revised[r];
+      if (match.other < 0 || !match.unique || match.score < 0.5) continue;
+      const Match& back = best_for_current[match.other];
+      if (back.other != static_cast<int>(r) || !back.unique) continue;
+      current.elements[match.other].partner = static_cast<int>(r);
+      revised.elements[r].partner = match.other;
+      current.elements[match.other].method = revised.elements[r].method = "structure";
       ++added;
     }
     if (!added) break;
@@ -394,6 +425,10 @@ void Diff::compare() {
   // Added and removed state
   for (size_t r = 0; r < revised.elements.size(); ++r) {
     if (revised.elements[r].partner >= 0) continue;
+    if (revised.elements[r].kind == ElementKind::kLatch) {
+      const Instance& latch = revised.netlist.instances[revised.elements[r].instance];
+      throw bad_input(revised.netlist.file, latch.line, "latch " + latch.name + " has no partner in the current netlist");
+    }
     FailingPoint point;
     point.kind = PointKind::kState;
     point.revised_element = static_cast<int>(r);

@@ -353,6 +353,31 @@ void Side::link_structure() {
   for (size_t e = 0; e < elements.size(); ++e)
     for (int source : elements[e].fanin)
       if (source >= 0) elements[source].fanout.push_back(static_cast<int>(e));
+
+  // Output ports count as fan-out, numbered -2 - port.
+  for (size_t p = 0; p < netlist.ports.size(); ++p) {
+    const Port& port = netlist.ports[p];
+    if (port.direction == PinDirection::kInput || port.net < 0) continue;
+    std::vector<int> stack{port.net};
+    std::vector<char> seen(netlist.nets.size(), 0);
+    std::vector<int> sources;
+    while (!stack.empty()) {
+      int net = stack.back();
+      stack.pop_back();
+      if (seen[net]) continue;
+      seen[net] = 1;
+      if (net_element[net] >= 0) {
+        sources.push_back(net_element[net]);
+        continue;
+      }
+      for (const auto& driver : netlist.nets[net].drivers) {
+        if (driver.instance < 0 || !combinational_[driver.instance]) continue;
+        for (const auto& connection : netlist.instances[driver.instance].connections)
+          if (connection.direction == PinDirection::kInput && connection.net >= 0) stack.push_back(connection.net);
+      }
+    }
+    for (int source : sources) elements[source].fanout.push_back(-2 - static_cast<int>(p));
+  }
 }
 
 Lit Side::cell_output(Aig& aig, int index, int output_connection, const std::vector<Lit>& net_literals,
