@@ -47,7 +47,9 @@ pk::session {
 
     # FILL
     if {!$metal_only} {
+        set before [llength [$block getInsts]]
         remove_fillers
+        puts "Removed [expr {$before - [llength [$block getInsts]]}] fill and decap cells"
     }
 
     # CHANGE LIST

@@ -51,6 +51,16 @@ pk::session {
     if {[$block getName] ne [dict get $setup top]} {
         pk::input_error "$applied: top is [$block getName], the setup says [dict get $setup top]"
     }
+    set guided 0
+    foreach net [$block getNets] {
+        if {[llength [$net getGuides]]} {
+            incr guided
+            break
+        }
+    }
+    if {!$guided} {
+        pk::input_error "$applied carries no global-route guides, so it can't be routed incrementally"
+    }
     set start_db [odb::dbDatabase_create]
     odb::read_db $start_db [dict get $setup odb]
     set start_block [[$start_db getChip] getBlock]
@@ -147,9 +157,35 @@ pk::session {
     }
 
     # DETAILED ROUTE
+    # A routed block can stop detailed_route with DRT-1231 on a pin of a net
+    # that was not touched. The wires of such nets are destroyed as well and
+    # the route is run again.
     proc route_in_detail {out} {
+        set block [ord::get_db_block]
         set report [file join $out .drc.rpt]
-        detailed_route -verbose 1 -output_drc $report
+        for {set attempt 1} {1} {incr attempt} {
+            utl::teeStringBegin
+            set status [catch {detailed_route -verbose 1 -output_drc $report} message]
+            set text [utl::teeStringEnd]
+            if {!$status} { break }
+            set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+            if {[string first DRT-1231 $message$text] < 0 || ![llength $pins] || $attempt > 3} {
+                error "detailed_route failed: $message"
+            }
+            set destroyed {}
+            foreach {- pin} $pins {
+                set iterm [$block findITerm $pin]
+                if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                    error "detailed_route failed with DRT-1231 on $pin, which has no net"
+                }
+                set net [$iterm getNet]
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                lappend destroyed [$net getName]
+            }
+            puts "DRT-1231 on [lsort -unique $destroyed]: wires destroyed, routing again"
+        }
         set count 0
         if {[file exists $report]} {
             set channel [open $report]
@@ -183,7 +219,11 @@ pk::session {
         set left [check_antennas]
         puts "Antenna round $round: $violations violation(s) before, $left after"
         if {$left >= $violations} {
-            error "antenna round $round did not reduce the violations ($violations before, $left after)"
+            set hint ""
+            if {$metal_only} {
+                set hint ", and jumpers are inserted only on global routes, never on a detail-routed block"
+            }
+            error "antenna round $round did not reduce the violations ($violations before, $left after)$hint"
         }
         set violations $left
     }

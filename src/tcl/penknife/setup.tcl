@@ -49,8 +49,8 @@ proc pk::setup::read {file} {
             pk::input_error "$file: a $kind is named twice in \"$names\""
         }
         foreach name $names {
-            if {![regexp {^[A-Za-z0-9][A-Za-z0-9-]*$} $name]} {
-                pk::input_error "$file: $kind name \"$name\" must be letters, digits and dashes"
+            if {![regexp {^[A-Za-z0-9_-]+$} $name]} {
+                pk::input_error "$file: $kind name \"$name\" may hold only letters, digits, underscores and dashes"
             }
         }
     }
