@@ -1,3 +1,406 @@
+#include <cmath>
+#include <filesystem>
+#include <sstream>
+
 #include "checks.h"
 
+namespace fs = std::filesystem;
 using namespace pk;
+
+namespace {
+
+std::string describe(const PlanResult& r) {
+  return "plan output in " + r.out + "\n" + readText(r.out + "/changes.tcl") + readText(r.out + "/unmapped.tsv");
+}
+
+// Follows buffers back from a net until it meets one of the targets.
+bool reaches(const Netlist& netlist, std::string net, const std::set<std::string>& targets) {
+  for (int depth = 0; depth < 8; ++depth) {
+    if (targets.count(net)) return true;
+    auto drivers = netlist.drivers();
+    if (!drivers.count(net) || drivers[net].size() != 1) return false;
+    const std::string& driver = drivers[net].front();
+    auto slash = driver.rfind('/');
+    if (slash == std::string::npos) return false;
+    const Instance& inst = netlist.instances.at(driver.substr(0, slash));
+    if (inst.cell.rfind("sg13g2_buf_", 0) != 0) return false;
+    net = inst.pins.at("A");
+  }
+  return false;
+}
+
+bool tiedHigh(const Netlist& netlist, const std::string& net) {
+  auto drivers = netlist.drivers();
+  if (!drivers.count(net) || drivers[net].size() != 1) return false;
+  const std::string& driver = drivers[net].front();
+  auto slash = driver.rfind('/');
+  return slash != std::string::npos && netlist.instances.at(driver.substr(0, slash)).cell == "sg13g2_tiehi";
+}
+
+void expectOnlyReason(const PlanResult& r, const std::string& reason) {
+  auto reasons = unmappedReasons(r);
+  EXPECT_FALSE(reasons.empty()) << describe(r);
+  for (const auto& found : reasons) EXPECT_EQ(reason, found) << describe(r);
+}
+
+double number(const std::string& text) {
+  double value = NAN;
+  parseNumber(text, value);
+  return value;
+}
+
+}  // namespace
+
+// R5: spare flip-flops are found although their clock pins sit on the tree,
+// and each used spare's reset follows its own revised register
+TEST(Plan, R5SpareFlop) {
+  PlanResult r;
+  runPlan("r5_spare_flop", r);
+  if (HasFatalFailure()) return;
+  ASSERT_EQ(0, r.run.code) << describe(r);
+
+  for (const auto& master : r.changeSummary.createdMasters)
+    EXPECT_FALSE(library().at(master).sequential) << "added state must use a spare flip-flop, not a new " << master;
+  ASSERT_TRUE(r.changeSummary.usedSpares.count("spare_ff_0") && r.changeSummary.usedSpares.count("spare_ff_1"))
+      << describe(r);
+
+  int withReset = 0, tied = 0;
+  for (const std::string spare : {"spare_ff_0", "spare_ff_1"}) {
+    const std::string reset = r.patched.instances.at(spare).pins.at("RESET_B");
+    if (tiedHigh(r.patched, reset)) {
+      ++tied;
+    } else {
+      EXPECT_TRUE(reaches(r.patched, reset, {"rst_n", "rst_l0"}))
+          << spare << "/RESET_B is on " << reset << ", not on the domain reset\n" << describe(r);
+      ++withReset;
+    }
+    EXPECT_FALSE(predictedRows(r, spare + "/D", "setup").empty()) << "no predicted setup row for the new endpoint "
+                                                                  << spare << "/D";
+  }
+  EXPECT_EQ(1, withReset) << "seen_q has the domain reset";
+  EXPECT_EQ(1, tied) << "last_q has no reset, so its spare keeps RESET_B tied high";
+  expectFeasible(r);
+}
+
+// R7: a reset leaf with 8 loads takes no ninth
+TEST(Plan, R7FullLeaf) {
+  PlanResult r;
+  runPlan("r7_full_leaf", r);
+  if (HasFatalFailure()) return;
+  ASSERT_EQ(0, r.run.code) << describe(r);
+
+  for (const auto& [pin, net] : r.changeSummary.connects)
+    EXPECT_NE("rst_l0", net) << pin << " joins the full leaf rst_l0\n" << describe(r);
+  EXPECT_EQ(8, fanout(r.patched, "rst_l0"));
+  ASSERT_TRUE(r.changeSummary.usedSpares.count("spare_ff_0")) << describe(r);
+  EXPECT_TRUE(reaches(r.patched, r.patched.instances.at("spare_ff_0").pins.at("RESET_B"), {"rst_n"}))
+      << "spare_ff_0/RESET_B must come from rst_n, directly or through a buffer\n" << describe(r);
+  expectFeasible(r);
+}
+
+// R8: a new endpoint that cannot meet with its margin is reported, not mapped
+TEST(Plan, R8NewEndpoint) {
+  PlanResult r;
+  runPlan("r8_new_endpoint", r);
+  if (HasFatalFailure()) return;
+  EXPECT_EQ(3, r.run.code) << describe(r);
+  expectOnlyReason(r, "TIMING");
+  expectFeasible(r);
+}
+
+// R8: an endpoint already failing may lose no slack
+TEST(Plan, R8FailingEndpoint) {
+  PlanResult r;
+  runPlan("r8_failing_endpoint", r);
+  if (HasFatalFailure()) return;
+  EXPECT_EQ(3, r.run.code) << describe(r);
+  expectOnlyReason(r, "TIMING");
+  expectFeasible(r);
+}
+
+// R8: a hold endpoint inside its margin can be touched when it gains
+TEST(Plan, R8HoldInMargin) {
+  PlanResult r;
+  runPlan("r8_hold_in_margin", r);
+  if (HasFatalFailure()) return;
+  ASSERT_EQ(0, r.run.code) << "the added AND gains hold slack, so the change is feasible\n" << describe(r);
+
+  auto rows = predictedRows(r, "h_q_reg/D", "hold");
+  bool slow = false;
+  for (size_t i : rows) {
+    if (r.predicted.at(i, "corner") != "slow") continue;
+    slow = true;
+    EXPECT_NEAR(0.005, number(r.predicted.at(i, "reference")), 0.0006) << "predicted.tsv:" << r.predicted.lines[i];
+    EXPECT_GT(number(r.predicted.at(i, "delta")), 0.0) << "predicted.tsv:" << r.predicted.lines[i];
+  }
+  EXPECT_TRUE(slow) << "no hold row at the slow corner for h_q_reg/D";
+  expectFeasible(r);
+}
+
+// S5: an endpoint inside its margin is left alone when a copy off its path exists
+TEST(Plan, S5InsideMargin) {
+  PlanResult r;
+  runPlan("s5_inside_margin", r);
+  if (HasFatalFailure()) return;
+  ASSERT_EQ(0, r.run.code) << "the buffered copy a_qb serves the patch\n" << describe(r);
+
+  for (const auto& [pin, net] : r.changeSummary.connects) {
+    EXPECT_NE("a_q", net) << pin << " loads the path of s_out\n" << describe(r);
+    EXPECT_NE("s_out", net) << pin << " loads the path of s_out\n" << describe(r);
+  }
+  for (size_t i : predictedRows(r, "s_out", "setup")) {
+    EXPECT_EQ(0.0, number(r.predicted.at(i, "delta"))) << "predicted.tsv:" << r.predicted.lines[i];
+    EXPECT_EQ(0.0, number(r.predicted.at(i, "margin"))) << "predicted.tsv:" << r.predicted.lines[i];
+  }
+  expectFeasible(r);
+}
+
+// R12: the hold fix is judged at the slow corner too, so no delay cell
+TEST(Plan, R12HoldFix) {
+  PlanResult r;
+  runPlan("r12_hold_fix", r);
+  if (HasFatalFailure()) return;
+  ASSERT_EQ(0, r.run.code) << describe(r);
+
+  for (const auto& master : r.changeSummary.createdMasters)
+    EXPECT_EQ(std::string::npos, master.find("dlygate")) << "a delay cell breaks setup at the slow corner";
+  EXPECT_FALSE(r.changeSummary.usedSpares.count("spare_dly_0")) << "a delay cell breaks setup at the slow corner";
+  ASSERT_TRUE(r.changeSummary.usedSpares.count("spare_ff_0")) << describe(r);
+  for (const std::string check : {"setup", "hold"}) {
+    std::set<std::string> corners;
+    for (size_t i : predictedRows(r, "spare_ff_0/D", check)) corners.insert(r.predicted.at(i, "corner"));
+    EXPECT_EQ((std::set<std::string>{"slow", "fast"}), corners) << check << " rows of the new endpoint spare_ff_0/D";
+  }
+  expectFeasible(r);
+}
+
+// S3: state behind a clock gate maps only onto a spare behind an equal gate,
+// and a register moved to another gate moves its clock pin
+TEST(Plan, S3GatedClock) {
+  PlanResult r;
+  runPlan("s3_gated_clock", r);
+  if (HasFatalFailure()) return;
+  ASSERT_EQ(0, r.run.code) << describe(r);
+
+  EXPECT_TRUE(r.changeSummary.usedSpares.count("spare_ff_g")) << describe(r);
+  EXPECT_FALSE(r.changeSummary.usedSpares.count("spare_ff_u")) << "the ungated spare has another clock function";
+  EXPECT_EQ("gclk_b", r.patched.instances.at("r_q_reg").pins.at("CLK")) << describe(r);
+  EXPECT_EQ("gclk_a", r.patched.instances.at("spare_ff_g").pins.at("CLK"));
+  expectFeasible(r);
+}
+
+TEST(Diff, S3GatedClock) {
+  DiffResult r;
+  runDiff("s3_gated_clock", r);
+  if (HasFatalFailure()) return;
+  bool clockPoint = false, statePoint = false;
+  for (const auto* point : pointsOfKind(r.patch, "clock")) clockPoint = clockPoint || mentions(*point, "r_q_reg");
+  for (const auto* point : pointsOfKind(r.patch, "state")) statePoint = statePoint || mentions(*point, "f_q_reg");
+  EXPECT_TRUE(clockPoint) << "r_q_reg moved to another clock gate is a failing point of kind clock\n"
+                          << readText(r.out + "/patch.tsv");
+  EXPECT_TRUE(statePoint) << "f_q_reg is added state\n" << readText(r.out + "/patch.tsv");
+  EXPECT_EQ(1, r.patch.count("state"));
+  expectProve(caseDir("s3_gated_clock") + "/revised.v", caseDir("s3_gated_clock") + "/export/current.v", false,
+              r.current.top, r.work);
+}
+
+// TIMING OF A GIVEN CHANGE LIST
+namespace {
+
+struct TimeResult {
+  std::string work;
+  std::string exportDir;
+  std::string out;
+  ToolRun run;
+  Table predicted;
+  std::map<std::string, Table> groups;  // by corner
+};
+
+void runTime(const std::string& caseName, const std::string& changes, TimeResult& r) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingEngine());
+  r.work = freshDir(testName());
+  r.exportDir = prepareExport(caseName, r.work);
+  r.out = r.work + "/time";
+  fs::create_directories(r.out);
+  r.run = engine({"time", "-export", r.exportDir, "-changes", caseDir(caseName) + "/" + changes, "-out", r.out},
+                 r.work);
+  ASSERT_EQ(0, r.run.code) << r.run.describe();
+  ASSERT_EQ("", readTable(r.out + "/predicted.tsv",
+                          {"mode", "corner", "endpoint", "check", "group", "reference", "delta", "margin", "predicted",
+                           "new"},
+                          r.predicted));
+  for (const std::string corner : {"slow", "fast"})
+    ASSERT_EQ("", readTable(r.exportDir + "/groups_func_" + corner + ".tsv", {"group", "clock", "edge", "exception"},
+                            r.groups[corner]));
+}
+
+std::string groupOf(const TimeResult& r, const std::string& corner, const std::string& clock,
+                    const std::string& exception) {
+  const Table& groups = r.groups.at(corner);
+  for (size_t i = 0; i < groups.rows.size(); ++i)
+    if (groups.at(i, "clock") == clock && groups.at(i, "edge") == "r" && groups.at(i, "exception") == exception)
+      return groups.at(i, "group");
+  return "";
+}
+
+// OpenSTA on the netlist that the change list leaves, with the wires of the
+// case generator, worst slack by endpoint, launching clock, exception and check.
+void staOnEdited(const std::string& caseName, const std::string& changes, const std::string& places,
+                 const std::string& work, std::map<std::string, Table>& slacks) {
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingSta());
+  Netlist current, edited;
+  ChangeSummary summary;
+  std::vector<Change> list;
+  ASSERT_EQ("", readNetlist(caseDir(caseName) + "/export/current.v", current));
+  ASSERT_EQ("", readChangeList(caseDir(caseName) + "/" + changes, list));
+  ASSERT_EQ("", applyChangeList(current, list, edited, summary));
+  const std::string netlist = work + "/edited.v";
+  writeText(netlist, edited.write());
+
+  ToolRun wires = run({tools().openroad, "-no_init", "-no_splash", "-exit", tools().cases + "/write_export.tcl"}, work,
+                      600,
+                      {{"PK_CASE", caseDir(caseName)},
+                       {"PK_OUT", work + "/edited"},
+                       {"PK_NETLIST", netlist},
+                       {"PK_PLACE_EXTRA", caseDir(caseName) + "/" + places},
+                       {"PK_WIRES_ONLY", "1"},
+                       {"FLOW_HOME", tools().flowHome}});
+  ASSERT_EQ(0, wires.code) << wires.describe();
+  for (const std::string corner : {"slow", "fast"}) {
+    const std::string file = work + "/edited/slacks_" + corner + ".tsv";
+    ToolRun sta = run({tools().sta, "-no_init", "-no_splash", "-exit", tools().unitDir + "/tcl/sta_slacks.tcl"}, work,
+                      300,
+                      {{"PK_TABLES", tools().cases + "/timing_tables.tcl"},
+                       {"PK_LIB", liberty(corner)},
+                       {"PK_NETLIST", netlist},
+                       {"PK_TOP", current.top},
+                       {"PK_SPEF", work + "/edited/" + corner + ".spef"},
+                       {"PK_SDC", caseDir(caseName) + "/func.sdc"},
+                       {"PK_OUT", file}});
+    ASSERT_EQ(0, sta.code) << sta.describe();
+    ASSERT_EQ("", readTable(file, {"pin", "clock", "edge", "exception", "check", "slack"}, slacks[corner]));
+  }
+}
+
+// Every predicted row within its own margin of OpenSTA, plus a picosecond
+// for the rounding of both.
+void expectWithinMargin(const TimeResult& r, const std::map<std::string, Table>& slacks) {
+  for (size_t i = 0; i < r.predicted.rows.size(); ++i) {
+    const std::string corner = r.predicted.at(i, "corner");
+    const Table& groups = r.groups.at(corner);
+    auto group = groups.where("group", r.predicted.at(i, "group"));
+    ASSERT_EQ(1u, group.size()) << "predicted.tsv:" << r.predicted.lines[i] << ": unknown group";
+    std::string check = r.predicted.at(i, "check");
+    const Table& sta = slacks.at(corner);
+    bool found = false;
+    for (size_t j = 0; j < sta.rows.size(); ++j) {
+      if (sta.at(j, "pin") != r.predicted.at(i, "endpoint") || sta.at(j, "clock") != groups.at(group[0], "clock") ||
+          sta.at(j, "exception") != groups.at(group[0], "exception"))
+        continue;
+      bool setupLike = check == "setup" || check == "output" || check == "recovery";
+      bool staSetup = sta.at(j, "check") == "setup" || sta.at(j, "check") == "output" || sta.at(j, "check") == "recovery";
+      if (setupLike != staSetup) continue;
+      found = true;
+      double predicted = number(r.predicted.at(i, "predicted")), margin = number(r.predicted.at(i, "margin"));
+      EXPECT_NEAR(number(sta.at(j, "slack")), predicted, margin + 0.001)
+          << "predicted.tsv:" << r.predicted.lines[i] << " " << r.predicted.at(i, "endpoint") << " " << check << " "
+          << corner << " group " << r.predicted.at(i, "group");
+    }
+    EXPECT_TRUE(found) << "OpenSTA has no slack for predicted.tsv:" << r.predicted.lines[i];
+  }
+}
+
+}  // namespace
+
+// R9: the delay added to the egress path shows at the endpoint although the
+// register-bus path arrives later
+TEST(Time, R9TwoClocksAgainstSta) {
+  TimeResult r;
+  runTime("r9_two_clocks", "changes_delay.tcl", r);
+  if (HasFatalFailure()) return;
+  for (const std::string corner : {"slow", "fast"}) {
+    std::string egress = groupOf(r, corner, "eg_clk", "-");
+    ASSERT_FALSE(egress.empty());
+    bool seen = false;
+    for (size_t i = 0; i < r.predicted.rows.size(); ++i) {
+      if (r.predicted.at(i, "endpoint") != "y_q_reg/D" || r.predicted.at(i, "corner") != corner ||
+          r.predicted.at(i, "check") != "setup" || r.predicted.at(i, "group") != egress)
+        continue;
+      seen = true;
+      EXPECT_LT(number(r.predicted.at(i, "delta")), -0.1) << "predicted.tsv:" << r.predicted.lines[i];
+    }
+    EXPECT_TRUE(seen) << "no setup row for the egress group at y_q_reg/D, " << corner;
+  }
+  std::map<std::string, Table> slacks;
+  staOnEdited("r9_two_clocks", "changes_delay.tcl", "place_delay.tsv", r.work, slacks);
+  if (HasFatalFailure()) return;
+  expectWithinMargin(r, slacks);
+}
+
+// S6: the single-cycle group keeps its own arrival beside the multicycle one
+TEST(Time, S6MulticycleGroupAgainstSta) {
+  TimeResult r;
+  runTime("s6_multicycle_group", "changes_delay.tcl", r);
+  if (HasFatalFailure()) return;
+  for (const std::string corner : {"slow", "fast"}) {
+    std::string single = groupOf(r, corner, "clk", "-");
+    ASSERT_FALSE(single.empty());
+    bool seen = false;
+    for (size_t i = 0; i < r.predicted.rows.size(); ++i) {
+      if (r.predicted.at(i, "endpoint") != "y_q_reg/D" || r.predicted.at(i, "corner") != corner ||
+          r.predicted.at(i, "check") != "setup" || r.predicted.at(i, "group") != single)
+        continue;
+      seen = true;
+      EXPECT_LT(number(r.predicted.at(i, "delta")), -0.1) << "predicted.tsv:" << r.predicted.lines[i];
+    }
+    EXPECT_TRUE(seen) << "no setup row for the single-cycle group at y_q_reg/D, " << corner;
+  }
+  std::map<std::string, Table> slacks;
+  staOnEdited("s6_multicycle_group", "changes_delay.tcl", "place_delay.tsv", r.work, slacks);
+  if (HasFatalFailure()) return;
+  expectWithinMargin(r, slacks);
+}
+
+// R8: an AND in front of the failing endpoint loses slack, with a margin
+TEST(Time, R8FailingEndpointDelta) {
+  TimeResult r;
+  runTime("r8_failing_endpoint", "changes_and.tcl", r);
+  if (HasFatalFailure()) return;
+  bool seen = false;
+  for (size_t i = 0; i < r.predicted.rows.size(); ++i) {
+    if (r.predicted.at(i, "endpoint") != "e_q_reg/D" || r.predicted.at(i, "corner") != "slow" ||
+        r.predicted.at(i, "check") != "setup")
+      continue;
+    seen = true;
+    EXPECT_NEAR(-0.0401, number(r.predicted.at(i, "reference")), 0.0006) << "predicted.tsv:" << r.predicted.lines[i];
+    EXPECT_LT(number(r.predicted.at(i, "delta")), -0.05) << "predicted.tsv:" << r.predicted.lines[i];
+    EXPECT_GE(number(r.predicted.at(i, "margin")), 0.005 - 0.0005)
+        << "a new cell (3 ps) and a new wire (2 ps) at least: predicted.tsv:" << r.predicted.lines[i];
+  }
+  EXPECT_TRUE(seen) << "no slow setup row for e_q_reg/D";
+}
+
+// CASE INPUTS
+// The committed export tables and SPEF files are what the case generator
+// writes today, so they are OpenSTA's own figures for each case.
+TEST(Cases, ExportTablesMatchGenerator) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  const std::string work = freshDir(testName());
+  for (const std::string name : {"r5_spare_flop", "r7_full_leaf", "r8_new_endpoint", "r8_failing_endpoint",
+                                 "r8_hold_in_margin", "r9_two_clocks", "r12_hold_fix", "s3_gated_clock",
+                                 "s5_inside_margin", "s6_multicycle_group"}) {
+    SCOPED_TRACE(name);
+    const std::string out = work + "/" + name;
+    ToolRun result = run({tools().openroad, "-no_init", "-no_splash", "-exit", tools().cases + "/write_export.tcl"},
+                         work, 600, {{"PK_CASE", caseDir(name)}, {"PK_OUT", out}, {"FLOW_HOME", tools().flowHome}});
+    ASSERT_EQ(0, result.code) << result.describe();
+    std::vector<std::string> files{"slow.spef", "fast.spef"};
+    for (const auto& file : listDir(out + "/export")) files.push_back("export/" + file);
+    EXPECT_EQ(16u, files.size()) << "one mode, two corners";
+    for (const auto& file : files)
+      EXPECT_EQ(readText(caseDir(name) + "/" + file), readText(out + "/" + file)) << name << "/" << file << " is stale";
+  }
+}

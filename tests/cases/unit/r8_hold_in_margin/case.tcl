@@ -1,0 +1,6 @@
+set top r8_hold_in_margin
+set die {0 0 57.6 15.12}
+set modes {func}
+set ports {clk 0 1.89 rst_n 0 5.67 h_in 0 9.45 en_in 0 13.23 out_h 57.6 1.89 out_en 57.6 5.67}
+set dont_touch_nets {}
+set blockages {}

@@ -1,0 +1,6 @@
+set top r9_two_clocks
+set die {0 0 38.4 15.12}
+set modes {func}
+set ports {rb_clk 0 13.23 eg_clk 0 1.89 rst_n 0 9.45 cfg_in 0 7.56 v_in 0 5.67 y_out 38.4 1.89}
+set dont_touch_nets {}
+set blockages {}
