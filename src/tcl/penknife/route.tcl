@@ -229,9 +229,45 @@ pk::session {
     }
 
     # REFILL
-    # The platform's fill list less its decaps: a decap placed after detailed
-    # routing gave an M1.b space violation against its neighbour on this kit.
+    # The start's own fill and decap cells go back wherever no new, moved or
+    # diode cell now stands, and fill closes the remaining gaps. The gaps get
+    # no decaps, because a decap placed after detailed routing gave an M1.b
+    # space violation against its neighbour on this kit.
     if {!$metal_only} {
+        set changed {}
+        foreach inst [$block getInsts] {
+            set start_inst [$start_block findInst [$inst getName]]
+            if {$start_inst eq "NULL" || [$start_inst getLocation] ne [$inst getLocation]
+                || [$start_inst getOrient] ne [$inst getOrient]} {
+                set box [$inst getBBox]
+                lappend changed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set restored 0
+        set skipped 0
+        foreach spacer [$start_block getInsts] {
+            set master [$spacer getMaster]
+            if {[$master getType] ne "CORE_SPACER"} { continue }
+            set box [$spacer getBBox]
+            set blocked 0
+            foreach rect $changed {
+                lassign $rect x0 y0 x1 y1
+                if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
+                    set blocked 1
+                    break
+                }
+            }
+            if {$blocked} {
+                incr skipped
+                continue
+            }
+            set inst [odb::dbInst_create $block [[ord::get_db] findMaster [$master getName]] [$spacer getName]]
+            $inst setOrient [$spacer getOrient]
+            $inst setLocation {*}[$spacer getLocation]
+            $inst setPlacementStatus [$spacer getPlacementStatus]
+            incr restored
+        }
+        puts "Restored $restored fill and decap cells of the start, $skipped left out where cells changed"
         filler_placement {sg13g2_fill_1 sg13g2_fill_2}
         check_placement -verbose
     }
