@@ -86,17 +86,38 @@ void load_block(Block& block, const std::string& folder, const LibrarySet& libra
 }
 
 // PREDICTED TIMING
-// The worst row of each endpoint and check, per scenario.
+// One row per endpoint and check in each scenario: its worst slack over
+// groups and transitions before and after, with the margin and group of the
+// row that is judged worst.
 std::vector<EndpointResult> worst_rows(const std::vector<EndpointResult>& endpoints) {
-  std::map<std::tuple<int, std::string, int>, EndpointResult> worst;
+  struct Worst {
+    EndpointResult row;
+    double judged = 1e30, reference = 1e30, predicted = 1e30;
+    bool changed = false;
+  };
+  std::map<std::tuple<int, std::string, int, bool>, Worst> worst;
   for (const auto& row : endpoints) {
-    auto key = std::make_tuple(row.scenario, row.name, static_cast<int>(row.check));
+    Worst& entry = worst[std::make_tuple(row.scenario, row.name, static_cast<int>(row.check), row.late)];
     double judged = row.predicted - row.margin;
-    auto found = worst.find(key);
-    if (found == worst.end() || judged < found->second.predicted - found->second.margin) worst[key] = row;
+    if (judged < entry.judged) {
+      entry.judged = judged;
+      entry.row = row;
+    }
+    if (!row.is_new) entry.reference = std::min(entry.reference, row.reference);
+    entry.predicted = std::min(entry.predicted, row.predicted);
+    entry.changed = entry.changed || row.changed;
   }
   std::vector<EndpointResult> rows;
-  for (auto& [key, row] : worst) rows.push_back(row);
+  for (auto& [key, entry] : worst) {
+    if (!entry.changed) continue;
+    EndpointResult row = entry.row;
+    row.predicted = entry.predicted;
+    if (!row.is_new) {
+      row.reference = entry.reference;
+      row.delta = entry.predicted - entry.reference;
+    }
+    rows.push_back(row);
+  }
   return rows;
 }
 
@@ -212,10 +233,12 @@ void write_plan_outputs(const std::string& out_dir, const PlanResult& result, co
            << " um from its estimate\n";
   report << "\nWIRE FIT\n";
   for (const auto& fit : result.fits)
-    report << "  " << fit.corner << "  " << fixed(fit.resistance * 1000, 3) << " Ohm/um (residual "
-           << fixed(fit.resistance_residual * 100, 1) << "%)  " << fixed(fit.capacitance * 1000, 4)
-           << " fF/um (residual " << fixed(fit.capacitance_residual * 100, 1) << "%)  " << fit.nets
-           << " nets against " << fit.length_source << "\n";
+    report << "  " << fit.corner << "  R " << fixed(fit.resistance * 1000, 3) << " Ohm/um + "
+           << fixed(fit.connection_resistance * 1000, 2) << " Ohm per connection (residual "
+           << fixed(fit.resistance_residual * 100, 1) << "%)  C " << fixed(fit.capacitance * 1000, 4) << " fF/um + "
+           << fixed(fit.connection_capacitance * 1000, 3) << " fF per connection (residual "
+           << fixed(fit.capacitance_residual * 100, 1) << "%)  " << fit.nets << " nets against " << fit.length_source
+           << "\n";
   report << "\nTIMING\n";
   report << "  mode corner check: worst slack reference -> predicted, WNS, TNS reference -> predicted (ns)\n";
   for (size_t s = 0; s < result.scenarios.size(); ++s) {

@@ -1553,6 +1553,7 @@ void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
       bool free = true;
       for (int pin : data_.cells[cell].pins) {
         if (!data_.pins[pin].drives() || data_.pins[pin].net < 0) continue;
+        if (disconnected.count(pin)) continue;  // the patch already took its net away
         outputs.push_back(data_.pins[pin].net);
         if (pins_after(data_.pins[pin].net) > 1) free = false;
       }

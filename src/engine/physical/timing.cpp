@@ -160,9 +160,8 @@ WireFit fit_wire(const Design& design, const Spef& spef, int corner) {
   const ExportData& data = design.data;
   WireFit fit;
   fit.corner = design.corners[corner];
-  double cl = 0, rl = 0, ll = 0;
   int routed = 0;
-  std::vector<std::tuple<double, double, double>> samples;  // length, cap, res
+  std::vector<std::tuple<double, double, double, double>> samples;  // length, connections, cap, res
   for (size_t n = 0; n < data.nets.size(); ++n) {
     const ExportNet& net = data.nets[n];
     const SpefNet& parasitics = spef.nets[n];
@@ -177,22 +176,41 @@ WireFit fit_wire(const Design& design, const Spef& spef, int corner) {
       length = steiner_length(points);
     }
     if (length <= 0.5) continue;
-    samples.emplace_back(length, parasitics.wire_cap, parasitics.resistance);
+    samples.emplace_back(length, static_cast<double>(net.pins.size() - 1), parasitics.wire_cap, parasitics.resistance);
   }
-  for (const auto& [length, cap, res] : samples) {
-    cl += cap * length;
-    rl += res * length;
-    ll += length * length;
-  }
-  if (samples.empty() || ll <= 0)
-    throw bad_input(spef.path, 0, "no net of the SPEF can be fitted against a length");
-  fit.capacitance = cl / ll;
-  fit.resistance = rl / ll;
+  if (samples.empty()) throw bad_input(spef.path, 0, "no net of the SPEF can be fitted against a length");
+
+  // Least squares over length and connection count, no intercept; a
+  // negative share per connection falls back to length alone.
+  auto solve = [&](int column, double& per_length, double& per_connection) {
+    double ll = 0, lk = 0, kk = 0, yl = 0, yk = 0;
+    for (const auto& sample : samples) {
+      double length = std::get<0>(sample), connections = std::get<1>(sample);
+      double y = column == 2 ? std::get<2>(sample) : std::get<3>(sample);
+      ll += length * length;
+      lk += length * connections;
+      kk += connections * connections;
+      yl += y * length;
+      yk += y * connections;
+    }
+    double determinant = ll * kk - lk * lk;
+    per_connection = 0;
+    per_length = yl / ll;
+    if (std::fabs(determinant) > 1e-12 * ll * kk) {
+      double a = (yl * kk - yk * lk) / determinant, b = (ll * yk - lk * yl) / determinant;
+      if (a > 0 && b >= 0) {
+        per_length = a;
+        per_connection = b;
+      }
+    }
+  };
+  solve(2, fit.capacitance, fit.connection_capacitance);
+  solve(3, fit.resistance, fit.connection_resistance);
   double c_error = 0, c_total = 0, r_error = 0, r_total = 0;
-  for (const auto& [length, cap, res] : samples) {
-    c_error += std::pow(cap - fit.capacitance * length, 2);
+  for (const auto& [length, connections, cap, res] : samples) {
+    c_error += std::pow(cap - fit.capacitance * length - fit.connection_capacitance * connections, 2);
     c_total += cap * cap;
-    r_error += std::pow(res - fit.resistance * length, 2);
+    r_error += std::pow(res - fit.resistance * length - fit.connection_resistance * connections, 2);
     r_total += res * res;
   }
   fit.capacitance_residual = c_total > 0 ? std::sqrt(c_error / c_total) : 0;
@@ -337,7 +355,8 @@ void TimingModel::build_reference() {
       } else {
         std::vector<Point> points;
         for (int pin : net.pins) points.push_back(design_.pin_point(pin));
-        load = fits_[c].capacitance * steiner_length(points);
+        load = fits_[c].capacitance * steiner_length(points) +
+               fits_[c].connection_capacitance * std::max<double>(0, net.pins.size() - 1);
       }
       for (int pin : net.pins)
         if (pin != net.driver) load += design_.pin_cap(static_cast<int>(c), pin);
@@ -517,29 +536,37 @@ struct TimingModel::Overlay {
     int index = edit_index_of_net(id);
     if (index < 0) return model.reference_load_[corner][id];
     const EditNet& net = edit.nets[index];
-    double cap = model.fits_[corner].capacitance;
     if (net.existing < 0) {
-      double load = cap * steiner_new[index];
+      double load = wire_cap(corner, index, true);
       for (int pin : net.pins)
         if (!drives(pin)) load += pin_cap(corner, pin);
       return load;
     }
-    double load = model.reference_load_[corner][net.existing] + cap * (steiner_new[index] - steiner_old[index]);
+    double load = model.reference_load_[corner][net.existing] + wire_cap_change(corner, index);
     for (int pin : data.nets[net.existing].pins)
       if (!drives(pin)) load -= design.pin_cap(corner, pin);
     for (int pin : net.pins)
       if (!drives(pin)) load += pin_cap(corner, pin);
     return std::max(load, 0.0);
   }
+  double wire_cap(int corner, int index, bool after) const {
+    const WireFit& fit = model.fits_[corner];
+    const EditNet& net = edit.nets[index];
+    double length = after ? steiner_new[index] : steiner_old[index];
+    double pins = after ? net.pins.size() : (net.existing >= 0 ? data.nets[net.existing].pins.size() : 0);
+    return fit.capacitance * length + fit.connection_capacitance * std::max(0.0, pins - 1);
+  }
   double wire_cap_change(int corner, int index) const {
-    return model.fits_[corner].capacitance * (steiner_new[index] - steiner_old[index]);
+    return wire_cap(corner, index, true) - wire_cap(corner, index, false);
   }
 
   // Elmore delay of one driver-to-sink segment; side branches are left out.
   double segment(int corner, const Point& from, const Point& to, double sink_cap) const {
     double length = manhattan(from, to);
     const WireFit& fit = model.fits_[corner];
-    return fit.resistance * length * (fit.capacitance * length / 2 + sink_cap);
+    double resistance = fit.resistance * length + fit.connection_resistance;
+    double capacitance = fit.capacitance * length + fit.connection_capacitance;
+    return resistance * (capacitance / 2 + sink_cap);
   }
 
   int level(int pin) {
@@ -580,6 +607,7 @@ struct Entry {
   int group;
   uint8_t rise, late;
   double arrival, slew, margin;
+  bool switched = false;  // the critical path left the reference's somewhere upstream
 };
 
 }  // namespace
@@ -620,7 +648,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
         if (overlay.is_new(pin)) return entries;
         for (int t = scenario.timing_first[pin]; t < scenario.timing_first[pin + 1]; ++t) {
           const PinTiming& row = scenario.timing[t];
-          entries.push_back(Entry{row.group, row.rise, row.late, row.arrival, row.slew, 0});
+          entries.push_back(Entry{row.group, row.rise, row.late, row.arrival, row.slew, 0, false});
         }
         return entries;
       };
@@ -697,6 +725,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           double arrival, slew, bound, in_margin;
           bool referenced;
           double reference_arrival, reference_slew;  // this arc at the reference point
+          bool switched;
         };
         std::vector<Contribution> contributions;
         for (const Arc& arc : arcs) {
@@ -725,7 +754,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
               double delay = table_lookup(delay_table, in.slew, load_new) * derate;
               double slew = table_lookup(slew_table, in.slew, load_new);
               Contribution item{group, static_cast<uint8_t>(out_rise), in.late, in.arrival + delay, slew, 0,
-                                in.margin, false, 0, 0};
+                                in.margin, false, 0, 0, in.switched};
               if (in_ref) {
                 double reference_delay = table_lookup(delay_table, in_ref->slew, load_ref) * derate;
                 item.referenced = true;
@@ -749,17 +778,17 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           const PinTiming* out_ref = is_absolute ? nullptr : reference_row(pin, group, rise, late);
           bool differential = out_ref != nullptr;
           double offset = 0;
+          const Contribution* anchor_item = nullptr;
           if (differential) {
             // The timer's own arrival anchors the model: the offset carries
             // whatever the lookup misses at the reference point.
             double anchor = late ? -1e30 : 1e30;
-            bool any = false;
             for (const Contribution* item : items)
-              if (item->referenced) {
-                anchor = late ? std::max(anchor, item->reference_arrival) : std::min(anchor, item->reference_arrival);
-                any = true;
+              if (item->referenced && (late ? item->reference_arrival > anchor : item->reference_arrival < anchor)) {
+                anchor = item->reference_arrival;
+                anchor_item = item;
               }
-            if (any) offset = out_ref->arrival - anchor;
+            if (anchor_item) offset = out_ref->arrival - anchor;
             else differential = false;
           }
           Entry entry{group, static_cast<uint8_t>(rise), static_cast<uint8_t>(late), late ? -1e30 : 1e30, 0, 0};
@@ -776,6 +805,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           }
           if (!critical) continue;
           entry.margin = late ? bound_edge - entry.arrival : entry.arrival - bound_edge;
+          entry.switched = critical->switched || (differential && critical != anchor_item);
           if (differential && critical->referenced) entry.slew = std::max(0.0, out_ref->slew + critical->slew - critical->reference_slew);
           else entry.slew = critical->slew;
           result_entries.push_back(entry);
@@ -852,6 +882,32 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
         return change;
       };
 
+      // Late minus early arrival of the capture clock at a register's clock pin.
+      auto clock_spread = [&](int pin, int group) {
+        if (overlay.is_port(pin)) return 0.0;
+        const LibCell* owner = design_.lib_cell(corner, overlay.master(pin));
+        if (!owner) return 0.0;
+        double spread = 0;
+        for (const auto& candidate : owner->pins) {
+          if (!candidate.clock) continue;
+          int clock_pin = overlay.sibling(pin, candidate.name);
+          if (clock_pin < 0) continue;
+          for (int rise = 0; rise < 2; ++rise) {
+            double late_arrival = -1e30, early_arrival = 1e30;
+            for (const Entry& entry : current(clock_pin)) {
+              if (entry.rise != rise) continue;
+              if (group < static_cast<int>(groups.size()) && entry.group < static_cast<int>(groups.size()) &&
+                  groups[entry.group].clock != groups[group].clock)
+                continue;
+              if (entry.late) late_arrival = std::max(late_arrival, entry.arrival);
+              else early_arrival = std::min(early_arrival, entry.arrival);
+            }
+            if (late_arrival > -1e29 && early_arrival < 1e29) spread = std::max(spread, late_arrival - early_arrival);
+          }
+        }
+        return spread;
+      };
+
       std::unordered_map<int, double> touched_worst[2];
       auto record = [&](EndpointResult endpoint, int kind) {
         endpoint.scenario = static_cast<int>(s);
@@ -888,6 +944,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
         int first = reference.check_first[pin], last = reference.check_first[pin + 1];
         if (first == last) continue;
         std::set<std::tuple<int, int, int>> seen;
+        std::vector<bool> row_changed(last - first, false);
         for (int r = first; r < last; ++r) {
           const EndpointCheck& row = reference.checks[r];
           bool late = endpoint_late_[s][r];
@@ -903,6 +960,10 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           double delta = late ? required_shift - arrival_change : arrival_change - required_shift;
           double margin = now->margin + required_bound;
           if (std::fabs(delta) < kArrivalEpsilon && margin < kArrivalEpsilon) continue;
+          // A critical path that now starts elsewhere shares a different part
+          // of the clock tree with the capture side, so the timer's pessimism
+          // removal can take back up to the capture clock's late-early spread.
+          if (now->switched) margin += clock_spread(pin, row.group);
           EndpointResult endpoint;
           endpoint.pin = pin;
           endpoint.name = data.pins[pin].name;
@@ -914,7 +975,25 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           endpoint.margin = margin;
           endpoint.predicted = row.slack + delta;
           record(endpoint, late ? 0 : 1);
+          row_changed[r - first] = true;
         }
+        // The other rows of a changed endpoint go along unchanged, so that
+        // its worst slack can be read off the results.
+        if (std::find(row_changed.begin(), row_changed.end(), true) != row_changed.end())
+          for (int r = first; r < last; ++r) {
+            if (row_changed[r - first]) continue;
+            const EndpointCheck& row = reference.checks[r];
+            EndpointResult endpoint;
+            endpoint.scenario = static_cast<int>(s);
+            endpoint.pin = pin;
+            endpoint.name = data.pins[pin].name;
+            endpoint.check = row.check;
+            endpoint.late = endpoint_late_[s][r];
+            endpoint.group = group_label(static_cast<int>(s), row.group);
+            endpoint.reference = endpoint.predicted = row.slack;
+            endpoint.changed = false;
+            result.endpoints.push_back(std::move(endpoint));
+          }
         // A group that reaches a checked pin for the first time is judged as
         // a new endpoint against the same pin's required time for that clock.
         for (const Entry& entry : entries) {
@@ -1074,7 +1153,8 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
         const EditNet& net = edit.nets[k];
         int id = overlay.net_id(static_cast<int>(k));
         int source = overlay.driver(id);
-        if (source < 0 || overlay.is_port(source)) continue;
+        // Constant nets carry no transition; their fanout is the tie cell's own business.
+        if (source < 0 || overlay.is_port(source) || overlay.tied(id)) continue;
         bool grew = net.existing < 0;
         if (!grew) {
           for (int pin : net.pins)
@@ -1101,7 +1181,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
         if (!std::isnan(limits_[s].max_capacitance))
           max_cap = std::isnan(max_cap) ? limits_[s].max_capacitance : std::min(max_cap, limits_[s].max_capacitance);
         double load = overlay.load(corner, id);
-        double cap_bound = kNewWireShare * std::fabs(net.existing < 0 ? fits_[corner].capacitance * overlay.steiner_new[k]
+        double cap_bound = kNewWireShare * std::fabs(net.existing < 0 ? overlay.wire_cap(corner, static_cast<int>(k), true)
                                                                         : overlay.wire_cap_change(corner, static_cast<int>(k)));
         if (!std::isnan(max_cap) && load + cap_bound > max_cap) {
           result.electrical = false;

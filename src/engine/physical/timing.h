@@ -15,6 +15,8 @@ struct WireFit {
   std::string corner;
   double resistance = 0;   // kOhm per um
   double capacitance = 0;  // pF per um
+  double connection_resistance = 0;   // kOhm per driver-to-sink connection, vias mostly
+  double connection_capacitance = 0;  // pF per connection
   double resistance_residual = 0;   // relative RMS error of the fit
   double capacitance_residual = 0;
   int nets = 0;
@@ -76,6 +78,7 @@ struct EndpointResult {
   std::string group;  // as the report shows it
   double reference = 0, delta = 0, margin = 0, predicted = 0;
   bool is_new = false;
+  bool changed = true;   // false for the untouched rows of a changed endpoint
   bool feasible = true;
 };
 
