@@ -160,12 +160,11 @@ pk::session {
     # A routed block can stop detailed_route with DRT-1231 on a pin of a net
     # that was not touched. The wires of such nets are destroyed as well and
     # the route is run again.
-    proc route_in_detail {out} {
+    proc route_in_detail {} {
         set block [ord::get_db_block]
-        set report [file join $out .drc.rpt]
         for {set attempt 1} {1} {incr attempt} {
             utl::teeStringBegin
-            set status [catch {detailed_route -verbose 1 -output_drc $report} message]
+            set status [catch {detailed_route -verbose 1} message]
             set text [utl::teeStringEnd]
             if {!$status} { break }
             set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
@@ -186,18 +185,12 @@ pk::session {
             }
             puts "DRT-1231 on [lsort -unique $destroyed]: wires destroyed, routing again"
         }
-        set count 0
-        if {[file exists $report]} {
-            set channel [open $report]
-            set count [regexp -all -line {^\s*violation type} [read $channel]]
-            close $channel
-            file delete $report
-        }
+        set count [detailed_route_num_drvs]
         if {$count} {
             error "detailed_route left $count DRC violation(s)"
         }
     }
-    route_in_detail $out
+    route_in_detail
 
     # ANTENNAS
     # Diodes go where apply took the fill out. With -metal_only the fill stays
@@ -215,7 +208,7 @@ pk::session {
         } else {
             repair_antennas
         }
-        route_in_detail $out
+        route_in_detail
         set left [check_antennas]
         puts "Antenna round $round: $violations violation(s) before, $left after"
         if {$left >= $violations} {
@@ -226,6 +219,10 @@ pk::session {
             error "antenna round $round did not reduce the violations ($violations before, $left after)$hint"
         }
         set violations $left
+    }
+
+    if {![design_is_routed]} {
+        error "nets are left unrouted after detailed routing"
     }
 
     # REFILL
