@@ -23,7 +23,7 @@ constexpr double kNewCellPenalty = 150;  // um of wire a new cell must save over
 constexpr double kMapNewCellPenalty = 1e-3;
 constexpr int kSpareCandidates = 12;
 constexpr int kHoldCandidates = 8;
-constexpr int kMaxJudgements = 400;
+constexpr int kMaxJudgements = 2000;
 constexpr double kImproveSeconds = 240;
 
 std::string fixed(double value, int digits) {
@@ -139,6 +139,7 @@ class Planner {
   bool fresh_candidate(int cell, double window, Point& corner) const;
   void assign();
   void improve();
+  void improve_component();
   void fix_hold();
   void drop_infeasible();
 
@@ -158,6 +159,14 @@ class Planner {
   std::vector<std::string> input_pins(const PlacedCell& cell) const;
   void unmap(int component, const std::string& reason, const std::string& detail);
   std::string fresh_name(const std::string& prefix, std::set<std::string>& used, int& counter) const;
+  // What the connection plan takes in: every mapped component, or the one in focus.
+  bool live_component(int component) const {
+    return !components_[component].unmapped && (focus_ < 0 || component == focus_);
+  }
+  bool live_cell(int cell) const {
+    const PlacedCell& entry = cells_[cell];
+    return !entry.dropped && (entry.spare >= 0 || entry.fresh) && live_component(entry.component);
+  }
   double sink_weight(int pin) const;
   std::pair<bool, bool> register_uses(int state) const;  // plain and inverted output used
 
@@ -183,6 +192,7 @@ class Planner {
   std::vector<std::pair<int, int>> tie_nets_;  // net, value
   mutable std::map<int, int> added_loads_;
   std::chrono::steady_clock::time_point start_ = std::chrono::steady_clock::now();
+  int focus_ = -1;
 };
 
 // HELPERS
@@ -1070,7 +1080,7 @@ ConnectionPlan Planner::connections() const {
   // Output ports: the driving cell's output joins the port's net, and the
   // old driver moves with the net's other loads onto a new net.
   for (const auto& sink : sinks_) {
-    if (!sink.port || components_[sink.component].unmapped || sink.signal.kind != Signal::kCell) continue;
+    if (!sink.port || !live_component(sink.component) || sink.signal.kind != Signal::kCell) continue;
     const PlacedCell& cell = cells_[sink.signal.cell];
     if (cell.dropped || (cell.spare < 0 && !cell.fresh)) continue;
     int net = data_.pins[sink.pin].net;
@@ -1106,7 +1116,7 @@ ConnectionPlan Planner::connections() const {
   // Inputs of placed cells.
   for (size_t c = 0; c < cells_.size(); ++c) {
     const PlacedCell& cell = cells_[c];
-    if (cell.dropped || (cell.spare < 0 && !cell.fresh)) continue;
+    if (!live_cell(static_cast<int>(c))) continue;
     std::vector<std::pair<std::string, const Signal*>> wanted;
     if (cell.role == "register") {
       std::string data, clear, preset;
@@ -1139,8 +1149,7 @@ ConnectionPlan Planner::connections() const {
 
   // Sinks: existing pins onto their new nets.
   for (const auto& sink : sinks_) {
-    const Component& component = components_[sink.component];
-    if (component.unmapped || sink.port) continue;
+    if (!live_component(sink.component) || sink.port) continue;
     bool keep = false;
     NetKey key = resolve(sink.signal, design_.pin_point(sink.pin), -1, keep);
     if (keep) continue;
@@ -1160,7 +1169,7 @@ Edit Planner::to_edit(const ConnectionPlan& plan) const {
   std::map<std::pair<int, std::string>, int> new_pin;
   for (size_t c = 0; c < cells_.size(); ++c) {
     const PlacedCell& cell = cells_[c];
-    if (cell.dropped || (cell.spare < 0 && !cell.fresh)) continue;
+    if (!live_cell(static_cast<int>(c))) continue;
     EditCell entry;
     entry.master = master_of(cell);
     entry.at = cell.at;
@@ -1232,14 +1241,25 @@ Judgement Planner::judge(bool keep) {
 Score Planner::score(const Judgement& judgement) const {
   Score value;
   value.violations = static_cast<int>(judgement.violations.size());
-  for (const auto& cell : cells_)
-    if (!cell.dropped && cell.fresh) ++value.fresh;
+  for (size_t c = 0; c < cells_.size(); ++c)
+    if (live_cell(static_cast<int>(c)) && cells_[c].fresh) ++value.fresh;
   value.loss = judgement.slack_loss;
   value.length = judgement.wire_length;
   return value;
 }
 
+// Local swaps, one component at a time with the others left out, so that a
+// judgement covers only the cone that the component touches.
 void Planner::improve() {
+  for (size_t k = 0; k < components_.size(); ++k) {
+    if (components_[k].unmapped) continue;
+    focus_ = static_cast<int>(k);
+    improve_component();
+    focus_ = -1;
+  }
+}
+
+void Planner::improve_component() {
   Judgement current = judge(false);
   Score best = score(current);
   auto elapsed = [&] { return std::chrono::duration<double>(std::chrono::steady_clock::now() - start_).count(); };
@@ -1248,7 +1268,7 @@ void Planner::improve() {
     moved = false;
     for (size_t c = 0; c < cells_.size(); ++c) {
       PlacedCell& cell = cells_[c];
-      if (cell.dropped || (cell.spare < 0 && !cell.fresh)) continue;
+      if (!live_cell(static_cast<int>(c))) continue;
       if (result_.judgements >= kMaxJudgements || elapsed() > kImproveSeconds) return;
       PlacedCell saved = cell;
       int saved_spare = cell.spare;
@@ -1407,6 +1427,13 @@ void Planner::fix_hold() {
 
     bool kept = false;
     Trial chosen{-1, "", Point{}};
+    // The component without the delay cell is what a trial must beat.
+    focus_ = component;
+    cells_[index].dropped = true;
+    *target = original;
+    best = score(judge(false));
+    cells_[index].dropped = false;
+    *target = delayed;
     for (const auto& trial : trials) {
       PlacedCell& cell = cells_[index];
       if (trial.spare >= 0) {
@@ -1430,6 +1457,7 @@ void Planner::fix_hold() {
         kept = true;
       }
     }
+    focus_ = -1;
     PlacedCell& cell = cells_[index];
     if (!kept) {
       cell.dropped = true;
@@ -1457,30 +1485,16 @@ void Planner::fix_hold() {
 void Planner::drop_infeasible() {
   Judgement whole = judge(false);
   if (whole.feasible) return;
-  std::vector<int> live;
-  for (size_t c = 0; c < components_.size(); ++c)
-    if (!components_[c].unmapped) live.push_back(static_cast<int>(c));
-  for (int c : live) {
-    // Judge the component alone by hiding every other one.
-    std::vector<bool> component_state(components_.size());
-    for (size_t k = 0; k < components_.size(); ++k) {
-      component_state[k] = components_[k].unmapped;
-      if (static_cast<int>(k) != c) components_[k].unmapped = true;
-    }
-    std::vector<bool> cell_state(cells_.size());
-    for (size_t k = 0; k < cells_.size(); ++k) {
-      cell_state[k] = cells_[k].dropped;
-      if (cells_[k].component != c) cells_[k].dropped = true;
-    }
+  for (size_t c = 0; c < components_.size(); ++c) {
+    if (components_[c].unmapped) continue;
+    focus_ = static_cast<int>(c);
     Judgement alone = judge(false);
-    for (size_t k = 0; k < components_.size(); ++k) components_[k].unmapped = component_state[k];
-    for (size_t k = 0; k < cells_.size(); ++k) cells_[k].dropped = cell_state[k];
-    if (!alone.feasible) {
-      std::string detail = alone.violations.empty() ? "" : alone.violations[0];
-      unmap(c, alone.electrical ? "TIMING" : "ELECTRICAL", detail);
-      for (auto& cell : cells_)
-        if (cell.component == c && cell.spare >= 0) spare_taken_[cell.spare] = false;
-    }
+    focus_ = -1;
+    if (alone.feasible) continue;
+    std::string detail = alone.violations.empty() ? "" : alone.violations[0];
+    unmap(static_cast<int>(c), alone.electrical ? "TIMING" : "ELECTRICAL", detail);
+    for (auto& cell : cells_)
+      if (cell.component == static_cast<int>(c) && cell.spare >= 0) spare_taken_[cell.spare] = false;
   }
 }
 
