@@ -134,6 +134,9 @@ class Planner {
   void buffer_ports();
 
   // PLACEMENT
+  std::vector<int> copies_of(const Signal& signal) const;
+  int fanout_room(int net) const;
+  void split_full_nets();
   void estimate_positions();
   std::vector<std::pair<int, double>> spare_candidates(int cell, double window) const;
   bool fresh_candidate(int cell, double window, Point& corner) const;
@@ -688,6 +691,90 @@ void Planner::buffer_ports() {
   }
 }
 
+// Where every copy of a frontier net is already at its fanout limit, a
+// buffer takes over the new loads and enough of the least critical old ones.
+void Planner::split_full_nets() {
+  int buffer_class = -1;
+  for (size_t k = 0; k < classes_.size(); ++k)
+    if (classes_[k].buffer && classes_[k].key.rfind("gate:", 0) != 0) buffer_class = static_cast<int>(k);
+  std::set<int> patch_pins;
+  for (const auto& sink : sinks_) patch_pins.insert(sink.pin);
+
+  // New loads by named net: placed cell inputs and sinks.
+  struct Use {
+    Signal* signal;
+    int component;
+    Point at;
+  };
+  std::map<std::string, std::vector<Use>> uses;
+  for (auto& cell : cells_) {
+    if (cell.dropped) continue;
+    for (auto& input : cell.inputs)
+      if (input.kind == Signal::kNet) uses[input.net].push_back(Use{&input, cell.component, components_[cell.component].centroid});
+    for (Signal* signal : {&cell.data, &cell.reset, &cell.set})
+      if (signal->kind == Signal::kNet) uses[signal->net].push_back(Use{signal, cell.component, components_[cell.component].centroid});
+  }
+  for (auto& sink : sinks_)
+    if (!components_[sink.component].unmapped && sink.signal.kind == Signal::kNet && !sink.move)
+      uses[sink.signal.net].push_back(Use{&sink.signal, sink.component, design_.pin_point(sink.pin)});
+
+  std::vector<Sink> moved_sinks;
+  for (auto& [name, list] : uses) {
+    Signal probe = *list[0].signal;
+    int room = 0;
+    for (int copy : copies_of(probe)) room += std::max(0, fanout_room(copy));
+    if (room >= static_cast<int>(list.size())) continue;
+    int net = data_.find_net(name);
+    int component = list[0].component;
+    if (buffer_class < 0) {
+      unmap(component, options_.metal_only ? "METAL_ONLY" : "ELECTRICAL",
+            "net " + name + " is at its fanout limit and no buffer is free");
+      continue;
+    }
+    int overflow = std::max(1, 1 - fanout_room(net));
+
+    // The old loads with the most slack move behind the buffer.
+    std::vector<std::pair<double, int>> candidates;
+    for (int pin : data_.nets[net].pins) {
+      const ExportPin& entry = data_.pins[pin];
+      if (entry.drives() || entry.cell < 0 || patch_pins.count(pin) || data_.cells[entry.cell].dont_touch ||
+          design_.is_clock_pin(pin))
+        continue;
+      double slack = 1e9;
+      for (const auto& scenario : data_.scenarios)
+        for (int t = scenario.timing_first[pin]; t < scenario.timing_first[pin + 1]; ++t)
+          if (!std::isnan(scenario.timing[t].slack)) slack = std::min(slack, static_cast<double>(scenario.timing[t].slack));
+      candidates.emplace_back(-slack, pin);
+    }
+    std::sort(candidates.begin(), candidates.end());
+    if (static_cast<int>(candidates.size()) < overflow) {
+      unmap(component, "ELECTRICAL", "net " + name + " is at its fanout limit with no load free to move");
+      continue;
+    }
+
+    PlacedCell buffer;
+    buffer.role = "logic";
+    buffer.cell_class = buffer_class;
+    buffer.component = component;
+    buffer.inputs = {probe};
+    cells_.push_back(buffer);
+    Signal output;
+    output.kind = Signal::kCell;
+    output.cell = static_cast<int>(cells_.size()) - 1;
+    for (auto& use : list) *use.signal = output;
+    for (int i = 0; i < overflow; ++i) {
+      Sink sink;
+      sink.pin = candidates[i].second;
+      sink.signal = output;
+      sink.component = component;
+      sink.point = components_[component].point;
+      sink.kind = components_[component].kind;
+      moved_sinks.push_back(sink);
+    }
+  }
+  sinks_.insert(sinks_.end(), moved_sinks.begin(), moved_sinks.end());
+}
+
 // PLACEMENT
 Point Planner::source_point(const Signal& signal) const {
   switch (signal.kind) {
@@ -953,9 +1040,7 @@ int Planner::tie_net(int value, const Point& consumer) const {
 
 // A frontier net or one of its buffered copies: the nearest copy that keeps
 // within its fanout limit, else the named net itself.
-int Planner::net_for(const Signal& signal, const Point& consumer) const {
-  int net = data_.find_net(signal.net);
-  if (net < 0) return -1;
+std::vector<int> Planner::copies_of(const Signal& signal) const {
   std::vector<int> copies;
   auto add_tree = [&](int start) {
     int root = start;
@@ -981,11 +1066,33 @@ int Planner::net_for(const Signal& signal, const Point& consumer) const {
         if (next >= 0 && std::find(copies.begin(), copies.end(), next) == copies.end()) copies.push_back(next);
       }
   };
-  add_tree(net);
+  int net = data_.find_net(signal.net);
+  if (net >= 0) add_tree(net);
   for (const auto& name : signal.copies) {
     int copy = data_.find_net(name);
     if (copy >= 0) add_tree(copy);
   }
+  return copies;
+}
+
+int Planner::fanout_room(int net) const {
+  const ExportNet& entry = data_.nets[net];
+  if (entry.driver < 0 || data_.pins[entry.driver].cell < 0) return 1 << 20;
+  double limit = 1e9;
+  for (size_t s = 0; s < data_.scenarios.size(); ++s) {
+    double value = model_.fanout_limit(static_cast<int>(s), data_.cells[data_.pins[entry.driver].cell].master,
+                                       data_.pins[entry.driver].port);
+    if (!std::isnan(value)) limit = std::min(limit, value);
+  }
+  return static_cast<int>(std::min(limit, 1e6)) - (static_cast<int>(entry.pins.size()) - 1);
+}
+
+// A frontier net or one of its buffered copies: the nearest copy that keeps
+// within its fanout limit, else the named net itself.
+int Planner::net_for(const Signal& signal, const Point& consumer) const {
+  int net = data_.find_net(signal.net);
+  if (net < 0) return -1;
+  std::vector<int> copies = copies_of(signal);
   const ExportNet& named = data_.nets[net];
   int best = net;
   double best_score = 1e30;
@@ -1665,6 +1772,7 @@ void Planner::run(ChangeList& out) {
   map_components();
   map_registers();
   buffer_ports();
+  split_full_nets();
   assign();
   improve();
   fix_hold();
