@@ -265,6 +265,19 @@ void write_plan_outputs(const std::string& out_dir, const PlanResult& result, co
   write_file(out_dir + "/report.txt", report.str());
 }
 
+void set_summary(const std::string& out_dir, const std::string& key, const std::string& value) {
+  std::string path = out_dir + "/summary.tsv";
+  TsvTable table = read_tsv(path, {"key", "value"});
+  bool found = false;
+  for (auto& row : table.rows)
+    if (row[0] == key) {
+      row[1] = value;
+      found = true;
+    }
+  if (!found) throw Error(kExitOther, path + ": no key " + key);
+  write_tsv(path, table.header, table.rows);
+}
+
 // TIME
 int run_time(const std::string& export_dir, const std::string& changes_path, const std::string& out_dir) {
   ExportData header = read_export(export_dir, false);

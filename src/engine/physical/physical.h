@@ -41,4 +41,7 @@ struct PlanFacts {
 // Writes report.txt, unmapped.tsv, predicted.tsv and summary.tsv.
 void write_plan_outputs(const std::string& out_dir, const physical::PlanResult& result, const PlanFacts& facts);
 
+// Sets one value of summary.tsv once the proof is done (proved, seconds).
+void set_summary(const std::string& out_dir, const std::string& key, const std::string& value);
+
 }  // namespace pk

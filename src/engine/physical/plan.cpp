@@ -640,8 +640,7 @@ std::string register_port(const MasterInfo& master, bool inverted) {
 }
 
 void Planner::map_registers() {
-  // Registers are placed with the other cells; here only their feasibility
-  // of a spare at all is settled.
+  // A register needs at least one spare flip-flop of its clock function in reach.
   for (auto& cell : cells_) {
     if (cell.role != "register" || cell.dropped) continue;
     const PatchState& state = patch_.states[cell.state];
@@ -1038,8 +1037,8 @@ int Planner::tie_net(int value, const Point& consumer) const {
   return best;
 }
 
-// A frontier net or one of its buffered copies: the nearest copy that keeps
-// within its fanout limit, else the named net itself.
+// Nets of the same value as a frontier net: its buffer tree and the copies
+// that the logic stage listed.
 std::vector<int> Planner::copies_of(const Signal& signal) const {
   std::vector<int> copies;
   auto add_tree = [&](int start) {
