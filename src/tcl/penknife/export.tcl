@@ -417,9 +417,21 @@ proc pk::export::timing_tables {mode corner stage} {
 
     sta::find_requireds
 
+    # Each endpoint's checks, and the capture clock of each, from the timer's worst path end in
+    # every path group. A group that is worst in none of them takes the check of the worst end.
     set endpoints {}
     foreach pin [sta::endpoints] {
         dict set endpoints $pin 1
+    }
+    set ends {}
+    foreach end [find_timing_paths -path_delay min_max -group_path_count 1000000000 -endpoint_path_count 1] {
+        set pin [$end pin]
+        dict set endpoints $pin 1
+        set clock [$end target_clk]
+        set clock [expr {$clock eq "NULL" ? "-" : [sta::get_full_name $clock]}]
+        set rf [expr {[$end end_transition] eq "^" ? "r" : "f"}]
+        dict lappend ends [sta::get_full_name $pin],[$end min_max] \
+            [list [$end slack] [group_of [[$end path] tag]] $rf [check_name [$end check_role]] $clock]
     }
 
     # An inout pin has a vertex for each way, whose paths are merged before they are written.
@@ -479,18 +491,6 @@ proc pk::export::timing_tables {mode corner stage} {
         write_timing $channel $name $timing $slews
     }
     close $channel
-
-    # Each endpoint's checks, and the capture clock of each, from the timer's worst path end in
-    # every path group. A group that is worst in none of them takes the check of the worst end.
-    set ends {}
-    foreach end [find_timing_paths -path_delay min_max -group_path_count 1000000000 -endpoint_path_count 1] {
-        set name [sta::get_full_name [$end pin]]
-        set clock [$end target_clk]
-        set clock [expr {$clock eq "NULL" ? "-" : [sta::get_full_name $clock]}]
-        set rf [expr {[$end end_transition] eq "^" ? "r" : "f"}]
-        dict lappend ends $name,[$end min_max] \
-            [list [$end slack] [group_of [[$end path] tag]] $rf [check_name [$end check_role]] $clock]
-    }
 
     set rows {}
     dict for {name timing} $at_endpoints {
