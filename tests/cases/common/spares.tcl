@@ -157,6 +157,7 @@ proc spares::insert {args} {
   set row_height [[lindex [$block getRows] 0] getSite]
   set row_height [$row_height getHeight]
   set created 0
+  set frozen {}
   foreach point $chosen domain $domains cluster [lsearch -all $chosen *] {
     lassign $point x y
     set x [expr {round($x + (2.0 * [random] - 1.0) * $option(-jitter) * $pitch_x)}]
@@ -225,11 +226,12 @@ proc spares::insert {args} {
     lappend untouchable $tie
     incr created
 
-    # dont_touch goes on last, since it also refuses new connections
-    foreach inst $untouchable { $inst setDoNotTouch 1 }
+    lappend frozen {*}$untouchable
   }
 
+  # dont_touch goes on last, since it also refuses new connections and supply pins
   global_connect
+  foreach inst $frozen { $inst setDoNotTouch 1 }
   puts "spares: $created cells in $option(-clusters) clusters, flops per domain [join $counts /]"
   return $created
 }

@@ -6,9 +6,9 @@ if {![info exists pktbuf_mode]} {
 }
 
 set in_period    5.0
-set eg_a_period  7.0
+set eg_a_period  7.5
 set eg_b_period  10.0
-set reg_period   8.0
+set reg_period   7.0
 
 # CLOCKS
 create_clock -name clk_in   -period $in_period   [get_ports clk_in]
@@ -86,13 +86,21 @@ set_max_delay $in_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # CLOCK DOMAIN CROSSINGS
-# Gray pointers, handshakes and the data they qualify. Bound each to the shortest period so that
-# no pointer bit arrives a cycle late, and drop the hold check.
-set domains [list clk_in $eg_clocks clk_reg]
+# Gray pointers and handshake flags go flop to flop into two-stage synchronisers. Bound them by
+# the shorter of the two periods so that no bit arrives a cycle late, and drop the hold check.
+set domains [concat clk_in $eg_clocks clk_reg]
 foreach from $domains {
   foreach to $domains {
-    if {$from eq $to} continue
-    set_max_delay $in_period -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+    if {$from eq $to || ($from in $eg_clocks && $to in $eg_clocks)} continue
+    set bound [expr {min([get_property [get_clocks $from] period], [get_property [get_clocks $to] period])}]
+    set_max_delay $bound -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
     set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
   }
+}
+
+# Descriptors, configuration words and counter snapshots stay still until a synchronised flag
+# qualifies them, so one period of the capturing clock bounds them.
+set held [get_cells {g_queue*.u_desc.mem* u_regs.cfg_data* u_regs.*_snap_index* u_*.u_stats.snap_data*}]
+foreach to $domains {
+  set_max_delay [get_property [get_clocks $to] period] -ignore_clock_latency -from $held -to [get_clocks $to]
 }

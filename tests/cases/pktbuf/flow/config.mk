@@ -10,7 +10,8 @@ PKTBUF_CONFIG ?= full
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND     = slang
-export VERILOG_FILES          = $(sort $(wildcard $(PKTBUF_HOME)/rtl/*.sv))
+PKTBUF_RTL            ?= $(PKTBUF_HOME)/rtl
+export VERILOG_FILES          = $(sort $(wildcard $(PKTBUF_RTL)/*.sv))
 export SDC_FILE               = $(PKTBUF_HOME)/constraints/pktbuf.sdc
 export PKTBUF_SDC             = $(SDC_FILE)
 export ABC_AREA               = 1
@@ -39,10 +40,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/spares.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_MOVE_SEQUENCE    = unbuffer,sizedown,sizeup,swap,clone,split
 export TNS_END_PERCENT        = 100
 
 # ROUTING
@@ -54,9 +56,9 @@ export SKIP_REPORT_METRICS = 1
 
 # CONFIGURATIONS
 ifeq ($(PKTBUF_CONFIG),reduced)
-export VERILOG_TOP_PARAMS = QUEUES 2 BANKS 1 DATA_WIDTH 16 DESC_DEPTH 2 COUNT_WIDTH 8
-export DIE_AREA           = 0 0 495 355
-export CORE_AREA          = 17.5 17.5 477.5 337.5
+export VERILOG_TOP_PARAMS = QUEUES 2 BANKS 1 DATA_WIDTH 16 DESC_DEPTH 2 COUNT_WIDTH 4
+export DIE_AREA           = 0 0 535 435
+export CORE_AREA          = 17.5 17.5 517.5 417.5
 export SPARE_CLUSTERS     = 9
 else
 export DIE_AREA           = 0 0 1795 855

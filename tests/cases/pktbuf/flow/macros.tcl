@@ -33,13 +33,14 @@ foreach group [list [lrange $rams 0 [expr {$top - 1}]] [lrange $rams $top end]] 
 }
 
 # PIN CHANNELS
-# Keep standard cells out of a band in front of each SRAM's pin edge, to leave room for its wires.
+# Keep standard cells out of a band in front of each SRAM's pin edge, to leave room for its wires,
+# and a few microns off its other edges, where a cell's n-well would sit closer than NW.b1 allows.
 set band [expr {round($::env(SRAM_CHANNEL) * $dbu)}]
+set edge [expr {round(4.0 * $dbu)}]
 foreach name $rams {
   set box [[$block findInst $name] getBBox]
-  if {[[$block findInst $name] getOrient] eq "R0"} {
-    odb::dbBlockage_create $block [$box xMin] [expr {[$box yMin] - $band}] [$box xMax] [$box yMin]
-  } else {
-    odb::dbBlockage_create $block [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band}]
-  }
+  set below [expr {[[$block findInst $name] getOrient] eq "R0" ? $band : $edge}]
+  set above [expr {[[$block findInst $name] getOrient] eq "R0" ? $edge : $band}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $edge}] [expr {[$box yMin] - $below}] \
+    [expr {[$box xMax] + $edge}] [expr {[$box yMax] + $above}]
 }

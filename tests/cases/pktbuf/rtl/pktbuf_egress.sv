@@ -51,7 +51,7 @@ module pktbuf_egress #(
   localparam int FIFO_DEPTH  = 4;
   localparam int FIFO_BITS   = 2;
 
-  typedef enum logic [1:0] {IDLE, ARBITRATE, CHECK, SEND} state_t;
+  typedef enum logic [2:0] {IDLE, ARBITRATE, LOAD, CHECK, SEND} state_t;
 
   // SCHEDULER STATE
   state_t                state;
@@ -93,22 +93,27 @@ module pktbuf_egress #(
   end
 
   // HEAD OF THE SELECTED QUEUE
+  // Loaded in a cycle of its own, so that the check reads registers only.
+  logic [7:0]          sel_length;
+  logic [8:0]          sel_deficit;
+  logic [7:0]          sel_quantum;
+  logic [PTR_BITS-1:0] sel_ptr;
   logic [7:0]          head_length;
   logic [8:0]          head_deficit;
   logic [7:0]          head_quantum;
   logic [PTR_BITS-1:0] head_ptr;
 
   always_comb begin
-    head_length  = '0;
-    head_deficit = '0;
-    head_quantum = '0;
-    head_ptr     = '0;
+    sel_length  = '0;
+    sel_deficit = '0;
+    sel_quantum = '0;
+    sel_ptr     = '0;
     for (int q = 0; q < QUEUES; q++) begin
       if (sel_queue == QUEUE_BITS'(q)) begin
-        head_length  = desc_length[q*8 +: 8];
-        head_deficit = deficit[q];
-        head_quantum = cfg_quantum[q*8 +: 8];
-        head_ptr     = ring_ptr[q];
+        sel_length  = desc_length[q*8 +: 8];
+        sel_deficit = deficit[q];
+        sel_quantum = cfg_quantum[q*8 +: 8];
+        sel_ptr     = ring_ptr[q];
       end
     end
   end
@@ -133,12 +138,16 @@ module pktbuf_egress #(
   // SCHEDULER
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state      <= IDLE;
-      sel_queue  <= '0;
-      sel_strict <= 1'b0;
-      rr_next    <= '0;
-      remaining  <= '0;
-      rd_ptr     <= '0;
+      state        <= IDLE;
+      sel_queue    <= '0;
+      sel_strict   <= 1'b0;
+      rr_next      <= '0;
+      remaining    <= '0;
+      rd_ptr       <= '0;
+      head_length  <= '0;
+      head_deficit <= '0;
+      head_quantum <= '0;
+      head_ptr     <= '0;
       for (int q = 0; q < QUEUES; q++) begin
         deficit[q]  <= '0;
         ring_ptr[q] <= '0;
@@ -154,7 +163,15 @@ module pktbuf_egress #(
         ARBITRATE: begin
           sel_queue  <= pick_queue;
           sel_strict <= pick_strict;
-          state      <= pick_found ? CHECK : IDLE;
+          state      <= pick_found ? LOAD : IDLE;
+        end
+
+        LOAD: begin
+          head_length  <= sel_length;
+          head_deficit <= sel_deficit;
+          head_quantum <= sel_quantum;
+          head_ptr     <= sel_ptr;
+          state        <= CHECK;
         end
 
         CHECK: begin

@@ -49,20 +49,25 @@ module pktbuf_ingress #(
   localparam int RING_WORDS = 1 << RING_BITS;
 
   // INPUT REGISTER
+  // One idle cycle follows every last word, so the next header meets room figures that already
+  // count the packet before it.
   logic                  ready_q;
+  logic                  gap;
   logic                  word_valid;
   logic [DATA_WIDTH-1:0] word;
   logic                  word_last;
 
-  assign in_ready = ready_q & flush_n;
+  assign in_ready = ready_q & flush_n & !gap;
   assign alive    = ready_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q    <= 1'b0;
+      gap        <= 1'b0;
       word_valid <= 1'b0;
     end else begin
       ready_q    <= 1'b1;
+      gap        <= in_valid & in_ready & in_last;
       word_valid <= in_valid & in_ready;
     end
   end
@@ -96,17 +101,19 @@ module pktbuf_ingress #(
   logic [PTR_BITS-1:0] wr_commit [QUEUES];
 
   // ADMISSION
+  // Room and congestion are registered for every queue, then the header's queue picks.
   logic                header;
   logic                queue_ok;
   logic                length_ok;
   logic                type_ok;
-  logic [PTR_BITS-1:0] used;
-  logic [PTR_BITS:0]   free;
-  logic                room;
+  logic [PTR_BITS-1:0] used [QUEUES];
+  logic [PTR_BITS:0]   free_words [QUEUES];
+  logic [QUEUES-1:0]   over_threshold;
+  logic [QUEUES-1:0]   fits_queue;
   logic                enabled;
+  logic                fits;
   logic                congested;
   logic                admit;
-  logic                fits;
   logic [1:0]          reason;  // 1 congested, 2 overflow, 3 other
 
   assign header    = word_valid && !in_packet;
@@ -115,28 +122,45 @@ module pktbuf_ingress #(
   assign type_ok   = hdr_type != 4'd0;
 
   always_comb begin
-    used      = '0;
-    room      = 1'b0;
+    for (int q = 0; q < QUEUES; q++) used[q] = wr_commit[q] - ring_rd_ptr[q*PTR_BITS +: PTR_BITS];
+  end
+
+  always_ff @(posedge clk or negedge flush_n) begin
+    if (!flush_n) begin
+      for (int q = 0; q < QUEUES; q++) free_words[q] <= (PTR_BITS+1)'(RING_WORDS);
+      over_threshold <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        free_words[q]     <= (PTR_BITS+1)'(RING_WORDS) - (PTR_BITS+1)'(used[q]);
+        over_threshold[q] <= used[q] >= PTR_BITS'(cfg_threshold[q*8 +: 8]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int q = 0; q < QUEUES; q++)
+      fits_queue[q] = !desc_full[q] && free_words[q] >= (PTR_BITS+1)'(hdr_length);
+  end
+
+  always_comb begin
     enabled   = 1'b0;
+    fits      = 1'b0;
     congested = 1'b0;
     for (int q = 0; q < QUEUES; q++) begin
       if (hdr_queue == 3'(q)) begin
-        used         = wr_commit[q] - ring_rd_ptr[q*PTR_BITS +: PTR_BITS];
-        room         = !desc_full[q];
-        enabled      = cfg_enable[q];
-        congested    = hdr_eligible && used >= PTR_BITS'(cfg_threshold[q*8 +: 8]);
+        enabled   = cfg_enable[q];
+        fits      = fits_queue[q];
+        congested = hdr_eligible && over_threshold[q];
       end
     end
-    free  = (PTR_BITS+1)'(RING_WORDS) - (PTR_BITS+1)'(used);
-    fits  = room && free >= (PTR_BITS+1)'(hdr_length);
     admit = cfg_accept && enabled && length_ok && type_ok && fits && !congested && flush_n;
   end
 
   always_comb begin
     if (!cfg_accept || !enabled || !length_ok || !type_ok || !flush_n) reason = 2'd3;
-    else if (congested)                                   reason = 2'd1;
-    else if (!fits)                                       reason = 2'd2;
-    else                                                  reason = 2'd3;
+    else if (congested)                                                 reason = 2'd1;
+    else if (!fits)                                                     reason = 2'd2;
+    else                                                                reason = 2'd3;
   end
 
   // BUFFER WRITE

@@ -23,9 +23,17 @@ module pktbuf_ptr_sync #(
     .clk(dst_clk), .rst_n(dst_rst_n), .d(src_gray), .q(dst_gray)
   );
 
+  // The decoded pointer is registered, so the XOR chain stays off the paths that use it.
+  logic [WIDTH-1:0] dst_binary;
+
   always_comb begin
-    dst_ptr[WIDTH-1] = dst_gray[WIDTH-1];
-    for (int i = WIDTH - 2; i >= 0; i--) dst_ptr[i] = dst_ptr[i+1] ^ dst_gray[i];
+    dst_binary[WIDTH-1] = dst_gray[WIDTH-1];
+    for (int i = WIDTH - 2; i >= 0; i--) dst_binary[i] = dst_binary[i+1] ^ dst_gray[i];
+  end
+
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) dst_ptr <= '0;
+    else            dst_ptr <= dst_binary;
   end
 
 endmodule

@@ -17,14 +17,28 @@ module pktbuf_stats #(
   output logic [COUNT_WIDTH-1:0]          snap_data
 );
 
-  logic [COUNT_WIDTH-1:0] count [COUNTERS];
-  logic                   req_sync;
+  logic [COUNT_WIDTH-1:0]           count [COUNTERS];
+  logic [COUNTERS-1:0]              inc_q;
+  logic [COUNTERS*STEP_WIDTH-1:0]   step_q;
+  logic                             req_sync;
 
   // COUNTERS
+  // Events are registered first and counted a cycle later, to keep the counters off the
+  // paths that decide them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inc_q  <= '0;
+      step_q <= '0;
+    end else begin
+      inc_q  <= inc;
+      step_q <= step;
+    end
+  end
+
   for (genvar i = 0; i < COUNTERS; i++) begin : g_count
     always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n)      count[i] <= '0;
-      else if (inc[i]) count[i] <= count[i] + COUNT_WIDTH'(step[i*STEP_WIDTH +: STEP_WIDTH]);
+      if (!rst_n)        count[i] <= '0;
+      else if (inc_q[i]) count[i] <= count[i] + COUNT_WIDTH'(step_q[i*STEP_WIDTH +: STEP_WIDTH]);
     end
   end
 

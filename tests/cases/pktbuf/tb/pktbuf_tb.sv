@@ -11,9 +11,9 @@ module pktbuf_tb;
 
   // CLOCKS
   real in_ns   = 5.0;
-  real eg_a_ns = 7.0;
+  real eg_a_ns = 7.5;
   real eg_b_ns = 10.0;
-  real reg_ns  = 8.0;
+  real reg_ns  = 7.0;
 
   logic clk_in = 0, clk_eg_a = 0, clk_eg_b = 0, clk_reg = 0;
   logic rst_in_n = 0, rst_eg_n = 0, rst_reg_n = 0;
