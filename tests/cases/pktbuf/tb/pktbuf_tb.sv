@@ -195,7 +195,8 @@ module pktbuf_tb;
   bit  hold_source = 0;
   bit  first_cycle = 0;  // the next packet starts without waiting for a clock edge
   bit  abort_in = 0;  // ingress reset seen by the source
-  bit  flushed = 0;   // egress reset during the current packet
+  bit  flushed = 0;   // egress reset after the current packet's first word
+  bit  in_flight = 0;
   int  next_seq = 1;
   time in_reset_at = 0;
 
@@ -220,11 +221,13 @@ module pktbuf_tb;
         lost = 1;
         break;
       end
+      in_flight = 1;
     end
     done = $time;
     @(negedge clk_in);
-    in_valid = 0;
-    in_last  = 0;
+    in_valid  = 0;
+    in_last   = 0;
+    in_flight = 0;
     if (lost || flushed) return;
     predict(q, length, kind, eligible, words, seq, done);
   endtask
@@ -386,7 +389,7 @@ module pktbuf_tb;
   task automatic reset_egress(int cycles);
     #(eg_a_ns * 0.4);
     rst_eg_n = 0;
-    flushed = 1;
+    if (in_flight) flushed = 1;
     for (int q = 0; q < QUEUES; q++) begin
       expected[q].delete();
       released[q].delete();
