@@ -164,7 +164,8 @@ class Planner {
   std::string fresh_name(const std::string& prefix, std::set<std::string>& used, int& counter) const;
   // What the connection plan takes in: every mapped component, or the one in focus.
   bool live_component(int component) const {
-    return !components_[component].unmapped && (focus_ < 0 || component == focus_);
+    return !components_[component].unmapped && (focus_ < 0 || component == focus_) &&
+           (held_.empty() || !held_[component]);
   }
   bool live_cell(int cell) const {
     const PlacedCell& entry = cells_[cell];
@@ -196,6 +197,7 @@ class Planner {
   mutable std::map<int, int> added_loads_;
   std::chrono::steady_clock::time_point start_ = std::chrono::steady_clock::now();
   int focus_ = -1;
+  std::vector<bool> held_;  // components kept out while others are judged
 };
 
 // HELPERS
@@ -1602,6 +1604,23 @@ void Planner::drop_infeasible() {
     for (auto& cell : cells_)
       if (cell.component == static_cast<int>(c) && cell.spare >= 0) spare_taken_[cell.spare] = false;
   }
+
+  // Components feasible alone can still fail together (WNS, TNS or a shared
+  // endpoint). They are then taken in order, each kept only if the set stays
+  // feasible.
+  if (judge(false).feasible) return;
+  held_.assign(components_.size(), true);
+  for (size_t c = 0; c < components_.size(); ++c) {
+    if (components_[c].unmapped) continue;
+    held_[c] = false;
+    Judgement together = judge(false);
+    if (together.feasible) continue;
+    held_[c] = true;
+    std::string detail = "with the changes before it: " + (together.violations.empty() ? "" : together.violations[0]);
+    held_[c] = false;
+    unmap(static_cast<int>(c), together.electrical ? "TIMING" : "ELECTRICAL", detail);
+  }
+  held_.clear();
 }
 
 // CHANGE LIST

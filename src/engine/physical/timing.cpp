@@ -960,10 +960,14 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           double delta = late ? required_shift - arrival_change : arrival_change - required_shift;
           double margin = now->margin + required_bound;
           if (std::fabs(delta) < kArrivalEpsilon && margin < kArrivalEpsilon) continue;
-          // A critical path that now starts elsewhere shares a different part
-          // of the clock tree with the capture side, so the timer's pessimism
-          // removal can take back up to the capture clock's late-early spread.
+          // Arrivals are kept per group, not per startpoint, so the timer's
+          // clock pessimism removal of the path that ends up critical is not
+          // known. It can differ by up to the capture clock's late-early
+          // spread: added in full where the modeled critical path moved, and
+          // up to the gain where a slack only improves, since the untouched
+          // paths keep their own slack.
           if (now->switched) margin += clock_spread(pin, row.group);
+          else if (delta > 0) margin += std::min(delta, clock_spread(pin, row.group));
           EndpointResult endpoint;
           endpoint.pin = pin;
           endpoint.name = data.pins[pin].name;
