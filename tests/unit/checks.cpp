@@ -27,6 +27,17 @@ std::string checkKind(const std::string& check) {
   return "";
 }
 
+std::set<std::string> designList(const std::string& exportDir, const std::string& key) {
+  Table design;
+  std::set<std::string> names;
+  if (!readAnyTable(exportDir + "/design.tsv", design).empty()) return names;
+  auto values = keyValues(design);
+  std::istringstream words(values[key]);
+  std::string word;
+  while (words >> word) names.insert(word);
+  return names;
+}
+
 }  // namespace
 
 // LOGIC DIFFERENCE
@@ -48,9 +59,20 @@ void runDiff(const std::string& caseName, DiffResult& r, const std::string& revi
                  r.work);
   ASSERT_EQ(0, r.run.code) << r.run.describe();
 
-  Table pairs;
-  ASSERT_EQ("", readAnyTable(r.out + "/pairs.tsv", pairs));
-  ASSERT_EQ("", readAnyTable(r.out + "/failing.tsv", r.failing));
+  ASSERT_EQ("", readTable(r.out + "/pairs.tsv", {"kind", "current", "revised", "method"}, r.pairs));
+  ASSERT_EQ("", readTable(r.out + "/failing.tsv", {"kind", "current", "revised", "result"}, r.failing));
+  static const std::set<std::string> pairKinds{"port", "register", "latch", "macro", "output"};
+  static const std::set<std::string> methods{"name", "qnet", "structure", "hint", "element", "clock_tree"};
+  for (size_t i = 0; i < r.pairs.rows.size(); ++i) {
+    EXPECT_TRUE(pairKinds.count(r.pairs.at(i, "kind"))) << "pairs.tsv:" << r.pairs.lines[i] << ": kind";
+    EXPECT_TRUE(methods.count(r.pairs.at(i, "method"))) << "pairs.tsv:" << r.pairs.lines[i] << ": method";
+  }
+  static const std::set<std::string> pointKinds{"data", "async", "clock", "state"};
+  static const std::set<std::string> results{"different", "undecided", "added", "removed", "added, unsupported"};
+  for (size_t i = 0; i < r.failing.rows.size(); ++i) {
+    EXPECT_TRUE(pointKinds.count(r.failing.at(i, "kind"))) << "failing.tsv:" << r.failing.lines[i] << ": kind";
+    EXPECT_TRUE(results.count(r.failing.at(i, "result"))) << "failing.tsv:" << r.failing.lines[i] << ": result";
+  }
   ASSERT_EQ("", readPatch(r.out + "/patch.tsv", r.patch));
 
   ASSERT_EQ("", applyPatch(r.current, r.patch, r.patched, r.summary)) << "patch.tsv does not apply to the current netlist";
@@ -72,6 +94,22 @@ std::vector<const PatchRecord*> pointsOfKind(const Patch& patch, const std::stri
   for (const auto* record : patch.of("point"))
     if (record->fields[0] == kind) found.push_back(record);
   return found;
+}
+
+std::vector<std::string> failingOf(const DiffResult& r, const std::string& kind, const std::string& result) {
+  std::vector<std::string> names;
+  for (size_t i = 0; i < r.failing.rows.size(); ++i)
+    if (r.failing.at(i, "kind") == kind && r.failing.at(i, "result") == result)
+      names.push_back(kind == "state" && result == "added" ? r.failing.at(i, "revised") : r.failing.at(i, "current"));
+  std::sort(names.begin(), names.end());
+  return names;
+}
+
+bool paired(const DiffResult& r, const std::string& kind, const std::string& current, const std::string& revised) {
+  for (size_t i = 0; i < r.pairs.rows.size(); ++i)
+    if (r.pairs.at(i, "kind") == kind && r.pairs.at(i, "current") == current && r.pairs.at(i, "revised") == revised)
+      return true;
+  return false;
 }
 
 bool mentions(const PatchRecord& record, const std::string& part) {
@@ -124,31 +162,84 @@ void checkUnmapped(PlanResult& r) {
         << "unmapped.tsv:" << r.unmapped.lines[i] << ": unknown reason " << r.unmapped.at(i, "reason");
 }
 
-void checkPredicted(PlanResult& r, const std::set<std::string>& modes, const std::set<std::string>& corners) {
-  ASSERT_EQ("", readTable(r.out + "/predicted.tsv",
+}  // namespace
+
+void checkPredictedRows(const std::string& file, const std::string& exportDir, Table& predicted) {
+  ASSERT_EQ("", readTable(file,
                           {"mode", "corner", "endpoint", "check", "group", "reference", "delta", "margin", "predicted",
                            "new"},
-                          r.predicted));
-  for (size_t i = 0; i < r.predicted.rows.size(); ++i) {
-    const std::string where = "predicted.tsv:" + std::to_string(r.predicted.lines[i]) + ": ";
-    EXPECT_TRUE(modes.count(r.predicted.at(i, "mode"))) << where << "unknown mode";
-    EXPECT_TRUE(corners.count(r.predicted.at(i, "corner"))) << where << "unknown corner";
-    EXPECT_FALSE(checkKind(r.predicted.at(i, "check")).empty()) << where << "unknown check";
-    const std::string& isNew = r.predicted.at(i, "new");
+                          predicted));
+  auto modes = designList(exportDir, "modes");
+  auto corners = designList(exportDir, "corners");
+  std::map<std::string, std::set<std::pair<std::string, std::string>>> checks;  // scenario -> pin, kind
+  std::map<std::string, std::set<std::string>> pins;
+  std::map<std::string, std::set<std::string>> groupIds;
+  for (const auto& mode : modes)
+    for (const auto& corner : corners) {
+      Table endpoints, groups;
+      ASSERT_EQ("", readAnyTable(exportDir + "/endpoints_" + mode + "_" + corner + ".tsv", endpoints));
+      ASSERT_EQ("", readAnyTable(exportDir + "/groups_" + mode + "_" + corner + ".tsv", groups));
+      for (size_t i = 0; i < endpoints.rows.size(); ++i) {
+        checks[mode + " " + corner].insert({endpoints.at(i, "pin"), checkKind(endpoints.at(i, "check"))});
+        pins[mode + " " + corner].insert(endpoints.at(i, "pin"));
+      }
+      for (size_t i = 0; i < groups.rows.size(); ++i) groupIds[mode + " " + corner].insert(groups.at(i, "group"));
+    }
+
+  std::string badGroup;
+  for (size_t i = 0; i < predicted.rows.size(); ++i) {
+    const std::string where = baseName(file) + ":" + std::to_string(predicted.lines[i]) + ": ";
+    const std::string scenario = predicted.at(i, "mode") + " " + predicted.at(i, "corner");
+    EXPECT_TRUE(modes.count(predicted.at(i, "mode"))) << where << "unknown mode";
+    EXPECT_TRUE(corners.count(predicted.at(i, "corner"))) << where << "unknown corner";
+    const std::string kind = checkKind(predicted.at(i, "check"));
+    EXPECT_FALSE(kind.empty()) << where << "unknown check";
+    if (badGroup.empty() && !groupIds[scenario].count(predicted.at(i, "group"))) badGroup = where + predicted.at(i, "group");
+    const std::string& isNew = predicted.at(i, "new");
     ASSERT_TRUE(isNew == "0" || isNew == "1") << where << "new is " << isNew;
-    double margin, predicted, reference, delta;
-    EXPECT_TRUE(parseNumber(r.predicted.at(i, "margin"), margin) && margin >= 0) << where << "margin";
-    EXPECT_TRUE(parseNumber(r.predicted.at(i, "predicted"), predicted)) << where << "predicted";
+    double margin, value, reference, delta;
+    EXPECT_TRUE(parseNumber(predicted.at(i, "margin"), margin) && margin >= 0) << where << "margin";
+    EXPECT_TRUE(parseNumber(predicted.at(i, "predicted"), value) && std::fabs(value) < 100)
+        << where << "predicted slack " << predicted.at(i, "predicted");
+    const std::string& endpoint = predicted.at(i, "endpoint");
     if (isNew == "1") {
-      EXPECT_EQ("-", r.predicted.at(i, "reference")) << where << "a new endpoint has no reference";
-      EXPECT_EQ("-", r.predicted.at(i, "delta")) << where << "a new endpoint has no delta";
+      EXPECT_EQ("-", predicted.at(i, "reference")) << where << "a new endpoint has no reference";
+      EXPECT_EQ("-", predicted.at(i, "delta")) << where << "a new endpoint has no delta";
+      EXPECT_FALSE(pins[scenario].count(endpoint)) << where << endpoint << " is an endpoint of the reference, not new";
     } else {
-      ASSERT_TRUE(parseNumber(r.predicted.at(i, "reference"), reference)) << where << "reference";
-      ASSERT_TRUE(parseNumber(r.predicted.at(i, "delta"), delta)) << where << "delta";
-      EXPECT_NEAR(reference + delta, predicted, 2 * kTolerance) << where << "predicted is not reference + delta";
+      ASSERT_TRUE(parseNumber(predicted.at(i, "reference"), reference)) << where << "reference";
+      ASSERT_TRUE(parseNumber(predicted.at(i, "delta"), delta)) << where << "delta";
+      EXPECT_NEAR(reference + delta, value, 2 * kTolerance) << where << "predicted is not reference + delta";
+      EXPECT_TRUE(checks[scenario].count({endpoint, kind}))
+          << where << "the reference has no " << kind << " check at " << endpoint;
     }
   }
+  EXPECT_TRUE(badGroup.empty()) << "the group column must hold a group number of groups_MODE_CORNER.tsv, first bad "
+                                << badGroup;
 }
+
+bool resolveGroup(const std::string& exportDir, const std::string& mode, const std::string& corner,
+                  const std::string& value, std::string& clock, std::string& edge, std::string& exception) {
+  Table groups;
+  if (!readAnyTable(exportDir + "/groups_" + mode + "_" + corner + ".tsv", groups).empty()) return false;
+  for (size_t i = 0; i < groups.rows.size(); ++i)
+    if (groups.at(i, "group") == value) {
+      clock = groups.at(i, "clock");
+      edge = groups.at(i, "edge");
+      exception = groups.at(i, "exception");
+      return true;
+    }
+  // A CLOCK:EDGE label is read too, so that the figures can still be compared;
+  // checkPredictedRows reports the label as a format error.
+  auto colon = value.find(':');
+  if (colon == std::string::npos) return false;
+  clock = value.substr(0, colon);
+  edge = value.substr(colon + 1, 1);
+  exception = value.size() > colon + 2 ? value.substr(colon + 3) : "-";
+  return true;
+}
+
+namespace {
 
 void checkReport(const PlanResult& r) {
   std::string report = readText(r.out + "/report.txt");
@@ -225,16 +316,6 @@ void checkEditRules(const PlanResult& r) {
   }
 }
 
-std::set<std::string> designList(const std::string& exportDir, const std::string& key) {
-  Table design;
-  std::set<std::string> names;
-  if (!readAnyTable(exportDir + "/design.tsv", design).empty()) return names;
-  auto values = keyValues(design);
-  std::istringstream words(values[key]);
-  std::string word;
-  while (words >> word) names.insert(word);
-  return names;
-}
 
 }  // namespace
 
@@ -261,7 +342,7 @@ void runPlan(const std::string& caseName, PlanResult& r, const std::string& revi
     ASSERT_TRUE(exists(r.out + "/" + file)) << "plan exited " << r.run.code << " without writing " << file;
   checkSummary(r);
   checkUnmapped(r);
-  checkPredicted(r, designList(r.exportDir, "modes"), designList(r.exportDir, "corners"));
+  checkPredictedRows(r.out + "/predicted.tsv", r.exportDir, r.predicted);
   checkReport(r);
   if (::testing::Test::HasFatalFailure()) return;
   ASSERT_EQ("", readPatch(r.out + "/patch.tsv", r.patch));

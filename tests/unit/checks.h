@@ -14,6 +14,7 @@ struct DiffResult {
   std::string out;
   ToolRun run;
   Patch patch;
+  Table pairs;
   Table failing;
   Netlist current;
   Netlist revised;
@@ -32,6 +33,9 @@ void expectProve(const std::string& golden, const std::string& revised, bool exp
                  const std::string& work);
 
 std::vector<const PatchRecord*> pointsOfKind(const Patch& patch, const std::string& kind);
+// Sorted current pins or instances of failing.tsv rows (revised names for added state).
+std::vector<std::string> failingOf(const DiffResult& r, const std::string& kind, const std::string& result);
+bool paired(const DiffResult& r, const std::string& kind, const std::string& current, const std::string& revised);
 bool mentions(const PatchRecord& record, const std::string& part);
 // The frontier net a literal stands for ("!net" for its complement), or empty
 // when the literal is a logic node.
@@ -62,6 +66,13 @@ struct PlanResult {
 // the revised netlist.
 void runPlan(const std::string& caseName, PlanResult& result, const std::string& revised = "revised.v",
              const std::vector<std::string>& options = {});
+
+// The layout of predicted.tsv, and every row against the export: a known
+// mode, corner and group, a reference check for an old endpoint and none for
+// a new one.
+void checkPredictedRows(const std::string& file, const std::string& exportDir, Table& predicted);
+bool resolveGroup(const std::string& exportDir, const std::string& mode, const std::string& corner,
+                  const std::string& value, std::string& clock, std::string& edge, std::string& exception);
 
 // The feasibility rule of the specification, row by row of predicted.tsv.
 void expectFeasible(const PlanResult& result);

@@ -1,3 +1,4 @@
+#include <algorithm>
 #include <set>
 
 #include "checks.h"
@@ -29,6 +30,10 @@ TEST(Diff, R1NamedRegister) {
   if (HasFatalFailure()) return;
 
   EXPECT_EQ(1u, r.failing.rows.size()) << "failing.tsv rows\n" << describe(r);
+  EXPECT_EQ(std::vector<std::string>{"grant_q_reg_3_/D"}, failingOf(r, "data", "different"));
+  for (const std::string reg : {"grant_q_reg_0_", "grant_q_reg_1_", "grant_q_reg_2_", "grant_q_reg_3_", "busy_q_reg",
+                                "last_q_reg"})
+    EXPECT_TRUE(paired(r, "register", reg, reg)) << reg << " keeps its partner";
   auto points = pointsOfKind(r.patch, "data");
   ASSERT_EQ(1u, points.size()) << describe(r);
   EXPECT_TRUE(mentions(*points[0], "grant_q_reg_3_")) << describe(r);
@@ -53,10 +58,11 @@ TEST(Diff, R4InvertedEnable) {
   if (HasFatalFailure()) return;
 
   EXPECT_EQ(8u, r.failing.rows.size()) << describe(r);
+  EXPECT_EQ(8u, failingOf(r, "data", "different").size()) << describe(r);
   EXPECT_EQ(8u, pointsOfKind(r.patch, "data").size()) << describe(r);
   EXPECT_LE(r.summary.andNodes + r.summary.gateNodes, 1) << describe(r);
   for (const auto& inst : r.summary.touched)
-    EXPECT_EQ(std::string::npos, inst.find("u_data_mux_")) << "mux " << inst << " is rewired\n" << describe(r);
+    EXPECT_EQ(std::string::npos, inst.find("u_data_mux_")) << "mux " << inst << " changes net\n" << describe(r);
   EXPECT_EQ(1, r.summary.estimate()) << "one-cell patch expected\n" << describe(r);
 
   expectEqualToRevised("r4_inverted_enable", r);
@@ -69,6 +75,7 @@ TEST(Diff, R4MovedComparator) {
   if (HasFatalFailure()) return;
 
   EXPECT_EQ(1u, r.failing.rows.size()) << describe(r);
+  EXPECT_EQ(std::vector<std::string>{"match_q_reg/D"}, failingOf(r, "data", "different"));
   auto points = pointsOfKind(r.patch, "data");
   ASSERT_EQ(1u, points.size()) << describe(r);
   EXPECT_TRUE(mentions(*points[0], "match_q_reg")) << describe(r);
@@ -91,6 +98,9 @@ TEST(Diff, R6ResetCondition) {
   if (HasFatalFailure()) return;
 
   EXPECT_EQ(4u, r.failing.rows.size()) << describe(r);
+  EXPECT_EQ((std::vector<std::string>{"eg_q_reg_0_/RESET_B", "eg_q_reg_1_/RESET_B", "eg_q_reg_2_/RESET_B",
+                                      "eg_q_reg_3_/RESET_B"}),
+            failingOf(r, "async", "different"));
   auto points = pointNames(r.patch, "async");
   EXPECT_EQ(4u, points.size()) << describe(r);
   for (int i = 0; i < 4; ++i) {
@@ -117,6 +127,9 @@ TEST(Diff, R6ClockSelect) {
   runDiff("r6_clock_select", r);
   if (HasFatalFailure()) return;
 
+  auto asyncRows = failingOf(r, "async", "different");
+  EXPECT_NE(asyncRows.end(), std::find(asyncRows.begin(), asyncRows.end(), "u_clk_mux/S"))
+      << "failing.tsv has no async row for u_clk_mux/S\n" << describe(r);
   bool selectPoint = false;
   for (const auto* point : pointsOfKind(r.patch, "async")) selectPoint = selectPoint || mentions(*point, "u_clk_mux");
   EXPECT_TRUE(selectPoint) << "no async point on the select of u_clk_mux\n" << describe(r);
@@ -138,6 +151,7 @@ TEST(Diff, S1ResetGlitch) {
   runDiff("s1_reset_glitch", r);
   if (HasFatalFailure()) return;
 
+  EXPECT_EQ(8u, failingOf(r, "async", "different").size()) << describe(r);
   EXPECT_EQ(8u, pointsOfKind(r.patch, "async").size()) << describe(r);
   EXPECT_EQ(0, r.summary.andNodes) << describe(r);
   for (const auto& net : r.summary.inputNets) {
@@ -160,6 +174,7 @@ TEST(Diff, S4FrontierLoop) {
   if (HasFatalFailure()) return;
 
   EXPECT_EQ(2u, r.failing.rows.size()) << describe(r);
+  EXPECT_EQ((std::vector<std::string>{"r1_q_reg/D", "r2_q_reg/D"}), failingOf(r, "data", "different"));
   EXPECT_EQ(2u, pointsOfKind(r.patch, "data").size()) << describe(r);
   EXPECT_LE(r.summary.estimate(), 2) << describe(r);
 

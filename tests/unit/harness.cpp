@@ -33,6 +33,10 @@ const Tools& tools() {
     v.cases = PK_CASES;
     v.unitDir = PK_UNIT_DIR;
     v.work = PK_WORK;
+    // A build or checkout other than this one can be tested by naming its tools.
+    if (const char* path = std::getenv("PENKNIFE_ENGINE")) v.engine = path;
+    if (const char* path = std::getenv("PENKNIFE_DRIVER")) v.driver = path;
+    if (const char* path = std::getenv("PENKNIFE_TCL_DIR")) v.tclDir = path;
     const char* flow = std::getenv("FLOW_HOME");
     v.flowHome = flow && *flow ? flow : PK_FLOW_HOME;
     return v;

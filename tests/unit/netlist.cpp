@@ -355,6 +355,37 @@ int PatchSummary::estimate() const {
   return andNodes + gateNodes + inverters + rewired;
 }
 
+// Driving every sink of a net with one literal while its old driver goes is
+// the same as driving the net itself, which the mapping can do in place: the
+// sinks keep their net name and the counter does not see them.
+static void findRedrivenNets(const Netlist& current, const Patch& patch, PatchSummary& summary) {
+  std::map<std::string, std::map<std::string, std::string>> drives;  // net -> sink -> literal
+  for (const auto* record : patch.of("drive")) {
+    std::string net = current.netOf(record->fields[0]);
+    if (!net.empty()) drives[net][record->fields[0]] = record->fields[1];
+  }
+  auto sinks = current.sinks();
+  auto drivers = current.drivers();
+  for (const auto& [net, driven] : drives) {
+    std::set<std::string> literals;
+    for (const auto& [pin, literal] : driven) literals.insert(literal);
+    if (literals.size() != 1 || !sinks.count(net) || sinks[net].size() != driven.size()) continue;
+    if (!drivers.count(net) || drivers[net].size() != 1) continue;
+    auto slash = drivers[net].front().rfind('/');
+    if (slash == std::string::npos || !summary.removed.count(drivers[net].front().substr(0, slash))) continue;
+    summary.redriven.insert(net);
+    for (const auto& [pin, literal] : driven) {
+      std::string inst = pin.substr(0, pin.rfind('/'));
+      bool other = false;
+      for (const auto& record : patch.records)
+        if ((record.kind == "move" || (record.kind == "drive" && current.netOf(record.fields[0]) != net)) &&
+            record.fields[0].rfind(inst + "/", 0) == 0)
+          other = true;
+      if (!other) summary.touched.erase(inst);
+    }
+  }
+}
+
 namespace {
 
 struct Value {
@@ -624,7 +655,9 @@ class PatchBuilder {
 
 std::string applyPatch(const Netlist& current, const Patch& patch, Netlist& patched, PatchSummary& summary) {
   summary = PatchSummary{};
-  return PatchBuilder(current, patch, patched, summary).build();
+  std::string error = PatchBuilder(current, patch, patched, summary).build();
+  if (error.empty()) findRedrivenNets(current, patch, summary);
+  return error;
 }
 
 // CHANGE LIST

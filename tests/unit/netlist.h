@@ -59,6 +59,7 @@ struct PatchSummary {
   int gateNodes = 0;
   int inverters = 0;                 // complements of frontier nets that no node absorbs
   std::set<std::string> touched;     // current instances whose pins change
+  std::set<std::string> redriven;    // current nets that keep every sink and get a new driver
   std::set<std::string> removed;
   std::set<std::string> inputNets;   // frontier nets read by the patch
   int estimate() const;              // cells the counter would see

@@ -199,6 +199,8 @@ TEST(Diff, S3GatedClock) {
   EXPECT_TRUE(clockPoint) << "r_q_reg moved to another clock gate is a failing point of kind clock\n"
                           << readText(r.out + "/patch.tsv");
   EXPECT_TRUE(statePoint) << "f_q_reg is added state\n" << readText(r.out + "/patch.tsv");
+  EXPECT_EQ(std::vector<std::string>{"r_q_reg"}, failingOf(r, "clock", "different"));
+  EXPECT_EQ(std::vector<std::string>{"f_q_reg"}, failingOf(r, "state", "added"));
   EXPECT_EQ(1, r.patch.count("state"));
   expectProve(caseDir("s3_gated_clock") + "/revised.v", caseDir("s3_gated_clock") + "/export/current.v", false,
               r.current.top, r.work);
@@ -213,7 +215,6 @@ struct TimeResult {
   std::string out;
   ToolRun run;
   Table predicted;
-  std::map<std::string, Table> groups;  // by corner
 };
 
 void runTime(const std::string& caseName, const std::string& changes, TimeResult& r) {
@@ -226,22 +227,17 @@ void runTime(const std::string& caseName, const std::string& changes, TimeResult
   r.run = engine({"time", "-export", r.exportDir, "-changes", caseDir(caseName) + "/" + changes, "-out", r.out},
                  r.work);
   ASSERT_EQ(0, r.run.code) << r.run.describe();
-  ASSERT_EQ("", readTable(r.out + "/predicted.tsv",
-                          {"mode", "corner", "endpoint", "check", "group", "reference", "delta", "margin", "predicted",
-                           "new"},
-                          r.predicted));
-  for (const std::string corner : {"slow", "fast"})
-    ASSERT_EQ("", readTable(r.exportDir + "/groups_func_" + corner + ".tsv", {"group", "clock", "edge", "exception"},
-                            r.groups[corner]));
+  checkPredictedRows(r.out + "/predicted.tsv", r.exportDir, r.predicted);
 }
 
-std::string groupOf(const TimeResult& r, const std::string& corner, const std::string& clock,
-                    const std::string& exception) {
-  const Table& groups = r.groups.at(corner);
-  for (size_t i = 0; i < groups.rows.size(); ++i)
-    if (groups.at(i, "clock") == clock && groups.at(i, "edge") == "r" && groups.at(i, "exception") == exception)
-      return groups.at(i, "group");
-  return "";
+// The launching clock and exception of a predicted row, "" when unknown.
+std::string groupOf(const TimeResult& r, size_t row, std::string* exception = nullptr) {
+  std::string clock, edge, label;
+  if (!resolveGroup(r.exportDir, r.predicted.at(row, "mode"), r.predicted.at(row, "corner"),
+                    r.predicted.at(row, "group"), clock, edge, label))
+    return "";
+  if (exception) *exception = label;
+  return clock;
 }
 
 // OpenSTA on the netlist that the change list leaves, with the wires of the
@@ -284,31 +280,45 @@ void staOnEdited(const std::string& caseName, const std::string& changes, const 
   }
 }
 
+bool setupLike(const std::string& check) { return check == "setup" || check == "output" || check == "recovery"; }
+
 // Every predicted row within its own margin of OpenSTA, plus a picosecond
 // for the rounding of both.
 void expectWithinMargin(const TimeResult& r, const std::map<std::string, Table>& slacks) {
   for (size_t i = 0; i < r.predicted.rows.size(); ++i) {
-    const std::string corner = r.predicted.at(i, "corner");
-    const Table& groups = r.groups.at(corner);
-    auto group = groups.where("group", r.predicted.at(i, "group"));
-    ASSERT_EQ(1u, group.size()) << "predicted.tsv:" << r.predicted.lines[i] << ": unknown group";
-    std::string check = r.predicted.at(i, "check");
-    const Table& sta = slacks.at(corner);
+    const std::string where = "predicted.tsv:" + std::to_string(r.predicted.lines[i]) + " ";
+    std::string exception;
+    std::string clock = groupOf(r, i, &exception);
+    ASSERT_FALSE(clock.empty()) << where << "unknown group " << r.predicted.at(i, "group");
+    const Table& sta = slacks.at(r.predicted.at(i, "corner"));
     bool found = false;
     for (size_t j = 0; j < sta.rows.size(); ++j) {
-      if (sta.at(j, "pin") != r.predicted.at(i, "endpoint") || sta.at(j, "clock") != groups.at(group[0], "clock") ||
-          sta.at(j, "exception") != groups.at(group[0], "exception"))
+      if (sta.at(j, "pin") != r.predicted.at(i, "endpoint") || sta.at(j, "clock") != clock ||
+          sta.at(j, "exception") != exception || setupLike(sta.at(j, "check")) != setupLike(r.predicted.at(i, "check")))
         continue;
-      bool setupLike = check == "setup" || check == "output" || check == "recovery";
-      bool staSetup = sta.at(j, "check") == "setup" || sta.at(j, "check") == "output" || sta.at(j, "check") == "recovery";
-      if (setupLike != staSetup) continue;
       found = true;
       double predicted = number(r.predicted.at(i, "predicted")), margin = number(r.predicted.at(i, "margin"));
       EXPECT_NEAR(number(sta.at(j, "slack")), predicted, margin + 0.001)
-          << "predicted.tsv:" << r.predicted.lines[i] << " " << r.predicted.at(i, "endpoint") << " " << check << " "
-          << corner << " group " << r.predicted.at(i, "group");
+          << where << r.predicted.at(i, "endpoint") << " " << r.predicted.at(i, "check") << " "
+          << r.predicted.at(i, "corner") << " " << clock << " " << exception;
     }
-    EXPECT_TRUE(found) << "OpenSTA has no slack for predicted.tsv:" << r.predicted.lines[i];
+    EXPECT_TRUE(found) << where << "OpenSTA has no such slack";
+  }
+}
+
+// Setup rows of one endpoint and launching clock without exception, per corner.
+void expectDelayedGroup(const TimeResult& r, const std::string& endpoint, const std::string& clock) {
+  for (const std::string corner : {"slow", "fast"}) {
+    bool seen = false;
+    for (size_t i = 0; i < r.predicted.rows.size(); ++i) {
+      std::string exception;
+      if (r.predicted.at(i, "endpoint") != endpoint || r.predicted.at(i, "corner") != corner ||
+          r.predicted.at(i, "check") != "setup" || groupOf(r, i, &exception) != clock || exception != "-")
+        continue;
+      seen = true;
+      EXPECT_LT(number(r.predicted.at(i, "delta")), -0.1) << "predicted.tsv:" << r.predicted.lines[i];
+    }
+    EXPECT_TRUE(seen) << "no setup row at " << endpoint << " for the group of " << clock << ", " << corner;
   }
 }
 
@@ -320,19 +330,7 @@ TEST(Time, R9TwoClocksAgainstSta) {
   TimeResult r;
   runTime("r9_two_clocks", "changes_delay.tcl", r);
   if (HasFatalFailure()) return;
-  for (const std::string corner : {"slow", "fast"}) {
-    std::string egress = groupOf(r, corner, "eg_clk", "-");
-    ASSERT_FALSE(egress.empty());
-    bool seen = false;
-    for (size_t i = 0; i < r.predicted.rows.size(); ++i) {
-      if (r.predicted.at(i, "endpoint") != "y_q_reg/D" || r.predicted.at(i, "corner") != corner ||
-          r.predicted.at(i, "check") != "setup" || r.predicted.at(i, "group") != egress)
-        continue;
-      seen = true;
-      EXPECT_LT(number(r.predicted.at(i, "delta")), -0.1) << "predicted.tsv:" << r.predicted.lines[i];
-    }
-    EXPECT_TRUE(seen) << "no setup row for the egress group at y_q_reg/D, " << corner;
-  }
+  expectDelayedGroup(r, "y_q_reg/D", "eg_clk");
   std::map<std::string, Table> slacks;
   staOnEdited("r9_two_clocks", "changes_delay.tcl", "place_delay.tsv", r.work, slacks);
   if (HasFatalFailure()) return;
@@ -344,19 +342,7 @@ TEST(Time, S6MulticycleGroupAgainstSta) {
   TimeResult r;
   runTime("s6_multicycle_group", "changes_delay.tcl", r);
   if (HasFatalFailure()) return;
-  for (const std::string corner : {"slow", "fast"}) {
-    std::string single = groupOf(r, corner, "clk", "-");
-    ASSERT_FALSE(single.empty());
-    bool seen = false;
-    for (size_t i = 0; i < r.predicted.rows.size(); ++i) {
-      if (r.predicted.at(i, "endpoint") != "y_q_reg/D" || r.predicted.at(i, "corner") != corner ||
-          r.predicted.at(i, "check") != "setup" || r.predicted.at(i, "group") != single)
-        continue;
-      seen = true;
-      EXPECT_LT(number(r.predicted.at(i, "delta")), -0.1) << "predicted.tsv:" << r.predicted.lines[i];
-    }
-    EXPECT_TRUE(seen) << "no setup row for the single-cycle group at y_q_reg/D, " << corner;
-  }
+  expectDelayedGroup(r, "y_q_reg/D", "clk");
   std::map<std::string, Table> slacks;
   staOnEdited("s6_multicycle_group", "changes_delay.tcl", "place_delay.tsv", r.work, slacks);
   if (HasFatalFailure()) return;

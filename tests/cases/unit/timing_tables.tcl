@@ -157,7 +157,7 @@ proc pk_write_timing {dir mode corner} {
 proc pk_write_clocks {dir mode} {
   set clocks [open "$dir/clocks_${mode}.tsv" w]
   puts $clocks "clock\tperiod\twaveform\tsources\tmaster"
-  foreach clock [lsort [all_clocks]] {
+  foreach clock [lsort -command {apply {{a b} {string compare [get_name $a] [get_name $b]}}} [all_clocks]] {
     set waveform {}
     foreach time [$clock waveform] { lappend waveform [pk_ns $time] }
     set sources {}
