@@ -258,7 +258,7 @@ edit at all unless every check passes.
    * - ``pk::connect INSTANCE PIN NET``
      - the instance, its pin and the net exist, the pin is unconnected at that point, neither the net nor the instance is dont_touch, no data pin joins a clock net and no clock pin joins a data net, the net keeps one driver
    * - ``pk::disconnect INSTANCE PIN``
-     - the pin is connected, neither it nor its net is dont_touch, no data sink leaves a clock net
+     - the pin is connected, neither it nor its net is dont_touch (a used spare may leave a dont_touch tie net), no data sink leaves a clock net
    * - ``pk::remove_instance NAME``
      - NAME exists, is no macro, not dont_touch, not fixed, and its outputs drive nothing at that point; refused with ``-metal_only``
    * - ``pk::remove_net NAME``

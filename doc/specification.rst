@@ -263,7 +263,7 @@ Edit rules
    * - dont_touch net or cell (database flag or SDC)
      - never rewired, moved or removed; the rectification moves downstream or the change is reported as ``DONT_TOUCH``
    * - used spare
-     - its dont_touch flag is cleared by ``pk::use_spare`` in the change list, and by nothing else
+     - its dont_touch flag is cleared by ``pk::use_spare`` in the change list, and by nothing else; its inputs may then leave the tie nets that held them, dont_touch or not
    * - clock net
      - no data sink is added or removed; a spare flip-flop already on the tree takes new state; a register clock pin moves only between clock nets of equal clock function
    * - SRAM or other macro

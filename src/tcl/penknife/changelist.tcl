@@ -637,7 +637,10 @@ proc pk::check_command {index name arguments} {
             if {[is_dont_touch inst $inst]} {
                 return "instance $inst is dont_touch"
             }
-            if {[is_dont_touch net $net]} {
+
+            # A used spare may leave the tie net that held it, even a dont_touch one
+            set spare_tie [expr {[info exists dont_touch_cleared($inst)] && [net_is_constant $net]}]
+            if {!$spare_tie && [is_dont_touch net $net]} {
                 return "net $net is dont_touch"
             }
             set master [inst_master $inst]
@@ -797,7 +800,14 @@ proc pk::edit {} {
             }
             disconnect {
                 lassign $arguments inst pin
-                [[db_object inst $inst] findITerm $pin] disconnect
+                set iterm [[db_object inst $inst] findITerm $pin]
+
+                # odb refuses to change a dont_touch net, so a used spare's tie net is opened for the one edit
+                set net [$iterm getNet]
+                set held [expr {$net ne "NULL" && [$net isDoNotTouch]}]
+                if {$held} { $net setDoNotTouch 0 }
+                $iterm disconnect
+                if {$held} { $net setDoNotTouch 1 }
             }
             remove_instance {
                 odb::dbInst_destroy [db_object inst [lindex $arguments 0]]
