@@ -330,6 +330,7 @@ void runPlan(const std::string& caseName, PlanResult& r, const std::string& revi
   const std::string revisedPath = caseDir(caseName) + "/" + revised;
   ASSERT_EQ("", readNetlist(r.exportDir + "/current.v", r.current));
   ASSERT_EQ("", readNetlist(revisedPath, r.revised));
+  const bool partial = std::find(options.begin(), options.end(), "-allow_partial") != options.end();
 
   auto before = treeHashes(r.exportDir);
   std::vector<std::string> args{"plan", "-export", r.exportDir, "-revised", revisedPath, "-out", r.out};
@@ -337,6 +338,19 @@ void runPlan(const std::string& caseName, PlanResult& r, const std::string& revi
   r.run = engine(args, r.work);
   ASSERT_TRUE(r.run.code == 0 || r.run.code == 3) << r.run.describe();
   EXPECT_EQ(before, treeHashes(r.exportDir)) << "plan changed its input folder";
+
+  if (r.run.code == 3 && !partial) {
+    // Without -allow_partial, code 3 is a failed command: error.txt alone.
+    // The reasons are shown from a second run that may leave them.
+    for (const auto& name : listDir(r.out)) EXPECT_EQ("error.txt", name) << "plan failed and still wrote " << name;
+    std::string partialOut = r.work + "/plan_partial";
+    fs::create_directories(partialOut);
+    args[6] = partialOut;
+    args.push_back("-allow_partial");
+    engine(args, r.work);
+    FAIL() << "plan left changes unmapped (code 3)\nerror.txt: " << readText(r.out + "/error.txt")
+           << "\nunmapped.tsv with -allow_partial:\n" << readText(partialOut + "/unmapped.tsv");
+  }
 
   for (const char* file : {"patch.tsv", "changes.tcl", "report.txt", "unmapped.tsv", "predicted.tsv", "summary.tsv"})
     ASSERT_TRUE(exists(r.out + "/" + file)) << "plan exited " << r.run.code << " without writing " << file;
@@ -356,15 +370,15 @@ void runPlan(const std::string& caseName, PlanResult& r, const std::string& revi
   writeText(r.work + "/patched.v", r.patched.write());
   checkEditRules(r);
 
-  if (r.run.code == 0) {
-    EXPECT_EQ(0u, r.unmapped.rows.size()) << "exit code 0 with unmapped changes";
+  if (r.run.code == 0 && r.unmapped.rows.empty()) {
     EXPECT_EQ("0", r.summary["unmapped"]);
     EXPECT_EQ("yes", r.summary["proved"]);
     auto problems = structuralProblems(r.patched);
     EXPECT_TRUE(problems.empty()) << r.work << "/patched.v:\n" << joinLines(problems);
     expectProve(revisedPath, r.work + "/patched.v", true, r.current.top, r.work);
   } else {
-    EXPECT_GT(r.unmapped.rows.size(), 0u) << "exit code 3 and unmapped.tsv is empty";
+    EXPECT_EQ(3, r.run.code) << "changes left unmapped need code 3";
+    EXPECT_GT(r.unmapped.rows.size(), 0u) << "code 3 and unmapped.tsv is empty";
   }
 }
 

@@ -61,9 +61,9 @@ struct PlanResult {
 };
 
 // Runs penknife-engine plan on a case's export with the given revised netlist
-// and checks every output against the formats. When the exit code is 0 it also
-// replays changes.tcl on the current netlist and proves the result equal to
-// the revised netlist.
+// and checks every output against the formats. Code 3 without -allow_partial
+// fails the test. With code 0 it also replays changes.tcl on the current
+// netlist and proves the result equal to the revised netlist.
 void runPlan(const std::string& caseName, PlanResult& result, const std::string& revised = "revised.v",
              const std::vector<std::string>& options = {});
 

@@ -43,6 +43,21 @@ void expectOnlyReason(const PlanResult& r, const std::string& reason) {
   for (const auto& found : reasons) EXPECT_EQ(reason, found) << describe(r);
 }
 
+// Without -allow_partial a plan that leaves changes unmapped is a failed
+// command: code 3 and nothing but error.txt.
+void expectPlanFails(const std::string& caseName) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingEngine());
+  const std::string work = freshDir(testName() + ".strict");
+  const std::string exportDir = prepareExport(caseName, work);
+  const std::string out = work + "/plan";
+  fs::create_directories(out);
+  ToolRun result =
+      engine({"plan", "-export", exportDir, "-revised", caseDir(caseName) + "/revised.v", "-out", out}, work);
+  EXPECT_EQ(3, result.code) << result.describe();
+  for (const auto& name : listDir(out)) EXPECT_EQ("error.txt", name) << "plan failed and still wrote " << name;
+}
+
 double number(const std::string& text) {
   double value = NAN;
   parseNumber(text, value);
@@ -100,8 +115,9 @@ TEST(Plan, R7FullLeaf) {
 
 // R8: a new endpoint that cannot meet with its margin is reported, not mapped
 TEST(Plan, R8NewEndpoint) {
+  expectPlanFails("r8_new_endpoint");
   PlanResult r;
-  runPlan("r8_new_endpoint", r);
+  runPlan("r8_new_endpoint", r, "revised.v", {"-allow_partial"});
   if (HasFatalFailure()) return;
   EXPECT_EQ(3, r.run.code) << describe(r);
   expectOnlyReason(r, "TIMING");
@@ -110,8 +126,9 @@ TEST(Plan, R8NewEndpoint) {
 
 // R8: an endpoint already failing may lose no slack
 TEST(Plan, R8FailingEndpoint) {
+  expectPlanFails("r8_failing_endpoint");
   PlanResult r;
-  runPlan("r8_failing_endpoint", r);
+  runPlan("r8_failing_endpoint", r, "revised.v", {"-allow_partial"});
   if (HasFatalFailure()) return;
   EXPECT_EQ(3, r.run.code) << describe(r);
   expectOnlyReason(r, "TIMING");
