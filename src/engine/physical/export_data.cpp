@@ -295,6 +295,7 @@ void read_scenario(const ExportData& data, Scenario& scenario) {
     if (!scenario.group_index.emplace(id, static_cast<int>(scenario.groups.size())).second)
       throw groups.error("group " + std::to_string(id) + " listed twice");
     scenario.groups.push_back(std::move(group));
+    scenario.group_ids.push_back(id);
   }
 
   auto group_of = [&](TableReader& reader, size_t column) {

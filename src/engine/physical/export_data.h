@@ -114,6 +114,7 @@ struct EndpointCheck {
 struct Scenario {
   std::string mode, corner;
   std::vector<TimingGroup> groups;
+  std::vector<long> group_ids;                // exported id of each group
   std::unordered_map<long, int> group_index;  // exported id to index
   std::vector<std::string> clock_names;
   std::vector<PinTiming> timing;     // sorted by pin

@@ -1,5 +1,6 @@
 #include "physical/patch.h"
 
+#include <algorithm>
 #include <fstream>
 
 #include "core/util.h"
@@ -73,10 +74,14 @@ class PatchReader {
     return static_cast<int>(node);
   }
 
-  void check_defined(int literal, int line) const {
+  void check_defined(int literal, int line) {
     int node = literal_node(literal);
-    if (node >= static_cast<int>(patch_.nodes.size()) || patch_.nodes[node].kind == PatchNode::kNone)
-      throw bad_input(patch_.path, line, "node " + std::to_string(node) + " is used but never defined");
+    if (node < static_cast<int>(patch_.nodes.size()) && patch_.nodes[node].kind != PatchNode::kNone) return;
+    bool gave_up = std::any_of(patch_.points.begin(), patch_.points.end(),
+                               [](const PatchPoint& point) { return !point.unmapped.empty(); });
+    if (!gave_up) throw bad_input(patch_.path, line, "node " + std::to_string(node) + " is used but never defined");
+    if (node >= static_cast<int>(patch_.nodes.size())) patch_.nodes.resize(node + 1);
+    patch_.undefined.insert(node);
   }
 
   void need(const std::vector<std::string>& words, size_t count) const {

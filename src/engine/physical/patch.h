@@ -1,6 +1,7 @@
 #pragma once
 
 #include <map>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -60,6 +61,9 @@ struct Patch {
   std::vector<int> remove_lines;
   std::vector<PatchPoint> points;
   std::map<std::string, int> state_index;
+  // Nodes used but never defined. Only a patch whose logic stage gave up on
+  // some point may have them; the records that use them are unmapped.
+  std::set<int> undefined;
 
   bool empty() const { return drives.empty() && moves.empty() && states.empty() && removes.empty(); }
 };

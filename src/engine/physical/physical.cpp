@@ -86,18 +86,18 @@ void load_block(Block& block, const std::string& folder, const LibrarySet& libra
 }
 
 // PREDICTED TIMING
-// One row per endpoint and check in each scenario: its worst slack over
-// groups and transitions before and after, with the margin and group of the
-// row that is judged worst.
+// One row per endpoint, check and timing group in each scenario: the worst
+// slack over both transitions before and after, with the margin of the
+// transition that is judged worst.
 std::vector<EndpointResult> worst_rows(const std::vector<EndpointResult>& endpoints) {
   struct Worst {
     EndpointResult row;
     double judged = 1e30, reference = 1e30, predicted = 1e30;
     bool changed = false;
   };
-  std::map<std::tuple<int, std::string, int, bool>, Worst> worst;
+  std::map<std::tuple<int, std::string, int, bool, std::string>, Worst> worst;
   for (const auto& row : endpoints) {
-    Worst& entry = worst[std::make_tuple(row.scenario, row.name, static_cast<int>(row.check), row.late)];
+    Worst& entry = worst[std::make_tuple(row.scenario, row.name, static_cast<int>(row.check), row.late, row.group)];
     double judged = row.predicted - row.margin;
     if (judged < entry.judged) {
       entry.judged = judged;

@@ -504,7 +504,25 @@ void Planner::map_components() {
   std::vector<int> claimed(classes_.size(), 0);
   for (size_t c = 0; c < components_.size(); ++c) {
     Component& component = components_[c];
-    if (component.roots.empty()) continue;
+    if (component.roots.empty() || component.unmapped) continue;
+    int undefined = -1;
+    std::set<int> seen;
+    std::function<void(int)> walk = [&](int node) {
+      if (undefined >= 0 || !seen.insert(node).second) return;
+      if (patch_.undefined.count(node)) undefined = node;
+      const PatchNode& entry = patch_.nodes[node];
+      if (entry.kind == PatchNode::kAnd) {
+        walk(literal_node(entry.left));
+        walk(literal_node(entry.right));
+      }
+      for (const auto& [pin, literal] : entry.pins) walk(literal_node(literal));
+    };
+    for (int root : component.roots) walk(literal_node(root));
+    if (undefined >= 0) {
+      unmap(static_cast<int>(c), "UNSUPPORTED",
+            "uses node " + std::to_string(undefined) + ", which an unmapped point was to define");
+      continue;
+    }
     MappedPatch mapped;
     for (double window : {options_.window, options_.window_max}) {
       std::vector<CellClass> classes = classes_;
@@ -670,10 +688,13 @@ void Planner::buffer_ports() {
   int buffer_class = -1;
   for (size_t k = 0; k < classes_.size(); ++k)
     if (classes_[k].buffer && classes_[k].key.rfind("gate:", 0) != 0) buffer_class = static_cast<int>(k);
-  std::set<int> claimed;
+  std::set<std::pair<int, int>> claimed;  // cell or register, output polarity
   for (auto& sink : sinks_) {
     if (!sink.port || components_[sink.component].unmapped) continue;
-    if (sink.signal.kind == Signal::kCell && claimed.insert(sink.signal.cell).second) continue;
+    if (sink.signal.kind == Signal::kCell && claimed.insert({sink.signal.cell, 0}).second) continue;
+    if (sink.signal.kind == Signal::kRegister && state_cell_.count(sink.signal.state) &&
+        claimed.insert({state_cell_.at(sink.signal.state), sink.signal.inverted ? 1 : 0}).second)
+      continue;
     if (buffer_class < 0) {
       unmap(sink.component, options_.metal_only ? "METAL_ONLY" : "NO_SITE",
             "output port " + data_.pins[sink.pin].name + " needs a buffer and none is free");
@@ -688,7 +709,7 @@ void Planner::buffer_ports() {
     sink.signal = Signal();
     sink.signal.kind = Signal::kCell;
     sink.signal.cell = static_cast<int>(cells_.size()) - 1;
-    claimed.insert(sink.signal.cell);
+    claimed.insert({sink.signal.cell, 0});
   }
 }
 
@@ -1188,21 +1209,29 @@ ConnectionPlan Planner::connections() const {
   // Output ports: the driving cell's output joins the port's net, and the
   // old driver moves with the net's other loads onto a new net.
   for (const auto& sink : sinks_) {
-    if (!sink.port || !live_component(sink.component) || sink.signal.kind != Signal::kCell) continue;
-    const PlacedCell& cell = cells_[sink.signal.cell];
-    if (cell.dropped || (cell.spare < 0 && !cell.fresh)) continue;
+    if (!sink.port || !live_component(sink.component)) continue;
+    int index = -1;
+    std::string output;
+    if (sink.signal.kind == Signal::kCell) {
+      index = sink.signal.cell;
+      output = design_.master(master_of(cells_[index])).outputs[0];
+    } else if (sink.signal.kind == Signal::kRegister && state_cell_.count(sink.signal.state)) {
+      index = state_cell_.at(sink.signal.state);
+      if (live_cell(index)) output = register_port(design_.master(master_of(cells_[index])), sink.signal.inverted);
+    }
+    if (index < 0 || !live_cell(index) || output.empty()) continue;
+    const PlacedCell& cell = cells_[index];
     int net = data_.pins[sink.pin].net;
-    const MasterInfo& master = design_.master(master_of(cell));
     NetKey key;
     key.existing = net;
-    output_net[{sink.signal.cell, master.outputs[0]}] = key;
+    output_net[{index, output}] = key;
     PinRef ref;
     if (cell.spare >= 0) {
-      ref.pin = pin_of(spares_[cell.spare].cell, master.outputs[0]);
+      ref.pin = pin_of(spares_[cell.spare].cell, output);
       if (data_.pins[ref.pin].net >= 0) plan.disconnect_outputs.push_back(ref.pin);
     } else {
-      ref.cell = sink.signal.cell;
-      ref.port = master.outputs[0];
+      ref.cell = index;
+      ref.port = output;
     }
     plan.connects.push_back(Connection{ref, key});
     int old_driver = data_.nets[net].driver;
@@ -1697,7 +1726,11 @@ void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
         if (pins_after(data_.pins[pin].net) > 1) free = false;
       }
       if (!free) {
-        result_.unmapped.push_back(UnmappedRow{name, "patch", "UNSUPPORTED", "still drives a load after the patch, kept"});
+        // An unmapped change leaves the old logic in use; that change is
+        // reported already.
+        bool blocked = std::any_of(components_.begin(), components_.end(), [](const Component& c) { return c.unmapped; });
+        if (!blocked)
+          result_.unmapped.push_back(UnmappedRow{name, "patch", "UNSUPPORTED", "still drives a load after the patch, kept"});
         continue;
       }
       out.remove_instance(name);
@@ -1757,9 +1790,9 @@ void Planner::run(ChangeList& out) {
       unmap(sink.component, "DONT_TOUCH", "net " + data_.nets[net].name + " is dont_touch");
     else if (pin.cell >= 0 && design_.master_of(pin.cell).macro && pin.drives())
       unmap(sink.component, "MACRO", "pin " + pin.name + " is a macro output");
-    else if (pin.cell >= 0 && design_.is_clock_pin(sink.pin))
+    else if (pin.cell >= 0 && design_.is_clock_pin(sink.pin) && !sink.move)
       unmap(sink.component, "CLOCK_NET", "pin " + pin.name + " is a clock pin");
-    else if (net >= 0 && data_.nets[net].kind == NetKind::kClock)
+    else if (net >= 0 && data_.nets[net].kind == NetKind::kClock && !design_.is_clock_pin(sink.pin))
       unmap(sink.component, "CLOCK_NET", "pin " + pin.name + " would leave clock net " + data_.nets[net].name);
     else if (pin.cell < 0 && pin.direction != Direction::kOutput)
       throw bad_input(patch_.path, sink.line, "port " + pin.name + " is not an output");
@@ -1771,6 +1804,8 @@ void Planner::run(ChangeList& out) {
         unmap(sink.component, "DONT_TOUCH", "net " + sink.signal.net + " is dont_touch");
       else if (data_.nets[target].kind == NetKind::kClock && !design_.is_clock_pin(sink.pin))
         unmap(sink.component, "CLOCK_NET", "data pin " + pin.name + " onto clock net " + sink.signal.net);
+      else if (data_.nets[target].kind != NetKind::kClock && design_.is_clock_pin(sink.pin))
+        unmap(sink.component, "CLOCK_NET", "clock pin " + pin.name + " onto data net " + sink.signal.net);
     }
   }
   for (size_t i = 0; i < patch_.removes.size(); ++i) {
@@ -1811,6 +1846,15 @@ void Planner::run(ChangeList& out) {
     if (component.unmapped)
       result_.unmapped.push_back(UnmappedRow{component.point, component.kind.empty() ? "patch" : component.kind,
                                              component.reason, component.detail});
+  // A point the logic stage gave up on may have left no record at all.
+  for (const auto& point : patch_.points) {
+    if (point.unmapped.empty()) continue;
+    bool listed = std::any_of(result_.unmapped.begin(), result_.unmapped.end(),
+                              [&](const UnmappedRow& row) { return row.point == point.name; });
+    auto words = split_whitespace(point.unmapped);
+    if (!listed)
+      result_.unmapped.push_back(UnmappedRow{point.name, point.kind, words[0], trim(point.unmapped.substr(words[0].size()))});
+  }
   for (const auto& cell : cells_) {
     if (cell.dropped) continue;
     MappingRow row;

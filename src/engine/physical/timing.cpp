@@ -49,6 +49,7 @@ struct ConstraintArc {
   std::string pin, related;
   bool setup;  // else hold
   bool rising_clock;
+  bool asynchronous;  // recovery or removal
   const TimingArc* table;
 };
 
@@ -100,8 +101,8 @@ std::vector<ConstraintArc> constraints_of(const LibCell* cell) {
       bool hold = type == "hold_rising" || type == "hold_falling" || type == "removal_rising" ||
                   type == "removal_falling";
       if (!setup && !hold) continue;
-      arcs.push_back(ConstraintArc{pin.name, timing.related_pin, setup,
-                                   type.find("rising") != std::string::npos, &timing});
+      arcs.push_back(ConstraintArc{pin.name, timing.related_pin, setup, type.find("rising") != std::string::npos,
+                                   type.find("recovery") == 0 || type.find("removal") == 0, &timing});
     }
   }
   return arcs;
@@ -278,11 +279,8 @@ double TimingModel::reference_load(int corner, int net) const { return reference
 
 std::string TimingModel::group_label(int scenario, int group) const {
   const Scenario& entry = design_.data.scenarios[scenario];
-  if (group < 0 || group >= static_cast<int>(entry.groups.size())) return "-";
-  const TimingGroup& value = entry.groups[group];
-  std::string label = value.clock + ":" + value.edge;
-  if (value.exception != "-") label += ":" + value.exception;
-  return label;
+  if (group < 0 || group >= static_cast<int>(entry.group_ids.size())) return "-";
+  return std::to_string(entry.group_ids[group]);
 }
 
 double TimingModel::fanout_limit(int scenario, const std::string& master, const std::string& port) const {
@@ -1002,6 +1000,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
         // a new endpoint against the same pin's required time for that clock.
         for (const Entry& entry : entries) {
           if (seen.count({entry.group, entry.rise, entry.late})) continue;
+          if (reference_row(pin, entry.group, entry.rise, entry.late)) continue;  // reached before, unconstrained
           const EndpointCheck* base = nullptr;
           for (int r = first; r < last; ++r) {
             const EndpointCheck& row = reference.checks[r];
@@ -1014,9 +1013,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           endpoint.pin = pin;
           endpoint.name = data.pins[pin].name;
           endpoint.late = entry.late;
-          endpoint.group = entry.group < static_cast<int>(scenario.groups.size())
-                               ? group_label(static_cast<int>(s), entry.group)
-                               : groups[entry.group].clock + ":" + groups[entry.group].edge;
+          endpoint.group = group_label(static_cast<int>(s), entry.group);
           endpoint.is_new = true;
           endpoint.margin = entry.margin;
           if (!base) {
@@ -1046,6 +1043,28 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           if (found == value.end() || found->second.empty()) continue;
           int sibling_register = reg.sibling_pin;
           for (const Entry& entry : found->second) {
+            // Setup, hold, recovery or removal time of a pin at a slew, from
+            // the Liberty constraint tables and the clock pin's own slew; NaN
+            // where Liberty has no such check.
+            bool asynchronous = false;
+            auto constraint = [&](int data_pin, int rise, double data_slew) {
+              for (const ConstraintArc& arc : arc_library().checks(design_, overlay.master(data_pin), corner)) {
+                if (arc.pin != overlay.port(data_pin) || arc.setup != static_cast<bool>(entry.late)) continue;
+                const LookupTable& table = rise ? arc.table->rise_constraint : arc.table->fall_constraint;
+                if (table.empty()) continue;
+                if (data_pin == pin) asynchronous = arc.asynchronous;
+                int clock_pin = overlay.sibling(data_pin, arc.related);
+                double clock_slew = 0;
+                if (clock_pin >= 0)
+                  for (const Entry& clock_entry : current(clock_pin))
+                    if (clock_entry.rise == (arc.rising_clock ? 1 : 0)) clock_slew = clock_entry.slew;
+                return constraint_lookup(table, data_slew, clock_slew);
+              }
+              return std::numeric_limits<double>::quiet_NaN();
+            };
+            double own = constraint(pin, entry.rise, entry.slew);
+            if (std::isnan(own)) continue;  // no check on this pin and transition
+
             EndpointResult endpoint;
             endpoint.pin = pin;
             endpoint.name = data.pins[pin].name;
@@ -1055,25 +1074,28 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
             endpoint.group = group_label(static_cast<int>(s), entry.group);
             const EndpointCheck* base = nullptr;
             int base_pin = -1;
-            bool same_port = sibling_register >= 0 && data.pins[sibling_register].port == overlay.port(pin);
-            // The sibling's own data pin first, then any check of that
-            // register on the same kind of pin.
-            std::vector<int> candidates;
+            // The same pin of the sibling register first, then its data pin
+            // for the same launching group, either transition.
             if (sibling_register >= 0) {
               int sibling_cell = data.pins[sibling_register].cell;
-              for (int other : data.cells[sibling_cell].pins)
-                if (data.pins[other].port == overlay.port(pin)) candidates.push_back(other);
-              if (same_port) candidates.push_back(sibling_register);
-            }
-            for (int candidate : candidates) {
-              for (int r = reference.check_first[candidate]; r < reference.check_first[candidate + 1] && !base; ++r) {
-                const EndpointCheck& row = reference.checks[r];
-                if (row.group == entry.group && row.rise == entry.rise && endpoint_late_[s][r] == entry.late) {
-                  base = &row;
-                  base_pin = candidate;
+              for (int other : data.cells[sibling_cell].pins) {
+                if (data.pins[other].port != overlay.port(pin)) continue;
+                for (int r = reference.check_first[other]; r < reference.check_first[other + 1] && !base; ++r) {
+                  const EndpointCheck& row = reference.checks[r];
+                  if (row.group == entry.group && row.rise == entry.rise && endpoint_late_[s][r] == entry.late) {
+                    base = &row;
+                    base_pin = other;
+                  }
                 }
               }
-              if (base) break;
+              for (int r = reference.check_first[sibling_register];
+                   r < reference.check_first[sibling_register + 1] && !base; ++r) {
+                const EndpointCheck& row = reference.checks[r];
+                if (row.group == entry.group && endpoint_late_[s][r] == entry.late) {
+                  base = &row;
+                  base_pin = sibling_register;
+                }
+              }
             }
             if (!base) {
               endpoint.check = entry.late ? Check::kSetup : Check::kHold;
@@ -1096,27 +1118,12 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
                   if (clock_entry.rise && clock_entry.late == (entry.late ? 0 : 1)) arrival = clock_entry.arrival;
               return arrival;
             };
-            // Setup or hold time of a data pin at a data slew, from the
-            // Liberty constraint tables and the clock pin's own slew.
-            auto constraint = [&](int data_pin, double data_slew) {
-              for (const ConstraintArc& arc : arc_library().checks(design_, overlay.master(data_pin), corner)) {
-                if (arc.pin != overlay.port(data_pin) || arc.setup != static_cast<bool>(entry.late)) continue;
-                int clock_pin = overlay.sibling(data_pin, arc.related);
-                double clock_slew = 0;
-                if (clock_pin >= 0)
-                  for (const Entry& clock_entry : current(clock_pin))
-                    if (clock_entry.rise == (arc.rising_clock ? 1 : 0)) clock_slew = clock_entry.slew;
-                const LookupTable& table = entry.rise ? arc.table->rise_constraint : arc.table->fall_constraint;
-                return constraint_lookup(table, data_slew, clock_slew);
-              }
-              return 0.0;
-            };
-            const PinTiming* base_timing = reference_row(base_pin, entry.group, entry.rise, entry.late);
-            double own = constraint(pin, entry.slew);
-            double theirs = base_timing ? constraint(base_pin, base_timing->slew) : own;
+            const PinTiming* base_timing = reference_row(base_pin, entry.group, base->rise, entry.late);
+            double theirs = base_timing ? constraint(base_pin, base->rise, base_timing->slew) : own;
+            if (std::isnan(theirs)) theirs = own;
             double skew = clock_arrival(pin) - clock_arrival(base_pin);
             double required = base->required + skew + (entry.late ? -(own - theirs) : (own - theirs));
-            endpoint.check = base->check;
+            endpoint.check = asynchronous ? (entry.late ? Check::kRecovery : Check::kRemoval) : base->check;
             endpoint.predicted = entry.late ? required - entry.arrival : entry.arrival - required;
             // The capture side is the sibling's, moved by the clock skew and
             // the difference in setup or hold time, bounded as a changed cell.

@@ -75,7 +75,7 @@ struct EndpointResult {
   std::string name;
   Check check = Check::kSetup;
   bool late = true;
-  std::string group;  // as the report shows it
+  std::string group;  // exported group number, "-" for a group new to the scenario
   double reference = 0, delta = 0, margin = 0, predicted = 0;
   bool is_new = false;
   bool changed = true;   // false for the untouched rows of a changed endpoint
