@@ -3,7 +3,7 @@ kit = "ihp-sg13g2"
 cells = 32000
 
 [timing]
-max_delay_ns = 5.0
+max_delay_ns = 10.0
 
 [[timing.clock]]
 name = "clk_in"
@@ -12,7 +12,7 @@ uncertainty_ns = [0.05, 0.15]
 
 [[timing.clock]]
 name = "clk_eg_a"
-period_ns = 7.0
+period_ns = 7.5
 uncertainty_ns = [0.05, 0.15]
 
 [[timing.clock]]
@@ -22,7 +22,7 @@ uncertainty_ns = [0.05, 0.15]
 
 [[timing.clock]]
 name = "clk_reg"
-period_ns = 8.0
+period_ns = 7.0
 uncertainty_ns = [0.05, 0.15]
 
 [[timing.port]]

@@ -20,3 +20,35 @@ sdc = ["tests/cases/pktbuf/constraints/pktbuf_eg_a.sdc"]
 [[mode]]
 name = "eg_b"
 sdc = ["tests/cases/pktbuf/constraints/pktbuf_eg_b.sdc"]
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "the register map uses bits 1:0 and 23:8 of a write; the others are reserved"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_queue[*].u_desc.u_rd_to_wr.src_gray", "g_queue[*].u_desc.u_wr_to_rd.src_gray", "g_queue[*].u_ring_ptr.src_gray",
+        "u_cfg_eg.load_ack", "u_cfg_in.load_ack", "u_egress.u_stats.snap_ack", "u_ingress.u_stats.snap_ack",
+        "u_regs.cfg_req", "u_regs.eg_snap_req", "u_regs.in_snap_req", "u_egress.alive", "u_ingress.alive"]
+reason = "Gray-coded queue pointers, four-phase handshake flags and each domain's out-of-reset flag, each bit into its own two-stage synchroniser"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_queue[*].u_desc.mem"]
+reason = "descriptor words, read by the egress only behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_data"]
+reason = "configuration word, held while the load request is high and taken on its synchronised rise"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.in_snap_index", "u_regs.eg_snap_index"]
+reason = "counter index, held while the snapshot request is high and used on its synchronised rise"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_stats.snap_data", "u_egress.u_stats.snap_data"]
+reason = "counter snapshot, held while the acknowledge is high and read on its synchronised rise"

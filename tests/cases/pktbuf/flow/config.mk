@@ -61,7 +61,7 @@ export DIE_AREA           = 0 0 535 435
 export CORE_AREA          = 17.5 17.5 517.5 417.5
 export SPARE_CLUSTERS     = 9
 else
-export DIE_AREA           = 0 0 1795 855
-export CORE_AREA          = 17.5 17.5 1777.5 837.5
+export DIE_AREA           = 0 0 1835 875
+export CORE_AREA          = 17.5 17.5 1817.5 857.5
 export SPARE_CLUSTERS     = 96
 endif

@@ -1,0 +1,415 @@
+pktbuf, a packet buffer with its scheduler
+==========================================
+
+pktbuf takes packets from one ingress stream, keeps each in the ring of its queue in
+dual-port SRAM, and sends them out on one egress stream in the order that a deficit
+round-robin scheduler with strict-priority queues picks. The SRAMs are written from the
+ingress clock and read from the egress clock, so the packet data never crosses a clock
+domain in logic. Descriptors and ring pointers cross in Gray-coded asynchronous FIFOs. A
+register bus on its own clock holds the configuration and reads the statistics.
+
+pktbuf is the first test block of Penknife. Its RTL is written to be changed late:
+enables, a small scheduler state machine, header fields parsed from the first word and
+reset conditions that a fix may touch. The RTL is in ``tests/cases/pktbuf/rtl``, the
+bench in ``tests/cases/pktbuf/tb``, the constraints and flow settings beside them.
+
+Packets
+-------
+
+A packet is one to 64 words of ``DATA_WIDTH`` bits. Its first word is the header, whose
+low 16 bits hold the fields below. The rest of the header word and every later word are
+payload and pass unchanged. ``in_last`` marks the last word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - use
+   * - 15:13
+     - queue
+     - destination queue; a value of ``QUEUES`` or more is a bad header
+   * - 12
+     - discard eligible
+     - the packet is dropped when its queue holds its threshold or more
+   * - 11:8
+     - type
+     - zero is a bad header; other values pass
+   * - 7:0
+     - length
+     - words in the packet, header included; zero or over 64 is a bad header
+
+Admission
+---------
+
+The ingress registers each word, decodes the header and admits or drops the whole
+packet on its header. A packet is admitted when the ingress is enabled, its queue is
+enabled, the header is good, its queue's ring has room for the stated length, its
+descriptor FIFO has room, and it is not discard eligible over the threshold. An
+admitted packet is written word by word into its ring and commits on its last word if
+the word count equals the stated length. Only then are its descriptor pushed and its
+ring write pointer moved, so a packet that is dropped or ends at the wrong length leaves
+no trace but a count. Words past the stated length are not written.
+
+Every last word is followed by one cycle with ``in_ready`` low. We use that cycle to
+register each queue's room and congestion, so that the next header is judged against
+figures that already count the packet before it. A stream of one-word packets therefore
+runs at half a word per cycle and long packets at close to one.
+
+Scheduler
+---------
+
+The egress scheduler picks among queues that are enabled and hold a whole packet.
+Strict-priority queues go first, the lowest index first. The others share the rest by
+deficit round robin: a queue whose deficit covers the length of its head packet sends
+it and pays its length, otherwise it earns its quantum and the turn passes to the next
+queue. A queue that runs empty loses its deficit. A quantum of zero stops a queue as
+surely as its enable. The state machine is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - action
+     - next
+   * - ``IDLE``
+     - clears the deficit of every empty queue
+     - ``ARBITRATE`` when a queue is eligible
+   * - ``ARBITRATE``
+     - picks a queue
+     - ``LOAD``, or ``IDLE`` if none is left
+   * - ``LOAD``
+     - registers the head length, deficit, quantum and ring pointer of that queue
+     - ``CHECK``
+   * - ``CHECK``
+     - sends the head packet, or adds the quantum and moves the turn on
+     - ``SEND`` or ``IDLE``
+   * - ``SEND``
+     - reads one word a cycle while the output FIFO has room; on the last read, pops
+       the descriptor and moves the ring read pointer
+     - ``IDLE``
+
+The SRAM read takes one cycle. Read data goes through a four-word output FIFO, so
+``out_ready`` may fall at any time. Each packet costs three cycles of scheduling on top
+of its words.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - full size
+     - reduced
+     - meaning
+   * - ``QUEUES``
+     - 8
+     - 2
+     - queues, each with its own ring and descriptor FIFO
+   * - ``BANKS``
+     - 4
+     - 1
+     - SRAM banks; the queues are shared out evenly over them
+   * - ``DATA_WIDTH``
+     - 32
+     - 16
+     - word width, a multiple of 16
+   * - ``DESC_DEPTH``
+     - 16
+     - 2
+     - descriptors per queue
+   * - ``COUNT_WIDTH``
+     - 32
+     - 4
+     - bits of every statistics counter
+   * - ``MAX_WORDS``
+     - 64
+     - 64
+     - longest packet
+
+Each bank is ``DATA_WIDTH / 16`` SRAMs of 256 words side by side, and each queue owns
+``256 * BANKS / QUEUES`` words of its bank, 128 in both configurations. The reduced
+configuration exists for CI, which takes it through the whole stock flow in minutes.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - clock
+     - meaning
+   * - ``clk_in``, ``rst_in_n``
+     - in
+     -
+     - ingress clock and its asynchronous reset
+   * - ``in_valid``, ``in_data``, ``in_last``
+     - in
+     - ``clk_in``
+     - packet words
+   * - ``in_ready``
+     - out
+     - ``clk_in``
+     - a word is taken when ``in_valid`` and ``in_ready`` are both high
+   * - ``clk_eg_a``, ``clk_eg_b``
+     - in
+     -
+     - the two egress clock sources
+   * - ``eg_clk_sel``
+     - in
+     -
+     - selects ``clk_eg_b`` when high; held for the mode, changed only in egress reset
+   * - ``rst_eg_n``
+     - in
+     -
+     - egress asynchronous reset
+   * - ``out_valid``, ``out_data``, ``out_last``, ``out_queue``
+     - out
+     - egress
+     - packet words and the queue they came from
+   * - ``out_ready``
+     - in
+     - egress
+     - a word is taken when ``out_valid`` and ``out_ready`` are both high
+   * - ``clk_reg``, ``rst_reg_n``
+     - in
+     -
+     - register bus clock and its asynchronous reset
+   * - ``reg_valid``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - ``clk_reg``
+     - request, taken when ``reg_valid`` and ``reg_ready`` are both high
+   * - ``reg_ready``
+     - out
+     - ``clk_reg``
+     - low in reset and while a read is in flight
+   * - ``reg_rvalid``, ``reg_rdata``
+     - out
+     - ``clk_reg``
+     - read data, one cycle per read
+
+Registers
+---------
+
+Addresses are word addresses. Configuration registers reach the ingress and egress
+domains through a four-phase handshake a few cycles after the write. ``STATUS`` bit 2
+stays high until both domains hold the latest values. Counter reads wait for a snapshot
+from the counter's domain, which takes about ten cycles of the slower clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - content
+   * - ``0x000``
+     - ``ID``
+     - read
+     - ``0x50``, ``QUEUES``, ``DATA_WIDTH``, ``DESC_DEPTH``, a byte each from the top
+   * - ``0x001``
+     - ``CTRL``
+     - read, write
+     - bit 0 runs the scheduler, bit 1 lets the ingress admit packets; reset 3
+   * - ``0x002``
+     - ``STATUS``
+     - read
+     - bit 0 ingress out of reset, bit 1 egress out of reset, bit 2 configuration pending
+   * - ``0x003``
+     - ``BAD_HEADERS``
+     - read
+     - headers with a bad queue, length or type
+   * - ``0x100 + 16q``
+     - ``QCFG``
+     - read, write
+     - bit 0 enable, bit 1 strict priority, bits 15:8 quantum, bits 23:16 threshold;
+       reset ``0x60_40_01``
+   * - ``0x104 + 16q``
+     - ``RX_PACKETS``
+     - read
+     - packets committed to queue q
+   * - ``0x105 + 16q``
+     - ``RX_WORDS``
+     - read
+     - their words
+   * - ``0x106 + 16q``
+     - ``DROP_CONGESTED``
+     - read
+     - discard-eligible packets dropped over the threshold
+   * - ``0x107 + 16q``
+     - ``DROP_OVERFLOW``
+     - read
+     - packets dropped for want of ring or descriptor room
+   * - ``0x108 + 16q``
+     - ``DROP_OTHER``
+     - read
+     - packets dropped as disabled, bad or of the wrong length
+   * - ``0x10c + 16q``
+     - ``TX_PACKETS``
+     - read
+     - packets sent from queue q
+   * - ``0x10d + 16q``
+     - ``TX_WORDS``
+     - read
+     - their words
+
+A read of a counter whose domain is in reset returns zero at once.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - what sets it
+   * - ``clk_in``
+     - 5.0 ns
+     - the header check, from the registered room figures to the write enables
+   * - ``clk_eg_a``
+     - 7.5 ns
+     - the SRAM read: 5.2 to 5.4 ns from clock to data at the slow corner, 5.6 ns with the
+       late derate, then the bank multiplexer and the output FIFO's setup
+   * - ``clk_eg_b``
+     - 10.0 ns
+     - a slower egress source
+   * - ``clk_reg``
+     - 7.0 ns
+     - the read multiplexer from the address port to ``reg_rdata``
+
+The egress clock is ``clk_eg_a`` or ``clk_eg_b`` through the kit cell ``u_eg_clk_mux``
+(``sg13g2_mux2_1``), and the two settings of ``eg_clk_sel`` are the block's two modes,
+``eg_a`` and ``eg_b``. Each mode has its own SDC, which holds the select by case
+analysis. The flow reads the common file alone and times both sources at once as
+physically exclusive clocks, so that repair serves both modes. No generated clock is
+needed, since the mux output carries the source clock unchanged.
+
+Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` with its hold
+check dropped. Gray pointers and handshake flags get the shorter of the two periods, so
+that no pointer bit arrives a cycle late. Descriptor words, configuration words and
+counter snapshots stay still until a synchronised flag qualifies them and get one
+period of the capturing clock. Port budgets are 30% of the period for inputs and outputs
+and count from the mean clock arrival at the registers.
+
+Resets
+------
+
+Each domain has its own asynchronous reset, released through a two-stage synchroniser
+in every domain that it clears. No port takes a transfer while the logic behind it is
+in reset: ``in_ready``, ``out_valid``, ``reg_ready`` and ``reg_rvalid`` are low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``rst_in_n``
+     - The packet being received is lost, and the source must start a new packet after
+       the reset. The ingress counters and the ingress copy of the configuration return
+       to their reset values, and the register domain sends the configuration again.
+       Packets already committed stay queued and leave as usual.
+   * - ``rst_eg_n``
+     - Every queue is flushed. The egress clears its scheduler, pointers, output FIFO,
+       counters and configuration copy; the ingress side of every queue is cleared by
+       the same reset, synchronised to ``clk_in``, and drops the packet it is
+       receiving. A packet on the egress port is cut short without ``out_last``.
+       ``in_ready`` stays low until the flush ends.
+   * - ``rst_reg_n``
+     - Every configuration register returns to its default, and the defaults are sent
+       to both domains once the reset ends. Traffic goes on, under the old settings
+       until the new ones arrive. A read in flight is lost.
+
+SRAM plan
+---------
+
+The buffer uses ``RM_IHPSG13_2P_256x16_c2_bm_bist``, a two-port SRAM of 256 words of
+16 bits, 420 by 137 um. Port A writes on ``clk_in`` and port B reads on the egress
+clock, so the two never meet in one port. The macro has no conflict logic: a queue's
+ring is never written where it is being read, because the ingress sees the read pointer
+only after the egress has moved past. ``A_DLY`` and ``B_DLY`` are tied high as the
+datasheet demands, the BIST inputs and byte masks are tied off, and ``A_DOUT`` is left
+open.
+
+The full size uses eight SRAMs, two lanes in each of four banks, and the reduced one a
+single SRAM. Its LEF, its slow, typical and fast Liberty and its Verilog model are the
+kit's. The SRAMs are placed by hand in two rows, four along the top edge in R0 and four
+along the bottom in MX, so that every pin row faces the core. A 12 um placement
+blockage keeps standard cells off each pin edge and a 4 um one off the other edges,
+where a cell's n-well would otherwise come closer than rule NW.b1 allows. Metal5
+stripes of a macro grid cross the SRAMs' Metal4 supply pins and climb to TopMetal1,
+since the stock grid never reaches them.
+
+Floorplan and utilization
+-------------------------
+
+The full size has a core of 1760 by 820 um. Cells, spares and SRAMs together fill
+about 65% of it after repair, as signoff counts it (cells and macros over the core).
+The SRAMs take 460,000 um2, so the standard-cell rows between the two SRAM rows are
+filled to about half, which the router needs. The reduced core is 500 by 400 um.
+
+Spare cells
+-----------
+
+A hook after global placement (``tests/cases/common/spares.tcl``, called from
+``tests/cases/pktbuf/flow/spares.tcl``) inserts the spare population. It places
+clusters on a grid over the core, each moved from its grid point by up to 35% of the
+grid pitch in x and y, and away from macros, their halos and blockages. Detailed
+placement then legalises them with the other cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - per cluster
+     - cells
+     - inputs and outputs
+   * - combinational spares
+     - 2 ``sg13g2_nand2_1``, 2 ``sg13g2_nor2_1``, 1 ``sg13g2_inv_1``, 1 ``sg13g2_and2_1``,
+       1 ``sg13g2_a21oi_1``, 1 ``sg13g2_o21ai_1``, 1 ``sg13g2_mux2_1``, 1 ``sg13g2_xor2_1``
+     - inputs tied low, outputs open, dont_touch
+   * - spare flip-flop
+     - 1 ``sg13g2_dfrbpq_1``
+     - clock on its domain's clock net, ``D`` low, ``RESET_B`` high, not dont_touch
+   * - tie cells
+     - 3 ``sg13g2_tielo``, 1 ``sg13g2_tiehi``
+     - at most 8 loads each, the kit's fanout limit, dont_touch
+
+The full size has 96 clusters: 960 combinational spares, 3% of the 32,000 planned
+cells, 96 spare flops and 384 tie cells. The flops are shared over the domains in
+proportion to their registers, 62 on ``clk_in``, 26 on the egress clock behind the mux
+and 8 on ``clk_reg``. The reduced configuration has 9 clusters. Every spare's name
+starts with ``spare_c<cluster>_`` (``spare_c17_nand2_0``, ``spare_c17_tielo_0``). The
+flops are not dont_touch, because a dont_touch flop stops the tree builder (ODB-0370).
+
+Verification
+------------
+
+``make pktbuf-bench`` builds the testbench in Verilator and runs every run that
+``tests/cases/pktbuf/design.json`` lists. The bench drives all three domains, keeps a
+reference model of each queue, and checks every packet that leaves, its order within
+its queue, the drop and byte counters and the port rules in reset. It ends with
+``BENCH PASS`` or ``BENCH FAIL`` and stops on a watchdog.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - covers
+   * - ``traffic``
+     - random short and long packets on every queue
+   * - ``stalls``
+     - the same with gaps on the input and random ``out_ready``
+   * - ``mode_b``
+     - stalls, with egress on ``clk_eg_b``
+   * - ``errors``
+     - bad headers, wrong lengths, a disabled queue and a stopped ingress, with every
+       counter read back
+   * - ``scheduler``
+     - deficit round robin with unequal quanta against a model of the rules above,
+       strict priority, the congestion threshold and ring and descriptor overflow
+   * - ``reset_in``, ``reset_eg``, ``reset_reg``
+     - each domain's reset alone in mid-traffic, with an access in the first cycle after
+       the reset ends
