@@ -56,6 +56,7 @@ struct Connection {
 struct ConnectionPlan {
   std::vector<std::string> new_nets;
   std::vector<Connection> connects;
+  std::vector<std::pair<int, std::string>> problems;  // component, what it lacks
   std::vector<int> disconnects;  // existing pins, in order
   std::vector<int> disconnect_outputs;  // spare outputs left on a loaded net
 };
@@ -1279,6 +1280,10 @@ ConnectionPlan Planner::connections() const {
       bool keep = false;
       NetKey key = resolve(*signal, cell.at, tied, keep);
       if (keep) continue;
+      if (key.existing < 0 && key.fresh < 0) {
+        plan.problems.emplace_back(cell.component, "no net for input " + port + " (no tie cell or no output of that polarity)");
+        continue;
+      }
       if (ref.pin >= 0 && data_.pins[ref.pin].net >= 0) plan.disconnects.push_back(ref.pin);
       plan.connects.push_back(Connection{ref, key});
     }
@@ -1290,6 +1295,10 @@ ConnectionPlan Planner::connections() const {
     bool keep = false;
     NetKey key = resolve(sink.signal, design_.pin_point(sink.pin), -1, keep);
     if (keep) continue;
+    if (key.existing < 0 && key.fresh < 0) {
+      plan.problems.emplace_back(sink.component, "no net for " + data_.pins[sink.pin].name);
+      continue;
+    }
     if (key.existing >= 0 && key.existing == data_.pins[sink.pin].net) continue;
     if (data_.pins[sink.pin].net >= 0) plan.disconnects.push_back(sink.pin);
     PinRef ref;
@@ -1832,6 +1841,10 @@ void Planner::run(ChangeList& out) {
   drop_infeasible();
 
   ConnectionPlan plan = connections();
+  while (!plan.problems.empty()) {
+    for (const auto& [component, problem] : plan.problems) unmap(component, "UNSUPPORTED", problem);
+    plan = connections();
+  }
   Judgement final_judgement = model_.judge(to_edit(plan), true);
   ++result_.judgements;
   emit(plan, out);
@@ -1855,8 +1868,9 @@ void Planner::run(ChangeList& out) {
     if (!listed)
       result_.unmapped.push_back(UnmappedRow{point.name, point.kind, words[0], trim(point.unmapped.substr(words[0].size()))});
   }
-  for (const auto& cell : cells_) {
-    if (cell.dropped) continue;
+  for (size_t c = 0; c < cells_.size(); ++c) {
+    if (!live_cell(static_cast<int>(c))) continue;
+    const PlacedCell& cell = cells_[c];
     MappingRow row;
     row.cell = cell.name;
     row.function = cell.role == "register" ? "register " + patch_.states[cell.state].name
