@@ -125,7 +125,7 @@ MappedPatch map_patch(const Patch& patch, const std::vector<CellClass>& classes,
   std::vector<double> class_cost(classes.size(), kInfinity);
   int inverter_class = -1;
   for (size_t c = 0; c < classes.size(); ++c) {
-    if (classes[c].available > 0) class_cost[c] = 1;
+    if (classes[c].available > 0) class_cost[c] = classes[c].penalty;
     else if (!classes[c].new_master.empty()) class_cost[c] = 1 + new_cell_penalty;
     if (classes[c].inverter && class_cost[c] < kInfinity &&
         (inverter_class < 0 || class_cost[c] < class_cost[inverter_class]))

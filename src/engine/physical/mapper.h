@@ -31,6 +31,7 @@ struct CellClass {
   int inputs = 0;
   uint64_t function = 0;
   int available = 0;          // free spares within the window
+  double penalty = 1;         // raised while the mapper asks for more spares than there are
   std::string new_master;     // empty when no free site may take it
   bool inverter = false;
   bool buffer = false;

@@ -539,7 +539,21 @@ void Planner::map_components() {
             ++entry.available;
       }
       for (size_t k = 0; k < classes.size(); ++k) classes[k].available = std::max(0, classes[k].available - claimed[k]);
-      mapped = map_patch(patch_, classes, component.roots, node_component_, kMapNewCellPenalty);
+      // Where no free site may make up for it, a function used more often
+      // than its spares nearby gets dearer until the cover fits.
+      for (int attempt = 0; attempt < 8; ++attempt) {
+        mapped = map_patch(patch_, classes, component.roots, node_component_, kMapNewCellPenalty);
+        std::vector<int> uses(classes.size(), 0);
+        for (const auto& item : mapped.cells) ++uses[item.cell_class];
+        bool over = false;
+        for (size_t k = 0; k < classes.size(); ++k)
+          if (classes[k].new_master.empty() && uses[k] > classes[k].available) {
+            classes[k].penalty *= 2;
+            over = true;
+          }
+        if (!over) break;
+        if (attempt == 7) mapped.problems.push_back("more cells of one function than spares within reach");
+      }
       component.window = window;
       if (mapped.problems.empty()) break;
     }
@@ -1041,7 +1055,8 @@ void Planner::assign() {
   }
   for (int c : live)
     if (!placed.count(c) && !cells_[c].dropped)
-      unmap(cells_[c].component, cells_[c].role == "register" ? "NO_SPARE_FLOP" : "NO_SITE",
+      unmap(cells_[c].component,
+            cells_[c].role == "register" ? "NO_SPARE_FLOP" : options_.metal_only ? "METAL_ONLY" : "NO_SITE",
             "every spare within reach went to another cell");
 }
 
