@@ -134,7 +134,9 @@ endpoints_MODE_CORNER.tsv
 ``pin group rf check clock required slack``
 
 One row for each timing check at an endpoint. ``check`` is ``setup``, ``hold``,
-``recovery``, ``removal`` or ``output``; ``clock`` is the capturing clock. The
+``recovery`` or ``removal``. An output port with an output delay has a ``setup``
+row from its maximum delay and a ``hold`` row from its minimum. ``clock`` is the
+capturing clock. The
 worst row of each endpoint equals the sign-off timer's slack within 1 ps.
 
 current.v

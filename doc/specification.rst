@@ -101,6 +101,12 @@ Exit codes are the same for every command: 0 done, 2 bad or unsupported input, 3
 changes left unmapped (plan) or netlists not equal (prove), 4 a proof undecided
 within its limit, 1 any other failure. An undecided proof is never taken as equal.
 
+When plan leaves changes unmapped it still writes ``report.txt``, ``unmapped.tsv``,
+``summary.tsv`` and ``predicted.tsv``, so the owner sees every reason, and exits
+with code 3. It writes ``changes.tcl`` then only with ``-allow_partial``, whose
+change list holds the mapped part and is proved against the revised netlist only
+at the points it fixes.
+
 Setup file
 ~~~~~~~~~~
 
