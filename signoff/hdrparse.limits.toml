@@ -3,11 +3,11 @@ kit = "ihp-sg13g2"
 cells = 24000
 
 [timing]
-max_delay_ns = 6.4
+max_delay_ns = 8.8
 
 [[timing.clock]]
 name = "clk_line"
-period_ns = 6.4
+period_ns = 8.8
 uncertainty_ns = [0.05, 0.15]
 
 [[timing.clock]]

@@ -2,33 +2,59 @@ HDRPARSE_HOME    := tests/cases/hdrparse
 HDRPARSE_CONFIG  ?= full
 HDRPARSE_BUILD   := build/hdrparse/$(HDRPARSE_CONFIG)
 HDRPARSE_CHANGES := $(sort $(wildcard $(HDRPARSE_HOME)/changes/*.patch))
+HDRPARSE_RTL     := $(sort $(wildcard $(HDRPARSE_HOME)/rtl/*.sv))
 HDRPARSE_CORES   ?= 4
 
-HDRPARSE_ORFS = $(MAKE) -C $(FLOW_HOME) NUM_CORES=$(HDRPARSE_CORES) \
-  DESIGN_CONFIG=$(abspath $(HDRPARSE_HOME)/flow/config.mk) HDRPARSE_CONFIG=$(HDRPARSE_CONFIG)
+HDRPARSE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(HDRPARSE_HOME)/flow/config.mk)
 
 # ORFS folders of one run, all under the run's own build folder
 hdrparse_dirs = WORK_HOME=$(abspath $1) RESULTS_DIR=$(abspath $1)/results LOG_DIR=$(abspath $1)/logs \
   REPORTS_DIR=$(abspath $1)/reports OBJECTS_DIR=$(abspath $1)/objects
 
-.PHONY: hdrparse-bench hdrparse-synth hdrparse-revised hdrparse-start
+.PHONY: hdrparse-bench hdrparse-synth hdrparse-revised hdrparse-revised-bench hdrparse-start
 
 # BENCH
-HDRPARSE_BENCH_DIR := build/hdrparse/bench
-HDRPARSE_RUNS = $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("$(HDRPARSE_HOME)/design.json"))["bench"]["plusargs"]))')
-
 hdrparse-bench:
-	verilator --binary --timing -Wno-fatal -O2 --top-module hdrparse_tb -Mdir $(HDRPARSE_BENCH_DIR)/obj --build-jobs $(HDRPARSE_CORES) \
-	  -o hdrparse_tb $(sort $(wildcard $(HDRPARSE_HOME)/rtl/*.sv)) $(HDRPARSE_HOME)/tb/hdrparse_tb.sv >$(HDRPARSE_BENCH_DIR).log 2>&1 \
-	  || (tail -20 $(HDRPARSE_BENCH_DIR).log; exit 1)
-	@status=0; for run in $(HDRPARSE_RUNS); do \
-	  log=$(HDRPARSE_BENCH_DIR)/$$(echo $$run | tr -d '+' | tr '=,' '-_').log; \
-	  timeout 60 $(HDRPARSE_BENCH_DIR)/obj/hdrparse_tb $$(echo $$run | tr ',' ' ') >$$log 2>&1; \
-	  if [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then echo "pass $$run"; \
-	  else echo "FAIL $$run ($$log)"; status=1; fi; \
-	done; exit $$status
+	sh $(HDRPARSE_HOME)/tb/run_bench.sh $(HDRPARSE_HOME)/rtl build/hdrparse/bench $(HDRPARSE_CORES)
 
 # SYNTHESIS
-hdrparse-synth:
-	$(HDRPARSE_ORFS) $(call hdrparse_dirs,$(HDRPARSE_BUILD)) synth
+hdrparse-synth $(HDRPARSE_BUILD)/results/1_2_yosys.v:
+	$(HDRPARSE_ORFS) NUM_CORES=$(HDRPARSE_CORES) HDRPARSE_CONFIG=$(HDRPARSE_CONFIG) $(call hdrparse_dirs,$(HDRPARSE_BUILD)) synth
 	python3 $(HDRPARSE_HOME)/flow/count_cells.py $(HDRPARSE_BUILD)/reports/synth_stat.txt | tee $(HDRPARSE_BUILD)/cells.txt
+
+# CHANGE SET
+# Folder NN holds change NN alone, and folder all the combined drop. Each is synthesised with the
+# start's settings, one core apiece, so run this target with -j4.
+HDRPARSE_NUMBERS  := $(foreach patch,$(HDRPARSE_CHANGES),$(firstword $(subst _, ,$(notdir $(patch))))) all
+HDRPARSE_REVISED  := $(foreach number,$(HDRPARSE_NUMBERS),$(HDRPARSE_BUILD)/revised/$(number)/cells.txt)
+hdrparse_patches   = $(if $(filter all,$1),$(HDRPARSE_CHANGES),$(wildcard $(HDRPARSE_HOME)/changes/$1_*.patch))
+
+hdrparse-revised: $(HDRPARSE_REVISED)
+	@for number in $(HDRPARSE_NUMBERS); do echo "$$number $$(tr '\n' ' ' < $(HDRPARSE_BUILD)/revised/$$number/cells.txt)"; done
+
+$(HDRPARSE_BUILD)/revised/%/cells.txt: $(HDRPARSE_BUILD)/results/1_2_yosys.v $(HDRPARSE_CHANGES) $(HDRPARSE_RTL)
+	rm -rf $(@D)
+	mkdir -p $(@D)/src/$(HDRPARSE_HOME)
+	cp -r $(HDRPARSE_HOME)/rtl $(@D)/src/$(HDRPARSE_HOME)/
+	for patch in $(call hdrparse_patches,$*); do patch -d $(@D)/src -p1 -s < $$patch || exit 1; done
+	$(HDRPARSE_ORFS) NUM_CORES=1 HDRPARSE_CONFIG=$(HDRPARSE_CONFIG) HDRPARSE_RTL=$(abspath $(@D)/src/$(HDRPARSE_HOME)/rtl) \
+	  $(call hdrparse_dirs,$(@D)) synth >$(@D)/synth.log 2>&1 || (tail -n 20 $(@D)/synth.log; exit 1)
+	python3 $(HDRPARSE_HOME)/flow/count_cells.py $(@D)/reports/synth_stat.txt >$(@D)/cells.tmp
+	if cmp -s $(@D)/results/1_2_yosys.v $(HDRPARSE_BUILD)/results/1_2_yosys.v; then \
+	  echo "$(@D): netlist equals the start's"; exit 1; fi
+	mv $(@D)/cells.tmp $@
+
+# The bench on each changed RTL. Only changes meant to keep behaviour must pass.
+hdrparse-revised-bench: $(HDRPARSE_REVISED)
+	@for number in $(HDRPARSE_NUMBERS); do \
+	  sh $(HDRPARSE_HOME)/tb/run_bench.sh $(HDRPARSE_BUILD)/revised/$$number/src/$(HDRPARSE_HOME)/rtl \
+	    $(HDRPARSE_BUILD)/revised/$$number/bench $(HDRPARSE_CORES) >$(HDRPARSE_BUILD)/revised/$$number/bench.txt; \
+	  echo "$$number $$(grep -c '^pass' $(HDRPARSE_BUILD)/revised/$$number/bench.txt) passed," \
+	    "$$(grep -c '^FAIL' $(HDRPARSE_BUILD)/revised/$$number/bench.txt) failed"; \
+	done
+
+# FULL-SIZE FLOW
+hdrparse-start:
+	mkdir -p build/hdrparse/full
+	$(HDRPARSE_ORFS) NUM_CORES=$(HDRPARSE_CORES) HDRPARSE_CONFIG=full $(call hdrparse_dirs,build/hdrparse/full) \
+	  finish 2>&1 | tee build/hdrparse/full/flow.log

@@ -1,6 +1,6 @@
 source /opt/signoff/sdc.tcl
 
-set line_period 6.4
+set line_period 8.8
 set reg_period  10.0
 
 # CLOCKS

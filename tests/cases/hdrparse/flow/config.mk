@@ -11,10 +11,13 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES      = $(sort $(wildcard $(HDRPARSE_RTL)/*.sv))
 export SDC_FILE           = $(HDRPARSE_HOME)/constraints/hdrparse.sdc
 export ABC_AREA           = 1
-export ABC_CLOCK_PERIOD_IN_PS = 6400
+export ABC_CLOCK_PERIOD_IN_PS = 8800
 
 ifeq ($(HDRPARSE_CONFIG),reduced)
-export VERILOG_TOP_PARAMS = NUM_RULES 2 COUNT_W 16 DESC_DEPTH 2 MAX_IHL 5 IPV6 0
+export VERILOG_TOP_PARAMS = NUM_RULES 1 COUNT_W 16 DESC_DEPTH 1 MAX_IHL 5 IPV6 0 HASH 0
+export SPARE_CLUSTERS     = 22
+else
+export SPARE_CLUSTERS     = 72
 endif
 
 # CORNERS
@@ -29,9 +32,8 @@ export MAKE_TRACKS      = $(HDRPARSE_HOME)/flow/tracks.tcl
 # PLACEMENT
 export PLACE_DENSITY        = 0.68
 export HOLD_SLACK_MARGIN    = 0.05
-export HDRPARSE_SPARES      = $(HDRPARSE_HOME)/../common/spares.tcl
-ifneq ($(wildcard $(HDRPARSE_SPARES)),)
-export POST_GLOBAL_PLACE_TCL = $(HDRPARSE_SPARES)
+ifneq ($(wildcard $(HDRPARSE_HOME)/../common/spares.tcl),)
+export POST_GLOBAL_PLACE_TCL = $(HDRPARSE_HOME)/flow/spares.tcl
 endif
 
 # CLOCK TREE

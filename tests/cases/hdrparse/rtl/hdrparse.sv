@@ -6,6 +6,7 @@ module hdrparse #(
   parameter int DESC_DEPTH = 2,
   parameter int MAX_IHL    = 15,
   parameter bit IPV6       = 1'b1,
+  parameter bit HASH       = 1'b1,
   parameter int RULE_W     = NUM_RULES > 1 ? $clog2(NUM_RULES) : 1
 ) (
   // LINE DOMAIN
@@ -254,14 +255,18 @@ module hdrparse #(
   logic [5:0]  s4_dscp;
   logic [31:0] s4_src_ip, s4_dst_ip, s4_hash;
 
-  hdrparse_hash u_hash (
-    .src_fold (p_src_fold),
-    .dst_fold (p_dst_fold),
-    .proto    (p_proto),
-    .src_port (p_src_port),
-    .dst_port (p_dst_port),
-    .hash     (hash)
-  );
+  if (HASH) begin : g_hash
+    hdrparse_hash u_hash (
+      .src_fold (p_src_fold),
+      .dst_fold (p_dst_fold),
+      .proto    (p_proto),
+      .src_port (p_src_port),
+      .dst_port (p_dst_port),
+      .hash     (hash)
+    );
+  end else begin : g_no_hash
+    assign hash = '0;
+  end
 
   always_ff @(posedge clk_line) begin
     s4_length    <= p_length;

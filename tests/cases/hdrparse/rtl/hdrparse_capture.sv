@@ -140,14 +140,16 @@ module hdrparse_capture #(
     end
   end
 
-  always_comb begin
-    csum_next = csum_acc;
-    for (int j = 0; j < 4; j++) begin
-      if (v4_now && lane_pos[j] >= 7'(l3_now) && lane_pos[j] < 7'(l3_now) + {1'b0, ihl_now, 2'b00}) begin
-        csum_next = csum_next + 21'(lane[j]);
-      end
-    end
+  logic [15:0] lane_in [4];
+  logic [17:0] lane_sum;
+
+  for (genvar j = 0; j < 4; j++) begin : g_lane_in
+    assign lane_in[j] = (v4_now && lane_pos[j] >= 7'(l3_now) && lane_pos[j] < 7'(l3_now) + {1'b0, ihl_now, 2'b00})
+                      ? lane[j] : 16'd0;
   end
+
+  assign lane_sum  = (18'(lane_in[0]) + 18'(lane_in[1])) + (18'(lane_in[2]) + 18'(lane_in[3]));
+  assign csum_next = csum_acc + 21'(lane_sum);
 
   assign hdr_csum = csum_next;
 

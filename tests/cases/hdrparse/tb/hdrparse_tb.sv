@@ -7,7 +7,7 @@ module hdrparse_tb;
   localparam int RULE_W    = 3;
 
   // CLOCKS AND RESETS
-  real  line_period = 6.4;
+  real  line_period = 8.8;
   real  reg_period  = 10.0;
   bit   clocks_on   = 1'b0;
   logic clk_line    = 1'b0;
@@ -327,6 +327,7 @@ module hdrparse_tb;
   bit    traffic_done = 0;
   int    in_gap_pct = 0, out_stall_pct = 0, short_pct = 5, error_pct = 5, trunc_pct = 5;
   int    sent = 0, checked = 0, progress = 0;
+  int    rule_wins [NUM_RULES];
   int    seen_hits = 0, seen_csum = 0, seen_trunc = 0, seen_hdr_err = 0, seen_tcp = 0, seen_udp = 0, seen_v6 = 0;
   longint line_cycles = 0;
   desc_t expected[$];
@@ -576,6 +577,7 @@ module hdrparse_tb;
           checked++;
           progress++;
           seen_hits += want.hit;
+          if (want.hit) rule_wins[want.rule]++;
           seen_csum += want.flags[5];
           seen_trunc += want.flags[4];
           seen_hdr_err += want.flags[6];
@@ -675,22 +677,22 @@ module hdrparse_tb;
 
   // RULE SETS
   function automatic bit [5:0] random_prefix();
-    return chance(40) ? 6'd0 : chance(35) ? 6'd8 : chance(85) ? 6'(8 * (2 + pick(3))) : 6'($urandom);
+    return chance(60) ? 6'd0 : chance(40) ? 6'd8 : chance(85) ? 6'(8 * (2 + pick(3))) : 6'($urandom);
   endfunction
 
   // Most fields are left free, so that a fair share of packets hits some rule.
   function automatic bit [31:0] random_rule_word(int word);
     bit [15:0] lo, hi, centre;
     case (word)
-      0: return {3'd0, chance(60) ? 5'd0 : 5'($urandom), 3'd0, 5'($urandom), 8'($urandom), 7'd0, 1'(chance(80))};
+      0: return {3'd0, chance(85) ? 5'd0 : 5'($urandom), 3'd0, 5'($urandom), 8'($urandom), 7'd0, 1'(chance(85))};
       1: return {2'd0, 1'(chance(15)), 1'(chance(25)), chance(80) ? 12'(pick(4)) : 12'($urandom),
                  chance(60) ? 16'h0800 : chance(50) ? 16'h86dd : 16'($urandom)};
-      2: return {chance(75) ? 8'd0 : 8'($urandom), 8'($urandom), 7'($urandom), 1'(chance(30)),
+      2: return {chance(85) ? 8'd0 : 8'($urandom), 8'($urandom), 7'($urandom), 1'(chance(30)),
                  chance(50) ? 8'd6 : chance(50) ? 8'd17 : 8'($urandom)};
       3, 4: return pool_ip();
       5: return {16'($urandom), 2'($urandom), random_prefix(), 2'($urandom), random_prefix()};
       default: begin
-        if (chance(70)) return {16'hffff, 16'h0000} ^ (chance(5) ? 32'($urandom) : 32'd0);
+        if (chance(80)) return {16'hffff, 16'h0000} ^ (chance(5) ? 32'($urandom) : 32'd0);
         centre = pool_port();
         lo = centre - 16'(chance(50) ? 0 : pick(3));
         hi = centre + 16'(chance(50) ? 0 : pick(3));
@@ -701,9 +703,14 @@ module hdrparse_tb;
     endcase
   endfunction
 
+  // The last rule is often a catch-all, so that the counters of the others see misses as well as hits.
   task automatic load_rules();
+    bit catch_all = chance(50);
     for (int r = 0; r < NUM_RULES; r++) begin
-      for (int w = 0; w < 8; w++) reg_checked(1, rule_addr(r, w), random_rule_word(w));
+      for (int w = 0; w < 8; w++) begin
+        if (catch_all && r == NUM_RULES - 1) reg_checked(1, rule_addr(r, w), w == 0 ? 32'h0000_ab01 : w == 5 ? 32'd0 : w > 5 ? 32'hffff_0000 : 32'd0);
+        else reg_checked(1, rule_addr(r, w), random_rule_word(w));
+      end
     end
   endtask
 
@@ -924,6 +931,7 @@ module hdrparse_tb;
 
     $display("%0d packets sent, %0d descriptors checked: %0d hits, %0d checksum errors, %0d truncated, %0d header errors, %0d TCP, %0d UDP, %0d IPv6",
              sent, checked, seen_hits, seen_csum, seen_trunc, seen_hdr_err, seen_tcp, seen_udp, seen_v6);
+    $display("wins by rule: %p", rule_wins);
     $display("%0d errors", errors);
     if (errors == 0 && checked > 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
