@@ -149,12 +149,10 @@ struct ArcLibrary {
   }
 };
 
-ArcLibrary& arc_library() {
-  static ArcLibrary library;
-  return library;
-}
-
 }  // namespace
+
+// Timing arcs of each master per corner, built on first use.
+struct TimingModel::Arcs : ArcLibrary {};
 
 // WIRE FIT
 WireFit fit_wire(const Design& design, const Spef& spef, int corner) {
@@ -261,7 +259,7 @@ SdcLimits read_sdc_limits(const std::string& path) {
 
 // MODEL
 TimingModel::TimingModel(const Design& design, std::vector<Spef> spefs, std::vector<WireFit> fits)
-    : design_(design), spefs_(std::move(spefs)), fits_(std::move(fits)) {
+    : design_(design), spefs_(std::move(spefs)), fits_(std::move(fits)), arcs_(std::make_unique<Arcs>()) {
   const ExportData& data = design.data;
   for (const auto& scenario : data.scenarios) {
     int corner = static_cast<int>(std::find(design.corners.begin(), design.corners.end(), scenario.corner) -
@@ -274,6 +272,8 @@ TimingModel::TimingModel(const Design& design, std::vector<Spef> spefs, std::vec
   build_levels();
   build_reference();
 }
+
+TimingModel::~TimingModel() = default;
 
 double TimingModel::reference_load(int corner, int net) const { return reference_load_[corner][net]; }
 
@@ -309,7 +309,7 @@ void TimingModel::build_levels() {
       }
   }
   for (const auto& cell : data.cells) {
-    const auto& arcs = arc_library().get(design_, cell.master, 0);
+    const auto& arcs = arcs_->get(design_, cell.master, 0);
     if (arcs.empty()) continue;
     std::unordered_map<std::string, int> by_port;
     for (int pin : cell.pins) by_port[data.pins[pin].port] = pin;
@@ -588,7 +588,7 @@ struct TimingModel::Overlay {
       for (int other : net_pins(net_of(pin)))
         if (other != pin && !drives(other)) result.push_back(other);
     } else if (!is_port(pin)) {
-      const auto& arcs = arc_library().get(design, master(pin), corner);
+      const auto& arcs = model.arcs_->get(design, master(pin), corner);
       for (const auto& arc : arcs)
         if (arc.from == port(pin)) {
           int to = sibling(pin, arc.to);
@@ -709,7 +709,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
       auto evaluate_output = [&](int pin) {
         std::vector<Entry> result_entries;
         if (overlay.is_port(pin)) return reference_entries(pin);
-        const auto& arcs = arc_library().get(design_, overlay.master(pin), corner);
+        const auto& arcs = arcs_->get(design_, overlay.master(pin), corner);
         int net = overlay.net_of(pin);
         double load_new = net >= 0 ? overlay.load(corner, net) : 0;
         double load_ref = (!overlay.is_new(pin) && data.pins[pin].net >= 0)
@@ -865,7 +865,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
         const PinTiming* ref = reference_row(pin, entry.group, entry.rise, entry.late);
         if (!ref) return 0.0;
         double change = 0;
-        for (const ConstraintArc& arc : arc_library().checks(design_, overlay.master(pin), corner)) {
+        for (const ConstraintArc& arc : arcs_->checks(design_, overlay.master(pin), corner)) {
           if (arc.pin != overlay.port(pin) || arc.setup != late) continue;
           int clock = overlay.sibling(pin, arc.related);
           double clock_slew = 0;
@@ -1048,7 +1048,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
             // where Liberty has no such check.
             bool asynchronous = false;
             auto constraint = [&](int data_pin, int rise, double data_slew) {
-              for (const ConstraintArc& arc : arc_library().checks(design_, overlay.master(data_pin), corner)) {
+              for (const ConstraintArc& arc : arcs_->checks(design_, overlay.master(data_pin), corner)) {
                 if (arc.pin != overlay.port(data_pin) || arc.setup != static_cast<bool>(entry.late)) continue;
                 const LookupTable& table = rise ? arc.table->rise_constraint : arc.table->fall_constraint;
                 if (table.empty()) continue;

@@ -1,6 +1,7 @@
 #pragma once
 
 #include <map>
+#include <memory>
 #include <string>
 #include <vector>
 
@@ -103,6 +104,7 @@ struct Judgement {
 class TimingModel {
  public:
   TimingModel(const Design& design, std::vector<Spef> spefs, std::vector<WireFit> fits);
+  ~TimingModel();
 
   Judgement judge(const Edit& edit, bool keep_endpoints) const;
 
@@ -120,6 +122,7 @@ class TimingModel {
 
  private:
   struct Overlay;
+  struct Arcs;
   friend struct Overlay;
   void build_levels();
   void build_reference();
@@ -133,6 +136,7 @@ class TimingModel {
   std::vector<std::vector<float>> reference_load_;  // corner, net
   std::vector<std::vector<uint8_t>> endpoint_late_;  // scenario, check row
   std::vector<ScenarioSummary> reference_summary_;
+  std::unique_ptr<Arcs> arcs_;
 };
 
 }  // namespace pk::physical
