@@ -4,11 +4,12 @@ design = "tests/cases/hdrparse/design.json"
 
 [vars]
 config = "full"
+layout = "build/hdrparse/full/results/6_final"
 
 [files]
 synth = "build/hdrparse/$config/results/1_2_yosys.v"
-odb = "build/hdrparse/$config/results/6_final.odb"
-gds = "build/hdrparse/$config/results/6_final.gds"
+odb = "$layout.odb"
+gds = "$layout.gds"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -29,3 +30,8 @@ reason = "response held while the acknowledge is high, loaded when the synchroni
 scheme = "reset"
 from = ["rst_line_n", "rst_reg_n", "u_line_reset.rst_sync_n"]
 reason = "asynchronous reset inputs, and the line reset that clears line_up in the register domain"
+
+[[allow]]
+what = "constant_output"
+names = ["out_hdr_len[0]"]
+reason = "every parsed header ends on an even byte, so the length in bytes is even"

@@ -24,7 +24,8 @@ hdrparse-synth $(HDRPARSE_BUILD)/results/1_2_yosys.v:
 
 # CHANGE SET
 # Folder NN holds change NN alone, and folder all the combined drop. Each is synthesised with the
-# start's settings, one core apiece, so run this target with -j4.
+# start's settings, one core apiece, so run this target with -j4. Source references are left out
+# when the netlists are compared, since they name the folder of the changed RTL.
 HDRPARSE_NUMBERS  := $(foreach patch,$(HDRPARSE_CHANGES),$(firstword $(subst _, ,$(notdir $(patch))))) all
 HDRPARSE_REVISED  := $(foreach number,$(HDRPARSE_NUMBERS),$(HDRPARSE_BUILD)/revised/$(number)/cells.txt)
 hdrparse_patches   = $(if $(filter all,$1),$(HDRPARSE_CHANGES),$(wildcard $(HDRPARSE_HOME)/changes/$1_*.patch))
@@ -40,8 +41,9 @@ $(HDRPARSE_BUILD)/revised/%/cells.txt: $(HDRPARSE_BUILD)/results/1_2_yosys.v $(H
 	$(HDRPARSE_ORFS) NUM_CORES=1 HDRPARSE_CONFIG=$(HDRPARSE_CONFIG) HDRPARSE_RTL=$(abspath $(@D)/src/$(HDRPARSE_HOME)/rtl) \
 	  $(call hdrparse_dirs,$(@D)) synth >$(@D)/synth.log 2>&1 || (tail -n 20 $(@D)/synth.log; exit 1)
 	python3 $(HDRPARSE_HOME)/flow/count_cells.py $(@D)/reports/synth_stat.txt >$(@D)/cells.tmp
-	if cmp -s $(@D)/results/1_2_yosys.v $(HDRPARSE_BUILD)/results/1_2_yosys.v; then \
-	  echo "$(@D): netlist equals the start's"; exit 1; fi
+	grep -v '(\* src = ' $(HDRPARSE_BUILD)/results/1_2_yosys.v >$(@D)/start.nosrc.v
+	grep -v '(\* src = ' $(@D)/results/1_2_yosys.v >$(@D)/revised.nosrc.v
+	if cmp -s $(@D)/start.nosrc.v $(@D)/revised.nosrc.v; then echo "$(@D): netlist equals the start's"; exit 1; fi
 	mv $(@D)/cells.tmp $@
 
 # The bench on each changed RTL. Only changes meant to keep behaviour must pass.

@@ -22,7 +22,9 @@ set_load 0.010 [all_outputs]
 
 # LINE PORTS
 set line_inputs  [get_ports {in_valid in_data[*] in_last in_empty[*] out_ready}]
-set line_outputs [get_ports {in_ready out_*}]
+set line_outputs [get_ports {in_ready out_valid out_length[*] out_flags[*] out_tags[*] out_vlan[*] out_ethertype[*]
+  out_dscp[*] out_ttl[*] out_proto[*] out_src_ip[*] out_dst_ip[*] out_src_port[*] out_dst_port[*] out_tcp_flags[*]
+  out_hdr_len[*] out_hash[*] out_hit out_rule[*] out_action[*]}]
 set line_clock [at_mean_arrival clk_line]
 set_input_delay  {*}$line_clock -max [expr {0.30 * $line_period}] $line_inputs
 set_input_delay  {*}$line_clock -min [expr {0.02 * $line_period}] $line_inputs
