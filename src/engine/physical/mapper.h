@@ -33,6 +33,7 @@ struct CellClass {
   int available = 0;          // free spares within the window
   double penalty = 1;         // raised while the mapper asks for more spares than there are
   std::string new_master;     // empty when no free site may take it
+  std::vector<std::string> stronger;  // other masters of the function, by area
   bool inverter = false;
   bool buffer = false;
   std::vector<std::string> pin_names;  // input pins in function order

@@ -307,6 +307,14 @@ void Planner::build_classes() {
       CellClass& entry = classes_[index];
       const MasterInfo* current = entry.new_master.empty() ? nullptr : &design_.master(entry.new_master);
       if (!current || master.cell->area < current->cell->area) entry.new_master = name;
+      entry.stronger.push_back(name);
+    }
+    for (auto& entry : classes_) {
+      auto area = [&](const std::string& name) { return design_.master(name).cell->area; };
+      std::sort(entry.stronger.begin(), entry.stronger.end(),
+                [&](const std::string& a, const std::string& b) { return area(a) < area(b); });
+      entry.stronger.erase(std::remove(entry.stronger.begin(), entry.stronger.end(), entry.new_master),
+                           entry.stronger.end());
     }
   }
   // Kept gates match spares of the same function, pin for pin.
@@ -1459,6 +1467,34 @@ void Planner::improve_component() {
           if (cell.fresh) sites_.reserve(cell.corner, design_.master(cell.master).width);
         }
       }
+      // A new cell that still leaves a violation tries the stronger masters
+      // of its function, at a site near its own.
+      if (cell.fresh && best.violations > 0 && cell.role == "logic")
+        for (const auto& master : classes_[cell.cell_class].stronger) {
+          PlacedCell before = cell;
+          const MasterInfo& info = design_.master(master);
+          sites_.release(cell.corner, design_.master(cell.master).width);
+          Point corner;
+          if (!sites_.find(info.width, cell.at, components_[cell.component].window, corner)) {
+            sites_.reserve(cell.corner, design_.master(cell.master).width);
+            continue;
+          }
+          cell.master = master;
+          cell.corner = corner;
+          cell.at = Point{corner.x + info.width / 2, corner.y + info.height / 2};
+          sites_.reserve(corner, info.width);
+          Score trial = score(judge(false));
+          if (trial.better(best)) {
+            best = trial;
+            moved = true;
+            saved = cell;
+          } else {
+            sites_.release(corner, info.width);
+            cell = before;
+            sites_.reserve(cell.corner, design_.master(cell.master).width);
+          }
+        }
+
       Point corner;
       if (!cell.fresh && fresh_candidate(static_cast<int>(c), components_[cell.component].window, corner) &&
           best.violations > 0) {
