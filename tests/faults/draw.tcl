@@ -300,6 +300,13 @@ proc negate_condition {kind text mask} {
         set last [matching $mask $open $first]
         if {$last < 0} { continue }
         set condition [string range $text [expr {$first + 1}] [expr {$last - 1}]]
+
+        # A condition that declares its variable can't be negated in C++
+        set inside [string range $mask [expr {$first + 1}] [expr {$last - 1}]]
+        if {$kind eq "cpp" && ([string match *\;* $inside]
+                || [regexp {^\s*(const\s+)?[A-Za-z_][\w:<>]*[\s*&]+[A-Za-z_]\w*\s*(=|\{)} $inside])} {
+            continue
+        }
         lappend faults [string replace $text $first $last "$open!($condition)[string index $text $last]"]
     }
     return $faults
