@@ -42,7 +42,7 @@ Two columns, ``key`` and ``value``. A value that is a list is space-separated.
    * - ``lef``
      - LEF files
    * - ``derate``
-     - late and early cell and net derates as set by the SDC, for example ``1.05 0.95``
+     - late and early derates as set by the SDC: two figures for cells and nets alike (``1.05 0.95``), or four, cell late and early then net late and early
    * - ``source.NAME``
      - sha256 of each input file, NAME being the setup key
 
@@ -252,7 +252,7 @@ edit at all unless every check passes.
    * - ``pk::begin TOP [-metal_only]``
      - TOP is the database's top; once, first
    * - ``pk::create_instance NAME MASTER -at {X Y}``
-     - NAME is new, MASTER is a library cell and no macro, the point lies in the core and outside blockages and halos; refused with ``-metal_only``
+     - NAME is new, MASTER is a library cell and no macro, the point (the cell's lower-left corner, in um) lies in the core and outside blockages and halos; refused with ``-metal_only``
    * - ``pk::create_net NAME``
      - NAME is new
    * - ``pk::use_spare NAME``

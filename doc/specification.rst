@@ -352,8 +352,13 @@ its worst path:
      - 10% of its modeled delay + 3 ps
    * - existing cell with a changed load or input slew
      - 15% of the delta + 1 ps
+   * - endpoint whose worst path may start elsewhere
+     - up to the capture clock's late-minus-early arrival spread
 
-An endpoint whose arrival and required time are unchanged carries no margin. The
+The last row exists because arrivals are kept per group, not per start point. When
+the patch moves an endpoint's worst path to another start point, the timer's clock
+reconvergence pessimism credit changes with it, and the model can't see by how
+much. An endpoint whose arrival and required time are unchanged carries no margin. The
 correlation run after each full-size reroute measures the real error against these
 bounds, and a bound that is exceeded is raised here, never relaxed.
 
