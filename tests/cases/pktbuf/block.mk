@@ -63,7 +63,7 @@ $(PKTBUF_BUILD)/%/done: $(PKTBUF_CHANGES) $(wildcard $(PKTBUF_DIR)/rtl/*.sv)
 	cp -r $(PKTBUF_DIR)/rtl $(@D)/tree/$(PKTBUF_DIR)/
 	for patch in $(if $(filter combined,$(change)),$(PKTBUF_CHANGES),$(wildcard $(PKTBUF_DIR)/changes/$(change)_*.patch)); do \
 	  patch -s -p1 -d $(@D)/tree < $$patch || exit 1; done
-	$(PKTBUF_FLOW) WORK_HOME=$(CURDIR)/$(@D) PKTBUF_CONFIG=$(config) PKTBUF_RTL=$(CURDIR)/$(@D)/tree/$(PKTBUF_DIR)/rtl \
+	$(PKTBUF_FLOW) WORK_HOME=$(CURDIR)/$(@D) PKTBUF_CONFIG=$(config) PKTBUF_RTL=$(CURDIR)/$(@D)/tree/$(PKTBUF_DIR)/rtl NUM_CORES=4 \
 	  synth > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	cp $(@D)/results/ihp-sg13g2/pktbuf/base/1_2_yosys.v $(@D)/pktbuf.v
 	touch $@

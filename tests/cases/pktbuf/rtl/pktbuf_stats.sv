@@ -24,16 +24,14 @@ module pktbuf_stats #(
 
   // COUNTERS
   // Events are registered first and counted a cycle later, to keep the counters off the
-  // paths that decide them.
+  // paths that decide them. The steps have no reset, since they count only with inc_q, and
+  // so their constant bits fold away instead of merging with other flops that hold a one.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      inc_q  <= '0;
-      step_q <= '0;
-    end else begin
-      inc_q  <= inc;
-      step_q <= step;
-    end
+    if (!rst_n) inc_q <= '0;
+    else        inc_q <= inc;
   end
+
+  always_ff @(posedge clk) step_q <= step;
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_count
     always_ff @(posedge clk or negedge rst_n) begin
