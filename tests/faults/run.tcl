@@ -292,18 +292,21 @@ proc run_early {block folder} {
     if {![file exists $config] || ![file exists $folder/tree/signoff/$block.toml]} {
         return -code error "no flow settings or sign-off configuration for block $block"
     }
+
+    # Only the Yosys netlist is made. The flow's next step reads the SDC
+    # itself, and the early run is the check that must judge it.
     set synth [file normalize $folder/synth]
+    set netlist $synth/results/ihp-sg13g2/$block/base/1_2_yosys.v
     file delete -force $synth
     if {![run_logged $folder/synth.log $folder 600 make --no-print-directory -f $::env(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=$config WORK_HOME=$synth $variable=reduced NUM_CORES=$::jobs synth]} {
+            DESIGN_CONFIG=$config WORK_HOME=$synth $variable=reduced NUM_CORES=$::jobs $netlist]} {
         return [list "does not build" "synthesis failed (see $folder/synth.log)"]
     }
-    set netlist [glob -nocomplain $synth/results/*/*/base/1_2_yosys.v]
-    if {[llength $netlist] != 1} {
-        return -code error "no synthesised netlist under $synth"
+    if {![file exists $netlist]} {
+        return -code error "no synthesised netlist at $netlist"
     }
     run_logged $folder/early.log $folder/tree $::check_limit signoff run signoff/$block.toml -D config=reduced \
-        -j $::jobs --early [lindex $netlist 0] --out [file normalize $folder/early]
+        -j $::jobs --early $netlist --out [file normalize $folder/early]
     return [list ok [early_items $folder/early/report.json]]
 }
 
@@ -351,17 +354,19 @@ foreach fault $faults {
     set folder $out/$id
     file delete -force $folder
     file mkdir $folder
-    set begin [clock seconds]
 
-    if {$check eq "ctest"} {
-        if {![info exists clean_tests]} {
-            note "building the clean copy in $engine"
-            if {[catch {prepare_engine} clean_tests]} {
-                puts stderr $clean_tests
-                exit 1
-            }
-            note "clean copy: [llength [dict keys [dict filter $clean_tests value pass]]] of [dict size $clean_tests] tests pass"
+    if {$check eq "ctest" && ![info exists clean_tests]} {
+        set begin [clock seconds]
+        if {[catch {prepare_engine} clean_tests]} {
+            puts stderr $clean_tests
+            exit 1
         }
+        note "clean copy built and tested in $engine in [expr {[clock seconds] - $begin}] s:\
+            [llength [dict keys [dict filter $clean_tests value pass]]] of [dict size $clean_tests] tests pass"
+    }
+
+    set begin [clock seconds]
+    if {$check eq "ctest"} {
         if {[catch {judge_ctest $fault $folder} result]} {
             puts stderr $result
             exit 1
