@@ -18,3 +18,9 @@ clean-engine:
 # TEST BLOCKS
 -include tests/cases/pktbuf/block.mk
 -include tests/cases/hdrparse/block.mk
+-include mk/*.mk
+
+# CONTINUOUS INTEGRATION
+# A failing unit test fails the target only after the end-to-end steps have run.
+ci:
+	flow/ci.sh build/ci $(JOBS) $(CI_CHANGES)
