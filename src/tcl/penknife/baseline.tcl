@@ -117,7 +117,8 @@ proc baseline::main {} {
     }
   }
   variable Failing [prove_sinks [file join $Out prove]]
-  progress "$Failing compare points changed"
+  pair_forward
+  progress "$Failing compare points changed, [array size ::baseline::Redrive] named nets to drive anew"
   sinks
 
   # MAPPING

@@ -22,6 +22,21 @@ proc baseline::write_cut {side file {extra {}}} {
   set outputs {}
   set assigns {}
 
+  # Named nets are compared at their driver. A cut one is also a free
+  # input that its loads read instead.
+  foreach rnet [lsort [array names ::baseline::NamedPair]] {
+    set index $::baseline::CutIndex($rnet)
+    set net [expr {$side eq "R" ? $rnet : $::baseline::NamedPair($rnet)}]
+    if {[info exists ::baseline::NetCut($rnet)]} {
+      set name($side,$net) c_$index
+      set cut_driver($net) cd_$index
+      lappend inputs c_$index
+      lappend outputs [list nd_$index @cd_$index]
+    } else {
+      lappend outputs [list nd_$index $net]
+    }
+  }
+
   foreach port $Ports($side) {
     set index [lsearch -exact $Ports(S) $port]
     set net [find $side $port]
@@ -72,12 +87,17 @@ proc baseline::write_cut {side file {extra {}}} {
     }
     set connections {}
     foreach {pin net} $Pins($side,$inst) {
-      lappend connections ".$pin\([wire $side $net name]\)"
+      if {[info exists cut_driver($net)] && $pin in $Lib(outputs,$master)} {
+        lappend connections ".$pin\($cut_driver($net)\)"
+      } else {
+        lappend connections ".$pin\([wire $side $net name]\)"
+      }
     }
     lappend body "  $master [string tolower $side]_cell_[incr count] ([join $connections {, }]);"
   }
 
   set own $inputs
+  set ::baseline::CutOutputs($side) [lmap output $outputs { lindex $output 0 }]
   foreach input $extra {
     if {$input ni $inputs} { lappend inputs $input }
   }
@@ -88,7 +108,12 @@ proc baseline::write_cut {side file {extra {}}} {
   foreach output $outputs {
     lassign $output port net
     puts $channel "  output $port;"
-    puts $channel "  assign $port = [wire $side $net name];"
+    if {[string index $net 0] eq "@"} {
+      puts $channel "  wire [string range $net 1 end];"
+      puts $channel "  assign $port = [string range $net 1 end];"
+    } else {
+      puts $channel "  assign $port = [wire $side $net name];"
+    }
   }
   foreach assign $assigns { puts $channel "  assign [lindex $assign 0] = [lindex $assign 1];" }
   foreach wire [array names name "$side,*"] {
@@ -114,22 +139,68 @@ proc baseline::wire {side net namesVar} {
   return $name($side,$net)
 }
 
+# The first run finds the compare points and named nets that changed. A
+# second run, with the changed named nets cut, shows which points driving
+# those nets with the revised logic would fix. That is taken where it
+# leaves fewer points to rebuild.
 proc baseline::prove_sinks {folder} {
   variable Cells
   variable Partner
   variable PairIndex
+  variable CutIndex
+  variable NamedPair
+  variable NetCut
+  variable Redrive
+  variable Paired
   variable Proven
-  variable Lib
-  variable LibFiles
-  variable EquivLog
   array unset PairIndex
-  array unset Proven
+  array unset CutIndex
+  array unset Redrive
+  array unset NetCut
+  set index 0
+  foreach rnet [lsort [array names NamedPair]] { set CutIndex($rnet) [incr index] }
   set index 0
   foreach inst $Cells(S) {
     if {[info exists Partner(S,$inst)] && ([kind S $inst] in {sequential macro} || [info exists ::baseline::Named(S,$inst)])} {
       set PairIndex($inst) [incr index]
     }
   }
+
+  set failing [equivalence_run [file join $folder uncut]]
+  array set first [array get Proven]
+  set changed {}
+  foreach rnet [lsort [array names NamedPair]] {
+    if {[info exists Proven(nd_$CutIndex($rnet))]} {
+      set_image $rnet $NamedPair($rnet)
+      incr Paired(net)
+    } else {
+      lappend changed $rnet
+    }
+  }
+  if {![llength $changed]} { return $failing }
+
+  foreach rnet $changed { set NetCut($rnet) $NamedPair($rnet) }
+  set failing_cut [equivalence_run [file join $folder cut]]
+  if {$failing_cut < $failing} {
+    foreach rnet $changed {
+      set Redrive($rnet) $NamedPair($rnet)
+      set_image $rnet $NamedPair($rnet)
+    }
+    return $failing_cut
+  }
+  array unset Proven
+  array set Proven [array get first]
+  return $failing
+}
+
+# Proves the cut netlists equal point by point. Returns the number of
+# register, macro, named-cell and port points that differ.
+proc baseline::equivalence_run {folder} {
+  variable Proven
+  variable Lib
+  variable LibFiles
+  variable PairIndex
+  array unset Proven
   file mkdir $folder
   set start_inputs [write_cut S [file join $folder cut_start.v]]
   set revised_inputs [write_cut R [file join $folder cut_revised.v] $start_inputs]
@@ -140,51 +211,74 @@ proc baseline::prove_sinks {folder} {
   }
   puts $script "read_verilog [list [file join $folder cut_start.v]]"
   puts $script "read_verilog [list [file join $folder cut_revised.v]]"
-  puts $script "hierarchy -check"
   puts $script "flatten"
-  puts $script "opt_clean"
-  puts $script "equiv_make cut_S cut_R equiv"
-  puts $script "hierarchy -top equiv"
-  puts $script "opt_clean"
-  puts $script "equiv_simple"
-  puts $script "equiv_status"
+  puts $script "opt_clean -purge"
+  puts $script "miter -equiv -flatten -make_outcmp cut_S cut_R miter"
+  puts $script "hierarchy -top miter"
+  puts $script "techmap"
+  puts $script "aigmap"
+  # The names come from an ASCII copy, while ABC reads the binary one,
+  # because its &r misreads the ASCII format.
+  puts $script "write_aiger -ascii -symbols [list [file join $folder miter.aag]]"
+  puts $script "write_aiger [list [file join $folder miter.aig]]"
   close $script
   set EquivLog [file join $folder prove.log]
-  set status [catch {exec yosys -q -l $EquivLog -s [file join $folder prove.ys]} message]
-  set text ""
-  if {[file readable $EquivLog]} {
-    set channel [open $EquivLog]
-    set text [read $channel]
+  run_tool yosys $EquivLog yosys -q -l $EquivLog -s [file join $folder prove.ys]
+
+  # Each compare output of the miter is 1 where the two netlists agree.
+  # SAT sweeping turns it into the constant 1 only where that is proved.
+  set sweep_log [file join $folder sweep.log]
+  set swept [file join $folder swept.aig]
+  run_tool yosys-abc $sweep_log yosys-abc -c "&r [file join $folder miter.aig]; &fraig; &w $swept" > $sweep_log
+  set names {}
+  set channel [open [file join $folder miter.aag]]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^o([0-9]+) cmp_(\S+)$} $line -> index name]} { dict set names $index $name }
+  }
+  close $channel
+  set channel [open $swept r]
+  fconfigure $channel -translation binary
+  set header [split [gets $channel]]
+  if {[lindex $header 0] ne "aig" || [llength $header] < 6} {
     close $channel
+    fail 1 "equivalence run: $swept is no AIGER file"
   }
-  if {$status} {
-    fail 1 "equivalence run failed: [string trim $message]\n[join [lrange [split [string trim $text] \n] end-4 end] \n]"
+  lassign [lrange $header 1 5] - inputs latches outputs
+  for {set i 0} {$i < $latches} {incr i} { gets $channel }
+  set literals {}
+  for {set i 0} {$i < $outputs} {incr i} { lappend literals [string trim [gets $channel]] }
+  close $channel
+  set points [llength $::baseline::CutOutputs(S)]
+  if {$points != [llength $::baseline::CutOutputs(R)]} {
+    fail 1 "equivalence run: the cut netlists have $points and [llength $::baseline::CutOutputs(R)] compare outputs"
   }
-  if {[regexp {Equivalence successfully proven} $text]} {
-    set unproven 0
-  } elseif {![regexp {Of those cells ([0-9]+) are proven and ([0-9]+) are unproven} $text -> proven unproven]} {
-    fail 1 "equivalence run: Yosys printed no equiv_status result"
+  if {[dict size $names] != $points} {
+    fail 1 "equivalence run: [dict size $names] compare outputs in the miter for $points compare points"
   }
   set failing {}
-  foreach {- wire} [regexp -all -inline -line {^\s*Unproven \$equiv \S+: \\?(\S+) \S+$} $text] {
-    regsub {_gold$} $wire "" wire
-    lappend failing $wire
-  }
-  if {[llength $failing] != $unproven} {
-    fail 1 "equivalence run: $unproven unproven points but [llength $failing] named by equiv_status"
-  }
-  set failing [lsort -unique $failing]
-  foreach inst [array names PairIndex] {
-    foreach pin $Lib(inputs,$::baseline::Master(S,$inst)) {
-      set Proven(d_$PairIndex($inst)_[cut_pin $pin]) 1
+  dict for {index name} $names {
+    if {$index >= [llength $literals]} { fail 1 "equivalence run: output $index missing from $swept" }
+    if {[lindex $literals $index] eq "1"} {
+      set Proven($name) 1
+    } else {
+      lappend failing $name
     }
   }
-  foreach port $::baseline::Ports(S) {
-    set Proven(port_[lsearch -exact $::baseline::Ports(S) $port]) 1
+  set points 0
+  foreach name $failing {
+    if {![string match nd_* $name]} { incr points }
   }
-  foreach wire $failing {
-    regsub {\[[0-9]+\]$} $wire "" wire
-    unset -nocomplain Proven($wire)
+  return $points
+}
+
+proc baseline::run_tool {name log args} {
+  if {[catch {exec -ignorestderr {*}$args} message]} {
+    set text ""
+    if {[file readable $log]} {
+      set channel [open $log]
+      set text [read $channel]
+      close $channel
+    }
+    fail 1 "$name failed in the equivalence run: [string trim $message]\n[join [lrange [split [string trim $text] \n] end-4 end] \n]"
   }
-  return [llength $failing]
 }

@@ -1,5 +1,6 @@
 namespace eval baseline {
   variable Loosened {}
+  variable DeadCandidates {}
   variable Crowded {}
   variable Added
   variable NewRegisters {}
@@ -72,14 +73,44 @@ proc baseline::load_points {rnet} {
 
 proc baseline::output_net {inst pin rnet} {
   variable NewNet
+  variable Redrive
   set iterm [$inst findITerm $pin]
   set net [$iterm getNet]
+  if {[info exists Redrive($rnet)]} {
+    redrive $inst $pin $rnet
+    return
+  }
   if {$net ne "NULL" && [load_count $net] == 0 && [llength [$net getBTerms]] == 0} {
     set NewNet($rnet) $net
     return
   }
   if {$net ne "NULL"} { do_disconnect $inst $pin 0 }
   set net [do_create_net]
+  do_connect $inst $pin $net
+  set NewNet($rnet) $net
+}
+
+# The start net of a named net whose driver changed keeps its loads and gets
+# the new driver; the old one is left without a load for the sweep.
+proc baseline::redrive {inst pin rnet} {
+  variable NewNet
+  variable DeadCandidates
+  set net [database_net $::baseline::Redrive($rnet)]
+  if {$net eq ""} {
+    unmapped $rnet UNSUPPORTED "named net $rnet has no net in the database"
+    return
+  }
+  set old [driver_iterm $net]
+  if {$old ne ""} {
+    set blocked [check_touch [$old getInst] $net "named net $rnet"]
+    if {$blocked ne ""} {
+      unmapped $rnet DONT_TOUCH $blocked
+      return
+    }
+    do_disconnect [$old getInst] [[$old getMTerm] getName] 0
+    lappend DeadCandidates [$old getInst]
+  }
+  if {[[$inst findITerm $pin] getNet] ne "NULL"} { do_disconnect $inst $pin 0 }
   do_connect $inst $pin $net
   set NewNet($rnet) $net
 }
@@ -291,6 +322,7 @@ proc baseline::map_sinks {} {
       }
       port { rewire_port $rname $rnet }
       clock { unmapped $rname/$pin GATED_CLOCK "clock $rnet against $snet in the start" }
+      net {}
       unpaired_macro { unmapped $rname MACRO "macro without a partner" }
     }
   }
@@ -354,14 +386,21 @@ proc baseline::sweep {} {
   set spare_names {}
   foreach spare $Spares { dict set spare_names [lindex $spare 0] 1 }
   set stack $Loosened
+  foreach inst $::baseline::DeadCandidates { lappend stack [list inst $inst] }
   while {[llength $stack]} {
-    set net [lindex $stack end]
+    set item [lindex $stack end]
     set stack [lreplace $stack[set stack {}] end end]
-    if {[info exists gone($net)]} continue
-    if {[load_count $net] > 0 || [llength [$net getBTerms]] > 0 || [is_clock $net]} continue
-    set driver [driver_iterm $net]
-    if {$driver eq ""} continue
-    set inst [$driver getInst]
+    if {[lindex $item 0] eq "inst"} {
+      set inst [lindex $item 1]
+      if {[info exists gone($inst)]} continue
+    } else {
+      set net $item
+      if {[info exists gone($net)]} continue
+      if {[load_count $net] > 0 || [llength [$net getBTerms]] > 0 || [is_clock $net]} continue
+      set driver [driver_iterm $net]
+      if {$driver eq ""} continue
+      set inst [$driver getInst]
+    }
     set name [plain [$inst getName]]
     if {[dict exists $spare_names $name] || [info exists Created($name)]} continue
     set master [dmaster $inst]
@@ -384,6 +423,7 @@ proc baseline::sweep {} {
       }
     }
     if {$live} continue
+    set gone($inst) 1
     do_remove_instance $inst
     foreach output $outputs {
       if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} {

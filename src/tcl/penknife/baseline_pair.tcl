@@ -160,6 +160,54 @@ proc baseline::image_outputs {rinst sinst} {
   }
 }
 
+# NETS BY NAME
+
+# Nets that keep an RTL name in both netlists and that a gate drives in
+# both. They pair only where the equivalence run proves them equal, or
+# where driving the start net with the revised logic fixes its loads.
+proc baseline::find_named_nets {} {
+  variable Driver
+  variable Image
+  variable NamedPair
+  variable Paired
+  array unset NamedPair
+  set Paired(net) 0
+  foreach side {S R} {
+    foreach key [array names Driver "$side,*"] {
+      set net [string range $key 2 end]
+      if {[generated $net]} continue
+      set root [root $side $net]
+      if {[string match "1'b*" $root] || ![driven_by_gate $side $root]} continue
+      dict lappend named($side) $net $root
+    }
+    foreach key [array names ::baseline::Names "$side,*"] {
+      set root [root $side [string range $key 2 end]]
+      if {[string match "1'b*" $root] || ![driven_by_gate $side $root]} continue
+      foreach name $::baseline::Names($key) {
+        if {![generated $name]} { dict lappend named($side) $name $root }
+      }
+    }
+  }
+  if {![info exists named(S)] || ![info exists named(R)]} return
+  set used {}
+  foreach name [lsort [dict keys $named(R)]] {
+    if {![dict exists $named(S) $name]} continue
+    set rnet [lindex [dict get $named(R) $name] 0]
+    set snet [lindex [dict get $named(S) $name] 0]
+    if {[info exists Image($rnet)] || [dict exists $used $snet]} continue
+    dict set used $snet 1
+    set NamedPair($rnet) $snet
+  }
+}
+
+proc baseline::driven_by_gate {side net} {
+  variable Driver
+  if {![info exists Driver($side,$net)]} { return 0 }
+  set inst [lindex $Driver($side,$net) 0]
+  if {$inst eq "port" || [info exists ::baseline::Named($side,$inst)]} { return 0 }
+  return [expr {[kind $side $inst] in {logic inverter}}]
+}
+
 # GATES FORWARD
 
 proc baseline::index_start {} {
@@ -358,15 +406,21 @@ proc baseline::pair_all {} {
     }
   }
   pair_by_name
+  find_named_nets
   index_start
   order_revised
-  set rounds 0
+  return [pair_forward]
+}
+
+proc baseline::pair_forward {} {
+  variable Rounds
+  if {![info exists Rounds]} { set Rounds 0 }
   while 1 {
-    incr rounds
+    incr Rounds
     forward
     if {[pair_by_structure] == 0} break
   }
-  return $rounds
+  return $Rounds
 }
 
 # SINKS AND NEEDED GATES
@@ -392,6 +446,13 @@ proc baseline::sinks {} {
     set snet [root S [find S $port]]
     if {[info exists ::baseline::Proven(port_[lsearch -exact $Ports(S) $port])]} continue
     add_sink port $port $port $rnet $snet
+  }
+  variable Redrive
+  foreach rnet [lsort [array names Redrive]] {
+    lappend Sinks [list net $rnet - $Redrive($rnet) $rnet $Redrive($rnet)]
+    set driver [lindex $::baseline::Driver(R,$rnet) 0]
+    set Need($driver) 1
+    foreach {pin input} [input_roots R $driver] { need $input }
   }
   foreach inst $Cells(R) {
     set kind [kind R $inst]
@@ -480,8 +541,10 @@ proc baseline::needed_start_nets {} {
   variable Ports
   variable PortDir
   variable NeededS
+  variable Redrive
   array unset NeededS
   set stack {}
+  foreach rnet [array names Redrive] { set Redriven($Redrive($rnet)) 1 }
   foreach rnet [array names Image] { lappend stack $Image($rnet) }
   foreach port $Ports(S) {
     if {$PortDir(S,$port) ne "output"} continue
@@ -504,7 +567,7 @@ proc baseline::needed_start_nets {} {
     set stack [lreplace $stack[set stack {}] end end]
     if {[string match "1'b*" $net] || [info exists NeededS($net)]} continue
     set NeededS($net) 1
-    if {![info exists Driver(S,$net)]} continue
+    if {[info exists Redriven($net)] || ![info exists Driver(S,$net)]} continue
     set inst [lindex $Driver(S,$net) 0]
     if {$inst eq "port" || [kind S $inst] ni {logic inverter}} continue
     foreach {pin input} [input_roots S $inst] { lappend stack $input }
@@ -530,14 +593,16 @@ proc baseline::reuse_start_gates {} {
   array unset Claimed
   needed_start_nets
   set queue {}
+  variable Redrive
   foreach sink $Sinks {
     lassign $sink kind rname pin sinst rnet snet
-    if {$kind in {pin port}} { lappend queue [list $rnet $snet] }
+    if {$kind in {pin port net}} { lappend queue [list $rnet $snet] }
   }
   for {set index 0} {$index < [llength $queue]} {incr index} {
     lassign [lindex $queue $index] rnet snet
     if {[string match "1'b*" $rnet] || [string match "1'b*" $snet]} continue
-    if {[info exists Image($rnet)] || [info exists NeededS($snet)]} continue
+    set redriven [expr {[info exists Redrive($rnet)] && $Redrive($rnet) eq $snet}]
+    if {([info exists Image($rnet)] || [info exists NeededS($snet)]) && !$redriven} continue
     if {[info exists Claimed($snet)] || [info exists Reuse($rnet)]} continue
     if {![info exists Driver(R,$rnet)] || ![info exists Driver(S,$snet)]} continue
     set rinst [lindex $Driver(R,$rnet) 0]

@@ -90,7 +90,7 @@ proc baseline::write_report {file setup} {
     }
     if {$ready} { incr no_partner } else { incr input_unpaired }
   }
-  set sink_counts [dict create pin 0 port 0 clock 0 new_register 0 unpaired_macro 0]
+  set sink_counts [dict create pin 0 port 0 clock 0 new_register 0 unpaired_macro 0 net 0]
   foreach sink $Sinks { dict incr sink_counts [lindex $sink 0] }
 
   puts $channel "PAIRING"
@@ -99,6 +99,8 @@ proc baseline::write_report {file setup} {
     [list "revised cells" [llength $Cells(R)]] \
     [list "registers paired by name" $Paired(name)] \
     [list "registers paired by structure" $Paired(structure)] \
+    [list "named nets paired by name" $Paired(net)] \
+    [list "named nets whose driver changed" [array size ::baseline::Redrive]] \
     [list "gates paired forward" $Paired(forward)] \
     [list "revised gates seen through (buffers, inverter pairs, ties)" [expr {$logic - [llength $gates]}]] \
     [list "revised gates unpaired, inputs paired but no start gate of equal function" $no_partner] \
