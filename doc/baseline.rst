@@ -71,6 +71,9 @@ taken at its root. Tie cells are constants.
 - A revised register left without a partner pairs with a start register of the
   same group whose inputs are the partners of its own. Forward pairing then runs
   again from it, until no pair is added.
+- A net that keeps an RTL name in both netlists, and that a gate drives in both
+  (``u_regs.reg_ready``, for example), pairs by that name once the equivalence
+  run below proves it equal. Its loads then pair forward from it.
 
 Changed compare points
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -78,11 +81,23 @@ Changed compare points
 Structural pairing can't tell a cone that synthesis restructured from one whose
 function changed. An owner runs an equivalence check first for that reason, and
 so does the script. Both netlists are cut at paired registers, macros, named
-cells and ports into combinational modules with the same port names. Yosys then
-runs ``equiv_make``, ``equiv_simple`` and ``equiv_status`` on them. Every register,
-macro or named-cell input pin and every output port that is not proved equal is
-a changed compare point. An unproved point is taken as changed, and the script
-fails if the status lines can't be read. Added registers are always changed.
+cells and ports into combinational modules with the same port names. Yosys joins
+them into a miter with one compare output for every register, macro or
+named-cell input pin, every output port and every named net, and ABC sweeps it
+(``&fraig``). A compare output that the sweep turns into the constant 1 is
+proved unchanged. Every other one is a changed point, an undecided one
+included. The script fails if the miter's outputs don't match its list of
+points. Added registers are always changed.
+
+A named net whose driver changed is then tried as a cut. A second run treats
+those nets as free inputs that their loads read on both sides. If fewer points
+fail that way, the start net keeps its loads and is driven by the revised logic
+instead, which is how an owner patches a changed enable or ready signal.
+
+We first used Yosys's ``equiv_make`` and ``equiv_simple`` here and dropped them.
+On a full-size pktbuf pair (change 01 on ``reg_ready``) they took 9 minutes and
+reported only the output port as unproved, although 195 registers that read it
+had changed too. The sweep found all 196 in about a minute.
 
 Patch
 -----
@@ -95,7 +110,8 @@ preference:
   that drives it takes over the start gate that drives the same point, if both
   have the same function and the start gate's output is needed nowhere else. A
   start net is needed if it is the partner of a revised net or lies in the
-  fan-in of a compare point that did not change. Only the inputs that differ are
+  fan-in of a compare point that did not change. A named net that is driven
+  anew counts as free. Only the inputs that differ are
   rewired, and the walk goes on through them. Every input pin is set explicitly,
   because repair may have swapped like pins.
 - **On a spare.** The nearest free spare of the same function within the window,
@@ -111,6 +127,9 @@ the same inversion, as the revised register's clock. Its reset stays on the tie
 where the revision ties it. Where no such spare is free, the register is reported
 as ``NO_SPARE_FLOP``, because a clock net gets no new sink in any other way.
 
+A named net that is driven anew gets the output of its new driver on the start
+net, and the old driver loses it.
+
 Connections use the names that survive into the routed database. A start net is
 found through its driver, whose instance name repair keeps, and otherwise
 through a net of the same name. Any net behind repair buffers carries the same
@@ -119,7 +138,7 @@ pin moves to its new net, and an output port moves at the input of its port
 buffer. Constants come from the nearest tie net with room.
 
 Once everything is connected, start cells whose outputs reach no load are
-removed, walking back from every net that lost a load. Spares, macros, clock
+removed, walking back from every net that lost a load or driver. Spares, macros, clock
 nets, fixed cells and dont_touch cells stay.
 
 Fanout
@@ -152,28 +171,27 @@ Edit rules
      - never removed
 
 The report has five sections: ``INPUTS`` (files and sha256), ``PAIRING``
-(counts by kind of pair and reason), ``PATCH`` (spares used, new cells, rewired
+(counts by kind of pair and reason, named nets paired and driven anew), ``PATCH`` (spares used, new cells, rewired
 and removed cells, the predicted count), ``PLACED`` (every gate with its spare or
 site and distance) and ``UNMAPPED`` (point, reason, detail).
 
 What renumbered names cost
 --------------------------
 
-Synthesis keeps register and port names but renumbers every generated ``_N_``
-name after any change, so names pair nothing beyond registers and ports.
-Pairing by structure would make up for that if synthesis kept the structure, but
-ABC maps the whole combinational network at once and a one-operator change
-moves most of it. The baseline then pays for a changed point with its whole
-restructured cone, down to the nearest nets that still pair.
+Synthesis keeps register and port names, and some RTL net names, but
+renumbers every generated ``_N_`` name after any change, so names pair nothing
+beyond those. Pairing by structure would make up for that if synthesis kept the
+structure, but ABC maps the whole combinational network at once and a
+one-operator change moves most of it. The baseline then pays for a changed point
+with its whole restructured cone, down to the nearest nets that still pair.
 
 We measured this on the ORFS ``gcd`` design (ihp-sg13g2, stock settings, 373
 cells from synthesis) with four clusters of 18 spares added to the routed
 database and five RTL changes, each resynthesized with the same settings. Each
-change list was applied with the change-list package, counted with the project's
-counter and proved equal to the revised netlist by ``dprove`` in ``yosys-abc``
-(sequential, from reset state zero). Apply and counter were the project's own
-(``apply.tcl`` and ``count.tcl``). The runs are in ``build/baseline/runs/c1`` to
-``c5``, made on 2026-12-20 at commit 12a93de.
+change list was applied and counted with the project's own apply step and
+counter (``apply.tcl``, ``count.tcl``) and proved equal to the revised netlist by
+``dprove`` in ``yosys-abc`` (sequential, from reset state zero). The runs are in
+``build/baseline/runs/c1`` to ``c5``, made on 2026-12-20 at commit 1536596.
 
 .. list-table::
    :header-rows: 1
@@ -191,42 +209,42 @@ counter and proved equal to the revised netlist by ``dprove`` in ``yosys-abc``
      - 441
      - 20
      - 2
-     - 14 (0)
+     - 12 (0)
      - 7
-     - 19
-     - 26
+     - 17
+     - 24
      - equal
    * - c2, ``<`` becomes ``<=`` in the comparator
      - 486
      - 35
      - 18
-     - 293 (7)
-     - 252
-     - 79
-     - 331
+     - 291 (7)
+     - 251
+     - 78
+     - 329
      - equal
    * - c3, a new register with reset gates a transition
      - 389
      - 32
      - 2
-     - 17 (2)
+     - 15 (2)
      - 8
-     - 20
-     - 28
+     - 18
+     - 26
      - equal
    * - c4, a new register without reset gates a transition
      - 365
      - 39
      - 2
-     - 11 (0)
-     - 9
+     - 10 (0)
+     - 7
      - 16
-     - 25
+     - 23
      - equal
    * - c5, a narrower zero test and one inverted result bit
      - 431
      - 29
-     - 4
+     - 4 (one named net)
      - 103 (3)
      - 68
      - 47
@@ -234,25 +252,25 @@ counter and proved equal to the revised netlist by ``dprove`` in ``yosys-abc``
      - equal
 
 Forward pairing found partners for only 20 to 39 of about 310 start gates, while
-the same netlist against itself pairs all of them. The equivalence step keeps this
-from spreading, since only 2 to 18 compare points changed in each case. The cost
-shows inside the changed cones. In c1 the next-state cone of the two changed
+the same netlist against itself pairs all of them. The equivalence step keeps
+this from spreading, since only 2 to 18 compare points changed in each case. The
+cost shows inside the changed cones. In c1 the next-state cone of the two changed
 state bits also holds the zero test of ``b``, which synthesis rebuilt with
-``nor4`` gates, so 14 gates and 5 fanout buffers went in for one changed term.
+``nor4`` gates, so 12 gates and 5 fanout buffers went in for one changed term.
 In c2 the comparator decides the next value of the 16 bits of ``a`` and of two
 state bits, and each of those restructured cones was rebuilt, the subtractor
-included (293 gates). A tool that pairs nets by function would patch the
+included (291 gates). A tool that pairs nets by function would patch the
 comparator alone.
 
 Fanout adds to the count wherever the cone reads a register output that repair
-left at the limit: 5 of c1's 26 counted cells are buffers and 5 more are start
+left at the limit: 5 of c1's 24 counted cells are buffers and 5 more are start
 loads moved behind them.
 
 Limits
 ------
 
 - The script judges no timing. A gate goes to the nearest spare by distance
-  from the pins it connects, so long detours are possible (up to 162 um on
+  from the pins it connects, so long detours are possible (up to 156 um on
   ``gcd``).
 - Pairing never takes a net for the complement of another, and internal nets
   that keep an RTL name are not trusted, since their function may be what
