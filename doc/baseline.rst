@@ -95,9 +95,13 @@ fail that way, the start net keeps its loads and is driven by the revised logic
 instead, which is how an owner patches a changed enable or ready signal.
 
 We first used Yosys's ``equiv_make`` and ``equiv_simple`` here and dropped them.
-On a full-size pktbuf pair (change 01 on ``reg_ready``) they took 9 minutes and
-reported only the output port as unproved, although 195 registers that read it
-had changed too. The sweep found all 196 in about a minute.
+On a full-size pktbuf pair (our own synthesis of the RTL as it stood on
+2026-12-20, without and with change 01 on ``reg_ready``, in
+``build/baseline/runs/pk_full_logic``) they took 9 minutes and reported only the
+output port as unproved, although 195 registers that read it had changed too
+(``sat -prove`` found a difference at one of them). The sweep found all 196, and
+both sweeps together took under two minutes. With ``reg_ready`` driven anew, one
+register point was left to rebuild, and the patch held 17 gates.
 
 Patch
 -----
