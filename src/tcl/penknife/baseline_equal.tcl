@@ -5,8 +5,7 @@ namespace eval baseline {
 # Both netlists are cut at registers, macros and ports into combinational
 # modules with the same port names: one input for each paired register or
 # macro output and input port, one output for each paired register or
-# macro input pin and output port. A Yosys equivalence run then says which
-# of those outputs the revision leaves as they were.
+# macro input pin, output port and named net.
 proc baseline::write_cut {side file {extra {}}} {
   variable Cells
   variable Master
@@ -193,8 +192,8 @@ proc baseline::prove_sinks {folder} {
   return $failing
 }
 
-# Proves the cut netlists equal point by point. Returns the number of
-# register, macro, named-cell and port points that differ.
+# Returns the number of register, macro, named-cell and port points that
+# differ.
 proc baseline::equivalence_run {folder} {
   variable Proven
   variable Lib
@@ -222,8 +221,8 @@ proc baseline::equivalence_run {folder} {
   puts $script "write_aiger -ascii -symbols [list [file join $folder miter.aag]]"
   puts $script "write_aiger [list [file join $folder miter.aig]]"
   close $script
-  set EquivLog [file join $folder prove.log]
-  run_tool yosys $EquivLog yosys -q -l $EquivLog -s [file join $folder prove.ys]
+  set log [file join $folder prove.log]
+  run_tool yosys $log yosys -q -l $log -s [file join $folder prove.ys]
 
   # Each compare output of the miter is 1 where the two netlists agree.
   # SAT sweeping turns it into the constant 1 only where that is proved.

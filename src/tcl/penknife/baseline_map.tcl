@@ -45,14 +45,12 @@ proc baseline::carries {current rnet} {
   return [expr {$current in [copies $net]}]
 }
 
-# Where the signal of RNET comes from in the database, if known yet.
 proc baseline::source_point {rnet} {
   set net [root_net $rnet]
   if {$net eq ""} { return "" }
   return [net_point $net]
 }
 
-# Database points of the paired registers, macros and ports that read RNET.
 proc baseline::load_points {rnet} {
   variable Loads
   variable Partner

@@ -427,7 +427,7 @@ proc baseline::union {side a b} {
   }
 }
 
-# Drivers and loads of every net, with each pin on the root of its class.
+# Drivers and loads
 proc baseline::connect_netlist {side file} {
   variable Cells
   variable Master

@@ -222,7 +222,7 @@ proc baseline::index_start {} {
   }
 }
 
-# Revised gates in an order where every gate follows the gates that feed it.
+# Topological order
 proc baseline::order_revised {} {
   variable Order
   variable Driver

@@ -177,15 +177,12 @@ proc baseline::find_spares {pattern} {
       if {$net ne "NULL" && ([load_count $net] > 0 || [llength [$net getBTerms]] > 0)} { set spare 0; break }
     }
     if {!$spare} continue
-    set ties {}
     foreach pin $Lib(data,$master) {
       set iterm [$inst findITerm $pin]
       if {$iterm eq "NULL"} { fail 2 "$master has Liberty pin $pin but no such pin in LEF" }
       set net [$iterm getNet]
       if {$net eq "NULL"} { set spare 0; break }
-      set value [tie_value $net]
-      if {$value eq ""} { set spare 0; break }
-      lappend ties $pin $value
+      if {[tie_value $net] eq ""} { set spare 0; break }
     }
     if {!$spare} continue
     set clock ""
@@ -195,7 +192,7 @@ proc baseline::find_spares {pattern} {
       set clock [clock_source $net]
     }
     if {!$spare} continue
-    lappend Spares [list $name $master [inst_point $inst] $ties $clock]
+    lappend Spares [list $name $master [inst_point $inst] $clock]
   }
 }
 
@@ -208,7 +205,7 @@ proc baseline::nearest_spare {master point limit {clock ""}} {
   set best ""
   set index 0
   foreach spare $Spares {
-    lassign $spare name smaster spoint ties sclock
+    lassign $spare name smaster spoint sclock
     if {[info exists SpareUsed($name)]} { incr index; continue }
     if {$Lib(kind,$master) eq "sequential"} {
       if {$sclock ne $clock || ![same_master_register $master $smaster]} { incr index; continue }
