@@ -223,12 +223,16 @@ proc baseline::equivalence_run {folder} {
   close $script
   set log [file join $folder prove.log]
   run_tool yosys $log yosys -q -l $log -s [file join $folder prove.ys]
+  foreach file {miter.aag miter.aig} {
+    if {![file readable [file join $folder $file]]} { fail 1 "equivalence run: Yosys wrote no $file" }
+  }
 
   # Each compare output of the miter is 1 where the two netlists agree.
   # SAT sweeping turns it into the constant 1 only where that is proved.
   set sweep_log [file join $folder sweep.log]
   set swept [file join $folder swept.aig]
   run_tool yosys-abc $sweep_log yosys-abc -c "&r [file join $folder miter.aig]; &fraig; &w $swept" > $sweep_log
+  if {![file readable $swept]} { fail 1 "equivalence run: ABC wrote no [file tail $swept]" }
   set names {}
   set channel [open [file join $folder miter.aag]]
   while {[gets $channel line] >= 0} {
@@ -271,11 +275,12 @@ proc baseline::equivalence_run {folder} {
 }
 
 proc baseline::run_tool {name log args} {
-  if {[catch {exec -ignorestderr {*}$args} message]} {
+  if {[catch {exec {*}$args 2> $log.err} message]} {
     set text ""
-    if {[file readable $log]} {
-      set channel [open $log]
-      set text [read $channel]
+    foreach file [list $log $log.err] {
+      if {![file readable $file]} continue
+      set channel [open $file]
+      append text [read $channel]
       close $channel
     }
     fail 1 "$name failed in the equivalence run: [string trim $message]\n[join [lrange [split [string trim $text] \n] end-4 end] \n]"
