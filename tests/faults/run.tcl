@@ -105,6 +105,7 @@ if {[split [lindex $rows 0] \t] ne $columns} {
 }
 set faults {}
 foreach row [lrange $rows 1 end] {
+    if {$row eq ""} { continue }
     set fields [split $row \t]
     if {[llength $fields] != [llength $columns]} {
         puts stderr "$table: row has [llength $fields] fields: $row"
