@@ -383,7 +383,6 @@ Verdict Diff::prove(Lit a, Lit b) {
   if (found != proofs_.end()) return found->second;
   Verdict verdict = prover->equal(a, b, options.conflict_limit);
   if (verdict == Verdict::kDifferent) add_counterexample();
-  if (verdict == Verdict::kUndecided) ++undecided;
   proofs_[key] = verdict;
   return verdict;
 }
@@ -395,6 +394,7 @@ void Diff::compare() {
     const PseudoOutput& other = revised.outputs[output.partner];
     Verdict verdict = prove(output.literal, other.literal);
     if (verdict == Verdict::kEqual) continue;
+    if (verdict == Verdict::kUndecided) ++undecided;
     FailingPoint point;
     point.kind = output.kind;
     point.current_output = static_cast<int>(c);
@@ -413,6 +413,7 @@ void Diff::compare() {
     if (element.clock == kNoLit || other.clock == kNoLit) continue;
     Verdict verdict = prove(element.clock, other.clock);
     if (verdict == Verdict::kEqual) continue;
+    if (verdict == Verdict::kUndecided) ++undecided;
     FailingPoint point;
     point.kind = PointKind::kClock;
     point.current_element = static_cast<int>(c);

@@ -57,7 +57,7 @@ class Diff {
   std::unique_ptr<Prover> prover;
   std::vector<Pair> pairs;
   std::vector<FailingPoint> failing;
-  int undecided = 0;
+  int undecided = 0;  // failing points whose proof hit the limit
   int unpaired_current_outputs = 0;
   int unpaired_revised_outputs = 0;
 
@@ -65,7 +65,7 @@ class Diff {
   std::map<int, Lit> added_state;  // revised element -> state literal
 
   // Proves a == b with the options' limit, refining the simulation with the
-  // counterexample. Counts undecided results.
+  // counterexample.
   Verdict prove(Lit a, Lit b);
   // Current nets proved equal to the literal, best first, skipping nets the
   // filter rejects.

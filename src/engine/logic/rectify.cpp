@@ -1,6 +1,7 @@
 #include "logic/rectify.h"
 
 #include <algorithm>
+#include <chrono>
 #include <cstdlib>
 #include <iostream>
 #include <functional>
@@ -147,6 +148,12 @@ void Rectifier::build_window() {
       protected_.push_back(output.net);
     }
   }
+  points_of_slot_.assign(base_.size(), {});
+  for (size_t p = 0; p < point_net_.size(); ++p)
+    if (point_net_[p] >= 0) points_of_slot_[net_slot_[point_net_[p]]].push_back(static_cast<int>(p));
+  protected_slot_.assign(base_.size(), 0);
+  for (int net : protected_) protected_slot_[net_slot_[net]] = 1;
+  fanout_stamp_.assign(netlist.nets.size(), 0);
   window_nets_.clear();
   for (size_t n = 0; n < netlist.nets.size(); ++n)
     if (net_slot_[n] >= 0 && netlist.nets[n].constant < 0) window_nets_.push_back(static_cast<int>(n));
@@ -272,9 +279,50 @@ void Rectifier::find_candidates() {
     }
   }
   std::vector<uint64_t> zeros(words_, 0), ones(words_, ~0ull);
-  std::vector<std::vector<uint64_t>> v0(data_points_.size()), v1(data_points_.size());
-  for (size_t n = 0; n < netlist.nets.size() && static_cast<int>(candidates_.size()) < options_.max_candidates; ++n) {
-    if (net_slot_[n] < 0 || depth[n] < 0) continue;
+  std::map<int, std::vector<uint64_t>> v0, v1;
+  // Coverage: failing points in each net's fan-out. Nets that reach the most
+  // points are tried first, deeper ones first among equals.
+  size_t point_words = (data_points_.size() + 63) / 64;
+  std::vector<std::vector<uint64_t>> reach(base_.size());
+  for (size_t p = 0; p < data_points_.size(); ++p) {
+    int net = point_net_[p];
+    if (net < 0) continue;
+    auto& bits = reach[net_slot_[net]];
+    bits.resize(point_words, 0);
+    bits[p / 64] |= uint64_t(1) << (p % 64);
+  }
+  for (auto it = window_order_.rbegin(); it != window_order_.rend(); ++it) {
+    const Instance& instance = netlist.instances[*it];
+    if (in_window_[*it] != 1) continue;
+    std::vector<uint64_t> out(point_words, 0);
+    bool any = false;
+    for (const auto& connection : instance.connections)
+      if (connection.direction == PinDirection::kOutput && connection.net >= 0) {
+        const auto& bits = reach[net_slot_[connection.net]];
+        for (size_t w = 0; w < bits.size(); ++w) out[w] |= bits[w];
+        any = any || !bits.empty();
+      }
+    if (!any) continue;
+    for (const auto& connection : instance.connections)
+      if (connection.direction == PinDirection::kInput && connection.net >= 0) {
+        auto& bits = reach[net_slot_[connection.net]];
+        bits.resize(point_words, 0);
+        for (size_t w = 0; w < point_words; ++w) bits[w] |= out[w];
+      }
+  }
+  std::vector<std::pair<std::pair<int, int>, int>> order;  // (-coverage, -depth), net
+  for (int n : window_nets_) {
+    if (depth[n] < 0) continue;
+    int coverage = 0;
+    for (uint64_t word : reach[net_slot_[n]]) coverage += popcount(word);
+    order.push_back({{-coverage, -depth[n]}, n});
+  }
+  std::sort(order.begin(), order.end());
+  if (static_cast<int>(order.size()) > options_.max_candidates) order.resize(options_.max_candidates);
+  reach.clear();
+
+  for (const auto& entry : order) {
+    size_t n = static_cast<size_t>(entry.second);
     const Net& net = netlist.nets[n];
     if (net.constant >= 0 || current_.clock_net[n]) continue;
 
@@ -299,8 +347,9 @@ void Rectifier::find_candidates() {
     if (fix.pins.empty()) continue;
 
     // Values at the failing points with the sinks at 0 and at 1
+    // Values of the failing points that change, with the sinks at 0 and at 1
     std::vector<uint64_t> kept(words_);
-    auto run = [&](const std::vector<uint64_t>& words, std::vector<std::vector<uint64_t>>& out) {
+    auto run = [&](const std::vector<uint64_t>& words, std::map<int, std::vector<uint64_t>>& out) {
       std::map<std::pair<int, int>, const uint64_t*> overrides;
       bool direct = false;
       for (const auto& pin : fix.pins) {
@@ -309,16 +358,17 @@ void Rectifier::find_candidates() {
       }
       std::vector<int> touched;
       evaluate(overrides, touched);
-      for (size_t p = 0; p < data_points_.size(); ++p) {
-        int net = point_net_[p];
-        out[p] = net < 0 ? zeros : value_[net_slot_[net]];
-        if (direct && net == static_cast<int>(n)) out[p] = words;
-      }
+      out.clear();
+      for (int slot : touched)
+        for (int p : points_of_slot_[slot]) out[p] = value_[slot];
+      if (direct)
+        for (int p : points_of_slot_[net_slot_[n]]) out[p] = words;
       // Patterns where every protected output keeps its value
       std::fill(kept.begin(), kept.end(), ~0ull);
-      for (int net : protected_) {
-        const auto& value = value_[net_slot_[net]];
-        const auto& base = base_[net_slot_[net]];
+      for (int slot : touched) {
+        if (!protected_slot_[slot]) continue;
+        const auto& value = value_[slot];
+        const auto& base = base_[slot];
         for (int w = 0; w < words_; ++w) kept[w] &= ~(value[w] ^ base[w]);
       }
       for (int slot : touched) value_[slot] = base_[slot];
@@ -328,17 +378,22 @@ void Rectifier::find_candidates() {
     run(ones, v1);
     std::vector<uint64_t> kept1 = kept;
 
+    std::set<int> moved;
+    for (const auto& entry : v0) moved.insert(entry.first);
+    for (const auto& entry : v1) moved.insert(entry.first);
     std::vector<uint64_t> care(words_, 0), need(words_, 0);
     bool any = false;
     for (int w = 0; w < words_; ++w) {
       uint64_t ok0 = kept0[w], ok1 = kept1[w], affected = ~(kept0[w] & kept1[w]);
-      for (size_t p = 0; p < data_points_.size(); ++p) {
-        if (v0[p][w] == v1[p][w]) {
-          continue;
-        }
-        affected |= v0[p][w] ^ v1[p][w];
-        ok0 &= ~(v0[p][w] ^ target_[p][w]);
-        ok1 &= ~(v1[p][w] ^ target_[p][w]);
+      for (int p : moved) {
+        const uint64_t* base = base_[net_slot_[point_net_[p]]].data();
+        auto a = v0.find(p), b = v1.find(p);
+        uint64_t x = a == v0.end() ? base[w] : a->second[w];
+        uint64_t y = b == v1.end() ? base[w] : b->second[w];
+        if (x == y) continue;
+        affected |= x ^ y;
+        ok0 &= ~(x ^ target_[p][w]);
+        ok1 &= ~(y ^ target_[p][w]);
       }
       care[w] = (ok0 ^ ok1) & affected;
       need[w] = ok1 & ~ok0 & affected;
@@ -353,7 +408,8 @@ void Rectifier::find_candidates() {
     };
 
     // Existing current nets first: a pin move adds no cell.
-    std::set<int> fanout;
+    ++stamp_;
+    auto in_fanout = [&](int net) { return fanout_stamp_[net] == stamp_; };
     {
       std::vector<int> stack;
       for (const auto& pin : fix.pins)
@@ -363,7 +419,8 @@ void Rectifier::find_candidates() {
       while (!stack.empty()) {
         int net_index = stack.back();
         stack.pop_back();
-        if (!fanout.insert(net_index).second) continue;
+        if (fanout_stamp_[net_index] == stamp_) continue;
+        fanout_stamp_[net_index] = stamp_;
         for (int load : current_.fanout_cells()[net_index])
           for (const auto& connection : netlist.instances[load].connections)
             if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
@@ -377,7 +434,7 @@ void Rectifier::find_candidates() {
     double rewires = all_loads ? 0 : static_cast<double>(fix.pins.size());
     double best = 1e18;
     for (int m : window_nets_) {
-      if (m == static_cast<int>(n) || fanout.count(m) || current_.clock_net[m]) continue;
+      if (m == static_cast<int>(n) || in_fanout(m) || current_.clock_net[m]) continue;
       Lit lit = current_.net_literal[m];
       bool plain = matches(lit), inverted = !plain && matches(negate(lit));
       if (!plain && !inverted) continue;
@@ -435,16 +492,25 @@ void Rectifier::find_candidates() {
           }
         }
       };
-      std::vector<uint64_t> words(words_);
       for (int m : window_nets_) {
-        if (m == static_cast<int>(n) || fanout.count(m) || current_.clock_net[m]) continue;
+        if (m == static_cast<int>(n) || in_fanout(m) || current_.clock_net[m]) continue;
         try_signal(current_.net_literal[m], base_[net_slot_[m]].data(), 0);
       }
+      // Revised nodes: cheap test first, cone cost only for those that fit
+      double before = best;
+      std::vector<uint32_t> fitting;
       for (uint32_t node : revised_nodes) {
-        if (best <= rewires + 1) break;
-        for (int w = 0; w < words_; ++w) words[w] = diff_.simulation->word(make_lit(node), w);
-        try_signal(make_lit(node), words.data(), new_cells(node) + 0.01 * diff_.aig.level(node));
+        Lit saved = found.signal;
+        double saved_best = best;
+        best = 1e18;
+        try_signal(make_lit(node), diff_.simulation->values(node), 0);
+        if (found.signal != saved) fitting.push_back(node);
+        found.signal = saved;
+        best = saved_best;
       }
+      best = before;
+      for (uint32_t node : fitting)
+        try_signal(make_lit(node), diff_.simulation->values(node), new_cells(node) + 0.01 * diff_.aig.level(node));
       if (found.signal != kNoLit) {
         fix.move_net = -1;
         fix.function = found.op == 0   ? diff_.aig.add_and(old_lit, found.signal)
@@ -812,8 +878,20 @@ bool Rectifier::accept(std::vector<Fix>& fixes) {
     pairs.emplace_back(lit, diff_.revised.outputs[output.partner].literal);
   }
   Verdict verdict = diff_.prover->all_equal(pairs, diff_.options.conflict_limit);
-  if (verdict == Verdict::kDifferent) diff_.refine();
-  if (verdict == Verdict::kUndecided) ++diff_.undecided;
+  if (verdict == Verdict::kDifferent) {
+    diff_.refine();
+    // More counterexamples from the outputs that still simulate equal, so
+    // that the next round sees the rare cases at once.
+    int extra = 0;
+    for (const auto& pair : pairs) {
+      if (extra >= 32) break;
+      if (pair.first == pair.second || !diff_.simulation->equal(pair.first, pair.second)) continue;
+      if (diff_.prover->equal(pair.first, pair.second, diff_.options.conflict_limit) == Verdict::kDifferent) {
+        diff_.refine();
+        ++extra;
+      }
+    }
+  }
   return verdict == Verdict::kEqual;
 }
 
@@ -1323,7 +1401,10 @@ void Rectifier::run() {
     bool accepted = false, cheapest = false;
     for (int round = 0; round < options_.max_rounds; ++round) {
       summary_.rounds = round + 1;
+      auto started = std::chrono::steady_clock::now();
+      auto elapsed = [&]() { return std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count(); };
       find_candidates();
+      if (tracing()) std::cerr << "round " << round << ": " << candidates_.size() << " candidates in " << elapsed() << " s" << std::endl;
 
       // Two proposals: the greedy set from single candidates, with points it
       // leaves wrong fixed at their own pins, and the gate correspondence.
@@ -1350,7 +1431,9 @@ void Rectifier::run() {
                       << (fix.move_net >= 0 ? "move" : "new") << ", " << fix.cost << ")";
           std::cerr << std::endl;
         }
-        if (accept(proposal)) {
+        bool held = accept(proposal);
+        if (tracing()) std::cerr << "  " << (held ? "accepted" : "rejected") << " at " << elapsed() << " s" << std::endl;
+        if (held) {
           fixes = proposal;
           accepted = true;
           cheapest = i == 0;

@@ -12,7 +12,7 @@ namespace pk::logic {
 struct RectifyOptions {
   bool metal_only = false;
   int max_rounds = 6;   // SAT refinements of the joint set
-  int max_candidates = 4000;
+  int max_candidates = 600;  // nets tried per round, most failing points reached first
 };
 
 // patch.tsv as records, grouped under their failing point.
@@ -99,6 +99,10 @@ class Rectifier {
   std::vector<int> net_slot_;        // per net: slot in base_ or -1
   std::vector<int> window_nets_;
   std::vector<int> protected_;       // nets of equal pseudo-outputs in the window's fan-out
+  std::vector<char> protected_slot_;
+  std::vector<std::vector<int>> points_of_slot_;
+  std::vector<int> fanout_stamp_;
+  int stamp_ = 0;
   std::vector<std::vector<uint64_t>> value_;  // working copy per slot
   std::vector<std::vector<uint64_t>> target_; // per data point
   std::vector<int> point_net_;       // per data point: current net at the pin
