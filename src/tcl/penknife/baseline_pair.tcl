@@ -478,7 +478,7 @@ proc baseline::sinks {} {
       set snet [pin_net S $sinst $pin]
       set snet [expr {$snet eq "" ? "1'b0" : [root S $snet]}]
       if {$pin in $Lib(clocks,$master)} {
-        if {![info exists Image($rnet)] || $Image($rnet) ne $snet} {
+        if {$rnet ne $snet && (![info exists Image($rnet)] || $Image($rnet) ne $snet)} {
           lappend Sinks [list clock $inst $pin $sinst $rnet $snet]
         }
         continue
