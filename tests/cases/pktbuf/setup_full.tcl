@@ -1,6 +1,6 @@
 set build build/pktbuf
 if {[info exists ::env(PKTBUF_BUILD)]} { set build $::env(PKTBUF_BUILD) }
-set signoff build/signoff/pktbuf-start
+set signoff build/eco/pktbuf/full/start-signoff
 if {[info exists ::env(PKTBUF_START_SIGNOFF)]} { set signoff $::env(PKTBUF_START_SIGNOFF) }
 set results $build/full/results/ihp-sg13g2/pktbuf/base
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
