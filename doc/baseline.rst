@@ -270,6 +270,108 @@ Fanout adds to the count wherever the cone reads a register output that repair
 left at the limit: 5 of c1's 24 counted cells are buffers and 5 more are start
 loads moved behind them.
 
+pktbuf, reduced configuration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reduced pktbuf (3,199 cells from synthesis, 99 spares) was run through
+``penknife baseline``, ``apply`` and ``count`` for every change of commit
+312958d and the combined drop, and each applied database went through
+signoff's ``equiv`` against its revised netlist. Start and revised netlists are
+the block's own make targets, copied to ``build/baseline/pktbuf/reduced_frozen``.
+The runs are in ``build/baseline/pktbuf/eco_reduced``, made on 2026-12-20 with
+the script at commit 0b066f8. As a check of the check, the unpatched start
+against the revised netlist of change 02 fails ``equiv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - named nets driven anew
+     - pins changed
+     - patch gates (reused)
+     - added
+     - rewired
+     - counted
+     - equiv
+   * - 01
+     - 1
+     - 0
+     - 2 (0)
+     - 1
+     - 1
+     - 2
+     - pass
+   * - 02
+     - 9
+     - 23
+     - 217 (41)
+     - 130
+     - 89
+     - 219
+     - pass
+   * - 03
+     - 1
+     - 0
+     - 15 (0)
+     - 4
+     - 12
+     - 16
+     - pass
+   * - 04
+     - 4
+     - 0
+     - 88 (7)
+     - 48
+     - 42
+     - 90
+     - pass
+   * - 05
+     - 0
+     - 35
+     - 153 (107)
+     - 18
+     - 70
+     - 88
+     - pass
+   * - 06
+     - 0
+     - 60
+     - 2 (0)
+     - 8
+     - 62
+     - 70
+     - pass
+   * - 11
+     - 10
+     - 55
+     - 343 (54)
+     - 257
+     - 129
+     - 386
+     - pass
+   * - 12
+     - 10
+     - 31
+     - 255 (49)
+     - 154
+     - 103
+     - 257
+     - pass
+   * - combined
+     - 12
+     - 153
+     - 466 (185)
+     - 234
+     - 245
+     - 479
+     - pass
+
+The eight changes sum to 1,128 counted cells. Where a change stays behind a
+named net (01, 03) the baseline is close to the smallest patch. Where it reaches
+registers through restructured logic (02, 11, 12) it rebuilds whole cones. In 06
+two gates drive 60 register pins, so 8 of the 70 counted cells are fanout
+buffers.
+
 Limits
 ------
 
@@ -281,5 +383,5 @@ Limits
   changed.
 - A changed clock path on a paired register is reported, not patched.
 - Hierarchical netlists and parameterized instances are refused.
-- The full-size pktbuf change set has not been run yet, and these ``gcd``
-  figures are not the bar's.
+- The full-size pktbuf change set has not been run yet. The figures above are
+  not the bar's.
