@@ -40,13 +40,17 @@ the script in a fresh OpenROAD session. It can also be run by hand:
    * - ``PK_ERROR``
      - optional, a file that receives the error message
 
-The output folder gets ``changes.tcl``, ``report.txt`` and ``prove/`` (the two
-cut netlists and the Yosys log of the equivalence run below). The exit code is 0
-when every change is mapped, 3 when something is left unmapped (listed in the
-report), 2 for bad input and 1 for any other failure, a failed Yosys run
-included. On a failure the folder holds only ``error.txt``.
+The output folder gets ``changes.tcl``, ``report.txt`` and ``prove/``, which
+holds the cut netlists, the miter and the Yosys and ABC logs of each
+equivalence run below. The exit code is 0 when every change is mapped, 3 when
+something is left unmapped (listed in the report), 2 for bad input and 1 for any
+other failure, a failed Yosys or ABC run included. On a failure the folder holds
+only ``error.txt``. Note that ``penknife baseline`` keeps only ``error.txt`` on
+exit code 3 as well, so the report of an incomplete mapping is seen by running
+the script by hand.
 
-Both netlists must be flat, as ORFS writes them. Yosys must be on the path.
+Both netlists must be flat, as ORFS writes them. Yosys and ``yosys-abc`` must be
+on the path.
 
 Pairing
 -------
@@ -115,9 +119,9 @@ preference:
   have the same function and the start gate's output is needed nowhere else. A
   start net is needed if it is the partner of a revised net or lies in the
   fan-in of a compare point that did not change. A named net that is driven
-  anew counts as free. Only the inputs that differ are
-  rewired, and the walk goes on through them. Every input pin is set explicitly,
-  because repair may have swapped like pins.
+  anew counts as free. Only the inputs that differ are rewired, and the walk
+  goes on through them. Every input pin is set explicitly, because repair may
+  have swapped like pins.
 - **On a spare.** The nearest free spare of the same function within the window,
   at any drive strength and pin order. Spares are found by structure: outputs
   without a load and inputs tied to tie cells, Liberty clock pins aside, narrowed
@@ -142,8 +146,8 @@ pin moves to its new net, and an output port moves at the input of its port
 buffer. Constants come from the nearest tie net with room.
 
 Once everything is connected, start cells whose outputs reach no load are
-removed, walking back from every net that lost a load or driver. Spares, macros, clock
-nets, fixed cells and dont_touch cells stay.
+removed, walking back from every net that lost a load or driver. Spares,
+macros, clock nets, fixed cells and dont_touch cells stay.
 
 Fanout
 ~~~~~~
@@ -175,9 +179,9 @@ Edit rules
      - never removed
 
 The report has five sections: ``INPUTS`` (files and sha256), ``PAIRING``
-(counts by kind of pair and reason, named nets paired and driven anew), ``PATCH`` (spares used, new cells, rewired
-and removed cells, the predicted count), ``PLACED`` (every gate with its spare or
-site and distance) and ``UNMAPPED`` (point, reason, detail).
+(counts by kind of pair and reason), ``PATCH`` (spares used, new cells, rewired
+and removed cells, the predicted count), ``PLACED`` (every gate with its spare
+or site and distance) and ``UNMAPPED`` (point, reason, detail).
 
 What renumbered names cost
 --------------------------
