@@ -68,13 +68,20 @@ proc write_lines {path lines} {
 }
 
 # Plants a row's fault under root; returns the file's clean lines, or
-# nothing if the line no longer reads as the table says.
+# nothing if the line's text is no longer in the file exactly once.
 proc plant {fault root folder} {
     set path $root/[dict get $fault file]
     set index [expr {[dict get $fault line] - 1}]
     if {![file isfile $path]} { return {} }
     set lines [read_lines $path]
-    if {[lindex $lines $index] ne [unescape [dict get $fault original]]} { return {} }
+    set original [unescape [dict get $fault original]]
+
+    # An edit above the line moves it; the row follows its text while that text stands once in the file
+    if {[lindex $lines $index] ne $original} {
+        set found [lsearch -all -exact $lines $original]
+        if {[llength $found] != 1} { return {} }
+        set index [lindex $found 0]
+    }
     write_lines $path [lreplace $lines $index $index [unescape [dict get $fault faulted]]]
 
     set clean $folder/clean.[file tail $path]
