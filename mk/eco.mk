@@ -7,7 +7,7 @@ ECO_START     = $(PKTBUF_BUILD)/$(ECO_CONFIG)/results/ihp-sg13g2/pktbuf/base
 ECO_REVISED   = $(PKTBUF_BUILD)/$(ECO_CONFIG)/revised
 ECO_CASES     = $(ECO_CHANGES) combined
 ECO_ENGINE   ?= build/cmake/src/engine/penknife-engine
-ECO_PENKNIFE  = PKTBUF_BUILD=$(PKTBUF_BUILD) PKTBUF_START_SIGNOFF=$(ECO_BUILD)/start-signoff \
+ECO_PENKNIFE  = env PKTBUF_BUILD=$(PKTBUF_BUILD) PKTBUF_START_SIGNOFF=$(ECO_BUILD)/start-signoff \
                 PENKNIFE_ENGINE=$(abspath $(ECO_ENGINE)) bin/penknife
 ECO_SIGNOFF   = signoff run signoff/pktbuf-eco.toml -j 4 -D config=$(ECO_CONFIG) \
                 -D block=$(PKTBUF_BUILD)/$(ECO_CONFIG) -D work=$(ECO_BUILD)
