@@ -906,6 +906,9 @@ module hdrparse_tb;
         for (int r = 0; r < NUM_RULES; r++) for (int w = 0; w < 8; w++) reg_checked(0, rule_addr(r, w), 0);
         for (int r = 0; r < NUM_RULES; r++) reg_checked(1, count_addr(r), $urandom);
         for (int i = 0; i < 5; i++) reg_checked(1, PACKETS + 10'(i), $urandom);
+        reg_checked(1, CTRL, 32'h0000_5a02);
+        check_counters();
+        reg_checked(1, CTRL, 32'h0000_5a03);
         traffic(300);
         check_counters();
       end
