@@ -2,7 +2,7 @@ hdrparse freeze
 ===============
 
 The header parser's RTL, testbench, constraints, flow settings, signoff
-configuration and the twelve changes were frozen at commit FREEZE_COMMIT, so that
+configuration and the twelve changes were frozen at commit 9c2022bde985e9e7b0c345958001c80cbc28c53d, so that
 Penknife cannot be tuned on them. Every figure below comes from that commit's files,
 synthesised on 2026-12-20 by the stock ORFS synthesis for ihp-sg13g2 (Yosys 0.69,
 ``ABC_AREA = 1``, ABC clock 8800 ps) with these commands from the repository root:
