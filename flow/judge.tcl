@@ -92,6 +92,17 @@ proc item_count {report check item} {
     return ""
 }
 
+# Names of the failing items of a check
+proc failing_items {report check} {
+    set result [check_of $report $check]
+    if {$result eq ""} { return "" }
+    set names {}
+    foreach entry [dict get $result items] {
+        if {[dict get $entry status] ne "pass"} { lappend names [dict get $entry name] }
+    }
+    return $names
+}
+
 # Per-rule DRC counts, from items named rule/NAME
 proc drc_rules {report} {
     set rules {}
@@ -337,7 +348,7 @@ foreach case $cases {
 dict set met 3 $bar
 
 # BAR 4
-puts "\nBAR 4: PLACEMENT, DRC, ANTENNAS AND AREA AGAINST THE START"
+puts "\nBAR 4: PLACEMENT, DRC, ANTENNAS, ELECTRICAL LIMITS AND AREA AGAINST THE START"
 set start_area [figure_of $start cell_area_um2]
 set start_drc [figure_of $start drc_violations]
 set start_rules [drc_rules $start]
@@ -383,6 +394,13 @@ foreach case $cases {
             lappend faults "routing $item not read"
         } elseif {$count > $before} {
             lappend faults "routing $item $count against $before"
+        }
+    }
+    if {[check_of $report electrical] eq "" || [check_of $start electrical] eq ""} {
+        lappend faults "electrical not read"
+    } else {
+        foreach item [failing_items $report electrical] {
+            if {$item ni [failing_items $start electrical]} { lappend faults "electrical $item" }
         }
     }
     if {$growth eq ""} {
