@@ -446,6 +446,16 @@ void Rectifier::find_candidates() {
         fix.function = negate_if(lit, inverted);
       }
     }
+    // A constant takes a tie cell's net: no logic, but every sink is rewired.
+    for (Lit constant : {kFalse, kTrue}) {
+      if (!matches(constant)) continue;
+      double cost = static_cast<double>(fix.pins.size()) + 0.5;
+      if (cost < best) {
+        best = cost;
+        fix.move_net = -1;
+        fix.function = constant;
+      }
+    }
     for (uint32_t node : revised_nodes) {
       Lit lit = make_lit(node);
       bool plain = matches(lit), inverted = !plain && matches(negate(lit));
@@ -1038,20 +1048,110 @@ std::string Rectifier::structural_node(const Side& side, int net) {
   return text;
 }
 
-void Rectifier::emit_async() {
-  for (const auto& point : diff_.failing) {
+// Async points of one revised function are fixed where their reset tree
+// starts, when every leaf of that tree is such a point, so one gate serves
+// the whole tree.
+void Rectifier::plan_async() {
+  const Netlist& netlist = current_.netlist;
+  async_groups_.clear();
+  std::map<Lit, size_t> group_of;
+  for (size_t i = 0; i < diff_.failing.size(); ++i) {
+    const FailingPoint& point = diff_.failing[i];
     if (point.kind != PointKind::kAsync || point.current_output < 0 || point.revised_output < 0) continue;
-    const PseudoOutput& output = current_.outputs[point.current_output];
-    const PseudoOutput& target = diff_.revised.outputs[point.revised_output];
-    points_.push_back(PatchPoint{PointKind::kAsync, point.name, "", {}});
+    Lit target = diff_.revised.outputs[point.revised_output].literal;
+    auto found = group_of.find(target);
+    if (found == group_of.end()) {
+      found = group_of.emplace(target, async_groups_.size()).first;
+      async_groups_.emplace_back();
+    }
+    async_groups_[found->second].points.push_back(static_cast<int>(i));
+  }
+  auto is_buffer = [&](int instance) {
+    const Instance& cell = netlist.instances[instance];
+    return current_.is_combinational(instance) && !current_.clock_cell[instance] &&
+           (cell.assign || (cell.cell && cell.cell->buffer));
+  };
+  for (auto& group : async_groups_) {
+    std::set<std::pair<int, int>> pins;
+    for (int index : group.points) {
+      const PseudoOutput& output = current_.outputs[diff_.failing[index].current_output];
+      if (output.instance >= 0) pins.insert({output.instance, netlist.instances[output.instance].find(output.pin)});
+    }
+    std::map<int, bool> covered;
+    std::function<bool(int)> covers = [&](int net) -> bool {
+      auto known = covered.find(net);
+      if (known != covered.end()) return known->second;
+      covered[net] = false;
+      const Net& entry = netlist.nets[net];
+      bool all = !entry.loads.empty() && entry.inouts.empty();
+      for (const auto& load : entry.loads) {
+        if (!all) break;
+        if (load.instance < 0) {
+          all = false;
+        } else if (pins.count({load.instance, load.index})) {
+          continue;
+        } else if (is_buffer(load.instance)) {
+          int out = -1;
+          for (const auto& connection : netlist.instances[load.instance].connections)
+            if (connection.direction == PinDirection::kOutput) out = connection.net;
+          all = out >= 0 && covers(out);
+        } else {
+          all = false;
+        }
+      }
+      covered[net] = all;
+      return all;
+    };
+    std::set<int> tops;
+    for (int index : group.points) {
+      const PseudoOutput& output = current_.outputs[diff_.failing[index].current_output];
+      int net = output.net;
+      if (net < 0 || output.instance < 0 || !covers(net)) {
+        group.pins.push_back(output.port >= 0 ? Terminal{Terminal::kPort, output.port}
+                                              : Terminal{output.instance, netlist.instances[output.instance].find(output.pin)});
+        continue;
+      }
+      // Climb through buffers while the tree above is still all ours.
+      for (int guard = 0; guard < 64; ++guard) {
+        const Net& entry = netlist.nets[net];
+        if (entry.drivers.size() != 1 || entry.drivers[0].instance < 0 || !is_buffer(entry.drivers[0].instance)) break;
+        int input = -1;
+        for (const auto& connection : netlist.instances[entry.drivers[0].instance].connections)
+          if (connection.direction == PinDirection::kInput) input = connection.net;
+        if (input < 0 || !covers(input)) break;
+        net = input;
+      }
+      tops.insert(net);
+    }
+    for (int net : tops)
+      for (const auto& load : netlist.nets[net].loads) group.pins.push_back(load);
+    Fix fix;
+    fix.net = -1;
+    fix.pins = group.pins;
+    std::vector<Fix> one{fix};
+    for (int net : tops) forbidden_[net] = 1;
+    forbid(one);
+  }
+}
+
+void Rectifier::emit_async() {
+  const Netlist& netlist = current_.netlist;
+  for (const auto& group : async_groups_) {
+    for (int index : group.points) {
+      const FailingPoint& point = diff_.failing[index];
+      points_.push_back(PatchPoint{PointKind::kAsync, point.name, "", {}});
+      if (point.verdict == Verdict::kUndecided) points_.back().unmapped = "UNDECIDED";
+      ++summary_.async_points;
+    }
     open_ = &points_.back();
     pending_.clear();
-    std::string lit = structural_node(diff_.revised, target.net);
-    pending_.push_back("drive " + output.name + " " + lit);
-    open_->records = pending_;
-    if (point.verdict == Verdict::kUndecided && open_->unmapped.empty()) open_->unmapped = "UNDECIDED";
-    ++summary_.async_points;
-    ++summary_.rectification_pins;
+    const FailingPoint& first = diff_.failing[group.points.front()];
+    std::string lit = structural_node(diff_.revised, diff_.revised.outputs[first.revised_output].net);
+    for (const auto& pin : group.pins) {
+      pending_.push_back("drive " + netlist.terminal_name(pin) + " " + lit);
+      ++summary_.rectification_pins;
+    }
+    for (const auto& record : pending_) open_->records.push_back(record);
   }
 }
 
@@ -1454,6 +1554,7 @@ void Rectifier::run() {
     for (const auto& fix : fixes)
       if (fix.output >= 0) ++summary_.fallback_points;
   }
+  plan_async();
   emit_state();
   emit_async();
   emit_clock();

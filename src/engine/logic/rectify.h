@@ -81,6 +81,7 @@ class Rectifier {
   std::string structural_node(const Side& side, int net);
   std::string input_record(int net, bool inverted);
   void emit_data(const std::vector<Fix>& fixes);
+  void plan_async();
   void emit_async();
   void emit_clock();
   void emit_state();
@@ -109,6 +110,12 @@ class Rectifier {
   std::vector<Fix> candidates_;
   std::vector<char> forbidden_;      // per net: in the fan-out of a rectification pin
   std::map<uint32_t, int> cone_cost_;
+
+  struct AsyncGroup {
+    std::vector<int> points;      // failing point indices of one revised function
+    std::vector<Terminal> pins;   // where the copy is driven
+  };
+  std::vector<AsyncGroup> async_groups_;
 
   // Patch text state
   std::vector<PatchPoint> points_;
