@@ -37,11 +37,5 @@ endif()
 # ENGINE
 if(TARGET penknife_logic AND TARGET penknife_physical)
   add_executable(penknife-engine main.cpp)
-  if(EXISTS ${CMAKE_CURRENT_SOURCE_DIR}/physical/physical.cpp)
-    get_target_property(PHYSICAL_LIST penknife_physical SOURCES)
-    if(NOT "physical.cpp" IN_LIST PHYSICAL_LIST)
-      target_sources(penknife-engine PRIVATE physical/physical.cpp)
-    endif()
-  endif()
   target_link_libraries(penknife-engine PRIVATE penknife_logic penknife_physical penknife_core)
 endif()

@@ -1,3 +1,7 @@
+#include <dirent.h>
+#include <unistd.h>
+
+#include <algorithm>
 #include <chrono>
 #include <cstdio>
 #include <iostream>
@@ -107,6 +111,18 @@ double seconds_since(std::chrono::steady_clock::time_point start) {
 }
 
 void log(const std::string& text) { std::cerr << "penknife-engine: " << text << std::endl; }
+
+// A staging folder and the files in it; it holds no subfolders.
+void remove_folder(const std::string& path) {
+  if (DIR* folder = opendir(path.c_str())) {
+    while (dirent* entry = readdir(folder)) {
+      std::string name = entry->d_name;
+      if (name != "." && name != "..") std::remove((path + "/" + name).c_str());
+    }
+    closedir(folder);
+  }
+  rmdir(path.c_str());
+}
 
 // OUTPUT FOLDER
 // Outputs are written only when the whole command succeeds; a failure leaves
@@ -247,6 +263,7 @@ int run_plan(const Arguments& arguments) {
     options.window_max = 2 * window;
   }
   Outputs outputs(options.out_dir);
+  std::string staged;
   try {
     // Liberty of every corner, from the export
     TsvTable design = read_tsv(options.export_dir + "/design.tsv", {"key", "value"});
@@ -291,15 +308,27 @@ int run_plan(const Arguments& arguments) {
     rectifier.run();
     double logic_seconds = seconds_since(start);
     log("logic stage done in " + format_double(logic_seconds, 3) + " s");
-    make_directory(options.out_dir);
-    std::string patch_path = options.out_dir + "/patch.tsv";
+    // Everything is staged and moved into the output folder only after the
+    // final proof.
+    std::string staging = options.out_dir + "/.staging";
+    make_directory(staging);
+    staged = staging;
+    std::string patch_path = staging + "/patch.tsv";
     write_file(patch_path, rectifier.text());
+    write_file(staging + "/pairs.tsv", logic::pairs_text(diff));
+    write_file(staging + "/failing.tsv", logic::failing_text(diff));
 
     // Physical
     ChangeList changes;
-    int code = run_physical(options, current, revised, libraries, patch_path, changes);
-    if (code != kExitDone && !(code == kExitNotEqual && options.allow_partial))
-      throw Error(code, "physical stage stopped with code " + std::to_string(code));
+    PlanOptions physical_options = options;
+    physical_options.out_dir = staging;
+    int code = run_physical(physical_options, current, revised, libraries, patch_path, changes);
+    if (code != kExitDone && code != kExitNotEqual) throw Error(code, "physical stage stopped with code " + std::to_string(code));
+    bool partial = code == kExitNotEqual;
+    if (partial && !options.allow_partial) {
+      std::string rows = file_exists(staging + "/unmapped.tsv") ? read_file(staging + "/unmapped.tsv") : "";
+      throw Error(kExitNotEqual, "changes left unmapped (give -allow_partial to write them anyway):\n" + rows);
+    }
 
     // Final proof of the patched netlist
     Netlist patched = current;
@@ -310,18 +339,31 @@ int run_plan(const Arguments& arguments) {
         for (const auto& word : split_whitespace(change.comment))
           if (revised.find_instance(word) >= 0) proof_options.register_hints[change.instance] = word;
     logic::Proof proof = logic::prove_netlists(patched, revised, proof_options);
-    std::string section = "PROOF\n";
+    std::string verdict = proof.equal ? (proof.undecided ? "undecided" : "yes") : "no";
+    std::string section = "\nPROOF\n";
     for (const auto& line : proof.lines) section += "  " + line + "\n";
-    section += proof.equal ? (proof.undecided ? "  undecided\n" : "  equal\n") : "  not equal\n";
-    if (file_exists(options.out_dir + "/report.txt"))
-      write_file(options.out_dir + "/report.txt", read_file(options.out_dir + "/report.txt") + "\n" + section);
-    if (!proof.equal && !(options.allow_partial && code == kExitNotEqual))
-      throw Error(kExitNotEqual, "patched netlist is not equal to the revised one:\n" + section);
-    if (proof.undecided) throw Error(kExitUndecided, "final proof undecided:\n" + section);
-    changes.write(options.out_dir + "/changes.tcl");
+    section += "  patched netlist against the revised one: " +
+               std::string(proof.equal ? (proof.undecided ? "undecided" : "equal") : "not equal") + "\n";
+    log("final proof: " + verdict);
+    if (!proof.equal && !partial) throw Error(kExitNotEqual, "patched netlist is not equal to the revised one:" + section);
+    if (proof.equal && proof.undecided) throw Error(kExitUndecided, "final proof undecided:" + section);
+
+    if (file_exists(staging + "/report.txt"))
+      write_file(staging + "/report.txt", read_file(staging + "/report.txt") + section);
+    if (file_exists(staging + "/summary.tsv")) {
+      set_summary(staging, "proved", verdict);
+      set_summary(staging, "seconds", format_double(seconds_since(start), 4));
+    }
+    changes.write(staging + "/changes.tcl");
+    for (const auto& name : kPlanFiles)
+      if (file_exists(staging + "/" + name))
+        std::rename((staging + "/" + name).c_str(), (options.out_dir + "/" + name).c_str());
+    std::remove((options.out_dir + "/error.txt").c_str());
+    remove_folder(staging);
     log("plan done in " + format_double(seconds_since(start), 3) + " s");
-    return code;
+    return partial ? kExitNotEqual : kExitDone;
   } catch (const Error& error) {
+    if (!staged.empty()) remove_folder(staged);
     outputs.fail(error.what(), kPlanFiles);
     throw;
   }
