@@ -5,7 +5,9 @@ The plan was reviewed before any design work by reviewers who had no part in it
 and who worked concrete cases through it. Findings R1 to R12 came from the first
 review, S1 to S6 from a second reading of the plan. Each row names the case that
 fails, the fix now in the Penknife specification, and the test or run that covers
-it. A cover marked *open* has not run yet and is listed in the known issues.
+it. Findings T1 to T9 came from a third review, of the rules that S1 to S6 and
+later work changed, in which each case was run on the engine. A cover marked
+*open* has not run yet and is listed in the known issues.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +108,48 @@ it. A cover marked *open* has not run yet and is listed in the known issues.
      - medium
      - Timing is exported and propagated per timing group (clock, edge and exception state), each against its own required time.
      - unit case ``s6_multicycle_group`` (open)
+   * - T1
+     - The group keeps its latest arrival beside its least slack. A tap that adds 28.6 ps to the least-slack path leaves the latest arrival unchanged, so the endpoint is not judged, and OpenSTA reads −15.9 ps where +12.7 ps was.
+     - high
+     - An endpoint reached by a changed branch is judged whether or not the group's latest arrival moves.
+     - unit case ``t1_crpr_side_branch`` (open)
+   * - T2
+     - A single-cycle path new at an endpoint that had only multicycle paths took the multicycle required time, one period too late.
+     - high
+     - A new group takes its required time only from a row of its own exception state, else from the capture edge, else the candidate is infeasible.
+     - unit case ``t2_new_group_required`` (open)
+   * - T3
+     - A register's clock pin moved to another leaf of the same clock. Its own D was never judged, and its hold slack fell from +83 to −102 ps at fast.
+     - high
+     - Every data and asynchronous pin of a register whose clock net changes is a changed endpoint, its required time shifted by the capture clock's change.
+     - unit case ``t3_clock_pin_move`` (open)
+   * - T4
+     - Clock gates paired through a register that moved between gates, so the patch re-gated the old gate and broke the registers left on it.
+     - high
+     - Clock-network cells pair by enable function or by the registers they clock, never through a register whose clock point fails.
+     - unit case ``t4_gate_pairing`` (open)
+   * - T5
+     - The frontier exclusion also forbade the rectified net itself and nets driven by ports, so D = port & en was left unmapped where one AND fits.
+     - high
+     - Only nets in the transitive fanout of the rectification pins are excluded.
+     - unit case ``t5_port_frontier`` (open)
+   * - T6
+     - A proved rebuild left its replaced chain counted as loaded, so a complete patch exited with unmapped points.
+     - high
+     - Removed cells leave their nets before the next removal is judged, in reverse topological order.
+     - unit case ``t6_dead_chain`` (open)
+   * - T7
+     - On unmapped changes plan deleted its report and reasons, never set ``proved``, and with ``-allow_partial`` accepted a list that broke equal registers.
+     - medium
+     - Plan keeps its report on exit 3, sets ``proved``, and proves a partial list at the points it fixes and every point already equal.
+     - unit case ``t7_partial_outputs`` (open)
+   * - T8
+     - A dont_touch port net was taken as a frontier net, and the change list was then refused on replay.
+     - medium
+     - A dont_touch net never gains a load; such a point is reported as ``DONT_TOUCH``.
+     - unit case ``t8_dont_touch_frontier`` (open)
+   * - T9
+     - The side input of an AND clock gate was traced as clock, so a change to the gating condition was never a pseudo-output and ended as ``GATED_CLOCK``.
+     - medium
+     - Clock is traced only through the pin that carries it, and every other input of a clock-network cell is an ``async`` point.
+     - unit case ``t9_and_gate_enable`` (open)

@@ -267,7 +267,7 @@ Edit rules
    * - object
      - rule
    * - dont_touch net or cell (database flag or SDC)
-     - never rewired, moved or removed; the rectification moves downstream or the change is reported as ``DONT_TOUCH``
+     - never rewired, moved or removed, and a dont_touch net never gains a load, as a frontier net or otherwise; the rectification moves downstream or the change is reported as ``DONT_TOUCH``
    * - used spare
      - its dont_touch flag is cleared by ``pk::use_spare`` in the change list, and by nothing else; its inputs may then leave the tie nets that held them, dont_touch or not
    * - clock net
