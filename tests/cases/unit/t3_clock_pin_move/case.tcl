@@ -1,0 +1,6 @@
+set top t3_clock_pin_move
+set die {0 0 57.6 15.12}
+set modes {func}
+set ports {clk 0 1.89 rst_n 0 5.67 a_in 0 9.45 d_in 0 13.23 a_out 57.6 1.89 q_out 57.6 9.45}
+set dont_touch_nets {}
+set blockages {}
