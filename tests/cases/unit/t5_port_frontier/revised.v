@@ -1,0 +1,30 @@
+module t5_port_frontier (clk, rst_n, a_in, b_in, c_in, en_in, h_in, r_out, h_out, en_out);
+  input clk;
+  input rst_n;
+  input a_in;
+  input b_in;
+  input c_in;
+  input en_in;
+  input h_in;
+  output r_out;
+  output h_out;
+  output en_out;
+  wire _00_;
+  wire _01_;
+  wire _02_;
+  wire _03_;
+  wire _04_;
+  wire _05_;
+  wire _06_;
+
+  sg13g2_dfrbpq_1 en_q_reg (.CLK(clk), .D(en_in), .RESET_B(rst_n), .Q(_00_));
+  sg13g2_buf_1 _10_ (.A(_00_), .X(en_out));
+  sg13g2_and2_1 _11_ (.A(a_in), .B(b_in), .X(_01_));
+  sg13g2_xor2_1 _12_ (.A(_01_), .B(c_in), .X(_02_));
+  sg13g2_and2_1 _13_ (.A(_02_), .B(_00_), .X(_03_));
+  sg13g2_dfrbpq_1 r_q_reg (.CLK(clk), .D(_03_), .RESET_B(rst_n), .Q(_04_));
+  sg13g2_buf_1 _14_ (.A(_04_), .X(r_out));
+  sg13g2_and2_1 _15_ (.A(h_in), .B(_00_), .X(_05_));
+  sg13g2_dfrbpq_1 h_q_reg (.CLK(clk), .D(_05_), .RESET_B(rst_n), .Q(_06_));
+  sg13g2_buf_1 _16_ (.A(_06_), .X(h_out));
+endmodule

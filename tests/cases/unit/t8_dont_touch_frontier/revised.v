@@ -1,0 +1,15 @@
+module t8_dont_touch_frontier (clk, rst_n, a_in, b_in, r_out, t_out, u_out);
+  input clk;
+  input rst_n;
+  input a_in;
+  input b_in;
+  output r_out;
+  output t_out;
+  output u_out;
+  wire _00_;
+
+  sg13g2_dfrbpq_1 t_q_reg (.CLK(clk), .D(b_in), .RESET_B(rst_n), .Q(t_out));
+  sg13g2_and2_1 _10_ (.A(a_in), .B(t_out), .X(_00_));
+  sg13g2_dfrbpq_1 r_q_reg (.CLK(clk), .D(_00_), .RESET_B(rst_n), .Q(r_out));
+  sg13g2_buf_1 _11_ (.A(a_in), .X(u_out));
+endmodule
