@@ -41,6 +41,7 @@ add_executable(penknife_unit_tests
   input_test.cpp
   changelist_test.cpp
   count_test.cpp
+  test_review.cpp
 )
 target_include_directories(penknife_unit_tests PRIVATE ${CMAKE_CURRENT_SOURCE_DIR})
 target_link_libraries(penknife_unit_tests PRIVATE GTest::gtest GTest::gtest_main)
