@@ -225,10 +225,45 @@ SdcLimits read_sdc_limits(const std::string& path) {
   if (!in) throw bad_input(path, 0, "cannot read SDC");
   std::string line;
   int number = 0;
-  while (std::getline(in, line)) {
+  std::string part;
+  while (std::getline(in, part)) {
     ++number;
+    line = part;
+    while (!line.empty() && line.back() == '\\' && std::getline(in, part)) {
+      ++number;
+      line.back() = ' ';
+      line += part;
+    }
     auto words = split_whitespace(line);
     if (words.size() < 2) continue;
+
+    // Clock uncertainty, the largest of any clock
+    if (words[0] == "set_clock_uncertainty") {
+      bool setup = true, hold = true;
+      double value = NAN;
+      for (size_t i = 1; i < words.size(); ++i) {
+        if (words[i] == "-setup") hold = false;
+        else if (words[i] == "-hold") setup = false;
+        else if (words[i][0] != '-' && words[i][0] != '[' && std::isnan(value) && !parse_number(words[i], value))
+          limits.uncertainty_known = false;
+      }
+      if (std::isnan(value)) {
+        limits.uncertainty_known = false;
+        continue;
+      }
+      if (setup) limits.setup_uncertainty = std::max(limits.setup_uncertainty, value);
+      if (hold) limits.hold_uncertainty = std::max(limits.hold_uncertainty, value);
+      continue;
+    }
+
+    // An exception without -from is matched at the endpoint, so the exported
+    // timing groups do not show it.
+    if (words[0] == "set_false_path" || words[0] == "set_multicycle_path" || words[0] == "set_max_delay" ||
+        words[0] == "set_min_delay") {
+      if (std::find(words.begin(), words.end(), "-from") == words.end()) limits.endpoint_exceptions = true;
+      continue;
+    }
+
     double* target = nullptr;
     if (words[0] == "set_max_fanout") target = &limits.max_fanout;
     else if (words[0] == "set_max_transition") target = &limits.max_transition;
@@ -606,7 +641,17 @@ struct Entry {
   uint8_t rise, late;
   double arrival, slew, margin;
   bool switched = false;  // the critical path left the reference's somewhere upstream
+  // Worst branch: the largest loss of any path through the pin against its
+  // own reference arrival (later for max, earlier for min), with the error
+  // bound summed along that branch. Unchanged paths count as no loss, so a
+  // branch that is not the latest still shows at the endpoint.
+  double loss = 0, loss_margin = 0;
+  bool anchored = true;       // false where the pin has no reference for the group
+  bool loss_switched = false; // the worst branch may start at another start point
 };
+
+// Arrival change as a loss: later for max, earlier for min.
+double as_loss(bool late, double change) { return late ? change : -change; }
 
 }  // namespace
 
@@ -646,7 +691,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
         if (overlay.is_new(pin)) return entries;
         for (int t = scenario.timing_first[pin]; t < scenario.timing_first[pin + 1]; ++t) {
           const PinTiming& row = scenario.timing[t];
-          entries.push_back(Entry{row.group, row.rise, row.late, row.arrival, row.slew, 0, false});
+          entries.push_back(Entry{row.group, row.rise, row.late, row.arrival, row.slew, 0});
         }
         return entries;
       };
@@ -691,14 +736,30 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
             double wire = sink_ref->arrival - source_ref->arrival;
             double slew_offset = sink_ref->slew - source_ref->slew;
             double change = changed ? (model_new - model_old) * derate : 0;
+            double bound = std::fabs(change) >= kDelayEpsilon ? kChangedWireShare * std::fabs(change) + kChangedWireFloor : 0;
             entry.arrival = from.arrival + wire + change;
             entry.slew = std::max(0.0, from.slew + slew_offset + kSlewPerElmore * change);
-            if (std::fabs(change) >= kDelayEpsilon) entry.margin += kChangedWireShare * std::fabs(change) + kChangedWireFloor;
+            entry.margin += bound;
+            if (from.anchored) {
+              entry.loss = from.loss + as_loss(from.late, change);
+              entry.loss_margin = from.loss_margin + bound;
+            } else {
+              entry.loss = as_loss(from.late, entry.arrival - sink_ref->arrival);
+              entry.loss_margin = entry.margin;
+              entry.loss_switched = true;
+            }
           } else {
             double wire = model_new * derate;
             entry.arrival = from.arrival + wire;
             entry.slew = std::sqrt(from.slew * from.slew + std::pow(kSlewPerElmore * wire, 2));
             entry.margin += kNewWireShare * wire + kNewWireFloor;
+            // A new connection: every path through the pin is new, so its loss
+            // is taken against the pin's own reference arrival.
+            const PinTiming* own = reference_row(pin, from.group, from.rise, from.late);
+            entry.anchored = own != nullptr;
+            entry.loss = own ? as_loss(from.late, entry.arrival - own->arrival) : 0;
+            entry.loss_margin = own ? entry.margin : 0;
+            entry.loss_switched = true;
           }
           result_entries.push_back(entry);
         }
@@ -724,6 +785,8 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           bool referenced;
           double reference_arrival, reference_slew;  // this arc at the reference point
           bool switched;
+          double loss = 0, loss_margin = 0;
+          bool anchored = false, loss_switched = false;
         };
         std::vector<Contribution> contributions;
         for (const Arc& arc : arcs) {
@@ -760,6 +823,12 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
                 item.reference_slew = table_lookup(slew_table, in_ref->slew, load_ref);
                 double change = delay - reference_delay;
                 item.bound = std::fabs(change) >= kDelayEpsilon ? kChangedCellShare * std::fabs(change) + kChangedCellFloor : 0;
+                if (in.anchored) {
+                  item.anchored = true;
+                  item.loss = in.loss + as_loss(in.late, change);
+                  item.loss_margin = in.loss_margin + item.bound;
+                  item.loss_switched = in.loss_switched;
+                }
               } else {
                 item.bound = kNewCellShare * delay + kNewCellFloor;
               }
@@ -792,6 +861,8 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           Entry entry{group, static_cast<uint8_t>(rise), static_cast<uint8_t>(late), late ? -1e30 : 1e30, 0, 0};
           double bound_edge = late ? -1e30 : 1e30;
           const Contribution* critical = nullptr;
+          entry.anchored = out_ref != nullptr;
+          double worst_loss = -1e30;
           for (const Contribution* item : items) {
             double arrival = item->arrival + (differential && item->referenced ? offset : 0);
             if (late ? arrival > entry.arrival : arrival < entry.arrival) {
@@ -800,6 +871,21 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
             }
             double edge = late ? arrival + item->in_margin + item->bound : arrival - item->in_margin - item->bound;
             bound_edge = late ? std::max(bound_edge, edge) : std::min(bound_edge, edge);
+            if (!out_ref) continue;
+            // Worst branch
+            double loss = item->loss, loss_margin = item->loss_margin;
+            bool loss_switched = item->loss_switched;
+            if (!item->anchored || !differential) {
+              loss = as_loss(late, arrival - out_ref->arrival);
+              loss_margin = item->in_margin + item->bound;
+              loss_switched = true;
+            }
+            if (loss + loss_margin > worst_loss) {
+              worst_loss = loss + loss_margin;
+              entry.loss = loss;
+              entry.loss_margin = loss_margin;
+              entry.loss_switched = loss_switched;
+            }
           }
           if (!critical) continue;
           entry.margin = late ? bound_edge - entry.arrival : entry.arrival - bound_edge;
@@ -834,7 +920,8 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           for (const Entry& y : b)
             if (x.group == y.group && x.rise == y.rise && x.late == y.late) {
               found = std::fabs(x.arrival - y.arrival) < kArrivalEpsilon && std::fabs(x.slew - y.slew) < kDelayEpsilon &&
-                      std::fabs(x.margin - y.margin) < kArrivalEpsilon;
+                      std::fabs(x.margin - y.margin) < kArrivalEpsilon && std::fabs(x.loss - y.loss) < kArrivalEpsilon &&
+                      std::fabs(x.loss_margin - y.loss_margin) < kArrivalEpsilon && x.anchored == y.anchored;
               break;
             }
           if (!found) return false;
@@ -859,29 +946,50 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
 
       // ENDPOINTS
       const Scenario& reference = scenario;
-      auto required_change = [&](int pin, const Entry& entry, bool late, double& bound) {
-        bound = 0;
-        if (overlay.is_port(pin)) return 0.0;
-        const PinTiming* ref = reference_row(pin, entry.group, entry.rise, entry.late);
-        if (!ref) return 0.0;
-        double change = 0;
+
+      // Setup, hold, recovery or removal time of a pin at a data slew, with
+      // the clock pin's slew now or in the reference; NaN where Liberty has
+      // no such check.
+      struct Constraint {
+        double value = std::numeric_limits<double>::quiet_NaN();
+        int clock_pin = -1;
+        bool rising_clock = true;
+        bool asynchronous = false;
+      };
+      auto constraint_of = [&](int pin, int rise, bool late, double data_slew, bool before) {
+        Constraint found;
+        if (overlay.is_port(pin)) return found;
         for (const ConstraintArc& arc : arcs_->checks(design_, overlay.master(pin), corner)) {
           if (arc.pin != overlay.port(pin) || arc.setup != late) continue;
-          int clock = overlay.sibling(pin, arc.related);
+          const LookupTable& table = rise ? arc.table->rise_constraint : arc.table->fall_constraint;
+          if (table.empty()) continue;
+          found.clock_pin = overlay.sibling(pin, arc.related);
+          found.rising_clock = arc.rising_clock;
+          found.asynchronous = arc.asynchronous;
           double clock_slew = 0;
-          for (const Entry& clock_entry : current(clock >= 0 ? clock : pin))
-            if (clock_entry.rise == (arc.rising_clock ? 1 : 0)) clock_slew = clock_entry.slew;
-          const LookupTable& table = entry.rise ? arc.table->rise_constraint : arc.table->fall_constraint;
-          double now = constraint_lookup(table, entry.slew, clock_slew);
-          double before = constraint_lookup(table, ref->slew, clock_slew);
-          change = late ? -(now - before) : (now - before);
+          if (found.clock_pin >= 0)
+            for (const Entry& entry : before ? reference_entries(found.clock_pin) : current(found.clock_pin))
+              if (entry.rise == (arc.rising_clock ? 1 : 0)) clock_slew = std::max(clock_slew, entry.slew);
+          found.value = constraint_lookup(table, data_slew, clock_slew);
+          break;
         }
-        if (std::fabs(change) >= kDelayEpsilon) bound = kChangedCellShare * std::fabs(change) + kChangedCellFloor;
-        return change;
+        return found;
       };
 
-      // Late minus early arrival of the capture clock at a register's clock pin.
-      auto clock_spread = [&](int pin, int group) {
+      // Change of the required time from the setup or hold time alone.
+      auto required_change = [&](int pin, const Entry& entry, const PinTiming& ref, bool late, double& bound) {
+        bound = 0;
+        Constraint now = constraint_of(pin, entry.rise, late, entry.slew, false);
+        Constraint before = constraint_of(pin, entry.rise, late, ref.slew, true);
+        if (std::isnan(now.value) || std::isnan(before.value)) return 0.0;
+        double change = now.value - before.value;
+        if (std::fabs(change) >= kDelayEpsilon) bound = kChangedCellShare * std::fabs(change) + kChangedCellFloor;
+        return late ? -change : change;
+      };
+
+      // Late minus early arrival of a capture clock at a register's clock
+      // pin, the larger of the reference and the edit.
+      auto clock_spread = [&](int pin, const std::string& clock) {
         if (overlay.is_port(pin)) return 0.0;
         const LibCell* owner = design_.lib_cell(corner, overlay.master(pin));
         if (!owner) return 0.0;
@@ -890,20 +998,188 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           if (!candidate.clock) continue;
           int clock_pin = overlay.sibling(pin, candidate.name);
           if (clock_pin < 0) continue;
-          for (int rise = 0; rise < 2; ++rise) {
-            double late_arrival = -1e30, early_arrival = 1e30;
-            for (const Entry& entry : current(clock_pin)) {
-              if (entry.rise != rise) continue;
-              if (group < static_cast<int>(groups.size()) && entry.group < static_cast<int>(groups.size()) &&
-                  groups[entry.group].clock != groups[group].clock)
-                continue;
-              if (entry.late) late_arrival = std::max(late_arrival, entry.arrival);
-              else early_arrival = std::min(early_arrival, entry.arrival);
+          for (bool before : {true, false})
+            for (int rise = 0; rise < 2; ++rise) {
+              double late_arrival = -1e30, early_arrival = 1e30;
+              for (const Entry& entry : before ? reference_entries(clock_pin) : current(clock_pin)) {
+                if (entry.rise != rise || (!clock.empty() && groups[entry.group].clock != clock)) continue;
+                if (entry.late) late_arrival = std::max(late_arrival, entry.arrival);
+                else early_arrival = std::min(early_arrival, entry.arrival);
+              }
+              if (late_arrival > -1e29 && early_arrival < 1e29) spread = std::max(spread, late_arrival - early_arrival);
             }
-            if (late_arrival > -1e29 && early_arrival < 1e29) spread = std::max(spread, late_arrival - early_arrival);
-          }
         }
         return spread;
+      };
+      auto capture_clock = [&](const EndpointCheck& row) {
+        return row.clock >= 0 ? reference.clock_names[row.clock] : std::string();
+      };
+
+      // Change of the capture clock at a register whose clock pin moved or
+      // whose clock net changed. Setup captures on the early arrival and hold
+      // on the late one; the slack moves with it.
+      struct Capture {
+        double change = 0;       // modeled slack change
+        double loss = 0, loss_margin = 0;  // worst slack loss and its bound
+        bool moved = false;
+        bool switched = false;   // the clock path itself is new
+      };
+      auto capture_of = [&](int pin, const EndpointCheck& row, bool late) {
+        Capture capture;
+        if (overlay.is_port(pin)) return capture;
+        Constraint arc = constraint_of(pin, row.rise, late, 0, true);
+        if (arc.clock_pin < 0 || !value.count(arc.clock_pin)) return capture;
+        std::string clock = capture_clock(row);
+        double worst = -1e30;
+        for (const Entry& entry : value.at(arc.clock_pin)) {
+          if (entry.rise != (arc.rising_clock ? 1 : 0) || entry.late == late) continue;
+          if (!clock.empty() && groups[entry.group].clock != clock) continue;
+          const PinTiming* ref = reference_row(arc.clock_pin, entry.group, entry.rise, entry.late);
+          if (!ref) continue;
+          double loss = entry.anchored ? entry.loss : as_loss(entry.late, entry.arrival - ref->arrival);
+          double bound = entry.anchored ? entry.loss_margin : entry.margin;
+          if (std::fabs(entry.arrival - ref->arrival) >= kArrivalEpsilon || bound >= kArrivalEpsilon ||
+              std::fabs(loss) >= kArrivalEpsilon)
+            capture.moved = true;
+          if (loss + bound <= worst) continue;
+          worst = loss + bound;
+          capture.change = -as_loss(entry.late, entry.arrival - ref->arrival);
+          capture.loss = loss;
+          capture.loss_margin = bound;
+          capture.switched = entry.loss_switched || !entry.anchored;
+        }
+        return capture;
+      };
+
+      // Capture edge against launch edge, as the timer takes it by default:
+      // setup at the nearest later capture edge over the common period, hold
+      // one capture period before it or at the next launch edge.
+      auto clock_definition = [&](const std::string& name) -> const ClockDefinition* {
+        auto table = data.clocks.find(reference.mode);
+        if (table == data.clocks.end()) return nullptr;
+        for (const auto& clock : table->second)
+          if (clock.name == name) return &clock;
+        return nullptr;
+      };
+      auto capture_time = [&](const TimingGroup& launch, const std::string& capture_name, char capture_edge, bool late,
+                              double& time) {
+        const ClockDefinition* from = clock_definition(launch.clock);
+        const ClockDefinition* to = clock_definition(capture_name);
+        if (!from || !to || from->period <= 0 || to->period <= 0 || from->waveform.size() < 2 || to->waveform.size() < 2)
+          return false;
+        double first = from->waveform[launch.edge == 'r' ? 0 : 1];
+        double origin = to->waveform[capture_edge == 'r' ? 0 : 1];
+        double setup = 1e30, hold = -1e30;
+        for (int i = 0; i < 1000; ++i) {
+          double launch_time = first + i * from->period;
+          double edge = origin + (std::floor((launch_time - origin) / to->period + 1e-9) + 1) * to->period;
+          if (edge <= launch_time + 1e-9) edge += to->period;
+          setup = std::min(setup, edge - launch_time);
+          hold = std::max(hold, std::max(edge - to->period - launch_time, edge - launch_time - from->period));
+          double rest = std::fmod((i + 1) * from->period, to->period);
+          if (rest < 1e-6 || to->period - rest < 1e-6) break;
+        }
+        time = first + (late ? setup : hold);
+        return true;
+      };
+
+      // Required time of a group that is new at a checked pin. A row of the
+      // same exception state at the pin anchors it; without one, a register
+      // pin takes it from the capture edge and its own clock arrival. An
+      // exception state of the group's own, a port or an unclocked launch
+      // gives none.
+      struct Derived {
+        bool found = false;
+        double required = 0, margin = 0;
+        Check check = Check::kSetup;
+        std::string why;
+      };
+      auto derive_required = [&](int pin, const Entry& entry) {
+        Derived derived;
+        bool late = entry.late;
+        const TimingGroup& launch = groups[entry.group];
+        derived.check = late ? Check::kSetup : Check::kHold;
+        if (launch.clock == "-") {
+          derived.why = "an unclocked launch has no required time";
+          return derived;
+        }
+        if (launch.exception != "-") {
+          derived.why = "no required time of exception state " + launch.exception + " at this pin";
+          return derived;
+        }
+        if (overlay.is_port(pin)) {
+          derived.why = "no required time of this launching clock at the port";
+          return derived;
+        }
+        Constraint now = constraint_of(pin, entry.rise, late, entry.slew, false);
+        if (std::isnan(now.value) || now.clock_pin < 0) {
+          derived.why = "no setup or hold arc at this pin";
+          return derived;
+        }
+        if (now.asynchronous) derived.check = late ? Check::kRecovery : Check::kRemoval;
+
+        // Capture clocks and their source edge at the clock pin, from the
+        // clock's own rows there.
+        std::vector<const Entry*> captures;
+        std::vector<Entry> clock_entries = current(now.clock_pin);
+        for (const Entry& clock_entry : clock_entries)
+          if (clock_entry.rise == (now.rising_clock ? 1 : 0) && clock_entry.late != late &&
+              groups[clock_entry.group].clock != "-")
+            captures.push_back(&clock_entry);
+        if (captures.empty()) {
+          derived.why = "no capture clock reaches " + data.pins[now.clock_pin].name;
+          return derived;
+        }
+        bool clock_moved = value.count(now.clock_pin) > 0;
+
+        // Anchor: a row of the same exception state and capture clock
+        double best = late ? 1e30 : -1e30;
+        int first = reference.check_first[pin], last = reference.check_first[pin + 1];
+        for (const Entry* capture : captures) {
+          const TimingGroup& clock_group = groups[capture->group];
+          double capture_at = 0;
+          if (!capture_time(launch, clock_group.clock, clock_group.edge, late, capture_at)) continue;
+          double required = 0, margin = 0;
+          bool anchored = false;
+          for (int r = first; r < last && !clock_moved && !anchored; ++r) {
+            const EndpointCheck& row = reference.checks[r];
+            if (static_cast<bool>(endpoint_late_[s][r]) != late || row.rise != entry.rise) continue;
+            if (capture_clock(row) != clock_group.clock || groups[row.group].exception != "-") continue;
+            const PinTiming* row_timing = reference_row(pin, row.group, row.rise, late);
+            double row_capture = 0;
+            if (!row_timing || !capture_time(groups[row.group], clock_group.clock, clock_group.edge, late, row_capture))
+              continue;
+            Constraint theirs = constraint_of(pin, row.rise, late, row_timing->slew, true);
+            if (std::isnan(theirs.value)) continue;
+            double change = now.value - theirs.value;
+            required = row.required + (capture_at - row_capture) + (late ? -change : change);
+            margin = std::fabs(change) >= kDelayEpsilon ? kChangedCellShare * std::fabs(change) + kChangedCellFloor : 0;
+            anchored = true;
+          }
+          if (!anchored) {
+            // The exported rows carry uncertainty and endpoint exceptions
+            // that the edge alone does not show.
+            const SdcLimits& sdc = limits_[s];
+            if (!sdc.uncertainty_known || sdc.endpoint_exceptions) {
+              derived.why = "no row of its exception state at this pin, and the SDC has endpoint exceptions or an "
+                            "uncertainty that is not a plain number";
+              return derived;
+            }
+            double latency = capture->arrival - clock_definition(clock_group.clock)->waveform[clock_group.edge == 'r' ? 0 : 1];
+            required = late ? capture_at + latency - now.value - sdc.setup_uncertainty
+                             : capture_at + latency + now.value + sdc.hold_uncertainty;
+            margin = kNewCellShare * std::fabs(now.value) + kNewCellFloor + (capture->anchored ? capture->loss_margin : capture->margin);
+          }
+          double judged = late ? required - margin : required + margin;
+          if (late ? judged < best : judged > best) {
+            best = judged;
+            derived.found = true;
+            derived.required = required;
+            derived.margin = margin;
+          }
+        }
+        if (!derived.found) derived.why = "the launching and capture clocks have no common edge";
+        return derived;
       };
 
       std::unordered_map<int, double> touched_worst[2];
@@ -937,15 +1213,28 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
                overlay.edit_pin(pin).port;
       };
 
+      // Endpoints to judge: checked pins the edit reached, and every checked
+      // pin of a register whose clock pin it reached.
+      std::set<int> endpoint_pins;
       for (const auto& [pin, entries] : value) {
         if (overlay.is_new(pin)) continue;
+        if (reference.check_first[pin] < reference.check_first[pin + 1]) endpoint_pins.insert(pin);
+        if (overlay.is_port(pin) || !design_.is_clock_pin(pin) || same(entries, reference_entries(pin))) continue;
+        for (int other : data.cells[data.pins[pin].cell].pins)
+          if (reference.check_first[other] < reference.check_first[other + 1]) endpoint_pins.insert(other);
+      }
+
+      for (int pin : endpoint_pins) {
+        std::vector<Entry> entries = current(pin);
         int first = reference.check_first[pin], last = reference.check_first[pin + 1];
-        if (first == last) continue;
         std::set<std::tuple<int, int, int>> seen;
         std::vector<bool> row_changed(last - first, false);
+        bool touched = false;
+        double worst_reference[2] = {1e30, 1e30};
         for (int r = first; r < last; ++r) {
           const EndpointCheck& row = reference.checks[r];
           bool late = endpoint_late_[s][r];
+          worst_reference[late ? 0 : 1] = std::min(worst_reference[late ? 0 : 1], static_cast<double>(row.slack));
           seen.insert({row.group, row.rise, late});
           const PinTiming* ref = reference_row(pin, row.group, row.rise, late);
           const Entry* now = nullptr;
@@ -953,19 +1242,36 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
             if (entry.group == row.group && entry.rise == row.rise && entry.late == late) now = &entry;
           if (!now || !ref) continue;  // the path is gone, so the check no longer applies
           double required_bound = 0;
-          double required_shift = required_change(pin, *now, late, required_bound);
+          double required_shift = required_change(pin, *now, *ref, late, required_bound);
+          Capture capture = capture_of(pin, row, late);
           double arrival_change = now->arrival - ref->arrival;
-          double delta = late ? required_shift - arrival_change : arrival_change - required_shift;
+          double delta = (late ? required_shift - arrival_change : arrival_change - required_shift) + capture.change;
           double margin = now->margin + required_bound;
-          if (std::fabs(delta) < kArrivalEpsilon && margin < kArrivalEpsilon) continue;
+          bool branch_changed = std::fabs(now->loss) >= kArrivalEpsilon || now->loss_margin >= kArrivalEpsilon;
+          if (std::fabs(delta) < kArrivalEpsilon && margin < kArrivalEpsilon && !branch_changed && !capture.moved) continue;
+          double spread = clock_spread(pin, capture_clock(row));
+
           // Arrivals are kept per group, not per startpoint, so the timer's
           // clock pessimism removal of the path that ends up critical is not
           // known. It can differ by up to the capture clock's late-early
           // spread: added in full where the modeled critical path moved, and
           // up to the gain where a slack only improves, since the untouched
           // paths keep their own slack.
-          if (now->switched) margin += clock_spread(pin, row.group);
-          else if (delta > 0) margin += std::min(delta, clock_spread(pin, row.group));
+          if (now->switched) margin += spread;
+          else if (delta > 0) margin += std::min(delta, spread);
+          double capture_margin = capture.loss_margin + (capture.switched ? spread : 0);
+          margin += capture_margin;
+
+          // Worst branch: the least-slack path need not be the latest one, so
+          // each changed branch is judged at its own loss.
+          double branch_delta = (late ? required_shift : -required_shift) - now->loss - capture.loss;
+          double branch_margin = now->loss_margin + required_bound + (now->loss_switched ? spread : 0) + capture_margin;
+          if (!now->anchored) branch_delta = delta, branch_margin = margin;
+          if (branch_delta - branch_margin < delta - margin) {
+            delta = branch_delta;
+            margin = branch_margin;
+          }
+
           EndpointResult endpoint;
           endpoint.pin = pin;
           endpoint.name = data.pins[pin].name;
@@ -978,10 +1284,44 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           endpoint.predicted = row.slack + delta;
           record(endpoint, late ? 0 : 1);
           row_changed[r - first] = true;
+          touched = true;
         }
+
+        // A group that reaches a checked pin for the first time is judged
+        // against the pin's worst reference slack of the same check kind, with
+        // a required time of its own exception state.
+        for (const Entry& entry : entries) {
+          if (seen.count({entry.group, entry.rise, entry.late})) continue;
+          if (reference_row(pin, entry.group, entry.rise, entry.late)) continue;  // reached before, unconstrained
+          int kind = entry.late ? 0 : 1;
+          Derived derived = derive_required(pin, entry);
+          EndpointResult endpoint;
+          endpoint.pin = pin;
+          endpoint.name = data.pins[pin].name;
+          endpoint.late = entry.late;
+          endpoint.check = derived.check;
+          endpoint.group = group_label(static_cast<int>(s), entry.group);
+          endpoint.margin = entry.margin + derived.margin;
+          double reference_slack = worst_reference[kind] < 1e29 ? worst_reference[kind] : 0;
+          if (!derived.found) {
+            // No slack to predict, so no row; the candidate fails on it.
+            result.feasible = false;
+            result.slack_loss += 1;
+            result.worst_slack = std::min(result.worst_slack, -1.0);
+            result.violations.push_back(reference.mode + " " + reference.corner + " " + check_name(endpoint.check) +
+                                        " " + endpoint.name + " group " + endpoint.group + ": " + derived.why);
+            continue;
+          }
+          endpoint.reference = reference_slack;
+          endpoint.predicted = entry.late ? derived.required - entry.arrival : entry.arrival - derived.required;
+          endpoint.delta = endpoint.predicted - reference_slack;
+          record(endpoint, kind);
+          touched = true;
+        }
+
         // The other rows of a changed endpoint go along unchanged, so that
         // its worst slack can be read off the results.
-        if (std::find(row_changed.begin(), row_changed.end(), true) != row_changed.end())
+        if (touched)
           for (int r = first; r < last; ++r) {
             if (row_changed[r - first]) continue;
             const EndpointCheck& row = reference.checks[r];
@@ -996,38 +1336,6 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
             endpoint.changed = false;
             result.endpoints.push_back(std::move(endpoint));
           }
-        // A group that reaches a checked pin for the first time is judged as
-        // a new endpoint against the same pin's required time for that clock.
-        for (const Entry& entry : entries) {
-          if (seen.count({entry.group, entry.rise, entry.late})) continue;
-          if (reference_row(pin, entry.group, entry.rise, entry.late)) continue;  // reached before, unconstrained
-          const EndpointCheck* base = nullptr;
-          for (int r = first; r < last; ++r) {
-            const EndpointCheck& row = reference.checks[r];
-            if (endpoint_late_[s][r] != entry.late || row.rise != entry.rise) continue;
-            if (entry.group < static_cast<int>(groups.size()) && row.group < static_cast<int>(groups.size()) &&
-                groups[row.group].clock == groups[entry.group].clock && groups[row.group].edge == groups[entry.group].edge)
-              base = &row;
-          }
-          EndpointResult endpoint;
-          endpoint.pin = pin;
-          endpoint.name = data.pins[pin].name;
-          endpoint.late = entry.late;
-          endpoint.group = group_label(static_cast<int>(s), entry.group);
-          endpoint.is_new = true;
-          endpoint.margin = entry.margin;
-          if (!base) {
-            endpoint.check = entry.late ? Check::kSetup : Check::kHold;
-            endpoint.predicted = -1e9;
-            endpoint.feasible = false;
-            record(endpoint, entry.late ? 0 : 1);
-            result.violations.back() += " (no required time for its launching clock)";
-            continue;
-          }
-          endpoint.check = base->check;
-          endpoint.predicted = entry.late ? base->required - entry.arrival : entry.arrival - base->required;
-          record(endpoint, entry.late ? 0 : 1);
-        }
       }
 
       // New endpoints on used spare flip-flops take the capture side of a
