@@ -5,7 +5,7 @@ if {![info exists pktbuf_mode]} {
   set pktbuf_mode both
 }
 
-set in_period    5.0
+set in_period    5.5
 set eg_a_period  7.5
 set eg_b_period  10.0
 set reg_period   7.0

@@ -15,7 +15,7 @@ export VERILOG_FILES          = $(sort $(wildcard $(PKTBUF_RTL)/*.sv))
 export SDC_FILE               = $(PKTBUF_HOME)/constraints/pktbuf.sdc
 export PKTBUF_SDC             = $(SDC_FILE)
 export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = 5000
+export ABC_CLOCK_PERIOD_IN_PS = 5500
 
 # MACROS
 export ADDITIONAL_LEFS      = $(SRAM_HOME)/lef/$(SRAM).lef
@@ -43,9 +43,13 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.1
-export SETUP_MOVE_SEQUENCE    = unbuffer,sizedown,sizeup,swap,clone,split
+export HOLD_SLACK_MARGIN      = 0.25
+export SETUP_MOVE_SEQUENCE    = sizedown,sizeup,swap,clone,split
 export TNS_END_PERCENT        = 100
+
+# REPAIR
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 20
 
 # ROUTING
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
