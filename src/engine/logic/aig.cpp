@@ -242,6 +242,18 @@ Verdict Prover::all_equal(const std::vector<std::pair<Lit, Lit>>& pairs, int con
   return Verdict::kUndecided;
 }
 
+void Prover::shuffle_phases(uint64_t seed) {
+  uint64_t state = seed * 0x9E3779B97F4A7C15ull + 1;
+  for (uint32_t node : aig_.inputs()) {
+    if (node >= variable_of_.size() || !variable_of_[node]) continue;
+    state ^= state >> 12;
+    state ^= state << 25;
+    state ^= state >> 27;
+    int v = variable_of_[node];
+    solver_->phase((state * 0x2545F4914F6CDD1Dull) >> 63 ? v : -v);
+  }
+}
+
 void Prover::assume_equal(Lit a, Lit b) {
   int x = variable(a), y = variable(b);
   solver_->add(-x);

@@ -94,6 +94,9 @@ class Prover {
   Verdict equal(Lit a, Lit b, int conflict_limit);
   // Every pair equal, in one call.
   Verdict all_equal(const std::vector<std::pair<Lit, Lit>>& pairs, int conflict_limit);
+  // Random default phases for the encoded inputs, so that the next
+  // counterexamples differ from the last ones.
+  void shuffle_phases(uint64_t seed);
   // Learns a == b for later calls (only after it has been proved).
   void assume_equal(Lit a, Lit b);
   const std::vector<bool>& counterexample() const { return counterexample_; }

@@ -458,6 +458,28 @@ void Diff::refine() {
   indexed_nodes_ = 0;
 }
 
+int Diff::sample_differences(const std::vector<std::pair<Lit, Lit>>& pairs, int count) {
+  if (pairs.empty()) return 0;
+  simulation->update();
+  int found = 0;
+  uint64_t state = options.seed * 7919ull + 17;
+  for (int attempt = 0; attempt < 2 * count && found < count; ++attempt) {
+    state = state * 6364136223846793005ull + 1442695040888963407ull;
+    const auto& pair = pairs[(state >> 33) % pairs.size()];
+    prover->shuffle_phases(state);
+    Verdict verdict = prover->equal(pair.first, pair.second, options.conflict_limit);
+    if (verdict != Verdict::kDifferent) continue;
+    pending_.push_back(prover->counterexample());
+    ++found;
+  }
+  for (const auto& pattern : pending_) simulation->set_pattern(counterexamples_++ % (options.words * 64), pattern);
+  pending_.clear();
+  simulation->resimulate();
+  current_net_index_.clear();
+  indexed_nodes_ = 0;
+  return found;
+}
+
 // NET COPIES
 void Diff::index_current_nets() {
   simulation->update();

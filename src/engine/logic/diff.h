@@ -76,6 +76,9 @@ class Diff {
   }
   // Adds the prover's last counterexample to the patterns and resimulates.
   void refine();
+  // Up to `count` varied counterexamples of the pairs into the patterns, so
+  // that rare differences are seen by more than a few patterns.
+  int sample_differences(const std::vector<std::pair<Lit, Lit>>& pairs, int count);
   // Current nets whose simulation equals the literal, unproved.
   std::vector<Copy> simulated_copies(Lit literal);
   // Structural key of a net through buffers and inverter pairs (async rule).

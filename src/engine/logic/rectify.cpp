@@ -6,6 +6,7 @@
 #include <iostream>
 #include <functional>
 #include <set>
+#include <unordered_set>
 #include <sstream>
 
 #include "core/util.h"
@@ -166,8 +167,10 @@ void Rectifier::load_words(std::vector<uint64_t>& words, int net) const {
 
 // Evaluates the window with pin overrides into value_, recording the slots
 // that changed. The caller restores them from base_.
-void Rectifier::evaluate(const std::map<std::pair<int, int>, const uint64_t*>& overrides, std::vector<int>& touched) {
+void Rectifier::evaluate(const std::map<std::pair<int, int>, const uint64_t*>& given, std::vector<int>& touched) {
   const Netlist& netlist = current_.netlist;
+  std::map<std::pair<int, int>, const uint64_t*> overrides = given;
+  for (const auto& entry : committed_) overrides.emplace(entry.first, entry.second.data());
   static thread_local std::vector<uint64_t> scratch;
   std::vector<char> dirty(base_.size(), 0);
   std::set<int> pinned;
@@ -232,9 +235,9 @@ long Rectifier::mismatches(const std::vector<int>& touched) const {
 }
 
 // CANDIDATES
-void Rectifier::find_candidates() {
+// Window values from the simulation, with nothing committed.
+void Rectifier::load_base() {
   const Netlist& netlist = current_.netlist;
-  candidates_.clear();
   for (size_t n = 0; n < netlist.nets.size(); ++n)
     if (net_slot_[n] >= 0) load_words(base_[net_slot_[n]], static_cast<int>(n));
   value_ = base_;
@@ -243,6 +246,15 @@ void Rectifier::find_candidates() {
     Lit lit = diff_.revised.outputs[diff_.failing[data_points_[p]].revised_output].literal;
     for (int w = 0; w < words_; ++w) target_[p][w] = diff_.simulation->word(lit, w);
   }
+  reference_.assign(base_.size(), {});
+  for (int net : protected_) reference_[net_slot_[net]] = base_[net_slot_[net]];
+  committed_.clear();
+  forced_.clear();
+}
+
+void Rectifier::find_candidates() {
+  const Netlist& netlist = current_.netlist;
+  candidates_.clear();
 
   // Depth: longest path in cells from the net to a failing point
   std::vector<int> depth(netlist.nets.size(), -1);
@@ -310,12 +322,38 @@ void Rectifier::find_candidates() {
         for (size_t w = 0; w < point_words; ++w) bits[w] |= out[w];
       }
   }
+  // Where the change starts: nets with no revised net of their function
+  // whose inputs all have one. They go first, whatever their coverage.
+  std::unordered_set<uint64_t> revised_keys;
+  for (size_t r = 0; r < diff_.revised.netlist.nets.size(); ++r) {
+    Lit lit = diff_.revised.net_literal[r];
+    if (lit == kNoLit) continue;
+    bool flipped = false;
+    revised_keys.insert(diff_.simulation->key(node_of(lit), flipped));
+  }
+  auto matched = [&](int net) {
+    Lit lit = current_.net_literal[net];
+    if (node_of(lit) == 0) return true;
+    bool flipped = false;
+    return revised_keys.count(diff_.simulation->key(node_of(lit), flipped)) > 0;
+  };
+  std::vector<char> root(netlist.nets.size(), 0);
+  for (int n : window_nets_) {
+    if (depth[n] < 0 || matched(n)) continue;
+    const Net& entry = netlist.nets[n];
+    if (entry.drivers.empty() || entry.drivers[0].instance < 0) continue;
+    bool inputs_matched = true;
+    for (const auto& connection : netlist.instances[entry.drivers[0].instance].connections)
+      if (connection.direction == PinDirection::kInput && connection.net >= 0 && !matched(connection.net))
+        inputs_matched = false;
+    root[n] = inputs_matched;
+  }
   std::vector<std::pair<std::pair<int, int>, int>> order;  // (-coverage, -depth), net
   for (int n : window_nets_) {
     if (depth[n] < 0) continue;
     int coverage = 0;
     for (uint64_t word : reach[net_slot_[n]]) coverage += popcount(word);
-    order.push_back({{-coverage, -depth[n]}, n});
+    order.push_back({{-coverage - (root[n] ? 1000000 : 0), -depth[n]}, n});
   }
   std::sort(order.begin(), order.end());
   if (static_cast<int>(order.size()) > options_.max_candidates) order.resize(options_.max_candidates);
@@ -323,6 +361,7 @@ void Rectifier::find_candidates() {
 
   for (const auto& entry : order) {
     size_t n = static_cast<size_t>(entry.second);
+    if (committed_nets_.count(static_cast<int>(n))) continue;
     const Net& net = netlist.nets[n];
     if (net.constant >= 0 || current_.clock_net[n]) continue;
 
@@ -360,15 +399,17 @@ void Rectifier::find_candidates() {
       evaluate(overrides, touched);
       out.clear();
       for (int slot : touched)
-        for (int p : points_of_slot_[slot]) out[p] = value_[slot];
+        for (int p : points_of_slot_[slot])
+          if (!forced_.count(p)) out[p] = value_[slot];
       if (direct)
-        for (int p : points_of_slot_[net_slot_[n]]) out[p] = words;
+        for (int p : points_of_slot_[net_slot_[n]])
+          if (!forced_.count(p)) out[p] = words;
       // Patterns where every protected output keeps its value
       std::fill(kept.begin(), kept.end(), ~0ull);
       for (int slot : touched) {
         if (!protected_slot_[slot]) continue;
         const auto& value = value_[slot];
-        const auto& base = base_[slot];
+        const auto& base = reference_[slot];
         for (int w = 0; w < words_; ++w) kept[w] &= ~(value[w] ^ base[w]);
       }
       for (int slot : touched) value_[slot] = base_[slot];
@@ -399,7 +440,13 @@ void Rectifier::find_candidates() {
       need[w] = ok1 & ~ok0 & affected;
       if (care[w]) any = true;
     }
-    if (!any) continue;
+    if (!any) {
+      static const char* watched_none = std::getenv("PENKNIFE_TRACE_NET");
+      if (tracing() && watched_none && netlist.nets[n].name == watched_none)
+        std::cerr << "  watched net " << watched_none << " has no care pattern, " << moved.size() << " points move"
+                  << std::endl;
+      continue;
+    }
 
     auto matches = [&](Lit lit) {
       for (int w = 0; w < words_; ++w)
@@ -529,6 +576,11 @@ void Rectifier::find_candidates() {
         diff_.simulation->update();
       }
     }
+    static const char* watched = std::getenv("PENKNIFE_TRACE_NET");
+    if (tracing() && (care_bits >= 16 || (watched && netlist.nets[n].name == watched)))
+      std::cerr << "  candidate " << netlist.nets[n].name << " reach " << -entry.first.first << " depth " << depth[n]
+                << " sinks " << fix.pins.size() << " care " << care_bits << " cost " << best << (root[n] ? " root" : "")
+                << (fix.function == kNoLit ? " no fit" : fix.move_net >= 0 ? " move" : " function") << std::endl;
     if (fix.function == kNoLit) continue;
     fix.cost = best;
     candidates_.push_back(fix);
@@ -699,22 +751,33 @@ std::vector<Rectifier::Fix> Rectifier::correspondence() {
 }
 
 // SELECTION
+// Greedy: the candidate that removes the most wrong bits per cell is
+// committed, the candidates are found again on top of it, and so on.
 std::vector<Rectifier::Fix> Rectifier::select() {
-  std::vector<Fix> chosen;
-  std::vector<std::vector<uint64_t>> words;  // function words per chosen fix
-  auto overrides_of = [&](const std::vector<Fix>& fixes, const std::vector<std::vector<uint64_t>>& values,
-                          std::map<std::pair<int, int>, const uint64_t*>& overrides,
-                          std::map<int, const uint64_t*>& direct) {
-    for (size_t f = 0; f < fixes.size(); ++f)
-      for (const auto& pin : fixes[f].pins) {
-        if (pin.instance >= 0 && in_window_[pin.instance]) overrides[{pin.instance, pin.index}] = values[f].data();
-        else direct[fixes[f].net] = values[f].data();
-      }
+  const Netlist& netlist = current_.netlist;
+  auto function_words = [&](const Fix& fix) {
+    std::vector<uint64_t> value(words_);
+    for (int w = 0; w < words_; ++w) value[w] = diff_.simulation->word(fix.function, w);
+    return value;
   };
-  auto score = [&](const std::vector<Fix>& fixes, const std::vector<std::vector<uint64_t>>& values) {
+  auto is_point_pin = [&](int p, const Terminal& pin) {
+    const PseudoOutput& output = current_.outputs[diff_.failing[data_points_[p]].current_output];
+    return (pin.instance < 0 && output.port == pin.index) ||
+           (pin.instance >= 0 && pin.instance == output.instance && netlist.connection(pin).pin == output.pin);
+  };
+  // Wrong bits at the failing points and changed bits at the protected ones
+  auto score = [&](const Fix* trial, const std::vector<uint64_t>* words) {
     std::map<std::pair<int, int>, const uint64_t*> overrides;
-    std::map<int, const uint64_t*> direct;
-    overrides_of(fixes, values, overrides, direct);
+    std::map<int, const uint64_t*> direct;  // point -> value
+    if (trial)
+      for (const auto& pin : trial->pins) {
+        if (pin.instance >= 0 && in_window_[pin.instance]) {
+          overrides[{pin.instance, pin.index}] = words->data();
+          continue;
+        }
+        for (size_t p = 0; p < data_points_.size(); ++p)
+          if (point_net_[p] == trial->net && is_point_pin(static_cast<int>(p), pin)) direct[static_cast<int>(p)] = words->data();
+      }
     std::vector<int> touched;
     evaluate(overrides, touched);
     long count = 0;
@@ -722,73 +785,61 @@ std::vector<Rectifier::Fix> Rectifier::select() {
       int net = point_net_[p];
       if (net < 0) continue;
       const uint64_t* value = value_[net_slot_[net]].data();
-      // A failing pin driven directly takes the fix's value.
-      const PseudoOutput& output = current_.outputs[diff_.failing[data_points_[p]].current_output];
-      auto found = direct.find(net);
-      if (found != direct.end()) {
-        for (const auto& fix : fixes)
-          for (const auto& pin : fix.pins)
-            if (fix.net == net && ((pin.instance < 0 && output.port == pin.index) ||
-                                   (pin.instance == output.instance && pin.instance >= 0 &&
-                                    current_.netlist.connection(pin).pin == output.pin)))
-              value = found->second;
-      }
+      auto forced = forced_.find(static_cast<int>(p));
+      if (forced != forced_.end()) value = forced->second.data();
+      auto found = direct.find(static_cast<int>(p));
+      if (found != direct.end()) value = found->second;
       for (int w = 0; w < words_; ++w) count += popcount(value[w] ^ target_[p][w]);
     }
     for (int net : protected_) {
       const auto& value = value_[net_slot_[net]];
-      const auto& base = base_[net_slot_[net]];
+      const auto& base = reference_[net_slot_[net]];
       for (int w = 0; w < words_; ++w) count += popcount(value[w] ^ base[w]);
     }
     for (int slot : touched) value_[slot] = base_[slot];
     return count;
   };
-  auto function_words = [&](const Fix& fix) {
-    std::vector<uint64_t> value(words_);
-    for (int w = 0; w < words_; ++w) value[w] = diff_.simulation->word(fix.function, w);
-    return value;
-  };
 
-  long error = score(chosen, words);
-  // Each candidate alone, to rank them
-  std::vector<std::pair<double, int>> ranking;
-  for (size_t c = 0; c < candidates_.size(); ++c) {
-    std::vector<Fix> one{candidates_[c]};
-    std::vector<std::vector<uint64_t>> one_words{function_words(candidates_[c])};
-    long after = score(one, one_words);
-    double gain = static_cast<double>(error - after);
-    ranking.push_back({-(gain / (candidates_[c].cost + 1)) - 1e-6 * candidates_[c].depth, static_cast<int>(c)});
-  }
-  std::sort(ranking.begin(), ranking.end());
-
-  std::set<int> used_nets;
-  while (error > 0) {
-    double best_ratio = 0;
-    int best = -1;
-    long best_error = error;
-    int tried = 0;
-    for (const auto& entry : ranking) {
-      const Fix& candidate = candidates_[entry.second];
-      if (used_nets.count(candidate.net)) continue;
-      if (++tried > 64) break;
-      std::vector<Fix> trial = chosen;
-      std::vector<std::vector<uint64_t>> trial_words = words;
-      trial.push_back(candidate);
-      trial_words.push_back(function_words(candidate));
-      long after = score(trial, trial_words);
-      double ratio = static_cast<double>(error - after) / (candidate.cost + 1);
-      if (after < error && (ratio > best_ratio + 1e-9 ||
-                            (std::abs(ratio - best_ratio) <= 1e-9 && best >= 0 && candidate.depth > candidates_[best].depth))) {
-        best_ratio = ratio;
-        best = entry.second;
-        best_error = after;
-      }
+  std::vector<Fix> chosen;
+  committed_nets_.clear();
+  long error = score(nullptr, nullptr);
+  for (int step = 0; step < 12 && error > 0; ++step) {
+    if (step > 0) find_candidates();
+    std::vector<std::pair<double, int>> ranking;
+    for (size_t c = 0; c < candidates_.size(); ++c) {
+      std::vector<uint64_t> words = function_words(candidates_[c]);
+      long after = score(&candidates_[c], &words);
+      if (after >= error) continue;
+      double ratio = double(error - after) / (candidates_[c].cost + 1);
+      ranking.push_back({-ratio - 1e-6 * candidates_[c].depth, static_cast<int>(c)});
     }
-    if (best < 0) break;
-    chosen.push_back(candidates_[best]);
-    words.push_back(function_words(candidates_[best]));
-    used_nets.insert(candidates_[best].net);
-    error = best_error;
+    if (ranking.empty()) {
+      if (tracing()) std::cerr << "  greedy: error " << error << ", no candidate helps" << std::endl;
+      break;
+    }
+    std::sort(ranking.begin(), ranking.end());
+    const Fix& best = candidates_[ranking.front().second];
+    std::vector<uint64_t> words = function_words(best);
+    long after = score(&best, &words);
+    if (tracing())
+      std::cerr << "  greedy: error " << error << " -> " << after << " with " << netlist.nets[best.net].name << " ("
+                << best.pins.size() << " pins, cost " << best.cost << ")" << std::endl;
+
+    // Commit: its values become the base for the next step.
+    for (const auto& pin : best.pins) {
+      if (pin.instance >= 0 && in_window_[pin.instance]) {
+        committed_[{pin.instance, pin.index}] = words;
+        continue;
+      }
+      for (size_t p = 0; p < data_points_.size(); ++p)
+        if (point_net_[p] == best.net && is_point_pin(static_cast<int>(p), pin)) forced_[static_cast<int>(p)] = words;
+    }
+    std::vector<int> touched;
+    evaluate({}, touched);
+    for (int slot : touched) base_[slot] = value_[slot];
+    committed_nets_.insert(best.net);
+    chosen.push_back(best);
+    error = after;
   }
   return chosen;
 }
@@ -875,6 +926,7 @@ bool Rectifier::accept(std::vector<Fix>& fixes) {
   std::vector<char> dirty;
   std::vector<Lit> literal = propagate(overrides, dirty);
   std::vector<std::pair<Lit, Lit>> pairs;
+  std::vector<int> pair_outputs;
   for (size_t o = 0; o < current_.outputs.size(); ++o) {
     const PseudoOutput& output = current_.outputs[o];
     if (output.partner < 0 || output.net < 0) continue;
@@ -886,10 +938,19 @@ bool Rectifier::accept(std::vector<Fix>& fixes) {
     if (!touched && !failing) continue;
     Lit lit = forced != output_override.end() ? forced->second : literal[output.net];
     pairs.emplace_back(lit, diff_.revised.outputs[output.partner].literal);
+    pair_outputs.push_back(static_cast<int>(o));
   }
   Verdict verdict = diff_.prover->all_equal(pairs, diff_.options.conflict_limit);
   if (verdict == Verdict::kDifferent) {
     diff_.refine();
+    if (tracing()) {
+      int shown = 0;
+      for (size_t i = 0; i < pairs.size() && shown < 5; ++i)
+        if (!diff_.simulation->equal(pairs[i].first, pairs[i].second)) {
+          std::cerr << "  differs at " << current_.outputs[pair_outputs[i]].name << std::endl;
+          ++shown;
+        }
+    }
     // More counterexamples from the outputs that still simulate equal, so
     // that the next round sees the rare cases at once.
     int extra = 0;
@@ -1498,11 +1559,23 @@ void Rectifier::run() {
   build_window();
   std::vector<Fix> fixes;
   if (!data_points_.empty()) {
+    // Patterns that show the difference, a sixteenth of the simulation
+    {
+      std::vector<std::pair<Lit, Lit>> pairs;
+      for (int index : data_points_) {
+        const FailingPoint& point = diff_.failing[index];
+        pairs.emplace_back(current_.outputs[point.current_output].literal,
+                           diff_.revised.outputs[point.revised_output].literal);
+      }
+      int found = diff_.sample_differences(pairs, words_ * 4);
+      if (tracing()) std::cerr << "sampled " << found << " differing patterns" << std::endl;
+    }
     bool accepted = false, cheapest = false;
     for (int round = 0; round < options_.max_rounds; ++round) {
       summary_.rounds = round + 1;
       auto started = std::chrono::steady_clock::now();
       auto elapsed = [&]() { return std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count(); };
+      load_base();
       find_candidates();
       if (tracing()) std::cerr << "round " << round << ": " << candidates_.size() << " candidates in " << elapsed() << " s" << std::endl;
 
@@ -1510,6 +1583,7 @@ void Rectifier::run() {
       // leaves wrong fixed at their own pins, and the gate correspondence.
       std::vector<Fix> greedy = select();
       for (int index : still_wrong(greedy)) greedy.push_back(own_pin_fix(index));
+      load_base();
       std::vector<Fix> matched = correspondence();
       if (!still_wrong(matched).empty()) matched.clear();
       auto total = [](const std::vector<Fix>& set) {

@@ -64,6 +64,7 @@ class Rectifier {
   void load_words(std::vector<uint64_t>& words, int net) const;
   void evaluate(const std::map<std::pair<int, int>, const uint64_t*>& overrides, std::vector<int>& touched);
   long mismatches(const std::vector<int>& touched) const;
+  void load_base();
   void find_candidates();
   std::vector<Fix> select();
   bool accept(std::vector<Fix>& fixes);
@@ -108,6 +109,10 @@ class Rectifier {
   std::vector<std::vector<uint64_t>> target_; // per data point
   std::vector<int> point_net_;       // per data point: current net at the pin
   std::vector<Fix> candidates_;
+  std::map<std::pair<int, int>, std::vector<uint64_t>> committed_;  // pins of fixes chosen this round
+  std::map<int, std::vector<uint64_t>> forced_;                     // failing points driven directly
+  std::set<int> committed_nets_;
+  std::vector<std::vector<uint64_t>> reference_;                    // protected outputs before any fix
   std::vector<char> forbidden_;      // per net: in the fan-out of a rectification pin
   std::map<uint32_t, int> cone_cost_;
 
