@@ -184,9 +184,15 @@ int run_physical(const PlanOptions& options, const Netlist& current, const Netli
     if (starts_with(line, "# ")) facts.difference.push_back(line.substr(2));
   for (const auto& [kind, count] : kinds) facts.difference.push_back(kind + " points: " + std::to_string(count));
   facts.seconds = seconds_since(start);
-  if (!options.out_dir.empty()) write_plan_outputs(options.out_dir, plan, facts);
-
   bool unmapped = !plan.unmapped.empty();
+  // With changes left unmapped the netlists are not made equal, and the final
+  // proof runs only on a partial list.
+  if (unmapped) {
+    facts.proved = "no";
+    facts.proof.push_back("not run on the whole patch: " + std::to_string(plan.unmapped.size()) +
+                          " changes left unmapped");
+  }
+  if (!options.out_dir.empty()) write_plan_outputs(options.out_dir, plan, facts);
   return unmapped ? kExitNotEqual : kExitDone;
 }
 
@@ -231,6 +237,7 @@ void write_plan_outputs(const std::string& out_dir, const PlanResult& result, co
   for (const auto& row : result.mapping)
     report << "  " << row.cell << "  " << row.function << "  " << row.placement << "  " << fixed(row.distance, 1)
            << " um from its estimate\n";
+  for (const auto& warning : result.warnings) report << "  warning: " << warning << "\n";
   report << "\nWIRE FIT\n";
   for (const auto& fit : result.fits)
     report << "  " << fit.corner << "  R " << fixed(fit.resistance * 1000, 3) << " Ohm/um + "
@@ -263,6 +270,17 @@ void write_plan_outputs(const std::string& out_dir, const PlanResult& result, co
     for (const auto& line : facts.proof) report << "  " << line << "\n";
   }
   write_file(out_dir + "/report.txt", report.str());
+}
+
+void set_report_proof(const std::string& out_dir, const std::vector<std::string>& lines) {
+  std::string path = out_dir + "/report.txt";
+  std::string text = read_file(path);
+  size_t section = text.rfind("\nPROOF\n");
+  if (section == std::string::npos) section = text.size();
+  text.erase(section);
+  text += "\nPROOF\n";
+  for (const auto& line : lines) text += "  " + line + "\n";
+  write_file(path, text);
 }
 
 void set_summary(const std::string& out_dir, const std::string& key, const std::string& value) {

@@ -44,4 +44,7 @@ void write_plan_outputs(const std::string& out_dir, const physical::PlanResult& 
 // Sets one value of summary.tsv once the proof is done (proved, seconds).
 void set_summary(const std::string& out_dir, const std::string& key, const std::string& value);
 
+// Puts the final proof into report.txt in place of its PROOF section.
+void set_report_proof(const std::string& out_dir, const std::vector<std::string>& lines);
+
 }  // namespace pk

@@ -133,6 +133,8 @@ class Planner {
   void map_components();
   void map_registers();
   void buffer_ports();
+  void check_dont_touch();
+  void build_groups();
 
   // PLACEMENT
   std::vector<int> copies_of(const Signal& signal) const;
@@ -165,7 +167,7 @@ class Planner {
   std::string fresh_name(const std::string& prefix, std::set<std::string>& used, int& counter) const;
   // What the connection plan takes in: every mapped component, or the one in focus.
   bool live_component(int component) const {
-    return !components_[component].unmapped && (focus_ < 0 || component == focus_) &&
+    return !components_[component].unmapped && (focus_ < 0 || group_[component] == group_[focus_]) &&
            (held_.empty() || !held_[component]);
   }
   bool live_cell(int cell) const {
@@ -199,6 +201,7 @@ class Planner {
   std::chrono::steady_clock::time_point start_ = std::chrono::steady_clock::now();
   int focus_ = -1;
   std::vector<bool> held_;  // components kept out while others are judged
+  std::vector<int> group_;  // per component: components accepted jointly share a group
 };
 
 // HELPERS
@@ -216,6 +219,15 @@ void Planner::unmap(int component, const std::string& reason, const std::string&
   entry.detail = detail;
   for (auto& cell : cells_)
     if (cell.component == component) cell.dropped = true;
+
+  // The logic stage proved the records of a point only together, so a part
+  // of them is never written.
+  if (group_.empty()) return;
+  for (size_t other = 0; other < components_.size(); ++other)
+    if (group_[other] == group_[component] && !components_[other].unmapped) {
+      std::string partner = entry.point.empty() ? "another record" : entry.point;
+      unmap(static_cast<int>(other), reason, "accepted jointly with " + partner + ", which is left unmapped");
+    }
 }
 
 std::string Planner::fresh_name(const std::string& prefix, std::set<std::string>& used, int& counter) const {
@@ -262,6 +274,24 @@ std::pair<bool, bool> Planner::register_uses(int state) const {
     look(cell.set);
   }
   return uses;
+}
+
+// Components whose records fix one point, or that share a point through a
+// sink, are accepted and dropped as one.
+void Planner::build_groups() {
+  std::vector<int> parent(components_.size());
+  std::iota(parent.begin(), parent.end(), 0);
+  std::function<int(int)> find = [&](int x) { return parent[x] == x ? x : parent[x] = find(parent[x]); };
+  std::map<std::string, int> point_component;
+  auto join = [&](const std::string& point, int component) {
+    if (point.empty()) return;
+    auto found = point_component.emplace(point, component).first;
+    parent[find(component)] = find(found->second);
+  };
+  for (const auto& sink : sinks_) join(sink.point, sink.component);
+  for (size_t c = 0; c < components_.size(); ++c) join(components_[c].point, static_cast<int>(c));
+  group_.resize(components_.size());
+  for (size_t c = 0; c < components_.size(); ++c) group_[c] = find(static_cast<int>(c));
 }
 
 // SETUP
@@ -736,6 +766,32 @@ void Planner::buffer_ports() {
   }
 }
 
+// A frontier net that is dont_touch takes no new load. A copy of it that is
+// not dont_touch serves instead, else the point is left unmapped.
+void Planner::check_dont_touch() {
+  auto usable = [&](const Signal& signal) {
+    if (signal.kind != Signal::kNet) return true;
+    int net = data_.find_net(signal.net);
+    if (net < 0) return true;
+    for (int copy : copies_of(signal)) {
+      const ExportNet& entry = data_.nets[copy];
+      if (!entry.dont_touch && entry.kind == data_.nets[net].kind && entry.driver >= 0) return true;
+    }
+    return false;
+  };
+  auto check = [&](const Signal& signal, int component) {
+    if (components_[component].unmapped || usable(signal)) return;
+    unmap(component, "DONT_TOUCH", "net " + signal.net + " is dont_touch and no copy of it may take a load");
+  };
+  for (const auto& cell : cells_) {
+    if (cell.dropped) continue;
+    for (const auto& input : cell.inputs) check(input, cell.component);
+    for (const Signal* signal : {&cell.data, &cell.reset, &cell.set}) check(*signal, cell.component);
+  }
+  for (const auto& sink : sinks_)
+    if (!sink.move) check(sink.signal, sink.component);
+}
+
 // Where every copy of a frontier net is already at its fanout limit, a
 // buffer takes over the new loads and enough of the least critical old ones.
 void Planner::split_full_nets() {
@@ -771,6 +827,10 @@ void Planner::split_full_nets() {
     if (room >= static_cast<int>(list.size())) continue;
     int net = data_.find_net(name);
     int component = list[0].component;
+    if (data_.nets[net].dont_touch) {
+      unmap(component, "DONT_TOUCH", "net " + name + " is at its fanout limit and dont_touch");
+      continue;
+    }
     if (buffer_class < 0) {
       unmap(component, options_.metal_only ? "METAL_ONLY" : "ELECTRICAL",
             "net " + name + " is at its fanout limit and no buffer is free");
@@ -1134,13 +1194,14 @@ int Planner::fanout_room(int net) const {
 }
 
 // A frontier net or one of its buffered copies: the nearest copy that keeps
-// within its fanout limit, else the named net itself.
+// within its fanout limit, else the named net itself. A dont_touch net takes
+// no new load, so -1 where every copy is dont_touch.
 int Planner::net_for(const Signal& signal, const Point& consumer) const {
   int net = data_.find_net(signal.net);
   if (net < 0) return -1;
   std::vector<int> copies = copies_of(signal);
   const ExportNet& named = data_.nets[net];
-  int best = net;
+  int best = named.dont_touch ? -1 : net;
   double best_score = 1e30;
   for (int copy : copies) {
     const ExportNet& entry = data_.nets[copy];
@@ -1700,13 +1761,12 @@ void Planner::drop_infeasible() {
   if (judge(false).feasible) return;
   held_.assign(components_.size(), true);
   for (size_t c = 0; c < components_.size(); ++c) {
-    if (components_[c].unmapped) continue;
-    held_[c] = false;
+    if (components_[c].unmapped || group_[c] != static_cast<int>(c)) continue;
+    for (size_t other = 0; other < components_.size(); ++other)
+      if (group_[other] == group_[c]) held_[other] = false;
     Judgement together = judge(false);
     if (together.feasible) continue;
-    held_[c] = true;
     std::string detail = "with the changes before it: " + (together.violations.empty() ? "" : together.violations[0]);
-    held_[c] = false;
     unmap(static_cast<int>(c), together.electrical ? "TIMING" : "ELECTRICAL", detail);
   }
   held_.clear();
@@ -1761,45 +1821,58 @@ void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
     out.connect(instance, port, net_name(connection.net));
   }
 
-  // Removed cells go last, once nothing they drive is left on their nets.
+  // Removed cells go last. A removal takes the cell's input pins off their
+  // nets, so a chain of dead logic goes from its loads back to its drivers.
   if (!options_.metal_only) {
-    std::map<int, int> loads;  // net to remaining pin count
-    auto pins_after = [&](int net) {
-      auto found = loads.find(net);
-      if (found != loads.end()) return found->second;
-      int count = static_cast<int>(data_.nets[net].pins.size());
-      for (int pin : plan.disconnects)
-        if (data_.pins[pin].net == net) --count;
+    std::map<int, int> pins_after;  // net to pin count once the plan is applied
+    auto count = [&](int net) -> int& {
+      auto found = pins_after.find(net);
+      if (found != pins_after.end()) return found->second;
+      int pins = static_cast<int>(data_.nets[net].pins.size());
+      for (int pin : disconnected)
+        if (data_.pins[pin].net == net) --pins;
+      for (int pin : plan.disconnect_outputs)
+        if (data_.pins[pin].net == net && !disconnected.count(pin)) --pins;
       for (const auto& connection : plan.connects)
-        if (connection.net.existing == net) ++count;
-      loads[net] = count;
-      return count;
+        if (connection.net.existing == net) ++pins;
+      return pins_after[net] = pins;
     };
-    for (const auto& name : removals_) {
-      int cell = data_.find_cell(name);
-      std::vector<int> outputs;
-      bool free = true;
-      for (int pin : data_.cells[cell].pins) {
-        if (!data_.pins[pin].drives() || data_.pins[pin].net < 0) continue;
-        if (disconnected.count(pin)) continue;  // the patch already took its net away
-        outputs.push_back(data_.pins[pin].net);
-        if (pins_after(data_.pins[pin].net) > 1) free = false;
+    auto on_net = [&](int pin) {
+      return data_.pins[pin].net >= 0 && !disconnected.count(pin) &&
+             std::find(plan.disconnect_outputs.begin(), plan.disconnect_outputs.end(), pin) ==
+                 plan.disconnect_outputs.end();
+    };
+    std::vector<std::string> pending = removals_;
+    bool progress = true;
+    while (progress && !pending.empty()) {
+      progress = false;
+      std::vector<std::string> kept;
+      for (const auto& name : pending) {
+        int cell = data_.find_cell(name);
+        bool free = true;
+        for (int pin : data_.cells[cell].pins)
+          if (data_.pins[pin].drives() && on_net(pin) && count(data_.pins[pin].net) > 1) free = false;
+        for (const auto& connection : plan.connects)
+          if (connection.pin.pin >= 0 && data_.pins[connection.pin.pin].cell == cell) free = false;
+        if (!free) {
+          kept.push_back(name);
+          continue;
+        }
+        out.remove_instance(name);
+        ++result_.removed;
+        progress = true;
+        for (int pin : data_.cells[cell].pins) {
+          if (!on_net(pin)) continue;
+          int& pins = count(data_.pins[pin].net);
+          if (--pins == 0) out.remove_net(data_.nets[data_.pins[pin].net].name);
+        }
       }
-      if (!free) {
-        // An unmapped change leaves the old logic in use; that change is
-        // reported already.
-        bool blocked = std::any_of(components_.begin(), components_.end(), [](const Component& c) { return c.unmapped; });
-        if (!blocked)
-          result_.unmapped.push_back(UnmappedRow{name, "patch", "UNSUPPORTED", "still drives a load after the patch, kept"});
-        continue;
-      }
-      out.remove_instance(name);
-      ++result_.removed;
-      for (int net : outputs) {
-        --loads[net];
-        if (loads[net] <= 0) out.remove_net(data_.nets[net].name);
-      }
+      pending = kept;
     }
+    // Dead logic that still has a load is left in place: the netlists are
+    // equal either way, so it is a warning and no unmapped point.
+    for (const auto& name : pending)
+      result_.warnings.push_back("kept " + name + ": it still drives a load after the patch");
   }
   out.end();
 
@@ -1828,6 +1901,7 @@ void Planner::run(ChangeList& out) {
   build_classes();
   resolve_records();
   build_components();
+  build_groups();
 
   // The logic stage's own verdicts come first.
   for (auto& sink : sinks_)
@@ -1886,6 +1960,7 @@ void Planner::run(ChangeList& out) {
   map_registers();
   buffer_ports();
   split_full_nets();
+  check_dont_touch();
   assign();
   improve();
   fix_hold();
@@ -1943,7 +2018,27 @@ void Planner::run(ChangeList& out) {
 
 void plan_patch(const PlanOptions& options, const Design& design, const TimingModel& model, const Patch& patch,
                 ChangeList& out, PlanResult& result) {
-  Planner planner(options, design, model, patch, result);
+  // Frontier nodes read a copy that may take a load, of either polarity,
+  // before the mapper picks its cover.
+  Patch usable = patch;
+  auto touchable = [&](const std::string& name) {
+    int net = design.data.find_net(name);
+    return net < 0 || !design.data.nets[net].dont_touch;
+  };
+  for (auto& node : usable.nodes) {
+    if (node.kind != PatchNode::kInput) continue;
+    node.copies.erase(std::remove_if(node.copies.begin(), node.copies.end(),
+                                     [&](const auto& copy) { return !touchable(copy.first); }),
+                      node.copies.end());
+    if (touchable(node.net) || node.copies.empty()) continue;
+    auto same = std::find_if(node.copies.begin(), node.copies.end(),
+                             [&](const auto& copy) { return copy.second == node.complement; });
+    auto chosen = same != node.copies.end() ? same : node.copies.begin();
+    node.net = chosen->first;
+    node.complement = chosen->second;
+    node.copies.erase(chosen);
+  }
+  Planner planner(options, design, model, usable, result);
   planner.run(out);
 }
 

@@ -30,6 +30,7 @@ struct PlanResult {
   std::vector<std::string> scenario_names;  // "mode corner", in the order of scenarios
   std::vector<WireFit> fits;
   std::vector<std::string> violations;
+  std::vector<std::string> warnings;  // dead logic kept in place
   bool feasible = true;
   int patch_cells = 0;  // cells added or with a pin on another net
   int spares_used = 0;
