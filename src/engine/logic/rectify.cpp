@@ -440,13 +440,7 @@ void Rectifier::find_candidates() {
       need[w] = ok1 & ~ok0 & affected;
       if (care[w]) any = true;
     }
-    if (!any) {
-      static const char* watched_none = std::getenv("PENKNIFE_TRACE_NET");
-      if (tracing() && watched_none && netlist.nets[n].name == watched_none)
-        std::cerr << "  watched net " << watched_none << " has no care pattern, " << moved.size() << " points move"
-                  << std::endl;
-      continue;
-    }
+    if (!any) continue;
 
     auto matches = [&](Lit lit) {
       for (int w = 0; w < words_; ++w)
@@ -576,13 +570,9 @@ void Rectifier::find_candidates() {
         diff_.simulation->update();
       }
     }
-    static const char* watched = std::getenv("PENKNIFE_TRACE_NET");
-    if (tracing() && (care_bits >= 16 || (watched && netlist.nets[n].name == watched)))
-      std::cerr << "  candidate " << netlist.nets[n].name << " reach " << -entry.first.first << " depth " << depth[n]
-                << " sinks " << fix.pins.size() << " care " << care_bits << " cost " << best << (root[n] ? " root" : "")
-                << (fix.function == kNoLit ? " no fit" : fix.move_net >= 0 ? " move" : " function") << std::endl;
     if (fix.function == kNoLit) continue;
     fix.cost = best;
+    fix.care = care_bits;
     candidates_.push_back(fix);
   }
 }
@@ -766,10 +756,11 @@ std::vector<Rectifier::Fix> Rectifier::select() {
            (pin.instance >= 0 && pin.instance == output.instance && netlist.connection(pin).pin == output.pin);
   };
   // Wrong bits at the failing points and changed bits at the protected ones
-  auto score = [&](const Fix* trial, const std::vector<uint64_t>* words) {
+  using Trial = std::vector<std::pair<const Fix*, const std::vector<uint64_t>*>>;
+  auto score = [&](const Trial& trials) {
     std::map<std::pair<int, int>, const uint64_t*> overrides;
     std::map<int, const uint64_t*> direct;  // point -> value
-    if (trial)
+    for (const auto& [trial, words] : trials)
       for (const auto& pin : trial->pins) {
         if (pin.instance >= 0 && in_window_[pin.instance]) {
           overrides[{pin.instance, pin.index}] = words->data();
@@ -802,43 +793,74 @@ std::vector<Rectifier::Fix> Rectifier::select() {
 
   std::vector<Fix> chosen;
   committed_nets_.clear();
-  long error = score(nullptr, nullptr);
+  long error = score({});
   for (int step = 0; step < 12 && error > 0; ++step) {
     if (step > 0) find_candidates();
     std::vector<std::pair<double, int>> ranking;
     for (size_t c = 0; c < candidates_.size(); ++c) {
       std::vector<uint64_t> words = function_words(candidates_[c]);
-      long after = score(&candidates_[c], &words);
+      long after = score({{&candidates_[c], &words}});
       if (after >= error) continue;
       double ratio = double(error - after) / (candidates_[c].cost + 1);
       ranking.push_back({-ratio - 1e-6 * candidates_[c].depth, static_cast<int>(c)});
     }
-    if (ranking.empty()) {
+    std::vector<int> picks;
+    long after = error;
+    if (!ranking.empty()) {
+      std::sort(ranking.begin(), ranking.end());
+      picks.push_back(ranking.front().second);
+      std::vector<uint64_t> words = function_words(candidates_[picks[0]]);
+      after = score({{&candidates_[picks[0]], &words}});
+    } else {
+      // No single fix helps: two that are only right together, among those
+      // deciding the most patterns.
+      std::vector<std::pair<long, int>> widest;
+      for (size_t c = 0; c < candidates_.size(); ++c) widest.push_back({-candidates_[c].care, static_cast<int>(c)});
+      std::sort(widest.begin(), widest.end());
+      if (widest.size() > 24) widest.resize(24);
+      std::vector<std::vector<uint64_t>> words;
+      for (const auto& entry : widest) words.push_back(function_words(candidates_[entry.second]));
+      double best_ratio = 0;
+      for (size_t i = 0; i < widest.size(); ++i)
+        for (size_t j = i + 1; j < widest.size(); ++j) {
+          const Fix& a = candidates_[widest[i].second];
+          const Fix& b = candidates_[widest[j].second];
+          if (a.net == b.net) continue;
+          long joint = score({{&a, &words[i]}, {&b, &words[j]}});
+          double ratio = double(error - joint) / (a.cost + b.cost + 1);
+          if (joint < error && ratio > best_ratio) {
+            best_ratio = ratio;
+            picks = {widest[i].second, widest[j].second};
+            after = joint;
+          }
+        }
+    }
+    if (picks.empty()) {
       if (tracing()) std::cerr << "  greedy: error " << error << ", no candidate helps" << std::endl;
       break;
     }
-    std::sort(ranking.begin(), ranking.end());
-    const Fix& best = candidates_[ranking.front().second];
-    std::vector<uint64_t> words = function_words(best);
-    long after = score(&best, &words);
-    if (tracing())
-      std::cerr << "  greedy: error " << error << " -> " << after << " with " << netlist.nets[best.net].name << " ("
-                << best.pins.size() << " pins, cost " << best.cost << ")" << std::endl;
+    for (int pick : picks) {
+      const Fix& best = candidates_[pick];
+      std::vector<uint64_t> words = function_words(best);
+      if (tracing())
+        std::cerr << "  greedy: error " << error << " -> " << after << " with " << netlist.nets[best.net].name << " ("
+                  << best.pins.size() << " pins, cost " << best.cost << ")" << std::endl;
 
-    // Commit: its values become the base for the next step.
-    for (const auto& pin : best.pins) {
-      if (pin.instance >= 0 && in_window_[pin.instance]) {
-        committed_[{pin.instance, pin.index}] = words;
-        continue;
+      // Commit: its values become the base for the next step.
+      for (const auto& pin : best.pins) {
+        if (pin.instance >= 0 && in_window_[pin.instance]) {
+          committed_[{pin.instance, pin.index}] = words;
+          continue;
+        }
+        for (size_t p = 0; p < data_points_.size(); ++p)
+          if (point_net_[p] == best.net && is_point_pin(static_cast<int>(p), pin)) forced_[static_cast<int>(p)] = words;
       }
-      for (size_t p = 0; p < data_points_.size(); ++p)
-        if (point_net_[p] == best.net && is_point_pin(static_cast<int>(p), pin)) forced_[static_cast<int>(p)] = words;
+      committed_nets_.insert(best.net);
+      chosen.push_back(best);
     }
     std::vector<int> touched;
     evaluate({}, touched);
     for (int slot : touched) base_[slot] = value_[slot];
-    committed_nets_.insert(best.net);
-    chosen.push_back(best);
     error = after;
   }
   return chosen;

@@ -56,6 +56,7 @@ class Rectifier {
     bool move_inverted = false;
     double cost = 0;
     int depth = 0;
+    long care = 0;               // patterns that decided its function
     int output = -1;             // fallback: current pseudo-output index
   };
 
