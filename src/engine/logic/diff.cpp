@@ -28,11 +28,46 @@ Diff::Diff(const Netlist& current_netlist, const Netlist& revised_netlist, const
       current(current_netlist, options_in.spare_pattern, true),
       revised(revised_netlist, options_in.spare_pattern, true) {}
 
+// Latches open in the same phase that feed each other form a combinational
+// loop, which the cut model can't represent.
+void check_latch_loops(const Side& side) {
+  std::map<Lit, std::vector<int>> by_enable;
+  for (size_t e = 0; e < side.elements.size(); ++e)
+    if (side.elements[e].kind == ElementKind::kLatch) by_enable[side.elements[e].clock].push_back(static_cast<int>(e));
+  for (const auto& group : by_enable) {
+    std::set<int> members(group.second.begin(), group.second.end());
+    std::map<int, int> state;  // 1 on the stack, 2 done
+    std::function<int(int)> visit = [&](int e) -> int {
+      state[e] = 1;
+      for (int source : side.elements[e].fanin) {
+        if (source < 0 || !members.count(source)) continue;
+        if (state[source] == 1) return source;
+        if (state[source] == 0) {
+          int found = visit(source);
+          if (found >= 0) return found;
+        }
+      }
+      state[e] = 2;
+      return -1;
+    };
+    for (int e : group.second) {
+      if (state[e]) continue;
+      int found = visit(e);
+      if (found >= 0) {
+        const Instance& latch = side.netlist.instances[side.elements[found].instance];
+        throw bad_input(side.netlist.file, latch.line, "latch loop through " + latch.name + ", open in one phase");
+      }
+    }
+  }
+}
+
 void Diff::run() {
   pair_ports();
   pair_elements();
   pair_by_structure();
   assign_inputs();
+  check_latch_loops(current);
+  check_latch_loops(revised);
   simulation.reset(new Simulation(aig, options.words, options.seed));
   prover.reset(new Prover(aig));
   pair_outputs();

@@ -1312,10 +1312,22 @@ void Rectifier::emit_state() {
       open_->unmapped = "UNSUPPORTED";
       continue;
     }
-    // A current register with the same clock function
+    // A current register with the same clock function, the one whose name
+    // shares the longest prefix with the new register's first, since it
+    // likely sits in the same module.
     std::string clock_pin;
-    for (const auto& candidate : current_.elements) {
+    std::vector<std::pair<int, int>> order;  // (-shared prefix, element)
+    for (size_t c = 0; c < current_.elements.size(); ++c) {
+      const Element& candidate = current_.elements[c];
       if (candidate.partner < 0 || candidate.kind != ElementKind::kRegister || candidate.clock_pins.empty()) continue;
+      const std::string& name = current_.netlist.instances[candidate.instance].name;
+      size_t shared = 0;
+      while (shared < name.size() && shared < instance.name.size() && name[shared] == instance.name[shared]) ++shared;
+      order.push_back({-static_cast<int>(shared), static_cast<int>(c)});
+    }
+    std::sort(order.begin(), order.end());
+    for (const auto& entry : order) {
+      const Element& candidate = current_.elements[entry.second];
       if (diff_.prove(diff_.revised.elements[candidate.partner].clock, element.clock) != Verdict::kEqual) continue;
       const Instance& owner = current_.netlist.instances[candidate.instance];
       clock_pin = owner.name + "/" + owner.connections[candidate.clock_pins[0]].pin;
