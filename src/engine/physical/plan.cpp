@@ -195,6 +195,7 @@ class Planner {
   std::vector<PlacedCell> cells_;
   std::map<int, int> state_cell_;  // patch state to placed register
   std::map<int, std::string> state_unmapped_;  // patch state to the logic stage's reason
+  std::vector<std::pair<std::string, std::string>> state_point_;  // per patch state: point and kind
   std::vector<std::string> removals_;
   std::vector<std::pair<int, int>> tie_nets_;  // net, value
   mutable std::map<int, int> added_loads_;
@@ -421,6 +422,7 @@ void Planner::resolve_records() {
     if (clock < 0) throw bad_input(patch_.path, state.line, "clock pin " + state.clock_pin + " is not in the export");
     std::string reason = reason_of("state", state.name);
     if (!reason.empty()) state_unmapped_[static_cast<int>(s)] = reason;
+    state_point_.push_back(point_of("state", state.name));
   }
   for (size_t i = 0; i < patch_.removes.size(); ++i)
     if (data_.find_cell(patch_.removes[i]) < 0)
@@ -1981,10 +1983,22 @@ void Planner::run(ChangeList& out) {
   result_.violations = final_judgement.violations;
   result_.feasible = final_judgement.feasible;
   for (const auto& scenario : data_.scenarios) result_.scenario_names.push_back(scenario.mode + " " + scenario.corner);
-  for (const auto& component : components_)
-    if (component.unmapped)
-      result_.unmapped.push_back(UnmappedRow{component.point, component.kind.empty() ? "patch" : component.kind,
-                                             component.reason, component.detail});
+  // One row for each point of an unmapped component.
+  std::set<std::string> listed;
+  auto list = [&](const Component& component, const std::string& point, const std::string& kind) {
+    if (point.empty() || !listed.insert(point).second) return;
+    result_.unmapped.push_back(UnmappedRow{point, kind.empty() ? "patch" : kind, component.reason, component.detail});
+  };
+  for (size_t c = 0; c < components_.size(); ++c) {
+    const Component& component = components_[c];
+    if (!component.unmapped) continue;
+    list(component, component.point, component.kind);
+    for (const auto& sink : sinks_)
+      if (sink.component == static_cast<int>(c)) list(component, sink.point, sink.kind);
+    for (size_t state = 0; state < patch_.states.size(); ++state)
+      if (node_component_[literal_node(patch_.states[state].output)] == static_cast<int>(c))
+        list(component, state_point_[state].first, state_point_[state].second);
+  }
   // A point the logic stage gave up on may have left no record at all.
   for (const auto& point : patch_.points) {
     if (point.unmapped.empty()) continue;
