@@ -10,11 +10,17 @@ proc reference {} {
     set mode $::env(PK_MODE)
     set corner $::env(PK_CORNER)
 
-    # DESIGN FROM THE CURRENT NETLIST
+    # DESIGN FROM A NETLIST
+    # The netlist the export writes from the database is the one to give in PK_NETLIST. A flow's
+    # final netlist may leave out the antenna diodes, whose pin load the SPEF still carries.
+    set netlist [dict get $setup current]
+    if {[info exists ::env(PK_NETLIST)] && $::env(PK_NETLIST) ne ""} {
+        set netlist $::env(PK_NETLIST)
+    }
     foreach path [dict get $setup lib,$corner] {
         read_liberty $path
     }
-    read_verilog [dict get $setup current]
+    read_verilog $netlist
     link_design [dict get $setup top]
 
     # PARASITICS
