@@ -10,8 +10,8 @@ using namespace pk;
 
 namespace {
 
-const std::vector<std::string> kPredictedHeader{"mode",  "corner", "endpoint",  "check", "group",
-                                                "reference", "delta", "margin", "predicted", "new"};
+const std::vector<std::string> kPredictedHeader{"mode",      "corner", "endpoint", "check",     "group",
+                                                "reference", "delta",  "margin",   "predicted", "new"};
 
 // Both figures are printed to a tenth of a picosecond, so one picosecond
 // covers their rounding.
