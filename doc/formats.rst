@@ -334,7 +334,9 @@ predicted.tsv
 
 ``mode corner endpoint check group reference delta margin predicted new``
 
-One row for each endpoint whose timing the chosen patch changes, at each mode,
-corner and check. ``predicted`` is ``reference + delta``; for a new endpoint
-(``new`` is 1) ``reference`` and ``delta`` are ``-`` and ``predicted`` is the
-model's absolute slack.
+One row for each endpoint and group whose timing the chosen patch changes, at each
+mode, corner and check. ``predicted`` is ``reference + delta``. Where a group is
+new at an endpoint that the reference has, ``reference`` is that endpoint's
+reference slack for the check (its worst over groups) and ``new`` is 0. For an
+endpoint that the reference lacks (``new`` is 1), ``reference`` and ``delta`` are
+``-`` and ``predicted`` is the model's absolute slack.
