@@ -185,12 +185,12 @@ int run_physical(const PlanOptions& options, const Netlist& current, const Netli
   for (const auto& [kind, count] : kinds) facts.difference.push_back(kind + " points: " + std::to_string(count));
   facts.seconds = seconds_since(start);
   bool unmapped = !plan.unmapped.empty();
-  // With changes left unmapped the netlists are not made equal, and the final
-  // proof runs only on a partial list.
-  if (unmapped) {
-    facts.proved = "no";
-    facts.proof.push_back("not run on the whole patch: " + std::to_string(plan.unmapped.size()) +
-                          " changes left unmapped");
+  // With changes left unmapped the netlists are not made equal. The proof of
+  // a partial list fills the PROOF section later.
+  if (unmapped) facts.proved = "no";
+  if (unmapped && !options.allow_partial) {
+    facts.proof.push_back("not run on the whole patch, since " + std::to_string(plan.unmapped.size()) +
+                          (plan.unmapped.size() == 1 ? " change is" : " changes are") + " left unmapped");
   }
   if (!options.out_dir.empty()) write_plan_outputs(options.out_dir, plan, facts);
   return unmapped ? kExitNotEqual : kExitDone;
