@@ -1302,7 +1302,11 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           endpoint.check = derived.check;
           endpoint.group = group_label(static_cast<int>(s), entry.group);
           endpoint.margin = entry.margin + derived.margin;
-          double reference_slack = worst_reference[kind] < 1e29 ? worst_reference[kind] : 0;
+          double reference_slack = 1e30;
+          for (int r = first; r < last; ++r)
+            if (reference.checks[r].check == derived.check)
+              reference_slack = std::min(reference_slack, static_cast<double>(reference.checks[r].slack));
+          if (reference_slack > 1e29) reference_slack = worst_reference[kind] < 1e29 ? worst_reference[kind] : 0;
           if (!derived.found) {
             // No slack to predict, so no row; the candidate fails on it.
             result.feasible = false;
