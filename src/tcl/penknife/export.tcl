@@ -309,8 +309,7 @@ proc pk::export::path_groups {vertex rf side} {
     return $found
 }
 
-# {group {rf side} {arrival slack}} at one vertex, worst over the paths of each group. Slack is
-# infinite where no required time reaches the vertex.
+# {group {rf {side {arrival slack}}}} at one vertex, worst over each group's paths
 proc pk::export::vertex_timing {vertex} {
     variable infinity
     set result {}
@@ -345,7 +344,7 @@ proc pk::export::vertex_timing {vertex} {
     return $result
 }
 
-# The worse of two {arrival slack} pairs of one group: the later or earlier arrival, the lesser slack.
+# Worse of two arrival and slack pairs
 proc pk::export::worse {side one other} {
     lassign $one arrival slack
     lassign $other arrival_other slack_other
@@ -682,7 +681,7 @@ proc pk::export::cell_table {block stage} {
     table [file join $stage cells.tsv] {instance master class x y width height orient status dont_touch} $rows
 }
 
-# The centre of a point in master coordinates, placed by the instance's orientation and origin.
+# Master point placed by orientation and origin
 proc pk::export::place_point {x y orient origin} {
     lassign $origin dx dy
     switch -- $orient {
@@ -762,8 +761,7 @@ proc pk::export::pin_table {block stage} {
     table [file join $stage pins.tsv] {pin instance net direction x y} $rows
 }
 
-# Clock nets of one mode, the tree's buffers included, as the timer traces them from the
-# clock sources through the mode's case analysis.
+# Clock nets of the command mode, tree buffers included
 proc pk::export::clock_nets {} {
     lmap net [sta::find_all_clk_nets] { plain [$net getName] }
 }
@@ -830,7 +828,7 @@ proc pk::export::net_table {setup mode block stage} {
     table [file join $stage nets.tsv] {net kind dont_touch macro routed_length} $rows
 }
 
-# Sum of the routed segments between successive points of each path, vias not counted.
+# Routed length, vias not counted
 proc pk::export::wire_length {decoder wire} {
     set length 0
     set last {}
@@ -849,7 +847,7 @@ proc pk::export::wire_length {decoder wire} {
     return $length
 }
 
-# A tie cell drives a constant and has no input, as its Liberty function says.
+# Tie cells by their Liberty function
 proc pk::export::tie_master {master} {
     variable ties
     set name [$master getName]
@@ -910,7 +908,7 @@ proc pk::export::blockage_table {block stage} {
 
 # NETLIST CHECK
 
-# Masters that the netlist check sets aside: fill, decap, tap and antenna cells.
+# Fill, decap, tap and antenna masters
 proc pk::export::aside_masters {} {
     set aside {}
     foreach library [[ord::get_db] getLibs] {
@@ -942,7 +940,7 @@ proc pk::export::check_netlist {setup stage} {
 
 # VERILOG READER
 
-# Tokens of a structural netlist. Escaped names lose their backslash.
+# Netlist tokens, escapes removed
 proc pk::export::verilog_tokens {path} {
     set channel [open $path]
     set text [read $channel]
@@ -1080,7 +1078,7 @@ proc pk::export::verilog_instance {path module statement} {
     return [list $master $name $connections]
 }
 
-# Bits of a net expression, most significant first. Constants become 0, 1 or x.
+# Bits of a net expression, MSB first
 proc pk::export::expression_bits {tokens ranges} {
     set bits {}
     set at 0
@@ -1154,8 +1152,8 @@ proc pk::export::constant_bits {width base digits} {
     lmap bit [split $binary {}] { expr {$bit in {0 1} ? "'$bit" : "'x"} }
 }
 
-# A flat view: {cells {instance master} pins {instance/pin net} ports {name net}}, where a net is
-# the sorted list of the instance pins and ports that it joins.
+# Flat view {cells {instance master} ports {name ...} pins {pin members}}, where the members of a
+# pin are every instance pin and port on its net, sorted.
 proc pk::export::flat_netlist {modules top aside path} {
     if {![dict exists $modules $top]} {
         pk::input_error "$path has no module $top"
