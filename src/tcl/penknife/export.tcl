@@ -777,7 +777,7 @@ proc pk::export::net_table {setup mode block stage} {
     foreach other [dict get $setup modes] {
         if {$other eq $mode} continue
         sta::set_mode_cmd pk_$other
-        # The sign-off SDC helper keeps one record of reference pins for the whole session, which
+        # The sign-off SDC procedures (sdc.tcl) keep one record of reference pins per session, which
         # would refuse the second mode's input delays, so each mode starts a record of its own.
         if {[info exists ::clock_arrival::referenced]} {
             set ::clock_arrival::referenced {}
