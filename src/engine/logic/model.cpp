@@ -152,6 +152,18 @@ void Side::classify(const std::string& spare_pattern, bool exclude_spares) {
     for (size_t c = 0; c < instance.connections.size(); ++c)
       if (std::find(clocks.begin(), clocks.end(), instance.connections[c].pin) != clocks.end())
         element.clock_pins.push_back(static_cast<int>(c));
+
+    // Connection order differs between a synthesised netlist and one written from the database, and
+    // an SRAM's BIST clocks are tied, so live clock pins come first, then by pin name.
+    auto tied_pin = [&](int c) {
+      int net = instance.connections[c].net;
+      return net < 0 || is_tied(netlist, net);
+    };
+    std::stable_sort(element.clock_pins.begin(), element.clock_pins.end(), [&](int a, int b) {
+      bool tied_a = tied_pin(a), tied_b = tied_pin(b);
+      if (tied_a != tied_b) return !tied_a;
+      return instance.connections[a].pin < instance.connections[b].pin;
+    });
     if (element.kind == ElementKind::kMacro) {
       element.keys.push_back(instance.name);
     } else {
