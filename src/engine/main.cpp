@@ -6,6 +6,7 @@
 #include <cstdio>
 #include <iostream>
 #include <map>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -18,6 +19,7 @@
 #include "logic/patch_apply.h"
 #include "logic/rectify.h"
 #include "physical/physical.h"
+#include "physical/plan.h"
 
 using namespace pk;
 
@@ -150,6 +152,8 @@ class Outputs {
 
 const std::vector<std::string> kPlanFiles = {"patch.tsv",   "changes.tcl",   "report.txt",  "unmapped.tsv",
                                              "predicted.tsv", "summary.tsv", "pairs.tsv", "failing.tsv"};
+// What plan keeps beside error.txt when it leaves changes unmapped.
+const std::vector<std::string> kUnmappedFiles = {"report.txt", "unmapped.tsv", "predicted.tsv", "summary.tsv"};
 
 Netlist load_netlist(const std::string& path, const std::string& top, const LibrarySet& libraries) {
   Netlist netlist = read_verilog(path, top);
@@ -163,6 +167,42 @@ logic::DiffOptions diff_options(const Arguments& arguments) {
   options.conflict_limit = integer_option(arguments, "-conflicts", 20000);
   options.spare_pattern = arguments.one("-spare_pattern");
   return options;
+}
+
+// A partial change list is proved at the points it fixes and at every point
+// that was equal before: only the points it leaves unmapped may still fail.
+logic::Proof prove_partial(const Netlist& patched, const Netlist& revised, const logic::DiffOptions& options,
+                           const std::set<std::string>& left) {
+  logic::Diff diff(patched, revised, options);
+  diff.run();
+  logic::Proof proof;
+  auto is_left = [&](const std::string& name) {
+    return left.count(name) || left.count(name.substr(0, name.rfind('/')));
+  };
+  for (const auto& point : diff.failing) {
+    std::string verdict = point.verdict == logic::Verdict::kUndecided ? "undecided" : "different";
+    if (point.kind == logic::PointKind::kState) verdict = point.note;
+    bool allowed = is_left(point.name);
+    proof.lines.push_back(std::string(logic::point_kind_name(point.kind)) + " " + point.name + " " + verdict +
+                          (allowed ? ", left unmapped" : ""));
+    if (allowed) continue;
+    if (point.verdict == logic::Verdict::kUndecided && point.kind != logic::PointKind::kState) proof.undecided = true;
+    else proof.equal = false;
+  }
+  for (const auto* side : {&diff.current, &diff.revised})
+    for (const auto& output : side->outputs)
+      if (output.partner < 0 && (output.element < 0 || side->elements[output.element].partner >= 0)) {
+        bool allowed = is_left(output.name);
+        proof.lines.push_back("unpaired " + output.name + (side == &diff.current ? " golden" : " revised") +
+                              (allowed ? ", left unmapped" : ""));
+        if (!allowed) proof.equal = false;
+      }
+  int compared = 0;
+  for (const auto& output : diff.current.outputs)
+    if (output.partner >= 0) ++compared;
+  proof.lines.push_back("compared " + std::to_string(compared) + " pseudo-outputs, " + logic::summary_line(diff) +
+                        ", " + std::to_string(left.size()) + " points left unmapped");
+  return proof;
 }
 
 // COMMANDS
@@ -264,6 +304,7 @@ int run_plan(const Arguments& arguments) {
   }
   Outputs outputs(options.out_dir);
   std::string staged;
+  std::vector<std::string> kept;  // outputs that stay beside error.txt
   try {
     // Liberty of every corner, from the export
     TsvTable design = read_tsv(options.export_dir + "/design.tsv", {"key", "value"});
@@ -322,11 +363,18 @@ int run_plan(const Arguments& arguments) {
     ChangeList changes;
     PlanOptions physical_options = options;
     physical_options.out_dir = staging;
-    int code = run_physical(physical_options, current, revised, libraries, patch_path, changes);
+    physical::PlanResult plan;
+    int code = run_physical(physical_options, current, revised, libraries, patch_path, changes, &plan);
     if (code != kExitDone && code != kExitNotEqual) throw Error(code, "physical stage stopped with code " + std::to_string(code));
     bool partial = code == kExitNotEqual;
     if (partial && !options.allow_partial) {
-      std::string rows = file_exists(staging + "/unmapped.tsv") ? read_file(staging + "/unmapped.tsv") : "";
+      // The report, the reasons, the summary and the predicted timing stay
+      // so that the owner sees every reason.
+      std::string rows = read_file(staging + "/unmapped.tsv");
+      set_summary(staging, "seconds", format_double(seconds_since(start), 4));
+      for (const auto& name : kUnmappedFiles)
+        std::rename((staging + "/" + name).c_str(), (options.out_dir + "/" + name).c_str());
+      kept = kUnmappedFiles;
       throw Error(kExitNotEqual, "changes left unmapped (give -allow_partial to write them anyway):\n" + rows);
     }
 
@@ -338,22 +386,29 @@ int run_plan(const Arguments& arguments) {
       if (change.kind == Change::kUseSpare)
         for (const auto& word : split_whitespace(change.comment))
           if (revised.find_instance(word) >= 0) proof_options.register_hints[change.instance] = word;
-    logic::Proof proof = logic::prove_netlists(patched, revised, proof_options);
-    std::string verdict = proof.equal ? (proof.undecided ? "undecided" : "yes") : "no";
-    std::string section = "\nPROOF\n";
-    for (const auto& line : proof.lines) section += "  " + line + "\n";
-    section += "  patched netlist against the revised one: " +
-               std::string(proof.equal ? (proof.undecided ? "undecided" : "equal") : "not equal") + "\n";
-    log("final proof: " + verdict);
-    if (!proof.equal && !partial) throw Error(kExitNotEqual, "patched netlist is not equal to the revised one:" + section);
-    if (proof.equal && proof.undecided) throw Error(kExitUndecided, "final proof undecided:" + section);
-
-    if (file_exists(staging + "/report.txt"))
-      write_file(staging + "/report.txt", read_file(staging + "/report.txt") + section);
-    if (file_exists(staging + "/summary.tsv")) {
-      set_summary(staging, "proved", verdict);
-      set_summary(staging, "seconds", format_double(seconds_since(start), 4));
+    std::set<std::string> left;
+    if (partial) {
+      std::set<std::string> failing;
+      for (const auto& point : diff.failing) failing.insert(point.name);
+      for (const auto& row : plan.unmapped)
+        if (failing.count(row.point)) left.insert(row.point);
     }
+    logic::Proof proof = partial ? prove_partial(patched, revised, proof_options, left)
+                                 : logic::prove_netlists(patched, revised, proof_options);
+    std::string verdict = proof.equal ? (proof.undecided ? "undecided" : "yes") : "no";
+    std::vector<std::string> lines = proof.lines;
+    lines.push_back(std::string(partial ? "partial list at the points it fixes and the points equal before: "
+                                        : "patched netlist against the revised one: ") +
+                    (proof.equal ? (proof.undecided ? "undecided" : "equal") : "not equal"));
+    std::string section = "\nPROOF\n";
+    for (const auto& line : lines) section += "  " + line + "\n";
+    log("final proof: " + verdict);
+    if (!proof.equal) throw Error(kExitNotEqual, "patched netlist is not equal to the revised one:" + section);
+    if (proof.undecided) throw Error(kExitUndecided, "final proof undecided:" + section);
+
+    set_report_proof(staging, lines);
+    set_summary(staging, "proved", verdict);
+    set_summary(staging, "seconds", format_double(seconds_since(start), 4));
     changes.write(staging + "/changes.tcl");
     for (const auto& name : kPlanFiles)
       if (file_exists(staging + "/" + name))
@@ -364,7 +419,10 @@ int run_plan(const Arguments& arguments) {
     return partial ? kExitNotEqual : kExitDone;
   } catch (const Error& error) {
     if (!staged.empty()) remove_folder(staged);
-    outputs.fail(error.what(), kPlanFiles);
+    std::vector<std::string> stale;
+    for (const auto& name : kPlanFiles)
+      if (std::find(kept.begin(), kept.end(), name) == kept.end()) stale.push_back(name);
+    outputs.fail(error.what(), stale);
     throw;
   }
 }
