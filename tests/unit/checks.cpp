@@ -340,9 +340,10 @@ void runPlan(const std::string& caseName, PlanResult& r, const std::string& revi
   EXPECT_EQ(before, treeHashes(r.exportDir)) << "plan changed its input folder";
 
   if (r.run.code == 3 && !partial) {
-    // Without -allow_partial, code 3 is a failed command: error.txt alone.
-    // The reasons are shown from a second run that may leave them.
-    for (const auto& name : listDir(r.out)) EXPECT_EQ("error.txt", name) << "plan failed and still wrote " << name;
+    // Without -allow_partial, code 3 leaves the report and reasons but no change list.
+    // The reasons are also shown from a second run that may leave them.
+    for (const auto& name : listDir(r.out))
+      EXPECT_NE("changes.tcl", name) << "plan left changes unmapped and still wrote the change list";
     std::string partialOut = r.work + "/plan_partial";
     fs::create_directories(partialOut);
     args[6] = partialOut;

@@ -1,5 +1,6 @@
 #include <cmath>
 #include <filesystem>
+#include <set>
 #include <sstream>
 
 #include "checks.h"
@@ -55,7 +56,13 @@ void expectPlanFails(const std::string& caseName) {
   ToolRun result =
       engine({"plan", "-export", exportDir, "-revised", caseDir(caseName) + "/revised.v", "-out", out}, work);
   EXPECT_EQ(3, result.code) << result.describe();
-  for (const auto& name : listDir(out)) EXPECT_EQ("error.txt", name) << "plan failed and still wrote " << name;
+
+  // Unmapped changes keep the report and its reasons, but no change list
+  std::set<std::string> kept = {"error.txt", "report.txt", "unmapped.tsv", "summary.tsv", "predicted.tsv"};
+  std::set<std::string> written;
+  for (const auto& name : listDir(out)) written.insert(name);
+  for (const auto& name : written) EXPECT_TRUE(kept.count(name)) << "plan left unmapped changes and still wrote " << name;
+  for (const auto& name : kept) EXPECT_TRUE(written.count(name)) << "plan left unmapped changes without " << name;
 }
 
 double number(const std::string& text) {
