@@ -42,6 +42,10 @@ switch $pktbuf_mode {
     # between them are false.
     set_clock_groups -physically_exclusive -group clk_eg_a -group clk_eg_b
     set eg_clocks {clk_eg_a clk_eg_b}
+
+    # The flow's parasitics give the SRAM inputs slower edges than sign-off's, and an SRAM's
+    # hold time grows as its input edge sharpens, so the flow alone keeps 0.3 ns more there.
+    set_clock_uncertainty -hold 0.35 [get_pins {g_bank*/A_CLK g_bank*/B_CLK}]
   }
 }
 

@@ -43,7 +43,7 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.25
+export HOLD_SLACK_MARGIN      = 0.1
 export SETUP_MOVE_SEQUENCE    = sizedown,sizeup,swap,clone,split
 export TNS_END_PERCENT        = 100
 
