@@ -397,9 +397,9 @@ proc pk::export::required_of {arrival slack side} {
     expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}
 }
 
-proc pk::export::check_name {role} {
+proc pk::export::check_name {role side} {
     switch -glob -- $role {
-        output* { return output }
+        output* { return [expr {$side eq "max" ? "setup" : "hold"}] }
         *recovery* { return recovery }
         *removal* { return removal }
         *hold* { return hold }
@@ -430,7 +430,7 @@ proc pk::export::timing_tables {mode corner stage} {
         set clock [expr {$clock eq "NULL" ? "-" : [sta::get_full_name $clock]}]
         set rf [expr {[$end end_transition] eq "^" ? "r" : "f"}]
         dict lappend ends [sta::get_full_name $pin],[$end min_max] \
-            [list [$end slack] [group_of [[$end path] tag]] $rf [check_name [$end check_role]] $clock]
+            [list [$end slack] [group_of [[$end path] tag]] $rf [check_name [$end check_role] [$end min_max]] $clock]
     }
 
     # An inout pin has a vertex for each way, whose paths are merged before they are written.
