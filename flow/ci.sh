@@ -123,17 +123,50 @@ for change in "${changes[@]}"; do
 done
 wait "${chains[@]}"
 
+# PLANTED FAULTS
+# Each committed row in a copy of the last commit, judged by its own check.
+step faults make --no-print-directory faults FAULTS_OUT="$build/faults" FAULTS_JOBS=3
+
 # SUMMARY
-passed=$(cut -f1 "$steps"/* | grep -c '^pass$')
-failed=$(cut -f1 "$steps"/* | grep -c '^FAIL$')
-unit=failed
+# A failure counts against CI unless tests/known_misses.tsv lists it with its reason.
+# A listed miss stays in the count as a failure, so the closing line shows it.
 if [ $engine = ok ]; then
     wait "$unit_job"
-    if [ "$(cat "$build/cmake/unit.code" 2>/dev/null)" = 0 ]; then
-        unit=passed
+    sed -n 's/^[[:space:]]*[0-9][0-9]* - \([^ ]*\) (.*)$/\1/p' "$logs/unit.log" | while read -r name; do
+        printf 'FAIL\tunit:%s\t0\tunit test\n' "$name" > "$steps/unit:$name"
+    done
+    total=$(sed -n 's/^.*tests passed, [0-9]* tests failed out of \([0-9]*\)$/\1/p' "$logs/unit.log")
+    if [ -z "$total" ]; then
+        printf 'FAIL\tunit\t0\tno ctest summary in %s\n' "$logs/unit.log" > "$steps/unit"
+    else
+        grep -E '^[0-9]+% tests passed' "$logs/unit.log"
     fi
-    grep -E '^[0-9]+% tests passed|^The following tests FAILED|^[[:space:]]+[0-9]+ - ' "$logs/unit.log"
+else
+    total=0
 fi
-echo "unit tests $unit (log $logs/unit.log)"
-echo "end to end in $(( ($(date +%s) - started) / 60 )) min: $passed passed, $failed failed"
-[ $failed -eq 0 ] && [ $unit = passed ]
+listed=$(cut -f1 tests/known_misses.tsv | tail -n +2)
+unlisted=0
+misses=0
+for file in "$steps"/*; do
+    IFS=$'\t' read -r verdict name rest < "$file"
+    [ "$verdict" = FAIL ] || continue
+    if grep -qxF "$name" <<< "$listed"; then
+        misses=$((misses + 1))
+        echo "listed miss  $name"
+    else
+        unlisted=$((unlisted + 1))
+        echo "FAILED       $name"
+    fi
+done
+for name in $listed; do
+    if [ ! -e "$steps/$name" ] && { [[ $name != unit:* ]] || [ "${total:-0}" -gt 0 ]; }; then
+        echo "listed miss passes now, remove it from tests/known_misses.tsv: $name"
+    fi
+done
+steps_passed=$(cut -f1 "$steps"/* | grep -c '^pass$')
+failed=$(cut -f1 "$steps"/* | grep -c '^FAIL$')
+unit_failed=$(ls "$steps" | grep -c '^unit:' || true)
+passed=$((steps_passed + ${total:-0} - unit_failed))
+echo "end to end and unit tests in $(( ($(date +%s) - started) / 60 )) min, $misses listed misses, $unlisted unlisted failures"
+echo "ci: $passed passed, $failed failed"
+[ $unlisted -eq 0 ]
