@@ -13,6 +13,9 @@ gds = "build/pktbuf/$config/results/ihp-sg13g2/pktbuf/base/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "eg_a"
 sdc = ["tests/cases/pktbuf/constraints/pktbuf_eg_a.sdc"]
