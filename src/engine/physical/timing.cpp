@@ -766,6 +766,29 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
         return result_entries;
       };
 
+      // Launch group at a register output. The clock tag's exception state
+      // goes on without its clock marks. Exceptions that start at the register
+      // itself show only in the output's own reference rows, so a reference
+      // group of the same clock, edge and analysis is taken first.
+      auto launch_group = [&](int pin, int clock_group, bool late) {
+        TimingGroup launch = groups[clock_group];
+        std::string state = launch.exception;
+        for (const std::string mark : {"clock", "genclk"})
+          if (state == mark) state.clear();
+          else if (state.compare(0, mark.size() + 1, mark + " ") == 0) state.erase(0, mark.size() + 1);
+        if (state.empty()) state = "-";
+        int chosen = -1;
+        if (!overlay.is_new(pin))
+          for (int t = scenario.timing_first[pin]; t < scenario.timing_first[pin + 1]; ++t) {
+            const PinTiming& row = scenario.timing[t];
+            const TimingGroup& group = groups[row.group];
+            if (row.late != late || group.clock != launch.clock || group.edge != launch.edge) continue;
+            if (chosen < 0 || group.exception == state) chosen = row.group;
+            if (group.exception == state) break;
+          }
+        return chosen >= 0 ? chosen : group_for(launch.clock, launch.edge, state);
+      };
+
       // DRIVER PINS
       auto evaluate_output = [&](int pin) {
         std::vector<Entry> result_entries;
@@ -797,9 +820,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
             if (arc.edge == ArcEdge::kRising && !in.rise) continue;
             if (arc.edge == ArcEdge::kFalling && in.rise) continue;
             int group = in.group;
-            if (arc.edge != ArcEdge::kNone && group < static_cast<int>(groups.size()) &&
-                groups[group].exception != "-")
-              group = group_for(groups[group].clock, groups[group].edge, "-");
+            if (arc.edge != ArcEdge::kNone) group = launch_group(pin, group, in.late);
             const PinTiming* in_ref = (!is_absolute && arc.edge == ArcEdge::kNone)
                                           ? reference_row(input, in.group, in.rise, in.late)
                                           : (!is_absolute ? reference_row(input, in.group, in.rise, in.late) : nullptr);
