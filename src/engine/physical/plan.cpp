@@ -151,6 +151,7 @@ class Planner {
 
   // CONNECTIONS
   ConnectionPlan connections() const;
+  void take_over_nets(ConnectionPlan& plan, std::map<std::pair<int, std::string>, NetKey>& output_net) const;
   Edit to_edit(const ConnectionPlan& plan) const;
   Judgement judge(bool keep);
   Score score(const Judgement& judgement) const;
@@ -1337,6 +1338,8 @@ ConnectionPlan Planner::connections() const {
     }
   }
 
+  take_over_nets(plan, output_net);
+
   // Inputs of placed cells.
   for (size_t c = 0; c < cells_.size(); ++c) {
     const PlacedCell& cell = cells_[c];
@@ -1392,6 +1395,120 @@ ConnectionPlan Planner::connections() const {
     plan.connects.push_back(Connection{ref, key});
   }
   return plan;
+}
+
+// A placed cell that drives most loads of an existing net takes the net over
+// where that rewires fewer cells than moving each load. The old driver goes
+// onto a new net with the loads that keep the old value, or is removed when
+// the patch lists it as dead logic.
+void Planner::take_over_nets(ConnectionPlan& plan, std::map<std::pair<int, std::string>, NetKey>& output_net) const {
+  auto output_pin = [&](const Signal& signal) -> std::pair<int, std::string> {
+    int index = -1;
+    std::string port;
+    if (signal.kind == Signal::kCell) {
+      index = signal.cell;
+      port = design_.master(master_of(cells_[index])).outputs[0];
+    } else if (signal.kind == Signal::kRegister && state_cell_.count(signal.state)) {
+      index = state_cell_.at(signal.state);
+      if (live_cell(index)) port = register_port(design_.master(master_of(cells_[index])), signal.inverted);
+    }
+    if (index < 0 || !live_cell(index) || port.empty()) return {-1, ""};
+    return {index, port};
+  };
+
+  // Nets that the cone of a placed cell reads, buffered copies included
+  std::function<void(int, std::set<int>&, std::set<int>&)> cone_nets = [&](int c, std::set<int>& seen,
+                                                                            std::set<int>& nets) {
+    if (!seen.insert(c).second) return;
+    const PlacedCell& cell = cells_[c];
+    std::vector<const Signal*> inputs;
+    for (const auto& input : cell.inputs) inputs.push_back(&input);
+    if (cell.role == "register")
+      for (const Signal* signal : {&cell.data, &cell.reset, &cell.set}) inputs.push_back(signal);
+    for (const Signal* signal : inputs) {
+      if (signal->kind == Signal::kCell) cone_nets(signal->cell, seen, nets);
+      if (signal->kind != Signal::kNet) continue;
+      int named = data_.find_net(signal->net);
+      if (named >= 0) nets.insert(named);
+      for (int copy : copies_of(*signal)) nets.insert(copy);
+    }
+  };
+
+  std::map<int, std::vector<const Sink*>> by_net;
+  for (const auto& sink : sinks_) {
+    if (!live_component(sink.component) || sink.port || sink.move) continue;
+    int net = data_.pins[sink.pin].net;
+    if (net >= 0) by_net[net].push_back(&sink);
+  }
+  std::set<int> removable;
+  for (const auto& name : removals_) removable.insert(data_.find_cell(name));
+
+  for (const auto& [net, list] : by_net) {
+    const ExportNet& entry = data_.nets[net];
+    if (entry.dont_touch || entry.kind == NetKind::kClock || entry.kind == NetKind::kTie || entry.driver < 0) continue;
+    int old_driver = entry.driver;
+    int old_cell = data_.pins[old_driver].cell;
+    if (old_cell < 0 || data_.cells[old_cell].dont_touch) continue;
+
+    std::map<std::pair<int, std::string>, int> votes;
+    for (const Sink* sink : list) {
+      auto key = output_pin(sink->signal);
+      if (key.first >= 0) ++votes[key];
+    }
+    if (votes.empty()) continue;
+    auto winner = std::max_element(votes.begin(), votes.end(),
+                                   [](const auto& a, const auto& b) { return a.second < b.second; })->first;
+    if (output_net.count(winner)) continue;
+
+    // Cells rewired either way
+    std::set<int> patch_pins, moved_cells, kept_cells;
+    for (const Sink* sink : list) {
+      patch_pins.insert(sink->pin);
+      moved_cells.insert(data_.pins[sink->pin].cell);
+      if (output_pin(sink->signal) != winner) kept_cells.insert(data_.pins[sink->pin].cell);
+    }
+    std::vector<int> others;
+    bool movable = true;
+    for (int pin : entry.pins) {
+      if (pin == old_driver || patch_pins.count(pin)) continue;
+      int cell = data_.pins[pin].cell;
+      if (cell < 0 || data_.cells[cell].dont_touch || design_.is_clock_pin(pin)) movable = false;
+      others.push_back(pin);
+      if (cell >= 0) kept_cells.insert(cell);
+    }
+    if (!movable) continue;
+    bool dead = others.empty() && removable.count(old_cell);
+    if (!dead) kept_cells.insert(old_cell);
+    if (kept_cells.size() >= moved_cells.size()) continue;
+
+    std::set<int> seen, read;
+    cone_nets(winner.first, seen, read);
+    if (read.count(net)) continue;
+
+    NetKey key;
+    key.existing = net;
+    output_net[winner] = key;
+    const PlacedCell& cell = cells_[winner.first];
+    PinRef ref;
+    if (cell.spare >= 0) {
+      ref.pin = pin_of(spares_[cell.spare].cell, winner.second);
+      if (data_.pins[ref.pin].net >= 0) plan.disconnect_outputs.push_back(ref.pin);
+    } else {
+      ref.cell = winner.first;
+      ref.port = winner.second;
+    }
+    plan.disconnects.push_back(old_driver);
+    plan.connects.push_back(Connection{ref, key});
+    if (others.empty()) continue;
+    NetKey moved;
+    moved.fresh = static_cast<int>(plan.new_nets.size());
+    plan.new_nets.push_back("");
+    plan.connects.push_back(Connection{PinRef{old_driver, -1, ""}, moved});
+    for (int pin : others) {
+      plan.disconnects.push_back(pin);
+      plan.connects.push_back(Connection{PinRef{pin, -1, ""}, moved});
+    }
+  }
 }
 
 Edit Planner::to_edit(const ConnectionPlan& plan) const {
@@ -1823,6 +1940,8 @@ void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
     out.connect(instance, port, net_name(connection.net));
   }
 
+  std::set<int> removed_cells;
+
   // Removed cells go last. A removal takes the cell's input pins off their
   // nets, so a chain of dead logic goes from its loads back to its drivers.
   if (!options_.metal_only) {
@@ -1861,6 +1980,7 @@ void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
           continue;
         }
         out.remove_instance(name);
+        removed_cells.insert(cell);
         ++result_.removed;
         progress = true;
         for (int pin : data_.cells[cell].pins) {
@@ -1892,6 +2012,7 @@ void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
     }
     if (cell.fresh) ++result_.new_cells;
   }
+  for (int cell : removed_cells) rewired.erase(cell);
   result_.patch_cells = static_cast<int>(rewired.size()) + result_.new_cells;
   for (const auto& sink : sinks_)
     if (sink.move && !components_[sink.component].unmapped) ++result_.pin_moves;
