@@ -15,9 +15,7 @@ export VERILOG_FILES          = $(sort $(wildcard $(PKTBUF_RTL)/*.sv))
 export SDC_FILE               = $(PKTBUF_HOME)/constraints/pktbuf.sdc
 export PKTBUF_SDC             = $(SDC_FILE)
 export ABC_AREA               = 1
-# Synthesis aims at 5.0 ns, below the SDC's 5.5 ns for clk_in: at 5.5 ns ABC mapped the
-# counters' carry logic slower, and the tree stage came out 0.16 ns worse.
-export ABC_CLOCK_PERIOD_IN_PS = 5000
+export ABC_CLOCK_PERIOD_IN_PS = 5500
 
 # MACROS
 export ADDITIONAL_LEFS      = $(SRAM_HOME)/lef/$(SRAM).lef
