@@ -794,7 +794,10 @@ std::vector<Rectifier::Fix> Rectifier::select() {
   std::vector<Fix> chosen;
   committed_nets_.clear();
   long error = score({});
+  auto begun = std::chrono::steady_clock::now();
   for (int step = 0; step < 12 && error > 0; ++step) {
+    if (step > 0 && std::chrono::duration<double>(std::chrono::steady_clock::now() - begun).count() > options_.seconds / 4)
+      break;
     if (step > 0) find_candidates();
     std::vector<std::pair<double, int>> ranking;
     for (size_t c = 0; c < candidates_.size(); ++c) {
@@ -864,6 +867,30 @@ std::vector<Rectifier::Fix> Rectifier::select() {
     error = after;
   }
   return chosen;
+}
+
+// Nets whose value a fix changes.
+std::set<int> Rectifier::reached_nets(const Fix& fix) const {
+  const Netlist& netlist = current_.netlist;
+  std::vector<int> stack;
+  std::set<int> seen;
+  for (const auto& pin : fix.pins) {
+    if (pin.instance >= 0 && current_.is_combinational(pin.instance)) {
+      for (const auto& connection : netlist.instances[pin.instance].connections)
+        if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
+    } else if (fix.net >= 0) {
+      stack.push_back(fix.net);
+    }
+  }
+  while (!stack.empty()) {
+    int net = stack.back();
+    stack.pop_back();
+    if (!seen.insert(net).second) continue;
+    for (int load : current_.fanout_cells()[net])
+      for (const auto& connection : netlist.instances[load].connections)
+        if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
+  }
+  return seen;
 }
 
 // Nets in the fan-out of every rectification pin cannot be frontier nets.
@@ -963,6 +990,8 @@ bool Rectifier::accept(std::vector<Fix>& fixes) {
     pair_outputs.push_back(static_cast<int>(o));
   }
   Verdict verdict = diff_.prover->all_equal(pairs, diff_.options.conflict_limit);
+  last_pairs_ = pairs;
+  last_pair_outputs_ = pair_outputs;
   if (verdict == Verdict::kDifferent) {
     diff_.refine();
     if (tracing()) {
@@ -1373,25 +1402,8 @@ void Rectifier::emit_data(const std::vector<Fix>& fixes) {
   const Netlist& netlist = current_.netlist;
   std::set<int> listed;
   auto reached = [&](const Fix& fix) {
+    std::set<int> seen = reached_nets(fix);
     std::vector<int> result;
-    std::vector<int> stack;
-    std::set<int> seen;
-    for (const auto& pin : fix.pins) {
-      if (pin.instance >= 0 && current_.is_combinational(pin.instance)) {
-        for (const auto& connection : netlist.instances[pin.instance].connections)
-          if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
-      } else {
-        stack.push_back(fix.net);
-      }
-    }
-    while (!stack.empty()) {
-      int net = stack.back();
-      stack.pop_back();
-      if (!seen.insert(net).second) continue;
-      for (int load : current_.fanout_cells()[net])
-        for (const auto& connection : netlist.instances[load].connections)
-          if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
-    }
     for (size_t p = 0; p < data_points_.size(); ++p)
       if (point_net_[p] >= 0 && seen.count(point_net_[p])) result.push_back(data_points_[p]);
     return result;
@@ -1605,7 +1617,11 @@ void Rectifier::run() {
       if (tracing()) std::cerr << "sampled " << found << " differing patterns" << std::endl;
     }
     bool accepted = false, cheapest = false;
+    auto begun = std::chrono::steady_clock::now();
+    auto spent = [&]() { return std::chrono::duration<double>(std::chrono::steady_clock::now() - begun).count(); };
+    std::vector<Fix> last_greedy;
     for (int round = 0; round < options_.max_rounds; ++round) {
+      if (round > 0 && spent() > options_.seconds) break;
       summary_.rounds = round + 1;
       auto started = std::chrono::steady_clock::now();
       auto elapsed = [&]() { return std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count(); };
@@ -1618,6 +1634,7 @@ void Rectifier::run() {
       std::vector<Fix> greedy = select();
       for (int index : still_wrong(greedy)) greedy.push_back(own_pin_fix(index));
       load_base();
+      last_greedy = greedy;
       std::vector<Fix> matched = correspondence();
       if (!still_wrong(matched).empty()) matched.clear();
       auto total = [](const std::vector<Fix>& set) {
@@ -1651,6 +1668,47 @@ void Rectifier::run() {
       // A costlier set that held is kept while the cheaper ones get another
       // round with the counterexamples in the patterns.
       if (cheapest) break;
+    }
+    // Partial acceptance: fixes that the counterexamples show wrong give way
+    // to fixes at the pins of the points they reach.
+    for (int attempt = 0; attempt < 8 && !accepted && !last_greedy.empty(); ++attempt) {
+      std::set<int> bad;
+      for (size_t i = 0; i < last_pairs_.size(); ++i)
+        if (!diff_.simulation->equal(last_pairs_[i].first, last_pairs_[i].second))
+          bad.insert(current_.outputs[last_pair_outputs_[i]].net);
+      std::vector<Fix> kept;
+      std::set<int> own;
+      for (const auto& fix : last_greedy)
+        if (fix.output >= 0) own.insert(fix.output);
+      bool dropped = false;
+      for (const auto& fix : last_greedy) {
+        if (fix.output >= 0) {
+          kept.push_back(fix);
+          continue;
+        }
+        std::set<int> nets = reached_nets(fix);
+        bool suspect = false;
+        for (int net : bad)
+          if (nets.count(net)) suspect = true;
+        if (!suspect) {
+          kept.push_back(fix);
+          continue;
+        }
+        dropped = true;
+        for (size_t p = 0; p < data_points_.size(); ++p) {
+          int output = diff_.failing[data_points_[p]].current_output;
+          if (point_net_[p] >= 0 && nets.count(point_net_[p]) && own.insert(output).second)
+            kept.push_back(own_pin_fix(data_points_[p]));
+        }
+      }
+      if (!dropped) break;
+      last_greedy = kept;
+      bool held = accept(last_greedy);
+      if (tracing()) std::cerr << "partial set of " << last_greedy.size() << " fixes " << (held ? "accepted" : "rejected") << std::endl;
+      if (held) {
+        fixes = last_greedy;
+        accepted = true;
+      }
     }
     if (!accepted) {
       // No joint set held: every data point is rectified at its own pin.

@@ -13,6 +13,7 @@ struct RectifyOptions {
   bool metal_only = false;
   int max_rounds = 6;   // SAT refinements of the joint set
   int max_candidates = 600;  // nets tried per round, most failing points reached first
+  double seconds = 120;      // no new round starts after this
 };
 
 // patch.tsv as records, grouped under their failing point.
@@ -77,6 +78,7 @@ class Rectifier {
   Fix own_pin_fix(int point_index);
   std::vector<int> still_wrong(const std::vector<Fix>& fixes);
   void forbid(const std::vector<Fix>& fixes);
+  std::set<int> reached_nets(const Fix& fix) const;
 
   // Patch building
   std::string node_for(Lit literal, bool structural);
@@ -115,6 +117,8 @@ class Rectifier {
   std::set<int> committed_nets_;
   std::vector<std::vector<uint64_t>> reference_;                    // protected outputs before any fix
   std::vector<char> forbidden_;      // per net: in the fan-out of a rectification pin
+  std::vector<std::pair<Lit, Lit>> last_pairs_;  // of the last joint check
+  std::vector<int> last_pair_outputs_;
   std::map<uint32_t, int> cone_cost_;
 
   struct AsyncGroup {
