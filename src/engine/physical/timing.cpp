@@ -34,6 +34,7 @@ constexpr double kChangedCellShare = 0.15, kChangedCellFloor = 0.001;
 constexpr double kSlewPerElmore = 1.386;
 
 constexpr float kNaN = std::numeric_limits<float>::quiet_NaN();
+constexpr double kInfinity = std::numeric_limits<double>::infinity();
 
 enum class ArcEdge : uint8_t { kNone, kRising, kFalling };
 enum class Sense : uint8_t { kPositive, kNegative, kNon };
@@ -648,7 +649,14 @@ struct Entry {
   double loss = 0, loss_margin = 0;
   bool anchored = true;       // false where the pin has no reference for the group
   bool loss_switched = false; // the worst branch may start at another start point
+  // Reference slack that no path of the worst branch had less of: the largest
+  // pin slack met along the branch, each being the least over its paths.
+  double branch_slack = -kInfinity;
 };
+
+double slack_of(const PinTiming* row) {
+  return row && !std::isnan(row->slack) ? static_cast<double>(row->slack) : -kInfinity;
+}
 
 // Arrival change as a loss: later for max, earlier for min.
 double as_loss(bool late, double change) { return late ? change : -change; }
@@ -692,6 +700,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
         for (int t = scenario.timing_first[pin]; t < scenario.timing_first[pin + 1]; ++t) {
           const PinTiming& row = scenario.timing[t];
           entries.push_back(Entry{row.group, row.rise, row.late, row.arrival, row.slew, 0});
+          entries.back().branch_slack = slack_of(&row);
         }
         return entries;
       };
@@ -743,10 +752,12 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
             if (from.anchored) {
               entry.loss = from.loss + as_loss(from.late, change);
               entry.loss_margin = from.loss_margin + bound;
+              entry.branch_slack = std::max(from.branch_slack, slack_of(sink_ref));
             } else {
               entry.loss = as_loss(from.late, entry.arrival - sink_ref->arrival);
               entry.loss_margin = entry.margin;
               entry.loss_switched = true;
+              entry.branch_slack = slack_of(sink_ref);
             }
           } else {
             double wire = model_new * derate;
@@ -760,6 +771,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
             entry.loss = own ? as_loss(from.late, entry.arrival - own->arrival) : 0;
             entry.loss_margin = own ? entry.margin : 0;
             entry.loss_switched = true;
+            entry.branch_slack = slack_of(own);
           }
           result_entries.push_back(entry);
         }
@@ -810,6 +822,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           bool switched;
           double loss = 0, loss_margin = 0;
           bool anchored = false, loss_switched = false;
+          double branch_slack = -kInfinity;
         };
         std::vector<Contribution> contributions;
         for (const Arc& arc : arcs) {
@@ -849,6 +862,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
                   item.loss = in.loss + as_loss(in.late, change);
                   item.loss_margin = in.loss_margin + item.bound;
                   item.loss_switched = in.loss_switched;
+                  item.branch_slack = in.branch_slack;
                 }
               } else {
                 item.bound = kNewCellShare * delay + kNewCellFloor;
@@ -894,20 +908,32 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
             bound_edge = late ? std::max(bound_edge, edge) : std::min(bound_edge, edge);
             if (!out_ref) continue;
             // Worst branch
-            double loss = item->loss, loss_margin = item->loss_margin;
+            double loss = item->loss, loss_margin = item->loss_margin, branch_slack = item->branch_slack;
             bool loss_switched = item->loss_switched;
             if (!item->anchored || !differential) {
               loss = as_loss(late, arrival - out_ref->arrival);
               loss_margin = item->in_margin + item->bound;
               loss_switched = true;
+              branch_slack = slack_of(out_ref);
             }
-            if (loss + loss_margin > worst_loss) {
-              worst_loss = loss + loss_margin;
+            // The branch kept stands for both, so its slack floor is lowered
+            // to what the other branch would reach with the kept loss.
+            double total = loss + loss_margin;
+            if (worst_loss <= -1e29) {
+              entry.branch_slack = branch_slack;
+            } else if (total > worst_loss) {
+              entry.branch_slack = std::min(branch_slack, entry.branch_slack + (total - worst_loss));
+            } else {
+              entry.branch_slack = std::min(entry.branch_slack, branch_slack + (worst_loss - total));
+            }
+            if (total > worst_loss) {
+              worst_loss = total;
               entry.loss = loss;
               entry.loss_margin = loss_margin;
               entry.loss_switched = loss_switched;
             }
           }
+          if (out_ref) entry.branch_slack = std::max(entry.branch_slack, slack_of(out_ref));
           if (!critical) continue;
           entry.margin = late ? bound_edge - entry.arrival : entry.arrival - bound_edge;
           entry.switched = critical->switched || (differential && critical != anchor_item);
@@ -942,7 +968,8 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
             if (x.group == y.group && x.rise == y.rise && x.late == y.late) {
               found = std::fabs(x.arrival - y.arrival) < kArrivalEpsilon && std::fabs(x.slew - y.slew) < kDelayEpsilon &&
                       std::fabs(x.margin - y.margin) < kArrivalEpsilon && std::fabs(x.loss - y.loss) < kArrivalEpsilon &&
-                      std::fabs(x.loss_margin - y.loss_margin) < kArrivalEpsilon && x.anchored == y.anchored;
+                      std::fabs(x.loss_margin - y.loss_margin) < kArrivalEpsilon && x.anchored == y.anchored &&
+                      (x.branch_slack == y.branch_slack || std::fabs(x.branch_slack - y.branch_slack) < kArrivalEpsilon);
               break;
             }
           if (!found) return false;
@@ -1286,6 +1313,10 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           // Worst branch: the least-slack path need not be the latest one, so
           // each changed branch is judged at its own loss.
           double branch_delta = (late ? required_shift : -required_shift) - now->loss - capture.loss;
+          // Every path of the branch had at least its floor slack, so where
+          // that lies above the endpoint's own the branch starts from there.
+          double floor = std::max(now->branch_slack, slack_of(ref));
+          if (std::isfinite(floor) && floor > row.slack) branch_delta += floor - row.slack;
           double branch_margin = now->loss_margin + required_bound + (now->loss_switched ? spread : 0) + capture_margin;
           if (!now->anchored) branch_delta = delta, branch_margin = margin;
           if (branch_delta - branch_margin < delta - margin) {
