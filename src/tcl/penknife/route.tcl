@@ -265,6 +265,12 @@ pk::session {
             incr restored
         }
         puts "Restored $restored fill and decap cells of the start, $skipped left out where cells changed"
+
+        # filler_placement reuses the placer's view of the block while it has
+        # one, and after an antenna round that view predates the restored fill,
+        # so it filled over it (DPL-0033). check_placement reads the block
+        # afresh, which also proves the restored fill legal.
+        check_placement
         filler_placement {sg13g2_fill_1 sg13g2_fill_2}
         check_placement -verbose
     }
