@@ -1991,6 +1991,58 @@ void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
       }
       pending = kept;
     }
+
+    // Dead logic on a loop through a removed register never frees itself from
+    // its loads. The largest set whose every load lies inside it loses its
+    // inner connections first and is then removed whole.
+    std::set<int> closed;
+    for (const auto& name : pending) closed.insert(data_.find_cell(name));
+    auto outside_load = [&](int cell) {
+      for (int pin : data_.cells[cell].pins) {
+        if (!data_.pins[pin].drives() || !on_net(pin)) continue;
+        int net = data_.pins[pin].net;
+        for (int other : data_.nets[net].pins) {
+          int owner = data_.pins[other].cell;
+          if (other != pin && on_net(other) && !removed_cells.count(owner) && !closed.count(owner)) return true;
+        }
+        for (const auto& connection : plan.connects)
+          if (connection.net.existing == net) return true;
+      }
+      return false;
+    };
+    for (bool shrinking = true; shrinking;) {
+      shrinking = false;
+      for (auto it = closed.begin(); it != closed.end();)
+        if (outside_load(*it)) {
+          it = closed.erase(it);
+          shrinking = true;
+        } else {
+          ++it;
+        }
+    }
+    for (int cell : closed)
+      for (int pin : data_.cells[cell].pins) {
+        if (data_.pins[pin].drives() || !on_net(pin)) continue;
+        int driver = data_.nets[data_.pins[pin].net].driver;
+        if (driver < 0 || !closed.count(data_.pins[driver].cell)) continue;
+        out.disconnect(data_.cells[cell].name, data_.pins[pin].port);
+        --count(data_.pins[pin].net);
+        disconnected.insert(pin);
+      }
+    for (int cell : closed) {
+      out.remove_instance(data_.cells[cell].name);
+      removed_cells.insert(cell);
+      ++result_.removed;
+      for (int pin : data_.cells[cell].pins) {
+        if (!on_net(pin)) continue;
+        int& pins = count(data_.pins[pin].net);
+        if (--pins == 0) out.remove_net(data_.nets[data_.pins[pin].net].name);
+      }
+    }
+    pending.erase(std::remove_if(pending.begin(), pending.end(),
+                                 [&](const std::string& name) { return closed.count(data_.find_cell(name)) > 0; }),
+                  pending.end());
+
     // Dead logic that still has a load is left in place: the netlists are
     // equal either way, so it is a warning and no unmapped point.
     for (const auto& name : pending)
