@@ -54,10 +54,12 @@ struct ConstraintArc {
   const TimingArc* table;
 };
 
+// Preset and clear arcs are left out, as the sign-off timer leaves them out
+// by default, so no path runs from a reset pin through the register.
 bool propagating(const std::string& type) {
   return type.empty() || type == "combinational" || type == "combinational_rise" ||
-         type == "combinational_fall" || type == "rising_edge" || type == "falling_edge" || type == "clear" ||
-         type == "preset" || type == "three_state_enable" || type == "three_state_disable";
+         type == "combinational_fall" || type == "rising_edge" || type == "falling_edge" ||
+         type == "three_state_enable" || type == "three_state_disable";
 }
 
 std::vector<Arc> arcs_of(const LibCell* cell) {
