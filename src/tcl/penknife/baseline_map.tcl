@@ -63,7 +63,7 @@ proc baseline::load_points {rnet} {
       set bterm [[block] findBTerm $pin]
       if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend points [net_point [$bterm getNet]] }
     } elseif {[info exists Partner(R,$inst)] && [info exists DInst($Partner(R,$inst))]} {
-      lappend points [inst_point $DInst($Partner(R,$inst))]
+      lappend points [pin_point $DInst($Partner(R,$inst)) $pin]
     }
   }
   return $points
@@ -184,7 +184,7 @@ proc baseline::map_register {rinst} {
   lassign [lindex $Spares $index] name smaster spoint
   set inst $::baseline::DInst($name)
   do_use_spare $inst
-  lappend Placed [list "register $rinst" $master spare $name $smaster $spoint [format %.1f $d]]
+  lappend Placed [list "register $rinst" $master spare $name $smaster $spoint [format %.1f $d] $point]
   set pins {}
   foreach pin [concat $Lib(inputs,$master) $Lib(outputs,$master)] { lappend pins $pin $pin }
   set Cell($rinst) [list $inst $pins]
@@ -229,7 +229,7 @@ proc baseline::rewire {inst pin rnet what} {
     return
   }
   if {[carries $current $rnet]} return
-  set net [target_net $rnet [inst_point $inst]]
+  set net [target_net $rnet [pin_point $inst $pin]]
   if {$net eq ""} {
     unmapped $what [reason_for $rnet] "no net for $rnet"
     return
@@ -527,7 +527,7 @@ proc baseline::rewire_reused {} {
       if {[carries $current $want]} continue
       rewire $inst $dpin $want "gate $rinst on $sinst"
     }
-    lappend ::baseline::Placed [list "gate $rinst" $Master(R,$rinst) reused $sinst [dmaster $inst] [inst_point $inst] 0.0]
+    lappend ::baseline::Placed [list "gate $rinst" $Master(R,$rinst) reused $sinst [dmaster $inst] [inst_point $inst] 0.0 [inst_point $inst]]
   }
 }
 

@@ -44,6 +44,19 @@ proc baseline::inst_point {inst} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# A macro pin can lie far from the macro's centre, so pins are placed by
+# their own shapes where they have any.
+proc baseline::pin_point {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm ne "NULL" && [[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$iterm getBBox]
+    if {[$box xMax] > [$box xMin]} {
+      return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  return [inst_point $inst]
+}
+
 proc baseline::driver_iterm {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { return $iterm }
@@ -53,7 +66,7 @@ proc baseline::driver_iterm {net} {
 
 proc baseline::net_point {net} {
   set iterm [driver_iterm $net]
-  if {$iterm ne ""} { return [inst_point [$iterm getInst]] }
+  if {$iterm ne ""} { return [pin_point [$iterm getInst] [[$iterm getMTerm] getName]] }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
     return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -567,7 +580,7 @@ proc baseline::place_cell {master point what} {
       set pins [lrange $map 2 end]
       lappend pins [lindex $map 0] [lindex $map 1]
     }
-    lappend Placed [list $what $master spare $name $smaster $spoint [format %.1f $d]]
+    lappend Placed [list $what $master spare $name $smaster $spoint [format %.1f $d] $point]
     return [list $inst $pins]
   }
   set dmaster [[ord::get_db] findMaster $master]
@@ -577,6 +590,6 @@ proc baseline::place_cell {master point what} {
   set pins {}
   foreach pin [concat $Lib(inputs,$master) $Lib(outputs,$master)] { lappend pins $pin $pin }
   set at [inst_point $inst]
-  lappend Placed [list $what $master new [plain [$inst getName]] $master $at [format %.1f [distance $at $point]]]
+  lappend Placed [list $what $master new [plain [$inst getName]] $master $at [format %.1f [distance $at $point]] $point]
   return [list $inst $pins]
 }

@@ -137,10 +137,12 @@ proc baseline::write_report {file setup} {
   puts $channel ""
 
   puts $channel "PLACED"
-  set rows [list [list for master kind instance cell x y distance]]
+  set rows [list [list for master kind instance cell x y target_x target_y distance]]
   foreach entry $Placed {
-    lassign $entry what master kind name cell point d
-    lappend rows [list $what $master $kind $name $cell [format %.2f [lindex $point 0]] [format %.2f [lindex $point 1]] $d]
+    lassign $entry what master kind name cell point d target
+    lappend rows [list $what $master $kind $name $cell \
+      [format %.2f [lindex $point 0]] [format %.2f [lindex $point 1]] \
+      [format %.2f [lindex $target 0]] [format %.2f [lindex $target 1]] $d]
   }
   table $channel $rows
   puts $channel ""
