@@ -331,14 +331,78 @@ void Diff::assign_inputs() {
 }
 
 void Diff::pair_outputs() {
+  // Ports and element pins
   std::map<std::string, int> revised_by_key;
-  // Downstream element of a clock-network cell, for pairing its selects.
-  auto downstream = [&](const Side& side, int instance, bool is_current) -> int {
+  auto key_of = [&](const Side& side, const PseudoOutput& output, bool is_current) -> std::string {
+    if (output.port >= 0) return "port:" + output.pin;
+    if (output.element < 0) return "";
+    int id = is_current ? output.element : side.elements[output.element].partner;
+    if (id < 0 || (is_current && side.elements[output.element].partner < 0)) return "";
+    return "element:" + std::to_string(id) + ":" + output.pin;
+  };
+  for (size_t r = 0; r < revised.outputs.size(); ++r) {
+    std::string key = key_of(revised, revised.outputs[r], false);
+    if (!key.empty()) revised_by_key[key] = static_cast<int>(r);
+  }
+  for (size_t c = 0; c < current.outputs.size(); ++c) {
+    std::string key = key_of(current, current.outputs[c], true);
+    auto found = revised_by_key.find(key);
+    if (key.empty() || found == revised_by_key.end()) continue;
+    current.outputs[c].partner = found->second;
+    revised.outputs[found->second].partner = static_cast<int>(c);
+  }
+
+  // Clock-network cells: by name, by equal compared inputs, then by the
+  // registers they clock
+  auto cells_of = [](const Side& side) {
+    std::map<int, std::vector<int>> cells;  // instance -> output indices
+    for (size_t o = 0; o < side.outputs.size(); ++o)
+      if (side.outputs[o].port < 0 && side.outputs[o].element < 0) cells[side.outputs[o].instance].push_back(static_cast<int>(o));
+    return cells;
+  };
+  std::map<int, std::vector<int>> current_cells = cells_of(current), revised_cells = cells_of(revised);
+  std::map<int, int> cell_partner;  // current instance -> revised instance
+  std::set<int> revised_taken;
+  auto function_of = [](const Side& side, int instance) {
+    const Instance& cell = side.netlist.instances[instance];
+    for (const auto& connection : cell.connections)
+      if (connection.direction == PinDirection::kOutput && cell.cell) return cell.cell->pins[connection.library_pin].function_text;
+    return std::string();
+  };
+  for (const auto& entry : current_cells) {
+    int other = revised.netlist.find_instance(current.netlist.instances[entry.first].name);
+    if (other >= 0 && revised_cells.count(other) && function_of(current, entry.first) == function_of(revised, other)) {
+      cell_partner[entry.first] = other;
+      revised_taken.insert(other);
+    }
+  }
+  auto inputs_key = [&](const Side& side, int instance, const std::vector<int>& outputs) {
+    std::string key = function_of(side, instance);
+    std::vector<std::pair<std::string, Lit>> pins;
+    for (int o : outputs) pins.push_back({side.outputs[o].pin, side.outputs[o].literal});
+    std::sort(pins.begin(), pins.end());
+    for (const auto& pin : pins) key += ":" + pin.first + "=" + std::to_string(pin.second);
+    return key;
+  };
+  {
+    std::map<std::string, std::vector<int>> mine, theirs;
+    for (const auto& entry : current_cells)
+      if (!cell_partner.count(entry.first)) mine[inputs_key(current, entry.first, entry.second)].push_back(entry.first);
+    for (const auto& entry : revised_cells)
+      if (!revised_taken.count(entry.first)) theirs[inputs_key(revised, entry.first, entry.second)].push_back(entry.first);
+    for (const auto& entry : mine) {
+      auto found = theirs.find(entry.first);
+      if (entry.second.size() != 1 || found == theirs.end() || found->second.size() != 1) continue;
+      cell_partner[entry.second[0]] = found->second[0];
+      revised_taken.insert(found->second[0]);
+    }
+  }
+  auto downstream = [&](const Side& side, int instance, bool is_current) {
+    std::set<int> result;
     std::vector<int> stack;
     std::set<int> seen;
     for (const auto& connection : side.netlist.instances[instance].connections)
       if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
-    int best = -1;
     while (!stack.empty() && seen.size() < 100000) {
       int net = stack.back();
       stack.pop_back();
@@ -348,7 +412,7 @@ void Diff::pair_outputs() {
         int e = side.element_of[load.instance];
         if (e >= 0) {
           int id = is_current ? (side.elements[e].partner >= 0 ? e : -1) : side.elements[e].partner;
-          if (id >= 0 && (best < 0 || id < best)) best = id;
+          if (id >= 0) result.insert(id);
           continue;
         }
         if (!side.clock_cell[load.instance]) continue;
@@ -356,39 +420,53 @@ void Diff::pair_outputs() {
           if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
       }
     }
-    return best;
+    return result;
   };
-  auto key_of = [&](const Side& side, const PseudoOutput& output, bool is_current, bool by_name) -> std::string {
-    if (output.port >= 0) return "port:" + output.pin;
-    if (output.element >= 0) {
-      int id = is_current ? output.element : side.elements[output.element].partner;
-      if (id < 0 || (is_current && side.elements[output.element].partner < 0)) return "";
-      return "element:" + std::to_string(id) + ":" + output.pin;
-    }
-    const Instance& instance = side.netlist.instances[output.instance];
-    if (by_name) return "clockcell:" + instance.name + ":" + output.pin;
-    std::string function;
-    for (const auto& connection : instance.connections)
-      if (connection.direction == PinDirection::kOutput && instance.cell)
-        function = instance.cell->pins[connection.library_pin].function_text;
-    return "clocktree:" + std::to_string(downstream(side, output.instance, is_current)) + ":" + function + ":" + output.pin;
-  };
-  for (int by_name = 1; by_name >= 0; --by_name) {
-    revised_by_key.clear();
-    for (size_t r = 0; r < revised.outputs.size(); ++r) {
-      if (revised.outputs[r].partner >= 0) continue;
-      std::string key = key_of(revised, revised.outputs[r], false, by_name);
-      if (!key.empty()) revised_by_key[key] = static_cast<int>(r);
-    }
-    for (size_t c = 0; c < current.outputs.size(); ++c) {
-      if (current.outputs[c].partner >= 0) continue;
-      std::string key = key_of(current, current.outputs[c], true, by_name);
-      auto found = revised_by_key.find(key);
-      if (key.empty() || found == revised_by_key.end()) continue;
-      current.outputs[c].partner = found->second;
-      revised.outputs[found->second].partner = static_cast<int>(c);
+  {
+    std::map<int, std::set<int>> mine, theirs;
+    for (const auto& entry : current_cells)
+      if (!cell_partner.count(entry.first)) mine[entry.first] = downstream(current, entry.first, true);
+    for (const auto& entry : revised_cells)
+      if (!revised_taken.count(entry.first)) theirs[entry.first] = downstream(revised, entry.first, false);
+    auto share = [](const std::set<int>& a, const std::set<int>& b) {
+      size_t both = 0;
+      for (int x : a) both += b.count(x);
+      size_t either = a.size() + b.size() - both;
+      return either ? double(both) / double(either) : 0.0;
+    };
+    for (const auto& [cell, set] : mine) {
+      int best = -1;
+      double best_share = 0;
+      bool unique = true;
+      for (const auto& [other, other_set] : theirs) {
+        if (function_of(current, cell) != function_of(revised, other)) continue;
+        double value = share(set, other_set);
+        if (value > best_share + 1e-9) {
+          best_share = value;
+          best = other;
+          unique = true;
+        } else if (value > 0 && std::abs(value - best_share) <= 1e-9) {
+          unique = false;
+        }
+      }
+      if (best < 0 || !unique || best_share < 0.5 || revised_taken.count(best)) continue;
+      // Mutual: no other current cell shares more with it
+      bool mutual = true;
+      for (const auto& [rival, rival_set] : mine)
+        if (rival != cell && share(rival_set, theirs[best]) > best_share + 1e-9) mutual = false;
+      if (!mutual) continue;
+      cell_partner[cell] = best;
+      revised_taken.insert(best);
     }
   }
+  for (const auto& [cell, other] : cell_partner)
+    for (int c : current_cells[cell])
+      for (int r : revised_cells[other])
+        if (current.outputs[c].pin == revised.outputs[r].pin) {
+          current.outputs[c].partner = r;
+          revised.outputs[r].partner = c;
+        }
+
   for (const auto& output : current.outputs)
     if (output.partner < 0 && (output.element < 0 || current.elements[output.element].partner >= 0)) ++unpaired_current_outputs;
   for (const auto& output : revised.outputs)

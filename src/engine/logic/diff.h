@@ -106,14 +106,18 @@ class Diff {
   std::map<std::vector<uint64_t>, uint64_t> structural_ids_;
 };
 
+// Two failed proofs end the search: the simulation then no longer tells
+// the candidates apart, and each further proof costs a full SAT call.
 template <class Filter>
 std::vector<Copy> Diff::copies(Lit literal, int limit, Filter reject) {
   std::vector<Copy> result;
+  int failed = 0;
   for (const auto& candidate : simulated_copies(literal)) {
-    if (static_cast<int>(result.size()) >= limit) break;
+    if (static_cast<int>(result.size()) >= limit || failed >= 2) break;
     if (reject(candidate.net)) continue;
     Lit net_lit = negate_if(current.net_literal[candidate.net], candidate.inverted);
     if (prove(net_lit, literal) == Verdict::kEqual) result.push_back(candidate);
+    else ++failed;
   }
   return result;
 }

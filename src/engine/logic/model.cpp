@@ -2,6 +2,7 @@
 
 #include <algorithm>
 #include <deque>
+#include <functional>
 
 #include "core/util.h"
 
@@ -227,9 +228,80 @@ void Side::sort_cells() {
                       "combinational loop through instance " + netlist.instances[i].name);
 }
 
+// A gate on a clock path passes the inputs that carry a clock and compares
+// the others (selects, enables, side inputs of a gating AND). An input
+// carries a clock when an input port, or a register output that reaches a
+// clock pin through buffers and inverters alone (a divided clock), lies in
+// its cone.
 void Side::find_clock_network() {
   clock_net.assign(netlist.nets.size(), 0);
+  auto driver_cell = [&](int net) -> int {
+    const Net& entry = netlist.nets[net];
+    if (entry.drivers.empty() || entry.drivers[0].instance < 0) return -1;
+    return entry.drivers[0].instance;
+  };
+  auto single_input = [&](int instance) -> int {
+    const Instance& cell = netlist.instances[instance];
+    if (!combinational_[instance] || !(cell.assign || (cell.cell && (cell.cell->buffer || cell.cell->inverter))))
+      return -1;
+    for (const auto& connection : cell.connections)
+      if (connection.direction == PinDirection::kInput) return connection.net;
+    return -1;
+  };
+
+  // Clock sources
+  std::vector<char> source(netlist.nets.size(), 0);
+  std::vector<char> seen(netlist.nets.size(), 0);
   std::vector<int> stack;
+  for (const auto& element : elements)
+    for (int c : element.clock_pins) {
+      int net = netlist.instances[element.instance].connections[c].net;
+      if (net < 0) continue;
+      // Divided clocks: an element output through buffers and inverters only
+      int walk = net;
+      for (int guard = 0; walk >= 0 && guard < 256; ++guard) {
+        int driver = driver_cell(walk);
+        if (driver < 0) break;
+        if (element_of[driver] >= 0) {
+          source[walk] = 1;
+          break;
+        }
+        walk = single_input(driver);
+      }
+      stack.push_back(net);
+    }
+  while (!stack.empty()) {
+    int net = stack.back();
+    stack.pop_back();
+    if (seen[net]) continue;
+    seen[net] = 1;
+    if (port_of_net[net] >= 0) {
+      source[net] = 1;
+      continue;
+    }
+    int driver = driver_cell(net);
+    if (driver < 0 || !combinational_[driver]) continue;
+    for (const auto& connection : netlist.instances[driver].connections)
+      if (connection.direction == PinDirection::kInput && connection.net >= 0) stack.push_back(connection.net);
+  }
+
+  // Nets whose cone holds a source
+  std::vector<signed char> carries(netlist.nets.size(), -1);
+  std::function<bool(int)> carries_clock = [&](int net) -> bool {
+    if (carries[net] >= 0) return carries[net];
+    carries[net] = 0;
+    bool result = source[net] != 0;
+    int driver = driver_cell(net);
+    if (!result && driver >= 0 && combinational_[driver])
+      for (const auto& connection : netlist.instances[driver].connections)
+        if (connection.direction == PinDirection::kInput && connection.net >= 0 && carries_clock(connection.net)) {
+          result = true;
+          break;
+        }
+    carries[net] = result;
+    return result;
+  };
+
   for (const auto& element : elements)
     for (int c : element.clock_pins) {
       int net = netlist.instances[element.instance].connections[c].net;
@@ -255,7 +327,7 @@ void Side::find_clock_network() {
           const LibPin& pin = instance.cell->pins[connection.library_pin];
           through = pin.clock || pin.clock_gate_clock;
         } else if (instance.cell && output && !output->function.empty()) {
-          through = !is_binate(*output, connection.pin);
+          through = !is_binate(*output, connection.pin) && carries_clock(connection.net);
         }
         if (through && !clock_net[connection.net]) {
           clock_net[connection.net] = 1;

@@ -610,12 +610,14 @@ Rectifier::Fix Rectifier::pin_fix(const Terminal& pin, int net, Lit function) co
 
 // CORRESPONDENCE
 // Walks the revised gate under a pin and the current gate on it together,
-// where both have the same function, and fixes only the inputs that differ.
-// A comparator moved to other bits becomes a few pin moves this way.
-double Rectifier::correspond(const Terminal& pin, int current_net, int revised_net, int depth, std::vector<Fix>& out) {
+// where one is the other with permuted or complemented inputs, and fixes
+// only the inputs that differ. A comparator moved to other bits becomes a few
+// pin moves this way, even when the revised one is built of the dual gates.
+double Rectifier::correspond(const Terminal& pin, int current_net, int revised_net, bool invert, int depth,
+                             std::vector<Fix>& out) {
   const Netlist& netlist = current_.netlist;
   const Netlist& revised = diff_.revised.netlist;
-  Lit target = diff_.revised.net_literal[revised_net];
+  Lit target = negate_if(diff_.revised.net_literal[revised_net], invert);
   if (current_net >= 0 && diff_.simulation->equal(current_.net_literal[current_net], target)) return 0;
 
   // Existing net of that function
@@ -630,7 +632,6 @@ double Rectifier::correspond(const Terminal& pin, int current_net, int revised_n
   }
   double fresh = 1 + std::max(1, new_cells(node_of(target)));
 
-  // Same gate on both sides: recurse into the inputs
   auto driver_of = [](const Netlist& side, int net) -> int {
     if (net < 0 || side.nets[net].drivers.empty()) return -1;
     return side.nets[net].drivers[0].instance;
@@ -640,78 +641,79 @@ double Rectifier::correspond(const Terminal& pin, int current_net, int revised_n
   bool private_net = current_net >= 0;
   if (private_net)
     for (const auto& load : netlist.nets[current_net].loads)
-      if (load.instance < 0 || in_window_[load.instance] != 1) {
-        if (!(load == pin)) private_net = false;
-      }
-  if (depth < 12 && private_net && current_gate >= 0 && revised_gate >= 0 && current_.is_combinational(current_gate) &&
-      !current_.clock_cell[current_gate] && diff_.revised.is_combinational(revised_gate)) {
+      if ((load.instance < 0 || in_window_[load.instance] != 1) && !(load == pin)) private_net = false;
+  bool walk = depth < 12 && private_net && current_gate >= 0 && revised_gate >= 0 &&
+              current_.is_combinational(current_gate) && !current_.clock_cell[current_gate] &&
+              diff_.revised.is_combinational(revised_gate);
+  if (walk) {
     const Instance& mine = netlist.instances[current_gate];
     const Instance& theirs = revised.instances[revised_gate];
-    auto function_of = [](const Instance& instance, std::vector<std::string>& pins) -> uint64_t {
-      if (instance.assign || !instance.cell) return ~0ull;
+    auto output_of = [](const Instance& instance) -> const BoolExpr* {
+      if (instance.assign || !instance.cell) return nullptr;
       for (const auto& connection : instance.connections)
         if (connection.direction == PinDirection::kOutput) {
-          const LibPin& output = instance.cell->pins[connection.library_pin];
-          if (output.function.empty() || output.function.variables().size() > 6) return ~0ull;
-          pins = output.function.variables();
-          std::sort(pins.begin(), pins.end());
-          return output.function.truth_table(pins);
+          const BoolExpr& function = instance.cell->pins[connection.library_pin].function;
+          if (function.empty() || function.variables().size() > 4) return nullptr;
+          return &function;
         }
-      return ~0ull;
+      return nullptr;
     };
-    std::vector<std::string> mine_pins, their_pins;
-    uint64_t mine_function = function_of(mine, mine_pins), their_function = function_of(theirs, their_pins);
-    if (mine_function != ~0ull && mine_function == their_function && mine_pins == their_pins) {
-      // Pair inputs by name, then swap pairs where that makes more of them equal.
+    const BoolExpr* mine_function = output_of(mine);
+    const BoolExpr* their_function = output_of(theirs);
+    if (mine_function && their_function && mine_function->variables().size() == their_function->variables().size()) {
+      std::vector<std::string> mine_pins = mine_function->variables(), their_pins = their_function->variables();
       size_t count = mine_pins.size();
+      uint64_t mine_table = mine_function->truth_table(mine_pins);
+      uint64_t their_table = their_function->truth_table(their_pins);
+      // Current input i carries revised input order[i], complemented where
+      // bit i of mask is set.
       std::vector<int> order(count);
       for (size_t i = 0; i < count; ++i) order[i] = static_cast<int>(i);
-      auto equal_inputs = [&](const std::vector<int>& map) {
-        int equal = 0;
-        for (size_t i = 0; i < count; ++i) {
-          int a = mine.net(mine_pins[i]), b = theirs.net(their_pins[map[i]]);
-          if (a >= 0 && b >= 0 && diff_.simulation->equal(current_.net_literal[a], diff_.revised.net_literal[b])) ++equal;
-        }
-        return equal;
-      };
-      std::vector<std::string> variables = mine_pins;
-      auto table_with = [&](const std::vector<int>& map) -> uint64_t {
-        std::vector<std::string> permuted(count);
-        for (size_t i = 0; i < count; ++i) permuted[map[i]] = variables[i];
-        for (const auto& connection : mine.connections)
-          if (connection.direction == PinDirection::kOutput) {
-            const BoolExpr& function = mine.cell->pins[connection.library_pin].function;
-            return function.truth_table(permuted);
+      std::vector<int> best_order;
+      int best_mask = -1, best_equal = -1;
+      do {
+        for (int mask = 0; mask < (1 << count); ++mask) {
+          bool valid = true;
+          for (int r = 0; r < (1 << count) && valid; ++r) {
+            int x = 0;
+            for (size_t i = 0; i < count; ++i)
+              if ((((r >> order[i]) & 1) ^ ((mask >> i) & 1)) != 0) x |= 1 << i;
+            bool current_value = (mine_table >> x) & 1;
+            bool revised_value = ((their_table >> r) & 1) != invert;
+            if (current_value != revised_value) valid = false;
           }
-        return ~0ull;
-      };
-      std::vector<int> best = order;
-      int best_equal = equal_inputs(order);
-      if (count <= 4) {
-        std::vector<int> trial = order;
-        while (std::next_permutation(trial.begin(), trial.end())) {
-          if (table_with(trial) != mine_function) continue;  // only symmetric swaps
-          int equal = equal_inputs(trial);
+          if (!valid) continue;
+          int equal = 0;
+          for (size_t i = 0; i < count; ++i) {
+            int a = mine.net(mine_pins[i]), b = theirs.net(their_pins[order[i]]);
+            if (a >= 0 && b >= 0 &&
+                diff_.simulation->equal(current_.net_literal[a],
+                                        negate_if(diff_.revised.net_literal[b], (mask >> i) & 1)))
+              ++equal;
+          }
           if (equal > best_equal) {
             best_equal = equal;
-            best = trial;
+            best_mask = mask;
+            best_order = order;
           }
         }
-      }
-      std::vector<Fix> inner;
-      double cost = 0;
-      for (size_t i = 0; i < count && cost < fresh; ++i) {
-        int c = mine.find(mine_pins[i]);
-        int b = theirs.net(their_pins[best[i]]);
-        if (c < 0 || b < 0) {
-          cost = fresh;
-          break;
+      } while (std::next_permutation(order.begin(), order.end()));
+      if (best_mask >= 0) {
+        std::vector<Fix> inner;
+        double cost = 0;
+        for (size_t i = 0; i < count && cost < fresh; ++i) {
+          int c = mine.find(mine_pins[i]);
+          int b = theirs.net(their_pins[best_order[i]]);
+          if (c < 0 || b < 0) {
+            cost = fresh;
+            break;
+          }
+          cost += correspond(Terminal{current_gate, c}, mine.connections[c].net, b, (best_mask >> i) & 1, depth + 1, inner);
         }
-        cost += correspond(Terminal{current_gate, c}, mine.connections[c].net, b, depth + 1, inner);
-      }
-      if (cost < fresh) {
-        out.insert(out.end(), inner.begin(), inner.end());
-        return cost;
+        if (cost < fresh) {
+          out.insert(out.end(), inner.begin(), inner.end());
+          return cost;
+        }
       }
     }
   }
@@ -730,7 +732,7 @@ std::vector<Rectifier::Fix> Rectifier::correspondence() {
     if (target.net < 0) return {};
     Terminal pin = output.port >= 0 ? Terminal{Terminal::kPort, output.port}
                                     : Terminal{output.instance, current_.netlist.instances[output.instance].find(output.pin)};
-    correspond(pin, output.net, target.net, 0, fixes);
+    correspond(pin, output.net, target.net, false, 0, fixes);
   }
   // One fix a pin
   std::vector<Fix> unique;
@@ -1267,9 +1269,10 @@ void Rectifier::emit_async() {
   }
 }
 
-void Rectifier::emit_clock() {
+// Clock function of every current element once the async points on
+// clock-network cells are fixed.
+void Rectifier::fix_clocks() {
   const Netlist& netlist = current_.netlist;
-  // Clock functions once the async points on clock-network cells are fixed
   std::map<std::pair<int, int>, Lit> overrides;
   for (const auto& point : diff_.failing) {
     if (point.kind != PointKind::kAsync || point.current_output < 0 || point.revised_output < 0) continue;
@@ -1280,27 +1283,33 @@ void Rectifier::emit_clock() {
   }
   std::vector<char> dirty;
   std::vector<Lit> literal = propagate(overrides, dirty);
+  fixed_clock_.assign(current_.elements.size(), kNoLit);
+  for (size_t e = 0; e < current_.elements.size(); ++e) {
+    const Element& element = current_.elements[e];
+    if (element.clock_pins.empty()) continue;
+    const Instance& instance = netlist.instances[element.instance];
+    if (instance.cell && !instance.cell->sequential.empty() && !instance.cell->sequential[0].clocked_on.empty()) {
+      const BoolExpr& expression = instance.cell->sequential[0].clocked_on;
+      std::vector<Lit> values;
+      for (const auto& variable : expression.variables()) {
+        int net = instance.net(variable);
+        values.push_back(net < 0 ? kFalse : literal[net]);
+      }
+      fixed_clock_[e] = expression_literal(diff_.aig, expression, values);
+    } else {
+      int net = instance.connections[element.clock_pins[0]].net;
+      fixed_clock_[e] = net < 0 ? kFalse : literal[net];
+    }
+  }
+}
+
+void Rectifier::emit_clock() {
+  const Netlist& netlist = current_.netlist;
   for (const auto& point : diff_.failing) {
     if (point.kind != PointKind::kClock) continue;
     const Element& element = current_.elements[point.current_element];
     const Element& other = diff_.revised.elements[point.revised_element];
-    {
-      const Instance& instance = netlist.instances[element.instance];
-      Lit clock = kNoLit;
-      if (instance.cell && !instance.cell->sequential.empty() && !instance.cell->sequential[0].clocked_on.empty()) {
-        const BoolExpr& expression = instance.cell->sequential[0].clocked_on;
-        std::vector<Lit> values;
-        for (const auto& variable : expression.variables()) {
-          int net = instance.net(variable);
-          values.push_back(net < 0 ? kFalse : literal[net]);
-        }
-        clock = expression_literal(diff_.aig, expression, values);
-      } else {
-        int net = instance.connections[element.clock_pins[0]].net;
-        clock = net < 0 ? kFalse : literal[net];
-      }
-      if (diff_.prove(clock, other.clock) == Verdict::kEqual) continue;
-    }
+    if (diff_.prove(fixed_clock_[point.current_element], other.clock) == Verdict::kEqual) continue;
     points_.push_back(PatchPoint{PointKind::kClock, point.name, "", {}});
     open_ = &points_.back();
     ++summary_.clock_points;
@@ -1348,7 +1357,7 @@ void Rectifier::emit_state() {
     std::vector<std::pair<int, int>> order;  // (-shared prefix, element)
     for (size_t c = 0; c < current_.elements.size(); ++c) {
       const Element& candidate = current_.elements[c];
-      if (candidate.partner < 0 || candidate.kind != ElementKind::kRegister || candidate.clock_pins.empty()) continue;
+      if (candidate.kind != ElementKind::kRegister || candidate.clock_pins.empty()) continue;
       const std::string& name = current_.netlist.instances[candidate.instance].name;
       size_t shared = 0;
       while (shared < name.size() && shared < instance.name.size() && name[shared] == instance.name[shared]) ++shared;
@@ -1357,14 +1366,17 @@ void Rectifier::emit_state() {
     std::sort(order.begin(), order.end());
     for (const auto& entry : order) {
       const Element& candidate = current_.elements[entry.second];
-      if (diff_.prove(diff_.revised.elements[candidate.partner].clock, element.clock) != Verdict::kEqual) continue;
+      if (diff_.prove(fixed_clock_[entry.second], element.clock) != Verdict::kEqual) continue;
       const Instance& owner = current_.netlist.instances[candidate.instance];
       clock_pin = owner.name + "/" + owner.connections[candidate.clock_pins[0]].pin;
       break;
     }
+    // Without a current clock of that function the state is still written,
+    // with "-" for the clock pin, so that records using its output stay
+    // defined.
     if (clock_pin.empty()) {
       open_->unmapped = "GATED_CLOCK";
-      continue;
+      clock_pin = "-";
     }
     const LibCell& cell = *instance.cell;
     const Sequential& state = cell.sequential[0];
@@ -1672,6 +1684,13 @@ void Rectifier::run() {
     // Partial acceptance: fixes that the counterexamples show wrong give way
     // to fixes at the pins of the points they reach.
     for (int attempt = 0; attempt < 8 && !accepted && !last_greedy.empty(); ++attempt) {
+      bool held = accept(last_greedy);
+      if (tracing()) std::cerr << "partial set of " << last_greedy.size() << " fixes " << (held ? "accepted" : "rejected") << std::endl;
+      if (held) {
+        fixes = last_greedy;
+        accepted = true;
+        break;
+      }
       std::set<int> bad;
       for (size_t i = 0; i < last_pairs_.size(); ++i)
         if (!diff_.simulation->equal(last_pairs_[i].first, last_pairs_[i].second))
@@ -1703,12 +1722,6 @@ void Rectifier::run() {
       }
       if (!dropped) break;
       last_greedy = kept;
-      bool held = accept(last_greedy);
-      if (tracing()) std::cerr << "partial set of " << last_greedy.size() << " fixes " << (held ? "accepted" : "rejected") << std::endl;
-      if (held) {
-        fixes = last_greedy;
-        accepted = true;
-      }
     }
     if (!accepted) {
       // No joint set held: every data point is rectified at its own pin.
@@ -1721,6 +1734,7 @@ void Rectifier::run() {
       if (fix.output >= 0) ++summary_.fallback_points;
   }
   plan_async();
+  fix_clocks();
   emit_state();
   emit_async();
   emit_clock();

@@ -71,7 +71,8 @@ class Rectifier {
   std::vector<Fix> select();
   bool accept(std::vector<Fix>& fixes);
   std::vector<Lit> propagate(const std::map<std::pair<int, int>, Lit>& overrides, std::vector<char>& dirty);
-  double correspond(const Terminal& pin, int current_net, int revised_net, int depth, std::vector<Fix>& out);
+  double correspond(const Terminal& pin, int current_net, int revised_net, bool invert, int depth,
+                    std::vector<Fix>& out);
   std::vector<Fix> correspondence();
   int new_cells(uint32_t node);
   Fix pin_fix(const Terminal& pin, int net, Lit function) const;
@@ -87,6 +88,7 @@ class Rectifier {
   void emit_data(const std::vector<Fix>& fixes);
   void plan_async();
   void emit_async();
+  void fix_clocks();
   void emit_clock();
   void emit_state();
   void emit_removals(const std::vector<Fix>& fixes);
@@ -126,6 +128,7 @@ class Rectifier {
     std::vector<Terminal> pins;   // where the copy is driven
   };
   std::vector<AsyncGroup> async_groups_;
+  std::vector<Lit> fixed_clock_;  // per current element, with the async fixes in
 
   // Patch text state
   std::vector<PatchPoint> points_;
