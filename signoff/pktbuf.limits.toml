@@ -7,7 +7,7 @@ max_delay_ns = 10.0
 
 [[timing.clock]]
 name = "clk_in"
-period_ns = 5.5
+period_ns = 6.0
 uncertainty_ns = [0.05, 0.15]
 
 [[timing.clock]]

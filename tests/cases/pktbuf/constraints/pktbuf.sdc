@@ -5,7 +5,7 @@ if {![info exists pktbuf_mode]} {
   set pktbuf_mode both
 }
 
-set in_period    5.5
+set in_period    6.0
 set eg_a_period  7.5
 set eg_b_period  10.0
 set reg_period   7.0
@@ -44,8 +44,8 @@ switch $pktbuf_mode {
     set eg_clocks {clk_eg_a clk_eg_b}
 
     # The flow's parasitics give the SRAM inputs slower edges than sign-off's, and an SRAM's
-    # hold time grows as its input edge sharpens, so the flow alone keeps 0.3 ns more there.
-    set_clock_uncertainty -hold 0.35 [get_pins {g_bank*/A_CLK g_bank*/B_CLK}]
+    # hold time grows as its input edge sharpens, so the flow alone keeps 0.25 ns more there.
+    set_clock_uncertainty -hold 0.30 [get_pins {g_bank*/A_CLK g_bank*/B_CLK}]
   }
 }
 

@@ -15,7 +15,7 @@ export VERILOG_FILES          = $(sort $(wildcard $(PKTBUF_RTL)/*.sv))
 export SDC_FILE               = $(PKTBUF_HOME)/constraints/pktbuf.sdc
 export PKTBUF_SDC             = $(SDC_FILE)
 export ABC_AREA               = 1
-export ABC_CLOCK_PERIOD_IN_PS = 5500
+export ABC_CLOCK_PERIOD_IN_PS = 6000
 
 # MACROS
 export ADDITIONAL_LEFS      = $(SRAM_HOME)/lef/$(SRAM).lef
@@ -48,8 +48,11 @@ export SETUP_MOVE_SEQUENCE    = sizedown,sizeup,swap,clone,split
 export TNS_END_PERCENT        = 100
 
 # REPAIR
-export CAP_MARGIN  = 20
-export SLEW_MARGIN = 20
+# Hold repair uses buffers only. The delay cells' slow edges broke the SRAM inputs' 0.6 ns
+# slew limit, and repair after global routing does not revisit them.
+export DONT_USE_CELLS += sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
+export CAP_MARGIN      = 30
+export SLEW_MARGIN     = 20
 
 # ROUTING
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

@@ -10,7 +10,7 @@ module pktbuf_tb;
   localparam int DW         = 32;
 
   // CLOCKS
-  real in_ns   = 5.5;
+  real in_ns   = 6.0;
   real eg_a_ns = 7.5;
   real eg_b_ns = 10.0;
   real reg_ns  = 7.0;
