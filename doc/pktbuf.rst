@@ -28,16 +28,16 @@ payload and pass unchanged. ``in_last`` marks the last word.
      - use
    * - 15:13
      - queue
-     - destination queue; a value of ``QUEUES`` or more is a bad header
+     - destination queue, a bad header at ``QUEUES`` or more
    * - 12
      - discard eligible
      - the packet is dropped when its queue holds its threshold or more
    * - 11:8
      - type
-     - zero is a bad header; other values pass
+     - any value but zero, which is a bad header
    * - 7:0
      - length
-     - words in the packet, header included; zero or over 64 is a bad header
+     - words in the packet with the header, a bad header at zero or over 64
 
 Admission
 ---------
@@ -85,7 +85,7 @@ surely as its enable. The state machine is below.
      - sends the head packet, or adds the quantum and moves the turn on
      - ``SEND`` or ``IDLE``
    * - ``SEND``
-     - reads one word a cycle while the output FIFO has room; on the last read, pops
+     - reads one word a cycle while the output FIFO has room, and on the last read pops
        the descriptor and moves the ring read pointer
      - ``IDLE``
 
@@ -110,7 +110,7 @@ Parameters
    * - ``BANKS``
      - 4
      - 1
-     - SRAM banks; the queues are shared out evenly over them
+     - SRAM banks, over which the queues are shared out evenly
    * - ``DATA_WIDTH``
      - 32
      - 16
@@ -161,7 +161,7 @@ Ports
    * - ``eg_clk_sel``
      - in
      -
-     - selects ``clk_eg_b`` when high; held for the mode, changed only in egress reset
+     - selects ``clk_eg_b`` when high, held for the mode and changed only in egress reset
    * - ``rst_eg_n``
      - in
      -
@@ -213,7 +213,7 @@ from the counter's domain, which takes about ten cycles of the slower clock.
    * - ``0x001``
      - ``CTRL``
      - read, write
-     - bit 0 runs the scheduler, bit 1 lets the ingress admit packets; reset 3
+     - bit 0 runs the scheduler, bit 1 lets the ingress admit packets, reset 3
    * - ``0x002``
      - ``STATUS``
      - read
@@ -225,7 +225,7 @@ from the counter's domain, which takes about ten cycles of the slower clock.
    * - ``0x100 + 16q``
      - ``QCFG``
      - read, write
-     - bit 0 enable, bit 1 strict priority, bits 15:8 quantum, bits 23:16 threshold;
+     - bit 0 enable, bit 1 strict priority, bits 15:8 quantum, bits 23:16 threshold,
        reset ``0x60_40_01``
    * - ``0x104 + 16q``
      - ``RX_PACKETS``
@@ -268,12 +268,14 @@ Clocks and modes
      - period
      - what sets it
    * - ``clk_in``
-     - 5.0 ns
-     - the header check, from the registered room figures to the write enables
+     - 6.0 ns
+     - the 32-bit statistics counters, whose carry and enable fanout take about 5 ns at
+       the slow corner, and the header check from the registered room figures to the
+       descriptor and pointer enables
    * - ``clk_eg_a``
      - 7.5 ns
-     - the SRAM read: 5.2 to 5.4 ns from clock to data at the slow corner, 5.6 ns with the
-       late derate, then the bank multiplexer and the output FIFO's setup
+     - the SRAM read, 5.2 to 5.4 ns from clock to data at the slow corner and 5.6 ns with
+       the late derate, then the bank multiplexer and the output FIFO's setup
    * - ``clk_eg_b``
      - 10.0 ns
      - a slower egress source
@@ -314,7 +316,7 @@ in reset: ``in_ready``, ``out_valid``, ``reg_ready`` and ``reg_rvalid`` are low.
        Packets already committed stay queued and leave as usual.
    * - ``rst_eg_n``
      - Every queue is flushed. The egress clears its scheduler, pointers, output FIFO,
-       counters and configuration copy; the ingress side of every queue is cleared by
+       counters and configuration copy. The ingress side of every queue is cleared by
        the same reset, synchronised to ``clk_in``, and drops the packet it is
        receiving. A packet on the egress port is cut short without ``out_last``.
        ``in_ready`` stays low until the flush ends.
@@ -413,3 +415,88 @@ its queue, the drop and byte counters and the port rules in reset. It ends with
    * - ``reset_in``, ``reset_eg``, ``reset_reg``
      - each domain's reset alone in mid-traffic, with an access in the first cycle after
        the reset ends
+
+Change set
+----------
+
+Twelve RTL changes stand in ``tests/cases/pktbuf/changes`` as patches for ``patch -p1``
+from the repository root. Each applies alone, and all twelve apply together in number
+order as the combined drop. ``make pktbuf-revised`` synthesises each, and the combined
+drop, with the start's own settings into ``build/pktbuf/<config>/revised/<NN>/pktbuf.v``
+for the full and the reduced configuration. Near-critical means a path whose setup
+slack at the slow corner was within 15% of its period in the start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - what it changes
+     - kind
+     - domain
+     - near-critical path
+   * - 01 ``ready_after_response``
+     - ``reg_ready`` is also low in the cycle in which ``reg_rvalid`` is high
+     - one-gate fix
+     - register bus
+     -
+   * - 02 ``mark_active_low``
+     - the congestion drop takes the discard-eligible bit as active low
+     - inverted condition on an enable
+     - ingress
+     - header check
+   * - 03 ``clear_mark_on_read``
+     - a new flop ``rd_first`` marks a header word in flight, whose bit 12 is cleared as it
+       enters the output FIFO
+     - new state bit with the domain reset
+     - egress
+     - SRAM read
+   * - 04 ``eligible_length_error``
+     - a new flop ``cur_eligible`` keeps the header's discard-eligible bit, and a kept
+       packet of the wrong length counts as congested when it was eligible
+     - new state bit without a reset
+     - ingress
+     -
+   * - 05 ``strict_bit_unregistered``
+     - the register ``sel_strict`` goes, and the scheduler reads the strict bit of the
+       chosen queue from the configuration
+     - removed register
+     - egress
+     -
+   * - 06 ``stats_clear_on_flush``
+     - the ingress counters are also cleared by the buffer flush
+     - reset condition
+     - ingress
+     -
+   * - 07 ``commit_long_packets``
+     - a packet longer than its header states commits at the stated length instead of
+       being dropped
+     - commit condition
+     - ingress
+     - commit
+   * - 08 ``ring_guard_word``
+     - every packet leaves one unused word after it in its ring, in the room check and
+       in both ring pointers
+     - arithmetic in two modules
+     - ingress and egress
+     - commit
+   * - 09 ``status_running``
+     - ``STATUS`` bit 3 reads high when the scheduler runs and both domains are out of
+       reset
+     - read multiplexer
+     - register bus
+     - register read
+   * - 10 ``quantum_floor``
+     - a quantum below 4 counts as 4
+     - compare in the scheduler
+     - egress
+     - head load
+   * - 11 ``reserved_type``
+     - type 15 is a bad header too
+     - header check
+     - ingress
+     - header check
+   * - 12 ``length_field``
+     - the length field shrinks to bits 5:0, and bits 7:6 are reserved
+     - changed header field
+     - ingress
+     - header check

@@ -143,3 +143,32 @@ we restarted at 5.0 ns and got the same tree stage to the last digit. A synthesi
 each target then gave byte-identical netlists (md5 ``a83496cf``), since the area script
 does not use the target, so the target is back at 5.5 ns. The 0.16 ns lost against the
 first start came with the other changes of settings, which we did not separate.
+
+Second full start
+-----------------
+
+The run at commit 024306a (``clk_in`` 5.5 ns) went to GDS in 23 minutes, with 30,938 cells
+and 64.6% utilization. Its sign-off cleared hold and most of the electrical faults, and
+found new ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - seen at sign-off
+     - cause
+   * - slack, setup
+     - -0.648 ns slow, 458 of 5,003 endpoints in mode ``eg_a`` (TNS -41.4 ns)
+     - the same counters, now behind longer fanout chains that the repair margins built
+   * - electrical
+     - 5 SRAM inputs with slews up to 1.37 ns (limit 0.60), ``B_DOUT[0]`` at 65.1 fF (limit 64)
+     - hold repair after global routing drove SRAM address and data pins from delay cells,
+       and nothing repairs slew after it
+   * - parasitics
+     - one spare tie net, ``spare_c38_lo_0``
+     - routed and without opens, yet the extracted net leaves its tie cell unconnected
+
+Its DRC, LVS and RTL checks were stopped when the next start began. The last start keeps
+the hold repair to buffers, with ``sg13g2_dlygate4sd*`` put out of use, raises the
+capacitance margin to 30%, takes 0.3 ns for the flow-only SRAM hold uncertainty and puts
+``clk_in`` at 6.0 ns.
