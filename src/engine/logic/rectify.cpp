@@ -899,14 +899,13 @@ std::set<int> Rectifier::reached_nets(const Fix& fix) const {
 void Rectifier::forbid(const std::vector<Fix>& fixes) {
   const Netlist& netlist = current_.netlist;
   std::vector<int> stack;
-  // A net whose every load is rectified, or that carries a port, takes the
-  // new function itself.
+  // The net of a driven output port takes the new function itself. Any other
+  // net keeps its old one, even with every load rectified, since those loads
+  // move to a new net when the patch reads the old one.
   for (const auto& fix : fixes) {
     if (fix.net < 0) continue;
-    bool port = false;
     for (const auto& pin : fix.pins)
-      if (pin.instance < 0) port = true;
-    if (port || fix.pins.size() >= netlist.nets[fix.net].loads.size()) forbidden_[fix.net] = 1;
+      if (pin.instance < 0) forbidden_[fix.net] = 1;
   }
   for (const auto& fix : fixes)
     for (const auto& pin : fix.pins)
@@ -1243,7 +1242,6 @@ void Rectifier::plan_async() {
     fix.net = -1;
     fix.pins = group.pins;
     std::vector<Fix> one{fix};
-    for (int net : tops) forbidden_[net] = 1;
     forbid(one);
   }
 }
