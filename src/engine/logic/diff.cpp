@@ -487,16 +487,17 @@ void Diff::add_counterexample() {
   indexed_nodes_ = 0;
 }
 
-Verdict Diff::prove(Lit a, Lit b) {
+Verdict Diff::prove(Lit a, Lit b, int conflict_limit) {
   if (a == b) return Verdict::kEqual;
   simulation->update();
   if (!simulation->equal(a, b)) return Verdict::kDifferent;
   auto key = std::make_pair(static_cast<int>(std::min(a, b)), std::max(a, b));
   auto found = proofs_.find(key);
   if (found != proofs_.end()) return found->second;
-  Verdict verdict = prover->equal(a, b, options.conflict_limit);
+  Verdict verdict = prover->equal(a, b, conflict_limit < 0 ? options.conflict_limit : conflict_limit);
   if (verdict == Verdict::kDifferent) add_counterexample();
-  proofs_[key] = verdict;
+  // An undecided result under a lower limit may still be decided later.
+  if (verdict != Verdict::kUndecided || conflict_limit < 0) proofs_[key] = verdict;
   return verdict;
 }
 

@@ -1,5 +1,6 @@
 #pragma once
 
+#include <algorithm>
 #include <map>
 #include <memory>
 #include <string>
@@ -66,7 +67,7 @@ class Diff {
 
   // Proves a == b with the options' limit, refining the simulation with the
   // counterexample.
-  Verdict prove(Lit a, Lit b);
+  Verdict prove(Lit a, Lit b, int conflict_limit = -1);
   // Current nets proved equal to the literal, best first, skipping nets the
   // filter rejects.
   template <class Filter>
@@ -116,7 +117,7 @@ std::vector<Copy> Diff::copies(Lit literal, int limit, Filter reject) {
     if (static_cast<int>(result.size()) >= limit || failed >= 2) break;
     if (reject(candidate.net)) continue;
     Lit net_lit = negate_if(current.net_literal[candidate.net], candidate.inverted);
-    if (prove(net_lit, literal) == Verdict::kEqual) result.push_back(candidate);
+    if (prove(net_lit, literal, std::min(options.conflict_limit, 2000)) == Verdict::kEqual) result.push_back(candidate);
     else ++failed;
   }
   return result;

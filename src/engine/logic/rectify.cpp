@@ -1040,7 +1040,15 @@ std::string Rectifier::node_for(Lit literal, bool structural) {
 
   std::string text;
   auto reject = [&](int net) { return forbidden_[net] || current_.clock_net[net]; };
-  std::vector<Copy> copies = diff_.copies(make_lit(node), 4, reject);
+  // Only nodes that some revised net carries are worth a proof; the inner
+  // nodes of a cell's function rarely have a copy.
+  if (revised_net_node_.empty()) {
+    revised_net_node_.assign(diff_.aig.size(), 0);
+    for (Lit lit : diff_.revised.net_literal)
+      if (lit != kNoLit && node_of(lit) < revised_net_node_.size()) revised_net_node_[node_of(lit)] = 1;
+  }
+  bool worth = node >= revised_net_node_.size() || revised_net_node_[node] || diff_.aig.is_input(node);
+  std::vector<Copy> copies = worth ? diff_.copies(make_lit(node), 4, reject) : std::vector<Copy>{};
   if (!copies.empty()) {
     text = input_record(copies[0].net, copies[0].inverted);
     if (copies.size() > 1) {
@@ -1737,7 +1745,38 @@ void Rectifier::run() {
   emit_async();
   emit_clock();
   emit_data(fixes);
+  check_loops();
   if (!options_.metal_only) emit_removals(fixes);
+}
+
+// Last check before the text is written: no net that the patch reads, or
+// that a pin moves onto, may lie in the fan-out of any pin the patch drives.
+// A point that breaks it is marked LOOP and its records dropped.
+void Rectifier::check_loops() {
+  const Netlist& netlist = current_.netlist;
+  std::set<int> fanout;
+  for (const auto& point : points_)
+    for (const auto& record : point.records) {
+      auto words = split_whitespace(record);
+      if (words[0] != "drive" && words[0] != "move") continue;
+      size_t slash = words[1].rfind('/');
+      int instance = slash == std::string::npos ? -1 : netlist.find_instance(words[1].substr(0, slash));
+      if (instance < 0) continue;
+      Fix fix;
+      fix.pins.push_back(Terminal{instance, netlist.instances[instance].find(words[1].substr(slash + 1))});
+      for (int net : reached_nets(fix)) fanout.insert(net);
+    }
+  for (auto& point : points_) {
+    bool loop = false;
+    for (const auto& record : point.records) {
+      auto words = split_whitespace(record);
+      int read = words[0] == "input" ? netlist.find_net(words[2]) : words[0] == "move" ? netlist.find_net(words[2]) : -1;
+      if (read >= 0 && fanout.count(read)) loop = true;
+    }
+    if (!loop) continue;
+    point.unmapped = "LOOP";
+    point.records.clear();
+  }
 }
 
 std::string Rectifier::text() const {

@@ -92,6 +92,7 @@ class Rectifier {
   void emit_clock();
   void emit_state();
   void emit_removals(const std::vector<Fix>& fixes);
+  void check_loops();
 
   Diff& diff_;
   RectifyOptions options_;
@@ -134,6 +135,7 @@ class Rectifier {
   std::vector<PatchPoint> points_;
   PatchPoint* open_ = nullptr;
   std::map<Lit, std::string> node_text_;      // AIG literal -> patch literal (functional)
+  std::vector<char> revised_net_node_;        // AIG nodes that a revised net carries
   std::map<std::pair<const Side*, int>, std::string> structural_text_;
   std::map<int, std::string> state_output_;   // revised element -> patch node of its output
   std::map<std::pair<int, bool>, std::string> input_text_;
