@@ -162,8 +162,10 @@ proc ctest_results {log} {
     return $results
 }
 
+# The caller's tool paths are dropped, so every row's tests run the copy that holds its fault.
 proc run_ctest {log environment args} {
-    run_logged $log $::engine/cmake $::check_limit env {*}$environment ctest -j $::jobs {*}$args
+    run_logged $log $::engine/cmake $::check_limit env -u PENKNIFE_ENGINE -u PENKNIFE_DRIVER -u PENKNIFE_TCL_DIR \
+        {*}$environment ctest -j $::jobs {*}$args
     return [ctest_results $log]
 }
 
