@@ -7,7 +7,8 @@ review, S1 to S6 from a second reading of the plan. Each row names the case that
 fails, the fix now in the Penknife specification, and the test or run that covers
 it. Findings T1 to T9 came from a third review, of the rules that S1 to S6 and
 later work changed, in which each case was run on the engine. A cover marked
-*open* has not run yet and is listed in the known issues.
+open has not run yet and is listed in the known issues. The unit tests named here
+passed, all 87 of them, at commit 02e3a90 (ctest in a build of that commit).
 
 .. list-table::
    :header-rows: 1
@@ -22,52 +23,52 @@ later work changed, in which each case was run on the engine. A cover marked
      - A one-gate fix changes the D logic of a named register that others read. Splitting pairs whose next state differs turns it into added and removed state, and the split spreads to every reader.
      - high
      - Registers pair by name, then by structure. A named pair with a different next state stays paired and its D is a failing point.
-     - unit case ``r1_named_register``: one failing point, one-cell patch (open)
+     - ``Diff.R1NamedRegister`` passes
    * - R2
      - A baseline matched against the routed database loses partners for most cells (clock nets renamed, gates resized, generated names renumbered), so bar 2 would pass whatever the tool did.
      - high
      - The baseline compares the start's own synthesis netlist with the revised one, by RTL names and then forward through gates of equal function and buffers.
-     - baseline proved equal on every change, counts recorded beside the tool's (open); cost of renumbering stated in the baseline run record (open)
+     - baseline proved equal by signoff's equiv on every change of the reduced pktbuf, with the cost of renumbering, in the baseline document; the full-size counts beside the tool's are open
    * - R3
      - Fill on every free site stops legalization of new cells and diodes (DPL-0036), and refill would be counted.
      - high
      - Apply removes fill and decap, route refills after the antenna loop, and the counter ignores fill and decap and lists diodes apart.
-     - apply and route on the filled full-size pktbuf, and a counter case where refill adds fill and the count stays (open)
+     - ``Count.FillOnlyCountsNothing`` passes; apply and route on the filled reduced pktbuf pass in CI; the filled full-size pktbuf is open
    * - R4
      - A walk from each failing D patches 32 enable muxes where one gate on the shared enable net suffices. A moved header comparator fails the same way, since each point is only right together with the others.
      - medium
      - Candidates by function, deepest first, accepted jointly in one SAT call, pin moves as fixes of their own.
-     - unit cases ``r4_inverted_enable`` (one-cell patch) and ``r4_moved_comparator`` (open)
+     - unit cases ``Diff.R4InvertedEnable`` (one-cell patch) and ``Diff.R4MovedComparator`` pass
    * - R5
      - Spare flip-flops have a clock pin on the tree, so a rule of all inputs tied rejects them. A new bit without reset gets the domain reset.
      - high
      - Clock pins are left out of the spare test, spares out of the diff, and a used spare's reset follows the revised register's own.
-     - pktbuf changes with a new state bit with and without reset, each through signoff's equiv (open); unit case ``r5_spare_flop`` (open)
+     - ``Plan.R5SpareFlop`` passes; pktbuf change 04 (new bit without reset) passes signoff's equiv on the reduced block in CI; the full-size changes with and without reset are open
    * - R6
      - A change that gates a domain reset, or the clock-mux select, touches no D pin and is never seen.
      - high
      - Every input pin of a register, latch, macro or clock-network cell except the clock pin is a pseudo-output.
-     - unit cases ``r6_reset_condition`` and ``r6_clock_select`` (open)
+     - ``Diff.R6ResetCondition`` and ``Diff.R6ClockSelect`` pass
    * - R7
      - Rewiring onto a reset leaf that already has 8 loads breaks the fanout limit while every slack holds.
      - high
      - Fanout, transition and capacitance limits are hard limits on every changed net at every corner.
-     - unit case ``r7_full_leaf``; signoff's electrical check on every patched block (open)
+     - ``Plan.R7FullLeaf`` passes; signoff's electrical check on the patched full-size blocks is open
    * - R8
      - A used spare's D has no reference slack, an endpoint already failing could fail further, and a hold endpoint inside its band was unprotected or untouchable.
      - high
      - Every changed endpoint is judged, new endpoints meet with margin, WNS and TNS are constraints.
-     - unit cases ``r8_new_endpoint``, ``r8_failing_endpoint``, ``r8_hold_in_margin`` (open)
+     - ``Plan.R8NewEndpoint``, ``Plan.R8FailingEndpoint``, ``Plan.R8HoldInMargin`` and ``Time.R8FailingEndpointDelta`` pass
    * - R9
      - The max of one arrival per pin hides a delay added to a path from another launching clock.
      - medium
      - Arrivals are kept and propagated per timing group.
-     - unit case ``r9_two_clocks`` against OpenSTA on the edited netlist (open)
+     - ``Time.R9TwoClocksAgainstSta`` passes
    * - R10
      - The flow's nominal extraction reads tens of picoseconds optimistic at slow against sign-off's maximum RC.
      - high
      - Export reads the SPEF of each corner that the start's sign-off run extracted.
-     - export of the full-size pktbuf start against signoff's slacks, within 1 ps at each mode and corner (open)
+     - ``export_check.tcl`` on a full-size pktbuf built from an earlier commit of its sources (15,756 endpoints) and on the reduced one: every slack within 1 ps of signoff's at each mode and corner; the frozen full-size start is open
    * - R11
      - Patch nets to scattered spares run 50 to 100 um where the old ones ran 10 to 30, and no fixed guard band fits both long and short paths.
      - high
@@ -77,12 +78,12 @@ later work changed, in which each case was run on the engine. A cover marked
      - A delay cell fixing hold at fast costs more than twice as much at slow, and was never judged there.
      - high
      - A hold fix is part of the candidate and is judged at every corner.
-     - unit case ``r12_hold_fix`` (open)
+     - ``Plan.R12HoldFix`` passes; signoff's slow setup on a full-size change with a hold fix is open
    * - S1
      - A reset made equal by proof (kq + k'q) can pulse low when k falls, so an equal patch glitches eight flip-flops.
      - high
      - Asynchronous pins and clock selects are rectified at their own net by a structural copy of the revised gates, and frontier nets there match structurally.
-     - unit case ``s1_reset_glitch`` (open)
+     - ``Diff.S1ResetGlitch`` passes (structural check; no glitch simulation)
    * - S2
      - A metal-only patch still changes the base layers: a dead NAND is removed, fill is redone and diodes are added.
      - high
@@ -92,64 +93,64 @@ later work changed, in which each case was run on the engine. A cover marked
      - Comparing clocks by source and edge misses a move from one clock gate to another, and maps gated state onto an ungated spare.
      - medium
      - Registers are compared by clock function, gating conditions included, and added state maps only onto a spare of equal clock function.
-     - unit case ``s3_gated_clock`` (open)
+     - ``Diff.S3GatedClock`` and ``Plan.S3GatedClock`` pass
    * - S4
      - A frontier net in the fanout of a rectification pin closes a combinational loop that the joint proof accepted.
      - high
      - The fanout of every accepted pin is excluded from the frontier, and each set is checked for cycles.
-     - unit case ``s4_frontier_loop`` (open)
+     - ``Diff.S4FrontierLoop`` passes
    * - S5
      - An endpoint whose slack is below its margin was only asked to lose no predicted slack, so an error within the bound makes it fail.
      - high
      - A changed endpoint that met keeps s + Δ − e ≥ 0, and one that failed needs Δ − e ≥ 0.
-     - unit case ``s5_inside_margin`` (open)
+     - ``Plan.S5InsideMargin`` passes
    * - S6
      - One arrival per launching clock merges a multicycle path with a single-cycle one, so a delay added to the latter is hidden.
      - medium
      - Timing is exported and propagated per timing group (clock, edge and exception state), each against its own required time.
-     - unit case ``s6_multicycle_group`` (open)
+     - ``Time.S6MulticycleGroupAgainstSta`` passes
    * - T1
      - The group keeps its latest arrival beside its least slack. A tap that adds 28.6 ps to the least-slack path leaves the latest arrival unchanged, so the endpoint is not judged, and OpenSTA reads −15.9 ps where +12.7 ps was.
      - high
      - An endpoint reached by a changed branch is judged whether or not the group's latest arrival moves.
-     - unit case ``t1_crpr_side_branch`` (open)
+     - ``Time.T1CrprSideBranchAgainstSta`` passes
    * - T2
      - A single-cycle path new at an endpoint that had only multicycle paths took the multicycle required time, one period too late.
      - high
      - A new group takes its required time only from a row of its own exception state, else from the capture edge, else the candidate is infeasible.
-     - unit case ``t2_new_group_required`` (open)
+     - ``Time.T2NewGroupRequiredAgainstSta`` and ``Plan.T2NewGroupInfeasible`` pass
    * - T3
      - A register's clock pin moved to another leaf of the same clock. Its own D was never judged, and its hold slack fell from +83 to −102 ps at fast.
      - high
      - Every data and asynchronous pin of a register whose clock net changes is a changed endpoint, its required time shifted by the capture clock's change.
-     - unit case ``t3_clock_pin_move`` (open)
+     - ``Time.T3ClockPinMoveAgainstSta`` passes
    * - T4
      - Clock gates paired through a register that moved between gates, so the patch re-gated the old gate and broke the registers left on it.
      - high
      - Clock-network cells pair by enable function or by the registers they clock, never through a register whose clock point fails.
-     - unit case ``t4_gate_pairing`` (open)
+     - ``Plan.T4GatePairing`` passes
    * - T5
      - The frontier exclusion also forbade the rectified net itself and nets driven by ports, so D = port & en was left unmapped where one AND fits.
      - high
      - Only nets in the transitive fanout of the rectification pins are excluded.
-     - unit case ``t5_port_frontier`` (open)
+     - ``Plan.T5PortFrontier`` passes
    * - T6
      - A proved rebuild left its replaced chain counted as loaded, so a complete patch exited with unmapped points.
      - high
      - Removed cells leave their nets before the next removal is judged, in reverse topological order.
-     - unit case ``t6_dead_chain`` (open)
+     - ``Plan.T6DeadChain`` and ``Plan.T6MovedComparator`` pass
    * - T7
      - On unmapped changes plan deleted its report and reasons, never set ``proved``, and with ``-allow_partial`` accepted a list that broke equal registers.
      - medium
      - Plan keeps its report on exit 3, sets ``proved``, and proves a partial list at the points it fixes and every point already equal.
-     - unit case ``t7_partial_outputs`` (open)
+     - ``Plan.T7UnmappedStillReports``, ``Plan.T7PartialListKeepsOtherPoints`` and ``Plan.T7ProvedYes`` pass
    * - T8
      - A dont_touch port net was taken as a frontier net, and the change list was then refused on replay.
      - medium
      - A dont_touch net never gains a load; such a point is reported as ``DONT_TOUCH``.
-     - unit case ``t8_dont_touch_frontier`` (open)
+     - ``Plan.T8DontTouchFrontier`` passes
    * - T9
      - The side input of an AND clock gate was traced as clock, so a change to the gating condition was never a pseudo-output and ended as ``GATED_CLOCK``.
      - medium
      - Clock is traced only through the pin that carries it, and every other input of a clock-network cell is an ``async`` point.
-     - unit case ``t9_and_gate_enable`` (open)
+     - ``Diff.T9AndGateEnable`` passes
