@@ -991,6 +991,17 @@ bool Rectifier::accept(std::vector<Fix>& fixes) {
     pair_outputs.push_back(static_cast<int>(o));
   }
   Verdict verdict = diff_.prover->all_equal(pairs, diff_.options.conflict_limit);
+  // One call over thousands of outputs can run out of conflicts where each
+  // output alone is easy: then each is proved on its own.
+  if (verdict == Verdict::kUndecided) {
+    verdict = Verdict::kEqual;
+    for (const auto& pair : pairs) {
+      Verdict one = diff_.prover->equal(pair.first, pair.second, diff_.options.conflict_limit);
+      if (one == Verdict::kEqual) continue;
+      verdict = one;
+      if (one == Verdict::kDifferent) break;
+    }
+  }
   last_pairs_ = pairs;
   last_pair_outputs_ = pair_outputs;
   if (verdict == Verdict::kDifferent) {
@@ -1063,7 +1074,11 @@ std::string Rectifier::node_for(Lit literal, bool structural) {
       if (node_of(entry.second) == node) element = entry.first;
     if (element < 0) {
       if (open_ && open_->unmapped.empty()) open_->unmapped = "UNSUPPORTED";
-      pending_.push_back("# no current net carries pseudo-input node " + std::to_string(node));
+      std::string owner = "node " + std::to_string(node);
+      for (const auto& element : current_.elements)
+        if (element.state != kNoLit && node_of(element.state) == node)
+          owner = current_.netlist.instances[element.instance].name;
+      pending_.push_back("# no current net carries the output of " + owner);
       text = "0";
     } else {
       auto found = state_output_.find(element);
