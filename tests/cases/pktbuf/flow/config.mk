@@ -51,7 +51,7 @@ export TNS_END_PERCENT        = 100
 # Hold repair uses buffers only. The delay cells' slow edges broke the SRAM inputs' 0.6 ns
 # slew limit, and repair after global routing does not revisit them.
 export DONT_USE_CELLS += sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1
-export CAP_MARGIN      = 30
+export CAP_MARGIN      = 20
 export SLEW_MARGIN     = 20
 
 # ROUTING

@@ -120,11 +120,12 @@ module pktbuf_egress #(
 
   // BUFFER READ
   logic [FIFO_BITS:0] fifo_count;
-  logic               inflight;
+  logic               inflight;   // SRAM read under way
+  logic               returning;  // its data in the read registers
   logic               issue;
   logic               issue_last;
 
-  assign issue      = state == SEND && 32'(fifo_count) + 32'(inflight) < FIFO_DEPTH;
+  assign issue      = state == SEND && 32'(fifo_count) + 32'(inflight) + 32'(returning) < FIFO_DEPTH;
   assign issue_last = issue && remaining == 7'd1;
 
   assign mem_rd_addr = 8'((32'(sel_queue) % PER_BANK) * RING_WORDS + 32'(rd_ptr[RING_BITS-1:0]));
@@ -209,28 +210,48 @@ module pktbuf_egress #(
   end
 
   // READ RETURN
-  logic [$clog2(BANKS > 1 ? BANKS : 2)-1:0] rd_bank;
-  logic                                      rd_last;
-  logic [2:0]                                rd_queue;
-  logic [DATA_WIDTH-1:0]                     rd_word;
+  // Every SRAM output goes straight into a register of its own, and the bank is chosen a
+  // cycle later, so that the slow clock-to-output of the SRAM meets only a wire.
+  localparam int BANK_BITS = $clog2(BANKS > 1 ? BANKS : 2);
+
+  logic [BANK_BITS-1:0]        rd_bank;
+  logic                        rd_last;
+  logic [2:0]                  rd_queue;
+  logic [BANK_BITS-1:0]        ret_bank;
+  logic                        ret_last;
+  logic [2:0]                  ret_queue;
+  logic [BANKS*DATA_WIDTH-1:0] ret_data;
+  logic [DATA_WIDTH-1:0]       rd_word;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      inflight <= 1'b0;
-      rd_bank  <= '0;
-      rd_last  <= 1'b0;
-      rd_queue <= '0;
+      inflight  <= 1'b0;
+      returning <= 1'b0;
+      rd_bank   <= '0;
+      rd_last   <= 1'b0;
+      rd_queue  <= '0;
+      ret_bank  <= '0;
+      ret_last  <= 1'b0;
+      ret_queue <= '0;
     end else begin
-      inflight <= issue;
+      inflight  <= issue;
+      returning <= inflight;
       if (issue) begin
-        rd_bank  <= $bits(rd_bank)'(32'(sel_queue) / PER_BANK);
+        rd_bank  <= BANK_BITS'(32'(sel_queue) / PER_BANK);
         rd_last  <= remaining == 7'd1;
         rd_queue <= 3'(sel_queue);
+      end
+      if (inflight) begin
+        ret_bank  <= rd_bank;
+        ret_last  <= rd_last;
+        ret_queue <= rd_queue;
       end
     end
   end
 
-  assign rd_word = mem_rd_data[32'(rd_bank) * DATA_WIDTH +: DATA_WIDTH];
+  always_ff @(posedge clk) ret_data <= mem_rd_data;
+
+  assign rd_word = ret_data[32'(ret_bank) * DATA_WIDTH +: DATA_WIDTH];
 
   // OUTPUT FIFO
   logic [DATA_WIDTH-1:0] fifo_data  [FIFO_DEPTH];
@@ -252,17 +273,17 @@ module pktbuf_egress #(
       fifo_wr    <= '0;
       fifo_rd    <= '0;
     end else begin
-      fifo_count <= fifo_count + (FIFO_BITS+1)'(inflight) - (FIFO_BITS+1)'(take);
-      if (inflight) fifo_wr <= fifo_wr + 1'b1;
+      fifo_count <= fifo_count + (FIFO_BITS+1)'(returning) - (FIFO_BITS+1)'(take);
+      if (returning) fifo_wr <= fifo_wr + 1'b1;
       if (take)     fifo_rd <= fifo_rd + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (inflight) begin
+    if (returning) begin
       fifo_data[fifo_wr]  <= rd_word;
-      fifo_last[fifo_wr]  <= rd_last;
-      fifo_queue[fifo_wr] <= rd_queue;
+      fifo_last[fifo_wr]  <= ret_last;
+      fifo_queue[fifo_wr] <= ret_queue;
     end
   end
 

@@ -182,12 +182,22 @@ module pktbuf_ingress #(
     end
   end
 
-  assign mem_wr_addr = 8'((32'(queue_now) % PER_BANK) * RING_WORDS + 32'(ptr_now[RING_BITS-1:0]));
-  assign mem_wr_data = word;
+  // The SRAM write port has registers of its own, a cycle behind the word register, so that
+  // hold repair at the SRAM pins stays off the header logic. A packet's last word is then
+  // written a cycle after its descriptor is pushed, and the egress needs at least three of
+  // its own cycles to see that descriptor. Only the flush clears the write enables, so that
+  // an ingress reset cannot drop the last word of a packet that has committed.
+  always_ff @(posedge clk or negedge flush_n) begin
+    if (!flush_n) begin
+      mem_wr_en <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) mem_wr_en[b] <= write && 32'(queue_now) / PER_BANK == b;
+    end
+  end
 
-  always_comb begin
-    for (int b = 0; b < BANKS; b++)
-      mem_wr_en[b] = write && 32'(queue_now) / PER_BANK == b;
+  always_ff @(posedge clk) begin
+    mem_wr_addr <= 8'((32'(queue_now) % PER_BANK) * RING_WORDS + 32'(ptr_now[RING_BITS-1:0]));
+    mem_wr_data <= word;
   end
 
   // A packet commits on its last word when the word count matches its header.
