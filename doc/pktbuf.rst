@@ -89,9 +89,10 @@ surely as its enable. The state machine is below.
        the descriptor and moves the ring read pointer
      - ``IDLE``
 
-The SRAM read takes one cycle. Read data goes through a four-word output FIFO, so
-``out_ready`` may fall at any time. Each packet costs three cycles of scheduling on top
-of its words.
+Every SRAM output goes straight into a register of its own, and the bank is chosen a
+cycle later, so a word enters the four-word output FIFO two cycles after its read. The
+FIFO counts reads in flight against its room, so ``out_ready`` may fall at any time.
+Each packet costs three cycles of scheduling on top of its words.
 
 Parameters
 ----------
@@ -275,7 +276,7 @@ Clocks and modes
    * - ``clk_eg_a``
      - 7.5 ns
      - the SRAM read, 5.2 to 5.4 ns from clock to data at the slow corner and 5.6 ns with
-       the late derate, then the bank multiplexer and the output FIFO's setup
+       the late derate, into the read register beside each SRAM
    * - ``clk_eg_b``
      - 10.0 ns
      - a slower egress source
@@ -330,7 +331,10 @@ SRAM plan
 
 The buffer uses ``RM_IHPSG13_2P_256x16_c2_bm_bist``, a two-port SRAM of 256 words of
 16 bits, 420 by 137 um. Port A writes on ``clk_in`` and port B reads on the egress
-clock, so the two never meet in one port. The macro has no conflict logic: a queue's
+clock, so the two never meet in one port. Both ports have registers of their own, the
+write port a cycle behind the ingress word register and the read data in a register
+beside each SRAM. The SRAM needs up to 0.8 ns of hold on its inputs at the slow corner,
+and the delay that repair adds for it then stays off the logic paths. The macro has no conflict logic: a queue's
 ring is never written where it is being read, because the ingress sees the read pointer
 only after the egress has moved past. ``A_DLY`` and ``B_DLY`` are tied high as the
 datasheet demands, the BIST inputs and byte masks are tied off, and ``A_DOUT`` is left

@@ -172,3 +172,22 @@ Its DRC, LVS and RTL checks were stopped when the next start began. The last sta
 the hold repair to buffers, with ``sg13g2_dlygate4sd*`` put out of use, raises the
 capacitance margin to 30%, takes 0.3 ns for the flow-only SRAM hold uncertainty and puts
 ``clk_in`` at 6.0 ns.
+
+Third full start
+----------------
+
+With ``clk_in`` at 6.0 ns the tree stage read -0.741 ns on the SRAM read path and global
+routing -1.319 ns on the counters. The worst ingress path now began with two hold buffers
+on ``u_ingress.mem_wr_data``, the word register, which fed both the SRAM data pins and
+the header logic, so repair for the SRAMs' hold slowed the header check. We stopped the run
+at detailed routing and gave both SRAM ports registers of their own: the write port a
+cycle behind the word register, and a read register at every SRAM output. With the write
+a cycle late, the bench's ``reset_in`` run with seed 32 (an extra seed, outside
+design.json) lost the last word of a committed packet to an ingress reset in that cycle:
+
+.. code-block:: text
+
+   ERROR 5015000: packet 39 word 5 is e37f1069
+
+The write enables are now cleared by the flush alone. The eight runs of the bench then
+passed with 14 seeds each. The capacitance margin went back to 20%.
