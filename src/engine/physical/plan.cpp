@@ -10,6 +10,7 @@
 #include <functional>
 #include <map>
 #include <numeric>
+#include <queue>
 #include <set>
 #include <sstream>
 
@@ -134,6 +135,8 @@ class Planner {
   void map_registers();
   void buffer_ports();
   void check_dont_touch();
+  void reuse_buffers();
+  void buffer_wide_outputs();
   void build_groups();
 
   // PLACEMENT
@@ -152,6 +155,7 @@ class Planner {
   // CONNECTIONS
   ConnectionPlan connections() const;
   void take_over_nets(ConnectionPlan& plan, std::map<std::pair<int, std::string>, NetKey>& output_net) const;
+  void cone_nets(int cell, std::set<int>& seen, std::set<int>& nets, bool buffered = true) const;
   Edit to_edit(const ConnectionPlan& plan) const;
   Judgement judge(bool keep);
   Score score(const Judgement& judgement) const;
@@ -199,6 +203,7 @@ class Planner {
   std::vector<std::pair<std::string, std::string>> state_point_;  // per patch state: point and kind
   std::vector<std::string> removals_;
   std::vector<std::pair<int, int>> tie_nets_;  // net, value
+  std::set<int> reused_outputs_;  // nets of buffers whose input moved onto the patch
   mutable std::map<int, int> added_loads_;
   std::chrono::steady_clock::time_point start_ = std::chrono::steady_clock::now();
   int focus_ = -1;
@@ -869,7 +874,14 @@ void Planner::split_full_nets() {
     Signal output;
     output.kind = Signal::kCell;
     output.cell = static_cast<int>(cells_.size()) - 1;
-    for (auto& use : list) *use.signal = output;
+    // Components that share the buffer are judged and dropped together.
+    for (auto& use : list) {
+      *use.signal = output;
+      int from = group_[use.component], to = group_[component];
+      if (from != to)
+        for (auto& group : group_)
+          if (group == from) group = to;
+    }
     for (int i = 0; i < overflow; ++i) {
       Sink sink;
       sink.pin = candidates[i].second;
@@ -881,6 +893,154 @@ void Planner::split_full_nets() {
     }
   }
   sinks_.insert(sinks_.end(), moved_sinks.begin(), moved_sinks.end());
+}
+
+// A buffer whose every load is a sink of one patch signal keeps its loads and
+// takes the signal at its own input instead. One cell is rewired where each
+// load would be, and the buffer tree keeps the fanout that repair gave it.
+void Planner::reuse_buffers() {
+  for (bool changed = true; changed;) {
+    changed = false;
+    std::map<int, std::vector<size_t>> by_net;
+    for (size_t i = 0; i < sinks_.size(); ++i) {
+      const Sink& sink = sinks_[i];
+      if (sink.move || sink.port || components_[sink.component].unmapped) continue;
+      if (sink.signal.kind != Signal::kCell && sink.signal.kind != Signal::kRegister) continue;
+      int net = data_.pins[sink.pin].net;
+      if (net >= 0) by_net[net].push_back(i);
+    }
+    std::vector<size_t> dropped;
+    for (const auto& [net, list] : by_net) {
+      const ExportNet& entry = data_.nets[net];
+      if (list.size() < 2 || list.size() + 1 != entry.pins.size()) continue;
+      if (entry.dont_touch || entry.kind == NetKind::kClock || entry.driver < 0) continue;
+      int cell = data_.pins[entry.driver].cell;
+      if (cell < 0 || data_.cells[cell].dont_touch || data_.cells[cell].status == "fixed") continue;
+      const MasterInfo& master = design_.master_of(cell);
+      if (!master.buffer || master.inputs.empty()) continue;
+      const Sink& first = sinks_[list[0]];
+      bool same = std::all_of(list.begin(), list.end(), [&](size_t i) {
+        return sinks_[i].signal == first.signal && sinks_[i].component == first.component;
+      });
+      int input = pin_of(cell, master.inputs[0]);
+      if (!same || input < 0 || data_.pins[input].net < 0) continue;
+      if (data_.nets[data_.pins[input].net].kind == NetKind::kClock) continue;
+
+      // The patch must not read what the buffer drives. Its frontier nets
+      // keep off the buffer's output when they pick a copy (net_for).
+      int driver = -1;
+      if (first.signal.kind == Signal::kCell) driver = first.signal.cell;
+      else if (state_cell_.count(first.signal.state)) driver = state_cell_.at(first.signal.state);
+      if (driver < 0) continue;
+      std::set<int> seen, read;
+      cone_nets(driver, seen, read, false);
+      if (read.count(net)) continue;
+
+      Sink sink = first;
+      sink.pin = input;
+      dropped.insert(dropped.end(), list.begin(), list.end());
+      sinks_.push_back(sink);
+      reused_outputs_.insert(net);
+      removals_.erase(std::remove(removals_.begin(), removals_.end(), data_.cells[cell].name), removals_.end());
+      changed = true;
+    }
+    std::sort(dropped.begin(), dropped.end(), std::greater<size_t>());
+    for (size_t i : dropped) sinks_.erase(sinks_.begin() + static_cast<long>(i));
+  }
+}
+
+// A patch output with more loads than its fanout limit drives buffers, each
+// taking a cluster of nearby loads, found by halving the loads along their
+// wider spread until each part fits. Loads inside the patch count at the
+// centre of their component, since they are not placed yet.
+void Planner::buffer_wide_outputs() {
+  int buffer_class = -1;
+  for (size_t k = 0; k < classes_.size(); ++k)
+    if (classes_[k].buffer && classes_[k].key.rfind("gate:", 0) != 0 && !classes_[k].new_master.empty())
+      buffer_class = static_cast<int>(k);
+
+  struct Load {
+    int sink = -1;            // index into sinks_
+    int cell = -1, input = -1;  // else an input of a placed cell
+    Point at;
+  };
+  std::map<int, std::vector<Load>> loads;  // by driving placed cell
+  for (size_t i = 0; i < sinks_.size(); ++i) {
+    const Sink& sink = sinks_[i];
+    if (sink.move || sink.port || components_[sink.component].unmapped || sink.signal.kind != Signal::kCell) continue;
+    loads[sink.signal.cell].push_back(Load{static_cast<int>(i), -1, -1, design_.pin_point(sink.pin)});
+  }
+  for (size_t c = 0; c < cells_.size(); ++c) {
+    if (cells_[c].dropped || components_[cells_[c].component].unmapped) continue;
+    for (size_t j = 0; j < cells_[c].inputs.size(); ++j) {
+      const Signal& input = cells_[c].inputs[j];
+      if (input.kind == Signal::kCell)
+        loads[input.cell].push_back(
+            Load{-1, static_cast<int>(c), static_cast<int>(j), components_[cells_[c].component].centroid});
+    }
+  }
+
+  for (auto& [driver, list] : loads) {
+    const PlacedCell& cell = cells_[driver];
+    std::string master = cell.cell_class >= 0 ? classes_[cell.cell_class].new_master : "";
+    if (master.empty() && cell.cell_class >= 0)
+      for (const auto& spare : spares_)
+        if (spare.function_key == classes_[cell.cell_class].key) master = data_.cells[spare.cell].master;
+    if (master.empty() || design_.master(master).outputs.empty()) continue;
+    double limit = 1e9;
+    for (size_t s = 0; s < data_.scenarios.size(); ++s) {
+      double value = model_.fanout_limit(static_cast<int>(s), master, design_.master(master).outputs[0]);
+      if (!std::isnan(value)) limit = std::min(limit, value);
+    }
+    int capacity = static_cast<int>(std::min(limit, 1e6));
+    if (static_cast<int>(list.size()) <= capacity) continue;
+    if (buffer_class < 0) {
+      unmap(cell.component, options_.metal_only ? "METAL_ONLY" : "ELECTRICAL",
+            std::to_string(list.size()) + " loads on one patch output and no buffer may be placed");
+      continue;
+    }
+
+    std::vector<std::vector<Load>> parts;
+    std::function<void(std::vector<Load>)> halve = [&](std::vector<Load> part) {
+      if (static_cast<int>(part.size()) <= capacity) {
+        parts.push_back(std::move(part));
+        return;
+      }
+      double x0 = 1e30, x1 = -1e30, y0 = 1e30, y1 = -1e30;
+      for (const Load& load : part) {
+        x0 = std::min(x0, load.at.x), x1 = std::max(x1, load.at.x);
+        y0 = std::min(y0, load.at.y), y1 = std::max(y1, load.at.y);
+      }
+      bool by_x = x1 - x0 >= y1 - y0;
+      std::stable_sort(part.begin(), part.end(),
+                       [&](const Load& a, const Load& b) { return by_x ? a.at.x < b.at.x : a.at.y < b.at.y; });
+      long middle = static_cast<long>(part.size() / 2);
+      halve(std::vector<Load>(part.begin(), part.begin() + middle));
+      halve(std::vector<Load>(part.begin() + middle, part.end()));
+    };
+    halve(list);
+    if (static_cast<int>(parts.size()) > capacity) continue;  // the timing model's limit check reports it
+
+    int component = cell.component;
+    Signal source;
+    source.kind = Signal::kCell;
+    source.cell = driver;
+    for (const auto& part : parts) {
+      PlacedCell buffer;
+      buffer.role = "logic";
+      buffer.cell_class = buffer_class;
+      buffer.component = component;
+      buffer.inputs = {source};
+      cells_.push_back(buffer);
+      Signal output;
+      output.kind = Signal::kCell;
+      output.cell = static_cast<int>(cells_.size()) - 1;
+      for (const Load& load : part) {
+        if (load.sink >= 0) sinks_[load.sink].signal = output;
+        else cells_[load.cell].inputs[load.input] = output;
+      }
+    }
+  }
 }
 
 // PLACEMENT
@@ -1208,7 +1368,7 @@ int Planner::net_for(const Signal& signal, const Point& consumer) const {
   double best_score = 1e30;
   for (int copy : copies) {
     const ExportNet& entry = data_.nets[copy];
-    if (entry.dont_touch || entry.kind != named.kind || entry.driver < 0) continue;
+    if (entry.dont_touch || entry.kind != named.kind || entry.driver < 0 || reused_outputs_.count(copy)) continue;
     int sinks = static_cast<int>(entry.pins.size()) - 1;
     auto added = added_loads_.find(copy);
     if (added != added_loads_.end()) sinks += added->second;
@@ -1397,6 +1557,24 @@ ConnectionPlan Planner::connections() const {
   return plan;
 }
 
+// Nets that the cone of a placed cell may read, buffered copies included
+void Planner::cone_nets(int c, std::set<int>& seen, std::set<int>& nets, bool buffered) const {
+  if (!seen.insert(c).second) return;
+  const PlacedCell& cell = cells_[c];
+  std::vector<const Signal*> inputs;
+  for (const auto& input : cell.inputs) inputs.push_back(&input);
+  if (cell.role == "register")
+    for (const Signal* signal : {&cell.data, &cell.reset, &cell.set}) inputs.push_back(signal);
+  for (const Signal* signal : inputs) {
+    if (signal->kind == Signal::kCell) cone_nets(signal->cell, seen, nets, buffered);
+    if (signal->kind != Signal::kNet) continue;
+    for (const std::string& name : signal->copies) nets.insert(data_.find_net(name));
+    nets.insert(data_.find_net(signal->net));
+    if (buffered)
+      for (int copy : copies_of(*signal)) nets.insert(copy);
+  }
+}
+
 // A placed cell that drives most loads of an existing net takes the net over
 // where that rewires fewer cells than moving each load. The old driver goes
 // onto a new net with the loads that keep the old value, or is removed when
@@ -1414,24 +1592,6 @@ void Planner::take_over_nets(ConnectionPlan& plan, std::map<std::pair<int, std::
     }
     if (index < 0 || !live_cell(index) || port.empty()) return {-1, ""};
     return {index, port};
-  };
-
-  // Nets that the cone of a placed cell reads, buffered copies included
-  std::function<void(int, std::set<int>&, std::set<int>&)> cone_nets = [&](int c, std::set<int>& seen,
-                                                                            std::set<int>& nets) {
-    if (!seen.insert(c).second) return;
-    const PlacedCell& cell = cells_[c];
-    std::vector<const Signal*> inputs;
-    for (const auto& input : cell.inputs) inputs.push_back(&input);
-    if (cell.role == "register")
-      for (const Signal* signal : {&cell.data, &cell.reset, &cell.set}) inputs.push_back(signal);
-    for (const Signal* signal : inputs) {
-      if (signal->kind == Signal::kCell) cone_nets(signal->cell, seen, nets);
-      if (signal->kind != Signal::kNet) continue;
-      int named = data_.find_net(signal->net);
-      if (named >= 0) nets.insert(named);
-      for (int copy : copies_of(*signal)) nets.insert(copy);
-    }
   };
 
   std::map<int, std::vector<const Sink*>> by_net;
@@ -2133,8 +2293,10 @@ void Planner::run(ChangeList& out) {
 
   map_components();
   map_registers();
+  reuse_buffers();
   buffer_ports();
   split_full_nets();
+  buffer_wide_outputs();
   check_dont_touch();
   assign();
   improve();
@@ -2203,6 +2365,132 @@ void Planner::run(ChangeList& out) {
 
 }  // namespace
 
+namespace {
+
+// Trees of AND nodes are rebuilt so that their latest inputs join last, with
+// the arrival of each frontier net on its least-slack path. A tree ends where
+// a node is complemented, shared, or feeds a kept gate or a register's reset
+// or set, whose structure stays as the logic stage wrote it.
+void balance(Patch& patch, const Design& design) {
+  constexpr double kLevel = 0.2;  // ns for one AND level, about a gate and its wire at slow
+  const ExportData& data = design.data;
+  size_t count = patch.nodes.size();
+  std::vector<int> references(count, 0);
+  std::vector<bool> root(count, false), kept(count, false);
+  auto refer = [&](int literal, bool as_root) {
+    int node = literal_node(literal);
+    if (node >= static_cast<int>(count)) return;
+    ++references[node];
+    if (as_root || literal_complement(literal)) root[node] = true;
+  };
+  for (const auto& node : patch.nodes) {
+    if (node.kind == PatchNode::kAnd) {
+      refer(node.left, false);
+      refer(node.right, false);
+    } else if (node.kind == PatchNode::kGate) {
+      for (const auto& [pin, literal] : node.pins) refer(literal, true);
+    }
+  }
+  for (const auto& drive : patch.drives) refer(drive.literal, true);
+  for (const auto& state : patch.states)
+    for (int literal : {state.data, state.reset, state.set}) refer(literal, true);
+
+  // Cones of kept gates and of reset and set literals
+  std::function<void(int)> keep = [&](int node) {
+    if (node >= static_cast<int>(count) || kept[node]) return;
+    kept[node] = true;
+    const PatchNode& entry = patch.nodes[node];
+    if (entry.kind == PatchNode::kAnd) {
+      keep(literal_node(entry.left));
+      keep(literal_node(entry.right));
+    }
+    for (const auto& [pin, literal] : entry.pins) keep(literal_node(literal));
+  };
+  for (size_t n = 0; n < count; ++n)
+    if (patch.nodes[n].kind == PatchNode::kGate) keep(static_cast<int>(n));
+  for (const auto& state : patch.states)
+    for (int literal : {state.reset, state.set}) keep(literal_node(literal));
+
+  std::vector<double> arrival(count, -1);
+  std::function<double(int)> arrival_of = [&](int node) -> double {
+    if (node >= static_cast<int>(arrival.size())) return 0;
+    if (arrival[node] >= 0) return arrival[node];
+    const PatchNode& entry = patch.nodes[node];
+    double value = 0;
+    if (entry.kind == PatchNode::kInput) {
+      int net = data.find_net(entry.net);
+      int driver = net >= 0 ? data.nets[net].driver : -1;
+      double least = 1e30;
+      for (const auto& scenario : data.scenarios) {
+        if (driver < 0) break;
+        for (int t = scenario.timing_first[driver]; t < scenario.timing_first[driver + 1]; ++t) {
+          const PinTiming& row = scenario.timing[t];
+          if (!row.late) continue;
+          double slack = std::isnan(row.slack) ? 1e29 : row.slack;
+          if (slack < least) {
+            least = slack;
+            value = row.arrival;
+          }
+        }
+      }
+    } else if (entry.kind == PatchNode::kAnd) {
+      value = std::max(arrival_of(literal_node(entry.left)), arrival_of(literal_node(entry.right))) + kLevel;
+    } else if (entry.kind == PatchNode::kGate) {
+      for (const auto& [pin, literal] : entry.pins) value = std::max(value, arrival_of(literal_node(literal)) + kLevel);
+    }
+    arrival[node] = value;
+    return value;
+  };
+
+  for (size_t n = 0; n < count; ++n) {
+    PatchNode& top = patch.nodes[n];
+    if (top.kind != PatchNode::kAnd || kept[n] || (references[n] == 1 && !root[n])) continue;
+    std::vector<int> leaves;
+    std::function<void(int)> collect = [&](int literal) {
+      int node = literal_node(literal);
+      const PatchNode& entry = patch.nodes[node];
+      if (!literal_complement(literal) && entry.kind == PatchNode::kAnd && references[node] == 1 && !root[node] &&
+          !kept[node]) {
+        collect(entry.left);
+        collect(entry.right);
+        return;
+      }
+      if (std::find(leaves.begin(), leaves.end(), literal) == leaves.end()) leaves.push_back(literal);
+    };
+    collect(top.left);
+    collect(top.right);
+    if (leaves.size() <= 2) continue;
+
+    using Item = std::pair<double, int>;  // arrival, literal
+    std::priority_queue<Item, std::vector<Item>, std::greater<Item>> ready;
+    for (int literal : leaves) ready.emplace(arrival_of(literal_node(literal)), literal);
+    while (ready.size() > 2) {
+      auto [first_arrival, first] = ready.top();
+      ready.pop();
+      auto [second_arrival, second] = ready.top();
+      ready.pop();
+      PatchNode joined;
+      joined.kind = PatchNode::kAnd;
+      joined.left = first;
+      joined.right = second;
+      patch.nodes.push_back(joined);
+      int node = static_cast<int>(patch.nodes.size()) - 1;
+      arrival.push_back(std::max(first_arrival, second_arrival) + kLevel);
+      references.push_back(1);
+      root.push_back(false);
+      kept.push_back(false);
+      ready.emplace(arrival.back(), make_literal(node, false));
+    }
+    PatchNode& rebuilt = patch.nodes[n];
+    rebuilt.left = ready.top().second;
+    ready.pop();
+    rebuilt.right = ready.top().second;
+    arrival[n] = -1;
+  }
+}
+
+}  // namespace
+
 void plan_patch(const PlanOptions& options, const Design& design, const TimingModel& model, const Patch& patch,
                 ChangeList& out, PlanResult& result) {
   // Frontier nodes read a copy that may take a load, of either polarity,
@@ -2225,6 +2513,7 @@ void plan_patch(const PlanOptions& options, const Design& design, const TimingMo
     node.complement = chosen->second;
     node.copies.erase(chosen);
   }
+  balance(usable, design);
   Planner planner(options, design, model, usable, result);
   planner.run(out);
 }
