@@ -623,8 +623,11 @@ std::vector<Copy> Diff::simulated_copies(Lit literal) {
     if (simulation->equal(net_lit, literal)) candidates.push_back(Copy{it->second, false});
     else if (simulation->equal(negate(net_lit), literal)) candidates.push_back(Copy{it->second, true});
   }
-  // Plain polarity, then light load
+  // The very node first (no proof needed), then plain polarity, then light load
   std::sort(candidates.begin(), candidates.end(), [&](const Copy& a, const Copy& b) {
+    bool same_a = node_of(current.net_literal[a.net]) == node_of(literal);
+    bool same_b = node_of(current.net_literal[b.net]) == node_of(literal);
+    if (same_a != same_b) return same_a;
     if (a.inverted != b.inverted) return !a.inverted;
     size_t la = current.netlist.nets[a.net].loads.size(), lb = current.netlist.nets[b.net].loads.size();
     if (la != lb) return la < lb;
