@@ -222,18 +222,6 @@ void Rectifier::evaluate(const std::map<std::pair<int, int>, const uint64_t*>& g
   }
 }
 
-long Rectifier::mismatches(const std::vector<int>& touched) const {
-  (void)touched;
-  long count = 0;
-  for (size_t p = 0; p < data_points_.size(); ++p) {
-    int net = point_net_[p];
-    if (net < 0) continue;
-    const auto& value = value_[net_slot_[net]];
-    for (int w = 0; w < words_; ++w) count += popcount(value[w] ^ target_[p][w]);
-  }
-  return count;
-}
-
 // CANDIDATES
 // Window values from the simulation, with nothing committed.
 void Rectifier::load_base() {
@@ -1040,8 +1028,7 @@ std::string Rectifier::input_record(int net, bool inverted) {
   return node;
 }
 
-std::string Rectifier::node_for(Lit literal, bool structural) {
-  (void)structural;
+std::string Rectifier::node_for(Lit literal) {
   if (literal == kFalse) return "0";
   if (literal == kTrue) return "1";
   uint32_t node = node_of(literal);
@@ -1086,8 +1073,8 @@ std::string Rectifier::node_for(Lit literal, bool structural) {
       text = found->second;
     }
   } else {
-    std::string a = node_for(diff_.aig.fanin0(node), false);
-    std::string b = node_for(diff_.aig.fanin1(node), false);
+    std::string a = node_for(diff_.aig.fanin0(node));
+    std::string b = node_for(diff_.aig.fanin1(node));
     text = std::to_string(next_node_++);
     pending_.push_back("and " + text + " " + a + " " + b);
     ++summary_.nodes;
@@ -1404,7 +1391,7 @@ void Rectifier::emit_state() {
     std::string data = "0";
     if (state.next_state.variables().size() == 1) {
       int net = instance.net(state.next_state.variables()[0]);
-      data = net < 0 ? "0" : node_for(diff_.revised.net_literal[net], false);
+      data = net < 0 ? "0" : node_for(diff_.revised.net_literal[net]);
     } else {
       open_->unmapped = "UNSUPPORTED";
     }
@@ -1478,7 +1465,7 @@ void Rectifier::emit_data(const std::vector<Fix>& fixes) {
         ++summary_.pin_moves;
       }
     } else {
-      std::string lit = fix.move_net >= 0 ? input_record(fix.move_net, fix.move_inverted) : node_for(fix.function, false);
+      std::string lit = fix.move_net >= 0 ? input_record(fix.move_net, fix.move_inverted) : node_for(fix.function);
       for (const auto& pin : fix.pins) pending_.push_back("drive " + netlist.terminal_name(pin) + " " + lit);
     }
     for (const auto& record : pending_) open_->records.push_back(record);

@@ -17,10 +17,6 @@ struct RectifyOptions {
 };
 
 // patch.tsv as records, grouped under their failing point.
-struct PatchRecord {
-  std::string text;
-};
-
 struct PatchPoint {
   PointKind kind = PointKind::kData;
   std::string name;
@@ -65,7 +61,6 @@ class Rectifier {
   void build_window();
   void load_words(std::vector<uint64_t>& words, int net) const;
   void evaluate(const std::map<std::pair<int, int>, const uint64_t*>& overrides, std::vector<int>& touched);
-  long mismatches(const std::vector<int>& touched) const;
   void load_base();
   void find_candidates();
   std::vector<Fix> select();
@@ -82,7 +77,7 @@ class Rectifier {
   std::set<int> reached_nets(const Fix& fix) const;
 
   // Patch building
-  std::string node_for(Lit literal, bool structural);
+  std::string node_for(Lit literal);
   std::string structural_node(const Side& side, int net);
   std::string input_record(int net, bool inverted);
   void emit_data(const std::vector<Fix>& fixes);
