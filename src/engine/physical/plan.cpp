@@ -2018,6 +2018,16 @@ void Planner::fix_hold() {
   }
 }
 
+// The violation that gives the reason: a limit where a limit is broken.
+std::string first_violation(const Judgement& judgement) {
+  for (const auto& violation : judgement.violations)
+    if (!judgement.electrical && (violation.find(" fanout ") != std::string::npos ||
+                                  violation.find(" capacitance ") != std::string::npos ||
+                                  violation.find(" transition ") != std::string::npos))
+      return violation;
+  return judgement.violations.empty() ? "" : judgement.violations[0];
+}
+
 // Components that stay infeasible are judged one at a time and left out.
 void Planner::drop_infeasible() {
   Judgement whole = judge(false);
@@ -2028,8 +2038,7 @@ void Planner::drop_infeasible() {
     Judgement alone = judge(false);
     focus_ = -1;
     if (alone.feasible) continue;
-    std::string detail = alone.violations.empty() ? "" : alone.violations[0];
-    unmap(static_cast<int>(c), alone.electrical ? "TIMING" : "ELECTRICAL", detail);
+    unmap(static_cast<int>(c), alone.electrical ? "TIMING" : "ELECTRICAL", first_violation(alone));
     for (auto& cell : cells_)
       if (cell.component == static_cast<int>(c) && cell.spare >= 0) spare_taken_[cell.spare] = false;
   }
@@ -2045,7 +2054,7 @@ void Planner::drop_infeasible() {
       if (group_[other] == group_[c]) held_[other] = false;
     Judgement together = judge(false);
     if (together.feasible) continue;
-    std::string detail = "with the changes before it: " + (together.violations.empty() ? "" : together.violations[0]);
+    std::string detail = "with the changes before it: " + first_violation(together);
     unmap(static_cast<int>(c), together.electrical ? "TIMING" : "ELECTRICAL", detail);
   }
   held_.clear();
