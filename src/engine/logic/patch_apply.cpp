@@ -54,16 +54,23 @@ class Builder {
     }
     for (const auto& entry : states_) {
       const auto& words = entry.second;
-      if (words[5] != "1") throw Error(kExitOther, "patch state " + words[1] + " with a set is not built here");
+      bool set = words[5] != "1";
+      if (words[2] == "-") throw Error(kExitOther, "patch state " + words[1] + " has no clock pin");
       size_t slash = words[2].rfind('/');
       int owner = netlist_.find_instance(words[2].substr(0, slash));
       int clock = owner < 0 ? -1 : netlist_.instances[owner].net(words[2].substr(slash + 1));
       if (clock < 0) throw Error(kExitOther, "patch clock pin " + words[2] + " not found");
       int q = node_net(outputs_.at(words[1]));
-      int instance = netlist_.add_instance(words[1], "sg13g2_dfrbpq_1", &libraries_);
+      // A register with a set takes the scan flop with both, its scan input off.
+      int instance = netlist_.add_instance(words[1], set ? "sg13g2_sdfbbp_1" : "sg13g2_dfrbpq_1", &libraries_);
       netlist_.connect(instance, "CLK", clock);
       netlist_.connect(instance, "D", literal(words[3]));
       netlist_.connect(instance, "RESET_B", literal(words[4]));
+      if (set) {
+        netlist_.connect(instance, "SET_B", literal(words[5]));
+        netlist_.connect(instance, "SCE", netlist_.constant_net(0));
+        netlist_.connect(instance, "SCD", netlist_.constant_net(0));
+      }
       netlist_.connect(instance, "Q", q);
     }
     for (const auto& words : records) {

@@ -1388,13 +1388,15 @@ void Rectifier::emit_state() {
     }
     const LibCell& cell = *instance.cell;
     const Sequential& state = cell.sequential[0];
-    std::string data = "0";
-    if (state.next_state.variables().size() == 1) {
-      int net = instance.net(state.next_state.variables()[0]);
-      data = net < 0 ? "0" : node_for(diff_.revised.net_literal[net]);
-    } else {
-      open_->unmapped = "UNSUPPORTED";
+    // Next state over the revised nets at its pins (a scan flop's select
+    // included)
+    std::vector<Lit> values;
+    for (const auto& variable : state.next_state.variables()) {
+      int net = instance.net(variable);
+      values.push_back(net < 0 ? kFalse : diff_.revised.net_literal[net]);
     }
+    std::string data = node_for(expression_literal(diff_.aig, state.next_state, values));
+    diff_.simulation->update();
     auto async_literal = [&](const BoolExpr& expression) -> std::string {
       // Active-low literal of a clear or preset expression on one pin.
       if (expression.empty() || expression.variables().size() != 1) return "1";
