@@ -192,7 +192,14 @@ proc pk::export::read_parasitics {spef} {
         } elseif {[set bterm [$block findBTerm $name]] ne "NULL"} {
             set net [$bterm getNet]
         }
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+
+        # A tie net carries no timing, and the extractor can leave its abutted loads out
+        set tied 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [tie_master [[$iterm getInst] getMaster]]} { set tied 1 }
+        }
+        if {!$tied && [plain [$net getName]] ni $missing} {
             lappend missing [plain [$net getName]]
         }
     }
