@@ -352,10 +352,13 @@ since the stock grid never reaches them.
 Floorplan and utilization
 -------------------------
 
-The full size has a core of 1760 by 820 um. Cells, spares and SRAMs together fill
-about 65% of it after repair, as signoff counts it (cells and macros over the core).
-The SRAMs take 460,000 um2, so the standard-cell rows between the two SRAM rows are
-filled to about half, which the router needs. The reduced core is 500 by 400 um.
+The full size has a core of 1800 by 840 um inside a die of 1835 by 875 um. We sized it
+from the standard-cell area after repair, 521,000 um2 in the start, and the SRAMs'
+460,000 um2, to a utilization of 65% as signoff counts it (cells and macros over the
+core). The rows between the two SRAM rows are then filled to about half, which the router
+needs. The reduced core is 500 by 400 um for about 70,000 um2 of cells and one SRAM.
+
+The periods, sizes and figures of the start are in its run record, ``runs/pktbuf/start.rst``.
 
 Spare cells
 -----------
@@ -385,8 +388,8 @@ placement then legalises them with the other cells.
 
 The full size has 96 clusters: 960 combinational spares, 3% of the 32,000 planned
 cells, 96 spare flops and 384 tie cells. The flops are shared over the domains in
-proportion to their registers, 62 on ``clk_in``, 26 on the egress clock behind the mux
-and 8 on ``clk_reg``. The reduced configuration has 9 clusters. Every spare's name
+proportion to their registers, in the start 62 on ``clk_in``, 27 on the egress clock
+behind the mux and 7 on ``clk_reg``. The reduced configuration has 9 clusters. Every spare's name
 starts with ``spare_c<cluster>_`` (``spare_c17_nand2_0``, ``spare_c17_tielo_0``). The
 flops are not dont_touch, because a dont_touch flop stops the tree builder (ODB-0370).
 
@@ -427,8 +430,10 @@ Twelve RTL changes stand in ``tests/cases/pktbuf/changes`` as patches for ``patc
 from the repository root. Each applies alone, and all twelve apply together in number
 order as the combined drop. ``make pktbuf-revised`` synthesises each, and the combined
 drop, with the start's own settings into ``build/pktbuf/<config>/revised/<NN>/pktbuf.v``
-for the full and the reduced configuration. Near-critical means a path whose setup
-slack at the slow corner was within 15% of its period in the start.
+for the full and the reduced configuration. The last column names the near-critical
+path that a change lies on, a path whose worst setup slack at the slow corner in mode
+``eg_a`` was within 15% of its period in the start, with that slack (0.90 ns is 15% of
+``clk_in``, 1.13 ns of ``clk_eg_a`` and 1.05 ns of ``clk_reg``).
 
 .. list-table::
    :header-rows: 1
@@ -447,19 +452,19 @@ slack at the slow corner was within 15% of its period in the start.
      - the congestion drop takes the discard-eligible bit as active low
      - inverted condition on an enable
      - ingress
-     - header check
+     - header check to descriptor write, 0.21 ns
    * - 03 ``clear_mark_on_read``
      - a new flop ``rd_first`` marks a header word in flight, whose bit 12 is cleared as it
        enters the output FIFO
      - new state bit with the domain reset
      - egress
-     - SRAM read
+     -
    * - 04 ``eligible_length_error``
      - a new flop ``cur_eligible`` keeps the header's discard-eligible bit, and a kept
        packet of the wrong length counts as congested when it was eligible
      - new state bit without a reset
      - ingress
-     -
+     - counter events, 0.33 ns
    * - 05 ``strict_bit_unregistered``
      - the register ``sel_strict`` goes, and the scheduler reads the strict bit of the
        chosen queue from the configuration
@@ -476,31 +481,31 @@ slack at the slow corner was within 15% of its period in the start.
        being dropped
      - commit condition
      - ingress
-     - commit
+     - header check to descriptor write, 0.21 ns
    * - 08 ``ring_guard_word``
      - every packet leaves one unused word after it in its ring, in the room check and
        in both ring pointers
      - arithmetic in two modules
      - ingress and egress
-     - commit
+     - commit to ring write pointer, 0.17 ns
    * - 09 ``status_running``
      - ``STATUS`` bit 3 reads high when the scheduler runs and both domains are out of
        reset
      - read multiplexer
      - register bus
-     - register read
+     - address to ``reg_rdata``, 0.45 ns
    * - 10 ``quantum_floor``
      - a quantum below 4 counts as 4
      - compare in the scheduler
      - egress
-     - head load
+     - head load, 0.93 ns
    * - 11 ``reserved_type``
      - type 15 is a bad header too
      - header check
      - ingress
-     - header check
+     - header check to descriptor write, 0.21 ns
    * - 12 ``length_field``
      - the length field shrinks to bits 5:0, and bits 7:6 are reserved
      - changed header field
      - ingress
-     - header check
+     - header check to descriptor write, 0.21 ns

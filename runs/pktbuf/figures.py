@@ -26,7 +26,8 @@ def main(report_path, out_path):
         rows.append((f"{kind}_tns_{mode}_{corner}_ns", -float(total[1]) if total else 0.0))
         rows.append((f"{kind}_worst_slack_{mode}_{corner}_ns", float(worst[1]) if worst else "unread"))
 
-    for name in ("drc", "antenna", "routing", "placement", "lvs"):
+    for name in ("equiv", "rtl", "structure", "crossings", "placement", "routing", "antenna", "drc", "lvs",
+                 "electrical", "parasitics", "clocks", "power", "ir"):
         check = report["checks"].get(name)
         rows.append((f"{name}_status", check["status"] if check else "not run"))
 
