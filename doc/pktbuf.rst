@@ -358,7 +358,7 @@ from the standard-cell area after repair, 521,000 um2 in the start, and the SRAM
 core). The rows between the two SRAM rows are then filled to about half, which the router
 needs. The reduced core is 500 by 400 um for about 70,000 um2 of cells and one SRAM.
 
-The periods, sizes and figures of the start are in its run record, ``runs/pktbuf/start.rst``.
+The figures of the start are in the record "pktbuf start".
 
 Spare cells
 -----------

@@ -4,7 +4,7 @@ pktbuf, runs that set the start
 These runs came before the start and each changed the RTL, the constraints or the flow
 settings. Their work folders were overwritten by the next run, so the figures below are
 copied from the logs and reports as they stood. The start itself is recorded in
-``start.rst`` beside this file.
+"pktbuf start".
 
 Reduced shake-out
 -----------------

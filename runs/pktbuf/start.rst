@@ -4,7 +4,7 @@ pktbuf start
 The start is the full-size pktbuf as the stock flow leaves it, routed, filled and
 signed off. Every later measurement of Penknife on this block starts from its database
 and from the parasitics that sign-off extracted from it. The runs that set its RTL,
-periods and flow settings are recorded in ``decisions.rst`` beside this file.
+periods and flow settings are recorded in "pktbuf, runs that set the start".
 
 Run
 ---
