@@ -1,7 +1,7 @@
 PKTBUF_DIR     := tests/cases/pktbuf
 PKTBUF_BUILD   := build/pktbuf
-PKTBUF_CONFIG  := $(CURDIR)/$(PKTBUF_DIR)/flow/config.mk
-PKTBUF_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PKTBUF_CONFIG)
+PKTBUF_DESIGN  := $(CURDIR)/$(PKTBUF_DIR)/flow/config.mk
+PKTBUF_FLOW     = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(PKTBUF_DESIGN)
 PKTBUF_SRAM     = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 PKTBUF_CHANGES := $(sort $(wildcard $(PKTBUF_DIR)/changes/[0-9][0-9]_*.patch))
 PKTBUF_NUMBERS := $(foreach patch,$(PKTBUF_CHANGES),$(firstword $(subst _, ,$(notdir $(patch)))))
@@ -55,7 +55,8 @@ PKTBUF_REVISED := $(foreach config,full reduced,$(foreach change,$(PKTBUF_NUMBER
 
 pktbuf-revised: $(PKTBUF_REVISED)
 
-$(PKTBUF_BUILD)/%/done: $(PKTBUF_CHANGES) $(wildcard $(PKTBUF_DIR)/rtl/*.sv)
+$(PKTBUF_BUILD)/%/done: $(PKTBUF_CHANGES) $(wildcard $(PKTBUF_DIR)/rtl/*.sv) $(PKTBUF_DESIGN) \
+                       $(PKTBUF_DIR)/constraints/pktbuf.sdc
 	$(eval config := $(word 1,$(subst /, ,$*)))
 	$(eval change := $(word 3,$(subst /, ,$*)))
 	rm -rf $(@D)
