@@ -283,7 +283,7 @@ The reduced pktbuf (3,199 cells from synthesis, 99 spares) was run through
 signoff's ``equiv`` against its revised netlist. Start and revised netlists are
 the block's own make targets, copied to ``build/baseline/pktbuf/reduced_frozen``.
 The runs are in ``build/baseline/pktbuf/eco_reduced``, made on 2026-12-20 with
-the script at commit 0b066f8. As a check of the check, the unpatched start
+the script at commit cd907e4. As a check of the check, the unpatched start
 against the revised netlist of change 02 fails ``equiv``.
 
 .. list-table::
@@ -376,16 +376,154 @@ registers through restructured logic (02, 11, 12) it rebuilds whole cones. In 06
 two gates drive 60 register pins, so 8 of the 70 counted cells are fanout
 buffers.
 
+pktbuf, full size
+~~~~~~~~~~~~~~~~~
+
+The full pktbuf (24,930 cells from synthesis, 1,056 spares, eight SRAMs) went
+through the same steps for the twelve changes of commit a37f841 and the combined
+drop. Start and revised netlists are the block's own make targets, copied to
+``build/baseline/pktbuf/full_frozen``. The runs are in
+``build/baseline/pktbuf/eco_full``, made on 2026-12-20 with the script at commit
+cd907e4. The script took 85 to 579 s per change on one core. The equivalence
+runs took about a minute, and mapping the large patches up to 7 minutes
+(3,898 gates in change 02).
+Changes 03, 04 and the combined drop add registers, which went onto spare
+flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - named nets driven anew
+     - pins changed
+     - patch gates (reused)
+     - added
+     - rewired
+     - counted
+     - equiv
+   * - 01
+     - 1
+     - 1
+     - 14 (1)
+     - 5
+     - 10
+     - 15
+     - pass
+   * - 02
+     - 36
+     - 1,131
+     - 3,898 (244)
+     - 3,612
+     - 1,525
+     - 5,137
+     - pass
+   * - 03
+     - 0
+     - 4
+     - 27 (8)
+     - 3
+     - 23
+     - 26
+     - pass
+   * - 04
+     - 16
+     - 0
+     - 231 (0)
+     - 126
+     - 109
+     - 235
+     - pass
+   * - 05
+     - 0
+     - 91
+     - 649 (406)
+     - 151
+     - 367
+     - 518
+     - pass
+   * - 06
+     - 0
+     - 1,380
+     - 2 (0)
+     - 197
+     - 1,382
+     - 1,579
+     - pass
+   * - 07
+     - 16
+     - 1,128
+     - 2,830 (1,619)
+     - 1,237
+     - 2,079
+     - 3,316
+     - pass
+   * - 08
+     - 28
+     - 1,194
+     - 4,076 (286)
+     - 3,723
+     - 1,552
+     - 5,275
+     - pass
+   * - 09
+     - 0
+     - 1
+     - 27 (0)
+     - 10
+     - 19
+     - 29
+     - pass
+   * - 10
+     - 0
+     - 3
+     - 97 (0)
+     - 55
+     - 45
+     - 100
+     - pass
+   * - 11
+     - 37
+     - 1,131
+     - 2,849 (2,112)
+     - 544
+     - 564
+     - 1,108
+     - pass
+   * - 12
+     - 39
+     - 1,133
+     - 3,918 (139)
+     - 3,738
+     - 1,423
+     - 5,161
+     - pass
+   * - combined
+     - 40
+     - 2,677
+     - 3,787 (1,911)
+     - 1,865
+     - 2,453
+     - 4,318
+     - pass
+
+The twelve changes sum to 22,499 counted cells, the combined drop counts 4,318.
+Four changes (02, 07, 08, 12) reach about 1,130 registers each through logic that
+synthesis restructured, and each of them costs 3,300 to 5,300 cells. We sampled
+three of the 1,179 points that change 02 left changed before any named net was
+cut, and ``sat -prove`` in Yosys found a difference at each, so these points did
+change and the cost lies in rebuilding their cones. In 06 two gates drive 1,380
+register pins, and 197 of the 1,579 counted cells are fanout buffers.
+
 Limits
 ------
 
 - The script judges no timing. A gate goes to the nearest spare by distance
   from the pins it connects, so long detours are possible (up to 156 um on
   ``gcd``).
-- Pairing never takes a net for the complement of another, and internal nets
-  that keep an RTL name are not trusted, since their function may be what
-  changed.
+- Pairing never takes a net for the complement of another.
+- Changed named nets are driven anew all together or not at all, whichever
+  leaves fewer points, with no choice net by net.
 - A changed clock path on a paired register is reported, not patched.
 - Hierarchical netlists and parameterized instances are refused.
-- The full-size pktbuf change set has not been run yet. The figures above are
-  not the bar's.
+- The combined drop has not been routed here, and no figure above is the bar's
+  own: bar 2 counts the runs of the project's ECO flow.
