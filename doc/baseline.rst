@@ -199,7 +199,7 @@ database and five RTL changes, each resynthesized with the same settings. Each
 change list was applied and counted with the project's own apply step and
 counter (``apply.tcl``, ``count.tcl``) and proved equal to the revised netlist by
 ``dprove`` in ``yosys-abc`` (sequential, from reset state zero). The runs are in
-``build/baseline/runs/c1`` to ``c5``, made on 2026-12-20 at commit 1536596.
+``build/baseline/runs/c1`` to ``c5``, made on 2026-12-20 at commit cd907e4.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +385,7 @@ drop. Start and revised netlists are the block's own make targets, copied to
 ``build/baseline/pktbuf/full_frozen``. The runs are in
 ``build/baseline/pktbuf/eco_full``, made on 2026-12-20 with the script at commit
 cd907e4. The script took 85 to 579 s per change on one core. The equivalence
-runs took about a minute, and mapping the large patches up to 7 minutes
+runs took one to two minutes, and mapping the large patches up to 7 minutes
 (3,898 gates in change 02).
 Changes 03, 04 and the combined drop add registers, which went onto spare
 flip-flops.
