@@ -550,6 +550,7 @@ proc baseline::tie_net {value point} {
     if {$best eq "" || $d < [lindex $best 1]} { set best [list $net $d] }
   }
   if {$best ne ""} { return [lindex $best 0] }
+  if {![info exists ::baseline::TieMaster($value)]} { return "" }
   set master $::baseline::TieMaster($value)
   set cell [place_cell $master $point "tie $value"]
   if {$cell eq ""} { return "" }
@@ -567,6 +568,7 @@ proc baseline::place_cell {master point what} {
   variable Window
   variable Lib
   variable Placed
+  if {$master eq ""} { return "" }
   set found [nearest_spare $master $point $Window]
   if {$found ne ""} {
     lassign $found index map d
