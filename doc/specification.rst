@@ -46,9 +46,9 @@ Commands
 
 Every command takes its block description from a setup file (below). Paths are
 relative to the current folder. A command that fails writes nothing into its output
-folder except ``error.txt``, and leaves every input untouched. Plan, and run at its
-plan step, are the exception on code 3: they keep the export, report and reasons
-beside ``error.txt``, though no change list.
+folder except ``error.txt``, and leaves every input untouched. Plan, run at its plan
+step, and baseline are the exception on code 3: they keep the export, report and
+reasons beside ``error.txt``. Plan and run then write no change list.
 
 .. list-table::
    :header-rows: 1
