@@ -1048,8 +1048,10 @@ std::string Rectifier::node_for(Lit literal) {
   bool worth = node >= revised_net_node_.size() || revised_net_node_[node] || diff_.aig.is_input(node);
   std::vector<Copy> copies = worth ? diff_.copies(make_lit(node), 4, reject) : std::vector<Copy>{};
   if (!copies.empty()) {
+    size_t records = pending_.size();
+    bool fresh = !input_text_.count({copies[0].net, copies[0].inverted});
     text = input_record(copies[0].net, copies[0].inverted);
-    if (copies.size() > 1) {
+    if (fresh && copies.size() > 1 && pending_.size() > records) {
       std::string others;
       for (size_t i = 1; i < copies.size(); ++i)
         others += " " + current_.netlist.nets[copies[i].net].name + (copies[i].inverted ? "-" : "+");
