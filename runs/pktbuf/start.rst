@@ -194,3 +194,17 @@ The sign-off groups function and project were left out here. The design and benc
 checks passed in a run of their own (``--only design,bench``, 11 of 11 bench runs).
 Gate simulation, coverage and mutants were not run, nor the kit's extra DRC rules or its
 density rules. Power and drop ran on the ``traffic`` run of the bench, the only workload.
+
+Reduced configuration
+---------------------
+
+``make -f tests/cases/pktbuf/block.mk pktbuf-reduced-start`` at the same commit took the
+reduced block (2 queues, one SRAM) to GDS in 248 s on 4 cores, with 4,579 cells besides
+the SRAM: 135 spares, 362 tie cells and 1,024 buffers, most of them hold repair at the
+SRAM. That is over the 4,000 we aimed at. Its sign-off
+(``signoff run signoff/pktbuf.toml -D config=reduced --only logic,timing,layout,decks``)
+passed slack at every mode and corner, electrical, parasitics, routing, antenna, DRC and
+LVS. It failed where design.json describes the full size: ``rtl`` compares with the RTL
+at its default parameters, ``power`` and ``ir`` run the full-size bench, and
+``structure`` finds 12 outputs that two queues and 16-bit words hold constant
+(``out_queue[2:1]``, ``reg_rdata[31:24]`` and more).
