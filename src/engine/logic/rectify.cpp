@@ -783,6 +783,7 @@ std::vector<Rectifier::Fix> Rectifier::select() {
 
   std::vector<Fix> chosen;
   committed_nets_.clear();
+  widest_ = Fix();
   long error = score({});
   auto begun = std::chrono::steady_clock::now();
   for (int step = 0; step < 12 && error > 0; ++step) {
@@ -790,9 +791,16 @@ std::vector<Rectifier::Fix> Rectifier::select() {
       break;
     if (step > 0) find_candidates();
     std::vector<std::pair<double, int>> ranking;
+    long lowest = error;
     for (size_t c = 0; c < candidates_.size(); ++c) {
       std::vector<uint64_t> words = function_words(candidates_[c]);
       long after = score({{&candidates_[c], &words}});
+      // The fix that leaves the fewest wrong bits on its own, for a proposal
+      // of its own: the greedy can miss one wide fix behind many cheap ones.
+      if (step == 0 && after < lowest) {
+        lowest = after;
+        widest_ = candidates_[c];
+      }
       if (after >= error) continue;
       double ratio = double(error - after) / (candidates_[c].cost + 1);
       ranking.push_back({-ratio - 1e-6 * candidates_[c].depth, static_cast<int>(c)});
@@ -1659,6 +1667,11 @@ void Rectifier::run() {
       for (int index : still_wrong(greedy)) greedy.push_back(own_pin_fix(index));
       load_base();
       last_greedy = greedy;
+      std::vector<Fix> alone;
+      if (widest_.function != kNoLit) {
+        alone.push_back(widest_);
+        for (int index : still_wrong(alone)) alone.push_back(own_pin_fix(index));
+      }
       std::vector<Fix> matched = correspondence();
       if (!still_wrong(matched).empty()) matched.clear();
       auto total = [](const std::vector<Fix>& set) {
@@ -1666,10 +1679,11 @@ void Rectifier::run() {
         for (const auto& fix : set) sum += fix.cost;
         return sum;
       };
-      std::vector<std::vector<Fix>> proposals;
-      if (!matched.empty() && total(matched) < total(greedy)) proposals = {matched, greedy};
-      else if (!matched.empty()) proposals = {greedy, matched};
-      else proposals = {greedy};
+      std::vector<std::vector<Fix>> proposals{greedy};
+      if (!matched.empty()) proposals.push_back(matched);
+      if (!alone.empty()) proposals.push_back(alone);
+      std::stable_sort(proposals.begin(), proposals.end(),
+                       [&](const std::vector<Fix>& a, const std::vector<Fix>& b) { return total(a) < total(b); });
       for (size_t i = 0; i < proposals.size(); ++i) {
         auto& proposal = proposals[i];
         if (accepted && total(proposal) >= total(fixes)) break;

@@ -113,6 +113,7 @@ class Rectifier {
   std::map<std::pair<int, int>, std::vector<uint64_t>> committed_;  // pins of fixes chosen this round
   std::map<int, std::vector<uint64_t>> forced_;                     // failing points driven directly
   std::set<int> committed_nets_;
+  Fix widest_;  // the single candidate that leaves the fewest wrong bits
   std::vector<std::vector<uint64_t>> reference_;                    // protected outputs before any fix
   std::vector<char> forbidden_;      // per net: in the fan-out of a rectification pin
   std::vector<std::pair<Lit, Lit>> last_pairs_;  // of the last joint check
