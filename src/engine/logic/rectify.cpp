@@ -1709,7 +1709,15 @@ void Rectifier::run() {
     }
     // Partial acceptance: fixes that the counterexamples show wrong give way
     // to fixes at the pins of the points they reach.
-    for (int attempt = 0; attempt < 8 && !accepted && !last_greedy.empty(); ++attempt) {
+    // It is also tried when a costlier set held, and kept if cheaper.
+    auto cost_of = [](const std::vector<Fix>& set) {
+      double sum = 0;
+      for (const auto& fix : set) sum += fix.cost;
+      return sum;
+    };
+    bool improve = accepted && cost_of(last_greedy) < cost_of(fixes);
+    for (int attempt = 0; attempt < 8 && (!accepted || improve) && !last_greedy.empty(); ++attempt) {
+      if (accepted && cost_of(last_greedy) >= cost_of(fixes)) break;
       bool held = accept(last_greedy);
       if (tracing()) std::cerr << "partial set of " << last_greedy.size() << " fixes " << (held ? "accepted" : "rejected") << std::endl;
       if (held) {
