@@ -175,6 +175,16 @@ numbers, with ``!`` in front for the complement; ``0`` and ``1`` are constants.
    * - ``point KIND NAME``
      - a failing point that these records fix (``data``, ``async``, ``clock``, ``state``), for the report
 
+Records are grouped by point. A ``point`` line comes first and the records that fix
+it follow. A point that the logic stage could not fix carries its reason as a comment
+on its line (``# GATED_CLOCK``, ``# UNSUPPORTED``, ``# UNDECIDED``, ``# LOOP``). A
+``state`` record whose CLOCKPIN is ``-`` has no current clock of its function. A
+``# copies`` comment after an ``input`` record lists the other proved copies of that
+net. ``remove`` records come last, downstream first, and a removed register may still
+drive removed cells, which are then disconnected first. Where ``drive`` records cover
+every load of a net that no ``input`` record names, the net may keep its loads and
+take a new driver instead.
+
 Difference tables
 -----------------
 
