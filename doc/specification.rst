@@ -223,8 +223,9 @@ fanout of any accepted rectification pin, over the whole joint set, may serve as
 frontier net, and the accepted set is checked for combinational cycles before it is
 taken. A set that would make a cycle is dropped and the next candidate is tried.
 Among equal frontier copies, the engine takes the one nearest the patch with free
-fanout and slack to spare. Logic that the patch leaves with no load is removed,
-except with ``-metal_only``. Before anything is written, the engine proves the
+fanout and slack to spare. Logic that the patch leaves with no load outside itself is
+removed, a closed loop through a removed register included, except with
+``-metal_only``. Before anything is written, the engine proves the
 whole patched netlist equal to the revised one at every output, register and macro
 input. A failure or an undecided proof there stops the run (code 3 or 4).
 
