@@ -1,0 +1,163 @@
+pktbuf, first full-size ECO runs
+================================
+
+These are the first runs of Penknife and of the baseline on the frozen full-size
+pktbuf start (sources, settings and change set of commit 88d0656, start recorded in
+"pktbuf start"). They were made on 2026-12-20 between 17:55 and 18:45 on a machine
+shared with other runs, so the run times are upper bounds. The engine was built from
+commit 25a7d7c and the Tcl front end was that of commit 7f71639. The start's results
+and the revised netlists (``make pktbuf-revised`` at commit 8dd03a9, which changes no
+source of the block) were copied to ``build/lead/pkt``, and the sign-off parasitics of
+the start to ``build/lead/full-start-signoff``. Each change went through:
+
+.. code-block:: sh
+
+   bin/penknife run -setup tests/cases/pktbuf/setup_full.tcl -revised REVISED -out build/lead/full/NN
+   bin/penknife route -setup tests/cases/pktbuf/setup_full.tcl -db .../apply/applied.odb -changes .../plan/changes.tcl -out build/lead/full/NN.route
+   bin/penknife count -start START -patched build/lead/full/NN.route/routed.odb
+   signoff run signoff/pktbuf-eco.toml -D config=full -D change=NN ... --only equiv,placement,antenna
+   signoff run signoff/pktbuf-eco.toml -D config=full -D change=NN ... --only timing
+   tclsh flow/bar3.tcl build/lead/full/NN.timing build/lead/full/rerun.signoff
+
+The baseline went through ``penknife baseline``, ``apply`` and ``count`` on the same
+start, in ``build/lead/base``. The no-edit rerun is ``penknife apply`` and ``route``
+with an empty change list (479 s), signed off with timing, placement, routing and
+antenna in ``build/lead/full/rerun.signoff``.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - run (s)
+     - plan
+     - counted, tool
+     - counted, baseline
+     - equiv
+     - bar 3 against the rerun
+   * - 01
+     - 245
+     - proved
+     - 2
+     - 2
+     - pass
+     - met
+   * - 02
+     - 290
+     - 1 point TIMING
+     - -
+     - 785
+     - -
+     - -
+   * - 03
+     - 289
+     - proved
+     - 20
+     - 30
+     - pass
+     - missed: slow setup TNS -2.4634 to -2.4653 ns
+   * - 04
+     - 224
+     - 2 points TIMING
+     - -
+     - 277
+     - -
+     - -
+   * - 05
+     - 264
+     - 1 point TIMING
+     - -
+     - 422
+     - -
+     - -
+   * - 06
+     - 308
+     - proved
+     - 46
+     - 1,579
+     - pass
+     - RESULT06
+   * - 07
+     - 715
+     - 1,134 points ELECTRICAL
+     - -
+     - 810
+     - -
+     - -
+   * - 08
+     - 379
+     - engine ran out of memory in rectification (std::bad_alloc)
+     - -
+     - RESULT08B
+     - -
+     - -
+   * - 09
+     - 261
+     - proved
+     - RESULT09
+     - 31
+     - RESULT09E
+     - RESULT09T
+   * - 10
+     - RESULT10R
+     - RESULT10P
+     - RESULT10
+     - 95
+     - RESULT10E
+     - RESULT10T
+   * - 11
+     - 263
+     - 1 point TIMING
+     - -
+     - 5,076
+     - -
+     - -
+   * - 12
+     - RESULT12R
+     - RESULT12P
+     - RESULT12
+     - 1,008
+     - RESULT12E
+     - RESULT12T
+   * - combined
+     - 646
+     - 1,488 points unmapped (1,222 ELECTRICAL, 260 TIMING, 6 NO_SPARE_FLOP)
+     - -
+     - 7,406
+     - -
+     - -
+
+The baseline's counts are of its applied databases; its patches were not proved or
+routed in these runs. Its earlier figures in the baseline document come from the start
+of commit a37f841, which the freeze replaced.
+
+Every run that finished took under the 30-minute limit, the slowest 715 s. Every
+routed result that was judged kept its placement legal and passed antenna, and the
+electrical and parasitics items that fail are the start's own (one SRAM output load,
+one spare tie net's extraction), failing the same way in the rerun.
+
+What limits the tool here
+-------------------------
+
+- The TIMING rejections of 02, 04, 05 and 11 are all by 10 to 20 ps against margins of
+  0.21 to 0.25 ns. Most of each margin is the row for an endpoint whose worst path may
+  start elsewhere, which adds the capture clock's whole late-minus-early spread
+  (about 0.2 ns on a 2.1 ns tree with the 5% derates). The rule keeps bar 3 safe but
+  costs these changes, and a bound from the clock tree's divergence point would be
+  tighter.
+- The ELECTRICAL rejections of 07 and the combined drop are patch outputs whose new
+  loads exceed the fanout limit of 8 where the clustered buffers that the reduced
+  block used don't fit.
+- Change 03 met every endpoint but lost 1.9 ps of TNS on one of the start's 12 failing
+  counters. That endpoint's arrival was not changed by the patch and so carried no
+  margin; the reroute of neighbouring nets moved it. Bar 3, as judged, is missed.
+- Change 08 exhausted memory in the logic stage and needs a bound on its candidate sets.
+
+Not run
+-------
+
+The correlation record (predicted against signed-off slack of every touched endpoint),
+DRC and routing checks on the ECO results, the baseline's equivalence proofs on this
+start and its routed combined drop, and every run on hdrparse.

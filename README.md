@@ -6,35 +6,119 @@ block's current and revised gate-level netlists. It finds the smallest logic pat
 function rather than by name, maps it onto the block's scattered spare cells and free
 sites while judging its timing at every mode and corner, and writes a change list that
 replays on a fresh database, the patched netlist, and a report with a reason for every
-change it could not map. A Tcl front end runs inside OpenROAD, and a C++ engine
-(`penknife-engine`) does the logic difference, the mapping and the timing judgment.
+change it could not map. A Tcl front end runs inside OpenROAD (`bin/penknife`,
+`src/tcl/penknife`), and a C++ engine (`penknife-engine`, `src/engine`) does the logic
+difference, the mapping and the differential timing judgment.
 
-The specification is in [doc/specification.rst](doc/specification.rst), the file
-formats in [doc/formats.rst](doc/formats.rst) and the design review table in
-[doc/design_review.rst](doc/design_review.rst).
+| document | contents |
+|---|---|
+| [doc/specification.rst](doc/specification.rst) | commands, rules, limits, timing model, error bounds, patch count |
+| [doc/formats.rst](doc/formats.rst) | export tables, logic patch, change list, plan outputs |
+| [doc/user_guide.rst](doc/user_guide.rst) | how to run it on a block |
+| [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
+| [doc/baseline.rst](doc/baseline.rst) | the baseline script the tool is measured against |
+| [doc/pktbuf.rst](doc/pktbuf.rst), [doc/hdrparse.rst](doc/hdrparse.rst) | the two test blocks and their change sets |
+| [runs/](runs) | run records: starts, CI, engine, metal-only, full-size ECOs |
 
 ## Building and testing
 
-The machine needs OpenROAD, OpenSTA, Yosys, KLayout, the flow scripts in `$FLOW_HOME`
-and the IHP SG13G2 kit in `$PDK_ROOT`. The C++ engine needs CMake, CaDiCaL, LEMON and
-GoogleTest from Debian's packages (`.ci/run` installs them).
+The machine needs OpenROAD, OpenSTA, Yosys, KLayout, signoff, the flow scripts in
+`$FLOW_HOME` and the IHP SG13G2 kit in `$PDK_ROOT`. The engine needs CMake, CaDiCaL,
+LEMON and GoogleTest from Debian's packages, which `.ci/run` installs.
 
 The test command, as CI runs it:
 
     make ci
 
+It builds the engine, runs the 87 unit tests through ctest, takes the reduced pktbuf
+(4,600 cells, one SRAM) through the stock flow and sign-off extraction, runs
+`penknife run`, `route` and `count` on changes 01 (one gate) and 04 (a new state bit
+without reset), proves each routed result equal to its revised netlist with signoff's
+equiv, and plants the committed faults of `tests/faults/faults.tsv`. It ends with
+`ci: N passed, M failed` and fails on any failure that `tests/known_misses.tsv` does not
+list. From a fresh clone of commit b620ca6 it passed 100 of 100 in 15.5 minutes on
+this machine under a load of about 20.
+
+Full-size runs are make targets outside CI: `make pktbuf-start pktbuf-signoff-start`
+(the start, about 20 minutes on 10 cores, then sign-off), `make pktbuf-revised`,
+`make pktbuf-rerun`, `make pktbuf-eco`, `make pktbuf-baseline` and `make pktbuf-judge`
+(`mk/eco.mk`), and `make hdrparse-synth hdrparse-revised` for the second block.
+
 ## Bars
 
-| bar | pktbuf | hdrparse |
-|---|---|---|
-| 1, patched block equal to the revised netlist | open | open |
-| 2, patch 30% smaller than the baseline's | open | open |
-| 3, no endpoint that met fails; WNS and TNS no worse than the no-edit rerun | open | open |
-| 4, legal placement, no new DRC or antenna violation, area under +3% | open | open |
-| run time of export, plan and apply under 30 minutes | open | open |
+pktbuf's sources, settings and change set are frozen at commit 88d0656, and its start
+is recorded in runs/pktbuf/start.rst. hdrparse is frozen at commit 9c2022b and has not
+been laid out.
 
-No bar has been measured yet.
+| bar | pktbuf, full size (frozen start, 13 runs) | pktbuf, reduced (11 of 12 changes) | hdrparse |
+|---|---|---|---|
+| 1, patched block equal to the revised netlist | open: equiv passes on the routed 01, 03, 06 and 09; 02, 04, 05, 07, 11, 12 and the combined drop left unmapped, 08 stopped | passes on the 11 changes that mapped; 08 and the combined drop unmapped | not run |
+| 2, 30% fewer counted cells than the baseline | open: 74 against 1,642 on the four changes both mapped, no full set | 317 against 1,369 on the 11 changes (77% fewer), not the full set | not run |
+| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | open: met on 01; on 03 no endpoint that met fails but slow setup TNS loses 1.9 ps | no negative slack in any mode or corner; no rerun compared | not run |
+| 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement and antenna pass on 01, 03 and 06, area within ±0.02%; DRC run on 01 only | placement and antenna pass | not run |
+| run time of export, plan and apply under 30 minutes | met on every run that finished: 224 to 715 s, combined drop 646 s | 10 to 43 s | not run |
+
+Full-size figures are from runs/pktbuf/eco_full.rst (engine of commit 25a7d7c, front
+end of 7f71639, frozen start of 88d0656) and reduced ones from runs/ci/engine.rst
+(commit 8dd03a9). The baseline's counts are on the same starts.
+
+No bar is met on a full change set yet, so neither release is made.
 
 ## Known issues
 
-- The full-size runs that judge the bars have not been made.
+Each item names its cause and, where one exists, the run that shows it.
+
+- **Full-size change set not carried through.** On the frozen pktbuf start, the tool
+  mapped, proved and routed changes 01, 03, 06 and 09 and left 02, 04, 05, 07, 11 and
+  the combined drop unmapped with their reasons; 08 stopped on memory
+  (runs/pktbuf/eco_full.rst). No bar is therefore judged on the full change set.
+- **Timing margin for a changed start point.** Most rejections at full size are by
+  10 to 20 ps against margins of about 0.2 ns, nearly all of it the error-bound row
+  that adds the capture clock's whole late-minus-early spread. A bound from the clock
+  tree's divergence point would be tighter; it needs the clock-path arrivals of each
+  register in the export.
+- **Reroute disturbance without margin.** Endpoints whose arrival a patch leaves
+  unchanged carry no margin, yet rerouting neighbouring nets moves them by 1 to 2 ps.
+  On change 03 this took 1.9 ps off the TNS of the start's failing counters at slow,
+  so bar 3 is missed there although no endpoint that met fails.
+- **Fanout on large patches.** Changes 07 and the combined drop leave patch outputs
+  over the fanout limit of 8 (ELECTRICAL) where the reduced block's clustered buffers
+  don't fit at full size.
+- **Memory in rectification.** Change 08 (1,222 failing points) ends in
+  std::bad_alloc in the logic stage.
+- **Error bounds exceeded.** On the reduced pktbuf, endpoints came out below the
+  prediction less its margin on changes 03, 07, 10 and 12, by up to 154 ps, all of them
+  with 0.74 ns or more of slack left (runs/ci/engine.rst). The specification says an
+  exceeded bound is raised; that waits on the full-size correlation record, which has
+  not been made.
+- **Baseline on the frozen start.** Its counts on the frozen start exist for every
+  change, but its equivalence proofs and the routed combined drop were made only on
+  an earlier start (baseline document).
+- **Tool tuned on the reduced pktbuf before the freeze.** The engine was developed
+  on the reduced configuration of earlier pktbuf revisions (commits 2987c14 to
+  88d0656) and on unit cases. It was never run on hdrparse.
+- **hdrparse not laid out.** Its sources and change set are frozen with their
+  synthesized cell counts; its periods are provisional, its reduced configuration is
+  7,200 cells, and a line reset inside a register-bus setup window can leave the bus
+  master and the block disagreeing on whether an access was taken.
+- **Start sign-off not clean.** pktbuf's start misses setup at slow on 12 ingress
+  counters (-0.399 ns), one SRAM output drives 68.2 fF against 64 fF, and signoff's
+  extraction leaves one spare tie net's cell off the net (listed in signoff/pending,
+  the last as a tool fault). The export accepts a tie net that is only partly
+  annotated for the same reason.
+- **Metal-only antennas.** Route repairs antennas under -metal_only with jumpers only
+  where OpenROAD offers them and connects no spare diode, and that path never ran,
+  since no antenna violation arose (runs/ci/metal_only.rst).
+- **Incremental routing.** Route makes the router redo a touched net by disconnecting
+  and reconnecting one of its pins before global_route -start_incremental, an
+  internal behaviour of this OpenROAD checked only on the test blocks.
+- **Planted faults.** Row 2 of the fault table does not build and row 3 is shown
+  equivalent. A tightened clock period or delay passes every check that runs without
+  a layout, because signoff's sdc check refuses only constraints easier than the
+  specification's.
+- **Reduced pktbuf size.** The CI block has 4,600 cells against an aim of 4,000, most
+  of the excess hold buffers at its SRAM.
+- **Export.** Group labels ``clock`` and ``genclk`` for clock-network paths and the
+  long exception texts are not in the formats; SDC hashes cover only the named file.
+- **Not run on the start.** Gate-level simulation, coverage, mutants, the kit's extra
+  DRC rules and density.
