@@ -78,7 +78,7 @@ Results
      - 46
      - 1,579
      - pass
-     - RESULT06
+     - met (slow setup WNS -0.3989 to -0.3959 ns)
    * - 07
      - 715
      - 1,134 points ELECTRICAL
@@ -90,16 +90,16 @@ Results
      - 379
      - engine ran out of memory in rectification (std::bad_alloc)
      - -
-     - RESULT08B
+     - 5,094
      - -
      - -
    * - 09
      - 261
      - proved
-     - RESULT09
+     - 6
      - 31
-     - RESULT09E
-     - RESULT09T
+     - pass
+     - missed: slow setup TNS -2.4634 to -2.5100 ns
    * - 10
      - RESULT10R
      - RESULT10P
@@ -115,12 +115,12 @@ Results
      - -
      - -
    * - 12
-     - RESULT12R
-     - RESULT12P
-     - RESULT12
+     - 641
+     - 1,127 points ELECTRICAL
+     - -
      - 1,008
-     - RESULT12E
-     - RESULT12T
+     - -
+     - -
    * - combined
      - 646
      - 1,488 points unmapped (1,222 ELECTRICAL, 260 TIMING, 6 NO_SPARE_FLOP)
@@ -129,8 +129,8 @@ Results
      - -
      - -
 
-The baseline's counts are of its applied databases; its patches were not proved or
-routed in these runs. Its earlier figures in the baseline document come from the start
+The baseline's counts are of its applied databases, and signoff's equiv passed on
+every one of its thirteen applied databases (``build/lead/base/NN.equiv``). Its earlier figures in the baseline document come from the start
 of commit a37f841, which the freeze replaced.
 
 Every run that finished took under the 30-minute limit, the slowest 715 s. Every
@@ -153,6 +153,9 @@ What limits the tool here
 - Change 03 met every endpoint but lost 1.9 ps of TNS on one of the start's 12 failing
   counters. That endpoint's arrival was not changed by the patch and so carried no
   margin; the reroute of neighbouring nets moved it. Bar 3, as judged, is missed.
+- Change 09 met every endpoint but three of the start's failing counter paths
+  (``u_ingress.u_stats.count[1024]``) lost about 15 ps each, so slow setup TNS fell by
+  47 ps and bar 3 is missed there too.
 - Change 08 exhausted memory in the logic stage and needs a bound on its candidate sets.
 
 Not run

@@ -52,9 +52,9 @@ been laid out.
 
 | bar | pktbuf, full size (frozen start, 13 runs) | pktbuf, reduced (11 of 12 changes) | hdrparse |
 |---|---|---|---|
-| 1, patched block equal to the revised netlist | open: equiv passes on the routed 01, 03, 06 and 09; 02, 04, 05, 07, 11, 12 and the combined drop left unmapped, 08 stopped | passes on the 11 changes that mapped; 08 and the combined drop unmapped | not run |
+| 1, patched block equal to the revised netlist | open: equiv passes on the routed 01, 03, 06 and 09; 02, 04, 05, 07, 11, 12 and the combined drop left unmapped, 08 stopped; 10 still running at this commit | passes on the 11 changes that mapped; 08 and the combined drop unmapped | not run |
 | 2, 30% fewer counted cells than the baseline | open: 74 against 1,642 on the four changes both mapped, no full set | 317 against 1,369 on the 11 changes (77% fewer), not the full set | not run |
-| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | open: met on 01; on 03 no endpoint that met fails but slow setup TNS loses 1.9 ps | no negative slack in any mode or corner; no rerun compared | not run |
+| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | open: met on 01 and 06; on 03 and 09 no endpoint that met fails, but slow setup TNS loses 1.9 and 47 ps on the start's failing counters | no negative slack in any mode or corner; no rerun compared | not run |
 | 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement and antenna pass on 01, 03 and 06, area within ±0.02%; DRC run on 01 only | placement and antenna pass | not run |
 | run time of export, plan and apply under 30 minutes | met on every run that finished: 224 to 715 s, combined drop 646 s | 10 to 43 s | not run |
 
@@ -77,10 +77,11 @@ Each item names its cause and, where one exists, the run that shows it.
   that adds the capture clock's whole late-minus-early spread. A bound from the clock
   tree's divergence point would be tighter; it needs the clock-path arrivals of each
   register in the export.
-- **Reroute disturbance without margin.** Endpoints whose arrival a patch leaves
-  unchanged carry no margin, yet rerouting neighbouring nets moves them by 1 to 2 ps.
-  On change 03 this took 1.9 ps off the TNS of the start's failing counters at slow,
-  so bar 3 is missed there although no endpoint that met fails.
+- **Already failing endpoints lose slack.** Endpoints whose arrival a patch leaves
+  unchanged carry no margin, yet rerouting neighbouring nets moves them. On change 03
+  this took 1.9 ps off the slow setup TNS of the start's failing counters, and on 09
+  three failing counter paths lost about 15 ps each (47 ps of TNS), so bar 3 is missed
+  on both although no endpoint that met fails.
 - **Fanout on large patches.** Changes 07 and the combined drop leave patch outputs
   over the fanout limit of 8 (ELECTRICAL) where the reduced block's clustered buffers
   don't fit at full size.
@@ -91,9 +92,10 @@ Each item names its cause and, where one exists, the run that shows it.
   with 0.74 ns or more of slack left (runs/ci/engine.rst). The specification says an
   exceeded bound is raised; that waits on the full-size correlation record, which has
   not been made.
-- **Baseline on the frozen start.** Its counts on the frozen start exist for every
-  change, but its equivalence proofs and the routed combined drop were made only on
-  an earlier start (baseline document).
+- **Baseline on the frozen start.** Its counts and signoff equiv on the frozen start
+  exist for every change (runs/pktbuf/eco_full.rst); the baseline document's own
+  tables are of an earlier start, and its routed combined drop was still running at
+  this commit.
 - **Tool tuned on the reduced pktbuf before the freeze.** The engine was developed
   on the reduced configuration of earlier pktbuf revisions (commits 2987c14 to
   88d0656) and on unit cases. It was never run on hdrparse.
