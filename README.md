@@ -36,8 +36,8 @@ It builds the engine, runs the 87 unit tests through ctest, takes the reduced pk
 without reset), proves each routed result equal to its revised netlist with signoff's
 equiv, and plants the committed faults of `tests/faults/faults.tsv`. It ends with
 `ci: N passed, M failed` and fails on any failure that `tests/known_misses.tsv` does not
-list. From a fresh clone of commit b620ca6 it passed 100 of 100 in 15.5 minutes on
-this machine under a load of about 20.
+list. `.ci/run` with an empty HOME, from a fresh clone of commit 6579525, passed 100
+of 100 in 12.7 minutes on this machine while other runs shared it.
 
 Full-size runs are make targets outside CI: `make pktbuf-start pktbuf-signoff-start`
 (the start, about 20 minutes on 10 cores, then sign-off), `make pktbuf-revised`,
