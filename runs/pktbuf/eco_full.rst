@@ -101,12 +101,12 @@ Results
      - pass
      - missed: slow setup TNS -2.4634 to -2.5100 ns
    * - 10
-     - RESULT10R
-     - RESULT10P
-     - RESULT10
+     - over 1,680
+     - still in the engine's plan step after 28 minutes, stopped at landing
+     - -
      - 95
-     - RESULT10E
-     - RESULT10T
+     - -
+     - -
    * - 11
      - 263
      - 1 point TIMING
@@ -133,7 +133,10 @@ The baseline's counts are of its applied databases, and signoff's equiv passed o
 every one of its thirteen applied databases (``build/lead/base/NN.equiv``). Its earlier figures in the baseline document come from the start
 of commit a37f841, which the freeze replaced.
 
-Every run that finished took under the 30-minute limit, the slowest 715 s. Every
+Every run that finished took under the 30-minute limit, the slowest 715 s. Change 10
+did not finish: its plan had used 104 CPU minutes in 28 minutes when the session
+ended, so the limit is missed on it, and the cause (logic or physical stage) was not
+found. Every
 routed result that was judged kept its placement legal and passed antenna, and the
 electrical and parasitics items that fail are the start's own (one SRAM output load,
 one spare tie net's extraction), failing the same way in the rerun.

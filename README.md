@@ -52,11 +52,11 @@ been laid out.
 
 | bar | pktbuf, full size (frozen start, 13 runs) | pktbuf, reduced (11 of 12 changes) | hdrparse |
 |---|---|---|---|
-| 1, patched block equal to the revised netlist | open: equiv passes on the routed 01, 03, 06 and 09; 02, 04, 05, 07, 11, 12 and the combined drop left unmapped, 08 stopped; 10 still running at this commit | passes on the 11 changes that mapped; 08 and the combined drop unmapped | not run |
+| 1, patched block equal to the revised netlist | open: equiv passes on the routed 01, 03, 06 and 09; 02, 04, 05, 07, 11, 12 and the combined drop left unmapped, 08 out of memory, 10 unfinished | passes on the 11 changes that mapped; 08 and the combined drop unmapped | not run |
 | 2, 30% fewer counted cells than the baseline | open: 74 against 1,642 on the four changes both mapped, no full set | 317 against 1,369 on the 11 changes (77% fewer), not the full set | not run |
 | 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | open: met on 01 and 06; on 03 and 09 no endpoint that met fails, but slow setup TNS loses 1.9 and 47 ps on the start's failing counters | no negative slack in any mode or corner; no rerun compared | not run |
 | 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement and antenna pass on 01, 03 and 06, area within ±0.02%; DRC run on 01 only | placement and antenna pass | not run |
-| run time of export, plan and apply under 30 minutes | met on every run that finished: 224 to 715 s, combined drop 646 s | 10 to 43 s | not run |
+| run time of export, plan and apply under 30 minutes | open: 224 to 715 s on the twelve runs that finished, combined drop 646 s; change 10 still planning after 28 minutes | 10 to 43 s | not run |
 
 Full-size figures are from runs/pktbuf/eco_full.rst (engine of commit 25a7d7c, front
 end of 7f71639, frozen start of 88d0656) and reduced ones from runs/ci/engine.rst
@@ -69,8 +69,9 @@ No bar is met on a full change set yet, so neither release is made.
 Each item names its cause and, where one exists, the run that shows it.
 
 - **Full-size change set not carried through.** On the frozen pktbuf start, the tool
-  mapped, proved and routed changes 01, 03, 06 and 09 and left 02, 04, 05, 07, 11 and
-  the combined drop unmapped with their reasons; 08 stopped on memory
+  mapped, proved and routed changes 01, 03, 06 and 09 and left 02, 04, 05, 07, 11, 12
+  and the combined drop unmapped with their reasons; 08 stopped on memory and 10
+  did not finish
   (runs/pktbuf/eco_full.rst). No bar is therefore judged on the full change set.
 - **Timing margin for a changed start point.** Most rejections at full size are by
   10 to 20 ps against margins of about 0.2 ns, nearly all of it the error-bound row
@@ -85,8 +86,9 @@ Each item names its cause and, where one exists, the run that shows it.
 - **Fanout on large patches.** Changes 07 and the combined drop leave patch outputs
   over the fanout limit of 8 (ELECTRICAL) where the reduced block's clustered buffers
   don't fit at full size.
-- **Memory in rectification.** Change 08 (1,222 failing points) ends in
-  std::bad_alloc in the logic stage.
+- **Memory and time in planning.** Change 08 (1,222 failing points) ends in
+  std::bad_alloc in the logic stage, and change 10's plan ran past 28 minutes at
+  full size, where the reduced block's took seconds.
 - **Error bounds exceeded.** On the reduced pktbuf, endpoints came out below the
   prediction less its margin on changes 03, 07, 10 and 12, by up to 154 ps, all of them
   with 0.74 ns or more of slack left (runs/ci/engine.rst). The specification says an
