@@ -138,7 +138,9 @@ did not finish: its plan had used 104 CPU minutes in 28 minutes when the session
 ended, so the limit is missed on it, and the cause (logic or physical stage) was not
 found. Every
 routed result that was judged kept its placement legal and passed antenna, and the
-electrical and parasitics items that fail are the start's own (one SRAM output load,
+routing check passed on 01 (its DRC run had not finished at landing). Cell area moved
+by -0.002% on 01, +0.017% on 03, +0.011% on 06 and +0.007% on 09 against the start's
+521,263 um2. The electrical and parasitics items that fail are the start's own (one SRAM output load,
 one spare tie net's extraction), failing the same way in the rerun.
 
 What limits the tool here

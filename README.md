@@ -55,8 +55,8 @@ been laid out.
 | 1, patched block equal to the revised netlist | open: equiv passes on the routed 01, 03, 06 and 09; 02, 04, 05, 07, 11, 12 and the combined drop left unmapped, 08 out of memory, 10 unfinished | passes on the 11 changes that mapped; 08 and the combined drop unmapped | not run |
 | 2, 30% fewer counted cells than the baseline | open: 74 against 1,642 on the four changes both mapped, no full set | 317 against 1,369 on the 11 changes (77% fewer), not the full set | not run |
 | 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | open: met on 01 and 06; on 03 and 09 no endpoint that met fails, but slow setup TNS loses 1.9 and 47 ps on the start's failing counters | no negative slack in any mode or corner; no rerun compared | not run |
-| 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement and antenna pass on 01, 03 and 06, area within ±0.02%; DRC run on 01 only | placement and antenna pass | not run |
-| run time of export, plan and apply under 30 minutes | open: 224 to 715 s on the twelve runs that finished, combined drop 646 s; change 10 still planning after 28 minutes | 10 to 43 s | not run |
+| 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement and antenna pass on 01, 03, 06 and 09, area within ±0.02%, routing check passes on 01; DRC not finished on any | placement and antenna pass | not run |
+| run time of export, plan and apply under 30 minutes | open: 224 to 715 s on the eleven runs that ended normally, combined drop 646 s; 08 ended in an error after 379 s and 10 was still planning after 28 minutes | 10 to 43 s | not run |
 
 Full-size figures are from runs/pktbuf/eco_full.rst (engine of commit 25a7d7c, front
 end of 7f71639, frozen start of 88d0656) and reduced ones from runs/ci/engine.rst
