@@ -143,6 +143,21 @@ by -0.002% on 01, +0.017% on 03, +0.011% on 06 and +0.007% on 09 against the sta
 521,263 um2. The electrical and parasitics items that fail are the start's own (one SRAM output load,
 one spare tie net's extraction), failing the same way in the rerun.
 
+From the plan report of change 01, the wire fit to the sign-off SPEF and the
+predicted timing (signoff scales capacitance only between corners, so the resistance
+fit is the same at both):
+
+.. code-block:: text
+
+   WIRE FIT
+     slow  R 0.730 Ohm/um + 48.77 Ohm per connection (residual 16.8%)  C 0.1577 fF/um + 0.137 fF per connection (residual 21.3%)
+     fast  R 0.730 Ohm/um + 48.77 Ohm per connection (residual 16.8%)  C 0.1239 fF/um + 0.108 fF per connection (residual 21.3%)
+   TIMING
+     eg_a slow setup: -0.3989 -> -0.3989, WNS -0.3989 -> -0.3989, TNS -2.4634 -> -2.4634
+     eg_a fast setup: 3.0838 -> 3.0275, WNS 0.0000 -> 0.0000, TNS 0.0000 -> 0.0000
+     eg_a fast hold: 0.0538 -> 0.0538, WNS 0.0000 -> 0.0000, TNS 0.0000 -> 0.0000
+     962 changed endpoint checks, every one feasible
+
 What limits the tool here
 -------------------------
 
