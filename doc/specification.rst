@@ -356,12 +356,24 @@ its worst path:
    * - existing cell with a changed load or input slew
      - 15% of the delta + 1 ps
    * - endpoint whose worst path may start elsewhere
-     - up to the capture clock's late-minus-early arrival spread
+     - the capture clock's late-minus-early spread gained between the shared clock pin and the capture register's clock pin
 
 The last row exists because arrivals are kept per group, not per start point. When
 the patch moves an endpoint's worst path to another start point, the timer's clock
-reconvergence pessimism credit changes with it, and the model can't see by how
-much. An endpoint whose arrival and required time are unchanged carries no margin. The
+reconvergence pessimism credit changes with it, and the model can't see by how much.
+The credit of a path is the spread at the last clock pin that its launch and capture
+clock paths share, and the spread only grows along a clock path, so no credit after
+the edit is below the spread at the shared clock pin. That is the deepest pin of the
+capture clock path through which the clock path of every start point passes that
+reaches the endpoint after the edit in the row's group. Start points are register,
+latch and macro clock pins, traced back through the cells of the clock network. A
+row whose launching clock is not the capture clock, a start point at an input port,
+and a clock path through a cell with two clock inputs give no shared pin, and the
+row then takes the whole spread at the capture register's clock pin. The spread at a
+pin is its late arrival less its early arrival, the larger over rise and fall at the
+capture pin and the smaller at the shared pin.
+
+An endpoint whose arrival and required time are unchanged carries no margin. The
 correlation run after each full-size reroute measures the real error against these
 bounds, and a bound that is exceeded is raised here, never relaxed.
 
