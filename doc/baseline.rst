@@ -379,16 +379,16 @@ buffers.
 pktbuf, full size
 ~~~~~~~~~~~~~~~~~
 
-The full pktbuf (24,930 cells from synthesis, 1,056 spares, eight SRAMs) went
-through the same steps for the twelve changes of commit a37f841 and the combined
-drop. Start and revised netlists are the block's own make targets, copied to
-``build/baseline/pktbuf/full_frozen``. The runs are in
-``build/baseline/pktbuf/eco_full``, made on 2026-12-20 with the script at commit
-cd907e4. The script took 85 to 579 s per change on one core. The equivalence
-runs took one to two minutes, and mapping the large patches up to 7 minutes
-(3,898 gates in change 02).
-Changes 03, 04 and the combined drop add registers, which went onto spare
-flip-flops.
+The full pktbuf was run on its frozen start (sources, settings and change set of
+commit 88d0656, start recorded in "pktbuf start": 25,427 cells from synthesis,
+1,056 spares found by the script, eight SRAMs). Each of the twelve changes and the
+combined drop went through ``penknife baseline``, ``apply`` and ``count`` with the
+script of commit cd907e4 (b853d27, made as the runs started, changes nothing for a
+block with tie and buffer cells), and signoff's ``equiv`` proved every applied database
+equal to its revised netlist. The runs are in ``build/lead/base``, made on
+2026-12-20 between 18:08 and 18:43 on a machine shared with other runs, so the
+script's times are upper bounds. Changes 03, 04 and the combined drop add
+registers, which went onto spare flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -400,46 +400,52 @@ flip-flops.
      - added
      - rewired
      - counted
+     - script (s)
      - equiv
    * - 01
      - 1
+     - 0
+     - 2 (0)
      - 1
-     - 14 (1)
-     - 5
-     - 10
-     - 15
+     - 1
+     - 2
+     - 171
      - pass
    * - 02
-     - 36
-     - 1,131
-     - 3,898 (244)
-     - 3,612
-     - 1,525
-     - 5,137
+     - 32
+     - 1,135
+     - 2,803 (2,398)
+     - 245
+     - 540
+     - 785
+     - 179
      - pass
    * - 03
      - 0
      - 4
-     - 27 (8)
-     - 3
-     - 23
-     - 26
+     - 30 (6)
+     - 6
+     - 24
+     - 30
+     - 93
      - pass
    * - 04
      - 16
      - 0
-     - 231 (0)
-     - 126
-     - 109
-     - 235
+     - 241 (8)
+     - 143
+     - 134
+     - 277
+     - 190
      - pass
    * - 05
      - 0
      - 91
-     - 649 (406)
-     - 151
-     - 367
-     - 518
+     - 663 (428)
+     - 118
+     - 304
+     - 422
+     - 120
      - pass
    * - 06
      - 0
@@ -448,71 +454,81 @@ flip-flops.
      - 197
      - 1,382
      - 1,579
+     - 147
      - pass
    * - 07
      - 16
-     - 1,128
-     - 2,830 (1,619)
-     - 1,237
-     - 2,079
-     - 3,316
+     - 1,120
+     - 2,831 (2,263)
+     - 391
+     - 419
+     - 810
+     - 199
      - pass
    * - 08
-     - 28
-     - 1,194
-     - 4,076 (286)
-     - 3,723
-     - 1,552
-     - 5,275
+     - 24
+     - 1,198
+     - 4,119 (498)
+     - 3,607
+     - 1,487
+     - 5,094
+     - 483
      - pass
    * - 09
      - 0
      - 1
-     - 27 (0)
-     - 10
+     - 29 (0)
+     - 12
      - 19
-     - 29
+     - 31
+     - 109
      - pass
    * - 10
      - 0
      - 3
-     - 97 (0)
-     - 55
-     - 45
-     - 100
+     - 92 (0)
+     - 60
+     - 35
+     - 95
+     - 125
      - pass
    * - 11
-     - 37
-     - 1,131
-     - 2,849 (2,112)
-     - 544
-     - 564
-     - 1,108
+     - 33
+     - 1,120
+     - 3,837 (141)
+     - 3,684
+     - 1,392
+     - 5,076
+     - 507
      - pass
    * - 12
-     - 39
-     - 1,133
-     - 3,918 (139)
-     - 3,738
-     - 1,423
-     - 5,161
+     - 35
+     - 1,137
+     - 2,902 (2,333)
+     - 437
+     - 571
+     - 1,008
+     - 220
      - pass
    * - combined
-     - 40
-     - 2,677
-     - 3,787 (1,911)
-     - 1,865
-     - 2,453
-     - 4,318
+     - 36
+     - 2,680
+     - 4,878 (768)
+     - 4,282
+     - 3,124
+     - 7,406
+     - 664
      - pass
 
-The twelve changes sum to 22,499 counted cells, the combined drop counts 4,318.
-Four changes (02, 07, 08, 12) reach about 1,130 registers each through logic that
-synthesis restructured, and each of them costs 3,300 to 5,300 cells. We sampled
-three of the 1,179 points that change 02 left changed before any named net was
-cut, and ``sat -prove`` in Yosys found a difference at each, so these points did
-change and the cost lies in rebuilding their cones. In 06 two gates drive 1,380
-register pins, and 197 of the 1,579 counted cells are fanout buffers.
+The twelve changes sum to 15,209 counted cells, and the combined drop counts 7,406.
+Four changes (02, 07, 11, 12) reach about 1,130 register pins each through logic
+that synthesis restructured, and 08 reaches 1,198. Where most of such a cone
+still pairs with start gates of the same function (02, 07, 12 reuse 2,263 to
+2,398 gates in place) the change costs 785 to 1,008 cells. Where it doesn't (08,
+11 reuse 498 and 141) it costs about 5,100. In 06 two gates drive 1,380 register
+pins, and 197 of the 1,579 counted cells are fanout buffers. An earlier revision
+of the block (commit a37f841) gave 22,499 for the twelve changes, mostly because
+fewer gates paired forward there.
 
 Limits
 ------
@@ -525,5 +541,5 @@ Limits
   leaves fewer points, with no choice net by net.
 - A changed clock path on a paired register is reported, not patched.
 - Hierarchical netlists and parameterized instances are refused.
-- The combined drop has not been routed here, and no figure above is the bar's
-  own: bar 2 counts the runs of the project's ECO flow.
+- No figure above is the bar's own: bar 2 counts the runs of the project's ECO
+  flow, which count the same applied databases.
