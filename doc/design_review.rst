@@ -28,7 +28,7 @@ passed, all 87 of them, at commit 02e3a90 (ctest in a build of that commit).
      - A baseline matched against the routed database loses partners for most cells (clock nets renamed, gates resized, generated names renumbered), so bar 2 would pass whatever the tool did.
      - high
      - The baseline compares the start's own synthesis netlist with the revised one, by RTL names and then forward through gates of equal function and buffers.
-     - baseline proved equal by signoff's equiv on every change of the reduced pktbuf, with the cost of renumbering, in the baseline document; the full-size counts beside the tool's are open
+     - baseline proved equal by signoff's equiv on every change of the reduced pktbuf and of the frozen full-size pktbuf (15,209 counted cells over the twelve changes, 7,406 for the combined drop). Renumbered names cost it the restructured cones: 785 to 5,094 cells on the five changes that reach about 1,100 register pins, against 2 to 95 where a change stays behind a named net (baseline document, "What renumbered names cost" and "pktbuf, full size"). The tool's counts beside them are in the full-size ECO record.
    * - R3
      - Fill on every free site stops legalization of new cells and diodes (DPL-0036), and refill would be counted.
      - high
