@@ -69,7 +69,7 @@ reasons beside ``error.txt``. Plan and run then write no change list.
      - ``-setup FILE -revised FILE -out DIR`` and the options of plan
      - ``export/``, ``plan/``, ``apply/`` as above, ``time.tsv``
    * - ``penknife route``
-     - ``-setup FILE -db FILE -changes FILE -out DIR``
+     - ``-setup FILE -db FILE -changes FILE -export DIR -out DIR``
      - ``routed.odb``, ``routed.def``, ``routed.gds``, ``routed.v``, ``route.log``
    * - ``penknife count``
      - ``-start FILE -patched FILE [-lef FILE ...] [-out FILE]``
@@ -397,10 +397,54 @@ A candidate is feasible only if, in every mode at every corner, for setup and ho
      - WNS and TNS, with each changed endpoint at s + Δ − e, no worse than the reference
 
 An endpoint within its margin can thus only be touched by a candidate that leaves
-its arrival unchanged or gains at least e. A hold fix (a delay cell, a buffer or a
+its arrival unchanged or gains at least e. An endpoint whose arrival is unchanged
+carries no margin here, and the route step keeps new coupling off its nets instead
+(Reroute, below). A hold fix (a delay cell, a buffer or a
 farther spare) is part of the candidate and is judged with it at every corner,
 because a delay cell costs about twice as much at slow as it gains at fast. A
 change with no feasible candidate is reported as ``TIMING``.
+
+Reroute
+-------
+
+Route rebuilds the wiring of the touched nets only. These are the nets that the
+change list creates or connects, the nets that its disconnected pins and removed
+cells leave, and every net of a new or moved cell. Each touched net loses its whole
+wire and is routed afresh from new global-route guides. Every other wire stays as it
+is in the start unless the detailed router rips it up to clear a violation.
+
+A rerouted wire adds coupling capacitance to any wire it runs beside, and sign-off
+timing counts that capacitance in full. The engine does not judge endpoints whose
+arrival the patch leaves unchanged, so such a wire can cost an already failing
+endpoint slack that no margin covers. Route therefore guards the nets that have no
+slack to lose.
+
+A net is guarded when one of its pins has a slack below 20 ps in any row of the
+export's timing tables (every mode, corner and check), and it is not itself a
+touched net. Clock nets are included, so a leaf that clocks a failing register is
+guarded as well.
+
+Two segments run beside each other when they lie on the same routing layer, both in
+that layer's preferred direction, with centre lines exactly one track pitch apart
+(0.48 um on Metal2 and Metal4, 0.42 um on Metal3 and Metal5). Their run is the length
+over which they overlap along that direction. After detailed routing, for every pair
+of a guarded net and a rerouted net, the summed run of the pair must not exceed the
+pair's summed run in the start database. A rerouted net that already ran beside a
+guarded net in the start may keep that run.
+
+Where a pair exceeds its start run, each segment of the rerouted net that runs
+beside the guarded net is held as a blockage wire of a temporary special net, with
+exactly that segment's geometry. The rerouted net then loses its wire again and is
+routed again, and the check is repeated. The held shapes take only places where the
+rerouted net stood legally, so they make no new spacing conflict with other wires.
+After at most three such rounds, the temporary net is removed before fill and the
+results are written. If a pair still exceeds its start run, route stops with code 1
+and names every such pair with its runs before and after. ``route.log`` lists each
+pair that was found and the round that cleared it.
+
+The guard slack of 20 ps lies above the largest loss seen on an unchanged endpoint
+at full size, which was 15.4 ps. The guard applies after antenna repair as well,
+because each antenna round reroutes nets.
 
 Metal-only option
 -----------------
