@@ -1,0 +1,258 @@
+pktbuf, slack lost in the reroute of changes 03 and 09
+=====================================================
+
+On the frozen full-size pktbuf start, the routed changes 03 and 09 met every endpoint
+that met in the no-edit rerun, yet slow setup TNS fell from -2.4634 to -2.4653 ns on
+03 and to -2.5100 ns on 09, so bar 3 was missed on both. The plan had left the
+arrival of every losing endpoint unchanged, so none of them carried a margin. The
+runs compared here are those of "pktbuf, first full-size ECO runs": the no-edit
+rerun with its sign-off, and the routed changes 03 and 09 with their sign-off
+timing. Changes 01 and 06 of the same runs serve as cases without a loss.
+
+We timed the worst paths again in OpenSTA on each run's routed database and
+sign-off SPEF, with the slow Liberty, the eg_a SDC, propagated clocks and OCV. The
+slacks matched signoff's to 0.1 ps. Wiring was compared net by net in the routed
+DEFs, and parasitics in the slow SPEFs.
+
+Losing endpoints
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - endpoint (u_ingress.u_stats)
+     - rerun slack (ns)
+     - after the ECO (ns)
+     - loss (ps)
+   * - 09
+     - count[1053], count[1054], count[1055]
+     - -0.0646, -0.2092, -0.2103
+     - -0.0801, -0.2246, -0.2257
+     - 15.4 each
+   * - 09
+     - count[1148] to count[1151]
+     - -0.1249 to -0.2652
+     - -0.1250 to -0.2653
+     - 0.1 each
+   * - 03
+     - count[1148] to count[1151]
+     - -0.1249 to -0.2652
+     - -0.1254 to -0.2656
+     - 0.45 each
+   * - 03
+     - count[1087]
+     - -0.0018
+     - -0.0018
+     - 0.06
+
+On 03 the loss was thus spread over five failing counters, not one.
+
+Cause
+-----
+
+The three 09 paths start at ``count[1024]`` and share every stage up to ``_23418_``.
+They part from the rerun's at one net, ``_15471_``, which the nand4_1 ``_23416_``
+drives:
+
+.. code-block:: text
+
+   rerun   3  0.0221  0.4608  0.5049  6.9331 v _23416_/Y (sg13g2_nand4_1)
+   09      3  0.0229  0.4690  0.5171  6.9458 v _23416_/Y (sg13g2_nand4_1)
+   rerun   5  0.0219  0.3109  0.3674  7.3021 ^ _23418_/Y (sg13g2_nor3_2)
+   09      5  0.0219  0.3122  0.3695  7.3170 ^ _23418_/Y (sg13g2_nor3_2)
+
+The load grew by 0.8 fF, the stage got 12.2 ps slower, and its slower slew added
+another 2.1 ps at ``_23418_`` and 0.3 ps at the XNOR. The clock paths moved by less
+than 0.2 ps. ``_15471_`` itself was not rerouted. Its wiring in the DEF is the same in
+both runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - run
+     - wire (um)
+     - by layer (um)
+     - vias
+     - SPEF C (fF)
+     - SPEF R (ohm)
+     - coupling to reg_rdata[3] (fF)
+   * - ``_15471_``
+     - rerun
+     - 64.7
+     - Metal2 17.6, Metal3 47.0
+     - 8
+     - 9.20
+     - 189.1
+     - 0
+   * - ``_15471_``
+     - 09
+     - 64.7
+     - Metal2 17.6, Metal3 47.0
+     - 8
+     - 9.99
+     - 189.1
+     - 0.99
+   * - ``reg_rdata[3]``
+     - rerun
+     - 482.8
+     - Metal2 13.4, Metal3 298.0, Metal4 171.4
+     - 5
+     - 100.6
+     - 312.9
+     -
+   * - ``reg_rdata[3]``
+     - 09
+     - 608.4
+     - Metal2 232.9, Metal3 375.5
+     - 14
+     - 97.9
+     - 549.8
+     -
+
+``reg_rdata[3]`` is a touched net of the patch. Change 09 gave it one new load
+(``eco_cell_4/A0``), so the route step destroyed its whole wire and routed it again.
+The new route kept the old detour east to x = 1370 um, but moved its Metal3 run from
+y = 689.64 um to 680.40 um, on the track next to ``_15471_``'s Metal3 at y = 680.82 um
+(x = 1360.80 to 1368.48 um). That 7.68 um side by side added 0.99 fF of coupling,
+which the timer counts in full as load.
+
+On 03 the victim is a clock leaf. The new net ``eco_net_1`` (243 um, mostly Metal3,
+from ``spare_c11_inv_0`` to ``eco_cell_1``) passes the clock pin of the unused spare
+flip-flop ``spare_c10_dff_0`` on ``clknet_leaf_387_clk_in_regs`` for 8.16 um on the
+next track. That adds 1.04 fF to the leaf (12.04 to 12.80 fF), and the leaf clocks
+``inc_q[6]``, where the count[1148] to count[1151] paths start. The launch clock came
+0.3 ps later and the four endpoints lost 0.45 ps each.
+
+The other suspects were ruled out on 09:
+
+- Legalization moved no cell (apply's displacement was 0.0 um). The only placement
+  difference from the rerun, beyond the new cells, is one filler changing master
+  at (981.12, 695.52).
+- No antenna violation arose and no diode or jumper was added.
+- The refill left out 15 of the start's fill cells where new cells stand. Fill holds
+  no signal metal.
+- The router ripped up three untouched nets (``_12322_``, ``net11245``,
+  ``u_ingress.u_stats.count[191]``) to clear violations. None of them is on the worst
+  path of any of the 20 endpoints with under 50 ps of slack.
+- The patch's cells are far from the victim. ``_23416_`` is 207 um from
+  ``spare_c88_nand2_0``, 226 um from ``eco_cell_4`` and 378 to 416 um from the
+  others. A keep-out distance around failing cells would have had to exceed 230 um
+  to cover this case, while the coupling itself reaches one track.
+
+Fix
+---
+
+The feasibility rule cannot see this. A dry run that gave every unchanged endpoint a
+margin when one of its path nets lay within 14.4 um (two global-route cells) of a
+touched net's start wire or new pins exposed all 20 endpoints with under 50 ps of
+slack on 09. The clock trunks pass near every touched net, so that rule would have
+rejected every candidate. The coupling, however, is local and easy to measure after
+routing.
+
+The Reroute section of the specification now requires the route step to guard every
+net with a pin under 20 ps of slack in the export. After detailed routing, no
+rerouted net may run on the next track beside a guarded net for longer than it did
+in the start. A net that does is routed again with the offending segments held as
+blockage, for up to three rounds, and route stops if the run remains. The check,
+applied offline to the four routed changes against the start, separates the losing
+runs from the others:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - rerouted nets
+     - guarded nets
+     - runs beyond the start's
+     - slow setup TNS against the rerun
+   * - 01
+     - 7
+     - 116
+     - none
+     - no loss
+   * - 06
+     - 30
+     - 116
+     - none (``net10161`` keeps its 7.68 and 10.08 um beside two guarded nets)
+     - no loss
+   * - 03
+     - 84
+     - 116
+     - ``eco_net_1`` beside ``clknet_leaf_387_clk_in_regs``, 8.16 um
+     - 1.9 ps lost
+   * - 09
+     - 26
+     - 116
+     - ``reg_rdata[3]`` beside ``_15471_``, 7.68 um
+     - 46.6 ps lost
+
+The guarded set in this table is taken from the worst paths of the 13 endpoints with
+under 20 ps of slack in the rerun's eg_a slow timing, not from the export's pin
+slacks. With every net on the 20 paths under 50 ps guarded (178 nets), the same two
+runs were found and no others.
+
+Before and after
+----------------
+
+Bar 3 against the no-edit rerun, from ``flow/bar3.tcl``. Fast corners and slow hold
+are unchanged and within the bar in every column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - mode
+     - slow setup WNS, rerun (ns)
+     - slow setup WNS, ECO (ns)
+     - slow setup TNS, rerun (ns)
+     - slow setup TNS, ECO (ns)
+     - newly failing
+   * - 09 before
+     - eg_a
+     - -0.3989
+     - -0.3989
+     - -2.4634
+     - -2.5100
+     - 0
+   * - 09 before
+     - eg_b
+     - -0.3989
+     - -0.3989
+     - -2.4634
+     - -2.5100
+     - 0
+   * - 03 before
+     - eg_a, eg_b
+     - -0.3989
+     - -0.3989
+     - -2.4634
+     - -2.4653
+     - 0
+   * - 09 after
+     - eg_a, eg_b
+     - -0.3989
+     - not run
+     - -2.4634
+     - not run
+     - not run
+
+No "after" row exists yet. The guard is written into the specification but not yet
+into ``route.tcl``, so change 09 was not routed again and bar 3 is still missed on 03
+and 09.
+
+Not checked
+-----------
+
+- The guard's reroute rounds have never run. That a held segment adds no DRC
+  conflict is argued from its geometry, not shown by the router.
+- Coupling across layers and runs two or more tracks apart are left out of the rule.
+  The two losses here came from next-track runs alone, but other blocks may differ.
+- The 20 ps guard slack rests on two changes. The 0.13 fF per micron of next-track
+  run at slow is measured on two cases only.
+- Paths were timed again in eg_a at the slow corner only. Signoff's eg_b figures are
+  the same. The fast corner and hold were taken from signoff's tables without
+  tracing paths.
+- On 03, how the 0.45 ps splits between launch and capture clock was not broken
+  down.
