@@ -170,12 +170,15 @@ What limits the tool here
 - The ELECTRICAL rejections of 07 and the combined drop are patch outputs whose new
   loads exceed the fanout limit of 8 where the clustered buffers that the reduced
   block used don't fit.
-- Change 03 met every endpoint but lost 1.9 ps of TNS on one of the start's 12 failing
-  counters. That endpoint's arrival was not changed by the patch and so carried no
-  margin; the reroute of neighbouring nets moved it. Bar 3, as judged, is missed.
+- Change 03 met every endpoint but lost 1.9 ps of TNS on five of the start's 12 failing
+  counters (0.45 ps each on four of them). Their arrival was not changed by the patch
+  and so carried no margin. A new net of the patch, routed beside a clock leaf, moved
+  them ("pktbuf, slack lost in the reroute of changes 03 and 09"). Bar 3, as judged,
+  is missed.
 - Change 09 met every endpoint but three of the start's failing counter paths
   (``u_ingress.u_stats.count[1024]``) lost about 15 ps each, so slow setup TNS fell by
-  47 ps and bar 3 is missed there too.
+  47 ps and bar 3 is missed there too. A rerouted touched net ran beside one of their
+  nets and added 0.99 fF of coupling.
 - Change 08 exhausted memory in the logic stage and needs a bound on its candidate sets.
 
 Not run

@@ -79,10 +79,14 @@ Each item names its cause and, where one exists, the run that shows it.
   tree's divergence point would be tighter; it needs the clock-path arrivals of each
   register in the export.
 - **Already failing endpoints lose slack.** Endpoints whose arrival a patch leaves
-  unchanged carry no margin, yet rerouting neighbouring nets moves them. On change 03
-  this took 1.9 ps off the slow setup TNS of the start's failing counters, and on 09
-  three failing counter paths lost about 15 ps each (47 ps of TNS), so bar 3 is missed
-  on both although no endpoint that met fails.
+  unchanged carry no margin, yet a rerouted touched net that runs on the next track
+  beside one of their nets adds coupling to it. On change 03 a new net beside a clock
+  leaf took 1.9 ps off the slow setup TNS of the start's failing counters, and on 09 a
+  rerouted net beside a nand4_1 output (0.99 fF) cost three failing counter paths
+  15.4 ps each (47 ps of TNS), so bar 3 is missed on both although no endpoint that
+  met fails (runs/pktbuf/reroute_disturbance.rst). The guard against it, in the
+  specification's Reroute section, is not yet in the route step, which also does not
+  take ``-export`` yet.
 - **Fanout on large patches.** Changes 07 and the combined drop leave patch outputs
   over the fanout limit of 8 (ELECTRICAL) where the reduced block's clustered buffers
   don't fit at full size.
