@@ -41,6 +41,7 @@ add_executable(penknife_unit_tests
   input_test.cpp
   changelist_test.cpp
   count_test.cpp
+  correlate_test.cpp
   test_review.cpp
 )
 target_include_directories(penknife_unit_tests PRIVATE ${CMAKE_CURRENT_SOURCE_DIR})
@@ -53,6 +54,7 @@ target_compile_definitions(penknife_unit_tests PRIVATE
   PK_OPENROAD="${PENKNIFE_OPENROAD}"
   PK_STA="${PENKNIFE_STA}"
   PK_CASES="${PENKNIFE_ROOT}/tests/cases/unit"
+  PK_FLOW="${PENKNIFE_ROOT}/flow"
   PK_UNIT_DIR="${CMAKE_CURRENT_SOURCE_DIR}"
   PK_WORK="${CMAKE_CURRENT_BINARY_DIR}/work"
   PK_FLOW_HOME="$ENV{FLOW_HOME}"
