@@ -13,7 +13,7 @@ ECO_SIGNOFF   = signoff run signoff/pktbuf-eco.toml -j 4 -D config=$(ECO_CONFIG)
                 -D block=$(PKTBUF_BUILD)/$(ECO_CONFIG) -D work=$(ECO_BUILD)
 ECO_CHECKS    = timing,placement,routing,antenna,drc
 
-.PHONY: pktbuf-eco-start pktbuf-rerun pktbuf-eco pktbuf-baseline pktbuf-judge
+.PHONY: pktbuf-eco-start pktbuf-rerun pktbuf-eco pktbuf-baseline pktbuf-judge pktbuf-correlate
 .PRECIOUS: $(PKTBUF_BUILD)/%/done $(ECO_BUILD)/%/run/time.tsv $(ECO_BUILD)/%/route/routed.odb \
   $(ECO_BUILD)/baseline/%/apply/applied.odb $(ECO_BUILD)/baseline/%/route/routed.odb
 
@@ -100,6 +100,19 @@ $(ECO_BUILD)/baseline/%/route/routed.odb: $(ECO_BUILD)/baseline/%/apply/applied.
 $(ECO_BUILD)/baseline/%/signoff/report.json: $(ECO_BUILD)/baseline/%/route/routed.odb
 	$(ECO_SIGNOFF) -D change=$* -D layout=$(ECO_BUILD)/baseline/$*/route/routed --only equiv,$(ECO_CHECKS) \
 	  --out $(@D) > $(ECO_BUILD)/baseline/$*/signoff.log 2>&1 || grep -qs '"verdict"' $@
+
+# CORRELATION
+# Every case is run again each time, so that a case outside its margins keeps
+# failing the target. A case without its signed-off timing fails too.
+CORRELATE_CASES ?= $(ECO_CASES)
+
+pktbuf-correlate:
+	@failed=0; for case in $(CORRELATE_CASES); do \
+	  tclsh flow/correlate.tcl -rerun $(ECO_BUILD)/rerun/signoff $(ECO_BUILD)/$$case/run/plan \
+	    $(ECO_BUILD)/$$case/signoff $(ECO_BUILD)/$$case/correlation.tsv > $(ECO_BUILD)/$$case/correlation.txt 2>&1; \
+	  code=$$?; echo "$$case: code $$code, $$(tail -1 $(ECO_BUILD)/$$case/correlation.txt)"; \
+	  [ $$code -eq 0 ] || failed=1; \
+	done; exit $$failed
 
 # BARS
 pktbuf-judge:

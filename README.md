@@ -41,8 +41,8 @@ of 100 in 12.7 minutes on this machine while other runs shared it.
 
 Full-size runs are make targets outside CI: `make pktbuf-start pktbuf-signoff-start`
 (the start, about 20 minutes on 10 cores, then sign-off), `make pktbuf-revised`,
-`make pktbuf-rerun`, `make pktbuf-eco`, `make pktbuf-baseline` and `make pktbuf-judge`
-(`mk/eco.mk`), and `make hdrparse-synth hdrparse-revised` for the second block.
+`make pktbuf-rerun`, `make pktbuf-eco`, `make pktbuf-baseline`, `make pktbuf-judge` and
+`make pktbuf-correlate` (`mk/eco.mk`), and `make hdrparse-synth hdrparse-revised` for the second block.
 
 ## Bars
 
