@@ -145,6 +145,13 @@ foreach scenario $scenarios {
     dict set signed $scenario [read_signoff $timing_dir {*}$scenario]
 }
 
+set rerun {}
+if {$rerun_dir ne ""} {
+    foreach scenario $scenarios {
+        dict set rerun $scenario [read_signoff $rerun_dir {*}$scenario]
+    }
+}
+
 # COMPARISON
 # An endpoint's bound is the lowest predicted-less-margin over its groups, an
 # unchanged group's being its export slack, and its margin is what separates
@@ -154,7 +161,7 @@ set row_count {}
 set seen {}
 set compared {}
 puts $channel [join {mode corner endpoint check group kind reference predicted worst_predicted
-    signed_off error margin within} \t]
+    signed_off error margin within rerun} \t]
 foreach row $rows {
     lassign $row mode corner endpoint check group reference predicted margin new
     set key [list $mode $corner $endpoint $check]
@@ -190,9 +197,13 @@ foreach row $rows {
     } else {
         set kind changed
     }
+    set rerun_slack -
+    if {[dict exists $rerun [list $mode $corner] [list $endpoint $check]]} {
+        set rerun_slack [format %.4f [dict get $rerun [list $mode $corner] [list $endpoint $check]]]
+    }
     puts $channel [join [list $mode $corner $endpoint $check $group $kind $reference $predicted \
         [format %.4f $worst] [format %.4f $signed_off] [format %.4f $error] \
-        [format %.4f $endpoint_margin] $within] \t]
+        [format %.4f $endpoint_margin] $within $rerun_slack] \t]
 
     # one entry per endpoint, so that several groups are not counted twice
     set summary_key [list $mode $corner $check]
@@ -266,7 +277,7 @@ if {$rerun_dir ne ""} {
     puts [format "%-5s %-5s %-9s %9s %7s %8s %9s %9s %9s %9s  %s" mode corner check endpoints \
         moved "mean|d|" "worst d" "best d" "TNS d" unmatched "worst endpoint"]
     foreach scenario $scenarios {
-        set before [read_signoff $rerun_dir {*}$scenario]
+        set before [dict get $rerun $scenario]
         set after [dict get $signed $scenario]
         set figures {}
         foreach check {setup hold recovery removal} {

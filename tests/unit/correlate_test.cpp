@@ -38,7 +38,7 @@ void dropLines(const std::string& path, const std::string& part) {
 }
 
 const std::vector<std::string> kHeader{"mode",  "corner", "endpoint", "check",  "group", "kind",  "reference",
-                                       "predicted", "worst_predicted", "signed_off", "error", "margin", "within"};
+                                       "predicted", "worst_predicted", "signed_off", "error", "margin", "within", "rerun"};
 
 }  // namespace
 
