@@ -350,3 +350,32 @@ new at an endpoint that the reference has, ``reference`` is that endpoint's
 reference slack for the check (its worst over groups) and ``new`` is 0. For an
 endpoint that the reference lacks (``new`` is 1), ``reference`` and ``delta`` are
 ``-`` and ``predicted`` is the model's absolute slack.
+
+Flow outputs
+------------
+
+correlation.tsv
+~~~~~~~~~~~~~~~
+
+``mode corner endpoint check group kind reference predicted worst_predicted signed_off error margin within rerun``
+
+Written by ``flow/correlate.tcl``, one row for each row of a plan's
+``predicted.tsv``. ``kind`` is ``changed``, ``new_group`` (a group the reference
+lacks at an old endpoint) or ``new_endpoint`` (``new`` is 1). Signoff reports one
+worst slack per endpoint and check, not one per group, so the comparison is made
+per endpoint and repeated on each of its rows. ``worst_predicted`` is the lowest
+slack over the endpoint's groups, a group that the plan leaves unchanged counting
+at its slack in the export's ``endpoints_MODE_CORNER.tsv``. ``signed_off`` is the
+lowest slack that signoff reports for the endpoint and check (``output setup``
+and ``output hold`` rows count as setup and hold). ``error`` is ``signed_off``
+less ``worst_predicted``. The endpoint's bound is the lowest of ``predicted``
+less ``margin`` over its groups (an unchanged group at its export slack), and
+``margin`` is ``worst_predicted`` less that bound, so an endpoint with one group
+keeps its own margin. ``within`` is ``yes`` when ``error`` is at least minus
+``margin``, less 0.1 ps for the rounding of the plan's figures. ``rerun`` is the
+endpoint's signed-off slack in the no-edit rerun, ``-`` without one.
+
+The check exits with code 0 when every endpoint is within its margin, 3 when
+any is outside, and 1 when it can't judge: a missing file or column, a line it
+can't parse, a signoff run without its ``end`` line, or a predicted endpoint with
+no signed-off slack for its check at that mode and corner.
