@@ -73,7 +73,7 @@ passed, all 87 of them, at commit 02e3a90 (ctest in a build of that commit).
      - Patch nets to scattered spares run 50 to 100 um where the old ones ran 10 to 30, and no fixed guard band fits both long and short paths.
      - high
      - Each changed endpoint carries a margin summed from per-wire and per-cell error bounds on its path.
-     - correlation record after each full-size reroute (open); on the reduced pktbuf (the engine's run record) the bounds are exceeded on changes 03, 07, 10 and 12 by up to 154 ps, on endpoints that kept 0.74 ns or more, and are not yet raised
+     - ``Correlate.*`` (7 unit tests) pass at commit 5ec9170; the full-size correlation record of changes 01, 03, 06 and 09 finds bounds exceeded on all four, by up to 91 ps at slow hold and 24 ps at slow setup, and the reroute moving untouched endpoints by up to 138 ps; on the reduced pktbuf (the engine's run record) by up to 154 ps; not yet raised (open)
    * - R12
      - A delay cell fixing hold at fast costs more than twice as much at slow, and was never judged there.
      - high

@@ -181,6 +181,9 @@ What limits the tool here
 Not run
 -------
 
-The correlation record (predicted against signed-off slack of every touched endpoint),
 DRC and routing checks on the ECO results, the baseline's equivalence proofs on this
 start and its routed combined drop, and every run on hdrparse.
+
+The correlation of predicted and signed-off slack on 01, 03, 06 and 09 was made
+later from these runs and is recorded in "pktbuf, correlation of the full-size ECO
+results".

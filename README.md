@@ -18,7 +18,7 @@ difference, the mapping and the differential timing judgment.
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/baseline.rst](doc/baseline.rst) | the baseline script the tool is measured against |
 | [doc/pktbuf.rst](doc/pktbuf.rst), [doc/hdrparse.rst](doc/hdrparse.rst) | the two test blocks and their change sets |
-| [runs/](runs) | run records: starts, CI, engine, metal-only, full-size ECOs |
+| [runs/](runs) | run records: starts, CI, engine, metal-only, full-size ECOs and their correlation |
 
 ## Building and testing
 
@@ -91,9 +91,12 @@ Each item names its cause and, where one exists, the run that shows it.
   full size, where the reduced block's took seconds.
 - **Error bounds exceeded.** On the reduced pktbuf, endpoints came out below the
   prediction less its margin on changes 03, 07, 10 and 12, by up to 154 ps, all of them
-  with 0.74 ns or more of slack left (runs/ci/engine.rst). The specification says an
-  exceeded bound is raised; that waits on the full-size correlation record, which has
-  not been made.
+  with 0.74 ns or more of slack left (runs/ci/engine.rst). At full size every routed
+  change has endpoints outside their margin (6 of 962 endpoint checks on 01, 344 of
+  1,738 on 03, 162 of 21,104 on 06, 46 of 1,018 on 09), by up to 91 ps at slow hold on
+  the register-bus outputs and 24 ps at slow setup, and the reroute alone moves
+  untouched endpoints by up to 138 ps (runs/pktbuf/correlation.rst). The bounds have
+  not been raised yet.
 - **Baseline on the frozen start.** Its counts and signoff equiv on the frozen start
   exist for every change (runs/pktbuf/eco_full.rst); the baseline document's own
   tables are of an earlier start, and its routed combined drop was still running at
