@@ -258,8 +258,18 @@ void write_plan_outputs(const std::string& out_dir, const PlanResult& result, co
              << figure(summary.reference_tns[kind]) << " -> " << figure(summary.tns[kind]) << "\n";
     }
   }
-  report << "  " << worst_rows(result.endpoints).size() << " changed endpoint checks, "
+  std::vector<EndpointResult> changed_rows = worst_rows(result.endpoints);
+  report << "  " << changed_rows.size() << " changed endpoint checks, "
          << (result.feasible ? "every one feasible" : "some not feasible") << "\n";
+  int shared = 0;
+  double saved = 0;
+  for (const auto& row : changed_rows)
+    if (row.shared_clock) {
+      ++shared;
+      saved += row.margin_saved;
+    }
+  report << "  " << shared << " of them with a shared clock pin, saving "
+         << fixed(shared ? saved / shared * 1000 : 0.0, 1) << " ps of margin on average\n";
   for (const auto& violation : result.violations) report << "  " << violation << "\n";
   report << "\nUNMAPPED\n";
   if (result.unmapped.empty()) report << "  none\n";

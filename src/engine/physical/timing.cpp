@@ -33,6 +33,10 @@ constexpr double kChangedCellShare = 0.15, kChangedCellFloor = 0.001;
 // 20 to 80 percent of a single-pole response is ln(4) time constants.
 constexpr double kSlewPerElmore = 1.386;
 
+// Shared clock pin of the start points of one launching clock
+constexpr int kNoStart = -2;   // no start point seen yet
+constexpr int kNoShared = -1;  // an input port, another tree or a clock mux
+
 constexpr float kNaN = std::numeric_limits<float>::quiet_NaN();
 constexpr double kInfinity = std::numeric_limits<double>::infinity();
 
@@ -309,6 +313,8 @@ TimingModel::TimingModel(const Design& design, std::vector<Spef> spefs, std::vec
   }
   build_levels();
   build_reference();
+  build_clock_tree();
+  build_shared_pins();
 }
 
 TimingModel::~TimingModel() = default;
@@ -439,6 +445,177 @@ void TimingModel::build_reference() {
       summary.reference_tns[kind] = tns;
       summary.worst_reference[kind] = worst[kind].empty() ? 0 : worst_value;
       summary.has_reference[kind] = !worst[kind].empty();
+    }
+  }
+}
+
+// CLOCK TREE
+// A pin's parent is its net's driver, or the one clock input of a clock cell.
+// Pins behind a cell with two clock inputs (a clock mux) are left off every
+// tree, because the timer takes no shared pin through a mux.
+void TimingModel::build_clock_tree() {
+  const ExportData& data = design_.data;
+  constexpr int kUntraced = -2;
+  size_t count = data.pins.size();
+  clock_parent_.assign(count, -1);
+  clock_depth_.assign(count, kUntraced);
+
+  auto on_clock_net = [&](int pin) {
+    int net = data.pins[pin].net;
+    return net >= 0 && data.nets[net].kind == NetKind::kClock;
+  };
+
+  // Parent of one pin: the pin itself for a root, -1 off every tree
+  auto parent_of = [&](int pin) {
+    const ExportPin& entry = data.pins[pin];
+    if (!entry.drives()) {
+      int net = entry.net;
+      return net >= 0 ? data.nets[net].driver : -1;
+    }
+    if (entry.cell < 0) return pin;
+    const MasterInfo& master = design_.master_of(entry.cell);
+    std::vector<int> inputs;
+    for (int other : data.cells[entry.cell].pins) {
+      if (data.pins[other].drives()) continue;
+      const std::string& port = data.pins[other].port;
+      bool clock_input = master.clock_gate
+                             ? std::find(master.clock_pins.begin(), master.clock_pins.end(), port) != master.clock_pins.end()
+                             : on_clock_net(other);
+      if (clock_input) inputs.push_back(other);
+    }
+    if (master.sequential || master.macro || inputs.empty()) return pin;
+    return inputs.size() == 1 ? inputs[0] : -1;
+  };
+
+  std::vector<int> chain;
+  auto trace = [&](int start) {
+    chain.clear();
+    int pin = start;
+    int depth = -1;
+    while (clock_depth_[pin] == kUntraced) {
+      chain.push_back(pin);
+      int parent = parent_of(pin);
+      if (parent == pin) {
+        depth = 0;
+        chain.pop_back();
+        clock_depth_[pin] = 0;
+        break;
+      }
+      // A loop in the clock network leaves the whole chain off the trees.
+      if (parent < 0 || chain.size() > count) {
+        depth = -1;
+        break;
+      }
+      clock_parent_[pin] = parent;
+      pin = parent;
+    }
+    if (clock_depth_[pin] != kUntraced) depth = clock_depth_[pin];
+    for (auto it = chain.rbegin(); it != chain.rend(); ++it) {
+      if (depth >= 0) ++depth;
+      clock_depth_[*it] = depth;
+      if (depth < 0) clock_parent_[*it] = -1;
+    }
+  };
+
+  for (size_t p = 0; p < count; ++p) {
+    int pin = static_cast<int>(p);
+    if (data.pins[p].drives() || clock_depth_[p] != kUntraced) continue;
+    if (design_.is_clock_pin(pin) || on_clock_net(pin)) trace(pin);
+  }
+  for (auto& depth : clock_depth_)
+    if (depth == kUntraced) depth = -1;
+}
+
+// Deepest pin on the tree paths of both, kNoStart acting as no pin at all.
+int TimingModel::common_clock_pin(int first, int second) const {
+  if (first == kNoStart) return second;
+  if (second == kNoStart) return first;
+  if (first < 0 || second < 0 || clock_depth_[first] < 0 || clock_depth_[second] < 0) return kNoShared;
+  while (clock_depth_[first] > clock_depth_[second]) first = clock_parent_[first];
+  while (clock_depth_[second] > clock_depth_[first]) second = clock_parent_[second];
+  while (first != second) {
+    first = clock_parent_[first];
+    second = clock_parent_[second];
+    if (first < 0 || second < 0) return kNoShared;
+  }
+  return first;
+}
+
+// SHARED CLOCK PINS
+// For each timing row of the reference, the deepest clock pin shared by the
+// clock paths of every start point of the row's launching clock that reaches
+// the pin. Start points are gathered over every arc, so a path that a case
+// analysis or exception disables only raises the shared pin.
+void TimingModel::build_shared_pins() {
+  const ExportData& data = design_.data;
+  size_t count = data.pins.size();
+
+  // Pins in level order
+  int top = 0;
+  for (int level : level_) top = std::max(top, level);
+  std::vector<int> start(top + 2, 0), order(count);
+  for (int level : level_) ++start[level + 1];
+  for (int l = 0; l <= top; ++l) start[l + 1] += start[l];
+  for (size_t p = 0; p < count; ++p) order[start[level_[p]]++] = static_cast<int>(p);
+
+  reference_shared_.resize(data.scenarios.size());
+  for (size_t s = 0; s < data.scenarios.size(); ++s) {
+    const Scenario& scenario = data.scenarios[s];
+    int corner = scenario_corner_[s];
+    std::vector<int>& shared = reference_shared_[s];
+    shared.assign(scenario.timing.size(), kNoShared);
+
+    // Launching clock of each group as a number, -1 for unclocked
+    std::unordered_map<std::string, int> clock_ids;
+    std::vector<int> group_clock(scenario.groups.size(), -1);
+    for (size_t g = 0; g < scenario.groups.size(); ++g) {
+      const std::string& clock = scenario.groups[g].clock;
+      if (clock == "-") continue;
+      group_clock[g] = clock_ids.emplace(clock, static_cast<int>(clock_ids.size())).first->second;
+    }
+
+    // Shared pin of a clock at a pin so far, kNoStart where the clock has no row
+    auto value_at = [&](int pin, int clock) {
+      for (int t = scenario.timing_first[pin]; t < scenario.timing_first[pin + 1]; ++t)
+        if (group_clock[scenario.timing[t].group] == clock) return shared[t];
+      return kNoStart;
+    };
+    auto has_clock = [&](int pin, int clock) { return value_at(pin, clock) != kNoStart; };
+
+    std::vector<int> clocks;
+    for (int pin : order) {
+      int first = scenario.timing_first[pin], last = scenario.timing_first[pin + 1];
+      if (first == last) continue;
+      const ExportPin& entry = data.pins[pin];
+      clocks.clear();
+      for (int t = first; t < last; ++t) {
+        int clock = group_clock[scenario.timing[t].group];
+        if (clock >= 0 && std::find(clocks.begin(), clocks.end(), clock) == clocks.end()) clocks.push_back(clock);
+      }
+      for (int clock : clocks) {
+        int result = kNoStart;
+        if (!entry.drives()) {
+          int source = entry.net >= 0 ? data.nets[entry.net].driver : -1;
+          result = source >= 0 ? value_at(source, clock) : kNoShared;
+        } else if (entry.cell >= 0) {
+          const auto& arcs = arcs_->get(design_, data.cells[entry.cell].master, corner);
+          for (const Arc& arc : arcs) {
+            if (arc.to != entry.port) continue;
+            int input = -1;
+            for (int other : data.cells[entry.cell].pins)
+              if (data.pins[other].port == arc.from) input = other;
+            if (input < 0 || !has_clock(input, clock)) continue;
+            int reached = arc.edge != ArcEdge::kNone ? (clock_depth_[input] >= 0 ? input : kNoShared)
+                                                     : value_at(input, clock);
+            result = common_clock_pin(result, reached);
+          }
+        } else {
+          result = kNoShared;  // input port
+        }
+        if (result == kNoStart) result = kNoShared;
+        for (int t = first; t < last; ++t)
+          if (group_clock[scenario.timing[t].group] == clock) shared[t] = result;
+      }
     }
   }
 }
@@ -654,6 +831,7 @@ struct Entry {
   // Reference slack that no path of the worst branch had less of: the largest
   // pin slack met along the branch, each being the least over its paths.
   double branch_slack = -kInfinity;
+  int shared = kNoStart;  // clock pin shared by every start point of the launching clock
 };
 
 double slack_of(const PinTiming* row) {
@@ -703,6 +881,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           const PinTiming& row = scenario.timing[t];
           entries.push_back(Entry{row.group, row.rise, row.late, row.arrival, row.slew, 0});
           entries.back().branch_slack = slack_of(&row);
+          entries.back().shared = reference_shared_[s][t];
         }
         return entries;
       };
@@ -803,6 +982,21 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
         return chosen >= 0 ? chosen : group_for(launch.clock, launch.edge, state);
       };
 
+      // Tree pin of a clock pin after the edit. A pin on a changed net stands
+      // at its new driver, and a tree path through a pin whose net or driver
+      // changed gives no shared pin.
+      auto clock_node = [&](int pin) {
+        int node = pin;
+        if (overlay.is_new(pin) || overlay.net_of(pin) != data.pins[pin].net) node = overlay.driver(overlay.net_of(pin));
+        if (node < 0 || overlay.is_new(node) || clock_depth_[node] < 0) return kNoShared;
+        for (int above = node; above >= 0; above = clock_parent_[above]) {
+          int net = overlay.net_of(above);
+          if (net != data.pins[above].net) return kNoShared;
+          if (!data.pins[above].drives() && overlay.driver(net) != clock_parent_[above]) return kNoShared;
+        }
+        return node;
+      };
+
       // DRIVER PINS
       auto evaluate_output = [&](int pin) {
         std::vector<Entry> result_entries;
@@ -825,6 +1019,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           double loss = 0, loss_margin = 0;
           bool anchored = false, loss_switched = false;
           double branch_slack = -kInfinity;
+          int shared = kNoStart;
         };
         std::vector<Contribution> contributions;
         for (const Arc& arc : arcs) {
@@ -852,6 +1047,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
               double slew = table_lookup(slew_table, in.slew, load_new);
               Contribution item{group, static_cast<uint8_t>(out_rise), in.late, in.arrival + delay, slew, 0,
                                 in.margin, false, 0, 0, in.switched};
+              item.shared = arc.edge != ArcEdge::kNone ? clock_node(input) : in.shared;
               if (in_ref) {
                 double reference_delay = table_lookup(delay_table, in_ref->slew, load_ref) * derate;
                 item.referenced = true;
@@ -872,6 +1068,13 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
               contributions.push_back(item);
             }
           }
+        }
+
+        // Shared clock pins are kept per launching clock, as in the reference.
+        std::map<std::string, int> shared_by_clock;
+        for (const auto& item : contributions) {
+          auto found = shared_by_clock.emplace(groups[item.group].clock, kNoStart).first;
+          found->second = common_clock_pin(found->second, item.shared);
         }
 
         // One output entry per group, transition and analysis.
@@ -896,6 +1099,9 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
             else differential = false;
           }
           Entry entry{group, static_cast<uint8_t>(rise), static_cast<uint8_t>(late), late ? -1e30 : 1e30, 0, 0};
+          std::string clock = groups[group].clock;
+          entry.shared = clock == "-" ? kNoShared : shared_by_clock[clock];
+          if (entry.shared == kNoStart) entry.shared = kNoShared;
           double bound_edge = late ? -1e30 : 1e30;
           const Contribution* critical = nullptr;
           entry.anchored = out_ref != nullptr;
@@ -971,6 +1177,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
               found = std::fabs(x.arrival - y.arrival) < kArrivalEpsilon && std::fabs(x.slew - y.slew) < kDelayEpsilon &&
                       std::fabs(x.margin - y.margin) < kArrivalEpsilon && std::fabs(x.loss - y.loss) < kArrivalEpsilon &&
                       std::fabs(x.loss_margin - y.loss_margin) < kArrivalEpsilon && x.anchored == y.anchored &&
+                      x.shared == y.shared &&
                       (x.branch_slack == y.branch_slack || std::fabs(x.branch_slack - y.branch_slack) < kArrivalEpsilon);
               break;
             }
@@ -1063,6 +1270,33 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
       };
       auto capture_clock = [&](const EndpointCheck& row) {
         return row.clock >= 0 ? reference.clock_names[row.clock] : std::string();
+      };
+
+      // Shared clock pin of a row: the deepest pin of the capture clock path
+      // that the clock path of every start point reaching the endpoint passes.
+      auto shared_pin = [&](int pin, const EndpointCheck& row, const Entry& now, bool late) {
+        std::string clock = capture_clock(row);
+        if (clock.empty() || groups[row.group].clock != clock || now.shared < 0) return kNoShared;
+        Constraint arc = constraint_of(pin, row.rise, late, 0, true);
+        if (arc.clock_pin < 0) return kNoShared;
+        return common_clock_pin(now.shared, clock_node(arc.clock_pin));
+      };
+
+      // Late minus early arrival of a clock at a tree pin, the smaller over
+      // rise and fall, before and after the edit.
+      auto least_spread = [&](int pin, const std::string& clock) {
+        double least = kInfinity;
+        for (bool before : {true, false})
+          for (int rise = 0; rise < 2; ++rise) {
+            double late_arrival = -1e30, early_arrival = 1e30;
+            for (const Entry& entry : before ? reference_entries(pin) : current(pin)) {
+              if (entry.rise != rise || groups[entry.group].clock != clock) continue;
+              if (entry.late) late_arrival = std::max(late_arrival, entry.arrival);
+              else early_arrival = std::min(early_arrival, entry.arrival);
+            }
+            if (late_arrival > -1e29 && early_arrival < 1e29) least = std::min(least, late_arrival - early_arrival);
+          }
+        return std::isfinite(least) ? std::max(0.0, least) : 0.0;
       };
 
       // Change of the capture clock at a register whose clock pin moved or
@@ -1300,31 +1534,42 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           bool branch_changed = std::fabs(now->loss) >= kArrivalEpsilon || now->loss_margin >= kArrivalEpsilon;
           if (std::fabs(delta) < kArrivalEpsilon && margin < kArrivalEpsilon && !branch_changed && !capture.moved) continue;
           double spread = clock_spread(pin, capture_clock(row));
+          int shared = shared_pin(pin, row, *now, late);
+          double gained = shared >= 0 ? std::max(0.0, spread - least_spread(shared, capture_clock(row))) : spread;
 
           // Arrivals are kept per group, not per startpoint, so the timer's
           // clock pessimism removal of the path that ends up critical is not
-          // known. It can differ by up to the capture clock's late-early
-          // spread: added in full where the modeled critical path moved, and
-          // up to the gain where a slack only improves, since the untouched
-          // paths keep their own slack.
-          if (now->switched) margin += spread;
-          else if (delta > 0) margin += std::min(delta, spread);
+          // known. It can differ by up to the spread gained below the shared
+          // clock pin: added in full where the modeled critical path moved,
+          // and up to the gain where a slack only improves, since the
+          // untouched paths keep their own slack. A new capture clock path
+          // takes the whole spread.
           double capture_margin = capture.loss_margin + (capture.switched ? spread : 0);
-          margin += capture_margin;
-
-          // Worst branch: the least-slack path need not be the latest one, so
-          // each changed branch is judged at its own loss.
-          double branch_delta = (late ? required_shift : -required_shift) - now->loss - capture.loss;
-          // Every path of the branch had at least its floor slack, so where
-          // that lies above the endpoint's own the branch starts from there.
           double floor = std::max(now->branch_slack, slack_of(ref));
-          if (std::isfinite(floor) && floor > row.slack) branch_delta += floor - row.slack;
-          double branch_margin = now->loss_margin + required_bound + (now->loss_switched ? spread : 0) + capture_margin;
-          if (!now->anchored) branch_delta = delta, branch_margin = margin;
-          if (branch_delta - branch_margin < delta - margin) {
-            delta = branch_delta;
-            margin = branch_margin;
-          }
+          auto judge_row = [&](double start_spread, double& row_delta, double& row_margin) {
+            row_delta = delta;
+            row_margin = margin;
+            if (now->switched) row_margin += start_spread;
+            else if (delta > 0) row_margin += std::min(delta, start_spread);
+            row_margin += capture_margin;
+
+            // Worst branch: the least-slack path need not be the latest one,
+            // so each changed branch is judged at its own loss. Every path of
+            // the branch had at least its floor slack, so where that lies
+            // above the endpoint's own the branch starts from there.
+            double branch_delta = (late ? required_shift : -required_shift) - now->loss - capture.loss;
+            if (std::isfinite(floor) && floor > row.slack) branch_delta += floor - row.slack;
+            double branch_margin =
+                now->loss_margin + required_bound + (now->loss_switched ? start_spread : 0) + capture_margin;
+            if (!now->anchored) branch_delta = row_delta, branch_margin = row_margin;
+            if (branch_delta - branch_margin < row_delta - row_margin) {
+              row_delta = branch_delta;
+              row_margin = branch_margin;
+            }
+          };
+          double whole_delta = 0, whole_margin = 0;
+          judge_row(spread, whole_delta, whole_margin);
+          judge_row(gained, delta, margin);
 
           EndpointResult endpoint;
           endpoint.pin = pin;
@@ -1336,6 +1581,8 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
           endpoint.delta = delta;
           endpoint.margin = margin;
           endpoint.predicted = row.slack + delta;
+          endpoint.shared_clock = shared >= 0;
+          endpoint.margin_saved = (delta - margin) - (whole_delta - whole_margin);
           record(endpoint, late ? 0 : 1);
           row_changed[r - first] = true;
           touched = true;

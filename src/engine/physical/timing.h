@@ -84,6 +84,8 @@ struct EndpointResult {
   bool is_new = false;
   bool changed = true;   // false for the untouched rows of a changed endpoint
   bool feasible = true;
+  bool shared_clock = false;  // a shared clock pin bounded the start-point spread
+  double margin_saved = 0;    // against the whole capture spread, ns
 };
 
 struct ScenarioSummary {
@@ -129,6 +131,9 @@ class TimingModel {
   friend struct Overlay;
   void build_levels();
   void build_reference();
+  void build_clock_tree();
+  void build_shared_pins();
+  int common_clock_pin(int first, int second) const;
 
   const Design& design_;
   std::vector<Spef> spefs_;
@@ -139,6 +144,8 @@ class TimingModel {
   std::vector<std::vector<float>> reference_load_;  // corner, net
   std::vector<std::vector<uint8_t>> endpoint_late_;  // scenario, check row
   std::vector<ScenarioSummary> reference_summary_;
+  std::vector<int> clock_parent_, clock_depth_;   // per pin; depth -1 off every tree
+  std::vector<std::vector<int>> reference_shared_;  // scenario, timing row
   std::unique_ptr<Arcs> arcs_;
 };
 
