@@ -18,7 +18,7 @@ difference, the mapping and the differential timing judgment.
 | [doc/design_review.rst](doc/design_review.rst) | review findings, fixes and the tests that cover them |
 | [doc/baseline.rst](doc/baseline.rst) | the baseline script the tool is measured against |
 | [doc/pktbuf.rst](doc/pktbuf.rst), [doc/hdrparse.rst](doc/hdrparse.rst) | the two test blocks and their change sets |
-| [runs/](runs) | run records: starts, CI, engine, metal-only, full-size ECOs |
+| [runs/](runs) | run records: starts, CI, engine, metal-only, full-size ECOs, shared clock pin |
 
 ## Building and testing
 
@@ -73,11 +73,16 @@ Each item names its cause and, where one exists, the run that shows it.
   and the combined drop unmapped with their reasons; 08 stopped on memory and 10
   did not finish
   (runs/pktbuf/eco_full.rst). No bar is therefore judged on the full change set.
-- **Timing margin for a changed start point.** Most rejections at full size are by
-  10 to 20 ps against margins of about 0.2 ns, nearly all of it the error-bound row
-  that adds the capture clock's whole late-minus-early spread. A bound from the clock
-  tree's divergence point would be tighter; it needs the clock-path arrivals of each
-  register in the export.
+- **Timing margin for a changed start point.** The margin now holds only the capture
+  spread gained below the shared clock pin. With it the plan step maps and proves
+  changes 02, 04 and 11 on the frozen start, which the whole spread had cost by 8 to
+  17 ps, but they have not been routed or signed off (run record "pktbuf, start-point
+  margin from the shared clock pin"). Registers behind the egress clock mux and
+  endpoints reached from an input port get no shared pin and keep the whole spread.
+- **Unmapped points not all listed.** On change 12 the plan maps no cell but lists
+  only 5 of its 1,172 failing points as unmapped (``ELECTRICAL``, fanout 146 on
+  ``_01072_``), so the other points have no reason in the report. The engine of
+  commit 25a7d7c listed 1,127; the cause was not found.
 - **Already failing endpoints lose slack.** Endpoints whose arrival a patch leaves
   unchanged carry no margin, yet rerouting neighbouring nets moves them. On change 03
   this took 1.9 ps off the slow setup TNS of the start's failing counters, and on 09
