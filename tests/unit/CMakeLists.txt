@@ -42,6 +42,7 @@ add_executable(penknife_unit_tests
   changelist_test.cpp
   count_test.cpp
   correlate_test.cpp
+  crpr_test.cpp
   test_review.cpp
 )
 target_include_directories(penknife_unit_tests PRIVATE ${CMAKE_CURRENT_SOURCE_DIR})
