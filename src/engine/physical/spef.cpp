@@ -126,6 +126,7 @@ Spef read_spef(const std::string& path, const ExportData& data) {
   Spef spef;
   spef.path = path;
   spef.nets.resize(data.nets.size());
+  spef.coupling.resize(data.nets.size());
   Tokenizer tokens(path, text);
 
   double cap_scale = 1, res_scale = 1;  // to pF and kOhm
@@ -149,6 +150,15 @@ Spef read_spef(const std::string& path, const ExportData& data) {
       name = std::string(token);
     }
     return unescape_name(name);
+  };
+
+  auto add_coupling = [&](int net, int other, double value) {
+    for (auto& [neighbour, cap] : spef.coupling[net])
+      if (neighbour == other) {
+        cap += static_cast<float>(value);
+        return;
+      }
+    spef.coupling[net].emplace_back(other, static_cast<float>(value));
   };
 
   // "inst:pin" to an export pin, a port by its name.
@@ -263,6 +273,19 @@ Spef read_spef(const std::string& path, const ExportData& data) {
         if (coupling) value = tokens.number(tokens.next());
         value *= cap_scale;
         wire_cap += value;
+        if (coupling && net >= 0) {
+          std::string node_name = resolve(second);
+          size_t split = node_name.rfind(delimiter);
+          int other = data.find_net(split == std::string::npos ? node_name : node_name.substr(0, split));
+          if (other < 0) {
+            int pin = export_pin(node_name);
+            if (pin >= 0) other = data.pins[pin].net;
+          }
+          if (other >= 0 && other != net) {
+            add_coupling(net, other, value);
+            add_coupling(other, net, value);
+          }
+        }
         if (net >= 0) builder.cap[builder.node(first)] += value;
       } else if (section == "*RES") {
         tokens.next();

@@ -31,6 +31,9 @@ struct Spef {
   std::string path;
   std::string corner;
   std::vector<SpefNet> nets;  // by export net index
+  // Coupling between two nets in pF, summed over the pair and listed under
+  // both nets, whichever section held it.
+  std::vector<std::vector<std::pair<int, float>>> coupling;
   int nets_read = 0;
   int nets_unknown = 0;       // D_NET sections naming no exported net
   int loops = 0;              // nets whose resistors close a loop
