@@ -30,6 +30,10 @@ constexpr double kChangedWireShare = 0.25, kChangedWireFloor = 0.001;
 constexpr double kNewCellShare = 0.10, kNewCellFloor = 0.003;
 constexpr double kChangedCellShare = 0.15, kChangedCellFloor = 0.001;
 
+// Capacitance that a modeled wire may be off by, in pF: a share of the
+// modeled wire plus a floor.
+constexpr double kWireCapShare = 0.25, kWireCapFloor = 0.001;
+
 // 20 to 80 percent of a single-pole response is ln(4) time constants.
 constexpr double kSlewPerElmore = 1.386;
 
@@ -458,6 +462,7 @@ struct TimingModel::Overlay {
   std::vector<int> new_pin_net;                // per edit pin
   std::vector<double> steiner_new, steiner_old;
   std::vector<int> pin_level;                  // per edit pin
+  std::unordered_map<int, std::vector<double>> coupling_lost;  // untouched net, per corner
 
   Overlay(const TimingModel& model_in, const Edit& edit_in)
       : model(model_in), design(model_in.design_), data(model_in.design_.data), edit(edit_in) {
@@ -494,6 +499,29 @@ struct TimingModel::Overlay {
       steiner_old.push_back(old);
     }
     pin_level.assign(edit.pins.size(), -1);
+
+    // Untouched neighbours lose the coupling to each rerouted net's old wire.
+    size_t corners = model.spefs_.size();
+    for (const auto& net : edit.nets) {
+      if (net.existing < 0) continue;
+      for (size_t c = 0; c < corners; ++c) {
+        const auto& coupling = model.spefs_[c].coupling;
+        if (coupling.empty()) continue;
+        for (const auto& [neighbour, cap] : coupling[net.existing]) {
+          if (edit_net_of.count(neighbour)) continue;
+          auto& lost = coupling_lost[neighbour];
+          lost.resize(corners, 0);
+          lost[c] += cap;
+        }
+      }
+    }
+
+    // A loss below the wire floor is left to the rerouted net's own bound.
+    for (auto entry = coupling_lost.begin(); entry != coupling_lost.end();) {
+      bool material = false;
+      for (double lost : entry->second) material = material || lost >= kWireCapFloor;
+      entry = material ? std::next(entry) : coupling_lost.erase(entry);
+    }
   }
 
   int net_id(int edit_index) const {
@@ -568,32 +596,47 @@ struct TimingModel::Overlay {
     if (pin < 0 || is_port(pin)) return false;
     return design.master(master(pin)).tie;
   }
+  // A rerouted net loses its whole wire, so its load is modeled afresh and
+  // the start's own parasitics of that net no longer count.
   double load(int corner, int id) const {
     int index = edit_index_of_net(id);
-    if (index < 0) return model.reference_load_[corner][id];
-    const EditNet& net = edit.nets[index];
-    if (net.existing < 0) {
-      double load = wire_cap(corner, index, true);
-      for (int pin : net.pins)
-        if (!drives(pin)) load += pin_cap(corner, pin);
+    if (index < 0) {
+      double load = model.reference_load_[corner][id];
+      auto lost = coupling_lost.find(id);
+      if (lost != coupling_lost.end()) load = std::max(0.0, load - lost->second[corner]);
       return load;
     }
-    double load = model.reference_load_[corner][net.existing] + wire_cap_change(corner, index);
-    for (int pin : data.nets[net.existing].pins)
-      if (!drives(pin)) load -= design.pin_cap(corner, pin);
-    for (int pin : net.pins)
+    double load = wire_cap(corner, index);
+    for (int pin : edit.nets[index].pins)
       if (!drives(pin)) load += pin_cap(corner, pin);
-    return std::max(load, 0.0);
+    return load;
   }
-  double wire_cap(int corner, int index, bool after) const {
-    const WireFit& fit = model.fits_[corner];
+
+  // The start route's detour beyond its Steiner estimate stays with the net,
+  // shrinking with the estimate where pins leave.
+  double wire_length(int index) const {
     const EditNet& net = edit.nets[index];
-    double length = after ? steiner_new[index] : steiner_old[index];
-    double pins = after ? net.pins.size() : (net.existing >= 0 ? data.nets[net.existing].pins.size() : 0);
-    return fit.capacitance * length + fit.connection_capacitance * std::max(0.0, pins - 1);
+    double length = steiner_new[index];
+    if (net.existing < 0 || steiner_old[index] <= 0) return length;
+    double routed = data.nets[net.existing].routed_length;
+    if (routed < 0) return length;
+    double detour = std::max(0.0, routed - steiner_old[index]);
+    return length + detour * std::min(1.0, steiner_new[index] / steiner_old[index]);
   }
-  double wire_cap_change(int corner, int index) const {
-    return wire_cap(corner, index, true) - wire_cap(corner, index, false);
+  double wire_cap(int corner, int index) const {
+    const WireFit& fit = model.fits_[corner];
+    double pins = static_cast<double>(edit.nets[index].pins.size());
+    return fit.capacitance * wire_length(index) + fit.connection_capacitance * std::max(0.0, pins - 1);
+  }
+
+  // Capacitance by which a net's modeled load may be off: a share of a
+  // modeled wire, or the whole coupling that an untouched net may keep.
+  double load_uncertainty(int corner, int id) const {
+    if (id < 0) return 0;
+    int index = edit_index_of_net(id);
+    if (index >= 0) return kWireCapShare * wire_cap(corner, index) + kWireCapFloor;
+    auto lost = coupling_lost.find(id);
+    return lost == coupling_lost.end() ? 0 : lost->second[corner];
   }
 
   // Elmore delay of one driver-to-sink segment; side branches are left out.
@@ -748,6 +791,9 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
             double slew_offset = sink_ref->slew - source_ref->slew;
             double change = changed ? (model_new - model_old) * derate : 0;
             double bound = std::fabs(change) >= kDelayEpsilon ? kChangedWireShare * std::fabs(change) + kChangedWireFloor : 0;
+            // The router gives every sink of a rerouted net a new wire, so the
+            // whole wire is bounded as a new one.
+            if (changed) bound = std::max(bound, kNewWireShare * std::max(0.0, wire + change) + kNewWireFloor);
             entry.arrival = from.arrival + wire + change;
             entry.slew = std::max(0.0, from.slew + slew_offset + kSlewPerElmore * change);
             entry.margin += bound;
@@ -814,6 +860,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
                               ? reference_load_[corner][data.pins[pin].net]
                               : load_new;
         bool is_absolute = absolute(pin);
+        double uncertainty = net >= 0 ? overlay.load_uncertainty(corner, net) : 0;
 
         struct Contribution {
           int group;
@@ -850,6 +897,14 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
               double derate = in.late ? data.cell_derate_late : data.cell_derate_early;
               double delay = table_lookup(delay_table, in.slew, load_new) * derate;
               double slew = table_lookup(slew_table, in.slew, load_new);
+
+              // Delay over the load's own uncertainty, either way
+              double load_bound = 0;
+              if (uncertainty > 0) {
+                double above = table_lookup(delay_table, in.slew, load_new + uncertainty) * derate;
+                double below = table_lookup(delay_table, in.slew, std::max(0.0, load_new - uncertainty)) * derate;
+                load_bound = std::max(std::fabs(above - delay), std::fabs(delay - below));
+              }
               Contribution item{group, static_cast<uint8_t>(out_rise), in.late, in.arrival + delay, slew, 0,
                                 in.margin, false, 0, 0, in.switched};
               if (in_ref) {
@@ -859,6 +914,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
                 item.reference_slew = table_lookup(slew_table, in_ref->slew, load_ref);
                 double change = delay - reference_delay;
                 item.bound = std::fabs(change) >= kDelayEpsilon ? kChangedCellShare * std::fabs(change) + kChangedCellFloor : 0;
+                item.bound += load_bound;
                 if (in.anchored) {
                   item.anchored = true;
                   item.loss = in.loss + as_loss(in.late, change);
@@ -867,7 +923,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
                   item.branch_slack = in.branch_slack;
                 }
               } else {
-                item.bound = kNewCellShare * delay + kNewCellFloor;
+                item.bound = kNewCellShare * delay + kNewCellFloor + load_bound;
               }
               contributions.push_back(item);
             }
@@ -961,6 +1017,10 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
       // Pins that left a changed net lose their arrivals.
       for (const auto& [pin, net] : overlay.pin_net)
         if (net < 0) push(pin);
+      for (const auto& [net, lost] : overlay.coupling_lost) {
+        int source = overlay.driver(net);
+        if (source >= 0 && !overlay.is_port(source)) push(source);
+      }
 
       auto same = [](const std::vector<Entry>& a, const std::vector<Entry>& b) {
         if (a.size() != b.size()) return false;
@@ -1558,8 +1618,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
         if (!std::isnan(limits_[s].max_capacitance))
           max_cap = std::isnan(max_cap) ? limits_[s].max_capacitance : std::min(max_cap, limits_[s].max_capacitance);
         double load = overlay.load(corner, id);
-        double cap_bound = kNewWireShare * std::fabs(net.existing < 0 ? overlay.wire_cap(corner, static_cast<int>(k), true)
-                                                                        : overlay.wire_cap_change(corner, static_cast<int>(k)));
+        double cap_bound = overlay.load_uncertainty(corner, id);
         if (!std::isnan(max_cap) && load + cap_bound > max_cap) {
           result.electrical = false;
           result.violations.push_back(reference.corner + " capacitance " + format_double(load, 4) + " over " +
