@@ -302,8 +302,9 @@ limits:
    * - capacitance
      - Liberty pin ``max_capacitance``, SDC ``set_max_capacitance``
 
-The modeled slew and capacitance carry the same error bound as delay (below) and
-must meet the limit with it. Where the nearest copy of a frontier net is full,
+The modeled slew carries the same error bound as delay (below), and the modeled
+capacitance carries the load bound of the Error bounds table. Each must meet the
+limit with its bound. Where the nearest copy of a frontier net is full,
 another copy is taken, or a spare buffer is added and counted. A change that meets
 no limit is reported as ``ELECTRICAL``.
 
@@ -323,12 +324,26 @@ only within one group, and each group is judged against its own required time.
 Model
 ~~~~~
 
-- A changed net gets a new load and wire estimate. Its driver's delay and slew
-  change by an NLDM lookup at the new point minus a lookup at the old one, and that
-  difference is added to the timer's figure.
-- Wire length comes from a Steiner estimate over the pins, and the resistance and
-  capacitance per micron are fitted per corner to the block's own sign-off SPEF.
-  The fit is printed in the report.
+- A changed net is rerouted whole (Reroute, below), so its load is modeled afresh
+  and its own SPEF capacitance in the reference is not used. Its wire capacitance
+  is c·L + k·(p − 1), where c and k are the fitted capacitance per micron and per
+  connection, p is its pin count after the edit, and L is its wire length. Its
+  driver's delay and slew change by an NLDM lookup at the new load minus a lookup
+  at the reference load, and that difference is added to the timer's figure.
+- Wire length is S' + max(0, R − S) · min(1, S'/S), where S and S' are the Steiner
+  estimates over the net's pins before and after the edit and R is the net's routed
+  length in the start. A new net, or a net without a routed length, has L = S'.
+  The detour that the start route made around blockages is thus kept, and shrinks
+  with the net where pins leave it.
+- The resistance and capacitance per micron are fitted per corner to the block's
+  own sign-off SPEF. The fit is printed in the report.
+- A rerouted net's old wire takes its coupling capacitance with it. Every net that
+  the edit leaves unchanged loses, at each corner, the coupling that the
+  reference SPEF gives between it and all rerouted nets, summed. Where that sum is
+  1 fF or more at some corner, the net's load drops by it and its driver's delay
+  and slew change by lookup as above.
+- A sink that stays on a rerouted net keeps the timer's wire delay and slew
+  offset plus the change of a driver-to-sink Elmore estimate.
 - A new net or cell has no reference, so its delay is the model's absolute value,
   with the SDC derates applied. Patch inputs start at the reference arrival of
   their frontier nets.
@@ -349,12 +364,16 @@ its worst path:
      - bound
    * - new wire, modeled absolutely
      - 25% of its modeled delay + 2 ps
-   * - changed wire, modeled as a delta
-     - 25% of the delta + 1 ps
+   * - wire to a sink that stays on a rerouted net
+     - the larger of 25% of its modeled delay (timer's wire delay plus the delta) + 2 ps, and 25% of the delta + 1 ps
    * - new cell, modeled absolutely
      - 10% of its modeled delay + 3 ps
    * - existing cell with a changed load or input slew
      - 15% of the delta + 1 ps
+   * - driver of a new or rerouted net, in addition to its cell row
+     - its delay change when the modeled load moves by u = 25% of the modeled wire capacitance + 1 fF, the larger of up and down
+   * - driver of an unchanged net that loses coupling, in addition to its cell row
+     - the same, with u the coupling lost
    * - endpoint whose worst path may start elsewhere
      - the capture clock's late-minus-early spread gained between the shared clock pin and the capture register's clock pin
 
@@ -372,6 +391,17 @@ and a clock path through a cell with two clock inputs give no shared pin, and th
 row then takes the whole spread at the capture register's clock pin. The spread at a
 pin is its late arrival less its early arrival, the larger over rise and fall at the
 capture pin and the smaller at the shared pin.
+
+The load rows follow from the first full-size correlation of pktbuf (changes 01, 03,
+06 and 09 against their signed-off SPEF). Over the 78 rerouted nets there, the
+model above missed the signed-off wire capacitance by −16.6 to +21.3 fF (RMS
+4.8 fF), and every net lay within 25% of its modeled wire + 1 fF. The earlier
+estimate, the start's SPEF value plus the Steiner change, missed by up to +71.5 fF
+(RMS 9.7 fF), because the new wire does not inherit the old one's coupling. Of the
+127.3 fF of coupling between the rerouted nets of 01 and 09 and unchanged nets, only
+20.7 fF was still there after the reroute. The model therefore takes the coupling as
+lost, and the bound covers a neighbour that keeps it. The router can also put new
+coupling on an unchanged net. No row covers that, and the guard in Reroute limits it.
 
 An endpoint whose arrival and required time are unchanged carries no margin. The
 correlation run after each full-size reroute measures the real error against these
