@@ -340,10 +340,177 @@ endpoints lose up to 121 ps of setup and 138 ps of hold. The TNS losses of 03 an
 full-size ECO runs". These losses are as large as the errors of the touched endpoints
 above, so a margin on the touched endpoints alone can't keep bar 3.
 
+Causes and model fix
+--------------------
+
+We timed the worst rows again in OpenSTA (openroad with each run's routed database,
+the slow Liberty, the eg_a SDC and the sign-off SPEF) for the rerun and for each
+result, and set the stages beside those of the engine's ``time`` command on the
+same change lists. The slacks matched signoff's to 0.1 ps. Three causes were found.
+
+The output buffer of a rerouted port net was modeled too slow. Change 09 puts
+``eco_cell_4/A0`` on ``reg_rdata[3]``, whose start route detours to 482.8 um against
+a Steiner estimate of 208.5 um. The model kept the start SPEF capacitance and added
+the Steiner growth, 20 fF in all, so ``output2655`` (sg13g2_buf_1) came out 35.6 ps
+later at slow min. The new route carried 97.9 fF against 100.6 fF before, because
+the old route's coupling went with it. The register's own output got faster, since
+its load fell from 9.5 to 3.2 fF, and the model had that stage right:
+
+.. code-block:: text
+
+   stage (slow, min, fall)     rerun     09        engine before
+   Q of reg_rdata[3] register  1.4763    1.4542    1.4553
+   output2655/X                1.9501    1.9152    1.9857  (load 110.6 / 110.4 / 120.3 fF)
+   reg_rdata[3]                1.9720    1.9394    2.0076
+
+``reg_rvalid`` on 01 is the same case (wire 73.2 to 72.1 fF, modeled 83.8 fF).
+
+An untouched net got faster when a rerouted neighbour left. On 09,
+``u_regs.in_snap_index[4]`` lost 38.7 ps of hold at ``_39847_/Y`` (inv_1, 76.4 to
+68.6 fF). Its net ``_11995_`` is not in the change list, but it had 9.6 fF of
+coupling to ``_12341_``, which was rerouted. Across the rerouted nets of 01 and 09,
+only 20.7 of the 127.3 fF of coupling to untouched nets was still there after the
+reroute. The same loss of 15 fF on ``reg_rdata[30]`` explains its 51.8 ps hold loss
+in the disturbance table above.
+
+The setup rows of 06 (``wr_commit[15]``) and 03 (``head_length[5]``) lost slack on
+untouched nets that gained coupling (``_20171_`` +1.4 fF, ``_20173_`` +0.7 fF,
+``place9425`` +1.8 fF). This is the reroute's disturbance described in "pktbuf,
+slack lost in the reroute of changes 03 and 09". No model of the change list can
+predict it, and no bound row was raised for it.
+
+The engine now models a rerouted net's wire afresh from the fit, over the Steiner
+length plus the start route's detour, and takes the lost coupling off every
+untouched neighbour with 1 fF or more of it. Drivers of new and rerouted nets, and
+of neighbours, carry a bound for their load, and every sink of a rerouted net is
+bounded as a new wire (Penknife specification, Model and Error bounds). On the 78
+rerouted nets of the four changes, the wire capacitance error fell from an RMS of
+9.7 fF (worst +71.5 fF) to 4.8 fF (worst +21.3 fF).
+
+Before and after, by ``penknife-engine time`` of commit 30fb703 and of this
+change on the routed change lists, checked by ``flow/correlate.tcl`` against the
+same signed-off timing (slow corner, ``eg_a``, slacks in ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - endpoint, check
+     - signed off
+     - predicted before
+     - margin before
+     - predicted after
+     - margin after
+     - inside after
+   * - 09
+     - ``reg_rdata[3]``, hold
+     - 0.6846
+     - 0.7533
+     - 0.0137
+     - 0.6691
+     - 0.1102
+     - yes
+   * - 09
+     - ``reg_rdata[3]``, fast hold
+     - 0.2267
+     - 0.2462
+     - 0.0063
+     - 0.2195
+     - 0.0424
+     - yes
+   * - 01
+     - ``reg_rvalid``, hold
+     - 0.5853
+     - 0.6252
+     - 0.0081
+     - 0.6088
+     - 0.0845
+     - yes
+   * - 09
+     - ``u_regs.in_snap_index[4]``, hold
+     - 0.7765
+     - 0.8185
+     - 0.0033
+     - 0.7641
+     - 0.0501
+     - yes
+   * - 06
+     - ``u_ingress.wr_commit[15]``, setup
+     - 0.5024
+     - 0.5358
+     - 0.0096
+     - 0.6046
+     - 0.1056
+     - yes
+   * - 03
+     - ``spare_c44_dff_0/RESET_B``, recovery
+     - 4.4200
+     - 4.4392
+     - 0.0134
+     - 4.4308
+     - 0.0343
+     - yes
+   * - 03
+     - ``u_egress.head_length[5]``, setup
+     - 0.9976
+     - 1.0124
+     - 0
+     - 1.0714
+     - 0.0589
+     - no, by 14.8 ps
+
+For ``head_length[5]`` the prediction now follows a branch through a neighbour that
+starts above the endpoint's slack, so prediction less margin is the reference slack
+as before. The 14.8 ps are the coupling gained by ``place9425``.
+
+With the neighbours, the plans touch more endpoints (09 goes from 1,018 to 16,294).
+Among the endpoints that the old model touched, those outside fell from 6, 385, 162
+and 46 to 0, 294, 70 and 18 on 01, 03, 06 and 09, and the worst excess of 09 fell
+from 55.0 to 11.5 ps (``u_regs.eg_snap_index[2]``, slow hold). The newly touched
+endpoints add 12, 73, 1,203 and 368 rows outside, up to 40.3 ps
+(``u_ingress.u_stats.snap_data[10]``, slow setup on 06). They are the disturbance
+table's endpoints, and most of their errors are coupling gained, or the rerun's own
+movement (``u_egress.fifo_data[*][27]`` on 01 moved by 5.5 ps in the rerun alone).
+
+Re-planning 01 with the new engine gives the same change list, and its
+``predicted.tsv`` has exactly the ``time`` figures above. Re-planning 09 gives a
+different list. It uses ``spare_c88_and2_0`` and rewires ``_40252_/A2`` instead of
+putting a mux on ``reg_rdata[3]``, with the same count of six cells, so its new
+result was not routed or signed off. The rejected changes stay rejected for
+``TIMING`` at eg_a slow setup, by prediction less margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - limiting endpoint after
+     - before (ps)
+     - after (ps)
+   * - 02
+     - ``g_queue[0].u_desc.mem[0][0]``
+     - −16.5
+     - −16.4
+   * - 04
+     - ``u_ingress.wr_commit[55]``
+     - −7.6
+     - −27.6
+   * - 11
+     - ``g_queue[0].u_desc.mem[0][0]``
+     - −13.0
+     - −16.0
+   * - 05
+     - ``u_egress.deficit[0]``, reference below 0
+     - predicted −0.8988, margin 0.2621
+     - predicted −0.8742, margin 0.3619
+
 Not checked
 -----------
 
 Changes 02, 04, 05, 07, 08, 10, 11, 12 and the combined drop were not routed, so
-they have no correlation. The typical corner in the signoff runs has no prediction
+they have no correlation. The new 09 change list was not routed. The wire
+capacitance comparison was made at the slow corner only, and the output ports'
+SDC load (10 fF, ``set_load``) is still missing from the engine's reference load,
+which shifts the lookup point of every port driver. The slew change that a load
+bound implies at the next stage carries no bound of its own. The typical corner in the signoff runs has no prediction
 and was not compared. Which bound row of an endpoint's margin falls short was not
 found, because ``predicted.tsv`` gives only the sum.
