@@ -472,8 +472,11 @@ endpoints add 12, 73, 1,203 and 368 rows outside, up to 40.3 ps
 table's endpoints, and most of their errors are coupling gained, or the rerun's own
 movement (``u_egress.fifo_data[*][27]`` on 01 moved by 5.5 ps in the rerun alone).
 
-Re-planning 01 with the new engine gives the same change list, and its
-``predicted.tsv`` has exactly the ``time`` figures above. Re-planning 09 gives a
+Re-planning 01 with the new engine gives the same change list and the same
+``reg_rvalid`` rows as ``time`` above (hold 0.6088, margin 0.0845). Its other rows
+differ from ``time`` in places, as the plan's own rows do at commit 30fb703. Checked
+against the signed-off 01, only 8 rows are outside, all at
+``u_egress.fifo_data[0..3][27]`` fast setup and by at most 5.5 ps. Re-planning 09 gives a
 different list. It uses ``spare_c88_and2_0`` and rewires ``_40252_/A2`` instead of
 putting a mux on ``reg_rdata[3]``, with the same count of six cells, so its new
 result was not routed or signed off. The rejected changes stay rejected for
