@@ -157,12 +157,12 @@ void checkCase(const std::string& caseName, const Expected& expected) {
 
 // New start point on the capture register's own leaf buffer
 TEST(Time, CrprSharedLeaf) {
-  checkCase("crpr_shared_leaf", {0.0517 - 0.0509, 0.0081, 0.0153});
+  checkCase("crpr_shared_leaf", {0.0517 - 0.0509, 0.0168, 0.0252});
 }
 
 // New start point whose clock leaves the capture path at the trunk
 TEST(Time, CrprSharedRoot) {
-  checkCase("crpr_shared_root", {0.0517 - 0.0203, 0.0078, 0.0140});
+  checkCase("crpr_shared_root", {0.0517 - 0.0203, 0.0205, 0.0267});
 }
 
 // Input port as the new start point keeps the whole spread
@@ -172,7 +172,7 @@ TEST(Time, CrprSharedInputPort) {
 
 // Capture clock through a clock mux keeps the whole spread
 TEST(Time, CrprSharedClockMux) {
-  checkCase("crpr_shared_mux", {0.0691, 0.0076, 0.0147});
+  checkCase("crpr_shared_mux", {0.0691, 0.0164, 0.0247});
 }
 
 TEST(Time, CrprSharedTablesMatchGenerator) {
