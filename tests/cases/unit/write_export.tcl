@@ -6,7 +6,9 @@
 #
 # The tables are committed with the case. The wires are a rectilinear minimum
 # spanning tree over the pin centres, with the resistance and capacitance per
-# um below, and the SPEF holds the same tree.
+# um below, and the SPEF holds the same tree. A case can lengthen a net's route
+# (detours: net, sink pin, extra um) and let two nets run side by side
+# (couplings: net, net, um of run).
 #
 # PK_OUT writes the folder elsewhere (the tests compare it with the committed
 # one). PK_NETLIST and PK_PLACE_EXTRA give an edited netlist and the places of
@@ -198,6 +200,23 @@ foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getNa
     continue
   }
   set edges [spanning_tree $nodes]
+
+  # Start route detour, added to the tree edge that ends at the named pin
+  if {[info exists detours]} {
+    foreach {name pin extra} $detours {
+      if {$name ne [$net getName]} { continue }
+      set found 0
+      for {set k 0} {$k < [llength $edges]} {incr k} {
+        lassign [lindex $edges $k] i j length
+        if {[lindex [lindex $nodes $j] 0] eq $pin} {
+          lset edges $k [list $i $j [expr {$length + [um $extra]}]]
+          set found 1
+        }
+      }
+      if {!$found} { error "detours: $pin is not a sink of $name" }
+    }
+  }
+
   set total 0
   foreach edge $edges { set total [expr {$total + [lindex $edge 2]}] }
   dict set lengths [$net getName] [expr {$total / $dbu}]
@@ -221,6 +240,8 @@ if {$mode eq [lindex $modes 0]} {
   puts $spef "*R_UNIT 1 KOHM"
   puts $spef "*L_UNIT 1 HENRY"
   puts $spef ""
+  # Ground capacitance per node of every net
+  set net_caps [dict create]
   foreach entry $spef_nets {
     lassign $entry name nodes edges
     set caps [dict create]
@@ -231,6 +252,38 @@ if {$mode eq [lindex $modes 0]} {
       dict set caps [lindex [lindex $nodes $i] 0] [expr {[dict get $caps [lindex [lindex $nodes $i] 0]] + $half}]
       dict set caps [lindex [lindex $nodes $j] 0] [expr {[dict get $caps [lindex [lindex $nodes $j] 0]] + $half}]
     }
+    dict set net_caps $name $caps
+  }
+
+  # COUPLING
+  # A run beside another net turns that much of each net's own wire capacitance,
+  # taken from its largest node, into coupling, so every net keeps its total.
+  # The line is written alike in both nets, as the block's sign-off extraction
+  # writes it.
+  set coupled [dict create]
+  if {[info exists couplings]} {
+    foreach {first second run} $couplings {
+      set value [expr {$cap_per_um * $run}]
+      set ends {}
+      foreach name [list $first $second] {
+        set caps [dict get $net_caps $name]
+        set largest ""
+        dict for {label cap} $caps {
+          if {$largest eq "" || $cap > [dict get $caps $largest]} { set largest $label }
+        }
+        if {[dict get $caps $largest] < $value} { error "couplings: $name has too little wire for $run um" }
+        dict set net_caps $name $largest [expr {[dict get $caps $largest] - $value}]
+        lappend ends $largest
+      }
+      foreach name [list $first $second] {
+        dict lappend coupled $name [concat $ends [list $value]]
+      }
+    }
+  }
+
+  foreach entry $spef_nets {
+    lassign $entry name nodes edges
+    set caps [dict get $net_caps $name]
     puts $spef "*D_NET $name [format %.6f [expr {$cap_per_um * [dict get $lengths $name]}]]"
     puts $spef "*CONN"
     foreach node $nodes {
@@ -244,6 +297,12 @@ if {$mode eq [lindex $modes 0]} {
     set index 0
     dict for {label cap} $caps {
       puts $spef "[incr index] $label [format %.6f $cap]"
+    }
+    if {[dict exists $coupled $name]} {
+      foreach pair [dict get $coupled $name] {
+        lassign $pair one other cap
+        puts $spef "[incr index] $one $other [format %.6f $cap]"
+      }
     }
     puts $spef "*RES"
     set index 0
