@@ -43,6 +43,7 @@ add_executable(penknife_unit_tests
   count_test.cpp
   correlate_test.cpp
   crpr_test.cpp
+  reroute_test.cpp
   test_review.cpp
 )
 target_include_directories(penknife_unit_tests PRIVATE ${CMAKE_CURRENT_SOURCE_DIR})
