@@ -204,6 +204,7 @@ class Planner {
   std::vector<std::string> removals_;
   std::vector<std::pair<int, int>> tie_nets_;  // net, value
   std::set<int> reused_outputs_;  // nets of buffers whose input moved onto the patch
+  std::vector<char> redriven_;     // per pin: driven or moved by a patch record
   mutable std::map<int, int> added_loads_;
   std::chrono::steady_clock::time_point start_ = std::chrono::steady_clock::now();
   int focus_ = -1;
@@ -397,9 +398,11 @@ void Planner::resolve_records() {
     if (node.kind == PatchNode::kInput && data_.find_net(node.net) < 0)
       throw bad_input(patch_.path, node.line, "frontier net " + node.net + " is not in the export");
 
+  redriven_.assign(data_.pins.size(), 0);
   for (const auto& drive : patch_.drives) {
     int pin = data_.find_pin(drive.pin);
     if (pin < 0) throw bad_input(patch_.path, drive.line, "pin " + drive.pin + " is not in the export");
+    redriven_[pin] = 1;
     Sink sink;
     sink.pin = pin;
     sink.line = drive.line;
@@ -412,6 +415,7 @@ void Planner::resolve_records() {
     int pin = data_.find_pin(move.pin);
     if (pin < 0) throw bad_input(patch_.path, move.line, "pin " + move.pin + " is not in the export");
     if (data_.find_net(move.net) < 0) throw bad_input(patch_.path, move.line, "net " + move.net + " is not in the export");
+    redriven_[pin] = 1;
     Sink sink;
     sink.pin = pin;
     sink.move = true;
@@ -1366,9 +1370,28 @@ int Planner::net_for(const Signal& signal, const Point& consumer) const {
   const ExportNet& named = data_.nets[net];
   int best = named.dont_touch ? -1 : net;
   double best_score = 1e30;
+
+  // A copy below a buffer whose input a patch record drives or moves no
+  // longer carries the value, and reading it would close a loop through
+  // that buffer.
+  auto below_patch = [&](int copy) {
+    std::set<int> seen;
+    for (int at = copy; seen.insert(at).second;) {
+      int driver = data_.nets[at].driver;
+      if (driver < 0 || data_.pins[driver].cell < 0) return false;
+      const MasterInfo& master = design_.master_of(data_.pins[driver].cell);
+      if (!master.buffer) return false;
+      int input = pin_of(data_.pins[driver].cell, master.inputs[0]);
+      if (input < 0 || data_.pins[input].net < 0) return false;
+      if (redriven_[input]) return true;
+      at = data_.pins[input].net;
+    }
+    return false;
+  };
   for (int copy : copies) {
     const ExportNet& entry = data_.nets[copy];
     if (entry.dont_touch || entry.kind != named.kind || entry.driver < 0 || reused_outputs_.count(copy)) continue;
+    if (copy != net && below_patch(copy)) continue;
     int sinks = static_cast<int>(entry.pins.size()) - 1;
     auto added = added_loads_.find(copy);
     if (added != added_loads_.end()) sinks += added->second;
