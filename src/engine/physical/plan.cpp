@@ -157,6 +157,7 @@ class Planner {
   void take_over_nets(ConnectionPlan& plan, std::map<std::pair<int, std::string>, NetKey>& output_net) const;
   void cone_nets(int cell, std::set<int>& seen, std::set<int>& nets, bool buffered = true) const;
   Edit to_edit(const ConnectionPlan& plan) const;
+  bool new_net_over_fanout(const Edit& edit) const;
   Judgement judge(bool keep);
   Score score(const Judgement& judgement) const;
   void emit(const ConnectionPlan& plan, ChangeList& out);
@@ -1765,6 +1766,29 @@ Edit Planner::to_edit(const ConnectionPlan& plan) const {
   return edit;
 }
 
+bool Planner::new_net_over_fanout(const Edit& edit) const {
+  int pin_count = static_cast<int>(data_.pins.size());
+  for (const auto& net : edit.nets) {
+    if (net.existing >= 0) continue;
+    int driver = -1, sinks = 0;
+    for (int pin : net.pins) {
+      bool drives = pin < pin_count ? data_.pins[pin].drives()
+                                    : edit.pins[pin - pin_count].direction == Direction::kOutput;
+      if (drives) driver = pin;
+      else ++sinks;
+    }
+    if (driver < 0 || (driver < pin_count && data_.pins[driver].cell < 0)) continue;
+    const std::string& master = driver < pin_count ? data_.cells[data_.pins[driver].cell].master
+                                                   : edit.cells[edit.pins[driver - pin_count].cell].master;
+    const std::string& port = driver < pin_count ? data_.pins[driver].port : edit.pins[driver - pin_count].port;
+    for (size_t s = 0; s < data_.scenarios.size(); ++s) {
+      double limit = model_.fanout_limit(static_cast<int>(s), master, port);
+      if (!std::isnan(limit) && sinks > limit) return true;
+    }
+  }
+  return false;
+}
+
 Judgement Planner::judge(bool keep) {
   ++result_.judgements;
   return model_.judge(to_edit(connections()), keep);
@@ -1792,6 +1816,9 @@ void Planner::improve() {
 }
 
 void Planner::improve_component() {
+  // Moving cells can't bring a new net back within its fanout limit, and
+  // every swap of such a component would be judged for nothing.
+  if (new_net_over_fanout(to_edit(connections()))) return;
   Judgement current = judge(false);
   Score best = score(current);
   auto elapsed = [&] { return std::chrono::duration<double>(std::chrono::steady_clock::now() - start_).count(); };
