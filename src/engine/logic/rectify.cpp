@@ -5,6 +5,7 @@
 #include <cstdlib>
 #include <iostream>
 #include <functional>
+#include <queue>
 #include <set>
 #include <unordered_set>
 #include <sstream>
@@ -15,7 +16,14 @@ namespace pk::logic {
 
 namespace {
 
-int popcount(uint64_t x) { return __builtin_popcountll(x); }
+// Without -mpopcnt the builtin is a library call, which the candidate
+// scoring spends most of its time in.
+int popcount(uint64_t x) {
+  x = x - ((x >> 1) & 0x5555555555555555ull);
+  x = (x & 0x3333333333333333ull) + ((x >> 2) & 0x3333333333333333ull);
+  x = (x + (x >> 4)) & 0x0f0f0f0f0f0f0f0full;
+  return static_cast<int>((x * 0x0101010101010101ull) >> 56);
+}
 
 // PENKNIFE_DEBUG=1 traces the rectification rounds on standard error.
 bool tracing() {
@@ -166,32 +174,35 @@ void Rectifier::load_words(std::vector<uint64_t>& words, int net) const {
 }
 
 // Evaluates the window with pin overrides into value_, recording the slots
-// that changed. The caller restores them from base_.
+// that changed. The caller restores them from base_. Only the fan-out of the
+// overridden pins is visited, in topological order.
 void Rectifier::evaluate(const std::map<std::pair<int, int>, const uint64_t*>& given, std::vector<int>& touched) {
   const Netlist& netlist = current_.netlist;
   std::map<std::pair<int, int>, const uint64_t*> overrides = given;
   for (const auto& entry : committed_) overrides.emplace(entry.first, entry.second.data());
   static thread_local std::vector<uint64_t> scratch;
   std::vector<char> dirty(base_.size(), 0);
-  std::set<int> pinned;
-  for (const auto& entry : overrides) pinned.insert(entry.first.first);
+  queued_.resize(netlist.instances.size(), 0);
+  std::priority_queue<std::pair<int, int>, std::vector<std::pair<int, int>>, std::greater<>> queue;  // position, instance
+  auto push = [&](int index) {
+    if (!in_window_[index] || queued_[index]) return;
+    queued_[index] = 1;
+    queue.emplace(position_[index], index);
+  };
+  for (const auto& entry : overrides) push(entry.first.first);
+
   std::vector<const uint64_t*> inputs;
   std::vector<uint64_t> result(words_);
-  for (int index : window_order_) {
+  static const std::vector<uint64_t> zero(4096, 0);
+  while (!queue.empty()) {
+    int index = queue.top().second;
+    queue.pop();
+    queued_[index] = 0;
     const Instance& instance = netlist.instances[index];
-    bool changed = pinned.count(index) > 0;
-    if (!changed)
-      for (const auto& connection : instance.connections)
-        if (connection.direction == PinDirection::kInput && connection.net >= 0 && dirty[net_slot_[connection.net]]) {
-          changed = true;
-          break;
-        }
-    if (!changed) continue;
     auto pin_words = [&](int c) -> const uint64_t* {
       auto found = overrides.find(std::make_pair(index, c));
       if (found != overrides.end()) return found->second;
       int net = instance.connections[c].net;
-      static const std::vector<uint64_t> zero(4096, 0);
       return net < 0 ? zero.data() : value_[net_slot_[net]].data();
     };
     for (size_t c = 0; c < instance.connections.size(); ++c) {
@@ -205,7 +216,6 @@ void Rectifier::evaluate(const std::map<std::pair<int, int>, const uint64_t*>& g
         inputs.clear();
         for (const auto& variable : function.variables()) {
           int pin = instance.find(variable);
-          static const std::vector<uint64_t> zero(4096, 0);
           inputs.push_back(pin < 0 ? zero.data() : pin_words(pin));
         }
         evaluate_words(function, inputs, words_, result.data(), scratch);
@@ -217,6 +227,7 @@ void Rectifier::evaluate(const std::map<std::pair<int, int>, const uint64_t*>& g
           dirty[slot] = 1;
           touched.push_back(slot);
         }
+        for (int load : current_.fanout_cells()[connection.net]) push(load);
       }
     }
   }
@@ -411,27 +422,32 @@ void Rectifier::find_candidates() {
     for (const auto& entry : v0) moved.insert(entry.first);
     for (const auto& entry : v1) moved.insert(entry.first);
     std::vector<uint64_t> care(words_, 0), need(words_, 0);
-    bool any = false;
-    for (int w = 0; w < words_; ++w) {
-      uint64_t ok0 = kept0[w], ok1 = kept1[w], affected = ~(kept0[w] & kept1[w]);
-      for (int p : moved) {
-        const uint64_t* base = base_[net_slot_[point_net_[p]]].data();
-        auto a = v0.find(p), b = v1.find(p);
-        uint64_t x = a == v0.end() ? base[w] : a->second[w];
-        uint64_t y = b == v1.end() ? base[w] : b->second[w];
+    std::vector<uint64_t> ok0 = kept0, ok1 = kept1, affected(words_);
+    for (int w = 0; w < words_; ++w) affected[w] = ~(kept0[w] & kept1[w]);
+    for (int p : moved) {
+      const uint64_t* base = base_[net_slot_[point_net_[p]]].data();
+      auto a = v0.find(p), b = v1.find(p);
+      const uint64_t* low = a == v0.end() ? base : a->second.data();
+      const uint64_t* high = b == v1.end() ? base : b->second.data();
+      const uint64_t* target = target_[p].data();
+      for (int w = 0; w < words_; ++w) {
+        uint64_t x = low[w], y = high[w];
         if (x == y) continue;
-        affected |= x ^ y;
-        ok0 &= ~(x ^ target_[p][w]);
-        ok1 &= ~(y ^ target_[p][w]);
+        affected[w] |= x ^ y;
+        ok0[w] &= ~(x ^ target[w]);
+        ok1[w] &= ~(y ^ target[w]);
       }
-      care[w] = (ok0 ^ ok1) & affected;
-      need[w] = ok1 & ~ok0 & affected;
-      if (care[w]) any = true;
     }
-    if (!any) continue;
+    std::vector<int> care_words;  // words with a deciding pattern
+    for (int w = 0; w < words_; ++w) {
+      care[w] = (ok0[w] ^ ok1[w]) & affected[w];
+      need[w] = ok1[w] & ~ok0[w] & affected[w];
+      if (care[w]) care_words.push_back(w);
+    }
+    if (care_words.empty()) continue;
 
     auto matches = [&](Lit lit) {
-      for (int w = 0; w < words_; ++w)
+      for (int w : care_words)
         if ((diff_.simulation->word(lit, w) ^ need[w]) & care[w]) return false;
       return true;
     };
@@ -516,7 +532,8 @@ void Rectifier::find_candidates() {
           for (int op = 0; op < 3; ++op) {
             if (op == 2 && invert) continue;
             bool ok = true;
-            for (int w = 0; w < words_ && ok; ++w) {
+            for (size_t i = 0; i < care_words.size() && ok; ++i) {
+              int w = care_words[i];
               uint64_t other = words[w] ^ mask;
               uint64_t value = op == 0 ? (old[w] & other) : op == 1 ? (old[w] | other) : (old[w] ^ other);
               if ((value ^ need[w]) & care[w]) ok = false;

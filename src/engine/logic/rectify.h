@@ -98,6 +98,7 @@ class Rectifier {
   std::vector<char> in_window_;      // per instance: 1 in the failing cones, 2 in their fan-out
   std::vector<int> window_order_;    // instances, topological
   std::vector<int> position_;        // per instance: index in side order
+  std::vector<char> queued_;         // per instance: waiting in evaluate
   std::vector<std::vector<uint64_t>> base_;   // per window net (or -), words
   std::vector<int> net_slot_;        // per net: slot in base_ or -1
   std::vector<int> window_nets_;
