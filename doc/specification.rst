@@ -223,11 +223,16 @@ fanout of any accepted rectification pin, over the whole joint set, may serve as
 frontier net, and the accepted set is checked for combinational cycles before it is
 taken. A set that would make a cycle is dropped and the next candidate is tried.
 Among equal frontier copies, the engine takes the one nearest the patch with free
-fanout and slack to spare. Logic that the patch leaves with no load outside itself is
-removed, a closed loop through a removed register included, except with
-``-metal_only``. Before anything is written, the engine proves the
-whole patched netlist equal to the revised one at every output, register and macro
-input. A failure or an undecided proof there stops the run (code 3 or 4).
+fanout and slack to spare. The copies of a frontier net are the nets of its buffer
+tree and the nets that the logic stage lists. A net below a buffer whose input pin
+the patch drives or moves, or below a buffer that takes a patch signal at its input
+so that its loads keep their net, no longer carries the value and is never taken,
+because a patch cell reading it would close a loop through that buffer. Logic that
+the patch leaves with no load outside itself is removed, a closed loop through a
+removed register included, except with ``-metal_only``. Before anything is written,
+the engine proves the whole patched netlist equal to the revised one at every output,
+register and macro input. A failure or an undecided proof there stops the run
+(code 3 or 4).
 
 Spares
 ------

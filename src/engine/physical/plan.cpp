@@ -1372,12 +1372,13 @@ int Planner::net_for(const Signal& signal, const Point& consumer) const {
   int best = named.dont_touch ? -1 : net;
   double best_score = 1e30;
 
-  // A copy below a buffer whose input a patch record drives or moves no
-  // longer carries the value, and reading it would close a loop through
-  // that buffer.
+  // A copy below a buffer whose input a patch record drives or moves, or
+  // below a buffer that now carries a patch signal, no longer has the value,
+  // and reading it would close a loop through that buffer.
   auto below_patch = [&](int copy) {
     std::set<int> seen;
     for (int at = copy; seen.insert(at).second;) {
+      if (reused_outputs_.count(at)) return true;
       int driver = data_.nets[at].driver;
       if (driver < 0 || data_.pins[driver].cell < 0) return false;
       const MasterInfo& master = design_.master_of(data_.pins[driver].cell);
