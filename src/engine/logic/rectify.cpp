@@ -16,8 +16,8 @@ namespace pk::logic {
 
 namespace {
 
-// Without -mpopcnt the builtin is a library call, which the candidate
-// scoring spends most of its time in.
+// Without -mpopcnt the builtin is a library call, and candidate scoring
+// makes one for every word of every point.
 int popcount(uint64_t x) {
   x = x - ((x >> 1) & 0x5555555555555555ull);
   x = (x & 0x3333333333333333ull) + ((x >> 2) & 0x3333333333333333ull);

@@ -56,7 +56,7 @@ been laid out.
 | 2, 30% fewer counted cells than the baseline | open: 74 against 1,642 on the four changes both mapped, no full set | 317 against 1,369 on the 11 changes (77% fewer), not the full set | not run |
 | 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | open: met on 01 and 06; on 03 and 09 no endpoint that met fails, but slow setup TNS loses 1.9 and 47 ps on the start's failing counters | no negative slack in any mode or corner; no rerun compared | not run |
 | 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement and antenna pass on 01, 03, 06 and 09, area within ±0.02%, routing check passes on 01; DRC not finished on any | placement and antenna pass | not run |
-| run time of export, plan and apply under 30 minutes | open: 224 to 715 s on the eleven runs that ended normally, combined drop 646 s; 08 ended in an error after 379 s and 10 was still planning after 28 minutes | 10 to 43 s | not run |
+| run time of export, plan and apply under 30 minutes | open: 224 to 715 s on the eleven runs that ended normally, combined drop 646 s; 08 ended in an error after 379 s and 10 was still planning after 28 minutes; since fixed, the plan step alone takes 344 s on 08 and 16 s on 10 | 10 to 43 s | not run |
 
 Full-size figures are from runs/pktbuf/eco_full.rst (engine of commit 25a7d7c, front
 end of 7f71639, frozen start of 88d0656) and reduced ones from runs/ci/engine.rst
@@ -86,9 +86,12 @@ Each item names its cause and, where one exists, the run that shows it.
 - **Fanout on large patches.** Changes 07 and the combined drop leave patch outputs
   over the fanout limit of 8 (ELECTRICAL) where the reduced block's clustered buffers
   don't fit at full size.
-- **Memory and time in planning.** Change 08 (1,222 failing points) ends in
-  std::bad_alloc in the logic stage, and change 10's plan ran past 28 minutes at
-  full size, where the reduced block's took seconds.
+- **Plan time depends on the machine's load.** The logic stage starts no new
+  refinement round after 120 s of wall clock, so its patch and the unmapped list that
+  follows can change with the load. Two runs of change 07 whose logic stages took 108
+  and 162 s wrote different patches, though the same 1,135 points were unmapped. Changes 08 and 10 now plan in 344 s and 16 s
+  with the engine alone (runs/pktbuf/plan_time.rst), but their whole `penknife run`
+  has not been repeated.
 - **Error bounds exceeded.** On the reduced pktbuf, endpoints came out below the
   prediction less its margin on changes 03, 07, 10 and 12, by up to 154 ps, all of them
   with 0.74 ns or more of slack left (runs/ci/engine.rst). The specification says an
