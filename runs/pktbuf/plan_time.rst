@@ -15,9 +15,9 @@ Causes and fixes
 Change 08 crashed in the engine of commit 25a7d7c only. Run again under gdb, that engine
 stopped with a segmentation fault in ``free`` below ``Rectifier::node_for`` while it
 appended a ``# copies`` comment to the last pending record, which the point's record
-list did not yet have. The ``bad_alloc`` of the first run was the same heap damage. Commit
-b165090 had already fixed it, and the engine of commit ef85476 plans 08 to its end,
-with 583 MB at most. No bound on the candidate sets was needed.
+list did not yet have. The ``bad_alloc`` of the first run was most likely the same heap
+damage, which shows differently from run to run. Commit b165090 had already fixed it,
+and the engine of commit ef85476 plans 08 to its end, with 583 MB at most. No bound on the candidate sets was needed.
 
 Change 10 never left the physical stage. Its logic stage took 6 s. A backtrace showed
 the plan in ``improve_component``, with each timing judgement running for minutes, and
