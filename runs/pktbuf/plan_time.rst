@@ -106,8 +106,9 @@ wall clock, memory the peak resident size.
      - 1,101 points unmapped (1,095 ``ELECTRICAL``, 6 ``NO_SPARE_FLOP``)
      - 1,112 points unmapped (1,106 ``ELECTRICAL``, 6 ``NO_SPARE_FLOP``)
 
-The times of 01, 03 and 06 rose with the load of the machine, since their plans are the
-same work. The combined drop's logic stage ran past its 120 s in both runs and wrote
+Changes 02, 04, 05, 09 and 11 planned in 11 to 19 s with either engine, 09 to the same
+change list (6 cells) and the others to the same unmapped rows. The times of 01, 03 and
+06 rose with the load of the machine, since their plans are the same work. The combined drop's logic stage ran past its 120 s in both runs and wrote
 different patches, and the 11 more unmapped points all sit on the one new net that is
 over its fanout limit (84 loads before, 79 after), so they come from the patch, not the
 plan. The single ``TIMING`` point of 10 misses by 12 ps against a margin of 0.279 ns,
