@@ -157,6 +157,7 @@ class Planner {
   void take_over_nets(ConnectionPlan& plan, std::map<std::pair<int, std::string>, NetKey>& output_net) const;
   void cone_nets(int cell, std::set<int>& seen, std::set<int>& nets, bool buffered = true) const;
   Edit to_edit(const ConnectionPlan& plan) const;
+  bool new_net_over_fanout(const Edit& edit) const;
   Judgement judge(bool keep);
   Score score(const Judgement& judgement) const;
   void emit(const ConnectionPlan& plan, ChangeList& out);
@@ -204,6 +205,7 @@ class Planner {
   std::vector<std::string> removals_;
   std::vector<std::pair<int, int>> tie_nets_;  // net, value
   std::set<int> reused_outputs_;  // nets of buffers whose input moved onto the patch
+  std::vector<char> redriven_;     // per pin: driven or moved by a patch record
   mutable std::map<int, int> added_loads_;
   std::chrono::steady_clock::time_point start_ = std::chrono::steady_clock::now();
   int focus_ = -1;
@@ -397,9 +399,11 @@ void Planner::resolve_records() {
     if (node.kind == PatchNode::kInput && data_.find_net(node.net) < 0)
       throw bad_input(patch_.path, node.line, "frontier net " + node.net + " is not in the export");
 
+  redriven_.assign(data_.pins.size(), 0);
   for (const auto& drive : patch_.drives) {
     int pin = data_.find_pin(drive.pin);
     if (pin < 0) throw bad_input(patch_.path, drive.line, "pin " + drive.pin + " is not in the export");
+    redriven_[pin] = 1;
     Sink sink;
     sink.pin = pin;
     sink.line = drive.line;
@@ -412,6 +416,7 @@ void Planner::resolve_records() {
     int pin = data_.find_pin(move.pin);
     if (pin < 0) throw bad_input(patch_.path, move.line, "pin " + move.pin + " is not in the export");
     if (data_.find_net(move.net) < 0) throw bad_input(patch_.path, move.line, "net " + move.net + " is not in the export");
+    redriven_[pin] = 1;
     Sink sink;
     sink.pin = pin;
     sink.move = true;
@@ -1366,9 +1371,29 @@ int Planner::net_for(const Signal& signal, const Point& consumer) const {
   const ExportNet& named = data_.nets[net];
   int best = named.dont_touch ? -1 : net;
   double best_score = 1e30;
+
+  // A copy below a buffer whose input a patch record drives or moves, or
+  // below a buffer that now carries a patch signal, no longer has the value,
+  // and reading it would close a loop through that buffer.
+  auto below_patch = [&](int copy) {
+    std::set<int> seen;
+    for (int at = copy; seen.insert(at).second;) {
+      if (reused_outputs_.count(at)) return true;
+      int driver = data_.nets[at].driver;
+      if (driver < 0 || data_.pins[driver].cell < 0) return false;
+      const MasterInfo& master = design_.master_of(data_.pins[driver].cell);
+      if (!master.buffer) return false;
+      int input = pin_of(data_.pins[driver].cell, master.inputs[0]);
+      if (input < 0 || data_.pins[input].net < 0) return false;
+      if (redriven_[input]) return true;
+      at = data_.pins[input].net;
+    }
+    return false;
+  };
   for (int copy : copies) {
     const ExportNet& entry = data_.nets[copy];
     if (entry.dont_touch || entry.kind != named.kind || entry.driver < 0 || reused_outputs_.count(copy)) continue;
+    if (copy != net && below_patch(copy)) continue;
     int sinks = static_cast<int>(entry.pins.size()) - 1;
     auto added = added_loads_.find(copy);
     if (added != added_loads_.end()) sinks += added->second;
@@ -1742,6 +1767,29 @@ Edit Planner::to_edit(const ConnectionPlan& plan) const {
   return edit;
 }
 
+bool Planner::new_net_over_fanout(const Edit& edit) const {
+  int pin_count = static_cast<int>(data_.pins.size());
+  for (const auto& net : edit.nets) {
+    if (net.existing >= 0) continue;
+    int driver = -1, sinks = 0;
+    for (int pin : net.pins) {
+      bool drives = pin < pin_count ? data_.pins[pin].drives()
+                                    : edit.pins[pin - pin_count].direction == Direction::kOutput;
+      if (drives) driver = pin;
+      else ++sinks;
+    }
+    if (driver < 0 || (driver < pin_count && data_.pins[driver].cell < 0)) continue;
+    const std::string& master = driver < pin_count ? data_.cells[data_.pins[driver].cell].master
+                                                   : edit.cells[edit.pins[driver - pin_count].cell].master;
+    const std::string& port = driver < pin_count ? data_.pins[driver].port : edit.pins[driver - pin_count].port;
+    for (size_t s = 0; s < data_.scenarios.size(); ++s) {
+      double limit = model_.fanout_limit(static_cast<int>(s), master, port);
+      if (!std::isnan(limit) && sinks > limit) return true;
+    }
+  }
+  return false;
+}
+
 Judgement Planner::judge(bool keep) {
   ++result_.judgements;
   return model_.judge(to_edit(connections()), keep);
@@ -1769,6 +1817,9 @@ void Planner::improve() {
 }
 
 void Planner::improve_component() {
+  // Moving cells can't bring a new net back within its fanout limit, and
+  // every swap of such a component would be judged for nothing.
+  if (new_net_over_fanout(to_edit(connections()))) return;
   Judgement current = judge(false);
   Score best = score(current);
   auto elapsed = [&] { return std::chrono::duration<double>(std::chrono::steady_clock::now() - start_).count(); };
