@@ -391,11 +391,13 @@ the edit is below the spread at the shared clock pin. That is the deepest pin of
 capture clock path through which the clock path of every start point passes that
 reaches the endpoint after the edit in the row's group. Start points are register,
 latch and macro clock pins, traced back through the cells of the clock network. A
-row whose launching clock is not the capture clock, a start point at an input port,
-and a clock path through a cell with two clock inputs give no shared pin, and the
-row then takes the whole spread at the capture register's clock pin. The spread at a
-pin is its late arrival less its early arrival, the larger over rise and fall at the
-capture pin and the smaller at the shared pin.
+clock mux is traced through the one input that carries the output's clock in the
+mode (its select held by case analysis), since the timer's path then passes there
+alone. A row whose launching clock is not the capture clock, a start point at an
+input port, and a clock path through a cell where two inputs carry the output's clock
+give no shared pin, and the row then takes the whole spread at the capture register's
+clock pin. The spread at a pin is its late arrival less its early arrival, the larger
+over rise and fall at the capture pin and the smaller at the shared pin.
 
 The load rows follow from the first full-size correlation of pktbuf (changes 01, 03,
 06 and 09 against their signed-off SPEF). Over the 78 rerouted nets there, the

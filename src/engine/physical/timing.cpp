@@ -455,14 +455,36 @@ void TimingModel::build_reference() {
 
 // CLOCK TREE
 // A pin's parent is its net's driver, or the one clock input of a clock cell.
-// Pins behind a cell with two clock inputs (a clock mux) are left off every
-// tree, because the timer takes no shared pin through a mux.
+// A clock mux is traced through the one input that carries the output's clock
+// in the mode, as case analysis leaves it. Pins behind a cell where two inputs
+// carry that clock are left off every tree, because the timer's shared pin
+// then depends on the path taken.
 void TimingModel::build_clock_tree() {
   const ExportData& data = design_.data;
+  clock_parent_.resize(data.scenarios.size());
+  clock_depth_.resize(data.scenarios.size());
+  for (size_t s = 0; s < data.scenarios.size(); ++s) build_clock_tree(s);
+}
+
+void TimingModel::build_clock_tree(size_t s) {
+  const ExportData& data = design_.data;
+  const Scenario& scenario = data.scenarios[s];
   constexpr int kUntraced = -2;
   size_t count = data.pins.size();
-  clock_parent_.assign(count, -1);
-  clock_depth_.assign(count, kUntraced);
+  std::vector<int>& parents = clock_parent_[s];
+  std::vector<int>& depths = clock_depth_[s];
+  parents.assign(count, -1);
+  depths.assign(count, kUntraced);
+
+  // Clocks with a row at a pin in this mode and corner
+  auto clocks_at = [&](int pin) {
+    std::vector<std::string> clocks;
+    for (int t = scenario.timing_first[pin]; t < scenario.timing_first[pin + 1]; ++t) {
+      const std::string& clock = scenario.groups[scenario.timing[t].group].clock;
+      if (clock != "-" && std::find(clocks.begin(), clocks.end(), clock) == clocks.end()) clocks.push_back(clock);
+    }
+    return clocks;
+  };
 
   auto on_clock_net = [&](int pin) {
     int net = data.pins[pin].net;
@@ -488,7 +510,22 @@ void TimingModel::build_clock_tree() {
       if (clock_input) inputs.push_back(other);
     }
     if (master.sequential || master.macro || inputs.empty()) return pin;
-    return inputs.size() == 1 ? inputs[0] : -1;
+    if (inputs.size() == 1) return inputs[0];
+
+    // Clock mux
+    std::vector<std::string> out_clocks = clocks_at(pin);
+    if (out_clocks.empty()) return -1;
+    int carrier = -1;
+    for (int input : inputs) {
+      std::vector<std::string> in_clocks = clocks_at(input);
+      bool carries = false;
+      for (const auto& clock : out_clocks)
+        if (std::find(in_clocks.begin(), in_clocks.end(), clock) != in_clocks.end()) carries = true;
+      if (!carries) continue;
+      if (carrier >= 0) return -1;
+      carrier = input;
+    }
+    return carrier;
   };
 
   std::vector<int> chain;
@@ -496,13 +533,13 @@ void TimingModel::build_clock_tree() {
     chain.clear();
     int pin = start;
     int depth = -1;
-    while (clock_depth_[pin] == kUntraced) {
+    while (depths[pin] == kUntraced) {
       chain.push_back(pin);
       int parent = parent_of(pin);
       if (parent == pin) {
         depth = 0;
         chain.pop_back();
-        clock_depth_[pin] = 0;
+        depths[pin] = 0;
         break;
       }
       // A loop in the clock network leaves the whole chain off the trees.
@@ -510,36 +547,38 @@ void TimingModel::build_clock_tree() {
         depth = -1;
         break;
       }
-      clock_parent_[pin] = parent;
+      parents[pin] = parent;
       pin = parent;
     }
-    if (clock_depth_[pin] != kUntraced) depth = clock_depth_[pin];
+    if (depths[pin] != kUntraced) depth = depths[pin];
     for (auto it = chain.rbegin(); it != chain.rend(); ++it) {
       if (depth >= 0) ++depth;
-      clock_depth_[*it] = depth;
-      if (depth < 0) clock_parent_[*it] = -1;
+      depths[*it] = depth;
+      if (depth < 0) parents[*it] = -1;
     }
   };
 
   for (size_t p = 0; p < count; ++p) {
     int pin = static_cast<int>(p);
-    if (data.pins[p].drives() || clock_depth_[p] != kUntraced) continue;
+    if (data.pins[p].drives() || depths[p] != kUntraced) continue;
     if (design_.is_clock_pin(pin) || on_clock_net(pin)) trace(pin);
   }
-  for (auto& depth : clock_depth_)
+  for (auto& depth : depths)
     if (depth == kUntraced) depth = -1;
 }
 
 // Deepest pin on the tree paths of both, kNoStart acting as no pin at all.
-int TimingModel::common_clock_pin(int first, int second) const {
+int TimingModel::common_clock_pin(size_t s, int first, int second) const {
+  const std::vector<int>& parents = clock_parent_[s];
+  const std::vector<int>& depths = clock_depth_[s];
   if (first == kNoStart) return second;
   if (second == kNoStart) return first;
-  if (first < 0 || second < 0 || clock_depth_[first] < 0 || clock_depth_[second] < 0) return kNoShared;
-  while (clock_depth_[first] > clock_depth_[second]) first = clock_parent_[first];
-  while (clock_depth_[second] > clock_depth_[first]) second = clock_parent_[second];
+  if (first < 0 || second < 0 || depths[first] < 0 || depths[second] < 0) return kNoShared;
+  while (depths[first] > depths[second]) first = parents[first];
+  while (depths[second] > depths[first]) second = parents[second];
   while (first != second) {
-    first = clock_parent_[first];
-    second = clock_parent_[second];
+    first = parents[first];
+    second = parents[second];
     if (first < 0 || second < 0) return kNoShared;
   }
   return first;
@@ -609,9 +648,9 @@ void TimingModel::build_shared_pins() {
             for (int other : data.cells[entry.cell].pins)
               if (data.pins[other].port == arc.from) input = other;
             if (input < 0 || !has_clock(input, clock)) continue;
-            int reached = arc.edge != ArcEdge::kNone ? (clock_depth_[input] >= 0 ? input : kNoShared)
+            int reached = arc.edge != ArcEdge::kNone ? (clock_depth_[s][input] >= 0 ? input : kNoShared)
                                                      : value_at(input, clock);
-            result = common_clock_pin(result, reached);
+            result = common_clock_pin(s, result, reached);
           }
         } else {
           result = kNoShared;  // input port
@@ -1034,11 +1073,11 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
       auto clock_node = [&](int pin) {
         int node = pin;
         if (overlay.is_new(pin) || overlay.net_of(pin) != data.pins[pin].net) node = overlay.driver(overlay.net_of(pin));
-        if (node < 0 || overlay.is_new(node) || clock_depth_[node] < 0) return kNoShared;
-        for (int above = node; above >= 0; above = clock_parent_[above]) {
+        if (node < 0 || overlay.is_new(node) || clock_depth_[s][node] < 0) return kNoShared;
+        for (int above = node; above >= 0; above = clock_parent_[s][above]) {
           int net = overlay.net_of(above);
           if (net != data.pins[above].net) return kNoShared;
-          if (!data.pins[above].drives() && overlay.driver(net) != clock_parent_[above]) return kNoShared;
+          if (!data.pins[above].drives() && overlay.driver(net) != clock_parent_[s][above]) return kNoShared;
         }
         return node;
       };
@@ -1130,7 +1169,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
         std::map<std::string, int> shared_by_clock;
         for (const auto& item : contributions) {
           auto found = shared_by_clock.emplace(groups[item.group].clock, kNoStart).first;
-          found->second = common_clock_pin(found->second, item.shared);
+          found->second = common_clock_pin(s, found->second, item.shared);
         }
 
         // One output entry per group, transition and analysis.
@@ -1339,7 +1378,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
         if (clock.empty() || groups[row.group].clock != clock || now.shared < 0) return kNoShared;
         Constraint arc = constraint_of(pin, row.rise, late, 0, true);
         if (arc.clock_pin < 0) return kNoShared;
-        return common_clock_pin(now.shared, clock_node(arc.clock_pin));
+        return common_clock_pin(s, now.shared, clock_node(arc.clock_pin));
       };
 
       // Late minus early arrival of a clock at a tree pin, the smaller over

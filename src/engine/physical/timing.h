@@ -132,8 +132,9 @@ class TimingModel {
   void build_levels();
   void build_reference();
   void build_clock_tree();
+  void build_clock_tree(size_t scenario);
   void build_shared_pins();
-  int common_clock_pin(int first, int second) const;
+  int common_clock_pin(size_t scenario, int first, int second) const;
 
   const Design& design_;
   std::vector<Spef> spefs_;
@@ -144,7 +145,7 @@ class TimingModel {
   std::vector<std::vector<float>> reference_load_;  // corner, net
   std::vector<std::vector<uint8_t>> endpoint_late_;  // scenario, check row
   std::vector<ScenarioSummary> reference_summary_;
-  std::vector<int> clock_parent_, clock_depth_;   // per pin; depth -1 off every tree
+  std::vector<std::vector<int>> clock_parent_, clock_depth_;   // per scenario and pin; depth -1 off every tree
   std::vector<std::vector<int>> reference_shared_;  // scenario, timing row
   std::unique_ptr<Arcs> arcs_;
 };
