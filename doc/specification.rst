@@ -345,8 +345,9 @@ Model
 - A rerouted net's old wire takes its coupling capacitance with it. Every net that
   the edit leaves unchanged loses, at each corner, the coupling that the
   reference SPEF gives between it and all rerouted nets, summed. Where that sum is
-  1 fF or more at some corner, the net's load drops by it and its driver's delay
-  and slew change by lookup as above.
+  1 fF or more at some corner, the net keeps between none and all of it. Late
+  arrivals through its driver take the whole start load, and early ones the load
+  less that sum, each by lookup as above.
 - A sink that stays on a rerouted net keeps the timer's wire delay and slew
   offset plus the change of a driver-to-sink Elmore estimate.
 - A new net or cell has no reference, so its delay is the model's absolute value,
@@ -377,8 +378,6 @@ its worst path:
      - 15% of the delta + 1 ps
    * - driver of a new or rerouted net, in addition to its cell row
      - its delay change when the modeled load moves by u = 25% of the modeled wire capacitance + 1 fF, the larger of up and down
-   * - driver of an unchanged net that loses coupling, in addition to its cell row
-     - the same, with u the coupling lost
    * - endpoint whose worst path may start elsewhere
      - the capture clock's late-minus-early spread gained between the shared clock pin and the capture register's clock pin
 
@@ -406,8 +405,9 @@ model above missed the signed-off wire capacitance by −16.6 to +21.3 fF (RMS
 estimate, the start's SPEF value plus the Steiner change, missed by up to +71.5 fF
 (RMS 9.7 fF), because the new wire does not inherit the old one's coupling. Of the
 127.3 fF of coupling between the rerouted nets of 01 and 09 and unchanged nets, only
-20.7 fF was still there after the reroute. The model therefore takes the coupling as
-lost, and the bound covers a neighbour that keeps it. The router can also put new
+20.7 fF was still there after the reroute. The model therefore takes each end of the
+range where it hurts, and the range needs no row of its own. An endpoint that is
+already failing then sees no gain it can't count on. The router can also put new
 coupling on an unchanged net. No row covers that, and the guard in Reroute limits it.
 
 An endpoint whose arrival and required time are unchanged carries no margin. The

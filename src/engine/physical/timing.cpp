@@ -1095,6 +1095,15 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
         bool is_absolute = absolute(pin);
         double uncertainty = net >= 0 ? overlay.load_uncertainty(corner, net) : 0;
 
+        // An untouched neighbour of a rerouted net keeps between none and all of
+        // its start coupling to the old wire, so late arrivals take the whole
+        // start load and early ones the load without that coupling.
+        double load_late = load_new, load_early = load_new;
+        if (net >= 0 && overlay.coupling_lost.count(net) && overlay.edit_index_of_net(net) < 0) {
+          load_late = reference_load_[corner][net];
+          uncertainty = 0;
+        }
+
         struct Contribution {
           int group;
           uint8_t rise, late;
@@ -1129,14 +1138,15 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
               const LookupTable& slew_table = out_rise ? arc.table->rise_transition : arc.table->fall_transition;
               if (delay_table.empty()) continue;
               double derate = in.late ? data.cell_derate_late : data.cell_derate_early;
-              double delay = table_lookup(delay_table, in.slew, load_new) * derate;
-              double slew = table_lookup(slew_table, in.slew, load_new);
+              double load = in.late ? load_late : load_early;
+              double delay = table_lookup(delay_table, in.slew, load) * derate;
+              double slew = table_lookup(slew_table, in.slew, load);
 
               // Delay over the load's own uncertainty, either way
               double load_bound = 0;
               if (uncertainty > 0) {
-                double above = table_lookup(delay_table, in.slew, load_new + uncertainty) * derate;
-                double below = table_lookup(delay_table, in.slew, std::max(0.0, load_new - uncertainty)) * derate;
+                double above = table_lookup(delay_table, in.slew, load + uncertainty) * derate;
+                double below = table_lookup(delay_table, in.slew, std::max(0.0, load - uncertainty)) * derate;
                 load_bound = std::max(std::fabs(above - delay), std::fabs(delay - below));
               }
               Contribution item{group, static_cast<uint8_t>(out_rise), in.late, in.arrival + delay, slew, 0,
