@@ -11,16 +11,23 @@ proc net_names_of {inst} {
     return $names
 }
 
+# Names that findInst or findNet miss (escaped ones) come from a map of the
+# whole block, built once per block and kind.
 proc find_by_name {block kind name} {
+    global name_maps
     set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
     if {$object ne "NULL"} {
         return $object
     }
-    set objects [expr {$kind eq "inst" ? [$block getInsts] : [$block getNets]}]
-    foreach object $objects {
-        if {[pk::unescape [$object getName]] eq $name} {
-            return $object
+    if {![info exists name_maps($block,$kind)]} {
+        set map [dict create]
+        foreach object [expr {$kind eq "inst" ? [$block getInsts] : [$block getNets]}] {
+            dict set map [pk::unescape [$object getName]] $object
         }
+        set name_maps($block,$kind) $map
+    }
+    if {[dict exists $name_maps($block,$kind) $name]} {
+        return [dict get $name_maps($block,$kind) $name]
     }
     return NULL
 }
@@ -231,13 +238,19 @@ pk::session {
     # no decaps, because a decap placed after detailed routing gave an M1.b
     # space violation against its neighbour on this kit.
     if {!$metal_only} {
-        set changed {}
+        # Changed cells are binned by row so that each spacer is checked only
+        # against the cells of its own rows; a large patch has thousands.
+        set bin_height 2000
+        set changed [dict create]
         foreach inst [$block getInsts] {
             set start_inst [$start_block findInst [$inst getName]]
             if {$start_inst eq "NULL" || [$start_inst getLocation] ne [$inst getLocation]
                 || [$start_inst getOrient] ne [$inst getOrient]} {
                 set box [$inst getBBox]
-                lappend changed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                for {set bin [expr {[$box yMin] / $bin_height}]} {$bin <= [$box yMax] / $bin_height} {incr bin} {
+                    dict lappend changed $bin $rect
+                }
             }
         }
         set restored 0
@@ -246,12 +259,16 @@ pk::session {
             set master [$spacer getMaster]
             if {[$master getType] ne "CORE_SPACER"} { continue }
             set box [$spacer getBBox]
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] sx0 sy0 sx1 sy1
             set blocked 0
-            foreach rect $changed {
-                lassign $rect x0 y0 x1 y1
-                if {[$box xMin] < $x1 && $x0 < [$box xMax] && [$box yMin] < $y1 && $y0 < [$box yMax]} {
-                    set blocked 1
-                    break
+            for {set bin [expr {$sy0 / $bin_height}]} {$bin <= $sy1 / $bin_height && !$blocked} {incr bin} {
+                if {![dict exists $changed $bin]} { continue }
+                foreach rect [dict get $changed $bin] {
+                    lassign $rect x0 y0 x1 y1
+                    if {$sx0 < $x1 && $x0 < $sx1 && $sy0 < $y1 && $y0 < $sy1} {
+                        set blocked 1
+                        break
+                    }
                 }
             }
             if {$blocked} {
