@@ -21,6 +21,10 @@ gds = "$layout.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# The start was judged without the kit's extra rules, so every ECO result is too.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "eg_a"
 sdc = ["tests/cases/pktbuf/constraints/pktbuf_eg_a.sdc"]
