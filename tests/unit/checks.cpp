@@ -320,7 +320,7 @@ void checkEditRules(const PlanResult& r) {
 }  // namespace
 
 void runPlan(const std::string& caseName, PlanResult& r, const std::string& revised,
-             const std::vector<std::string>& options) {
+             const std::vector<std::string>& options, int timeoutSeconds) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingEngine());
   r.work = freshDir(testName());
@@ -335,7 +335,8 @@ void runPlan(const std::string& caseName, PlanResult& r, const std::string& revi
   auto before = treeHashes(r.exportDir);
   std::vector<std::string> args{"plan", "-export", r.exportDir, "-revised", revisedPath, "-out", r.out};
   args.insert(args.end(), options.begin(), options.end());
-  r.run = engine(args, r.work);
+  r.run = engine(args, r.work, timeoutSeconds);
+  ASSERT_FALSE(r.run.timedOut) << "plan did not finish within " << timeoutSeconds << " s\n" << r.run.describe();
   ASSERT_TRUE(r.run.code == 0 || r.run.code == 3) << r.run.describe();
   EXPECT_EQ(before, treeHashes(r.exportDir)) << "plan changed its input folder";
 
@@ -348,7 +349,7 @@ void runPlan(const std::string& caseName, PlanResult& r, const std::string& revi
     fs::create_directories(partialOut);
     args[6] = partialOut;
     args.push_back("-allow_partial");
-    engine(args, r.work);
+    engine(args, r.work, timeoutSeconds);
     FAIL() << "plan left changes unmapped (code 3)\nerror.txt: " << readText(r.out + "/error.txt")
            << "\nunmapped.tsv with -allow_partial:\n" << readText(partialOut + "/unmapped.tsv");
   }

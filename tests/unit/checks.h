@@ -63,9 +63,10 @@ struct PlanResult {
 // Runs penknife-engine plan on a case's export with the given revised netlist
 // and checks every output against the formats. Code 3 without -allow_partial
 // fails the test. With code 0 it also replays changes.tcl on the current
-// netlist and proves the result equal to the revised netlist.
+// netlist and proves the result equal to the revised netlist. A plan that
+// runs past the timeout is killed and fails the test.
 void runPlan(const std::string& caseName, PlanResult& result, const std::string& revised = "revised.v",
-             const std::vector<std::string>& options = {});
+             const std::vector<std::string>& options = {}, int timeoutSeconds = 900);
 
 // The layout of predicted.tsv, and every row against the export: a known
 // mode, corner and group, a reference check for an old endpoint and none for
