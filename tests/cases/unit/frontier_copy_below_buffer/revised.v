@@ -1,0 +1,40 @@
+module frontier_copy_below_buffer (clk, rst_n, en_in, run_in, go_in, d0_in, d1_in, d2_in, d3_in, d4_in, d5_in,
+    d6_in, m0_out, m1_out, m2_out, m3_out, m4_out, m5_out, m6_out, w0_out, w1_out);
+  input clk;
+  input rst_n;
+  input en_in;
+  input run_in;
+  input go_in;
+  input d0_in;
+  input d1_in;
+  input d2_in;
+  input d3_in;
+  input d4_in;
+  input d5_in;
+  input d6_in;
+  output m0_out;
+  output m1_out;
+  output m2_out;
+  output m3_out;
+  output m4_out;
+  output m5_out;
+  output m6_out;
+  output w0_out;
+  output w1_out;
+  wire _00_;
+  wire _01_;
+  wire _02_;
+
+  sg13g2_dfrbpq_1 en_q_reg (.CLK(clk), .D(en_in), .RESET_B(rst_n), .Q(_00_));
+  sg13g2_and2_1 _10_ (.A(_00_), .B(run_in), .X(_01_));
+  sg13g2_and2_1 _18_ (.A(_01_), .B(go_in), .X(_02_));
+  sg13g2_and2_1 _11_ (.A(d0_in), .B(_02_), .X(m0_out));
+  sg13g2_and2_1 _12_ (.A(d1_in), .B(_02_), .X(m1_out));
+  sg13g2_and2_1 _13_ (.A(d2_in), .B(_02_), .X(m2_out));
+  sg13g2_and2_1 _14_ (.A(d3_in), .B(_02_), .X(m3_out));
+  sg13g2_and2_1 _15_ (.A(d4_in), .B(_02_), .X(m4_out));
+  sg13g2_and2_1 _16_ (.A(d5_in), .B(_02_), .X(m5_out));
+  sg13g2_and2_1 _17_ (.A(d6_in), .B(_02_), .X(m6_out));
+  sg13g2_dfrbpq_1 w0_q_reg (.CLK(clk), .D(_02_), .RESET_B(rst_n), .Q(w0_out));
+  sg13g2_dfrbpq_1 w1_q_reg (.CLK(clk), .D(_02_), .RESET_B(rst_n), .Q(w1_out));
+endmodule
