@@ -213,6 +213,74 @@ TEST(Plan, S3GatedClock) {
   expectFeasible(r);
 }
 
+// A buffer whose input the patch drives no longer carries the frontier value,
+// so its output en_b is never read by the patch, although the named net en is
+// full and en_b sits beside the spare
+TEST(Plan, FrontierCopyBelowDrivenBuffer) {
+  // A patch cell that reads en_b closes a loop through u_en_b, and the timing
+  // judgement can then run without end. The plan gets a minute, where this
+  // case takes under a second.
+  PlanResult r;
+  runPlan("frontier_copy_below_buffer", r, "revised.v", {}, 60);
+  if (HasFatalFailure()) return;
+  ASSERT_EQ(0, r.run.code) << describe(r);
+
+  std::set<std::string> patchCells = r.changeSummary.created;
+  patchCells.insert(r.changeSummary.usedSpares.begin(), r.changeSummary.usedSpares.end());
+  auto drivers = r.patched.drivers();
+  auto patchDriven = [&](const std::string& net) {
+    for (const auto& pin : drivers[net])
+      if (patchCells.count(pin.substr(0, pin.rfind('/')))) return true;
+    return false;
+  };
+  ASSERT_TRUE(r.patched.instances.count("u_en_b") && patchDriven(r.patched.instances.at("u_en_b").pins.at("A")))
+      << "u_en_b/A takes no patch signal, so the case does not reach the copy rule\n" << describe(r);
+
+  // Nets below a rewired or patch-driven buffer
+  std::vector<std::string> pending;
+  for (const auto& [name, inst] : r.current.instances) {
+    if (inst.cell.rfind("sg13g2_buf_", 0) != 0 || !r.patched.instances.count(name)) continue;
+    const std::string& input = r.patched.instances.at(name).pins.at("A");
+    if (input != inst.pins.at("A") || patchDriven(input)) pending.push_back(inst.pins.at("X"));
+  }
+  auto sinks = r.current.sinks();
+  std::set<std::string> below;
+  while (!pending.empty()) {
+    std::string net = pending.back();
+    pending.pop_back();
+    if (!below.insert(net).second) continue;
+    for (const auto& pin : sinks[net]) {
+      auto slash = pin.rfind('/');
+      if (slash == std::string::npos || pin.substr(slash + 1) != "A") continue;
+      const Instance& inst = r.current.instances.at(pin.substr(0, slash));
+      if (inst.cell.rfind("sg13g2_buf_", 0) == 0) pending.push_back(inst.pins.at("X"));
+    }
+  }
+  EXPECT_TRUE(below.count("en_b")) << describe(r);
+
+  // Patch cell inputs
+  std::set<std::string> read;
+  for (const auto& [pin, net] : r.changeSummary.connects) {
+    auto slash = pin.rfind('/');
+    const std::string inst = pin.substr(0, slash);
+    if (!patchCells.count(inst)) continue;
+    const auto& directions = library().at(r.patched.instances.at(inst).cell).direction;
+    auto direction = directions.find(pin.substr(slash + 1));
+    if (direction == directions.end() || direction->second != "input") continue;
+    read.insert(net);
+    EXPECT_FALSE(below.count(net)) << pin << " reads " << net << ", below a buffer that the patch drives\n"
+                                   << describe(r);
+  }
+  EXPECT_TRUE(read.count("en")) << "en is the only copy left to the patch\n" << describe(r);
+
+  const std::string report = readText(r.out + "/report.txt");
+  const auto proof = report.find("\nPROOF\n");
+  ASSERT_NE(std::string::npos, proof) << "report.txt has no PROOF section";
+  EXPECT_NE(std::string::npos, report.find("patched netlist against the revised one: equal", proof))
+      << report.substr(proof);
+  expectFeasible(r);
+}
+
 TEST(Diff, S3GatedClock) {
   DiffResult r;
   runDiff("s3_gated_clock", r);
@@ -401,7 +469,7 @@ TEST(Cases, ExportTablesMatchGenerator) {
   const std::string work = freshDir(testName());
   for (const std::string name : {"r5_spare_flop", "r7_full_leaf", "r8_new_endpoint", "r8_failing_endpoint",
                                  "r8_hold_in_margin", "r9_two_clocks", "r12_hold_fix", "s3_gated_clock",
-                                 "s5_inside_margin", "s6_multicycle_group"}) {
+                                 "s5_inside_margin", "s6_multicycle_group", "frontier_copy_below_buffer"}) {
     SCOPED_TRACE(name);
     const std::string out = work + "/" + name;
     ToolRun result = run({tools().openroad, "-no_init", "-no_splash", "-exit", tools().cases + "/write_export.tcl"},
