@@ -1,5 +1,6 @@
 #include <cmath>
 #include <filesystem>
+#include <iomanip>
 #include <sstream>
 
 #include "checks.h"
@@ -58,13 +59,15 @@ void runTime(const std::string& caseName, TimeRun& r) {
 }
 
 // Figures in ns, bands derived in the case README
-void expectWithin(const TimeRun& r, const std::string& endpoint, const std::string& corner, const std::string& what,
-                  double low, double high) {
-  const Row* row = r.find(endpoint, "setup", corner);
-  ASSERT_NE(nullptr, row) << "no setup row for " << endpoint << " at " << corner << "\n" << r.text;
+void expectWithin(const TimeRun& r, const std::string& endpoint, const std::string& check, const std::string& corner,
+                  const std::string& what, double low, double high) {
+  const Row* row = r.find(endpoint, check, corner);
+  ASSERT_NE(nullptr, row) << "no " << check << " row for " << endpoint << " at " << corner << "\n" << r.text;
   const double value = what == "delta" ? row->delta : row->margin;
-  EXPECT_GE(value, low) << "predicted.tsv:" << row->line << " " << endpoint << " setup " << corner << " " << what;
-  EXPECT_LE(value, high) << "predicted.tsv:" << row->line << " " << endpoint << " setup " << corner << " " << what;
+  const std::string where =
+      "predicted.tsv:" + std::to_string(row->line) + " " + endpoint + " " + check + " " + corner + " " + what;
+  EXPECT_GE(value, low) << where;
+  EXPECT_LE(value, high) << where;
 }
 
 }  // namespace
@@ -74,9 +77,9 @@ TEST(Time, RerouteDetourLoad) {
   TimeRun r;
   runTime("reroute_detour", r);
   if (::testing::Test::HasFatalFailure()) return;
-  expectWithin(r, "mid_reg/D", "slow", "delta", 0.078, 0.090);
-  expectWithin(r, "mid_reg/D", "fast", "delta", 0.022, 0.029);
-  expectWithin(r, "mid_reg/D", "slow", "margin", 0.0181, 1.0);
+  expectWithin(r, "mid_reg/D", "setup", "slow", "delta", 0.078, 0.090);
+  expectWithin(r, "mid_reg/D", "setup", "fast", "delta", 0.022, 0.029);
+  expectWithin(r, "mid_reg/D", "setup", "slow", "margin", 0.0181, 1.0);
 }
 
 // Untouched neighbour loses its coupling to the rerouted net
@@ -84,12 +87,21 @@ TEST(Time, RerouteNeighbourLosesCoupling) {
   TimeRun r;
   runTime("reroute_neighbour", r);
   if (::testing::Test::HasFatalFailure()) return;
-  for (const std::string corner : {"slow", "fast"})
-    for (const std::string check : {"setup", "hold"})
-      EXPECT_NE(nullptr, r.find("quiet_reg/D", check, corner))
-          << "no " << check << " row for quiet_reg/D at " << corner << "\n" << r.text;
-  expectWithin(r, "quiet_reg/D", "slow", "delta", 0.008, 0.014);
-  expectWithin(r, "quiet_reg/D", "slow", "margin", 0.0090, 0.0140);
+
+  // No setup row at either corner
+  for (const std::string corner : {"slow", "fast"}) {
+    const Row* setup = r.find("quiet_reg/D", "setup", corner);
+    if (!setup) continue;
+    ADD_FAILURE() << std::setprecision(4) << "predicted.tsv:" << setup->line << " quiet_reg/D setup " << corner
+                  << " has delta " << setup->delta << " and margin " << setup->margin
+                  << ", where late arrivals through u_quiet take the whole start load";
+  }
+
+  // Hold with the load less the coupling
+  expectWithin(r, "quiet_reg/D", "hold", "slow", "delta", -0.0108, -0.0068);
+  expectWithin(r, "quiet_reg/D", "hold", "fast", "delta", -0.0046, -0.0006);
+  expectWithin(r, "quiet_reg/D", "hold", "slow", "margin", 0.0023, 0.0043);
+  expectWithin(r, "quiet_reg/D", "hold", "fast", "margin", 0.0014, 0.0034);
 
   // Below 1 fF at both corners, so faint keeps its load
   for (const auto& [key, row] : r.rows)
