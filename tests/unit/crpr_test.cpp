@@ -13,7 +13,7 @@ namespace {
 const std::vector<std::string> kPredictedHeader{"mode",      "corner", "endpoint", "check",     "group",
                                                 "reference", "delta",  "margin",   "predicted", "new"};
 const std::vector<std::string> kCases{"crpr_shared_leaf", "crpr_shared_root", "crpr_shared_port",
-                                      "crpr_shared_mux"};
+                                      "crpr_shared_mux", "crpr_shared_mux_case"};
 
 double number(const std::string& text) {
   double value = NAN;
@@ -88,7 +88,8 @@ void expectMargins(const CaseRun& r, const Expected& expected) {
 
 // OpenSTA on the moved netlist, with the wires of the case generator: the
 // slow setup and hold slacks of cap_reg/D, worst over transitions.
-void staSlacks(const std::string& caseName, const std::string& work, std::map<std::string, double>& slacks) {
+void staSlacks(const std::string& caseName, const std::string& clock, const std::string& work,
+               std::map<std::string, double>& slacks) {
   PK_REQUIRE(missingOpenroad());
   PK_REQUIRE(missingSta());
   Netlist current, edited;
@@ -123,7 +124,7 @@ void staSlacks(const std::string& caseName, const std::string& work, std::map<st
   Table table;
   ASSERT_EQ("", readTable(file, {"pin", "clock", "edge", "exception", "check", "slack"}, table));
   for (size_t i = 0; i < table.rows.size(); ++i) {
-    if (table.at(i, "pin") != "cap_reg/D" || table.at(i, "clock") != "clk" || table.at(i, "edge") != "r") continue;
+    if (table.at(i, "pin") != "cap_reg/D" || table.at(i, "clock") != clock || table.at(i, "edge") != "r") continue;
     const std::string check = table.at(i, "check");
     double slack = number(table.at(i, "slack"));
     slacks[check] = slacks.count(check) ? std::min(slacks[check], slack) : slack;
@@ -133,9 +134,9 @@ void staSlacks(const std::string& caseName, const std::string& work, std::map<st
 
 // The tighter margin must still cover the signed-off slack, so that a shared
 // pin taken too deep shows as optimism.
-void expectNoOptimism(const std::string& caseName, const CaseRun& r) {
+void expectNoOptimism(const std::string& caseName, const std::string& clock, const CaseRun& r) {
   std::map<std::string, double> slacks;
-  staSlacks(caseName, r.work, slacks);
+  staSlacks(caseName, clock, r.work, slacks);
   if (::testing::Test::HasFatalFailure()) return;
   for (const Row& row : r.slowRows) {
     if (!slacks.count(row.check)) continue;
@@ -145,12 +146,12 @@ void expectNoOptimism(const std::string& caseName, const CaseRun& r) {
   }
 }
 
-void checkCase(const std::string& caseName, const Expected& expected) {
+void checkCase(const std::string& caseName, const Expected& expected, const std::string& clock = "clk") {
   CaseRun r;
   runCase(caseName, r);
   if (::testing::Test::HasFatalFailure()) return;
   expectMargins(r, expected);
-  expectNoOptimism(caseName, r);
+  expectNoOptimism(caseName, clock, r);
 }
 
 }  // namespace
@@ -173,6 +174,11 @@ TEST(Time, CrprSharedInputPort) {
 // Capture clock through a clock mux keeps the whole spread
 TEST(Time, CrprSharedClockMux) {
   checkCase("crpr_shared_mux", {0.0691, 0.0164, 0.0247});
+}
+
+// Clock mux between two clock ports, its select held by case analysis
+TEST(Time, CrprSharedMuxCaseAnalysis) {
+  checkCase("crpr_shared_mux_case", {0.0658 - 0.0590, 0.0164, 0.0246}, "clk_b");
 }
 
 TEST(Time, CrprSharedTablesMatchGenerator) {
