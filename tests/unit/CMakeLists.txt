@@ -41,6 +41,7 @@ add_executable(penknife_unit_tests
   input_test.cpp
   changelist_test.cpp
   count_test.cpp
+  guard_test.cpp
   test_review.cpp
 )
 target_include_directories(penknife_unit_tests PRIVATE ${CMAKE_CURRENT_SOURCE_DIR})

@@ -1,4 +1,5 @@
 source [file join [file dirname [file normalize [info script]]] session.tcl]
+source [file join [file dirname [file normalize [info script]]] guard.tcl]
 
 proc net_names_of {inst} {
     set names {}
@@ -29,12 +30,14 @@ pk::session {
     set setup [pk::setup::read [pk::environment PK_SETUP]]
     set applied [file normalize [pk::environment PK_DB]]
     set changes [file normalize [pk::environment PK_CHANGES]]
+    set export [file normalize [pk::environment PK_EXPORT]]
     set out [pk::environment PK_OUT]
     foreach file [list $applied $changes] {
         if {![file isfile $file] || ![file readable $file]} {
             pk::input_error "$file can't be read"
         }
     }
+    set guarded_names [guard::export_nets $export [dict get $setup top] [dict get $setup modes] [dict get $setup corners]]
     if {![info exists ::env(FLOW_HOME)]} {
         error "FLOW_HOME is not set, so the platform's fill cells and GDS route can't be found"
     }
@@ -122,6 +125,9 @@ pk::session {
     }
     puts "Touched nets: [llength $nets], new or moved cells: $moved"
 
+    # GUARDED NETS
+    guard::prepare $block $guarded_names $touched
+
     # INCREMENTAL GLOBAL ROUTE
     # The edits happened in another session, so the router would take every
     # net as unchanged. Each touched net loses its wire and its first pin
@@ -191,6 +197,7 @@ pk::session {
         }
     }
     route_in_detail
+    guard::enforce $block "detailed route" route_in_detail
 
     # ANTENNAS
     # Diodes go where apply took the fill out. With -metal_only the fill stays
@@ -209,6 +216,7 @@ pk::session {
             repair_antennas
         }
         route_in_detail
+        guard::enforce $block "antenna round $round" route_in_detail
         set left [check_antennas]
         puts "Antenna round $round: $violations violation(s) before, $left after"
         if {$left >= $violations} {
@@ -224,6 +232,7 @@ pk::session {
     if {![design_is_routed]} {
         error "nets are left unrouted after detailed routing"
     }
+    guard::release
 
     # REFILL
     # The start's own fill and decap cells go back wherever no new, moved or

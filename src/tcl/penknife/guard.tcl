@@ -1,0 +1,368 @@
+namespace eval guard {
+    variable slack_limit 0.020
+    variable rounds 3
+    variable start_runs [dict create]
+    variable guarded {}
+    variable steps [dict create]
+    variable held {}
+}
+
+# GUARDED NETS
+
+proc guard::table_lines {path header} {
+    if {![file isfile $path] || ![file readable $path]} {
+        pk::input_error "$path can't be read"
+    }
+    set channel [open $path]
+    set lines [split [read $channel] \n]
+    close $channel
+    if {[lindex $lines end] eq ""} {
+        set lines [lrange $lines 0 end-1]
+    }
+    if {[lindex $lines 0] ne [join $header \t]} {
+        pk::input_error "$path:1: header is not [join $header { }]"
+    }
+    return [lrange $lines 1 end]
+}
+
+# Nets with a pin under the slack limit in any row of the export's timing tables
+proc guard::export_nets {export top modes corners} {
+    variable slack_limit
+    set path [file join $export design.tsv]
+    set number 1
+    set design_top ""
+    foreach line [table_lines $path {key value}] {
+        incr number
+        lassign [split $line \t] key value
+        if {$key eq "top"} {
+            set design_top $value
+        }
+    }
+    if {$design_top ne $top} {
+        pk::input_error "$path: top is \"$design_top\", the setup says $top"
+    }
+
+    set pins [dict create]
+    foreach mode $modes {
+        foreach corner $corners {
+            set path [file join $export timing_${mode}_$corner.tsv]
+            set number 1
+            foreach line [table_lines $path {pin group rf minmax arrival slew required slack}] {
+                incr number
+                set fields [split $line \t]
+                if {[llength $fields] != 8} {
+                    pk::input_error "$path:$number: [llength $fields] fields, not 8"
+                }
+                set slack [lindex $fields 7]
+                if {$slack eq "-"} { continue }
+                if {![string is double -strict $slack]} {
+                    pk::input_error "$path:$number: slack \"$slack\" is not a number"
+                }
+                if {$slack < $slack_limit} {
+                    dict set pins [lindex $fields 0] 1
+                }
+            }
+        }
+    }
+
+    set path [file join $export pins.tsv]
+    set names [dict create]
+    set number 1
+    foreach line [table_lines $path {pin instance net direction x y}] {
+        incr number
+        set fields [split $line \t]
+        if {[llength $fields] != 6} {
+            pk::input_error "$path:$number: [llength $fields] fields, not 6"
+        }
+        lassign $fields pin - net
+        if {[dict exists $pins $pin]} {
+            dict unset pins $pin
+            if {$net ne "-"} {
+                dict set names $net 1
+            }
+        }
+    }
+    if {[dict size $pins]} {
+        pk::input_error "$path has no row for [lindex [dict keys $pins] 0], a pin of the timing tables"
+    }
+    return [lsort [dict keys $names]]
+}
+
+# WIRE SEGMENTS
+
+# Track step of each routing layer across its preferred direction
+proc guard::track_steps {block} {
+    set steps [dict create]
+    foreach layer [[[$block getDataBase] getTech] getLayers] {
+        if {[$layer getType] ne "ROUTING"} { continue }
+        set grid [$block findTrackGrid $layer]
+        if {$grid eq "NULL"} { continue }
+        switch -- [$layer getDirection] {
+            VERTICAL {
+                if {![$grid getNumGridPatternsX]} { continue }
+                dict set steps [$layer getName] [list x [lindex [$grid getGridPatternX 0] 2] [$layer getWidth]]
+            }
+            HORIZONTAL {
+                if {![$grid getNumGridPatternsY]} { continue }
+                dict set steps [$layer getName] [list y [lindex [$grid getGridPatternY 0] 2] [$layer getWidth]]
+            }
+        }
+    }
+    if {![dict size $steps]} {
+        error "the database has no routing tracks"
+    }
+    return $steps
+}
+
+# Straight pieces of a wire in their layer's preferred direction, as
+# {layer across lo hi}: the centre line's track coordinate and its extent.
+proc guard::segments {wire} {
+    variable steps
+    variable iterator
+    variable path
+    variable shape
+    set result {}
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+        set point [$path cget -point]
+        set x [$point getX]
+        set y [$point getY]
+        while {[$iterator getNextShape $shape]} {
+            set point [$shape cget -point]
+            set next_x [$point getX]
+            set next_y [$point getY]
+            if {[[$shape cget -shape] isSegment]} {
+                set layer [[$shape cget -layer] getName]
+                if {[dict exists $steps $layer]} {
+                    if {[lindex [dict get $steps $layer] 0] eq "x"} {
+                        if {$x == $next_x && $y != $next_y} {
+                            lappend result [list $layer $x {*}[lsort -integer [list $y $next_y]]]
+                        }
+                    } elseif {$y == $next_y && $x != $next_x} {
+                        lappend result [list $layer $y {*}[lsort -integer [list $x $next_x]]]
+                    }
+                }
+            }
+            set x $next_x
+            set y $next_y
+        }
+    }
+    return $result
+}
+
+# RUNS BESIDE GUARDED NETS
+
+# Every stretch where a net that is not guarded runs on the next track beside
+# a guarded net. Result: pair {guarded other} -> list of {layer across side lo hi}.
+proc guard::stretches {block} {
+    variable guarded
+    variable steps
+    set index [dict create]
+    set names [dict create]
+    foreach net $guarded {
+        dict set names [$net getName] 1
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { continue }
+        foreach segment [segments $wire] {
+            lassign $segment layer across lo hi
+            dict lappend index "$layer $across" [list $lo $hi [$net getName]]
+        }
+    }
+
+    set result [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [dict exists $names [$net getName]]} { continue }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { continue }
+        foreach segment [segments $wire] {
+            lassign $segment layer across lo hi
+            set step [lindex [dict get $steps $layer] 1]
+            foreach side [list [expr {$across - $step}] [expr {$across + $step}]] {
+                if {![dict exists $index "$layer $side"]} { continue }
+                foreach entry [dict get $index "$layer $side"] {
+                    lassign $entry guarded_lo guarded_hi name
+                    set start [expr {max($lo, $guarded_lo)}]
+                    set end [expr {min($hi, $guarded_hi)}]
+                    if {$end > $start} {
+                        dict lappend result [list $name [$net getName]] [list $layer $across $side $start $end]
+                    }
+                }
+            }
+        }
+    }
+    return $result
+}
+
+# Summed run in database units, counting a stretch of track once
+proc guard::run_length {stretches} {
+    set total 0
+    set groups [dict create]
+    foreach stretch $stretches {
+        lassign $stretch layer across side start end
+        dict lappend groups "$layer $across $side" [list $start $end]
+    }
+    dict for {key intervals} $groups {
+        set reach ""
+        foreach interval [lsort -integer -index 0 $intervals] {
+            lassign $interval start end
+            if {$reach eq "" || $start > $reach} {
+                incr total [expr {$end - $start}]
+                set reach $end
+            } elseif {$end > $reach} {
+                incr total [expr {$end - $reach}]
+                set reach $end
+            }
+        }
+    }
+    return $total
+}
+
+proc guard::microns {block length} {
+    format %.2f [expr {double($length) / [$block getDefUnits]}]
+}
+
+# SETUP AND START RUNS
+
+# Called on the applied database before any wire is destroyed, so the runs
+# measured here are those of the start.
+proc guard::prepare {block names touched} {
+    variable guarded
+    variable steps
+    variable start_runs
+    variable iterator [odb::dbWirePathItr]
+    variable path [odb::dbWirePath]
+    variable shape [odb::dbWirePathShape]
+    set steps [track_steps $block]
+
+    set nets [dict create]
+    foreach net [$block getNets] {
+        dict set nets [pk::unescape [$net getName]] $net
+    }
+    set guarded {}
+    set left_out 0
+    foreach name $names {
+        if {[dict exists $touched $name]} {
+            incr left_out
+            continue
+        }
+        if {![dict exists $nets $name]} {
+            pk::input_error "the export names net $name, which the database does not have, so it is not an export of this block's start"
+        }
+        set net [dict get $nets $name]
+        if {[$net getSigType] in {POWER GROUND}} { continue }
+        lappend guarded $net
+    }
+    puts "Guard: [llength $guarded] guarded nets, $left_out touched net(s) with a pin under the limit left out"
+
+    set start_runs [dict create]
+    dict for {pair stretches} [stretches $block] {
+        dict set start_runs $pair [run_length $stretches]
+    }
+    puts "Guard: [dict size $start_runs] pair(s) of a guarded net and another net run side by side in the start"
+}
+
+# CHECK AND REROUTE
+
+# Pairs whose run now exceeds the start's: pair -> {start now stretches}
+proc guard::excess {all} {
+    variable start_runs
+    set result [dict create]
+    dict for {pair stretches} $all {
+        set run [run_length $stretches]
+        set start 0
+        if {[dict exists $start_runs $pair]} {
+            set start [dict get $start_runs $pair]
+        }
+        if {$run > $start} {
+            dict set result $pair [list $start $run $stretches]
+        }
+    }
+    return $result
+}
+
+proc guard::pair_text {block pair start run} {
+    lassign $pair guarded other
+    return "[pk::unescape $guarded] beside [pk::unescape $other]: [microns $block $start] um in the start, [microns $block $run] um routed"
+}
+
+# Check after a detailed route, and route the offending nets again with their
+# stretches beside guarded nets held, up to the round limit. The held shapes
+# lie inside the wires that stood there, so they cannot crowd another wire.
+proc guard::enforce {block stage route} {
+    variable rounds
+    variable steps
+    variable held
+    set open [dict create]
+    for {set round 0} {1} {incr round} {
+        set all [stretches $block]
+        set excess [excess $all]
+        dict for {pair start} $open {
+            if {![dict exists $excess $pair]} {
+                set run 0
+                if {[dict exists $all $pair]} {
+                    set run [run_length [dict get $all $pair]]
+                }
+                puts "Guard: [pair_text $block $pair $start $run], cleared in round $round"
+                dict unset open $pair
+            }
+        }
+        dict for {pair entry} $excess {
+            lassign $entry start run
+            if {![dict exists $open $pair]} {
+                puts "Guard: [pair_text $block $pair $start $run], found after $stage[expr {$round ? " round $round" : ""}]"
+            }
+            dict set open $pair $start
+        }
+        if {![dict size $excess]} {
+            puts "Guard after $stage: no pair beyond its start run[expr {$round ? " after $round round(s)" : ""}]"
+            return
+        }
+        if {$round == $rounds} {
+            set lines {}
+            dict for {pair entry} $excess {
+                lassign $entry start run
+                lappend lines "  [pair_text $block $pair $start $run]"
+            }
+            error "[dict size $excess] pair(s) still run beyond their start run after $rounds guard rounds ($stage):\n[join $lines \n]"
+        }
+
+        set nets [dict create]
+        set count 0
+        dict for {pair entry} $excess {
+            lassign $entry start run stretches
+            set other [lindex $pair 1]
+            dict set nets $other 1
+            foreach stretch $stretches {
+                lassign $stretch layer across side lo hi
+                lassign [dict get $steps $layer] axis step width
+                set half [expr {$width / 2}]
+                if {$axis eq "x"} {
+                    set box [list [expr {$across - $half}] [expr {$lo - $half}] [expr {$across + $half}] [expr {$hi + $half}]]
+                } else {
+                    set box [list [expr {$lo - $half}] [expr {$across - $half}] [expr {$hi + $half}] [expr {$across + $half}]]
+                }
+                set tech_layer [[[$block getDataBase] getTech] findLayer $layer]
+                lappend held [odb::dbObstruction_create $block $tech_layer {*}$box]
+                incr count
+            }
+        }
+        foreach name [dict keys $nets] {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        puts "Guard round [expr {$round + 1}] after $stage: $count stretch(es) held, [join [lmap name [dict keys $nets] {pk::unescape $name}] {, }] routed again"
+        uplevel #0 $route
+    }
+}
+
+# Held shapes go before fill and the results are written
+proc guard::release {} {
+    variable held
+    foreach obstruction $held {
+        odb::dbObstruction_destroy $obstruction
+    }
+    puts "Guard: [llength $held] held stretch(es) removed"
+    set held {}
+}

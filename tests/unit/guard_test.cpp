@@ -1,0 +1,136 @@
+#include <filesystem>
+
+#include "checks.h"
+
+namespace fs = std::filesystem;
+using namespace pk;
+
+namespace {
+
+// Runs guard_bench.tcl with one variant and keeps its output beside the work folder.
+ToolRun guardBench(const std::string& variant) {
+  const std::string work = freshDir(testName());
+  ToolRun result = run({tools().openroad, "-no_init", "-no_splash", "-exit", tools().unitDir + "/tcl/guard_bench.tcl"},
+                       work, 300,
+                       {{"PK_TECH_LEF", techLef()},
+                        {"PK_CELL_LEF", cellLef()},
+                        {"PK_LIB", liberty("slow")},
+                        {"PK_VERILOG", caseDir("changelist") + "/tiny.v"},
+                        {"PK_TOP", "tiny"},
+                        {"PK_TCL_DIR", tools().tclDir},
+                        {"PK_VARIANT", variant}});
+  writeText(work + "/openroad.log", result.out + result.err);
+  return result;
+}
+
+// A setup whose files all exist, with one mode and one corner, for checks the
+// driver makes before any session starts.
+std::string routeInputs(const std::string& work) {
+  for (const char* name : {"start.odb", "current.v", "tech.lef", "slow.lib", "slow.spef", "func.sdc", "changes.tcl"})
+    writeText(work + "/" + name, "placeholder\n");
+  writeText(work + "/setup.tcl",
+            "set block(top) tiny\n"
+            "set block(odb) start.odb\n"
+            "set block(current) current.v\n"
+            "set block(lef) tech.lef\n"
+            "set block(corners) slow\n"
+            "set block(lib,slow) slow.lib\n"
+            "set block(spef,slow) slow.spef\n"
+            "set block(modes) func\n"
+            "set block(sdc,func) func.sdc\n");
+  fs::create_directories(work + "/export");
+  writeText(work + "/export/design.tsv", "key\tvalue\ntop\ttiny\n");
+  writeText(work + "/export/pins.tsv", "pin\tinstance\tnet\tdirection\tx\ty\n");
+  return work + "/setup.tcl";
+}
+
+ToolRun route(const std::string& work, const std::vector<std::string>& extra) {
+  std::vector<std::string> argv{tools().driver, "route", "-setup", work + "/setup.tcl", "-db", work + "/start.odb",
+                                "-changes", work + "/changes.tcl", "-out", work + "/route"};
+  argv.insert(argv.end(), extra.begin(), extra.end());
+  return run(argv, work, 120);
+}
+
+void expectOnlyErrorFile(const std::string& out) {
+  ASSERT_TRUE(exists(out + "/error.txt"));
+  EXPECT_EQ(std::vector<std::string>{"error.txt"}, listDir(out));
+}
+
+}  // namespace
+
+// Reroute: a rerouted net may keep the run it had beside a guarded net in the start
+TEST(Guard, StartRunIsKept) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  ToolRun result = guardBench("kept");
+  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Guard after detailed route: no pair beyond its start run")) << result.out;
+  EXPECT_FALSE(contains(result.out, "PK route")) << "the router ran although no pair grew\n" << result.out;
+  EXPECT_TRUE(contains(result.out, "PK left 0")) << result.out;
+}
+
+// Reroute: the 4.80 um stretch is held with the wire's own width and routed away in round 1
+TEST(Guard, HeldStretchClearsPair) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  ToolRun result = guardBench("cleared");
+  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "clk_l beside n1: 0.00 um in the start, 4.80 um routed, found after detailed route"))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard round 1 after detailed route: 1 stretch(es) held, n1 routed again")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK route obstructions 1")) << result.out;
+  EXPECT_TRUE(contains(result.out, "clk_l beside n1: 0.00 um in the start, 0.00 um routed, cleared in round 1"))
+      << result.out;
+  EXPECT_FALSE(contains(result.out, "Guard round 2")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK held Metal3 11900 ")) << result.out;
+  EXPECT_TRUE(contains(result.out, " 16900 ")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK left 0")) << result.out;
+}
+
+// Reroute: a pair still beyond its start after three rounds stops route with code 1;
+// two overlapping pieces on one track count once (4.80 um, not 6.72)
+TEST(Guard, StubbornPairStopsWithCode1) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  ToolRun result = guardBench("stubborn");
+  EXPECT_EQ(1, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Guard round 3 after detailed route")) << result.out;
+  EXPECT_FALSE(contains(result.out, "Guard round 4")) << result.out;
+  EXPECT_TRUE(contains(result.out, "1 pair(s) still run beyond their start run after 3 guard rounds (detailed route)"))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "clk_l beside n1: 0.00 um in the start, 4.80 um routed")) << result.out;
+  EXPECT_FALSE(contains(result.out, "PK held")) << result.out;
+}
+
+// Commands: route needs -export and stops with code 2 before any session when it is unusable
+TEST(Route, ExportIsRequired) {
+  PK_REQUIRE(missingDriver());
+  const std::string work = freshDir(testName());
+  routeInputs(work);
+  ToolRun result = route(work, {});
+  EXPECT_EQ(2, result.code) << result.describe();
+  EXPECT_TRUE(contains(errorText(result, work + "/route"), "-export is required")) << result.describe();
+  expectOnlyErrorFile(work + "/route");
+}
+
+TEST(Route, MissingExportFolderGivesCode2) {
+  PK_REQUIRE(missingDriver());
+  const std::string work = freshDir(testName());
+  routeInputs(work);
+  const std::string before = sha256(work + "/start.odb");
+  ToolRun result = route(work, {"-export", work + "/no_export"});
+  EXPECT_EQ(2, result.code) << result.describe();
+  EXPECT_TRUE(contains(errorText(result, work + "/route"), "no_export")) << result.describe();
+  expectOnlyErrorFile(work + "/route");
+  EXPECT_EQ(before, sha256(work + "/start.odb"));
+}
+
+TEST(Route, ExportWithoutTimingTableGivesCode2) {
+  PK_REQUIRE(missingDriver());
+  const std::string work = freshDir(testName());
+  routeInputs(work);
+  ToolRun result = route(work, {"-export", work + "/export"});
+  EXPECT_EQ(2, result.code) << result.describe();
+  EXPECT_TRUE(contains(errorText(result, work + "/route"), "timing_func_slow.tsv")) << result.describe();
+  expectOnlyErrorFile(work + "/route");
+}

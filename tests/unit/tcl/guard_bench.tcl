@@ -1,0 +1,75 @@
+# Runs the route step's guard on hand-made wires of the tiny design. clk_l is
+# the guarded net and n1 the rerouted one. PK_VARIANT picks the start wire of
+# n1, its routed wire and what the stand-in router does in each guard round.
+
+source [file join [file dirname [info script]] tiny_design.tcl]
+source [file join $::env(PK_TCL_DIR) session.tcl]
+source [file join $::env(PK_TCL_DIR) guard.tcl]
+
+make_tracks
+set tech [[ord::get_db] getTech]
+set metal3 [$tech findLayer Metal3]
+lassign [[$block findTrackGrid $metal3] getGridPatternY 0] origin - step
+set encoder [odb::dbWireEncoder]
+
+# TRACKS AND WIRES
+# Tracks are counted from the grid's origin, and x is in um.
+proc track {index} {
+    expr {$::origin + $index * $::step}
+}
+
+proc lay {name pieces} {
+    set net [$::block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    $::encoder begin $wire
+    foreach {index x0 x1} $pieces {
+        $::encoder newPath $::metal3 ROUTED
+        $::encoder addPoint [expr {round($x0 * $::dbu)}] [track $index]
+        $::encoder addPoint [expr {round($x1 * $::dbu)}] [track $index]
+    }
+    $::encoder end
+}
+
+proc obstructions {} {
+    set boxes {}
+    foreach obstruction [$::block getObstructions] {
+        set box [$obstruction getBBox]
+        lappend boxes "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    return $boxes
+}
+
+pk::session {
+    lay clk_l {20 9.6 24.96}
+    switch -- $::env(PK_VARIANT) {
+        kept {
+            lay n1 {21 12.0 16.8}
+            set routed {21 12.0 16.8}
+            set reroute {}
+        }
+        cleared {
+            lay n1 {22 12.0 16.8}
+            set routed {21 12.0 16.8}
+            set reroute {22 12.0 16.8}
+        }
+        stubborn {
+            lay n1 {22 12.0 16.8}
+            set routed {21 12.0 15.84 21 13.92 16.8}
+            set reroute $routed
+        }
+    }
+    guard::prepare $block {clk_l} [dict create]
+
+    lay n1 $routed
+    proc stand_in_router {} {
+        puts "PK route obstructions [llength [obstructions]]"
+        lay n1 $::reroute
+    }
+    guard::enforce $block "detailed route" stand_in_router
+    puts "PK held [join [obstructions] ,]"
+    guard::release
+    puts "PK left [llength [obstructions]]"
+}
