@@ -106,7 +106,8 @@ eco() {
         return
     }
     step route-$change bin/penknife route -setup tests/cases/pktbuf/setup_reduced.tcl \
-        -db "$work/run/apply/applied.odb" -changes "$work/run/plan/changes.tcl" -out "$work/route" || {
+        -db "$work/run/apply/applied.odb" -changes "$work/run/plan/changes.tcl" -export "$work/run/export" \
+        -out "$work/route" || {
         for name in count signoff; do blocked $name-$change route-$change; done
         return
     }

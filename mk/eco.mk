@@ -30,6 +30,12 @@ $(ECO_BUILD)/start-signoff/report.json: $(ECO_START)/6_final.odb
 $(ECO_START)/6_final.odb:
 	@echo "$@ is missing: make the stock-flow start of $(ECO_CONFIG) first"; exit 1
 
+# Routes without an export of their own (the rerun and the baseline) take
+# their guarded nets from this one.
+$(ECO_BUILD)/export/design.tsv: $(ECO_BUILD)/start-signoff/report.json
+	$(ECO_PENKNIFE) export -setup $(ECO_SETUP) -out $(@D) > $(ECO_BUILD)/export.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/export.log; exit 1; }
+
 # NO-EDIT RERUN
 pktbuf-rerun: $(ECO_BUILD)/rerun/signoff/report.json
 
@@ -37,10 +43,11 @@ $(ECO_BUILD)/rerun/empty.tcl:
 	mkdir -p $(@D)
 	printf 'package require penknife\npk::begin pktbuf\npk::end\n' > $@
 
-$(ECO_BUILD)/rerun/route/routed.odb: $(ECO_BUILD)/rerun/empty.tcl $(ECO_BUILD)/start-signoff/report.json
+$(ECO_BUILD)/rerun/route/routed.odb: $(ECO_BUILD)/rerun/empty.tcl $(ECO_BUILD)/export/design.tsv
 	$(ECO_PENKNIFE) apply -setup $(ECO_SETUP) -changes $< -out $(ECO_BUILD)/rerun/apply \
 	  > $(ECO_BUILD)/rerun/apply.log 2>&1 || { tail -20 $(ECO_BUILD)/rerun/apply.log; exit 1; }
-	$(ECO_PENKNIFE) route -setup $(ECO_SETUP) -db $(ECO_BUILD)/rerun/apply/applied.odb -changes $< -out $(@D) \
+	$(ECO_PENKNIFE) route -setup $(ECO_SETUP) -db $(ECO_BUILD)/rerun/apply/applied.odb -changes $< \
+	  -export $(ECO_BUILD)/export -out $(@D) \
 	  > $(ECO_BUILD)/rerun/route.log 2>&1 || { tail -20 $(ECO_BUILD)/rerun/route.log; exit 1; }
 
 $(ECO_BUILD)/rerun/signoff/report.json: $(ECO_BUILD)/rerun/route/routed.odb
@@ -61,7 +68,8 @@ $(ECO_BUILD)/%/run/time.tsv: $(ECO_REVISED)/%/done $(ECO_BUILD)/start-signoff/re
 
 $(ECO_BUILD)/%/route/routed.odb: $(ECO_BUILD)/%/run/time.tsv
 	$(ECO_PENKNIFE) route -setup $(ECO_SETUP) -db $(ECO_BUILD)/$*/run/apply/applied.odb \
-	  -changes $(ECO_BUILD)/$*/run/plan/changes.tcl -out $(@D) > $(ECO_BUILD)/$*/route.log 2>&1 \
+	  -changes $(ECO_BUILD)/$*/run/plan/changes.tcl -export $(ECO_BUILD)/$*/run/export \
+	  -out $(@D) > $(ECO_BUILD)/$*/route.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/$*/route.log; exit 1; }
 
 $(ECO_BUILD)/%/count.txt: $(ECO_BUILD)/%/run/time.tsv
@@ -93,9 +101,9 @@ $(ECO_BUILD)/baseline/%/equiv/report.json: $(ECO_BUILD)/baseline/%/apply/applied
 	$(ECO_SIGNOFF) -D change=$* -D layout=$(ECO_BUILD)/baseline/$*/apply/applied --only equiv --out $(@D) \
 	  > $(ECO_BUILD)/baseline/$*/equiv.log 2>&1 || grep -qs '"verdict"' $@
 
-$(ECO_BUILD)/baseline/%/route/routed.odb: $(ECO_BUILD)/baseline/%/apply/applied.odb
+$(ECO_BUILD)/baseline/%/route/routed.odb: $(ECO_BUILD)/baseline/%/apply/applied.odb $(ECO_BUILD)/export/design.tsv
 	$(ECO_PENKNIFE) route -setup $(ECO_SETUP) -db $< -changes $(ECO_BUILD)/baseline/$*/plan/changes.tcl \
-	  -out $(@D) > $(ECO_BUILD)/baseline/$*/route.log 2>&1 || { tail -20 $(ECO_BUILD)/baseline/$*/route.log; exit 1; }
+	  -export $(ECO_BUILD)/export -out $(@D) > $(ECO_BUILD)/baseline/$*/route.log 2>&1 || { tail -20 $(ECO_BUILD)/baseline/$*/route.log; exit 1; }
 
 $(ECO_BUILD)/baseline/%/signoff/report.json: $(ECO_BUILD)/baseline/%/route/routed.odb
 	$(ECO_SIGNOFF) -D change=$* -D layout=$(ECO_BUILD)/baseline/$*/route/routed --only equiv,$(ECO_CHECKS) \
