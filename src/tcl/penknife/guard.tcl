@@ -5,6 +5,8 @@ namespace eval guard {
     variable guarded {}
     variable steps [dict create]
     variable held {}
+    variable open [dict create]
+    variable round {{} 0}
 }
 
 # GUARDED NETS
@@ -119,12 +121,12 @@ proc guard::track_steps {block} {
 proc guard::segments {wire} {
     variable steps
     variable iterator
-    variable path
+    variable wire_path
     variable shape
     set result {}
     $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-        set point [$path cget -point]
+    while {[$iterator getNextPath $wire_path]} {
+        set point [$wire_path cget -point]
         set x [$point getX]
         set y [$point getY]
         while {[$iterator getNextShape $shape]} {
@@ -230,7 +232,7 @@ proc guard::prepare {block names touched} {
     variable steps
     variable start_runs
     variable iterator [odb::dbWirePathItr]
-    variable path [odb::dbWirePath]
+    variable wire_path [odb::dbWirePath]
     variable shape [odb::dbWirePathShape]
     set steps [track_steps $block]
 
@@ -285,84 +287,146 @@ proc guard::pair_text {block pair start run} {
     return "[pk::unescape $guarded] beside [pk::unescape $other]: [microns $block $start] um in the start, [microns $block $run] um routed"
 }
 
-# Check after a detailed route, and route the offending nets again with their
-# stretches beside guarded nets held, up to the round limit. The held shapes
-# lie inside the wires that stood there, so they cannot crowd another wire.
-proc guard::enforce {block stage route} {
+# Check after a detailed route. Where pairs exceed, their stretches beside
+# guarded nets are held and the offending nets lose their wires, and the
+# caller must route again in a fresh session, because the detailed router
+# keeps its first view of the block and ignores obstructions added later.
+# Returns 1 when no pair exceeds, 0 when a round was prepared.
+proc guard::check {block stage} {
     variable rounds
     variable steps
     variable held
-    set open [dict create]
-    for {set round 0} {1} {incr round} {
-        set all [stretches $block]
-        set excess [excess $all]
-        dict for {pair start} $open {
-            if {![dict exists $excess $pair]} {
-                set run 0
-                if {[dict exists $all $pair]} {
-                    set run [run_length [dict get $all $pair]]
-                }
-                puts "Guard: [pair_text $block $pair $start $run], cleared in round $round"
-                dict unset open $pair
+    variable open
+    variable round
+    if {$stage ne [lindex $round 0]} {
+        set round [list $stage 0]
+        set open [dict create]
+    }
+    set number [lindex $round 1]
+
+    set all [stretches $block]
+    set excess [excess $all]
+    dict for {pair start} $open {
+        if {![dict exists $excess $pair]} {
+            set run 0
+            if {[dict exists $all $pair]} {
+                set run [run_length [dict get $all $pair]]
             }
+            puts "Guard: [pair_text $block $pair $start $run], cleared in round $number"
+            dict unset open $pair
         }
+    }
+    dict for {pair entry} $excess {
+        lassign $entry start run
+        if {![dict exists $open $pair]} {
+            puts "Guard: [pair_text $block $pair $start $run], found after $stage[expr {$number ? " round $number" : ""}]"
+        } else {
+            puts "Guard: [pair_text $block $pair $start $run], still beyond after round $number"
+        }
+        dict set open $pair $start
+    }
+    if {![dict size $excess]} {
+        puts "Guard after $stage: no pair beyond its start run[expr {$number ? " after $number round(s)" : ""}]"
+        return 1
+    }
+    if {$number == $rounds} {
+        set lines {}
         dict for {pair entry} $excess {
             lassign $entry start run
-            if {![dict exists $open $pair]} {
-                puts "Guard: [pair_text $block $pair $start $run], found after $stage[expr {$round ? " round $round" : ""}]"
-            }
-            dict set open $pair $start
+            lappend lines "  [pair_text $block $pair $start $run]"
         }
-        if {![dict size $excess]} {
-            puts "Guard after $stage: no pair beyond its start run[expr {$round ? " after $round round(s)" : ""}]"
-            return
-        }
-        if {$round == $rounds} {
-            set lines {}
-            dict for {pair entry} $excess {
-                lassign $entry start run
-                lappend lines "  [pair_text $block $pair $start $run]"
-            }
-            error "[dict size $excess] pair(s) still run beyond their start run after $rounds guard rounds ($stage):\n[join $lines \n]"
-        }
-
-        set nets [dict create]
-        set count 0
-        dict for {pair entry} $excess {
-            lassign $entry start run stretches
-            set other [lindex $pair 1]
-            dict set nets $other 1
-            foreach stretch $stretches {
-                lassign $stretch layer across side lo hi
-                lassign [dict get $steps $layer] axis step width
-                set half [expr {$width / 2}]
-                if {$axis eq "x"} {
-                    set box [list [expr {$across - $half}] [expr {$lo - $half}] [expr {$across + $half}] [expr {$hi + $half}]]
-                } else {
-                    set box [list [expr {$lo - $half}] [expr {$across - $half}] [expr {$hi + $half}] [expr {$across + $half}]]
-                }
-                set tech_layer [[[$block getDataBase] getTech] findLayer $layer]
-                lappend held [odb::dbObstruction_create $block $tech_layer {*}$box]
-                incr count
-            }
-        }
-        foreach name [dict keys $nets] {
-            set net [$block findNet $name]
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-        puts "Guard round [expr {$round + 1}] after $stage: $count stretch(es) held, [join [lmap name [dict keys $nets] {pk::unescape $name}] {, }] routed again"
-        uplevel #0 $route
+        error "[dict size $excess] pair(s) still run beyond their start run after $rounds guard rounds ($stage):\n[join $lines \n]"
     }
+
+    set tech [[$block getDataBase] getTech]
+    set nets [dict create]
+    set count 0
+    dict for {pair entry} $excess {
+        lassign $entry start run stretches
+        dict set nets [lindex $pair 1] 1
+        foreach stretch $stretches {
+            lassign $stretch layer across side lo hi
+            lassign [dict get $steps $layer] axis step width
+            set half [expr {$width / 2}]
+            if {$axis eq "x"} {
+                set box [list [expr {$across - $half}] [expr {$lo - $half}] [expr {$across + $half}] [expr {$hi + $half}]]
+            } else {
+                set box [list [expr {$lo - $half}] [expr {$across - $half}] [expr {$hi + $half}] [expr {$across + $half}]]
+            }
+            odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+            lappend held [list $layer {*}$box]
+            incr count
+        }
+    }
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    incr number
+    set round [list $stage $number]
+    puts "Guard round $number after $stage: $count stretch(es) held, [join [lmap name [dict keys $nets] {pk::unescape $name}] {, }] routed again"
+    return 0
+}
+
+# STATE BETWEEN SESSIONS
+
+proc guard::save {path extra} {
+    variable guarded
+    variable start_runs
+    variable held
+    variable open
+    variable round
+    set state [dict create guarded [lmap net $guarded {$net getName}] start_runs $start_runs \
+        held $held open $open round $round extra $extra]
+    set channel [open $path w]
+    puts $channel $state
+    close $channel
+}
+
+# Returns the caller's extra state
+proc guard::restore {block file} {
+    variable guarded
+    variable steps
+    variable start_runs
+    variable held
+    variable open
+    variable round
+    variable iterator [odb::dbWirePathItr]
+    variable wire_path [odb::dbWirePath]
+    variable shape [odb::dbWirePathShape]
+    set channel [open $file]
+    set state [read $channel]
+    close $channel
+    set steps [track_steps $block]
+    set guarded [lmap name [dict get $state guarded] {$block findNet $name}]
+    set start_runs [dict get $state start_runs]
+    set held [dict get $state held]
+    set open [dict get $state open]
+    set round [dict get $state round]
+    return [dict get $state extra]
 }
 
 # Held shapes go before fill and the results are written
-proc guard::release {} {
+proc guard::release {block} {
     variable held
-    foreach obstruction $held {
-        odb::dbObstruction_destroy $obstruction
+    set boxes [dict create]
+    foreach box $held {
+        dict set boxes $box 1
     }
-    puts "Guard: [llength $held] held stretch(es) removed"
+    set removed 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $boxes $key]} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+    if {$removed != [llength $held]} {
+        error "[llength $held] held stretch(es) were placed but $removed found to remove"
+    }
+    puts "Guard: $removed held stretch(es) removed"
     set held {}
 }

@@ -32,6 +32,9 @@ pk::session {
     set changes [file normalize [pk::environment PK_CHANGES]]
     set export [file normalize [pk::environment PK_EXPORT]]
     set out [pk::environment PK_OUT]
+    set resume [expr {[info exists ::env(PK_RESUME)] && $::env(PK_RESUME) ne ""}]
+    set held_db [file join $out guard.odb]
+    set state_file [file join $out guard_state.tcl]
     foreach file [list $applied $changes] {
         if {![file isfile $file] || ![file readable $file]} {
             pk::input_error "$file can't be read"
@@ -49,7 +52,7 @@ pk::session {
         set threads $::env(PENKNIFE_THREADS)
     }
     set_thread_count $threads
-    read_db $applied
+    read_db [expr {$resume ? $held_db : $applied}]
     set block [ord::get_db_block]
     if {[$block getName] ne [dict get $setup top]} {
         pk::input_error "$applied: top is [$block getName], the setup says [dict get $setup top]"
@@ -79,86 +82,93 @@ pk::session {
     }
     set metal_only [pk::metal_only]
 
-    # TOUCHED NETS
-    # Named nets, the nets that disconnected or removed pins left, and every
-    # net of a cell that is new or moved.
-    set touched [dict create]
-    foreach command [pk::commands] {
-        lassign $command line name arguments
-        switch -- $name {
-            create_net { dict set touched [lindex $arguments 0] 1 }
-            connect { dict set touched [lindex $arguments 2] 1 }
-            disconnect {
-                set inst [find_by_name $start_block inst [lindex $arguments 0]]
-                if {$inst ne "NULL"} {
-                    set iterm [$inst findITerm [lindex $arguments 1]]
-                    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                        dict set touched [pk::unescape [[$iterm getNet] getName]] 1
+    # A guard round ends a session and the next one starts from the saved
+    # database, so the touched nets and the global route are done once.
+    set antenna_round 0
+    if {$resume} {
+        set antenna_round [guard::restore $block $state_file]
+    } else {
+        # TOUCHED NETS
+        # Named nets, the nets that disconnected or removed pins left, and every
+        # net of a cell that is new or moved.
+        set touched [dict create]
+        foreach command [pk::commands] {
+            lassign $command line name arguments
+            switch -- $name {
+                create_net { dict set touched [lindex $arguments 0] 1 }
+                connect { dict set touched [lindex $arguments 2] 1 }
+                disconnect {
+                    set inst [find_by_name $start_block inst [lindex $arguments 0]]
+                    if {$inst ne "NULL"} {
+                        set iterm [$inst findITerm [lindex $arguments 1]]
+                        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                            dict set touched [pk::unescape [[$iterm getNet] getName]] 1
+                        }
+                    }
+                }
+                remove_instance {
+                    set inst [find_by_name $start_block inst [lindex $arguments 0]]
+                    if {$inst ne "NULL"} {
+                        foreach net [net_names_of $inst] { dict set touched $net 1 }
                     }
                 }
             }
-            remove_instance {
-                set inst [find_by_name $start_block inst [lindex $arguments 0]]
-                if {$inst ne "NULL"} {
-                    foreach net [net_names_of $inst] { dict set touched $net 1 }
-                }
+        }
+        set moved 0
+        foreach inst [$block getInsts] {
+            set start_inst [$start_block findInst [$inst getName]]
+            if {$start_inst ne "NULL" && [$start_inst getLocation] eq [$inst getLocation]
+                && [$start_inst getOrient] eq [$inst getOrient]} {
+                continue
+            }
+            if {[[$inst getMaster] getType] eq "CORE_SPACER"} { continue }
+            incr moved
+            foreach net [net_names_of $inst] { dict set touched $net 1 }
+        }
+        set nets {}
+        foreach name [lsort [dict keys $touched]] {
+            set net [find_by_name $block net $name]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
             }
         }
-    }
-    set moved 0
-    foreach inst [$block getInsts] {
-        set start_inst [$start_block findInst [$inst getName]]
-        if {$start_inst ne "NULL" && [$start_inst getLocation] eq [$inst getLocation]
-            && [$start_inst getOrient] eq [$inst getOrient]} {
-            continue
-        }
-        if {[[$inst getMaster] getType] eq "CORE_SPACER"} { continue }
-        incr moved
-        foreach net [net_names_of $inst] { dict set touched $net 1 }
-    }
-    set nets {}
-    foreach name [lsort [dict keys $touched]] {
-        set net [find_by_name $block net $name]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            lappend nets $net
-        }
-    }
-    puts "Touched nets: [llength $nets], new or moved cells: $moved"
+        puts "Touched nets: [llength $nets], new or moved cells: $moved"
 
-    # GUARDED NETS
-    guard::prepare $block $guarded_names $touched
+        # GUARDED NETS
+        guard::prepare $block $guarded_names $touched
 
-    # INCREMENTAL GLOBAL ROUTE
-    # The edits happened in another session, so the router would take every
-    # net as unchanged. Each touched net loses its wire and its first pin
-    # before -start_incremental and gets the pin back after it, which marks
-    # the net dirty with changed pins and has it rerouted whole.
-    set reconnect {}
-    foreach net $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        # INCREMENTAL GLOBAL ROUTE
+        # The edits happened in another session, so the router would take every
+        # net as unchanged. Each touched net loses its wire and its first pin
+        # before -start_incremental and gets the pin back after it, which marks
+        # the net dirty with changed pins and has it rerouted whole.
+        set reconnect {}
+        foreach net $nets {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            set iterm [lindex [$net getITerms] 0]
+            if {$iterm eq ""} { continue }
+            set inst [$iterm getInst]
+            set flags [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+            $inst setDoNotTouch 0
+            $net setDoNotTouch 0
+            $iterm disconnect
+            lappend reconnect [list $iterm $net $inst $flags]
         }
-        set iterm [lindex [$net getITerms] 0]
-        if {$iterm eq ""} { continue }
-        set inst [$iterm getInst]
-        set flags [list [$inst isDoNotTouch] [$net isDoNotTouch]]
-        $inst setDoNotTouch 0
-        $net setDoNotTouch 0
-        $iterm disconnect
-        lappend reconnect [list $iterm $net $inst $flags]
-    }
-    global_route -start_incremental
-    foreach item $reconnect {
-        lassign $item iterm net inst flags
-        $iterm connect $net
-        $inst setDoNotTouch [lindex $flags 0]
-        $net setDoNotTouch [lindex $flags 1]
-    }
-    global_route -end_incremental
-    foreach net $nets {
-        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
-            error "net [$net getName] has no global route after -end_incremental"
+        global_route -start_incremental
+        foreach item $reconnect {
+            lassign $item iterm net inst flags
+            $iterm connect $net
+            $inst setDoNotTouch [lindex $flags 0]
+            $net setDoNotTouch [lindex $flags 1]
+        }
+        global_route -end_incremental
+        foreach net $nets {
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+                error "net [$net getName] has no global route after -end_incremental"
+            }
         }
     }
 
@@ -196,15 +206,27 @@ pk::session {
             error "detailed_route left $count DRC violation(s)"
         }
     }
+
+    # The detailed router keeps its first view of the block for the whole
+    # session and would not see held shapes added later, so every guard
+    # round is routed in a new session (code 10 asks the driver for it).
+    proc hand_over {antenna_round} {
+        guard::save $::state_file $antenna_round
+        write_db $::held_db
+        exit 10
+    }
     route_in_detail
-    guard::enforce $block "detailed route" route_in_detail
+    set stage [expr {$antenna_round ? "antenna round $antenna_round" : "detailed route"}]
+    if {![guard::check $block $stage]} {
+        hand_over $antenna_round
+    }
 
     # ANTENNAS
     # Diodes go where apply took the fill out. With -metal_only the fill stays
     # and only the router may mend a violation.
     set rounds 5
     set violations [check_antennas]
-    for {set round 1} {$violations > 0} {incr round} {
+    for {set round [expr {$antenna_round + 1}]} {$violations > 0} {incr round} {
         if {$round > $rounds} {
             error "$violations antenna violation(s) left after $rounds rounds of repair"
         }
@@ -216,7 +238,9 @@ pk::session {
             repair_antennas
         }
         route_in_detail
-        guard::enforce $block "antenna round $round" route_in_detail
+        if {![guard::check $block "antenna round $round"]} {
+            hand_over $round
+        }
         set left [check_antennas]
         puts "Antenna round $round: $violations violation(s) before, $left after"
         if {$left >= $violations} {
@@ -232,7 +256,7 @@ pk::session {
     if {![design_is_routed]} {
         error "nets are left unrouted after detailed routing"
     }
-    guard::release
+    guard::release $block
 
     # REFILL
     # The start's own fill and decap cells go back wherever no new, moved or

@@ -64,12 +64,14 @@ pk::session {
     guard::prepare $block {clk_l} [dict create]
 
     lay n1 $routed
-    proc stand_in_router {} {
+    set state [file join [pwd] guard_state.tcl]
+    while {![guard::check $block "detailed route"]} {
         puts "PK route obstructions [llength [obstructions]]"
-        lay n1 $::reroute
+        guard::save $state {}
+        guard::restore $block $state
+        lay n1 $reroute
     }
-    guard::enforce $block "detailed route" stand_in_router
     puts "PK held [join [obstructions] ,]"
-    guard::release
+    guard::release $block
     puts "PK left [llength [obstructions]]"
 }
