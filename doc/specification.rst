@@ -34,7 +34,7 @@ Flow
      - placed and legalized database, patched Verilog
    * - route
      - openroad, then KLayout for the GDS
-     - applied database
+     - applied database, export tables of the start
      - routed database, DEF, GDS
 
 ``penknife run`` chains export, plan and apply. It must finish in under 30 minutes
@@ -417,34 +417,92 @@ A rerouted wire adds coupling capacitance to any wire it runs beside, and sign-o
 timing counts that capacitance in full. The engine does not judge endpoints whose
 arrival the patch leaves unchanged, so such a wire can cost an already failing
 endpoint slack that no margin covers. Route therefore guards the nets that have no
-slack to lose.
+slack to lose, and takes them from the export given with ``-export``.
 
-A net is guarded when one of its pins has a slack below 20 ps in any row of the
-export's timing tables (every mode, corner and check), and it is not itself a
-touched net. Clock nets are included, so a leaf that clocks a failing register is
-guarded as well.
+Guarded nets
+~~~~~~~~~~~~
 
-Two segments run beside each other when they lie on the same routing layer, both in
-that layer's preferred direction, with centre lines exactly one track pitch apart
-(0.48 um on Metal2 and Metal4, 0.42 um on Metal3 and Metal5). Their run is the length
-over which they overlap along that direction. After detailed routing, for every pair
-of a guarded net and a rerouted net, the summed run of the pair must not exceed the
-pair's summed run in the start database. A rerouted net that already ran beside a
-guarded net in the start may keep that run.
-
-Where a pair exceeds its start run, each segment of the rerouted net that runs
-beside the guarded net is held as a blockage wire of a temporary special net, with
-exactly that segment's geometry. The rerouted net then loses its wire again and is
-routed again, and the check is repeated. The held shapes take only places where the
-rerouted net stood legally, so they make no new spacing conflict with other wires.
-After at most three such rounds, the temporary net is removed before fill and the
-results are written. If a pair still exceeds its start run, route stops with code 1
-and names every such pair with its runs before and after. ``route.log`` lists each
-pair that was found and the round that cleared it.
+A net is guarded when one of its pins has a slack below 20 ps (0.020 ns) in any row
+of ``timing_MODE_CORNER.tsv`` for the setup's modes and corners, ``max`` and
+``min`` rows alike. Pins are mapped to nets through ``pins.tsv``. Touched nets and
+supply nets are not guarded. Clock nets are included, so a leaf that clocks a
+failing register is guarded as well. The export of the frozen full-size pktbuf start
+(run record "pktbuf, first full-size ECO runs") gives 136 guarded nets, 25 of them
+in the ``clk_in`` tree.
 
 The guard slack of 20 ps lies above the largest loss seen on an unchanged endpoint
-at full size, which was 15.4 ps. The guard applies after antenna repair as well,
-because each antenna round reroutes nets.
+at full size, which was 15.4 ps (the run record "pktbuf, slack lost in the reroute
+of changes 03 and 09").
+
+Runs
+~~~~
+
+Only straight wire segments in their layer's preferred direction are measured. Two
+segments run beside each other when they lie on the same routing layer with centre
+lines exactly one track step apart, the step being that of the block's track grid
+across the preferred direction (0.48 um on Metal2 and Metal4, 0.42 um on Metal3 and
+Metal5 in the SG13G2 blocks). Their run is the length over which the centre lines
+overlap. Where several segments of a net overlap on one track beside the same
+guarded track, that stretch is counted once. The run of a pair is the sum over every
+layer and track, in database units.
+
+A pair is a guarded net and any other net with a wire, touched or not, so a net
+that the router ripped up and routed again is checked too. Pairs of two guarded
+nets are not checked. The start run of each pair is measured on the applied
+database before any wire is destroyed. Apply keeps every wire of the start, so
+these are the start's runs.
+
+Check and rounds
+~~~~~~~~~~~~~~~~
+
+After the detailed route, and again after each antenna round, every pair whose run
+now exceeds its start run is reported. A net that already ran beside a guarded net
+in the start may keep that run, but not lengthen it.
+
+Where pairs exceed, route makes a round:
+
+- Every stretch of the other net that runs beside the guarded net is held by a
+  routing obstruction on its layer. The obstruction is as wide as the layer's
+  minimum width and as long as the stretch plus half that width at each end, which
+  is the part of the wire that stood there.
+- Every net with an exceeding pair loses its wire.
+- The database is saved with the held shapes and the guard's state, and a new
+  OpenROAD session routes it in detail on the existing guides. The check is then
+  repeated.
+
+A new session is needed because the detailed router keeps the view of the block
+that it read at its first run in a session, and does not see shapes added later.
+The driver starts the next session when route ends one with code 10, and adds its
+log to ``route.log``. An antenna round continues with the next antenna round once
+its guard rounds pass.
+
+The held shapes lie inside wires that stood there legally, so they make no new
+spacing conflict with other wires. They stay in place through later rounds and
+antenna rounds, and are removed after the last check, before fill and the results
+are written.
+
+A check allows at most three rounds. If a pair still exceeds its start run after the
+third, route stops with code 1 and names every such pair with its start and routed
+runs. ``route.log`` lists each pair found with its runs after every check, each
+round with the nets it routed again, and the round that cleared each pair:
+
+.. code-block:: text
+
+   Guard: 136 guarded nets, 0 touched net(s) with a pin under the limit left out
+   Guard: _15471_ beside reg_rdata[3]: 0.00 um in the start, 7.68 um routed, found after detailed route
+   Guard round 1 after detailed route: 1 stretch(es) held, reg_rdata[3] routed again
+   Guard: _15471_ beside reg_rdata[3]: 0.00 um in the start, 0.00 um routed, cleared in round 1
+   Guard after detailed route: no pair beyond its start run after 1 round(s)
+
+Export errors
+~~~~~~~~~~~~~
+
+``-export`` is required. The driver stops with code 2 before any session starts if
+the folder can't be read or lacks ``design.tsv``, ``pins.tsv`` or a
+``timing_MODE_CORNER.tsv`` of the setup. The route session stops with code 2 if the
+export's top differs from the setup's, a table has a wrong header, field count or
+slack, a pin of the timing tables has no row in ``pins.tsv``, or a guarded net is
+not in the applied database.
 
 Metal-only option
 -----------------

@@ -39,7 +39,7 @@ Running
 
    bin/penknife run   -setup setup.tcl -revised revised.v -out work/eco
    bin/penknife route -setup setup.tcl -db work/eco/apply/applied.odb \
-                      -changes work/eco/plan/changes.tcl -out work/route
+                      -changes work/eco/plan/changes.tcl -export work/eco/export -out work/route
    bin/penknife count -start start.odb -patched work/route/routed.odb
 
 ``run`` exports the block once per mode and corner, plans the patch and applies it to
@@ -47,6 +47,16 @@ a fresh copy of the database, in well under 30 minutes on 32,000 cells. ``route`
 reroutes the touched nets, repairs antennas, refills and writes the routed database,
 DEF, GDS and netlist. The engine is found at ``build/cmake/src/engine/penknife-engine``
 after ``make engine``, or wherever ``PENKNIFE_ENGINE`` points.
+
+Route reads the export of the run to find the guarded nets, those with no slack to
+lose (Penknife specification, Reroute). A rerouted net must not run on the next
+track beside one of them for longer than it did in the start, because the added
+coupling would cost an already failing path slack that the plan never judged. Where
+one does, route holds that stretch and routes the net again, up to three times, and
+each time costs another detailed route. ``route.log`` lists every pair it found with
+its runs and the round that cleared it. A pair that three rounds do not clear stops
+route with code 1, and nothing but ``error.txt`` is written. A plan that puts the
+load on another spare, or a manual route of that net, can then be tried.
 
 Reading the results
 -------------------
