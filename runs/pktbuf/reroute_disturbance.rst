@@ -193,66 +193,163 @@ under 20 ps of slack in the rerun's eg_a slow timing, not from the export's pin
 slacks. With every net on the 20 paths under 50 ps guarded (178 nets), the same two
 runs were found and no others.
 
+Guard in the route step
+-----------------------
+
+The route step now carries the guard as the specification's Reroute section gives
+it. With the export of the frozen start (136 guarded nets, 500 pairs side by side in
+the start), the check found the same single pair on each change as the offline
+check, and no other:
+
+.. code-block:: text
+
+   Guard: _15471_ beside reg_rdata[3]: 0.00 um in the start, 7.68 um routed, found after detailed route
+   Guard: clknet_leaf_387_clk_in_regs beside eco_net_1: 0.00 um in the start, 8.16 um routed, found after detailed route
+
+The first version routed each guard round in the same OpenROAD session. The held
+stretch was ignored and the same run came back in all three rounds, so route
+stopped with code 1 on both changes, after 1,877 s (09) and 1,890 s (03):
+
+.. code-block:: text
+
+   penknife route: route failed (exit code 1)
+   1 pair(s) still run beyond their start run after 3 guard rounds (detailed route):
+     _15471_ beside reg_rdata[3]: 0.00 um in the start, 7.68 um routed
+
+The detailed router keeps the block it read at its first run in a session and does
+not see obstructions added later. A single session that read the routed 09, added
+the held stretch and routed ``reg_rdata[3]`` again moved it off the track. Each
+round now saves the database and ends the session, and the driver routes the round
+in a new one. Both pairs then cleared in the first round:
+
+.. code-block:: text
+
+   Guard round 1 after detailed route: 1 stretch(es) held, reg_rdata[3] routed again
+   Guard: _15471_ beside reg_rdata[3]: 0.00 um in the start, 0.00 um routed, cleared in round 1
+   Guard after detailed route: no pair beyond its start run after 1 round(s)
+
+On 09, ``reg_rdata[3]`` now runs its Metal3 at y = 679.98 um from x = 1346.40 to
+1368.48 um, two tracks below ``_15471_``. On 03 the guard passed again after the
+antenna round that 03 needs. Signoff's placement, equiv, antenna and routing checks
+pass on the new 09.
+
 Before and after
 ----------------
 
-Bar 3 against the no-edit rerun, from ``flow/bar3.tcl``. Fast corners and slow hold
-are unchanged and within the bar in every column.
+Bar 3 against the no-edit rerun, from ``flow/bar3.tcl`` on signoff's timing of each
+routed result. Both modes give the same figures. Fast corners and slow hold are
+unchanged and within the bar in every run. Route times are wall-clock times of
+``penknife route`` with four threads on a shared machine, and were not recorded for
+the runs before the guard.
 
 .. list-table::
    :header-rows: 1
 
    * - change
-     - mode
-     - slow setup WNS, rerun (ns)
-     - slow setup WNS, ECO (ns)
-     - slow setup TNS, rerun (ns)
-     - slow setup TNS, ECO (ns)
+     - route
+     - slow setup WNS, rerun / ECO (ns)
+     - slow setup TNS, rerun / ECO (ns)
      - newly failing
-   * - 09 before
-     - eg_a
-     - -0.3989
-     - -0.3989
-     - -2.4634
-     - -2.5100
+     - pairs found, rounds
+     - route time (s)
+   * - 09
+     - before the guard
+     - -0.3989 / -0.3989
+     - -2.4634 / -2.5100
      - 0
-   * - 09 before
-     - eg_b
-     - -0.3989
-     - -0.3989
-     - -2.4634
-     - -2.5100
-     - 0
-   * - 03 before
-     - eg_a, eg_b
-     - -0.3989
-     - -0.3989
-     - -2.4634
-     - -2.4653
-     - 0
-   * - 09 after
-     - eg_a, eg_b
-     - -0.3989
-     - not run
-     - -2.4634
+     - not checked
+     - not recorded
+   * - 09
+     - guard, rounds in one session
      - not run
      - not run
+     - not run
+     - 1, not cleared in 3
+     - 1,877 (code 1)
+   * - 09
+     - guard, a session for each round
+     - -0.3989 / -0.3989
+     - -2.4634 / -2.4792
+     - 0
+     - 1, cleared in round 1
+     - 837
+   * - 03
+     - before the guard
+     - -0.3989 / -0.3989
+     - -2.4634 / -2.4653
+     - 0
+     - not checked
+     - not recorded
+   * - 03
+     - guard, rounds in one session
+     - not run
+     - not run
+     - not run
+     - 1, not cleared in 3
+     - 1,890 (code 1)
+   * - 03
+     - guard, a session for each round
+     - -0.3989 / -0.3989
+     - -2.4634 / -2.4637
+     - 0
+     - 1, cleared in round 1, then one antenna round
+     - 1,181
 
-No "after" row exists yet. The guard is written into the specification but not yet
-into ``route.tcl``, so change 09 was not routed again and bar 3 is still missed on 03
-and 09.
+The losing endpoints, slow setup, eg_a:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - endpoint (u_ingress.u_stats)
+     - loss before the guard (ps)
+     - loss with the guard (ps)
+   * - 09
+     - count[1053], count[1054], count[1055]
+     - 15.4 each
+     - 5.1 each
+   * - 09
+     - count[1148] to count[1151]
+     - 0.1 each
+     - 0.1 each
+   * - 03
+     - count[1147] to count[1151]
+     - 0.45 each
+     - 0.06 each
+   * - 03
+     - count[1086], count[1087]
+     - 0.06 each
+     - 0.06 each
+
+The guard removed two thirds of the loss on 09 and most of it on 03, but bar 3 is
+still missed on both, by 15.8 ps of TNS on 09 and 0.3 ps on 03. On 09 the
+``_23416_`` stage still sees 0.2 fF more load than in the rerun (22.3 against
+22.1 fF) and is 3.4 ps slower. In the slow SPEF the coupling capacitances of
+``_15471_`` to named nets equal the rerun's within 0.001 fF, while its total
+capacitance rose from 8.22 to 8.41 fF, so the extra load is coupling below the
+extractor's threshold, lumped to ground. The run two tracks away is the likely
+source. The guard's next-track rule does not cover it.
 
 Not checked
 -----------
 
-- The guard's reroute rounds have never run. That a held segment adds no DRC
-  conflict is argued from its geometry, not shown by the router.
-- Coupling across layers and runs two or more tracks apart are left out of the rule.
-  The two losses here came from next-track runs alone, but other blocks may differ.
-- The 20 ps guard slack rests on two changes. The 0.13 fF per micron of next-track
-  run at slow is measured on two cases only.
-- Paths were timed again in eg_a at the slow corner only. Signoff's eg_b figures are
-  the same. The fast corner and hold were taken from signoff's tables without
-  tracing paths.
-- On 03, how the 0.45 ps splits between launch and capture clock was not broken
-  down.
+- A rule over the two or three nearest tracks was not tried. The ``_23416_`` stage
+  lost 12.2 ps for 0.8 fF before the guard and 3.4 ps for 0.2 fF with it, so any
+  neighbour that the extractor sees will cost these paths some slack, and a wider
+  rule may only shrink the loss.
+- The 20 ps guard slack rests on these two changes, and so does the 0.13 fF per
+  micron of next-track run at slow. On 03, how the loss splits between launch and
+  capture clock was not broken down.
+- The 0.1 ps on count[1148] to count[1151] in 09 and 0.06 ps on count[1086] and
+  count[1087] in 03 come with no pair that the guard finds, and their cause was
+  not traced.
+- A held stretch that covers the rerouted net's only pin access would stop route
+  with DRT-1231. It did not happen here.
+- An antenna round whose guard needs a round of its own has not run. After such a
+  round the next antenna round starts without the check that the previous one
+  reduced the violations.
+- The guard ran on 03 and 09 only. On 06 the offline check finds
+  ``eco_net_7`` beside ``clknet_leaf_384_clk_in_regs`` for 12.60 um, a leaf that
+  the worst-path set of the table above did not hold, so 06 would now take a guard
+  round although it lost no slack.
+- The signoff routing, equiv, placement and antenna checks ran on the new 09 only.
