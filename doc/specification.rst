@@ -484,7 +484,9 @@ are written.
 A check allows at most three rounds. If a pair still exceeds its start run after the
 third, route stops with code 1 and names every such pair with its start and routed
 runs. ``route.log`` lists each pair found with its runs after every check, each
-round with the nets it routed again, and the round that cleared each pair:
+round with the nets it routed again, and the round that cleared each pair. The
+full-size route of change 09 (run record "pktbuf, slack lost in the reroute of
+changes 03 and 09") logged:
 
 .. code-block:: text
 

@@ -30,7 +30,7 @@ The test command, as CI runs it:
 
     make ci
 
-It builds the engine, runs the 87 unit tests through ctest, takes the reduced pktbuf
+It builds the engine, runs the 93 unit tests through ctest, takes the reduced pktbuf
 (4,600 cells, one SRAM) through the stock flow and sign-off extraction, runs
 `penknife run`, `route` and `count` on changes 01 (one gate) and 04 (a new state bit
 without reset), proves each routed result equal to its revised netlist with signoff's
@@ -54,13 +54,14 @@ been laid out.
 |---|---|---|---|
 | 1, patched block equal to the revised netlist | open: equiv passes on the routed 01, 03, 06 and 09; 02, 04, 05, 07, 11, 12 and the combined drop left unmapped, 08 out of memory, 10 unfinished | passes on the 11 changes that mapped; 08 and the combined drop unmapped | not run |
 | 2, 30% fewer counted cells than the baseline | open: 74 against 1,642 on the four changes both mapped, no full set | 317 against 1,369 on the 11 changes (77% fewer), not the full set | not run |
-| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | open: met on 01 and 06; on 03 and 09 no endpoint that met fails, but slow setup TNS loses 1.9 and 47 ps on the start's failing counters | no negative slack in any mode or corner; no rerun compared | not run |
+| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | open: met on 01 and 06; on 03 and 09 no endpoint that met fails, but slow setup TNS loses 0.3 and 15.8 ps on the start's failing counters with the route guard (1.9 and 47 ps without) | no negative slack in any mode or corner; no rerun compared | not run |
 | 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement and antenna pass on 01, 03, 06 and 09, area within ±0.02%, routing check passes on 01; DRC not finished on any | placement and antenna pass | not run |
 | run time of export, plan and apply under 30 minutes | open: 224 to 715 s on the eleven runs that ended normally, combined drop 646 s; 08 ended in an error after 379 s and 10 was still planning after 28 minutes | 10 to 43 s | not run |
 
 Full-size figures are from runs/pktbuf/eco_full.rst (engine of commit 25a7d7c, front
-end of 7f71639, frozen start of 88d0656) and reduced ones from runs/ci/engine.rst
-(commit 8dd03a9). The baseline's counts are on the same starts.
+end of 7f71639, frozen start of 88d0656), bar 3 on 03 and 09 with the route guard
+from runs/pktbuf/reroute_disturbance.rst (same plans, route of commit b62e1a7), and
+reduced ones from runs/ci/engine.rst (commit 8dd03a9). The baseline's counts are on the same starts.
 
 No bar is met on a full change set yet, so neither release is made.
 
@@ -79,14 +80,18 @@ Each item names its cause and, where one exists, the run that shows it.
   tree's divergence point would be tighter; it needs the clock-path arrivals of each
   register in the export.
 - **Already failing endpoints lose slack.** Endpoints whose arrival a patch leaves
-  unchanged carry no margin, yet a rerouted touched net that runs on the next track
-  beside one of their nets adds coupling to it. On change 03 a new net beside a clock
-  leaf took 1.9 ps off the slow setup TNS of the start's failing counters, and on 09 a
-  rerouted net beside a nand4_1 output (0.99 fF) cost three failing counter paths
-  15.4 ps each (47 ps of TNS), so bar 3 is missed on both although no endpoint that
-  met fails (runs/pktbuf/reroute_disturbance.rst). The guard against it, in the
-  specification's Reroute section, is not yet in the route step, which also does not
-  take ``-export`` yet.
+  unchanged carry no margin, yet a rerouted touched net near one of their nets adds
+  coupling to it. The route step's guard keeps rerouted nets off the next track
+  beside nets under 20 ps of slack, and on the full-size 03 and 09 it found and
+  cleared the one pair of each. Slow setup TNS still loses 0.3 ps on 03 and 15.8 ps
+  on 09 against the no-edit rerun (1.9 and 47 ps before the guard), because the
+  rerouted net of 09 now runs two tracks away and still adds 0.2 fF that the
+  extractor lumps to ground. Bar 3 is therefore missed on both
+  (runs/pktbuf/reroute_disturbance.rst).
+- **Guard rounds cost a session each.** The detailed router ignores obstructions
+  added after its first run in a session, so each guard round saves the database
+  and is routed in a new OpenROAD session. The whole route of the full-size 09 with
+  one round took 837 s (runs/pktbuf/reroute_disturbance.rst).
 - **Fanout on large patches.** Changes 07 and the combined drop leave patch outputs
   over the fanout limit of 8 (ELECTRICAL) where the reduced block's clustered buffers
   don't fit at full size.
