@@ -463,8 +463,8 @@ Where pairs exceed, route makes a round:
 
 - Every stretch of the other net that runs beside the guarded net is held by a
   routing obstruction on its layer. The obstruction is as wide as the layer's
-  minimum width and as long as the stretch plus half that width at each end, which
-  is the part of the wire that stood there.
+  default wire width (0.20 um on Metal2 to Metal5) and as long as the stretch plus
+  half that width at each end, which is the part of the wire that stood there.
 - Every net with an exceeding pair loses its wire.
 - The database is saved with the held shapes and the guard's state, and a new
   OpenROAD session routes it in detail on the existing guides. The check is then
