@@ -44,6 +44,7 @@ add_executable(penknife_unit_tests
   correlate_test.cpp
   crpr_test.cpp
   reroute_test.cpp
+  guard_test.cpp
   test_review.cpp
 )
 target_include_directories(penknife_unit_tests PRIVATE ${CMAKE_CURRENT_SOURCE_DIR})
