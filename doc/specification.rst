@@ -469,14 +469,16 @@ in the ``clk_in`` tree.
 
 The guard slack of 20 ps lies above the largest loss seen on an unchanged endpoint
 at full size, which was 15.4 ps (the run record "pktbuf, slack lost in the reroute
-of changes 03 and 09").
+of changes 03 and 09"). Two tracks are guarded because a guard of the next track
+alone left 09's rerouted net two tracks away, where 0.2 fF more on the guarded net
+still cost its counters 5.1 ps each (same record).
 
 Runs
 ~~~~
 
 Only straight wire segments in their layer's preferred direction are measured. Two
 segments run beside each other when they lie on the same routing layer with centre
-lines exactly one track step apart, the step being that of the block's track grid
+lines one or two track steps apart, the step being that of the block's track grid
 across the preferred direction (0.48 um on Metal2 and Metal4, 0.42 um on Metal3 and
 Metal5 in the SG13G2 blocks). Their run is the length over which the centre lines
 overlap. Where several segments of a net overlap on one track beside the same

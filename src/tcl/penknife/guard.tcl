@@ -1,5 +1,6 @@
 namespace eval guard {
     variable slack_limit 0.020
+    variable reach 2  ;# tracks on either side
     variable rounds 3
     variable start_runs [dict create]
     variable guarded {}
@@ -154,11 +155,12 @@ proc guard::segments {wire} {
 
 # RUNS BESIDE GUARDED NETS
 
-# Every stretch where a net that is not guarded runs on the next track beside
-# a guarded net. Result: pair {guarded other} -> list of {layer across side lo hi}.
+# Every stretch where a net that is not guarded runs within two tracks of a
+# guarded net. Result: pair {guarded other} -> list of {layer across side lo hi}.
 proc guard::stretches {block} {
     variable guarded
     variable steps
+    variable reach
     set index [dict create]
     set names [dict create]
     foreach net $guarded {
@@ -179,7 +181,11 @@ proc guard::stretches {block} {
         foreach segment [segments $wire] {
             lassign $segment layer across lo hi
             set step [lindex [dict get $steps $layer] 1]
-            foreach side [list [expr {$across - $step}] [expr {$across + $step}]] {
+            set sides {}
+            for {set k 1} {$k <= $reach} {incr k} {
+                lappend sides [expr {$across - $k * $step}] [expr {$across + $k * $step}]
+            }
+            foreach side $sides {
                 if {![dict exists $index "$layer $side"]} { continue }
                 foreach entry [dict get $index "$layer $side"] {
                     lassign $entry guarded_lo guarded_hi name
