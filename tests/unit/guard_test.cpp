@@ -58,6 +58,12 @@ void expectOnlyErrorFile(const std::string& out) {
 
 }  // namespace
 
+// BENCH GEOMETRY
+// The bench lays its wires on Metal3, whose tracks from make_tracks lie at
+// 0.42 (k + 1) um, one 0.42 um step apart. clk_l is on track 20 (y 8.82 um) from
+// x 9.60 to 24.96 um. A held shape reaches half the 0.20 um wire width, 0.10 um,
+// past every side of its stretch.
+
 // Reroute: a rerouted net may keep the run it had beside a guarded net in the start
 TEST(Guard, StartRunIsKept) {
   PK_REQUIRE(missingKit());
@@ -69,36 +75,44 @@ TEST(Guard, StartRunIsKept) {
   EXPECT_TRUE(contains(result.out, "PK left 0")) << result.out;
 }
 
-// Reroute: the 4.80 um stretch is held with the wire's own width and routed away in round 1
+// Reroute: a new run on the next track is held with the wire's own width and routed
+// away in round 1. n1 starts on track 22 from 12.00 to 13.92 um, a start run of
+// 1.92 um two tracks away, and is routed on track 21 (y 9.24) from 12.00 to 16.80,
+// 4.80 um. The held shape is x 11.90 to 16.90 and y 9.14 to 9.34.
 TEST(Guard, HeldStretchClearsPair) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingOpenroad());
   ToolRun result = guardBench("cleared");
   ASSERT_EQ(0, result.code) << result.describe();
-  EXPECT_TRUE(contains(result.out, "clk_l beside n1: 0.00 um in the start, 4.80 um routed, found after detailed route"))
+  EXPECT_TRUE(contains(result.out, "clk_l beside n1: 1.92 um in the start, 4.80 um routed, found after detailed route"))
       << result.out;
   EXPECT_TRUE(contains(result.out, "Guard round 1 after detailed route: 1 stretch(es) held, n1 routed again")) << result.out;
   EXPECT_TRUE(contains(result.out, "PK route obstructions 1")) << result.out;
-  EXPECT_TRUE(contains(result.out, "clk_l beside n1: 0.00 um in the start, 0.00 um routed, cleared in round 1"))
+  EXPECT_TRUE(contains(result.out, "clk_l beside n1: 1.92 um in the start, 1.92 um routed, cleared in round 1"))
       << result.out;
   EXPECT_FALSE(contains(result.out, "Guard round 2")) << result.out;
-  EXPECT_TRUE(contains(result.out, "PK held Metal3 11900 ")) << result.out;
-  EXPECT_TRUE(contains(result.out, " 16900 ")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK held Metal3 11900 9140 16900 9340\n")) << result.out;
   EXPECT_TRUE(contains(result.out, "PK left 0")) << result.out;
 }
 
-// Reroute: a pair still beyond its start after three rounds stops route with code 1;
-// two overlapping pieces on one track count once (4.80 um, not 6.72)
+// Reroute: a pair still beyond its start after three rounds stops route with code 1.
+// n1 starts on track 23, three tracks up, so 0.00 um in the start. Routed, it has
+// 12.00 to 13.92 um on track 21 (1.92 um) and two overlapping pieces on track 22,
+// 12.96 to 15.84 and 14.88 to 16.80, that count once as 12.96 to 16.80 (3.84 um,
+// not 4.80), for 5.76 um in all.
 TEST(Guard, StubbornPairStopsWithCode1) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingOpenroad());
   ToolRun result = guardBench("stubborn");
   EXPECT_EQ(1, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "clk_l beside n1: 0.00 um in the start, 5.76 um routed, found after detailed route"))
+      << result.out;
   EXPECT_TRUE(contains(result.out, "Guard round 3 after detailed route")) << result.out;
   EXPECT_FALSE(contains(result.out, "Guard round 4")) << result.out;
-  EXPECT_TRUE(contains(result.out, "1 pair(s) still run beyond their start run after 3 guard rounds (detailed route)"))
+  EXPECT_TRUE(contains(result.out,
+                       "1 pair(s) still run beyond their start run after 3 guard rounds (detailed route):\n"
+                       "  clk_l beside n1: 0.00 um in the start, 5.76 um routed\n"))
       << result.out;
-  EXPECT_TRUE(contains(result.out, "clk_l beside n1: 0.00 um in the start, 4.80 um routed")) << result.out;
   EXPECT_FALSE(contains(result.out, "PK held")) << result.out;
 }
 

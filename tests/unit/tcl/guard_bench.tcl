@@ -51,14 +51,17 @@ pk::session {
             set reroute {}
         }
         cleared {
-            lay n1 {22 12.0 16.8}
+            lay n1 {22 12.0 13.92}
             set routed {21 12.0 16.8}
-            set reroute {22 12.0 16.8}
+            set reroute {22 12.0 13.92}
         }
         stubborn {
-            lay n1 {22 12.0 16.8}
-            set routed {21 12.0 15.84 21 13.92 16.8}
+            lay n1 {23 12.0 16.8}
+            set routed {21 12.0 13.92 22 12.96 15.84 22 14.88 16.8}
             set reroute $routed
+        }
+        default {
+            error "unknown variant $::env(PK_VARIANT)"
         }
     }
     guard::prepare $block {clk_l} [dict create]
