@@ -70,9 +70,27 @@ TEST(Guard, StartRunIsKept) {
   PK_REQUIRE(missingOpenroad());
   ToolRun result = guardBench("kept");
   ASSERT_EQ(0, result.code) << result.describe();
-  EXPECT_TRUE(contains(result.out, "Guard after detailed route: no pair beyond its start run")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard: 1 pair(s) of a guarded net and another net run side by side in the start"))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard after detailed route: no pair beyond its start run\n")) << result.out;
+  EXPECT_FALSE(contains(result.out, "beside n1")) << result.out;
   EXPECT_FALSE(contains(result.out, "PK route")) << "the router ran although no pair grew\n" << result.out;
   EXPECT_TRUE(contains(result.out, "PK left 0")) << result.out;
+}
+
+// Reroute: the run of a pair is summed over its tracks, so n1 may move from two
+// tracks away (track 22) to the next track (21) with the same 12.00 to 16.80 um,
+// 4.80 um in the start and 4.80 um routed
+TEST(Guard, StartRunMovedToNextTrackIsKept) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  ToolRun result = guardBench("moved");
+  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Guard: 1 pair(s) of a guarded net and another net run side by side in the start"))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard after detailed route: no pair beyond its start run\n")) << result.out;
+  EXPECT_FALSE(contains(result.out, "beside n1")) << result.out;
+  EXPECT_FALSE(contains(result.out, "PK route")) << "the router ran although no pair grew\n" << result.out;
 }
 
 // Reroute: a new run on the next track is held with the wire's own width and routed
@@ -93,6 +111,40 @@ TEST(Guard, HeldStretchClearsPair) {
   EXPECT_FALSE(contains(result.out, "Guard round 2")) << result.out;
   EXPECT_TRUE(contains(result.out, "PK held Metal3 11900 9140 16900 9340\n")) << result.out;
   EXPECT_TRUE(contains(result.out, "PK left 0")) << result.out;
+}
+
+// Reroute: a new run two tracks below is found, held and routed away in round 1.
+// n1 starts three tracks below on track 17 and is routed on track 18 (y 7.98) from
+// 8.64 to 12.48 um, beside clk_l from 9.60 to 12.48, 2.88 um. Only that stretch is
+// held: x 9.50 to 12.58 and y 7.88 to 8.08.
+TEST(Guard, SecondTrackStretchClearsPair) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  ToolRun result = guardBench("second");
+  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "clk_l beside n1: 0.00 um in the start, 2.88 um routed, found after detailed route"))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard round 1 after detailed route: 1 stretch(es) held, n1 routed again")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK route obstructions 1")) << result.out;
+  EXPECT_TRUE(contains(result.out, "clk_l beside n1: 0.00 um in the start, 0.00 um routed, cleared in round 1"))
+      << result.out;
+  EXPECT_FALSE(contains(result.out, "Guard round 2")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK held Metal3 9500 7880 12580 8080\n")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK left 0")) << result.out;
+}
+
+// Reroute: wires three tracks away are no run. n1 starts on track 23 and is routed
+// there and on track 17, both from 12.00 to 16.80 um, beside clk_l all along.
+TEST(Guard, ThirdTrackIsNoRun) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  ToolRun result = guardBench("third");
+  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Guard: 0 pair(s) of a guarded net and another net run side by side in the start"))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard after detailed route: no pair beyond its start run\n")) << result.out;
+  EXPECT_FALSE(contains(result.out, "beside n1")) << result.out;
+  EXPECT_FALSE(contains(result.out, "PK route")) << result.out;
 }
 
 // Reroute: a pair still beyond its start after three rounds stops route with code 1.

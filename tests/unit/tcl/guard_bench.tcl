@@ -50,10 +50,25 @@ pk::session {
             set routed {21 12.0 16.8}
             set reroute {}
         }
+        moved {
+            lay n1 {22 12.0 16.8}
+            set routed {21 12.0 16.8}
+            set reroute {}
+        }
         cleared {
             lay n1 {22 12.0 13.92}
             set routed {21 12.0 16.8}
             set reroute {22 12.0 13.92}
+        }
+        second {
+            lay n1 {17 8.64 12.48}
+            set routed {18 8.64 12.48}
+            set reroute {17 8.64 12.48}
+        }
+        third {
+            lay n1 {23 12.0 16.8}
+            set routed {17 12.0 16.8 23 12.0 16.8}
+            set reroute {}
         }
         stubborn {
             lay n1 {23 12.0 16.8}
