@@ -2352,6 +2352,25 @@ void Planner::run(ChangeList& out) {
     if (!listed)
       result_.unmapped.push_back(UnmappedRow{point.name, point.kind, words[0], trim(point.unmapped.substr(words[0].size()))});
   }
+  // Points accepted jointly come first without records of their own and
+  // share the fate of the point that carries the records.
+  std::vector<const PatchPoint*> waiting;
+  for (const auto& point : patch_.points) {
+    if (point.records.empty() && point.unmapped.empty()) {
+      waiting.push_back(&point);
+      continue;
+    }
+    auto found = std::find_if(result_.unmapped.begin(), result_.unmapped.end(),
+                              [&](const UnmappedRow& row) { return row.point == point.name; });
+    if (found != result_.unmapped.end()) {
+      UnmappedRow shared = *found;
+      for (const PatchPoint* other : waiting)
+        if (listed.insert(other->name).second)
+          result_.unmapped.push_back(UnmappedRow{other->name, other->kind, shared.reason, shared.detail});
+    }
+    waiting.clear();
+  }
+
   for (size_t c = 0; c < cells_.size(); ++c) {
     if (!live_cell(static_cast<int>(c))) continue;
     const PlacedCell& cell = cells_[c];
