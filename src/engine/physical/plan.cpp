@@ -191,6 +191,12 @@ class Planner {
     const PlacedCell& entry = cells_[cell];
     return !entry.dropped && (entry.spare >= 0 || entry.fresh) && live_component(entry.component);
   }
+  // The first mapped component of a group stands for the group when it is judged.
+  bool leads_group(int component) const {
+    for (int other = 0; other < component; ++other)
+      if (group_[other] == group_[component] && !components_[other].unmapped) return false;
+    return true;
+  }
   double sink_weight(int pin) const;
   std::pair<bool, bool> register_uses(int state) const;  // plain and inverted output used
 
@@ -2148,7 +2154,7 @@ Score Planner::score(const Judgement& judgement) const {
 // judgement covers only the cone that the component touches.
 void Planner::improve() {
   for (size_t k = 0; k < components_.size(); ++k) {
-    if (components_[k].unmapped) continue;
+    if (components_[k].unmapped || !leads_group(static_cast<int>(k))) continue;
     focus_ = static_cast<int>(k);
     improve_component();
     focus_ = -1;
@@ -2156,9 +2162,10 @@ void Planner::improve() {
 }
 
 void Planner::improve_component() {
+  auto elapsed = [&] { return std::chrono::duration<double>(std::chrono::steady_clock::now() - start_).count(); };
+  if (result_.judgements >= kMaxJudgements || elapsed() > kImproveSeconds) return;
   Judgement current = judge(false);
   Score best = score(current);
-  auto elapsed = [&] { return std::chrono::duration<double>(std::chrono::steady_clock::now() - start_).count(); };
   bool moved = true;
   for (int round = 0; round < 3 && moved && best.violations + best.loss > 0; ++round) {
     moved = false;
@@ -2420,14 +2427,14 @@ void Planner::drop_infeasible() {
   Judgement whole = judge(false);
   if (whole.feasible) return;
   for (size_t c = 0; c < components_.size(); ++c) {
-    if (components_[c].unmapped) continue;
+    if (components_[c].unmapped || !leads_group(static_cast<int>(c))) continue;
     focus_ = static_cast<int>(c);
     Judgement alone = judge(false);
     focus_ = -1;
     if (alone.feasible) continue;
     unmap(static_cast<int>(c), alone.electrical ? "TIMING" : "ELECTRICAL", first_violation(alone));
     for (auto& cell : cells_)
-      if (cell.component == static_cast<int>(c) && cell.spare >= 0) spare_taken_[cell.spare] = false;
+      if (components_[cell.component].unmapped && cell.spare >= 0) spare_taken_[cell.spare] = false;
   }
 
   // Components feasible alone can still fail together (WNS, TNS or a shared
