@@ -303,33 +303,9 @@ limits:
      - Liberty pin ``max_capacitance``, SDC ``set_max_capacitance``
 
 The modeled slew and capacitance carry the same error bound as delay (below) and
-must meet the limit with it. A net's fanout counts its loads after the edit. The
-inputs of a cell that the patch removes no longer count once every load of that
-cell's outputs is a pin that the patch moves or another such cell. The points that
-free a place in this way and the points that may take it are accepted and dropped
-together.
-
-Each new load of a frontier net takes the copy (the net, its buffer tree or a net
-proved equal to it) to which it adds the least wire, with the named net counted
-50 um nearer than it lies. The copy must have a free load, and its driver must
-carry the added wire and 0.004 pF per pin with an output transition of at most
-0.3 ns, or 1.25 times its reference transition where that is larger. The new loads
-are placed nearest first. Those that no copy can take are driven by one buffer,
-placed among them on a copy. Where no copy has room for the buffer, the farthest
-load kept on a copy gives up its place. Only where no copy has a free load at all
-does the buffer also take the least critical old loads of the named net, until one
-place is free.
-
-A patch output, or such a buffer, with n loads over its fanout limit f drives a
-buffer tree. Each level cuts its loads along their wider spread into clusters of
-the buffer's limit b, only a full cluster gets a buffer, and the driver keeps as
-many loads as f allows. The tree therefore has exactly ⌈(n − f)/(b − 1)⌉ buffers,
-18 for 128 loads with f = b = 8. A new cell whose estimated load (the Steiner length
-of its pins times the wire fit, and 0.004 pF per load) would take its smallest
-master's output transition past 0.3 ns gets the smallest master of its function
-that stays within it. Such a cell goes to a free site, because the spares have the
-smallest drive. Every buffer is counted in the patch like any other added cell. A
-change that meets no limit is reported as ``ELECTRICAL``.
+must meet the limit with it. Where the nearest copy of a frontier net is full,
+another copy is taken, or a spare buffer is added and counted. A change that meets
+no limit is reported as ``ELECTRICAL``.
 
 Timing
 ------

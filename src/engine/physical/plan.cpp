@@ -26,10 +26,6 @@ constexpr int kSpareCandidates = 12;
 constexpr int kHoldCandidates = 8;
 constexpr int kMaxJudgements = 2000;
 constexpr double kImproveSeconds = 240;
-constexpr double kNamedNetPreference = 50;  // um
-constexpr double kTransitionTarget = 0.3;   // ns, about the block's 90th percentile
-constexpr double kTransitionGrowth = 1.25;  // of a frontier copy's own transition
-constexpr double kPinLoad = 0.004;          // pF, a new load's input pin
 
 std::string fixed(double value, int digits) {
   char text[64];
@@ -73,7 +69,6 @@ struct Sink {
   std::string point, kind;  // for the report
   bool move = false;
   bool port = false;       // an output port: the driving cell takes the port's net
-  bool relief = false;     // an old load moved behind a buffer to free its net
   std::string unmapped;    // reason the logic stage gave for the point
   int line = 0;
 };
@@ -93,7 +88,6 @@ struct PlacedCell {
   Point estimate;
   bool dropped = false;
   int sink = -1;  // hold: the sink it delays
-  std::string sized;  // a stronger master that its estimated load needs
 };
 
 struct Component {
@@ -143,14 +137,11 @@ class Planner {
   void check_dont_touch();
   void reuse_buffers();
   void buffer_wide_outputs();
-  void size_drivers();
   void build_groups();
 
   // PLACEMENT
   std::vector<int> copies_of(const Signal& signal) const;
   int fanout_room(int net) const;
-  void count_freed_loads();
-  std::set<int> freed_cells(const ConnectionPlan& plan) const;
   void split_full_nets();
   void estimate_positions();
   std::vector<std::pair<int, double>> spare_candidates(int cell, double window) const;
@@ -171,9 +162,6 @@ class Planner {
   void emit(const ConnectionPlan& plan, ChangeList& out);
 
   // HELPERS
-  double drive_load(const std::string& master, const std::string& port, double target, int corner) const;
-  double wire_load(int corner, const std::vector<Point>& points) const;
-  std::string fresh_master(const PlacedCell& cell) const;
   int pin_of(int cell, const std::string& port) const;
   Point source_point(const Signal& signal) const;
   int net_for(const Signal& signal, const Point& consumer) const;
@@ -190,12 +178,6 @@ class Planner {
   bool live_cell(int cell) const {
     const PlacedCell& entry = cells_[cell];
     return !entry.dropped && (entry.spare >= 0 || entry.fresh) && live_component(entry.component);
-  }
-  // The first mapped component of a group stands for the group when it is judged.
-  bool leads_group(int component) const {
-    for (int other = 0; other < component; ++other)
-      if (group_[other] == group_[component] && !components_[other].unmapped) return false;
-    return true;
   }
   double sink_weight(int pin) const;
   std::pair<bool, bool> register_uses(int state) const;  // plain and inverted output used
@@ -222,7 +204,6 @@ class Planner {
   std::vector<std::string> removals_;
   std::vector<std::pair<int, int>> tie_nets_;  // net, value
   std::set<int> reused_outputs_;  // nets of buffers whose input moved onto the patch
-  std::map<int, int> freed_loads_;  // loads that leave a net: inputs of removed cells, relieved loads
   mutable std::map<int, int> added_loads_;
   std::chrono::steady_clock::time_point start_ = std::chrono::steady_clock::now();
   int focus_ = -1;
@@ -235,42 +216,6 @@ int Planner::pin_of(int cell, const std::string& port) const {
   for (int pin : data_.cells[cell].pins)
     if (data_.pins[pin].port == port) return pin;
   return -1;
-}
-
-// Load in pF up to which an output keeps its transition within target, with
-// an input transition of the same target.
-double Planner::drive_load(const std::string& master, const std::string& port, double target, int corner) const {
-  const LibCell* cell = design_.lib_cell(corner, master);
-  const LibPin* pin = cell ? cell->pin(port) : nullptr;
-  if (!pin) return 0;
-  auto transition = [&](double load) {
-    double worst = 0;
-    for (const auto& arc : pin->timing)
-      for (const LookupTable* table : {&arc.rise_transition, &arc.fall_transition})
-        if (!table->empty()) worst = std::max(worst, table->lookup_slew_load(target, load));
-    return worst;
-  };
-  double low = 0, high = 2;
-  if (transition(high) <= target) return high;
-  if (transition(low) > target) return 0;
-  for (int step = 0; step < 30; ++step) {
-    double middle = (low + high) / 2;
-    (transition(middle) <= target ? low : high) = middle;
-  }
-  return low;
-}
-
-// Wire and pin load of a net through these points, the first its driver
-double Planner::wire_load(int corner, const std::vector<Point>& points) const {
-  const WireFit& fit = model_.fits()[corner];
-  double loads = static_cast<double>(points.size()) - 1;
-  return fit.capacitance * steiner_length(points) + (fit.connection_capacitance + kPinLoad) * loads;
-}
-
-std::string Planner::fresh_master(const PlacedCell& cell) const {
-  if (cell.role == "hold" && !cell.master.empty()) return cell.master;
-  if (!cell.sized.empty()) return cell.sized;
-  return classes_[cell.cell_class].new_master;
 }
 
 void Planner::unmap(int component, const std::string& reason, const std::string& detail) {
@@ -855,17 +800,14 @@ void Planner::check_dont_touch() {
     if (!sink.move) check(sink.signal, sink.component);
 }
 
-// Where the copies of a frontier net lack room for its new loads, those
-// nearest a copy with room stay on the copies and a buffer takes the rest.
-// Only where no copy has a free load does the buffer also take over the
-// least critical old loads of the named net.
+// Where every copy of a frontier net is already at its fanout limit, a
+// buffer takes over the new loads and enough of the least critical old ones.
 void Planner::split_full_nets() {
   int buffer_class = -1;
   for (size_t k = 0; k < classes_.size(); ++k)
     if (classes_[k].buffer && classes_[k].key.rfind("gate:", 0) != 0) buffer_class = static_cast<int>(k);
   std::set<int> patch_pins;
   for (const auto& sink : sinks_) patch_pins.insert(sink.pin);
-  estimate_positions();
 
   // New loads by named net: placed cell inputs and sinks.
   struct Use {
@@ -873,146 +815,36 @@ void Planner::split_full_nets() {
     int component;
     Point at;
   };
-  // Uses point into cells_, which must not move while buffers are added.
-  size_t bound = cells_.size() * 4 + sinks_.size();
-  for (const auto& cell : cells_) bound += cell.inputs.size();
-  cells_.reserve(bound);
   std::map<std::string, std::vector<Use>> uses;
   for (auto& cell : cells_) {
     if (cell.dropped) continue;
     for (auto& input : cell.inputs)
-      if (input.kind == Signal::kNet) uses[input.net].push_back(Use{&input, cell.component, cell.estimate});
+      if (input.kind == Signal::kNet) uses[input.net].push_back(Use{&input, cell.component, components_[cell.component].centroid});
     for (Signal* signal : {&cell.data, &cell.reset, &cell.set})
-      if (signal->kind == Signal::kNet) uses[signal->net].push_back(Use{signal, cell.component, cell.estimate});
+      if (signal->kind == Signal::kNet) uses[signal->net].push_back(Use{signal, cell.component, components_[cell.component].centroid});
   }
   for (auto& sink : sinks_)
     if (!components_[sink.component].unmapped && sink.signal.kind == Signal::kNet && !sink.move)
       uses[sink.signal.net].push_back(Use{&sink.signal, sink.component, design_.pin_point(sink.pin)});
 
   std::vector<Sink> moved_sinks;
-  size_t corners = model_.fits().size();
   for (auto& [name, list] : uses) {
     Signal probe = *list[0].signal;
+    int room = 0;
+    for (int copy : copies_of(probe)) room += std::max(0, fanout_room(copy));
+    if (room >= static_cast<int>(list.size())) continue;
     int net = data_.find_net(name);
-
-    // Copies with a free load, each with the load its driver may still take
-    struct Copy {
-      int net = -1;
-      int free = 0;
-      std::vector<double> room;  // pF per corner
-      std::vector<Point> points;
-    };
-    std::vector<Copy> open;
-    for (int copy : copies_of(probe)) {
-      const ExportNet& entry = data_.nets[copy];
-      if (entry.dont_touch || entry.kind != data_.nets[net].kind || entry.driver < 0 || reused_outputs_.count(copy))
-        continue;
-      Copy item;
-      item.net = copy;
-      item.free = fanout_room(copy);
-      if (item.free <= 0) continue;
-      const ExportPin& driver = data_.pins[entry.driver];
-      item.room.assign(corners, 1e9);
-      if (driver.cell >= 0)
-        for (size_t corner = 0; corner < corners; ++corner) {
-          double target = kTransitionTarget;
-          for (size_t sc = 0; sc < data_.scenarios.size(); ++sc) {
-            if (model_.scenario_corner(static_cast<int>(sc)) != static_cast<int>(corner)) continue;
-            const Scenario& scenario = data_.scenarios[sc];
-            for (int t = scenario.timing_first[entry.driver]; t < scenario.timing_first[entry.driver + 1]; ++t)
-              if (!std::isnan(scenario.timing[t].slew))
-                target = std::max(target, kTransitionGrowth * static_cast<double>(scenario.timing[t].slew));
-          }
-          int c = static_cast<int>(corner);
-          item.room[corner] = drive_load(data_.cells[driver.cell].master, driver.port, target, c) - model_.reference_load(c, copy);
-        }
-      for (int pin : entry.pins) item.points.push_back(design_.pin_point(pin));
-      open.push_back(item);
-    }
-
-    // Each new load, nearest first, takes the copy it adds least wire to
-    // where the copy has a free load and its driver can carry the wire.
-    auto added_length = [&](const Copy& copy, const Point& at) {
-      double best = 1e30;
-      for (const Point& point : copy.points) best = std::min(best, manhattan(point, at));
-      return best - (copy.net == net ? kNamedNetPreference : 0);
-    };
-    auto place = [&](const Point& at) {
-      int best = -1;
-      double best_length = 1e30;
-      for (size_t k = 0; k < open.size(); ++k) {
-        const Copy& copy = open[k];
-        if (copy.free <= 0) continue;
-        double length = added_length(copy, at);
-        bool fits = true;
-        for (size_t corner = 0; corner < corners && fits; ++corner) {
-          const WireFit& fit = model_.fits()[corner];
-          double load = fit.capacitance * std::max(0.0, length + (copy.net == net ? kNamedNetPreference : 0)) +
-                        fit.connection_capacitance + kPinLoad;
-          fits = load <= copy.room[corner];
-        }
-        if (fits && length < best_length) {
-          best_length = length;
-          best = static_cast<int>(k);
-        }
-      }
-      if (best < 0) return -1;
-      Copy& copy = open[best];
-      for (size_t corner = 0; corner < corners; ++corner) {
-        const WireFit& fit = model_.fits()[corner];
-        copy.room[corner] -= fit.capacitance * std::max(0.0, best_length + (copy.net == net ? kNamedNetPreference : 0)) +
-                             fit.connection_capacitance + kPinLoad;
-      }
-      --copy.free;
-      copy.points.push_back(at);
-      return best;
-    };
-    auto nearest = [&](const Use& use) {
-      double best = 1e30;
-      for (const Copy& copy : open) best = std::min(best, added_length(copy, use.at));
-      return best;
-    };
-    std::stable_sort(list.begin(), list.end(), [&](const Use& a, const Use& b) { return nearest(a) < nearest(b); });
-    std::vector<Use> kept, rest;
-    std::vector<int> kept_copy;
-    for (const Use& use : list) {
-      int copy = place(use.at);
-      if (copy < 0) {
-        rest.push_back(use);
-      } else {
-        kept.push_back(use);
-        kept_copy.push_back(copy);
-      }
-    }
-    for (size_t i = 0; i < kept.size(); ++i) kept[i].signal->net = data_.nets[open[kept_copy[i]].net].name;
-    if (rest.empty()) continue;
-
-    int component = rest[0].component;
+    int component = list[0].component;
     if (data_.nets[net].dont_touch) {
       unmap(component, "DONT_TOUCH", "net " + name + " is at its fanout limit and dont_touch");
       continue;
     }
     if (buffer_class < 0) {
       unmap(component, options_.metal_only ? "METAL_ONLY" : "ELECTRICAL",
-            "net " + name + " is at its limits and no buffer is free");
+            "net " + name + " is at its fanout limit and no buffer is free");
       continue;
     }
-
-    // The buffer sits among the loads it takes and needs a place of its own.
-    // Without one, the farthest kept load gives up its place.
-    Point centre;
-    for (const Use& use : rest) centre.x += use.at.x, centre.y += use.at.y;
-    centre.x /= static_cast<double>(rest.size());
-    centre.y /= static_cast<double>(rest.size());
-    int buffer_copy = place(centre);
-    if (buffer_copy < 0 && !kept.empty()) {
-      buffer_copy = kept_copy.back();
-      rest.push_back(kept.back());
-      kept.pop_back();
-    }
-    int overflow = buffer_copy >= 0 ? 0 : std::max(1, 1 - fanout_room(net));
-    if (buffer_copy >= 0) probe.net = data_.nets[open[buffer_copy].net].name;
-    list = rest;
+    int overflow = std::max(1, 1 - fanout_room(net));
 
     // The old loads with the most slack move behind the buffer.
     std::vector<std::pair<double, int>> candidates;
@@ -1055,7 +887,6 @@ void Planner::split_full_nets() {
       sink.pin = candidates[i].second;
       sink.signal = output;
       sink.component = component;
-      sink.relief = true;
       sink.point = components_[component].point;
       sink.kind = components_[component].kind;
       moved_sinks.push_back(sink);
@@ -1118,12 +949,10 @@ void Planner::reuse_buffers() {
   }
 }
 
-// A patch output with more loads than its fanout limit drives a buffer tree.
-// Each level cuts the loads along their wider spread into full clusters, and
-// only a full cluster gets a buffer. The rest go up a level, and the driver
-// keeps as many loads of its own as its limit leaves, so the tree has the
-// fewest buffers that the limit allows. Loads inside the patch count at their
-// cells' estimated positions.
+// A patch output with more loads than its fanout limit drives buffers, each
+// taking a cluster of nearby loads, found by halving the loads along their
+// wider spread until each part fits. Loads inside the patch count at the
+// centre of their component, since they are not placed yet.
 void Planner::buffer_wide_outputs() {
   int buffer_class = -1;
   for (size_t k = 0; k < classes_.size(); ++k)
@@ -1131,11 +960,10 @@ void Planner::buffer_wide_outputs() {
       buffer_class = static_cast<int>(k);
 
   struct Load {
-    int sink = -1;              // index into sinks_
+    int sink = -1;            // index into sinks_
     int cell = -1, input = -1;  // else an input of a placed cell
     Point at;
   };
-  estimate_positions();
   std::map<int, std::vector<Load>> loads;  // by driving placed cell
   for (size_t i = 0; i < sinks_.size(); ++i) {
     const Sink& sink = sinks_[i];
@@ -1147,48 +975,10 @@ void Planner::buffer_wide_outputs() {
     for (size_t j = 0; j < cells_[c].inputs.size(); ++j) {
       const Signal& input = cells_[c].inputs[j];
       if (input.kind == Signal::kCell)
-        loads[input.cell].push_back(Load{-1, static_cast<int>(c), static_cast<int>(j), cells_[c].estimate});
+        loads[input.cell].push_back(
+            Load{-1, static_cast<int>(c), static_cast<int>(j), components_[cells_[c].component].centroid});
     }
   }
-
-  auto capacity_of = [&](const std::string& master) {
-    double limit = 1e9;
-    for (size_t s = 0; s < data_.scenarios.size(); ++s) {
-      double value = model_.fanout_limit(static_cast<int>(s), master, design_.master(master).outputs[0]);
-      if (!std::isnan(value)) limit = std::min(limit, value);
-    }
-    return static_cast<int>(std::min(limit, 1e6));
-  };
-  int buffer_capacity = buffer_class >= 0 ? capacity_of(classes_[buffer_class].new_master) : 0;
-
-  // Cuts a set of loads into count clusters of at most size loads each.
-  std::function<void(std::vector<Load>, int, int, std::vector<std::vector<Load>>&)> cut =
-      [&](std::vector<Load> part, int count, int size, std::vector<std::vector<Load>>& parts) {
-        if (count <= 1) {
-          parts.push_back(std::move(part));
-          return;
-        }
-        double x0 = 1e30, x1 = -1e30, y0 = 1e30, y1 = -1e30;
-        for (const Load& load : part) {
-          x0 = std::min(x0, load.at.x), x1 = std::max(x1, load.at.x);
-          y0 = std::min(y0, load.at.y), y1 = std::max(y1, load.at.y);
-        }
-        bool by_x = x1 - x0 >= y1 - y0;
-        std::stable_sort(part.begin(), part.end(),
-                         [&](const Load& a, const Load& b) { return by_x ? a.at.x < b.at.x : a.at.y < b.at.y; });
-        int left_count = count / 2;
-        long middle = std::min(static_cast<long>(part.size()), static_cast<long>(left_count) * size);
-        middle = std::max(middle, static_cast<long>(part.size()) - static_cast<long>(count - left_count) * size);
-        cut(std::vector<Load>(part.begin(), part.begin() + middle), left_count, size, parts);
-        cut(std::vector<Load>(part.begin() + middle, part.end()), count - left_count, size, parts);
-      };
-  auto centre = [](const std::vector<Load>& part) {
-    Point at;
-    for (const Load& load : part) at.x += load.at.x, at.y += load.at.y;
-    at.x /= static_cast<double>(part.size());
-    at.y /= static_cast<double>(part.size());
-    return at;
-  };
 
   for (auto& [driver, list] : loads) {
     const PlacedCell& cell = cells_[driver];
@@ -1197,106 +987,59 @@ void Planner::buffer_wide_outputs() {
       for (const auto& spare : spares_)
         if (spare.function_key == classes_[cell.cell_class].key) master = data_.cells[spare.cell].master;
     if (master.empty() || design_.master(master).outputs.empty()) continue;
-    int capacity = capacity_of(master);
+    double limit = 1e9;
+    for (size_t s = 0; s < data_.scenarios.size(); ++s) {
+      double value = model_.fanout_limit(static_cast<int>(s), master, design_.master(master).outputs[0]);
+      if (!std::isnan(value)) limit = std::min(limit, value);
+    }
+    int capacity = static_cast<int>(std::min(limit, 1e6));
     if (static_cast<int>(list.size()) <= capacity) continue;
-    if (buffer_class < 0 || buffer_capacity < 2 || capacity < 1) {
+    if (buffer_class < 0) {
       unmap(cell.component, options_.metal_only ? "METAL_ONLY" : "ELECTRICAL",
             std::to_string(list.size()) + " loads on one patch output and no buffer may be placed");
       continue;
     }
 
-    // Levels from the loads up: a level that can finish under the driver
-    // buffers only the clusters it must and leaves the rest on the driver.
-    int component = cell.component;
-    std::vector<Load> level = list;
-    while (static_cast<int>(level.size()) > capacity) {
-      int size = static_cast<int>(level.size());
-      int needed = (size - capacity + buffer_capacity - 2) / (buffer_capacity - 1);
-      bool last = needed * buffer_capacity <= size;
-      std::vector<std::vector<Load>> parts;
-      cut(level, (size + buffer_capacity - 1) / buffer_capacity, buffer_capacity, parts);
-      std::stable_sort(parts.begin(), parts.end(), [](const auto& a, const auto& b) { return a.size() > b.size(); });
-      // A level too small for a full cluster buffers its largest one.
-      int full = std::min(buffer_capacity, static_cast<int>(parts[0].size()));
-      std::vector<Load> next;
-      int buffered = 0;
-      for (const auto& part : parts) {
-        if (static_cast<int>(part.size()) < full || (last && buffered == needed)) {
-          next.insert(next.end(), part.begin(), part.end());
-          continue;
-        }
-        PlacedCell buffer;
-        buffer.role = "logic";
-        buffer.cell_class = buffer_class;
-        buffer.component = component;
-        buffer.inputs = {Signal()};
-        buffer.estimate = centre(part);
-        cells_.push_back(buffer);
-        Signal output;
-        output.kind = Signal::kCell;
-        output.cell = static_cast<int>(cells_.size()) - 1;
-        for (const Load& load : part) {
-          if (load.sink >= 0) sinks_[load.sink].signal = output;
-          else cells_[load.cell].inputs[load.input] = output;
-        }
-        next.push_back(Load{-1, output.cell, 0, cells_.back().estimate});
-        ++buffered;
+    std::vector<std::vector<Load>> parts;
+    std::function<void(std::vector<Load>)> halve = [&](std::vector<Load> part) {
+      if (static_cast<int>(part.size()) <= capacity) {
+        parts.push_back(std::move(part));
+        return;
       }
-      level = next;
-    }
+      double x0 = 1e30, x1 = -1e30, y0 = 1e30, y1 = -1e30;
+      for (const Load& load : part) {
+        x0 = std::min(x0, load.at.x), x1 = std::max(x1, load.at.x);
+        y0 = std::min(y0, load.at.y), y1 = std::max(y1, load.at.y);
+      }
+      bool by_x = x1 - x0 >= y1 - y0;
+      std::stable_sort(part.begin(), part.end(),
+                       [&](const Load& a, const Load& b) { return by_x ? a.at.x < b.at.x : a.at.y < b.at.y; });
+      long middle = static_cast<long>(part.size() / 2);
+      halve(std::vector<Load>(part.begin(), part.begin() + middle));
+      halve(std::vector<Load>(part.begin() + middle, part.end()));
+    };
+    halve(list);
+    if (static_cast<int>(parts.size()) > capacity) continue;  // the timing model's limit check reports it
 
-    // Top level onto the driver
+    int component = cell.component;
     Signal source;
     source.kind = Signal::kCell;
     source.cell = driver;
-    for (const Load& load : level) {
-      if (load.sink >= 0) sinks_[load.sink].signal = source;
-      else cells_[load.cell].inputs[load.input] = source;
+    for (const auto& part : parts) {
+      PlacedCell buffer;
+      buffer.role = "logic";
+      buffer.cell_class = buffer_class;
+      buffer.component = component;
+      buffer.inputs = {source};
+      cells_.push_back(buffer);
+      Signal output;
+      output.kind = Signal::kCell;
+      output.cell = static_cast<int>(cells_.size()) - 1;
+      for (const Load& load : part) {
+        if (load.sink >= 0) sinks_[load.sink].signal = output;
+        else cells_[load.cell].inputs[load.input] = output;
+      }
     }
-  }
-}
-
-// A new logic cell whose estimated load would drive its smallest master past
-// the transition target takes the smallest master of its function that
-// meets it. Spares are of the smallest drive, so such a cell takes a free
-// site.
-void Planner::size_drivers() {
-  if (options_.metal_only) return;
-  estimate_positions();
-  std::vector<std::vector<Point>> loads(cells_.size());
-  for (const auto& sink : sinks_)
-    if (sink.signal.kind == Signal::kCell && !sink.port && !components_[sink.component].unmapped)
-      loads[sink.signal.cell].push_back(design_.pin_point(sink.pin));
-  for (const auto& cell : cells_) {
-    if (cell.dropped) continue;
-    for (const auto& input : cell.inputs)
-      if (input.kind == Signal::kCell) loads[input.cell].push_back(cell.estimate);
-    for (const Signal* signal : {&cell.data, &cell.reset, &cell.set})
-      if (signal->kind == Signal::kCell) loads[signal->cell].push_back(cell.estimate);
-  }
-
-  for (size_t c = 0; c < cells_.size(); ++c) {
-    PlacedCell& cell = cells_[c];
-    if (cell.dropped || cell.role != "logic" || loads[c].empty()) continue;
-    const CellClass& entry = classes_[cell.cell_class];
-    if (entry.new_master.empty() || entry.key.rfind("gate:", 0) == 0) continue;
-    std::vector<Point> points{cell.estimate};
-    points.insert(points.end(), loads[c].begin(), loads[c].end());
-    auto meets = [&](const std::string& master) {
-      const std::string& port = design_.master(master).outputs[0];
-      for (size_t corner = 0; corner < model_.fits().size(); ++corner) {
-        int index = static_cast<int>(corner);
-        if (drive_load(master, port, kTransitionTarget, index) < wire_load(index, points)) return false;
-      }
-      return true;
-    };
-    if (meets(entry.new_master) || entry.stronger.empty()) continue;
-    cell.sized = entry.stronger.back();
-    for (const auto& master : entry.stronger)
-      if (meets(master)) {
-        cell.sized = master;
-        break;
-      }
   }
 }
 
@@ -1364,7 +1107,6 @@ std::vector<std::pair<int, double>> Planner::spare_candidates(int index, double 
     const CellClass& entry = classes_[cell.cell_class];
     key = entry.key.rfind("gate:", 0) == 0 ? function_key(design_.master(entry.key.substr(5))) : entry.key;
   }
-  if (!cell.sized.empty()) return found;
   std::string clock_key;
   if (cell.role == "register")
     clock_key = clock_function_key(design_, data_.find_pin(patch_.states[cell.state].clock_pin));
@@ -1395,7 +1137,7 @@ std::vector<std::pair<int, double>> Planner::spare_candidates(int index, double 
 bool Planner::fresh_candidate(int index, double window, Point& corner) const {
   const PlacedCell& cell = cells_[index];
   if (options_.metal_only || cell.role == "register") return false;
-  std::string master = fresh_master(cell);
+  std::string master = cell.role == "hold" && !cell.master.empty() ? cell.master : classes_[cell.cell_class].new_master;
   if (master.empty()) return false;
   return sites_.find(design_.master(master).width, cell.estimate, window, corner);
 }
@@ -1426,7 +1168,7 @@ void Planner::assign() {
       }
       Point corner;
       if (fresh_candidate(static_cast<int>(c), window, corner)) {
-        const MasterInfo& master = design_.master(fresh_master(cell));
+        const MasterInfo& master = design_.master(classes_[cell.cell_class].new_master);
         Point center{corner.x + master.width / 2, corner.y + master.height / 2};
         options.push_back(Option{static_cast<int>(c), -1, manhattan(center, cell.estimate) + kNewCellPenalty, corner});
         any = true;
@@ -1526,7 +1268,7 @@ void Planner::assign() {
       cell.at = spares_[option.spare].at;
       cell.fresh = false;
     } else {
-      cell.master = fresh_master(cell);
+      cell.master = classes_[cell.cell_class].new_master;
       const MasterInfo& master = design_.master(cell.master);
       Point corner = option.corner;
       // Sites are claimed in order; a later cell looks again if its site went.
@@ -1611,133 +1353,7 @@ int Planner::fanout_room(int net) const {
                                        data_.pins[entry.driver].port);
     if (!std::isnan(value)) limit = std::min(limit, value);
   }
-  auto freed = freed_loads_.find(net);
-  int leaving = freed == freed_loads_.end() ? 0 : freed->second;
-  return static_cast<int>(std::min(limit, 1e6)) - (static_cast<int>(entry.pins.size()) - 1 - leaving);
-}
-
-// A removed cell frees its input loads only once every load of its outputs
-// is a sink that the patch moves or another such cell. The groups of those
-// sinks, and of every patch load that may take a freed place, are judged
-// and dropped together, so that no group counts on room that another one
-// frees.
-void Planner::count_freed_loads() {
-  freed_loads_.clear();
-  std::map<int, int> sink_group;  // existing pin that the patch moves
-  for (const auto& sink : sinks_)
-    if (!sink.port && !components_[sink.component].unmapped) sink_group[sink.pin] = group_[sink.component];
-  std::set<int> removed;
-  for (const auto& name : removals_) removed.insert(data_.find_cell(name));
-
-  std::map<int, std::set<int>> freeing;  // removed cell to the groups that free it
-  std::set<int> stuck, visiting;
-  std::function<bool(int)> freeable = [&](int cell) {
-    if (freeing.count(cell)) return true;
-    if (stuck.count(cell) || !visiting.insert(cell).second) return false;
-    std::set<int> groups;
-    bool free = true;
-    for (int pin : data_.cells[cell].pins) {
-      int net = data_.pins[pin].net;
-      if (!free || !data_.pins[pin].drives() || net < 0) continue;
-      for (int other : data_.nets[net].pins) {
-        if (other == pin) continue;
-        auto found = sink_group.find(other);
-        int owner = data_.pins[other].cell;
-        if (found != sink_group.end()) {
-          groups.insert(found->second);
-        } else if (owner >= 0 && removed.count(owner) && freeable(owner)) {
-          groups.insert(freeing[owner].begin(), freeing[owner].end());
-        } else {
-          free = false;
-          break;
-        }
-      }
-    }
-    visiting.erase(cell);
-    if (!free) {
-      stuck.insert(cell);
-      return false;
-    }
-    freeing[cell] = groups;
-    return true;
-  };
-
-  std::map<int, std::set<int>> net_groups;
-  for (int cell : removed) {
-    if (!freeable(cell)) continue;
-    for (int pin : data_.cells[cell].pins)
-      if (!data_.pins[pin].drives() && data_.pins[pin].net >= 0) {
-        ++freed_loads_[data_.pins[pin].net];
-        net_groups[data_.pins[pin].net].insert(freeing[cell].begin(), freeing[cell].end());
-      }
-  }
-  for (const auto& sink : sinks_)
-    if (sink.relief && !components_[sink.component].unmapped) ++freed_loads_[data_.pins[sink.pin].net];
-
-  // Patch loads of a frontier net join the groups that free its copies.
-  auto merge = [&](int from, int to) {
-    from = group_[from];
-    to = group_[to];
-    if (from != to)
-      for (auto& group : group_)
-        if (group == from) group = to;
-  };
-  auto join = [&](const Signal& signal, int component) {
-    if (signal.kind != Signal::kNet || components_[component].unmapped) return;
-    for (int copy : copies_of(signal)) {
-      auto found = net_groups.find(copy);
-      if (found == net_groups.end()) continue;
-      for (int group : found->second) merge(group, component);
-    }
-  };
-  for (const auto& cell : cells_) {
-    if (cell.dropped) continue;
-    for (const auto& input : cell.inputs) join(input, cell.component);
-    for (const Signal* signal : {&cell.data, &cell.reset, &cell.set}) join(*signal, cell.component);
-  }
-  for (const auto& sink : sinks_)
-    if (!sink.move) join(sink.signal, sink.component);
-}
-
-// Cells of the removal list that the plan leaves with no load, found the way
-// emit finds them, so that their inputs leave the nets the edit touches.
-std::set<int> Planner::freed_cells(const ConnectionPlan& plan) const {
-  std::set<int> disconnected(plan.disconnects.begin(), plan.disconnects.end());
-  disconnected.insert(plan.disconnect_outputs.begin(), plan.disconnect_outputs.end());
-  std::set<int> wired;
-  std::set<int> loaded;  // existing nets that gain a pin
-  for (const auto& connection : plan.connects) {
-    if (connection.pin.pin >= 0) wired.insert(data_.pins[connection.pin.pin].cell);
-    if (connection.net.existing >= 0) loaded.insert(connection.net.existing);
-  }
-  std::vector<int> pending;
-  for (const auto& name : removals_) {
-    int cell = data_.find_cell(name);
-    if (!wired.count(cell)) pending.push_back(cell);
-  }
-  std::set<int> freed;
-  for (bool progress = true; progress;) {
-    progress = false;
-    std::vector<int> kept;
-    for (int cell : pending) {
-      bool free = true;
-      for (int pin : data_.cells[cell].pins) {
-        int net = data_.pins[pin].net;
-        if (!free || !data_.pins[pin].drives() || net < 0 || disconnected.count(pin)) continue;
-        if (loaded.count(net)) free = false;
-        for (int other : data_.nets[net].pins)
-          if (other != pin && !disconnected.count(other) && !freed.count(data_.pins[other].cell)) free = false;
-      }
-      if (free) {
-        freed.insert(cell);
-        progress = true;
-      } else {
-        kept.push_back(cell);
-      }
-    }
-    pending = kept;
-  }
-  return freed;
+  return static_cast<int>(std::min(limit, 1e6)) - (static_cast<int>(entry.pins.size()) - 1);
 }
 
 // A frontier net or one of its buffered copies: the nearest copy that keeps
@@ -1756,8 +1372,6 @@ int Planner::net_for(const Signal& signal, const Point& consumer) const {
     int sinks = static_cast<int>(entry.pins.size()) - 1;
     auto added = added_loads_.find(copy);
     if (added != added_loads_.end()) sinks += added->second;
-    auto freed = freed_loads_.find(copy);
-    if (freed != freed_loads_.end()) sinks -= freed->second;
     double limit = 1e9;
     for (size_t s = 0; s < data_.scenarios.size(); ++s) {
       int driver_cell = data_.pins[entry.driver].cell;
@@ -1765,9 +1379,8 @@ int Planner::net_for(const Signal& signal, const Point& consumer) const {
       double value = model_.fanout_limit(static_cast<int>(s), data_.cells[driver_cell].master, data_.pins[entry.driver].port);
       if (!std::isnan(value)) limit = std::min(limit, value);
     }
-    // The named net is kept unless it is full or a copy lies well nearer;
-    // the logic stage chose it.
-    double score = manhattan(design_.pin_point(entry.driver), consumer) - (copy == net ? kNamedNetPreference : 0);
+    // The named net is kept unless it is full; the logic stage chose it.
+    double score = copy == net ? 0 : 1e3 + manhattan(design_.pin_point(entry.driver), consumer);
     if (sinks + 1 > limit) score += 1e6;
     if (score < best_score) {
       best_score = score;
@@ -2122,12 +1735,6 @@ Edit Planner::to_edit(const ConnectionPlan& plan) const {
       fresh_pins[connection.net.fresh].push_back(pin);
     }
   }
-
-  // Removed cells leave the nets that the edit touches
-  std::set<int> freed = freed_cells(plan);
-  for (auto& [net, pins] : existing_pins)
-    for (auto it = pins.begin(); it != pins.end();)
-      it = *it < pin_count && !data_.pins[*it].drives() && freed.count(data_.pins[*it].cell) ? pins.erase(it) : std::next(it);
   for (const auto& [net, pins] : existing_pins)
     edit.nets.push_back(EditNet{net, data_.nets[net].name, std::vector<int>(pins.begin(), pins.end())});
   for (const auto& [index, pins] : fresh_pins)
@@ -2154,7 +1761,7 @@ Score Planner::score(const Judgement& judgement) const {
 // judgement covers only the cone that the component touches.
 void Planner::improve() {
   for (size_t k = 0; k < components_.size(); ++k) {
-    if (components_[k].unmapped || !leads_group(static_cast<int>(k))) continue;
+    if (components_[k].unmapped) continue;
     focus_ = static_cast<int>(k);
     improve_component();
     focus_ = -1;
@@ -2162,10 +1769,9 @@ void Planner::improve() {
 }
 
 void Planner::improve_component() {
-  auto elapsed = [&] { return std::chrono::duration<double>(std::chrono::steady_clock::now() - start_).count(); };
-  if (result_.judgements >= kMaxJudgements || elapsed() > kImproveSeconds) return;
   Judgement current = judge(false);
   Score best = score(current);
+  auto elapsed = [&] { return std::chrono::duration<double>(std::chrono::steady_clock::now() - start_).count(); };
   bool moved = true;
   for (int round = 0; round < 3 && moved && best.violations + best.loss > 0; ++round) {
     moved = false;
@@ -2233,7 +1839,7 @@ void Planner::improve_component() {
       if (!cell.fresh && fresh_candidate(static_cast<int>(c), components_[cell.component].window, corner) &&
           best.violations > 0) {
         if (cell.spare >= 0) spare_taken_[cell.spare] = false;
-        std::string master = fresh_master(cell);
+        std::string master = cell.role == "hold" && !cell.master.empty() ? cell.master : classes_[cell.cell_class].new_master;
         const MasterInfo& info = design_.master(master);
         cell.spare = -1;
         cell.fresh = true;
@@ -2427,14 +2033,14 @@ void Planner::drop_infeasible() {
   Judgement whole = judge(false);
   if (whole.feasible) return;
   for (size_t c = 0; c < components_.size(); ++c) {
-    if (components_[c].unmapped || !leads_group(static_cast<int>(c))) continue;
+    if (components_[c].unmapped) continue;
     focus_ = static_cast<int>(c);
     Judgement alone = judge(false);
     focus_ = -1;
     if (alone.feasible) continue;
     unmap(static_cast<int>(c), alone.electrical ? "TIMING" : "ELECTRICAL", first_violation(alone));
     for (auto& cell : cells_)
-      if (components_[cell.component].unmapped && cell.spare >= 0) spare_taken_[cell.spare] = false;
+      if (cell.component == static_cast<int>(c) && cell.spare >= 0) spare_taken_[cell.spare] = false;
   }
 
   // Components feasible alone can still fail together (WNS, TNS or a shared
@@ -2698,11 +2304,8 @@ void Planner::run(ChangeList& out) {
   map_registers();
   reuse_buffers();
   buffer_ports();
-  count_freed_loads();
   split_full_nets();
-  count_freed_loads();
   buffer_wide_outputs();
-  size_drivers();
   check_dont_touch();
   assign();
   improve();
