@@ -6,9 +6,23 @@ and who worked concrete cases through it. Findings R1 to R12 came from the first
 review, S1 to S6 from a second reading of the plan. Each row names the case that
 fails, the fix now in the Penknife specification, and the test or run that covers
 it. Findings T1 to T9 came from a third review, of the rules that S1 to S6 and
-later work changed, in which each case was run on the engine. A cover marked
-open has not run yet and is listed in the known issues. The unit tests named here
-passed, all 87 of them, at commit 02e3a90 (ctest in a build of that commit).
+later work changed, in which each case was run on the engine. Findings U1 to U7
+came from a fourth review, of the rules changed since commit ef85476: the shared
+clock pin and clock muxes, the model of rerouted nets and lost coupling, the route
+guard, the frontier copy rule, the route step's refill and name lookups, and the
+plan-time fixes. Its cases were worked through the Penknife specification and the
+code. The guard bench tests and the unit tests of the shared clock pin, the
+rerouted-net model and the frontier copy were run (18 tests, all passing), and the
+slacks of the frozen full-size pktbuf export were counted. U1 was run on the guard
+bench, and the other rows were argued from the code and the run records, since a
+full-size route takes tens of minutes. The same review argued that an inverter in
+the clock tree, a clock gate whose enable changes, an inverter below a redriven
+pin, the refill's row bins and the route step's unescaped name lookups give no
+fault. None of U1 to U7 has a fix in the specification yet, so each row names
+what would fix it. A cover marked open has not run yet. Those of rows R1 to T9 are
+listed in the known issues, and those of U1 to U7 are not yet. The
+unit tests named in rows R1 to T9 passed, all 87 of them, at commit 02e3a90 (ctest
+in a build of that commit).
 
 .. list-table::
    :header-rows: 1
@@ -154,3 +168,38 @@ passed, all 87 of them, at commit 02e3a90 (ctest in a build of that commit).
      - medium
      - Clock is traced only through the pin that carries it, and every other input of a clock-network cell is an ``async`` point.
      - ``Diff.T9AndGateEnable`` passes
+   * - U1
+     - The guard compares only the summed run of a pair, so a run that moves from two tracks away to the next track at the same length passes. On the route of 09 the two-track run beside ``_15471_`` (7.68 um) put 0.2 fF on it, while the next track costs about 0.13 fF per um at slow, so the same run one track closer adds about 0.8 fF. That much cost the ``_23416_`` stage 12.2 ps before the guard, on counters that already fail setup, so TNS ends worse than the no-edit rerun.
+     - high
+     - None yet. The run on the next track must not exceed the start's run on the next track, and the run within two tracks must not exceed the start's, or runs are weighted by their track distance before they are compared.
+     - ``Guard.StartRunMovedToNextTrackIsKept`` was run and passes, which shows the case allowed (a 4.80 um run moved from track 22 to track 21 next to ``clk_l``). A test that requires the moved run to be found is open.
+   * - U2
+     - Guard rounds and DRT-1231 retries reroute nets that the change list does not touch. A guard round destroys the wire of the other net of every pair beyond its start run, and that net may be one the router ripped up, a clock leaf included. ``route_in_detail`` destroys the wire of any net with a pin that has no access point, a guarded net included. The new wires of such nets carry load and coupling that the engine never predicted, no margin covers them, and the guard does not check a guarded net's own new length.
+     - high
+     - None yet. A guarded net must never lose its wire, so a DRT-1231 on one of its pins must stop route with code 1. Every untouched net that route reroutes must be listed in ``route.log`` with its start and routed length, and route must stop where that length exceeds the start's by more than the load bound of the Error bounds table.
+     - open
+   * - U3
+     - A held stretch can cover the rerouted net's own pin access. The held shape spans the stretch and half a wire width beyond each end, which includes the via where the other net's segment ends at its pin if that pin lies beside the guarded wire. The next session then finds no access point, ``route_in_detail`` retries three times with the shape still in place, and route stops with a detailed-route error, not with the guard's message naming the pair.
+     - medium
+     - None yet. The held shape must leave out the access points of the other net's own pins, or route must stop with code 1 and the pair named before it routes a round in which a held shape covers one.
+     - open (listed as not checked in the run record "pktbuf, slack lost in the reroute of changes 03 and 09")
+   * - U4
+     - Coupling gained by a net with 20 ps of slack or more is neither guarded nor judged. The 20 ps limit rests on the largest loss seen in two changes (15.4 ps), but the loss grows with the length of the new run, which nothing limits beside an unguarded net. At 0.13 fF per um and the 15 ps per fF of the ``_23416_`` stage, a new next-track run of 11 um costs a net with 21 ps of slack its margin, and 06 already routes a new run of 12.60 um beside one net. The frozen pktbuf start has no net between 20 and 30 ps and 38 nets between 30 and 40 ps, so a run of about 16 um is needed there, but the parser and the new drop are not bounded.
+     - medium
+     - None yet. The guard slack must be derived from the longest new run that route allows beside any net, or new runs beside every net must be capped at the length whose coupling costs less than the net's slack.
+     - the slack count was run on the export of the frozen start; the case itself is open
+   * - U5
+     - Lost coupling below 1 fF, summed over the rerouted nets, is dropped from the model, and the code leaves it to the rerouted net's own bound, which covers only the rerouted net's endpoints. A capture clock leaf that loses 0.9 fF moves the early arrival of its registers, so every setup endpoint on it that already fails loses slack with no row and no margin, and TNS ends worse than the rerun (03 missed bar 3 by 0.3 ps of TNS). The wire delay to the neighbour's sinks, which also falls with the lost coupling, is not modeled at any size.
+     - medium
+     - None yet. Every lost coupling must be modeled at both ends of its range with no floor, at least on nets that reach a failing endpoint or a capture clock pin, and the neighbour's sink wire delay must take a bound for the lost capacitance.
+     - open
+   * - U6
+     - A start point reached through a latch is taken at the latch. The engine cuts the latch's D to Q arc, so every path from Q starts at the latch's enable pin, while the timer starts a path that borrows at the register before the latch and takes its credit from that register's clock path. The shared pin is then deeper than the timer's common pin and the margin keeps too little of the spread. A delay added before a borrowing latch also moves arrivals after it that the model never propagates. The frozen pktbuf has no latch.
+     - medium
+     - None yet. A latch whose reference D arrival lies after its opening edge must be traced as transparent for arrivals and start points, or every row reached through a latch output must take the whole spread, and a change whose fanout reaches a borrowing latch must be reported.
+     - open
+   * - U7
+     - A route stopped with code 1 leaves only ``error.txt``. The driver deletes its staging folder, ``route.log``, ``guard.odb`` and the guard's state included, so the rounds and pairs that the specification says ``route.log`` lists are lost and the stop can't be traced. An antenna round whose guard needed a round of its own also resumes without the check that it reduced the violations.
+     - low
+     - None yet. A failed route must keep ``route.log`` beside ``error.txt``, and the resumed session must carry the antenna count from before the guard round.
+     - open
