@@ -495,8 +495,9 @@ Check and rounds
 ~~~~~~~~~~~~~~~~
 
 After the detailed route, and again after each antenna round, every pair whose run
-now exceeds its start run is reported. A net that already ran beside a guarded net
-in the start may keep that run, but not lengthen it.
+now exceeds its start run, or whose run on the next track alone exceeds its start
+run on the next track, is reported. A net that already ran beside a guarded net in
+the start may keep that run, but not lengthen it or move it closer.
 
 Where pairs exceed, route makes a round:
 

@@ -225,6 +225,19 @@ proc guard::run_length {stretches} {
     return $total
 }
 
+# Stretches on the track right beside the guarded one
+proc guard::next_track {stretches} {
+    variable steps
+    set result {}
+    foreach stretch $stretches {
+        lassign $stretch layer across side
+        if {abs($across - $side) == [lindex [dict get $steps $layer] 1]} {
+            lappend result $stretch
+        }
+    }
+    return $result
+}
+
 proc guard::microns {block length} {
     format %.2f [expr {double($length) / [$block getDefUnits]}]
 }
@@ -264,7 +277,7 @@ proc guard::prepare {block names touched} {
 
     set start_runs [dict create]
     dict for {pair stretches} [stretches $block] {
-        dict set start_runs $pair [run_length $stretches]
+        dict set start_runs $pair [list [run_length $stretches] [run_length [next_track $stretches]]]
     }
     puts "Guard: [dict size $start_runs] pair(s) of a guarded net and another net run side by side in the start"
 }
@@ -277,11 +290,13 @@ proc guard::excess {all} {
     set result [dict create]
     dict for {pair stretches} $all {
         set run [run_length $stretches]
-        set start 0
+        set near [run_length [next_track $stretches]]
+        lassign {0 0} start start_near
         if {[dict exists $start_runs $pair]} {
-            set start [dict get $start_runs $pair]
+            lassign [dict get $start_runs $pair] start start_near
         }
-        if {$run > $start} {
+        # A run that moves onto the next track couples more at the same length.
+        if {$run > $start || $near > $start_near} {
             dict set result $pair [list $start $run $stretches]
         }
     }
