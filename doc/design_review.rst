@@ -172,7 +172,7 @@ in a build of that commit).
      - The guard compares only the summed run of a pair, so a run that moves from two tracks away to the next track at the same length passes. On the route of 09 the two-track run beside ``_15471_`` (7.68 um) put 0.2 fF on it, while the next track costs about 0.13 fF per um at slow, so the same run one track closer adds about 0.8 fF. That much cost the ``_23416_`` stage 12.2 ps before the guard, on counters that already fail setup, so TNS ends worse than the no-edit rerun.
      - high
      - The run on the next track alone is compared with the start's run on the next track, besides the summed run within two tracks (Reroute, Check and rounds).
-     - open: ``Guard.StartRunMovedToNextTrackIsKept`` expects the old rule and fails on the fix, so it is listed as a miss until it is derived again from the specification.
+     - ``Guard.StartRunMovedToNextTrackIsFound`` passes (a 4.80 um run moved from track 22 to track 21 beside ``clk_l`` is found, held and cleared in round 1) and fails on the guard of 8b7549f; ``Guard.StartRunMovedToSecondTrackIsKept`` passes (the same run moved from track 21 to track 22 is kept).
    * - U2
      - Guard rounds and DRT-1231 retries reroute nets that the change list does not touch. A guard round destroys the wire of the other net of every pair beyond its start run, and that net may be one the router ripped up, a clock leaf included. ``route_in_detail`` destroys the wire of any net with a pin that has no access point, a guarded net included. The new wires of such nets carry load and coupling that the engine never predicted, no margin covers them, and the guard does not check a guarded net's own new length.
      - high

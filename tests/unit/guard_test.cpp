@@ -64,7 +64,9 @@ void expectOnlyErrorFile(const std::string& out) {
 // x 9.60 to 24.96 um. A held shape reaches half the 0.20 um wire width, 0.10 um,
 // past every side of its stretch.
 
-// Reroute: a rerouted net may keep the run it had beside a guarded net in the start
+// Reroute: a rerouted net may keep the run it had beside a guarded net in the start.
+// n1 stays on the next track (21, y 9.24) from 12.00 to 16.80 um, so its run and its
+// next-track run are 4.80 um both in the start and routed.
 TEST(Guard, StartRunIsKept) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingOpenroad());
@@ -78,19 +80,46 @@ TEST(Guard, StartRunIsKept) {
   EXPECT_TRUE(contains(result.out, "PK left 0")) << result.out;
 }
 
-// Reroute: the run of a pair is summed over its tracks, so n1 may move from two
-// tracks away (track 22) to the next track (21) with the same 12.00 to 16.80 um,
-// 4.80 um in the start and 4.80 um routed
-TEST(Guard, StartRunMovedToNextTrackIsKept) {
+// Reroute: a start run may not move closer. n1 starts two tracks away (22, y 9.66)
+// and is routed on the next track (21, y 9.24), both from 12.00 to 16.80 um. Its run
+// stays 4.80 um, but its next-track run grows from 0.00 to 4.80 um, so the pair is
+// found with 4.80 um in the start and 4.80 um routed. The held shape is x 11.90 to
+// 16.90 and y 9.14 to 9.34. Routed back onto track 22, the next-track run is 0.00 um
+// again and round 1 clears the pair.
+TEST(Guard, StartRunMovedToNextTrackIsFound) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingOpenroad());
   ToolRun result = guardBench("moved");
   ASSERT_EQ(0, result.code) << result.describe();
   EXPECT_TRUE(contains(result.out, "Guard: 1 pair(s) of a guarded net and another net run side by side in the start"))
       << result.out;
+  EXPECT_TRUE(contains(result.out, "clk_l beside n1: 4.80 um in the start, 4.80 um routed, found after detailed route"))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard round 1 after detailed route: 1 stretch(es) held, n1 routed again")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK route obstructions 1")) << result.out;
+  EXPECT_TRUE(contains(result.out, "clk_l beside n1: 4.80 um in the start, 4.80 um routed, cleared in round 1"))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard after detailed route: no pair beyond its start run after 1 round(s)"))
+      << result.out;
+  EXPECT_FALSE(contains(result.out, "Guard round 2")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK held Metal3 11900 9140 16900 9340\n")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK left 0")) << result.out;
+}
+
+// Reroute: a start run may move farther away. n1 starts on the next track (21) and
+// is routed two tracks away (22), both from 12.00 to 16.80 um. Its run stays 4.80 um
+// and its next-track run falls from 4.80 to 0.00 um, so no pair is found.
+TEST(Guard, StartRunMovedToSecondTrackIsKept) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  ToolRun result = guardBench("farther");
+  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Guard: 1 pair(s) of a guarded net and another net run side by side in the start"))
+      << result.out;
   EXPECT_TRUE(contains(result.out, "Guard after detailed route: no pair beyond its start run\n")) << result.out;
   EXPECT_FALSE(contains(result.out, "beside n1")) << result.out;
   EXPECT_FALSE(contains(result.out, "PK route")) << "the router ran although no pair grew\n" << result.out;
+  EXPECT_TRUE(contains(result.out, "PK left 0")) << result.out;
 }
 
 // Reroute: a new run on the next track is held with the wire's own width and routed

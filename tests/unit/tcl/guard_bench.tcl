@@ -53,6 +53,11 @@ pk::session {
         moved {
             lay n1 {22 12.0 16.8}
             set routed {21 12.0 16.8}
+            set reroute {22 12.0 16.8}
+        }
+        farther {
+            lay n1 {21 12.0 16.8}
+            set routed {22 12.0 16.8}
             set reroute {}
         }
         cleared {
