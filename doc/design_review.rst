@@ -18,11 +18,11 @@ bench, and the other rows were argued from the code and the run records, since a
 full-size route takes tens of minutes. The same review argued that an inverter in
 the clock tree, a clock gate whose enable changes, an inverter below a redriven
 pin, the refill's row bins and the route step's unescaped name lookups give no
-fault. None of U1 to U7 has a fix in the specification yet, so each row names
-what would fix it. A cover marked open has not run yet. Those of rows R1 to T9 are
-listed in the known issues, and those of U1 to U7 are not yet. The
-unit tests named in rows R1 to T9 passed, all 87 of them, at commit 02e3a90 (ctest
-in a build of that commit).
+fault. U1 has since been fixed in the specification and the guard. U2 to U7 have
+no fix yet, so each of those rows names what would fix it. A cover marked open has
+not run yet, and every open cover is listed in the known issues. The unit tests
+named in rows R1 to T9 passed, all 87 of them, at commit 02e3a90 (ctest in a build
+of that commit).
 
 .. list-table::
    :header-rows: 1
