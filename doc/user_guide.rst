@@ -74,6 +74,15 @@ reach, or ``TIMING`` where every candidate breaks the feasibility rule. The usua
 remedies are a revised RTL that keeps the change on fewer points, or a run with
 ``-allow_partial`` whose change list fixes the rest, followed by a manual edit.
 
+To see why a component fails on timing, run the engine with ``PENKNIFE_PLAN_TRACE=1``
+in the environment. For each component that is infeasible on its own, it prints to
+standard error every patch cell with its master, spare or site, location and distance
+from its estimated place. It then prints every net of the edit in each failing mode
+and corner, with its modeled length, load and driver, and the latest arrival, slew
+and margin at each of its pins. The stage delays of the patch follow from the
+arrivals at a cell's inputs and its output. A late patch input shows at once
+against the arrival of the register or net that it replaces.
+
 Metal-only changes
 ------------------
 

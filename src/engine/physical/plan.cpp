@@ -6,6 +6,7 @@
 #include <algorithm>
 #include <chrono>
 #include <cstdio>
+#include <cstdlib>
 #include <cmath>
 #include <functional>
 #include <map>
@@ -159,6 +160,7 @@ class Planner {
   Edit to_edit(const ConnectionPlan& plan) const;
   bool new_net_over_fanout(const Edit& edit) const;
   Judgement judge(bool keep);
+  void trace_component(int component);
   Score score(const Judgement& judgement) const;
   void emit(const ConnectionPlan& plan, ChangeList& out);
 
@@ -2079,6 +2081,27 @@ std::string first_violation(const Judgement& judgement) {
   return judgement.violations.empty() ? "" : judgement.violations[0];
 }
 
+// PENKNIFE_PLAN_TRACE=1 prints each infeasible component's cells and stages.
+bool tracing() {
+  static const bool enabled = std::getenv("PENKNIFE_PLAN_TRACE") != nullptr;
+  return enabled;
+}
+
+void Planner::trace_component(int component) {
+  std::fprintf(stderr, "plan trace: component %d\n", component);
+  for (size_t c = 0; c < cells_.size(); ++c) {
+    const PlacedCell& cell = cells_[c];
+    if (cell.component != component || !live_cell(static_cast<int>(c))) continue;
+    std::string place = cell.fresh ? "site" : "spare " + data_.cells[spares_[cell.spare].cell].name;
+    std::fprintf(stderr, "  cell %zu %s %s at %.2f %.2f, estimate %.2f %.2f, %.1f um away\n", c,
+                 master_of(cell).c_str(), place.c_str(), cell.at.x, cell.at.y, cell.estimate.x, cell.estimate.y,
+                 manhattan(cell.at, cell.estimate));
+  }
+  Judgement traced = model_.judge(to_edit(connections()), false, true);
+  for (const auto& line : traced.trace) std::fprintf(stderr, "  %s\n", line.c_str());
+  for (const auto& violation : traced.violations) std::fprintf(stderr, "  violation %s\n", violation.c_str());
+}
+
 // Components that stay infeasible are judged one at a time and left out.
 void Planner::drop_infeasible() {
   Judgement whole = judge(false);
@@ -2087,6 +2110,7 @@ void Planner::drop_infeasible() {
     if (components_[c].unmapped) continue;
     focus_ = static_cast<int>(c);
     Judgement alone = judge(false);
+    if (!alone.feasible && tracing()) trace_component(static_cast<int>(c));
     focus_ = -1;
     if (alone.feasible) continue;
     unmap(static_cast<int>(c), alone.electrical ? "TIMING" : "ELECTRICAL", first_violation(alone));

@@ -925,7 +925,7 @@ double as_loss(bool late, double change) { return late ? change : -change; }
 
 }  // namespace
 
-Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
+Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) const {
   const ExportData& data = design_.data;
   Overlay overlay(*this, edit);
   Judgement judgement;
@@ -1943,6 +1943,29 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
         }
       }
       if (!result.electrical) result.feasible = false;
+
+      // STAGE TRACE
+      if (trace && !result.feasible)
+        for (size_t k = 0; k < edit.nets.size(); ++k) {
+          int id = overlay.net_id(static_cast<int>(k));
+          int source = overlay.driver(id);
+          result.trace.push_back(reference.mode + " " + reference.corner + " net " + edit.nets[k].name + " length " +
+                                 format_double(overlay.wire_length(static_cast<int>(k)), 1) + " um load " +
+                                 format_double(overlay.load(corner, id) * 1000, 2) + " fF driver " +
+                                 (source >= 0 ? pin_name(source) : std::string("none")));
+          for (int pin : edit.nets[k].pins) {
+            auto found = value.find(pin);
+            if (found == value.end()) continue;
+            const Entry* latest = nullptr;
+            for (const Entry& entry : found->second)
+              if (entry.late && (!latest || entry.arrival > latest->arrival)) latest = &entry;
+            if (!latest) continue;
+            result.trace.push_back("    " + pin_name(pin) + " group " + group_label(static_cast<int>(s), latest->group) +
+                                   (latest->rise ? " rise" : " fall") + " arrival " + format_double(latest->arrival, 4) +
+                                   " slew " + format_double(latest->slew, 4) + " margin " +
+                                   format_double(latest->margin, 4));
+          }
+        }
       (void)evaluations;
     } catch (...) {
       failures[s] = std::current_exception();
@@ -1960,6 +1983,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints) const {
     judgement.electrical = judgement.electrical && part.electrical;
     judgement.violations.insert(judgement.violations.end(), part.violations.begin(), part.violations.end());
     judgement.slack_loss += part.slack_loss;
+    judgement.trace.insert(judgement.trace.end(), part.trace.begin(), part.trace.end());
     judgement.worst_slack = std::min(judgement.worst_slack, part.worst_slack);
     judgement.scenarios.push_back(part.scenarios[0]);
     if (keep_endpoints)

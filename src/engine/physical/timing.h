@@ -104,6 +104,7 @@ struct Judgement {
   double slack_loss = 0;   // summed loss over changed endpoints, ns
   double worst_slack = 1e9;  // worst s + delta - e over changed endpoints
   double wire_length = 0;  // Steiner length of the edit's nets
+  std::vector<std::string> trace;  // edit nets stage by stage, in failing scenarios
 };
 
 class TimingModel {
@@ -111,7 +112,7 @@ class TimingModel {
   TimingModel(const Design& design, std::vector<Spef> spefs, std::vector<WireFit> fits);
   ~TimingModel();
 
-  Judgement judge(const Edit& edit, bool keep_endpoints) const;
+  Judgement judge(const Edit& edit, bool keep_endpoints, bool trace = false) const;
 
   const Design& design() const { return design_; }
   const std::vector<WireFit>& fits() const { return fits_; }
