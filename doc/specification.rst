@@ -222,9 +222,13 @@ proved equal or complementary to current nets. No current net in the transitive
 fanout of any accepted rectification pin, over the whole joint set, may serve as a
 frontier net, and the accepted set is checked for combinational cycles before it is
 taken. A set that would make a cycle is dropped and the next candidate is tried.
-Among equal frontier copies, the engine takes the one nearest the patch with free
-fanout and slack to spare. The copies of a frontier net are the nets of its buffer
-tree and the nets that the logic stage lists. A net below a buffer whose input pin
+The named frontier net is taken unless it is at its fanout limit, in which case the
+nearest copy with free fanout is taken. The copies of a frontier net are the nets of
+its buffer tree and the nets that the logic stage lists. While a component still has
+a violation after its placement swaps, each other copy of each of its frontier nets
+is tried in its place and judged like a swap (Mapping and placement), since a copy
+higher up a buffer tree can arrive much earlier than the net that the logic stage
+named. A net below a buffer whose input pin
 the patch drives or moves, or below a buffer that takes a patch signal at its input
 so that its loads keep their net, no longer carries the value and is never taken,
 because a patch cell reading it would close a loop through that buffer. Logic that

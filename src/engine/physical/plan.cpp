@@ -211,6 +211,7 @@ class Planner {
   mutable std::map<int, int> added_loads_;
   std::chrono::steady_clock::time_point start_ = std::chrono::steady_clock::now();
   int focus_ = -1;
+  std::map<std::string, int> chosen_copy_;  // frontier net to the copy a swap chose
   std::vector<bool> held_;  // components kept out while others are judged
   std::vector<int> group_;  // per component: components accepted jointly share a group
 };
@@ -1054,7 +1055,8 @@ void Planner::buffer_wide_outputs() {
 Point Planner::source_point(const Signal& signal) const {
   switch (signal.kind) {
     case Signal::kNet: {
-      int net = data_.find_net(signal.net);
+      auto chosen = chosen_copy_.find(signal.net);
+      int net = chosen != chosen_copy_.end() ? chosen->second : data_.find_net(signal.net);
       if (net >= 0 && data_.nets[net].driver >= 0) return design_.pin_point(data_.nets[net].driver);
       break;
     }
@@ -1406,8 +1408,11 @@ int Planner::net_for(const Signal& signal, const Point& consumer) const {
       double value = model_.fanout_limit(static_cast<int>(s), data_.cells[driver_cell].master, data_.pins[entry.driver].port);
       if (!std::isnan(value)) limit = std::min(limit, value);
     }
-    // The named net is kept unless it is full; the logic stage chose it.
+    // The named net is kept unless it is full or a judged swap chose another
+    // copy; the logic stage chose it.
     double score = copy == net ? 0 : 1e3 + manhattan(design_.pin_point(entry.driver), consumer);
+    auto chosen = chosen_copy_.find(signal.net);
+    if (chosen != chosen_copy_.end() && chosen->second == copy) score = -1;
     if (sinks + 1 > limit) score += 1e6;
     if (score < best_score) {
       best_score = score;
@@ -1828,6 +1833,7 @@ void Planner::improve_component() {
   bool moved = true;
   for (int round = 0; round < 3 && moved && best.violations + best.loss > 0; ++round) {
     moved = false;
+
     for (size_t c = 0; c < cells_.size(); ++c) {
       PlacedCell& cell = cells_[c];
       if (!live_cell(static_cast<int>(c))) continue;
@@ -1910,6 +1916,39 @@ void Planner::improve_component() {
           if (cell.spare >= 0) spare_taken_[cell.spare] = true;
         }
       }
+    }
+
+    // Other copies of each frontier net, while a violation is left. A copy
+    // higher in a buffer tree can arrive much earlier than the named net.
+    std::map<std::string, Signal> frontier;
+    for (size_t c = 0; c < cells_.size(); ++c) {
+      const PlacedCell& cell = cells_[c];
+      if (!live_cell(static_cast<int>(c))) continue;
+      for (const auto& input : cell.inputs)
+        if (input.kind == Signal::kNet) frontier.emplace(input.net, input);
+      for (const Signal* signal : {&cell.data, &cell.reset, &cell.set})
+        if (signal->kind == Signal::kNet) frontier.emplace(signal->net, *signal);
+    }
+    for (const auto& [name, signal] : frontier) {
+      if (best.violations == 0) break;
+      std::vector<int> copies = copies_of(signal);
+      if (copies.size() < 2) continue;
+      auto previous = chosen_copy_.find(name);
+      int kept = previous == chosen_copy_.end() ? data_.find_net(name) : previous->second;
+      int tried = 0;
+      for (int copy : copies) {
+        if (copy == kept || ++tried > kSpareCandidates) continue;
+        if (result_.judgements >= kMaxJudgements || elapsed() > kImproveSeconds) break;
+        chosen_copy_[name] = copy;
+        Score trial = score(judge(false));
+        if (trial.better(best)) {
+          best = trial;
+          kept = copy;
+          moved = true;
+        }
+      }
+      if (kept == data_.find_net(name)) chosen_copy_.erase(name);
+      else chosen_copy_[name] = kept;
     }
   }
 }
