@@ -265,6 +265,20 @@ the mix lacks. Free sites are row sites covered by no cell other than fill or de
 outside every placement blockage and macro halo. With ``-metal_only`` no cell is
 added and none removed, and what can't be mapped is reported.
 
+A frontier net can arrive late because the net that the logic stage proved equal
+sits behind hold buffers or a chain of repeaters, while the gate that drives its
+buffer tree reads much earlier nets. Where timing leaves a change unmapped, the
+plan is therefore made a second time with such nets opened up. A frontier net is
+replaced by the function of the gate that drives the earliest net of its buffer
+tree, over the earliest copies of that gate's inputs, when the latest of those
+copies arrives at least 0.5 ns before that net (0.2 ns for the gate and 0.3 ns of
+gain). The gate must be combinational with one output and at most four inputs,
+and none of its input copies may be dont_touch or a clock, reset or tie net. Up to
+three gates are opened in series. The gates of ``async`` points and the cones of
+reset and set literals are never opened. An arrival here is the export's late
+arrival on the row of least slack over all modes and corners. The second plan is
+kept only if it leaves fewer points unmapped, and it is proved like any other.
+
 Candidates for each patch cell are spares and free sites within the window around
 the weighted centroid of its pins. Among feasible candidates the engine minimises
 the patch size, then the loss of slack, then wire length, by min-cost matching

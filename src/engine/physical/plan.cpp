@@ -2509,12 +2509,34 @@ void Planner::run(ChangeList& out) {
 
 namespace {
 
+constexpr double kLevel = 0.2;  // ns for one AND level, about a gate and its wire at slow
+
+// Late arrival of a net at its driver, on the row of least slack over every
+// scenario; 0 without a driver or a timed row.
+double net_arrival(const Design& design, int net) {
+  const ExportData& data = design.data;
+  int driver = net >= 0 ? data.nets[net].driver : -1;
+  double least = 1e30, value = 0;
+  for (const auto& scenario : data.scenarios) {
+    if (driver < 0) break;
+    for (int t = scenario.timing_first[driver]; t < scenario.timing_first[driver + 1]; ++t) {
+      const PinTiming& row = scenario.timing[t];
+      if (!row.late) continue;
+      double slack = std::isnan(row.slack) ? 1e29 : row.slack;
+      if (slack < least) {
+        least = slack;
+        value = row.arrival;
+      }
+    }
+  }
+  return value;
+}
+
 // Trees of AND nodes are rebuilt so that their latest inputs join last, with
 // the arrival of each frontier net on its least-slack path. A tree ends where
 // a node is complemented, shared, or feeds a kept gate or a register's reset
 // or set, whose structure stays as the logic stage wrote it.
 void balance(Patch& patch, const Design& design) {
-  constexpr double kLevel = 0.2;  // ns for one AND level, about a gate and its wire at slow
   const ExportData& data = design.data;
   size_t count = patch.nodes.size();
   std::vector<int> references(count, 0);
@@ -2560,21 +2582,7 @@ void balance(Patch& patch, const Design& design) {
     const PatchNode& entry = patch.nodes[node];
     double value = 0;
     if (entry.kind == PatchNode::kInput) {
-      int net = data.find_net(entry.net);
-      int driver = net >= 0 ? data.nets[net].driver : -1;
-      double least = 1e30;
-      for (const auto& scenario : data.scenarios) {
-        if (driver < 0) break;
-        for (int t = scenario.timing_first[driver]; t < scenario.timing_first[driver + 1]; ++t) {
-          const PinTiming& row = scenario.timing[t];
-          if (!row.late) continue;
-          double slack = std::isnan(row.slack) ? 1e29 : row.slack;
-          if (slack < least) {
-            least = slack;
-            value = row.arrival;
-          }
-        }
-      }
+      value = net_arrival(design, data.find_net(entry.net));
     } else if (entry.kind == PatchNode::kAnd) {
       value = std::max(arrival_of(literal_node(entry.left)), arrival_of(literal_node(entry.right))) + kLevel;
     } else if (entry.kind == PatchNode::kGate) {
@@ -2631,6 +2639,186 @@ void balance(Patch& patch, const Design& design) {
   }
 }
 
+// LATE FRONTIER NETS
+int pin_of_cell(const ExportData& data, int cell, const std::string& port) {
+  for (int pin : data.cells[cell].pins)
+    if (data.pins[pin].port == port) return pin;
+  return -1;
+}
+
+// Earliest net of a buffer tree, found by walking up through buffers to the
+// root and back down. A buffer whose input pin the patch drives or moves, or
+// that the patch removes, ends the walk.
+int earliest_copy(const Design& design, int net, const std::set<std::string>& patched_pins,
+                  const std::set<int>& removed_cells) {
+  const ExportData& data = design.data;
+  auto passable = [&](int cell, int input) {
+    return !removed_cells.count(cell) && !patched_pins.count(data.pins[input].name);
+  };
+  int root = net;
+  std::set<int> seen{net};
+  for (;;) {
+    int driver = data.nets[root].driver;
+    if (driver < 0 || data.pins[driver].cell < 0) break;
+    int cell = data.pins[driver].cell;
+    const MasterInfo& master = design.master_of(cell);
+    if (!master.buffer || master.inputs.empty()) break;
+    int input = pin_of_cell(data, cell, master.inputs[0]);
+    if (input < 0 || data.pins[input].net < 0 || !passable(cell, input)) break;
+    root = data.pins[input].net;
+    if (!seen.insert(root).second) break;
+  }
+
+  std::vector<int> tree{root};
+  for (size_t i = 0; i < tree.size() && tree.size() < 64; ++i)
+    for (int pin : data.nets[tree[i]].pins) {
+      int cell = data.pins[pin].cell;
+      if (data.pins[pin].drives() || cell < 0 || !passable(cell, pin)) continue;
+      const MasterInfo& master = design.master_of(cell);
+      if (!master.buffer || master.outputs.empty()) continue;
+      int output = pin_of_cell(data, cell, master.outputs[0]);
+      int next = output >= 0 ? data.pins[output].net : -1;
+      if (next >= 0 && std::find(tree.begin(), tree.end(), next) == tree.end()) tree.push_back(next);
+    }
+
+  int best = net;
+  double best_arrival = net_arrival(design, net);
+  for (int copy : tree) {
+    const ExportNet& entry = data.nets[copy];
+    if (entry.dont_touch || entry.kind != NetKind::kSignal || entry.driver < 0) continue;
+    double arrival = net_arrival(design, copy);
+    if (arrival < best_arrival) {
+      best = copy;
+      best_arrival = arrival;
+    }
+  }
+  return best;
+}
+
+// A frontier net that arrives much later than the inputs of the gate driving
+// it is replaced by that gate's function over the earliest copies of its
+// inputs, up to kExpandDepth gates deep. The count of nets replaced is
+// returned. Kept gates and reset and set cones are left as they are.
+int expand_late_inputs(Patch& patch, const Design& design) {
+  constexpr double kExpandGain = 0.3;  // ns a replaced net must gain
+  constexpr int kExpandDepth = 3;
+  const ExportData& data = design.data;
+  std::set<std::string> patched_pins;
+  for (const auto& drive : patch.drives) patched_pins.insert(drive.pin);
+  for (const auto& move : patch.moves) patched_pins.insert(move.pin);
+  std::set<int> removed_cells;
+  for (const auto& name : patch.removes) removed_cells.insert(data.find_cell(name));
+
+  size_t count = patch.nodes.size();
+  std::vector<bool> kept(count, false);
+  std::function<void(int)> keep = [&](int node) {
+    if (node >= static_cast<int>(count) || kept[node]) return;
+    kept[node] = true;
+    const PatchNode& entry = patch.nodes[node];
+    if (entry.kind == PatchNode::kAnd) {
+      keep(literal_node(entry.left));
+      keep(literal_node(entry.right));
+    }
+    for (const auto& [pin, literal] : entry.pins) keep(literal_node(literal));
+  };
+  for (size_t n = 0; n < count; ++n)
+    if (patch.nodes[n].kind == PatchNode::kGate) keep(static_cast<int>(n));
+  for (const auto& state : patch.states)
+    for (int literal : {state.reset, state.set}) keep(literal_node(literal));
+
+  // Literal builders with constants folded
+  auto add_and = [&](int a, int b) {
+    if (a == 0 || b == 0 || a == (b ^ 1)) return 0;
+    if (a == 1 || a == b) return b;
+    if (b == 1) return a;
+    PatchNode node;
+    node.kind = PatchNode::kAnd;
+    node.left = a;
+    node.right = b;
+    patch.nodes.push_back(node);
+    return make_literal(static_cast<int>(patch.nodes.size()) - 1, false);
+  };
+  auto add_or = [&](int a, int b) { return add_and(a ^ 1, b ^ 1) ^ 1; };
+  std::vector<int> variables;
+  std::function<int(uint64_t, int)> build = [&](uint64_t table, int vars) -> int {
+    uint64_t mask = (1ull << (1u << vars)) - 1;
+    table &= mask;
+    if (table == 0) return 0;
+    if (table == mask) return 1;
+    int half = 1 << (vars - 1);
+    uint64_t low = table & ((1ull << half) - 1), high = (table >> half) & ((1ull << half) - 1);
+    if (low == high) return build(low, vars - 1);
+    int x = variables[vars - 1];
+    int one = build(high, vars - 1);
+    int zero = build(low, vars - 1);
+    return add_or(add_and(x, one), add_and(x ^ 1, zero));
+  };
+
+  std::vector<int> depth(count, 0);
+  std::map<int, int> replaced;  // node, literal now standing for it
+  for (size_t n = 0; n < patch.nodes.size(); ++n) {
+    depth.resize(patch.nodes.size(), kExpandDepth);
+    PatchNode entry = patch.nodes[n];
+    if (entry.kind != PatchNode::kInput || (n < count && kept[n]) || depth[n] >= kExpandDepth) continue;
+    int net = data.find_net(entry.net);
+    if (net < 0) continue;
+    net = earliest_copy(design, net, patched_pins, removed_cells);
+    int driver = data.nets[net].driver;
+    if (driver < 0 || data.pins[driver].cell < 0) continue;
+    int cell = data.pins[driver].cell;
+    const MasterInfo& master = design.master_of(cell);
+    if (removed_cells.count(cell) || !master.single_output || !master.combinational || master.buffer ||
+        master.inputs.empty() || master.inputs.size() > 4)
+      continue;
+    double now = net_arrival(design, net);
+    std::vector<int> sources;
+    double latest = 0;
+    for (const auto& port : master.inputs) {
+      int pin = pin_of_cell(data, cell, port);
+      if (pin < 0 || data.pins[pin].net < 0) break;
+      int source = earliest_copy(design, data.pins[pin].net, patched_pins, removed_cells);
+      const ExportNet& copy = data.nets[source];
+      if (copy.dont_touch || copy.kind != NetKind::kSignal || copy.driver < 0) break;
+      sources.push_back(source);
+      latest = std::max(latest, net_arrival(design, source));
+    }
+    if (sources.size() != master.inputs.size() || latest + kLevel > now - kExpandGain) continue;
+
+    variables.clear();
+    for (int source : sources) {
+      PatchNode input;
+      input.kind = PatchNode::kInput;
+      input.net = data.nets[source].name;
+      input.line = entry.line;
+      patch.nodes.push_back(input);
+      depth.resize(patch.nodes.size(), kExpandDepth);
+      depth.back() = depth[n] + 1;
+      variables.push_back(make_literal(static_cast<int>(patch.nodes.size()) - 1, false));
+    }
+    int vars = static_cast<int>(sources.size());
+    uint64_t table = master.function ^ (entry.complement ? ~0ull : 0ull);
+    replaced[static_cast<int>(n)] = build(table, vars);
+  }
+  if (replaced.empty()) return 0;
+
+  // Every reference to a replaced node follows it, through later replacements
+  std::function<int(int)> resolve = [&](int literal) -> int {
+    auto found = replaced.find(literal_node(literal));
+    if (found == replaced.end()) return literal;
+    return resolve(found->second) ^ (literal & 1);
+  };
+  for (auto& node : patch.nodes) {
+    if (node.kind == PatchNode::kAnd) {
+      node.left = resolve(node.left);
+      node.right = resolve(node.right);
+    }
+    for (auto& pin : node.pins) pin.second = resolve(pin.second);
+  }
+  for (auto& drive : patch.drives) drive.literal = resolve(drive.literal);
+  for (auto& state : patch.states) state.data = resolve(state.data);
+  return static_cast<int>(replaced.size());
+}
+
 }  // namespace
 
 void plan_patch(const PlanOptions& options, const Design& design, const TimingModel& model, const Patch& patch,
@@ -2655,9 +2843,33 @@ void plan_patch(const PlanOptions& options, const Design& design, const TimingMo
     node.complement = chosen->second;
     node.copies.erase(chosen);
   }
+  Patch expanded = usable;
   balance(usable, design);
-  Planner planner(options, design, model, usable, result);
-  planner.run(out);
+  PlanResult initial = result;
+  ChangeList initial_out = out;
+  {
+    Planner planner(options, design, model, usable, result);
+    planner.run(out);
+  }
+
+  // Where timing left a change unmapped, late frontier nets are read through
+  // copies of their driving gates and the plan is made again. The second plan
+  // is kept only if it leaves fewer points unmapped.
+  bool timing = std::any_of(result.unmapped.begin(), result.unmapped.end(),
+                            [](const UnmappedRow& row) { return row.reason == "TIMING"; });
+  if (!timing) return;
+  int replaced = expand_late_inputs(expanded, design);
+  if (replaced == 0) return;
+  balance(expanded, design);
+  PlanResult second = initial;
+  ChangeList second_out = initial_out;
+  Planner planner(options, design, model, expanded, second);
+  planner.run(second_out);
+  if (second.unmapped.size() >= result.unmapped.size()) return;
+  second.warnings.push_back(std::to_string(replaced) + " late frontier nets read through copies of their driving gates");
+  second.judgements += result.judgements;
+  result = second;
+  out = second_out;
 }
 
 }  // namespace pk::physical
