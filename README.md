@@ -74,6 +74,12 @@ Each item names its cause and, where one exists, the run that shows it.
   and the combined drop unmapped with their reasons; 08 stopped on memory and 10
   did not finish
   (runs/pktbuf/eco_full.rst). No bar is therefore judged on the full change set.
+- **Change 05 mapped but not routed.** Its select decodes sit behind the hold buffers
+  of ``sel_queue[0]`` and arrive at 5.7 to 7.4 ns at slow, so the patch was left
+  unmapped on ``TIMING``. With late frontier nets opened up through their driving
+  gates (Penknife specification, Mapping and placement) the plan step maps and
+  proves it with 15 counted cells, 45 ps above its margin at eg_a slow setup. It has
+  not been routed or signed off.
 - **Timing margin for a changed start point.** The margin now holds only the capture
   spread gained below the shared clock pin. With it the plan step maps and proves
   changes 02, 04 and 11 on the frozen start, which the whole spread had cost by 8 to
