@@ -222,9 +222,13 @@ proved equal or complementary to current nets. No current net in the transitive
 fanout of any accepted rectification pin, over the whole joint set, may serve as a
 frontier net, and the accepted set is checked for combinational cycles before it is
 taken. A set that would make a cycle is dropped and the next candidate is tried.
-Among equal frontier copies, the engine takes the one nearest the patch with free
-fanout and slack to spare. The copies of a frontier net are the nets of its buffer
-tree and the nets that the logic stage lists. A net below a buffer whose input pin
+The named frontier net is taken unless it is at its fanout limit, in which case the
+nearest copy with free fanout is taken. The copies of a frontier net are the nets of
+its buffer tree and the nets that the logic stage lists. While a component still has
+a violation after its placement swaps, each other copy of each of its frontier nets
+is tried in its place and judged like a swap (Mapping and placement), since a copy
+higher up a buffer tree can arrive much earlier than the net that the logic stage
+named. A net below a buffer whose input pin
 the patch drives or moves, or below a buffer that takes a patch signal at its input
 so that its loads keep their net, no longer carries the value and is never taken,
 because a patch cell reading it would close a loop through that buffer. Logic that
@@ -260,6 +264,20 @@ at free sites are the fallback where no spare mix fits or where timing needs a c
 the mix lacks. Free sites are row sites covered by no cell other than fill or decap,
 outside every placement blockage and macro halo. With ``-metal_only`` no cell is
 added and none removed, and what can't be mapped is reported.
+
+A frontier net can arrive late because the net that the logic stage proved equal
+sits behind hold buffers or a chain of repeaters, while the gate that drives its
+buffer tree reads much earlier nets. Where timing leaves a change unmapped, the
+plan is therefore made a second time with such nets opened up. A frontier net is
+replaced by the function of the gate that drives the earliest net of its buffer
+tree, over the earliest copies of that gate's inputs, when the latest of those
+copies arrives at least 0.5 ns before that net (0.2 ns for the gate and 0.3 ns of
+gain). The gate must be combinational with one output and at most four inputs,
+and none of its input copies may be dont_touch or a clock, reset or tie net. Up to
+three gates are opened in series. The gates of ``async`` points and the cones of
+reset and set literals are never opened. An arrival here is the export's late
+arrival on the row of least slack over all modes and corners. The second plan is
+kept only if it leaves fewer points unmapped, and it is proved like any other.
 
 Candidates for each patch cell are spares and free sites within the window around
 the weighted centroid of its pins. Among feasible candidates the engine minimises
