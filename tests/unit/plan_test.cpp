@@ -460,6 +460,175 @@ TEST(Time, R8FailingEndpointDelta) {
   EXPECT_TRUE(seen) << "no slow setup row for e_q_reg/D";
 }
 
+// LATE FRONTIER NETS
+namespace {
+
+// Late arrival at a net's driver on its row of least slack over every
+// corner, as the specification reads an arrival for opening a gate.
+double leastSlackArrival(const std::string& exportDir, const std::string& driverPin) {
+  double least = INFINITY, arrival = NAN;
+  for (const std::string corner : {"slow", "fast"}) {
+    Table timing;
+    EXPECT_EQ("", readAnyTable(exportDir + "/timing_func_" + corner + ".tsv", timing));
+    for (size_t i = 0; i < timing.rows.size(); ++i) {
+      if (timing.at(i, "pin") != driverPin || timing.at(i, "minmax") != "max") continue;
+      double slack = number(timing.at(i, "slack"));
+      if (!std::isnan(slack) && slack < least) {
+        least = slack;
+        arrival = number(timing.at(i, "arrival"));
+      }
+    }
+  }
+  return arrival;
+}
+
+// Slow setup slack of an endpoint less its margin, after a hand-written
+// change list, from penknife-engine time in its own folder.
+double slowSetupBound(const std::string& caseName, const std::string& changes, const std::string& endpoint) {
+  const std::string work = freshDir(testName() + "." + changes.substr(0, changes.rfind('.')));
+  const std::string exportDir = prepareExport(caseName, work);
+  const std::string out = work + "/time";
+  fs::create_directories(out);
+  ToolRun result = engine({"time", "-export", exportDir, "-changes", caseDir(caseName) + "/" + changes, "-out", out},
+                          work);
+  EXPECT_EQ(0, result.code) << result.describe();
+  Table predicted;
+  checkPredictedRows(out + "/predicted.tsv", exportDir, predicted);
+  double bound = NAN;
+  for (size_t i = 0; i < predicted.rows.size(); ++i)
+    if (predicted.at(i, "endpoint") == endpoint && predicted.at(i, "corner") == "slow" &&
+        predicted.at(i, "check") == "setup")
+      bound = number(predicted.at(i, "predicted")) - number(predicted.at(i, "margin"));
+  EXPECT_FALSE(std::isnan(bound)) << "no slow setup row for " << endpoint << " after " << changes;
+  return bound;
+}
+
+std::set<std::string> patchCellsOf(const PlanResult& r) {
+  std::set<std::string> cells = r.changeSummary.created;
+  cells.insert(r.changeSummary.usedSpares.begin(), r.changeSummary.usedSpares.end());
+  return cells;
+}
+
+// Input nets of a patch cell in the patched netlist
+std::set<std::string> inputsOf(const PlanResult& r, const std::string& cell) {
+  std::set<std::string> nets;
+  const Instance& inst = r.patched.instances.at(cell);
+  for (const auto& [pin, net] : inst.pins) {
+    const auto& directions = library().at(inst.cell).direction;
+    auto direction = directions.find(pin);
+    if (direction != directions.end() && direction->second == "input") nets.insert(net);
+  }
+  return nets;
+}
+
+void expectProofEqual(const PlanResult& r) {
+  const std::string report = readText(r.out + "/report.txt");
+  const auto proof = report.find("\nPROOF\n");
+  ASSERT_NE(std::string::npos, proof) << "report.txt has no PROOF section";
+  EXPECT_NE(std::string::npos, report.find("patched netlist against the revised one: equal", proof))
+      << report.substr(proof);
+}
+
+}  // namespace
+
+// The logic stage names a copy of sel behind two hold buffers, from which the
+// patch misses setup; the root copy sel meets
+TEST(Plan, LateCopyTriedOnViolation) {
+  const std::string name = "late_frontier_copy";
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingEngine());
+  for (const std::string changes : {"changes_sel_h0.tcl", "changes_sel_late.tcl"}) {
+    double bound = slowSetupBound(name, changes, "x_q_reg/D");
+    EXPECT_LT(bound, 0.0) << "the and2 reading the copy in " << changes << " must miss slow setup at x_q_reg/D";
+  }
+
+  PlanResult r;
+  runPlan(name, r);
+  if (HasFatalFailure()) return;
+  std::string named;
+  for (const auto* input : r.patch.of("input"))
+    if (input->fields.size() > 1 && input->fields[1].rfind("sel", 0) == 0) named = input->fields[1];
+  ASSERT_TRUE(named == "sel_h0" || named == "sel_late")
+      << "the logic stage names " << named << ", so the case does not reach the copy rule\n" << describe(r);
+  ASSERT_EQ(0, r.run.code) << describe(r);
+
+  // Patch cell inputs
+  std::set<std::string> read;
+  for (const auto& cell : patchCellsOf(r))
+    for (const auto& net : inputsOf(r, cell)) read.insert(net);
+  EXPECT_TRUE(read.count("sel")) << "the patch must read the early copy sel\n" << describe(r);
+  EXPECT_FALSE(read.count("sel_h0")) << describe(r);
+  EXPECT_FALSE(read.count("sel_late")) << describe(r);
+  EXPECT_TRUE(read.count("d_in")) << describe(r);
+
+  expectProofEqual(r);
+  EXPECT_EQ("0", r.summary["unmapped"]);
+  EXPECT_FALSE(predictedRows(r, "x_q_reg/D", "setup").empty()) << "no predicted setup row for x_q_reg/D";
+  expectFeasible(r);
+}
+
+// Every copy of par is late because the xor2 driving it carries a long net,
+// while its inputs a and b are early. The second plan reads a and b through
+// a copy of the xor2. With under 0.5 ns between the inputs and par, the gate
+// stays closed although the copy would meet.
+TEST(Plan, LateFrontierOpenedThroughGate) {
+  const std::string name = "late_frontier_gate";
+  const std::string small = "late_frontier_gate_small_gain";
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingEngine());
+
+  // Opening condition from the export tables
+  for (const std::string& caseName : {name, small}) {
+    SCOPED_TRACE(caseName);
+    const std::string exportDir = caseDir(caseName) + "/export";
+    double a = leastSlackArrival(exportDir, "a_q_reg/Q"), b = leastSlackArrival(exportDir, "b_q_reg/Q");
+    double par = leastSlackArrival(exportDir, "u_par/X");
+    double later = std::min(leastSlackArrival(exportDir, "u_hold_0/X"), leastSlackArrival(exportDir, "u_hold_1/X"));
+    EXPECT_GT(later, par) << "par must be the earliest copy";
+    if (caseName == name) EXPECT_GE(par - std::max(a, b), 0.5) << "par arrives less than 0.5 ns after a and b";
+    else EXPECT_LT(par - std::max(a, b), 0.5) << "par arrives 0.5 ns or more after a and b";
+  }
+
+  // The earliest copy misses, so the first plan leaves x_q_reg/D unmapped
+  EXPECT_LT(slowSetupBound(name, "changes_par.tcl", "x_q_reg/D"), 0.0)
+      << "the and2 reading par must miss slow setup at x_q_reg/D";
+
+  PlanResult r;
+  runPlan(name, r);
+  if (HasFatalFailure()) return;
+  ASSERT_EQ(0, r.run.code) << describe(r);
+
+  // A copy of u_par over a and b
+  std::string copy;
+  std::set<std::string> read;
+  for (const auto& cell : patchCellsOf(r)) {
+    auto inputs = inputsOf(r, cell);
+    read.insert(inputs.begin(), inputs.end());
+    if (inputs == std::set<std::string>{"a", "b"}) copy = cell;
+  }
+  ASSERT_FALSE(copy.empty()) << "no patch cell reads a and b\n" << describe(r);
+  EXPECT_EQ(0u, r.patched.instances.at(copy).cell.rfind("sg13g2_xor2_", 0))
+      << copy << " is " << r.patched.instances.at(copy).cell << ", not a copy of u_par\n" << describe(r);
+  for (const std::string late : {"par", "par_h0", "par_late"})
+    EXPECT_FALSE(read.count(late)) << "the patch reads the late net " << late << "\n" << describe(r);
+  EXPECT_TRUE(read.count("d_in")) << describe(r);
+  expectProofEqual(r);
+  EXPECT_EQ("0", r.summary["unmapped"]);
+  expectFeasible(r);
+
+  // Small gain: the copy of u_par would meet, but the gate is not opened
+  EXPECT_LT(slowSetupBound(small, "changes_par.tcl", "x_q_reg/D"), 0.0)
+      << "the and2 reading par must miss slow setup at x_q_reg/D";
+  EXPECT_GE(slowSetupBound(small, "changes_opened.tcl", "x_q_reg/D"), 0.0)
+      << "the copy of u_par over a and b must meet slow setup at x_q_reg/D";
+  PlanResult closed;
+  runPlan(small, closed, "revised.v", {"-allow_partial"});
+  if (HasFatalFailure()) return;
+  EXPECT_EQ(3, closed.run.code) << describe(closed);
+  expectOnlyReason(closed, "TIMING");
+  expectFeasible(closed);
+}
+
 // CASE INPUTS
 // The committed export tables and SPEF files are what the case generator
 // writes today, so they are OpenSTA's own figures for each case.
@@ -469,7 +638,8 @@ TEST(Cases, ExportTablesMatchGenerator) {
   const std::string work = freshDir(testName());
   for (const std::string name : {"r5_spare_flop", "r7_full_leaf", "r8_new_endpoint", "r8_failing_endpoint",
                                  "r8_hold_in_margin", "r9_two_clocks", "r12_hold_fix", "s3_gated_clock",
-                                 "s5_inside_margin", "s6_multicycle_group", "frontier_copy_below_buffer"}) {
+                                 "s5_inside_margin", "s6_multicycle_group", "frontier_copy_below_buffer",
+                                 "late_frontier_copy", "late_frontier_gate", "late_frontier_gate_small_gain"}) {
     SCOPED_TRACE(name);
     const std::string out = work + "/" + name;
     ToolRun result = run({tools().openroad, "-no_init", "-no_splash", "-exit", tools().cases + "/write_export.tcl"},
