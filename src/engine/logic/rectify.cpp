@@ -347,14 +347,28 @@ void Rectifier::find_candidates() {
         inputs_matched = false;
     root[n] = inputs_matched;
   }
-  std::vector<std::pair<std::pair<int, int>, int>> order;  // (-coverage, -depth), net
+  // Order: roots, then two lists taken in turn, both by reach. Nets of
+  // changed function go shallowest first, since the point where the change
+  // converges fixes every failing point it reaches with one patch. The others
+  // go deepest first. With one list alone a wide block fills the limit with
+  // deep nets of full reach and never reaches the shared net.
+  std::vector<std::pair<std::pair<int, int>, int>> roots, converging, deepest;  // (-coverage, depth key), net
   for (int n : window_nets_) {
     if (depth[n] < 0) continue;
     int coverage = 0;
     for (uint64_t word : reach[net_slot_[n]]) coverage += popcount(word);
-    order.push_back({{-coverage - (root[n] ? 1000000 : 0), -depth[n]}, n});
+    if (root[n]) roots.push_back({{-coverage, -depth[n]}, n});
+    else if (!matched(n)) converging.push_back({{-coverage, depth[n]}, n});
+    else deepest.push_back({{-coverage, -depth[n]}, n});
   }
-  std::sort(order.begin(), order.end());
+  std::sort(roots.begin(), roots.end());
+  std::sort(converging.begin(), converging.end());
+  std::sort(deepest.begin(), deepest.end());
+  std::vector<std::pair<std::pair<int, int>, int>> order = roots;
+  for (size_t i = 0; i < std::max(converging.size(), deepest.size()); ++i) {
+    if (i < converging.size()) order.push_back(converging[i]);
+    if (i < deepest.size()) order.push_back(deepest[i]);
+  }
   if (static_cast<int>(order.size()) > options_.max_candidates) order.resize(options_.max_candidates);
   reach.clear();
 
@@ -413,6 +427,7 @@ void Rectifier::find_candidates() {
       }
       for (int slot : touched) value_[slot] = base_[slot];
     };
+    ++evaluations_;
     run(zeros, v0);
     std::vector<uint64_t> kept0 = kept;
     run(ones, v1);
@@ -802,19 +817,25 @@ std::vector<Rectifier::Fix> Rectifier::select() {
   committed_nets_.clear();
   widest_ = Fix();
   long error = score({});
-  auto begun = std::chrono::steady_clock::now();
+  covering_.clear();
+  std::vector<std::vector<int>> settled;
   for (int step = 0; step < 12 && error > 0; ++step) {
-    if (step > 0 && std::chrono::duration<double>(std::chrono::steady_clock::now() - begun).count() > options_.seconds / 4)
-      break;
+    if (step > 0 && evaluations_ >= options_.candidate_budget) break;
     if (step > 0) find_candidates();
     std::vector<std::pair<double, int>> ranking;
     long lowest = error;
     for (size_t c = 0; c < candidates_.size(); ++c) {
       std::vector<uint64_t> words = function_words(candidates_[c]);
       long after = score({{&candidates_[c], &words}});
-      // The fix that leaves the fewest wrong bits on its own, for a proposal
-      // of its own: the greedy can miss one wide fix behind many cheap ones.
-      if (step == 0 && after < lowest) {
+      if (step == 0) {
+        settled.emplace_back();
+        if (!settles(candidates_[c], words, settled.back())) settled.back().clear();
+      }
+      // The fix that leaves the fewest wrong bits on its own, the cheapest
+      // among equals, for a proposal of its own: the greedy can miss one wide
+      // fix behind many cheap ones.
+      bool cheaper = widest_.function != kNoLit && after == lowest && candidates_[c].cost < widest_.cost;
+      if (step == 0 && (after < lowest || cheaper)) {
         lowest = after;
         widest_ = candidates_[c];
       }
@@ -822,6 +843,7 @@ std::vector<Rectifier::Fix> Rectifier::select() {
       double ratio = double(error - after) / (candidates_[c].cost + 1);
       ranking.push_back({-ratio - 1e-6 * candidates_[c].depth, static_cast<int>(c)});
     }
+    if (step == 0) cover(settled);
     std::vector<int> picks;
     long after = error;
     if (!ranking.empty()) {
@@ -882,6 +904,78 @@ std::vector<Rectifier::Fix> Rectifier::select() {
     error = after;
   }
   return chosen;
+}
+
+// Points that a fix alone sets right on every pattern. It fails when the fix
+// changes a protected output or leaves any point that it changes wrong.
+bool Rectifier::settles(const Fix& fix, const std::vector<uint64_t>& words, std::vector<int>& points) {
+  const Netlist& netlist = current_.netlist;
+  std::map<std::pair<int, int>, const uint64_t*> overrides;
+  std::set<int> direct;
+  for (const auto& pin : fix.pins) {
+    if (pin.instance >= 0 && in_window_[pin.instance]) {
+      overrides[{pin.instance, pin.index}] = words.data();
+      continue;
+    }
+    for (size_t p = 0; p < data_points_.size(); ++p) {
+      const PseudoOutput& output = current_.outputs[diff_.failing[data_points_[p]].current_output];
+      if (point_net_[p] == fix.net && ((pin.instance < 0 && output.port == pin.index) ||
+                                       (pin.instance >= 0 && pin.instance == output.instance &&
+                                        netlist.connection(pin).pin == output.pin)))
+        direct.insert(static_cast<int>(p));
+    }
+  }
+  std::vector<int> touched;
+  evaluate(overrides, touched);
+  bool exact = true;
+  std::set<int> changed(direct.begin(), direct.end());
+  for (int slot : touched) {
+    if (protected_slot_[slot] && value_[slot] != reference_[slot]) exact = false;
+    for (int p : points_of_slot_[slot]) changed.insert(p);
+  }
+  for (int p : changed) {
+    if (forced_.count(p)) continue;
+    const std::vector<uint64_t>& value = direct.count(p) ? words : value_[net_slot_[point_net_[p]]];
+    if (value == target_[p]) points.push_back(p);
+    else exact = false;
+  }
+  for (int slot : touched) value_[slot] = base_[slot];
+  return exact && !points.empty();
+}
+
+// Covering set: candidates that settle every point they change, most points
+// per cost first, none sharing a point with one taken before. A function that
+// an earlier fix already builds costs only its rewiring.
+void Rectifier::cover(const std::vector<std::vector<int>>& settled) {
+  covering_.clear();
+  std::vector<char> covered(data_points_.size(), 0);
+  std::set<uint32_t> built;
+  std::vector<char> taken(candidates_.size(), 0);
+  for (;;) {
+    int best = -1;
+    double best_ratio = 0;
+    for (size_t c = 0; c < settled.size() && c < candidates_.size(); ++c) {
+      if (taken[c] || settled[c].empty()) continue;
+      bool clash = false;
+      for (int p : settled[c]) clash = clash || covered[p];
+      if (clash) continue;
+      const Fix& fix = candidates_[c];
+      double cost = built.count(node_of(fix.function)) ? 1 : fix.cost;
+      double ratio = double(settled[c].size()) / (cost + 1);
+      if (ratio > best_ratio) {
+        best_ratio = ratio;
+        best = static_cast<int>(c);
+      }
+    }
+    if (best < 0) break;
+    taken[best] = 1;
+    for (int p : settled[best]) covered[p] = 1;
+    if (candidates_[best].move_net < 0) built.insert(node_of(candidates_[best].function));
+    covering_.push_back(candidates_[best]);
+    if (tracing())
+      std::cerr << "  cover: " << current_.netlist.nets[candidates_[best].net].name << " settles "
+                << settled[best].size() << " points, cost " << candidates_[best].cost << std::endl;
+  }
 }
 
 // Nets whose value a fix changes.
@@ -1666,17 +1760,17 @@ void Rectifier::run() {
       if (tracing()) std::cerr << "sampled " << found << " differing patterns" << std::endl;
     }
     bool accepted = false, cheapest = false;
-    auto begun = std::chrono::steady_clock::now();
-    auto spent = [&]() { return std::chrono::duration<double>(std::chrono::steady_clock::now() - begun).count(); };
     std::vector<Fix> last_greedy;
     for (int round = 0; round < options_.max_rounds; ++round) {
-      if (round > 0 && spent() > options_.seconds) break;
+      if (round > 0 && evaluations_ >= options_.candidate_budget) break;
       summary_.rounds = round + 1;
       auto started = std::chrono::steady_clock::now();
       auto elapsed = [&]() { return std::chrono::duration<double>(std::chrono::steady_clock::now() - started).count(); };
       load_base();
       find_candidates();
-      if (tracing()) std::cerr << "round " << round << ": " << candidates_.size() << " candidates in " << elapsed() << " s" << std::endl;
+      if (tracing())
+        std::cerr << "round " << round << ": " << candidates_.size() << " candidates in " << elapsed() << " s, "
+                  << evaluations_ << " evaluated so far" << std::endl;
 
       // Two proposals: the greedy set from single candidates, with points it
       // leaves wrong fixed at their own pins, and the gate correspondence.
@@ -1689,6 +1783,9 @@ void Rectifier::run() {
         alone.push_back(widest_);
         for (int index : still_wrong(alone)) alone.push_back(own_pin_fix(index));
       }
+      std::vector<Fix> covering = covering_;
+      if (!covering.empty())
+        for (int index : still_wrong(covering)) covering.push_back(own_pin_fix(index));
       std::vector<Fix> matched = correspondence();
       if (!still_wrong(matched).empty()) matched.clear();
       auto total = [](const std::vector<Fix>& set) {
@@ -1699,6 +1796,7 @@ void Rectifier::run() {
       std::vector<std::vector<Fix>> proposals{greedy};
       if (!matched.empty()) proposals.push_back(matched);
       if (!alone.empty()) proposals.push_back(alone);
+      if (!covering.empty()) proposals.push_back(covering);
       std::stable_sort(proposals.begin(), proposals.end(),
                        [&](const std::vector<Fix>& a, const std::vector<Fix>& b) { return total(a) < total(b); });
       for (size_t i = 0; i < proposals.size(); ++i) {
@@ -1784,6 +1882,7 @@ void Rectifier::run() {
     for (const auto& fix : fixes)
       if (fix.output >= 0) ++summary_.fallback_points;
   }
+  summary_.evaluations = evaluations_;
   plan_async();
   fix_clocks();
   emit_state();

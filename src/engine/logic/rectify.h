@@ -11,9 +11,9 @@ namespace pk::logic {
 
 struct RectifyOptions {
   bool metal_only = false;
-  int max_rounds = 6;   // SAT refinements of the joint set
-  int max_candidates = 600;  // nets tried per round, most failing points reached first
-  double seconds = 120;      // no new round starts after this
+  int max_rounds = 6;        // SAT refinements of the joint set
+  int max_candidates = 600;  // nets tried per search, roots first, then by reach
+  long candidate_budget = 40000;  // candidate evaluations in all; no round or greedy step starts past it
 };
 
 // patch.tsv as records, grouped under their failing point.
@@ -32,6 +32,7 @@ struct PatchSummary {
   int removed = 0;
   int fallback_points = 0;
   int rounds = 0;
+  long evaluations = 0;  // candidate evaluations of the logic stage
 };
 
 class Rectifier {
@@ -64,6 +65,8 @@ class Rectifier {
   void load_base();
   void find_candidates();
   std::vector<Fix> select();
+  bool settles(const Fix& fix, const std::vector<uint64_t>& words, std::vector<int>& points);
+  void cover(const std::vector<std::vector<int>>& settled);
   bool accept(std::vector<Fix>& fixes);
   std::vector<Lit> propagate(const std::map<std::pair<int, int>, Lit>& overrides, std::vector<char>& dirty);
   double correspond(const Terminal& pin, int current_net, int revised_net, bool invert, int depth,
@@ -115,6 +118,8 @@ class Rectifier {
   std::map<int, std::vector<uint64_t>> forced_;                     // failing points driven directly
   std::set<int> committed_nets_;
   Fix widest_;  // the single candidate that leaves the fewest wrong bits
+  std::vector<Fix> covering_;  // fixes that each set all the points they change right
+  long evaluations_ = 0;       // candidates evaluated so far, against candidate_budget
   std::vector<std::vector<uint64_t>> reference_;                    // protected outputs before any fix
   std::vector<char> forbidden_;      // per net: in the fan-out of a rectification pin
   std::vector<std::pair<Lit, Lit>> last_pairs_;  // of the last joint check
