@@ -197,12 +197,43 @@ Rectification
 ~~~~~~~~~~~~~
 
 For ``data`` failing points, candidates are current nets, or subsets of their sink
-pins, in the fan-in of the failing points, tried deepest first. A set of candidates
-is accepted jointly, in one SAT call, when driving them with revised functions
-makes every pseudo-output in their fanout equal, including those that were already
-equal. Moving an existing input pin onto an existing current net is a fix of its
-own that adds no cell. Where no set is accepted, the failing points themselves are
-the rectification points.
+pins, in the fan-in of the failing points. A set of candidates is accepted jointly,
+in one SAT call, when driving them with revised functions makes every pseudo-output
+in their fanout equal, including those that were already equal. Moving an existing
+input pin onto an existing current net is a fix of its own that adds no cell. Where
+no set is accepted, the failing points themselves are the rectification points.
+
+The reach of a net is the number of failing points in its fan-out, and its depth
+is the longest path in cells from it to a failing point. A net has changed function
+when no revised net carries its function or its complement in simulation, and it is
+a root when it has changed function and every input of its driver has not. Each
+search takes at most 600 nets, in this order:
+
+- the roots, by reach (most first), deepest first among equals;
+- then two lists taken in turn, one net from each: the other nets of changed
+  function by reach, shallowest first among equals, and the nets of unchanged
+  function by reach, deepest first among equals.
+
+The shallowest changed nets of full reach are where a wide change converges (a
+comparator whose output enables every row of a memory), so one function there can
+replace a fix at each of the register pins below it.
+
+Each round proposes several sets, tries them in order of estimated patch size, and
+keeps the first that the SAT call proves. An undecided call is a rejection. Besides
+the greedy set, the gate correspondence and the best single candidate, a covering
+set is proposed. A candidate settles a failing point when, driven alone with its
+function, the point equals its revised partner on every simulation pattern. It
+takes part only if it settles every failing point whose value it changes and
+changes no pseudo-output that was equal. The covering set takes such candidates
+by settled points per estimated size plus one, most first, never two that settle
+the same point. A candidate whose function an earlier one already builds is
+counted as size 1. Points that the set leaves wrong are fixed at their own pins.
+
+A rejected round adds its counterexamples to the simulation and starts another.
+The logic stage runs at most six rounds, and each greedy set at most 12 steps. The
+work is bounded by a count of candidate evaluations, one per candidate net and sink
+set simulated at both constant values. No round or greedy step starts after 40,000
+evaluations, so the patch does not depend on the machine's load.
 
 For ``async`` failing points, rectification is at the pin's own net. The patch
 copies the revised gates gate for gate (buffers and inverter pairs aside), and a
