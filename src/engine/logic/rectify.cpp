@@ -831,11 +831,11 @@ std::vector<Rectifier::Fix> Rectifier::select() {
         settled.emplace_back();
         if (!settles(candidates_[c], words, settled.back())) settled.back().clear();
       }
-      // The fix that leaves the fewest wrong bits on its own, the cheapest
-      // among equals, for a proposal of its own: the greedy can miss one wide
-      // fix behind many cheap ones.
-      bool cheaper = widest_.function != kNoLit && after == lowest && candidates_[c].cost < widest_.cost;
-      if (step == 0 && (after < lowest || cheaper)) {
+      // The fix that leaves the fewest wrong bits on its own, the deepest
+      // among equals, for a proposal of its own: the greedy can miss one
+      // wide fix behind many cheap ones.
+      bool deeper = widest_.function != kNoLit && after == lowest && candidates_[c].depth > widest_.depth;
+      if (step == 0 && (after < lowest || deeper)) {
         lowest = after;
         widest_ = candidates_[c];
       }
@@ -1796,7 +1796,15 @@ void Rectifier::run() {
       std::vector<std::vector<Fix>> proposals{greedy};
       if (!matched.empty()) proposals.push_back(matched);
       if (!alone.empty()) proposals.push_back(alone);
-      if (!covering.empty()) proposals.push_back(covering);
+      auto same = [](const std::vector<Fix>& a, const std::vector<Fix>& b) {
+        if (a.size() != b.size()) return false;
+        for (size_t i = 0; i < a.size(); ++i)
+          if (a[i].net != b[i].net || a[i].function != b[i].function || a[i].pins.size() != b[i].pins.size()) return false;
+        return true;
+      };
+      bool repeated = false;
+      for (const auto& proposal : proposals) repeated = repeated || same(proposal, covering);
+      if (!covering.empty() && !repeated) proposals.push_back(covering);
       std::stable_sort(proposals.begin(), proposals.end(),
                        [&](const std::vector<Fix>& a, const std::vector<Fix>& b) { return total(a) < total(b); });
       for (size_t i = 0; i < proposals.size(); ++i) {
