@@ -220,8 +220,10 @@ replace a fix at each of the register pins below it.
 
 Each round proposes several sets, tries them in order of estimated patch size, and
 keeps the first that the SAT call proves. An undecided call is a rejection. Besides
-the greedy set, the gate correspondence and the best single candidate, a covering
-set is proposed. A candidate settles a failing point when, driven alone with its
+the greedy set and the gate correspondence, two sets are proposed. The first is the
+single candidate that leaves the fewest wrong simulation bits, the deepest among
+equals, with the points it leaves wrong fixed at their own pins. The second is the
+covering set. A candidate settles a failing point when, driven alone with its
 function, the point equals its revised partner on every simulation pattern. It
 takes part only if it settles every failing point whose value it changes and
 changes no pseudo-output that was equal. The covering set takes such candidates
@@ -229,8 +231,9 @@ by settled points per estimated size plus one, most first, never two that settle
 the same point. A candidate whose function an earlier one already builds is
 counted as size 1. Points that the set leaves wrong are fixed at their own pins.
 
-A rejected round adds its counterexamples to the simulation and starts another.
-The logic stage runs at most six rounds, and each greedy set at most 12 steps. The
+When the cheapest proposal of a round is rejected, its counterexamples are added
+to the simulation and another round starts, which keeps any costlier set that held
+until a cheaper one is proved. The logic stage runs at most six rounds, and each greedy set at most 12 steps. The
 work is bounded by a count of candidate evaluations, one per candidate net and sink
 set simulated at both constant values. No round or greedy step starts after 40,000
 evaluations, so the patch does not depend on the machine's load.
