@@ -9,6 +9,7 @@
 #include <set>
 #include <unordered_set>
 #include <sstream>
+#include <tuple>
 
 #include "core/util.h"
 
@@ -381,6 +382,8 @@ void Rectifier::find_candidates() {
     Fix fix;
     fix.net = static_cast<int>(n);
     fix.depth = depth[n];
+    fix.reach = -entry.first.first;
+    fix.root = root[n];
     size_t loads = 0;
     for (const auto& load : net.loads) {
       ++loads;
@@ -831,11 +834,12 @@ std::vector<Rectifier::Fix> Rectifier::select() {
         settled.emplace_back();
         if (!settles(candidates_[c], words, settled.back())) settled.back().clear();
       }
-      // The fix that leaves the fewest wrong bits on its own, the deepest
-      // among equals, for a proposal of its own: the greedy can miss one
-      // wide fix behind many cheap ones.
-      bool deeper = widest_.function != kNoLit && after == lowest && candidates_[c].depth > widest_.depth;
-      if (step == 0 && (after < lowest || deeper)) {
+      // The fix that leaves the fewest wrong bits on its own, for a proposal
+      // of its own: the greedy can miss one wide fix behind many cheap ones.
+      // Among equals a root goes first, then more reach, then depth.
+      auto rank = [](const Fix& fix) { return std::make_tuple(!fix.root, -fix.reach, -fix.depth); };
+      bool ahead = widest_.function != kNoLit && after == lowest && rank(candidates_[c]) < rank(widest_);
+      if (step == 0 && (after < lowest || ahead)) {
         lowest = after;
         widest_ = candidates_[c];
       }

@@ -55,6 +55,8 @@ class Rectifier {
     double cost = 0;
     int depth = 0;
     long care = 0;               // patterns that decided its function
+    int reach = 0;               // failing points in its fan-out
+    bool root = false;           // where the change starts
     int output = -1;             // fallback: current pseudo-output index
   };
 
