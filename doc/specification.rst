@@ -221,8 +221,8 @@ replace a fix at each of the register pins below it.
 Each round proposes several sets, tries them in order of estimated patch size, and
 keeps the first that the SAT call proves. An undecided call is a rejection. Besides
 the greedy set and the gate correspondence, two sets are proposed. The first is the
-single candidate that leaves the fewest wrong simulation bits, the deepest among
-equals, with the points it leaves wrong fixed at their own pins. The second is the
+single candidate that leaves the fewest wrong simulation bits (among equals a
+root first, then more reach, then more depth), with the points it leaves wrong fixed at their own pins. The second is the
 covering set. A candidate settles a failing point when, driven alone with its
 function, the point equals its revised partner on every simulation pattern. It
 takes part only if it settles every failing point whose value it changes and
