@@ -127,3 +127,135 @@ What remains
 - Export and apply were not rerun, so no ``penknife run`` time of 08 or 10 exists yet.
   With the 4 minutes of export and 2 of apply of the first runs, every change here
   would take under 14 minutes.
+
+Shared rectification points of changes 07, 08 and 12
+----------------------------------------------------
+
+Changes 07, 08 and 12 and the combined drop were rectified at or near each
+descriptor-register D pin, 1,144 to 1,222 points each, so their patches rebuilt over a
+thousand multiplexers on nets of 128 loads and ended ``ELECTRICAL`` or ``TIMING``.
+These runs traced the logic stage (``PENKNIFE_DEBUG=1``) of the engine alone on the
+frozen start's export, with at most three engines at a time on a shared machine.
+
+Cause
+~~~~~
+
+In change 07 the comparison ``word_count + 8'd1 == cur_length`` becomes ``>=``. The
+netlist holds the comparator twice: ``_08792_`` feeds the write enables of all eight
+descriptor memories (1,106 failing points), and ``_04971_`` feeds ``wr_commit``, the
+statistics and ``wr_ptr`` (38 points). Neither net was ever evaluated. Candidates were
+ordered by reach, then deepest first, and cut at 600 nets per search. More than 600
+nets of the ingress header and comparator logic reach all 1,144 points. The first
+search of the engine of commit e825be2 held 138 roots (77 of them of full reach, at
+depths 11 to 22) and then 462 nets of full reach at depths 15 to 27, where the limit
+ended it. ``_08792_`` sits at depth 10 and reaches 1,106 points. The greedy also ranks candidates by the
+wrong simulation bits they remove per cost, and fixes of one or two pins fitted to a
+few dozen deciding patterns won every step:
+
+.. code-block:: text
+
+   greedy: error 9440 -> 5457 with _20213_ (2 pins, cost 3)
+   round 0 proposal of 564 fixes, cost 10973.1: _20213_(2 pins, move, 3) ...
+     rejected at 11.2521 s
+
+Each such set failed the joint proof, and the fallback at the failing points' own
+pins was the one that held. The single-candidate proposal could not help either,
+since no one net covers both comparator copies.
+
+Fix
+~~~
+
+Commits 99dab9f and b54ac88. The nets of changed function now form a list of their
+own, ordered by reach and shallowest first, which is taken in turn with the other nets
+(deepest first), so the point where a wide change converges is searched. A covering
+proposal joins candidates that each set every point they change right on every
+pattern, most points per cost first, and is proved like the others. The logic stage
+now stops on 40,000 candidate evaluations instead of 120 s of wall clock. The rules
+are in the specification under "Rectification". In round 0 the covering set took the
+enable nets one gate lower (``_08793_``, ``_04972_``), which also carry the header's
+branch of ``complete``, and the proof rejected it. With its counterexamples, round 1
+took the two comparator outputs (engine of commit b54ac88):
+
+.. code-block:: text
+
+   cover: _08792_ settles 1103 points, cost 15.15
+   cover: _04971_ settles 38 points, cost 15.15
+   round 1 proposal of 2 fixes, cost 30.3: _08792_(1 pins, new, 15.15) _04971_(1 pins, new, 15.15)
+     accepted at 20.5873 s
+   patch: 2 rectification pins, 33 nodes, 0 pin moves, 25 removed
+
+The patch is one 8-bit ``>=`` comparator of 33 AIG nodes that drives ``_34874_/B``
+and ``_30122_/B``. It maps onto 9 spares and 10 new cells (20 counted cells against
+the baseline's 810), no endpoint changes its worst slack, and the final proof holds.
+
+Changes 08 and 12 are not fixed. In 12 (``hdr_length = {2'b00, word[5:0]}``) the shared
+fix ties off the loads of ``word[7]``, ``word[6]`` and their inverters ``_04631_`` and
+``_04663_``. Each inverter also drives the hold path of its own enable flop
+(``_34851_``, ``_34853_``), so only a subset of its loads may change, and no one of the
+four nets sets any failing point right while the others are still wrong. In 08 the
+fits check is fixed at two pins (``place9373/A``, ``_30070_/A``), but the extra 1 added
+to ``wr_commit`` and to the egress ring pointer reaches every bit of the sums, and the
+128 register pins of those sums are still fixed one by one. Three further changes were
+tried on 12 and not kept, because the proof rejected every greedy set they led to: a
+constant scored at every candidate, a second candidate of the loads that can flip
+without changing an equal pseudo-output, and a constant that may miss one deciding
+pattern in 16.
+
+Results
+~~~~~~~
+
+Plan step alone, engine of commit e825be2 (before) against the engine of commit
+b54ac88 (after). Logic patch is the drive records and AIG nodes of the patch, and
+counted cells are ``patch_cells`` of summary.tsv. Times are wall clock with other full-size
+runs on the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - logic patch before
+     - logic patch after
+     - result before
+     - result after
+     - plan time before, after
+   * - 07
+     - 1,144 drives, 3,796 nodes
+     - 2 drives, 33 nodes
+     - 1,144 points ``ELECTRICAL``
+     - proved, 20 cells
+     - 82 s, 60 s
+   * - 08
+     - 130 drives, 929 nodes
+     - 130 drives, 926 nodes
+     - 1,222 points ``TIMING``
+     - 1,222 points ``TIMING``
+     - 354 s, 340 s
+   * - 12
+     - 1,164 drives, 3,990 nodes
+     - 1,202 drives, 3,841 nodes
+     - 1,172 points ``ELECTRICAL``
+     - 1,172 points ``ELECTRICAL``
+     - 108 s, 116 s
+   * - combined
+     - 1,430 drives, 5,011 nodes
+     - 1,622 drives, 5,657 nodes
+     - 1,469 points (1,463 ``ELECTRICAL``, 6 ``NO_SPARE_FLOP``)
+     - 1,469 points (1,267 ``ELECTRICAL``, 196 ``TIMING``, 6 ``NO_SPARE_FLOP``)
+     - 423 s, 474 s
+
+Changes 01, 02, 03, 04, 06, 09, 10 and 11 write the same change lists with either
+engine (2, 1, 20, 6, 46, 6, 68 and 5 counted cells), and 05 leaves the same 91 points
+``TIMING``. Their plans took 11 to 20 s. The single-candidate proposal took the
+first candidate of the fewest wrong bits, and the new order put a different one first.
+The engine of commit 99dab9f therefore planned 09 to another patch of the same 6
+cells, and that of commit 3baa407 left all 1,168 points of 11 ``TIMING`` with a
+two-point patch. The proposal now breaks ties as the former order did (a root, then
+more reach, then more depth), which restored both.
+
+The logic stage of 07 fell from 75 to 41 s. That of 12 rose from 100 to 110 s, and that
+of the combined drop from 171 to 219 s, where the former engine stopped starting rounds
+after 120 s. The longest plan, the combined drop, stays under 8
+minutes. Its patch grew. The descriptor pins that 07 changes also fail through the
+length field of 12 there, so no candidate settles them alone, and the comparator of
+07 is not taken either. The unit tests (114) pass. No change was routed or signed off, and export and
+apply were not rerun.

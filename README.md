@@ -97,15 +97,19 @@ Each item names its cause and, where one exists, the run that shows it.
   added after its first run in a session, so each guard round saves the database
   and is routed in a new OpenROAD session. The whole route of the full-size 09 with
   one round took 837 s (runs/pktbuf/reroute_disturbance.rst).
-- **Fanout on large patches.** Changes 07 and the combined drop leave patch outputs
-  over the fanout limit of 8 (ELECTRICAL) where the reduced block's clustered buffers
-  don't fit at full size.
-- **Plan time depends on the machine's load.** The logic stage starts no new
-  refinement round after 120 s of wall clock, so its patch and the unmapped list that
-  follows can change with the load. Two runs of change 07 whose logic stages took 108
-  and 162 s wrote different patches, though the same 1,135 points were unmapped. Changes 08 and 10 now plan in 344 s and 16 s
-  with the engine alone (runs/pktbuf/plan_time.rst), but their whole `penknife run`
-  has not been repeated.
+- **Coupled rectification points.** Changes 08 and 12 and the combined drop are still
+  rectified at or near their register pins and end unmapped (`TIMING`, `ELECTRICAL`).
+  Their shared fixes take several nets that only together set a failing point right:
+  the loads of `word[7]`, `word[6]` and their inverters in 12, and the bits of the
+  length added to `wr_commit` and to the egress ring pointer in 08. The greedy still
+  prefers fixes fitted to a few simulation patterns, which the joint proof rejects. Change 07 now
+  maps with 20 counted cells (runs/pktbuf/plan_time.rst, section "Shared
+  rectification points of changes 07, 08 and 12").
+- **Whole runs not repeated.** The logic stage now stops on a count of candidate
+  evaluations rather than on wall clock, so its patch no longer depends on the
+  machine's load. The plan step alone takes 12 to 20 s on 01 to 06 and 09 to 11 and
+  60 s on 07 (runs/pktbuf/plan_time.rst), but no whole `penknife run` has been
+  repeated since.
 - **Error bounds exceeded.** On the reduced pktbuf, endpoints came out below the
   prediction less its margin on changes 03, 07, 10 and 12, by up to 154 ps, all of them
   with 0.74 ns or more of slack left (runs/ci/engine.rst). At full size every routed
