@@ -231,7 +231,8 @@ int run_diff(const Arguments& arguments) {
     log("patch: " + std::to_string(summary.rectification_pins) + " rectification pins, " +
         std::to_string(summary.nodes) + " nodes, " + std::to_string(summary.pin_moves) + " pin moves, " +
         std::to_string(summary.removed) + " removed, " + std::to_string(summary.fallback_points) +
-        " points fixed at their own pin, in " + format_double(seconds_since(start), 3) + " s");
+        " points fixed at their own pin, " + std::to_string(summary.evaluations) + " candidate evaluations, in " +
+        format_double(seconds_since(start), 3) + " s");
 
     outputs.add("pairs.tsv", logic::pairs_text(diff));
     outputs.add("failing.tsv", logic::failing_text(diff));

@@ -292,8 +292,7 @@ void Rectifier::find_candidates() {
   }
   std::vector<uint64_t> zeros(words_, 0), ones(words_, ~0ull);
   std::map<int, std::vector<uint64_t>> v0, v1;
-  // Coverage: failing points in each net's fan-out. Nets that reach the most
-  // points are tried first, deeper ones first among equals.
+  // Reach: failing points in each net's fan-out
   size_t point_words = (data_points_.size() + 63) / 64;
   std::vector<std::vector<uint64_t>> reach(base_.size());
   for (size_t p = 0; p < data_points_.size(); ++p) {
@@ -1776,8 +1775,9 @@ void Rectifier::run() {
         std::cerr << "round " << round << ": " << candidates_.size() << " candidates in " << elapsed() << " s, "
                   << evaluations_ << " evaluated so far" << std::endl;
 
-      // Two proposals: the greedy set from single candidates, with points it
-      // leaves wrong fixed at their own pins, and the gate correspondence.
+      // Proposals: the greedy set from single candidates, the best single
+      // candidate and the covering set, each with the points it leaves wrong
+      // fixed at their own pins, and the gate correspondence.
       std::vector<Fix> greedy = select();
       for (int index : still_wrong(greedy)) greedy.push_back(own_pin_fix(index));
       load_base();
