@@ -172,8 +172,7 @@ proposal joins candidates that each set every point they change right on every
 pattern, most points per cost first, and is proved like the others. The logic stage
 now stops on 40,000 candidate evaluations instead of 120 s of wall clock. The rules
 are in the specification under "Rectification". In round 0 the covering set took the
-enable nets one gate lower (``_08793_``, ``_04972_``), which also carry the header's
-branch of ``complete``, and the proof rejected it. With its counterexamples, round 1
+enable nets one gate lower (``_08793_``, ``_04972_``), and the proof rejected it. With its counterexamples, round 1
 took the two comparator outputs (engine of commit b54ac88):
 
 .. code-block:: text
