@@ -148,9 +148,9 @@ ordered by reach, then deepest first, and cut at 600 nets per search. More than 
 nets of the ingress header and comparator logic reach all 1,144 points. The first
 search of the engine of commit e825be2 held 138 roots (77 of them of full reach, at
 depths 11 to 22) and then 462 nets of full reach at depths 15 to 27, where the limit
-ended it. ``_08792_`` sits at depth 10 and reaches 1,106 points. The greedy also ranks candidates by the
-wrong simulation bits they remove per cost, and fixes of one or two pins fitted to a
-few dozen deciding patterns won every step:
+ended it. ``_08792_`` sits at depth 10 and reaches 1,106 points. The greedy also ranks
+candidates by the wrong simulation bits they remove per cost, and fixes of one or two
+pins fitted to a few dozen deciding patterns won every step:
 
 .. code-block:: text
 
@@ -160,7 +160,7 @@ few dozen deciding patterns won every step:
 
 Each such set failed the joint proof, and the fallback at the failing points' own
 pins was the one that held. The single-candidate proposal could not help either,
-since no one net covers both comparator copies.
+since no single net lies behind both comparator copies.
 
 Fix
 ~~~
@@ -172,8 +172,9 @@ proposal joins candidates that each set every point they change right on every
 pattern, most points per cost first, and is proved like the others. The logic stage
 now stops on 40,000 candidate evaluations instead of 120 s of wall clock. The rules
 are in the specification under "Rectification". In round 0 the covering set took the
-enable nets one gate lower (``_08793_``, ``_04972_``), and the proof rejected it. With its counterexamples, round 1
-took the two comparator outputs (engine of commit b54ac88):
+enable nets one gate lower (``_08793_``, ``_04972_``), and the proof rejected it. With
+its counterexamples, round 1 took the two comparator outputs (engine of commit
+b54ac88):
 
 .. code-block:: text
 
@@ -184,8 +185,9 @@ took the two comparator outputs (engine of commit b54ac88):
    patch: 2 rectification pins, 33 nodes, 0 pin moves, 25 removed
 
 The patch is one 8-bit ``>=`` comparator of 33 AIG nodes that drives ``_34874_/B``
-and ``_30122_/B``. It maps onto 9 spares and 10 new cells (20 counted cells against
-the baseline's 810), no endpoint changes its worst slack, and the final proof holds.
+and ``_30122_/B``. It maps onto 9 spares and 10 new cells, 20 counted cells against
+the baseline's 810 of "pktbuf, first full-size ECO runs". The predicted worst slack of
+every mode, corner and check is unchanged, and the final proof holds.
 
 Changes 08 and 12 are not fixed. In 12 (``hdr_length = {2'b00, word[5:0]}``) the shared
 fix ties off the loads of ``word[7]``, ``word[6]`` and their inverters ``_04631_`` and
