@@ -48,7 +48,9 @@ Every command takes its block description from a setup file (below). Paths are
 relative to the current folder. A command that fails writes nothing into its output
 folder except ``error.txt``, and leaves every input untouched. Plan, run at its plan
 step, and baseline are the exception on code 3: they keep the export, report and
-reasons beside ``error.txt``. Plan and run then write no change list.
+reasons beside ``error.txt``. Plan and run then write no change list. A route that
+fails keeps ``route.log`` beside ``error.txt``, so that the guard's pairs and rounds
+and the router's last messages can be read.
 
 .. list-table::
    :header-rows: 1
