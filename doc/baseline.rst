@@ -530,6 +530,44 @@ pins, and 197 of the 1,579 counted cells are fanout buffers. An earlier revision
 of the block (commit a37f841) gave 22,499 for the twelve changes, mostly because
 fewer gates paired forward there.
 
+The combined drop was routed once, with ``penknife route`` of commit 90c3ed5 (before the route guard)
+(``build/lead/base/combined.route``, 80 minutes on a shared machine), and signed
+off. Signoff's equiv, placement, antenna and routing checks pass on the routed
+block, and route added 170 antenna diodes. The script judges no timing, and it
+shows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS, rerun / baseline (ns)
+     - setup TNS, rerun / baseline (ns)
+     - endpoints newly failing
+   * - eg_a
+     - slow
+     - -0.399 / -18.825
+     - -2.46 / -19,646
+     - 2,717
+   * - eg_a
+     - fast
+     - 0 / -2.225
+     - 0 / -84.0
+     - 256
+   * - eg_b
+     - slow
+     - -0.399 / -18.825
+     - -2.46 / -19,345
+     - 2,649
+   * - eg_b
+     - fast
+     - 0 / -2.225
+     - 0 / -84.0
+     - 256
+
+Hold is met in both modes at both corners. The comparison is ``flow/bar3.tcl``
+against the signed-off no-edit rerun of the same start.
+
 Limits
 ------
 
