@@ -1,5 +1,9 @@
 #include <algorithm>
+#include <atomic>
+#include <filesystem>
+#include <regex>
 #include <set>
+#include <thread>
 
 #include "checks.h"
 
@@ -19,6 +23,26 @@ std::string describe(const DiffResult& r) {
 
 void expectEqualToRevised(const std::string& caseName, const DiffResult& r) {
   expectProve(caseDir(caseName) + "/revised.v", r.work + "/patched.v", true, r.current.top, r.work);
+}
+
+// Current nets whose sinks the drive records take over, each with its sink pins
+std::map<std::string, std::set<std::string>> drivenNets(const DiffResult& r) {
+  std::map<std::string, std::set<std::string>> nets;
+  for (const auto* drive : r.patch.of("drive")) nets[r.current.netOf(drive->fields[0])].insert(drive->fields[0]);
+  return nets;
+}
+
+std::set<std::string> sinksOf(const DiffResult& r, const std::string& net) {
+  auto sinks = r.current.sinks();
+  return std::set<std::string>(sinks[net].begin(), sinks[net].end());
+}
+
+// The count that the diff log gives, or -1 when the log has none
+long loggedEvaluations(const ToolRun& run) {
+  static const std::regex count(R"re(([0-9]+) candidate evaluations)re");
+  std::smatch match;
+  std::string text = run.all();
+  return std::regex_search(text, match, count) ? std::stol(match[1]) : -1;
 }
 
 }  // namespace
@@ -181,13 +205,131 @@ TEST(Diff, S4FrontierLoop) {
   expectEqualToRevised("s4_frontier_loop", r);
 }
 
+// Rectification: two copies of a comparator are fixed at their outputs, not at 65 register pins
+TEST(Diff, RectifyConvergingComparator) {
+  DiffResult r;
+  runDiff("rectify_converging_comparator", r);
+  if (HasFatalFailure()) return;
+
+  auto failing = failingOf(r, "data", "different");
+  EXPECT_EQ(65u, r.failing.rows.size()) << describe(r);
+  EXPECT_EQ(65u, failing.size()) << describe(r);
+  for (int row = 0; row < 32; ++row)
+    for (int bit = 0; bit < 2; ++bit) {
+      std::string pin = "row_q[" + std::to_string(row) + "][" + std::to_string(bit) + "]$_DFFE_PN0P_/D";
+      EXPECT_TRUE(std::binary_search(failing.begin(), failing.end(), pin)) << "no failing point " << pin;
+    }
+  EXPECT_TRUE(std::binary_search(failing.begin(), failing.end(), "commit_q$_DFFE_PN0P_/D")) << describe(r);
+  EXPECT_EQ(65u, pointsOfKind(r.patch, "data").size()) << describe(r);
+
+  auto driven = drivenNets(r);
+  std::set<std::string> nets;
+  for (const auto& [net, pins] : driven) nets.insert(net);
+  EXPECT_EQ((std::set<std::string>{"row_hit", "commit_hit"}), nets) << describe(r);
+  for (const std::string net : {"row_hit", "commit_hit"})
+    EXPECT_EQ(sinksOf(r, net), driven[net]) << "not every sink of " << net << " is driven\n" << describe(r);
+  std::set<std::string> literals;
+  for (const auto* drive : r.patch.of("drive")) literals.insert(drive->fields[1]);
+  EXPECT_EQ(1u, literals.size()) << "both copies take one comparison\n" << describe(r);
+
+  EXPECT_LE(r.summary.andNodes, 80) << describe(r);
+  EXPECT_EQ(0, r.summary.gateNodes) << describe(r);
+  EXPECT_EQ(0, r.patch.count("move")) << describe(r);
+  EXPECT_EQ(0, r.patch.count("state")) << describe(r);
+
+  expectEqualToRevised("rectify_converging_comparator", r);
+}
+
+// Rectification: two comparisons that each settle their own rows are taken in one set
+TEST(Diff, RectifyCoveringSet) {
+  DiffResult r;
+  runDiff("rectify_covering_set", r);
+  if (HasFatalFailure()) return;
+
+  auto failing = failingOf(r, "data", "different");
+  EXPECT_EQ(48u, r.failing.rows.size()) << describe(r);
+  EXPECT_EQ(48u, failing.size()) << describe(r);
+  for (int bit = 0; bit < 2; ++bit) {
+    for (int row = 0; row < 16; ++row) {
+      std::string pin = "row_q[" + std::to_string(row) + "][" + std::to_string(bit) + "]$_DFFE_PN0P_/D";
+      EXPECT_TRUE(std::binary_search(failing.begin(), failing.end(), pin)) << "no failing point " << pin;
+    }
+    for (int row = 0; row < 8; ++row) {
+      std::string pin = "drop_q[" + std::to_string(row) + "][" + std::to_string(bit) + "]$_DFFE_PN0P_/D";
+      EXPECT_TRUE(std::binary_search(failing.begin(), failing.end(), pin)) << "no failing point " << pin;
+    }
+  }
+  EXPECT_EQ(48u, pointsOfKind(r.patch, "data").size()) << describe(r);
+
+  auto driven = drivenNets(r);
+  std::set<std::string> nets;
+  for (const auto& [net, pins] : driven) nets.insert(net);
+  EXPECT_EQ((std::set<std::string>{"row_hit", "drop_hit"}), nets) << describe(r);
+  for (const std::string net : {"row_hit", "drop_hit"})
+    EXPECT_EQ(sinksOf(r, net), driven[net]) << "not every sink of " << net << " is driven\n" << describe(r);
+
+  EXPECT_LE(r.summary.andNodes, 128) << describe(r);
+  EXPECT_EQ(0, r.summary.gateNodes) << describe(r);
+  EXPECT_EQ(0, r.patch.count("move")) << describe(r);
+  EXPECT_EQ(0, r.patch.count("state")) << describe(r);
+
+  expectEqualToRevised("rectify_covering_set", r);
+}
+
+// Rectification: the same patch alone and on a loaded machine, within the work budget
+TEST(Diff, RectifyRepeatable) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingEngine());
+  const std::string work = freshDir(testName());
+  const std::string dir = caseDir("rectify_converging_comparator");
+  auto diff = [&](const std::string& name) {
+    std::string out = work + "/" + name;
+    std::filesystem::create_directories(out);
+    return engine({"diff", "-liberty", liberty("slow"), "-current", dir + "/current.v", "-revised", dir + "/revised.v",
+                   "-out", out, "-top", "rectify_converging_comparator"},
+                  work);
+  };
+
+  ToolRun alone = diff("alone");
+  ASSERT_EQ(0, alone.code) << alone.describe();
+
+  // Two runs at once beside two busy threads
+  std::atomic<bool> stop{false};
+  std::vector<std::thread> busy;
+  for (int i = 0; i < 2; ++i)
+    busy.emplace_back([&stop]() {
+      volatile unsigned long spin = 0;
+      while (!stop.load(std::memory_order_relaxed)) ++spin;
+    });
+  ToolRun first, second;
+  std::thread other([&]() { first = diff("loaded_1"); });
+  second = diff("loaded_2");
+  other.join();
+  stop = true;
+  for (auto& thread : busy) thread.join();
+  ASSERT_EQ(0, first.code) << first.describe();
+  ASSERT_EQ(0, second.code) << second.describe();
+
+  const std::string patch = readText(work + "/alone/patch.tsv");
+  ASSERT_FALSE(patch.empty()) << "no patch.tsv in " << work << "/alone";
+  EXPECT_EQ(patch, readText(work + "/loaded_1/patch.tsv")) << "patch.tsv differs under load, see " << work;
+  EXPECT_EQ(patch, readText(work + "/loaded_2/patch.tsv")) << "patch.tsv differs under load, see " << work;
+
+  long evaluations = loggedEvaluations(alone);
+  ASSERT_GE(evaluations, 0) << "the diff log gives no candidate evaluations\n" << alone.describe();
+  EXPECT_LT(evaluations, 40000) << alone.describe();
+  EXPECT_EQ(evaluations, loggedEvaluations(first)) << first.describe();
+  EXPECT_EQ(evaluations, loggedEvaluations(second)) << second.describe();
+}
+
 // Every logic case: the current netlist differs from the revised one
 TEST(Prove, LogicCasesDifferBeforeThePatch) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingEngine());
   const std::string work = freshDir(testName());
   for (const std::string name : {"r1_named_register", "r4_inverted_enable", "r4_moved_comparator",
-                                 "r6_reset_condition", "s1_reset_glitch", "s4_frontier_loop"}) {
+                                 "r6_reset_condition", "s1_reset_glitch", "s4_frontier_loop",
+                                 "rectify_converging_comparator", "rectify_covering_set"}) {
     Netlist current;
     ASSERT_EQ("", readNetlist(caseDir(name) + "/current.v", current));
     SCOPED_TRACE(name);
