@@ -48,8 +48,9 @@ Every command takes its block description from a setup file (below). Paths are
 relative to the current folder. A command that fails writes nothing into its output
 folder except ``error.txt``, and leaves every input untouched. Plan, run at its plan
 step, and baseline are the exception on code 3: they keep the export, report and
-reasons beside ``error.txt``. Plan and run then write no change list. A route that
-fails keeps ``route.log`` beside ``error.txt``, so that the guard's pairs and rounds
+reasons beside ``error.txt``. Plan and run then write no change list. Route on code 3
+keeps all its results beside ``error.txt``. A route that fails keeps ``route.log``
+beside ``error.txt``, so that the guard's pairs and rounds
 and the router's last messages can be read.
 
 .. list-table::
@@ -102,8 +103,8 @@ The engine can also be called alone:
      - ``predicted.tsv`` for a given change list
 
 Exit codes are the same for every command: 0 done, 2 bad or unsupported input, 3
-changes left unmapped (plan) or netlists not equal (prove), 4 a proof undecided
-within its limit, 1 any other failure. An undecided proof is never taken as equal.
+changes left unmapped (plan), netlists not equal (prove) or a route guard given up
+(route, Reroute), 4 a proof undecided within its limit, 1 any other failure. An undecided proof is never taken as equal.
 
 When plan leaves changes unmapped it still writes ``report.txt``, ``unmapped.tsv``,
 ``summary.tsv`` and ``predicted.tsv``, so the owner sees every reason, and exits
@@ -576,9 +577,15 @@ antenna rounds, and are removed after the last check, before fill and the result
 are written.
 
 A check allows at most three rounds. If a pair still exceeds its start run after the
-third, route stops with code 1 and names every such pair with its start and routed
-runs. ``route.log`` lists each pair found with its runs after every check, each
-round with the nets it routed again, and the round that cleared each pair. The
+third, or if the detailed route of a round leaves violations while stretches are
+held, the guard is given up. The held shapes are removed, a route that left
+violations is run once more without them in a new session, and the guard checks
+nothing more. Route then finishes as usual and writes its results, and ends with
+code 3, naming every pair left with its start and routed runs in ``error.txt`` and
+``route.log``. Such a result is complete and legal but not guarded, so bar 3 is
+judged on it like any other, and code 3 tells the owner to read it first.
+``route.log`` lists each pair found with its runs after every check, each round with
+the nets it routed again, and the round that cleared each pair. The
 full-size route of change 09 (run record "pktbuf, slack lost in the reroute of
 changes 03 and 09") logged:
 

@@ -8,6 +8,7 @@ namespace eval guard {
     variable held {}
     variable open [dict create]
     variable round {{} 0}
+    variable unmet {}  ;# pairs left when the guard was given up
 }
 
 # GUARDED NETS
@@ -319,6 +320,11 @@ proc guard::check {block stage} {
     variable held
     variable open
     variable round
+    variable unmet
+    if {[llength $unmet]} {
+        puts "Guard after $stage: not checked, since it was given up"
+        return 1
+    }
     if {$stage ne [lindex $round 0]} {
         set round [list $stage 0]
         set open [dict create]
@@ -356,7 +362,8 @@ proc guard::check {block stage} {
             lassign $entry start run
             lappend lines "  [pair_text $block $pair $start $run]"
         }
-        error "[dict size $excess] pair(s) still run beyond their start run after $rounds guard rounds ($stage):\n[join $lines \n]"
+        give_up $block "[dict size $excess] pair(s) still run beyond their start run after $rounds guard rounds ($stage)" $lines
+        return 1
     }
 
     set tech [[$block getDataBase] getTech]
@@ -391,6 +398,43 @@ proc guard::check {block stage} {
     return 0
 }
 
+# A guard that can't be met is given up rather than failing the route: the
+# held shapes go, and the pairs left are named when route ends (code 3).
+proc guard::give_up {block reason lines} {
+    variable unmet
+    set unmet [concat [list "$reason:"] $lines]
+    puts "Guard given up: $reason"
+    foreach line $lines {
+        puts $line
+    }
+    release $block
+}
+
+proc guard::holding {} {
+    variable held
+    return [llength $held]
+}
+
+proc guard::unmet {} {
+    variable unmet
+    return $unmet
+}
+
+# Pairs of the last check that were not cleared
+proc guard::open_lines {block} {
+    variable open
+    set lines {}
+    set all [stretches $block]
+    dict for {pair start} $open {
+        set run 0
+        if {[dict exists $all $pair]} {
+            set run [run_length [dict get $all $pair]]
+        }
+        lappend lines "  [pair_text $block $pair $start $run]"
+    }
+    return $lines
+}
+
 # STATE BETWEEN SESSIONS
 
 proc guard::save {path extra} {
@@ -399,8 +443,9 @@ proc guard::save {path extra} {
     variable held
     variable open
     variable round
+    variable unmet
     set state [dict create guarded [lmap net $guarded {$net getName}] start_runs $start_runs \
-        held $held open $open round $round extra $extra]
+        held $held open $open round $round unmet $unmet extra $extra]
     set channel [open $path w]
     puts $channel $state
     close $channel
@@ -426,6 +471,7 @@ proc guard::restore {block file} {
     set held [dict get $state held]
     set open [dict get $state open]
     set round [dict get $state round]
+    variable unmet [dict get $state unmet]
     return [dict get $state extra]
 }
 

@@ -209,9 +209,17 @@ pk::session {
             puts "DRT-1231 on [lsort -unique $destroyed]: wires destroyed, routing again"
         }
         set count [detailed_route_num_drvs]
+        if {$count && [guard::holding]} {
+            # The held shapes may be what the router can't clear, so they go
+            # and the block is routed once more without them.
+            guard::give_up $block "detailed_route left $count DRC violation(s) with [guard::holding] stretch(es) held" \
+                [guard::open_lines $block]
+            return 0
+        }
         if {$count} {
             error "detailed_route left $count DRC violation(s)"
         }
+        return 1
     }
 
     # The detailed router keeps its first view of the block for the whole
@@ -222,7 +230,9 @@ pk::session {
         write_db $::held_db
         exit 10
     }
-    route_in_detail
+    if {![route_in_detail]} {
+        hand_over $antenna_round
+    }
     set stage [expr {$antenna_round ? "antenna round $antenna_round" : "detailed route"}]
     if {![guard::check $block $stage]} {
         hand_over $antenna_round
@@ -244,7 +254,9 @@ pk::session {
         } else {
             repair_antennas
         }
-        route_in_detail
+        if {![route_in_detail]} {
+            hand_over $round
+        }
         if {![guard::check $block "antenna round $round"]} {
             hand_over $round
         }
@@ -377,5 +389,15 @@ pk::session {
     file delete $lyt
     if {![file isfile $gds] || [file size $gds] == 0} {
         error "KLayout wrote no $gds"
+    }
+
+    # A guard given up leaves a complete, legal result that is not guarded
+    if {[llength [guard::unmet]]} {
+        set message "routed, but the guard was given up; [join [guard::unmet] \n]"
+        puts $message
+        set channel [open [pk::environment PK_ERROR] w]
+        puts $channel $message
+        close $channel
+        exit 3
     }
 }
