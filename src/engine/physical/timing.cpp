@@ -3,6 +3,7 @@
 #include <algorithm>
 #include <cmath>
 #include <exception>
+#include <filesystem>
 #include <fstream>
 #include <limits>
 #include <mutex>
@@ -230,7 +231,57 @@ WireFit fit_wire(const Design& design, const Spef& spef, int corner) {
   return fit;
 }
 
-SdcLimits read_sdc_limits(const std::string& path) {
+namespace {
+
+// Merges the limits of a sourced file into those of the file that sources it
+void merge_limits(SdcLimits& into, const SdcLimits& from) {
+  into.setup_uncertainty = std::max(into.setup_uncertainty, from.setup_uncertainty);
+  into.hold_uncertainty = std::max(into.hold_uncertainty, from.hold_uncertainty);
+  into.uncertainty_known = into.uncertainty_known && from.uncertainty_known;
+  into.endpoint_exceptions = into.endpoint_exceptions || from.endpoint_exceptions;
+  for (auto [target, value] : {std::pair{&into.max_fanout, from.max_fanout},
+                               std::pair{&into.max_transition, from.max_transition},
+                               std::pair{&into.max_capacitance, from.max_capacitance}})
+    if (!std::isnan(value)) *target = std::isnan(*target) ? value : std::min(*target, value);
+}
+
+SdcLimits read_sdc_limits(const std::string& path, int depth);
+
+// A sourced file is followed where its path can be read without Tcl: a plain
+// path, or a name beside the sourcing file written as
+// [file join [file dirname [info script]] NAME]. Any other form leaves the
+// uncertainty unknown.
+void read_sourced(SdcLimits& limits, const std::string& path, const std::string& line, int depth) {
+  namespace fs = std::filesystem;
+  fs::path folder = fs::path(path).parent_path();
+  std::string rest = line.substr(line.find("source") + 6);
+  auto words = split_whitespace(rest);
+  std::string target;
+  static const std::string beside = "[file join [file dirname [info script]] ";
+  std::string compact = rest;
+  compact.erase(0, compact.find_first_not_of(" \t"));
+  if (compact.rfind(beside, 0) == 0 && compact.find(']', beside.size()) != std::string::npos) {
+    std::string name = compact.substr(beside.size(), compact.find(']', beside.size()) - beside.size());
+    auto parts = split_whitespace(name);
+    if (parts.size() == 1) target = (folder / parts[0]).string();
+  } else if (words.size() == 1 && words[0].find_first_of("[]$") == std::string::npos) {
+    fs::path named(words[0]);
+    target = named.is_absolute() || fs::exists(named) ? named.string() : (folder / named).string();
+  }
+  if (target.empty() || depth > 8) {
+    limits.uncertainty_known = false;
+    return;
+  }
+  merge_limits(limits, read_sdc_limits(target, depth + 1));
+}
+
+}  // namespace
+
+SdcLimits read_sdc_limits(const std::string& path) { return read_sdc_limits(path, 0); }
+
+namespace {
+
+SdcLimits read_sdc_limits(const std::string& path, int depth) {
   SdcLimits limits;
   std::ifstream in(path);
   if (!in) throw bad_input(path, 0, "cannot read SDC");
@@ -247,6 +298,12 @@ SdcLimits read_sdc_limits(const std::string& path) {
     }
     auto words = split_whitespace(line);
     if (words.size() < 2) continue;
+
+    // Sourced files
+    if (words[0] == "source") {
+      read_sourced(limits, path, line, depth);
+      continue;
+    }
 
     // Clock uncertainty, the largest of any clock
     if (words[0] == "set_clock_uncertainty") {
@@ -302,6 +359,8 @@ SdcLimits read_sdc_limits(const std::string& path) {
   }
   return limits;
 }
+
+}  // namespace
 
 // MODEL
 TimingModel::TimingModel(const Design& design, std::vector<Spef> spefs, std::vector<WireFit> fits)
