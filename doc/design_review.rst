@@ -202,4 +202,4 @@ of that commit).
      - A route stopped with code 1 leaves only ``error.txt``. The driver deletes its staging folder, ``route.log``, ``guard.odb`` and the guard's state included, so the rounds and pairs that the specification says ``route.log`` lists are lost and the stop can't be traced. An antenna round whose guard needed a round of its own also resumes without the check that it reduced the violations.
      - low
      - A failed route keeps ``route.log`` beside ``error.txt`` (specification, Commands). The antenna count across a guard round has no fix yet.
-     - open: no test drives a failing route through the driver; the full-size route of 06 in the second runs failed before the fix and left no log
+     - open for the antenna count. ``Route.FailedRouteKeepsLog`` drives a failing route through the driver with a stand-in for the route session, not a real route; the full-size route of 06 in the second runs failed before the fix and left no log

@@ -7,20 +7,49 @@ using namespace pk;
 
 namespace {
 
-// Runs guard_bench.tcl with one variant and keeps its output beside the work folder.
-ToolRun guardBench(const std::string& variant) {
-  const std::string work = freshDir(testName());
+// Runs one session of guard_bench.tcl in the work folder and keeps its output
+// there. A resumed session goes on from what the last one handed over.
+ToolRun benchSession(const std::string& work, const std::string& variant, int session) {
+  std::map<std::string, std::string> environment{{"PK_TECH_LEF", techLef()},
+                                                 {"PK_CELL_LEF", cellLef()},
+                                                 {"PK_LIB", liberty("slow")},
+                                                 {"PK_VERILOG", caseDir("changelist") + "/tiny.v"},
+                                                 {"PK_TOP", "tiny"},
+                                                 {"PK_TCL_DIR", tools().tclDir},
+                                                 {"PK_VARIANT", variant}};
+  if (session > 1) environment["PK_RESUME"] = "1";
   ToolRun result = run({tools().openroad, "-no_init", "-no_splash", "-exit", tools().unitDir + "/tcl/guard_bench.tcl"},
-                       work, 300,
-                       {{"PK_TECH_LEF", techLef()},
-                        {"PK_CELL_LEF", cellLef()},
-                        {"PK_LIB", liberty("slow")},
-                        {"PK_VERILOG", caseDir("changelist") + "/tiny.v"},
-                        {"PK_TOP", "tiny"},
-                        {"PK_TCL_DIR", tools().tclDir},
-                        {"PK_VARIANT", variant}});
-  writeText(work + "/openroad.log", result.out + result.err);
+                       work, 300, environment);
+  writeText(work + "/openroad." + std::to_string(session) + ".log", result.out + result.err);
   return result;
+}
+
+ToolRun guardBench(const std::string& variant) {
+  return benchSession(freshDir(testName()), variant, 1);
+}
+
+// A stand-in for openroad that plays the route sessions. The first ends with
+// code 10 after a guard round. The next one writes every result and then gives
+// the guard up (code 3) or fails (code 1).
+std::string standInOpenroad(const std::string& work, int lastCode) {
+  const std::string message = lastCode == 3
+      ? "routed, but the guard was given up; clk_l beside n1: 1.92 um in the start, 4.80 um routed"
+      : "detailed_route left 2 DRC violation(s)";
+  const std::string path = work + "/openroad";
+  writeText(path,
+            "#!/bin/sh\n"
+            "if [ -z \"$PK_RESUME\" ]; then\n"
+            "  echo 'Guard round 1 after detailed route: 1 stretch(es) held, n1 routed again'\n"
+            "  echo held > \"$PK_OUT/guard.odb\"\n"
+            "  echo held > \"$PK_OUT/guard_state.tcl\"\n"
+            "  exit 10\n"
+            "fi\n"
+            "for name in routed.odb routed.def routed.gds routed.v; do echo routed > \"$PK_OUT/$name\"; done\n"
+            "echo 'Error: " + message + "'\n"
+            "echo '" + message + "' > \"$PK_ERROR\"\n"
+            "exit " + std::to_string(lastCode) + "\n");
+  fs::permissions(path, fs::perms::owner_all);
+  return path;
 }
 
 // A setup whose files all exist, with one mode and one corner, for checks the
@@ -44,11 +73,12 @@ std::string routeInputs(const std::string& work) {
   return work + "/setup.tcl";
 }
 
-ToolRun route(const std::string& work, const std::vector<std::string>& extra) {
+ToolRun route(const std::string& work, const std::vector<std::string>& extra,
+              const std::map<std::string, std::string>& environment = {}) {
   std::vector<std::string> argv{tools().driver, "route", "-setup", work + "/setup.tcl", "-db", work + "/start.odb",
                                 "-changes", work + "/changes.tcl", "-out", work + "/route"};
   argv.insert(argv.end(), extra.begin(), extra.end());
-  return run(argv, work, 120);
+  return run(argv, work, 120, environment);
 }
 
 void expectOnlyErrorFile(const std::string& out) {
@@ -176,25 +206,88 @@ TEST(Guard, ThirdTrackIsNoRun) {
   EXPECT_FALSE(contains(result.out, "PK route")) << result.out;
 }
 
-// Reroute: a pair still beyond its start after three rounds stops route with code 1.
+// Reroute: a pair still beyond its start after three rounds gives the guard up.
 // n1 starts on track 23, three tracks up, so 0.00 um in the start. Routed, it has
 // 12.00 to 13.92 um on track 21 (1.92 um) and two overlapping pieces on track 22,
 // 12.96 to 15.84 and 14.88 to 16.80, that count once as 12.96 to 16.80 (3.84 um,
-// not 4.80), for 5.76 um in all.
-TEST(Guard, StubbornPairStopsWithCode1) {
+// not 4.80), for 5.76 um in all. Each round holds three stretches: x 11.90 to
+// 14.02 on track 21 (y 9.14 to 9.34), and x 12.86 to 15.94 and 14.78 to 16.90
+// on track 22 (y 9.56 to 9.76). The stand-in router lays the same wire in every
+// round, so the shapes of rounds 1 to 3 add up to nine, and all nine go.
+TEST(Guard, StubbornPairIsGivenUp) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingOpenroad());
   ToolRun result = guardBench("stubborn");
-  EXPECT_EQ(1, result.code) << result.describe();
+  EXPECT_EQ(3, result.code) << result.describe();
   EXPECT_TRUE(contains(result.out, "clk_l beside n1: 0.00 um in the start, 5.76 um routed, found after detailed route"))
       << result.out;
-  EXPECT_TRUE(contains(result.out, "Guard round 3 after detailed route")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK holding Metal3 11900 9140 14020 9340,Metal3 12860 9560 15940 9760,"
+                                   "Metal3 14780 9560 16900 9760\n"))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard round 3 after detailed route: 3 stretch(es) held, n1 routed again"))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "PK route obstructions 9\n")) << result.out;
   EXPECT_FALSE(contains(result.out, "Guard round 4")) << result.out;
+
+  // Given up: shapes removed, no further check
+  EXPECT_TRUE(contains(result.out, "Guard: 9 held stretch(es) removed")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK held \n")) << "held shapes left after the guard was given up\n" << result.out;
+  EXPECT_TRUE(contains(result.out, "PK left 0")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard after antenna round 1: not checked")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK later check 1\n")) << result.out;
+  EXPECT_FALSE(contains(result.out, "found after antenna round 1")) << result.out;
+
+  // Pairs named with their runs
   EXPECT_TRUE(contains(result.out,
+                       "PK unmet\n"
                        "1 pair(s) still run beyond their start run after 3 guard rounds (detailed route):\n"
                        "  clk_l beside n1: 0.00 um in the start, 5.76 um routed\n"))
       << result.out;
-  EXPECT_FALSE(contains(result.out, "PK held")) << result.out;
+}
+
+// Reroute: a round whose detailed route leaves a violation while a stretch is
+// held gives the guard up. Session 1 finds n1 at 1.92 um in the start and 4.80 um
+// routed on track 21, holds x 11.90 to 16.90 and y 9.14 to 9.34, and hands over
+// (code 10). In session 2 the stand-in router lays n1 on track 22 from 12.00 to
+// 16.80 (4.80 um) and reports one violation beside the held shape, so the guard
+// is given up with the pair at 4.80 um, the shape is removed and session 2 hands
+// over again. Session 3 routes without the shape, clean, checks nothing and ends
+// with code 3.
+TEST(Guard, ViolationWithHeldStretchGivesGuardUp) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  const std::string work = freshDir(testName());
+
+  ToolRun first = benchSession(work, "violation", 1);
+  ASSERT_EQ(10, first.code) << first.describe();
+  EXPECT_TRUE(contains(first.out, "clk_l beside n1: 1.92 um in the start, 4.80 um routed, found after detailed route"))
+      << first.out;
+  EXPECT_TRUE(contains(first.out, "Guard round 1 after detailed route: 1 stretch(es) held, n1 routed again"))
+      << first.out;
+
+  ToolRun second = benchSession(work, "violation", 2);
+  EXPECT_EQ(10, second.code) << "no further route asked for\n" << second.describe();
+  EXPECT_TRUE(contains(second.out, "PK detailed route: 1 violation(s), 1 obstruction(s)")) << second.out;
+  EXPECT_TRUE(contains(second.out,
+                       "Guard given up: detailed_route left 1 DRC violation(s) with 1 stretch(es) held\n"
+                       "  clk_l beside n1: 1.92 um in the start, 4.80 um routed\n"))
+      << second.out;
+  EXPECT_TRUE(contains(second.out, "Guard: 1 held stretch(es) removed")) << second.out;
+  EXPECT_FALSE(contains(second.out, "Guard round 2")) << second.out;
+  ASSERT_EQ(10, second.code);
+
+  ToolRun third = benchSession(work, "violation", 3);
+  EXPECT_EQ(3, third.code) << third.describe();
+  EXPECT_TRUE(contains(third.out, "PK detailed route: 0 violation(s), 0 obstruction(s)"))
+      << "the further route still had held shapes\n" << third.out;
+  EXPECT_TRUE(contains(third.out, "Guard after detailed route: not checked")) << third.out;
+  EXPECT_FALSE(contains(third.out, "found after detailed route")) << third.out;
+  EXPECT_TRUE(contains(third.out, "PK left 0")) << third.out;
+  EXPECT_TRUE(contains(third.out,
+                       "PK unmet\n"
+                       "detailed_route left 1 DRC violation(s) with 1 stretch(es) held:\n"
+                       "  clk_l beside n1: 1.92 um in the start, 4.80 um routed\n"))
+      << third.out;
 }
 
 // Commands: route needs -export and stops with code 2 before any session when it is unusable
@@ -228,4 +321,45 @@ TEST(Route, ExportWithoutTimingTableGivesCode2) {
   EXPECT_EQ(2, result.code) << result.describe();
   EXPECT_TRUE(contains(errorText(result, work + "/route"), "timing_func_slow.tsv")) << result.describe();
   expectOnlyErrorFile(work + "/route");
+}
+
+// Commands: route on code 3 keeps all its results beside error.txt, and a route
+// that fails keeps route.log. The sessions are played by a stand-in for openroad
+// (OPENROAD_EXE), so only the driver is under test here.
+TEST(Route, GivenUpGuardKeepsResults) {
+  PK_REQUIRE(missingDriver());
+  const std::string work = freshDir(testName());
+  routeInputs(work);
+  writeText(work + "/export/timing_func_slow.tsv", "pin\tgroup\trf\tminmax\tarrival\tslew\trequired\tslack\n");
+  const std::string before = sha256(work + "/start.odb");
+  ToolRun result = route(work, {"-export", work + "/export"}, {{"OPENROAD_EXE", standInOpenroad(work, 3)}});
+  EXPECT_EQ(3, result.code) << result.describe();
+  const std::string out = work + "/route";
+  EXPECT_EQ((std::vector<std::string>{"error.txt", "route.log", "routed.def", "routed.gds", "routed.odb", "routed.v"}),
+            listDir(out));
+  EXPECT_TRUE(contains(readText(out + "/error.txt"), "clk_l beside n1: 1.92 um in the start, 4.80 um routed"))
+      << readText(out + "/error.txt");
+  const std::string log = readText(out + "/route.log");
+  EXPECT_TRUE(contains(log, "Guard round 1 after detailed route")) << "route.log lacks the first session\n" << log;
+  EXPECT_TRUE(contains(log, "Error: routed, but the guard was given up")) << "route.log lacks the second session\n" << log;
+  EXPECT_EQ(before, sha256(work + "/start.odb"));
+  EXPECT_EQ((std::vector<std::string>{"changes.tcl", "current.v", "export", "func.sdc", "openroad", "route", "setup.tcl",
+                                      "slow.lib", "slow.spef", "start.odb", "tech.lef"}),
+            listDir(work));
+}
+
+TEST(Route, FailedRouteKeepsLog) {
+  PK_REQUIRE(missingDriver());
+  const std::string work = freshDir(testName());
+  routeInputs(work);
+  writeText(work + "/export/timing_func_slow.tsv", "pin\tgroup\trf\tminmax\tarrival\tslew\trequired\tslack\n");
+  ToolRun result = route(work, {"-export", work + "/export"}, {{"OPENROAD_EXE", standInOpenroad(work, 1)}});
+  EXPECT_EQ(1, result.code) << result.describe();
+  const std::string out = work + "/route";
+  EXPECT_EQ((std::vector<std::string>{"error.txt", "route.log"}), listDir(out));
+  EXPECT_TRUE(contains(readText(out + "/error.txt"), "detailed_route left 2 DRC violation(s)"))
+      << readText(out + "/error.txt");
+  const std::string log = readText(out + "/route.log");
+  EXPECT_TRUE(contains(log, "Guard round 1 after detailed route")) << log;
+  EXPECT_TRUE(contains(log, "Error: detailed_route left 2 DRC violation(s)")) << log;
 }

@@ -2,11 +2,22 @@
 # the guarded net and n1 the rerouted one. PK_VARIANT picks the start wire of
 # n1, its routed wire and what the stand-in router does in each guard round.
 
-source [file join [file dirname [info script]] tiny_design.tcl]
+# With PK_RESUME set, the bench goes on from the database and guard state that
+# the last session handed over, as the route step's next session would.
+set resume [expr {[info exists ::env(PK_RESUME)] && $::env(PK_RESUME) ne ""}]
+set held_db [file join [pwd] guard.odb]
+set state_file [file join [pwd] guard_state.tcl]
+if {$resume} {
+    read_db $held_db
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+} else {
+    source [file join [file dirname [info script]] tiny_design.tcl]
+    make_tracks
+}
 source [file join $::env(PK_TCL_DIR) session.tcl]
 source [file join $::env(PK_TCL_DIR) guard.tcl]
 
-make_tracks
 set tech [[ord::get_db] getTech]
 set metal3 [$tech findLayer Metal3]
 lassign [[$block findTrackGrid $metal3] getGridPatternY 0] origin - step
@@ -40,6 +51,72 @@ proc obstructions {} {
         lappend boxes "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     }
     return $boxes
+}
+
+# ROUTE STEP
+# The detailed route and the hand-over are those of route.tcl, taken from its
+# text, so that its own rule for violations is what runs here.
+proc route_proc {name} {
+    set channel [open [file join $::env(PK_TCL_DIR) route.tcl]]
+    set text [read $channel]
+    close $channel
+    set start [string first "proc $name " $text]
+    if {$start < 0} {
+        error "route.tcl has no proc $name"
+    }
+    for {set end [string first \n $text $start]} {$end >= 0} {set end [string first \n $text $end+1]} {
+        set definition [string range $text $start $end]
+        if {[info complete $definition]} {
+            uplevel #0 $definition
+            return
+        }
+    }
+    error "proc $name of route.tcl does not end"
+}
+
+# Stand-in detailed router. It lays n1 as the session's route says and
+# reports one violation while any obstruction is in the block.
+proc detailed_route {args} {
+    lay n1 $::session_route
+    set ::violations [expr {[llength [$::block getObstructions]] ? 1 : 0}]
+    puts "PK detailed route: $::violations violation(s), [llength [$::block getObstructions]] obstruction(s)"
+}
+
+proc detailed_route_num_drvs {} {
+    return $::violations
+}
+
+# GUARD ROUNDS WITH VIOLATIONS
+# n1 starts on track 22 (1.92 um) and is routed on track 21 (4.80 um), so round
+# 1 holds its stretch. The router then takes track 22 (4.80 um) but leaves a
+# violation while the stretch is held.
+if {$::env(PK_VARIANT) eq "violation"} {
+    pk::session {
+        route_proc route_in_detail
+        route_proc hand_over
+        if {$resume} {
+            set antenna_round [guard::restore $block $state_file]
+            set session_route {22 12.0 16.8}
+        } else {
+            set antenna_round 0
+            lay clk_l {20 9.6 24.96}
+            lay n1 {22 12.0 13.92}
+            guard::prepare $block {clk_l} [dict create]
+            set session_route {21 12.0 16.8}
+        }
+        if {[route_in_detail] == 0} {
+            hand_over $antenna_round
+        }
+        if {![guard::check $block "detailed route"]} {
+            hand_over $antenna_round
+        }
+        guard::release $block
+        puts "PK left [llength [obstructions]]"
+        if {[llength [guard::unmet]]} {
+            puts "PK unmet\n[join [guard::unmet] \n]"
+            exit 3
+        }
+    }
 }
 
 pk::session {
@@ -90,6 +167,7 @@ pk::session {
     set state [file join [pwd] guard_state.tcl]
     while {![guard::check $block "detailed route"]} {
         puts "PK route obstructions [llength [obstructions]]"
+        puts "PK holding [join [obstructions] ,]"
         guard::save $state {}
         guard::restore $block $state
         lay n1 $reroute
@@ -97,4 +175,13 @@ pk::session {
     puts "PK held [join [obstructions] ,]"
     guard::release $block
     puts "PK left [llength [obstructions]]"
+
+    # GUARD GIVEN UP
+    # A later check, as after an antenna round, and the end of the route step
+    if {$::env(PK_VARIANT) eq "stubborn"} {
+        lay n1 $routed
+        puts "PK later check [guard::check $block {antenna round 1}]"
+        puts "PK unmet\n[join [guard::unmet] \n]"
+        exit 3
+    }
 }
