@@ -322,7 +322,11 @@ if {[info exists ::env(PK_WIRES_ONLY)]} { exit 0 }
 # TIMING
 source $here/timing_tables.tcl
 read_spef $out/$corner.spef
+# A relative path that the SDC sources is found from the case folder
+set previous [pwd]
+cd $case
 read_sdc $case/$mode.sdc
+cd $previous
 pk_write_timing $out/export $mode $corner
 pk_write_clocks $out/export $mode
 
