@@ -371,7 +371,8 @@ no limit is reported as ``ELECTRICAL``.
 The engine reads the SDC of each mode for design-wide limits, clock uncertainties
 and exceptions without ``-from``, and follows ``source`` of a plain path or of a name
 beside the sourcing file (``[file join [file dirname [info script]] NAME]``). A
-``source`` in any other form leaves the uncertainty unknown, and a timing group that
+``source`` in any other form, run through ``eval`` or ``uplevel`` or inside a command
+substitution included, leaves the uncertainty unknown, and a timing group that
 reaches a pin without a reference row of its own kind then gets no derived required
 time, so its change is reported as ``TIMING``. The largest uncertainty of any clock
 is taken, which is pessimistic where a mode sets several.

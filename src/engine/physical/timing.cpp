@@ -304,6 +304,10 @@ SdcLimits read_sdc_limits(const std::string& path, int depth) {
       read_sourced(limits, path, line, depth);
       continue;
     }
+    // A source run through eval, uplevel or a command substitution can't be
+    // followed, so the uncertainty is unknown.
+    for (const auto& word : words)
+      if (word == "source" || word == "[source") limits.uncertainty_known = false;
 
     // Clock uncertainty, the largest of any clock
     if (words[0] == "set_clock_uncertainty") {
