@@ -330,6 +330,58 @@ capacitance rose from 8.22 to 8.41 fF, so the extra load is coupling below the
 extractor's threshold, lumped to ground. The run two tracks away is the likely
 source. The guard's next-track rule does not cover it.
 
+Two tracks guarded
+------------------
+
+The guard then took two tracks on either side of a guarded net (checkout 8b7549f of
+"pktbuf, second full-size ECO runs"). The plans are the same, since the plans of 03
+and 09 are byte-identical across these engines, and both changes were routed and
+signed off again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - slow setup TNS, rerun / ECO (ns)
+     - newly failing
+     - pairs found, rounds
+     - route time (s)
+   * - 09
+     - -2.4634 / -2.4639
+     - 0
+     - 1 (``clknet_0_clk_in_regs`` beside ``net10887``, 3.84 um), cleared in round 1
+     - 1,424
+   * - 03
+     - -2.4634 / -2.4637
+     - 0
+     - 4, cleared in round 1 and an antenna round
+     - 2,004
+
+What is left
+------------
+
+On 09 the remaining 0.47 ps of TNS is four failing counters (``count[1148]`` to
+``count[1151]``, start ``inc_q[6]``) losing 0.14 ps each. Timed again in OpenROAD on
+each run's final database and slow SPEF (slacks equal to signoff's), their paths
+differ in one stage only:
+
+.. code-block:: text
+
+   rerun  2  16.37591  0.28244  0.34856  4.02862 ^ _23228_/Y (sg13g2_nor3_2)   net _15286_
+   09     2  16.38543  0.28252  0.34865  4.02872 ^ _23228_/Y (sg13g2_nor3_2)
+
+``_15286_`` rose from 11.46858 to 11.47810 fF, all of it capacitance to ground, while
+its coupling entries, resistance and wiring are the rerun's. The rerouted touched net
+``_12341_`` must cross ``_15286_``'s Metal3 at y = 427.98 um. In the rerun it crossed
+on Metal4 above, and in 09 on Metal2 below. With ``_12341_``'s wire deleted, both
+runs extract ``_15286_`` to the same 10.23240 fF raw, so the crossing is the whole
+difference: 0.0083 fF on Metal4 against 0.0178 fF on Metal2, under the extractor's
+0.1 fF coupling threshold. Launch and capture clocks and the reconvergence credit are
+equal in both runs. No run within two tracks can show this. A rule on crossings of
+guarded nets by layer, or a comparison of each guarded net's extracted capacitance
+with the start's after routing, would catch it, but neither has been built, and
+every new crossing of a failing path's net costs about 0.1 ps here.
+
 Not checked
 -----------
 
