@@ -20,9 +20,25 @@ the clock tree, a clock gate whose enable changes, an inverter below a redriven
 pin, the refill's row bins and the route step's unescaped name lookups give no
 fault. U1 has since been fixed in the specification and the guard. U2 to U7 have
 no fix yet, so each of those rows names what would fix it. A cover marked open has
-not run yet, and every open cover is listed in the known issues. The unit tests
-named in rows R1 to T9 passed, all 87 of them, at commit 02e3a90 (ctest in a build
-of that commit).
+not run yet, and every open cover of R1 to U7 is listed in the known issues. The
+unit tests named in rows R1 to T9 passed, all 87 of them, at commit 02e3a90 (ctest
+in a build of that commit).
+
+Findings V1 to V7 came from a fifth review, of the rules changed since commit
+7f69921: the candidate order, proposals and work budget of the rectification, the
+frontier copy choice and the late frontier nets opened in a second plan, the
+guard's next-track run and its giving up, SDC files read through ``source``, and
+the route log kept on failure. All 128 unit tests were run at commit 83aabd4 and
+passed. The SDC reader was run on hand-written SDC files through a small driver
+linked with the engine, and the guard bench was run with its stand-in router
+changed so that the last session routes differently from the held one. V4 to V7
+were argued from the code. No full-size plan or route was run. The same review
+argued that an opened gate can't read a net in the patch's own fanout, because its
+inputs lie in the fan-in of a frontier net that the frontier rule already keeps out
+of that fanout and the walk stops at a buffer whose input the patch drives or
+moves. It also argued that an opening which bypasses a hold buffer is judged for
+hold at every corner in the second plan, which must be feasible as a whole. V1 to
+V7 have no fix yet, and their open covers are not yet in the known issues.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +219,38 @@ of that commit).
      - low
      - A failed route keeps ``route.log`` beside ``error.txt`` (specification, Commands). The antenna count across a guard round has no fix yet.
      - open for the antenna count. ``Route.FailedRouteKeepsLog`` drives a failing route through the driver with a stand-in for the route session, not a real route; the full-size route of 06 in the second runs failed before the fix and left no log
+   * - V1
+     - The SDC reader sees a command only where it begins a line and follows ``source`` alone. A mode SDC that sets an uncertainty of 0.05 ns and then runs ``read_sdc`` on a file with an uncertainty of 0.15 ns, ``set_max_fanout 6 [current_design]`` and ``set_false_path -to`` is read as a known uncertainty of 0.05 ns with no fanout limit and no endpoint exception, while the timer applies all three. A derived required time is then 100 ps optimistic at setup and at hold, and a net with 7 loads passes against Liberty's 8. A ``set_max_delay -to`` below the period would likewise be replaced by the capture edge (argued). The same file behind ``eval source`` makes the uncertainty unknown but still drops the fanout limit and the exception. A one-line ``foreach`` body is never read.
+     - high
+     - None yet. The export must write each mode's constraints as the timer holds them (``write_sdc``), and the engine must read that file. Short of that, a line that the reader cannot follow must make the limits and exceptions unknown as well as the uncertainty, and the plan must then stop rather than use Liberty's limits alone.
+     - run on the reader (``read_sdc_limits`` called on four hand-written SDC files); no test yet (open)
+   * - V2
+     - A relative path after ``source`` is read from the engine's working folder where a file of that name exists there, and otherwise beside the sourcing file. The timer in the export session resolves it against that session's working folder, and plan can be started from another folder. The same mode SDC with ``source limits.sdc`` gave an uncertainty of 0.15 ns when read from one folder and 0.30 ns from a folder that held another ``limits.sdc``, so the derived required time depends on where plan was started.
+     - medium
+     - None yet. The export must record the path that the timer actually read, or write the flat constraints of V1, and the engine must never look in its own working folder.
+     - run on the reader; the SDC source tests run plan only from a folder without the sourced file (open)
+   * - V3
+     - A guard given up names the pairs of the last check with their runs on the route that left violations, never on the last route, which is not checked. On the guard bench, round 1 held n1's next-track stretch beside ``clk_l``, the held route took track 23 and left a violation, and the guard was given up with ``1.92 um in the start, 0.00 um routed``. The last route, without held shapes, put n1 back on the next track for 4.80 um, and code 3 still reported 0.00 um. A guard given up in the first route of an antenna round names no pair at all (argued), because the pairs of the detailed route were cleared before, while every stretch held for them is released for the last route. Bar 3 is still judged by signoff, but the report gives runs that were never measured on the result.
+     - medium
+     - None yet. After the last route the guard must measure every pair again, summed and on the next track, and code 3 must name the pairs that exceed on that route.
+     - run on a copy of the guard bench whose stand-in router takes track 23 in the held session and track 21 in the last. ``Guard.ViolationWithHeldStretchGivesGuardUp`` passes because its last route repeats the held one (open)
+   * - V4
+     - Members of the covering set are taken on their effects alone. With a protected output O = x AND y, where candidate A raises x only on patterns with y at 0 and candidate B raises y only where x is 0, each leaves O equal, but together they raise O where both act. The joint SAT call rejects the set, so no unequal netlist results. The counterexample leaves each member's effect alone unchanged, so the same set is proposed and rejected again in every round while it stays the cheapest, and no round ends the search early. The SAT calls of those rounds are not counted in the work budget.
+     - low
+     - None yet. The covering set must be simulated jointly before it is proposed, with members dropped from the last until no protected output changes, or a covering set that was rejected must not be proposed again.
+     - open
+   * - V5
+     - The copy that a swap chooses is kept per frontier net for the whole plan, while the swap is judged with only its own component in focus. Another component that reads the same net moves to that copy without a judgement, for example to a copy above a hold buffer where it fails hold at fast. The whole is judged before the change list is written, so no bar is put at risk, but that component is then unmapped as ``TIMING`` although it was feasible.
+     - low
+     - None yet. A chosen copy must apply only to the component that chose it, or the swap must be judged with every component that reads the net.
+     - open
+   * - V6
+     - The rectification is bounded by a count so that the patch does not depend on the machine's load (Penknife specification, Rectification). The placement swaps and copy trials of each plan still stop 240 s after that plan began, besides their limits of 2,000 judgements and 12 copies per net, and the specification states none of these bounds. On a loaded machine the copy trials, the last step of each round, are cut first, a component keeps its violation and the change list differs.
+     - low
+     - None yet. The planner's bounds must be counts and must be given in the specification.
+     - open
+   * - V7
+     - Whether a late frontier net is opened is decided by late arrivals taken from each net's row of least slack over every mode and corner. The frontier net and the inputs of its driving gate can take that row from different launching clocks or modes, for example the two egress sources of pktbuf, whose arrivals share no time base. The 0.5 ns test can then open a gate that gains nothing and miss one that gains much. The second plan is judged in full and kept only when it leaves fewer points unmapped, so no bar is put at risk.
+     - low
+     - None yet. Arrivals must be compared within one launching clock, mode and corner, and a gate opened only where it gains in every scenario that times the net.
+     - open
