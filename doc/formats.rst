@@ -346,7 +346,8 @@ predicted.tsv
 ``mode corner endpoint check group reference delta margin predicted new``
 
 One row for each endpoint and group whose timing the chosen patch changes, at each
-mode, corner and check. ``predicted`` is ``reference + delta``. Where a group is
+mode, corner and check. Checks of cells that the change list removes have no row.
+``predicted`` is ``reference + delta``. Where a group is
 new at an endpoint that the reference has, ``reference`` is that endpoint's
 reference slack for the check (its worst over groups) and ``new`` is 0. For an
 endpoint that the reference lacks (``new`` is 1), ``reference`` and ``delta`` are

@@ -191,6 +191,7 @@ class Planner {
   const TimingModel& model_;
   const Patch& patch_;
   PlanResult& result_;
+  std::set<std::string> removed_names_;  // instances the change list removes
   SiteMap sites_;
 
   std::vector<Spare> spares_;
@@ -2264,6 +2265,7 @@ void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
         }
         out.remove_instance(name);
         removed_cells.insert(cell);
+        removed_names_.insert(name);
         ++result_.removed;
         progress = true;
         for (int pin : data_.cells[cell].pins) {
@@ -2315,6 +2317,7 @@ void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
     for (int cell : closed) {
       out.remove_instance(data_.cells[cell].name);
       removed_cells.insert(cell);
+      removed_names_.insert(data_.cells[cell].name);
       ++result_.removed;
       for (int pin : data_.cells[cell].pins) {
         if (!on_net(pin)) continue;
@@ -2436,7 +2439,14 @@ void Planner::run(ChangeList& out) {
   emit(plan, out);
 
   // REPORT
+  // Checks of removed cells no longer exist, so they are not predicted
   result_.endpoints = final_judgement.endpoints;
+  result_.endpoints.erase(std::remove_if(result_.endpoints.begin(), result_.endpoints.end(),
+                                         [&](const EndpointResult& endpoint) {
+                                           return removed_names_.count(
+                                                      endpoint.name.substr(0, endpoint.name.rfind('/'))) > 0;
+                                         }),
+                          result_.endpoints.end());
   result_.scenarios = final_judgement.scenarios;
   result_.violations = final_judgement.violations;
   result_.feasible = final_judgement.feasible;
