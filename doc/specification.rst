@@ -369,13 +369,17 @@ another copy is taken, or a spare buffer is added and counted. A change that mee
 no limit is reported as ``ELECTRICAL``.
 
 The engine reads the SDC of each mode for design-wide limits, clock uncertainties
-and exceptions without ``-from``, and follows ``source`` of a plain path or of a name
-beside the sourcing file (``[file join [file dirname [info script]] NAME]``). A
-``source`` in any other form, run through ``eval`` or ``uplevel`` or inside a command
-substitution included, leaves the uncertainty unknown, and a timing group that
-reaches a pin without a reference row of its own kind then gets no derived required
-time, so its change is reported as ``TIMING``. The largest uncertainty of any clock
-is taken, which is pessimistic where a mode sets several.
+and exceptions without ``-from``. It follows ``source`` and ``read_sdc`` of a plain
+path or of a name beside the sourcing file (``[file join [file dirname [info
+script]] NAME]``). Any other form, one run through ``eval`` or ``uplevel`` or inside
+a command substitution included, leaves the uncertainty unknown and counts as an
+exception without ``-from``. So does an uncertainty or exception command that stands
+inside another command (a loop body on one line, say). A design limit set inside
+another command is refused as bad input (code 2), because its value can't be read.
+With the uncertainty unknown or such an exception present, a timing group that
+reaches a pin without a reference row of its own kind gets no derived required time,
+so its change is reported as ``TIMING``. The largest uncertainty of any clock is
+taken, which is pessimistic where a mode sets several.
 
 Timing
 ------
@@ -588,10 +592,11 @@ are written.
 A check allows at most three rounds. If a pair still exceeds its start run after the
 third, or if the detailed route of a round leaves violations while stretches are
 held, the guard is given up. The held shapes are removed, a route that left
-violations is run once more without them in a new session, and the guard checks
-nothing more. Route then finishes as usual and writes its results, and ends with
-code 3, naming every pair left with its start and routed runs in ``error.txt`` and
-``route.log``. Such a result is complete and legal but not guarded, so bar 3 is
+violations is run once more without them in a new session, and no further round is
+made. Each later check measures the pairs again on the route it follows, so the
+pairs named at the end are those of the result. Route then finishes as usual and
+writes its results, and ends with code 3, naming every pair left with its start and
+routed runs in ``error.txt`` and ``route.log``. Such a result is complete and legal but not guarded, so bar 3 is
 judged on it like any other, and code 3 tells the owner to read it first.
 ``route.log`` lists each pair found with its runs after every check, each round with
 the nets it routed again, and the round that cleared each pair. The

@@ -270,6 +270,7 @@ void read_sourced(SdcLimits& limits, const std::string& path, const std::string&
   }
   if (target.empty() || depth > 8) {
     limits.uncertainty_known = false;
+    limits.endpoint_exceptions = true;
     return;
   }
   merge_limits(limits, read_sdc_limits(target, depth + 1));
@@ -304,10 +305,27 @@ SdcLimits read_sdc_limits(const std::string& path, int depth) {
       read_sourced(limits, path, line, depth);
       continue;
     }
-    // A source run through eval, uplevel or a command substitution can't be
-    // followed, so the uncertainty is unknown.
-    for (const auto& word : words)
-      if (word == "source" || word == "[source") limits.uncertainty_known = false;
+    if (words[0] == "read_sdc") {
+      read_sourced(limits, path, "source " + line.substr(line.find("read_sdc") + 8), depth);
+      continue;
+    }
+
+    // A command run inside eval, uplevel, a loop body or a substitution can't
+    // be followed line by line. Uncertainty and exceptions are then unknown,
+    // and a design limit set that way is refused.
+    bool nested_limit = false;
+    for (size_t i = 1; i < words.size(); ++i) {
+      std::string word = words[i];
+      word.erase(0, word.find_first_not_of("[{"));
+      if (word == "source" || word == "read_sdc" || word == "set_clock_uncertainty") limits.uncertainty_known = false;
+      if (word == "set_false_path" || word == "set_multicycle_path" || word == "set_max_delay" ||
+          word == "set_min_delay")
+        limits.endpoint_exceptions = true;
+      if (word == "set_max_fanout" || word == "set_max_transition" || word == "set_max_capacitance") nested_limit = true;
+    }
+    if (nested_limit && words[0] != "set_max_fanout" && words[0] != "set_max_transition" &&
+        words[0] != "set_max_capacitance")
+      throw bad_input(path, number, "a design limit set inside another command can't be read; write it as a command of its own");
 
     // Clock uncertainty, the largest of any clock
     if (words[0] == "set_clock_uncertainty") {

@@ -322,7 +322,18 @@ proc guard::check {block stage} {
     variable round
     variable unmet
     if {[llength $unmet]} {
-        puts "Guard after $stage: not checked, since it was given up"
+        # Given up: no more rounds, but the pairs left are measured on this
+        # route, so that the report names what the result really has.
+        set lines {}
+        dict for {pair entry} [excess [stretches $block]] {
+            lassign $entry start run
+            lappend lines "  [pair_text $block $pair $start $run]"
+        }
+        set unmet [concat [lrange $unmet 0 0] $lines]
+        puts "Guard after $stage: given up, [llength $lines] pair(s) beyond their start run, no round made"
+        foreach line $lines {
+            puts $line
+        }
         return 1
     }
     if {$stage ne [lindex $round 0]} {
