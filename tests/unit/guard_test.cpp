@@ -214,6 +214,9 @@ TEST(Guard, ThirdTrackIsNoRun) {
 // 14.02 on track 21 (y 9.14 to 9.34), and x 12.86 to 15.94 and 14.78 to 16.90
 // on track 22 (y 9.56 to 9.76). The stand-in router lays the same wire in every
 // round, so the shapes of rounds 1 to 3 add up to nine, and all nine go.
+// The later check, as after an antenna round, sees n1 without its track 21
+// piece. The pair is measured again there (3.84 um) and no round is made, so
+// the pair is named at 3.84 um, the run of the result.
 TEST(Guard, StubbornPairIsGivenUp) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingOpenroad());
@@ -227,32 +230,49 @@ TEST(Guard, StubbornPairIsGivenUp) {
   EXPECT_TRUE(contains(result.out, "Guard round 3 after detailed route: 3 stretch(es) held, n1 routed again"))
       << result.out;
   EXPECT_TRUE(contains(result.out, "PK route obstructions 9\n")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard given up: 1 pair(s) still run beyond their start run after 3 guard rounds "
+                                   "(detailed route)\n"
+                                   "  clk_l beside n1: 0.00 um in the start, 5.76 um routed\n"))
+      << result.out;
   EXPECT_FALSE(contains(result.out, "Guard round 4")) << result.out;
 
-  // Given up: shapes removed, no further check
+  // Given up: shapes removed
   EXPECT_TRUE(contains(result.out, "Guard: 9 held stretch(es) removed")) << result.out;
   EXPECT_TRUE(contains(result.out, "PK held \n")) << "held shapes left after the guard was given up\n" << result.out;
   EXPECT_TRUE(contains(result.out, "PK left 0")) << result.out;
-  EXPECT_TRUE(contains(result.out, "Guard after antenna round 1: not checked")) << result.out;
-  EXPECT_TRUE(contains(result.out, "PK later check 1\n")) << result.out;
-  EXPECT_FALSE(contains(result.out, "found after antenna round 1")) << result.out;
 
-  // Pairs named with their runs
+  // Later check: measured again, no round
+  EXPECT_FALSE(contains(result.out, "not checked")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard after antenna round 1: given up, 1 pair(s) beyond their start run"))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "  clk_l beside n1: 0.00 um in the start, 3.84 um routed\nPK later check 1\n"))
+      << "the later check must name the pair at its run on the later route\n" << result.out;
+  EXPECT_FALSE(contains(result.out, "found after antenna round 1")) << result.out;
+  EXPECT_FALSE(contains(result.out, "Guard round 1 after antenna round 1")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK held after later check 0\n")) << "a round was made after the give-up\n"
+                                                                      << result.out;
+
+  // Pairs of the result named at the end
   EXPECT_TRUE(contains(result.out,
                        "PK unmet\n"
                        "1 pair(s) still run beyond their start run after 3 guard rounds (detailed route):\n"
-                       "  clk_l beside n1: 0.00 um in the start, 5.76 um routed\n"))
+                       "  clk_l beside n1: 0.00 um in the start, 3.84 um routed\n"))
       << result.out;
+  const size_t end = result.out.find("PK unmet");
+  EXPECT_FALSE(end != std::string::npos && contains(result.out.substr(end), "5.76 um routed"))
+      << "the end names the run of a route that is not the result\n" << result.out;
 }
 
 // Reroute: a round whose detailed route leaves a violation while a stretch is
 // held gives the guard up. Session 1 finds n1 at 1.92 um in the start and 4.80 um
 // routed on track 21, holds x 11.90 to 16.90 and y 9.14 to 9.34, and hands over
-// (code 10). In session 2 the stand-in router lays n1 on track 22 from 12.00 to
-// 16.80 (4.80 um) and reports one violation beside the held shape, so the guard
-// is given up with the pair at 4.80 um, the shape is removed and session 2 hands
-// over again. Session 3 routes without the shape, clean, checks nothing and ends
-// with code 3.
+// (code 10). In session 2 the stand-in router lays n1 on track 23, three tracks
+// up (0.00 um), and reports one violation beside the held shape, so the guard is
+// given up with the pair at 0.00 um, the shape is removed and session 2 hands
+// over again. Session 3 routes without the shape, clean, and lays n1 back on
+// track 21 from 12.00 to 16.80. Its check measures the pair again (4.80 um, all
+// of it on the next track), makes no round and ends with code 3 naming the pair
+// at 4.80 um, the run of the result.
 TEST(Guard, ViolationWithHeldStretchGivesGuardUp) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingOpenroad());
@@ -270,7 +290,7 @@ TEST(Guard, ViolationWithHeldStretchGivesGuardUp) {
   EXPECT_TRUE(contains(second.out, "PK detailed route: 1 violation(s), 1 obstruction(s)")) << second.out;
   EXPECT_TRUE(contains(second.out,
                        "Guard given up: detailed_route left 1 DRC violation(s) with 1 stretch(es) held\n"
-                       "  clk_l beside n1: 1.92 um in the start, 4.80 um routed\n"))
+                       "  clk_l beside n1: 1.92 um in the start, 0.00 um routed\n"))
       << second.out;
   EXPECT_TRUE(contains(second.out, "Guard: 1 held stretch(es) removed")) << second.out;
   EXPECT_FALSE(contains(second.out, "Guard round 2")) << second.out;
@@ -280,8 +300,13 @@ TEST(Guard, ViolationWithHeldStretchGivesGuardUp) {
   EXPECT_EQ(3, third.code) << third.describe();
   EXPECT_TRUE(contains(third.out, "PK detailed route: 0 violation(s), 0 obstruction(s)"))
       << "the further route still had held shapes\n" << third.out;
-  EXPECT_TRUE(contains(third.out, "Guard after detailed route: not checked")) << third.out;
+  EXPECT_FALSE(contains(third.out, "not checked")) << third.out;
+  EXPECT_TRUE(contains(third.out,
+                       "Guard after detailed route: given up, 1 pair(s) beyond their start run, no round made\n"
+                       "  clk_l beside n1: 1.92 um in the start, 4.80 um routed\n"))
+      << "the last route must be measured\n" << third.out;
   EXPECT_FALSE(contains(third.out, "found after detailed route")) << third.out;
+  EXPECT_FALSE(contains(third.out, "Guard round")) << third.out;
   EXPECT_TRUE(contains(third.out, "PK left 0")) << third.out;
   EXPECT_TRUE(contains(third.out,
                        "PK unmet\n"

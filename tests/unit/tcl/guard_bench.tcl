@@ -88,15 +88,20 @@ proc detailed_route_num_drvs {} {
 
 # GUARD ROUNDS WITH VIOLATIONS
 # n1 starts on track 22 (1.92 um) and is routed on track 21 (4.80 um), so round
-# 1 holds its stretch. The router then takes track 22 (4.80 um) but leaves a
-# violation while the stretch is held.
+# 1 holds its stretch. With the stretch held the router takes track 23, three
+# tracks up, and leaves a violation. The last session, without held shapes,
+# lays n1 back on track 21.
 if {$::env(PK_VARIANT) eq "violation"} {
     pk::session {
         route_proc route_in_detail
         route_proc hand_over
         if {$resume} {
             set antenna_round [guard::restore $block $state_file]
-            set session_route {22 12.0 16.8}
+            if {[guard::holding]} {
+                set session_route {23 12.0 16.8}
+            } else {
+                set session_route {21 12.0 16.8}
+            }
         } else {
             set antenna_round 0
             lay clk_l {20 9.6 24.96}
@@ -156,6 +161,7 @@ pk::session {
             lay n1 {23 12.0 16.8}
             set routed {21 12.0 13.92 22 12.96 15.84 22 14.88 16.8}
             set reroute $routed
+            set later {22 12.96 15.84 22 14.88 16.8}
         }
         default {
             error "unknown variant $::env(PK_VARIANT)"
@@ -177,10 +183,12 @@ pk::session {
     puts "PK left [llength [obstructions]]"
 
     # GUARD GIVEN UP
-    # A later check, as after an antenna round, and the end of the route step
+    # A later check on another route, as after an antenna round, and the end
+    # of the route step
     if {$::env(PK_VARIANT) eq "stubborn"} {
-        lay n1 $routed
+        lay n1 $later
         puts "PK later check [guard::check $block {antenna round 1}]"
+        puts "PK held after later check [llength [obstructions]]"
         puts "PK unmet\n[join [guard::unmet] \n]"
         exit 3
     }
