@@ -1,5 +1,6 @@
 #include <cmath>
 #include <filesystem>
+#include <sstream>
 
 #include "checks.h"
 
@@ -10,8 +11,10 @@ namespace {
 
 const std::vector<std::string> kPredictedHeader{"mode",      "corner", "endpoint", "check",     "group",
                                                 "reference", "delta",  "margin",   "predicted", "new"};
-const std::vector<std::string> kCases{"sdc_source_beside", "sdc_source_plain", "sdc_source_variable",
-                                      "sdc_source_eval"};
+const std::vector<std::string> kCases{"sdc_source_beside",   "sdc_source_plain",
+                                      "sdc_source_variable", "sdc_source_eval",
+                                      "sdc_source_read_sdc", "sdc_source_loop_uncertainty",
+                                      "sdc_source_loop_limit"};
 
 // The engine and OpenSTA agree to 0.4 ps on this case, so 3 ps is far
 // below the 150 ps of setup uncertainty that the tests look for.
@@ -93,6 +96,15 @@ void expectUnknownUncertaintyIsTiming(const std::string& caseName) {
   EXPECT_EQ("m", r.patched.instances.at("y_q_reg").pins.at("D")) << "the change was mapped\n" << describe(r);
 }
 
+// Line of the first line of a file that holds the text, 0 if none
+int lineOf(const std::string& path, const std::string& text) {
+  std::istringstream in(readText(path));
+  std::string line;
+  for (int number = 1; std::getline(in, line); ++number)
+    if (contains(line, text)) return number;
+  return 0;
+}
+
 }  // namespace
 
 // Shared SDC sourced beside the mode file
@@ -120,6 +132,42 @@ TEST(Plan, SdcSourcedOtherFormIsTiming) {
 // Shared SDC sourced through eval
 TEST(Plan, SdcSourcedThroughEvalIsTiming) {
   expectUnknownUncertaintyIsTiming("sdc_source_eval");
+}
+
+// Shared SDC read with read_sdc beside the mode file
+TEST(Time, SdcReadSdcFollowed) {
+  expectSingleCycleSlack("sdc_source_read_sdc");
+}
+
+// Setup uncertainty set inside a one-line foreach
+TEST(Plan, SdcUncertaintyInLoopIsTiming) {
+  expectUnknownUncertaintyIsTiming("sdc_source_loop_uncertainty");
+}
+
+// Fanout limit set inside a one-line foreach
+TEST(Plan, SdcLimitInLoopIsBadInput) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingEngine());
+  const std::string name = "sdc_source_loop_limit";
+  const std::string shared = caseDir(name) + "/shared.sdc";
+  const int line = lineOf(shared, "set_max_fanout");
+  ASSERT_GT(line, 0) << shared << " sets no fanout limit";
+
+  const std::string work = freshDir(testName());
+  const std::string exportDir = prepareExport(name, work);
+  const std::string out = work + "/plan";
+  fs::create_directories(out);
+  auto before = treeHashes(exportDir);
+  const std::string sdcBefore = readText(caseDir(name) + "/func.sdc") + readText(shared);
+  ToolRun result =
+      engine({"plan", "-export", exportDir, "-revised", caseDir(name) + "/revised.v", "-out", out}, work);
+  EXPECT_EQ(2, result.code) << result.describe();
+  const std::string message = errorText(result, out);
+  EXPECT_TRUE(namesFileAndLine(message, "shared.sdc", line))
+      << "the error does not name shared.sdc line " << line << ":\n" << message;
+  EXPECT_EQ(std::vector<std::string>{"error.txt"}, listDir(out)) << "a refused SDC must leave only error.txt";
+  EXPECT_EQ(before, treeHashes(exportDir)) << "plan changed its export";
+  EXPECT_EQ(sdcBefore, readText(caseDir(name) + "/func.sdc") + readText(shared));
 }
 
 TEST(Time, SdcSourcedTablesMatchGenerator) {
