@@ -629,6 +629,26 @@ TEST(Plan, LateFrontierOpenedThroughGate) {
   expectFeasible(closed);
 }
 
+// A register that the revision drops is removed with the change list, and its
+// checks are gone from predicted.tsv although the patch loads the net at its D
+TEST(Plan, RemovedCellHasNoPredictedRow) {
+  PlanResult r;
+  runPlan("removed_register", r);
+  if (HasFatalFailure()) return;
+  ASSERT_EQ(0, r.run.code) << describe(r);
+  ASSERT_TRUE(r.changeSummary.removed.count("r_q_reg")) << "the change list keeps r_q_reg\n" << describe(r);
+  EXPECT_FALSE(r.patched.instances.count("r_q_reg"));
+
+  for (size_t i = 0; i < r.predicted.rows.size(); ++i)
+    EXPECT_NE(0u, r.predicted.at(i, "endpoint").rfind("r_q_reg/", 0))
+        << "predicted.tsv:" << r.predicted.lines[i] << ": a check of the removed r_q_reg";
+  EXPECT_FALSE(predictedRows(r, "y_q_reg/D", "setup").empty()) << "no predicted setup row for y_q_reg/D";
+
+  expectProofEqual(r);
+  EXPECT_EQ("0", r.summary["unmapped"]);
+  expectFeasible(r);
+}
+
 // CASE INPUTS
 // The committed export tables and SPEF files are what the case generator
 // writes today, so they are OpenSTA's own figures for each case.
@@ -639,7 +659,8 @@ TEST(Cases, ExportTablesMatchGenerator) {
   for (const std::string name : {"r5_spare_flop", "r7_full_leaf", "r8_new_endpoint", "r8_failing_endpoint",
                                  "r8_hold_in_margin", "r9_two_clocks", "r12_hold_fix", "s3_gated_clock",
                                  "s5_inside_margin", "s6_multicycle_group", "frontier_copy_below_buffer",
-                                 "late_frontier_copy", "late_frontier_gate", "late_frontier_gate_small_gain"}) {
+                                 "late_frontier_copy", "late_frontier_gate", "late_frontier_gate_small_gain",
+                                 "removed_register"}) {
     SCOPED_TRACE(name);
     const std::string out = work + "/" + name;
     ToolRun result = run({tools().openroad, "-no_init", "-no_splash", "-exit", tools().cases + "/write_export.tcl"},
