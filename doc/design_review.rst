@@ -223,7 +223,7 @@ V7 have no fix yet, and their open covers are not yet in the known issues.
      - The SDC reader sees a command only where it begins a line and follows ``source`` alone. A mode SDC that sets an uncertainty of 0.05 ns and then runs ``read_sdc`` on a file with an uncertainty of 0.15 ns, ``set_max_fanout 6 [current_design]`` and ``set_false_path -to`` is read as a known uncertainty of 0.05 ns with no fanout limit and no endpoint exception, while the timer applies all three. A derived required time is then 100 ps optimistic at setup and at hold, and a net with 7 loads passes against Liberty's 8. A ``set_max_delay -to`` below the period would likewise be replaced by the capture edge (argued). The same file behind ``eval source`` makes the uncertainty unknown but still drops the fanout limit and the exception. A one-line ``foreach`` body is never read.
      - high
      - ``read_sdc`` is followed like ``source``. A source or ``read_sdc`` that can't be followed, and an uncertainty or exception command inside another command, make the uncertainty unknown and the exceptions present, and a design limit set inside another command is refused as bad input (specification, Electrical limits). An SDC written by the timer in the export (``write_sdc``) would remove the reader's limits altogether and has not been built.
-     - open: run on the reader before the fix; no test of the fix yet
+     - ``Time.SdcReadSdcFollowed``, ``Plan.SdcUncertaintyInLoopIsTiming`` and ``Plan.SdcLimitInLoopIsBadInput`` pass and fail on the reader of 7047aa3. The fanout limit and ``set_false_path -to`` behind ``read_sdc``, and ``set_max_delay -to``, have no test (open)
    * - V2
      - A relative path after ``source`` is read from the engine's working folder where a file of that name exists there, and otherwise beside the sourcing file. The timer in the export session resolves it against that session's working folder, and plan can be started from another folder. The same mode SDC with ``source limits.sdc`` gave an uncertainty of 0.15 ns when read from one folder and 0.30 ns from a folder that held another ``limits.sdc``, so the derived required time depends on where plan was started.
      - medium
@@ -233,7 +233,7 @@ V7 have no fix yet, and their open covers are not yet in the known issues.
      - A guard given up names the pairs of the last check with their runs on the route that left violations, never on the last route, which is not checked. On the guard bench, round 1 held n1's next-track stretch beside ``clk_l``, the held route took track 23 and left a violation, and the guard was given up with ``1.92 um in the start, 0.00 um routed``. The last route, without held shapes, put n1 back on the next track for 4.80 um, and code 3 still reported 0.00 um. A guard given up in the first route of an antenna round names no pair at all (argued), because the pairs of the detailed route were cleared before, while every stretch held for them is released for the last route. Bar 3 is still judged by signoff, but the report gives runs that were never measured on the result.
      - medium
      - Each check after a give-up measures every pair again on the route it follows and makes no round, so code 3 names the pairs of the result (specification, Reroute).
-     - run on a copy of the guard bench whose stand-in router takes track 23 in the held session and track 21 in the last. ``Guard.ViolationWithHeldStretchGivesGuardUp`` passes because its last route repeats the held one (open)
+     - run on a copy of the guard bench whose stand-in router takes track 23 in the held session and track 21 in the last. ``Guard.ViolationWithHeldStretchGivesGuardUp`` now does the same and passes (code 3 naming the pair with 1.92 um in the start and 4.80 um routed), and fails on the guard of 7047aa3. ``Guard.StubbornPairIsGivenUp`` passes with a later check that names the pair at 3.84 um on the route it follows. A give-up in the first route of an antenna round is open
    * - V4
      - Members of the covering set are taken on their effects alone. With a protected output O = x AND y, where candidate A raises x only on patterns with y at 0 and candidate B raises y only where x is 0, each leaves O equal, but together they raise O where both act. The joint SAT call rejects the set, so no unequal netlist results. The counterexample leaves each member's effect alone unchanged, so the same set is proposed and rejected again in every round while it stays the cheapest, and no round ends the search early. The SAT calls of those rounds are not counted in the work budget.
      - low
