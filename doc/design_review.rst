@@ -37,8 +37,9 @@ argued that an opened gate can't read a net in the patch's own fanout, because i
 inputs lie in the fan-in of a frontier net that the frontier rule already keeps out
 of that fanout and the walk stops at a buffer whose input the patch drives or
 moves. It also argued that an opening which bypasses a hold buffer is judged for
-hold at every corner in the second plan, which must be feasible as a whole. V1 to
-V7 have no fix yet, and their open covers are not yet in the known issues.
+hold at every corner in the second plan, which must be feasible as a whole. V1 and
+V3 have since been fixed in the specification and the code, with tests. V2 and V4
+to V7 have no fix yet, and their open covers are listed in the known issues.
 
 .. list-table::
    :header-rows: 1
