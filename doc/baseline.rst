@@ -532,8 +532,9 @@ fewer gates paired forward there.
 
 The combined drop was routed once, with ``penknife route`` of commit 90c3ed5 (before the route guard)
 (``build/lead/base/combined.route``, 80 minutes on a shared machine), and signed
-off. Signoff's equiv, placement, antenna and routing checks pass on the routed
-block, and route added 170 antenna diodes. The script judges no timing, and it
+off. Signoff's equiv, placement, antenna, routing and drc checks pass on the routed
+block (drc with the kit's standard decks, as on the start), and route added 170
+antenna diodes. The script judges no timing, and it
 shows:
 
 .. list-table::
