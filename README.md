@@ -36,13 +36,16 @@ It builds the engine, runs the 132 unit tests through ctest, takes the reduced p
 without reset), proves each routed result equal to its revised netlist with signoff's
 equiv, and plants the committed faults of `tests/faults/faults.tsv`. It ends with
 `ci: N passed, M failed` and fails on any failure that `tests/known_misses.tsv` does not
-list. `.ci/run` with an empty HOME, from a fresh clone of commit 6579525, passed 100
-of 100 in 12.7 minutes on this machine while other runs shared it.
+list. `.ci/run` with an empty HOME, from a fresh clone of commit 3fbd870, passed 145
+of 145 in 13.4 minutes on this machine while other runs shared it.
 
 Full-size runs are make targets outside CI: `make pktbuf-start pktbuf-signoff-start`
 (the start, about 20 minutes on 10 cores, then sign-off), `make pktbuf-revised`,
 `make pktbuf-rerun`, `make pktbuf-eco`, `make pktbuf-baseline`, `make pktbuf-judge` and
 `make pktbuf-correlate` (`mk/eco.mk`), and `make hdrparse-synth hdrparse-revised` for the second block.
+The second full-size runs were made with the same commands by hand, several at once
+(runs/pktbuf/eco_full2.rst); since the route step took `-export`, the make targets
+have been checked with `make -n` only.
 
 ## Bars
 
@@ -50,102 +53,112 @@ pktbuf's sources, settings and change set are frozen at commit 88d0656, and its 
 is recorded in runs/pktbuf/start.rst. hdrparse is frozen at commit 9c2022b and has not
 been laid out.
 
-| bar | pktbuf, full size (frozen start, 13 runs) | pktbuf, reduced (11 of 12 changes) | hdrparse |
+| bar | pktbuf, full size (frozen start, 13 runs) | pktbuf, reduced | hdrparse |
 |---|---|---|---|
-| 1, patched block equal to the revised netlist | open: equiv passes on the routed 01, 03, 06 and 09; 02, 04, 05, 07, 11, 12 and the combined drop left unmapped, 08 out of memory, 10 unfinished | passes on the 11 changes that mapped; 08 and the combined drop unmapped | not run |
-| 2, 30% fewer counted cells than the baseline | open: 74 against 1,642 on the four changes both mapped, no full set | 317 against 1,369 on the 11 changes (77% fewer), not the full set | not run |
-| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | open: met on 01 and 06; on 03 and 09 no endpoint that met fails, but slow setup TNS loses 0.3 and 15.8 ps on the start's failing counters with the route guard (1.9 and 47 ps without) | no negative slack in any mode or corner; no rerun compared | not run |
-| 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement and antenna pass on 01, 03, 06 and 09, area within ±0.02%, routing check passes on 01; DRC not finished on any | placement and antenna pass | not run |
-| run time of export, plan and apply under 30 minutes | open: 224 to 715 s on the eleven runs that ended normally, combined drop 646 s; 08 ended in an error after 379 s and 10 was still planning after 28 minutes; since fixed, the plan step alone takes 344 s on 08 and 16 s on 10 | 10 to 43 s | not run |
+| 1, patched block equal to the revised netlist | open: signoff's equiv passes on every routed result (01, 02, 03, 05, 06, 07, 09, 10 and 11; the route of 04 had not finished at this commit); 08, 12 and the combined drop are left unmapped | passes on the 11 changes that mapped at commit 8dd03a9; 08 and the combined drop unmapped there | not run |
+| 2, 30% fewer counted cells than the baseline | open: 189 counted cells against the baseline's 9,107 (98% fewer) on the ten changes the tool maps, but 08 and 12 are unmapped, so no full set | 317 against 1,369 on 11 changes (commit 8dd03a9), not the full set | not run |
+| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | open: met on 01, 02, 07 and 11; missed on 03, 05, 09 and 10 by 0.1 to 0.5 ps of slow setup TNS on the start's failing counters and on 06 by 9.3 ps, with no endpoint that met now failing and WNS no worse; two attempts so far (route guard on the next track, then on two tracks) | no negative slack in any mode or corner; no rerun compared | not run |
+| 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement, antenna and routing pass on every routed result and signoff's drc on 01, 02, 03, 05, 06, 07, 09, 10 and 11, cell area within +0.09% of the start; not judged on 08, 12 and the combined drop, which are not routed | placement and antenna pass | not run |
+| run time of export, plan and apply under 30 minutes | met on every run: export, plan and apply took 192 to 1,108 s on a shared machine, the combined drop the longest; 08, 12 and the combined drop end unmapped within that time | 10 to 43 s | not run |
 
-Full-size figures are from runs/pktbuf/eco_full.rst (engine of commit 25a7d7c, front
-end of 7f71639, frozen start of 88d0656), bar 3 on 03 and 09 with the route guard
-from runs/pktbuf/reroute_disturbance.rst (same plans, route of commit b62e1a7), and
-reduced ones from runs/ci/engine.rst (commit 8dd03a9). The baseline's counts are on the same starts.
+Change 04 maps, proves and applies (6 counted cells against the baseline's 277), and
+its route was still in a guard round when these figures were taken. Full-size figures
+are from runs/pktbuf/eco_full2.rst (second full-size runs, checkouts
+8b7549f, 8b6c4ca and d6ddb4e as that record lists, frozen start of 88d0656), the
+baseline's from doc/baseline.rst on the same start, and reduced ones from
+runs/ci/engine.rst (commit 8dd03a9).
 
-No bar is met on a full change set yet, so neither release is made.
+No bar is met on a full change set, so neither release is made.
 
 ## Known issues
 
 Each item names its cause and, where one exists, the run that shows it.
 
-- **Full-size change set not carried through.** On the frozen pktbuf start, the tool
-  mapped, proved and routed changes 01, 03, 06 and 09 and left 02, 04, 05, 07, 11, 12
-  and the combined drop unmapped with their reasons; 08 stopped on memory and 10
-  did not finish
-  (runs/pktbuf/eco_full.rst). No bar is therefore judged on the full change set.
-- **Change 05 mapped but not routed.** Its select decodes sit behind the hold buffers
-  of ``sel_queue[0]`` and arrive at 5.7 to 7.4 ns at slow, so the patch was left
-  unmapped on ``TIMING``. With late frontier nets opened up through their driving
-  gates (Penknife specification, Mapping and placement) the plan step maps and
-  proves it with 15 counted cells, 45 ps above its margin at eg_a slow setup. It has
-  not been routed or signed off.
-- **Timing margin for a changed start point.** The margin now holds only the capture
-  spread gained below the shared clock pin. With it the plan step maps and proves
-  changes 02, 04 and 11 on the frozen start, which the whole spread had cost by 8 to
-  17 ps, but they have not been routed or signed off (run record "pktbuf, start-point
-  margin from the shared clock pin"). Registers behind the egress clock mux and
-  endpoints reached from an input port get no shared pin and keep the whole spread.
-- **Unmapped points not all listed.** On change 12 the plan maps no cell but lists
-  only 5 of its 1,172 failing points as unmapped (``ELECTRICAL``, fanout 146 on
-  ``_01072_``), so the other points have no reason in the report. The engine of
-  commit 25a7d7c listed 1,127; the cause was not found.
-- **Already failing endpoints lose slack.** Endpoints whose arrival a patch leaves
-  unchanged carry no margin, yet a rerouted touched net near one of their nets adds
-  coupling to it. The route step's guard keeps rerouted nets off the next track
-  beside nets under 20 ps of slack, and on the full-size 03 and 09 it found and
-  cleared the one pair of each. Slow setup TNS still loses 0.3 ps on 03 and 15.8 ps
-  on 09 against the no-edit rerun (1.9 and 47 ps before the guard), because the
-  rerouted net of 09 now runs two tracks away and still adds 0.2 fF that the
-  extractor lumps to ground. Bar 3 is therefore missed on both
-  (runs/pktbuf/reroute_disturbance.rst).
-- **Guard rounds cost a session each.** The detailed router ignores obstructions
-  added after its first run in a session, so each guard round saves the database
-  and is routed in a new OpenROAD session. The whole route of the full-size 09 with
-  one round took 837 s (runs/pktbuf/reroute_disturbance.rst).
-- **Coupled rectification points.** Changes 08 and 12 and the combined drop are still
-  rectified at or near their register pins and end unmapped (`TIMING`, `ELECTRICAL`).
-  Their shared fixes take several nets that only together set a failing point right:
-  the loads of `word[7]`, `word[6]` and their inverters in 12, and the bits of the
-  length added to `wr_commit` and to the egress ring pointer in 08. The greedy still
-  prefers fixes fitted to a few simulation patterns, which the joint proof rejects. Change 07 now
-  maps with 20 counted cells (runs/pktbuf/plan_time.rst, section "Shared
-  rectification points of changes 07, 08 and 12").
-- **Whole runs not repeated.** The logic stage now stops on a count of candidate
-  evaluations rather than on wall clock, so its patch no longer depends on the
-  machine's load. The plan step alone takes 12 to 20 s on 01 to 06 and 09 to 11 and
-  60 s on 07 (runs/pktbuf/plan_time.rst), but no whole `penknife run` has been
-  repeated since.
-- **Error bounds exceeded.** On the reduced pktbuf, endpoints came out below the
-  prediction less its margin on changes 03, 07, 10 and 12, by up to 154 ps, all of them
-  with 0.74 ns or more of slack left (runs/ci/engine.rst). At full size every routed
-  change has endpoints outside their margin (6 of 962 endpoint checks on 01, 344 of
-  1,738 on 03, 162 of 21,104 on 06, 46 of 1,018 on 09), by up to 91 ps at slow hold on
-  the register-bus outputs and 24 ps at slow setup, and the reroute alone moves
-  untouched endpoints by up to 138 ps (runs/pktbuf/correlation.rst). The bounds have
-  not been raised yet.
-- **Baseline on the frozen start.** Its counts and signoff equiv on the frozen start
-  exist for every change (runs/pktbuf/eco_full.rst); the baseline document's own
-  tables are of an earlier start, and its routed combined drop was still running at
-  this commit.
-- **Tool tuned on the reduced pktbuf before the freeze.** The engine was developed
-  on the reduced configuration of earlier pktbuf revisions (commits 2987c14 to
-  88d0656) and on unit cases. It was never run on hdrparse.
+- **Changes 08 and 12 and the combined drop unmapped.** They are still rectified at or
+  near some 1,100 register pins and end unmapped (``TIMING``, ``ELECTRICAL``). Their
+  shared fixes take several nets that only together set a failing point right (the
+  loads of ``word[7]``, ``word[6]`` and their inverters in 12, the bits of the length
+  added to ``wr_commit`` and to the egress ring pointer in 08), and the covering
+  proposal joins only candidates that each work alone. Change 07, of the same kind
+  with one converging comparator, now maps with 20 counted cells
+  (runs/pktbuf/plan_time.rst, runs/pktbuf/eco_full2.rst). Bars 1 and 2 are therefore
+  open on the full change set.
+- **Bar 3 missed by sub-picosecond TNS on 03 and 09.** The route guard keeps rerouted
+  nets from running longer within two tracks of nets under 20 ps of slack. It took
+  09's loss from 46.6 ps to 15.8 ps with the next track guarded and to 0.5 ps with two,
+  and 03's from 1.9 ps to 0.3 ps. What is left on 09 is one perpendicular crossing of
+  a rerouted net that moved from Metal4 above a failing counter's net to Metal2 below
+  it, 0.0095 fF that the extractor lumps to ground, 0.14 ps on each of four failing
+  counters (runs/pktbuf/reroute_disturbance.rst, section "What is left"). A crossing
+  rule or a check on each guarded net's extracted capacitance after routing would
+  catch it, and neither has been tried, so this target has had two attempts.
+- **Guard given up on some routes.** On 05, 06 and 10 the detailed route of the first
+  guard round left one Metal2 spacing violation that the router could not clear with
+  the stretches held, all of them beside the ``clk_in`` root nets and ``net10887``, a
+  net that the router rips up in most routes. Route then gives the guard up, routes
+  once more without the held shapes and ends with code 3, so those results are
+  complete and legal but not guarded (Penknife specification, Reroute). The pairs
+  named at the give-up are measured before that last route, not after it.
+- **Error bounds exceeded.** At full size every routed change except 01 has endpoint
+  checks below the prediction less its margin (runs/pktbuf/eco_full2.rst). On 02,
+  03, 07, 09 and 11 the excess is at most 26 ps, most of it at a margin of zero,
+  where the reroute moved an endpoint that the plan did not change. On 05 (82 ps at
+  ``u_egress.sel_queue[2]``, whose patch reads frontier nets opened through their
+  gates), 06 (89 ps) and 10 (67 ps), whose routes gave the guard up, it is larger.
+  The bounds were raised once from the first correlation record (specification,
+  Error bounds) and have not been raised again for these.
+- **Bar 3 on 06.** The route of 06 gave its guard up after one round and lost 9.3 ps
+  of slow setup TNS on the start's failing counters, while the first full-size
+  runs, without the guard, met bar 3 on 06 (runs/pktbuf/eco_full.rst). A guard that
+  holds only stretches of touched nets, not of nets that the router ripped up on its
+  own, was not tried.
+- **Clock-net tapers lost in the route step.** The start's DEF has 292 ``TAPER``
+  segments, the no-edit rerun's 149 and the routed ECOs' 105 to 113, which moves 12
+  clock and delay nets by up to 0.19 fF. It costs no slack on the runs checked, and
+  its cause was not found.
+- **Open review rows.** Rows U2 to U6 of the design review table have no fix yet: nets
+  rerouted outside the change list (guard rounds, the DRT-1231 retry) are not
+  predicted, a held stretch can cover a pin's access, nets with 20 ps or more of
+  slack are not guarded, lost coupling under 1 fF is not modeled, and a start point
+  behind a borrowing latch gives too deep a shared clock pin. U7's antenna count
+  across a guard round is open too. Rows V2 and V4 to V7 have no fix either: a
+  relative ``source`` path is looked for in the engine's folder before the SDC's,
+  a covering set that fails its proof is proposed again each round outside the work
+  budget, a copy chosen for one component moves the readers of another, the
+  placement swaps and copy trials stop on wall clock (240 s) and on counts that the
+  specification does not give, and the 0.5 ns opening test compares arrivals of
+  different clocks.
+- **Frontier fanout count.** A frontier net counts the loads that the patch takes off
+  it when its fanout is judged, so it can look full when it is not
+  (Plan.FrontierCopyBelowDrivenBuffer depends on this).
+- **Plan pessimism at a rewired pin.** The loss at a rewired pin is charged against
+  the smallest slack along the path, which may be another endpoint's. On 05 that
+  charged ``state[1]`` 3.5 ns where OpenSTA sees 1.3 ns (runs/pktbuf/change05_timing.rst).
+- **Reduced pktbuf figures are old.** The reduced change set was last run in full at
+  commit 8dd03a9; CI runs changes 01 and 04 of it on every landing.
+- **Tool tuned on the reduced pktbuf before the freeze.** The engine was developed on
+  the reduced configuration of earlier pktbuf revisions (commits 2987c14 to 88d0656)
+  and on unit cases. Since the freeze it was changed on the full-size runs of the
+  frozen pktbuf. It was never run on hdrparse.
 - **hdrparse not laid out.** Its sources and change set are frozen with their
-  synthesized cell counts; its periods are provisional, its reduced configuration is
-  7,200 cells, and a line reset inside a register-bus setup window can leave the bus
-  master and the block disagreeing on whether an access was taken.
+  synthesized cell counts. Its periods are provisional, its flow settings lack what
+  pktbuf's start needed (``REMOVE_ABC_BUFFERS``, ``SKIP_REPORT_METRICS``, the repair
+  margins), its reduced configuration is 7,200 cells, and a line reset inside a
+  register-bus setup window can leave the bus master and the block disagreeing on
+  whether an access was taken.
 - **Start sign-off not clean.** pktbuf's start misses setup at slow on 12 ingress
   counters (-0.399 ns), one SRAM output drives 68.2 fF against 64 fF, and signoff's
   extraction leaves one spare tie net's cell off the net (listed in signoff/pending,
-  the last as a tool fault). The export accepts a tie net that is only partly
-  annotated for the same reason.
+  the last as a tool fault, which signoff 1.6d still shows on every ECO run). The
+  export accepts a tie net that is only partly annotated for the same reason.
 - **Metal-only antennas.** Route repairs antennas under -metal_only with jumpers only
   where OpenROAD offers them and connects no spare diode, and that path never ran,
   since no antenna violation arose (runs/ci/metal_only.rst).
 - **Incremental routing.** Route makes the router redo a touched net by disconnecting
   and reconnecting one of its pins before global_route -start_incremental, an
-  internal behaviour of this OpenROAD checked only on the test blocks.
+  internal behaviour of this OpenROAD checked only on the test blocks. Each guard
+  round costs a new OpenROAD session, because the detailed router ignores
+  obstructions added after its first run in a session.
 - **Planted faults.** Row 2 of the fault table does not build and row 3 is shown
   equivalent. A tightened clock period or delay passes every check that runs without
   a layout, because signoff's sdc check refuses only constraints easier than the
@@ -155,4 +168,4 @@ Each item names its cause and, where one exists, the run that shows it.
 - **Export.** Group labels ``clock`` and ``genclk`` for clock-network paths and the
   long exception texts are not in the formats; SDC hashes cover only the named file.
 - **Not run on the start.** Gate-level simulation, coverage, mutants, the kit's extra
-  DRC rules and density.
+  DRC rules (left off on the ECO results too) and density.
