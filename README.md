@@ -98,7 +98,8 @@ Each item names its cause and, where one exists, the run that shows it.
   net that the router rips up in most routes. Route then gives the guard up, routes
   once more without the held shapes and ends with code 3, so those results are
   complete and legal but not guarded (Penknife specification, Reroute). The pairs
-  named at the give-up are measured before that last route, not after it.
+  that those routes named were measured before their last route; the route step
+  now measures them again after it (review row V3), which these runs predate.
 - **Error bounds exceeded.** At full size every routed change except 01 has endpoint
   checks below the prediction less its margin (runs/pktbuf/eco_full2.rst). On 02,
   03, 07, 09 and 11 the excess is at most 26 ps, most of it at a margin of zero,
