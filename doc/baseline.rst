@@ -385,7 +385,7 @@ commit 88d0656, start recorded in "pktbuf start": 25,427 cells from synthesis,
 combined drop went through ``penknife baseline``, ``apply`` and ``count`` with the
 script of commit cd907e4 (b853d27, made as the runs started, changes nothing for a
 block with tie and buffer cells), and signoff's ``equiv`` proved every applied database
-equal to its revised netlist. The runs are in ``build/lead/base``, made on
+equal to its revised netlist. The runs are in ``build/runs1/base``, made on
 2026-12-20 between 18:08 and 18:43 on a machine shared with other runs, so the
 script's times are upper bounds. Changes 03, 04 and the combined drop add
 registers, which went onto spare flip-flops.
@@ -531,7 +531,7 @@ of the block (commit a37f841) gave 22,499 for the twelve changes, mostly because
 fewer gates paired forward there.
 
 The combined drop was routed once, with ``penknife route`` of commit 90c3ed5 (before the route guard)
-(``build/lead/base/combined.route``, 80 minutes on a shared machine), and signed
+(``build/runs1/base/combined.route``, 80 minutes on a shared machine), and signed
 off. Signoff's equiv, placement, antenna, routing and drc checks pass on the routed
 block (drc with the kit's standard decks, as on the start), and route added 170
 antenna diodes. The script judges no timing, and it

@@ -4,7 +4,7 @@ Reduced pktbuf, the engine through the change set
 These runs took the reduced pktbuf through ``penknife run`` and ``penknife route`` for
 every change of its change set and for the combined drop, and fixed the engine and route
 faults that stopped them. Every run used the reduced start in ``build/ci/pktbuf`` (the
-one of the first ECO runs) with the sign-off SPEF in ``build/lead/start-signoff``. The
+one of the first ECO runs) with the sign-off SPEF in ``build/runs1/start-signoff``. The
 revised netlists of 01, 04, 11 and the combined drop were already there. Those of the
 other changes were made on 2026-12-20 with
 ``make PKTBUF_BUILD=build/ci/pktbuf build/ci/pktbuf/reduced/revised/NN/done`` from the tree

@@ -6,7 +6,7 @@ response waits) with ``-metal_only`` and judged the routed result with signoff's
 frozen check, keeping ``base_layers`` against the start. The start was the CI build
 of the reduced block at commit 2987c14 (``build/ci/pktbuf``) with its own sign-off
 SPEF, and the engine was built from commit 02e3a90. The runs were made on
-2026-12-20 in ``build/lead``.
+2026-12-20 in ``build/runs1``.
 
 .. list-table::
    :header-rows: 1
@@ -47,8 +47,8 @@ Commands, from the repository root:
 .. code-block:: sh
 
    bin/penknife run -setup tests/cases/pktbuf/setup_reduced.tcl -metal_only \
-       -revised build/ci/pktbuf/reduced/revised/01/pktbuf.v -out build/lead/metal01
-   bin/penknife route -setup tests/cases/pktbuf/setup_reduced.tcl -db build/lead/metal01/apply/applied.odb \
-       -changes build/lead/metal01/plan/changes.tcl -out build/lead/metal01route
+       -revised build/ci/pktbuf/reduced/revised/01/pktbuf.v -out build/runs1/metal01
+   bin/penknife route -setup tests/cases/pktbuf/setup_reduced.tcl -db build/runs1/metal01/apply/applied.odb \
+       -changes build/runs1/metal01/plan/changes.tcl -out build/runs1/metal01route
    signoff run signoff/pktbuf-metal.toml -D config=reduced -D change=01 -D block=build/ci/pktbuf/reduced \
-       -D layout=build/lead/metal01route/routed --only frozen,equiv,placement,antenna --out build/lead/signoff-metal01
+       -D layout=build/runs1/metal01route/routed --only frozen,equiv,placement,antenna --out build/runs1/signoff-metal01

@@ -8,14 +8,14 @@ that margin. We checked this on the four changes that were routed at full size
 (01, 03, 06 and 09). The plans and routes are those of 2026-12-20 recorded in
 "pktbuf, first full-size ECO runs": engine of commit 25a7d7c, front end of commit
 7f71639, frozen start of commit 88d0656. The signed-off timing is that run's
-``signoff run ... --only timing`` of each routed result (``build/lead/full/NN.timing``)
-and of the no-edit rerun (``build/lead/full/rerun.signoff``). Every figure below
+``signoff run ... --only timing`` of each routed result (``build/runs1/full/NN.timing``)
+and of the no-edit rerun (``build/runs1/full/rerun.signoff``). Every figure below
 comes from ``flow/correlate.tcl`` of commit 5ec9170, run on those folders as
 
 .. code-block:: sh
 
-   tclsh flow/correlate.tcl -rerun build/lead/full/rerun.signoff \
-       build/lead/full/NN/plan build/lead/full/NN.timing NN.tsv
+   tclsh flow/correlate.tcl -rerun build/runs1/full/rerun.signoff \
+       build/runs1/full/NN/plan build/runs1/full/NN.timing NN.tsv
 
 or from its ``NN.tsv`` (the layout is in the Penknife interface formats,
 correlation.tsv). ``make pktbuf-correlate`` runs the same check on a build of

@@ -7,22 +7,22 @@ pktbuf start (sources, settings and change set of commit 88d0656, start recorded
 shared with other runs, so the run times are upper bounds. The engine was built from
 commit 25a7d7c and the Tcl front end was that of commit 7f71639. The start's results
 and the revised netlists (``make pktbuf-revised`` at commit 8dd03a9, which changes no
-source of the block) were copied to ``build/lead/pkt``, and the sign-off parasitics of
-the start to ``build/lead/full-start-signoff``. Each change went through:
+source of the block) were copied to ``build/runs1/pkt``, and the sign-off parasitics of
+the start to ``build/runs1/full-start-signoff``. Each change went through:
 
 .. code-block:: sh
 
-   bin/penknife run -setup tests/cases/pktbuf/setup_full.tcl -revised REVISED -out build/lead/full/NN
-   bin/penknife route -setup tests/cases/pktbuf/setup_full.tcl -db .../apply/applied.odb -changes .../plan/changes.tcl -out build/lead/full/NN.route
-   bin/penknife count -start START -patched build/lead/full/NN.route/routed.odb
+   bin/penknife run -setup tests/cases/pktbuf/setup_full.tcl -revised REVISED -out build/runs1/full/NN
+   bin/penknife route -setup tests/cases/pktbuf/setup_full.tcl -db .../apply/applied.odb -changes .../plan/changes.tcl -out build/runs1/full/NN.route
+   bin/penknife count -start START -patched build/runs1/full/NN.route/routed.odb
    signoff run signoff/pktbuf-eco.toml -D config=full -D change=NN ... --only equiv,placement,antenna
    signoff run signoff/pktbuf-eco.toml -D config=full -D change=NN ... --only timing
-   tclsh flow/bar3.tcl build/lead/full/NN.timing build/lead/full/rerun.signoff
+   tclsh flow/bar3.tcl build/runs1/full/NN.timing build/runs1/full/rerun.signoff
 
 The baseline went through ``penknife baseline``, ``apply`` and ``count`` on the same
-start, in ``build/lead/base``. The no-edit rerun is ``penknife apply`` and ``route``
+start, in ``build/runs1/base``. The no-edit rerun is ``penknife apply`` and ``route``
 with an empty change list (479 s), signed off with timing, placement, routing and
-antenna in ``build/lead/full/rerun.signoff``.
+antenna in ``build/runs1/full/rerun.signoff``.
 
 Results
 -------
@@ -130,7 +130,7 @@ Results
      - -
 
 The baseline's counts are of its applied databases, and signoff's equiv passed on
-every one of its thirteen applied databases (``build/lead/base/NN.equiv``). Its earlier figures in the baseline document come from the start
+every one of its thirteen applied databases (``build/runs1/base/NN.equiv``). Its earlier figures in the baseline document come from the start
 of commit a37f841, which the freeze replaced.
 
 Every run that finished took under the 30-minute limit, the slowest 715 s. Change 10

@@ -8,7 +8,7 @@ the reroute study called for. They were made between 21:05 on 2026-12-20 and 00:
 that three to five other runs shared, so run and route times are upper bounds. Each change went through ``penknife run``, ``count`` on the applied
 database, ``route`` with ``-export`` of its own run, signoff's equiv, placement,
 antenna and routing checks, signoff timing, ``flow/bar3.tcl`` against the signed-off
-no-edit rerun of the first runs (``build/lead/full/rerun.signoff``),
+no-edit rerun of the first runs (``build/runs1/full/rerun.signoff``),
 ``flow/correlate.tcl`` and signoff's drc, each sign-off run with its own ``--out``.
 The steps are the commands of the ``mk/eco.mk`` targets, run by hand with several
 changes at once, and the results are in ``build/s3/full``.

@@ -370,9 +370,9 @@ proc cpp_arguments {mask first last} {
             incr depth -1
         } elseif {$char eq "," && $depth == 0} {
             set argument [string range $mask $start [expr {$i - 1}]]
-            set lead [expr {[string length $argument] - [string length [string trimleft $argument]]}]
+            set leading [expr {[string length $argument] - [string length [string trimleft $argument]]}]
             set trail [expr {[string length $argument] - [string length [string trimright $argument]]}]
-            lappend ranges [list [expr {$start + $lead}] [expr {$i - 1 - $trail}]]
+            lappend ranges [list [expr {$start + $leading}] [expr {$i - 1 - $trail}]]
             set start [expr {$i + 1}]
         }
     }
