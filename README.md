@@ -83,7 +83,8 @@ Each item names its cause and, where one exists, the run that shows it.
   with one converging comparator, now maps with 20 counted cells
   (runs/pktbuf/plan_time.rst, runs/pktbuf/eco_full2.rst). Bars 1 and 2 are therefore
   open on the full change set.
-- **Bar 3 missed by sub-picosecond TNS on 03 and 09.** The route guard keeps rerouted
+- **Bar 3 missed by sub-picosecond TNS on 03, 05, 09 and 10.** 05 and 10 lose 0.1 ps
+  each with their guard given up (next item). The route guard keeps rerouted
   nets from running longer within two tracks of nets under 20 ps of slack. It took
   09's loss from 46.6 ps to 15.8 ps with the next track guarded and to 0.5 ps with two,
   and 03's from 1.9 ps to 0.3 ps. What is left on 09 is one perpendicular crossing of
