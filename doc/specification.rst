@@ -541,8 +541,8 @@ of changes 03 and 09"). Two tracks are guarded because a guard of the next track
 alone left 09's rerouted net two tracks away, where 0.2 fF more on the guarded net
 still cost its counters 5.1 ps each (same record).
 
-Runs
-~~~~
+Runs and crossings
+~~~~~~~~~~~~~~~~~~
 
 Only straight wire segments in their layer's preferred direction are measured. Two
 segments run beside each other when they lie on the same routing layer with centre
@@ -553,27 +553,90 @@ overlap. Where several segments of a net overlap on one track beside the same
 guarded track, that stretch is counted once. The run of a pair is the sum over every
 layer and track, in database units.
 
-A pair is a guarded net and any other net with a wire, touched or not, so a net
-that the router ripped up and routed again is checked too. Pairs of two guarded
-nets are not checked. The start run of each pair is measured on the applied
+A segment crosses a guarded segment when it lies on the routing layer directly above
+or below the guarded segment's layer and its centre line meets the guarded
+segment's centre line, end points included. Each point where a net meets a guarded
+net counts as one crossing, however many of the net's segments pass through it.
+Crossings are counted for each crossing layer apart, so a Metal3 guarded wire has a
+count for Metal2 and one for Metal4. A crossing costs far less than a run, but a
+crossing on a new layer can still cost slack: on change 09 a rerouted net crossed
+a guarded Metal3 wire on Metal2 where it had crossed on Metal4, which added
+0.0095 fF to the guarded net and 0.14 ps to each of four failing counters (run
+record "pktbuf, slack lost in the reroute of changes 03 and 09").
+
+A pair is a guarded net and any other net with a wire, touched or not. Pairs of two
+guarded nets are not checked. The start figures of each pair (its run, its run on
+the next track and its crossings on each layer) are measured on the applied
 database before any wire is destroyed. Apply keeps every wire of the start, so
-these are the start's runs.
+these are the start's figures.
+
+A pair exceeds its start when any of these holds:
+
+- its run is longer than its start run;
+- its run on the next track alone is longer than its start run on the next track;
+- it has more crossings on some layer than it had on that layer in the start.
+
+A net that ran beside or crossed a guarded net in the start may keep that run and
+those crossings, but may not lengthen the run, move it closer or cross on another
+layer.
+
+Capacitance
+~~~~~~~~~~~
+
+The runs and crossings say where a rerouted net came near a guarded one. The
+extracted capacitance says whether the timer will see it, including what no count
+shows, so the guard extracts the block as sign-off does. It runs OpenRCX with the
+kit's pattern rules (``rcx_patterns.rules`` of the flow's ihp-sg13g2 platform),
+extraction model 0 and the default coupling threshold of 0.1 fF. The capacitance
+of a net is its ground and coupling capacitance summed, in fF, rounded to
+0.0001 fF. The start's capacitance of every guarded net is extracted on the applied
+database before any wire is destroyed, and each check extracts the routed block
+again. A guarded net gains when its routed capacitance is larger than its start
+capacitance. The extracted parasitics are removed from the database after each
+extraction, so no saved or written database carries them. If the rules file can't
+be read or the extraction fails, route stops with code 1.
+
+The extractor grounds any coupling under 0.1 fF, so it can't name the net that
+caused a gain. The nets named for a guarded net that gains are the other nets of
+its pairs whose run, run on the next track or crossings on some layer now differ
+from the start, in either direction.
+
+Nets that are held
+~~~~~~~~~~~~~~~~~~
+
+Only touched nets are held and routed again. A pair acts when its other net is
+touched and either the pair exceeds its start or its guarded net gains and names
+that net.
+
+A net that is not touched has a new wire only where the detailed router ripped it
+up and routed it again on its own. Such a pair, and a gain that names no touched
+net, are logged but start no round and never give the guard up. The router does the
+same in the no-edit rerun, against which bar 3 is judged. On the pktbuf start it
+routes ``net10887`` again in every route, the rerun included, and the rerun raises
+the capacitance of three ``clk_in`` tree nets by 0.012 to 0.021 fF without any edit
+(run record "pktbuf, slack lost in the reroute of changes 03 and 09"). On changes
+05 and 10 the round that left the one Metal2 violation and gave the guard up held
+only stretches of two such nets, ``net10887`` and ``net925``, beside ``clk_in``
+root nets (run record "pktbuf, second full-size ECO runs").
 
 Check and rounds
 ~~~~~~~~~~~~~~~~
 
-After the detailed route, and again after each antenna round, every pair whose run
-now exceeds its start run, or whose run on the next track alone exceeds its start
-run on the next track, is reported. A net that already ran beside a guarded net in
-the start may keep that run, but not lengthen it or move it closer.
-
-Where pairs exceed, route makes a round:
+After the detailed route, and again after each antenna round, every pair is
+measured, the block is extracted, and every pair that exceeds its start or is named
+by a gain is reported. Where pairs act, route makes a round:
 
 - Every stretch of the other net that runs beside the guarded net is held by a
   routing obstruction on its layer. The obstruction is as wide as the layer's
   default wire width (0.20 um on Metal2 to Metal5) and as long as the stretch plus
   half that width at each end, which is the part of the wire that stood there.
-- Every net with an exceeding pair loses its wire.
+- Every crossing of the other net with the guarded net is held by an obstruction on
+  the crossing layer, centred on the other net's centre line and as wide as that
+  layer's default wire width. Along the other net's segment it covers the guarded
+  wire's width plus half the crossing layer's width on either side, clipped to the
+  segment and the half width beyond its ends. This is the part of the wire that lay
+  over or under the guarded wire.
+- Every net of an acting pair loses its wire.
 - The database is saved with the held shapes and the guard's state, and a new
   OpenROAD session routes it in detail on the existing guides. The check is then
   repeated.
@@ -589,27 +652,65 @@ spacing conflict with other wires. They stay in place through later rounds and
 antenna rounds, and are removed after the last check, before fill and the results
 are written.
 
-A check allows at most three rounds. If a pair still exceeds its start run after the
-third, or if the detailed route of a round leaves violations while stretches are
-held, the guard is given up. The held shapes are removed, a route that left
-violations is run once more without them in a new session, and no further round is
-made. Each later check measures the pairs again on the route it follows, so the
-pairs named at the end are those of the result. Route then finishes as usual and
-writes its results, and ends with code 3, naming every pair left with its start and
-routed runs in ``error.txt`` and ``route.log``. Such a result is complete and legal but not guarded, so bar 3 is
-judged on it like any other, and code 3 tells the owner to read it first.
-``route.log`` lists each pair found with its runs after every check, each round with
-the nets it routed again, and the round that cleared each pair. The
-full-size route of change 09 (run record "pktbuf, slack lost in the reroute of
-changes 03 and 09") logged:
+A check allows at most three rounds. If a pair still acts after the third, or if the
+detailed route of a round leaves violations while shapes are held, the guard is
+given up. The held shapes are removed, a route that left violations is run once
+more without them in a new session, and no further round is made. Each later check
+measures the pairs and capacitances again on the route it follows, so the pairs and
+gains named at the end are those of the result. Route then finishes as usual and
+writes its results, and ends with code 3, naming every acting pair and gain left in
+``error.txt`` and ``route.log``. Such a result is complete and legal but not
+guarded, so bar 3 is judged on it like any other, and code 3 tells the owner to read
+it first. Pairs and gains left to the router alone never give code 3.
 
-.. code-block:: text
+Log
+~~~
 
-   Guard: 136 guarded nets, 0 touched net(s) with a pin under the limit left out
-   Guard: _15471_ beside reg_rdata[3]: 0.00 um in the start, 7.68 um routed, found after detailed route
-   Guard round 1 after detailed route: 1 stretch(es) held, reg_rdata[3] routed again
-   Guard: _15471_ beside reg_rdata[3]: 0.00 um in the start, 0.00 um routed, cleared in round 1
-   Guard after detailed route: no pair beyond its start run after 1 round(s)
+``route.log`` carries these lines. ``STAGE`` is ``detailed route`` or ``antenna
+round N``, and ``ROUND`` is empty in the first check of a stage and reads ``round N``,
+after a space, in the check that follows guard round N:
+
+.. list-table::
+   :header-rows: 1
+
+   * - when
+     - line
+   * - once, before any wire is destroyed
+     - ``Guard: G guarded nets, T touched net(s) with a pin under the limit left out``
+   * -
+     - ``Guard: P pair(s) of a guarded net and another net run side by side in the start``
+   * -
+     - ``Guard: C crossing(s) of a guarded net by another net in the start``
+   * -
+     - ``Guard: start capacitance of G guarded net(s) extracted``
+   * - a pair acts for the first time in a check
+     - ``Guard: PAIR, found after STAGEROUND``
+   * - a pair acts again after a round
+     - ``Guard: PAIR, still beyond after round N``
+   * - a pair that acted no longer does
+     - ``Guard: PAIR, cleared in round N``
+   * - a pair of a net that is not touched exceeds its start
+     - ``Guard: PAIR, left to the router after STAGEROUND``
+   * - a guarded net gains
+     - ``Guard: NET S fF in the start, R fF routed after STAGEROUND, named: NAMES``
+   * - a round is made
+     - ``Guard round N after STAGE: H stretch(es) held, NETS routed again``
+   * - no pair acts
+     - ``Guard after STAGE: no pair beyond its start run``, followed by ``after N round(s)``, after a space, when rounds were made
+   * - pairs or gains are left to the router
+     - ``Guard after STAGE: K pair(s) and L gain(s) left to the router``
+
+``PAIR`` is ``GUARDED beside OTHER: A um in the start, B um routed``, with the runs
+in um to two decimals, followed by ``, crossed on LAYER N time(s) against M`` for
+each crossing layer, in the technology's layer order, on which the routed count N
+differs from the start count M. Capacitances are in fF to four decimals. ``NAMES``
+lists the named nets separated by a comma and a space, each followed by ``(router)``,
+after a space, when it is not touched, or reads ``none``. ``H`` counts held run
+stretches and held crossings together. Net names are unescaped. A guard given up
+logs ``Guard given up: REASON`` with one indented ``PAIR`` or gain line each, and
+every later check logs ``Guard after STAGE: given up, K pair(s) beyond their start
+run, no round made`` followed by the acting pairs and gains of that route, each
+indented by two spaces.
 
 Export errors
 ~~~~~~~~~~~~~
