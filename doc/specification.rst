@@ -598,8 +598,8 @@ be read or the extraction fails, route stops with code 1.
 
 The extractor grounds any coupling under 0.1 fF, so it can't name the net that
 caused a gain. The nets named for a guarded net that gains are the other nets of
-its pairs whose run, run on the next track or crossings on some layer now differ
-from the start, in either direction.
+its pairs that still run beside it or cross it and whose run, run on the next track
+or crossings on some layer differ from the start, in either direction.
 
 Nets that are held
 ~~~~~~~~~~~~~~~~~~
@@ -707,7 +707,9 @@ differs from the start count M. Capacitances are in fF to four decimals. ``NAMES
 lists the named nets separated by a comma and a space, each followed by ``(router)``,
 after a space, when it is not touched, or reads ``none``. ``H`` counts held run
 stretches and held crossings together. Net names are unescaped. A guard given up
-logs ``Guard given up: REASON`` with one indented ``PAIR`` or gain line each, and
+logs ``Guard given up: REASON`` with one line for each acting pair (``PAIR``) and
+each gain that names a touched net (``NET S fF in the start, R fF routed, named:
+NAMES``), indented by two spaces, and
 every later check logs ``Guard after STAGE: given up, K pair(s) beyond their start
 run, no round made`` followed by the acting pairs and gains of that route, each
 indented by two spaces.
