@@ -9,6 +9,12 @@ namespace eval guard {
     variable open [dict create]
     variable round {{} 0}
     variable unmet {}  ;# pairs left when the guard was given up
+    variable touched [dict create]
+    variable start_crossings [dict create]
+    variable neighbours [dict create]
+    variable rules ""
+    variable start_capacitance [dict create]
+    variable corner_defined 0
 }
 
 # GUARDED NETS
@@ -118,6 +124,27 @@ proc guard::track_steps {block} {
     return $steps
 }
 
+# Routing layers with tracks directly above and below each one
+proc guard::layer_neighbours {block steps} {
+    set levels [dict create]
+    foreach layer [[[$block getDataBase] getTech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [dict exists $steps [$layer getName]]} {
+            dict set levels [$layer getRoutingLevel] [$layer getName]
+        }
+    }
+    set result [dict create]
+    dict for {level name} $levels {
+        set list {}
+        foreach other [list [expr {$level - 1}] [expr {$level + 1}]] {
+            if {[dict exists $levels $other]} {
+                lappend list [dict get $levels $other]
+            }
+        }
+        dict set result $name $list
+    }
+    return $result
+}
+
 # Straight pieces of a wire in their layer's preferred direction, as
 # {layer across lo hi}: the centre line's track coordinate and its extent.
 proc guard::segments {wire} {
@@ -157,12 +184,18 @@ proc guard::segments {wire} {
 # RUNS BESIDE GUARDED NETS
 
 # Every stretch where a net that is not guarded runs within two tracks of a
-# guarded net. Result: pair {guarded other} -> list of {layer across side lo hi}.
-proc guard::stretches {block} {
+# guarded net, and every point where it crosses one on the layer above or below.
+# Result: {runs crossings}, each a dict from pair {guarded other} to a list,
+# of {layer across side lo hi} for runs and of
+# {layer across lo hi guarded_layer guarded_across} for crossings.
+proc guard::measure {block} {
     variable guarded
     variable steps
     variable reach
+    variable neighbours
+    set bin [expr {20 * [$block getDefUnits]}]
     set index [dict create]
+    set crossing_index [dict create]
     set names [dict create]
     foreach net $guarded {
         dict set names [$net getName] 1
@@ -171,17 +204,20 @@ proc guard::stretches {block} {
         foreach segment [segments $wire] {
             lassign $segment layer across lo hi
             dict lappend index "$layer $across" [list $lo $hi [$net getName]]
+            dict lappend crossing_index "$layer [expr {$across / $bin}]" [list $across $lo $hi [$net getName]]
         }
     }
 
-    set result [dict create]
+    set runs [dict create]
+    set crossings [dict create]
     foreach net [$block getNets] {
         if {[$net isSpecial] || [dict exists $names [$net getName]]} { continue }
         set wire [$net getWire]
         if {$wire eq "NULL"} { continue }
+        set seen [dict create]
         foreach segment [segments $wire] {
             lassign $segment layer across lo hi
-            set step [lindex [dict get $steps $layer] 1]
+            lassign [dict get $steps $layer] axis step
             set sides {}
             for {set k 1} {$k <= $reach} {incr k} {
                 lappend sides [expr {$across - $k * $step}] [expr {$across + $k * $step}]
@@ -193,13 +229,40 @@ proc guard::stretches {block} {
                     set start [expr {max($lo, $guarded_lo)}]
                     set end [expr {min($hi, $guarded_hi)}]
                     if {$end > $start} {
-                        dict lappend result [list $name [$net getName]] [list $layer $across $side $start $end]
+                        dict lappend runs [list $name [$net getName]] [list $layer $across $side $start $end]
+                    }
+                }
+            }
+
+            # CROSSINGS
+            foreach other [dict get $neighbours $layer] {
+                if {[lindex [dict get $steps $other] 0] eq $axis} { continue }
+                for {set key [expr {$lo / $bin}]} {$key <= $hi / $bin} {incr key} {
+                    if {![dict exists $crossing_index "$other $key"]} { continue }
+                    foreach entry [dict get $crossing_index "$other $key"] {
+                        lassign $entry guarded_across guarded_lo guarded_hi name
+                        if {$guarded_across < $lo || $guarded_across > $hi
+                            || $across < $guarded_lo || $across > $guarded_hi} { continue }
+                        set point "$name $layer $across $guarded_across"
+                        if {[dict exists $seen $point]} { continue }
+                        dict set seen $point 1
+                        dict lappend crossings [list $name [$net getName]] \
+                            [list $layer $across $lo $hi $other $guarded_across]
                     }
                 }
             }
         }
     }
-    return $result
+    return [list $runs $crossings]
+}
+
+# Crossings of one pair by layer: layer -> count
+proc guard::crossing_counts {entries} {
+    set counts [dict create]
+    foreach entry $entries {
+        dict incr counts [lindex $entry 0]
+    }
+    return $counts
 }
 
 # Summed run in database units, counting a stretch of track once
@@ -243,18 +306,33 @@ proc guard::microns {block length} {
     format %.2f [expr {double($length) / [$block getDefUnits]}]
 }
 
-# SETUP AND START RUNS
+# SETUP AND START FIGURES
 
-# Called on the applied database before any wire is destroyed, so the runs
+# Extraction that each check compares with the start's
+proc guard::use_extraction {path} {
+    variable rules
+    if {![file isfile $path] || ![file readable $path]} {
+        error "the extraction rules $path can't be read, so the guard can't check capacitance"
+    }
+    set rules $path
+}
+
+# Called on the applied database before any wire is destroyed, so the figures
 # measured here are those of the start.
-proc guard::prepare {block names touched} {
+proc guard::prepare {block names touched_names} {
     variable guarded
     variable steps
+    variable neighbours
     variable start_runs
+    variable start_crossings
+    variable start_capacitance
+    variable rules
+    variable touched $touched_names
     variable iterator [odb::dbWirePathItr]
     variable wire_path [odb::dbWirePath]
     variable shape [odb::dbWirePathShape]
     set steps [track_steps $block]
+    set neighbours [layer_neighbours $block $steps]
 
     set nets [dict create]
     foreach net [$block getNets] {
@@ -276,44 +354,231 @@ proc guard::prepare {block names touched} {
     }
     puts "Guard: [llength $guarded] guarded nets, $left_out touched net(s) with a pin under the limit left out"
 
+    lassign [measure $block] runs crossings
     set start_runs [dict create]
-    dict for {pair stretches} [stretches $block] {
+    dict for {pair stretches} $runs {
         dict set start_runs $pair [list [run_length $stretches] [run_length [next_track $stretches]]]
     }
     puts "Guard: [dict size $start_runs] pair(s) of a guarded net and another net run side by side in the start"
+    set start_crossings [dict create]
+    set count 0
+    dict for {pair entries} $crossings {
+        dict set start_crossings $pair [crossing_counts $entries]
+        incr count [llength $entries]
+    }
+    puts "Guard: $count crossing(s) of a guarded net by another net in the start"
+
+    set start_capacitance [dict create]
+    if {$rules ne ""} {
+        set start_capacitance [capacitances $block]
+        puts "Guard: start capacitance of [dict size $start_capacitance] guarded net(s) extracted"
+    }
 }
 
-# CHECK AND REROUTE
+# CAPACITANCE
 
-# Pairs whose run now exceeds the start's: pair -> {start now stretches}
-proc guard::excess {all} {
-    variable start_runs
+# Total capacitance of each guarded net in fF, extracted as sign-off does. The
+# parasitics are destroyed again at once, so that no saved database has them.
+proc guard::capacitances {block} {
+    variable rules
+    variable guarded
+    variable corner_defined
+    if {!$corner_defined} {
+        define_process_corner -ext_model_index 0 X
+        set corner_defined 1
+    }
+    if {[catch {extract_parasitics -ext_model_file $rules} message]} {
+        error "extraction for the guard failed: $message"
+    }
     set result [dict create]
-    dict for {pair stretches} $all {
-        set run [run_length $stretches]
-        set near [run_length [next_track $stretches]]
-        lassign {0 0} start start_near
-        if {[dict exists $start_runs $pair]} {
-            lassign [dict get $start_runs $pair] start start_near
+    foreach net $guarded {
+        dict set result [$net getName] [format %.4f [expr {[$net getTotalCapacitance] + [$net getTotalCouplingCap]}]]
+    }
+    $block destroyParasitics [$block getNets]
+    return $result
+}
+
+# Guarded nets above their start capacitance: name -> {start routed}
+proc guard::gains {block} {
+    variable rules
+    variable start_capacitance
+    set result [dict create]
+    if {$rules eq ""} {
+        return $result
+    }
+    dict for {name routed} [capacitances $block] {
+        set start 0
+        if {[dict exists $start_capacitance $name]} {
+            set start [dict get $start_capacitance $name]
         }
-        # A run that moves onto the next track couples more at the same length.
-        if {$run > $start || $near > $start_near} {
-            dict set result $pair [list $start $run $stretches]
+        if {$routed > $start} {
+            dict set result $name [list $start $routed]
         }
     }
     return $result
 }
 
-proc guard::pair_text {block pair start run} {
-    lassign $pair guarded other
-    return "[pk::unescape $guarded] beside [pk::unescape $other]: [microns $block $start] um in the start, [microns $block $run] um routed"
+# CHECK AND REROUTE
+
+# Start and routed figures of a pair: {start near_start run near start_counts counts}
+proc guard::figures {pair runs crossings} {
+    variable start_runs
+    variable start_crossings
+    lassign {0 0} start start_near
+    if {[dict exists $start_runs $pair]} {
+        lassign [dict get $start_runs $pair] start start_near
+    }
+    set start_counts [dict create]
+    if {[dict exists $start_crossings $pair]} {
+        set start_counts [dict get $start_crossings $pair]
+    }
+    lassign {0 0} run near
+    if {[dict exists $runs $pair]} {
+        set stretches [dict get $runs $pair]
+        set run [run_length $stretches]
+        set near [run_length [next_track $stretches]]
+    }
+    set counts [dict create]
+    if {[dict exists $crossings $pair]} {
+        set counts [crossing_counts [dict get $crossings $pair]]
+    }
+    return [list $start $start_near $run $near $start_counts $counts]
 }
 
-# Check after a detailed route. Where pairs exceed, their stretches beside
-# guarded nets are held and the offending nets lose their wires, and the
-# caller must route again in a fresh session, because the detailed router
-# keeps its first view of the block and ignores obstructions added later.
-# Returns 1 when no pair exceeds, 0 when a round was prepared.
+proc guard::count_on {counts layer} {
+    expr {[dict exists $counts $layer] ? [dict get $counts $layer] : 0}
+}
+
+# Pairs beyond their start, of touched nets or not
+proc guard::excess {runs crossings} {
+    set result [dict create]
+    foreach pair [lsort -unique [concat [dict keys $runs] [dict keys $crossings]]] {
+        lassign [figures $pair $runs $crossings] start start_near run near start_counts counts
+        # A run that moves onto the next track couples more at the same length.
+        set beyond [expr {$run > $start || $near > $start_near}]
+        dict for {layer count} $counts {
+            if {$count > [count_on $start_counts $layer]} {
+                set beyond 1
+            }
+        }
+        if {$beyond} {
+            dict set result $pair 1
+        }
+    }
+    return $result
+}
+
+# Pairs of a guarded net that differ from the start and still run beside or
+# cross it: guarded name -> list of other names
+proc guard::changed_neighbours {runs crossings} {
+    set result [dict create]
+    foreach pair [lsort -unique [concat [dict keys $runs] [dict keys $crossings]]] {
+        lassign [figures $pair $runs $crossings] start start_near run near start_counts counts
+        set changed [expr {$run != $start || $near != $start_near}]
+        foreach layer [lsort -unique [concat [dict keys $counts] [dict keys $start_counts]]] {
+            if {[count_on $counts $layer] != [count_on $start_counts $layer]} {
+                set changed 1
+            }
+        }
+        if {$changed} {
+            dict lappend result [lindex $pair 0] [lindex $pair 1]
+        }
+    }
+    return $result
+}
+
+proc guard::is_touched {name} {
+    variable touched
+    dict exists $touched [pk::unescape $name]
+}
+
+proc guard::pair_text {block pair runs crossings} {
+    variable neighbours
+    lassign $pair guarded other
+    lassign [figures $pair $runs $crossings] start start_near run near start_counts counts
+    set text "[pk::unescape $guarded] beside [pk::unescape $other]: [microns $block $start] um in the start, [microns $block $run] um routed"
+    foreach layer [dict keys $neighbours] {
+        set count [count_on $counts $layer]
+        set before [count_on $start_counts $layer]
+        if {$count != $before} {
+            append text ", crossed on $layer $count time(s) against $before"
+        }
+    }
+    return $text
+}
+
+proc guard::gain_text {name figures named} {
+    lassign $figures start routed
+    set names [lmap other $named {
+        expr {[is_touched $other] ? [pk::unescape $other] : "[pk::unescape $other] (router)"}
+    }]
+    if {![llength $names]} {
+        set names none
+    }
+    return [list "[pk::unescape $name] $start fF in the start, $routed fF routed" "named: [join $names {, }]"]
+}
+
+# Everything a check finds: acting pairs, pairs and gains left to the router,
+# and the lines that name gains, as a dict.
+proc guard::findings {block} {
+    lassign [measure $block] runs crossings
+    set excess [excess $runs $crossings]
+    set gains [gains $block]
+    set named [changed_neighbours $runs $crossings]
+
+    set acting [dict create]
+    set router_pairs {}
+    dict for {pair -} $excess {
+        if {[is_touched [lindex $pair 1]]} {
+            dict set acting $pair 1
+        } else {
+            lappend router_pairs $pair
+        }
+    }
+    set gain_lines {}
+    set acting_gains {}
+    set router_gains 0
+    dict for {name figures} $gains {
+        set others {}
+        if {[dict exists $named $name]} {
+            set others [dict get $named $name]
+        }
+        set by_patch 0
+        foreach other $others {
+            if {[is_touched $other]} {
+                dict set acting [list $name $other] 1
+                set by_patch 1
+            }
+        }
+        set text [gain_text $name $figures $others]
+        lappend gain_lines $text
+        if {$by_patch} {
+            lappend acting_gains [join $text ", "]
+        } else {
+            incr router_gains
+        }
+    }
+    return [dict create runs $runs crossings $crossings acting $acting router_pairs $router_pairs \
+        gain_lines $gain_lines acting_gains $acting_gains router_gains $router_gains]
+}
+
+# Lines of what is left, for a guard given up
+proc guard::left_lines {block findings} {
+    set lines {}
+    dict for {pair -} [dict get $findings acting] {
+        lappend lines "  [pair_text $block $pair [dict get $findings runs] [dict get $findings crossings]]"
+    }
+    foreach text [dict get $findings acting_gains] {
+        lappend lines "  $text"
+    }
+    return $lines
+}
+
+# Check after a detailed route. Where pairs act, their stretches and crossings
+# are held and their touched nets lose their wires, and the caller must route
+# again in a fresh session, because the detailed router keeps its first view
+# of the block and ignores obstructions added later.
+# Returns 1 when no pair acts, 0 when a round was prepared.
 proc guard::check {block stage} {
     variable rounds
     variable steps
@@ -322,15 +587,12 @@ proc guard::check {block stage} {
     variable round
     variable unmet
     if {[llength $unmet]} {
-        # Given up: no more rounds, but the pairs left are measured on this
+        # Given up: no more rounds, but what is left is measured on this
         # route, so that the report names what the result really has.
-        set lines {}
-        dict for {pair entry} [excess [stretches $block]] {
-            lassign $entry start run
-            lappend lines "  [pair_text $block $pair $start $run]"
-        }
+        set findings [findings $block]
+        set lines [left_lines $block $findings]
         set unmet [concat [lrange $unmet 0 0] $lines]
-        puts "Guard after $stage: given up, [llength $lines] pair(s) beyond their start run, no round made"
+        puts "Guard after $stage: given up, [dict size [dict get $findings acting]] pair(s) beyond their start run, no round made"
         foreach line $lines {
             puts $line
         }
@@ -341,61 +603,86 @@ proc guard::check {block stage} {
         set open [dict create]
     }
     set number [lindex $round 1]
+    set after "$stage[expr {$number ? " round $number" : ""}]"
 
-    set all [stretches $block]
-    set excess [excess $all]
-    dict for {pair start} $open {
-        if {![dict exists $excess $pair]} {
-            set run 0
-            if {[dict exists $all $pair]} {
-                set run [run_length [dict get $all $pair]]
-            }
-            puts "Guard: [pair_text $block $pair $start $run], cleared in round $number"
+    set findings [findings $block]
+    set runs [dict get $findings runs]
+    set crossings [dict get $findings crossings]
+    set acting [dict get $findings acting]
+    foreach text [dict get $findings gain_lines] {
+        lassign $text figures names
+        puts "Guard: $figures after $after, $names"
+    }
+    dict for {pair -} $open {
+        if {![dict exists $acting $pair]} {
+            puts "Guard: [pair_text $block $pair $runs $crossings], cleared in round $number"
             dict unset open $pair
         }
     }
-    dict for {pair entry} $excess {
-        lassign $entry start run
+    dict for {pair -} $acting {
         if {![dict exists $open $pair]} {
-            puts "Guard: [pair_text $block $pair $start $run], found after $stage[expr {$number ? " round $number" : ""}]"
+            puts "Guard: [pair_text $block $pair $runs $crossings], found after $after"
         } else {
-            puts "Guard: [pair_text $block $pair $start $run], still beyond after round $number"
+            puts "Guard: [pair_text $block $pair $runs $crossings], still beyond after round $number"
         }
-        dict set open $pair $start
+        dict set open $pair 1
     }
-    if {![dict size $excess]} {
+    foreach pair [dict get $findings router_pairs] {
+        puts "Guard: [pair_text $block $pair $runs $crossings], left to the router after $after"
+    }
+    set router_count [expr {[llength [dict get $findings router_pairs]] + [dict get $findings router_gains]}]
+    if {![dict size $acting]} {
         puts "Guard after $stage: no pair beyond its start run[expr {$number ? " after $number round(s)" : ""}]"
+        if {$router_count} {
+            puts "Guard after $stage: [llength [dict get $findings router_pairs]] pair(s) and [dict get $findings router_gains] gain(s) left to the router"
+        }
         return 1
     }
     if {$number == $rounds} {
-        set lines {}
-        dict for {pair entry} $excess {
-            lassign $entry start run
-            lappend lines "  [pair_text $block $pair $start $run]"
-        }
-        give_up $block "[dict size $excess] pair(s) still run beyond their start run after $rounds guard rounds ($stage)" $lines
+        give_up $block "[dict size $acting] pair(s) still run beyond their start run after $rounds guard rounds ($stage)" \
+            [left_lines $block $findings]
         return 1
     }
 
     set tech [[$block getDataBase] getTech]
     set nets [dict create]
-    set count 0
-    dict for {pair entry} $excess {
-        lassign $entry start run stretches
+    set boxes [dict create]
+    dict for {pair -} $acting {
         dict set nets [lindex $pair 1] 1
-        foreach stretch $stretches {
-            lassign $stretch layer across side lo hi
-            lassign [dict get $steps $layer] axis step width
-            set half [expr {$width / 2}]
-            if {$axis eq "x"} {
-                set box [list [expr {$across - $half}] [expr {$lo - $half}] [expr {$across + $half}] [expr {$hi + $half}]]
-            } else {
-                set box [list [expr {$lo - $half}] [expr {$across - $half}] [expr {$hi + $half}] [expr {$across + $half}]]
+        if {[dict exists $runs $pair]} {
+            foreach stretch [dict get $runs $pair] {
+                lassign $stretch layer across side lo hi
+                lassign [dict get $steps $layer] axis step width
+                set half [expr {$width / 2}]
+                if {$axis eq "x"} {
+                    set box [list [expr {$across - $half}] [expr {$lo - $half}] [expr {$across + $half}] [expr {$hi + $half}]]
+                } else {
+                    set box [list [expr {$lo - $half}] [expr {$across - $half}] [expr {$hi + $half}] [expr {$across + $half}]]
+                }
+                dict set boxes [list $layer {*}$box] 1
             }
-            odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
-            lappend held [list $layer {*}$box]
-            incr count
         }
+        if {[dict exists $crossings $pair]} {
+            foreach crossing [dict get $crossings $pair] {
+                lassign $crossing layer across lo hi guarded_layer guarded_across
+                lassign [dict get $steps $layer] axis step width
+                set half [expr {$width / 2}]
+                set cover [expr {[lindex [dict get $steps $guarded_layer] 2] / 2 + $half}]
+                set from [expr {max($guarded_across - $cover, $lo - $half)}]
+                set to [expr {min($guarded_across + $cover, $hi + $half)}]
+                if {$axis eq "x"} {
+                    set box [list [expr {$across - $half}] $from [expr {$across + $half}] $to]
+                } else {
+                    set box [list $from [expr {$across - $half}] $to [expr {$across + $half}]]
+                }
+                dict set boxes [list $layer {*}$box] 1
+            }
+        }
+    }
+    foreach key [dict keys $boxes] {
+        set box [lassign $key layer]
+        odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
+        lappend held $key
     }
     foreach name [dict keys $nets] {
         set net [$block findNet $name]
@@ -405,7 +692,7 @@ proc guard::check {block stage} {
     }
     incr number
     set round [list $stage $number]
-    puts "Guard round $number after $stage: $count stretch(es) held, [join [lmap name [dict keys $nets] {pk::unescape $name}] {, }] routed again"
+    puts "Guard round $number after $stage: [dict size $boxes] stretch(es) held, [join [lmap name [dict keys $nets] {pk::unescape $name}] {, }] routed again"
     return 0
 }
 
@@ -434,14 +721,10 @@ proc guard::unmet {} {
 # Pairs of the last check that were not cleared
 proc guard::open_lines {block} {
     variable open
+    lassign [measure $block] runs crossings
     set lines {}
-    set all [stretches $block]
-    dict for {pair start} $open {
-        set run 0
-        if {[dict exists $all $pair]} {
-            set run [run_length [dict get $all $pair]]
-        }
-        lappend lines "  [pair_text $block $pair $start $run]"
+    dict for {pair -} $open {
+        lappend lines "  [pair_text $block $pair $runs $crossings]"
     }
     return $lines
 }
@@ -455,7 +738,11 @@ proc guard::save {path extra} {
     variable open
     variable round
     variable unmet
+    variable touched
+    variable start_crossings
+    variable start_capacitance
     set state [dict create guarded [lmap net $guarded {$net getName}] start_runs $start_runs \
+        start_crossings $start_crossings start_capacitance $start_capacitance touched $touched \
         held $held open $open round $round unmet $unmet extra $extra]
     set channel [open $path w]
     puts $channel $state
@@ -477,8 +764,12 @@ proc guard::restore {block file} {
     set state [read $channel]
     close $channel
     set steps [track_steps $block]
+    variable neighbours [layer_neighbours $block $steps]
     set guarded [lmap name [dict get $state guarded] {$block findNet $name}]
     set start_runs [dict get $state start_runs]
+    variable start_crossings [dict get $state start_crossings]
+    variable start_capacitance [dict get $state start_capacitance]
+    variable touched [dict get $state touched]
     set held [dict get $state held]
     set open [dict get $state open]
     set round [dict get $state round]

@@ -106,7 +106,7 @@ if {$::env(PK_VARIANT) eq "violation"} {
             set antenna_round 0
             lay clk_l {20 9.6 24.96}
             lay n1 {22 12.0 13.92}
-            guard::prepare $block {clk_l} [dict create]
+            guard::prepare $block {clk_l} [dict create n1 1]
             set session_route {21 12.0 16.8}
         }
         if {[route_in_detail] == 0} {
@@ -167,7 +167,7 @@ pk::session {
             error "unknown variant $::env(PK_VARIANT)"
         }
     }
-    guard::prepare $block {clk_l} [dict create]
+    guard::prepare $block {clk_l} [dict create n1 1]
 
     lay n1 $routed
     set state [file join [pwd] guard_state.tcl]
