@@ -558,11 +558,7 @@ or below the guarded segment's layer and its centre line meets the guarded
 segment's centre line, end points included. Each point where a net meets a guarded
 net counts as one crossing, however many of the net's segments pass through it.
 Crossings are counted for each crossing layer apart, so a Metal3 guarded wire has a
-count for Metal2 and one for Metal4. A crossing costs far less than a run, but a
-crossing on a new layer can still cost slack: on change 09 a rerouted net crossed
-a guarded Metal3 wire on Metal2 where it had crossed on Metal4, which added
-0.0095 fF to the guarded net and 0.14 ps to each of four failing counters (run
-record "pktbuf, slack lost in the reroute of changes 03 and 09").
+count for Metal2 and one for Metal4.
 
 A pair is a guarded net and any other net with a wire, touched or not. Pairs of two
 guarded nets are not checked. The start figures of each pair (its run, its run on
@@ -570,15 +566,17 @@ the next track and its crossings on each layer) are measured on the applied
 database before any wire is destroyed. Apply keeps every wire of the start, so
 these are the start's figures.
 
-A pair exceeds its start when any of these holds:
+A pair exceeds its start when its run is longer than its start run, or its run on
+the next track alone is longer than its start run on the next track. A net that ran
+beside a guarded net in the start may keep that run, but not lengthen it or move it
+closer.
 
-- its run is longer than its start run;
-- its run on the next track alone is longer than its start run on the next track;
-- it has more crossings on some layer than it had on that layer in the start.
-
-A net that ran beside or crossed a guarded net in the start may keep that run and
-those crossings, but may not lengthen the run, move it closer or cross on another
-layer.
+Crossings alone do not make a pair exceed. A rerouted net has to cross a long
+guarded net somewhere, and a crossing adds less than 0.02 fF, which the timer sees
+on some guarded nets and not on others. Crossings serve to name the nets behind a
+gain in capacitance (below). On change 09 a rerouted net crossed a guarded Metal3
+wire on Metal2 where it had crossed on Metal4, which cost four failing counters
+0.14 ps each (run record "pktbuf, slack lost in the reroute of changes 03 and 09").
 
 Capacitance
 ~~~~~~~~~~~
@@ -606,7 +604,8 @@ Nets that are held
 
 Only touched nets are held and routed again. A pair acts when its other net is
 touched and either the pair exceeds its start or its guarded net gains and names
-that net.
+that net. A crossing on a new layer thus acts only where the extraction shows a
+gain.
 
 A net that is not touched has a new wire only where the detailed router ripped it
 up and routed it again on its own. Such a pair, and a gain that names no touched

@@ -449,19 +449,13 @@ proc guard::count_on {counts layer} {
     expr {[dict exists $counts $layer] ? [dict get $counts $layer] : 0}
 }
 
-# Pairs beyond their start, of touched nets or not
+# Pairs whose run is beyond their start, of touched nets or not
 proc guard::excess {runs crossings} {
     set result [dict create]
-    foreach pair [lsort -unique [concat [dict keys $runs] [dict keys $crossings]]] {
-        lassign [figures $pair $runs $crossings] start start_near run near start_counts counts
+    dict for {pair -} $runs {
+        lassign [figures $pair $runs $crossings] start start_near run near
         # A run that moves onto the next track couples more at the same length.
-        set beyond [expr {$run > $start || $near > $start_near}]
-        dict for {layer count} $counts {
-            if {$count > [count_on $start_counts $layer]} {
-                set beyond 1
-            }
-        }
-        if {$beyond} {
+        if {$run > $start || $near > $start_near} {
             dict set result $pair 1
         }
     }
