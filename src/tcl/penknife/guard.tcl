@@ -13,8 +13,9 @@ namespace eval guard {
     variable start_crossings [dict create]
     variable neighbours [dict create]
     variable rules ""
+    variable work ""
     variable start_capacitance [dict create]
-    variable corner_defined 0
+    variable script_dir [file dirname [file normalize [info script]]]
 }
 
 # GUARDED NETS
@@ -308,13 +309,16 @@ proc guard::microns {block length} {
 
 # SETUP AND START FIGURES
 
-# Extraction that each check compares with the start's
-proc guard::use_extraction {path} {
+# Extraction that each check compares with the start's, with a folder for
+# its scratch files
+proc guard::use_extraction {path folder} {
     variable rules
+    variable work
     if {![file isfile $path] || ![file readable $path]} {
         error "the extraction rules $path can't be read, so the guard can't check capacitance"
     }
     set rules $path
+    set work $folder
 }
 
 # Called on the applied database before any wire is destroyed, so the figures
@@ -377,24 +381,52 @@ proc guard::prepare {block names touched_names} {
 
 # CAPACITANCE
 
-# Total capacitance of each guarded net in fF, extracted as sign-off does. The
-# parasitics are destroyed again at once, so that no saved database has them.
+# Total capacitance of each guarded net in fF, extracted as sign-off does.
+# OpenRCX reorders the wires of the block it extracts, which the detailed
+# router then refuses (DRT-1010), so a copy is extracted in a session of its own.
 proc guard::capacitances {block} {
     variable rules
+    variable work
     variable guarded
-    variable corner_defined
-    if {!$corner_defined} {
-        define_process_corner -ext_model_index 0 X
-        set corner_defined 1
-    }
-    if {[catch {extract_parasitics -ext_model_file $rules} message]} {
-        error "extraction for the guard failed: $message"
-    }
-    set result [dict create]
+    variable script_dir
+    set database [file join $work guard_extract.odb]
+    set names [file join $work guard_extract_nets.txt]
+    set table [file join $work guard_extract.tsv]
+    write_db $database
+    set channel [open $names w]
     foreach net $guarded {
-        dict set result [$net getName] [format %.4f [expr {[$net getTotalCapacitance] + [$net getTotalCouplingCap]}]]
+        puts $channel [$net getName]
     }
-    $block destroyParasitics [$block getNets]
+    close $channel
+
+    set openroad openroad
+    if {[info exists ::env(OPENROAD_EXE)] && $::env(OPENROAD_EXE) ne ""} {
+        set openroad $::env(OPENROAD_EXE)
+    }
+    set status [catch {
+        exec env PK_EXTRACT_DB=$database PK_EXTRACT_RULES=$rules PK_EXTRACT_NETS=$names \
+            PK_EXTRACT_OUT=$table PK_ERROR= \
+            $openroad -no_init -no_splash -exit [file join $script_dir extract.tcl] 2>@1
+    } output]
+    file delete $database $names
+    if {$status || ![file isfile $table]} {
+        file delete $table
+        error "extraction for the guard failed: [join [lrange [split $output \n] end-5 end] \n]"
+    }
+
+    set result [dict create]
+    set channel [open $table]
+    foreach line [split [string trim [read $channel]] \n] {
+        lassign [split $line \t] name capacitance
+        dict set result $name $capacitance
+    }
+    close $channel
+    file delete $table
+    foreach net $guarded {
+        if {![dict exists $result [$net getName]] || ![string is double -strict [dict get $result [$net getName]]]} {
+            error "extraction for the guard gave no capacitance for [pk::unescape [$net getName]]"
+        }
+    }
     return $result
 }
 

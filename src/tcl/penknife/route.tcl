@@ -52,7 +52,7 @@ pk::session {
         error "FLOW_HOME is not set, so the platform's fill cells and GDS route can't be found"
     }
     set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
-    guard::use_extraction [file join $platform rcx_patterns.rules]
+    guard::use_extraction [file join $platform rcx_patterns.rules] $out
 
     # DATABASES
     set threads 4
