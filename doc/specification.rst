@@ -602,21 +602,26 @@ or crossings on some layer differ from the start, in either direction.
 Nets that are held
 ~~~~~~~~~~~~~~~~~~
 
-Only touched nets are held and routed again. A pair acts when its other net is
-touched and either the pair exceeds its start or its guarded net gains and names
-that net. A crossing on a new layer thus acts only where the extraction shows a
-gain.
+A pair acts when its guarded net gains and names its other net, or when its other
+net is touched and the pair exceeds its start. A crossing on a new layer thus acts
+only where the extraction shows a gain.
 
 A net that is not touched has a new wire only where the detailed router ripped it
-up and routed it again on its own. Such a pair, and a gain that names no touched
-net, are logged but start no round and never give the guard up. The router does the
-same in the no-edit rerun, against which bar 3 is judged. On the pktbuf start it
-routes ``net10887`` again in every route, the rerun included, and the rerun raises
-the capacitance of three ``clk_in`` tree nets by 0.012 to 0.021 fF without any edit
-(run record "pktbuf, slack lost in the reroute of changes 03 and 09"). On changes
-05 and 10 the round that left the one Metal2 violation and gave the guard up held
-only stretches of two such nets, ``net10887`` and ``net925``, beside ``clk_in``
-root nets (run record "pktbuf, second full-size ECO runs").
+up and routed it again on its own. The router does some of this in the no-edit
+rerun too, against which bar 3 is judged. On the pktbuf start it routes
+``net10887`` again in every route, the rerun included, and the rerun raises the
+capacitance of three ``clk_in`` tree nets by 0.012 to 0.021 fF without any edit.
+Other rip-ups follow from the patch's wires and cost slack: on change 05 the router
+moved ``delaynet_6_clk_in`` across ``_15456_``, which gained 0.0068 fF and cost
+three failing counters 0.09 ps each (run record "pktbuf, slack lost in the reroute
+of changes 03 and 09"). A pair whose other net is not touched therefore acts only
+through a gain, and a longer run alone is logged and left to the router.
+
+Held shapes of nets that are not touched are the first to go when a round's route
+leaves violations. On changes 05 and 10 the round that left the one Metal2
+violation and gave the guard up held only stretches of two such nets,
+``net10887`` and ``net925``, beside ``clk_in`` root nets (run record "pktbuf,
+second full-size ECO runs").
 
 Check and rounds
 ~~~~~~~~~~~~~~~~
@@ -651,9 +656,14 @@ spacing conflict with other wires. They stay in place through later rounds and
 antenna rounds, and are removed after the last check, before fill and the results
 are written.
 
+If the detailed route of a round leaves violations while shapes of nets that are
+not touched are held, those shapes are removed and the block is routed again in a
+new session. Their nets are left to the router from then on, so their pairs no
+longer act, and the round is not counted again.
+
 A check allows at most three rounds. If a pair still acts after the third, or if the
-detailed route of a round leaves violations while shapes are held, the guard is
-given up. The held shapes are removed, a route that left violations is run once
+detailed route of a round leaves violations while only shapes of touched nets are
+held, the guard is given up. The held shapes are removed, a route that left violations is run once
 more without them in a new session, and no further round is made. Each later check
 measures the pairs and capacitances again on the route it follows, so the pairs and
 gains named at the end are those of the result. Route then finishes as usual and
@@ -688,16 +698,18 @@ after a space, in the check that follows guard round N:
      - ``Guard: PAIR, still beyond after round N``
    * - a pair that acted no longer does
      - ``Guard: PAIR, cleared in round N``
-   * - a pair of a net that is not touched exceeds its start
+   * - a pair exceeds its start but does not act
      - ``Guard: PAIR, left to the router after STAGEROUND``
    * - a guarded net gains
      - ``Guard: NET S fF in the start, R fF routed after STAGEROUND, named: NAMES``
    * - a round is made
      - ``Guard round N after STAGE: H stretch(es) held, NETS routed again``
+   * - a round's route leaves violations with shapes of nets not touched held
+     - ``Guard: H held stretch(es) of nets not touched removed (NETS), routing again``
    * - no pair acts
      - ``Guard after STAGE: no pair beyond its start run``, followed by ``after N round(s)``, after a space, when rounds were made
    * - pairs or gains are left to the router
-     - ``Guard after STAGE: K pair(s) and L gain(s) left to the router``
+     - ``Guard after STAGE: K pair(s) and L gain(s) left to the router``, where a gain is left when it names no net or only nets whose shapes were removed
 
 ``PAIR`` is ``GUARDED beside OTHER: A um in the start, B um routed``, with the runs
 in um to two decimals, followed by ``, crossed on LAYER N time(s) against M`` for

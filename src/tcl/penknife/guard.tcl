@@ -10,6 +10,8 @@ namespace eval guard {
     variable round {{} 0}
     variable unmet {}  ;# pairs left when the guard was given up
     variable touched [dict create]
+    variable owners [dict create]  ;# held shape -> net it was held for
+    variable released [dict create]  ;# nets whose held shapes left a violation
     variable start_crossings [dict create]
     variable neighbours [dict create]
     variable rules ""
@@ -547,20 +549,13 @@ proc guard::gain_text {name figures named} {
 # Everything a check finds: acting pairs, pairs and gains left to the router,
 # and the lines that name gains, as a dict.
 proc guard::findings {block} {
+    variable released
     lassign [measure $block] runs crossings
     set excess [excess $runs $crossings]
     set gains [gains $block]
     set named [changed_neighbours $runs $crossings]
 
     set acting [dict create]
-    set router_pairs {}
-    dict for {pair -} $excess {
-        if {[is_touched [lindex $pair 1]]} {
-            dict set acting $pair 1
-        } else {
-            lappend router_pairs $pair
-        }
-    }
     set gain_lines {}
     set acting_gains {}
     set router_gains 0
@@ -569,19 +564,29 @@ proc guard::findings {block} {
         if {[dict exists $named $name]} {
             set others [dict get $named $name]
         }
-        set by_patch 0
+        set held 0
         foreach other $others {
-            if {[is_touched $other]} {
+            if {![dict exists $released $other]} {
                 dict set acting [list $name $other] 1
-                set by_patch 1
+                set held 1
             }
         }
         set text [gain_text $name $figures $others]
         lappend gain_lines $text
-        if {$by_patch} {
+        if {$held} {
             lappend acting_gains [join $text ", "]
         } else {
             incr router_gains
+        }
+    }
+    set router_pairs {}
+    dict for {pair -} $excess {
+        if {[dict exists $acting $pair]} { continue }
+        set other [lindex $pair 1]
+        if {[is_touched $other] && ![dict exists $released $other]} {
+            dict set acting $pair 1
+        } else {
+            lappend router_pairs $pair
         }
     }
     return [dict create runs $runs crossings $crossings acting $acting router_pairs $router_pairs \
@@ -685,7 +690,7 @@ proc guard::check {block stage} {
                 } else {
                     set box [list [expr {$lo - $half}] [expr {$across - $half}] [expr {$hi + $half}] [expr {$across + $half}]]
                 }
-                dict set boxes [list $layer {*}$box] 1
+                dict set boxes [list $layer {*}$box] [lindex $pair 1]
             }
         }
         if {[dict exists $crossings $pair]} {
@@ -701,14 +706,16 @@ proc guard::check {block stage} {
                 } else {
                     set box [list $from [expr {$across - $half}] $to [expr {$across + $half}]]
                 }
-                dict set boxes [list $layer {*}$box] 1
+                dict set boxes [list $layer {*}$box] [lindex $pair 1]
             }
         }
     }
-    foreach key [dict keys $boxes] {
+    variable owners
+    dict for {key owner} $boxes {
         set box [lassign $key layer]
         odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box
         lappend held $key
+        dict set owners $key $owner
     }
     foreach name [dict keys $nets] {
         set net [$block findNet $name]
@@ -732,6 +739,48 @@ proc guard::give_up {block reason lines} {
         puts $line
     }
     release $block
+}
+
+# Where a round's route leaves violations, the shapes held for nets that are
+# not touched go first, and their pairs are left to the router from then on.
+# Returns 1 when shapes were removed and the block must be routed again.
+proc guard::release_untouched {block} {
+    variable held
+    variable owners
+    variable released
+    set keys [dict create]
+    set names [dict create]
+    foreach key $held {
+        set owner [dict get $owners $key]
+        if {![is_touched $owner]} {
+            dict set keys $key 1
+            dict set names $owner 1
+        }
+    }
+    if {![dict size $keys]} {
+        return 0
+    }
+    set removed 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $keys $key]} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+    set kept {}
+    foreach key $held {
+        if {![dict exists $keys $key]} {
+            lappend kept $key
+        }
+    }
+    set held $kept
+    dict for {name -} $names {
+        dict set released $name 1
+    }
+    puts "Guard: $removed held stretch(es) of nets not touched removed ([join [lmap name [dict keys $names] {pk::unescape $name}] {, }]), routing again"
+    return 1
 }
 
 proc guard::holding {} {
@@ -767,9 +816,11 @@ proc guard::save {path extra} {
     variable touched
     variable start_crossings
     variable start_capacitance
+    variable owners
+    variable released
     set state [dict create guarded [lmap net $guarded {$net getName}] start_runs $start_runs \
         start_crossings $start_crossings start_capacitance $start_capacitance touched $touched \
-        held $held open $open round $round unmet $unmet extra $extra]
+        owners $owners released $released held $held open $open round $round unmet $unmet extra $extra]
     set channel [open $path w]
     puts $channel $state
     close $channel
@@ -796,6 +847,8 @@ proc guard::restore {block file} {
     variable start_crossings [dict get $state start_crossings]
     variable start_capacitance [dict get $state start_capacitance]
     variable touched [dict get $state touched]
+    variable owners [dict get $state owners]
+    variable released [dict get $state released]
     set held [dict get $state held]
     set open [dict get $state open]
     set round [dict get $state round]
@@ -824,4 +877,5 @@ proc guard::release {block} {
     }
     puts "Guard: $removed held stretch(es) removed"
     set held {}
+    variable owners [dict create]
 }

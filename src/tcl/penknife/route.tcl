@@ -211,6 +211,9 @@ pk::session {
         }
         set count [detailed_route_num_drvs]
         if {$count && [guard::holding]} {
+            if {[guard::release_untouched $block]} {
+                return 0
+            }
             # The held shapes may be what the router can't clear, so they go
             # and the block is routed once more without them.
             guard::give_up $block "detailed_route left $count DRC violation(s) with [guard::holding] stretch(es) held" \
