@@ -604,7 +604,9 @@ Nets that are held
 
 A pair acts when its guarded net gains and names its other net, or when its other
 net is touched and the pair exceeds its start. A crossing on a new layer thus acts
-only where the extraction shows a gain.
+only where the extraction shows a gain. A gain on a clock net (signal type
+``CLOCK`` in the database) names only touched nets for acting, because the router's
+own moves reach the ``clk_in`` trunk in the no-edit rerun as well.
 
 A net that is not touched has a new wire only where the detailed router ripped it
 up and routed it again on its own. The router does some of this in the no-edit
@@ -615,7 +617,8 @@ Other rip-ups follow from the patch's wires and cost slack: on change 05 the rou
 moved ``delaynet_6_clk_in`` across ``_15456_``, which gained 0.0068 fF and cost
 three failing counters 0.09 ps each (run record "pktbuf, slack lost in the reroute
 of changes 03 and 09"). A pair whose other net is not touched therefore acts only
-through a gain, and a longer run alone is logged and left to the router.
+through a gain on a net that is not a clock net, and a longer run alone is logged
+and left to the router.
 
 Held shapes of nets that are not touched are the first to go when a round's route
 leaves violations. On changes 05 and 10 the round that left the one Metal2
@@ -634,12 +637,18 @@ by a gain is reported. Where pairs act, route makes a round:
   routing obstruction on its layer. The obstruction is as wide as the layer's
   default wire width (0.20 um on Metal2 to Metal5) and as long as the stretch plus
   half that width at each end, which is the part of the wire that stood there.
-- Every crossing of the other net with the guarded net is held by an obstruction on
-  the crossing layer, centred on the other net's centre line and as wide as that
-  layer's default wire width. Along the other net's segment it covers the guarded
-  wire's width plus half the crossing layer's width on either side, clipped to the
-  segment and the half width beyond its ends. This is the part of the wire that lay
-  over or under the guarded wire.
+- Every crossing of the other net with the guarded net is held on the crossing
+  layer across the guarded segment it crosses. One piece is placed on each track of
+  the crossing layer that lies over the guarded segment within 15 tracks of the
+  crossing, leaving out the tracks within one track step of the segment's ends. A
+  piece is as wide as the crossing layer's default wire width, centred on its
+  track, and covers the guarded wire's width plus half the crossing layer's width
+  on either side. A piece is left out if a wire, via or special wire of a net that
+  is not routed again in this round comes within the crossing layer's minimum
+  spacing of it. The piece where the net crossed is always placed, clipped to the
+  crossing segment and the half width beyond its ends. A piece at the crossing
+  alone did not work: on change 09 the router crossed one track aside, or crossed
+  the next net of the same failing path, in each of three rounds.
 - Every net of an acting pair loses its wire.
 - The database is saved with the held shapes and the guard's state, and a new
   OpenROAD session routes it in detail on the existing guides. The check is then

@@ -1,6 +1,7 @@
 namespace eval guard {
     variable slack_limit 0.020
     variable reach 2  ;# tracks on either side
+    variable band_tracks 15  ;# crossing-layer tracks held on either side of a crossing
     variable rounds 3
     variable start_runs [dict create]
     variable guarded {}
@@ -103,7 +104,7 @@ proc guard::export_nets {export top modes corners} {
 
 # WIRE SEGMENTS
 
-# Track step of each routing layer across its preferred direction
+# Axis, track step, default width and track origin of each routing layer
 proc guard::track_steps {block} {
     set steps [dict create]
     foreach layer [[[$block getDataBase] getTech] getLayers] {
@@ -113,11 +114,13 @@ proc guard::track_steps {block} {
         switch -- [$layer getDirection] {
             VERTICAL {
                 if {![$grid getNumGridPatternsX]} { continue }
-                dict set steps [$layer getName] [list x [lindex [$grid getGridPatternX 0] 2] [$layer getWidth]]
+                lassign [$grid getGridPatternX 0] origin - step
+                dict set steps [$layer getName] [list x $step [$layer getWidth] $origin]
             }
             HORIZONTAL {
                 if {![$grid getNumGridPatternsY]} { continue }
-                dict set steps [$layer getName] [list y [lindex [$grid getGridPatternY 0] 2] [$layer getWidth]]
+                lassign [$grid getGridPatternY 0] origin - step
+                dict set steps [$layer getName] [list y $step [$layer getWidth] $origin]
             }
         }
     }
@@ -189,8 +192,8 @@ proc guard::segments {wire} {
 # Every stretch where a net that is not guarded runs within two tracks of a
 # guarded net, and every point where it crosses one on the layer above or below.
 # Result: {runs crossings}, each a dict from pair {guarded other} to a list,
-# of {layer across side lo hi} for runs and of
-# {layer across lo hi guarded_layer guarded_across} for crossings.
+# of {layer across side lo hi} for runs and of {layer across lo hi
+# guarded_layer guarded_across guarded_lo guarded_hi} for crossings.
 proc guard::measure {block} {
     variable guarded
     variable steps
@@ -250,7 +253,7 @@ proc guard::measure {block} {
                         if {[dict exists $seen $point]} { continue }
                         dict set seen $point 1
                         dict lappend crossings [list $name [$net getName]] \
-                            [list $layer $across $lo $hi $other $guarded_across]
+                            [list $layer $across $lo $hi $other $guarded_across $guarded_lo $guarded_hi]
                     }
                 }
             }
@@ -564,12 +567,13 @@ proc guard::findings {block} {
         if {[dict exists $named $name]} {
             set others [dict get $named $name]
         }
+        # The router's own moves hit the clock tree in the no-edit rerun too.
+        set clock [expr {[[$block findNet $name] getSigType] eq "CLOCK"}]
         set held 0
         foreach other $others {
-            if {![dict exists $released $other]} {
-                dict set acting [list $name $other] 1
-                set held 1
-            }
+            if {[dict exists $released $other] || ($clock && ![is_touched $other])} { continue }
+            dict set acting [list $name $other] 1
+            set held 1
         }
         set text [gain_text $name $figures $others]
         lappend gain_lines $text
@@ -603,6 +607,146 @@ proc guard::left_lines {block findings} {
         lappend lines "  $text"
     }
     return $lines
+}
+
+# Held pieces for crossings, as a flat list of {layer x0 y0 x1 y1} and owner.
+# A piece at the crossing alone only moved it a track aside, so the tracks of
+# the crossing layer over the crossed guarded segment near the crossing are
+# held where no other shape stands within the layer's spacing, except a track
+# from each end of the segment, where the guarded net's own vias land. The
+# wires of the nets in rerouted are about to go and do not count.
+proc guard::band_pieces {block bands rerouted} {
+    variable steps
+    variable band_tracks
+    set tech [[$block getDataBase] getTech]
+    set skip [dict create]
+    foreach name $rerouted {
+        dict set skip $name 1
+    }
+
+    # CANDIDATE PIECES
+    set candidates {}
+    set regions [dict create]
+    foreach item $bands {
+        lassign $item crossing owner
+        lassign $crossing layer across lo hi guarded_layer guarded_across guarded_lo guarded_hi
+        lassign [dict get $steps $layer] axis step width origin
+        set half [expr {$width / 2}]
+        set cover [expr {[lindex [dict get $steps $guarded_layer] 2] / 2 + $half}]
+        set tracks [list $across]
+        set low [expr {max($guarded_lo + $step, $across - $band_tracks * $step)}]
+        set high [expr {min($guarded_hi - $step, $across + $band_tracks * $step)}]
+        set first [expr {$origin + (($low - $origin + $step - 1) / $step) * $step}]
+        for {set track $first} {$track <= $high} {incr track $step} {
+            if {$track != $across} {
+                lappend tracks $track
+            }
+        }
+        foreach track $tracks {
+            set from [expr {$guarded_across - $cover}]
+            set to [expr {$guarded_across + $cover}]
+            if {$track == $across} {
+                set from [expr {max($from, $lo - $half)}]
+                set to [expr {min($to, $hi + $half)}]
+            }
+            if {$axis eq "x"} {
+                set box [list [expr {$track - $half}] $from [expr {$track + $half}] $to]
+            } else {
+                set box [list $from [expr {$track - $half}] $to [expr {$track + $half}]]
+            }
+            lappend candidates [list $layer $box $owner [expr {$track == $across}]]
+            if {![dict exists $regions $layer]} {
+                dict set regions $layer $box
+            } else {
+                lassign [dict get $regions $layer] x0 y0 x1 y1
+                lassign $box bx0 by0 bx1 by1
+                dict set regions $layer [list [expr {min($x0, $bx0)}] [expr {min($y0, $by0)}] \
+                    [expr {max($x1, $bx1)}] [expr {max($y1, $by1)}]]
+            }
+        }
+    }
+    if {![llength $candidates]} {
+        return {}
+    }
+
+    # SHAPES NEAR THE BANDS
+    set margins [dict create]
+    dict for {layer region} $regions {
+        set spacing [[$tech findLayer $layer] getSpacing]
+        dict set margins $layer $spacing
+        lassign $region x0 y0 x1 y1
+        dict set regions $layer [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+    }
+    set obstacles [dict create]
+    variable iterator
+    variable wire_path
+    variable shape
+    foreach net [$block getNets] {
+        if {[dict exists $skip [$net getName]]} { continue }
+        if {[$net isSpecial]} {
+            foreach swire [$net getSWires] {
+                foreach sbox [$swire getWires] {
+                    set names [expr {[$sbox isVia] ? [via_layers $sbox] : [list [[$sbox getTechLayer] getName]]}]
+                    foreach name $names {
+                        add_obstacle obstacles $regions $name [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+                    }
+                }
+            }
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { continue }
+        $iterator begin $wire
+        while {[$iterator getNextPath $wire_path]} {
+            while {[$iterator getNextShape $shape]} {
+                set box [$shape cget -shape]
+                set names [expr {[$box isVia] ? [via_layers $box] : [list [[$shape cget -layer] getName]]}]
+                foreach name $names {
+                    add_obstacle obstacles $regions $name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+
+    # FREE PIECES
+    set result {}
+    foreach candidate $candidates {
+        lassign $candidate layer box owner own
+        lassign $box px0 py0 px1 py1
+        set spacing [dict get $margins $layer]
+        set free 1
+        if {!$own && [dict exists $obstacles $layer]} {
+            foreach obstacle [dict get $obstacles $layer] {
+                lassign $obstacle ox0 oy0 ox1 oy1
+                if {$ox0 < $px1 + $spacing && $px0 - $spacing < $ox1 && $oy0 < $py1 + $spacing && $py0 - $spacing < $oy1} {
+                    set free 0
+                    break
+                }
+            }
+        }
+        if {$free} {
+            lappend result [list $layer {*}$box] $owner
+        }
+    }
+    return $result
+}
+
+# Bottom and top routing layers of a via shape, whose box stands for both
+proc guard::via_layers {shape} {
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+        set via [expr {[catch {$shape getBlockVia} block_via] ? [$shape getVia] : $block_via}]
+    }
+    return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+proc guard::add_obstacle {name regions layer box} {
+    upvar $name obstacles
+    if {![dict exists $regions $layer]} { return }
+    lassign [dict get $regions $layer] x0 y0 x1 y1
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 < $x1 && $x0 < $bx1 && $by0 < $y1 && $y0 < $by1} {
+        dict lappend obstacles $layer $box
+    }
 }
 
 # Check after a detailed route. Where pairs act, their stretches and crossings
@@ -678,6 +822,7 @@ proc guard::check {block stage} {
     set tech [[$block getDataBase] getTech]
     set nets [dict create]
     set boxes [dict create]
+    set bands {}
     dict for {pair -} $acting {
         dict set nets [lindex $pair 1] 1
         if {[dict exists $runs $pair]} {
@@ -695,21 +840,14 @@ proc guard::check {block stage} {
         }
         if {[dict exists $crossings $pair]} {
             foreach crossing [dict get $crossings $pair] {
-                lassign $crossing layer across lo hi guarded_layer guarded_across
-                lassign [dict get $steps $layer] axis step width
-                set half [expr {$width / 2}]
-                set cover [expr {[lindex [dict get $steps $guarded_layer] 2] / 2 + $half}]
-                set from [expr {max($guarded_across - $cover, $lo - $half)}]
-                set to [expr {min($guarded_across + $cover, $hi + $half)}]
-                if {$axis eq "x"} {
-                    set box [list [expr {$across - $half}] $from [expr {$across + $half}] $to]
-                } else {
-                    set box [list $from [expr {$across - $half}] $to [expr {$across + $half}]]
-                }
-                dict set boxes [list $layer {*}$box] [lindex $pair 1]
+                lappend bands [list $crossing [lindex $pair 1]]
             }
         }
     }
+    foreach {key owner} [band_pieces $block $bands [dict keys $nets]] {
+        dict set boxes $key $owner
+    }
+
     variable owners
     dict for {key owner} $boxes {
         set box [lassign $key layer]
