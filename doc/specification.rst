@@ -670,9 +670,16 @@ not touched are held, those shapes are removed and the block is routed again in 
 new session. Their nets are left to the router from then on, so their pairs no
 longer act, and the round is not counted again.
 
+If violations are left while only shapes of touched nets are held, route reads the
+violations' boxes from the detailed router's report. Every net with a held shape
+within 2 um of a violation loses all its held shapes, its pairs are left to the
+router from then on, and the block is routed again in a new session. On change 06
+one violation with 267 shapes held gave the whole guard up (run record "pktbuf,
+slack lost in the reroute of changes 03 and 09").
+
 A check allows at most three rounds. If a pair still acts after the third, or if the
-detailed route of a round leaves violations while only shapes of touched nets are
-held, the guard is given up. The held shapes are removed, a route that left violations is run once
+detailed route leaves violations while shapes are held and none of them lies within
+2 um of a violation (or the report names no position), the guard is given up. The held shapes are removed, a route that left violations is run once
 more without them in a new session, and no further round is made. Each later check
 measures the pairs and capacitances again on the route it follows, so the pairs and
 gains named at the end are those of the result. Route then finishes as usual and
@@ -715,6 +722,10 @@ after a space, in the check that follows guard round N:
      - ``Guard round N after STAGE: H stretch(es) held, NETS routed again``
    * - a round's route leaves violations with shapes of nets not touched held
      - ``Guard: H held stretch(es) of nets not touched removed (NETS), routing again``
+   * - violations are left beside shapes of touched nets
+     - ``Guard: detailed_route left V DRC violation(s) beside held stretches of NETS, H held stretch(es) removed, routing again``
+   * - the report gives no box
+     - ``Guard: the violation report of the detailed route names no position``
    * - no pair acts
      - ``Guard after STAGE: no pair beyond its start run``, followed by ``after N round(s)``, after a space, when rounds were made
    * - pairs or gains are left to the router

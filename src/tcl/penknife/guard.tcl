@@ -921,6 +921,83 @@ proc guard::release_untouched {block} {
     return 1
 }
 
+# Violation report of the detailed route, kept where the extraction works
+proc guard::report_options {} {
+    variable work
+    if {$work eq ""} {
+        return {}
+    }
+    set path [file join $work guard_drc.rpt]
+    file delete $path
+    return [list -output_drc $path]
+}
+
+# Where violations are left with only touched nets' shapes held, the nets
+# whose held shapes lie within 2 um of a violation lose all their held shapes
+# and are left to the router from then on. Returns 1 when shapes were removed.
+proc guard::release_near {block count} {
+    variable work
+    variable held
+    variable owners
+    variable released
+    set path [file join $work guard_drc.rpt]
+    if {$work eq "" || ![file isfile $path]} {
+        return 0
+    }
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    file delete $path
+    set units [$block getDbUnitsPerMicron]
+    set markers {}
+    foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \( ([-0-9.e]+), ([-0-9.e]+) \) - \( ([-0-9.e]+), ([-0-9.e]+) \) on Layer} $text] {
+        lappend markers [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
+    }
+    if {![llength $markers]} {
+        puts "Guard: the violation report of the detailed route names no position"
+        return 0
+    }
+    set reach [expr {2 * $units}]
+    set names [dict create]
+    foreach key $held {
+        lassign $key - x0 y0 x1 y1
+        foreach marker $markers {
+            lassign $marker mx0 my0 mx1 my1
+            if {$x0 <= $mx1 + $reach && $mx0 <= $x1 + $reach && $y0 <= $my1 + $reach && $my0 <= $y1 + $reach} {
+                dict set names [dict get $owners $key] 1
+                break
+            }
+        }
+    }
+    if {![dict size $names]} {
+        return 0
+    }
+    set keys [dict create]
+    set kept {}
+    foreach key $held {
+        if {[dict exists $names [dict get $owners $key]]} {
+            dict set keys $key 1
+        } else {
+            lappend kept $key
+        }
+    }
+    set removed 0
+    foreach obstruction [$block getObstructions] {
+        set box [$obstruction getBBox]
+        set key [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[dict exists $keys $key]} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+    set held $kept
+    dict for {name -} $names {
+        dict set released $name 1
+    }
+    puts "Guard: detailed_route left $count DRC violation(s) beside held stretches of [join [lmap name [dict keys $names] {pk::unescape $name}] {, }], $removed held stretch(es) removed, routing again"
+    return 1
+}
+
 proc guard::holding {} {
     variable held
     return [llength $held]
@@ -1015,5 +1092,9 @@ proc guard::release {block} {
     }
     puts "Guard: $removed held stretch(es) removed"
     set held {}
+    variable work
+    if {$work ne ""} {
+        file delete [file join $work guard_drc.rpt]
+    }
     variable owners [dict create]
 }

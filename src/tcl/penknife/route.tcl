@@ -188,7 +188,7 @@ pk::session {
         set block [ord::get_db_block]
         for {set attempt 1} {1} {incr attempt} {
             utl::teeStringBegin
-            set status [catch {detailed_route -verbose 1} message]
+            set status [catch {detailed_route -verbose 1 {*}[guard::report_options]} message]
             set text [utl::teeStringEnd]
             if {!$status} { break }
             set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
@@ -211,7 +211,7 @@ pk::session {
         }
         set count [detailed_route_num_drvs]
         if {$count && [guard::holding]} {
-            if {[guard::release_untouched $block]} {
+            if {[guard::release_untouched $block] || [guard::release_near $block $count]} {
                 return 0
             }
             # The held shapes may be what the router can't clear, so they go
