@@ -950,7 +950,7 @@ proc guard::release_near {block count} {
     file delete $path
     set units [$block getDbUnitsPerMicron]
     set markers {}
-    foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \( ([-0-9.e]+), ([-0-9.e]+) \) - \( ([-0-9.e]+), ([-0-9.e]+) \) on Layer} $text] {
+    foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(\s*([-0-9.e]+),\s*([-0-9.e]+)\s*\) - \(\s*([-0-9.e]+),\s*([-0-9.e]+)\s*\) on Layer} $text] {
         lappend markers [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]
     }
     if {![llength $markers]} {
