@@ -590,9 +590,10 @@ of a net is its ground and coupling capacitance summed, in fF, rounded to
 0.0001 fF. The start's capacitance of every guarded net is extracted on the applied
 database before any wire is destroyed, and each check extracts the routed block
 again. A guarded net gains when its routed capacitance is larger than its start
-capacitance. The extracted parasitics are removed from the database after each
-extraction, so no saved or written database carries them. If the rules file can't
-be read or the extraction fails, route stops with code 1.
+capacitance. Each extraction reads a saved copy of the block in an OpenROAD session
+of its own, because OpenRCX reorders the wires of the block it extracts and the
+detailed router then stops on them (DRT-1010). If the rules file can't be read or
+the extraction fails, route stops with code 1.
 
 The extractor grounds any coupling under 0.1 fF, so it can't name the net that
 caused a gain. The nets named for a guarded net that gains are the other nets of
@@ -660,10 +661,12 @@ The driver starts the next session when route ends one with code 10, and adds it
 log to ``route.log``. An antenna round continues with the next antenna round once
 its guard rounds pass.
 
-The held shapes lie inside wires that stood there legally, so they make no new
-spacing conflict with other wires. They stay in place through later rounds and
-antenna rounds, and are removed after the last check, before fill and the results
-are written.
+Held run stretches and the piece where a net crossed lie inside wires that stood
+there legally, and the other crossing pieces keep the layer's spacing to every
+shape that stays, so no held shape makes a spacing conflict with a fixed wire. A
+held shape can still cover a pin's access. The held shapes stay in place through
+later rounds and antenna rounds, and are removed after the last check, before fill
+and the results are written.
 
 If the detailed route of a round leaves violations while shapes of nets that are
 not touched are held, those shapes are removed and the block is routed again in a
@@ -679,8 +682,9 @@ slack lost in the reroute of changes 03 and 09").
 
 A check allows at most three rounds. If a pair still acts after the third, or if the
 detailed route leaves violations while shapes are held and none of them lies within
-2 um of a violation (or the report names no position), the guard is given up. The held shapes are removed, a route that left violations is run once
-more without them in a new session, and no further round is made. Each later check
+2 um of a violation (or the report names no position), the guard is given up. The
+held shapes are removed, a route that left violations is run once more without them
+in a new session, and no further round is made. Each later check
 measures the pairs and capacitances again on the route it follows, so the pairs and
 gains named at the end are those of the result. Route then finishes as usual and
 writes its results, and ends with code 3, naming every acting pair and gain left in
@@ -729,7 +733,7 @@ after a space, in the check that follows guard round N:
    * - no pair acts
      - ``Guard after STAGE: no pair beyond its start run``, followed by ``after N round(s)``, after a space, when rounds were made
    * - pairs or gains are left to the router
-     - ``Guard after STAGE: K pair(s) and L gain(s) left to the router``, where a gain is left when it names no net or only nets whose shapes were removed
+     - ``Guard after STAGE: K pair(s) and L gain(s) left to the router``, where a gain is left when none of the nets it names acts
 
 ``PAIR`` is ``GUARDED beside OTHER: A um in the start, B um routed``, with the runs
 in um to two decimals, followed by ``, crossed on LAYER N time(s) against M`` for
@@ -739,9 +743,8 @@ lists the named nets separated by a comma and a space, each followed by ``(route
 after a space, when it is not touched, or reads ``none``. ``H`` counts held run
 stretches and held crossings together. Net names are unescaped. A guard given up
 logs ``Guard given up: REASON`` with one line for each acting pair (``PAIR``) and
-each gain that names a touched net (``NET S fF in the start, R fF routed, named:
-NAMES``), indented by two spaces, and
-every later check logs ``Guard after STAGE: given up, K pair(s) beyond their start
+each gain that makes a pair act (``NET S fF in the start, R fF routed, named:
+NAMES``), indented by two spaces, and every later check logs ``Guard after STAGE: given up, K pair(s) beyond their start
 run, no round made`` followed by the acting pairs and gains of that route, each
 indented by two spaces.
 

@@ -750,7 +750,7 @@ proc guard::add_obstacle {name regions layer box} {
 }
 
 # Check after a detailed route. Where pairs act, their stretches and crossings
-# are held and their touched nets lose their wires, and the caller must route
+# are held and their other nets lose their wires, and the caller must route
 # again in a fresh session, because the detailed router keeps its first view
 # of the block and ignores obstructions added later.
 # Returns 1 when no pair acts, 0 when a round was prepared.
