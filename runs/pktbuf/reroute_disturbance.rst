@@ -405,3 +405,295 @@ Not checked
   the worst-path set of the table above did not hold, so 06 would now take a guard
   round although it lost no slack.
 - The signoff routing, equiv, placement and antenna checks ran on the new 09 only.
+
+Crossings, extracted capacitance and the router's own moves
+-----------------------------------------------------------
+
+After the two-track guard, bar 3 was still missed on 03, 05, 09 and 10 by 0.1 to
+0.5 ps of slow setup TNS and on 06 by 9.3 ps ("pktbuf, second full-size ECO runs").
+The third attempt changes the route guard as the specification's Reroute section
+now gives it: crossings are counted by layer, each guarded net's extracted
+capacitance is compared with the start's, a gain names the nets that changed
+beside or across the guarded net, and those nets are held and routed again.
+
+Every run here routes again the applied database, change list and export of the
+second full-size runs, signs the result off with the same checks and judges it
+with ``flow/bar3.tcl`` against the no-edit rerun of the first runs. Each run has a
+label (``g3b`` to ``g3f``) and names the checkout it ran.
+
+Cause
+~~~~~
+
+We ran the guard's new check offline on the earlier results, with the start figures
+from each change's applied database and the extraction of sign-off (OpenRCX, the
+kit's pattern rules, 0.1 fF coupling threshold). It explains every loss that was
+left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - guarded net, start / routed (fF)
+     - net named, and how it moved
+     - endpoints (u_ingress.u_stats), loss against the rerun
+   * - 09, two tracks
+     - ``_15286_`` 10.2398 / 10.2483
+     - ``_12341_`` (touched), crosses on Metal2 where the start crossed on Metal4
+     - count[1148] to count[1151], 0.14 ps each
+   * - 05 and 10, given up
+     - ``_15456_`` 11.7410 / 11.7478
+     - ``delaynet_6_clk_in`` (router), new crossing on Metal3
+     - count[1053] to count[1055], 0.09 ps each
+   * - 06, given up
+     - ``count[1024]`` 4.7507 / 5.2872, ``_15450_`` 10.1620 / 10.5681
+     - ``net9312``, ``net9741``, ``_03751_`` and five more (router), runs of up to 17.76 um
+     - count[1053] to count[1055], 9.03 ps each
+   * - 03, two tracks
+     - four ``clk_in`` leaves, +0.005 to +0.028
+     - ``eco_net_1`` (touched), crossings on Metal3
+     - count[1086], count[1087] and count[1147] to count[1151], 0.06 ps each
+
+Three of the five misses thus come from nets that the detailed router ripped up and
+routed again on its own, which the guard neither measured nor held. The no-edit
+rerun shows the same kind of move without any edit: it raises ``clk_in`` by
+0.0148 fF, ``clknet_3_5_1_clk_in_regs`` by 0.0209 fF and
+``clknet_4_11_0_clk_in_regs`` by 0.0119 fF over the start, because the router moves
+``clknet_2_2_0_clk_eg_regs`` across the ``clk_in`` trunk from Metal2 to Metal4. Every
+ECO route repeats these three figures exactly, so they cost nothing against the
+rerun. ``net10887``, whose held stretch beside ``clknet_0_clk_in_regs`` went with
+each give-up, is routed again in the rerun as well.
+
+Fix
+~~~
+
+The guard was built in steps, each measured before the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - checkout
+     - change to the guard
+     - what the runs showed
+   * - a219175
+     - crossings by layer, capacitance check on a copy extracted in its own session,
+       only touched nets held, a crossing acts only through a gain
+     - 09: a single held piece moves the crossing a track aside or to the next net of
+       the same path, three rounds in a row; 05: the router's move of
+       ``delaynet_6_clk_in`` is logged and left, and the 0.1 ps stays
+   * - e526c36
+     - a net the router moved is held when a gain names it, and its held shapes go
+       first if a round leaves violations
+     - 05 meets bar 3; the round chases router moves on ``clk_in`` that cost nothing
+   * - d2b5c4e
+     - a crossing is held across 15 tracks of the crossed segment; gains on clock
+       nets name only touched nets
+     - 09 and 10 meet bar 3; on 06 one violation with 267 shapes held still gives
+       the guard up
+   * - b7b5092
+     - a violation with touched nets' shapes held releases only the nets held within
+       2 um of it
+     - 06: the violation's box is not read, so the guard is given up as before
+   * - e1b84d5
+     - the box read as this OpenROAD writes it
+     - 06: the violation releases ``net11507`` (29 shapes), and the nets that the
+       router moved beside ``count[1024]`` are held in round 2
+
+The first version extracted in the route session itself. OpenRCX reorders the wires
+of the block it extracts, and the next detailed route stopped on them with DRT-1010
+("Unsupported non-orthogonal wire"), on 05 and 09 after 210 s (checkout 7693811). The
+extraction now reads a saved copy in a session of its own, which takes about 15 s
+per check and gives the same figures to 0.0001 fF.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The figures are slow setup, and the two modes give the same ones in every run. WNS
+is -0.3989 ns in the rerun and in every run except 06's g3d and g3e, where it is
+-0.3954 ns. Fast setup and hold and slow hold are zero in all of them, and no
+endpoint that met in the rerun fails in any. Signoff's
+placement, equiv, antenna and routing checks and its drc pass on every result that
+was judged. Route times are wall-clock times with four threads on a machine
+shared with two to four other runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - run (checkout)
+     - route code, time (s)
+     - guard
+     - slow setup TNS, rerun / ECO (ns)
+     - bar 3
+   * - 09
+     - two tracks (8b7549f)
+     - 0, 1,424
+     - 1 pair, cleared in round 1
+     - -2.4634 / -2.4639
+     - missed
+   * - 09
+     - g3b (a219175)
+     - 3, 1,920
+     - crossing moved in each of 3 rounds, given up
+     - -2.4634 / -2.4640
+     - missed
+   * - 09
+     - g3d (d2b5c4e)
+     - 3, 1,996
+     - failing path cleared in round 2, ``net9756`` across ``eco_net_4`` left, given up
+     - -2.4634 / -2.4466
+     - met
+   * - 05
+     - given up (d6ddb4e)
+     - 3, 1,527
+     - 2 pairs, given up on one violation
+     - -2.4634 / -2.4635
+     - missed
+   * - 05
+     - g3b (a219175)
+     - 0, 423
+     - no round, router pairs and gains left
+     - -2.4634 / -2.4635
+     - missed
+   * - 05
+     - g3c (e526c36)
+     - 0, 1,642
+     - 2 rounds, one release of router nets
+     - -2.4634 / -2.4632
+     - met
+   * - 10
+     - given up (d6ddb4e)
+     - 3, 1,561
+     - 2 pairs, given up on one violation
+     - -2.4634 / -2.4635
+     - missed
+   * - 10
+     - g3d (d2b5c4e)
+     - 0, 944
+     - 1 round
+     - -2.4634 / -2.4633
+     - met
+   * - 06
+     - given up (d6ddb4e)
+     - 3, 2,211
+     - 7 pairs, given up on one violation
+     - -2.4634 / -2.4727
+     - missed
+   * - 06
+     - g3d (d2b5c4e)
+     - 3, 1,767
+     - 267 shapes held in round 1, given up on one violation
+     - -2.4634 / -2.4687
+     - missed
+   * - 06
+     - g3e (b7b5092)
+     - 3, 1,657
+     - as g3d, the violation report not read
+     - -2.4634 / -2.4687
+     - missed
+   * - 06
+     - g3f (e1b84d5)
+     - stopped in round 2
+     - one violation released ``net11507``, then 414 shapes held
+     - not judged
+     - not judged
+   * - 03
+     - two tracks (8b7549f)
+     - 0, 2,004
+     - 4 pairs, cleared in round 1, one antenna round
+     - -2.4634 / -2.4637
+     - missed
+   * - 03
+     - g3d (d2b5c4e)
+     - stopped in round 2
+     - 125 shapes held in round 1, then 114
+     - not judged
+     - not judged
+
+Lines from the route log of 09, run g3d, show the crossing moving off the failing
+path and a net that the router moved being held:
+
+.. code-block:: text
+
+   Guard: _15286_ 10.2398 fF in the start, 10.2483 fF routed after detailed route, named: _12341_
+   Guard: _15286_ beside _12341_: 0.00 um in the start, 0.00 um routed, crossed on Metal2 1 time(s) against 0, crossed on Metal4 0 time(s) against 1, found after detailed route
+   Guard round 1 after detailed route: 22 stretch(es) held, _12341_, eco_net_4 routed again
+   Guard: _15289_ 9.6936 fF in the start, 9.7744 fF routed after detailed route round 1, named: _12341_, u_ingress.u_stats.count[1131] (router)
+   Guard round 2 after detailed route: 24 stretch(es) held, _12341_, u_ingress.u_stats.count[1131], eco_net_4 routed again
+   Guard: _15289_ beside _12341_: 0.00 um in the start, 0.00 um routed, crossed on Metal4 1 time(s) against 0, cleared in round 2
+   Guard given up: 1 pair(s) still run beyond their start run after 3 guard rounds (detailed route)
+
+``flow/bar3.tcl`` on that result, slow setup, eg_a:
+
+.. code-block:: text
+
+   mode     corner             check  WNS rerun    WNS eco  TNS rerun    TNS eco  newfail
+   eg_a     slow_1p08V_125C    setup    -0.3989    -0.3989    -2.4634    -2.4466        0
+
+In round 2 ``count[1131]``, which had run 1.68 um beside ``_15289_`` in the start,
+was routed away from it altogether. ``_15289_`` then carries less than in the start,
+and count[1147] to count[1151] gain 4.17 ps each (count[1148] from -0.124922 ns in
+the rerun to -0.120749 ns), which is the TNS gain of 09 in the table. The guard is
+given up because ``eco_net_4``, a new net, crosses ``net9756`` on Metal3 in every
+round. The largest loss left in that result is 0.07 ps, on count[990] and count[991],
+which meet with 40 and 37 ps of slack.
+
+On 05, run g3c, the router's move of ``delaynet_6_clk_in`` is held, and the round
+leaves violations, so the held shapes of the nets that are not touched go first:
+
+.. code-block:: text
+
+   Guard: _15456_ 11.7410 fF in the start, 11.7478 fF routed after detailed route, named: delaynet_6_clk_in (router)
+   Guard round 1 after detailed route: 2 stretch(es) held, delaynet_6_clk_in, net925 routed again
+   Guard: 2 held stretch(es) of nets not touched removed (delaynet_6_clk_in, net925), routing again
+   Guard: _15456_ beside delaynet_6_clk_in: 0.00 um in the start, 0.00 um routed, cleared in round 1
+
+Round 2 of that run held ``net963`` for a gain of 0.018 fF on ``clk_in``, a move
+that costs nothing, which led to the rule that gains on clock nets name only
+touched nets (checkout d2b5c4e).
+
+What is left
+~~~~~~~~~~~~
+
+- 06 still misses bar 3. Its first round holds 267 shapes, the route leaves one
+  violation, and in runs g3d and g3e the guard was given up, so the nets that the
+  router moved beside ``count[1024]`` and ``_15450_`` were never held. Run g3e
+  (b7b5092) could not read the violation's box, because this OpenROAD writes
+  ``bbox = (x, y)`` without the inner spaces that the parser expected. Run g3f
+  (e1b84d5) read it, removed the 29 held shapes of ``net11507`` and routed again.
+  Its next check named the router's moves beside ``count[1024]`` (4.7507 /
+  5.2886 fF) and ``_15450_`` (10.1620 / 10.5681 fF) and held them in a second round
+  of 414 shapes. That round's detailed route still had six violations after 26
+  iterations and 45 minutes, and we stopped it, so 06 has no result with the guard
+  met.
+- 03 was not routed to the end with the third guard. Its first round holds 125
+  shapes for ``eco_net_1``'s crossings of four ``clk_in`` leaves, after which
+  ``eco_net_1`` runs 16.32 um beside ``clknet_leaf_385_clk_in_regs`` (+1.65 fF) and
+  14.88 um beside ``clknet_leaf_387_clk_in_regs``. The second round holds 114 shapes,
+  and its detailed route still had four Metal2 shorts after 44 iterations and 95
+  minutes, when we stopped it. Where the shorts lie was not traced, so whether a
+  held piece covers a pin's access (review row U3) is open.
+- The crossing band trades one problem for another. A new net that must cross a
+  failing path is pushed to the next net of the same path or into a long run beside
+  a clock leaf, and a round with hundreds of held shapes makes the detailed route
+  slow. It worked on 09, where it moved ``_12341_`` to Metal4 over ``_15289_``.
+- The clock-net rule rests on the three ``clk_in`` trunk nets that the rerun moves.
+  A router move across a clock leaf that the patch causes is left as well.
+
+Not checked
+~~~~~~~~~~~
+
+- Changes 01, 02, 04, 07 and 11 and the no-edit rerun were not routed again with the
+  third guard. Their bar 3 figures are those of the second runs.
+- The correlation check ran on every new result (``flow/correlate.tcl``) but its
+  figures were not examined.
+- The guard extracts with extraction model 0 only, which is sign-off's slow
+  extraction. Fast-corner capacitance is not compared, and fast setup and hold were
+  zero in every result.
+- The offline checks in the Cause table ran the guard's check of checkouts b10046d
+  and 7693811 on each saved result, extracting in the same session. Their
+  capacitances match the route step's, which extracts a saved copy, to 0.0001 fF on
+  09 and 05.
+- When the rules file is missing the guard stops with an error, and a file that is
+  not a rules file makes the extraction fail with RCX-0487. Both were run once by
+  hand on 09's applied database. OpenROAD then crashed on exit (signal 11), so the
+  session ends with code 139 rather than 1.

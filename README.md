@@ -57,7 +57,7 @@ been laid out.
 |---|---|---|---|
 | 1, patched block equal to the revised netlist | open: signoff's equiv passes on every routed result (01, 02, 03, 05, 06, 07, 09, 10 and 11; the route of 04 had not finished at this commit); 08, 12 and the combined drop are left unmapped | passes on the 11 changes that mapped at commit 8dd03a9; 08 and the combined drop unmapped there | not run |
 | 2, 30% fewer counted cells than the baseline | open: 189 counted cells against the baseline's 9,107 (98% fewer) on the ten changes the tool maps, but 08 and 12 are unmapped, so no full set | 317 against 1,369 on 11 changes (commit 8dd03a9), not the full set | not run |
-| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | open: met on 01, 02, 07 and 11; missed on 03, 05, 09 and 10 by 0.1 to 0.5 ps of slow setup TNS on the start's failing counters and on 06 by 9.3 ps, with no endpoint that met now failing and WNS no worse; two attempts so far (route guard on the next track, then on two tracks) | no negative slack in any mode or corner; no rerun compared | not run |
+| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | not met: met on 01, 02, 05, 07, 09, 10 and 11 (05, 09 and 10 with the third route guard); missed on 03 by 0.3 ps and on 06 by 5.3 ps of slow setup TNS on the start's failing counters, with no endpoint that met now failing and WNS no worse; three attempts (route guard on the next track, on two tracks, then with crossings and extracted capacitance) | no negative slack in any mode or corner; no rerun compared | not run |
 | 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement, antenna and routing pass on every routed result and signoff's drc on 01, 02, 03, 05, 06, 07, 09, 10 and 11, cell area within +0.09% of the start; not judged on 08, 12 and the combined drop, which are not routed | placement and antenna pass | not run |
 | run time of export, plan and apply under 30 minutes | met on every run: export, plan and apply took 192 to 1,108 s on a shared machine, the combined drop the longest; 08, 12 and the combined drop end unmapped within that time | 10 to 43 s | not run |
 
@@ -66,7 +66,9 @@ its route was still in a guard round when these figures were taken. Full-size fi
 are from runs/pktbuf/eco_full2.rst (second full-size runs, checkouts
 8b7549f, 8b6c4ca and d6ddb4e as that record lists, frozen start of 88d0656), the
 baseline's from doc/baseline.rst on the same start, and reduced ones from
-runs/ci/engine.rst (commit 8dd03a9).
+runs/ci/engine.rst (commit 8dd03a9). Bar 3 on 05, 09 and 10 comes from routes made
+again with the third route guard (checkouts e526c36 and d2b5c4e), and 06's from
+checkout d2b5c4e, all in runs/pktbuf/reroute_disturbance.rst.
 
 No bar is met on a full change set, so neither release is made.
 
@@ -83,24 +85,29 @@ Each item names its cause and, where one exists, the run that shows it.
   with one converging comparator, now maps with 20 counted cells
   (runs/pktbuf/plan_time.rst, runs/pktbuf/eco_full2.rst). Bars 1 and 2 are therefore
   open on the full change set.
-- **Bar 3 missed by sub-picosecond TNS on 03, 05, 09 and 10.** 05 and 10 lose 0.1 ps
-  each with their guard given up (next item). The route guard keeps rerouted
-  nets from running longer within two tracks of nets under 20 ps of slack. It took
-  09's loss from 46.6 ps to 15.8 ps with the next track guarded and to 0.5 ps with two,
-  and 03's from 1.9 ps to 0.3 ps. What is left on 09 is one perpendicular crossing of
-  a rerouted net that moved from Metal4 above a failing counter's net to Metal2 below
-  it, 0.0095 fF that the extractor lumps to ground, 0.14 ps on each of four failing
-  counters (runs/pktbuf/reroute_disturbance.rst, section "What is left"). A crossing
-  rule or a check on each guarded net's extracted capacitance after routing would
-  catch it, and neither has been tried, so this target has had two attempts.
-- **Guard given up on some routes.** On 05, 06 and 10 the detailed route of the first
-  guard round left one Metal2 spacing violation that the router could not clear with
-  the stretches held, all of them beside the ``clk_in`` root nets and ``net10887``, a
-  net that the router rips up in most routes. Route then gives the guard up, routes
-  once more without the held shapes and ends with code 3, so those results are
-  complete and legal but not guarded (Penknife specification, Reroute). The pairs
-  that those routes named were measured before their last route; the route step
-  now measures them again after it (review row V3), which these runs predate.
+- **Bar 3 not met on 03 and 06 after three attempts.** The route guard was tried on
+  the next track, on two tracks, and then with crossings counted by layer, each
+  guarded net's extracted capacitance checked against the start's and nets that the
+  router moved on its own held when they add to it. The third guard meets bar 3 on
+  05, 09 and 10, where the second missed by 0.1 to 0.5 ps. On 06 the best result is
+  -2.4687 ns of slow setup TNS against the rerun's -2.4634 ns (5.3 ps, count[1053]
+  to count[1055] losing 8.8 ps each), where nets that the router moved run beside
+  ``count[1024]`` and ``_15450_`` (+0.54 and +0.41 fF) and one violation with 267
+  shapes held gave the guard up. On 03 the best result is still the second runs'
+  -2.4637 ns (0.3 ps): the third guard's crossing holds pushed ``eco_net_1`` along
+  ``clknet_leaf_385_clk_in_regs`` for 16 um, and its second round, with 114 shapes
+  held, left four Metal2 shorts after 44 detailed-route iterations and was stopped.
+  Bar 3 is therefore not met on the full change set (runs/pktbuf/reroute_disturbance.rst,
+  section "Crossings, extracted capacitance and the router's own moves").
+- **Guard given up on some routes.** 05 and 10 now route with the guard met (code
+  0). 09 ends with code 3 because a new net, ``eco_net_4``, crosses ``net9756`` on
+  Metal3 in every round, a gain of under 0.01 fF that moves no endpoint by 0.1 ps.
+  06 gave the guard up on one violation with 267 shapes held. The route step now
+  releases only the nets held within 2 um of such a violation, which let 06 go on to
+  a second round, but that round held 414 shapes and its detailed route still had
+  six violations after 45 minutes, so it was stopped. Holding a crossing across 15
+  tracks can put hundreds of shapes in a round, which slows the detailed route and
+  can leave shorts (03).
 - **Error bounds exceeded.** At full size every routed change except 01 has endpoint
   checks below the prediction less its margin (runs/pktbuf/eco_full2.rst). On 02,
   03, 07, 09 and 11 the excess is at most 26 ps, most of it at a margin of zero,
@@ -109,11 +116,6 @@ Each item names its cause and, where one exists, the run that shows it.
   gates), 06 (89 ps) and 10 (67 ps), whose routes gave the guard up, it is larger.
   The bounds were raised once from the first correlation record (specification,
   Error bounds) and have not been raised again for these.
-- **Bar 3 on 06.** The route of 06 gave its guard up after one round and lost 9.3 ps
-  of slow setup TNS on the start's failing counters, while the first full-size
-  runs, without the guard, met bar 3 on 06 (runs/pktbuf/eco_full.rst). A guard that
-  holds only stretches of touched nets, not of nets that the router ripped up on its
-  own, was not tried.
 - **Clock-net tapers lost in the route step.** The start's DEF has 292 ``TAPER``
   segments, the no-edit rerun's 149 and the routed ECOs' 105 to 113, which moves 12
   clock and delay nets by up to 0.19 fF. It costs no slack on the runs checked, and
