@@ -221,6 +221,18 @@ The shallowest changed nets of full reach are where a wide change converges (a
 comparator whose output enables every row of a memory), so one function there can
 replace a fix at each of the register pins below it.
 
+A candidate drives the sinks of its net that lie in the fan-in of the failing
+points. A shared sink is one whose cell also reaches a pseudo-output that is
+already equal, such as the hold mux of the register that drives the net, or a
+buffer that also feeds a memory's write data. A net with both shared and other
+sinks gives a second candidate that drives only the others. The function of a
+candidate is read off the simulation patterns on which driving its sinks at 0 and
+at 1 decides its failing points. Among functions that fit these patterns, the one
+with the smallest estimated patch size is taken. A constant costs its rewired pins
+less a quarter, and a move onto an existing net costs its rewired pins (one more
+when inverted), so a constant goes ahead of a move with the same rewiring. On a few
+deciding patterns some unrelated net often fits as well as the constant does.
+
 Each round proposes several sets, tries them in order of estimated patch size, and
 keeps the first that the SAT call proves. An undecided call is a rejection. Besides
 the greedy set and the gate correspondence, two sets are proposed. The first is the
@@ -234,12 +246,30 @@ by settled points per estimated size plus one, most first, never two that settle
 the same point. A candidate whose function an earlier one already builds is
 counted as size 1. Points that the set leaves wrong are fixed at their own pins.
 
-When the cheapest proposal of a round is rejected, its counterexamples are added
-to the simulation and another round starts, which keeps any costlier set that held
-until a cheaper one is proved. The logic stage runs at most six rounds, and each greedy set at most 12 steps. The
+A move onto a net in the fan-out of another fix of the same set would read that
+net's new value, while the move needs its old one. Before the SAT call such a fix
+becomes a copy of the net's old function, built from nets outside the fan-out, and
+its estimated size grows by that copy's cells.
+
+A proposed set that simulates right and still fails its proof is refitted. Every
+function was read off a few deciding patterns, and the proof's counterexamples are
+now among them. The function of each net of the set is first found again, in the
+order of the set, and the greedy resumes on top of them. From then on the set is
+kept, and the failing points that each further proof leaves wrong in simulation are
+fixed at their own pins. A refit makes at most 24 proofs and stops when its
+estimated size reaches that of a set already accepted. A refitted set that holds
+does not end the rounds, since it may have grown past a later round's proposal.
+
+Before the first round, 1,024 patterns on which a failing point differs are sampled
+by SAT. A rejected set adds its counterexample, and up to 4,096 more from the
+outputs that it changes and that still simulate equal, proved one at a time. When
+the cheapest proposal of a round is rejected and not refitted, another round
+starts, which keeps any costlier set that held until a cheaper one is proved. The
+logic stage runs at most six rounds, and each greedy set at most 48 steps. The
 work is bounded by a count of candidate evaluations, one per candidate net and sink
-set simulated at both constant values. No round or greedy step starts after 40,000
-evaluations, so the patch does not depend on the machine's load.
+set simulated at both constant values, and one per net whose function a refit finds
+again. No round, greedy step or refit starts after 120,000 evaluations, so the
+patch does not depend on the machine's load.
 
 For ``async`` failing points, rectification is at the pin's own net. The patch
 copies the revised gates gate for gate (buffers and inverter pairs aside), and a

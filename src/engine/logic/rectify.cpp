@@ -163,6 +163,25 @@ void Rectifier::build_window() {
     if (point_net_[p] >= 0) points_of_slot_[net_slot_[point_net_[p]]].push_back(static_cast<int>(p));
   protected_slot_.assign(base_.size(), 0);
   for (int net : protected_) protected_slot_[net_slot_[net]] = 1;
+
+  // Window cells whose output reaches an equal pseudo-output
+  shared_.assign(netlist.instances.size(), 0);
+  {
+    std::vector<int> stack(protected_.begin(), protected_.end());
+    std::vector<char> seen(netlist.nets.size(), 0);
+    while (!stack.empty()) {
+      int net = stack.back();
+      stack.pop_back();
+      if (seen[net]) continue;
+      seen[net] = 1;
+      for (const auto& driver : netlist.nets[net].drivers) {
+        if (driver.instance < 0 || !in_window_[driver.instance] || shared_[driver.instance]) continue;
+        shared_[driver.instance] = 1;
+        for (const auto& connection : netlist.instances[driver.instance].connections)
+          if (connection.direction == PinDirection::kInput && connection.net >= 0) stack.push_back(connection.net);
+      }
+    }
+  }
   fanout_stamp_.assign(netlist.nets.size(), 0);
   window_nets_.clear();
   for (size_t n = 0; n < netlist.nets.size(); ++n)
@@ -272,8 +291,7 @@ void Rectifier::find_candidates() {
   }
 
   // Revised nodes that can serve as fixes: the cones of the failing points
-  std::vector<uint32_t> revised_nodes;
-  {
+  if (revised_nodes_.empty()) {
     std::vector<char> seen(diff_.aig.size(), 0);
     std::vector<uint32_t> stack;
     for (int index : data_points_)
@@ -283,15 +301,13 @@ void Rectifier::find_candidates() {
       stack.pop_back();
       if (node == 0 || seen[node]) continue;
       seen[node] = 1;
-      revised_nodes.push_back(node);
+      revised_nodes_.push_back(node);
       if (diff_.aig.is_and(node)) {
         stack.push_back(node_of(diff_.aig.fanin0(node)));
         stack.push_back(node_of(diff_.aig.fanin1(node)));
       }
     }
   }
-  std::vector<uint64_t> zeros(words_, 0), ones(words_, ~0ull);
-  std::map<int, std::vector<uint64_t>> v0, v1;
   // Reach: failing points in each net's fan-out
   size_t point_words = (data_points_.size() + 63) / 64;
   std::vector<std::vector<uint64_t>> reach(base_.size());
@@ -372,231 +388,253 @@ void Rectifier::find_candidates() {
   if (static_cast<int>(order.size()) > options_.max_candidates) order.resize(options_.max_candidates);
   reach.clear();
 
+  // A net whose window loads also feed equal outputs gets a second candidate
+  // without those loads. A buffer that repair put on such a net carries both,
+  // and driving it would break the equal ones.
   for (const auto& entry : order) {
-    size_t n = static_cast<size_t>(entry.second);
-    if (committed_nets_.count(static_cast<int>(n))) continue;
-    const Net& net = netlist.nets[n];
-    if (net.constant >= 0 || current_.clock_net[n]) continue;
-
+    int n = entry.second;
+    if (committed_nets_.count(n)) continue;
     Fix fix;
-    fix.net = static_cast<int>(n);
-    fix.depth = depth[n];
-    fix.reach = -entry.first.first;
-    fix.root = root[n];
-    size_t loads = 0;
-    for (const auto& load : net.loads) {
-      ++loads;
-      bool take = load.instance >= 0 && in_window_[load.instance] == 1;
-      if (!take)
-        for (size_t p = 0; p < data_points_.size(); ++p) {
-          const PseudoOutput& output = current_.outputs[diff_.failing[data_points_[p]].current_output];
-          if (output.net == static_cast<int>(n) &&
-              ((load.instance < 0 && output.port == load.index) ||
-               (load.instance >= 0 && load.instance == output.instance &&
-                netlist.connection(load).pin == output.pin)))
-            take = true;
-        }
-      if (take) fix.pins.push_back(load);
-    }
-    if (fix.pins.empty()) continue;
+    if (make_candidate(n, depth[n], -entry.first.first, root[n], false, fix)) candidates_.push_back(fix);
+    bool mixed = false, clean = false;
+    for (const auto& load : netlist.nets[n].loads)
+      if (load.instance >= 0 && in_window_[load.instance] == 1) (shared_[load.instance] ? mixed : clean) = true;
+    if (mixed && clean && make_candidate(n, depth[n], -entry.first.first, root[n], true, fix)) candidates_.push_back(fix);
+  }
+}
 
-    // Values at the failing points with the sinks at 0 and at 1
-    // Values of the failing points that change, with the sinks at 0 and at 1
-    std::vector<uint64_t> kept(words_);
-    auto run = [&](const std::vector<uint64_t>& words, std::map<int, std::vector<uint64_t>>& out) {
-      std::map<std::pair<int, int>, const uint64_t*> overrides;
-      bool direct = false;
-      for (const auto& pin : fix.pins) {
-        if (pin.instance >= 0 && in_window_[pin.instance]) overrides[{pin.instance, pin.index}] = words.data();
-        else direct = true;
-      }
-      std::vector<int> touched;
-      evaluate(overrides, touched);
-      out.clear();
-      for (int slot : touched)
-        for (int p : points_of_slot_[slot])
-          if (!forced_.count(p)) out[p] = value_[slot];
-      if (direct)
-        for (int p : points_of_slot_[net_slot_[n]])
-          if (!forced_.count(p)) out[p] = words;
-      // Patterns where every protected output keeps its value
-      std::fill(kept.begin(), kept.end(), ~0ull);
-      for (int slot : touched) {
-        if (!protected_slot_[slot]) continue;
-        const auto& value = value_[slot];
-        const auto& base = reference_[slot];
-        for (int w = 0; w < words_; ++w) kept[w] &= ~(value[w] ^ base[w]);
-      }
-      for (int slot : touched) value_[slot] = base_[slot];
-    };
-    ++evaluations_;
-    run(zeros, v0);
-    std::vector<uint64_t> kept0 = kept;
-    run(ones, v1);
-    std::vector<uint64_t> kept1 = kept;
+// One candidate: the function that the net's window loads need, from the
+// patterns where driving them at 0 or at 1 decides the points they reach.
+bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, bool unshared, Fix& fix) {
+  const Netlist& netlist = current_.netlist;
+  size_t n = static_cast<size_t>(net_index);
+  const Net& net = netlist.nets[n];
+  if (net.constant >= 0 || current_.clock_net[n]) return false;
+  std::vector<uint64_t> zeros(words_, 0), ones(words_, ~0ull);
+  std::map<int, std::vector<uint64_t>> v0, v1;
+  const std::vector<uint32_t>& revised_nodes = revised_nodes_;
 
-    std::set<int> moved;
-    for (const auto& entry : v0) moved.insert(entry.first);
-    for (const auto& entry : v1) moved.insert(entry.first);
-    std::vector<uint64_t> care(words_, 0), need(words_, 0);
-    std::vector<uint64_t> ok0 = kept0, ok1 = kept1, affected(words_);
-    for (int w = 0; w < words_; ++w) affected[w] = ~(kept0[w] & kept1[w]);
-    for (int p : moved) {
-      const uint64_t* base = base_[net_slot_[point_net_[p]]].data();
-      auto a = v0.find(p), b = v1.find(p);
-      const uint64_t* low = a == v0.end() ? base : a->second.data();
-      const uint64_t* high = b == v1.end() ? base : b->second.data();
-      const uint64_t* target = target_[p].data();
-      for (int w = 0; w < words_; ++w) {
-        uint64_t x = low[w], y = high[w];
-        if (x == y) continue;
-        affected[w] |= x ^ y;
-        ok0[w] &= ~(x ^ target[w]);
-        ok1[w] &= ~(y ^ target[w]);
+  fix = Fix();
+  fix.net = net_index;
+  fix.depth = depth;
+  fix.reach = reach;
+  fix.root = root;
+  fix.unshared = unshared;
+  size_t loads = 0;
+  for (const auto& load : net.loads) {
+    ++loads;
+    bool take = load.instance >= 0 && in_window_[load.instance] == 1 && !(unshared && shared_[load.instance]);
+    if (!take)
+      for (size_t p = 0; p < data_points_.size(); ++p) {
+        const PseudoOutput& output = current_.outputs[diff_.failing[data_points_[p]].current_output];
+        if (output.net == static_cast<int>(n) &&
+            ((load.instance < 0 && output.port == load.index) ||
+             (load.instance >= 0 && load.instance == output.instance &&
+              netlist.connection(load).pin == output.pin)))
+          take = true;
       }
+    if (take) fix.pins.push_back(load);
+  }
+  if (fix.pins.empty()) return false;
+
+  // Values at the failing points with the sinks at 0 and at 1
+  // Values of the failing points that change, with the sinks at 0 and at 1
+  std::vector<uint64_t> kept(words_);
+  auto run = [&](const std::vector<uint64_t>& words, std::map<int, std::vector<uint64_t>>& out) {
+    std::map<std::pair<int, int>, const uint64_t*> overrides;
+    bool direct = false;
+    for (const auto& pin : fix.pins) {
+      if (pin.instance >= 0 && in_window_[pin.instance]) overrides[{pin.instance, pin.index}] = words.data();
+      else direct = true;
     }
-    std::vector<int> care_words;  // words with a deciding pattern
+    std::vector<int> touched;
+    evaluate(overrides, touched);
+    out.clear();
+    for (int slot : touched)
+      for (int p : points_of_slot_[slot])
+        if (!forced_.count(p)) out[p] = value_[slot];
+    if (direct)
+      for (int p : points_of_slot_[net_slot_[n]])
+        if (!forced_.count(p)) out[p] = words;
+    // Patterns where every protected output keeps its value
+    std::fill(kept.begin(), kept.end(), ~0ull);
+    for (int slot : touched) {
+      if (!protected_slot_[slot]) continue;
+      const auto& value = value_[slot];
+      const auto& base = reference_[slot];
+      for (int w = 0; w < words_; ++w) kept[w] &= ~(value[w] ^ base[w]);
+    }
+    for (int slot : touched) value_[slot] = base_[slot];
+  };
+  ++evaluations_;
+  run(zeros, v0);
+  std::vector<uint64_t> kept0 = kept;
+  run(ones, v1);
+  std::vector<uint64_t> kept1 = kept;
+
+  std::set<int> moved;
+  for (const auto& entry : v0) moved.insert(entry.first);
+  for (const auto& entry : v1) moved.insert(entry.first);
+  std::vector<uint64_t> care(words_, 0), need(words_, 0);
+  std::vector<uint64_t> ok0 = kept0, ok1 = kept1, affected(words_);
+  for (int w = 0; w < words_; ++w) affected[w] = ~(kept0[w] & kept1[w]);
+  for (int p : moved) {
+    const uint64_t* base = base_[net_slot_[point_net_[p]]].data();
+    auto a = v0.find(p), b = v1.find(p);
+    const uint64_t* low = a == v0.end() ? base : a->second.data();
+    const uint64_t* high = b == v1.end() ? base : b->second.data();
+    const uint64_t* target = target_[p].data();
     for (int w = 0; w < words_; ++w) {
-      care[w] = (ok0[w] ^ ok1[w]) & affected[w];
-      need[w] = ok1[w] & ~ok0[w] & affected[w];
-      if (care[w]) care_words.push_back(w);
+      uint64_t x = low[w], y = high[w];
+      if (x == y) continue;
+      affected[w] |= x ^ y;
+      ok0[w] &= ~(x ^ target[w]);
+      ok1[w] &= ~(y ^ target[w]);
     }
-    if (care_words.empty()) continue;
+  }
+  std::vector<int> care_words;  // words with a deciding pattern
+  for (int w = 0; w < words_; ++w) {
+    care[w] = (ok0[w] ^ ok1[w]) & affected[w];
+    need[w] = ok1[w] & ~ok0[w] & affected[w];
+    if (care[w]) care_words.push_back(w);
+  }
+  if (care_words.empty()) return false;
 
-    auto matches = [&](Lit lit) {
-      for (int w : care_words)
-        if ((diff_.simulation->word(lit, w) ^ need[w]) & care[w]) return false;
-      return true;
-    };
+  auto matches = [&](Lit lit) {
+    for (int w : care_words)
+      if ((diff_.simulation->word(lit, w) ^ need[w]) & care[w]) return false;
+    return true;
+  };
 
-    // Existing current nets first: a pin move adds no cell.
-    ++stamp_;
-    auto in_fanout = [&](int net) { return fanout_stamp_[net] == stamp_; };
-    {
-      std::vector<int> stack;
-      for (const auto& pin : fix.pins)
-        if (pin.instance >= 0 && current_.is_combinational(pin.instance))
-          for (const auto& connection : netlist.instances[pin.instance].connections)
-            if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
-      while (!stack.empty()) {
-        int net_index = stack.back();
-        stack.pop_back();
-        if (fanout_stamp_[net_index] == stamp_) continue;
-        fanout_stamp_[net_index] = stamp_;
-        for (int load : current_.fanout_cells()[net_index])
-          for (const auto& connection : netlist.instances[load].connections)
-            if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
-      }
+  // Existing current nets first: a pin move adds no cell.
+  ++stamp_;
+  auto in_fanout = [&](int net) { return fanout_stamp_[net] == stamp_; };
+  {
+    std::vector<int> stack;
+    for (const auto& pin : fix.pins)
+      if (pin.instance >= 0 && current_.is_combinational(pin.instance))
+        for (const auto& connection : netlist.instances[pin.instance].connections)
+          if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
+    while (!stack.empty()) {
+      int net_index = stack.back();
+      stack.pop_back();
+      if (fanout_stamp_[net_index] == stamp_) continue;
+      fanout_stamp_[net_index] = stamp_;
+      for (int load : current_.fanout_cells()[net_index])
+        for (const auto& connection : netlist.instances[load].connections)
+          if (connection.direction == PinDirection::kOutput && connection.net >= 0) stack.push_back(connection.net);
     }
-    // Re-driving every load of a net driven by a gate changes only the driver,
-    // so the loads are not counted.
-    bool gate_driven = !net.drivers.empty() && net.drivers[0].instance >= 0 &&
-                       current_.is_combinational(net.drivers[0].instance) && !net.inouts.size();
-    bool all_loads = loads == fix.pins.size() && gate_driven;
-    double rewires = all_loads ? 0 : static_cast<double>(fix.pins.size());
-    double best = 1e18;
-    for (int m : window_nets_) {
-      if (m == static_cast<int>(n) || in_fanout(m) || current_.clock_net[m]) continue;
-      Lit lit = current_.net_literal[m];
-      bool plain = matches(lit), inverted = !plain && matches(negate(lit));
-      if (!plain && !inverted) continue;
-      double cost = static_cast<double>(fix.pins.size()) + (inverted ? 1 : 0);
-      if (cost < best) {
-        best = cost;
-        fix.move_net = m;
-        fix.move_inverted = inverted;
-        fix.function = negate_if(lit, inverted);
-      }
+  }
+  // Re-driving every load of a net driven by a gate changes only the driver,
+  // so the loads are not counted.
+  bool gate_driven = !net.drivers.empty() && net.drivers[0].instance >= 0 &&
+                     current_.is_combinational(net.drivers[0].instance) && !net.inouts.size();
+  bool all_loads = loads == fix.pins.size() && gate_driven;
+  double rewires = all_loads ? 0 : static_cast<double>(fix.pins.size());
+  double best = 1e18;
+  for (int m : window_nets_) {
+    if (m == static_cast<int>(n) || in_fanout(m) || current_.clock_net[m]) continue;
+    Lit lit = current_.net_literal[m];
+    bool plain = matches(lit), inverted = !plain && matches(negate(lit));
+    if (!plain && !inverted) continue;
+    double cost = static_cast<double>(fix.pins.size()) + (inverted ? 1 : 0);
+    if (cost < best) {
+      best = cost;
+      fix.move_net = m;
+      fix.move_inverted = inverted;
+      fix.function = negate_if(lit, inverted);
     }
-    // A constant takes a tie cell's net: no logic, but every sink is rewired.
-    for (Lit constant : {kFalse, kTrue}) {
-      if (!matches(constant)) continue;
-      double cost = static_cast<double>(fix.pins.size()) + 0.5;
-      if (cost < best) {
-        best = cost;
-        fix.move_net = -1;
-        fix.function = constant;
-      }
+  }
+  // A constant takes a tie cell's net: no logic, but every sink is rewired.
+  for (Lit constant : {kFalse, kTrue}) {
+    if (!matches(constant)) continue;
+    // Ahead of a move with the same rewiring: on few deciding patterns some
+    // unrelated net often matches too, while a constant is the likelier fix.
+    double cost = static_cast<double>(fix.pins.size()) - 0.25;
+    if (cost < best) {
+      best = cost;
+      fix.move_net = -1;
+      fix.function = constant;
     }
-    for (uint32_t node : revised_nodes) {
-      Lit lit = make_lit(node);
-      bool plain = matches(lit), inverted = !plain && matches(negate(lit));
-      if (!plain && !inverted) continue;
-      double cost = rewires + std::max(1, new_cells(node)) + 0.01 * diff_.aig.level(node);
-      if (cost < best) {
-        best = cost;
-        fix.move_net = -1;
-        fix.function = negate_if(lit, inverted);
-      }
+  }
+  for (uint32_t node : revised_nodes) {
+    Lit lit = make_lit(node);
+    bool plain = matches(lit), inverted = !plain && matches(negate(lit));
+    if (!plain && !inverted) continue;
+    double cost = rewires + std::max(1, new_cells(node)) + 0.01 * diff_.aig.level(node);
+    if (cost < best) {
+      best = cost;
+      fix.move_net = -1;
+      fix.function = negate_if(lit, inverted);
     }
+  }
 
-    // Resubstitution: the old value of the net gated by one existing signal,
-    // as most late fixes add a condition to an existing one.
-    long care_bits = 0;
-    for (int w = 0; w < words_; ++w) care_bits += popcount(care[w]);
-    // A small care set fits almost any signal, so resubstitution needs a
-    // few dozen patterns that decide.
-    if (best > rewires + 1.5 && care_bits >= 48) {
-      const std::vector<uint64_t>& old = base_[net_slot_[n]];
-      Lit old_lit = current_.net_literal[n];
-      struct Best {
-        Lit signal = kNoLit;
-        int op = 0;  // 0 and, 1 or, 2 xor
-      } found;
-      auto try_signal = [&](Lit signal, const uint64_t* words, double extra) {
-        for (int invert = 0; invert < 2; ++invert) {
-          uint64_t mask = invert ? ~0ull : 0;
-          for (int op = 0; op < 3; ++op) {
-            if (op == 2 && invert) continue;
-            bool ok = true;
-            for (size_t i = 0; i < care_words.size() && ok; ++i) {
-              int w = care_words[i];
-              uint64_t other = words[w] ^ mask;
-              uint64_t value = op == 0 ? (old[w] & other) : op == 1 ? (old[w] | other) : (old[w] ^ other);
-              if ((value ^ need[w]) & care[w]) ok = false;
-            }
-            if (!ok) continue;
-            double cost = rewires + 1 + extra;
-            if (cost < best) {
-              best = cost;
-              found.signal = negate_if(signal, invert);
-              found.op = op;
-            }
+  // Resubstitution: the old value of the net gated by one existing signal,
+  // as most late fixes add a condition to an existing one.
+  long care_bits = 0;
+  for (int w = 0; w < words_; ++w) care_bits += popcount(care[w]);
+  // A small care set fits almost any signal, so resubstitution needs a
+  // few dozen patterns that decide.
+  if (best > rewires + 1.5 && care_bits >= 48) {
+    const std::vector<uint64_t>& old = base_[net_slot_[n]];
+    Lit old_lit = current_.net_literal[n];
+    struct Best {
+      Lit signal = kNoLit;
+      int op = 0;  // 0 and, 1 or, 2 xor
+    } found;
+    auto try_signal = [&](Lit signal, const uint64_t* words, double extra) {
+      for (int invert = 0; invert < 2; ++invert) {
+        uint64_t mask = invert ? ~0ull : 0;
+        for (int op = 0; op < 3; ++op) {
+          if (op == 2 && invert) continue;
+          bool ok = true;
+          for (size_t i = 0; i < care_words.size() && ok; ++i) {
+            int w = care_words[i];
+            uint64_t other = words[w] ^ mask;
+            uint64_t value = op == 0 ? (old[w] & other) : op == 1 ? (old[w] | other) : (old[w] ^ other);
+            if ((value ^ need[w]) & care[w]) ok = false;
+          }
+          if (!ok) continue;
+          double cost = rewires + 1 + extra;
+          if (cost < best) {
+            best = cost;
+            found.signal = negate_if(signal, invert);
+            found.op = op;
           }
         }
-      };
-      for (int m : window_nets_) {
-        if (m == static_cast<int>(n) || in_fanout(m) || current_.clock_net[m]) continue;
-        try_signal(current_.net_literal[m], base_[net_slot_[m]].data(), 0);
       }
-      // Revised nodes: cheap test first, cone cost only for those that fit
-      double before = best;
-      std::vector<uint32_t> fitting;
-      for (uint32_t node : revised_nodes) {
-        Lit saved = found.signal;
-        double saved_best = best;
-        best = 1e18;
-        try_signal(make_lit(node), diff_.simulation->values(node), 0);
-        if (found.signal != saved) fitting.push_back(node);
-        found.signal = saved;
-        best = saved_best;
-      }
-      best = before;
-      for (uint32_t node : fitting)
-        try_signal(make_lit(node), diff_.simulation->values(node), new_cells(node) + 0.01 * diff_.aig.level(node));
-      if (found.signal != kNoLit) {
-        fix.move_net = -1;
-        fix.function = found.op == 0   ? diff_.aig.add_and(old_lit, found.signal)
-                       : found.op == 1 ? diff_.aig.add_or(old_lit, found.signal)
-                                       : diff_.aig.add_xor(old_lit, found.signal);
-        diff_.simulation->update();
-      }
+    };
+    for (int m : window_nets_) {
+      if (m == static_cast<int>(n) || in_fanout(m) || current_.clock_net[m]) continue;
+      try_signal(current_.net_literal[m], base_[net_slot_[m]].data(), 0);
     }
-    if (fix.function == kNoLit) continue;
-    fix.cost = best;
-    fix.care = care_bits;
-    candidates_.push_back(fix);
+    // Revised nodes: cheap test first, cone cost only for those that fit
+    double before = best;
+    std::vector<uint32_t> fitting;
+    for (uint32_t node : revised_nodes) {
+      Lit saved = found.signal;
+      double saved_best = best;
+      best = 1e18;
+      try_signal(make_lit(node), diff_.simulation->values(node), 0);
+      if (found.signal != saved) fitting.push_back(node);
+      found.signal = saved;
+      best = saved_best;
+    }
+    best = before;
+    for (uint32_t node : fitting)
+      try_signal(make_lit(node), diff_.simulation->values(node), new_cells(node) + 0.01 * diff_.aig.level(node));
+    if (found.signal != kNoLit) {
+      fix.move_net = -1;
+      fix.function = found.op == 0   ? diff_.aig.add_and(old_lit, found.signal)
+                     : found.op == 1 ? diff_.aig.add_or(old_lit, found.signal)
+                                     : diff_.aig.add_xor(old_lit, found.signal);
+      diff_.simulation->update();
+    }
   }
+  if (fix.function == kNoLit) return false;
+  fix.cost = best;
+  fix.care = care_bits;
+  return true;
 }
 
 // Cells a revised node needs above the nets that already carry its inputs.
@@ -767,7 +805,7 @@ std::vector<Rectifier::Fix> Rectifier::correspondence() {
 // SELECTION
 // Greedy: the candidate that removes the most wrong bits per cell is
 // committed, the candidates are found again on top of it, and so on.
-std::vector<Rectifier::Fix> Rectifier::select() {
+std::vector<Rectifier::Fix> Rectifier::select(bool resume) {
   const Netlist& netlist = current_.netlist;
   auto function_words = [&](const Fix& fix) {
     std::vector<uint64_t> value(words_);
@@ -815,13 +853,17 @@ std::vector<Rectifier::Fix> Rectifier::select() {
     return count;
   };
 
+  // Resumed on top of the fixes already committed, without the proposals of
+  // the first step.
   std::vector<Fix> chosen;
-  committed_nets_.clear();
-  widest_ = Fix();
+  if (!resume) {
+    committed_nets_.clear();
+    widest_ = Fix();
+    covering_.clear();
+  }
   long error = score({});
-  covering_.clear();
   std::vector<std::vector<int>> settled;
-  for (int step = 0; step < 12 && error > 0; ++step) {
+  for (int step = resume ? 1 : 0; step < options_.max_steps && error > 0; ++step) {
     if (step > 0 && evaluations_ >= options_.candidate_budget) break;
     if (step > 0) find_candidates();
     std::vector<std::pair<double, int>> ranking;
@@ -1064,9 +1106,15 @@ bool Rectifier::accept(std::vector<Fix>& fixes) {
   const Netlist& netlist = current_.netlist;
   forbidden_.assign(netlist.nets.size(), 0);
   forbid(fixes);
-  // A move onto a net in the fan-out would close a loop.
-  for (const auto& fix : fixes)
-    if (fix.move_net >= 0 && forbidden_[fix.move_net]) return false;
+  // A move onto a net in the fan-out of another fix would read that net's
+  // new value, while the fix needs its old one. Such a fix builds the old
+  // function from nets outside the fan-out instead.
+  for (auto& fix : fixes)
+    if (fix.move_net >= 0 && forbidden_[fix.move_net]) {
+      fix.move_net = -1;
+      fix.move_inverted = false;
+      fix.cost += std::max(1, new_cells(node_of(fix.function)));
+    }
 
   std::map<std::pair<int, int>, Lit> overrides;
   std::map<int, Lit> output_override;  // pseudo-output index -> literal
@@ -1128,7 +1176,7 @@ bool Rectifier::accept(std::vector<Fix>& fixes) {
     // that the next round sees the rare cases at once.
     int extra = 0;
     for (const auto& pair : pairs) {
-      if (extra >= 32) break;
+      if (extra >= options_.max_counterexamples) break;
       if (pair.first == pair.second || !diff_.simulation->equal(pair.first, pair.second)) continue;
       if (diff_.prover->equal(pair.first, pair.second, diff_.options.conflict_limit) == Verdict::kDifferent) {
         diff_.refine();
@@ -1707,16 +1755,26 @@ void Rectifier::emit_removals(const std::vector<Fix>& fixes) {
 
 // Data points that a set of fixes leaves wrong in simulation.
 std::vector<int> Rectifier::still_wrong(const std::vector<Fix>& fixes) {
+  const Netlist& netlist = current_.netlist;
   std::map<std::pair<int, int>, const uint64_t*> overrides;
   std::vector<std::vector<uint64_t>> values;
   values.reserve(fixes.size());
-  std::set<int> direct;
+  std::map<int, const uint64_t*> direct;  // point -> value driven at its own pin
   for (const auto& fix : fixes) {
     values.emplace_back(words_);
     for (int w = 0; w < words_; ++w) values.back()[w] = diff_.simulation->word(fix.function, w);
     for (const auto& pin : fix.pins) {
-      if (pin.instance >= 0 && in_window_[pin.instance]) overrides[{pin.instance, pin.index}] = values.back().data();
-      else direct.insert(fix.net);
+      if (pin.instance >= 0 && in_window_[pin.instance]) {
+        overrides[{pin.instance, pin.index}] = values.back().data();
+        continue;
+      }
+      for (size_t p = 0; p < data_points_.size(); ++p) {
+        const PseudoOutput& output = current_.outputs[diff_.failing[data_points_[p]].current_output];
+        if (point_net_[p] == fix.net && ((pin.instance < 0 && output.port == pin.index) ||
+                                         (pin.instance >= 0 && pin.instance == output.instance &&
+                                          netlist.connection(pin).pin == output.pin)))
+          direct[static_cast<int>(p)] = values.back().data();
+      }
     }
   }
   std::vector<int> touched;
@@ -1724,15 +1782,93 @@ std::vector<int> Rectifier::still_wrong(const std::vector<Fix>& fixes) {
   std::vector<int> wrong;
   for (size_t p = 0; p < data_points_.size(); ++p) {
     int net = point_net_[p];
-    if (net < 0 || direct.count(net)) continue;
+    if (net < 0) continue;
+    auto found = direct.find(static_cast<int>(p));
+    const uint64_t* value = found != direct.end() ? found->second : value_[net_slot_[net]].data();
     for (int w = 0; w < words_; ++w)
-      if (value_[net_slot_[net]][w] != target_[p][w]) {
+      if (value[w] != target_[p][w]) {
         wrong.push_back(data_points_[p]);
         break;
       }
   }
   for (int slot : touched) value_[slot] = base_[slot];
   return wrong;
+}
+
+// Counterexample loop on a set that simulated right but failed its proof.
+// Each function was read off a few deciding patterns, so first every net's
+// function is found again, in the order of the set, on patterns that now hold
+// the proof's counterexamples, and the greedy resumes on top of them. After
+// that the set is kept, and the points that each later proof shows wrong are
+// fixed at their own pins, which always converges.
+bool Rectifier::refit(std::vector<Fix>& fixes, double bound) {
+  const Netlist& netlist = current_.netlist;
+  auto is_point_pin = [&](int p, const Terminal& pin) {
+    const PseudoOutput& output = current_.outputs[diff_.failing[data_points_[p]].current_output];
+    return (pin.instance < 0 && output.port == pin.index) ||
+           (pin.instance >= 0 && pin.instance == output.instance && netlist.connection(pin).pin == output.pin);
+  };
+  auto total = [](const std::vector<Fix>& set) {
+    double sum = 0;
+    for (const auto& fix : set) sum += fix.cost;
+    return sum;
+  };
+
+  if (evaluations_ >= options_.candidate_budget) return false;
+
+  // Functions found again
+  load_base();
+  committed_nets_.clear();
+  std::vector<Fix> again;
+  for (const auto& fix : fixes) {
+    if (fix.output >= 0) continue;
+    Fix next;
+    ++evaluations_;
+    if (!make_candidate(fix.net, fix.depth, fix.reach, fix.root, fix.unshared, next)) continue;
+    std::vector<uint64_t> words(words_);
+    for (int w = 0; w < words_; ++w) words[w] = diff_.simulation->word(next.function, w);
+    for (const auto& pin : next.pins) {
+      if (pin.instance >= 0 && in_window_[pin.instance]) {
+        committed_[{pin.instance, pin.index}] = words;
+        continue;
+      }
+      for (size_t p = 0; p < data_points_.size(); ++p)
+        if (point_net_[p] == next.net && is_point_pin(static_cast<int>(p), pin)) forced_[static_cast<int>(p)] = words;
+    }
+    committed_nets_.insert(next.net);
+    std::vector<int> touched;
+    evaluate({}, touched);
+    for (int slot : touched) base_[slot] = value_[slot];
+    again.push_back(next);
+  }
+  if (again.empty()) {
+    load_base();
+    committed_nets_.clear();
+    return false;
+  }
+  for (const auto& fix : select(true)) again.push_back(fix);
+  load_base();
+  committed_nets_.clear();
+
+  // Own pins for what each proof leaves wrong
+  std::set<int> own;
+  for (int attempt = 0; attempt < options_.max_refits; ++attempt) {
+    std::vector<int> wrong = still_wrong(again);
+    for (int index : wrong)
+      if (own.insert(index).second) again.push_back(own_pin_fix(index));
+    if (attempt > 0 && wrong.empty()) return false;
+    if (total(again) >= bound) return false;
+    bool held = accept(again);
+    if (tracing())
+      std::cerr << "  refit " << attempt << ": " << again.size() << " fixes, cost " << total(again) << ", "
+                << wrong.size() << " points at their own pins, " << (held ? "accepted" : "rejected") << std::endl;
+    if (held) {
+      fixes = again;
+      return true;
+    }
+    load_base();
+  }
+  return false;
 }
 
 Rectifier::Fix Rectifier::own_pin_fix(int point_index) {
@@ -1759,7 +1895,7 @@ void Rectifier::run() {
         pairs.emplace_back(current_.outputs[point.current_output].literal,
                            diff_.revised.outputs[point.revised_output].literal);
       }
-      int found = diff_.sample_differences(pairs, words_ * 4);
+      int found = diff_.sample_differences(pairs, words_ * 16);
       if (tracing()) std::cerr << "sampled " << found << " differing patterns" << std::endl;
     }
     bool accepted = false, cheapest = false;
@@ -1823,10 +1959,15 @@ void Rectifier::run() {
         }
         bool held = accept(proposal);
         if (tracing()) std::cerr << "  " << (held ? "accepted" : "rejected") << " at " << elapsed() << " s" << std::endl;
+        bool shared = false;
+        for (const auto& fix : proposal) shared = shared || fix.output < 0;
+        bool refitted = false;
+        if (!held && shared) held = refitted = refit(proposal, accepted ? total(fixes) : 1e18);
         if (held) {
           fixes = proposal;
           accepted = true;
-          cheapest = i == 0;
+          // A refitted set may have grown, so later rounds still try cheaper ones.
+          cheapest = i == 0 && !refitted;
           break;
         }
       }
@@ -1888,9 +2029,10 @@ void Rectifier::run() {
       // No joint set held: every data point is rectified at its own pin.
       fixes.clear();
       for (int index : data_points_) fixes.push_back(own_pin_fix(index));
-      forbidden_.assign(current_.netlist.nets.size(), 0);
-      forbid(fixes);
     }
+    // Later proposals that failed their proofs left their own fan-out here.
+    forbidden_.assign(current_.netlist.nets.size(), 0);
+    forbid(fixes);
     for (const auto& fix : fixes)
       if (fix.output >= 0) ++summary_.fallback_points;
   }

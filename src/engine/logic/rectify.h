@@ -13,7 +13,10 @@ struct RectifyOptions {
   bool metal_only = false;
   int max_rounds = 6;        // SAT refinements of the joint set
   int max_candidates = 600;  // nets tried per search, roots first, then by reach
-  long candidate_budget = 40000;  // candidate evaluations in all; no round or greedy step starts past it
+  int max_counterexamples = 4096;  // added from the outputs of a rejected set that still simulate equal
+  int max_refits = 24;       // proofs of one set with its functions found again
+  int max_steps = 48;        // greedy commits a round
+  long candidate_budget = 120000;  // candidate evaluations in all; no round or greedy step starts past it
 };
 
 // patch.tsv as records, grouped under their failing point.
@@ -57,6 +60,7 @@ class Rectifier {
     long care = 0;               // patterns that decided its function
     int reach = 0;               // failing points in its fan-out
     bool root = false;           // where the change starts
+    bool unshared = false;       // loads that reach equal outputs left out
     int output = -1;             // fallback: current pseudo-output index
   };
 
@@ -66,10 +70,12 @@ class Rectifier {
   void evaluate(const std::map<std::pair<int, int>, const uint64_t*>& overrides, std::vector<int>& touched);
   void load_base();
   void find_candidates();
-  std::vector<Fix> select();
+  bool make_candidate(int net, int depth, int reach, bool root, bool unshared, Fix& fix);
+  std::vector<Fix> select(bool resume = false);
   bool settles(const Fix& fix, const std::vector<uint64_t>& words, std::vector<int>& points);
   void cover(const std::vector<std::vector<int>>& settled);
   bool accept(std::vector<Fix>& fixes);
+  bool refit(std::vector<Fix>& fixes, double bound);
   std::vector<Lit> propagate(const std::map<std::pair<int, int>, Lit>& overrides, std::vector<char>& dirty);
   double correspond(const Terminal& pin, int current_net, int revised_net, bool invert, int depth,
                     std::vector<Fix>& out);
@@ -109,6 +115,7 @@ class Rectifier {
   std::vector<int> window_nets_;
   std::vector<int> protected_;       // nets of equal pseudo-outputs in the window's fan-out
   std::vector<char> protected_slot_;
+  std::vector<char> shared_;         // per instance: window cell that reaches an equal output
   std::vector<std::vector<int>> points_of_slot_;
   std::vector<int> fanout_stamp_;
   int stamp_ = 0;
@@ -116,6 +123,7 @@ class Rectifier {
   std::vector<std::vector<uint64_t>> target_; // per data point
   std::vector<int> point_net_;       // per data point: current net at the pin
   std::vector<Fix> candidates_;
+  std::vector<uint32_t> revised_nodes_;  // cones of the failing points
   std::map<std::pair<int, int>, std::vector<uint64_t>> committed_;  // pins of fixes chosen this round
   std::map<int, std::vector<uint64_t>> forced_;                     // failing points driven directly
   std::set<int> committed_nets_;
