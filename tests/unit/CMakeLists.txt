@@ -37,6 +37,7 @@ add_executable(penknife_unit_tests
   netlist.cpp
   checks.cpp
   diff_test.cpp
+  rectify_test.cpp
   plan_test.cpp
   input_test.cpp
   changelist_test.cpp
