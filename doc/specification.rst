@@ -249,7 +249,8 @@ counted as size 1. Points that the set leaves wrong are fixed at their own pins.
 A move onto a net in the fan-out of another fix of the same set would read that
 net's new value, while the move needs its old one. Before the SAT call such a fix
 becomes a copy of the net's old function, built from nets outside the fan-out, and
-its estimated size grows by that copy's cells.
+its estimated size grows by one cell, since the estimate still counts the changed
+net as a copy.
 
 A proposed set that simulates right and still fails its proof is refitted. Every
 function was read off a few deciding patterns, and the proof's counterexamples are
@@ -259,6 +260,12 @@ kept, and the failing points that each further proof leaves wrong in simulation 
 fixed at their own pins. A refit makes at most 24 proofs and stops when its
 estimated size reaches that of a set already accepted. A refitted set that holds
 does not end the rounds, since it may have grown past a later round's proposal.
+
+After the last round, the last greedy set is tried once more when it is cheaper
+than the set that held, or when none held. Each fix of it whose fan-out reaches an
+output that the last proof showed wrong gives way to fixes at the own pins of the
+failing points it reaches, for at most eight proofs. The first such set that
+holds replaces the one kept.
 
 Before the first round, 1,024 patterns on which a failing point differs are sampled
 by SAT. A rejected set adds its counterexample, and up to 4,096 more from the

@@ -1823,7 +1823,6 @@ bool Rectifier::refit(std::vector<Fix>& fixes, double bound) {
   for (const auto& fix : fixes) {
     if (fix.output >= 0) continue;
     Fix next;
-    ++evaluations_;
     if (!make_candidate(fix.net, fix.depth, fix.reach, fix.root, fix.unshared, next)) continue;
     std::vector<uint64_t> words(words_);
     for (int w = 0; w < words_; ++w) words[w] = diff_.simulation->word(next.function, w);
