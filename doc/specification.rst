@@ -223,15 +223,31 @@ replace a fix at each of the register pins below it.
 
 A candidate drives the sinks of its net that lie in the fan-in of the failing
 points. A shared sink is one whose cell also reaches a pseudo-output that is
-already equal, such as the hold mux of the register that drives the net, or a
-buffer that also feeds a memory's write data. A net with both shared and other
-sinks gives a second candidate that drives only the others. The function of a
-candidate is read off the simulation patterns on which driving its sinks at 0 and
-at 1 decides its failing points. Among functions that fit these patterns, the one
-with the smallest estimated patch size is taken. A constant costs its rewired pins
-less a quarter, and a move onto an existing net costs its rewired pins (one more
-when inverted), so a constant goes ahead of a move with the same rewiring. On a few
-deciding patterns some unrelated net often fits as well as the constant does.
+already equal, and that changes such an output on some simulation pattern when it
+alone is driven at 0 or at 1. Examples are the hold mux of the register that
+drives the net, or a buffer that also feeds a memory's write data. A sink that
+reaches equal outputs only through logic that masks it is not shared. Shared
+sinks are found again in each round. A net with both shared and other sinks gives
+a second candidate that drives only the others.
+
+The function of a candidate is read off the simulation patterns on which driving
+its sinks at 0 and at 1 decides its failing points. Among functions that fit these
+patterns, the one with the smallest estimated patch size is taken. A constant costs
+its rewired pins less a quarter, and a move onto an existing net costs its rewired
+pins (one more when inverted), so a constant goes ahead of a move with the same
+rewiring. On a few deciding patterns some unrelated net often fits as well as the
+constant does. A function may also be the net's old function joined with one other
+signal by AND, OR or XOR. That signal is a current net or a revised node. A current
+net driven by a register, latch, macro or port serves only when it lies in the
+net's own fan-in, since any other one fits a few deciding patterns by chance and
+brings a path from an unrelated register, often under another timing exception.
+
+When the greedy commits a fix, every other current net that simulates equal to the
+fix's net or to its complement (its copies behind buffers and inverters) is tried
+with the same function, complemented for an inverted copy, at its sinks that are
+not shared. Each copy whose fix leaves fewer wrong simulation bits is committed at
+once, in the order of the copies, so that one tie-off reaches every copy of a
+signal.
 
 Each round proposes several sets, tries them in order of estimated patch size, and
 keeps the first that the SAT call proves. An undecided call is a rejection. Besides

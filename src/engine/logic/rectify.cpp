@@ -183,6 +183,7 @@ void Rectifier::build_window() {
     }
   }
   fanout_stamp_.assign(netlist.nets.size(), 0);
+  support_.assign(netlist.nets.size(), 0);
   window_nets_.clear();
   for (size_t n = 0; n < netlist.nets.size(); ++n)
     if (net_slot_[n] >= 0 && netlist.nets[n].constant < 0) window_nets_.push_back(static_cast<int>(n));
@@ -269,6 +270,7 @@ void Rectifier::load_base() {
   for (int net : protected_) reference_[net_slot_[net]] = base_[net_slot_[net]];
   committed_.clear();
   forced_.clear();
+  breaks_.clear();
 }
 
 void Rectifier::find_candidates() {
@@ -398,9 +400,30 @@ void Rectifier::find_candidates() {
     if (make_candidate(n, depth[n], -entry.first.first, root[n], false, fix)) candidates_.push_back(fix);
     bool mixed = false, clean = false;
     for (const auto& load : netlist.nets[n].loads)
-      if (load.instance >= 0 && in_window_[load.instance] == 1) (shared_[load.instance] ? mixed : clean) = true;
+      if (load.instance >= 0 && in_window_[load.instance] == 1) (breaks(load) ? mixed : clean) = true;
     if (mixed && clean && make_candidate(n, depth[n], -entry.first.first, root[n], true, fix)) candidates_.push_back(fix);
   }
+}
+
+// A shared sink breaks an equal output when driving it at 0 or at 1 alone
+// changes that output on some pattern. Sinks that only reach equal outputs
+// through logic that masks them are left with the others.
+bool Rectifier::breaks(const Terminal& sink) {
+  if (!shared_[sink.instance]) return false;
+  auto found = breaks_.find({sink.instance, sink.index});
+  if (found != breaks_.end()) return found->second;
+  static const std::vector<uint64_t> zeros(4096, 0), ones(4096, ~0ull);
+  bool result = false;
+  for (const auto* words : {&zeros, &ones}) {
+    std::vector<int> touched;
+    evaluate({{{sink.instance, sink.index}, words->data()}}, touched);
+    for (int slot : touched)
+      if (protected_slot_[slot] && value_[slot] != reference_[slot]) result = true;
+    for (int slot : touched) value_[slot] = base_[slot];
+    if (result) break;
+  }
+  breaks_[{sink.instance, sink.index}] = result;
+  return result;
 }
 
 // One candidate: the function that the net's window loads need, from the
@@ -423,7 +446,7 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
   size_t loads = 0;
   for (const auto& load : net.loads) {
     ++loads;
-    bool take = load.instance >= 0 && in_window_[load.instance] == 1 && !(unshared && shared_[load.instance]);
+    bool take = load.instance >= 0 && in_window_[load.instance] == 1 && !(unshared && breaks(load));
     if (!take)
       for (size_t p = 0; p < data_points_.size(); ++p) {
         const PseudoOutput& output = current_.outputs[diff_.failing[data_points_[p]].current_output];
@@ -604,8 +627,31 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
         }
       }
     };
+    // A register or port output goes in only from the net's own fan-in. Any
+    // other one fits a few deciding patterns by chance, and reading it brings
+    // a path from an unrelated register, often under another exception.
+    ++support_stamp_;
+    {
+      std::vector<int> stack{static_cast<int>(n)};
+      while (!stack.empty()) {
+        int net_index = stack.back();
+        stack.pop_back();
+        if (support_[net_index] == support_stamp_) continue;
+        support_[net_index] = support_stamp_;
+        const Net& entry = netlist.nets[net_index];
+        if (entry.drivers.empty() || entry.drivers[0].instance < 0) continue;
+        int driver = entry.drivers[0].instance;
+        if (!current_.is_combinational(driver)) continue;
+        for (const auto& connection : netlist.instances[driver].connections)
+          if (connection.direction == PinDirection::kInput && connection.net >= 0) stack.push_back(connection.net);
+      }
+    }
     for (int m : window_nets_) {
       if (m == static_cast<int>(n) || in_fanout(m) || current_.clock_net[m]) continue;
+      const Net& signal = netlist.nets[m];
+      bool launched = signal.drivers.empty() || signal.drivers[0].instance < 0 ||
+                      !current_.is_combinational(signal.drivers[0].instance);
+      if (launched && support_[m] != support_stamp_) continue;
       try_signal(current_.net_literal[m], base_[net_slot_[m]].data(), 0);
     }
     // Revised nodes: cheap test first, cone cost only for those that fit
@@ -947,6 +993,40 @@ std::vector<Rectifier::Fix> Rectifier::select(bool resume) {
     evaluate({}, touched);
     for (int slot : touched) base_[slot] = value_[slot];
     error = after;
+
+    // Copies of a fixed net behind buffers and inverters usually need the
+    // same change at their own sinks. Each is driven too where that leaves
+    // fewer wrong bits, so that one tie-off reaches every copy of a signal.
+    if (picks.size() == 1 && error > 0) {
+      Fix best = candidates_[picks[0]];
+      for (const Copy& copy : diff_.simulated_copies(current_.net_literal[best.net])) {
+        if (copy.net == best.net || committed_nets_.count(copy.net) || current_.clock_net[copy.net]) continue;
+        Fix extra;
+        extra.net = copy.net;
+        extra.depth = best.depth;
+        extra.reach = best.reach;
+        extra.unshared = true;
+        for (const auto& load : netlist.nets[copy.net].loads)
+          if (load.instance >= 0 && in_window_[load.instance] == 1 && !breaks(load)) extra.pins.push_back(load);
+        if (extra.pins.empty()) continue;
+        extra.function = negate_if(best.function, copy.inverted);
+        bool constant = extra.function == kFalse || extra.function == kTrue;
+        extra.cost = static_cast<double>(extra.pins.size()) - (constant ? 0.25 : 0);
+        std::vector<uint64_t> words = function_words(extra);
+        long closer = score({{&extra, &words}});
+        if (closer >= error) continue;
+        if (tracing())
+          std::cerr << "  greedy: error " << error << " -> " << closer << " with copy " << netlist.nets[extra.net].name
+                    << " (" << extra.pins.size() << " pins)" << std::endl;
+        for (const auto& pin : extra.pins) committed_[{pin.instance, pin.index}] = words;
+        committed_nets_.insert(extra.net);
+        chosen.push_back(extra);
+        touched.clear();
+        evaluate({}, touched);
+        for (int slot : touched) base_[slot] = value_[slot];
+        error = closer;
+      }
+    }
   }
   return chosen;
 }
@@ -1015,8 +1095,10 @@ void Rectifier::cover(const std::vector<std::vector<int>>& settled) {
     if (best < 0) break;
     taken[best] = 1;
     for (int p : settled[best]) covered[p] = 1;
-    if (candidates_[best].move_net < 0) built.insert(node_of(candidates_[best].function));
-    covering_.push_back(candidates_[best]);
+    Fix taken_fix = candidates_[best];
+    if (built.count(node_of(taken_fix.function))) taken_fix.cost = 1;
+    if (taken_fix.move_net < 0) built.insert(node_of(taken_fix.function));
+    covering_.push_back(taken_fix);
     if (tracing())
       std::cerr << "  cover: " << current_.netlist.nets[candidates_[best].net].name << " settles "
                 << settled[best].size() << " points, cost " << candidates_[best].cost << std::endl;

@@ -71,6 +71,7 @@ class Rectifier {
   void load_base();
   void find_candidates();
   bool make_candidate(int net, int depth, int reach, bool root, bool unshared, Fix& fix);
+  bool breaks(const Terminal& sink);
   std::vector<Fix> select(bool resume = false);
   bool settles(const Fix& fix, const std::vector<uint64_t>& words, std::vector<int>& points);
   void cover(const std::vector<std::vector<int>>& settled);
@@ -116,8 +117,11 @@ class Rectifier {
   std::vector<int> protected_;       // nets of equal pseudo-outputs in the window's fan-out
   std::vector<char> protected_slot_;
   std::vector<char> shared_;         // per instance: window cell that reaches an equal output
+  std::map<std::pair<int, int>, bool> breaks_;  // shared sink -> driving it alone changes an equal output
   std::vector<std::vector<int>> points_of_slot_;
   std::vector<int> fanout_stamp_;
+  std::vector<int> support_;         // per net: stamp of the fan-in of the candidate net
+  int support_stamp_ = 0;
   int stamp_ = 0;
   std::vector<std::vector<uint64_t>> value_;  // working copy per slot
   std::vector<std::vector<uint64_t>> target_; // per data point
