@@ -41,6 +41,23 @@ hold at every corner in the second plan, which must be feasible as a whole. V1 a
 V3 have since been fixed in the specification and the code, with tests. V2 and V4
 to V7 have no fix yet, and their open covers are listed in the known issues.
 
+Findings W1 to W6 came from a sixth review, of the rectification rules of commits
+df44068 to c3a5095. These cover shared sinks, the function of a candidate and its
+cost, copies of a fixed net, moves onto nets in another fix's fan-out, the refit, the
+partial acceptance after the last round, and the counterexamples and work bound. The
+cases were worked through the Penknife specification. Those of W1 to W4 were also run
+through ``penknife-engine diff`` at commit c3a5095 on small netlists written for the
+review, which are not committed. W1 and W3 were run again on scratch builds of that
+commit, one with the copy step switched off and one that reads the partial acceptance
+as the specification words it. W5 was argued from the text and the engine's pattern
+store, and W6 from the text alone. The same review found no fault in a constant
+needed at every load of a gate's net (the engine ties an input of that gate) or in a
+move onto a net that has an equal clone outside the other fix's fan-out (the clone was
+taken in both declaration orders). The copy that replaces a move in another fix's
+fan-out is built from nets outside it, so the frontier rules of S4 and T5 still hold,
+and the new rules otherwise fit the plan's rectification and patch extraction, which
+they refine. W1 to W6 have no fix yet, so each row names what would fix it.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -255,3 +272,33 @@ to V7 have no fix yet, and their open covers are listed in the known issues.
      - low
      - None yet. Arrivals must be compared within one launching clock, mode and corner, and a gate opened only where it gains in every scenario that times the net.
      - open
+   * - W1
+     - A committed fix's copies are committed at once wherever they lower the wrong bits, whatever their rewiring costs, and the order of the copies, the sinks they drive and the bits that count are not stated. Net n = AND2(x, y) feeds u_f0 (four failing registers) and buffer u_nb. Its net nb feeds three equal registers and buffer u_c1, whose net c1 feeds three AND4 gates of failing registers. The revision ties n at u_f0 and at c1 and moves one AND4 input to another port. The greedy ties n at u_f0, and the engine then tries c1 (three loads) before nb (four loads) and ties all three AND4 inputs, so the one pin at ``u_c1/A`` is never tried. The greedy set (estimated 4.52) then loses to the covering set (3.81), which rebuilds the three AND4 gates, and the patch counts about 7 cells. With the copy step switched off the greedy ties n and nb and rebuilds one gate (4 cells), and 3 cells suffice with a pin move.
+     - medium
+     - None yet. A copy must compete in the greedy's ranking by wrong bits per estimated size like any candidate, or the copies must be tried from the one nearest the fixed net. The text must state their order, that they drive only sinks in the failing cones, and that changed bits of equal outputs count as wrong.
+     - none yet
+   * - W2
+     - A covering candidate whose function an earlier one already builds is counted as size 1, and the engine takes a constant as built. The case of W1, with a revision that has no net of n's function, makes n, nb and c1 nets of changed function, so c1 comes before nb (shallowest first). Once n is tied, the tie of c1's three AND4 inputs (2.75) and the tie of ``u_c1/A`` (0.75) are both counted as 1 and settle the same three points, so the covering set takes c1. The greedy makes the same choice here through W1. The patch counts 4 cells where 2 suffice, and the proposal's total counts the three rewired pins as one.
+     - low
+     - None yet. Only the logic of a function already built may count as shared. Its rewired pins, and every pin of a constant or a move, must still count.
+     - none yet
+   * - W3
+     - After the last round, the first set that holds once suspect fixes give way to own-pin fixes replaces the one kept, and the text checks the cost only before the first proof. Net n = AND2(x, y) feeds only u_g = AND2(n, m). Its net g reaches failing register F through u_o = OR2(g, z1), six AND2 and OR2 gates with side inputs and a NAND2, and reaches equal register E through AND2(g, rare), where rare is a 16-input AND. The revision moves ``u_o/A`` from g to m, and that move (size 1) holds in round 0. The last greedy set, the tie of ``u_g/A`` (0.75), is tried again because it is cheaper, fails at E, and gives way to F's own pin, which then holds. Read as worded, the rule replaces the one-pin move with a copy of F's whole revised cone (8 AND nodes, eight gates removed and F rewired). The engine stops as soon as the set is no longer cheaper and keeps the move.
+     - medium
+     - None yet. The specification must say that each set of the partial acceptance is proved only while its estimated size stays below that of the set kept.
+     - none yet
+   * - W4
+     - The refit and the rounds have no rule for a proof that fails only at an output that was already equal. In the case of W3 no simulation pattern sets rare, so ``u_g/A`` is not shared and the tie simulates right, while its proof fails at E. The refit finds the same constant again, since on the counterexample either value breaks F or E, and no failing point is wrong in simulation. The text therefore has it prove the unchanged set 24 times. In rounds 1 to 5 ``u_g/A`` is shared, but n has no other sink in the failing cones, so no second candidate is made. The greedy takes the full tie again, because it lowers the wrong bits from 1,029 to 2, the changed bits at E. The engine proves this tie 13 times, refitting it in every round although from round 1 it no longer simulates right, and keeps the move of round 0. The text also leaves open whether a new round starts after the cheapest proposal was refitted and still failed, since it starts one only for a proposal "rejected and not refitted". The covering set of V4 meets the same refit.
+     - low
+     - None yet. A refit must stop when a proof leaves no failing point wrong in simulation. A set whose simulation changes an equal output must not be proved, and its fixes that reach that output must give way as in the partial acceptance. The text must say that a new round starts whenever the cheapest proposal was not proved without a refit.
+     - none yet
+   * - W5
+     - A rejected set adds its counterexample and up to 4,096 more, while the simulation holds at least 2,048 patterns (4,096 in the engine), and the text does not say which patterns give way. The engine writes counterexamples into its 4,096 pattern slots in turn. A rejection that adds 4,095 more therefore overwrites its own joint counterexample, and three rejections that add 1,100 each (about the number of register pins that change 12 reaches) overwrite the 1,024 sampled differing patterns. A refit then reads its functions off patterns that may no longer hold the proof's counterexample, which the Rectification section takes for granted, and can propose the same set again. The SAT work is also outside the evaluation count. Recomputed from the stated bounds, six rounds of four proposals, each refitted for up to 24 proofs, and eight partial proofs give 608 joint proofs. Each rejection adds single-output proofs that only the number of changed outputs bounds (up to 4,096 counterexamples), so at least 2.5 million calls of up to 20,000 conflicts fit within every stated bound, and at 1 ms a call that alone exceeds the 30-minute run time.
+     - medium
+     - None yet. The extra counterexamples must be capped well below the simulation size, and the sampled differing patterns and each set's own counterexample must be kept. SAT calls must be counted in the work bound, which V4 already found leaves them out.
+     - none yet
+   * - W6
+     - The rule that lets a register, latch, macro or port net serve as a resubstitution signal only from the net's own fan-in looks at the signal net's driver alone. A descriptor register q_desc that drives a repair buffer, whose net q_desc_b feeds the memory write data, is refused as q_desc and admitted as q_desc_b. The same is true behind an inverter or any other gate. The chance fit on a few deciding patterns and the path from an unrelated register under another max-delay exception, which the rule was written to keep out, come back wherever repair has buffered the register's output. The text also leaves out the engine's own conditions for trying a resubstitution at all (at least 48 deciding patterns, and no fit within 1.5 cells of the rewiring), so an implementation of the text alone tries it on every candidate and has only this rule against chance fits.
+     - low
+     - None yet. The registers, latches, macros and ports that the signal's cone reaches through combinational cells must each lie in the net's own fan-in, and a revised node used as the signal must meet the same test through its paired pseudo-inputs. The specification must state when a resubstitution is tried.
+     - none yet
