@@ -56,7 +56,9 @@ move onto a net that has an equal clone outside the other fix's fan-out (the clo
 taken in both declaration orders). The copy that replaces a move in another fix's
 fan-out is built from nets outside it, so the frontier rules of S4 and T5 still hold,
 and the new rules otherwise fit the plan's rectification and patch extraction, which
-they refine. W1 to W6 have no fix yet, so each row names what would fix it.
+they refine. W3, W5 in part and W6 have since been fixed in the specification and the
+engine, without a test of their own yet. W1, W2 and W4 have no fix, so their rows name
+what would fix them, and every open row is listed in the known issues.
 
 .. list-table::
    :header-rows: 1
@@ -285,7 +287,7 @@ they refine. W1 to W6 have no fix yet, so each row names what would fix it.
    * - W3
      - After the last round, the first set that holds once suspect fixes give way to own-pin fixes replaces the one kept, and the text checks the cost only before the first proof. Net n = AND2(x, y) feeds only u_g = AND2(n, m). Its net g reaches failing register F through u_o = OR2(g, z1), six AND2 and OR2 gates with side inputs and a NAND2, and reaches equal register E through AND2(g, rare), where rare is a 16-input AND. The revision moves ``u_o/A`` from g to m, and that move (size 1) holds in round 0. The last greedy set, the tie of ``u_g/A`` (0.75), is tried again because it is cheaper, fails at E, and gives way to F's own pin, which then holds. Read as worded, the rule replaces the one-pin move with a copy of F's whole revised cone (8 AND nodes, eight gates removed and F rewired). The engine stops as soon as the set is no longer cheaper and keeps the move.
      - medium
-     - None yet. The specification must say that each set of the partial acceptance is proved only while its estimated size stays below that of the set kept.
+     - Fixed in the specification (Rectification): each set of the partial acceptance is proved only while its estimated size stays below that of the set kept, which the engine already did.
      - none yet
    * - W4
      - The refit and the rounds have no rule for a proof that fails only at an output that was already equal. In the case of W3 no simulation pattern sets rare, so ``u_g/A`` is not shared and the tie simulates right, while its proof fails at E. The refit finds the same constant again, since on the counterexample either value breaks F or E, and no failing point is wrong in simulation. The text therefore has it prove the unchanged set 24 times. In rounds 1 to 5 ``u_g/A`` is shared, but n has no other sink in the failing cones, so no second candidate is made. The greedy takes the full tie again, because it lowers the wrong bits from 1,029 to 2, the changed bits at E. The engine proves this tie 13 times, refitting it in every round although from round 1 it no longer simulates right, and keeps the move of round 0. The text also leaves open whether a new round starts after the cheapest proposal was refitted and still failed, since it starts one only for a proposal "rejected and not refitted". The covering set of V4 meets the same refit.
@@ -295,10 +297,10 @@ they refine. W1 to W6 have no fix yet, so each row names what would fix it.
    * - W5
      - A rejected set adds its counterexample and up to 4,096 more, while the simulation holds at least 2,048 patterns (4,096 in the engine), and the text does not say which patterns give way. The engine writes counterexamples into its 4,096 pattern slots in turn. A rejection that adds 4,095 more therefore overwrites its own joint counterexample, and three rejections that add 1,100 each (about the number of register pins that change 12 reaches) overwrite the 1,024 sampled differing patterns. A refit then reads its functions off patterns that may no longer hold the proof's counterexample, which the Rectification section takes for granted, and can propose the same set again. The SAT work is also outside the evaluation count. Recomputed from the stated bounds, six rounds of four proposals, each refitted for up to 24 proofs, and eight partial proofs give 608 joint proofs. Each rejection adds single-output proofs that only the number of changed outputs bounds (up to 4,096 counterexamples), so at least 2.5 million calls of up to 20,000 conflicts fit within every stated bound, and at 1 ms a call that alone exceeds the 30-minute run time.
      - medium
-     - None yet. The extra counterexamples must be capped well below the simulation size, and the sampled differing patterns and each set's own counterexample must be kept. SAT calls must be counted in the work bound, which V4 already found leaves them out.
+     - Partly fixed (commit after c3a5095): the extra counterexamples are capped at 512, and the 1,024 sampled differing patterns are kept for the whole logic stage while counterexamples go round the other 3,072 slots. SAT calls are still outside the work bound, as in V4.
      - none yet
    * - W6
      - The rule that lets a register, latch, macro or port net serve as a resubstitution signal only from the net's own fan-in looks at the signal net's driver alone. A descriptor register q_desc that drives a repair buffer, whose net q_desc_b feeds the memory write data, is refused as q_desc and admitted as q_desc_b. The same is true behind an inverter or any other gate. The chance fit on a few deciding patterns and the path from an unrelated register under another max-delay exception, which the rule was written to keep out, come back wherever repair has buffered the register's output. The text also leaves out the engine's own conditions for trying a resubstitution at all (at least 48 deciding patterns, and no fit within 1.5 cells of the rewiring), so an implementation of the text alone tries it on every candidate and has only this rule against chance fits.
      - low
-     - None yet. The registers, latches, macros and ports that the signal's cone reaches through combinational cells must each lie in the net's own fan-in, and a revised node used as the signal must meet the same test through its paired pseudo-inputs. The specification must state when a resubstitution is tried.
+     - Fixed (commit after c3a5095): the signal's source is followed back through buffers and inverters before the fan-in test, and the specification states when a resubstitution is tried. A revised node as the signal is not tested this way yet.
      - none yet

@@ -236,11 +236,13 @@ patterns, the one with the smallest estimated patch size is taken. A constant co
 its rewired pins less a quarter, and a move onto an existing net costs its rewired
 pins (one more when inverted), so a constant goes ahead of a move with the same
 rewiring. On a few deciding patterns some unrelated net often fits as well as the
-constant does. A function may also be the net's old function joined with one other
-signal by AND, OR or XOR. That signal is a current net or a revised node. A current
-net driven by a register, latch, macro or port serves only when it lies in the
-net's own fan-in, since any other one fits a few deciding patterns by chance and
-brings a path from an unrelated register, often under another timing exception.
+constant does. Where no fit costs less than the rewiring plus 1.5 cells and at
+least 48 patterns decide, a function may also be the net's old function joined
+with one other signal by AND, OR or XOR. That signal is a current net or a revised
+node. A current net whose source, followed back through buffers and inverters, is
+a register, latch, macro or port serves only when that source lies in the net's own
+fan-in, since any other one fits a few deciding patterns by chance and brings a
+path from an unrelated register, often under another timing exception.
 
 When the greedy commits a fix, every other current net that simulates equal to the
 fix's net or to its complement (its copies behind buffers and inverters) is tried
@@ -278,14 +280,17 @@ estimated size reaches that of a set already accepted. A refitted set that holds
 does not end the rounds, since it may have grown past a later round's proposal.
 
 After the last round, the last greedy set is tried once more when it is cheaper
-than the set that held, or when none held. Each fix of it whose fan-out reaches an
+than the set that held, or when none held, and each set that follows from it is
+proved only while its estimated size stays below that of the set kept. Each fix of it whose fan-out reaches an
 output that the last proof showed wrong gives way to fixes at the own pins of the
 failing points it reaches, for at most eight proofs. The first such set that
 holds replaces the one kept.
 
 Before the first round, 1,024 patterns on which a failing point differs are sampled
-by SAT. A rejected set adds its counterexample, and up to 4,096 more from the
-outputs that it changes and that still simulate equal, proved one at a time. When
+by SAT and kept for the whole logic stage. A rejected set adds its counterexample,
+and up to 512 more from the outputs that it changes and that still simulate equal,
+proved one at a time. Counterexamples take the other 3,072 pattern slots in turn, so a
+rejection overwrites none of the five before it. When
 the cheapest proposal of a round is rejected and not refitted, another round
 starts, which keeps any costlier set that held until a cheaper one is proved. The
 logic stage runs at most six rounds, and each greedy set at most 48 steps. The

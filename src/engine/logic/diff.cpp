@@ -480,7 +480,7 @@ void Diff::add_counterexample() {
   pending_.push_back(prover->counterexample());
   if (pending_.size() < 16) return;
   simulation->update();
-  for (const auto& pattern : pending_) simulation->set_pattern(counterexamples_++ % (options.words * 64), pattern);
+  for (const auto& pattern : pending_) simulation->set_pattern(next_pattern_slot(), pattern);
   pending_.clear();
   simulation->resimulate();
   current_net_index_.clear();
@@ -565,11 +565,21 @@ void Diff::compare() {
 void Diff::refine() {
   simulation->update();
   pending_.push_back(prover->counterexample());
-  for (const auto& pattern : pending_) simulation->set_pattern(counterexamples_++ % (options.words * 64), pattern);
+  for (const auto& pattern : pending_) simulation->set_pattern(next_pattern_slot(), pattern);
   pending_.clear();
   simulation->resimulate();
   current_net_index_.clear();
   indexed_nodes_ = 0;
+}
+
+// Counterexamples go round the pattern slots, past the sampled differing
+// patterns, which stay for the whole logic stage.
+int Diff::next_pattern_slot() {
+  int slots = options.words * 64;
+  int slot = counterexamples_ < slots ? counterexamples_
+                                      : kept_patterns_ + (counterexamples_ - kept_patterns_) % (slots - kept_patterns_);
+  ++counterexamples_;
+  return slot;
 }
 
 int Diff::sample_differences(const std::vector<std::pair<Lit, Lit>>& pairs, int count) {
@@ -586,8 +596,9 @@ int Diff::sample_differences(const std::vector<std::pair<Lit, Lit>>& pairs, int 
     pending_.push_back(prover->counterexample());
     ++found;
   }
-  for (const auto& pattern : pending_) simulation->set_pattern(counterexamples_++ % (options.words * 64), pattern);
+  for (const auto& pattern : pending_) simulation->set_pattern(next_pattern_slot(), pattern);
   pending_.clear();
+  kept_patterns_ = std::min(counterexamples_, options.words * 64 / 2);
   simulation->resimulate();
   current_net_index_.clear();
   indexed_nodes_ = 0;

@@ -101,6 +101,8 @@ class Diff {
   std::multimap<uint64_t, int> current_net_index_;  // simulation key -> net
   size_t indexed_nodes_ = 0;
   int counterexamples_ = 0;
+  int kept_patterns_ = 0;  // sampled differing patterns, never overwritten
+  int next_pattern_slot();
   std::vector<std::vector<bool>> pending_;
   std::map<std::pair<int, Lit>, Verdict> proofs_;
   std::map<std::pair<const Side*, int>, std::pair<uint64_t, bool>> structural_cache_;

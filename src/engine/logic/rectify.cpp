@@ -648,10 +648,26 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
     }
     for (int m : window_nets_) {
       if (m == static_cast<int>(n) || in_fanout(m) || current_.clock_net[m]) continue;
-      const Net& signal = netlist.nets[m];
+      // Behind buffers and inverters to the net that drives them
+      int source = m;
+      for (int hops = 0; hops < 16; ++hops) {
+        const Net& entry = netlist.nets[source];
+        if (entry.drivers.empty() || entry.drivers[0].instance < 0) break;
+        int driver = entry.drivers[0].instance;
+        if (!current_.is_combinational(driver)) break;
+        int input = -1, inputs = 0;
+        for (const auto& connection : netlist.instances[driver].connections)
+          if (connection.direction == PinDirection::kInput && connection.net >= 0) {
+            input = connection.net;
+            ++inputs;
+          }
+        if (inputs != 1) break;
+        source = input;
+      }
+      const Net& signal = netlist.nets[source];
       bool launched = signal.drivers.empty() || signal.drivers[0].instance < 0 ||
                       !current_.is_combinational(signal.drivers[0].instance);
-      if (launched && support_[m] != support_stamp_) continue;
+      if (launched && support_[source] != support_stamp_) continue;
       try_signal(current_.net_literal[m], base_[net_slot_[m]].data(), 0);
     }
     // Revised nodes: cheap test first, cone cost only for those that fit

@@ -13,7 +13,7 @@ struct RectifyOptions {
   bool metal_only = false;
   int max_rounds = 6;        // SAT refinements of the joint set
   int max_candidates = 600;  // nets tried per search, roots first, then by reach
-  int max_counterexamples = 4096;  // added from the outputs of a rejected set that still simulate equal
+  int max_counterexamples = 512;  // added from the outputs of a rejected set that still simulate equal
   int max_refits = 24;       // proofs of one set with its functions found again
   int max_steps = 48;        // greedy commits a round
   long candidate_budget = 120000;  // candidate evaluations in all; no round or greedy step starts past it
