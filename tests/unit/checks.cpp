@@ -135,6 +135,57 @@ std::string gatePin(const PatchRecord& gate, const std::string& pin) {
   return "";
 }
 
+std::set<std::string> coneInputs(const Patch& patch, const std::string& literal) {
+  std::map<std::string, const PatchRecord*> nodes;
+  for (const auto& record : patch.records)
+    if (record.kind == "input" || record.kind == "and" || record.kind == "gate") nodes[record.fields[0]] = &record;
+
+  std::set<std::string> inputs, seen;
+  std::vector<std::string> stack{literal};
+  while (!stack.empty()) {
+    std::string node = stack.back();
+    stack.pop_back();
+    if (!node.empty() && node[0] == '!') node = node.substr(1);
+    if (node == "0" || node == "1" || !seen.insert(node).second || !nodes.count(node)) continue;
+    const PatchRecord& record = *nodes[node];
+    if (record.kind == "input") {
+      inputs.insert(record.fields[1]);
+    } else if (record.kind == "and") {
+      stack.push_back(record.fields[1]);
+      stack.push_back(record.fields[2]);
+    } else {
+      for (size_t i = 2; i < record.fields.size(); ++i) stack.push_back(record.fields[i].substr(record.fields[i].find('=') + 1));
+    }
+  }
+  return inputs;
+}
+
+ToolRun tracedDiff(const std::string& caseName, const DiffResult& r) {
+  const std::string dir = caseDir(caseName);
+  const std::string out = r.work + "/traced";
+  fs::create_directories(out);
+  ToolRun traced = run({tools().engine, "diff", "-liberty", liberty("slow"), "-current", dir + "/current.v", "-revised",
+                        dir + "/revised.v", "-out", out, "-top", r.current.top},
+                       r.work, 900, {{"PENKNIFE_DEBUG", "1"}});
+  EXPECT_EQ(0, traced.code) << traced.describe();
+  EXPECT_EQ(readText(r.out + "/patch.tsv"), readText(out + "/patch.tsv")) << "the traced run wrote another patch";
+  return traced;
+}
+
+std::vector<std::string> linesOf(const std::string& text) {
+  std::vector<std::string> lines;
+  std::istringstream in(text);
+  std::string line;
+  while (std::getline(in, line)) lines.push_back(line);
+  return lines;
+}
+
+int findLine(const std::vector<std::string>& lines, const std::regex& pattern, int from) {
+  for (int i = std::max(0, from); i < static_cast<int>(lines.size()); ++i)
+    if (std::regex_search(lines[i], pattern)) return i;
+  return -1;
+}
+
 // PLAN
 namespace {
 

@@ -1,5 +1,7 @@
 #pragma once
 
+#include <regex>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -41,6 +43,16 @@ bool mentions(const PatchRecord& record, const std::string& part);
 // when the literal is a logic node.
 std::string literalNet(const Patch& patch, const std::string& literal);
 std::string gatePin(const PatchRecord& gate, const std::string& pin);
+// Frontier nets under a literal, through the and and gate records.
+std::set<std::string> coneInputs(const Patch& patch, const std::string& literal);
+
+// The same diff again with PENKNIFE_DEBUG set, which traces the rounds,
+// proposals and refits on standard error. Its patch must be the one the test
+// checked, so that the trace speaks for it.
+ToolRun tracedDiff(const std::string& caseName, const DiffResult& result);
+std::vector<std::string> linesOf(const std::string& text);
+// First line at or after `from` that matches, or -1
+int findLine(const std::vector<std::string>& lines, const std::regex& pattern, int from = 0);
 
 // PLAN
 struct PlanResult {

@@ -1,5 +1,3 @@
-#include <algorithm>
-#include <filesystem>
 #include <map>
 #include <regex>
 #include <set>
@@ -31,32 +29,6 @@ std::set<std::pair<std::string, std::string>> moves(const DiffResult& r) {
   return found;
 }
 
-// Frontier nets under a literal, through the and and gate records
-std::set<std::string> coneInputs(const Patch& patch, const std::string& literal) {
-  std::map<std::string, const PatchRecord*> nodes;
-  for (const auto& record : patch.records)
-    if (record.kind == "input" || record.kind == "and" || record.kind == "gate") nodes[record.fields[0]] = &record;
-
-  std::set<std::string> inputs, seen;
-  std::vector<std::string> stack{literal};
-  while (!stack.empty()) {
-    std::string node = stack.back();
-    stack.pop_back();
-    if (!node.empty() && node[0] == '!') node = node.substr(1);
-    if (node == "0" || node == "1" || !seen.insert(node).second || !nodes.count(node)) continue;
-    const PatchRecord& record = *nodes[node];
-    if (record.kind == "input") {
-      inputs.insert(record.fields[1]);
-    } else if (record.kind == "and") {
-      stack.push_back(record.fields[1]);
-      stack.push_back(record.fields[2]);
-    } else {
-      for (size_t i = 2; i < record.fields.size(); ++i) stack.push_back(record.fields[i].substr(record.fields[i].find('=') + 1));
-    }
-  }
-  return inputs;
-}
-
 // Point lines that carry a reason have no logic fix
 std::vector<std::string> unfixedPoints(const DiffResult& r) {
   std::vector<std::string> lines;
@@ -64,36 +36,6 @@ std::vector<std::string> unfixedPoints(const DiffResult& r) {
   std::string line;
   while (std::getline(text, line))
     if (line.rfind("point ", 0) == 0 && line.find('#') != std::string::npos) lines.push_back(line);
-  return lines;
-}
-
-// The same diff again with PENKNIFE_DEBUG set, which traces the rounds,
-// proposals and refits on standard error. Its patch must be the one the test
-// checked, so that the trace speaks for it.
-ToolRun tracedDiff(const std::string& caseName, const DiffResult& r) {
-  const std::string dir = caseDir(caseName);
-  const std::string out = r.work + "/traced";
-  std::filesystem::create_directories(out);
-  ToolRun traced = run({tools().engine, "diff", "-liberty", liberty("slow"), "-current", dir + "/current.v", "-revised",
-                        dir + "/revised.v", "-out", out, "-top", r.current.top},
-                       r.work, 900, {{"PENKNIFE_DEBUG", "1"}});
-  EXPECT_EQ(0, traced.code) << traced.describe();
-  EXPECT_EQ(readText(r.out + "/patch.tsv"), readText(out + "/patch.tsv")) << "the traced run wrote another patch";
-  return traced;
-}
-
-// First line at or after `from` that matches, or -1
-int findLine(const std::vector<std::string>& lines, const std::regex& pattern, int from = 0) {
-  for (int i = std::max(0, from); i < static_cast<int>(lines.size()); ++i)
-    if (std::regex_search(lines[i], pattern)) return i;
-  return -1;
-}
-
-std::vector<std::string> linesOf(const std::string& text) {
-  std::vector<std::string> lines;
-  std::istringstream in(text);
-  std::string line;
-  while (std::getline(in, line)) lines.push_back(line);
   return lines;
 }
 
