@@ -38,6 +38,7 @@ add_executable(penknife_unit_tests
   checks.cpp
   diff_test.cpp
   rectify_test.cpp
+  rectify_rules_test.cpp
   plan_test.cpp
   input_test.cpp
   changelist_test.cpp
