@@ -93,19 +93,19 @@ Results
      - +0.017%
      - missed, -2.4634 to -2.4637)
      - 323 outside
-   * - 04
+   * - 04*
      - 192 s (rc 0)
      - unmapped 0, proved yes
      - 6
      - 277
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
-     - -
+     - pass
+     - pass
+     - pass
+     - pass
+     - DRC_04
+     - +0.000%
+     - missed, -2.4634 to -2.4998)
+     - 38 outside
    * - 05*
      - 450 s (rc 0)
      - unmapped 0, proved yes
@@ -225,7 +225,8 @@ Results
      - -
 
 A star marks a change whose route was made again from its applied database with
-checkout d6ddb4e; its figures are of that route.
+checkout d6ddb4e (04 with checkout 4fc3e49, after its first route was stopped); its
+figures are of that route.
 
 .. list-table:: Routes
    :header-rows: 1
@@ -242,6 +243,9 @@ checkout d6ddb4e; its figures are of that route.
    * - 03
      - 2,004
      - 4 pairs, cleared in round 1, one antenna round
+   * - 04
+     - 7,120
+     - 2 pairs, given up (code 3) the same way, after a round whose detailed route ran to its last iteration
    * - 05
      - 1,527
      - 2 pairs, given up (code 3): one violation left with the stretches held
@@ -311,8 +315,15 @@ Not run
 -------
 
 - Changes 08 and 12 and the combined drop were not routed, since they end unmapped.
-- The route of 04 (checkout d6ddb4e) was still in its first guard round when this
-  record was written, so 04 has no sign-off figures here.
+- The route of 04 with checkout d6ddb4e was stopped in its first guard round by the
+  end of a session. It was routed again with checkout 4fc3e49 (``04.g5``), which held
+  ``spare_c29_lo_1`` beside ``clk_in`` and ``net10887`` beside the ``clk_in`` root,
+  gave the guard up after the round's detailed route left one violation, and took
+  7,120 s on a shared machine. Its slow setup TNS is 36.4 ps worse than the
+  rerun's (-2.4998 against -2.4634 ns in both modes), all on counters that already
+  failed, with WNS equal and no endpoint newly failing. Its 38 endpoint checks
+  outside their margin exceed it by 13.8 ps at most (slow hold of
+  ``u_ingress.u_stats.inc_q[22]``, at a margin of zero).
 - The fast-corner and typical sign-off views were judged only through signoff's
   timing run. Gate-level simulation of the patched blocks was not run.
 - The reduced pktbuf change set was not run again (CI runs its changes 01 and 04).
