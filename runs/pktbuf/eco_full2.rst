@@ -102,7 +102,7 @@ Results
      - pass
      - pass
      - pass
-     - DRC_04
+     - pass
      - +0.000%
      - missed, -2.4634 to -2.4998)
      - 38 outside

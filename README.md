@@ -55,14 +55,14 @@ been laid out.
 
 | bar | pktbuf, full size (frozen start, 13 runs) | pktbuf, reduced | hdrparse |
 |---|---|---|---|
-| 1, patched block equal to the revised netlist | open: signoff's equiv passes on every routed result (01, 02, 03, 05, 06, 07, 09, 10 and 11; the route of 04 had not finished at this commit); 08, 12 and the combined drop are left unmapped | passes on the 11 changes that mapped at commit 8dd03a9; 08 and the combined drop unmapped there | not run |
+| 1, patched block equal to the revised netlist | open: signoff's equiv passes on every routed result (01 to 07, 09, 10 and 11); 08, 12 and the combined drop are left unmapped | passes on the 11 changes that mapped at commit 8dd03a9; 08 and the combined drop unmapped there | not run |
 | 2, 30% fewer counted cells than the baseline | open: 189 counted cells against the baseline's 9,107 (98% fewer) on the ten changes the tool maps, but 08 and 12 are unmapped, so no full set | 317 against 1,369 on 11 changes (commit 8dd03a9), not the full set | not run |
 | 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | open: met on 01, 02, 07 and 11; missed on 03, 05, 09 and 10 by 0.1 to 0.5 ps of slow setup TNS on the start's failing counters and on 06 by 9.3 ps, with no endpoint that met now failing and WNS no worse; two attempts so far (route guard on the next track, then on two tracks) | no negative slack in any mode or corner; no rerun compared | not run |
-| 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement, antenna and routing pass on every routed result and signoff's drc on 01, 02, 03, 05, 06, 07, 09, 10 and 11, cell area within +0.09% of the start; not judged on 08, 12 and the combined drop, which are not routed | placement and antenna pass | not run |
+| 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement, antenna, routing and signoff's drc pass on every routed result (01 to 07, 09, 10 and 11), cell area within +0.09% of the start; not judged on 08, 12 and the combined drop, which are not routed | placement and antenna pass | not run |
 | run time of export, plan and apply under 30 minutes | met on every run: export, plan and apply took 192 to 1,108 s on a shared machine, the combined drop the longest; 08, 12 and the combined drop end unmapped within that time | 10 to 43 s | not run |
 
-Change 04 maps, proves and applies (6 counted cells against the baseline's 277), and
-its route was still in a guard round when these figures were taken. Full-size figures
+Change 04 was routed again from its applied database with checkout 4fc3e49 and signed
+off after the rest (runs/pktbuf/eco_full2.rst). Full-size figures
 are from runs/pktbuf/eco_full2.rst (second full-size runs, checkouts
 8b7549f, 8b6c4ca and d6ddb4e as that record lists, frozen start of 88d0656), the
 baseline's from doc/baseline.rst on the same start, and reduced ones from
@@ -74,15 +74,27 @@ No bar is met on a full change set, so neither release is made.
 
 Each item names its cause and, where one exists, the run that shows it.
 
-- **Changes 08 and 12 and the combined drop unmapped.** They are still rectified at or
-  near some 1,100 register pins and end unmapped (``TIMING``, ``ELECTRICAL``). Their
-  shared fixes take several nets that only together set a failing point right (the
-  loads of ``word[7]``, ``word[6]`` and their inverters in 12, the bits of the length
-  added to ``wr_commit`` and to the egress ring pointer in 08), and the covering
-  proposal joins only candidates that each work alone. Change 07, of the same kind
-  with one converging comparator, now maps with 20 counted cells
-  (runs/pktbuf/plan_time.rst, runs/pktbuf/eco_full2.rst). Bars 1 and 2 are therefore
-  open on the full change set.
+- **Changes 08 and 12 and the combined drop unmapped.** Their fixes take several nets
+  that only together set a failing point right. The rectification now offers a
+  candidate without the sinks that break an equal output, ties off every buffered or
+  inverted copy of a fixed net, keeps constants ahead of chance moves, and refits a
+  set that simulates right but fails its proof (runs/pktbuf/rectify_joint.rst). On 12
+  the logic stage now accepts the designer's kind of fix (25 fixes of estimated size
+  67, where it accepted 1,133 of size 37,198), but the set still builds a few
+  functions read off deciding patterns as logic, and the physical stage judges them
+  too slow at the end of the admission path (``g_queue[0].u_desc.mem[0][0]``, predicted
+  -0.0026 ns against a margin of 0.295 ns, engine of commit 153fbd4). On 08 the guard
+  word needs the length plus one at eight adders' inputs, a function of several nets
+  at once that no single candidate carries, and it ends as before (``TIMING`` at the
+  same endpoint). The combined drop ends with 1,380 ``TIMING`` and 312 ``ELECTRICAL``
+  points. Bars 1 and 2 are therefore open on the full change set. This is the second
+  attempt on these changes, after the covering proposal and the opened frontier of
+  the second full-size runs.
+- **Logic stage slower.** The refit and the longer greedy made the plan step take
+  931 s on 08 and 1,085 s on the combined drop (engine alone, runs/pktbuf/rectify_joint.rst),
+  against 599 s and about 800 s before. The whole run of the combined drop with
+  export and apply is being measured again; the 30-minute figure in the table is of
+  the second full-size runs.
 - **Bar 3 missed by sub-picosecond TNS on 03, 05, 09 and 10.** 05 and 10 lose 0.1 ps
   each with their guard given up (next item). The route guard keeps rerouted
   nets from running longer within two tracks of nets under 20 ps of slack. It took
@@ -129,7 +141,14 @@ Each item names its cause and, where one exists, the run that shows it.
   budget, a copy chosen for one component moves the readers of another, the
   placement swaps and copy trials stop on wall clock (240 s) and on counts that the
   specification does not give, and the 0.5 ns opening test compares arrivals of
-  different clocks.
+  different clocks. Rows W1, W2 and W4 of the review of the new rectification rules
+  have no fix: copies of a fixed net are committed whatever their rewiring costs, a
+  covering candidate whose constant is already built counts as size 1 with all its
+  pins, and a proof that fails only at an equal output is refitted again and again.
+  W5 is fixed in part (SAT calls are still outside the work bound), and W6 holds for
+  current nets but not yet for a revised node taken as the resubstitution signal,
+  which the unit test Diff.RectifyResubstitutionFanIn shows; it is listed in
+  tests/known_misses.tsv.
 - **Frontier fanout count.** A frontier net counts the loads that the patch takes off
   it when its fanout is judged, so it can look full when it is not
   (Plan.FrontierCopyBelowDrivenBuffer depends on this).
