@@ -145,3 +145,7 @@ What is left
   again.
 - The patches of 12 were not applied, routed or signed off, since none mapped.
 - Rows W1, W2 and W4 of the design review and the rest of W5 have no fix.
+
+The whole run of the combined drop (``penknife run``, export, plan and apply) with
+checkout fdbe50f, whose engine is that of commit 153fbd4, took 1,400 s and 1.4 GB at
+most, and ended with code 3 (unmapped), while three guard routes shared the machine.

@@ -59,7 +59,7 @@ been laid out.
 | 2, 30% fewer counted cells than the baseline | open: 189 counted cells against the baseline's 9,107 (98% fewer) on the ten changes the tool maps, but 08 and 12 are unmapped, so no full set | 317 against 1,369 on 11 changes (commit 8dd03a9), not the full set | not run |
 | 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | open: met on 01, 02, 07 and 11; missed on 03, 05, 09 and 10 by 0.1 to 0.5 ps of slow setup TNS on the start's failing counters and on 06 by 9.3 ps, with no endpoint that met now failing and WNS no worse; two attempts so far (route guard on the next track, then on two tracks) | no negative slack in any mode or corner; no rerun compared | not run |
 | 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement, antenna, routing and signoff's drc pass on every routed result (01 to 07, 09, 10 and 11), cell area within +0.09% of the start; not judged on 08, 12 and the combined drop, which are not routed | placement and antenna pass | not run |
-| run time of export, plan and apply under 30 minutes | met on every run: export, plan and apply took 192 to 1,108 s on a shared machine, the combined drop the longest; 08, 12 and the combined drop end unmapped within that time | 10 to 43 s | not run |
+| run time of export, plan and apply under 30 minutes | met on every run: export, plan and apply took 192 to 1,108 s on a shared machine in the second full-size runs, and the combined drop took 1,400 s with the engine of commit 153fbd4 (checkout fdbe50f); 08, 12 and the combined drop end unmapped within that time | 10 to 43 s | not run |
 
 Change 04 was routed again from its applied database with checkout 4fc3e49 and signed
 off after the rest (runs/pktbuf/eco_full2.rst). Full-size figures
@@ -92,9 +92,9 @@ Each item names its cause and, where one exists, the run that shows it.
   the second full-size runs.
 - **Logic stage slower.** The refit and the longer greedy made the plan step take
   931 s on 08 and 1,085 s on the combined drop (engine alone, runs/pktbuf/rectify_joint.rst),
-  against 599 s and about 800 s before. The whole run of the combined drop with
-  export and apply is being measured again; the 30-minute figure in the table is of
-  the second full-size runs.
+  against 599 s and about 800 s before. The whole run of the combined drop, export and
+  apply included, took 1,400 s with checkout fdbe50f on a machine that three routes
+  shared, so the 30-minute bar still holds with 400 s to spare.
 - **Bar 3 missed by sub-picosecond TNS on 03, 05, 09 and 10.** 05 and 10 lose 0.1 ps
   each with their guard given up (next item). The route guard keeps rerouted
   nets from running longer within two tracks of nets under 20 ps of slack. It took
