@@ -149,3 +149,4 @@ What is left
 The whole run of the combined drop (``penknife run``, export, plan and apply) with
 checkout fdbe50f, whose engine is that of commit 153fbd4, took 1,400 s and 1.4 GB at
 most, and ended with code 3 (unmapped), while three guard routes shared the machine.
+That of 08 took 1,113 s, also with code 3.
