@@ -390,9 +390,9 @@ void Rectifier::find_candidates() {
   if (static_cast<int>(order.size()) > options_.max_candidates) order.resize(options_.max_candidates);
   reach.clear();
 
-  // A net whose window loads also feed equal outputs gets a second candidate
-  // without those loads. A buffer that repair put on such a net carries both,
-  // and driving it would break the equal ones.
+  // A net with sinks that break an equal output gets a second candidate
+  // without them. A buffer that repair put on such a net often carries both
+  // changed and equal logic.
   for (const auto& entry : order) {
     int n = entry.second;
     if (committed_nets_.count(n)) continue;
@@ -460,7 +460,6 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
   }
   if (fix.pins.empty()) return false;
 
-  // Values at the failing points with the sinks at 0 and at 1
   // Values of the failing points that change, with the sinks at 0 and at 1
   std::vector<uint64_t> kept(words_);
   auto run = [&](const std::vector<uint64_t>& words, std::map<int, std::vector<uint64_t>>& out) {
