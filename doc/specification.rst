@@ -221,6 +221,36 @@ The shallowest changed nets of full reach are where a wide change converges (a
 comparator whose output enables every row of a memory), so one function there can
 replace a fix at each of the register pins below it.
 
+A candidate drives the sinks of its net that lie in the fan-in of the failing
+points. A shared sink is one whose cell also reaches a pseudo-output that is
+already equal, and that changes such an output on some simulation pattern when it
+alone is driven at 0 or at 1. Examples are the hold mux of the register that
+drives the net, or a buffer that also feeds a memory's write data. A sink that
+reaches equal outputs only through logic that masks it is not shared. Shared
+sinks are found again in each round. A net with both shared and other sinks gives
+a second candidate that drives only the others.
+
+The function of a candidate is read off the simulation patterns on which driving
+its sinks at 0 and at 1 decides its failing points. Among functions that fit these
+patterns, the one with the smallest estimated patch size is taken. A constant costs
+its rewired pins less a quarter, and a move onto an existing net costs its rewired
+pins (one more when inverted), so a constant goes ahead of a move with the same
+rewiring. On a few deciding patterns some unrelated net often fits as well as the
+constant does. Where no fit costs less than the rewiring plus 1.5 cells and at
+least 48 patterns decide, a function may also be the net's old function joined
+with one other signal by AND, OR or XOR. That signal is a current net or a revised
+node. A current net whose source, followed back through buffers and inverters, is
+a register, latch, macro or port serves only when that source lies in the net's own
+fan-in, since any other one fits a few deciding patterns by chance and brings a
+path from an unrelated register, often under another timing exception.
+
+When the greedy commits a fix, every other current net that simulates equal to the
+fix's net or to its complement (its copies behind buffers and inverters) is tried
+with the same function, complemented for an inverted copy, at its sinks that are
+not shared. Each copy whose fix leaves fewer wrong simulation bits is committed at
+once, in the order of the copies, so that one tie-off reaches every copy of a
+signal.
+
 Each round proposes several sets, tries them in order of estimated patch size, and
 keeps the first that the SAT call proves. An undecided call is a rejection. Besides
 the greedy set and the gate correspondence, two sets are proposed. The first is the
@@ -234,12 +264,40 @@ by settled points per estimated size plus one, most first, never two that settle
 the same point. A candidate whose function an earlier one already builds is
 counted as size 1. Points that the set leaves wrong are fixed at their own pins.
 
-When the cheapest proposal of a round is rejected, its counterexamples are added
-to the simulation and another round starts, which keeps any costlier set that held
-until a cheaper one is proved. The logic stage runs at most six rounds, and each greedy set at most 12 steps. The
+A move onto a net in the fan-out of another fix of the same set would read that
+net's new value, while the move needs its old one. Before the SAT call such a fix
+becomes a copy of the net's old function, built from nets outside the fan-out, and
+its estimated size grows by one cell, since the estimate still counts the changed
+net as a copy.
+
+A proposed set that simulates right and still fails its proof is refitted. Every
+function was read off a few deciding patterns, and the proof's counterexamples are
+now among them. The function of each net of the set is first found again, in the
+order of the set, and the greedy resumes on top of them. From then on the set is
+kept, and the failing points that each further proof leaves wrong in simulation are
+fixed at their own pins. A refit makes at most 24 proofs and stops when its
+estimated size reaches that of a set already accepted. A refitted set that holds
+does not end the rounds, since it may have grown past a later round's proposal.
+
+After the last round, the last greedy set is tried once more when it is cheaper
+than the set that held, or when none held, and each set that follows from it is
+proved only while its estimated size stays below that of the set kept. Each fix of it whose fan-out reaches an
+output that the last proof showed wrong gives way to fixes at the own pins of the
+failing points it reaches, for at most eight proofs. The first such set that
+holds replaces the one kept.
+
+Before the first round, 1,024 patterns on which a failing point differs are sampled
+by SAT and kept for the whole logic stage. A rejected set adds its counterexample,
+and up to 512 more from the outputs that it changes and that still simulate equal,
+proved one at a time. Counterexamples take the other 3,072 pattern slots in turn, so a
+rejection overwrites none of the five before it. When
+the cheapest proposal of a round is rejected and not refitted, another round
+starts, which keeps any costlier set that held until a cheaper one is proved. The
+logic stage runs at most six rounds, and each greedy set at most 48 steps. The
 work is bounded by a count of candidate evaluations, one per candidate net and sink
-set simulated at both constant values. No round or greedy step starts after 40,000
-evaluations, so the patch does not depend on the machine's load.
+set simulated at both constant values, and one per net whose function a refit finds
+again. No round, greedy step or refit starts after 120,000 evaluations, so the
+patch does not depend on the machine's load.
 
 For ``async`` failing points, rectification is at the pin's own net. The patch
 copies the revised gates gate for gate (buffers and inverter pairs aside), and a
