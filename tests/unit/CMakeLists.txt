@@ -45,6 +45,7 @@ add_executable(penknife_unit_tests
   crpr_test.cpp
   reroute_test.cpp
   guard_test.cpp
+  guard_layers_test.cpp
   test_review.cpp
   sdc_source_test.cpp
 )

@@ -1,0 +1,543 @@
+#include <algorithm>
+#include <filesystem>
+#include <regex>
+#include <sstream>
+
+#include "checks.h"
+
+namespace fs = std::filesystem;
+using namespace pk;
+
+namespace {
+
+std::string platformRules() { return tools().flowHome + "/platforms/ihp-sg13g2/rcx_patterns.rules"; }
+
+std::string missingRules() {
+  if (!exists(platformRules())) return "the platform has no " + platformRules();
+  return "";
+}
+
+// Runs one session of guard_layers_bench.tcl in the work folder. A resumed
+// session goes on from what the last one handed over.
+ToolRun layersSession(const std::string& work, const std::string& variant, int session,
+                      const std::string& rules = platformRules()) {
+  std::map<std::string, std::string> environment{{"PK_TECH_LEF", techLef()},
+                                                 {"PK_CELL_LEF", cellLef()},
+                                                 {"PK_LIB", liberty("slow")},
+                                                 {"PK_VERILOG", caseDir("changelist") + "/tiny.v"},
+                                                 {"PK_TOP", "tiny"},
+                                                 {"PK_TCL_DIR", tools().tclDir},
+                                                 {"PK_RULES", rules},
+                                                 {"PK_VARIANT", variant}};
+  if (session > 1) environment["PK_RESUME"] = "1";
+  ToolRun result = run({tools().openroad, "-no_init", "-no_splash", "-exit",
+                        tools().unitDir + "/tcl/guard_layers_bench.tcl"},
+                       work, 300, environment);
+  writeText(work + "/openroad." + std::to_string(session) + ".log", result.out + result.err);
+  return result;
+}
+
+ToolRun layersBench(const std::string& variant) { return layersSession(freshDir(testName()), variant, 1); }
+
+// The boxes the bench printed after its label, one line, comma-separated
+std::vector<std::string> printedBoxes(const std::string& out, const std::string& label) {
+  std::vector<std::string> boxes;
+  const size_t at = out.find(label);
+  if (at == std::string::npos) return boxes;
+  const size_t end = out.find('\n', at);
+  std::stringstream line(out.substr(at + label.size(), end - at - label.size()));
+  for (std::string box; std::getline(line, box, ',');)
+    if (!box.empty()) boxes.push_back(box);
+  std::sort(boxes.begin(), boxes.end());
+  return boxes;
+}
+
+struct Gain {
+  bool found = false;
+  double start = 0;
+  double routed = 0;
+  std::vector<std::string> named;
+};
+
+// The first gain line of a guarded net after the given stage, with its
+// named nets sorted
+Gain gainLine(const std::string& out, const std::string& net, const std::string& after) {
+  Gain gain;
+  const std::regex pattern("Guard: " + net + " ([0-9]+\\.[0-9]{4}) fF in the start, ([0-9]+\\.[0-9]{4}) fF routed after " +
+                           after + ", named: ([^\n]*)\n");
+  std::smatch match;
+  if (!std::regex_search(out, match, pattern)) return gain;
+  gain.found = true;
+  gain.start = std::stod(match[1]);
+  gain.routed = std::stod(match[2]);
+  const std::string names = match[3];
+  for (size_t from = 0; from <= names.size();) {
+    size_t comma = names.find(", ", from);
+    if (comma == std::string::npos) comma = names.size();
+    gain.named.push_back(names.substr(from, comma - from));
+    from = comma + 2;
+  }
+  std::sort(gain.named.begin(), gain.named.end());
+  return gain;
+}
+
+// Total capacitance in fF of one net of a SPEF file: its D_NET figure in
+// the file's C_UNIT. Negative when the net or the unit is not found.
+double spefTotal(const std::string& path, const std::string& net) {
+  std::stringstream text(readText(path));
+  double unit = -1;
+  std::string key = "*" + net;
+  for (std::string line; std::getline(text, line);) {
+    std::stringstream fields(line);
+    std::string first, second, third;
+    fields >> first >> second >> third;
+    if (first == "*C_UNIT") {
+      if (third == "PF") unit = 1000 * std::stod(second);
+      if (third == "FF") unit = std::stod(second);
+    } else if (second == net && first.size() > 1 && first[0] == '*' && std::isdigit(first[1])) {
+      key = first;
+    } else if (first == "*D_NET" && second == key && unit > 0) {
+      return std::stod(third) * unit;
+    }
+  }
+  return -1;
+}
+
+// Extracts a database the bench saved, outside the route step, and returns
+// what extract_spef.tcl printed
+ToolRun extractSpef(const std::string& work, const std::string& database, const std::string& spef) {
+  ToolRun result = run({tools().openroad, "-no_init", "-no_splash", "-exit", tools().unitDir + "/tcl/extract_spef.tcl"},
+                       work, 300, {{"PK_DB", work + "/" + database}, {"PK_RULES", platformRules()},
+                                   {"PK_SPEF", work + "/" + spef}});
+  writeText(work + "/" + spef + ".log", result.out + result.err);
+  return result;
+}
+
+// A box on the Metal2 track k, x 0.48 (k + 1) um, across clk_l from y 8.62 to 9.02 um
+std::string metal2Piece(int track) {
+  const int x = 480 * (track + 1);
+  return "Metal2 " + std::to_string(x - 100) + " 8620 " + std::to_string(x + 100) + " 9020";
+}
+
+}  // namespace
+
+// BENCH GEOMETRY
+// The guarded net (clk_l, a clock net, or guard_net, which is not) lies on
+// Metal3 track 20, y 8.82 um, from x 9.70 to 24.90 um. Metal3 tracks are 0.42 um
+// apart, and Metal2 and Metal4 tracks lie at x 0.48 (k + 1) um, so Metal2 track
+// 19 (9.60) misses the guarded wire, track 20 (10.08) is within one step of its
+// left end, and track 50 (24.48) of its right end. Every layer's default wire
+// width is 0.20 um and the Metal2 minimum spacing 0.21 um. The capacitance is
+// extracted with the platform's rcx_patterns.rules.
+
+// CROSSINGS BY LAYER
+// Reroute (runs and crossings): n1 starts with two Metal2 segments through one
+// point on track 24 (one crossing), a Metal2 segment that ends on the guarded
+// centre line on track 28 (one), a Metal2 segment on track 18 that passes
+// beyond the guarded wire's end, and one on track 34 that stops 0.01 um short of
+// it (none). On Metal4 it crosses on track 24, starts on the centre line on
+// track 30, and crosses at x 24.90, the guarded wire's own end point: three.
+// The start thus has five crossings. Routed, n1 keeps only track 24 on Metal2
+// and adds Metal4 track 40, and a 1.92 um piece on the next track makes the pair
+// exceed, so the pair is named with both layers, Metal2 before Metal4.
+TEST(Guard, CrossingsCountedByLayer) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  ToolRun result = layersBench("counted");
+  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Guard: 5 crossing(s) of a guarded net by another net in the start\n")) << result.out;
+  EXPECT_TRUE(contains(result.out,
+                       "Guard: clk_l beside n1: 0.00 um in the start, 1.92 um routed, crossed on Metal2 1 time(s) "
+                       "against 2, crossed on Metal4 4 time(s) against 3, found after detailed route\n"))
+      << result.out;
+
+  // Rerouted with Metal2 track 24 alone
+  EXPECT_TRUE(contains(result.out,
+                       "Guard: clk_l beside n1: 0.00 um in the start, 0.00 um routed, crossed on Metal2 1 time(s) "
+                       "against 2, crossed on Metal4 0 time(s) against 3, cleared in round 1\n"))
+      << result.out;
+}
+
+// PAIRS BEYOND THEIR START
+// Reroute (runs and crossings): n1 runs 4.80 um two tracks away in the start and
+// is routed 2.88 um on the next track. Its run is shorter, but its next-track
+// run grows from 0.00 um, so the pair exceeds. The stretch is held from x 11.90
+// to 14.98 and y 9.14 to 9.34.
+TEST(Guard, ShorterRunOnNextTrackExceeds) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  ToolRun result = layersBench("closer");
+  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Guard: clk_l beside n1: 4.80 um in the start, 2.88 um routed, found after detailed route\n"))
+      << result.out;
+  EXPECT_EQ(std::vector<std::string>{"Metal3 11900 9140 14980 9340"}, printedBoxes(result.out, "PK holding "))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard: clk_l beside n1: 4.80 um in the start, 4.80 um routed, cleared in round 1\n"))
+      << result.out;
+}
+
+// Reroute (runs and crossings): n1 runs 1.92 um on the next track in the start and
+// is routed 4.80 um two tracks away. Its next-track run falls to 0.00 um, but its
+// run is longer, so the pair exceeds, and the stretch is held on track 22 from
+// x 11.90 to 16.90 and y 9.56 to 9.76.
+TEST(Guard, LongerRunFartherAwayExceeds) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  ToolRun result = layersBench("longer");
+  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Guard: clk_l beside n1: 1.92 um in the start, 4.80 um routed, found after detailed route\n"))
+      << result.out;
+  EXPECT_EQ(std::vector<std::string>{"Metal3 11900 9560 16900 9760"}, printedBoxes(result.out, "PK holding "))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard: clk_l beside n1: 1.92 um in the start, 1.92 um routed, cleared in round 1\n"))
+      << result.out;
+}
+
+// CAPACITANCE
+// Reroute (capacitance): the start and routed figures of a gain are clk_l's total
+// capacitance as OpenRCX gives it with the platform's rules and model 0, here
+// read from the D_NET line of a SPEF that a separate session writes from the
+// databases the bench saved. The SPEF is rounded to six figures, so 0.0002 fF
+// is allowed beside the guard's rounding to 0.0001 fF.
+TEST(Guard, GainFiguresAreExtractedCapacitance) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  const std::string work = freshDir(testName());
+  ToolRun result = layersSession(work, "named", 1);
+  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Guard: start capacitance of 1 guarded net(s) extracted\n")) << result.out;
+  const Gain gain = gainLine(result.out, "clk_l", "detailed route");
+  ASSERT_TRUE(gain.found) << result.out;
+  EXPECT_GT(gain.routed, gain.start) << result.out;
+
+  for (const auto& [database, figure] : {std::pair<std::string, double>{"start.odb", gain.start},
+                                         std::pair<std::string, double>{"routed.odb", gain.routed}}) {
+    const std::string spef = database.substr(0, database.find('.')) + ".spef";
+    ToolRun extraction = extractSpef(work, database, spef);
+    ASSERT_EQ(0, extraction.code) << extraction.describe();
+    const double total = spefTotal(work + "/" + spef, "clk_l");
+    ASSERT_GT(total, 0) << "no D_NET of clk_l in " << spef;
+    EXPECT_NEAR(total, figure, 0.0002) << database;
+  }
+}
+
+// Reroute (capacitance): no database that the bench holds or saves after the
+// guard's extractions carries parasitics. The same count on the database that
+// extract_spef.tcl extracted in its own session must find them.
+TEST(Guard, ExtractedParasiticsAreNotSaved) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  const std::string work = freshDir(testName());
+  ToolRun result = layersSession(work, "named", 1);
+  ASSERT_EQ(0, result.code) << result.describe();
+  ASSERT_TRUE(contains(result.out, "fF routed after detailed route")) << "no check extracted the block\n" << result.out;
+  EXPECT_TRUE(contains(result.out, "PK parasitics after prepare 0 0 0\n")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK parasitics after check 0 0 0\n")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK parasitics in guard.odb 0 0 0\n")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK parasitics in result.odb 0 0 0\n")) << result.out;
+
+  // Count seen to work
+  ToolRun extraction = extractSpef(work, "routed.odb", "routed.spef");
+  ASSERT_EQ(0, extraction.code) << extraction.describe();
+  EXPECT_FALSE(contains(extraction.out, "PK parasitics 0 ")) << extraction.out;
+  EXPECT_TRUE(contains(extraction.out, " 1\n")) << "no extraction corner after extract_parasitics\n" << extraction.out;
+}
+
+// Reroute (capacitance): a rules file that OpenRCX can't use stops the guard
+// before any wire is destroyed, with code 1.
+TEST(Guard, BadRulesStopRoute) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  const std::string work = freshDir(testName());
+  writeText(work + "/broken.rules", "Extraction Rules for OpenRCX\n\nLayerCount seven\n");
+  ToolRun result = layersSession(work, "named", 1, work + "/broken.rules");
+  EXPECT_EQ(1, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Error: ")) << result.out;
+  EXPECT_FALSE(contains(result.out, "Guard: start capacitance")) << result.out;
+  EXPECT_FALSE(contains(result.out, "PK parasitics")) << "the bench went on past the start figures\n" << result.out;
+}
+
+// WHICH NETS A GAIN NAMES
+// Reroute (capacitance): clk_l gains. n1 adds a Metal2 crossing and a 9.60 um
+// run on the next track, q shrinks from 10.00 to 2.00 um two tracks away, y keeps
+// its 4.80 um two tracks below, and b leaves the next track for track 25, five
+// tracks away. The gain names n1 and q, since their figures changed in either
+// direction, and neither y, which is unchanged, nor b, which no longer runs
+// beside clk_l. q is not touched and clk_l is a clock net, so only n1 is routed
+// again.
+TEST(Guard, GainNamesChangedNeighbours) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  ToolRun result = layersBench("named");
+  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Guard: 3 pair(s) of a guarded net and another net run side by side in the start\n"))
+      << result.out;
+  const Gain gain = gainLine(result.out, "clk_l", "detailed route");
+  ASSERT_TRUE(gain.found) << result.out;
+  EXPECT_EQ((std::vector<std::string>{"n1", "q (router)"}), gain.named) << result.out;
+  EXPECT_TRUE(contains(result.out,
+                       "Guard: clk_l beside n1: 0.00 um in the start, 9.60 um routed, crossed on Metal2 2 time(s) "
+                       "against 1, found after detailed route\n"))
+      << result.out;
+  EXPECT_FALSE(contains(result.out, "beside q")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard round 1 after detailed route: ")) << result.out;
+  EXPECT_TRUE(contains(result.out, " stretch(es) held, n1 routed again\n")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK wires b wire,clk_l wire,n1 none,q wire,y wire\n")) << result.out;
+}
+
+// WHICH PAIRS ACT
+// Reroute (nets that are held): guard_net is not a clock net. y is not touched,
+// and the router moved its 4.80 um from two tracks away onto the next track.
+// guard_net gains and names y, so the pair acts: y's stretch is held (x 11.90 to
+// 16.90, y 9.14 to 9.34), y loses its wire, and round 1 clears the pair.
+TEST(Guard, GainActsOnUntouchedNet) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  ToolRun result = layersBench("router");
+  ASSERT_EQ(0, result.code) << result.describe();
+  const Gain gain = gainLine(result.out, "guard_net", "detailed route");
+  ASSERT_TRUE(gain.found) << result.out;
+  EXPECT_EQ(std::vector<std::string>{"y (router)"}, gain.named) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard: guard_net beside y: 4.80 um in the start, 4.80 um routed, found after detailed route\n"))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard round 1 after detailed route: 1 stretch(es) held, y routed again\n")) << result.out;
+  EXPECT_EQ(std::vector<std::string>{"Metal3 11900 9140 16900 9340"}, printedBoxes(result.out, "PK holding "))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "PK wires guard_net wire,y none\n")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard: guard_net beside y: 4.80 um in the start, 4.80 um routed, cleared in round 1\n"))
+      << result.out;
+  EXPECT_FALSE(contains(result.out, "left to the router")) << result.out;
+}
+
+// Reroute (nets that are held): clk_l is a clock net. Touched n1 and untouched y
+// both grow from 1.92 um two tracks away to 4.80 um on the next track, and the
+// gain names both. Only n1 acts and is routed again. y's pair is logged as left
+// to the router, in the first check and after round 1, and y keeps its wire.
+TEST(Guard, ClockGainActsOnTouchedNetsOnly) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  ToolRun result = layersBench("clock");
+  ASSERT_EQ(0, result.code) << result.describe();
+  const Gain gain = gainLine(result.out, "clk_l", "detailed route");
+  ASSERT_TRUE(gain.found) << result.out;
+  EXPECT_EQ((std::vector<std::string>{"n1", "y (router)"}), gain.named) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard: clk_l beside n1: 1.92 um in the start, 4.80 um routed, found after detailed route\n"))
+      << result.out;
+  EXPECT_TRUE(contains(result.out,
+                       "Guard: clk_l beside y: 1.92 um in the start, 4.80 um routed, left to the router after detailed route\n"))
+      << result.out;
+  EXPECT_FALSE(contains(result.out, "beside y: 1.92 um in the start, 4.80 um routed, found")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard round 1 after detailed route: 1 stretch(es) held, n1 routed again\n")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK wires clk_l wire,n1 none,y wire\n")) << result.out;
+  EXPECT_TRUE(contains(result.out,
+                       "Guard: clk_l beside y: 1.92 um in the start, 4.80 um routed, left to the router after detailed "
+                       "route round 1\n"))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard after detailed route: no pair beyond its start run after 1 round(s)\n"))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard after detailed route: 1 pair(s) and ")) << result.out;
+  EXPECT_FALSE(contains(result.out, "Guard round 2")) << result.out;
+}
+
+// Reroute (nets that are held): guard_net is not a clock net. Untouched y grows
+// from 1.92 to 4.80 um two tracks away, while q's 10.00 um on the next track goes,
+// so guard_net loses capacitance and nothing gains. y's longer run is logged as
+// left to the router, no round is made and y keeps its wire.
+TEST(Guard, UntouchedLongerRunAloneIsLogged) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  ToolRun result = layersBench("alone");
+  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Guard: start capacitance of 1 guarded net(s) extracted\n")) << result.out;
+  EXPECT_FALSE(contains(result.out, "fF routed")) << result.out;
+  EXPECT_TRUE(contains(result.out,
+                       "Guard: guard_net beside y: 1.92 um in the start, 4.80 um routed, left to the router after "
+                       "detailed route\n"))
+      << result.out;
+  EXPECT_FALSE(contains(result.out, "beside q")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard after detailed route: no pair beyond its start run\n")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard after detailed route: 1 pair(s) and 0 gain(s) left to the router\n"))
+      << result.out;
+  EXPECT_FALSE(contains(result.out, "Guard round")) << result.out;
+  EXPECT_FALSE(contains(result.out, "PK round")) << result.out;
+}
+
+// Reroute (runs and crossings, nets that are held): touched n1 leaves Metal3 track
+// 12, eight tracks away, and crosses guard_net on Metal2, while q's 10.00 um on
+// the next track goes. guard_net loses capacitance, so the new crossing acts
+// nowhere: no pair is named and no round is made.
+TEST(Guard, CrossingWithoutGainDoesNotAct) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  ToolRun result = layersBench("crossing");
+  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Guard: start capacitance of 1 guarded net(s) extracted\n")) << result.out;
+  EXPECT_FALSE(contains(result.out, "fF routed")) << result.out;
+  EXPECT_FALSE(contains(result.out, "beside n1")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard after detailed route: no pair beyond its start run\n")) << result.out;
+  EXPECT_FALSE(contains(result.out, "Guard round")) << result.out;
+}
+
+// WHAT A ROUND HOLDS FOR A CROSSING
+// Reroute (check and rounds): touched n1 comes from Metal3 track 12 and crosses
+// clk_l on Metal2 track 24 (x 12.00) with a segment that ends on clk_l's centre
+// line. clk_l gains and names n1, so the crossing is held. Pieces lie on Metal2
+// tracks 21 to 39: track 20 is within one step of clk_l's left end, and track 40
+// is sixteen tracks from the crossing. Each piece is 0.20 um wide and runs from
+// y 8.62 to 9.02, clk_l's 0.20 um and 0.10 um on either side. The piece on track
+// 24 is clipped at the segment's end plus 0.10 um, y 8.92. Pieces are left out
+// where shapes of nets that are not routed again come within 0.21 um: q's wire
+// at x 12.30 from y 9.00 (track 25), b's Via2_XX at x 14.40, y 9.30 (track 29),
+// y's wire from y 9.30 (track 32) and a power strap from y 9.15 (track 36).
+// q's wire also comes within 0.21 um of the crossing piece, which is placed all
+// the same. n1's own Metal2 wire on track 26 leaves its piece in place.
+TEST(Guard, CrossingHeldAcrossGuardedSegment) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  ToolRun result = layersBench("band");
+  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Guard: 0 crossing(s) of a guarded net by another net in the start\n")) << result.out;
+  const Gain gain = gainLine(result.out, "clk_l", "detailed route");
+  ASSERT_TRUE(gain.found) << result.out;
+  EXPECT_EQ(std::vector<std::string>{"n1"}, gain.named) << result.out;
+  EXPECT_TRUE(contains(result.out,
+                       "Guard: clk_l beside n1: 0.00 um in the start, 0.00 um routed, crossed on Metal2 1 time(s) "
+                       "against 0, found after detailed route\n"))
+      << result.out;
+
+  std::vector<std::string> expected;
+  for (int track = 21; track <= 39; ++track) {
+    if (track == 24 || track == 25 || track == 29 || track == 32 || track == 36) continue;
+    expected.push_back(metal2Piece(track));
+  }
+  expected.push_back("Metal2 11900 8620 12100 8920");
+  std::sort(expected.begin(), expected.end());
+  EXPECT_EQ(expected, printedBoxes(result.out, "PK holding ")) << result.out;
+
+  EXPECT_TRUE(contains(result.out, "PK wires b wire,clk_l wire,n1 none,q wire,y wire\n")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard: clk_l beside n1: 0.00 um in the start, 0.00 um routed, cleared in round 1\n"))
+      << result.out;
+  EXPECT_TRUE(contains(result.out, "PK left 0\n")) << result.out;
+}
+
+// Reroute (log): H of a round counts held run stretches and held crossings. The
+// round of the crossing case holds one crossing with fourteen pieces and no
+// run stretch.
+TEST(Guard, RoundCountsCrossingsNotPieces) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  ToolRun result = layersBench("band");
+  ASSERT_EQ(0, result.code) << result.describe();
+  ASSERT_TRUE(contains(result.out, "PK round 1 obstructions 15\n")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard round 1 after detailed route: 1 stretch(es) held, n1 routed again\n"))
+      << result.out;
+}
+
+// HELD SHAPES OF UNTOUCHED NETS GO FIRST
+// Reroute (nets that are held): guard_net gains from touched n1 and from
+// untouched y, both new on the next track (x 12.00 to 16.80 and 18.00 to 22.80),
+// so round 1 holds a stretch of each and hands over. In session 2 the stand-in
+// router leaves one violation while both shapes are held. y's shape goes, and
+// session 2 hands over again without counting a round. Session 3 routes clean
+// with n1's shape alone, y back on the next track. n1's pair clears, y's pair and
+// the gain that names only y are left to the router, and the check is still that
+// of round 1.
+TEST(Guard, UntouchedShapesGoFirstOnViolation) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  const std::string work = freshDir(testName());
+
+  ToolRun first = layersSession(work, "untouched_first", 1);
+  ASSERT_EQ(10, first.code) << first.describe();
+  Gain gain = gainLine(first.out, "guard_net", "detailed route");
+  ASSERT_TRUE(gain.found) << first.out;
+  EXPECT_EQ((std::vector<std::string>{"n1", "y (router)"}), gain.named) << first.out;
+  EXPECT_TRUE(contains(first.out, "Guard round 1 after detailed route: 2 stretch(es) held, n1, y routed again\n"))
+      << first.out;
+  EXPECT_EQ((std::vector<std::string>{"Metal3 11900 9140 16900 9340", "Metal3 17900 9140 22900 9340"}),
+            printedBoxes(first.out, "PK round "))
+      << first.out;
+
+  ToolRun second = layersSession(work, "untouched_first", 2);
+  ASSERT_EQ(10, second.code) << second.describe();
+  EXPECT_TRUE(contains(second.out, "PK detailed route: 1 violation(s), 2 obstruction(s)\n")) << second.out;
+  EXPECT_TRUE(contains(second.out, "Guard: 1 held stretch(es) of nets not touched removed (y), routing again\n"))
+      << second.out;
+  EXPECT_EQ(std::vector<std::string>{"Metal3 11900 9140 16900 9340"}, printedBoxes(second.out, "PK after release "))
+      << second.out;
+  EXPECT_FALSE(contains(second.out, "Guard given up")) << second.out;
+  EXPECT_FALSE(contains(second.out, "Guard round")) << second.out;
+
+  ToolRun third = layersSession(work, "untouched_first", 3);
+  EXPECT_EQ(0, third.code) << third.describe();
+  EXPECT_TRUE(contains(third.out, "PK detailed route: 0 violation(s), 1 obstruction(s)\n")) << third.out;
+  gain = gainLine(third.out, "guard_net", "detailed route round 1");
+  ASSERT_TRUE(gain.found) << third.out;
+  EXPECT_EQ(std::vector<std::string>{"y (router)"}, gain.named) << third.out;
+  EXPECT_TRUE(contains(third.out, "Guard: guard_net beside n1: 0.00 um in the start, 0.00 um routed, cleared in round 1\n"))
+      << third.out;
+  EXPECT_TRUE(contains(third.out,
+                       "Guard: guard_net beside y: 4.80 um in the start, 4.80 um routed, left to the router after "
+                       "detailed route round 1\n"))
+      << third.out;
+  EXPECT_FALSE(contains(third.out, "beside y: 4.80 um in the start, 4.80 um routed, found")) << third.out;
+  EXPECT_FALSE(contains(third.out, "still beyond")) << third.out;
+  EXPECT_TRUE(contains(third.out, "Guard after detailed route: no pair beyond its start run after 1 round(s)\n"))
+      << third.out;
+  EXPECT_TRUE(contains(third.out, "Guard after detailed route: 1 pair(s) and 1 gain(s) left to the router\n"))
+      << third.out;
+  EXPECT_FALSE(contains(third.out, "Guard round")) << third.out;
+  EXPECT_FALSE(contains(third.out, "Guard given up")) << third.out;
+  EXPECT_TRUE(contains(third.out, "PK left 0\n")) << third.out;
+}
+
+// Reroute (capacitance): route stops with code 1 when the platform's rules file
+// can't be read. FLOW_HOME names a flow whose ihp-sg13g2 platform has no
+// rcx_patterns.rules, and the database is left as it was.
+TEST(Route, UnreadableRulesGiveCode1) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  const std::string work = freshDir(testName());
+  for (const char* name : {"start.odb", "current.v", "tech.lef", "slow.lib", "slow.spef", "func.sdc", "changes.tcl"})
+    writeText(work + "/" + name, "placeholder\n");
+  writeText(work + "/setup.tcl",
+            "set block(top) tiny\n"
+            "set block(odb) start.odb\n"
+            "set block(current) current.v\n"
+            "set block(lef) tech.lef\n"
+            "set block(corners) slow\n"
+            "set block(lib,slow) slow.lib\n"
+            "set block(spef,slow) slow.spef\n"
+            "set block(modes) func\n"
+            "set block(sdc,func) func.sdc\n");
+  fs::create_directories(work + "/export");
+  writeText(work + "/export/design.tsv", "key\tvalue\ntop\ttiny\n");
+  writeText(work + "/export/pins.tsv", "pin\tinstance\tnet\tdirection\tx\ty\n");
+  writeText(work + "/export/timing_func_slow.tsv", "pin\tgroup\trf\tminmax\tarrival\tslew\trequired\tslack\n");
+  fs::create_directories(work + "/flow/platforms/ihp-sg13g2");
+  const std::string before = sha256(work + "/start.odb");
+
+  ToolRun result = run({tools().driver, "route", "-setup", work + "/setup.tcl", "-db", work + "/start.odb", "-changes",
+                        work + "/changes.tcl", "-export", work + "/export", "-out", work + "/route"},
+                       work, 120, {{"FLOW_HOME", work + "/flow"}});
+  EXPECT_EQ(1, result.code) << result.describe();
+  const std::string error = errorText(result, work + "/route");
+  EXPECT_TRUE(contains(error, "rcx_patterns.rules")) << error;
+  EXPECT_TRUE(contains(error, "exit code 1")) << error;
+  for (const char* name : {"routed.odb", "routed.def", "routed.gds", "routed.v"})
+    EXPECT_FALSE(exists(work + "/route/" + name)) << name;
+  EXPECT_EQ(before, sha256(work + "/start.odb"));
+}
