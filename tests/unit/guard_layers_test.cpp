@@ -432,8 +432,8 @@ TEST(Guard, CrossingHeldAcrossGuardedSegment) {
 }
 
 // Reroute (log): H of a round counts held run stretches and held crossings. The
-// round of the crossing case holds one crossing with fourteen pieces and no
-// run stretch.
+// round of the crossing case holds one crossing, in fifteen pieces, and no run
+// stretch, so H is 1.
 TEST(Guard, RoundCountsCrossingsNotPieces) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingOpenroad());
