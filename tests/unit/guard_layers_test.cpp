@@ -1,4 +1,5 @@
 #include <algorithm>
+#include <cstdio>
 #include <filesystem>
 #include <regex>
 #include <sstream>
@@ -248,6 +249,54 @@ TEST(Guard, ExtractedParasiticsAreNotSaved) {
   EXPECT_TRUE(contains(extraction.out, " 1\n")) << "no extraction corner after extract_parasitics\n" << extraction.out;
 }
 
+// Reroute (capacitance, log): n1 is routed on Metal3 midway between clk_l's next
+// two tracks, 1.5 steps away, and on Metal4 along clk_l against Metal4's
+// preferred direction. Neither is a run or a crossing, so the gain that the first
+// wire gives clk_l names no net, is left to the router and makes no round.
+TEST(Guard, GainNamingNoNetIsLeft) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  ToolRun result = layersBench("unnamed");
+  ASSERT_EQ(0, result.code) << result.describe();
+  const Gain gain = gainLine(result.out, "clk_l", "detailed route");
+  ASSERT_TRUE(gain.found) << result.out;
+  EXPECT_EQ(std::vector<std::string>{"none"}, gain.named) << result.out;
+  EXPECT_FALSE(contains(result.out, "beside n1")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard after detailed route: no pair beyond its start run\n")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard after detailed route: 0 pair(s) and 1 gain(s) left to the router\n"))
+      << result.out;
+  EXPECT_FALSE(contains(result.out, "Guard round")) << result.out;
+}
+
+// Reroute (check and rounds, log): n1 keeps its new 4.80 um on the next track
+// through three rounds, and clk_l keeps its gain. The guard is given up with the
+// pair and the gain that names the touched n1, each indented by two spaces, and
+// the same lines end the route.
+TEST(Guard, GivenUpNamesGainOfTouchedNet) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  ToolRun result = layersBench("stubborn");
+  EXPECT_EQ(3, result.code) << result.describe();
+  const Gain gain = gainLine(result.out, "clk_l", "detailed route round 3");
+  ASSERT_TRUE(gain.found) << result.out;
+  EXPECT_EQ(std::vector<std::string>{"n1"}, gain.named) << result.out;
+  EXPECT_FALSE(contains(result.out, "Guard round 4")) << result.out;
+
+  char figures[96];
+  std::snprintf(figures, sizeof figures, "  clk_l %.4f fF in the start, %.4f fF routed, named: n1\n", gain.start,
+                gain.routed);
+  const std::string lines = "  clk_l beside n1: 0.00 um in the start, 4.80 um routed\n" + std::string(figures);
+  const std::regex givenUp("Guard given up: [^\n]+\n");
+  std::smatch match;
+  ASSERT_TRUE(std::regex_search(result.out, match, givenUp)) << result.out;
+  EXPECT_EQ(lines, result.out.substr(match.position(0) + match.length(0), lines.size())) << result.out;
+  const size_t unmet = result.out.find("PK unmet\n");
+  ASSERT_NE(std::string::npos, unmet) << result.out;
+  EXPECT_TRUE(contains(result.out.substr(unmet), lines)) << result.out;
+}
+
 // Reroute (capacitance): a rules file that OpenRCX can't use stops the guard
 // before any wire is destroyed, with code 1.
 TEST(Guard, BadRulesStopRoute) {
@@ -429,6 +478,31 @@ TEST(Guard, CrossingHeldAcrossGuardedSegment) {
   EXPECT_TRUE(contains(result.out, "Guard: clk_l beside n1: 0.00 um in the start, 0.00 um routed, cleared in round 1\n"))
       << result.out;
   EXPECT_TRUE(contains(result.out, "PK left 0\n")) << result.out;
+}
+
+// Reroute (check and rounds): n1 comes from Metal3 track 12 and crosses clk_l,
+// here from x 4.90 to 40.10 um, on Metal4 track 40 (x 19.68). The pieces lie on
+// Metal4 tracks 25 to 55, fifteen on either side of the crossing, all full
+// height from y 8.62 to 9.02, since the crossing segment runs on past clk_l.
+TEST(Guard, CrossingFromAboveHeldFifteenTracksEachSide) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  ToolRun result = layersBench("above");
+  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out,
+                       "Guard: clk_l beside n1: 0.00 um in the start, 0.00 um routed, crossed on Metal4 1 time(s) "
+                       "against 0, found after detailed route\n"))
+      << result.out;
+  std::vector<std::string> expected;
+  for (int track = 25; track <= 55; ++track) {
+    const int x = 480 * (track + 1);
+    expected.push_back("Metal4 " + std::to_string(x - 100) + " 8620 " + std::to_string(x + 100) + " 9020");
+  }
+  std::sort(expected.begin(), expected.end());
+  EXPECT_EQ(expected, printedBoxes(result.out, "PK holding ")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard: clk_l beside n1: 0.00 um in the start, 0.00 um routed, cleared in round 1\n"))
+      << result.out;
 }
 
 // Reroute (log): H of a round counts held run stretches and held crossings. The

@@ -22,7 +22,9 @@ set encoder [odb::dbWireEncoder]
 # TRACKS AND WIRES
 # A piece is {layer track lo hi}. The track is counted from the layer's grid
 # origin across its preferred direction and may be fractional for a wire off
-# the grid, and lo and hi are in um along it.
+# the grid, and lo and hi are in um along it. A layer written Metal4.x is laid
+# along x against its preferred direction, with the y of its centre line in um
+# in place of the track.
 proc position {layer index} {
     set grid [$::block findTrackGrid [$::tech findLayer $layer]]
     if {[[$::tech findLayer $layer] getDirection] eq "VERTICAL"} {
@@ -51,9 +53,16 @@ proc lay {name pieces} {
             $::encoder addPoint [expr {round($hi * $::dbu)}] $y
             continue
         }
-        set across [position $layer $index]
         set from [expr {round($lo * $::dbu)}]
         set to [expr {round($hi * $::dbu)}]
+        if {[regexp {^(.*)\.x$} $layer -> name]} {
+            set across [expr {round($index * $::dbu)}]
+            $::encoder newPath [$::tech findLayer $name] ROUTED
+            $::encoder addPoint $from $across
+            $::encoder addPoint $to $across
+            continue
+        }
+        set across [position $layer $index]
         $::encoder newPath [$::tech findLayer $layer] ROUTED
         if {[[$::tech findLayer $layer] getDirection] eq "VERTICAL"} {
             $::encoder addPoint $across $from
@@ -192,6 +201,33 @@ set variants {
         strap {Metal2 17.66 9.15 17.86 9.45}
         routed {n1 {Metal2 24 6.00 8.82 Metal2 26 9.30 11.00}}
         reroute {n1 {Metal3 12 12.00 16.80}}
+    }
+    above {
+        guarded {clk_l} touched {n1}
+        start {
+            clk_l {Metal3 20 4.90 40.10}
+            n1 {Metal3 12 12.00 16.80}
+        }
+        routed {n1 {Metal4 40 5.00 12.00}}
+        reroute {n1 {Metal3 12 12.00 16.80}}
+    }
+    unnamed {
+        guarded {clk_l} touched {n1}
+        start {
+            clk_l {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 12.00 16.80}
+        }
+        routed {n1 {Metal4.x 8.82 12.00 16.80 Metal3 21.5 12.00 16.80}}
+        reroute {}
+    }
+    stubborn {
+        guarded {clk_l} touched {n1}
+        start {
+            clk_l {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 12.00 16.80}
+        }
+        routed {n1 {Metal3 21 12.00 16.80}}
+        reroute {n1 {Metal3 21 12.00 16.80}}
     }
     named {
         guarded {clk_l} touched {n1}
