@@ -271,8 +271,8 @@ TEST(Guard, GainNamingNoNetIsLeft) {
 
 // Reroute (check and rounds, log): n1 keeps its new 4.80 um on the next track
 // through three rounds, and clk_l keeps its gain. The guard is given up with the
-// pair and the gain that names the touched n1, each indented by two spaces, and
-// the same lines end the route.
+// pair and the gain that names the touched n1, each on a line of its own indented
+// by two spaces, in either order, and the same lines end the route.
 TEST(Guard, GivenUpNamesGainOfTouchedNet) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingOpenroad());
@@ -285,16 +285,23 @@ TEST(Guard, GivenUpNamesGainOfTouchedNet) {
   EXPECT_FALSE(contains(result.out, "Guard round 4")) << result.out;
 
   char figures[96];
-  std::snprintf(figures, sizeof figures, "  clk_l %.4f fF in the start, %.4f fF routed, named: n1\n", gain.start,
+  std::snprintf(figures, sizeof figures, "  clk_l %.4f fF in the start, %.4f fF routed, named: n1", gain.start,
                 gain.routed);
-  const std::string lines = "  clk_l beside n1: 0.00 um in the start, 4.80 um routed\n" + std::string(figures);
-  const std::regex givenUp("Guard given up: [^\n]+\n");
-  std::smatch match;
-  ASSERT_TRUE(std::regex_search(result.out, match, givenUp)) << result.out;
-  EXPECT_EQ(lines, result.out.substr(match.position(0) + match.length(0), lines.size())) << result.out;
-  const size_t unmet = result.out.find("PK unmet\n");
-  ASSERT_NE(std::string::npos, unmet) << result.out;
-  EXPECT_TRUE(contains(result.out.substr(unmet), lines)) << result.out;
+  std::vector<std::string> expected{"  clk_l beside n1: 0.00 um in the start, 4.80 um routed", figures};
+  std::sort(expected.begin(), expected.end());
+  for (const std::string& heading : {std::string("Guard given up: "), std::string("PK unmet\n")}) {
+    const size_t at = result.out.find(heading);
+    ASSERT_NE(std::string::npos, at) << heading << "\n" << result.out;
+    std::stringstream text(result.out.substr(at));
+    std::string line;
+    std::getline(text, line);
+    if (heading == "PK unmet\n") std::getline(text, line);
+    std::vector<std::string> listed(2);
+    std::getline(text, listed[0]);
+    std::getline(text, listed[1]);
+    std::sort(listed.begin(), listed.end());
+    EXPECT_EQ(expected, listed) << heading << "\n" << result.out;
+  }
 }
 
 // Reroute (capacitance): a rules file that OpenRCX can't use stops the guard
