@@ -82,8 +82,8 @@ Gain gainLine(const std::string& out, const std::string& net, const std::string&
   return gain;
 }
 
-// Total capacitance in fF of one net of a SPEF file: its D_NET figure in
-// the file's C_UNIT. Negative when the net or the unit is not found.
+// Total capacitance in fF of one net of a SPEF file, read from its D_NET line
+// in the file's C_UNIT. Negative when the net or the unit is not found.
 double spefTotal(const std::string& path, const std::string& net) {
   std::stringstream text(readText(path));
   double unit = -1;
@@ -137,7 +137,8 @@ std::string metal2Piece(int track) {
 // centre line on track 28 (one), a Metal2 segment on track 18 that passes
 // beyond the guarded wire's end, and one on track 34 that stops 0.01 um short of
 // it (none). On Metal4 it crosses on track 24, starts on the centre line on
-// track 30, and crosses at x 24.90, the guarded wire's own end point: three.
+// track 30, and crosses at x 24.90, the guarded wire's own end point, which
+// makes three.
 // The start thus has five crossings. Routed, n1 keeps only track 24 on Metal2
 // and adds Metal4 track 40, and a 1.92 um piece on the next track makes the pair
 // exceed, so the pair is named with both layers, Metal2 before Metal4.
@@ -245,8 +246,12 @@ TEST(Guard, ExtractedParasiticsAreNotSaved) {
   // Count seen to work
   ToolRun extraction = extractSpef(work, "routed.odb", "routed.spef");
   ASSERT_EQ(0, extraction.code) << extraction.describe();
-  EXPECT_FALSE(contains(extraction.out, "PK parasitics 0 ")) << extraction.out;
-  EXPECT_TRUE(contains(extraction.out, " 1\n")) << "no extraction corner after extract_parasitics\n" << extraction.out;
+  std::smatch counts;
+  ASSERT_TRUE(std::regex_search(extraction.out, counts, std::regex("PK parasitics ([0-9]+) ([0-9]+) ([0-9]+)\n")))
+      << extraction.out;
+  EXPECT_GT(std::stoi(counts[1]), 0) << extraction.out;
+  EXPECT_GT(std::stoi(counts[2]), 0) << extraction.out;
+  EXPECT_GT(std::stoi(counts[3]), 0) << extraction.out;
 }
 
 // Reroute (capacitance, log): n1 is routed on Metal3 midway between clk_l's next

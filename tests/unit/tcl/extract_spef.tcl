@@ -1,6 +1,3 @@
-# Extracts a saved database with OpenRCX and writes its SPEF, for figures
-# that do not pass through the route step's own extraction.
-
 read_db $::env(PK_DB)
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X

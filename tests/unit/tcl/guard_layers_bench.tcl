@@ -1,7 +1,3 @@
-# Runs the route step's guard with extraction on hand-made wires of the tiny
-# design, on Metal2 to Metal4. PK_VARIANT picks the guarded and touched nets,
-# the start and routed wires, and what the stand-in router lays in each round.
-
 set resume [expr {[info exists ::env(PK_RESUME)] && $::env(PK_RESUME) ne ""}]
 set held_db [file join [pwd] guard.odb]
 set state_file [file join [pwd] guard_state.tcl]
@@ -155,8 +151,10 @@ proc detailed_route_num_drvs {} {
 }
 
 # VARIANTS
-# clk_l is a clock net and guard_net is not. Both lie on Metal3 track 20
-# (y 8.82 um), crossed by Metal2 and Metal4 tracks at x 0.48 (k + 1) um.
+# PK_VARIANT picks the guarded and touched nets, the start wires, the wires
+# the route lays, and those laid again after each round. clk_l is a clock net
+# and guard_net is not. Both lie on Metal3 track 20 (y 8.82 um), crossed by
+# Metal2 and Metal4 tracks at x 0.48 (k + 1) um.
 set variants {
     counted {
         guarded {clk_l} touched {n1}
@@ -338,8 +336,8 @@ if {$::env(PK_VARIANT) eq "untouched_first"} {
 }
 
 # ONE SESSION
-# Every round is routed in the same session here, since the stand-in router
-# reads the held shapes afresh.
+# Every round is laid in the same session here, since no real router runs
+# that would keep its first view of the block.
 pk::session {
     if {![dict exists $variants $::env(PK_VARIANT)]} {
         error "unknown variant $::env(PK_VARIANT)"
