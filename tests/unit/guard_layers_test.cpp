@@ -323,6 +323,28 @@ TEST(Guard, BadRulesStopRoute) {
   EXPECT_FALSE(contains(result.out, "PK parasitics")) << "the bench went on past the start figures\n" << result.out;
 }
 
+// Reroute (runs and crossings): guard_net is guarded too and moves from two
+// tracks away onto clk_l's next track. Two guarded nets make no pair, so both
+// gains name no net and no round is made.
+TEST(Guard, GuardedNetsMakeNoPair) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  ToolRun result = layersBench("guarded_pair");
+  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Guard: start capacitance of 2 guarded net(s) extracted\n")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard: 0 pair(s) of a guarded net and another net run side by side in the start\n"))
+      << result.out;
+  for (const char* net : {"clk_l", "guard_net"}) {
+    const Gain gain = gainLine(result.out, net, "detailed route");
+    ASSERT_TRUE(gain.found) << net << "\n" << result.out;
+    EXPECT_EQ(std::vector<std::string>{"none"}, gain.named) << result.out;
+  }
+  EXPECT_FALSE(contains(result.out, " beside ")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard after detailed route: no pair beyond its start run\n")) << result.out;
+  EXPECT_FALSE(contains(result.out, "Guard round")) << result.out;
+}
+
 // WHICH NETS A GAIN NAMES
 // Reroute (capacitance): clk_l gains. n1 adds a Metal2 crossing and a 9.60 um
 // run on the next track, q shrinks from 10.00 to 2.00 um two tracks away, y keeps
@@ -355,8 +377,10 @@ TEST(Guard, GainNamesChangedNeighbours) {
 // WHICH PAIRS ACT
 // Reroute (nets that are held): guard_net is not a clock net. y is not touched,
 // and the router moved its 4.80 um from two tracks away onto the next track.
-// guard_net gains and names y, so the pair acts: y's stretch is held (x 11.90 to
-// 16.90, y 9.14 to 9.34), y loses its wire, and round 1 clears the pair.
+// guard_net gains and names y, so the pair acts. y's stretch is held (x 11.90 to
+// 16.90, y 9.14 to 9.34) and y loses its wire. Laid back two tracks away, y
+// gives guard_net its start capacitance again, which is no gain, and round 1
+// clears the pair.
 TEST(Guard, GainActsOnUntouchedNet) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingOpenroad());
@@ -374,6 +398,8 @@ TEST(Guard, GainActsOnUntouchedNet) {
   EXPECT_TRUE(contains(result.out, "PK wires guard_net wire,y none\n")) << result.out;
   EXPECT_TRUE(contains(result.out, "Guard: guard_net beside y: 4.80 um in the start, 4.80 um routed, cleared in round 1\n"))
       << result.out;
+  EXPECT_FALSE(contains(result.out, "fF routed after detailed route round 1")) << "the start capacitance is no gain\n"
+                                                                              << result.out;
   EXPECT_FALSE(contains(result.out, "left to the router")) << result.out;
 }
 

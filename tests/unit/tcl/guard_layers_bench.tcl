@@ -227,6 +227,15 @@ set variants {
         routed {n1 {Metal3 21 12.00 16.80}}
         reroute {n1 {Metal3 21 12.00 16.80}}
     }
+    guarded_pair {
+        guarded {clk_l guard_net} touched {n1}
+        start {
+            clk_l {Metal3 20 9.70 24.90}
+            guard_net {Metal3 22 12.00 16.80}
+        }
+        routed {guard_net {Metal3 21 12.00 16.80}}
+        reroute {}
+    }
     named {
         guarded {clk_l} touched {n1}
         start {
