@@ -844,6 +844,7 @@ proc guard::check {block stage} {
             }
         }
     }
+    set held_count [expr {[dict size $boxes] + [llength $bands]}]
     foreach {key owner} [band_pieces $block $bands [dict keys $nets]] {
         dict set boxes $key $owner
     }
@@ -863,7 +864,7 @@ proc guard::check {block stage} {
     }
     incr number
     set round [list $stage $number]
-    puts "Guard round $number after $stage: [dict size $boxes] stretch(es) held, [join [lmap name [dict keys $nets] {pk::unescape $name}] {, }] routed again"
+    puts "Guard round $number after $stage: $held_count stretch(es) held, [join [lmap name [dict keys $nets] {pk::unescape $name}] {, }] routed again"
     return 0
 }
 
