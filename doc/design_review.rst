@@ -60,6 +60,24 @@ they refine. W3, W5 in part and W6 have since been fixed in the specification an
 engine, without a test of their own yet. W1, W2 and W4 have no fix, so their rows name
 what would fix them, and every open row is listed in the known issues.
 
+Findings X1 to X6 came from a seventh review, of the third route guard of commits
+ab2ed72 to 5fcda32. It covers crossings by layer, the extracted capacitance of
+guarded nets, the nets named by a gain, the nets that are held or left to the
+router, held crossing pieces, the release of held shapes near a violation, the
+round limit and the log. The cases were worked through the Reroute section of the
+Penknife specification and checked against the run record "pktbuf, slack lost in
+the reroute of changes 03 and 09" and the route step's code at commit 5fcda32. The
+cases were a crossing on a new layer, a gain with no net to name, a gain on a clock
+net, an untouched net moved by the router, crossing pieces at a segment end and
+next to a power strap, a violation beside held shapes, an antenna round, the round
+limit and a failed extraction. No route, extraction or unit test was run. The same
+review found no fault in the crossing pieces next to a power strap, because a piece
+left out there lies on a track that a wire could use only by breaking the same
+spacing. A crossing moved to a track within one step of a segment end is held by
+its own piece in the next round or ends in a guard given up with code 3, so it
+costs rounds but reports no false success. X1 to X6 have no fix yet, so each row
+names what would fix it.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -303,4 +321,34 @@ what would fix them, and every open row is listed in the known issues.
      - The rule that lets a register, latch, macro or port net serve as a resubstitution signal only from the net's own fan-in looks at the signal net's driver alone. A descriptor register q_desc that drives a repair buffer, whose net q_desc_b feeds the memory write data, is refused as q_desc and admitted as q_desc_b. The same is true behind an inverter or any other gate. The chance fit on a few deciding patterns and the path from an unrelated register under another max-delay exception, which the rule was written to keep out, come back wherever repair has buffered the register's output. The text also leaves out the engine's own conditions for trying a resubstitution at all (at least 48 deciding patterns, and no fit within 1.5 cells of the rewiring), so an implementation of the text alone tries it on every candidate and has only this rule against chance fits.
      - low
      - Fixed (commit after c3a5095): the signal's source is followed back through buffers and inverters before the fan-in test, and the specification states when a resubstitution is tried. A revised node as the signal is not tested this way yet.
+     - none yet
+   * - X1
+     - A gain that names no net is left to the router, and a route with only such gains ends with code 0. The nets named for a gain must run beside the guarded net on its own layer or cross it on the layer directly above or below, in the preferred direction. A touched net whose new Metal5 wire lies along a guarded Metal3 wire is neither, while the extraction counts their coupling through Metal4. A guarded net whose pin lost its access point is rerouted by ``route_in_detail`` (row U2) and gains from its own new wire while no other net changes. In both cases the check logs ``named: none`` and the gain as left, and route reports success. On change 05 a gain of 0.0068 fF cost three failing counters 0.09 ps each and missed bar 3, so any unexplained gain on a guarded net that reaches a failing endpoint can break bar 3 without code 3.
+     - high
+     - None yet. A gain that no acting pair explains must end the route with code 3, or name every touched net that the extraction couples to the guarded net. A guarded net that has lost its wire must be reported as in row U2.
+     - none yet (the guard test of a gain that names no net expects it to be left)
+   * - X2
+     - A touched net released for a violation has its pairs left to the router from then on, and left pairs never give code 3. A touched net crosses a guarded net of a failing path on Metal2 and the guarded net gains, as ``_12341_`` did on 09. Round 1 holds its crossing band, and the round's route leaves one violation within 2 um of one of its pieces. The net loses its held shapes and is routed again, and it crosses as before. The next check names it, skips it as released and logs the gain as left, so route ends with code 0 while bar 3 is missed. Before commit b7b5092 the same route gave the guard up with code 3. On 06 (run g3f) one violation released the touched net ``net11507`` in this way, and the run was stopped before its end.
+     - high
+     - None yet. Only nets that are not touched may be left to the router. A released touched net must keep its pairs and gains in every later check, unheld, and any of them that still acts on the result must give code 3.
+     - none yet
+   * - X3
+     - A gain on a clock net names only touched nets, for every clock net. The reason given rests on three ``clk_in`` trunk nets whose gains the no-edit rerun repeats exactly. A router move that the patch causes across any other clock leaf is left as well, and the run record lists it as left. On 03 crossings of four ``clk_in`` leaves added 0.005 to 0.028 fF and cost seven failing counters 0.06 ps each, which missed bar 3. The same gain caused by an untouched net that the patch's wire pushed aside, as ``delaynet_6_clk_in`` was pushed on 05, ends with code 0. An untouched clock net is still held and routed again when a gain on a data net names it (``delaynet_6_clk_in`` lost its wire in round 1 of 05, run g3c), and its new length moves the clock of every register below it with no check.
+     - medium
+     - None yet. A clock net's routed capacitance must be compared with that of the no-edit rerun, not with the start, so that only the rerun's own moves are exempt. An untouched clock net must not lose its wire in a guard round, and such a pair must be reported instead.
+     - none yet
+   * - X4
+     - The check acts only on a gain, while a loss of capacitance also costs slack on two kinds of guarded net. A capture clock leaf that loses capacitance clocks its registers earlier, so failing setup endpoints that it captures lose slack. A net guarded by a ``min`` row that loses capacitance arrives earlier, and its hold slack falls at fast, where the guard does not extract. A touched net that ran 4.80 um on the next track beside such a leaf in the start and is rerouted away takes about 0.6 fF off it, at the 0.13 fF per um of row U1. A guard round can do the same to an untouched net, as round 2 of 09 (run g3d) took ``count[1131]`` away from ``_15289_``. The check reports nothing and route ends with code 0. Row U5 covers the engine's side of lost coupling, not the guard's.
+     - medium
+     - None yet. A guarded clock net must act on a change of either sign beyond the no-edit rerun's, and a net guarded only by ``min`` rows must act on a loss, with the fast extraction compared for it.
+     - none yet
+   * - X5
+     - The text bounds a check to three rounds but states no limit on checks or on the sessions that releases add. A check follows the detailed route and each antenna round, and each round can be followed by a release of untouched shapes and a release of touched shapes, each in a session of its own, as on 06 (run g3f). The code stops antenna repair after five rounds and the driver stops after 23 added sessions with code 1, and neither limit is in the text. A route whose detailed route and first antenna round each clear in round 3 with both releases after every round needs 9 sessions each, and a second antenna round of three rounds and three releases brings the count to 24. Route then fails with code 1 and writes no result, although every check kept within three rounds. At the 8 to 95 minutes that a session took in the run record, 24 sessions also take about 3 to 38 hours.
+     - medium
+     - None yet. The specification must state the limits on antenna rounds, releases and sessions, derived so that a route within them is never cut. A route that reaches the session limit must give the guard up with code 3 and finish, not fail.
+     - none yet
+   * - X6
+     - The text argues that crossings alone need not make a pair exceed because a crossing adds less than 0.02 fF. The same section states that the router's move of one net across the ``clk_in`` trunk from Metal2 to Metal4 raises three clock nets by 0.012 to 0.021 fF (``clknet_3_5_1_clk_in_regs`` by 0.0209 fF), and the run record gives gains of up to 0.028 fF on 03's leaves from crossings of ``eco_net_1``. The stated bound does not follow from these figures.
+     - low
+     - None yet. The bound must be taken from the measured crossings, or dropped, since the capacitance check already decides whether a crossing acts.
      - none yet
