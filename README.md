@@ -152,7 +152,16 @@ Each item names its cause and, where one exists, the run that shows it.
   W5 is fixed in part (SAT calls are still outside the work bound), and W6 holds for
   current nets but not yet for a revised node taken as the resubstitution signal,
   which the unit test Diff.RectifyResubstitutionFanIn shows; it is listed in
-  tests/known_misses.tsv.
+  tests/known_misses.tsv. Rows X1 to X6, from the review of the third route guard,
+  have no fix: a gain that names no net, and the pairs of a touched net released
+  near a violation, are left to the router while route still ends with code 0 (both
+  high, since bar 3 can then be missed behind a clean route code); clock-net gains
+  name only touched nets on every clock net; losses of capacitance are never
+  checked; the limits on antenna rounds and added sessions are not stated (the code
+  stops after 5 and 23, and a route can fail with code 1 within the stated rules);
+  and the 0.02 fF bound on a crossing contradicts gains of up to 0.028 fF measured
+  on 03. Bar 3 figures in this README come from signoff's timing, not from the
+  route code.
 - **Frontier fanout count.** A frontier net counts the loads that the patch takes off
   it when its fanout is judged, so it can look full when it is not
   (Plan.FrontierCopyBelowDrivenBuffer depends on this).
