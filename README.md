@@ -36,8 +36,9 @@ It builds the engine, runs the 162 unit tests through ctest, takes the reduced p
 without reset), proves each routed result equal to its revised netlist with signoff's
 equiv, and plants the committed faults of `tests/faults/faults.tsv`. It ends with
 `ci: N passed, M failed` and fails on any failure that `tests/known_misses.tsv` does not
-list. `.ci/run` with an empty HOME, from a fresh clone of commit 3fbd870, passed 145
-of 145 in 13.4 minutes on this machine while other runs shared it.
+list. `.ci/run` with an empty HOME, from a fresh clone of commit 5fcda32, ended with
+`ci: 174 passed, 1 failed` in 13.8 minutes on this machine while other runs shared
+it, the failure being the listed miss Diff.RectifyResubstitutionFanIn.
 
 Full-size runs are make targets outside CI: `make pktbuf-start pktbuf-signoff-start`
 (the start, about 20 minutes on 10 cores, then sign-off), `make pktbuf-revised`,
