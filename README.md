@@ -110,8 +110,10 @@ Each item names its cause and, where one exists, the run that shows it.
   -2.4637 ns (0.3 ps): the third guard's crossing holds pushed ``eco_net_1`` along
   ``clknet_leaf_385_clk_in_regs`` for 16 um, and its second round, with 114 shapes
   held, left four Metal2 shorts after 44 detailed-route iterations and was stopped.
-  04 was not routed with the third guard; with the second its guard was given up and
-  it missed by 36.4 ps (runs/pktbuf/eco_full2.rst). Bar 3 is therefore not met on the
+  04 has no result with the third guard; with the second its guard was given up and
+  it missed by 36.4 ps (runs/pktbuf/eco_full2.rst). A route of 04 with the third
+  guard (checkout e1b84d5) held 226 shapes in its first round and was still in that
+  round's detailed route, with one violation left, when these figures were taken. Bar 3 is therefore not met on the
   full change set (runs/pktbuf/reroute_disturbance.rst, section "Crossings, extracted
   capacitance and the router's own moves").
 - **Guard given up on some routes.** 05 and 10 now route with the guard met (code
