@@ -629,12 +629,13 @@ the next track alone is longer than its start run on the next track. A net that 
 beside a guarded net in the start may keep that run, but not lengthen it or move it
 closer.
 
-Crossings alone do not make a pair exceed. A rerouted net has to cross a long
-guarded net somewhere, and a crossing adds less than 0.02 fF, which the timer sees
-on some guarded nets and not on others. Crossings serve to name the nets behind a
-gain in capacitance (below). On change 09 a rerouted net crossed a guarded Metal3
-wire on Metal2 where it had crossed on Metal4, which cost four failing counters
-0.14 ps each (run record "pktbuf, slack lost in the reroute of changes 03 and 09").
+Crossings alone do not make a pair exceed, because a rerouted net has to cross a
+long guarded net somewhere. What a crossing adds depends on its layer and on the
+wires around it, so no bound is assumed for it, and the extraction decides whether
+a crossing acts. Crossings serve to name the nets behind a gain in capacitance
+(below). On change 09 a rerouted net crossed a guarded Metal3 wire on Metal2 where
+it had crossed on Metal4, which cost four failing counters 0.14 ps each (run record
+"pktbuf, slack lost in the reroute of changes 03 and 09").
 
 Capacitance
 ~~~~~~~~~~~
@@ -657,6 +658,11 @@ The extractor grounds any coupling under 0.1 fF, so it can't name the net that
 caused a gain. The nets named for a guarded net that gains are the other nets of
 its pairs that still run beside it or cross it and whose run, run on the next track
 or crossings on some layer differ from the start, in either direction.
+
+A gain that names no net has no pair that a round could hold. It comes from
+coupling that no run or crossing shows, for example a touched net's Metal5 wire
+along a guarded Metal3 wire, or from a change to the guarded net's own wire. It can
+cost a failing endpoint slack like any other gain, so it acts unheld (below).
 
 Nets that are held
 ~~~~~~~~~~~~~~~~~~
@@ -684,6 +690,17 @@ leaves violations. On changes 05 and 10 the round that left the one Metal2
 violation and gave the guard up held only stretches of two such nets,
 ``net10887`` and ``net925``, beside ``clk_in`` root nets (run record "pktbuf,
 second full-size ECO runs").
+
+A net whose held shapes are removed for a violation (Check and rounds) is released
+and is not held again. A released net that is not touched is left to the router
+from then on, so its pairs no longer act. A released touched net keeps its pairs
+and gains in every later check, so only pairs of nets that are not touched are ever
+left to the router.
+
+A pair or gain acts unheld when it acts but no round can hold it. These are a pair
+whose other net is a released touched net, a gain whose named nets include such a
+net but no net that can be held, and a gain that names no net. Each is logged, no
+round is made for it, and if the result still has it, route ends with code 3.
 
 Check and rounds
 ~~~~~~~~~~~~~~~~
@@ -726,29 +743,67 @@ held shape can still cover a pin's access. The held shapes stay in place through
 later rounds and antenna rounds, and are removed after the last check, before fill
 and the results are written.
 
-If the detailed route of a round leaves violations while shapes of nets that are
-not touched are held, those shapes are removed and the block is routed again in a
-new session. Their nets are left to the router from then on, so their pairs no
-longer act, and the round is not counted again.
+If a detailed route leaves violations while shapes of nets that are not touched are
+held, those shapes are removed and the block is routed again in a new session.
+Their nets are released, and the round is not counted again.
 
 If violations are left while only shapes of touched nets are held, route reads the
 violations' boxes from the detailed router's report. Every net with a held shape
-within 2 um of a violation loses all its held shapes, its pairs are left to the
-router from then on, and the block is routed again in a new session. On change 06
-one violation with 267 shapes held gave the whole guard up (run record "pktbuf,
-slack lost in the reroute of changes 03 and 09").
+within 2 um of a violation loses all its held shapes and is released, and the block
+is routed again in a new session. On change 06 one violation with 267 shapes held
+gave the whole guard up (run record "pktbuf, slack lost in the reroute of changes
+03 and 09").
 
-A check allows at most three rounds. If a pair still acts after the third, or if the
-detailed route leaves violations while shapes are held and none of them lies within
-2 um of a violation (or the report names no position), the guard is given up. The
-held shapes are removed, a route that left violations is run once more without them
-in a new session, and no further round is made. Each later check
-measures the pairs and capacitances again on the route it follows, so the pairs and
-gains named at the end are those of the result. Route then finishes as usual and
-writes its results, and ends with code 3, naming every acting pair and gain left in
-``error.txt`` and ``route.log``. Such a result is complete and legal but not
-guarded, so bar 3 is judged on it like any other, and code 3 tells the owner to read
-it first. Pairs and gains left to the router alone never give code 3.
+Each of the two releases is made at most once between two checks. A check allows at
+most three rounds. The guard is given up if a pair still acts after the third round,
+or if a detailed route leaves violations while only shapes of touched nets are held
+and the release near the violations was already made since the last check, finds no
+held shape within 2 um of a violation, or finds no position in the report. The held
+shapes are removed, a route that left violations is run once more without them in a
+new session, and no further round is made. Each later check measures the pairs and
+capacitances again on the route it follows, so the pairs and gains named at the end
+are those of the result.
+
+A detailed route that stops with DRT-1231 (a pin without an access point) has the
+wire of that pin's net destroyed and is run again, at most three times. Where that
+net is guarded, its new wire changes the net's own load, which neither the plan nor
+the guard judges, so the net is reported as having lost its wire.
+
+The route of the last check is the result. Route finishes as usual, writes its
+results and ends with code 3 when:
+
+- the guard was given up;
+- a pair or gain acts unheld on the result;
+- a guarded net lost its wire.
+
+``error.txt`` and ``route.log`` then name every pair and gain that acts on the
+result and every guarded net that lost its wire. Such a result is complete and legal
+but not guarded, so bar 3 is judged on it like any other, and code 3 tells the owner
+to read it first. Pairs and gains left to the router never give code 3.
+
+Limits
+~~~~~~
+
+Antennas are repaired in at most five rounds, and each round must leave fewer
+violations than it found. Violations left after the fifth round, or a round that
+does not reduce them, stop route with code 1, since the result would fail bar 4.
+
+Each guard round and each release ends its session, and the driver starts the next
+one. The number of sessions follows from the limits above. The first session routes
+the touched nets and makes the first check of the detailed route. After it, a
+session is added for:
+
+- the route of each guard round, at most three for each check;
+- each release, at most two between two checks;
+- the route without held shapes after the guard was given up on violations, once.
+
+The detailed route holds no shape before its first check, so its check adds at most
+3 × (1 + 2) = 9 sessions. An antenna round can meet shapes held for earlier checks
+in its first route, so it adds at most 2 + 9 = 11. A route within these limits thus
+needs at most 1 + 9 + 5 × 11 + 1 = 66 sessions and is never cut. If the 66th
+session still asks for another, the driver starts one more, in which the guard is
+given up before anything is routed (``route asked for more than 66 sessions``).
+That session finishes the route and ends with code 3.
 
 Log
 ~~~
@@ -778,11 +833,15 @@ after a space, in the check that follows guard round N:
      - ``Guard: PAIR, cleared in round N``
    * - a pair exceeds its start but does not act
      - ``Guard: PAIR, left to the router after STAGEROUND``
+   * - a pair acts unheld
+     - ``Guard: PAIR, released and acting after STAGEROUND``
    * - a guarded net gains
      - ``Guard: NET S fF in the start, R fF routed after STAGEROUND, named: NAMES``
+   * - a guarded net loses its wire on DRT-1231
+     - ``Guard: NET lost its wire to DRT-1231 on PIN, routed again``
    * - a round is made
      - ``Guard round N after STAGE: H stretch(es) held, NETS routed again``
-   * - a round's route leaves violations with shapes of nets not touched held
+   * - a detailed route leaves violations with shapes of nets not touched held
      - ``Guard: H held stretch(es) of nets not touched removed (NETS), routing again``
    * - violations are left beside shapes of touched nets
      - ``Guard: detailed_route left V DRC violation(s) beside held stretches of NETS, H held stretch(es) removed, routing again``
@@ -790,21 +849,30 @@ after a space, in the check that follows guard round N:
      - ``Guard: the violation report of the detailed route names no position``
    * - no pair acts
      - ``Guard after STAGE: no pair beyond its start run``, followed by ``after N round(s)``, after a space, when rounds were made
+   * - pairs or gains act unheld, and no pair acts
+     - ``Guard after STAGE: U pair(s) and N gain(s) act unheld``
    * - pairs or gains are left to the router
-     - ``Guard after STAGE: K pair(s) and L gain(s) left to the router``, where a gain is left when none of the nets it names acts
+     - ``Guard after STAGE: K pair(s) and L gain(s) left to the router``, where a gain is left when it names nets and every one of them is left to the router
 
 ``PAIR`` is ``GUARDED beside OTHER: A um in the start, B um routed``, with the runs
 in um to two decimals, followed by ``, crossed on LAYER N time(s) against M`` for
 each crossing layer, in the technology's layer order, on which the routed count N
 differs from the start count M. Capacitances are in fF to four decimals. ``NAMES``
-lists the named nets separated by a comma and a space, each followed by ``(router)``,
-after a space, when it is not touched, or reads ``none``. ``H`` counts held run
-stretches and held crossings together. Net names are unescaped. A guard given up
-logs ``Guard given up: REASON`` with one line for each acting pair (``PAIR``) and
-each gain that makes a pair act (``NET S fF in the start, R fF routed, named:
-NAMES``), indented by two spaces, and every later check logs ``Guard after STAGE: given up, K pair(s) beyond their start
-run, no round made`` followed by the acting pairs and gains of that route, each
-indented by two spaces.
+lists the named nets separated by a comma and a space, each followed, after a
+space, by ``(router)`` when it is not touched or by ``(released)`` when it is a
+released touched net, or reads ``none``. ``H`` counts held run stretches and held
+crossings together. Net names are unescaped.
+
+A guard given up logs ``Guard given up: REASON`` with one line for each pair that
+acts, held or unheld (``PAIR``), and each gain that makes a pair act or acts
+unheld (``NET S fF in the start, R fF routed, named: NAMES``), indented by two
+spaces. Every later check logs ``Guard after STAGE: given up, K pair(s) beyond their
+start run, no round made`` followed by the pairs and gains of that route in the same
+form. A route that ends with code 3 without a give-up names what acts unheld on the
+result under ``U pair(s) and N gain(s) act unheld after STAGEROUND:``, in the same
+form. Every guarded net that lost its wire follows under ``G guarded net(s) lost
+their wire to DRT-1231:``, as ``NET (pin PIN)``, indented by two spaces. These lines
+end ``route.log`` and are repeated in ``error.txt``.
 
 Export errors
 ~~~~~~~~~~~~~
