@@ -13,6 +13,9 @@ namespace eval guard {
     variable touched [dict create]
     variable owners [dict create]  ;# held shape -> net it was held for
     variable released [dict create]  ;# nets whose held shapes left a violation
+    variable near_released 0  ;# a release near violations since the last check
+    variable unheld {}  ;# what acts unheld in the last check: {after pairs gains lines}
+    variable lost [dict create]  ;# guarded net -> pin whose DRT-1231 cost it its wire
     variable start_crossings [dict create]
     variable neighbours [dict create]
     variable rules ""
@@ -539,9 +542,16 @@ proc guard::pair_text {block pair runs crossings} {
 }
 
 proc guard::gain_text {name figures named} {
+    variable released
     lassign $figures start routed
     set names [lmap other $named {
-        expr {[is_touched $other] ? [pk::unescape $other] : "[pk::unescape $other] (router)"}
+        if {![is_touched $other]} {
+            string cat [pk::unescape $other] " (router)"
+        } elseif {[dict exists $released $other]} {
+            string cat [pk::unescape $other] " (released)"
+        } else {
+            pk::unescape $other
+        }
     }]
     if {![llength $names]} {
         set names none
@@ -549,8 +559,8 @@ proc guard::gain_text {name figures named} {
     return [list "[pk::unescape $name] $start fF in the start, $routed fF routed" "named: [join $names {, }]"]
 }
 
-# Everything a check finds: acting pairs, pairs and gains left to the router,
-# and the lines that name gains, as a dict.
+# Everything a check finds: acting pairs, pairs and gains that act unheld,
+# pairs and gains left to the router, and the lines that name gains, as a dict.
 proc guard::findings {block} {
     variable released
     lassign [measure $block] runs crossings
@@ -559,8 +569,10 @@ proc guard::findings {block} {
     set named [changed_neighbours $runs $crossings]
 
     set acting [dict create]
+    set unheld [dict create]
     set gain_lines {}
     set acting_gains {}
+    set unheld_gains {}
     set router_gains 0
     dict for {name figures} $gains {
         set others {}
@@ -570,7 +582,13 @@ proc guard::findings {block} {
         # The router's own moves hit the clock tree in the no-edit rerun too.
         set clock [expr {[[$block findNet $name] getSigType] eq "CLOCK"}]
         set held 0
+        set kept 0
         foreach other $others {
+            if {[is_touched $other] && [dict exists $released $other]} {
+                dict set unheld [list $name $other] 1
+                set kept 1
+                continue
+            }
             if {[dict exists $released $other] || ($clock && ![is_touched $other])} { continue }
             dict set acting [list $name $other] 1
             set held 1
@@ -579,31 +597,47 @@ proc guard::findings {block} {
         lappend gain_lines $text
         if {$held} {
             lappend acting_gains [join $text ", "]
+        } elseif {$kept || ![llength $others]} {
+            lappend unheld_gains [join $text ", "]
         } else {
             incr router_gains
         }
     }
     set router_pairs {}
     dict for {pair -} $excess {
-        if {[dict exists $acting $pair]} { continue }
+        if {[dict exists $acting $pair] || [dict exists $unheld $pair]} { continue }
         set other [lindex $pair 1]
-        if {[is_touched $other] && ![dict exists $released $other]} {
-            dict set acting $pair 1
-        } else {
+        if {![is_touched $other]} {
             lappend router_pairs $pair
+        } elseif {[dict exists $released $other]} {
+            dict set unheld $pair 1
+        } else {
+            dict set acting $pair 1
         }
     }
-    return [dict create runs $runs crossings $crossings acting $acting router_pairs $router_pairs \
-        gain_lines $gain_lines acting_gains $acting_gains router_gains $router_gains]
+    return [dict create runs $runs crossings $crossings acting $acting unheld $unheld router_pairs $router_pairs \
+        gain_lines $gain_lines acting_gains $acting_gains unheld_gains $unheld_gains router_gains $router_gains]
 }
 
 # Lines of what is left, for a guard given up
 proc guard::left_lines {block findings} {
     set lines {}
-    dict for {pair -} [dict get $findings acting] {
+    foreach pair [concat [dict keys [dict get $findings acting]] [dict keys [dict get $findings unheld]]] {
         lappend lines "  [pair_text $block $pair [dict get $findings runs] [dict get $findings crossings]]"
     }
-    foreach text [dict get $findings acting_gains] {
+    foreach text [concat [dict get $findings acting_gains] [dict get $findings unheld_gains]] {
+        lappend lines "  $text"
+    }
+    return $lines
+}
+
+# Lines of what acts unheld
+proc guard::unheld_lines {block findings} {
+    set lines {}
+    dict for {pair -} [dict get $findings unheld] {
+        lappend lines "  [pair_text $block $pair [dict get $findings runs] [dict get $findings crossings]]"
+    }
+    foreach text [dict get $findings unheld_gains] {
         lappend lines "  $text"
     }
     return $lines
@@ -761,13 +795,16 @@ proc guard::check {block stage} {
     variable open
     variable round
     variable unmet
+    variable unheld
+    variable near_released 0
     if {[llength $unmet]} {
         # Given up: no more rounds, but what is left is measured on this
         # route, so that the report names what the result really has.
         set findings [findings $block]
         set lines [left_lines $block $findings]
         set unmet [concat [lrange $unmet 0 0] $lines]
-        puts "Guard after $stage: given up, [dict size [dict get $findings acting]] pair(s) beyond their start run, no round made"
+        set count [expr {[dict size [dict get $findings acting]] + [dict size [dict get $findings unheld]]}]
+        puts "Guard after $stage: given up, $count pair(s) beyond their start run, no round made"
         foreach line $lines {
             puts $line
         }
@@ -790,7 +827,9 @@ proc guard::check {block stage} {
     }
     dict for {pair -} $open {
         if {![dict exists $acting $pair]} {
-            puts "Guard: [pair_text $block $pair $runs $crossings], cleared in round $number"
+            if {![dict exists $findings unheld $pair]} {
+                puts "Guard: [pair_text $block $pair $runs $crossings], cleared in round $number"
+            }
             dict unset open $pair
         }
     }
@@ -802,12 +841,26 @@ proc guard::check {block stage} {
         }
         dict set open $pair 1
     }
+    dict for {pair -} [dict get $findings unheld] {
+        puts "Guard: [pair_text $block $pair $runs $crossings], released and acting after $after"
+    }
     foreach pair [dict get $findings router_pairs] {
         puts "Guard: [pair_text $block $pair $runs $crossings], left to the router after $after"
+    }
+
+    # What acts unheld gives code 3 if the result still has it, so only the
+    # last check's findings count.
+    set unheld {}
+    set lines [unheld_lines $block $findings]
+    if {[llength $lines]} {
+        set unheld [list $after [dict size [dict get $findings unheld]] [llength [dict get $findings unheld_gains]] $lines]
     }
     set router_count [expr {[llength [dict get $findings router_pairs]] + [dict get $findings router_gains]}]
     if {![dict size $acting]} {
         puts "Guard after $stage: no pair beyond its start run[expr {$number ? " after $number round(s)" : ""}]"
+        if {[llength $unheld]} {
+            puts "Guard after $stage: [lindex $unheld 1] pair(s) and [lindex $unheld 2] gain(s) act unheld"
+        }
         if {$router_count} {
             puts "Guard after $stage: [llength [dict get $findings router_pairs]] pair(s) and [dict get $findings router_gains] gain(s) left to the router"
         }
@@ -935,14 +988,15 @@ proc guard::report_options {} {
 
 # Where violations are left with only touched nets' shapes held, the nets
 # whose held shapes lie within 2 um of a violation lose all their held shapes
-# and are left to the router from then on. Returns 1 when shapes were removed.
+# and are released, once between two checks. Returns 1 when shapes were removed.
 proc guard::release_near {block count} {
     variable work
     variable held
     variable owners
     variable released
+    variable near_released
     set path [file join $work guard_drc.rpt]
-    if {$work eq "" || ![file isfile $path]} {
+    if {$near_released || $work eq "" || ![file isfile $path]} {
         return 0
     }
     set channel [open $path]
@@ -995,6 +1049,7 @@ proc guard::release_near {block count} {
     dict for {name -} $names {
         dict set released $name 1
     }
+    set near_released 1
     puts "Guard: detailed_route left $count DRC violation(s) beside held stretches of [join [lmap name [dict keys $names] {pk::unescape $name}] {, }], $removed held stretch(es) removed, routing again"
     return 1
 }
@@ -1004,9 +1059,39 @@ proc guard::holding {} {
     return [llength $held]
 }
 
+# Lines of a route that ends with code 3: the give-up or what acts unheld on
+# the result, then the guarded nets that lost their wires
 proc guard::unmet {} {
     variable unmet
-    return $unmet
+    variable unheld
+    variable lost
+    set lines $unmet
+    if {[llength $lines] == 1} {
+        set lines [list [string trimright [lindex $lines 0] :]]
+    }
+    if {![llength $lines] && [llength $unheld]} {
+        lassign $unheld after pairs gains entries
+        set lines [concat [list "$pairs pair(s) and $gains gain(s) act unheld after $after:"] $entries]
+    }
+    if {[dict size $lost]} {
+        lappend lines "[dict size $lost] guarded net(s) lost their wire to DRT-1231:"
+        dict for {name pin} $lost {
+            lappend lines "  [pk::unescape $name] (pin $pin)"
+        }
+    }
+    return $lines
+}
+
+# A guarded net whose wire the DRT-1231 retry destroys is routed again whole,
+# and no round can hold its own wire.
+proc guard::wire_lost {net pin} {
+    variable guarded
+    variable lost
+    if {[lsearch -exact [lmap other $guarded {$other getName}] [$net getName]] < 0} {
+        return
+    }
+    dict set lost [$net getName] $pin
+    puts "Guard: [pk::unescape [$net getName]] lost its wire to DRT-1231 on $pin, routed again"
 }
 
 # Pairs of the last check that were not cleared
@@ -1034,9 +1119,13 @@ proc guard::save {path extra} {
     variable start_capacitance
     variable owners
     variable released
+    variable near_released
+    variable unheld
+    variable lost
     set state [dict create guarded [lmap net $guarded {$net getName}] start_runs $start_runs \
         start_crossings $start_crossings start_capacitance $start_capacitance touched $touched \
-        owners $owners released $released held $held open $open round $round unmet $unmet extra $extra]
+        owners $owners released $released near_released $near_released held $held open $open \
+        round $round unmet $unmet unheld $unheld lost $lost extra $extra]
     set channel [open $path w]
     puts $channel $state
     close $channel
@@ -1065,6 +1154,9 @@ proc guard::restore {block file} {
     variable touched [dict get $state touched]
     variable owners [dict get $state owners]
     variable released [dict get $state released]
+    variable near_released [dict get $state near_released]
+    variable unheld [dict get $state unheld]
+    variable lost [dict get $state lost]
     set held [dict get $state held]
     set open [dict get $state open]
     set round [dict get $state round]

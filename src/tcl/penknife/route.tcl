@@ -95,6 +95,12 @@ pk::session {
     set antenna_round 0
     if {$resume} {
         set antenna_round [guard::restore $block $state_file]
+
+        # The driver's last session. The held shapes go before the router
+        # first reads the block, so no round or release can follow.
+        if {[info exists ::env(PK_GIVE_UP)] && $::env(PK_GIVE_UP) ne ""} {
+            guard::give_up $block "route asked for more than $::env(PK_GIVE_UP) sessions" {}
+        }
     } else {
         # TOUCHED NETS
         # Named nets, the nets that disconnected or removed pins left, and every
@@ -183,7 +189,8 @@ pk::session {
     # DETAILED ROUTE
     # A routed block can stop detailed_route with DRT-1231 on a pin of a net
     # that was not touched. The wires of such nets are destroyed as well and
-    # the route is run again.
+    # the route is run again. A guarded net among them ends route with code 3,
+    # since nothing judges its new wire.
     proc route_in_detail {} {
         set block [ord::get_db_block]
         for {set attempt 1} {1} {incr attempt} {
@@ -202,6 +209,7 @@ pk::session {
                     error "detailed_route failed with DRT-1231 on $pin, which has no net"
                 }
                 set net [$iterm getNet]
+                guard::wire_lost $net $pin
                 if {[$net getWire] ne "NULL"} {
                     odb::dbWire_destroy [$net getWire]
                 }
