@@ -54,9 +54,13 @@ track beside one of them for longer than it did in the start, because the added
 coupling would cost an already failing path slack that the plan never judged. Where
 one does, route holds that stretch and routes the net again, up to three times, and
 each time costs another detailed route. ``route.log`` lists every pair it found with
-its runs and the round that cleared it. A pair that three rounds do not clear stops
-route with code 1, and nothing but ``error.txt`` is written. A plan that puts the
-load on another spare, or a manual route of that net, can then be tried.
+its runs and the round that cleared it. When three rounds do not clear a pair, or the
+result keeps coupling that no round can hold (a gain that names no net, a net
+released for a violation, or a guarded net routed again after DRT-1231), route still
+writes its results but ends with code 3, and ``error.txt`` names what is left. Such a
+result is legal but must be judged with sign-off timing before it is used. A plan
+that puts the load on another spare, or a manual route of that net, can then be
+tried.
 
 Reading the results
 -------------------
