@@ -114,6 +114,25 @@ ToolRun extractSpef(const std::string& work, const std::string& database, const 
   return result;
 }
 
+// The lines that follow the first line equal to heading, sorted, as many as asked
+std::vector<std::string> linesAfter(const std::string& out, const std::string& heading, size_t count) {
+  std::vector<std::string> lines;
+  const size_t at = out.find(heading + "\n");
+  if (at == std::string::npos) return lines;
+  std::stringstream text(out.substr(at + heading.size() + 1));
+  for (std::string line; lines.size() < count && std::getline(text, line);) lines.push_back(line);
+  std::sort(lines.begin(), lines.end());
+  return lines;
+}
+
+// The end line of a gain, as route names it when it ends with code 3
+std::string gainEntry(const std::string& net, const Gain& gain, const std::string& names) {
+  char figures[96];
+  std::snprintf(figures, sizeof figures, "  %s %.4f fF in the start, %.4f fF routed, named: ", net.c_str(), gain.start,
+                gain.routed);
+  return figures + names;
+}
+
 // A box on the Metal2 track k, x 0.48 (k + 1) um, across clk_l from y 8.62 to 9.02 um
 std::string metal2Piece(int track) {
   const int x = 480 * (track + 1);
@@ -254,24 +273,29 @@ TEST(Guard, ExtractedParasiticsAreNotSaved) {
   EXPECT_GT(std::stoi(counts[3]), 0) << extraction.out;
 }
 
-// Reroute (capacitance, log): n1 is routed on Metal3 midway between clk_l's next
-// two tracks, 1.5 steps away, and on Metal4 along clk_l against Metal4's
-// preferred direction. Neither is a run or a crossing, so the gain that the first
-// wire gives clk_l names no net, is left to the router and makes no round.
+// Reroute (capacitance, nets that are held, log): n1 is routed on Metal3 midway
+// between clk_l's next two tracks, 1.5 steps away, and on Metal4 along clk_l
+// against Metal4's preferred direction. Neither is a run or a crossing, so the
+// gain that the first wire gives clk_l names no net. Such a gain acts unheld: it
+// makes no round, is not left to the router, and the result still has it, so
+// route ends with code 3 naming it.
 TEST(Guard, GainNamingNoNetIsLeft) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingOpenroad());
   PK_REQUIRE(missingRules());
   ToolRun result = layersBench("unnamed");
-  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_EQ(3, result.code) << result.describe();
   const Gain gain = gainLine(result.out, "clk_l", "detailed route");
   ASSERT_TRUE(gain.found) << result.out;
   EXPECT_EQ(std::vector<std::string>{"none"}, gain.named) << result.out;
   EXPECT_FALSE(contains(result.out, "beside n1")) << result.out;
-  EXPECT_TRUE(contains(result.out, "Guard after detailed route: no pair beyond its start run\n")) << result.out;
-  EXPECT_TRUE(contains(result.out, "Guard after detailed route: 0 pair(s) and 1 gain(s) left to the router\n"))
-      << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard after detailed route: 0 pair(s) and 1 gain(s) act unheld\n")) << result.out;
+  EXPECT_FALSE(contains(result.out, "left to the router")) << result.out;
   EXPECT_FALSE(contains(result.out, "Guard round")) << result.out;
+  EXPECT_FALSE(contains(result.out, "Guard given up")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK unmet\n0 pair(s) and 1 gain(s) act unheld after detailed route:\n" +
+                                       gainEntry("clk_l", gain, "none") + "\n"))
+      << result.out;
 }
 
 // Reroute (check and rounds, log): n1 keeps its new 4.80 um on the next track
@@ -323,26 +347,33 @@ TEST(Guard, BadRulesStopRoute) {
   EXPECT_FALSE(contains(result.out, "PK parasitics")) << "the bench went on past the start figures\n" << result.out;
 }
 
-// Reroute (runs and crossings): guard_net is guarded too and moves from two
-// tracks away onto clk_l's next track. Two guarded nets make no pair, so both
-// gains name no net and no round is made.
+// Reroute (runs and crossings, nets that are held): guard_net is guarded too and
+// moves from two tracks away onto clk_l's next track. Two guarded nets make no
+// pair, so both gains name no net. Both act unheld, no round is made, and route
+// ends with code 3 naming the two gains.
 TEST(Guard, GuardedNetsMakeNoPair) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingOpenroad());
   PK_REQUIRE(missingRules());
   ToolRun result = layersBench("guarded_pair");
-  ASSERT_EQ(0, result.code) << result.describe();
+  EXPECT_EQ(3, result.code) << result.describe();
   EXPECT_TRUE(contains(result.out, "Guard: start capacitance of 2 guarded net(s) extracted\n")) << result.out;
   EXPECT_TRUE(contains(result.out, "Guard: 0 pair(s) of a guarded net and another net run side by side in the start\n"))
       << result.out;
+  std::vector<std::string> expected;
   for (const char* net : {"clk_l", "guard_net"}) {
     const Gain gain = gainLine(result.out, net, "detailed route");
     ASSERT_TRUE(gain.found) << net << "\n" << result.out;
     EXPECT_EQ(std::vector<std::string>{"none"}, gain.named) << result.out;
+    expected.push_back(gainEntry(net, gain, "none"));
   }
+  std::sort(expected.begin(), expected.end());
   EXPECT_FALSE(contains(result.out, " beside ")) << result.out;
-  EXPECT_TRUE(contains(result.out, "Guard after detailed route: no pair beyond its start run\n")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard after detailed route: 0 pair(s) and 2 gain(s) act unheld\n")) << result.out;
+  EXPECT_FALSE(contains(result.out, "left to the router")) << result.out;
   EXPECT_FALSE(contains(result.out, "Guard round")) << result.out;
+  EXPECT_EQ(expected, linesAfter(result.out, "0 pair(s) and 2 gain(s) act unheld after detailed route:", 2))
+      << result.out;
 }
 
 // WHICH NETS A GAIN NAMES
