@@ -21,7 +21,8 @@ std::string missingRules() {
 // Runs one session of guard_layers_bench.tcl in the work folder. A resumed
 // session goes on from what the last one handed over.
 ToolRun layersSession(const std::string& work, const std::string& variant, int session,
-                      const std::string& rules = platformRules()) {
+                      const std::string& rules = platformRules(),
+                      const std::map<std::string, std::string>& extra = {}) {
   std::map<std::string, std::string> environment{{"PK_TECH_LEF", techLef()},
                                                  {"PK_CELL_LEF", cellLef()},
                                                  {"PK_LIB", liberty("slow")},
@@ -31,6 +32,7 @@ ToolRun layersSession(const std::string& work, const std::string& variant, int s
                                                  {"PK_RULES", rules},
                                                  {"PK_VARIANT", variant}};
   if (session > 1) environment["PK_RESUME"] = "1";
+  environment.insert(extra.begin(), extra.end());
   ToolRun result = run({tools().openroad, "-no_init", "-no_splash", "-exit",
                         tools().unitDir + "/tcl/guard_layers_bench.tcl"},
                        work, 300, environment);
@@ -131,6 +133,17 @@ std::string gainEntry(const std::string& net, const Gain& gain, const std::strin
   std::snprintf(figures, sizeof figures, "  %s %.4f fF in the start, %.4f fF routed, named: ", net.c_str(), gain.start,
                 gain.routed);
   return figures + names;
+}
+
+// Runs sessions of a variant until one ends with a code other than 10, at most
+// the given number, and returns every session's run
+std::vector<ToolRun> routeSessions(const std::string& work, const std::string& variant, int most) {
+  std::vector<ToolRun> sessions;
+  for (int session = 1; session <= most; ++session) {
+    sessions.push_back(layersSession(work, variant, session));
+    if (sessions.back().code != 10) break;
+  }
+  return sessions;
 }
 
 // A box on the Metal2 track k, x 0.48 (k + 1) um, across clk_l from y 8.62 to 9.02 um
@@ -645,6 +658,292 @@ TEST(Guard, UntouchedShapesGoFirstOnViolation) {
   EXPECT_FALSE(contains(third.out, "Guard round")) << third.out;
   EXPECT_FALSE(contains(third.out, "Guard given up")) << third.out;
   EXPECT_TRUE(contains(third.out, "PK left 0\n")) << third.out;
+}
+
+// WHAT ACTS UNHELD
+// Bench geometry of these cases: Metal3 track k lies at y 0.42 (k + 1) um, so
+// guard_net on track 20 has its next tracks at y 9.24 (21) and 9.66 (22). Each
+// session is one session of the route step, and the stand-in router's report
+// places its one violation where the case says.
+
+// Reroute (capacitance, nets that are held): in the first check clk_l gains from
+// n1's wires along it on Metal4 and 1.5 track steps away on Metal3, which name no
+// net, while n1 moves from two tracks beside guard_net (Metal3 track 32) onto its
+// next track (31, y 13.44). The pair acts and round 1 holds x 11.90 to 16.90, y 13.34
+// to 13.54. The round's route lays n1 back on track 32 alone, so the result has
+// neither the gain nor the pair, and route ends with code 0.
+TEST(Guard, UnnamedGainClearedByLaterRound) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  const std::string work = freshDir(testName());
+  const std::vector<ToolRun> sessions = routeSessions(work, "unnamed_cleared", 3);
+  ASSERT_EQ(2u, sessions.size()) << sessions.back().describe();
+
+  const ToolRun& first = sessions[0];
+  const Gain gain = gainLine(first.out, "clk_l", "detailed route");
+  ASSERT_TRUE(gain.found) << first.out;
+  EXPECT_EQ(std::vector<std::string>{"none"}, gain.named) << first.out;
+  EXPECT_TRUE(contains(first.out, "Guard: guard_net beside n1: 4.80 um in the start, 4.80 um routed, found after detailed route\n"))
+      << first.out;
+  EXPECT_TRUE(contains(first.out, "Guard round 1 after detailed route: 1 stretch(es) held, n1 routed again\n")) << first.out;
+  EXPECT_EQ(std::vector<std::string>{"Metal3 11900 13340 16900 13540"}, printedBoxes(first.out, "PK round "))
+      << first.out;
+
+  const ToolRun& second = sessions[1];
+  EXPECT_EQ(0, second.code) << second.describe();
+  EXPECT_FALSE(gainLine(second.out, "clk_l", "detailed route round 1").found) << second.out;
+  EXPECT_TRUE(contains(second.out, "Guard after detailed route: no pair beyond its start run after 1 round(s)\n"))
+      << second.out;
+  EXPECT_FALSE(contains(second.out, "act unheld")) << second.out;
+  EXPECT_FALSE(contains(second.out, "PK unmet")) << second.out;
+  EXPECT_TRUE(contains(second.out, "PK left 0\n")) << second.out;
+}
+
+// Reroute (nets that are held, check and rounds, log): touched n1 moves from
+// track 12 onto guard_net's next track, x 12.00 to 16.80, and round 1 holds it
+// (x 11.90 to 16.90, y 9.14 to 9.34). With the shape held the round's route
+// leaves one violation at x 14.00 to 14.20, y 10.00 to 10.20, 0.66 um from the
+// shape, so n1 is released and the block is routed again without it. That route
+// lays n1 on the next track again. The pair and the gain that names n1 act
+// unheld: n1 is named "(released)", no round is made and n1 keeps its wire, and
+// route ends with code 3 naming both.
+TEST(Guard, ReleasedTouchedNetActsUnheld) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  const std::string work = freshDir(testName());
+  const std::vector<ToolRun> sessions = routeSessions(work, "released_acting", 4);
+  ASSERT_EQ(3u, sessions.size()) << sessions.back().describe();
+
+  const ToolRun& first = sessions[0];
+  EXPECT_TRUE(contains(first.out, "Guard: guard_net beside n1: 0.00 um in the start, 4.80 um routed, found after detailed route\n"))
+      << first.out;
+  EXPECT_EQ(std::vector<std::string>{"Metal3 11900 9140 16900 9340"}, printedBoxes(first.out, "PK round "))
+      << first.out;
+
+  const ToolRun& second = sessions[1];
+  EXPECT_TRUE(contains(second.out, "PK detailed route 1: 1 violation(s), 1 obstruction(s)\n")) << second.out;
+  EXPECT_TRUE(contains(second.out,
+                       "Guard: detailed_route left 1 DRC violation(s) beside held stretches of n1, 1 held stretch(es) "
+                       "removed, routing again\n"))
+      << second.out;
+  EXPECT_TRUE(contains(second.out, "PK after release \n")) << second.out;
+  EXPECT_FALSE(contains(second.out, "Guard given up")) << second.out;
+
+  const ToolRun& third = sessions[2];
+  EXPECT_EQ(3, third.code) << third.describe();
+  EXPECT_TRUE(contains(third.out, "PK detailed route 2: 0 violation(s), 0 obstruction(s)\n")) << third.out;
+  const Gain gain = gainLine(third.out, "guard_net", "detailed route round 1");
+  ASSERT_TRUE(gain.found) << third.out;
+  EXPECT_EQ(std::vector<std::string>{"n1 (released)"}, gain.named) << third.out;
+  const std::string pair = "  guard_net beside n1: 0.00 um in the start, 4.80 um routed";
+  EXPECT_TRUE(contains(third.out, "Guard:" + pair.substr(1) + ", released and acting after detailed route round 1\n"))
+      << third.out;
+  EXPECT_FALSE(contains(third.out, "cleared in round 1")) << third.out;
+  EXPECT_FALSE(contains(third.out, "Guard round")) << "a released net was held again\n" << third.out;
+  EXPECT_FALSE(contains(third.out, "PK round")) << third.out;
+  EXPECT_FALSE(contains(third.out, "left to the router")) << third.out;
+  EXPECT_FALSE(contains(third.out, "Guard given up")) << third.out;
+  EXPECT_TRUE(contains(third.out, "Guard after detailed route: 1 pair(s) and 1 gain(s) act unheld\n")) << third.out;
+  std::vector<std::string> expected{pair, gainEntry("guard_net", gain, "n1 (released)")};
+  std::sort(expected.begin(), expected.end());
+  EXPECT_EQ(expected, linesAfter(third.out, "1 pair(s) and 1 gain(s) act unheld after detailed route round 1:", 2))
+      << third.out;
+  EXPECT_TRUE(contains(third.out, "PK unmet\n1 pair(s) and 1 gain(s) act unheld after detailed route round 1:\n"))
+      << third.out;
+}
+
+// Reroute (nets that are held): the same release, but the route after it lays n1
+// back on track 12, away from guard_net. Nothing acts on the result, so the
+// released net gives no code 3.
+TEST(Guard, ReleasedTouchedNetRoutedAwayGivesCode0) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  const std::string work = freshDir(testName());
+  const std::vector<ToolRun> sessions = routeSessions(work, "released_away", 4);
+  ASSERT_EQ(3u, sessions.size()) << sessions.back().describe();
+  EXPECT_TRUE(contains(sessions[1].out, "beside held stretches of n1, 1 held stretch(es) removed, routing again\n"))
+      << sessions[1].out;
+
+  const ToolRun& third = sessions[2];
+  EXPECT_EQ(0, third.code) << third.describe();
+  EXPECT_FALSE(contains(third.out, "fF routed after")) << third.out;
+  EXPECT_FALSE(contains(third.out, "released and acting")) << third.out;
+  EXPECT_FALSE(contains(third.out, "act unheld")) << third.out;
+  EXPECT_TRUE(contains(third.out, "Guard after detailed route: no pair beyond its start run after 1 round(s)\n"))
+      << third.out;
+  EXPECT_FALSE(contains(third.out, "PK unmet")) << third.out;
+}
+
+// Reroute (nets that are held, check and rounds): touched n1 (x 10.00 to 12.00) and
+// q (x 20.00 to 24.00) both move from track 12 onto guard_net's next track, and
+// round 1 holds both stretches. The round's route leaves one violation at x 10.50
+// to 10.70, y 10.00 to 10.20, within 2 um of n1's shape and 9.2 um from q's, so
+// only n1 is released. The next route lays n1 on the next track again and q two
+// tracks away (y 9.66). q's pair acts and is held in round 2 (y 9.56 to 9.76) with
+// q's shape of round 1 kept. n1's pair acts unheld, so no shape of n1 is added
+// and n1 keeps its wire. Round 2's route lays q back on track 12: q's pair
+// clears, and the result names n1 alone, with code 3.
+TEST(Guard, UnheldPairBesideHeldPair) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  const std::string work = freshDir(testName());
+  const std::vector<ToolRun> sessions = routeSessions(work, "unheld_beside_held", 5);
+  ASSERT_EQ(4u, sessions.size()) << sessions.back().describe();
+
+  EXPECT_TRUE(contains(sessions[0].out, "Guard round 1 after detailed route: 2 stretch(es) held, n1, q routed again\n"))
+      << sessions[0].out;
+  EXPECT_EQ((std::vector<std::string>{"Metal3 19900 9140 24100 9340", "Metal3 9900 9140 12100 9340"}),
+            printedBoxes(sessions[0].out, "PK round "))
+      << sessions[0].out;
+  EXPECT_TRUE(contains(sessions[1].out, "beside held stretches of n1, 1 held stretch(es) removed, routing again\n"))
+      << sessions[1].out;
+  EXPECT_EQ(std::vector<std::string>{"Metal3 19900 9140 24100 9340"}, printedBoxes(sessions[1].out, "PK after release "))
+      << sessions[1].out;
+
+  const ToolRun& third = sessions[2];
+  EXPECT_EQ(10, third.code) << third.describe();
+  Gain gain = gainLine(third.out, "guard_net", "detailed route round 1");
+  ASSERT_TRUE(gain.found) << third.out;
+  EXPECT_EQ((std::vector<std::string>{"n1 (released)", "q"}), gain.named) << third.out;
+  EXPECT_TRUE(contains(third.out,
+                       "Guard: guard_net beside n1: 0.00 um in the start, 2.00 um routed, released and acting after "
+                       "detailed route round 1\n"))
+      << third.out;
+  EXPECT_TRUE(contains(third.out, "Guard round 2 after detailed route: 1 stretch(es) held, q routed again\n"))
+      << third.out;
+  EXPECT_EQ((std::vector<std::string>{"Metal3 19900 9140 24100 9340", "Metal3 19900 9560 24100 9760"}),
+            printedBoxes(third.out, "PK round "))
+      << third.out;
+  EXPECT_TRUE(contains(third.out, "PK wires guard_net wire,n1 wire,q none\n")) << third.out;
+
+  const ToolRun& fourth = sessions[3];
+  EXPECT_EQ(3, fourth.code) << fourth.describe();
+  gain = gainLine(fourth.out, "guard_net", "detailed route round 2");
+  ASSERT_TRUE(gain.found) << fourth.out;
+  EXPECT_EQ(std::vector<std::string>{"n1 (released)"}, gain.named) << fourth.out;
+  EXPECT_TRUE(contains(fourth.out, "Guard: guard_net beside q: 0.00 um in the start, 0.00 um routed, cleared in round 2\n"))
+      << fourth.out;
+  EXPECT_FALSE(contains(fourth.out, "Guard round 3")) << fourth.out;
+  std::vector<std::string> expected{"  guard_net beside n1: 0.00 um in the start, 2.00 um routed",
+                                    gainEntry("guard_net", gain, "n1 (released)")};
+  std::sort(expected.begin(), expected.end());
+  EXPECT_EQ(expected, linesAfter(fourth.out, "1 pair(s) and 1 gain(s) act unheld after detailed route round 2:", 2))
+      << fourth.out;
+  const size_t end = fourth.out.find("PK unmet\n");
+  ASSERT_NE(std::string::npos, end) << fourth.out;
+  EXPECT_FALSE(contains(fourth.out.substr(end), "beside q")) << "the end names the held net\n" << fourth.out;
+  EXPECT_FALSE(contains(fourth.out.substr(end), ", q")) << "the end names the held net\n" << fourth.out;
+}
+
+// Reroute (check and rounds): the same two stretches are held in round 1 and the
+// round's route releases n1 for a violation beside its shape. The route that
+// follows, with q's shape held and no check in between, leaves a violation at
+// x 22.00 to 22.20, y 10.00 to 10.20, beside q's shape. The release near
+// violations was already made since the last check, so the guard is given up
+// instead of a second release. The shape goes, the block is routed once more
+// without it, and route ends with code 3.
+TEST(Guard, SecondReleaseNearViolationsGivesGuardUp) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  const std::string work = freshDir(testName());
+  const std::vector<ToolRun> sessions = routeSessions(work, "second_release", 5);
+  ASSERT_EQ(4u, sessions.size()) << sessions.back().describe();
+  EXPECT_TRUE(contains(sessions[1].out, "beside held stretches of n1, 1 held stretch(es) removed, routing again\n"))
+      << sessions[1].out;
+
+  const ToolRun& third = sessions[2];
+  EXPECT_EQ(10, third.code) << third.describe();
+  EXPECT_TRUE(contains(third.out, "PK detailed route 2: 1 violation(s), 1 obstruction(s)\n")) << third.out;
+  EXPECT_FALSE(contains(third.out, "beside held stretches")) << "a second release was made\n" << third.out;
+  EXPECT_TRUE(contains(third.out, "Guard given up: ")) << third.out;
+  EXPECT_TRUE(contains(third.out, "Guard: 1 held stretch(es) removed\n")) << third.out;
+  EXPECT_TRUE(contains(third.out, "PK after release \n")) << third.out;
+  EXPECT_FALSE(contains(third.out, "Guard round")) << third.out;
+
+  const ToolRun& fourth = sessions[3];
+  EXPECT_EQ(3, fourth.code) << fourth.describe();
+  EXPECT_TRUE(contains(fourth.out, "PK detailed route 3: 0 violation(s), 0 obstruction(s)\n")) << fourth.out;
+  EXPECT_TRUE(contains(fourth.out,
+                       "Guard after detailed route: given up, 0 pair(s) beyond their start run, no round made\n"))
+      << fourth.out;
+  EXPECT_FALSE(contains(fourth.out, "Guard round")) << fourth.out;
+  EXPECT_TRUE(contains(fourth.out, "PK unmet\n")) << fourth.out;
+}
+
+// Reroute (check and rounds, log): the first detailed route stops with DRT-1231
+// on q_reg/CLK, a pin of the guarded clk_l. clk_l loses its wire, which is logged,
+// and the route is run again and lays clk_l as it was. Nothing else acts, and
+// route ends with code 3 naming clk_l and the pin.
+TEST(Guard, GuardedNetLosesWireToDrt1231) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  ToolRun result = layersBench("wire_lost");
+  EXPECT_EQ(3, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Pin q_reg/CLK does not have access point")) << result.out;
+  EXPECT_TRUE(contains(result.out, "Guard: clk_l lost its wire to DRT-1231 on q_reg/CLK, routed again\n")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK detailed route 1: ")) << "the route was not run again\n" << result.out;
+  EXPECT_FALSE(contains(result.out, "fF routed after")) << result.out;
+  EXPECT_FALSE(contains(result.out, "Guard given up")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK unmet\n1 guarded net(s) lost their wire to DRT-1231:\n  clk_l (pin q_reg/CLK)\n"))
+      << result.out;
+}
+
+// Reroute (check and rounds): the same failure on u_inv/A, a pin of n1, which is
+// not guarded. n1 loses its wire and the route is run again, with no guard line
+// and code 0.
+TEST(Guard, Drt1231OnUnguardedNetIsNotReported) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  ToolRun result = layersBench("wire_lost_unguarded");
+  EXPECT_EQ(0, result.code) << result.describe();
+  EXPECT_TRUE(contains(result.out, "Pin u_inv/A does not have access point")) << result.out;
+  EXPECT_TRUE(contains(result.out, "PK detailed route 1: ")) << "the route was not run again\n" << result.out;
+  EXPECT_FALSE(contains(result.out, "lost its wire")) << result.out;
+  EXPECT_FALSE(contains(result.out, "lost their wire")) << result.out;
+  EXPECT_FALSE(contains(result.out, "PK unmet")) << result.out;
+}
+
+// Reroute (limits): session 1 holds n1's new stretch on guard_net's next track in
+// round 1 and hands over. Session 2 is the driver's last one (PK_GIVE_UP set to 66,
+// as the driver sets it past 66 sessions). It gives the guard up before it routes,
+// so its detailed route sees no held shape. Its check names the pair and the gain
+// of the result and makes no round, and route ends with code 3.
+TEST(Guard, GiveUpSessionRemovesHeldShapes) {
+  PK_REQUIRE(missingKit());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingRules());
+  const std::string work = freshDir(testName());
+  ToolRun first = layersSession(work, "give_up_session", 1);
+  ASSERT_EQ(10, first.code) << first.describe();
+  EXPECT_EQ(std::vector<std::string>{"Metal3 11900 9140 16900 9340"}, printedBoxes(first.out, "PK round "))
+      << first.out;
+
+  ToolRun second = layersSession(work, "give_up_session", 2, platformRules(), {{"PK_GIVE_UP", "66"}});
+  EXPECT_EQ(3, second.code) << second.describe();
+  const size_t given = second.out.find("Guard given up: route asked for more than 66 sessions\n");
+  const size_t routed = second.out.find("PK detailed route 1: ");
+  ASSERT_NE(std::string::npos, given) << second.out;
+  ASSERT_NE(std::string::npos, routed) << second.out;
+  EXPECT_LT(given, routed) << "the guard was given up after the route\n" << second.out;
+  EXPECT_TRUE(contains(second.out, "PK holding \n")) << second.out;
+  EXPECT_TRUE(contains(second.out, "PK detailed route 1: 0 violation(s), 0 obstruction(s)\n")) << second.out;
+  EXPECT_TRUE(contains(second.out,
+                       "Guard after detailed route: given up, 1 pair(s) beyond their start run, no round made\n"))
+      << second.out;
+  EXPECT_FALSE(contains(second.out, "Guard round")) << second.out;
+  EXPECT_TRUE(contains(second.out, "PK left 0\n")) << second.out;
+  EXPECT_TRUE(contains(second.out, "PK unmet\nroute asked for more than 66 sessions")) << second.out;
+  const size_t end = second.out.find("PK unmet\n");
+  ASSERT_NE(std::string::npos, end);
+  EXPECT_TRUE(contains(second.out.substr(end), "  guard_net beside n1: 0.00 um in the start, 4.80 um routed\n"))
+      << second.out;
 }
 
 // Reroute (capacitance): route stops with code 1 when the platform's rules file

@@ -1,4 +1,5 @@
 #include <filesystem>
+#include <sstream>
 
 #include "checks.h"
 
@@ -50,6 +51,40 @@ std::string standInOpenroad(const std::string& work, int lastCode) {
             "exit " + std::to_string(lastCode) + "\n");
   fs::permissions(path, fs::perms::owner_all);
   return path;
+}
+
+// A stand-in for openroad whose every session asks for another (code 10). Each
+// session adds its PK_RESUME and PK_GIVE_UP to sessions.txt. The session with
+// PK_GIVE_UP set writes every result and ends with lastCode.
+std::string askingOpenroad(const std::string& work, int lastCode) {
+  const std::string path = work + "/openroad";
+  writeText(path,
+            "#!/bin/sh\n"
+            "echo \"${PK_RESUME:-none} ${PK_GIVE_UP:-none}\" >> '" + work + "/sessions.txt'\n"
+            "echo 'PK session output'\n"
+            "echo held > \"$PK_OUT/guard.odb\"\n"
+            "echo held > \"$PK_OUT/guard_state.tcl\"\n"
+            "if [ -n \"$PK_GIVE_UP\" ]; then\n"
+            "  for name in routed.odb routed.def routed.gds routed.v; do echo routed > \"$PK_OUT/$name\"; done\n"
+            "  echo \"routed, but the guard was given up; route asked for more than $PK_GIVE_UP sessions\" > \"$PK_ERROR\"\n"
+            "  exit " + std::to_string(lastCode) + "\n"
+            "fi\n"
+            "exit 10\n");
+  fs::permissions(path, fs::perms::owner_all);
+  return path;
+}
+
+std::vector<std::string> textLines(const std::string& text) {
+  std::vector<std::string> lines;
+  std::stringstream stream(text);
+  for (std::string line; std::getline(stream, line);) lines.push_back(line);
+  return lines;
+}
+
+size_t occurrences(const std::string& text, const std::string& part) {
+  size_t count = 0;
+  for (size_t at = text.find(part); at != std::string::npos; at = text.find(part, at + part.size())) ++count;
+  return count;
 }
 
 // A setup whose files all exist, with one mode and one corner, for checks the
@@ -387,4 +422,45 @@ TEST(Route, FailedRouteKeepsLog) {
   const std::string log = readText(out + "/route.log");
   EXPECT_TRUE(contains(log, "Guard round 1 after detailed route")) << log;
   EXPECT_TRUE(contains(log, "Error: detailed_route left 2 DRC violation(s)")) << log;
+}
+
+// Reroute (limits): a route within the guard's limits needs at most 66 sessions.
+// With a stand-in for openroad whose every session asks for another, the driver
+// starts a 67th, and only that one is told to give the guard up past 66 sessions.
+// Its code 3 keeps the results, route.log with all 67 sessions and error.txt, and
+// nothing of the guard's state.
+TEST(Route, SessionLimitGivesGuardUp) {
+  PK_REQUIRE(missingDriver());
+  const std::string work = freshDir(testName());
+  routeInputs(work);
+  writeText(work + "/export/timing_func_slow.tsv", "pin\tgroup\trf\tminmax\tarrival\tslew\trequired\tslack\n");
+  ToolRun result = route(work, {"-export", work + "/export"}, {{"OPENROAD_EXE", askingOpenroad(work, 3)}});
+  EXPECT_EQ(3, result.code) << result.describe();
+
+  std::vector<std::string> expected{"none none"};
+  expected.insert(expected.end(), 65, "1 none");
+  expected.push_back("1 66");
+  EXPECT_EQ(expected, textLines(readText(work + "/sessions.txt")));
+
+  const std::string out = work + "/route";
+  EXPECT_EQ((std::vector<std::string>{"error.txt", "route.log", "routed.def", "routed.gds", "routed.odb", "routed.v"}),
+            listDir(out));
+  EXPECT_TRUE(contains(readText(out + "/error.txt"), "route asked for more than 66 sessions")) << readText(out + "/error.txt");
+  EXPECT_EQ(67u, occurrences(readText(out + "/route.log"), "PK session output\n"));
+}
+
+// Reroute (limits): if the 67th session also asks for another, no further session
+// starts. Route fails with code 1 and keeps only error.txt and route.log.
+TEST(Route, SessionBeyondLimitGivesCode1) {
+  PK_REQUIRE(missingDriver());
+  const std::string work = freshDir(testName());
+  routeInputs(work);
+  writeText(work + "/export/timing_func_slow.tsv", "pin\tgroup\trf\tminmax\tarrival\tslew\trequired\tslack\n");
+  ToolRun result = route(work, {"-export", work + "/export"}, {{"OPENROAD_EXE", askingOpenroad(work, 10)}});
+  EXPECT_EQ(1, result.code) << result.describe();
+  EXPECT_EQ(67u, textLines(readText(work + "/sessions.txt")).size());
+  const std::string out = work + "/route";
+  EXPECT_EQ((std::vector<std::string>{"error.txt", "route.log"}), listDir(out));
+  EXPECT_FALSE(readText(out + "/error.txt").empty());
+  EXPECT_EQ(67u, occurrences(readText(out + "/route.log"), "PK session output\n"));
 }

@@ -344,6 +344,201 @@ if {$::env(PK_VARIANT) eq "untouched_first"} {
     }
 }
 
+# SESSIONS OF THE ROUTE STEP
+# These variants go through route.tcl's own detailed route, hand-over and
+# resumed start, one session at a time. Every call of the stand-in router
+# takes the next route of the variant, counted in routes.txt across sessions.
+# A route lays its wires, may stop with DRT-1231 on a pin, and may leave one
+# violation at a box in um, which it writes to the report that route asks for.
+set session_variants {
+    unnamed_cleared {
+        guarded {clk_l guard_net} touched {n1}
+        start {
+            clk_l {Metal3 20 9.70 24.90}
+            guard_net {Metal3 30 9.70 24.90}
+            n1 {Metal3 32 12.00 16.80}
+        }
+        routes {
+            {wires {n1 {Metal3 31 12.00 16.80 Metal4.x 8.82 12.00 16.80 Metal3 21.5 12.00 16.80}}}
+            {wires {n1 {Metal3 32 12.00 16.80}}}
+        }
+    }
+    released_acting {
+        guarded {guard_net} touched {n1}
+        start {
+            guard_net {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 12.00 16.80}
+        }
+        routes {
+            {wires {n1 {Metal3 21 12.00 16.80}}}
+            {wires {n1 {Metal3 23 12.00 16.80}} violation {Metal3 14.00 10.00 14.20 10.20}}
+            {wires {n1 {Metal3 21 12.00 16.80}}}
+        }
+    }
+    released_away {
+        guarded {guard_net} touched {n1}
+        start {
+            guard_net {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 12.00 16.80}
+        }
+        routes {
+            {wires {n1 {Metal3 21 12.00 16.80}}}
+            {wires {n1 {Metal3 23 12.00 16.80}} violation {Metal3 14.00 10.00 14.20 10.20}}
+            {wires {n1 {Metal3 12 12.00 16.80}}}
+        }
+    }
+    unheld_beside_held {
+        guarded {guard_net} touched {n1 q}
+        start {
+            guard_net {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 10.00 12.00}
+            q {Metal3 12 20.00 24.00}
+        }
+        routes {
+            {wires {n1 {Metal3 21 10.00 12.00} q {Metal3 21 20.00 24.00}}}
+            {wires {n1 {Metal3 12 10.00 12.00} q {Metal3 12 20.00 24.00}} violation {Metal3 10.50 10.00 10.70 10.20}}
+            {wires {n1 {Metal3 21 10.00 12.00} q {Metal3 22 20.00 24.00}}}
+            {wires {q {Metal3 12 20.00 24.00}}}
+        }
+    }
+    second_release {
+        guarded {guard_net} touched {n1 q}
+        start {
+            guard_net {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 10.00 12.00}
+            q {Metal3 12 20.00 24.00}
+        }
+        routes {
+            {wires {n1 {Metal3 21 10.00 12.00} q {Metal3 21 20.00 24.00}}}
+            {wires {n1 {Metal3 12 10.00 12.00} q {Metal3 12 20.00 24.00}} violation {Metal3 10.50 10.00 10.70 10.20}}
+            {wires {n1 {Metal3 12 10.00 12.00} q {Metal3 12 20.00 24.00}} violation {Metal3 22.00 10.00 22.20 10.20}}
+            {wires {n1 {Metal3 12 10.00 12.00} q {Metal3 12 20.00 24.00}}}
+        }
+    }
+    wire_lost {
+        guarded {clk_l} touched {n1}
+        start {
+            clk_l {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 12.00 16.80}
+        }
+        routes {
+            {wires {n1 {Metal3 12 12.00 16.80}} pin q_reg/CLK}
+            {wires {clk_l {Metal3 20 9.70 24.90} n1 {Metal3 12 12.00 16.80}}}
+        }
+    }
+    wire_lost_unguarded {
+        guarded {clk_l} touched {n1}
+        start {
+            clk_l {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 12.00 16.80}
+        }
+        routes {
+            {wires {n1 {Metal3 12 12.00 16.80}} pin u_inv/A}
+            {wires {n1 {Metal3 12 12.00 16.80}}}
+        }
+    }
+    give_up_session {
+        guarded {guard_net} touched {n1}
+        start {
+            guard_net {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 12.00 16.80}
+        }
+        routes {
+            {wires {n1 {Metal3 21 12.00 16.80}}}
+            {wires {n1 {Metal3 21 12.00 16.80}}}
+        }
+    }
+}
+
+# The branch of route.tcl that resumes a session, run as route runs it
+proc route_resume {} {
+    set channel [open [file join $::env(PK_TCL_DIR) route.tcl]]
+    set text [read $channel]
+    close $channel
+    set start [string first "if \{\$resume\} \{" $text]
+    if {$start < 0} {
+        error "route.tcl has no resumed branch"
+    }
+    for {set end [string first \n $text $start]} {$end >= 0} {set end [string first \n $text $end+1]} {
+        set command [string range $text $start $end]
+        if {[info complete $command]} {
+            return [lindex $command 2]
+        }
+    }
+    error "the resumed branch of route.tcl does not end"
+}
+
+if {[dict exists $session_variants $::env(PK_VARIANT)]} {
+    set variant [dict get $session_variants $::env(PK_VARIANT)]
+    set routes [dict get $variant routes]
+    set names [lsort -unique [concat [dict keys [dict get $variant start]] [dict get $variant touched]]]
+
+    proc detailed_route {args} {
+        set count 0
+        if {[file exists routes.txt]} {
+            set channel [open routes.txt]
+            set count [string trim [read $channel]]
+            close $channel
+        }
+        set channel [open routes.txt w]
+        puts $channel [expr {$count + 1}]
+        close $channel
+        if {$count >= [llength $::routes]} {
+            error "the variant has no route $count"
+        }
+        set route [lindex $::routes $count]
+        lay_all [dict get $route wires]
+        set held [llength [$::block getObstructions]]
+        set ::violations 0
+        if {[dict exists $route violation]} {
+            set ::violations 1
+            set report [lindex $args [expr {[lsearch -exact $args -output_drc] + 1}]]
+            lassign [dict get $route violation] layer x0 y0 x1 y1
+            set channel [open $report w]
+            puts $channel "violation type: Short"
+            puts $channel "\tbbox = ($x0, $y0) - ($x1, $y1) on Layer $layer"
+            close $channel
+        }
+        puts "PK detailed route $count: $::violations violation(s), $held obstruction(s)"
+        if {[dict exists $route pin]} {
+            utl::error DRT 1231 "Pin [dict get $route pin] does not have access point."
+        }
+    }
+
+    pk::session {
+        route_proc route_in_detail
+        route_proc hand_over
+        guard::use_extraction $::env(PK_RULES) [pwd]
+        if {$resume} {
+            eval [route_resume]
+        } else {
+            set antenna_round 0
+            lay_all [dict get $variant start]
+            set touched [dict create]
+            foreach name [dict get $variant touched] {
+                dict set touched $name 1
+            }
+            guard::prepare $block [dict get $variant guarded] $touched
+        }
+        puts "PK holding [join [obstructions] ,]"
+        if {![route_in_detail]} {
+            puts "PK after release [join [obstructions] ,]"
+            hand_over $antenna_round
+        }
+        if {![guard::check $block "detailed route"]} {
+            puts "PK round [join [obstructions] ,]"
+            puts "PK wires [join [wires $names] ,]"
+            hand_over $antenna_round
+        }
+        guard::release $block
+        puts "PK left [llength [obstructions]]"
+        if {[llength [guard::unmet]]} {
+            puts "PK unmet\n[join [guard::unmet] \n]"
+            exit 3
+        }
+    }
+}
+
 # ONE SESSION
 # Every round is laid in the same session here, since no real router runs
 # that would keep its first view of the block.
