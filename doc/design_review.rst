@@ -76,8 +76,9 @@ left out there lies on a track that a wire could use only by breaking the same
 spacing. A crossing moved to a track within one step of a segment end is held by
 its own piece in the next round or ends in a guard given up with code 3, so it
 costs rounds but reports no false success. X1, X2, X5 and X6 have since been fixed
-in the specification and the route step, without a test of their own yet. X3 and X4
-have no fix yet, so their rows name what would fix them.
+in the specification and the route step, and the guard's unit tests now cover X1,
+X2 and X5. X6 changed only the text. X3 and X4 have no fix yet, so their rows name
+what would fix them.
 
 .. list-table::
    :header-rows: 1
@@ -327,12 +328,12 @@ have no fix yet, so their rows name what would fix them.
      - A gain that names no net is left to the router, and a route with only such gains ends with code 0. The nets named for a gain must run beside the guarded net on its own layer or cross it on the layer directly above or below, in the preferred direction. A touched net whose new Metal5 wire lies along a guarded Metal3 wire is neither, while the extraction counts their coupling through Metal4. A guarded net whose pin lost its access point is rerouted by ``route_in_detail`` (row U2) and gains from its own new wire while no other net changes. In both cases the check logs ``named: none`` and the gain as left, and route reports success. On change 05 a gain of 0.0068 fF cost three failing counters 0.09 ps each and missed bar 3, so any unexplained gain on a guarded net that reaches a failing endpoint can break bar 3 without code 3.
      - high
      - Fixed (commit "Route guard: a gain that names no net, ..."). A gain that names no net acts unheld (specification, Reroute). It is logged, no round is made for it, and when the result still has it, route writes its results and ends with code 3, naming the gain. A guarded net whose wire the DRT-1231 retry destroys is logged and ends route with code 3 in the same way, which reports the guarded net of row U2 rather than stopping route.
-     - none yet. ``Guard.GainNamingNoNetIsLeft`` and ``Guard.GuardedNetsMakeNoPair`` still expect code 0 for a gain that names no net and fail until they are rewritten
+     - ``Guard.GainNamingNoNetIsLeft``, ``Guard.GuardedNetsMakeNoPair``, ``Guard.UnnamedGainClearedByLaterRound``, ``Guard.GuardedNetLosesWireToDrt1231``, ``Guard.Drt1231OnUnguardedNetIsNotReported``
    * - X2
      - A touched net released for a violation has its pairs left to the router from then on, and left pairs never give code 3. A touched net crosses a guarded net of a failing path on Metal2 and the guarded net gains, as ``_12341_`` did on 09. Round 1 holds its crossing band, and the round's route leaves one violation within 2 um of one of its pieces. The net loses its held shapes and is routed again, and it crosses as before. The next check names it, skips it as released and logs the gain as left, so route ends with code 0 while bar 3 is missed. Before commit b7b5092 the same route gave the guard up with code 3. On 06 (run g3f) one violation released the touched net ``net11507`` in this way, and the run was stopped before its end.
      - high
      - Fixed (commit "Route guard: a gain that names no net, ..."). A released touched net is not held again but keeps its pairs and gains in every later check. A pair or gain of it that acts is logged as acting unheld, and when the result still has one, route writes its results and ends with code 3. Only nets that are not touched are left to the router.
-     - none yet
+     - ``Guard.ReleasedTouchedNetActsUnheld``, ``Guard.ReleasedTouchedNetRoutedAwayGivesCode0``, ``Guard.UnheldPairBesideHeldPair``
    * - X3
      - A gain on a clock net names only touched nets, for every clock net. The reason given rests on three ``clk_in`` trunk nets whose gains the no-edit rerun repeats exactly. A router move that the patch causes across any other clock leaf is left as well, and the run record lists it as left. On 03 crossings of four ``clk_in`` leaves added 0.005 to 0.028 fF and cost seven failing counters 0.06 ps each, which missed bar 3. The same gain caused by an untouched net that the patch's wire pushed aside, as ``delaynet_6_clk_in`` was pushed on 05, ends with code 0. An untouched clock net is still held and routed again when a gain on a data net names it (``delaynet_6_clk_in`` lost its wire in round 1 of 05, run g3c), and its new length moves the clock of every register below it with no check.
      - medium
@@ -347,7 +348,7 @@ have no fix yet, so their rows name what would fix them.
      - The text bounds a check to three rounds but states no limit on checks or on the sessions that releases add. A check follows the detailed route and each antenna round, and each round can be followed by a release of untouched shapes and a release of touched shapes, each in a session of its own, as on 06 (run g3f). The code stops antenna repair after five rounds and the driver stops after 23 added sessions with code 1, and neither limit is in the text. A route whose detailed route and first antenna round each clear in round 3 with both releases after every round needs 9 sessions each, and a second antenna round of three rounds and three releases brings the count to 24. Route then fails with code 1 and writes no result, although every check kept within three rounds. At the 8 to 95 minutes that a session took in the run record, 24 sessions also take about 3 to 38 hours.
      - medium
      - Fixed (commit "Route guard: a gain that names no net, ..."). The specification (Reroute, Limits) states five antenna rounds, at most one release of each kind between two checks and 66 sessions, derived from three rounds a check, so a route within them is never cut. If the 66th session asks for another, the driver starts one more, which gives the guard up before it routes, finishes the route with its results written and ends with code 3. At 8 to 95 minutes a session, a route that used all 66 would still take 9 to 105 hours.
-     - none yet
+     - ``Guard.SecondReleaseNearViolationsGivesGuardUp``, ``Guard.GiveUpSessionRemovesHeldShapes``, ``Route.SessionLimitGivesGuardUp``, ``Route.SessionBeyondLimitGivesCode1``. The session count of 66 itself needs a route that uses every limit and is not tested
    * - X6
      - The text argues that crossings alone need not make a pair exceed because a crossing adds less than 0.02 fF. The same section states that the router's move of one net across the ``clk_in`` trunk from Metal2 to Metal4 raises three clock nets by 0.012 to 0.021 fF (``clknet_3_5_1_clk_in_regs`` by 0.0209 fF), and the run record gives gains of up to 0.028 fF on 03's leaves from crossings of ``eco_net_1``. The stated bound does not follow from these figures.
      - low

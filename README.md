@@ -158,14 +158,12 @@ Each item names its cause and, where one exists, the run that shows it.
   tests/known_misses.tsv. Rows X3 and X4, from the review of the third route guard,
   have no fix: clock-net gains name only touched nets on every clock net, and
   losses of capacitance are never checked. X1, X2, X5 and X6 are fixed in the
-  specification and the route step but have no tests of their own. A gain that
-  names no net, a released touched net that still acts and a guarded net that lost
-  its wire now end route with code 3. The unit tests Guard.GainNamingNoNetIsLeft
-  and Guard.GuardedNetsMakeNoPair still expect code 0 for a gain that names no net,
-  so they fail until they are rewritten, and both are listed in
-  tests/known_misses.tsv. The session bound of X5 (66 sessions) keeps a route from
-  being cut, but at 8 to 95 minutes a session a route that used it all would take
-  9 to 105 hours.
+  specification and the route step. A gain that names no net, a released touched
+  net that still acts and a guarded net that lost its wire now end route with code
+  3, and the guard's unit tests cover these cases, the release limit and the
+  driver's last session on the bench. The session bound of X5 (66 sessions) keeps
+  a route from being cut, but at 8 to 95 minutes a session a route that used it
+  all would take 9 to 105 hours.
   The full-size routes were not made again with these rules. Of the third guard's
   finished route logs (05 g3b and g3c, 06 g3d and g3e, 09 g3b and g3d, 10 g3d), only
   06's g3d and g3e, which gave the guard up anyway, log a gain that names no net,
