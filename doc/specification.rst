@@ -803,7 +803,9 @@ in its first route, so it adds at most 2 + 9 = 11. A route within these limits t
 needs at most 1 + 9 + 5 × 11 + 1 = 66 sessions and is never cut. If the 66th
 session still asks for another, the driver starts one more, in which the guard is
 given up before anything is routed (``route asked for more than 66 sessions``).
-That session finishes the route and ends with code 3.
+That session finishes the route and ends with code 3. Should it ask for yet another
+session, the driver stops route with code 1 and keeps ``route.log`` beside
+``error.txt``.
 
 Log
 ~~~
@@ -847,7 +849,7 @@ after a space, in the check that follows guard round N:
      - ``Guard: detailed_route left V DRC violation(s) beside held stretches of NETS, H held stretch(es) removed, routing again``
    * - the report gives no box
      - ``Guard: the violation report of the detailed route names no position``
-   * - no pair acts
+   * - no pair that a round can hold acts
      - ``Guard after STAGE: no pair beyond its start run``, followed by ``after N round(s)``, after a space, when rounds were made
    * - pairs or gains act unheld, and no pair acts
      - ``Guard after STAGE: U pair(s) and N gain(s) act unheld``
