@@ -242,7 +242,9 @@ with one other signal by AND, OR or XOR. That signal is a current net or a revis
 node. A current net whose source, followed back through buffers and inverters, is
 a register, latch, macro or port serves only when that source lies in the net's own
 fan-in, since any other one fits a few deciding patterns by chance and brings a
-path from an unrelated register, often under another timing exception.
+path from an unrelated register, often under another timing exception. The same
+holds for a revised node that is the output of a register, latch, macro or port,
+which both netlists share when the element is paired.
 
 When the greedy commits a fix, every other current net that simulates equal to the
 fix's net or to its complement (its copies behind buffers and inverters) is tried

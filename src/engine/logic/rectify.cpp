@@ -630,6 +630,7 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
     // other one fits a few deciding patterns by chance, and reading it brings
     // a path from an unrelated register, often under another exception.
     ++support_stamp_;
+    std::set<uint32_t> fan_in_inputs;  // register, latch, macro and port outputs in the fan-in
     {
       std::vector<int> stack{static_cast<int>(n)};
       while (!stack.empty()) {
@@ -637,6 +638,8 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
         stack.pop_back();
         if (support_[net_index] == support_stamp_) continue;
         support_[net_index] = support_stamp_;
+        Lit lit = current_.net_literal[net_index];
+        if (lit != kNoLit && diff_.aig.is_input(node_of(lit))) fan_in_inputs.insert(node_of(lit));
         const Net& entry = netlist.nets[net_index];
         if (entry.drivers.empty() || entry.drivers[0].instance < 0) continue;
         int driver = entry.drivers[0].instance;
@@ -673,6 +676,8 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
     double before = best;
     std::vector<uint32_t> fitting;
     for (uint32_t node : revised_nodes) {
+      // The output of a paired register is a revised node too, under the same rule
+      if (diff_.aig.is_input(node) && !fan_in_inputs.count(node)) continue;
       Lit saved = found.signal;
       double saved_best = best;
       best = 1e18;
