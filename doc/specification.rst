@@ -289,10 +289,23 @@ failing points it reaches, for at most eight proofs. The first such set that
 holds replaces the one kept.
 
 Before the first round, 1,024 patterns on which a failing point differs are sampled
-by SAT and kept for the whole logic stage. A rejected set adds its counterexample,
-and up to 512 more from the outputs that it changes and that still simulate equal,
-proved one at a time. Counterexamples take the other 3,072 pattern slots in turn, so a
-rejection overwrites none of the five before it. When
+by SAT, and each gets a neighbour. Random patterns seldom activate the logic that
+makes a difference observable (a valid, a packet state, a queue select), and the
+differing patterns always show the difference, so on both a tie that merely hides
+it looks free of side effects. A neighbour is the sampled pattern with one input of
+its failing point's cone flipped, such that the point is equal again and the logic
+stays active. Of 64 random flips, evaluated at once over the cone, the neighbour
+takes one that makes the point equal and that some second flip of another input
+makes differ again, at most eight being tested. Where none qualifies it takes the
+first flip that makes the point equal, and otherwise the first flip drawn. Half of
+the flips are drawn from the support of the roots where any lies in the cone, so
+that most neighbours sit on the edge of the change itself.
+
+The patterns written before the sampling (counterexamples of the difference itself),
+the sampled ones and their neighbours are kept for the whole logic stage, up to
+3,072. A rejected set adds its counterexample, and up to 512 more from the outputs
+that it changes and that still simulate equal, proved one at a time. Counterexamples
+take the other pattern slots in turn, at least 1,024 of them. When
 the cheapest proposal of a round is rejected and not refitted, another round
 starts, which keeps any costlier set that held until a cheaper one is proved. The
 logic stage runs at most six rounds, and each greedy set at most 48 steps. The

@@ -582,23 +582,124 @@ int Diff::next_pattern_slot() {
   return slot;
 }
 
-int Diff::sample_differences(const std::vector<std::pair<Lit, Lit>>& pairs, int count) {
+int Diff::sample_differences(const std::vector<std::pair<Lit, Lit>>& pairs, int count,
+                             const std::vector<char>& preferred) {
   if (pairs.empty()) return 0;
   simulation->update();
   int found = 0;
   uint64_t state = options.seed * 7919ull + 17;
-  for (int attempt = 0; attempt < 2 * count && found < count; ++attempt) {
+  auto next = [&]() {
     state = state * 6364136223846793005ull + 1442695040888963407ull;
-    const auto& pair = pairs[(state >> 33) % pairs.size()];
+    return state >> 33;
+  };
+  std::vector<std::vector<bool>> sampled;
+  std::vector<size_t> sampled_pair;
+  for (int attempt = 0; attempt < 2 * count && found < count; ++attempt) {
+    size_t index = next() % pairs.size();
+    const auto& pair = pairs[index];
     prover->shuffle_phases(state);
     Verdict verdict = prover->equal(pair.first, pair.second, options.conflict_limit);
     if (verdict != Verdict::kDifferent) continue;
-    pending_.push_back(prover->counterexample());
+    sampled.push_back(prover->counterexample());
+    sampled_pair.push_back(index);
     ++found;
   }
+
+  // Neighbours: each sampled pattern with one input of its pair's cone
+  // flipped, one that makes the pair equal where there is one. The logic
+  // that makes a difference observable (a valid, a state, a queue select) is
+  // seldom active on random patterns, so without these a tie that hides the
+  // difference looks free of side effects.
+  struct Cone {
+    std::vector<uint32_t> inputs, ands;  // nodes, ands in topological order
+    std::vector<uint32_t> near;          // preferred inputs
+  };
+  std::map<size_t, Cone> cones;
+  std::vector<uint64_t> lanes(aig.size(), 0);
+  std::vector<std::vector<bool>> neighbours;
+  equal_neighbours = 0;
+  observable_neighbours = 0;
+  flipped_inputs.clear();
+  auto lane_of = [&](Lit lit) { return complemented(lit) ? ~lanes[node_of(lit)] : lanes[node_of(lit)]; };
+  for (size_t i = 0; i < sampled.size(); ++i) {
+    const auto& pair = pairs[sampled_pair[i]];
+    Cone& cone = cones[sampled_pair[i]];
+    if (cone.inputs.empty()) {
+      std::vector<char> seen(aig.size(), 0);
+      std::vector<uint32_t> stack{node_of(pair.first), node_of(pair.second)};
+      while (!stack.empty()) {
+        uint32_t node = stack.back();
+        stack.pop_back();
+        if (node == 0 || seen[node]) continue;
+        seen[node] = 1;
+        if (aig.is_input(node)) {
+          cone.inputs.push_back(node);
+        } else {
+          cone.ands.push_back(node);
+          stack.push_back(node_of(aig.fanin0(node)));
+          stack.push_back(node_of(aig.fanin1(node)));
+        }
+      }
+      std::sort(cone.ands.begin(), cone.ands.end());
+      for (uint32_t node : cone.inputs) {
+        size_t index = static_cast<size_t>(aig.input_index(node));
+        if (index < preferred.size() && preferred[index]) cone.near.push_back(node);
+      }
+    }
+    if (cone.inputs.empty()) continue;
+    // 64 flips at once, one a lane, on top of an optional first flip
+    const std::vector<bool>& pattern = sampled[i];
+    auto equal_lanes = [&](uint32_t first, std::vector<uint32_t>& flips) {
+      for (uint32_t node : cone.inputs) {
+        size_t index = static_cast<size_t>(aig.input_index(node));
+        lanes[node] = index < pattern.size() && pattern[index] ? ~0ull : 0;
+      }
+      if (first) lanes[first] = ~lanes[first];
+      for (int lane = 0; lane < 64; ++lane) {
+        const auto& from = lane < 32 && !cone.near.empty() ? cone.near : cone.inputs;
+        flips[lane] = from[next() % from.size()];
+        lanes[flips[lane]] ^= uint64_t(1) << lane;
+      }
+      for (uint32_t node : cone.ands) lanes[node] = lane_of(aig.fanin0(node)) & lane_of(aig.fanin1(node));
+      return ~(lane_of(pair.first) ^ lane_of(pair.second));
+    };
+    std::vector<uint32_t> flips(64), second(64);
+    uint64_t equal = equal_lanes(0, flips);
+    if (equal) ++equal_neighbours;
+
+    // A flip that makes the pair equal and that a second flip makes differ
+    // again, so the difference is still observable there (not a valid
+    // cleared or a queue deselected).
+    uint32_t chosen = 0, fallback = 0;
+    int offset = static_cast<int>(next() % 64), tried = 0;
+    for (int pass = 0; pass < 2 && !chosen; ++pass) {
+      uint64_t mask = pass == 0 && !cone.near.empty() ? equal & 0xffffffffull : equal;
+      for (int k = 0; k < 64 && !chosen && tried < 8; ++k) {
+        int lane = (offset + k) % 64;
+        if (!(mask & (uint64_t(1) << lane))) continue;
+        uint32_t flip = flips[lane];
+        if (!fallback) fallback = flip;
+        ++tried;
+        uint64_t differ = ~equal_lanes(flip, second);
+        for (int j = 0; j < 64; ++j)
+          if (second[j] == flip) differ &= ~(uint64_t(1) << j);
+        if (differ) chosen = flip;
+      }
+    }
+    if (chosen) ++observable_neighbours;
+    if (!chosen) chosen = fallback ? fallback : flips[0];
+    std::vector<bool> neighbour = pattern;
+    size_t flip = static_cast<size_t>(aig.input_index(chosen));
+    flipped_inputs.push_back(static_cast<int>(flip));
+    if (flip < neighbour.size()) neighbour[flip] = !neighbour[flip];
+    neighbours.push_back(std::move(neighbour));
+  }
+
+  for (auto& pattern : sampled) pending_.push_back(std::move(pattern));
+  for (auto& pattern : neighbours) pending_.push_back(std::move(pattern));
   for (const auto& pattern : pending_) simulation->set_pattern(next_pattern_slot(), pattern);
   pending_.clear();
-  kept_patterns_ = std::min(counterexamples_, options.words * 64 / 2);
+  kept_patterns_ = std::min(counterexamples_, options.words * 64 * 3 / 4);
   simulation->resimulate();
   current_net_index_.clear();
   indexed_nodes_ = 0;

@@ -59,6 +59,9 @@ class Diff {
   std::vector<Pair> pairs;
   std::vector<FailingPoint> failing;
   int undecided = 0;  // failing points whose proof hit the limit
+  int equal_neighbours = 0;  // neighbours of sampled patterns on which their pair is equal
+  std::vector<int> flipped_inputs;  // per neighbour, the input flipped
+  int observable_neighbours = 0;  // equal neighbours that a second flip makes differ again
   int unpaired_current_outputs = 0;
   int unpaired_revised_outputs = 0;
 
@@ -78,8 +81,12 @@ class Diff {
   // Adds the prover's last counterexample to the patterns and resimulates.
   void refine();
   // Up to `count` varied counterexamples of the pairs into the patterns, so
-  // that rare differences are seen by more than a few patterns.
-  int sample_differences(const std::vector<std::pair<Lit, Lit>>& pairs, int count);
+  // that rare differences are seen by more than a few patterns, each with a
+  // neighbour. Neighbours flip a preferred input where one is in the cone.
+  int sample_differences(const std::vector<std::pair<Lit, Lit>>& pairs, int count,
+                         const std::vector<char>& preferred = {});
+  int kept_patterns() const { return kept_patterns_; }
+  int patterns_written() const { return counterexamples_; }
   // Current nets whose simulation equals the literal, unproved.
   std::vector<Copy> simulated_copies(Lit literal);
   // Structural key of a net through buffers and inverter pairs (async rule).

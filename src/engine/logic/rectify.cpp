@@ -32,6 +32,26 @@ bool tracing() {
   return enabled;
 }
 
+// PENKNIFE_DEBUG_NETS lists nets, separated by commas, whose candidates are traced.
+bool traced(const std::string& net) {
+  static const std::set<std::string> names = [] {
+    std::set<std::string> result;
+    const char* text = std::getenv("PENKNIFE_DEBUG_NETS");
+    std::string item;
+    for (const char* c = text ? text : ""; ; ++c) {
+      if (*c == ',' || *c == 0) {
+        if (!item.empty()) result.insert(item);
+        item.clear();
+        if (*c == 0) break;
+      } else {
+        item += *c;
+      }
+    }
+    return result;
+  }();
+  return names.count(net) > 0;
+}
+
 // Word-parallel evaluation of a cell function over `words` words.
 void evaluate_words(const BoolExpr& expression, const std::vector<const uint64_t*>& inputs, int words,
                     uint64_t* out, std::vector<uint64_t>& scratch) {
@@ -273,6 +293,52 @@ void Rectifier::load_base() {
   breaks_.clear();
 }
 
+// Inputs in the support of the nets where the change starts. Flipping one
+// of them next to a differing pattern moves it onto the edge of the change.
+std::vector<char> Rectifier::root_inputs() {
+  const Netlist& netlist = current_.netlist;
+  std::unordered_set<uint64_t> revised_keys;
+  for (size_t r = 0; r < diff_.revised.netlist.nets.size(); ++r) {
+    Lit lit = diff_.revised.net_literal[r];
+    if (lit == kNoLit) continue;
+    bool flipped = false;
+    revised_keys.insert(diff_.simulation->key(node_of(lit), flipped));
+  }
+  auto matched = [&](int net) {
+    Lit lit = current_.net_literal[net];
+    if (lit == kNoLit || node_of(lit) == 0) return true;
+    bool flipped = false;
+    return revised_keys.count(diff_.simulation->key(node_of(lit), flipped)) > 0;
+  };
+  std::vector<char> inputs(diff_.aig.inputs().size(), 0);
+  std::vector<char> seen(diff_.aig.size(), 0);
+  std::vector<uint32_t> stack;
+  for (int n : window_nets_) {
+    const Net& entry = netlist.nets[n];
+    if (entry.drivers.empty() || entry.drivers[0].instance < 0 || in_window_[entry.drivers[0].instance] != 1 ||
+        matched(n))
+      continue;
+    bool inputs_matched = true;
+    for (const auto& connection : netlist.instances[entry.drivers[0].instance].connections)
+      if (connection.direction == PinDirection::kInput && connection.net >= 0 && !matched(connection.net))
+        inputs_matched = false;
+    if (inputs_matched) stack.push_back(node_of(current_.net_literal[n]));
+  }
+  while (!stack.empty()) {
+    uint32_t node = stack.back();
+    stack.pop_back();
+    if (node == 0 || seen[node]) continue;
+    seen[node] = 1;
+    if (diff_.aig.is_input(node)) {
+      inputs[diff_.aig.input_index(node)] = 1;
+    } else {
+      stack.push_back(node_of(diff_.aig.fanin0(node)));
+      stack.push_back(node_of(diff_.aig.fanin1(node)));
+    }
+  }
+  return inputs;
+}
+
 void Rectifier::find_candidates() {
   const Netlist& netlist = current_.netlist;
   candidates_.clear();
@@ -386,6 +452,14 @@ void Rectifier::find_candidates() {
   for (size_t i = 0; i < std::max(converging.size(), deepest.size()); ++i) {
     if (i < converging.size()) order.push_back(converging[i]);
     if (i < deepest.size()) order.push_back(deepest[i]);
+  }
+  if (tracing()) {
+    std::cerr << "  order: " << roots.size() << " roots, " << converging.size() << " changed, " << deepest.size()
+              << " unchanged" << std::endl;
+    for (size_t i = 0; i < order.size(); ++i)
+      if (traced(netlist.nets[order[i].second].name))
+        std::cerr << "  order " << i << ": " << netlist.nets[order[i].second].name << " reach " << -order[i].first.first
+                  << (root[order[i].second] ? " root" : matched(order[i].second) ? " unchanged" : " changed") << std::endl;
   }
   if (static_cast<int>(order.size()) > options_.max_candidates) order.resize(options_.max_candidates);
   reach.clear();
@@ -520,13 +594,63 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
     need[w] = ok1[w] & ~ok0[w] & affected[w];
     if (care[w]) care_words.push_back(w);
   }
-  if (care_words.empty()) return false;
+  if (care_words.empty()) {
+    if (traced(netlist.nets[n].name))
+      std::cerr << "  candidate " << netlist.nets[n].name << ": " << fix.pins.size() << " pins, " << moved.size()
+                << " points, no care" << std::endl;
+    return false;
+  }
 
   auto matches = [&](Lit lit) {
     for (int w : care_words)
       if ((diff_.simulation->word(lit, w) ^ need[w]) & care[w]) return false;
     return true;
   };
+  if (traced(netlist.nets[n].name)) {
+    long ones = 0, bits = 0;
+    for (int w : care_words) {
+      ones += popcount(need[w] & care[w]);
+      bits += popcount(care[w]);
+    }
+    bool minority_one = 2 * ones < bits;
+    std::cerr << "    " << netlist.nets[n].name << ": need 1 on " << ones << " of " << bits << " care patterns" << std::endl;
+    // Affected patterns by slot: before sampling, sampled, neighbours, others
+    long table[4][4] = {};
+    int sampled_end = sample_start_ + sample_count_, neighbour_end = sample_start_ + 2 * sample_count_;
+    for (int w = 0; w < words_; ++w)
+      for (int b = 0; b < 64; ++b) {
+        uint64_t bit = uint64_t(1) << b;
+        if (!(affected[w] & bit)) continue;
+        int slot = w * 64 + b;
+        int region = slot < sample_start_ ? 0 : slot < sampled_end ? 1 : slot < neighbour_end ? 2 : 3;
+        int kind = (ok0[w] & bit ? 2 : 0) + (ok1[w] & bit ? 1 : 0);
+        ++table[region][kind];
+      }
+    const char* regions[] = {"earlier", "sampled", "neighbours", "others"};
+    for (int r = 0; r < 4; ++r)
+      std::cerr << "      " << regions[r] << ": neither " << table[r][0] << ", only 1 " << table[r][1] << ", only 0 "
+                << table[r][2] << ", both " << table[r][3] << std::endl;
+    int shown = 0;
+    for (int w : care_words)
+      for (int b = 0; b < 64 && shown < 3; ++b) {
+        uint64_t bit = uint64_t(1) << b;
+        if (!(care[w] & bit) || bool(need[w] & bit) != minority_one) continue;
+        ++shown;
+        std::cerr << "    need " << minority_one << " at pattern " << w * 64 + b << ", kept0 " << bool(kept0[w] & bit)
+                  << " kept1 " << bool(kept1[w] & bit) << ":";
+        int listed = 0;
+        for (int p : moved) {
+          const uint64_t* base = base_[net_slot_[point_net_[p]]].data();
+          auto a = v0.find(p), c = v1.find(p);
+          const uint64_t* low = a == v0.end() ? base : a->second.data();
+          const uint64_t* high = c == v1.end() ? base : c->second.data();
+          if (!((low[w] ^ high[w]) & bit) || listed++ >= 4) continue;
+          std::cerr << " " << diff_.failing[data_points_[p]].name << " " << bool(low[w] & bit) << bool(high[w] & bit)
+                    << "/" << bool(target_[p][w] & bit);
+        }
+        std::cerr << std::endl;
+      }
+  }
 
   // Existing current nets first: a pin move adds no cell.
   ++stamp_;
@@ -568,6 +692,8 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
     }
   }
   // A constant takes a tie cell's net: no logic, but every sink is rewired.
+  long care_bits = 0;
+  for (int w = 0; w < words_; ++w) care_bits += popcount(care[w]);
   for (Lit constant : {kFalse, kTrue}) {
     if (!matches(constant)) continue;
     // Ahead of a move with the same rewiring: on few deciding patterns some
@@ -593,8 +719,6 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
 
   // Resubstitution: the old value of the net gated by one existing signal,
   // as most late fixes add a condition to an existing one.
-  long care_bits = 0;
-  for (int w = 0; w < words_; ++w) care_bits += popcount(care[w]);
   // A small care set fits almost any signal, so resubstitution needs a
   // few dozen patterns that decide.
   if (best > rewires + 1.5 && care_bits >= 48) {
@@ -696,6 +820,23 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
                                      : diff_.aig.add_xor(old_lit, found.signal);
       diff_.simulation->update();
     }
+  }
+  if (traced(netlist.nets[n].name)) {
+    long kept = 0;
+    for (int w = 0; w < words_ && w * 64 < diff_.kept_patterns(); ++w) kept += popcount(care[w]);
+    std::cerr << "  candidate " << netlist.nets[n].name << (unshared ? " unshared" : "") << ": " << fix.pins.size()
+              << " pins, " << moved.size() << " points, care " << care_bits << " (" << kept << " kept), ";
+    if (fix.function == kNoLit) std::cerr << "no fit";
+    else if (fix.function == kFalse || fix.function == kTrue) std::cerr << "constant " << (fix.function == kTrue);
+    else if (fix.move_net >= 0) std::cerr << "move onto " << netlist.nets[fix.move_net].name << (fix.move_inverted ? " inverted" : "");
+    else {
+      std::cerr << "node " << node_of(fix.function) << " level " << diff_.aig.level(node_of(fix.function));
+      for (const auto& copy : diff_.simulated_copies(fix.function)) {
+        std::cerr << " (" << (copy.inverted ? "!" : "") << netlist.nets[copy.net].name << ")";
+        break;
+      }
+    }
+    std::cerr << ", cost " << best << std::endl;
   }
   if (fix.function == kNoLit) return false;
   fix.cost = best;
@@ -1996,8 +2137,30 @@ void Rectifier::run() {
         pairs.emplace_back(current_.outputs[point.current_output].literal,
                            diff_.revised.outputs[point.revised_output].literal);
       }
-      int found = diff_.sample_differences(pairs, words_ * 16);
-      if (tracing()) std::cerr << "sampled " << found << " differing patterns" << std::endl;
+      int before = diff_.patterns_written();
+      sample_start_ = before;
+      int found = diff_.sample_differences(pairs, words_ * 16, root_inputs());
+      sample_count_ = found;
+      if (tracing()) {
+        std::cerr << "patterns written before sampling " << before << std::endl;
+        std::map<int, std::string> names;
+        for (size_t n = 0; n < current_.netlist.nets.size(); ++n) {
+          Lit lit = current_.net_literal[n];
+          if (lit != kNoLit && diff_.aig.is_input(node_of(lit)))
+            names[diff_.aig.input_index(node_of(lit))] = current_.netlist.nets[n].name;
+        }
+        std::map<std::string, int> counts;
+        for (int input : diff_.flipped_inputs) ++counts[names.count(input) ? names[input] : "?"];
+        std::vector<std::pair<int, std::string>> top;
+        for (const auto& entry : counts) top.push_back({-entry.second, entry.first});
+        std::sort(top.begin(), top.end());
+        std::cerr << "neighbour flips:";
+        for (size_t i = 0; i < top.size() && i < 60; ++i) std::cerr << " " << top[i].second << "x" << -top[i].first;
+        std::cerr << std::endl;
+      }
+      if (tracing())
+        std::cerr << "sampled " << found << " differing patterns, " << diff_.equal_neighbours << " neighbours equal, "
+                  << diff_.observable_neighbours << " observable, " << diff_.kept_patterns() << " patterns kept" << std::endl;
     }
     bool accepted = false, cheapest = false;
     std::vector<Fix> last_greedy;

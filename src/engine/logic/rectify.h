@@ -69,6 +69,7 @@ class Rectifier {
   void load_words(std::vector<uint64_t>& words, int net) const;
   void evaluate(const std::map<std::pair<int, int>, const uint64_t*>& overrides, std::vector<int>& touched);
   void load_base();
+  std::vector<char> root_inputs();
   void find_candidates();
   bool make_candidate(int net, int depth, int reach, bool root, bool unshared, Fix& fix);
   bool breaks(const Terminal& sink);
@@ -134,6 +135,8 @@ class Rectifier {
   Fix widest_;  // the single candidate that leaves the fewest wrong bits
   std::vector<Fix> covering_;  // fixes that each set all the points they change right
   long evaluations_ = 0;       // candidates evaluated so far, against candidate_budget
+  int sample_start_ = 0;       // first slot of the sampled differing patterns
+  int sample_count_ = 0;
   std::vector<std::vector<uint64_t>> reference_;                    // protected outputs before any fix
   std::vector<char> forbidden_;      // per net: in the fan-out of a rectification pin
   std::vector<std::pair<Lit, Lit>> last_pairs_;  // of the last joint check
