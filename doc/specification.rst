@@ -246,12 +246,25 @@ path from an unrelated register, often under another timing exception. The same
 holds for a revised node that is the output of a register, latch, macro or port,
 which both netlists share when the element is paired.
 
+Copies of a signal, the current nets that simulate equal to one another or to
+the complement, share a constant. When one copy's candidate fits a constant, the
+candidate of every other copy that was read off fewer than half as many deciding
+patterns takes that constant, complemented for an inverted copy, at the cost of a
+constant. A tie of one bit of a field (``word[7]`` of a length that loses its top
+two bits) leaves a few deciding patterns of its inverted copy that want the other
+value only because the tie of the other bit is still missing, and on those the copy
+would otherwise fit some unrelated net.
+
 When the greedy commits a fix, every other current net that simulates equal to the
 fix's net or to its complement (its copies behind buffers and inverters) is tried
 with the same function, complemented for an inverted copy, at its sinks that are
 not shared. Each copy whose fix leaves fewer wrong simulation bits is committed at
 once, in the order of the copies, so that one tie-off reaches every copy of a
-signal.
+signal. The greedy ranks a candidate by the wrong bits that it removes per
+estimated size plus one. A candidate with a constant function is ranked with its
+copies taken the same way, by the bits that the group removes per size of the group
+plus one, when that is higher, since the tie of one copy alone often removes fewer
+bits than a cheaper fix of an inner net.
 
 Each round proposes several sets, tries them in order of estimated patch size, and
 keeps the first that the SAT call proves. An undecided call is a rejection. Besides

@@ -477,6 +477,42 @@ void Rectifier::find_candidates() {
       if (load.instance >= 0 && in_window_[load.instance] == 1) (breaks(load) ? mixed : clean) = true;
     if (mixed && clean && make_candidate(n, depth[n], -entry.first.first, root[n], true, fix)) candidates_.push_back(fix);
   }
+
+  // Copies share a constant
+  // A copy read off fewer than half the deciding patterns of another copy's
+  // constant takes that constant. Its own few patterns may want the other
+  // value only because a companion tie is still missing, and then fit some
+  // unrelated net.
+  std::map<uint64_t, int> best_copy;  // simulation key -> candidate with the most deciding patterns
+  auto copy_key = [&](const Fix& fix, bool& flipped) {
+    Lit lit = current_.net_literal[fix.net];
+    uint64_t key = diff_.simulation->key(node_of(lit), flipped);
+    flipped = flipped != complemented(lit);
+    return key;
+  };
+  for (size_t c = 0; c < candidates_.size(); ++c) {
+    bool flipped = false;
+    uint64_t key = copy_key(candidates_[c], flipped);
+    auto found = best_copy.find(key);
+    if (found == best_copy.end() || candidates_[c].care > candidates_[found->second].care) best_copy[key] = static_cast<int>(c);
+  }
+  for (auto& fix : candidates_) {
+    bool flipped = false;
+    uint64_t key = copy_key(fix, flipped);
+    const Fix& best = candidates_[best_copy[key]];
+    if (best.net == fix.net || (best.function != kFalse && best.function != kTrue) || 2 * fix.care >= best.care) continue;
+    bool best_flipped = false;
+    copy_key(best, best_flipped);
+    Lit constant = negate_if(best.function, flipped != best_flipped);
+    if (fix.function == constant) continue;
+    if (traced(netlist.nets[fix.net].name))
+      std::cerr << "  candidate " << netlist.nets[fix.net].name << " takes constant " << (constant == kTrue) << " of "
+                << netlist.nets[best.net].name << std::endl;
+    fix.function = constant;
+    fix.move_net = -1;
+    fix.move_inverted = false;
+    fix.cost = static_cast<double>(fix.pins.size()) - 0.25;
+  }
 }
 
 // A shared sink breaks an equal output when driving it at 0 or at 1 alone
@@ -1068,6 +1104,28 @@ std::vector<Rectifier::Fix> Rectifier::select(bool resume) {
     widest_ = Fix();
     covering_.clear();
   }
+  // Copies of a net behind buffers and inverters, driven with the same
+  // function at their sinks that break no equal output
+  auto copy_fixes = [&](const Fix& best) {
+    std::vector<Fix> extras;
+    for (const Copy& copy : diff_.simulated_copies(current_.net_literal[best.net])) {
+      if (copy.net == best.net || committed_nets_.count(copy.net) || current_.clock_net[copy.net]) continue;
+      Fix extra;
+      extra.net = copy.net;
+      extra.depth = best.depth;
+      extra.reach = best.reach;
+      extra.unshared = true;
+      for (const auto& load : netlist.nets[copy.net].loads)
+        if (load.instance >= 0 && in_window_[load.instance] == 1 && !breaks(load)) extra.pins.push_back(load);
+      if (extra.pins.empty()) continue;
+      extra.function = negate_if(best.function, copy.inverted);
+      bool constant = extra.function == kFalse || extra.function == kTrue;
+      extra.cost = static_cast<double>(extra.pins.size()) - (constant ? 0.25 : 0);
+      extras.push_back(extra);
+    }
+    return extras;
+  };
+
   long error = score({});
   std::vector<std::vector<int>> settled;
   for (int step = resume ? 1 : 0; step < options_.max_steps && error > 0; ++step) {
@@ -1091,8 +1149,32 @@ std::vector<Rectifier::Fix> Rectifier::select(bool resume) {
         lowest = after;
         widest_ = candidates_[c];
       }
-      if (after >= error) continue;
-      double ratio = double(error - after) / (candidates_[c].cost + 1);
+      double ratio = after < error ? double(error - after) / (candidates_[c].cost + 1) : 0;
+
+      // A tie-off is judged with its copies, since they are committed with it
+      // and one tie of a field bit rarely helps before the others.
+      const Fix& candidate = candidates_[c];
+      if (candidate.function == kFalse || candidate.function == kTrue) {
+        std::vector<Fix> extras = copy_fixes(candidate);
+        std::vector<std::vector<uint64_t>> extra_words;
+        extra_words.reserve(extras.size());
+        Trial group{{&candidate, &words}};
+        long group_after = after;
+        double group_cost = candidate.cost;
+        for (const auto& extra : extras) {
+          extra_words.push_back(function_words(extra));
+          group.push_back({&extra, &extra_words.back()});
+          long closer = score(group);
+          if (closer < group_after) {
+            group_after = closer;
+            group_cost += extra.cost;
+          } else {
+            group.pop_back();
+          }
+        }
+        if (group_after < error) ratio = std::max(ratio, double(error - group_after) / (group_cost + 1));
+      }
+      if (ratio <= 0) continue;
       ranking.push_back({-ratio - 1e-6 * candidates_[c].depth, static_cast<int>(c)});
     }
     if (step == 0) cover(settled);
@@ -1160,19 +1242,8 @@ std::vector<Rectifier::Fix> Rectifier::select(bool resume) {
     // fewer wrong bits, so that one tie-off reaches every copy of a signal.
     if (picks.size() == 1 && error > 0) {
       Fix best = candidates_[picks[0]];
-      for (const Copy& copy : diff_.simulated_copies(current_.net_literal[best.net])) {
-        if (copy.net == best.net || committed_nets_.count(copy.net) || current_.clock_net[copy.net]) continue;
-        Fix extra;
-        extra.net = copy.net;
-        extra.depth = best.depth;
-        extra.reach = best.reach;
-        extra.unshared = true;
-        for (const auto& load : netlist.nets[copy.net].loads)
-          if (load.instance >= 0 && in_window_[load.instance] == 1 && !breaks(load)) extra.pins.push_back(load);
-        if (extra.pins.empty()) continue;
-        extra.function = negate_if(best.function, copy.inverted);
-        bool constant = extra.function == kFalse || extra.function == kTrue;
-        extra.cost = static_cast<double>(extra.pins.size()) - (constant ? 0.25 : 0);
+      for (const Fix& extra : copy_fixes(best)) {
+        if (committed_nets_.count(extra.net)) continue;
         std::vector<uint64_t> words = function_words(extra);
         long closer = score({{&extra, &words}});
         if (closer >= error) continue;
