@@ -250,10 +250,10 @@ Copies of a signal, the current nets that simulate equal to one another or to
 the complement, share a constant. When one copy's candidate fits a constant, the
 candidate of every other copy that was read off fewer than half as many deciding
 patterns takes that constant, complemented for an inverted copy, at the cost of a
-constant. A tie of one bit of a field (``word[7]`` of a length that loses its top
-two bits) leaves a few deciding patterns of its inverted copy that want the other
-value only because the tie of the other bit is still missing, and on those the copy
-would otherwise fit some unrelated net.
+constant. When a length field loses its top two bits, the tie of one of them
+leaves a few deciding patterns of its inverted copy that want the other value only
+because the tie of the other bit is still missing, and on those the copy would
+otherwise fit some unrelated net.
 
 When the greedy commits a fix, every other current net that simulates equal to the
 fix's net or to its complement (its copies behind buffers and inverters) is tried

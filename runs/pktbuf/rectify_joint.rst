@@ -150,3 +150,132 @@ The whole run of the combined drop (``penknife run``, export, plan and apply) wi
 checkout fdbe50f, whose engine is that of commit 153fbd4, took 1,400 s and 1.4 GB at
 most, and ended with code 3 (unmapped), while three guard routes shared the machine.
 That of 08 took 1,113 s, also with code 3.
+
+Neighbour patterns and shared constants
+---------------------------------------
+
+A third look traced single candidates (``PENKNIFE_DEBUG_NETS``, added for it) with
+the logic stage alone (``penknife-engine diff``) on the same inputs.
+
+On 12 the engine of 6a94308 started its greedy with ``_04961_``, whose candidate fitted
+a register output on 10 deciding patterns, and ``_04631_``, the inverted copy of
+``u_ingress.word[7]`` at the comparators, fitted a move onto ``net9553``. A few of
+its deciding patterns want ``~word[7]`` at 0, because there ``word[6]`` is still
+untied and ``cur_reason[1]`` and ``u_stats.inc_q`` come out right only by accident.
+After six rounds the set kept was 9 fixes of size 76.18, two of them
+(``_04633_``, ``_04833_``) revised functions of about 32 cells, which are the 127 AND
+nodes of the patch. The frontier was not the cause.
+
+On 08 the greedy's first step tied the ``length_now[6]`` sink of ``word[6]`` to 1::
+
+  candidate u_ingress.word[6] unshared: 1 pins, 1014 points, care 1771 (1676 sampled), constant 1, cost 0.75
+  greedy: error 32011 -> 8700 with u_ingress.word[6] (1 pins, cost 0.75)
+
+The memory rows see the change within one cycle only for a one-word packet whose
+length equals the queue's ``free_words``, so every sampled pattern of theirs carries
+such a packet, and the tie kills it. Random patterns carry no accepted packet, so
+nothing showed what the tie breaks. The adders were not short of patterns at first
+(``_08917_``, queue 3's carry root, had 249 deciding patterns), but after the tie it
+had 9, and a move onto ``_12973_`` fitted them. The carry nets of the other queues
+(``_08811_`` and its kind, reach 7) count as unchanged, since a revised net carries
+``wr_commit[0] & length[0]``. They rank about 1,900th of 5,600 nets and never become
+candidates, nor do the bit-0 gates (``_08840_`` and its kind, about 4,300th).
+
+Fixes
+~~~~~
+
+- 6e057d3: each sampled differing pattern gets a neighbour, one input of its
+  point's cone flipped so that the point is equal and a second flip makes it differ
+  again. The samples, their neighbours and the patterns written before are kept, up
+  to 3,072.
+- 7801e45: copies of a signal share a constant read off the copy with the most
+  deciding patterns, and a tie is ranked in the greedy together with its copies.
+- 0be9f9f: a paired register's output, as a revised node, joins a resubstitution
+  only from the fixed net's fan-in. Without it the new patterns led the
+  ``rectify_resub_fanin`` case back to ``tag_eq[1] & tag[0]``.
+
+Results
+~~~~~~~
+
+Plan step alone (``penknife-engine plan``, no ``-allow_partial``, ``PENKNIFE_DEBUG=1``,
+``PENKNIFE_THREADS=4``) on the frozen start's export. The rows of 6a94308 are runs with
+``-allow_partial``, and their accepted set of 12 comes from the logic stage alone with
+the trace added.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - engine
+     - accepted set
+     - unmapped
+     - plan time
+   * - 12
+     - 6a94308
+     - 9 fixes, size 76.18, 127 AND nodes
+     - 1,172 ``TIMING`` (``mem[0][0]`` setup -0.0026 ns against 0.295 ns)
+     - 567 s
+   * - 12
+     - 7801e45
+     - 4 fixes on 12 pins, size 11, no AND node, held in round 0
+     - 2 ``TIMING`` (fast hold at ``u_ingress.word[7]`` D, 0.101 ns against 0.1178 ns)
+     - 23 s
+   * - 08
+     - 6a94308
+     - not traced
+     - 1,222 ``TIMING``
+     - 861 s
+   * - 08
+     - 7801e45
+     - 62 fixes, size 1,039.8
+     - 8 ``TIMING`` (``mem[0][0]`` setup -0.356 ns against 0.943 ns)
+     - 830 s
+   * - combined
+     - 6a94308
+     - not traced
+     - 1,692, and the partial list not equal at its points
+     - about 1,010 s
+   * - combined
+     - 7801e45
+     - 72 fixes, size 1,079.2
+     - 2,851 ``TIMING`` (1,380 ``async`` recovery, the rest ``mem[0][0]`` setup -0.81 ns against 0.913 ns)
+     - 922 s
+
+On 12 the four fixes are the ties a designer would make: ``word[7]`` and ``word[6]`` at
+their length-side sinks (``_29162_/B``, ``_29882_/A``, ``place11252/A``, ``_29064_/A``,
+``_30045_/A1``, ``place11253/A``) and their inverted copies at 1 (``_29783_/D``,
+``place10887/A``, ``_29836_/A1``, ``_29880_/A1``, ``_30043_/A``, ``place10880/A``). Ten
+of the twelve map with 10 cells counted, and the two under ``u_stats.inc_q[40]`` and
+``cur_reason[1]`` do not. The ties take three loads off ``word[7]`` and two off its
+inverter ``_29781_``, and ``word[7]``, ``_29781_`` and the hold multiplexer ``_34851_``
+are the hold path into the ``word[7]`` register itself. Its fast hold slack is
+0.178 ns at the start, 0.135 ns predicted with the ten mapped ties against a margin
+of 0.108 ns, and 0.101 ns against 0.1178 ns with the other two. With
+``-allow_partial`` the plan also ends with code 3, since the ten ties alone leave
+1,168 points unequal.
+
+The ten changes that map were planned again with the engine of 7801e45. All ten map
+and prove, with the counted cells of the second full-size runs except 10, which
+needs 66 instead of 67. Eight change lists are the same byte for byte, and 09's
+takes other cells for the same count.
+
+What is left
+~~~~~~~~~~~~
+
+- 12 stops at a hold judgment of the physical stage, on a patch that adds no cell.
+- On 08 the greedy now starts with ``net10885``, the comparators' copy of
+  ``~word[1]``, driven at 0 (``len[1]`` forced to 1). It hides the one-word packets of
+  the sampled patterns and holds on all of their neighbours, since a one-input flip
+  of such a packet never gives a length of 1 against a ``free_words`` of 2. Only
+  ``u_ingress.keep`` sees packets of other lengths, and it gets about one sampled
+  pattern of 1,024. Sampling by groups of points was tried and not kept: grouped by
+  the roots in their cones, ``keep`` shares a group with 1,057 other points, and
+  grouped by the patterns on which they differ there are 1,182 groups.
+- The adders' carry and bit-0 gates are still never candidates, and the egress sum
+  bit ``_06850_``, whose revised net is its complement, counts as unchanged, so the
+  greedy fixes its eight multiplexer sinks one by one.
+- On the combined drop 1,468 data points are left unmapped, against about 312 with
+  the engine of 6a94308. Its accepted set joins 1,174 of them to one set that fails
+  at ``mem[0][0]``. The sets of the two engines were not compared, since the earlier
+  run kept no trace.
+- The patches were not applied, routed or signed off.

@@ -77,27 +77,28 @@ No bar is met on a full change set, so neither release is made.
 
 Each item names its cause and, where one exists, the run that shows it.
 
-- **Changes 08 and 12 and the combined drop unmapped.** Their fixes take several nets
-  that only together set a failing point right. The rectification now offers a
-  candidate without the sinks that break an equal output, ties off every buffered or
-  inverted copy of a fixed net, keeps constants ahead of chance moves, and refits a
-  set that simulates right but fails its proof (runs/pktbuf/rectify_joint.rst). On 12
-  the logic stage now accepts the designer's kind of fix (25 fixes of estimated size
-  67, where it accepted 1,133 of size 37,198), but the set still builds a few
-  functions read off deciding patterns as logic, and the physical stage judges them
-  too slow at the end of the admission path (``g_queue[0].u_desc.mem[0][0]``, predicted
-  -0.0026 ns against a margin of 0.295 ns, engine of commit 153fbd4). On 08 the guard
-  word needs the length plus one at eight adders' inputs, a function of several nets
-  at once that no single candidate carries, and it ends as before (``TIMING`` at the
-  same endpoint). The combined drop ends with 1,380 ``TIMING`` and 312 ``ELECTRICAL``
-  points. Bars 1 and 2 are therefore open on the full change set. This is the second
-  attempt on these changes, after the covering proposal and the opened frontier of
-  the second full-size runs.
-- **Logic stage slower.** The refit and the longer greedy made the plan step take
-  931 s on 08 and 1,085 s on the combined drop (engine alone, runs/pktbuf/rectify_joint.rst),
-  against 599 s and about 800 s before. The whole run of the combined drop, export and
-  apply included, took 1,400 s with checkout fdbe50f on a machine that three routes
-  shared, so the 30-minute bar still holds with 400 s to spare.
+- **Changes 08 and 12 and the combined drop unmapped.** Sampled differing patterns now
+  get neighbours on which the failing point is equal with the logic that shows it
+  still active, and copies of a signal share a constant (runs/pktbuf/rectify_joint.rst).
+  On 12 the logic stage now proposes and proves the designer's fix in its first round,
+  the ties of the length-side sinks of ``word[7]`` and ``word[6]`` and of their inverted
+  copies (12 pins, no new cell, engine of commit 7801e45). Two of the twelve ties stay
+  unmapped, since they take loads off the hold path of the ``word[7]`` register and
+  the physical stage predicts 0.101 ns of fast hold slack there against a margin of
+  0.1178 ns. On 08 the greedy still starts with a tie that hides the one-word packets
+  of the sampled patterns (the comparators' copy of ``~word[1]`` driven at 0), the
+  adders' carry gates are never candidates, and 8 points stay ``TIMING`` at
+  ``g_queue[0].u_desc.mem[0][0]`` (predicted -0.356 ns against a margin of 0.943 ns).
+  The combined drop ends with 2,851 ``TIMING`` points, 1,380 of them the ``async``
+  points of the statistics counters. Bars 1 and 2 are therefore open on the full
+  change set. This is the third attempt on these changes, after the covering
+  proposal of the second full-size runs and the refit of the joint set.
+- **Logic stage slower.** The refit and the longer greedy made the logic stage take
+  344 s on 08 and 424 s on the combined drop, and the plan step 830 s and 922 s (engine
+  alone, commit 7801e45, runs/pktbuf/rectify_joint.rst), against 599 s and about
+  800 s for the plan step before the refit. The whole run of the combined drop, export
+  and apply included, took 1,400 s with checkout fdbe50f on a machine that three
+  routes shared, so the 30-minute bar still holds with 400 s to spare.
 - **Bar 3 not met on 03, 04 and 06 after three attempts.** The route guard was tried on
   the next track, on two tracks, and then with crossings counted by layer, each
   guarded net's extracted capacitance checked against the start's and nets that the
