@@ -263,6 +263,9 @@ What is left
 ~~~~~~~~~~~~
 
 - 12 stops at a hold judgment of the physical stage, on a patch that adds no cell.
+- The 8 unmapped points of 08 carry the records of its accepted set. With
+  ``-allow_partial`` the plan ends with code 3 (837 s), since the mapped rest leaves
+  1,166 points unequal.
 - On 08 the greedy now starts with ``net10885``, the comparators' copy of
   ``~word[1]``, driven at 0 (``len[1]`` forced to 1). It hides the one-word packets of
   the sampled patterns and holds on all of their neighbours, since a one-input flip

@@ -87,8 +87,9 @@ Each item names its cause and, where one exists, the run that shows it.
   the physical stage predicts 0.101 ns of fast hold slack there against a margin of
   0.1178 ns. On 08 the greedy still starts with a tie that hides the one-word packets
   of the sampled patterns (the comparators' copy of ``~word[1]`` driven at 0), the
-  adders' carry gates are never candidates, and 8 points stay ``TIMING`` at
-  ``g_queue[0].u_desc.mem[0][0]`` (predicted -0.356 ns against a margin of 0.943 ns).
+  adders' carry gates are never candidates, and the 8 points that carry the accepted
+  set stay ``TIMING`` at ``g_queue[0].u_desc.mem[0][0]`` (predicted -0.356 ns against a
+  margin of 0.943 ns).
   The combined drop ends with 2,851 ``TIMING`` points, 1,380 of them the ``async``
   points of the statistics counters. Bars 1 and 2 are therefore open on the full
   change set. This is the third attempt on these changes, after the covering
