@@ -242,14 +242,29 @@ with one other signal by AND, OR or XOR. That signal is a current net or a revis
 node. A current net whose source, followed back through buffers and inverters, is
 a register, latch, macro or port serves only when that source lies in the net's own
 fan-in, since any other one fits a few deciding patterns by chance and brings a
-path from an unrelated register, often under another timing exception.
+path from an unrelated register, often under another timing exception. The same
+holds for a revised node that is the output of a register, latch, macro or port,
+which both netlists share when the element is paired.
+
+Copies of a signal, the current nets that simulate equal to one another or to
+the complement, share a constant. When one copy's candidate fits a constant, the
+candidate of every other copy that was read off fewer than half as many deciding
+patterns takes that constant, complemented for an inverted copy, at the cost of a
+constant. When a length field loses its top two bits, the tie of one of them
+leaves a few deciding patterns of its inverted copy that want the other value only
+because the tie of the other bit is still missing, and on those the copy would
+otherwise fit some unrelated net.
 
 When the greedy commits a fix, every other current net that simulates equal to the
 fix's net or to its complement (its copies behind buffers and inverters) is tried
 with the same function, complemented for an inverted copy, at its sinks that are
 not shared. Each copy whose fix leaves fewer wrong simulation bits is committed at
 once, in the order of the copies, so that one tie-off reaches every copy of a
-signal.
+signal. The greedy ranks a candidate by the wrong bits that it removes per
+estimated size plus one. A candidate with a constant function is ranked with its
+copies taken the same way, by the bits that the group removes per size of the group
+plus one, when that is higher, since the tie of one copy alone often removes fewer
+bits than a cheaper fix of an inner net.
 
 Each round proposes several sets, tries them in order of estimated patch size, and
 keeps the first that the SAT call proves. An undecided call is a rejection. Besides
@@ -287,10 +302,23 @@ failing points it reaches, for at most eight proofs. The first such set that
 holds replaces the one kept.
 
 Before the first round, 1,024 patterns on which a failing point differs are sampled
-by SAT and kept for the whole logic stage. A rejected set adds its counterexample,
-and up to 512 more from the outputs that it changes and that still simulate equal,
-proved one at a time. Counterexamples take the other 3,072 pattern slots in turn, so a
-rejection overwrites none of the five before it. When
+by SAT, and each gets a neighbour. Random patterns seldom activate the logic that
+makes a difference observable (a valid, a packet state, a queue select), and the
+differing patterns always show the difference, so on both a tie that merely hides
+it looks free of side effects. A neighbour is the sampled pattern with one input of
+its failing point's cone flipped, such that the point is equal again and the logic
+stays active. Of 64 random flips, evaluated at once over the cone, the neighbour
+takes one that makes the point equal and that some second flip of another input
+makes differ again, at most eight being tested. Where none qualifies it takes the
+first flip that makes the point equal, and otherwise the first flip drawn. Half of
+the flips are drawn from the support of the roots where any lies in the cone, so
+that most neighbours sit on the edge of the change itself.
+
+The patterns written before the sampling (counterexamples of the difference itself),
+the sampled ones and their neighbours are kept for the whole logic stage, up to
+3,072. A rejected set adds its counterexample, and up to 512 more from the outputs
+that it changes and that still simulate equal, proved one at a time. Counterexamples
+take the other pattern slots in turn, at least 1,024 of them. When
 the cheapest proposal of a round is rejected and not refitted, another round
 starts, which keeps any costlier set that held until a cheaper one is proved. The
 logic stage runs at most six rounds, and each greedy set at most 48 steps. The
