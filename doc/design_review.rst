@@ -322,8 +322,8 @@ what would fix them.
    * - W6
      - The rule that lets a register, latch, macro or port net serve as a resubstitution signal only from the net's own fan-in looks at the signal net's driver alone. A descriptor register q_desc that drives a repair buffer, whose net q_desc_b feeds the memory write data, is refused as q_desc and admitted as q_desc_b. The same is true behind an inverter or any other gate. The chance fit on a few deciding patterns and the path from an unrelated register under another max-delay exception, which the rule was written to keep out, come back wherever repair has buffered the register's output. The text also leaves out the engine's own conditions for trying a resubstitution at all (at least 48 deciding patterns, and no fit within 1.5 cells of the rewiring), so an implementation of the text alone tries it on every candidate and has only this rule against chance fits.
      - low
-     - Fixed (commit after c3a5095): the signal's source is followed back through buffers and inverters before the fan-in test, and the specification states when a resubstitution is tried. A revised node as the signal is not tested this way yet.
-     - none yet
+     - Fixed (commit after c3a5095): the signal's source is followed back through buffers and inverters before the fan-in test, and the specification states when a resubstitution is tried. Commit 0be9f9f applies the same test to a paired register's output taken as a revised node.
+     - unit test Diff.RectifyResubstitutionFanIn (a listed miss until commit 0be9f9f)
    * - X1
      - A gain that names no net is left to the router, and a route with only such gains ends with code 0. The nets named for a gain must run beside the guarded net on its own layer or cross it on the layer directly above or below, in the preferred direction. A touched net whose new Metal5 wire lies along a guarded Metal3 wire is neither, while the extraction counts their coupling through Metal4. A guarded net whose pin lost its access point is rerouted by ``route_in_detail`` (row U2) and gains from its own new wire while no other net changes. In both cases the check logs ``named: none`` and the gain as left, and route reports success. On change 05 a gain of 0.0068 fF cost three failing counters 0.09 ps each and missed bar 3, so any unexplained gain on a guarded net that reaches a failing endpoint can break bar 3 without code 3.
      - high

@@ -154,10 +154,7 @@ Each item names its cause and, where one exists, the run that shows it.
   have no fix: copies of a fixed net are committed whatever their rewiring costs, a
   covering candidate whose constant is already built counts as size 1 with all its
   pins, and a proof that fails only at an equal output is refitted again and again.
-  W5 is fixed in part (SAT calls are still outside the work bound), and W6 holds for
-  current nets but not yet for a revised node taken as the resubstitution signal,
-  which the unit test Diff.RectifyResubstitutionFanIn shows; it is listed in
-  tests/known_misses.tsv. Rows X3 and X4, from the review of the third route guard,
+  W5 is fixed in part (SAT calls are still outside the work bound). Rows X3 and X4, from the review of the third route guard,
   have no fix: clock-net gains name only touched nets on every clock net, and
   losses of capacitance are never checked. X1, X2, X5 and X6 are fixed in the
   specification and the route step. A gain that names no net, a released touched
