@@ -39,6 +39,7 @@ add_executable(penknife_unit_tests
   diff_test.cpp
   rectify_test.cpp
   rectify_rules_test.cpp
+  rectify_sampling_test.cpp
   plan_test.cpp
   input_test.cpp
   changelist_test.cpp

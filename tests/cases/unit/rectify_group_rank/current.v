@@ -1,0 +1,51 @@
+module rectify_group_rank (clk, rst_n, cfg_we, cfg_in, st_load, a1, b1, g, h, a3, b3, f, p1, p2, p3, st, w, mode, k);
+  input clk;
+  input rst_n;
+  input cfg_we;
+  input cfg_in;
+  input st_load;
+  input a1;
+  input b1;
+  input g;
+  input h;
+  input a3;
+  input b3;
+  input f;
+  output p1;
+  output p2;
+  output p3;
+  output st;
+  output w;
+  output mode;
+  output k;
+  wire mode_d;
+  wire mode_buf;
+  wire mode_n;
+  wire alt;
+  wire p1_d;
+  wire p2_sel;
+  wire p2_d;
+  wire p3_d;
+  wire st_d;
+  wire w_d;
+
+  sg13g2_mux2_1 u_mode_mux (.A0(mode), .A1(cfg_in), .S(cfg_we), .X(mode_d));
+  sg13g2_dfrbpq_1 mode_reg (.CLK(clk), .D(mode_d), .RESET_B(rst_n), .Q(mode));
+  sg13g2_buf_2 u_mode_buf (.A(mode), .X(mode_buf));
+  sg13g2_inv_1 u_mode_inv (.A(mode), .Y(mode_n));
+
+  sg13g2_and2_1 u_alt (.A(b1), .B(g), .X(alt));
+  sg13g2_mux2_1 u_p1 (.A0(a1), .A1(alt), .S(mode), .X(p1_d));
+  sg13g2_dfrbpq_1 p1_q_reg (.CLK(clk), .D(p1_d), .RESET_B(rst_n), .Q(p1));
+  sg13g2_mux2_1 u_p2_sel (.A0(a1), .A1(alt), .S(mode_buf), .X(p2_sel));
+  sg13g2_xor2_1 u_p2 (.A(p2_sel), .B(h), .X(p2_d));
+  sg13g2_dfrbpq_1 p2_q_reg (.CLK(clk), .D(p2_d), .RESET_B(rst_n), .Q(p2));
+  sg13g2_mux2_1 u_p3 (.A0(a3), .A1(b3), .S(mode_n), .X(p3_d));
+  sg13g2_dfrbpq_1 p3_q_reg (.CLK(clk), .D(p3_d), .RESET_B(rst_n), .Q(p3));
+
+  sg13g2_mux2_1 u_st (.A0(st), .A1(mode_buf), .S(st_load), .X(st_d));
+  sg13g2_dfrbpq_1 st_q_reg (.CLK(clk), .D(st_d), .RESET_B(rst_n), .Q(st));
+  sg13g2_nand2_1 u_w (.A(mode_n), .B(f), .Y(w_d));
+  sg13g2_dfrbpq_1 k_q_reg (.CLK(clk), .D(alt), .RESET_B(rst_n), .Q(k));
+  sg13g2_dfrbpq_1 w_q_reg (.CLK(clk), .D(w_d), .RESET_B(rst_n), .Q(w));
+endmodule

@@ -1,0 +1,82 @@
+module rectify_shared_constant (clk, rst_n, hdr_we, hdr_len, a, b, c, d, fwd_en, x, y, zero, fwd, status);
+  input clk;
+  input rst_n;
+  input hdr_we;
+  input [5:0] hdr_len;
+  input [1:0] a;
+  input [1:0] b;
+  input [1:0] c;
+  input [1:0] d;
+  input fwd_en;
+  output [1:0] x;
+  output [1:0] y;
+  output zero;
+  output [5:0] fwd;
+  output [1:0] status;
+  wire [5:0] len_d;
+  wire [5:0] len_q;
+  wire [5:0] len_n;
+  wire len5_buf;
+  wire len4_buf;
+  wire zero_a;
+  wire zero_b;
+  wire [1:0] x_d;
+  wire [1:0] y_d;
+  wire zero_d;
+  wire [5:0] fwd_d;
+  wire [1:0] status_d;
+
+  sg13g2_mux2_1 u_len_mux_0 (.A0(len_q[0]), .A1(hdr_len[0]), .S(hdr_we), .X(len_d[0]));
+  sg13g2_dfrbpq_1 len_q_reg_0_ (.CLK(clk), .D(len_d[0]), .RESET_B(rst_n), .Q(len_q[0]));
+  sg13g2_mux2_1 u_len_mux_1 (.A0(len_q[1]), .A1(hdr_len[1]), .S(hdr_we), .X(len_d[1]));
+  sg13g2_dfrbpq_1 len_q_reg_1_ (.CLK(clk), .D(len_d[1]), .RESET_B(rst_n), .Q(len_q[1]));
+  sg13g2_mux2_1 u_len_mux_2 (.A0(len_q[2]), .A1(hdr_len[2]), .S(hdr_we), .X(len_d[2]));
+  sg13g2_dfrbpq_1 len_q_reg_2_ (.CLK(clk), .D(len_d[2]), .RESET_B(rst_n), .Q(len_q[2]));
+  sg13g2_mux2_1 u_len_mux_3 (.A0(len_q[3]), .A1(hdr_len[3]), .S(hdr_we), .X(len_d[3]));
+  sg13g2_dfrbpq_1 len_q_reg_3_ (.CLK(clk), .D(len_d[3]), .RESET_B(rst_n), .Q(len_q[3]));
+  sg13g2_mux2_1 u_len_mux_4 (.A0(len_q[4]), .A1(hdr_len[4]), .S(hdr_we), .X(len_d[4]));
+  sg13g2_dfrbpq_1 len_q_reg_4_ (.CLK(clk), .D(len_d[4]), .RESET_B(rst_n), .Q(len_q[4]));
+  sg13g2_mux2_1 u_len_mux_5 (.A0(len_q[5]), .A1(hdr_len[5]), .S(hdr_we), .X(len_d[5]));
+  sg13g2_dfrbpq_1 len_q_reg_5_ (.CLK(clk), .D(len_d[5]), .RESET_B(rst_n), .Q(len_q[5]));
+
+  sg13g2_buf_2 u_len5_buf (.A(len_q[5]), .X(len5_buf));
+  sg13g2_buf_2 u_len4_buf (.A(len_q[4]), .X(len4_buf));
+  sg13g2_inv_1 u_len_inv_0 (.A(len_q[0]), .Y(len_n[0]));
+  sg13g2_inv_1 u_len_inv_1 (.A(len_q[1]), .Y(len_n[1]));
+  sg13g2_inv_1 u_len_inv_2 (.A(len_q[2]), .Y(len_n[2]));
+  sg13g2_inv_1 u_len_inv_3 (.A(len_q[3]), .Y(len_n[3]));
+  sg13g2_inv_1 u_len_inv_4 (.A(len_q[4]), .Y(len_n[4]));
+  sg13g2_inv_1 u_len_inv_5 (.A(len_q[5]), .Y(len_n[5]));
+
+  sg13g2_mux2_1 u_x_0 (.A0(a[0]), .A1(b[0]), .S(len5_buf), .X(x_d[0]));
+  sg13g2_dfrbpq_1 x_q_reg_0_ (.CLK(clk), .D(x_d[0]), .RESET_B(rst_n), .Q(x[0]));
+  sg13g2_mux2_1 u_y_0 (.A0(c[0]), .A1(d[0]), .S(len4_buf), .X(y_d[0]));
+  sg13g2_dfrbpq_1 y_q_reg_0_ (.CLK(clk), .D(y_d[0]), .RESET_B(rst_n), .Q(y[0]));
+  sg13g2_mux2_1 u_x_1 (.A0(a[1]), .A1(b[1]), .S(len_q[5]), .X(x_d[1]));
+  sg13g2_dfrbpq_1 x_q_reg_1_ (.CLK(clk), .D(x_d[1]), .RESET_B(rst_n), .Q(x[1]));
+  sg13g2_mux2_1 u_y_1 (.A0(c[1]), .A1(d[1]), .S(len_q[4]), .X(y_d[1]));
+  sg13g2_dfrbpq_1 y_q_reg_1_ (.CLK(clk), .D(y_d[1]), .RESET_B(rst_n), .Q(y[1]));
+
+  sg13g2_and3_1 u_zero_a (.A(len_n[5]), .B(len_n[3]), .C(len_n[2]), .X(zero_a));
+  sg13g2_and3_1 u_zero_b (.A(len_n[4]), .B(len_n[1]), .C(len_n[0]), .X(zero_b));
+  sg13g2_and2_1 u_zero (.A(zero_a), .B(zero_b), .X(zero_d));
+  sg13g2_dfrbpq_1 zero_q_reg (.CLK(clk), .D(zero_d), .RESET_B(rst_n), .Q(zero));
+
+  sg13g2_mux2_1 u_fwd_mux_0 (.A0(fwd[0]), .A1(len_q[0]), .S(fwd_en), .X(fwd_d[0]));
+  sg13g2_dfrbpq_1 fwd_q_reg_0_ (.CLK(clk), .D(fwd_d[0]), .RESET_B(rst_n), .Q(fwd[0]));
+  sg13g2_mux2_1 u_fwd_mux_1 (.A0(fwd[1]), .A1(len_q[1]), .S(fwd_en), .X(fwd_d[1]));
+  sg13g2_dfrbpq_1 fwd_q_reg_1_ (.CLK(clk), .D(fwd_d[1]), .RESET_B(rst_n), .Q(fwd[1]));
+  sg13g2_mux2_1 u_fwd_mux_2 (.A0(fwd[2]), .A1(len_q[2]), .S(fwd_en), .X(fwd_d[2]));
+  sg13g2_dfrbpq_1 fwd_q_reg_2_ (.CLK(clk), .D(fwd_d[2]), .RESET_B(rst_n), .Q(fwd[2]));
+  sg13g2_mux2_1 u_fwd_mux_3 (.A0(fwd[3]), .A1(len_q[3]), .S(fwd_en), .X(fwd_d[3]));
+  sg13g2_dfrbpq_1 fwd_q_reg_3_ (.CLK(clk), .D(fwd_d[3]), .RESET_B(rst_n), .Q(fwd[3]));
+  sg13g2_mux2_1 u_fwd_mux_4 (.A0(fwd[4]), .A1(len4_buf), .S(fwd_en), .X(fwd_d[4]));
+  sg13g2_dfrbpq_1 fwd_q_reg_4_ (.CLK(clk), .D(fwd_d[4]), .RESET_B(rst_n), .Q(fwd[4]));
+  sg13g2_mux2_1 u_fwd_mux_5 (.A0(fwd[5]), .A1(len5_buf), .S(fwd_en), .X(fwd_d[5]));
+  sg13g2_dfrbpq_1 fwd_q_reg_5_ (.CLK(clk), .D(fwd_d[5]), .RESET_B(rst_n), .Q(fwd[5]));
+
+  sg13g2_mux2_1 u_status_mux_1 (.A0(status[1]), .A1(len_n[5]), .S(fwd_en), .X(status_d[1]));
+  sg13g2_dfrbpq_1 status_q_reg_1_ (.CLK(clk), .D(status_d[1]), .RESET_B(rst_n), .Q(status[1]));
+  sg13g2_mux2_1 u_status_mux_0 (.A0(status[0]), .A1(len_n[4]), .S(fwd_en), .X(status_d[0]));
+  sg13g2_dfrbpq_1 status_q_reg_0_ (.CLK(clk), .D(status_d[0]), .RESET_B(rst_n), .Q(status[0]));
+endmodule

@@ -1,0 +1,75 @@
+module rectify_shared_constant (clk, rst_n, hdr_we, hdr_len, a, b, c, d, fwd_en, x, y, zero, fwd, status);
+  input clk;
+  input rst_n;
+  input hdr_we;
+  input [5:0] hdr_len;
+  input [1:0] a;
+  input [1:0] b;
+  input [1:0] c;
+  input [1:0] d;
+  input fwd_en;
+  output [1:0] x;
+  output [1:0] y;
+  output zero;
+  output [5:0] fwd;
+  output [1:0] status;
+  wire [5:0] len_q;
+  wire _001_;
+  wire _002_;
+  wire _003_;
+  wire _004_;
+  wire _005_;
+  wire _006_;
+  wire _007_;
+  wire _008_;
+  wire _009_;
+  wire _010_;
+  wire _011_;
+  wire _012_;
+  wire _013_;
+  wire _014_;
+  wire _015_;
+  wire _016_;
+  wire _017_;
+
+  sg13g2_mux2_1 _101_ (.A0(len_q[0]), .A1(hdr_len[0]), .S(hdr_we), .X(_001_));
+  sg13g2_dfrbpq_1 len_q_reg_0_ (.CLK(clk), .D(_001_), .RESET_B(rst_n), .Q(len_q[0]));
+  sg13g2_mux2_1 _102_ (.A0(len_q[1]), .A1(hdr_len[1]), .S(hdr_we), .X(_002_));
+  sg13g2_dfrbpq_1 len_q_reg_1_ (.CLK(clk), .D(_002_), .RESET_B(rst_n), .Q(len_q[1]));
+  sg13g2_mux2_1 _103_ (.A0(len_q[2]), .A1(hdr_len[2]), .S(hdr_we), .X(_003_));
+  sg13g2_dfrbpq_1 len_q_reg_2_ (.CLK(clk), .D(_003_), .RESET_B(rst_n), .Q(len_q[2]));
+  sg13g2_mux2_1 _104_ (.A0(len_q[3]), .A1(hdr_len[3]), .S(hdr_we), .X(_004_));
+  sg13g2_dfrbpq_1 len_q_reg_3_ (.CLK(clk), .D(_004_), .RESET_B(rst_n), .Q(len_q[3]));
+  sg13g2_mux2_1 _105_ (.A0(len_q[4]), .A1(hdr_len[4]), .S(hdr_we), .X(_005_));
+  sg13g2_dfrbpq_1 len_q_reg_4_ (.CLK(clk), .D(_005_), .RESET_B(rst_n), .Q(len_q[4]));
+  sg13g2_mux2_1 _106_ (.A0(len_q[5]), .A1(hdr_len[5]), .S(hdr_we), .X(_006_));
+  sg13g2_dfrbpq_1 len_q_reg_5_ (.CLK(clk), .D(_006_), .RESET_B(rst_n), .Q(len_q[5]));
+
+  sg13g2_dfrbpq_1 x_q_reg_0_ (.CLK(clk), .D(a[0]), .RESET_B(rst_n), .Q(x[0]));
+  sg13g2_dfrbpq_1 y_q_reg_0_ (.CLK(clk), .D(c[0]), .RESET_B(rst_n), .Q(y[0]));
+  sg13g2_dfrbpq_1 x_q_reg_1_ (.CLK(clk), .D(a[1]), .RESET_B(rst_n), .Q(x[1]));
+  sg13g2_dfrbpq_1 y_q_reg_1_ (.CLK(clk), .D(c[1]), .RESET_B(rst_n), .Q(y[1]));
+
+  sg13g2_nor4_1 _107_ (.A(len_q[0]), .B(len_q[1]), .C(len_q[2]), .D(len_q[3]), .Y(_007_));
+  sg13g2_dfrbpq_1 zero_q_reg (.CLK(clk), .D(_007_), .RESET_B(rst_n), .Q(zero));
+
+  sg13g2_mux2_1 _108_ (.A0(fwd[0]), .A1(len_q[0]), .S(fwd_en), .X(_008_));
+  sg13g2_dfrbpq_1 fwd_q_reg_0_ (.CLK(clk), .D(_008_), .RESET_B(rst_n), .Q(fwd[0]));
+  sg13g2_mux2_1 _109_ (.A0(fwd[1]), .A1(len_q[1]), .S(fwd_en), .X(_009_));
+  sg13g2_dfrbpq_1 fwd_q_reg_1_ (.CLK(clk), .D(_009_), .RESET_B(rst_n), .Q(fwd[1]));
+  sg13g2_mux2_1 _110_ (.A0(fwd[2]), .A1(len_q[2]), .S(fwd_en), .X(_010_));
+  sg13g2_dfrbpq_1 fwd_q_reg_2_ (.CLK(clk), .D(_010_), .RESET_B(rst_n), .Q(fwd[2]));
+  sg13g2_mux2_1 _111_ (.A0(fwd[3]), .A1(len_q[3]), .S(fwd_en), .X(_011_));
+  sg13g2_dfrbpq_1 fwd_q_reg_3_ (.CLK(clk), .D(_011_), .RESET_B(rst_n), .Q(fwd[3]));
+  sg13g2_mux2_1 _112_ (.A0(fwd[4]), .A1(len_q[4]), .S(fwd_en), .X(_012_));
+  sg13g2_dfrbpq_1 fwd_q_reg_4_ (.CLK(clk), .D(_012_), .RESET_B(rst_n), .Q(fwd[4]));
+  sg13g2_mux2_1 _113_ (.A0(fwd[5]), .A1(len_q[5]), .S(fwd_en), .X(_013_));
+  sg13g2_dfrbpq_1 fwd_q_reg_5_ (.CLK(clk), .D(_013_), .RESET_B(rst_n), .Q(fwd[5]));
+
+  sg13g2_inv_1 _114_ (.A(len_q[5]), .Y(_014_));
+  sg13g2_mux2_1 _115_ (.A0(status[1]), .A1(_014_), .S(fwd_en), .X(_015_));
+  sg13g2_dfrbpq_1 status_q_reg_1_ (.CLK(clk), .D(_015_), .RESET_B(rst_n), .Q(status[1]));
+  sg13g2_inv_1 _116_ (.A(len_q[4]), .Y(_016_));
+  sg13g2_mux2_1 _117_ (.A0(status[0]), .A1(_016_), .S(fwd_en), .X(_017_));
+  sg13g2_dfrbpq_1 status_q_reg_0_ (.CLK(clk), .D(_017_), .RESET_B(rst_n), .Q(status[0]));
+endmodule
