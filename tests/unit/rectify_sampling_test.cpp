@@ -309,6 +309,8 @@ TEST(Diff, RectifyResubstitutionOwnRegister) {
   const std::string net = r.current.netOf(pin);
   auto inputs = coneInputs(r.patch, driven.begin()->second);
   EXPECT_TRUE(inputs.count("r[0]")) << pin << " does not read r[0]\n" << describe(r);
+  EXPECT_TRUE(inputs.count("acc_d") || (inputs.count("en") && inputs.count("parity")))
+      << pin << " does not join the old function of acc_d with r[0]\n" << describe(r);
   auto cone = faninCone(r.current, net);
   for (const auto& input : inputs)
     EXPECT_TRUE(cone.count(input)) << pin << " reads " << input << ", outside the fan-in of " << net << "\n"
