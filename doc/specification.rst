@@ -186,7 +186,7 @@ Pairing:
   failing point.
 - A revised register with no partner by name or structure is added state. A current
   register with no partner is removed state.
-- Nets by random bit-parallel simulation (at least 2,048 patterns) into classes up
+- Nets by random bit-parallel simulation (4,096 patterns) into classes up
   to complement, each candidate pair proved by CaDiCaL with a conflict limit
   (default 20,000). An undecided pair is different.
 
@@ -247,9 +247,9 @@ holds for a revised node that is the output of a register, latch, macro or port,
 which both netlists share when the element is paired.
 
 Copies of a signal, the current nets that simulate equal to one another or to
-the complement, share a constant. When one copy's candidate fits a constant, the
-candidate of every other copy that was read off fewer than half as many deciding
-patterns takes that constant, complemented for an inverted copy, at the cost of a
+the complement, share a constant. When the candidate of the copy read off the most
+deciding patterns fits a constant, the candidate of every other copy that was read
+off fewer than half as many deciding patterns takes that constant, complemented for an inverted copy, at the cost of a
 constant. When a length field loses its top two bits, the tie of one of them
 leaves a few deciding patterns of its inverted copy that want the other value only
 because the tie of the other bit is still missing, and on those the copy would
