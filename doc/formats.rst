@@ -286,7 +286,9 @@ summary.tsv
 
 Two columns, ``key`` and ``value``: ``failing_points``, ``patch_cells``,
 ``spares_used``, ``new_cells``, ``pin_moves``, ``removed``, ``unmapped``,
-``proved`` (``yes``, ``no`` or ``undecided``), ``seconds``.
+``proved`` (``yes``, ``no`` or ``undecided``), ``seconds``. A plan with
+``-timing_advisory`` adds ``advisory_checks``, the number of lines in the report's
+``ADVISORY`` section.
 
 report.txt
 ~~~~~~~~~~
@@ -299,6 +301,16 @@ per um per corner, with the fit's residual), ``TIMING`` (worst predicted slack p
 mode, corner and check, against the reference, and how many changed endpoint checks
 had a shared clock pin, with the mean margin that it saved against the whole capture
 spread), ``UNMAPPED`` (as below) and ``PROOF``.
+
+A plan with ``-timing_advisory`` has a section ``ADVISORY`` after ``TIMING``. It
+holds one line for each changed endpoint check that is predicted to fail or that
+breaks the feasibility rule, at its worst group, worst first (predicted less margin),
+or ``none``:
+
+``ENDPOINT  MODE CORNER CHECK  reference R  predicted P  margin M``
+
+``R`` is ``-`` for an endpoint that the reference lacks. Times are in ns with four
+decimals, as in ``predicted.tsv``.
 
 unmapped.tsv
 ~~~~~~~~~~~~

@@ -63,7 +63,7 @@ and the router's last messages can be read.
      - ``-setup FILE -out DIR [-jobs N]``
      - the export tables and ``current.v``
    * - ``penknife plan``
-     - ``-export DIR -revised FILE -out DIR [-metal_only] [-spare_pattern GLOB] [-window UM] [-allow_partial] [-seed N]``
+     - ``-export DIR -revised FILE -out DIR [-metal_only] [-spare_pattern GLOB] [-window UM] [-allow_partial] [-timing_advisory] [-seed N]``
      - ``patch.tsv``, ``changes.tcl``, ``report.txt``, ``unmapped.tsv``, ``predicted.tsv``, ``summary.tsv``
    * - ``penknife apply``
      - ``-setup FILE -changes FILE -out DIR``
@@ -373,6 +373,9 @@ three gates are opened in series. The gates of ``async`` points and the cones of
 reset and set literals are never opened. An arrival here is the export's late
 arrival on the row of least slack over all modes and corners. The second plan is
 kept only if it leaves fewer points unmapped, and it is proved like any other.
+With ``-timing_advisory`` (Timing advisory, below) the second plan is also made
+when the first maps a component that breaks the feasibility rule. It is then kept
+if it leaves fewer points unmapped, or as many and fewer advisory checks.
 
 Candidates for each patch cell are spares and free sites within the window around
 the weighted centroid of its pins. Among feasible candidates the engine minimises
@@ -566,6 +569,30 @@ carries no margin here, and the route step keeps new coupling off its nets inste
 farther spare) is part of the candidate and is judged with it at every corner,
 because a delay cell costs about twice as much at slow as it gains at fast. A
 change with no feasible candidate is reported as ``TIMING``.
+
+Timing advisory
+~~~~~~~~~~~~~~~
+
+An owner may prefer to take the functional patch at once and close timing
+afterwards. With ``-timing_advisory`` a component that only this rule leaves
+infeasible is mapped anyway, at the placement that the stage chose for it. Its
+judgement must be electrically clean, and every other rule stays hard: the
+electrical limits, dont_touch, clock nets and the other edit rules. A check that
+gets no prediction at all is no advisory case either. These are a group whose launch
+and capture clocks have no common edge, and a used spare flip-flop with no capture
+reference for its launching clock. Their change is still reported as ``TIMING``.
+Components that are feasible alone but fail together are taken in order under the
+same test, so only an electrical violation or a check without a prediction drops
+one of them.
+
+The report then has a section ``ADVISORY``. It lists every changed endpoint check
+that is predicted to fail (predicted slack below zero) or that breaks the rule above,
+one line per endpoint, mode, corner and check, its worst group standing for it, with
+the reference slack, the predicted slack and the margin. ``summary.tsv`` counts these
+lines under ``advisory_checks``. The plan exits with code 0 when nothing else is
+unmapped, and ``predicted.tsv`` is written as without the option. Without
+``-timing_advisory`` neither the section nor the key is written, and the plan is the
+same as before.
 
 Reroute
 -------

@@ -73,6 +73,9 @@ When a change can't be mapped, plan exits with code 3 and writes no change list.
 reach, or ``TIMING`` where every candidate breaks the feasibility rule. The usual
 remedies are a revised RTL that keeps the change on fewer points, or a run with
 ``-allow_partial`` whose change list fixes the rest, followed by a manual edit.
+Where only timing holds changes back, ``-timing_advisory`` maps them anyway. The
+report's ``ADVISORY`` section then lists each endpoint check that is left to close,
+with its predicted slack and margin.
 
 To see why a component fails on timing, run the engine with ``PENKNIFE_PLAN_TRACE=1``
 in the environment. For each component that is infeasible on its own, it prints to

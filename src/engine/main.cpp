@@ -59,7 +59,7 @@ const std::map<std::string, std::vector<std::string>> kValueOptions = {
 const std::map<std::string, std::vector<std::string>> kFlagOptions = {
     {"diff", {"-metal_only"}},
     {"prove", {}},
-    {"plan", {"-metal_only", "-allow_partial"}},
+    {"plan", {"-metal_only", "-allow_partial", "-timing_advisory"}},
     {"time", {}},
 };
 
@@ -293,6 +293,7 @@ int run_plan(const Arguments& arguments) {
   options.out_dir = arguments.required("-out");
   options.metal_only = arguments.has("-metal_only");
   options.allow_partial = arguments.has("-allow_partial");
+  options.timing_advisory = arguments.has("-timing_advisory");
   options.spare_pattern = arguments.one("-spare_pattern");
   options.seed = static_cast<unsigned>(integer_option(arguments, "-seed", 1));
   options.conflict_limit = integer_option(arguments, "-conflicts", 20000);

@@ -13,6 +13,7 @@ struct PlanOptions {
   double window = 100;         // um, widened once to window_max
   double window_max = 200;
   bool allow_partial = false;
+  bool timing_advisory = false;  // map components that only the feasibility rule holds back
   unsigned seed = 1;
   int conflict_limit = 20000;
 };

@@ -222,6 +222,7 @@ void write_plan_outputs(const std::string& out_dir, const PlanResult& result, co
       {"proved", facts.proved},
       {"seconds", fixed(facts.seconds, 1)},
   };
+  if (result.advisory) summary.push_back({"advisory_checks", std::to_string(result.advisory_checks.size())});
   write_tsv(out_dir + "/summary.tsv", {"key", "value"}, summary);
 
   std::ostringstream report;
@@ -271,6 +272,14 @@ void write_plan_outputs(const std::string& out_dir, const PlanResult& result, co
   report << "  " << shared << " of them with a shared clock pin, saving "
          << fixed(shared ? saved / shared * 1000 : 0.0, 1) << " ps of margin on average\n";
   for (const auto& violation : result.violations) report << "  " << violation << "\n";
+  if (result.advisory) {
+    report << "\nADVISORY\n";
+    if (result.advisory_checks.empty()) report << "  none\n";
+    for (const auto& row : result.advisory_checks)
+      report << "  " << row.name << "  " << result.scenario_names.at(row.scenario) << " " << check_name(row.check)
+             << "  reference " << (row.is_new ? "-" : fixed(row.reference, 4)) << "  predicted "
+             << fixed(row.predicted, 4) << "  margin " << fixed(row.margin, 4) << "\n";
+  }
   report << "\nUNMAPPED\n";
   if (result.unmapped.empty()) report << "  none\n";
   for (const auto& row : result.unmapped)

@@ -14,6 +14,7 @@
 #include <queue>
 #include <set>
 #include <sstream>
+#include <tuple>
 
 #include "core/util.h"
 
@@ -151,6 +152,7 @@ class Planner {
   void improve();
   void improve_component();
   void fix_hold();
+  bool acceptable(const Judgement& judgement) const;
   void drop_infeasible();
 
   // CONNECTIONS
@@ -2142,17 +2144,24 @@ void Planner::trace_component(int component) {
   for (const auto& violation : traced.violations) std::fprintf(stderr, "  violation %s\n", violation.c_str());
 }
 
+// With -timing_advisory a judgement that fails only on predicted slack is
+// kept. A broken limit or a check without a prediction still drops it.
+bool Planner::acceptable(const Judgement& judgement) const {
+  if (judgement.feasible) return true;
+  return options_.timing_advisory && judgement.electrical && judgement.all_predicted;
+}
+
 // Components that stay infeasible are judged one at a time and left out.
 void Planner::drop_infeasible() {
   Judgement whole = judge(false);
-  if (whole.feasible) return;
+  if (acceptable(whole)) return;
   for (size_t c = 0; c < components_.size(); ++c) {
     if (components_[c].unmapped) continue;
     focus_ = static_cast<int>(c);
     Judgement alone = judge(false);
     if (!alone.feasible && tracing()) trace_component(static_cast<int>(c));
     focus_ = -1;
-    if (alone.feasible) continue;
+    if (acceptable(alone)) continue;
     unmap(static_cast<int>(c), alone.electrical ? "TIMING" : "ELECTRICAL", first_violation(alone));
     for (auto& cell : cells_)
       if (cell.component == static_cast<int>(c) && cell.spare >= 0) spare_taken_[cell.spare] = false;
@@ -2160,15 +2169,15 @@ void Planner::drop_infeasible() {
 
   // Components feasible alone can still fail together (WNS, TNS or a shared
   // endpoint). They are then taken in order, each kept only if the set stays
-  // feasible.
-  if (judge(false).feasible) return;
+  // acceptable.
+  if (acceptable(judge(false))) return;
   held_.assign(components_.size(), true);
   for (size_t c = 0; c < components_.size(); ++c) {
     if (components_[c].unmapped || group_[c] != static_cast<int>(c)) continue;
     for (size_t other = 0; other < components_.size(); ++other)
       if (group_[other] == group_[c]) held_[other] = false;
     Judgement together = judge(false);
-    if (together.feasible) continue;
+    if (acceptable(together)) continue;
     std::string detail = "with the changes before it: " + first_violation(together);
     unmap(static_cast<int>(c), together.electrical ? "TIMING" : "ELECTRICAL", detail);
   }
@@ -2450,6 +2459,31 @@ void Planner::run(ChangeList& out) {
   result_.scenarios = final_judgement.scenarios;
   result_.violations = final_judgement.violations;
   result_.feasible = final_judgement.feasible;
+
+  // Checks left to close: changed rows predicted below zero or breaking the
+  // feasibility rule, the worst group of each endpoint, scenario and check.
+  result_.advisory = options_.timing_advisory;
+  if (options_.timing_advisory) {
+    std::map<std::tuple<int, std::string, int>, std::pair<EndpointResult, bool>> worst;
+    for (const auto& row : result_.endpoints) {
+      if (!row.changed) continue;
+      auto key = std::make_tuple(row.scenario, row.name, static_cast<int>(row.check));
+      auto found = worst.find(key);
+      if (found == worst.end()) {
+        worst.emplace(key, std::make_pair(row, !row.feasible));
+        continue;
+      }
+      auto& [kept, breaks] = found->second;
+      breaks = breaks || !row.feasible;
+      if (row.predicted - row.margin < kept.predicted - kept.margin) kept = row;
+    }
+    for (const auto& [key, entry] : worst)
+      if (entry.second || entry.first.predicted < 0) result_.advisory_checks.push_back(entry.first);
+    std::stable_sort(result_.advisory_checks.begin(), result_.advisory_checks.end(),
+                     [](const EndpointResult& a, const EndpointResult& b) {
+                       return a.predicted - a.margin < b.predicted - b.margin;
+                     });
+  }
   for (const auto& scenario : data_.scenarios) result_.scenario_names.push_back(scenario.mode + " " + scenario.corner);
   // One row for each point of an unmapped component.
   std::set<std::string> listed;
@@ -2862,12 +2896,13 @@ void plan_patch(const PlanOptions& options, const Design& design, const TimingMo
     planner.run(out);
   }
 
-  // Where timing left a change unmapped, late frontier nets are read through
-  // copies of their driving gates and the plan is made again. The second plan
-  // is kept only if it leaves fewer points unmapped.
+  // Where timing left a change unmapped, or mapped it on advice only, late
+  // frontier nets are read through copies of their driving gates and the plan
+  // is made again. The second plan is kept only if it leaves fewer points
+  // unmapped, or as many and fewer checks to close.
   bool timing = std::any_of(result.unmapped.begin(), result.unmapped.end(),
                             [](const UnmappedRow& row) { return row.reason == "TIMING"; });
-  if (!timing) return;
+  if (!timing && !(options.timing_advisory && !result.feasible)) return;
   int replaced = expand_late_inputs(expanded, design);
   if (replaced == 0) return;
   balance(expanded, design);
@@ -2875,7 +2910,10 @@ void plan_patch(const PlanOptions& options, const Design& design, const TimingMo
   ChangeList second_out = initial_out;
   Planner planner(options, design, model, expanded, second);
   planner.run(second_out);
-  if (second.unmapped.size() >= result.unmapped.size()) return;
+  bool fewer = second.unmapped.size() < result.unmapped.size() ||
+               (second.unmapped.size() == result.unmapped.size() &&
+                second.advisory_checks.size() < result.advisory_checks.size());
+  if (!fewer) return;
   second.warnings.push_back(std::to_string(replaced) + " late frontier nets read through copies of their driving gates");
   second.judgements += result.judgements;
   result = second;

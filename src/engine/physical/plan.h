@@ -31,6 +31,8 @@ struct PlanResult {
   std::vector<WireFit> fits;
   std::vector<std::string> violations;
   std::vector<std::string> warnings;  // dead logic kept in place
+  bool advisory = false;  // -timing_advisory given
+  std::vector<EndpointResult> advisory_checks;  // worst changed row per endpoint, scenario and check
   bool feasible = true;
   int patch_cells = 0;  // cells added or with a pin on another net
   int spares_used = 0;
