@@ -429,6 +429,17 @@ limit with its bound. Where the nearest copy of a frontier net is full,
 another copy is taken, or a spare buffer is added and counted. A change that meets
 no limit is reported as ``ELECTRICAL``.
 
+Before placement the new loads on each frontier net are counted: patch cell
+inputs, pins that patch records drive from it, and pins that ``move`` records put
+onto it. Frontier nets whose usable copies overlap are counted together, whatever
+component their loads belong to, because their loads are spread over the same
+copies. A usable copy is one that a load may take in place of the named net (Frontier
+and patch). Where these loads exceed the free fanout of the usable copies together,
+one buffer takes every one of them, moved pins included, and the components that
+share it are accepted or dropped as one. The old loads of the named net with the
+most slack move behind the buffer as well, at least one of them and as many as the
+net needs to take the buffer's input within its limit.
+
 The engine reads the SDC of each mode for design-wide limits, clock uncertainties
 and exceptions without ``-from``. It follows ``source`` and ``read_sdc`` of a plain
 path or of a name beside the sourcing file (``[file join [file dirname [info

@@ -143,6 +143,8 @@ class Planner {
 
   // PLACEMENT
   std::vector<int> copies_of(const Signal& signal) const;
+  bool below_patch(int copy) const;
+  bool copy_usable(int named, int copy) const;
   int fanout_room(int net) const;
   void split_full_nets();
   void estimate_positions();
@@ -820,39 +822,83 @@ void Planner::split_full_nets() {
   std::set<int> patch_pins;
   for (const auto& sink : sinks_) patch_pins.insert(sink.pin);
 
-  // New loads by named net: placed cell inputs and sinks.
+  // New loads by named net: placed cell inputs, sinks and pin moves. A use
+  // is kept by index, since the buffers appended to cells_ move its entries.
   struct Use {
-    Signal* signal;
     int component;
-    Point at;
+    int cell = -1, input = -1;  // input of a placed cell; -1 to -3 for data, reset and set
+    int sink = -1;
+  };
+  auto signal_of = [&](const Use& use) -> Signal& {
+    if (use.sink >= 0) return sinks_[use.sink].signal;
+    PlacedCell& cell = cells_[use.cell];
+    if (use.input >= 0) return cell.inputs[use.input];
+    return use.input == -1 ? cell.data : use.input == -2 ? cell.reset : cell.set;
   };
   std::map<std::string, std::vector<Use>> uses;
-  for (auto& cell : cells_) {
+  for (size_t c = 0; c < cells_.size(); ++c) {
+    const PlacedCell& cell = cells_[c];
     if (cell.dropped) continue;
-    for (auto& input : cell.inputs)
-      if (input.kind == Signal::kNet) uses[input.net].push_back(Use{&input, cell.component, components_[cell.component].centroid});
-    for (Signal* signal : {&cell.data, &cell.reset, &cell.set})
-      if (signal->kind == Signal::kNet) uses[signal->net].push_back(Use{signal, cell.component, components_[cell.component].centroid});
+    for (size_t j = 0; j < cell.inputs.size(); ++j)
+      if (cell.inputs[j].kind == Signal::kNet)
+        uses[cell.inputs[j].net].push_back(Use{cell.component, static_cast<int>(c), static_cast<int>(j)});
+    int which = -1;
+    for (const Signal* signal : {&cell.data, &cell.reset, &cell.set}) {
+      if (signal->kind == Signal::kNet) uses[signal->net].push_back(Use{cell.component, static_cast<int>(c), which});
+      --which;
+    }
   }
-  for (auto& sink : sinks_)
-    if (!components_[sink.component].unmapped && sink.signal.kind == Signal::kNet && !sink.move)
-      uses[sink.signal.net].push_back(Use{&sink.signal, sink.component, design_.pin_point(sink.pin)});
+  for (size_t i = 0; i < sinks_.size(); ++i) {
+    const Sink& sink = sinks_[i];
+    if (!components_[sink.component].unmapped && sink.signal.kind == Signal::kNet)
+      uses[sink.signal.net].push_back(Use{sink.component, -1, -1, static_cast<int>(i)});
+  }
+
+  // Named nets whose usable copies meet share one pool, because net_for
+  // spreads the loads of both over the same copies.
+  std::map<int, int> parent;
+  std::function<int(int)> find = [&](int x) {
+    auto found = parent.emplace(x, x).first;
+    return found->second == x ? x : found->second = find(found->second);
+  };
+  std::map<std::string, std::set<int>> usable;
+  for (const auto& [name, list] : uses) {
+    int named = data_.find_net(name);
+    std::set<int>& copies = usable[name];
+    for (const auto& use : list)
+      for (int copy : copies_of(signal_of(use)))
+        if (copy_usable(named, copy)) copies.insert(copy);
+    find(named);
+    for (int copy : copies) parent[find(copy)] = find(named);
+  }
+  std::map<int, std::vector<std::string>> pools;
+  for (const auto& [name, list] : uses) pools[find(data_.find_net(name))].push_back(name);
 
   std::vector<Sink> moved_sinks;
-  for (auto& [name, list] : uses) {
-    Signal probe = *list[0].signal;
+  for (const auto& [root, names] : pools) {
+    std::set<int> nets;
+    std::vector<Use> list;
+    for (const auto& name : names) {
+      nets.insert(usable[name].begin(), usable[name].end());
+      list.insert(list.end(), uses[name].begin(), uses[name].end());
+    }
     int room = 0;
-    for (int copy : copies_of(probe)) room += std::max(0, fanout_room(copy));
+    for (int copy : nets) room += std::max(0, fanout_room(copy));
     if (room >= static_cast<int>(list.size())) continue;
+    const std::string& name = names[0];
+    Signal probe = signal_of(uses[name][0]);
     int net = data_.find_net(name);
-    int component = list[0].component;
+    int component = uses[name][0].component;
+    std::set<int> sharing;
+    for (const Use& use : list) sharing.insert(use.component);
     if (data_.nets[net].dont_touch) {
-      unmap(component, "DONT_TOUCH", "net " + name + " is at its fanout limit and dont_touch");
+      for (int each : sharing) unmap(each, "DONT_TOUCH", "net " + name + " is at its fanout limit and dont_touch");
       continue;
     }
     if (buffer_class < 0) {
-      unmap(component, options_.metal_only ? "METAL_ONLY" : "ELECTRICAL",
-            "net " + name + " is at its fanout limit and no buffer is free");
+      for (int each : sharing)
+        unmap(each, options_.metal_only ? "METAL_ONLY" : "ELECTRICAL",
+              "net " + name + " is at its fanout limit and no buffer is free");
       continue;
     }
     int overflow = std::max(1, 1 - fanout_room(net));
@@ -872,7 +918,8 @@ void Planner::split_full_nets() {
     }
     std::sort(candidates.begin(), candidates.end());
     if (static_cast<int>(candidates.size()) < overflow) {
-      unmap(component, "ELECTRICAL", "net " + name + " is at its fanout limit with no load free to move");
+      for (int each : sharing)
+        unmap(each, "ELECTRICAL", "net " + name + " is at its fanout limit with no load free to move");
       continue;
     }
 
@@ -885,9 +932,11 @@ void Planner::split_full_nets() {
     Signal output;
     output.kind = Signal::kCell;
     output.cell = static_cast<int>(cells_.size()) - 1;
-    // Components that share the buffer are judged and dropped together.
-    for (auto& use : list) {
-      *use.signal = output;
+    // Components that share the buffer are judged and dropped together. A
+    // moved pin is now driven by the buffer, so it is no longer a pin move.
+    for (const Use& use : list) {
+      signal_of(use) = output;
+      if (use.sink >= 0) sinks_[use.sink].move = false;
       int from = group_[use.component], to = group_[component];
       if (from != to)
         for (auto& group : group_)
@@ -1368,6 +1417,33 @@ int Planner::fanout_room(int net) const {
   return static_cast<int>(std::min(limit, 1e6)) - (static_cast<int>(entry.pins.size()) - 1);
 }
 
+// A copy below a buffer whose input a patch record drives or moves, or below
+// a buffer that now carries a patch signal, no longer has the value, and
+// reading it would close a loop through that buffer.
+bool Planner::below_patch(int copy) const {
+  std::set<int> seen;
+  for (int at = copy; seen.insert(at).second;) {
+    if (reused_outputs_.count(at)) return true;
+    int driver = data_.nets[at].driver;
+    if (driver < 0 || data_.pins[driver].cell < 0) return false;
+    const MasterInfo& master = design_.master_of(data_.pins[driver].cell);
+    if (!master.buffer) return false;
+    int input = pin_of(data_.pins[driver].cell, master.inputs[0]);
+    if (input < 0 || data_.pins[input].net < 0) return false;
+    if (redriven_[input]) return true;
+    at = data_.pins[input].net;
+  }
+  return false;
+}
+
+// A copy that may take a load in place of the named net
+bool Planner::copy_usable(int named, int copy) const {
+  const ExportNet& entry = data_.nets[copy];
+  if (entry.dont_touch || entry.kind != data_.nets[named].kind || entry.driver < 0 || reused_outputs_.count(copy))
+    return false;
+  return copy == named || !below_patch(copy);
+}
+
 // A frontier net or one of its buffered copies: the nearest copy that keeps
 // within its fanout limit, else the named net itself. A dont_touch net takes
 // no new load, so -1 where every copy is dont_touch.
@@ -1378,29 +1454,9 @@ int Planner::net_for(const Signal& signal, const Point& consumer) const {
   const ExportNet& named = data_.nets[net];
   int best = named.dont_touch ? -1 : net;
   double best_score = 1e30;
-
-  // A copy below a buffer whose input a patch record drives or moves, or
-  // below a buffer that now carries a patch signal, no longer has the value,
-  // and reading it would close a loop through that buffer.
-  auto below_patch = [&](int copy) {
-    std::set<int> seen;
-    for (int at = copy; seen.insert(at).second;) {
-      if (reused_outputs_.count(at)) return true;
-      int driver = data_.nets[at].driver;
-      if (driver < 0 || data_.pins[driver].cell < 0) return false;
-      const MasterInfo& master = design_.master_of(data_.pins[driver].cell);
-      if (!master.buffer) return false;
-      int input = pin_of(data_.pins[driver].cell, master.inputs[0]);
-      if (input < 0 || data_.pins[input].net < 0) return false;
-      if (redriven_[input]) return true;
-      at = data_.pins[input].net;
-    }
-    return false;
-  };
   for (int copy : copies) {
     const ExportNet& entry = data_.nets[copy];
-    if (entry.dont_touch || entry.kind != named.kind || entry.driver < 0 || reused_outputs_.count(copy)) continue;
-    if (copy != net && below_patch(copy)) continue;
+    if (!copy_usable(net, copy)) continue;
     int sinks = static_cast<int>(entry.pins.size()) - 1;
     auto added = added_loads_.find(copy);
     if (added != added_loads_.end()) sinks += added->second;
