@@ -382,6 +382,17 @@ the weighted centroid of its pins. Among feasible candidates the engine minimise
 the patch size, then the loss of slack, then wire length, by min-cost matching
 followed by local swaps, each swap judged again on every scenario.
 
+The swaps take one component at a time, in order, and share a budget of 240 s and
+2,000 judgements, so a large component early in the order can leave none for those
+after it. The matching also shares the spares out among all components, and a
+component that is later dropped may hold the spares that suit another best. A
+component that is infeasible alone when the components are judged one by one
+(Feasibility) is therefore given its swaps again before it is dropped, where its
+own swaps were cut short by the budget or an earlier component has been dropped
+and has freed its spares. Each such retry gets 30 s and 60 judgements, and all of
+them together 120 s. Dropping a component frees the spares of every component
+that is accepted with it.
+
 Edit rules
 ----------
 

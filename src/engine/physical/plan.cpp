@@ -28,6 +28,9 @@ constexpr int kSpareCandidates = 12;
 constexpr int kHoldCandidates = 8;
 constexpr int kMaxJudgements = 2000;
 constexpr double kImproveSeconds = 240;
+constexpr double kRetrySeconds = 30;         // per component placed again in drop_infeasible
+constexpr double kRetryTotalSeconds = 120;
+constexpr int kRetryJudgements = 60;
 
 std::string fixed(double value, int digits) {
   char text[64];
@@ -151,8 +154,9 @@ class Planner {
   std::vector<std::pair<int, double>> spare_candidates(int cell, double window) const;
   bool fresh_candidate(int cell, double window, Point& corner) const;
   void assign();
+  using Clock = std::chrono::steady_clock;
   void improve();
-  void improve_component();
+  bool improve_component(Clock::time_point deadline, int judgement_limit);
   void fix_hold();
   bool acceptable(const Judgement& judgement) const;
   void drop_infeasible();
@@ -218,6 +222,7 @@ class Planner {
   int focus_ = -1;
   std::map<std::string, int> chosen_copy_;  // frontier net to the copy a swap chose
   std::vector<bool> held_;  // components kept out while others are judged
+  std::vector<bool> settled_;  // per component: its swaps ran to the end within the budget
   std::vector<int> group_;  // per component: components accepted jointly share a group
 };
 
@@ -1874,21 +1879,26 @@ Score Planner::score(const Judgement& judgement) const {
 // Local swaps, one component at a time with the others left out, so that a
 // judgement covers only the cone that the component touches.
 void Planner::improve() {
+  settled_.assign(components_.size(), true);
   for (size_t k = 0; k < components_.size(); ++k) {
     if (components_[k].unmapped) continue;
     focus_ = static_cast<int>(k);
-    improve_component();
+    settled_[k] = improve_component(start_ + std::chrono::duration_cast<Clock::duration>(
+                                                 std::chrono::duration<double>(kImproveSeconds)),
+                                    kMaxJudgements);
     focus_ = -1;
   }
 }
 
-void Planner::improve_component() {
+// False when the budget ran out before the swaps came to an end.
+bool Planner::improve_component(Clock::time_point deadline, int judgement_limit) {
   // Moving cells can't bring a new net back within its fanout limit, and
   // every swap of such a component would be judged for nothing.
-  if (new_net_over_fanout(to_edit(connections()))) return;
+  if (new_net_over_fanout(to_edit(connections()))) return true;
   Judgement current = judge(false);
   Score best = score(current);
-  auto elapsed = [&] { return std::chrono::duration<double>(std::chrono::steady_clock::now() - start_).count(); };
+  auto spent = [&] { return result_.judgements >= judgement_limit || Clock::now() > deadline; };
+  bool cut = false;
   bool moved = true;
   for (int round = 0; round < 3 && moved && best.violations + best.loss > 0; ++round) {
     moved = false;
@@ -1896,7 +1906,7 @@ void Planner::improve_component() {
     for (size_t c = 0; c < cells_.size(); ++c) {
       PlacedCell& cell = cells_[c];
       if (!live_cell(static_cast<int>(c))) continue;
-      if (result_.judgements >= kMaxJudgements || elapsed() > kImproveSeconds) return;
+      if (spent()) return false;
       PlacedCell saved = cell;
       int saved_spare = cell.spare;
 
@@ -1997,7 +2007,10 @@ void Planner::improve_component() {
       int tried = 0;
       for (int copy : copies) {
         if (copy == kept || ++tried > kSpareCandidates) continue;
-        if (result_.judgements >= kMaxJudgements || elapsed() > kImproveSeconds) break;
+        if (spent()) {
+          cut = true;
+          break;
+        }
         chosen_copy_[name] = copy;
         Score trial = score(judge(false));
         if (trial.better(best)) {
@@ -2010,6 +2023,7 @@ void Planner::improve_component() {
       else chosen_copy_[name] = kept;
     }
   }
+  return !cut;
 }
 
 // Hold fixes: a delay cell in front of each sink whose hold check the patch
@@ -2211,16 +2225,40 @@ bool Planner::acceptable(const Judgement& judgement) const {
 void Planner::drop_infeasible() {
   Judgement whole = judge(false);
   if (acceptable(whole)) return;
+  bool released = false;
+  Clock::time_point retry_end = Clock::now() + std::chrono::duration_cast<Clock::duration>(
+                                                   std::chrono::duration<double>(kRetryTotalSeconds));
   for (size_t c = 0; c < components_.size(); ++c) {
     if (components_[c].unmapped) continue;
     focus_ = static_cast<int>(c);
     Judgement alone = judge(false);
+
+    // A component placed while a dropped one held the spares near it, or
+    // whose swaps ran out of time, is placed again before it is given up.
+    bool unsettled = c < settled_.size() && !settled_[c];
+    if (!acceptable(alone) && (released || unsettled) && Clock::now() < retry_end) {
+      auto deadline = std::min(retry_end, Clock::now() + std::chrono::duration_cast<Clock::duration>(
+                                                              std::chrono::duration<double>(kRetrySeconds)));
+      improve_component(deadline, result_.judgements + kRetryJudgements);
+      alone = judge(false);
+    }
     if (!alone.feasible && tracing()) trace_component(static_cast<int>(c));
     focus_ = -1;
     if (acceptable(alone)) continue;
     unmap(static_cast<int>(c), alone.electrical ? "TIMING" : "ELECTRICAL", first_violation(alone));
+
+    // The spares of the component and of those accepted with it come free.
+    // A delay cell that fix_hold left out may still name a spare that another
+    // cell took since, so only a spare that no live cell holds is released.
+    std::set<int> held;
+    for (size_t k = 0; k < cells_.size(); ++k)
+      if (live_cell(static_cast<int>(k)) && cells_[k].spare >= 0) held.insert(cells_[k].spare);
     for (auto& cell : cells_)
-      if (cell.component == static_cast<int>(c) && cell.spare >= 0) spare_taken_[cell.spare] = false;
+      if (components_[cell.component].unmapped && cell.spare >= 0) {
+        if (!held.count(cell.spare)) spare_taken_[cell.spare] = false;
+        cell.spare = -1;
+        released = true;
+      }
   }
 
   // Components feasible alone can still fail together (WNS, TNS or a shared
