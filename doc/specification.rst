@@ -445,8 +445,10 @@ inputs, pins that patch records drive from it, and pins that ``move`` records pu
 onto it. Frontier nets whose usable copies overlap are counted together, whatever
 component their loads belong to, because their loads are spread over the same
 copies. A usable copy is one that a load may take in place of the named net (Frontier
-and patch). Where these loads exceed the free fanout of the usable copies together,
-one buffer takes every one of them, moved pins included, and the components that
+and patch). The free fanout of a copy is its limit less its loads, where a pin that
+a patch record drives or moves away no longer counts as a load. Where the new loads
+exceed the free fanout of the usable copies together, one buffer takes every one of
+them, moved pins included, and the components that
 share it are accepted or dropped as one. The old loads of the named net with the
 most slack move behind the buffer as well, at least one of them and as many as the
 net needs to take the buffer's input within its limit.

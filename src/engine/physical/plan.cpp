@@ -879,6 +879,15 @@ void Planner::split_full_nets() {
   std::map<int, std::vector<std::string>> pools;
   for (const auto& [name, list] : uses) pools[find(data_.find_net(name))].push_back(name);
 
+  // Pins that patch records drive or move leave their net, so they free
+  // fanout on it.
+  auto free_fanout = [&](int net) {
+    int leaving = 0;
+    for (int pin : data_.nets[net].pins)
+      if (redriven_[pin] && !data_.pins[pin].drives()) ++leaving;
+    return fanout_room(net) + leaving;
+  };
+
   std::vector<Sink> moved_sinks;
   for (const auto& [root, names] : pools) {
     std::set<int> nets;
@@ -888,7 +897,7 @@ void Planner::split_full_nets() {
       list.insert(list.end(), uses[name].begin(), uses[name].end());
     }
     int room = 0;
-    for (int copy : nets) room += std::max(0, fanout_room(copy));
+    for (int copy : nets) room += std::max(0, free_fanout(copy));
     if (room >= static_cast<int>(list.size())) continue;
     const std::string& name = names[0];
     Signal probe = signal_of(uses[name][0]);
@@ -906,7 +915,7 @@ void Planner::split_full_nets() {
               "net " + name + " is at its fanout limit and no buffer is free");
       continue;
     }
-    int overflow = std::max(1, 1 - fanout_room(net));
+    int overflow = std::max(1, 1 - free_fanout(net));
 
     // The old loads with the most slack move behind the buffer.
     std::vector<std::pair<double, int>> candidates;
