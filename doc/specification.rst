@@ -448,10 +448,10 @@ copies. A usable copy is one that a load may take in place of the named net (Fro
 and patch). The free fanout of a copy is its limit less its loads, where a pin that
 a patch record drives or moves away no longer counts as a load. Where the new loads
 exceed the free fanout of the usable copies together, one buffer takes every one of
-them, moved pins included, and the components that
-share it are accepted or dropped as one. The old loads of the named net with the
-most slack move behind the buffer as well, at least one of them and as many as the
-net needs to take the buffer's input within its limit.
+them, moved pins included, and the components that share it are accepted or dropped
+as one. The old loads of the named net with the most slack move behind the buffer
+as well, at least one of them and as many as the net needs to take the buffer's
+input within its limit.
 
 The engine reads the SDC of each mode for design-wide limits, clock uncertainties
 and exceptions without ``-from``. It follows ``source`` and ``read_sdc`` of a plain
@@ -615,8 +615,7 @@ one line per endpoint, mode, corner and check, its worst group standing for it, 
 the reference slack, the predicted slack and the margin. ``summary.tsv`` counts these
 lines under ``advisory_checks``. The plan exits with code 0 when nothing else is
 unmapped, and ``predicted.tsv`` is written as without the option. Without
-``-timing_advisory`` neither the section nor the key is written, and the plan is the
-same as before.
+``-timing_advisory`` neither the section nor the key is written.
 
 Reroute
 -------
