@@ -447,11 +447,15 @@ component their loads belong to, because their loads are spread over the same
 copies. A usable copy is one that a load may take in place of the named net (Frontier
 and patch). The free fanout of a copy is its limit less its loads, where a pin that
 a patch record drives or moves away no longer counts as a load. Where the new loads
-exceed the free fanout of the usable copies together, one buffer takes every one of
-them, moved pins included, and the components that share it are accepted or dropped
-as one. The old loads of the named net with the most slack move behind the buffer
-as well, at least one of them and as many as the net needs to take the buffer's
-input within its limit.
+exceed the free fanout of the usable copies together, a buffer is added. The
+components whose new loads fit beside the buffer's own input keep them on the net,
+the component with the fewest loads first, so that a small component is not dropped
+along with a large one. The buffer takes the new loads of every other component,
+moved pins included, and the components that share it are accepted or dropped as
+one. The old loads of the named net with the most slack move behind the buffer as
+well, at least one of them and as many as the net needs to take the buffer's input
+within its limit. Where no buffer can be added, the components that would share it
+are reported as ``ELECTRICAL``, or ``DONT_TOUCH`` on a dont_touch net.
 
 The engine reads the SDC of each mode for design-wide limits, clock uncertainties
 and exceptions without ``-from``. It follows ``source`` and ``read_sdc`` of a plain

@@ -899,12 +899,32 @@ void Planner::split_full_nets() {
     int room = 0;
     for (int copy : nets) room += std::max(0, free_fanout(copy));
     if (room >= static_cast<int>(list.size())) continue;
-    const std::string& name = names[0];
-    Signal probe = signal_of(uses[name][0]);
+
+    // Components whose uses fit beside the buffer's own input keep them on
+    // the net, the smallest first. Only the others share the buffer, so a
+    // small component is not dropped along with a large one.
+    std::map<int, int> per_component;
+    for (const Use& use : list) ++per_component[use.component];
+    std::vector<std::pair<int, int>> by_size;  // uses, component
+    for (const auto& [each, count] : per_component) by_size.emplace_back(count, each);
+    std::sort(by_size.begin(), by_size.end());
+    std::set<int> direct;
+    int kept = 0;
+    for (const auto& [count, each] : by_size) {
+      if (kept + count > room - 1) break;
+      kept += count;
+      direct.insert(each);
+    }
+    std::vector<Use> buffered;
+    for (const Use& use : list)
+      if (!direct.count(use.component)) buffered.push_back(use);
+
+    Signal probe = signal_of(buffered[0]);
+    const std::string name = probe.net;
     int net = data_.find_net(name);
-    int component = uses[name][0].component;
+    int component = buffered[0].component;
     std::set<int> sharing;
-    for (const Use& use : list) sharing.insert(use.component);
+    for (const Use& use : buffered) sharing.insert(use.component);
     if (data_.nets[net].dont_touch) {
       for (int each : sharing) unmap(each, "DONT_TOUCH", "net " + name + " is at its fanout limit and dont_touch");
       continue;
@@ -948,7 +968,7 @@ void Planner::split_full_nets() {
     output.cell = static_cast<int>(cells_.size()) - 1;
     // Components that share the buffer are judged and dropped together. A
     // moved pin is now driven by the buffer, so it is no longer a pin move.
-    for (const Use& use : list) {
+    for (const Use& use : buffered) {
       signal_of(use) = output;
       if (use.sink >= 0) sinks_[use.sink].move = false;
       int from = group_[use.component], to = group_[component];
