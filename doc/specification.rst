@@ -608,10 +608,12 @@ judgement must be electrically clean, and every other rule stays hard: the
 electrical limits, dont_touch, clock nets and the other edit rules. A check that
 gets no prediction at all is no advisory case either. These are a group whose launch
 and capture clocks have no common edge, and a used spare flip-flop with no capture
-reference for its launching clock. Their change is still reported as ``TIMING``.
+reference for its launching clock. Their change is still reported as ``TIMING``,
+with the first such check as its detail.
 Components that are feasible alone but fail together are taken in order under the
 same test, so only an electrical violation or a check without a prediction drops
-one of them.
+one of them. A component that the option maps on advice still gets the retry of its
+swaps (Mapping and placement) before it is taken as it is.
 
 The report then has a section ``ADVISORY``. It lists every changed endpoint check
 that is predicted to fail (predicted slack below zero) or that breaks the rule above,

@@ -2212,13 +2212,15 @@ void Planner::fix_hold() {
   }
 }
 
-// The violation that gives the reason: a limit where a limit is broken.
-std::string first_violation(const Judgement& judgement) {
+// The violation that gives the reason: a limit where a limit is broken, and
+// with -timing_advisory the check without a prediction that held it back.
+std::string first_violation(const Judgement& judgement, bool advisory = false) {
   for (const auto& violation : judgement.violations)
     if (!judgement.electrical && (violation.find(" fanout ") != std::string::npos ||
                                   violation.find(" capacitance ") != std::string::npos ||
                                   violation.find(" transition ") != std::string::npos))
       return violation;
+  if (advisory && !judgement.unpredicted.empty()) return judgement.unpredicted;
   return judgement.violations.empty() ? "" : judgement.violations[0];
 }
 
@@ -2247,7 +2249,7 @@ void Planner::trace_component(int component) {
 // kept. A broken limit or a check without a prediction still drops it.
 bool Planner::acceptable(const Judgement& judgement) const {
   if (judgement.feasible) return true;
-  return options_.timing_advisory && judgement.electrical && judgement.all_predicted;
+  return options_.timing_advisory && judgement.electrical && judgement.unpredicted.empty();
 }
 
 // Components that stay infeasible are judged one at a time and left out.
@@ -2265,7 +2267,7 @@ void Planner::drop_infeasible() {
     // A component placed while a dropped one held the spares near it, or
     // whose swaps ran out of time, is placed again before it is given up.
     bool unsettled = c < settled_.size() && !settled_[c];
-    if (!acceptable(alone) && (released || unsettled) && Clock::now() < retry_end) {
+    if (!alone.feasible && (released || unsettled) && Clock::now() < retry_end) {
       auto deadline = std::min(retry_end, Clock::now() + std::chrono::duration_cast<Clock::duration>(
                                                               std::chrono::duration<double>(kRetrySeconds)));
       improve_component(deadline, result_.judgements + kRetryJudgements);
@@ -2274,7 +2276,8 @@ void Planner::drop_infeasible() {
     if (!alone.feasible && tracing()) trace_component(static_cast<int>(c));
     focus_ = -1;
     if (acceptable(alone)) continue;
-    unmap(static_cast<int>(c), alone.electrical ? "TIMING" : "ELECTRICAL", first_violation(alone));
+    unmap(static_cast<int>(c), alone.electrical ? "TIMING" : "ELECTRICAL",
+          first_violation(alone, options_.timing_advisory));
 
     // The spares of the component and of those accepted with it come free.
     // A delay cell that fix_hold left out may still name a spare that another
@@ -2301,7 +2304,7 @@ void Planner::drop_infeasible() {
       if (group_[other] == group_[c]) held_[other] = false;
     Judgement together = judge(false);
     if (acceptable(together)) continue;
-    std::string detail = "with the changes before it: " + first_violation(together);
+    std::string detail = "with the changes before it: " + first_violation(together, options_.timing_advisory);
     unmap(static_cast<int>(c), together.electrical ? "TIMING" : "ELECTRICAL", detail);
   }
   held_.clear();

@@ -1672,11 +1672,11 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
         else result.slack_loss += std::max(0.0, -(endpoint.delta - endpoint.margin));
         if (!endpoint.feasible) {
           result.feasible = false;
-          if (std::isnan(judged)) result.all_predicted = false;
           result.violations.push_back(reference.mode + " " + reference.corner + " " + check_name(endpoint.check) + " " +
                                       endpoint.name + (endpoint.is_new ? " (new)" : "") + ": predicted " +
                                       format_double(endpoint.predicted, 4) + " margin " +
                                       format_double(endpoint.margin, 4));
+          if (std::isnan(judged) && result.unpredicted.empty()) result.unpredicted = result.violations.back();
         }
         result.endpoints.push_back(std::move(endpoint));
       };
@@ -1802,11 +1802,11 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
           if (!derived.found) {
             // No slack to predict, so no row; the candidate fails on it.
             result.feasible = false;
-            result.all_predicted = false;
             result.slack_loss += 1;
             result.worst_slack = std::min(result.worst_slack, -1.0);
             result.violations.push_back(reference.mode + " " + reference.corner + " " + check_name(endpoint.check) +
                                         " " + endpoint.name + " group " + endpoint.group + ": " + derived.why);
+            if (result.unpredicted.empty()) result.unpredicted = result.violations.back();
             continue;
           }
           endpoint.reference = reference_slack;
@@ -1907,8 +1907,8 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
               endpoint.predicted = -1e9;
               endpoint.feasible = false;
               record(endpoint, entry.late ? 0 : 1);
-              result.all_predicted = false;
               result.violations.back() += " (no capture reference for its launching clock)";
+              if (result.unpredicted.empty()) result.unpredicted = result.violations.back();
               continue;
             }
             // Clock arrival difference between the spare and the sibling.
@@ -2065,7 +2065,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
   for (auto& part : partial) {
     judgement.feasible = judgement.feasible && part.feasible;
     judgement.electrical = judgement.electrical && part.electrical;
-    judgement.all_predicted = judgement.all_predicted && part.all_predicted;
+    if (judgement.unpredicted.empty()) judgement.unpredicted = part.unpredicted;
     judgement.violations.insert(judgement.violations.end(), part.violations.begin(), part.violations.end());
     judgement.slack_loss += part.slack_loss;
     judgement.trace.insert(judgement.trace.end(), part.trace.begin(), part.trace.end());

@@ -98,7 +98,7 @@ struct ScenarioSummary {
 struct Judgement {
   bool feasible = true;
   bool electrical = true;
-  bool all_predicted = true;  // false where a check got no predicted slack
+  std::string unpredicted;  // the first violation of a check that got no predicted slack
   std::vector<std::string> violations;
   std::vector<EndpointResult> endpoints;
   std::vector<ScenarioSummary> scenarios;
