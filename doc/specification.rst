@@ -63,7 +63,7 @@ and the router's last messages can be read.
      - ``-setup FILE -out DIR [-jobs N]``
      - the export tables and ``current.v``
    * - ``penknife plan``
-     - ``-export DIR -revised FILE -out DIR [-metal_only] [-spare_pattern GLOB] [-window UM] [-allow_partial] [-seed N]``
+     - ``-export DIR -revised FILE -out DIR [-metal_only] [-spare_pattern GLOB] [-window UM] [-allow_partial] [-timing_advisory] [-seed N]``
      - ``patch.tsv``, ``changes.tcl``, ``report.txt``, ``unmapped.tsv``, ``predicted.tsv``, ``summary.tsv``
    * - ``penknife apply``
      - ``-setup FILE -changes FILE -out DIR``
@@ -401,11 +401,25 @@ three gates are opened in series. The gates of ``async`` points and the cones of
 reset and set literals are never opened. An arrival here is the export's late
 arrival on the row of least slack over all modes and corners. The second plan is
 kept only if it leaves fewer points unmapped, and it is proved like any other.
+With ``-timing_advisory`` (Timing advisory, below) the second plan is also made
+when the first maps a component that breaks the feasibility rule. It is then kept
+if it leaves fewer points unmapped, or as many and fewer advisory checks.
 
 Candidates for each patch cell are spares and free sites within the window around
 the weighted centroid of its pins. Among feasible candidates the engine minimises
 the patch size, then the loss of slack, then wire length, by min-cost matching
 followed by local swaps, each swap judged again on every scenario.
+
+The swaps take one component at a time, in order, and share a budget of 240 s and
+2,000 judgements, so a large component early in the order can leave none for those
+after it. The matching also shares the spares out among all components, and a
+component that is later dropped may hold the spares that suit another best. A
+component that is infeasible alone when the components are judged one by one
+(Feasibility) is therefore given its swaps again before it is dropped, where its
+own swaps were cut short by the budget or an earlier component has been dropped
+and has freed its spares. Each such retry gets 30 s and 60 judgements, and all of
+them together 120 s. Dropping a component frees the spares of every component
+that is accepted with it.
 
 Edit rules
 ----------
@@ -453,6 +467,23 @@ capacitance carries the load bound of the Error bounds table. Each must meet the
 limit with its bound. Where the nearest copy of a frontier net is full,
 another copy is taken, or a spare buffer is added and counted. A change that meets
 no limit is reported as ``ELECTRICAL``.
+
+Before placement the new loads on each frontier net are counted: patch cell
+inputs, pins that patch records drive from it, and pins that ``move`` records put
+onto it. Frontier nets whose usable copies overlap are counted together, whatever
+component their loads belong to, because their loads are spread over the same
+copies. A usable copy is one that a load may take in place of the named net (Frontier
+and patch). The free fanout of a copy is its limit less its loads, where a pin that
+a patch record drives or moves away no longer counts as a load. Where the new loads
+exceed the free fanout of the usable copies together, a buffer is added. The
+components whose new loads fit beside the buffer's own input keep them on the net,
+the component with the fewest loads first, so that a small component is not dropped
+along with a large one. The buffer takes the new loads of every other component,
+moved pins included, and the components that share it are accepted or dropped as
+one. The old loads of the named net with the most slack move behind the buffer as
+well, at least one of them and as many as the net needs to take the buffer's input
+within its limit. Where no buffer can be added, the components that would share it
+are reported as ``ELECTRICAL``, or ``DONT_TOUCH`` on a dont_touch net.
 
 The engine reads the SDC of each mode for design-wide limits, clock uncertainties
 and exceptions without ``-from``. It follows ``source`` and ``read_sdc`` of a plain
@@ -594,6 +625,31 @@ carries no margin here, and the route step keeps new coupling off its nets inste
 farther spare) is part of the candidate and is judged with it at every corner,
 because a delay cell costs about twice as much at slow as it gains at fast. A
 change with no feasible candidate is reported as ``TIMING``.
+
+Timing advisory
+~~~~~~~~~~~~~~~
+
+An owner may prefer to take the functional patch at once and close timing
+afterwards. With ``-timing_advisory`` a component that only this rule leaves
+infeasible is mapped anyway, at the placement that the stage chose for it. Its
+judgement must be electrically clean, and every other rule stays hard: the
+electrical limits, dont_touch, clock nets and the other edit rules. A check that
+gets no prediction at all is no advisory case either. These are a group whose launch
+and capture clocks have no common edge, and a used spare flip-flop with no capture
+reference for its launching clock. Their change is still reported as ``TIMING``,
+with the first such check as its detail.
+Components that are feasible alone but fail together are taken in order under the
+same test, so only an electrical violation or a check without a prediction drops
+one of them. A component that the option maps on advice still gets the retry of its
+swaps (Mapping and placement) before it is taken as it is.
+
+The report then has a section ``ADVISORY``. It lists every changed endpoint check
+that is predicted to fail (predicted slack below zero) or that breaks the rule above,
+one line per endpoint, mode, corner and check, its worst group standing for it, with
+the reference slack, the predicted slack and the margin. ``summary.tsv`` counts these
+lines under ``advisory_checks``. The plan exits with code 0 when nothing else is
+unmapped, and ``predicted.tsv`` is written as without the option. Without
+``-timing_advisory`` neither the section nor the key is written.
 
 Reroute
 -------

@@ -14,6 +14,7 @@
 #include <queue>
 #include <set>
 #include <sstream>
+#include <tuple>
 
 #include "core/util.h"
 
@@ -27,6 +28,9 @@ constexpr int kSpareCandidates = 12;
 constexpr int kHoldCandidates = 8;
 constexpr int kMaxJudgements = 2000;
 constexpr double kImproveSeconds = 240;
+constexpr double kRetrySeconds = 30;         // per component placed again in drop_infeasible
+constexpr double kRetryTotalSeconds = 120;
+constexpr int kRetryJudgements = 60;
 
 std::string fixed(double value, int digits) {
   char text[64];
@@ -142,15 +146,19 @@ class Planner {
 
   // PLACEMENT
   std::vector<int> copies_of(const Signal& signal) const;
+  bool below_patch(int copy) const;
+  bool copy_usable(int named, int copy) const;
   int fanout_room(int net) const;
   void split_full_nets();
   void estimate_positions();
   std::vector<std::pair<int, double>> spare_candidates(int cell, double window) const;
   bool fresh_candidate(int cell, double window, Point& corner) const;
   void assign();
+  using Clock = std::chrono::steady_clock;
   void improve();
-  void improve_component();
+  bool improve_component(Clock::time_point deadline, int judgement_limit);
   void fix_hold();
+  bool acceptable(const Judgement& judgement) const;
   void drop_infeasible();
 
   // CONNECTIONS
@@ -214,6 +222,7 @@ class Planner {
   int focus_ = -1;
   std::map<std::string, int> chosen_copy_;  // frontier net to the copy a swap chose
   std::vector<bool> held_;  // components kept out while others are judged
+  std::vector<bool> settled_;  // per component: its swaps ran to the end within the budget
   std::vector<int> group_;  // per component: components accepted jointly share a group
 };
 
@@ -818,42 +827,115 @@ void Planner::split_full_nets() {
   std::set<int> patch_pins;
   for (const auto& sink : sinks_) patch_pins.insert(sink.pin);
 
-  // New loads by named net: placed cell inputs and sinks.
+  // New loads by named net: placed cell inputs, sinks and pin moves. A use
+  // is kept by index, since the buffers appended to cells_ move its entries.
   struct Use {
-    Signal* signal;
     int component;
-    Point at;
+    int cell = -1, input = -1;  // input of a placed cell; -1 to -3 for data, reset and set
+    int sink = -1;
+  };
+  auto signal_of = [&](const Use& use) -> Signal& {
+    if (use.sink >= 0) return sinks_[use.sink].signal;
+    PlacedCell& cell = cells_[use.cell];
+    if (use.input >= 0) return cell.inputs[use.input];
+    return use.input == -1 ? cell.data : use.input == -2 ? cell.reset : cell.set;
   };
   std::map<std::string, std::vector<Use>> uses;
-  for (auto& cell : cells_) {
+  for (size_t c = 0; c < cells_.size(); ++c) {
+    const PlacedCell& cell = cells_[c];
     if (cell.dropped) continue;
-    for (auto& input : cell.inputs)
-      if (input.kind == Signal::kNet) uses[input.net].push_back(Use{&input, cell.component, components_[cell.component].centroid});
-    for (Signal* signal : {&cell.data, &cell.reset, &cell.set})
-      if (signal->kind == Signal::kNet) uses[signal->net].push_back(Use{signal, cell.component, components_[cell.component].centroid});
+    for (size_t j = 0; j < cell.inputs.size(); ++j)
+      if (cell.inputs[j].kind == Signal::kNet)
+        uses[cell.inputs[j].net].push_back(Use{cell.component, static_cast<int>(c), static_cast<int>(j)});
+    int which = -1;
+    for (const Signal* signal : {&cell.data, &cell.reset, &cell.set}) {
+      if (signal->kind == Signal::kNet) uses[signal->net].push_back(Use{cell.component, static_cast<int>(c), which});
+      --which;
+    }
   }
-  for (auto& sink : sinks_)
-    if (!components_[sink.component].unmapped && sink.signal.kind == Signal::kNet && !sink.move)
-      uses[sink.signal.net].push_back(Use{&sink.signal, sink.component, design_.pin_point(sink.pin)});
+  for (size_t i = 0; i < sinks_.size(); ++i) {
+    const Sink& sink = sinks_[i];
+    if (!components_[sink.component].unmapped && sink.signal.kind == Signal::kNet)
+      uses[sink.signal.net].push_back(Use{sink.component, -1, -1, static_cast<int>(i)});
+  }
+
+  // Named nets whose usable copies meet share one pool, because net_for
+  // spreads the loads of both over the same copies.
+  std::map<int, int> parent;
+  std::function<int(int)> find = [&](int x) {
+    auto found = parent.emplace(x, x).first;
+    return found->second == x ? x : found->second = find(found->second);
+  };
+  std::map<std::string, std::set<int>> usable;
+  for (const auto& [name, list] : uses) {
+    int named = data_.find_net(name);
+    std::set<int>& copies = usable[name];
+    for (const auto& use : list)
+      for (int copy : copies_of(signal_of(use)))
+        if (copy_usable(named, copy)) copies.insert(copy);
+    find(named);
+    for (int copy : copies) parent[find(copy)] = find(named);
+  }
+  std::map<int, std::vector<std::string>> pools;
+  for (const auto& [name, list] : uses) pools[find(data_.find_net(name))].push_back(name);
+
+  // Pins that patch records drive or move leave their net, so they free
+  // fanout on it.
+  auto free_fanout = [&](int net) {
+    int leaving = 0;
+    for (int pin : data_.nets[net].pins)
+      if (redriven_[pin] && !data_.pins[pin].drives()) ++leaving;
+    return fanout_room(net) + leaving;
+  };
 
   std::vector<Sink> moved_sinks;
-  for (auto& [name, list] : uses) {
-    Signal probe = *list[0].signal;
+  for (const auto& [root, names] : pools) {
+    std::set<int> nets;
+    std::vector<Use> list;
+    for (const auto& name : names) {
+      nets.insert(usable[name].begin(), usable[name].end());
+      list.insert(list.end(), uses[name].begin(), uses[name].end());
+    }
     int room = 0;
-    for (int copy : copies_of(probe)) room += std::max(0, fanout_room(copy));
+    for (int copy : nets) room += std::max(0, free_fanout(copy));
     if (room >= static_cast<int>(list.size())) continue;
+
+    // Components whose uses fit beside the buffer's own input keep them on
+    // the net, the smallest first. Only the others share the buffer, so a
+    // small component is not dropped along with a large one.
+    std::map<int, int> per_component;
+    for (const Use& use : list) ++per_component[use.component];
+    std::vector<std::pair<int, int>> by_size;  // uses, component
+    for (const auto& [each, count] : per_component) by_size.emplace_back(count, each);
+    std::sort(by_size.begin(), by_size.end());
+    std::set<int> direct;
+    int kept = 0;
+    for (const auto& [count, each] : by_size) {
+      if (kept + count > room - 1) break;
+      kept += count;
+      direct.insert(each);
+    }
+    std::vector<Use> buffered;
+    for (const Use& use : list)
+      if (!direct.count(use.component)) buffered.push_back(use);
+
+    Signal probe = signal_of(buffered[0]);
+    const std::string name = probe.net;
     int net = data_.find_net(name);
-    int component = list[0].component;
+    int component = buffered[0].component;
+    std::set<int> sharing;
+    for (const Use& use : buffered) sharing.insert(use.component);
     if (data_.nets[net].dont_touch) {
-      unmap(component, "DONT_TOUCH", "net " + name + " is at its fanout limit and dont_touch");
+      for (int each : sharing) unmap(each, "DONT_TOUCH", "net " + name + " is at its fanout limit and dont_touch");
       continue;
     }
     if (buffer_class < 0) {
-      unmap(component, options_.metal_only ? "METAL_ONLY" : "ELECTRICAL",
-            "net " + name + " is at its fanout limit and no buffer is free");
+      for (int each : sharing)
+        unmap(each, options_.metal_only ? "METAL_ONLY" : "ELECTRICAL",
+              "net " + name + " is at its fanout limit and no buffer is free");
       continue;
     }
-    int overflow = std::max(1, 1 - fanout_room(net));
+    int overflow = std::max(1, 1 - free_fanout(net));
 
     // The old loads with the most slack move behind the buffer.
     std::vector<std::pair<double, int>> candidates;
@@ -870,7 +952,8 @@ void Planner::split_full_nets() {
     }
     std::sort(candidates.begin(), candidates.end());
     if (static_cast<int>(candidates.size()) < overflow) {
-      unmap(component, "ELECTRICAL", "net " + name + " is at its fanout limit with no load free to move");
+      for (int each : sharing)
+        unmap(each, "ELECTRICAL", "net " + name + " is at its fanout limit with no load free to move");
       continue;
     }
 
@@ -883,9 +966,11 @@ void Planner::split_full_nets() {
     Signal output;
     output.kind = Signal::kCell;
     output.cell = static_cast<int>(cells_.size()) - 1;
-    // Components that share the buffer are judged and dropped together.
-    for (auto& use : list) {
-      *use.signal = output;
+    // Components that share the buffer are judged and dropped together. A
+    // moved pin is now driven by the buffer, so it is no longer a pin move.
+    for (const Use& use : buffered) {
+      signal_of(use) = output;
+      if (use.sink >= 0) sinks_[use.sink].move = false;
       int from = group_[use.component], to = group_[component];
       if (from != to)
         for (auto& group : group_)
@@ -1366,6 +1451,33 @@ int Planner::fanout_room(int net) const {
   return static_cast<int>(std::min(limit, 1e6)) - (static_cast<int>(entry.pins.size()) - 1);
 }
 
+// A copy below a buffer whose input a patch record drives or moves, or below
+// a buffer that now carries a patch signal, no longer has the value, and
+// reading it would close a loop through that buffer.
+bool Planner::below_patch(int copy) const {
+  std::set<int> seen;
+  for (int at = copy; seen.insert(at).second;) {
+    if (reused_outputs_.count(at)) return true;
+    int driver = data_.nets[at].driver;
+    if (driver < 0 || data_.pins[driver].cell < 0) return false;
+    const MasterInfo& master = design_.master_of(data_.pins[driver].cell);
+    if (!master.buffer) return false;
+    int input = pin_of(data_.pins[driver].cell, master.inputs[0]);
+    if (input < 0 || data_.pins[input].net < 0) return false;
+    if (redriven_[input]) return true;
+    at = data_.pins[input].net;
+  }
+  return false;
+}
+
+// A copy that may take a load in place of the named net
+bool Planner::copy_usable(int named, int copy) const {
+  const ExportNet& entry = data_.nets[copy];
+  if (entry.dont_touch || entry.kind != data_.nets[named].kind || entry.driver < 0 || reused_outputs_.count(copy))
+    return false;
+  return copy == named || !below_patch(copy);
+}
+
 // A frontier net or one of its buffered copies: the nearest copy that keeps
 // within its fanout limit, else the named net itself. A dont_touch net takes
 // no new load, so -1 where every copy is dont_touch.
@@ -1376,29 +1488,9 @@ int Planner::net_for(const Signal& signal, const Point& consumer) const {
   const ExportNet& named = data_.nets[net];
   int best = named.dont_touch ? -1 : net;
   double best_score = 1e30;
-
-  // A copy below a buffer whose input a patch record drives or moves, or
-  // below a buffer that now carries a patch signal, no longer has the value,
-  // and reading it would close a loop through that buffer.
-  auto below_patch = [&](int copy) {
-    std::set<int> seen;
-    for (int at = copy; seen.insert(at).second;) {
-      if (reused_outputs_.count(at)) return true;
-      int driver = data_.nets[at].driver;
-      if (driver < 0 || data_.pins[driver].cell < 0) return false;
-      const MasterInfo& master = design_.master_of(data_.pins[driver].cell);
-      if (!master.buffer) return false;
-      int input = pin_of(data_.pins[driver].cell, master.inputs[0]);
-      if (input < 0 || data_.pins[input].net < 0) return false;
-      if (redriven_[input]) return true;
-      at = data_.pins[input].net;
-    }
-    return false;
-  };
   for (int copy : copies) {
     const ExportNet& entry = data_.nets[copy];
-    if (entry.dont_touch || entry.kind != named.kind || entry.driver < 0 || reused_outputs_.count(copy)) continue;
-    if (copy != net && below_patch(copy)) continue;
+    if (!copy_usable(net, copy)) continue;
     int sinks = static_cast<int>(entry.pins.size()) - 1;
     auto added = added_loads_.find(copy);
     if (added != added_loads_.end()) sinks += added->second;
@@ -1816,21 +1908,26 @@ Score Planner::score(const Judgement& judgement) const {
 // Local swaps, one component at a time with the others left out, so that a
 // judgement covers only the cone that the component touches.
 void Planner::improve() {
+  settled_.assign(components_.size(), true);
   for (size_t k = 0; k < components_.size(); ++k) {
     if (components_[k].unmapped) continue;
     focus_ = static_cast<int>(k);
-    improve_component();
+    settled_[k] = improve_component(start_ + std::chrono::duration_cast<Clock::duration>(
+                                                 std::chrono::duration<double>(kImproveSeconds)),
+                                    kMaxJudgements);
     focus_ = -1;
   }
 }
 
-void Planner::improve_component() {
+// False when the budget ran out before the swaps came to an end.
+bool Planner::improve_component(Clock::time_point deadline, int judgement_limit) {
   // Moving cells can't bring a new net back within its fanout limit, and
   // every swap of such a component would be judged for nothing.
-  if (new_net_over_fanout(to_edit(connections()))) return;
+  if (new_net_over_fanout(to_edit(connections()))) return true;
   Judgement current = judge(false);
   Score best = score(current);
-  auto elapsed = [&] { return std::chrono::duration<double>(std::chrono::steady_clock::now() - start_).count(); };
+  auto spent = [&] { return result_.judgements >= judgement_limit || Clock::now() > deadline; };
+  bool cut = false;
   bool moved = true;
   for (int round = 0; round < 3 && moved && best.violations + best.loss > 0; ++round) {
     moved = false;
@@ -1838,7 +1935,7 @@ void Planner::improve_component() {
     for (size_t c = 0; c < cells_.size(); ++c) {
       PlacedCell& cell = cells_[c];
       if (!live_cell(static_cast<int>(c))) continue;
-      if (result_.judgements >= kMaxJudgements || elapsed() > kImproveSeconds) return;
+      if (spent()) return false;
       PlacedCell saved = cell;
       int saved_spare = cell.spare;
 
@@ -1939,7 +2036,10 @@ void Planner::improve_component() {
       int tried = 0;
       for (int copy : copies) {
         if (copy == kept || ++tried > kSpareCandidates) continue;
-        if (result_.judgements >= kMaxJudgements || elapsed() > kImproveSeconds) break;
+        if (spent()) {
+          cut = true;
+          break;
+        }
         chosen_copy_[name] = copy;
         Score trial = score(judge(false));
         if (trial.better(best)) {
@@ -1952,6 +2052,7 @@ void Planner::improve_component() {
       else chosen_copy_[name] = kept;
     }
   }
+  return !cut;
 }
 
 // Hold fixes: a delay cell in front of each sink whose hold check the patch
@@ -2111,13 +2212,15 @@ void Planner::fix_hold() {
   }
 }
 
-// The violation that gives the reason: a limit where a limit is broken.
-std::string first_violation(const Judgement& judgement) {
+// The violation that gives the reason: a limit where a limit is broken, and
+// with -timing_advisory the check without a prediction that held it back.
+std::string first_violation(const Judgement& judgement, bool advisory = false) {
   for (const auto& violation : judgement.violations)
     if (!judgement.electrical && (violation.find(" fanout ") != std::string::npos ||
                                   violation.find(" capacitance ") != std::string::npos ||
                                   violation.find(" transition ") != std::string::npos))
       return violation;
+  if (advisory && !judgement.unpredicted.empty()) return judgement.unpredicted;
   return judgement.violations.empty() ? "" : judgement.violations[0];
 }
 
@@ -2142,34 +2245,66 @@ void Planner::trace_component(int component) {
   for (const auto& violation : traced.violations) std::fprintf(stderr, "  violation %s\n", violation.c_str());
 }
 
+// With -timing_advisory a judgement that fails only on predicted slack is
+// kept. A broken limit or a check without a prediction still drops it.
+bool Planner::acceptable(const Judgement& judgement) const {
+  if (judgement.feasible) return true;
+  return options_.timing_advisory && judgement.electrical && judgement.unpredicted.empty();
+}
+
 // Components that stay infeasible are judged one at a time and left out.
 void Planner::drop_infeasible() {
   Judgement whole = judge(false);
-  if (whole.feasible) return;
+  if (acceptable(whole)) return;
+  bool released = false;
+  Clock::time_point retry_end = Clock::now() + std::chrono::duration_cast<Clock::duration>(
+                                                   std::chrono::duration<double>(kRetryTotalSeconds));
   for (size_t c = 0; c < components_.size(); ++c) {
     if (components_[c].unmapped) continue;
     focus_ = static_cast<int>(c);
     Judgement alone = judge(false);
+
+    // A component placed while a dropped one held the spares near it, or
+    // whose swaps ran out of time, is placed again before it is given up.
+    bool unsettled = c < settled_.size() && !settled_[c];
+    if (!alone.feasible && (released || unsettled) && Clock::now() < retry_end) {
+      auto deadline = std::min(retry_end, Clock::now() + std::chrono::duration_cast<Clock::duration>(
+                                                              std::chrono::duration<double>(kRetrySeconds)));
+      improve_component(deadline, result_.judgements + kRetryJudgements);
+      alone = judge(false);
+    }
     if (!alone.feasible && tracing()) trace_component(static_cast<int>(c));
     focus_ = -1;
-    if (alone.feasible) continue;
-    unmap(static_cast<int>(c), alone.electrical ? "TIMING" : "ELECTRICAL", first_violation(alone));
+    if (acceptable(alone)) continue;
+    unmap(static_cast<int>(c), alone.electrical ? "TIMING" : "ELECTRICAL",
+          first_violation(alone, options_.timing_advisory));
+
+    // The spares of the component and of those accepted with it come free.
+    // A delay cell that fix_hold left out may still name a spare that another
+    // cell took since, so only a spare that no live cell holds is released.
+    std::set<int> held;
+    for (size_t k = 0; k < cells_.size(); ++k)
+      if (live_cell(static_cast<int>(k)) && cells_[k].spare >= 0) held.insert(cells_[k].spare);
     for (auto& cell : cells_)
-      if (cell.component == static_cast<int>(c) && cell.spare >= 0) spare_taken_[cell.spare] = false;
+      if (components_[cell.component].unmapped && cell.spare >= 0) {
+        if (!held.count(cell.spare)) spare_taken_[cell.spare] = false;
+        cell.spare = -1;
+        released = true;
+      }
   }
 
   // Components feasible alone can still fail together (WNS, TNS or a shared
   // endpoint). They are then taken in order, each kept only if the set stays
-  // feasible.
-  if (judge(false).feasible) return;
+  // acceptable.
+  if (acceptable(judge(false))) return;
   held_.assign(components_.size(), true);
   for (size_t c = 0; c < components_.size(); ++c) {
     if (components_[c].unmapped || group_[c] != static_cast<int>(c)) continue;
     for (size_t other = 0; other < components_.size(); ++other)
       if (group_[other] == group_[c]) held_[other] = false;
     Judgement together = judge(false);
-    if (together.feasible) continue;
-    std::string detail = "with the changes before it: " + first_violation(together);
+    if (acceptable(together)) continue;
+    std::string detail = "with the changes before it: " + first_violation(together, options_.timing_advisory);
     unmap(static_cast<int>(c), together.electrical ? "TIMING" : "ELECTRICAL", detail);
   }
   held_.clear();
@@ -2450,6 +2585,31 @@ void Planner::run(ChangeList& out) {
   result_.scenarios = final_judgement.scenarios;
   result_.violations = final_judgement.violations;
   result_.feasible = final_judgement.feasible;
+
+  // Checks left to close: changed rows predicted below zero or breaking the
+  // feasibility rule, the worst group of each endpoint, scenario and check.
+  result_.advisory = options_.timing_advisory;
+  if (options_.timing_advisory) {
+    std::map<std::tuple<int, std::string, int>, std::pair<EndpointResult, bool>> worst;
+    for (const auto& row : result_.endpoints) {
+      if (!row.changed) continue;
+      auto key = std::make_tuple(row.scenario, row.name, static_cast<int>(row.check));
+      auto found = worst.find(key);
+      if (found == worst.end()) {
+        worst.emplace(key, std::make_pair(row, !row.feasible));
+        continue;
+      }
+      auto& [kept, breaks] = found->second;
+      breaks = breaks || !row.feasible;
+      if (row.predicted - row.margin < kept.predicted - kept.margin) kept = row;
+    }
+    for (const auto& [key, entry] : worst)
+      if (entry.second || entry.first.predicted < 0) result_.advisory_checks.push_back(entry.first);
+    std::stable_sort(result_.advisory_checks.begin(), result_.advisory_checks.end(),
+                     [](const EndpointResult& a, const EndpointResult& b) {
+                       return a.predicted - a.margin < b.predicted - b.margin;
+                     });
+  }
   for (const auto& scenario : data_.scenarios) result_.scenario_names.push_back(scenario.mode + " " + scenario.corner);
   // One row for each point of an unmapped component.
   std::set<std::string> listed;
@@ -2862,12 +3022,13 @@ void plan_patch(const PlanOptions& options, const Design& design, const TimingMo
     planner.run(out);
   }
 
-  // Where timing left a change unmapped, late frontier nets are read through
-  // copies of their driving gates and the plan is made again. The second plan
-  // is kept only if it leaves fewer points unmapped.
+  // Where timing left a change unmapped, or mapped it on advice only, late
+  // frontier nets are read through copies of their driving gates and the plan
+  // is made again. The second plan is kept only if it leaves fewer points
+  // unmapped, or as many and fewer checks to close.
   bool timing = std::any_of(result.unmapped.begin(), result.unmapped.end(),
                             [](const UnmappedRow& row) { return row.reason == "TIMING"; });
-  if (!timing) return;
+  if (!timing && !(options.timing_advisory && !result.feasible)) return;
   int replaced = expand_late_inputs(expanded, design);
   if (replaced == 0) return;
   balance(expanded, design);
@@ -2875,7 +3036,10 @@ void plan_patch(const PlanOptions& options, const Design& design, const TimingMo
   ChangeList second_out = initial_out;
   Planner planner(options, design, model, expanded, second);
   planner.run(second_out);
-  if (second.unmapped.size() >= result.unmapped.size()) return;
+  bool fewer = second.unmapped.size() < result.unmapped.size() ||
+               (second.unmapped.size() == result.unmapped.size() &&
+                second.advisory_checks.size() < result.advisory_checks.size());
+  if (!fewer) return;
   second.warnings.push_back(std::to_string(replaced) + " late frontier nets read through copies of their driving gates");
   second.judgements += result.judgements;
   result = second;

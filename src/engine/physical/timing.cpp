@@ -1676,6 +1676,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
                                       endpoint.name + (endpoint.is_new ? " (new)" : "") + ": predicted " +
                                       format_double(endpoint.predicted, 4) + " margin " +
                                       format_double(endpoint.margin, 4));
+          if (std::isnan(judged) && result.unpredicted.empty()) result.unpredicted = result.violations.back();
         }
         result.endpoints.push_back(std::move(endpoint));
       };
@@ -1805,6 +1806,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
             result.worst_slack = std::min(result.worst_slack, -1.0);
             result.violations.push_back(reference.mode + " " + reference.corner + " " + check_name(endpoint.check) +
                                         " " + endpoint.name + " group " + endpoint.group + ": " + derived.why);
+            if (result.unpredicted.empty()) result.unpredicted = result.violations.back();
             continue;
           }
           endpoint.reference = reference_slack;
@@ -1906,6 +1908,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
               endpoint.feasible = false;
               record(endpoint, entry.late ? 0 : 1);
               result.violations.back() += " (no capture reference for its launching clock)";
+              if (result.unpredicted.empty()) result.unpredicted = result.violations.back();
               continue;
             }
             // Clock arrival difference between the spare and the sibling.
@@ -2062,6 +2065,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
   for (auto& part : partial) {
     judgement.feasible = judgement.feasible && part.feasible;
     judgement.electrical = judgement.electrical && part.electrical;
+    if (judgement.unpredicted.empty()) judgement.unpredicted = part.unpredicted;
     judgement.violations.insert(judgement.violations.end(), part.violations.begin(), part.violations.end());
     judgement.slack_loss += part.slack_loss;
     judgement.trace.insert(judgement.trace.end(), part.trace.begin(), part.trace.end());

@@ -98,6 +98,7 @@ struct ScenarioSummary {
 struct Judgement {
   bool feasible = true;
   bool electrical = true;
+  std::string unpredicted;  // the first violation of a check that got no predicted slack
   std::vector<std::string> violations;
   std::vector<EndpointResult> endpoints;
   std::vector<ScenarioSummary> scenarios;
