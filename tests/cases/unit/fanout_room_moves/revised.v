@@ -1,0 +1,45 @@
+module fanout_room_moves (clk, rst_n, en_in, run_in, d0_in, d1_in, d2_in, d3_in, d4_in, x0_in, x1_in, c0_in, c1_in,
+    g0_in, g1_in, m0_out, m1_out, m2_out, m3_out, m4_out, w0_out, w1_out, y0_out, y1_out);
+  input clk;
+  input rst_n;
+  input en_in;
+  input run_in;
+  input d0_in;
+  input d1_in;
+  input d2_in;
+  input d3_in;
+  input d4_in;
+  input x0_in;
+  input x1_in;
+  input c0_in;
+  input c1_in;
+  input g0_in;
+  input g1_in;
+  output m0_out;
+  output m1_out;
+  output m2_out;
+  output m3_out;
+  output m4_out;
+  output w0_out;
+  output w1_out;
+  output y0_out;
+  output y1_out;
+  wire _00_;
+  wire _01_;
+  wire _02_;
+  wire _03_;
+
+  sg13g2_dfrbpq_1 en_q_reg (.CLK(clk), .D(en_in), .RESET_B(rst_n), .Q(_00_));
+  sg13g2_and2_1 _10_ (.A(_00_), .B(run_in), .X(_01_));
+  sg13g2_and2_1 _11_ (.A(d0_in), .B(_01_), .X(m0_out));
+  sg13g2_and2_1 _12_ (.A(d1_in), .B(_01_), .X(m1_out));
+  sg13g2_and2_1 _13_ (.A(d2_in), .B(_01_), .X(m2_out));
+  sg13g2_and2_1 _14_ (.A(d3_in), .B(_01_), .X(m3_out));
+  sg13g2_and2_1 _15_ (.A(d4_in), .B(_01_), .X(m4_out));
+  sg13g2_and2_1 _16_ (.A(_01_), .B(g0_in), .X(_02_));
+  sg13g2_and2_1 _17_ (.A(_01_), .B(g1_in), .X(_03_));
+  sg13g2_dfrbpq_1 w0_q_reg (.CLK(clk), .D(_01_), .RESET_B(rst_n), .Q(w0_out));
+  sg13g2_dfrbpq_1 w1_q_reg (.CLK(clk), .D(_01_), .RESET_B(rst_n), .Q(w1_out));
+  sg13g2_dfrbpq_1 y0_q_reg (.CLK(clk), .D(_02_), .RESET_B(rst_n), .Q(y0_out));
+  sg13g2_dfrbpq_1 y1_q_reg (.CLK(clk), .D(_03_), .RESET_B(rst_n), .Q(y1_out));
+endmodule

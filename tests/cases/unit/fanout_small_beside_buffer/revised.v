@@ -1,0 +1,47 @@
+module fanout_small_beside_buffer (clk, rst_n, en_in, run_in, d0_in, d1_in, d2_in, d3_in, d4_in, d5_in, c0_in, c1_in,
+    g0_in, a_in, b_in, m0_out, m1_out, m2_out, m3_out, m4_out, m5_out, y0_out, z_out);
+  input clk;
+  input rst_n;
+  input en_in;
+  input run_in;
+  input d0_in;
+  input d1_in;
+  input d2_in;
+  input d3_in;
+  input d4_in;
+  input d5_in;
+  input c0_in;
+  input c1_in;
+  input g0_in;
+  input a_in;
+  input b_in;
+  output m0_out;
+  output m1_out;
+  output m2_out;
+  output m3_out;
+  output m4_out;
+  output m5_out;
+  output y0_out;
+  output z_out;
+  wire _00_;
+  wire _01_;
+  wire _02_;
+  wire _03_;
+  wire _04_;
+  wire _05_;
+
+  sg13g2_dfrbpq_1 en_q_reg (.CLK(clk), .D(en_in), .RESET_B(rst_n), .Q(_00_));
+  sg13g2_and2_1 _10_ (.A(_00_), .B(run_in), .X(_01_));
+  sg13g2_and2_1 _20_ (.A(d0_in), .B(_01_), .X(m0_out));
+  sg13g2_and2_1 _21_ (.A(d1_in), .B(_01_), .X(m1_out));
+  sg13g2_and2_1 _22_ (.A(d2_in), .B(_01_), .X(m2_out));
+  sg13g2_and2_1 _23_ (.A(d3_in), .B(_01_), .X(m3_out));
+  sg13g2_and2_1 _24_ (.A(d4_in), .B(_01_), .X(m4_out));
+  sg13g2_and2_1 _25_ (.A(d5_in), .B(_01_), .X(m5_out));
+  sg13g2_and2_1 _11_ (.A(_01_), .B(g0_in), .X(_02_));
+  sg13g2_dfrbpq_1 y0_q_reg (.CLK(clk), .D(_02_), .RESET_B(rst_n), .Q(y0_out));
+  sg13g2_xor2_1 _12_ (.A(_01_), .B(a_in), .X(_03_));
+  sg13g2_xor2_1 _13_ (.A(_01_), .B(b_in), .X(_04_));
+  sg13g2_and2_1 _14_ (.A(_03_), .B(_04_), .X(_05_));
+  sg13g2_dfrbpq_1 z_q_reg (.CLK(clk), .D(_05_), .RESET_B(rst_n), .Q(z_out));
+endmodule

@@ -1,0 +1,42 @@
+module retry_after_group_drop (clk, rst_n, en_in, run_in, d_in, a_in, e2_in, b_in, g_in, c_in, m0_out, m1_out,
+    m2_out, m3_out, m4_out, m5_out, m6_out, m7_out, a1_out, a2_out, b_out);
+  input clk;
+  input rst_n;
+  input en_in;
+  input run_in;
+  input d_in;
+  input a_in;
+  input e2_in;
+  input b_in;
+  input g_in;
+  input c_in;
+  output m0_out;
+  output m1_out;
+  output m2_out;
+  output m3_out;
+  output m4_out;
+  output m5_out;
+  output m6_out;
+  output m7_out;
+  output a1_out;
+  output a2_out;
+  output b_out;
+  wire _00_;
+  wire _01_;
+  wire _02_;
+  wire _03_;
+
+  sg13g2_and2_1 _10_ (.A(en_in), .B(run_in), .X(_00_));
+  sg13g2_and2_1 _20_ (.A(d_in), .B(_00_), .X(m0_out));
+  sg13g2_and2_1 _21_ (.A(d_in), .B(_00_), .X(m1_out));
+  sg13g2_and2_1 _22_ (.A(d_in), .B(_00_), .X(m2_out));
+  sg13g2_and2_1 _23_ (.A(d_in), .B(_00_), .X(m3_out));
+  sg13g2_and2_1 _24_ (.A(d_in), .B(_00_), .X(m4_out));
+  sg13g2_and2_1 _25_ (.A(d_in), .B(_00_), .X(m5_out));
+  sg13g2_and2_1 _26_ (.A(d_in), .B(_00_), .X(m6_out));
+  sg13g2_and2_1 _27_ (.A(d_in), .B(_00_), .X(m7_out));
+  sg13g2_and2_1 _13_ (.A(b_in), .B(g_in), .X(_03_));
+  sg13g2_dfrbpq_1 a1_q_reg (.CLK(clk), .D(a_in), .RESET_B(rst_n), .Q(a1_out));
+  sg13g2_dfrbpq_1 a2_q_reg (.CLK(clk), .D(e2_in), .RESET_B(rst_n), .Q(a2_out));
+  sg13g2_dfrbpq_1 b_q_reg (.CLK(clk), .D(_03_), .RESET_B(rst_n), .Q(b_out));
+endmodule
