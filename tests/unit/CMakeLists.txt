@@ -41,6 +41,9 @@ add_executable(penknife_unit_tests
   rectify_rules_test.cpp
   rectify_sampling_test.cpp
   plan_test.cpp
+  advisory_test.cpp
+  fanout_room_test.cpp
+  drop_retry_test.cpp
   input_test.cpp
   changelist_test.cpp
   count_test.cpp
