@@ -139,13 +139,13 @@ TEST(DropRetry, GroupDropFreesSparesOfEveryMember) {
 }
 
 // CASE INPUTS
-TEST(Cases, PhysicalTablesMatchGenerator) {
+namespace {
+
+void expectTablesMatchGenerator(const std::vector<std::string>& names) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingOpenroad());
   const std::string work = freshDir(testName());
-  for (const std::string name : {"advisory_capacitance", "failing_endpoint_gain", "fanout_room_moves",
-                                 "fanout_shared_copies", "fanout_small_beside_buffer", "retry_after_drop",
-                                 "retry_after_group_drop"}) {
+  for (const std::string& name : names) {
     SCOPED_TRACE(name);
     const std::string out = work + "/" + name;
     ToolRun result = run({tools().openroad, "-no_init", "-no_splash", "-exit", tools().cases + "/write_export.tcl"},
@@ -159,4 +159,19 @@ TEST(Cases, PhysicalTablesMatchGenerator) {
       EXPECT_EQ(readText(caseDir(name) + "/" + file), readText(out + "/" + file)) << name << "/" << file << " is stale";
     }
   }
+}
+
+}  // namespace
+
+// Three tests, so that each stays well within its time
+TEST(Cases, AdvisoryTablesMatchGenerator) {
+  expectTablesMatchGenerator({"advisory_capacitance", "failing_endpoint_gain"});
+}
+
+TEST(Cases, FanoutRoomTablesMatchGenerator) {
+  expectTablesMatchGenerator({"fanout_room_moves", "fanout_shared_copies", "fanout_small_beside_buffer"});
+}
+
+TEST(Cases, DropRetryTablesMatchGenerator) {
+  expectTablesMatchGenerator({"retry_after_drop", "retry_after_group_drop"});
 }
