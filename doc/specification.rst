@@ -635,8 +635,10 @@ infeasible is mapped anyway, at the placement that the stage chose for it. Its
 judgement must be electrically clean, and every other rule stays hard: the
 electrical limits, dont_touch, clock nets and the other edit rules. A check that
 gets no prediction at all is no advisory case either. These are a group whose launch
-and capture clocks have no common edge, and a used spare flip-flop with no capture
-reference for its launching clock. Their change is still reported as ``TIMING``,
+and capture clocks have no common edge, a used spare flip-flop with no capture
+reference for its launching clock, and a new group at a pin where the SDC sets an
+endpoint exception or an uncertainty that is not a plain number, so that no row of
+the export gives its required time. Their change is still reported as ``TIMING``,
 with the first such check as its detail.
 Components that are feasible alone but fail together are taken in order under the
 same test, so only an electrical violation or a check without a prediction drops
@@ -645,8 +647,9 @@ swaps (Mapping and placement) before it is taken as it is.
 
 The report then has a section ``ADVISORY``. It lists every changed endpoint check
 that is predicted to fail (predicted slack below zero) or that breaks the rule above,
-one line per endpoint, mode, corner and check, its worst group standing for it, with
-the reference slack, the predicted slack and the margin. ``summary.tsv`` counts these
+one line per endpoint, mode, corner and check. The group with the least predicted
+slack less margin stands for it, with its reference slack, predicted slack and margin
+as ``predicted.tsv`` gives them (the least over both transitions). ``summary.tsv`` counts these
 lines under ``advisory_checks``. The plan exits with code 0 when nothing else is
 unmapped, and ``predicted.tsv`` is written as without the option. Without
 ``-timing_advisory`` neither the section nor the key is written.

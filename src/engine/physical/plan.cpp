@@ -2603,8 +2603,25 @@ void Planner::run(ChangeList& out) {
       breaks = breaks || !row.feasible;
       if (row.predicted - row.margin < kept.predicted - kept.margin) kept = row;
     }
-    for (const auto& [key, entry] : worst)
-      if (entry.second || entry.first.predicted < 0) result_.advisory_checks.push_back(entry.first);
+    // A group's figures as predicted.tsv gives them, the least over both transitions
+    std::map<std::tuple<int, std::string, int, bool, std::string>, std::pair<double, double>> least;
+    for (const auto& row : result_.endpoints) {
+      auto key = std::make_tuple(row.scenario, row.name, static_cast<int>(row.check), row.late, row.group);
+      auto [found, added] = least.emplace(key, std::make_pair(row.predicted, row.is_new ? 1e30 : row.reference));
+      if (added) continue;
+      found->second.first = std::min(found->second.first, static_cast<double>(row.predicted));
+      if (!row.is_new) found->second.second = std::min(found->second.second, static_cast<double>(row.reference));
+    }
+    for (auto [key, entry] : worst) {
+      EndpointResult& row = entry.first;
+      const auto& group = least.at(std::make_tuple(row.scenario, row.name, static_cast<int>(row.check), row.late, row.group));
+      row.predicted = group.first;
+      if (!row.is_new) {
+        row.reference = group.second;
+        row.delta = row.predicted - row.reference;
+      }
+      if (entry.second || row.predicted < 0) result_.advisory_checks.push_back(row);
+    }
     std::stable_sort(result_.advisory_checks.begin(), result_.advisory_checks.end(),
                      [](const EndpointResult& a, const EndpointResult& b) {
                        return a.predicted - a.margin < b.predicted - b.margin;
