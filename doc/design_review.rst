@@ -80,6 +80,32 @@ in the specification and the route step, and the guard's unit tests now cover X1
 X2 and X5. X6 changed only the text. X3 and X4 have no fix yet, so their rows name
 what would fix them.
 
+Findings Y1 to Y6 came from an eighth review, of the rules that changed in the
+Penknife specification and the file formats between commits 6a94308 and b4c65aa, and
+of the code that implements them. These are the unheld pairs and gains of the route
+guard, its release, round and session limits and the dropped crossing bound, the
+neighbour patterns, kept patterns, shared constants, group ranking and
+register-output rule of the rectification, and the plan's ``-timing_advisory``,
+fanout count, split buffer and retry. The cases were worked through the text and the
+code at commit b4c65aa. All 177 unit tests passed on a build of that commit. The
+logic stage (``penknife-engine diff``) was run on a small netlist written for the
+review, which is not committed, and change 08 was planned at full size with
+``-timing_advisory`` on a scratch build of b4c65aa that adds a trace line and can
+skip one early return (Y6). Y1, Y2, Y4 and Y5 were argued from the code, and Y3 also
+from the sampling traces of the full-size plans at commit 7801e45. No route was run.
+The same review found no fault in the session bound. Counted from the code, the
+detailed route adds at most 9 sessions, each antenna round 11 and the route after a
+give-up on violations one, which gives 66, and each release is made at most once
+between two checks. A released touched net is never held again, and its pairs and
+gains and a gain that names no net end route with code 3 as the text says. Crossings
+only name nets in the code too, so dropping their bound changed no result. On the
+review netlist an inverted copy with few deciding patterns took the plain copy's
+constant in place of its own pin move, but the engine made the candidates again
+after the tie was committed and then chose the move, so the override cost no patch
+size there. The group ranking commits the same copies that it counts, and the fan-in
+test of a paired register's output follows the current net's rule. None of Y1 to Y6
+has a fix yet, so each row names what would fix it.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -353,4 +379,34 @@ what would fix them.
      - The text argues that crossings alone need not make a pair exceed because a crossing adds less than 0.02 fF. The same section states that the router's move of one net across the ``clk_in`` trunk from Metal2 to Metal4 raises three clock nets by 0.012 to 0.021 fF (``clknet_3_5_1_clk_in_regs`` by 0.0209 fF), and the run record gives gains of up to 0.028 fF on 03's leaves from crossings of ``eco_net_1``. The stated bound does not follow from these figures.
      - low
      - Fixed (commit "Specification, Reroute: a gain that names no net, ..."). The bound is dropped, and the text says that the extraction decides whether a crossing acts.
+     - none yet
+   * - Y1
+     - A round that does not reduce the antenna violations is let through when its route needed a second session. Antenna round 2 finds 3 violations and repairs them, and its check makes a guard round, so the session ends with code 10. The next session routes the round, checks it, counts the violations again (3) and starts round 3 from that count. Only a round that ends in the session that repaired it is compared with the count it found, so round 2 is never judged, and route ends with code 0 if round 3 clears the violations, where the Reroute section (Limits) stops it with code 1 after round 2. The log line ``Antenna round N: V before, L after`` is also missing for every round that made a guard round or a release.
+     - low
+     - None yet. The count found before a round must be saved with the guard's state and compared after the round's last check, or the text must say that such a round is bounded only by the five rounds.
+     - none yet
+   * - Y2
+     - A route that ends with code 3 without the guard given up still writes ``routed, but the guard was given up;`` ahead of its lines in ``error.txt`` and ``route.log``. With one gain on ``clk_l`` that names no net, ``error.txt`` reads ``routed, but the guard was given up; 0 pair(s) and 1 gain(s) act unheld after detailed route:``, and a route whose only fault is a guarded net that lost its wire to DRT-1231 reads the same way. The owner, whom code 3 sends to ``error.txt`` first, is told that the guard was given up while every pair that a round could hold was cleared, and ``route.log`` has no ``Guard given up`` line to match.
+     - low
+     - None yet. The first line must name the cause of code 3 (guard given up, pairs or gains acting unheld, wires lost) in the words of the Log table.
+     - none yet
+   * - Y3
+     - The patterns written before the sampling are kept ahead of the samples and their neighbours, and nothing bounds their number. The logic stage writes one for nearly every failing point whose difference random patterns miss. On 08 the engine of commit 7801e45 wrote 1,136 of them for 1,222 points, so the neighbours of the last 112 samples lie beyond the 3,072 kept slots, where counterexamples overwrite them once 912 more have been written, after about two rejected sets (02, 11 and 12 lose 48 to 64 in the same way). A change with twice as many such points (08 on a descriptor memory twice as deep) writes about 2,272. Then 224 samples and 800 neighbours lie beyond slot 3,071 and are gone after two rejected sets of 513 patterns, and the other 224 neighbours wrap onto slots 0 to 223 over the oldest counterexamples. From about 3,000 on most of the samples themselves are lost in the same way, and with them the patterns that show a tie hiding the difference.
+     - low
+     - None yet. The samples and their neighbours must take the kept slots first, with the earlier patterns kept only in the room left, or the earlier patterns must be capped so that the 2,048 always fit.
+     - none yet
+   * - Y4
+     - A load that another component takes off a frontier net is counted as free fanout, while components are judged and dropped apart. Net N (fanout limit 8) carries 8 loads. Component A drives one of them from its new gate, and component B adds a gate that reads N (a pin move onto N is a component of its own in the same way). The count gives N one free load, so B's load fits and no buffer is added. Whenever the whole set is infeasible, which one ``TIMING`` component anywhere makes it, each component is judged alone, and B with A left out puts 9 loads on N. B then breaks the fanout limit and is dropped as ``ELECTRICAL`` with no retry, where a buffer would have mapped it, as the count before this rule added one for a cell input. If A is dropped for timing, its pin stays on N as well. The components kept beside a split buffer count the freed pins in the same way.
+     - medium
+     - None yet. A pin that another component drives or moves away may count as free only where both components are accepted or dropped as one, or the judgement of a component alone must take in the components whose freed pins its count used.
+     - none yet
+   * - Y5
+     - The split buffer is hung on the named net of the first buffered load in net-name order, and a dont_touch named net there reports the change as ``DONT_TOUCH``. A dont_touch input port net (``cfg_en``, the kind of row T8) drives a repair buffer whose net carries 8 loads. A component reads ``cfg_en`` as its frontier net, so its only usable copy is the buffer's net, which is full. The count adds a buffer, finds ``cfg_en`` dont_touch and reports the change as ``DONT_TOUCH``, although a buffer on the copy, with one of its loads moved behind it, maps it. Through the shared pool the same report reaches every other component whose named net shares the copy and sorts after ``cfg_en``, although its own net is not dont_touch.
+     - medium
+     - None yet. The buffer must hang off a usable copy that is not dont_touch and take its overflow loads from that copy, and ``DONT_TOUCH`` is right only where every copy is dont_touch.
+     - none yet
+   * - Y6
+     - With ``-timing_advisory`` the text gives a component that it maps on advice the retry of its swaps, but the loop that makes the retry is left at once when the whole set is acceptable on advice. Change 08 was planned at full size with ``-timing_advisory`` on a scratch build of b4c65aa that traces the loop's entry. The whole set was infeasible but acceptable in both plans, and 4 of 17 components in the first plan and 2 of 19 in the second were infeasible alone with their swaps cut short by the budget, and none was retried. With the early return removed the retries ran (plan 1,113 s against 928 s) and changed the placement (240 new cells and 89 spares against 241 and 88), but not the 2,358 advisory checks, so 08 loses nothing. A plan whose advised components are its only infeasible ones keeps their cut-short placements.
+     - low
+     - None yet. Every unsettled component that is infeasible alone must get its retry before the whole set is taken on advice, or the text must limit the retry to plans that are not acceptable as a whole.
      - none yet

@@ -169,6 +169,19 @@ Each item names its cause and, where one exists, the run that shows it.
   and none releases a touched net, so the logs of 05 g3c and 10 g3d argue for code 0
   under the new rules as well. Bar 3 figures in this README come from signoff's
   timing, not from the route code.
+  Rows Y1 to Y6, from the review of the rules changed since commit 6a94308, have no
+  fix. An antenna round whose route needed a guard round or a release is never
+  checked for reducing the violations (Y1). A route that ends with code 3 for
+  pairs or gains acting unheld or for a lost wire still says that the guard was
+  given up (Y2). The patterns written before the sampling are kept ahead of the
+  samples and their neighbours, so a change with many rare differences loses
+  them at the first rejected sets (Y3). A load that another component takes off a
+  frontier net counts as free fanout, so a component judged alone can break the
+  limit and be dropped as ``ELECTRICAL`` where a buffer would map it (Y4). A split
+  buffer is hung on a dont_touch named net and reported as ``DONT_TOUCH`` where a
+  usable copy could drive it (Y5). With ``-timing_advisory`` a plan that is
+  acceptable as a whole skips the retry of components whose swaps were cut short,
+  which on 08 changed no advisory count (Y6).
 - **Frontier fanout count.** A frontier net counts the loads that the patch takes off
   it when its fanout is judged, so it can look full when it is not
   (Plan.FrontierCopyBelowDrivenBuffer depends on this).
