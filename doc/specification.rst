@@ -103,8 +103,8 @@ The engine can also be called alone:
      - ``predicted.tsv`` for a given change list
 
 Exit codes are the same for every command: 0 done, 2 bad or unsupported input, 3
-changes left unmapped (plan), netlists not equal (prove) or a route guard given up
-(route, Reroute), 4 a proof undecided within its limit, 1 any other failure. An undecided proof is never taken as equal.
+changes left unmapped (plan), netlists not equal (prove) or a routed result that the
+guard does not cover (route, Reroute), 4 a proof undecided within its limit, 1 any other failure. An undecided proof is never taken as equal.
 
 When plan leaves changes unmapped it still writes ``report.txt``, ``unmapped.tsv``,
 ``summary.tsv`` and ``predicted.tsv``, so the owner sees every reason, and exits
@@ -874,6 +874,10 @@ Limits
 Antennas are repaired in at most five rounds, and each round must leave fewer
 violations than it found. Violations left after the fifth round, or a round that
 does not reduce them, stop route with code 1, since the result would fail bar 4.
+A round is judged on the route of its last check, after its guard rounds and
+releases. When its route needs another session, the count that the round found is
+saved with the guard's state, and the session that makes the last check compares
+the count left with it.
 
 Each guard round and each release ends its session, and the driver starts the next
 one. The number of sessions follows from the limits above. The first session routes
@@ -942,6 +946,8 @@ after a space, in the check that follows guard round N:
      - ``Guard after STAGE: U pair(s) and N gain(s) act unheld``
    * - pairs or gains are left to the router
      - ``Guard after STAGE: K pair(s) and L gain(s) left to the router``, where a gain is left when it names nets and every one of them is left to the router
+   * - an antenna round is judged (Limits), after the guard lines of its last check
+     - ``Antenna round N: V violation(s) before, L after``
 
 ``PAIR`` is ``GUARDED beside OTHER: A um in the start, B um routed``, with the runs
 in um to two decimals, followed by ``, crossed on LAYER N time(s) against M`` for
@@ -957,11 +963,34 @@ acts, held or unheld (``PAIR``), and each gain that makes a pair act or acts
 unheld (``NET S fF in the start, R fF routed, named: NAMES``), indented by two
 spaces. Every later check logs ``Guard after STAGE: given up, K pair(s) beyond their
 start run, no round made`` followed by the pairs and gains of that route in the same
-form. A route that ends with code 3 without a give-up names what acts unheld on the
-result under ``U pair(s) and N gain(s) act unheld after STAGEROUND:``, in the same
-form. Every guarded net that lost its wire follows under ``G guarded net(s) lost
-their wire to DRT-1231:``, as ``NET (pin PIN)``, indented by two spaces. These lines
-end ``route.log`` and are repeated in ``error.txt``.
+form.
+
+A route that ends with code 3 closes ``route.log`` with the lines below, and the first
+of them names the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause of code 3
+     - first line
+   * - the guard was given up
+     - ``routed, but the guard was given up``
+   * - pairs or gains act unheld on the result, and the guard was not given up
+     - ``routed, but U pair(s) and N gain(s) act unheld``
+   * - guarded nets lost their wire
+     - ``routed, but G guarded net(s) lost their wire to DRT-1231``
+
+When guarded nets lost their wire as well, the first line adds
+``, and G guarded net(s) lost their wire to DRT-1231`` to the form of the other
+cause (``routed, but the guard was given up, and 1 guarded net(s) lost their wire to
+DRT-1231``). The lines of each cause follow in the order of the table. A guard given
+up repeats its reason, followed by a colon, and then the pairs and gains of the
+result in the form of its later checks, or the reason alone when none is left. Pairs
+and gains that act unheld follow ``U pair(s) and N gain(s) act unheld after
+STAGEROUND:`` in the same form. Every guarded net that lost its wire follows
+``G guarded net(s) lost their wire to DRT-1231:`` as ``NET (pin PIN)``, indented by
+two spaces. ``error.txt`` holds the same lines, with ``penknife route:`` and a space
+ahead of the first line and ``exit code 3`` on a line after the last.
 
 Export errors
 ~~~~~~~~~~~~~
