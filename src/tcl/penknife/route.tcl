@@ -93,8 +93,9 @@ pk::session {
     # A guard round ends a session and the next one starts from the saved
     # database, so the touched nets and the global route are done once.
     set antenna_round 0
+    set antenna_found ""
     if {$resume} {
-        set antenna_round [guard::restore $block $state_file]
+        lassign [guard::restore $block $state_file] antenna_round antenna_found
 
         # The driver's last session. The held shapes go before the router
         # first reads the block, so no round or release can follow.
@@ -237,24 +238,40 @@ pk::session {
     # The detailed router keeps its first view of the block for the whole
     # session and would not see held shapes added later, so every guard
     # round is routed in a new session (code 10 asks the driver for it).
-    proc hand_over {antenna_round} {
-        guard::save $::state_file $antenna_round
+    # An antenna round's count of violations found goes with the state.
+    proc hand_over {antenna_round {found ""}} {
+        guard::save $::state_file [list $antenna_round $found]
         write_db $::held_db
         exit 10
     }
     if {![route_in_detail]} {
-        hand_over $antenna_round
+        hand_over $antenna_round $antenna_found
     }
     set stage [expr {$antenna_round ? "antenna round $antenna_round" : "detailed route"}]
     if {![guard::check $block $stage]} {
-        hand_over $antenna_round
+        hand_over $antenna_round $antenna_found
     }
 
     # ANTENNAS
     # Diodes go where apply took the fill out. With -metal_only the fill stays
     # and only the router may mend a violation.
+    proc judge_antenna_round {round found left metal_only} {
+        puts "Antenna round $round: $found violation(s) before, $left after"
+        if {$left >= $found} {
+            set hint ""
+            if {$metal_only} {
+                set hint ", and jumpers are inserted only on global routes, never on a detail-routed block"
+            }
+            error "antenna round $round did not reduce the violations ($found before, $left after)$hint"
+        }
+    }
     set rounds 5
     set violations [check_antennas]
+
+    # The round routed again in this session was repaired in an earlier one
+    if {$antenna_found ne ""} {
+        judge_antenna_round $antenna_round $antenna_found $violations $metal_only
+    }
     for {set round [expr {$antenna_round + 1}]} {$violations > 0} {incr round} {
         if {$round > $rounds} {
             error "$violations antenna violation(s) left after $rounds rounds of repair"
@@ -267,20 +284,13 @@ pk::session {
             repair_antennas
         }
         if {![route_in_detail]} {
-            hand_over $round
+            hand_over $round $violations
         }
         if {![guard::check $block "antenna round $round"]} {
-            hand_over $round
+            hand_over $round $violations
         }
         set left [check_antennas]
-        puts "Antenna round $round: $violations violation(s) before, $left after"
-        if {$left >= $violations} {
-            set hint ""
-            if {$metal_only} {
-                set hint ", and jumpers are inserted only on global routes, never on a detail-routed block"
-            }
-            error "antenna round $round did not reduce the violations ($violations before, $left after)$hint"
-        }
+        judge_antenna_round $round $violations $left $metal_only
         set violations $left
     }
 
