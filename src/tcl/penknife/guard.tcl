@@ -1082,6 +1082,28 @@ proc guard::unmet {} {
     return $lines
 }
 
+# First line of a route that ends with code 3, naming each cause of the lines
+# that guard::unmet gives
+proc guard::outcome {} {
+    variable unmet
+    variable unheld
+    variable lost
+    set causes {}
+    if {[llength $unmet]} {
+        lappend causes "the guard was given up"
+    } elseif {[llength $unheld]} {
+        lassign $unheld after pairs gains
+        lappend causes "$pairs pair(s) and $gains gain(s) act unheld"
+    }
+    if {[dict size $lost]} {
+        lappend causes "[dict size $lost] guarded net(s) lost their wire to DRT-1231"
+    }
+    if {![llength $causes]} {
+        return ""
+    }
+    return "routed, but [join $causes {, and }]"
+}
+
 # A guarded net whose wire the DRT-1231 retry destroys is routed again whole,
 # and no round can hold its own wire.
 proc guard::wire_lost {net pin} {

@@ -413,9 +413,11 @@ pk::session {
         error "KLayout wrote no $gds"
     }
 
-    # A guard given up leaves a complete, legal result that is not guarded
-    if {[llength [guard::unmet]]} {
-        set message "routed, but the guard was given up; [join [guard::unmet] \n]"
+    # CODE 3
+    # A complete, legal result that the guard does not cover
+    set lines [guard::unmet]
+    if {[llength $lines]} {
+        set message [join [concat [list [guard::outcome]] $lines] \n]
         puts $message
         set channel [open [pk::environment PK_ERROR] w]
         puts $channel $message
