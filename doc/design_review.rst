@@ -103,8 +103,9 @@ review netlist an inverted copy with few deciding patterns took the plain copy's
 constant in place of its own pin move, but the engine made the candidates again
 after the tie was committed and then chose the move, so the override cost no patch
 size there. The group ranking commits the same copies that it counts, and the fan-in
-test of a paired register's output follows the current net's rule. None of Y1 to Y6
-has a fix yet, so each row names what would fix it.
+test of a paired register's output follows the current net's rule. Y1 and Y2 have
+since been fixed in the specification and the route step. Y3 to Y6 have no fix yet,
+so their rows name what would fix them.
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +284,8 @@ has a fix yet, so each row names what would fix it.
    * - U7
      - A route stopped with code 1 leaves only ``error.txt``. The driver deletes its staging folder, ``route.log``, ``guard.odb`` and the guard's state included, so the rounds and pairs that the specification says ``route.log`` lists are lost and the stop can't be traced. An antenna round whose guard needed a round of its own also resumes without the check that it reduced the violations.
      - low
-     - A failed route keeps ``route.log`` beside ``error.txt`` (specification, Commands). The antenna count across a guard round has no fix yet.
-     - open for the antenna count. ``Route.FailedRouteKeepsLog`` drives a failing route through the driver with a stand-in for the route session, not a real route; the full-size route of 06 in the second runs failed before the fix and left no log
+     - A failed route keeps ``route.log`` beside ``error.txt`` (specification, Commands). The antenna count across a guard round is fixed as Y1.
+     - ``Route.FailedRouteKeepsLog`` drives a failing route through the driver with a stand-in for the route session, not a real route; the full-size route of 06 in the second runs failed before the fix and left no log
    * - V1
      - The SDC reader sees a command only where it begins a line and follows ``source`` alone. A mode SDC that sets an uncertainty of 0.05 ns and then runs ``read_sdc`` on a file with an uncertainty of 0.15 ns, ``set_max_fanout 6 [current_design]`` and ``set_false_path -to`` is read as a known uncertainty of 0.05 ns with no fanout limit and no endpoint exception, while the timer applies all three. A derived required time is then 100 ps optimistic at setup and at hold, and a net with 7 loads passes against Liberty's 8. A ``set_max_delay -to`` below the period would likewise be replaced by the capture edge (argued). The same file behind ``eval source`` makes the uncertainty unknown but still drops the fanout limit and the exception. A one-line ``foreach`` body is never read.
      - high
@@ -383,12 +384,12 @@ has a fix yet, so each row names what would fix it.
    * - Y1
      - A round that does not reduce the antenna violations is let through when its route needed a second session. Antenna round 2 finds 3 violations and repairs them, and its check makes a guard round, so the session ends with code 10. The next session routes the round, checks it, counts the violations again (3) and starts round 3 from that count. Only a round that ends in the session that repaired it is compared with the count it found, so round 2 is never judged, and route ends with code 0 if round 3 clears the violations, where the Reroute section (Limits) stops it with code 1 after round 2. The log line ``Antenna round N: V before, L after`` is also missing for every round that made a guard round or a release.
      - low
-     - None yet. The count found before a round must be saved with the guard's state and compared after the round's last check, or the text must say that such a round is bounded only by the five rounds.
+     - Fixed (commit "Route: an antenna round whose route needs another session is judged after its last check, ..."). The count that a round found is saved with the guard's state when its route needs another session, and the session that makes the round's last check compares the count left with it and logs ``Antenna round N: V violation(s) before, L after``. The Reroute section (Limits) states when a round is judged, and the Log table has the line.
      - none yet
    * - Y2
      - A route that ends with code 3 without the guard given up still writes ``routed, but the guard was given up;`` ahead of its lines in ``error.txt`` and ``route.log``. With one gain on ``clk_l`` that names no net, ``error.txt`` reads ``routed, but the guard was given up; 0 pair(s) and 1 gain(s) act unheld after detailed route:``, and a route whose only fault is a guarded net that lost its wire to DRT-1231 reads the same way. The owner, whom code 3 sends to ``error.txt`` first, is told that the guard was given up while every pair that a round could hold was cleared, and ``route.log`` has no ``Guard given up`` line to match.
      - low
-     - None yet. The first line must name the cause of code 3 (guard given up, pairs or gains acting unheld, wires lost) in the words of the Log table.
+     - Fixed (commit "Route: a route ending with code 3 names its cause on the first line, ..."). The Reroute section (Log) gives the first line for each cause, ``routed, but the guard was given up``, ``routed, but U pair(s) and N gain(s) act unheld`` or ``routed, but G guarded net(s) lost their wire to DRT-1231``, with the last joined to either of the others by ``, and``. The lines of each cause follow it. ``error.txt`` starts with ``penknife route:`` and the same first line, and the exit codes name code 3 of route as a routed result that the guard does not cover.
      - none yet
    * - Y3
      - The patterns written before the sampling are kept ahead of the samples and their neighbours, and nothing bounds their number. The logic stage writes one for nearly every failing point whose difference random patterns miss. On 08 the engine of commit 7801e45 wrote 1,136 of them for 1,222 points, so the neighbours of the last 112 samples lie beyond the 3,072 kept slots, where counterexamples overwrite them once 912 more have been written, after about two rejected sets (02, 11 and 12 lose 48 to 64 in the same way). A change with twice as many such points (08 on a descriptor memory twice as deep) writes about 2,272. Then 224 samples and 800 neighbours lie beyond slot 3,071 and are gone after two rejected sets of 513 patterns, and the other 224 neighbours wrap onto slots 0 to 223 over the oldest counterexamples. From about 3,000 on most of the samples themselves are lost in the same way, and with them the patterns that show a tie hiding the difference.

@@ -144,7 +144,7 @@ Each item names its cause and, where one exists, the run that shows it.
   predicted, a held stretch can cover a pin's access, nets with 20 ps or more of
   slack are not guarded, lost coupling under 1 fF is not modeled, and a start point
   behind a borrowing latch gives too deep a shared clock pin. U7's antenna count
-  across a guard round is open too. Rows V2 and V4 to V7 have no fix either: a
+  across a guard round is fixed as Y1 (below). Rows V2 and V4 to V7 have no fix either: a
   relative ``source`` path is looked for in the engine's folder before the SDC's,
   a covering set that fails its proof is proposed again each round outside the work
   budget, a copy chosen for one component moves the readers of another, the
@@ -169,13 +169,13 @@ Each item names its cause and, where one exists, the run that shows it.
   and none releases a touched net, so the logs of 05 g3c and 10 g3d argue for code 0
   under the new rules as well. Bar 3 figures in this README come from signoff's
   timing, not from the route code.
-  Rows Y1 to Y6, from the review of the rules changed since commit 6a94308, have no
-  fix. An antenna round whose route needed a guard round or a release is never
-  checked for reducing the violations (Y1). A route that ends with code 3 for
-  pairs or gains acting unheld or for a lost wire still says that the guard was
-  given up (Y2). The patterns written before the sampling are kept ahead of the
-  samples and their neighbours, so a change with many rare differences loses
-  them at the first rejected sets (Y3). A load that another component takes off a
+  Rows Y1 and Y2, from the review of the rules changed since commit 6a94308, are
+  fixed, but no test covers them yet and no route has been run with them. An
+  antenna round whose route needs another session is now judged after its last
+  check, and a route that ends with code 3 names its cause on the first line of
+  ``error.txt``. Rows Y3 to Y6 have no fix. The patterns written before the
+  sampling are kept ahead of the samples and their neighbours, so a change with
+  many rare differences loses them at the first rejected sets (Y3). A load that another component takes off a
   frontier net counts as free fanout, so a component judged alone can break the
   limit and be dropped as ``ELECTRICAL`` where a buffer would map it (Y4). A split
   buffer is hung on a dont_touch named net and reported as ``DONT_TOUCH`` where a
