@@ -52,6 +52,7 @@ add_executable(penknife_unit_tests
   reroute_test.cpp
   guard_test.cpp
   guard_layers_test.cpp
+  route_guard_test.cpp
   test_review.cpp
   sdc_source_test.cpp
 )
