@@ -88,12 +88,11 @@ std::vector<std::string> textLines(const std::string& text) {
   return lines;
 }
 
-// The route's own message in error.txt, without the driver's heading line
-// ("penknife route: route failed (exit code N)") and closing code line
-std::vector<std::string> routeMessage(const std::string& out) {
-  std::vector<std::string> lines = textLines(readText(out + "/error.txt"));
-  if (!lines.empty() && lines.front().rfind("penknife route: route failed", 0) == 0) lines.erase(lines.begin());
-  if (!lines.empty() && lines.back().rfind("exit code ", 0) == 0) lines.pop_back();
+// The last lines of a log, as many as asked
+std::vector<std::string> lastLines(const std::string& text, size_t count) {
+  std::vector<std::string> lines = textLines(text);
+  while (!lines.empty() && lines.back().find_first_not_of(" \t\r") == std::string::npos) lines.pop_back();
+  if (lines.size() > count) lines.erase(lines.begin(), lines.end() - count);
   return lines;
 }
 
@@ -101,10 +100,9 @@ size_t occurrences(const std::string& text, const std::regex& pattern) {
   return std::distance(std::sregex_iterator(text.begin(), text.end(), pattern), std::sregex_iterator());
 }
 
-// The antenna round's log line, with or without the word "violation(s)"
 std::regex antennaLine(int round, int before, int after) {
-  return std::regex("Antenna round " + std::to_string(round) + ": " + std::to_string(before) +
-                    " (violation\\(s\\) )?before, " + std::to_string(after) + " after\n");
+  return std::regex("Antenna round " + std::to_string(round) + ": " + std::to_string(before) + " violation\\(s\\) before, " +
+                    std::to_string(after) + " after\n");
 }
 
 const std::vector<std::string> kResults{"routed.def", "routed.gds", "routed.odb", "routed.v"};
@@ -126,12 +124,13 @@ bool hasResults(const std::string& out) {
 // every check of the same block finds the same violations.
 
 // ANTENNA ROUNDS ACROSS SESSIONS
-// Reroute (limits, check and rounds): the detailed route and antenna round 1
+// Reroute (limits, check and rounds, log): the detailed route and antenna round 1
 // leave n1 on track 12, and round 1 takes the violations from 3 to 2. Round 2
 // repairs, and its route lays n1 on guard_net's next track (4.80 um), so its
 // check makes guard round 1 and the session hands over. The next session routes
-// n1 back onto track 12, which clears the pair. Round 2 found 2 violations and
-// leaves 2, so route stops with code 1 after it, and round 3 is never started.
+// n1 back onto track 12, which clears the pair, and that is round 2's last check.
+// Round 2 found 2 violations and leaves 2, so route stops with code 1 after
+// logging the round, and round 3 is never started.
 TEST(Route, AntennaRoundAcrossSessionsNotReducedGivesCode1) {
   PK_REQUIRE(missingDriver());
   PK_REQUIRE(missingOpenroad());
@@ -144,14 +143,17 @@ TEST(Route, AntennaRoundAcrossSessionsNotReducedGivesCode1) {
   const std::string out = work + "/route";
   const std::string log = readText(out + "/route.log");
   ASSERT_TRUE(contains(log, "Guard round 1 after antenna round 2: 1 stretch(es) held, n1 routed again\n")) << log;
-  EXPECT_TRUE(contains(log, "cleared in round 1\n")) << log;
   EXPECT_EQ(1u, occurrences(log, antennaLine(1, 3, 2))) << log;
   EXPECT_EQ(1u, occurrences(log, antennaLine(2, 2, 2))) << "round 2 was not judged against the count it found\n" << log;
+  const size_t checked = log.find("Guard after antenna round 2: no pair beyond its start run after 1 round(s)\n");
+  const size_t judged = log.find("Antenna round 2: ");
+  ASSERT_NE(std::string::npos, checked) << log;
+  EXPECT_LT(checked, judged) << "round 2 was judged before its last check\n" << log;
   EXPECT_FALSE(contains(log, "PK repair_antennas 3")) << "round 3 was started after round 2 left its count\n" << log;
   EXPECT_FALSE(contains(log, "Antenna round 3")) << log;
 
   const std::string error = readText(out + "/error.txt");
-  EXPECT_TRUE(contains(error, "antenna round 2 did not reduce the violations (2 before, 2 after)")) << error;
+  EXPECT_TRUE(contains(error, "antenna round 2")) << "error.txt does not name the round\n" << error;
   EXPECT_EQ((std::vector<std::string>{"error.txt", "route.log"}), listDir(out));
 }
 
@@ -181,9 +183,9 @@ TEST(Route, AntennaRoundAcrossSessionsReducedIsLogged) {
 // CODE 3 WITHOUT A GIVE-UP
 // Reroute (check and rounds, log): n1 is routed on Metal3 midway between clk_l's
 // next two tracks and on Metal4 along clk_l, so clk_l gains and the gain names no
-// net. It acts unheld, no round is made and the guard is not given up. Code 3's
-// message starts with the heading of what acts unheld, followed by the gain, and
-// neither error.txt nor route.log says that the guard was given up.
+// net. It acts unheld, no round is made and the guard is not given up. The first
+// line names the unheld gain, the gain follows under its heading, and neither
+// error.txt nor route.log says that the guard was given up.
 TEST(Route, UnheldGainIsNamedFirst) {
   PK_REQUIRE(missingDriver());
   PK_REQUIRE(missingOpenroad());
@@ -200,19 +202,24 @@ TEST(Route, UnheldGainIsNamedFirst) {
   EXPECT_FALSE(contains(log, "Guard round")) << log;
   EXPECT_FALSE(contains(log, "given up")) << log;
 
-  const std::vector<std::string> message = routeMessage(out);
-  ASSERT_EQ(2u, message.size()) << readText(out + "/error.txt");
-  EXPECT_EQ("0 pair(s) and 1 gain(s) act unheld after detailed route:", message[0]) << readText(out + "/error.txt");
-  EXPECT_TRUE(std::regex_match(message[1], std::regex("  clk_l [0-9]+\\.[0-9]{4} fF in the start, [0-9]+\\.[0-9]{4} fF "
-                                                      "routed, named: none")))
-      << message[1];
-  EXPECT_TRUE(contains(log, message[0] + "\n" + message[1] + "\n")) << "route.log does not end with the message\n" << log;
+  const std::string error = readText(out + "/error.txt");
+  const std::vector<std::string> lines = textLines(error);
+  ASSERT_EQ(4u, lines.size()) << error;
+  EXPECT_EQ("penknife route: routed, but 0 pair(s) and 1 gain(s) act unheld", lines[0]) << error;
+  EXPECT_EQ("0 pair(s) and 1 gain(s) act unheld after detailed route:", lines[1]) << error;
+  EXPECT_TRUE(std::regex_match(lines[2], std::regex("  clk_l [0-9]+\\.[0-9]{4} fF in the start, [0-9]+\\.[0-9]{4} fF "
+                                                    "routed, named: none")))
+      << lines[2];
+  EXPECT_EQ("exit code 3", lines[3]) << error;
+  EXPECT_EQ((std::vector<std::string>{"routed, but 0 pair(s) and 1 gain(s) act unheld", lines[1], lines[2]}),
+            lastLines(log, 3))
+      << "route.log does not close with the lines of error.txt\n" << log;
 }
 
 // Reroute (check and rounds, log): the first detailed route stops with DRT-1231
 // on q_reg/CLK, so the guarded clk_l loses its wire and is routed again as it
-// was. Nothing else acts, and code 3's message starts with the heading of the
-// guarded nets that lost their wire, followed by clk_l and its pin.
+// was. Nothing else acts, and the first line names the lost wire, followed by
+// clk_l and its pin under their heading.
 TEST(Route, LostWireIsNamedFirst) {
   PK_REQUIRE(missingDriver());
   PK_REQUIRE(missingOpenroad());
@@ -229,17 +236,55 @@ TEST(Route, LostWireIsNamedFirst) {
   EXPECT_FALSE(contains(log, "act unheld")) << log;
   EXPECT_FALSE(contains(log, "given up")) << log;
 
-  const std::vector<std::string> message = routeMessage(out);
-  EXPECT_EQ((std::vector<std::string>{"1 guarded net(s) lost their wire to DRT-1231:", "  clk_l (pin q_reg/CLK)"}),
-            message)
-      << readText(out + "/error.txt");
-  EXPECT_TRUE(contains(log, "1 guarded net(s) lost their wire to DRT-1231:\n  clk_l (pin q_reg/CLK)\n")) << log;
+  const std::vector<std::string> closing{"routed, but 1 guarded net(s) lost their wire to DRT-1231",
+                                         "1 guarded net(s) lost their wire to DRT-1231:", "  clk_l (pin q_reg/CLK)"};
+  const std::string error = readText(out + "/error.txt");
+  EXPECT_EQ((std::vector<std::string>{"penknife route: " + closing[0], closing[1], closing[2], "exit code 3"}),
+            textLines(error))
+      << error;
+  EXPECT_EQ(closing, lastLines(log, 3)) << "route.log does not close with the lines of error.txt\n" << log;
+}
+
+// Reroute (check and rounds, log): clk_l loses its wire to DRT-1231 as above, and
+// the route that follows lays n1 where it gives clk_l a gain that names no net.
+// The first line names the unheld gain and adds the lost wire, and the lines of
+// the unheld gain come ahead of those of the lost wire.
+TEST(Route, UnheldGainAndLostWireAreNamedFirst) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "unnamed_gain_wire_lost", kClockLeaf));
+  ToolRun result = routeCase(work);
+  EXPECT_EQ(3, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  EXPECT_TRUE(hasResults(out)) << listDir(out).size();
+  const std::string log = readText(out + "/route.log");
+  EXPECT_FALSE(contains(log, "given up")) << log;
+
+  const std::string error = readText(out + "/error.txt");
+  const std::vector<std::string> lines = textLines(error);
+  ASSERT_EQ(6u, lines.size()) << error;
+  const std::string first =
+      "routed, but 0 pair(s) and 1 gain(s) act unheld, and 1 guarded net(s) lost their wire to DRT-1231";
+  EXPECT_EQ("penknife route: " + first, lines[0]) << error;
+  EXPECT_EQ("0 pair(s) and 1 gain(s) act unheld after detailed route:", lines[1]) << error;
+  EXPECT_TRUE(std::regex_match(lines[2], std::regex("  clk_l [0-9]+\\.[0-9]{4} fF in the start, [0-9]+\\.[0-9]{4} fF "
+                                                    "routed, named: none")))
+      << lines[2];
+  EXPECT_EQ("1 guarded net(s) lost their wire to DRT-1231:", lines[3]) << error;
+  EXPECT_EQ("  clk_l (pin q_reg/CLK)", lines[4]) << error;
+  EXPECT_EQ("exit code 3", lines[5]) << error;
+  EXPECT_EQ((std::vector<std::string>{first, lines[1], lines[2], lines[3], lines[4]}),
+            lastLines(log, 5))
+      << "route.log does not close with the lines of error.txt\n" << log;
 }
 
 // Reroute (check and rounds, log): n1 is laid on guard_net's next track in every
 // route, so the pair still acts after round 3 and the guard is given up in the
-// fourth session. Code 3's message still starts by saying so, with the reason
-// that route.log gives, and names the pair and its gain in either order.
+// fourth session. The first line still says so, the reason of the Guard given up
+// line follows with a colon, and then the pair and its gain in either order.
 TEST(Route, GivenUpGuardIsNamedFirst) {
   PK_REQUIRE(missingDriver());
   PK_REQUIRE(missingOpenroad());
@@ -255,15 +300,19 @@ TEST(Route, GivenUpGuardIsNamedFirst) {
   const std::string log = readText(out + "/route.log");
   EXPECT_TRUE(contains(log, "Guard given up: " + reason + "\n")) << log;
 
-  const std::vector<std::string> message = routeMessage(out);
-  ASSERT_EQ(3u, message.size()) << readText(out + "/error.txt");
-  EXPECT_TRUE(contains(message[0], "given up")) << message[0];
-  EXPECT_TRUE(contains(message[0], reason)) << message[0];
-  EXPECT_FALSE(contains(message[0], "act unheld")) << message[0];
-  std::vector<std::string> listed(message.begin() + 1, message.end());
+  const std::string error = readText(out + "/error.txt");
+  const std::vector<std::string> lines = textLines(error);
+  ASSERT_EQ(5u, lines.size()) << error;
+  EXPECT_EQ("penknife route: routed, but the guard was given up", lines[0]) << error;
+  EXPECT_EQ(reason + ":", lines[1]) << error;
+  std::vector<std::string> listed{lines[2], lines[3]};
   std::sort(listed.begin(), listed.end());
-  EXPECT_EQ("  guard_net beside n1: 0.00 um in the start, 4.80 um routed", listed[1]);
+  EXPECT_EQ("  guard_net beside n1: 0.00 um in the start, 4.80 um routed", listed[1]) << error;
   EXPECT_TRUE(std::regex_match(listed[0], std::regex("  guard_net [0-9]+\\.[0-9]{4} fF in the start, "
                                                      "[0-9]+\\.[0-9]{4} fF routed, named: n1")))
       << listed[0];
+  EXPECT_EQ("exit code 3", lines[4]) << error;
+  EXPECT_EQ((std::vector<std::string>{"routed, but the guard was given up", lines[1], lines[2], lines[3]}),
+            lastLines(log, 4))
+      << "route.log does not close with the lines of error.txt\n" << log;
 }

@@ -56,6 +56,17 @@ set variants {
         }
         antennas {0}
     }
+    unnamed_gain_wire_lost {
+        start {
+            clk_l {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 12.00 16.80}
+        }
+        routes {
+            {wires {n1 {Metal3 12 12.00 16.80}} pin q_reg/CLK}
+            {wires {clk_l {Metal3 20 9.70 24.90} n1 {Metal4.x 8.82 12.00 16.80 Metal3 21.5 12.00 16.80}}}
+        }
+        antennas {0}
+    }
     given_up {
         start {
             guard_net {Metal3 20 9.70 24.90}
