@@ -180,6 +180,40 @@ TEST(Route, AntennaRoundAcrossSessionsReducedIsLogged) {
   EXPECT_TRUE(hasResults(out)) << listDir(out).size();
 }
 
+// Reroute (limits, check and rounds, log): the detailed route lays n1 on
+// guard_net's next track, and guard round 1 holds it (x 11.90 to 16.90, y 9.14
+// to 9.34) and clears the pair. The shape stays held into antenna round 1, which
+// finds 3 violations. Its route leaves a DRC violation 0.66 um from the shape, so
+// n1 is released and the round is routed again in the next session, whose check
+// is the round's last. That route leaves 3 antenna violations, so route stops
+// with code 1 after logging round 1, and round 2 is never started.
+TEST(Route, AntennaRoundAcrossReleaseNotReducedGivesCode1) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "antenna_release_not_reduced", kGuardNet));
+  ToolRun result = routeCase(work);
+  EXPECT_EQ(1, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  const std::string log = readText(out + "/route.log");
+  ASSERT_TRUE(contains(log, "Guard round 1 after detailed route: 1 stretch(es) held, n1 routed again\n")) << log;
+  ASSERT_TRUE(contains(log, "Guard: detailed_route left 1 DRC violation(s) beside held stretches of n1, 1 held "
+                            "stretch(es) removed, routing again\n"))
+      << log;
+  EXPECT_EQ(1u, occurrences(log, antennaLine(1, 3, 3))) << "round 1 was not judged against the count it found\n" << log;
+  const size_t checked = log.find("Guard after antenna round 1: no pair beyond its start run\n");
+  const size_t judged = log.find("Antenna round 1: ");
+  ASSERT_NE(std::string::npos, checked) << log;
+  EXPECT_LT(checked, judged) << "round 1 was judged before its last check\n" << log;
+  EXPECT_FALSE(contains(log, "PK repair_antennas 2")) << "round 2 was started after round 1 left its count\n" << log;
+
+  const std::string error = readText(out + "/error.txt");
+  EXPECT_TRUE(contains(error, "antenna round 1")) << "error.txt does not name the round\n" << error;
+  EXPECT_EQ((std::vector<std::string>{"error.txt", "route.log"}), listDir(out));
+}
+
 // CODE 3 WITHOUT A GIVE-UP
 // Reroute (check and rounds, log): n1 is routed on Metal3 midway between clk_l's
 // next two tracks and on Metal4 along clk_l, so clk_l gains and the gain names no

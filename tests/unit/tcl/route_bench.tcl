@@ -35,6 +35,20 @@ set variants {
         }
         antennas {3 2 1 0}
     }
+    antenna_release_not_reduced {
+        start {
+            guard_net {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 12.00 16.80}
+        }
+        routes {
+            {wires {n1 {Metal3 21 12.00 16.80}}}
+            {wires {n1 {Metal3 12 12.00 16.80}}}
+            {wires {n1 {Metal3 12 12.00 16.80}} violation {Metal3 14.00 10.00 14.20 10.20}}
+            {wires {n1 {Metal3 12 12.00 16.80}}}
+            {wires {n1 {Metal3 12 12.00 16.80}}}
+        }
+        antennas {3 3 0}
+    }
     unnamed_gain {
         start {
             clk_l {Metal3 20 9.70 24.90}
