@@ -385,12 +385,12 @@ so their rows name what would fix them.
      - A round that does not reduce the antenna violations is let through when its route needed a second session. Antenna round 2 finds 3 violations and repairs them, and its check makes a guard round, so the session ends with code 10. The next session routes the round, checks it, counts the violations again (3) and starts round 3 from that count. Only a round that ends in the session that repaired it is compared with the count it found, so round 2 is never judged, and route ends with code 0 if round 3 clears the violations, where the Reroute section (Limits) stops it with code 1 after round 2. The log line ``Antenna round N: V before, L after`` is also missing for every round that made a guard round or a release.
      - low
      - Fixed (commit "Route: an antenna round whose route needs another session is judged after its last check, ..."). The count that a round found is saved with the guard's state when its route needs another session, and the session that makes the round's last check compares the count left with it and logs ``Antenna round N: V violation(s) before, L after``. The Reroute section (Limits) states when a round is judged, and the Log table has the line.
-     - none yet
+     - unit tests Route.AntennaRoundAcrossSessionsNotReducedGivesCode1, Route.AntennaRoundAcrossSessionsReducedIsLogged, Route.AntennaRoundAcrossReleaseNotReducedGivesCode1
    * - Y2
      - A route that ends with code 3 without the guard given up still writes ``routed, but the guard was given up;`` ahead of its lines in ``error.txt`` and ``route.log``. With one gain on ``clk_l`` that names no net, ``error.txt`` reads ``routed, but the guard was given up; 0 pair(s) and 1 gain(s) act unheld after detailed route:``, and a route whose only fault is a guarded net that lost its wire to DRT-1231 reads the same way. The owner, whom code 3 sends to ``error.txt`` first, is told that the guard was given up while every pair that a round could hold was cleared, and ``route.log`` has no ``Guard given up`` line to match.
      - low
      - Fixed (commit "Route: a route ending with code 3 names its cause on the first line, ..."). The Reroute section (Log) gives the first line for each cause, ``routed, but the guard was given up``, ``routed, but U pair(s) and N gain(s) act unheld`` or ``routed, but G guarded net(s) lost their wire to DRT-1231``, with the last joined to either of the others by ``, and``. The lines of each cause follow it. ``error.txt`` starts with ``penknife route:`` and the same first line, and the exit codes name code 3 of route as a routed result that the guard does not cover.
-     - none yet
+     - unit tests Route.UnheldGainIsNamedFirst, Route.LostWireIsNamedFirst, Route.UnheldGainAndLostWireAreNamedFirst, Route.GivenUpGuardIsNamedFirst
    * - Y3
      - The patterns written before the sampling are kept ahead of the samples and their neighbours, and nothing bounds their number. The logic stage writes one for nearly every failing point whose difference random patterns miss. On 08 the engine of commit 7801e45 wrote 1,136 of them for 1,222 points, so the neighbours of the last 112 samples lie beyond the 3,072 kept slots, where counterexamples overwrite them once 912 more have been written, after about two rejected sets (02, 11 and 12 lose 48 to 64 in the same way). A change with twice as many such points (08 on a descriptor memory twice as deep) writes about 2,272. Then 224 samples and 800 neighbours lie beyond slot 3,071 and are gone after two rejected sets of 513 patterns, and the other 224 neighbours wrap onto slots 0 to 223 over the oldest counterexamples. From about 3,000 on most of the samples themselves are lost in the same way, and with them the patterns that show a tie hiding the difference.
      - low
