@@ -212,10 +212,18 @@ when no revised net carries its function or its complement in simulation, and it
 a root when it has changed function and every input of its driver has not. Each
 search takes at most 600 nets, in this order:
 
-- the roots, by reach (most first), deepest first among equals;
+- the roots, by reach (most first), deepest first among equals, together with
+  the nets next to a root, each ranked with the reach of the widest root that it
+  feeds;
 - then two lists taken in turn, one net from each: the other nets of changed
   function by reach, shallowest first among equals, and the nets of unchanged
   function by reach, deepest first among equals.
+
+A net next to a root has unchanged function, is driven by a gate of the window,
+and is an input of a root's driver, or the input of a buffer or inverter that
+drives such an input. A designer changes a carry there (the carry out of an
+adder's lowest bit, a comparator's carry-in), and its own reach ranks it far
+behind the deep nets of the whole cone.
 
 The shallowest changed nets of full reach are where a wide change converges (a
 comparator whose output enables every row of a memory), so one function there can
@@ -236,7 +244,15 @@ patterns, the one with the smallest estimated patch size is taken. A constant co
 its rewired pins less a quarter, and a move onto an existing net costs its rewired
 pins (one more when inverted), so a constant goes ahead of a move with the same
 rewiring. On a few deciding patterns some unrelated net often fits as well as the
-constant does. Where no fit costs less than the rewiring plus 1.5 cells and at
+constant does. A function may also be one two-input gate (AND or OR with any
+input inverted, XOR, XNOR) on two inputs of the net's own driver, at the cost of
+the rewiring plus one cell, as when the carry out of an adder's lowest bit goes
+from AND to OR. The dual of a two-input driver (AND turned into OR on the same
+inputs, or the reverse) is tried first. At a root or a net next to a root, a
+fitting gate excludes the constants, the moves and the revised nodes of at most
+one cell, since on the sampled patterns a tie there often fits as well and
+hides the cases that they lack. Elsewhere the gate is taken only when nothing
+costs less than the rewiring plus 1.5 cells. Where no fit costs less than the rewiring plus 1.5 cells and at
 least 48 patterns decide, a function may also be the net's old function joined
 with one other signal by AND, OR or XOR. That signal is a current net or a revised
 node. A current net whose source, followed back through buffers and inverters, is
@@ -265,6 +281,31 @@ estimated size plus one. A candidate with a constant function is ranked with its
 copies taken the same way, by the bits that the group removes per size of the group
 plus one, when that is higher, since the tie of one copy alone often removes fewer
 bits than a cheaper fix of an inner net.
+
+Before the greedy commits a candidate whose function is a constant, or one of
+reach 32 or more whose function is an existing net or needs at most one new cell,
+one SAT call asks for an input on which some pseudo-output in its fan-out equals
+its revised partner with the fixes committed before it and differs with the
+candidate added. When such an input exists the candidate is refused, the input is
+kept for the patterns, and the next candidate of the ranking is tried. An
+undecided call refuses the candidate too, without a pattern. The deciding
+patterns of a tie often lack exactly the cases that it breaks (a tie on a length
+bit that hides the one-word packets of every sampled pattern), so only a proof
+finds them. The kept inputs join the patterns before the next step, and the
+greedy's own state is simulated again on them. A new pattern seldom decides the
+refused net itself, because other failing points are still wrong on it, so:
+
+- the refused function is never fitted to that net again in the logic stage;
+- after one refusal on any copy of a signal, those copies take only a gate on
+  their driver's inputs;
+- after two, the signal's copies take no further part in the logic stage.
+
+A greedy set, first or resumed after a refit, makes at most 32 such calls and
+then commits candidates unchecked. They are not candidate evaluations and do not
+count against the work bound.
+A fix that only completes part of a change (a tie that makes a comparator right
+for odd values of its other operand) breaks no equal output and passes. It is
+left to the joint proof.
 
 Each round proposes several sets, tries them in order of estimated patch size, and
 keeps the first that the SAT call proves. An undecided call is a rejection. Besides
@@ -351,7 +392,10 @@ its buffer tree and the nets that the logic stage lists. While a component still
 a violation after its placement swaps, each other copy of each of its frontier nets
 is tried in its place and judged like a swap (Mapping and placement), since a copy
 higher up a buffer tree can arrive much earlier than the net that the logic stage
-named. A net below a buffer whose input pin
+named. A fix that drives every load of a gate's net with the net's complement
+never reads that net. Its patch builds the gate again from the gate's own inputs
+(an XOR that becomes an XNOR), and the old gate is removed, since an inverter on
+the net would add a load to a driver that is often at its fanout limit. A net below a buffer whose input pin
 the patch drives or moves, or below a buffer that takes a patch signal at its input
 so that its loads keep their net, no longer carries the value and is never taken,
 because a patch cell reading it would close a loop through that buffer. Logic that

@@ -572,6 +572,16 @@ void Diff::refine() {
   indexed_nodes_ = 0;
 }
 
+void Diff::flush_counterexamples() {
+  if (pending_.empty()) return;
+  simulation->update();
+  for (const auto& pattern : pending_) simulation->set_pattern(next_pattern_slot(), pattern);
+  pending_.clear();
+  simulation->resimulate();
+  current_net_index_.clear();
+  indexed_nodes_ = 0;
+}
+
 // Counterexamples go round the pattern slots, past the sampled differing
 // patterns, which stay for the whole logic stage.
 int Diff::next_pattern_slot() {

@@ -80,6 +80,10 @@ class Diff {
   }
   // Adds the prover's last counterexample to the patterns and resimulates.
   void refine();
+  // Keeps the prover's last counterexample for the next flush, which adds
+  // every kept one and resimulates once.
+  void keep_counterexample() { pending_.push_back(prover->counterexample()); }
+  void flush_counterexamples();
   // Up to `count` varied counterexamples of the pairs into the patterns, so
   // that rare differences are seen by more than a few patterns, each with a
   // neighbour. Neighbours flip a preferred input where one is in the cone.

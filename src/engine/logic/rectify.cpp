@@ -437,13 +437,54 @@ void Rectifier::find_candidates() {
   // go deepest first. With one list alone a wide block fills the limit with
   // deep nets of full reach and never reaches the shared net.
   std::vector<std::pair<std::pair<int, int>, int>> roots, converging, deepest;  // (-coverage, depth key), net
+  std::vector<int> coverage(netlist.nets.size(), 0);
   for (int n : window_nets_) {
     if (depth[n] < 0) continue;
-    int coverage = 0;
-    for (uint64_t word : reach[net_slot_[n]]) coverage += popcount(word);
-    if (root[n]) roots.push_back({{-coverage, -depth[n]}, n});
-    else if (!matched(n)) converging.push_back({{-coverage, depth[n]}, n});
-    else deepest.push_back({{-coverage, -depth[n]}, n});
+    for (uint64_t word : reach[net_slot_[n]]) coverage[n] += popcount(word);
+  }
+
+  // Unchanged nets one cell before a root, or two through a buffer or an
+  // inverter, ranked with the widest root they feed. A carry-in or the
+  // least significant stage of an adder sits there, and its own reach is
+  // no larger than that of the deep nets of the whole cone.
+  std::vector<int> beside(netlist.nets.size(), -1);  // reach of the widest root fed
+  {
+    auto driver_inputs = [&](int net) {
+      std::vector<int> inputs;
+      const Net& entry = netlist.nets[net];
+      if (entry.drivers.empty() || entry.drivers[0].instance < 0 || in_window_[entry.drivers[0].instance] != 1)
+        return inputs;
+      for (const auto& connection : netlist.instances[entry.drivers[0].instance].connections)
+        if (connection.direction == PinDirection::kInput && connection.net >= 0) inputs.push_back(connection.net);
+      return inputs;
+    };
+    auto gate_driven = [&](int net) {
+      const Net& entry = netlist.nets[net];
+      return !entry.drivers.empty() && entry.drivers[0].instance >= 0 && in_window_[entry.drivers[0].instance] == 1 &&
+             current_.is_combinational(entry.drivers[0].instance);
+    };
+    for (int n : window_nets_) {
+      if (!root[n]) continue;
+      for (int input : driver_inputs(n)) {
+        if (root[input] || depth[input] < 0 || !matched(input) || !gate_driven(input)) continue;
+        beside[input] = std::max(beside[input], coverage[n]);
+        std::vector<int> further = driver_inputs(input);
+        if (further.size() != 1) continue;
+        int behind = further[0];
+        if (root[behind] || depth[behind] < 0 || !matched(behind) || !gate_driven(behind)) continue;
+        beside[behind] = std::max(beside[behind], coverage[n]);
+      }
+    }
+  }
+  int next_to_roots = 0;
+  for (int n : window_nets_) {
+    if (depth[n] < 0) continue;
+    if (root[n]) roots.push_back({{-coverage[n], -depth[n]}, n});
+    else if (beside[n] >= 0) {
+      roots.push_back({{-beside[n], -depth[n]}, n});
+      ++next_to_roots;
+    } else if (!matched(n)) converging.push_back({{-coverage[n], depth[n]}, n});
+    else deepest.push_back({{-coverage[n], -depth[n]}, n});
   }
   std::sort(roots.begin(), roots.end());
   std::sort(converging.begin(), converging.end());
@@ -454,12 +495,16 @@ void Rectifier::find_candidates() {
     if (i < deepest.size()) order.push_back(deepest[i]);
   }
   if (tracing()) {
-    std::cerr << "  order: " << roots.size() << " roots, " << converging.size() << " changed, " << deepest.size()
-              << " unchanged" << std::endl;
+    std::cerr << "  order: " << roots.size() - next_to_roots << " roots, " << next_to_roots << " next to roots, "
+              << converging.size() << " changed, " << deepest.size() << " unchanged" << std::endl;
     for (size_t i = 0; i < order.size(); ++i)
       if (traced(netlist.nets[order[i].second].name))
         std::cerr << "  order " << i << ": " << netlist.nets[order[i].second].name << " reach " << -order[i].first.first
-                  << (root[order[i].second] ? " root" : matched(order[i].second) ? " unchanged" : " changed") << std::endl;
+                  << (root[order[i].second]         ? " root"
+                      : beside[order[i].second] >= 0 ? " next to a root"
+                      : matched(order[i].second)    ? " unchanged"
+                                                    : " changed")
+                  << std::endl;
   }
   if (static_cast<int>(order.size()) > options_.max_candidates) order.resize(options_.max_candidates);
   reach.clear();
@@ -470,12 +515,17 @@ void Rectifier::find_candidates() {
   for (const auto& entry : order) {
     int n = entry.second;
     if (committed_nets_.count(n)) continue;
+    if (!refusals_.empty()) {
+      auto found = refusals_.find(signal_key(n));
+      if (found != refusals_.end() && found->second >= 2) continue;
+    }
     Fix fix;
-    if (make_candidate(n, depth[n], -entry.first.first, root[n], false, fix)) candidates_.push_back(fix);
+    if (make_candidate(n, depth[n], -entry.first.first, root[n], beside[n] >= 0, false, fix)) candidates_.push_back(fix);
     bool mixed = false, clean = false;
     for (const auto& load : netlist.nets[n].loads)
       if (load.instance >= 0 && in_window_[load.instance] == 1) (breaks(load) ? mixed : clean) = true;
-    if (mixed && clean && make_candidate(n, depth[n], -entry.first.first, root[n], true, fix)) candidates_.push_back(fix);
+    if (mixed && clean && make_candidate(n, depth[n], -entry.first.first, root[n], beside[n] >= 0, true, fix))
+      candidates_.push_back(fix);
   }
 
   // Copies share a constant
@@ -504,7 +554,9 @@ void Rectifier::find_candidates() {
     bool best_flipped = false;
     copy_key(best, best_flipped);
     Lit constant = negate_if(best.function, flipped != best_flipped);
-    if (fix.function == constant) continue;
+    if (fix.function == constant || refused_.count({fix.net, constant}) ||
+        (!refusals_.empty() && refusals_.count(signal_key(fix.net))))
+      continue;
     if (traced(netlist.nets[fix.net].name))
       std::cerr << "  candidate " << netlist.nets[fix.net].name << " takes constant " << (constant == kTrue) << " of "
                 << netlist.nets[best.net].name << std::endl;
@@ -538,7 +590,7 @@ bool Rectifier::breaks(const Terminal& sink) {
 
 // One candidate: the function that the net's window loads need, from the
 // patterns where driving them at 0 or at 1 decides the points they reach.
-bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, bool unshared, Fix& fix) {
+bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, bool beside, bool unshared, Fix& fix) {
   const Netlist& netlist = current_.netlist;
   size_t n = static_cast<size_t>(net_index);
   const Net& net = netlist.nets[n];
@@ -552,6 +604,7 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
   fix.depth = depth;
   fix.reach = reach;
   fix.root = root;
+  fix.beside = beside;
   fix.unshared = unshared;
   size_t loads = 0;
   for (const auto& load : net.loads) {
@@ -688,6 +741,15 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
       }
   }
 
+  // A function that the side-effect check refused on this net is never
+  // taken again, since the counterexample seldom decides the net's own fit.
+  // After a refusal on any copy of its signal the net takes only another
+  // gate on its driver's inputs, the change that a designer makes at a
+  // root, since a tie or a move there most often hid a case again.
+  auto found_refusals = refusals_.find(signal_key(net_index));
+  bool gate_only = found_refusals != refusals_.end() && found_refusals->second > 0;
+  auto refused = [&](Lit lit) { return gate_only || refused_.count({net_index, lit}) > 0; };
+
   // Existing current nets first: a pin move adds no cell.
   ++stamp_;
   auto in_fanout = [&](int net) { return fanout_stamp_[net] == stamp_; };
@@ -713,12 +775,73 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
                      current_.is_combinational(net.drivers[0].instance) && !net.inouts.size();
   bool all_loads = loads == fix.pins.size() && gate_driven;
   double rewires = all_loads ? 0 : static_cast<double>(fix.pins.size());
+  // Another two-input gate on inputs of the net's own driver, as when the
+  // carry out of an adder's lowest bit goes from AND to OR. Where it fits at
+  // or next to a root, no tie, move or revised node of one cell is taken
+  // there, since on the sampled patterns a tie at a carry often fits as well
+  // and hides the cases that they lack.
+  Lit gate_function = kNoLit;
+  std::pair<Lit, Lit> gate_inputs;
+  if (gate_driven) {
+    std::vector<Lit> inputs;
+    for (const auto& connection : netlist.instances[net.drivers[0].instance].connections)
+      if (connection.direction == PinDirection::kInput && connection.net >= 0 &&
+          current_.net_literal[connection.net] != kNoLit)
+        inputs.push_back(current_.net_literal[connection.net]);
+    // Shapes 0 to 7 are AND with either input and the output inverted, 8 and
+    // 9 XOR and XNOR. A two-input driver tries its dual first, AND turned
+    // into OR on the same inputs, the change of a carry-in.
+    auto shape_value = [&](int shape, uint64_t a, uint64_t b) {
+      if (shape >= 8) return (a ^ b) ^ (shape == 9 ? ~0ull : 0);
+      a ^= (shape & 1) ? ~0ull : 0;
+      b ^= (shape & 2) ? ~0ull : 0;
+      return (a & b) ^ ((shape & 4) ? ~0ull : 0);
+    };
+    int dual = -1;
+    if (inputs.size() == 2)
+      for (int shape = 0; shape < 8 && dual < 0; ++shape) {
+        bool same = true;
+        for (int w = 0; w < words_ && same; ++w)
+          same = shape_value(shape, diff_.simulation->word(inputs[0], w), diff_.simulation->word(inputs[1], w)) ==
+                 diff_.simulation->word(current_.net_literal[n], w);
+        if (same) dual = shape ^ 7;
+      }
+    std::vector<int> shapes;
+    if (dual >= 0) shapes.push_back(dual);
+    for (int shape = 0; shape < 10; ++shape)
+      if (shape != dual) shapes.push_back(shape);
+    for (size_t i = 0; i < inputs.size() && gate_function == kNoLit; ++i)
+      for (size_t j = i + 1; j < inputs.size() && gate_function == kNoLit; ++j)
+        for (int shape : shapes) {
+          if (gate_function != kNoLit) break;
+          bool exclusive = shape >= 8;
+          bool invert_a = !exclusive && (shape & 1), invert_b = !exclusive && (shape & 2);
+          bool invert = exclusive ? shape == 9 : bool(shape & 4);
+          bool ok = true;
+          for (size_t k = 0; k < care_words.size() && ok; ++k) {
+            int w = care_words[k];
+            uint64_t a = diff_.simulation->word(inputs[i], w) ^ (invert_a ? ~0ull : 0);
+            uint64_t b = diff_.simulation->word(inputs[j], w) ^ (invert_b ? ~0ull : 0);
+            uint64_t value = (exclusive ? (a ^ b) : (a & b)) ^ (invert ? ~0ull : 0);
+            if ((value ^ need[w]) & care[w]) ok = false;
+          }
+          if (!ok) continue;
+          Lit a = negate_if(inputs[i], invert_a), b = negate_if(inputs[j], invert_b);
+          Lit lit = negate_if(exclusive ? diff_.aig.add_xor(a, b) : diff_.aig.add_and(a, b), invert);
+          diff_.simulation->update();
+          if (lit == current_.net_literal[n] || refused_.count({net_index, lit})) continue;
+          gate_function = lit;
+          gate_inputs = {inputs[i], inputs[j]};
+        }
+  }
+  bool gate_first = gate_function != kNoLit && (root || beside);
+
   double best = 1e18;
   for (int m : window_nets_) {
-    if (m == static_cast<int>(n) || in_fanout(m) || current_.clock_net[m]) continue;
+    if (gate_first || m == static_cast<int>(n) || in_fanout(m) || current_.clock_net[m]) continue;
     Lit lit = current_.net_literal[m];
     bool plain = matches(lit), inverted = !plain && matches(negate(lit));
-    if (!plain && !inverted) continue;
+    if ((!plain && !inverted) || refused(negate_if(lit, inverted))) continue;
     double cost = static_cast<double>(fix.pins.size()) + (inverted ? 1 : 0);
     if (cost < best) {
       best = cost;
@@ -731,7 +854,7 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
   long care_bits = 0;
   for (int w = 0; w < words_; ++w) care_bits += popcount(care[w]);
   for (Lit constant : {kFalse, kTrue}) {
-    if (!matches(constant)) continue;
+    if (gate_first || !matches(constant) || refused(constant)) continue;
     // Ahead of a move with the same rewiring: on few deciding patterns some
     // unrelated net often matches too, while a constant is the likelier fix.
     double cost = static_cast<double>(fix.pins.size()) - 0.25;
@@ -744,7 +867,8 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
   for (uint32_t node : revised_nodes) {
     Lit lit = make_lit(node);
     bool plain = matches(lit), inverted = !plain && matches(negate(lit));
-    if (!plain && !inverted) continue;
+    if ((!plain && !inverted) || refused(negate_if(lit, inverted))) continue;
+    if (gate_first && new_cells(node) <= 1) continue;
     double cost = rewires + std::max(1, new_cells(node)) + 0.01 * diff_.aig.level(node);
     if (cost < best) {
       best = cost;
@@ -753,11 +877,19 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
     }
   }
 
+  if (gate_function != kNoLit && best >= rewires + 1.5) {
+    best = rewires + 1;
+    fix.move_net = -1;
+    fix.function = gate_function;
+    gate_inputs_.insert(node_of(gate_inputs.first));
+    gate_inputs_.insert(node_of(gate_inputs.second));
+  }
+
   // Resubstitution: the old value of the net gated by one existing signal,
   // as most late fixes add a condition to an existing one.
   // A small care set fits almost any signal, so resubstitution needs a
   // few dozen patterns that decide.
-  if (best > rewires + 1.5 && care_bits >= 48) {
+  if (!gate_only && best > rewires + 1.5 && care_bits >= 48) {
     const std::vector<uint64_t>& old = base_[net_slot_[n]];
     Lit old_lit = current_.net_literal[n];
     struct Best {
@@ -1048,7 +1180,7 @@ std::vector<Rectifier::Fix> Rectifier::correspondence() {
 // SELECTION
 // Greedy: the candidate that removes the most wrong bits per cell is
 // committed, the candidates are found again on top of it, and so on.
-std::vector<Rectifier::Fix> Rectifier::select(bool resume) {
+std::vector<Rectifier::Fix> Rectifier::select(bool resume, const std::vector<Fix>& earlier) {
   const Netlist& netlist = current_.netlist;
   auto function_words = [&](const Fix& fix) {
     std::vector<uint64_t> value(words_);
@@ -1119,6 +1251,7 @@ std::vector<Rectifier::Fix> Rectifier::select(bool resume) {
         if (load.instance >= 0 && in_window_[load.instance] == 1 && !breaks(load)) extra.pins.push_back(load);
       if (extra.pins.empty()) continue;
       extra.function = negate_if(best.function, copy.inverted);
+      if (refused_.count({extra.net, extra.function})) continue;
       bool constant = extra.function == kFalse || extra.function == kTrue;
       extra.cost = static_cast<double>(extra.pins.size()) - (constant ? 0.25 : 0);
       extras.push_back(extra);
@@ -1128,6 +1261,7 @@ std::vector<Rectifier::Fix> Rectifier::select(bool resume) {
 
   long error = score({});
   std::vector<std::vector<int>> settled;
+  int side_checks = 0;
   for (int step = resume ? 1 : 0; step < options_.max_steps && error > 0; ++step) {
     if (step > 0 && evaluations_ >= options_.candidate_budget) break;
     if (step > 0) find_candidates();
@@ -1174,17 +1308,72 @@ std::vector<Rectifier::Fix> Rectifier::select(bool resume) {
         }
         if (group_after < error) ratio = std::max(ratio, double(error - group_after) / (group_cost + 1));
       }
+      if (traced(netlist.nets[candidates_[c].net].name))
+        std::cerr << "  score " << netlist.nets[candidates_[c].net].name << ": error " << error << " -> " << after
+                  << ", ratio " << ratio << std::endl;
       if (ratio <= 0) continue;
       ranking.push_back({-ratio - 1e-6 * candidates_[c].depth, static_cast<int>(c)});
     }
     if (step == 0) cover(settled);
     std::vector<int> picks;
     long after = error;
+    bool refused_any = false;
+    std::vector<Fix> before = earlier;
+    before.insert(before.end(), chosen.begin(), chosen.end());
+    Driven driven_before;
+    bool driven_ready = false;
+    std::sort(ranking.begin(), ranking.end());
+
+    // Side-effect check
+    // A refused candidate's counterexample is kept for the patterns and the
+    // next one in the ranking is tried. A signal refused twice, on any of
+    // its copies, takes no further part in the logic stage.
+    for (const auto& entry : ranking) {
+      const Fix& candidate = candidates_[entry.second];
+      auto count = refusals_.find(signal_key(candidate.net));
+      if (count != refusals_.end() && count->second >= 2) continue;
+      if (needs_side_check(candidate) && side_checks < options_.max_side_checks) {
+        ++side_checks;
+        if (!driven_ready) {
+          driven_before = drive(before);
+          driven_ready = true;
+        }
+        Verdict verdict = side_effect(driven_before, candidate);
+        if (verdict != Verdict::kEqual) {
+          if (tracing())
+            std::cerr << "  greedy: " << netlist.nets[candidate.net].name << " refused, "
+                      << (verdict == Verdict::kDifferent ? "it makes an equal output differ" : "side effects undecided")
+                      << std::endl;
+          refused_.insert({candidate.net, candidate.function});
+          ++refusals_[signal_key(candidate.net)];
+          if (verdict == Verdict::kDifferent) {
+            diff_.keep_counterexample();
+            refused_any = true;
+          }
+          continue;
+        }
+      }
+      picks.push_back(entry.second);
+      std::vector<uint64_t> words = function_words(candidate);
+      after = score({{&candidate, &words}});
+      break;
+    }
+    if (refused_any) {
+      diff_.flush_counterexamples();
+      recommit(before);
+      error = score({});
+      if (!picks.empty()) {
+        std::vector<uint64_t> words = function_words(candidates_[picks[0]]);
+        after = score({{&candidates_[picks[0]], &words}});
+        if (after >= error) picks.clear();
+      }
+    }
     if (!ranking.empty()) {
-      std::sort(ranking.begin(), ranking.end());
-      picks.push_back(ranking.front().second);
-      std::vector<uint64_t> words = function_words(candidates_[picks[0]]);
-      after = score({{&candidates_[picks[0]], &words}});
+      if (picks.empty()) {
+        if (tracing()) std::cerr << "  greedy: error " << error << ", every helpful candidate refused" << std::endl;
+        if (refused_any) continue;
+        break;
+      }
     } else {
       // No single fix helps: two that are only right together, among those
       // deciding the most patterns.
@@ -1213,6 +1402,7 @@ std::vector<Rectifier::Fix> Rectifier::select(bool resume) {
       if (tracing()) std::cerr << "  greedy: error " << error << ", no candidate helps" << std::endl;
       break;
     }
+
     for (int pick : picks) {
       const Fix& best = candidates_[pick];
       std::vector<uint64_t> words = function_words(best);
@@ -1261,6 +1451,91 @@ std::vector<Rectifier::Fix> Rectifier::select(bool resume) {
     }
   }
   return chosen;
+}
+
+// SIDE EFFECTS
+// A tie, or a cheap fix of wide reach, that simulates well can still break
+// what the sampled patterns never show, such as a one-word packet hidden by
+// a tie on a length bit.
+bool Rectifier::needs_side_check(const Fix& fix) {
+  if (fix.function == kFalse || fix.function == kTrue) return true;
+  if (fix.reach < options_.side_check_reach) return false;
+  return fix.move_net >= 0 || diff_.aig.is_input(node_of(fix.function)) || new_cells(node_of(fix.function)) <= 1;
+}
+
+// Literals of every current net with a set of fixes in place.
+Rectifier::Driven Rectifier::drive(const std::vector<Fix>& fixes) {
+  Driven result;
+  driven(fixes, result.overrides, result.forced);
+  std::vector<char> dirty;
+  result.literal = propagate(result.overrides, dirty);
+  return result;
+}
+
+// Whether the fix, added to those committed before it, makes a pseudo-output
+// differ from its revised partner on an input where it was equal. One SAT
+// call over every output in the fix's fan-out.
+Verdict Rectifier::side_effect(const Driven& before, const Fix& fix) {
+  ++side_checks_;
+  std::map<std::pair<int, int>, Lit> overrides_after = before.overrides;
+  std::map<int, Lit> forced_after = before.forced;
+  driven({fix}, overrides_after, forced_after);
+  const std::map<int, Lit>& forced = before.forced;
+  const std::vector<Lit>& old_literal = before.literal;
+  std::vector<char> dirty_after;
+  std::vector<Lit> new_literal = propagate(overrides_after, dirty_after);
+
+  Lit any = kFalse;
+  for (size_t o = 0; o < current_.outputs.size(); ++o) {
+    const PseudoOutput& output = current_.outputs[o];
+    if (output.partner < 0 || output.net < 0) continue;
+    auto a = forced.find(static_cast<int>(o));
+    auto b = forced_after.find(static_cast<int>(o));
+    Lit old_value = a != forced.end() ? a->second : old_literal[output.net];
+    Lit new_value = b != forced_after.end() ? b->second : new_literal[output.net];
+    if (old_value == new_value) continue;
+    Lit revised = diff_.revised.outputs[output.partner].literal;
+    Lit broken = diff_.aig.add_and(negate(diff_.aig.add_xor(old_value, revised)), diff_.aig.add_xor(new_value, revised));
+    any = diff_.aig.add_or(any, broken);
+  }
+  diff_.simulation->update();
+  if (any == kFalse) return Verdict::kEqual;
+  return diff_.prover->equal(any, kFalse, diff_.options.conflict_limit);
+}
+
+// Copies of a signal behind buffers and inverters share one key, the lowest
+// net index among them, which new patterns leave as it is.
+uint64_t Rectifier::signal_key(int net) {
+  int lowest = net;
+  for (const Copy& copy : diff_.simulated_copies(current_.net_literal[net])) lowest = std::min(lowest, copy.net);
+  return static_cast<uint64_t>(lowest);
+}
+
+// The greedy's state again after new patterns: the chosen fixes committed
+// in order on the new simulation.
+void Rectifier::recommit(const std::vector<Fix>& chosen) {
+  const Netlist& netlist = current_.netlist;
+  load_base();
+  for (const auto& fix : chosen) {
+    std::vector<uint64_t> words(words_);
+    for (int w = 0; w < words_; ++w) words[w] = diff_.simulation->word(fix.function, w);
+    for (const auto& pin : fix.pins) {
+      if (pin.instance >= 0 && in_window_[pin.instance]) {
+        committed_[{pin.instance, pin.index}] = words;
+        continue;
+      }
+      for (size_t p = 0; p < data_points_.size(); ++p) {
+        const PseudoOutput& output = current_.outputs[diff_.failing[data_points_[p]].current_output];
+        if (point_net_[p] == fix.net && ((pin.instance < 0 && output.port == pin.index) ||
+                                         (pin.instance >= 0 && pin.instance == output.instance &&
+                                          netlist.connection(pin).pin == output.pin)))
+          forced_[static_cast<int>(p)] = words;
+      }
+    }
+  }
+  std::vector<int> touched;
+  evaluate({}, touched);
+  for (int slot : touched) base_[slot] = value_[slot];
 }
 
 // Points that a fix alone sets right on every pattern. It fails when the fix
@@ -1415,6 +1690,25 @@ std::vector<Lit> Rectifier::propagate(const std::map<std::pair<int, int>, Lit>& 
   return literal;
 }
 
+// Pins that a set of fixes drives, and the pseudo-outputs driven at their own pins.
+void Rectifier::driven(const std::vector<Fix>& fixes, std::map<std::pair<int, int>, Lit>& overrides,
+                       std::map<int, Lit>& output_override) const {
+  const Netlist& netlist = current_.netlist;
+  for (const auto& fix : fixes)
+    for (const auto& pin : fix.pins) {
+      if (pin.instance >= 0 && current_.is_combinational(pin.instance)) {
+        overrides[{pin.instance, pin.index}] = fix.function;
+        continue;
+      }
+      for (size_t o = 0; o < current_.outputs.size(); ++o) {
+        const PseudoOutput& output = current_.outputs[o];
+        if ((pin.instance < 0 && output.port == pin.index) ||
+            (pin.instance >= 0 && output.instance == pin.instance && netlist.connection(pin).pin == output.pin))
+          output_override[static_cast<int>(o)] = fix.function;
+      }
+    }
+}
+
 // One SAT call: with the fixes in place every pseudo-output is equal.
 bool Rectifier::accept(std::vector<Fix>& fixes) {
   const Netlist& netlist = current_.netlist;
@@ -1432,19 +1726,7 @@ bool Rectifier::accept(std::vector<Fix>& fixes) {
 
   std::map<std::pair<int, int>, Lit> overrides;
   std::map<int, Lit> output_override;  // pseudo-output index -> literal
-  for (const auto& fix : fixes)
-    for (const auto& pin : fix.pins) {
-      if (pin.instance >= 0 && current_.is_combinational(pin.instance)) {
-        overrides[{pin.instance, pin.index}] = fix.function;
-        continue;
-      }
-      for (size_t o = 0; o < current_.outputs.size(); ++o) {
-        const PseudoOutput& output = current_.outputs[o];
-        if ((pin.instance < 0 && output.port == pin.index) ||
-            (pin.instance >= 0 && output.instance == pin.instance && netlist.connection(pin).pin == output.pin))
-          output_override[static_cast<int>(o)] = fix.function;
-      }
-    }
+  driven(fixes, overrides, output_override);
   std::vector<char> dirty;
   std::vector<Lit> literal = propagate(overrides, dirty);
   std::vector<std::pair<Lit, Lit>> pairs;
@@ -1521,7 +1803,7 @@ std::string Rectifier::node_for(Lit literal) {
   if (known != node_text_.end()) return complement ? "!" + known->second : known->second;
 
   std::string text;
-  auto reject = [&](int net) { return forbidden_[net] || current_.clock_net[net]; };
+  auto reject = [&](int net) { return forbidden_[net] || current_.clock_net[net] || net == avoided_net_; };
   // Only nodes that some revised net carries are worth a proof; the inner
   // nodes of a cell's function rarely have a copy.
   if (revised_net_node_.empty()) {
@@ -1529,7 +1811,8 @@ std::string Rectifier::node_for(Lit literal) {
     for (Lit lit : diff_.revised.net_literal)
       if (lit != kNoLit && node_of(lit) < revised_net_node_.size()) revised_net_node_[node_of(lit)] = 1;
   }
-  bool worth = node >= revised_net_node_.size() || revised_net_node_[node] || diff_.aig.is_input(node);
+  bool worth = node >= revised_net_node_.size() || revised_net_node_[node] || diff_.aig.is_input(node) ||
+               gate_inputs_.count(node);
   std::vector<Copy> copies = worth ? diff_.copies(make_lit(node), 4, reject) : std::vector<Copy>{};
   if (!copies.empty()) {
     size_t records = pending_.size();
@@ -1953,7 +2236,19 @@ void Rectifier::emit_data(const std::vector<Fix>& fixes) {
         ++summary_.pin_moves;
       }
     } else {
+      // Every load of a gate's net driven with its complement: the gate is
+      // built again from its own inputs, not as an inverter on the net, which
+      // would load a driver that is often at its fanout limit.
+      const Net& net = netlist.nets[fix.net];
+      bool gate_driven = !net.drivers.empty() && net.drivers[0].instance >= 0 &&
+                         current_.is_combinational(net.drivers[0].instance);
+      bool complement = fix.move_net < 0 && fix.function == negate(current_.net_literal[fix.net]);
+      if (complement && gate_driven && fix.pins.size() == net.loads.size()) {
+        avoided_net_ = fix.net;
+        node_text_.erase(make_lit(node_of(fix.function)));
+      }
       std::string lit = fix.move_net >= 0 ? input_record(fix.move_net, fix.move_inverted) : node_for(fix.function);
+      avoided_net_ = -1;
       for (const auto& pin : fix.pins) pending_.push_back("drive " + netlist.terminal_name(pin) + " " + lit);
     }
     for (const auto& record : pending_) open_->records.push_back(record);
@@ -2137,7 +2432,7 @@ bool Rectifier::refit(std::vector<Fix>& fixes, double bound) {
   for (const auto& fix : fixes) {
     if (fix.output >= 0) continue;
     Fix next;
-    if (!make_candidate(fix.net, fix.depth, fix.reach, fix.root, fix.unshared, next)) continue;
+    if (!make_candidate(fix.net, fix.depth, fix.reach, fix.root, fix.beside, fix.unshared, next)) continue;
     std::vector<uint64_t> words(words_);
     for (int w = 0; w < words_; ++w) words[w] = diff_.simulation->word(next.function, w);
     for (const auto& pin : next.pins) {
@@ -2159,7 +2454,7 @@ bool Rectifier::refit(std::vector<Fix>& fixes, double bound) {
     committed_nets_.clear();
     return false;
   }
-  for (const auto& fix : select(true)) again.push_back(fix);
+  for (const auto& fix : select(true, again)) again.push_back(fix);
   load_base();
   committed_nets_.clear();
 
@@ -2372,6 +2667,7 @@ void Rectifier::run() {
       if (fix.output >= 0) ++summary_.fallback_points;
   }
   summary_.evaluations = evaluations_;
+  if (tracing()) std::cerr << "side-effect checks " << side_checks_ << ", " << refused_.size() << " refused" << std::endl;
   plan_async();
   fix_clocks();
   emit_state();

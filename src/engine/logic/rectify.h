@@ -16,6 +16,8 @@ struct RectifyOptions {
   int max_counterexamples = 512;  // added from the outputs of a rejected set that still simulate equal
   int max_refits = 24;       // proofs of one set with its functions found again
   int max_steps = 48;        // greedy commits a round
+  int max_side_checks = 32;  // side-effect SAT calls per greedy set
+  int side_check_reach = 32; // failing points below a move that gets the side-effect check
   long candidate_budget = 120000;  // candidate evaluations in all; no round or greedy step starts past it
 };
 
@@ -60,6 +62,7 @@ class Rectifier {
     long care = 0;               // patterns that decided its function
     int reach = 0;               // failing points in its fan-out
     bool root = false;           // where the change starts
+    bool beside = false;         // unchanged, next to a root
     bool unshared = false;       // loads that reach equal outputs left out
     int output = -1;             // fallback: current pseudo-output index
   };
@@ -71,9 +74,9 @@ class Rectifier {
   void load_base();
   std::vector<char> root_inputs();
   void find_candidates();
-  bool make_candidate(int net, int depth, int reach, bool root, bool unshared, Fix& fix);
+  bool make_candidate(int net, int depth, int reach, bool root, bool beside, bool unshared, Fix& fix);
   bool breaks(const Terminal& sink);
-  std::vector<Fix> select(bool resume = false);
+  std::vector<Fix> select(bool resume = false, const std::vector<Fix>& earlier = {});
   bool settles(const Fix& fix, const std::vector<uint64_t>& words, std::vector<int>& points);
   void cover(const std::vector<std::vector<int>>& settled);
   bool accept(std::vector<Fix>& fixes);
@@ -88,6 +91,18 @@ class Rectifier {
   std::vector<int> still_wrong(const std::vector<Fix>& fixes);
   void forbid(const std::vector<Fix>& fixes);
   std::set<int> reached_nets(const Fix& fix) const;
+  void driven(const std::vector<Fix>& fixes, std::map<std::pair<int, int>, Lit>& overrides,
+              std::map<int, Lit>& output_override) const;
+  bool needs_side_check(const Fix& fix);
+  struct Driven {
+    std::map<std::pair<int, int>, Lit> overrides;
+    std::map<int, Lit> forced;  // pseudo-output index -> literal
+    std::vector<Lit> literal;   // per current net
+  };
+  Driven drive(const std::vector<Fix>& fixes);
+  Verdict side_effect(const Driven& before, const Fix& fix);
+  uint64_t signal_key(int net);
+  void recommit(const std::vector<Fix>& chosen);
 
   // Patch building
   std::string node_for(Lit literal);
@@ -135,6 +150,11 @@ class Rectifier {
   Fix widest_;  // the single candidate that leaves the fewest wrong bits
   std::vector<Fix> covering_;  // fixes that each set all the points they change right
   long evaluations_ = 0;       // candidates evaluated so far, against candidate_budget
+  long side_checks_ = 0;       // side-effect SAT calls of the logic stage
+  std::set<std::pair<int, Lit>> refused_;  // net and function that the side-effect check refused
+  std::map<uint64_t, int> refusals_;        // signal, up to complement -> refused fixes on its copies
+  std::set<uint32_t> gate_inputs_;          // current nodes that a gate fit reads
+  int avoided_net_ = -1;                     // net that the patch text must not read
   int sample_start_ = 0;       // first slot of the sampled differing patterns
   int sample_count_ = 0;
   std::vector<std::vector<uint64_t>> reference_;                    // protected outputs before any fix
