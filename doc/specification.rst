@@ -251,8 +251,10 @@ from AND to OR. The dual of a two-input driver (AND turned into OR on the same
 inputs, or the reverse) is tried first. At a root or a net next to a root, a
 fitting gate excludes the constants, the moves and the revised nodes of at most
 one cell, since on the sampled patterns a tie there often fits as well and
-hides the cases that they lack. Elsewhere the gate is taken only when nothing
-costs less than the rewiring plus 1.5 cells. Where no fit costs less than the rewiring plus 1.5 cells and at
+hides the cases that they lack. There a gate that takes every load of its net
+costs half a cell, because the old gate is removed, so that it goes ahead of a
+tie on one of its inputs. Elsewhere the gate is taken only when nothing costs
+less than the rewiring plus 1.5 cells. Where no fit costs less than the rewiring plus 1.5 cells and at
 least 48 patterns decide, a function may also be the net's old function joined
 with one other signal by AND, OR or XOR. That signal is a current net or a revised
 node. A current net whose source, followed back through buffers and inverters, is
@@ -283,12 +285,12 @@ plus one, when that is higher, since the tie of one copy alone often removes few
 bits than a cheaper fix of an inner net.
 
 Before the greedy commits a candidate whose function is a constant, or one of
-reach 32 or more whose function is an existing net or needs at most one new cell,
-one SAT call asks for an input on which some pseudo-output in its fan-out equals
+reach 32 or more, one SAT call asks for an input on which some pseudo-output in its fan-out equals
 its revised partner with the fixes committed before it and differs with the
 candidate added. When such an input exists the candidate is refused, the input is
 kept for the patterns, and the next candidate of the ranking is tried. An
-undecided call refuses the candidate too, without a pattern. The deciding
+undecided call is made again for each output on its own, as in the joint proof,
+and an output still undecided refuses the candidate too, without a pattern. The deciding
 patterns of a tie often lack exactly the cases that it breaks (a tie on a length
 bit that hides the one-word packets of every sampled pattern), so only a proof
 finds them. The kept inputs join the patterns before the next step, and the
@@ -300,9 +302,10 @@ refused net itself, because other failing points are still wrong on it, so:
   their driver's inputs;
 - after two, the signal's copies take no further part in the logic stage.
 
-A greedy set, first or resumed after a refit, makes at most 32 such calls and
-then commits candidates unchecked. They are not candidate evaluations and do not
-count against the work bound.
+A greedy set, first or resumed after a refit, makes at most 32 such checks and
+then commits candidates unchecked. A check is one SAT call, or one more per
+output in the candidate's fan-out when that call is undecided. Checks are not
+candidate evaluations and lie outside the work bound.
 A fix that only completes part of a change (a tie that makes a comparator right
 for odd values of its other operand) breaks no equal output and passes. It is
 left to the joint proof.

@@ -877,8 +877,10 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
     }
   }
 
+  // A gate that takes every load of its net replaces the old one, which is
+  // removed, so it goes ahead of a tie on one of its inputs.
   if (gate_function != kNoLit && best >= rewires + 1.5) {
-    best = rewires + 1;
+    best = rewires + (gate_first && all_loads ? 0.5 : 1);
     fix.move_net = -1;
     fix.function = gate_function;
     gate_inputs_.insert(node_of(gate_inputs.first));
@@ -1454,13 +1456,12 @@ std::vector<Rectifier::Fix> Rectifier::select(bool resume, const std::vector<Fix
 }
 
 // SIDE EFFECTS
-// A tie, or a cheap fix of wide reach, that simulates well can still break
-// what the sampled patterns never show, such as a one-word packet hidden by
-// a tie on a length bit.
+// A tie, or a fix of wide reach, that simulates well can still break what
+// the sampled patterns never show, such as a one-word packet hidden by a tie
+// on a length bit.
 bool Rectifier::needs_side_check(const Fix& fix) {
   if (fix.function == kFalse || fix.function == kTrue) return true;
-  if (fix.reach < options_.side_check_reach) return false;
-  return fix.move_net >= 0 || diff_.aig.is_input(node_of(fix.function)) || new_cells(node_of(fix.function)) <= 1;
+  return fix.reach >= options_.side_check_reach;
 }
 
 // Literals of every current net with a set of fixes in place.
@@ -1486,6 +1487,7 @@ Verdict Rectifier::side_effect(const Driven& before, const Fix& fix) {
   std::vector<Lit> new_literal = propagate(overrides_after, dirty_after);
 
   Lit any = kFalse;
+  std::vector<Lit> outputs;
   for (size_t o = 0; o < current_.outputs.size(); ++o) {
     const PseudoOutput& output = current_.outputs[o];
     if (output.partner < 0 || output.net < 0) continue;
@@ -1497,10 +1499,21 @@ Verdict Rectifier::side_effect(const Driven& before, const Fix& fix) {
     Lit revised = diff_.revised.outputs[output.partner].literal;
     Lit broken = diff_.aig.add_and(negate(diff_.aig.add_xor(old_value, revised)), diff_.aig.add_xor(new_value, revised));
     any = diff_.aig.add_or(any, broken);
+    outputs.push_back(broken);
   }
   diff_.simulation->update();
   if (any == kFalse) return Verdict::kEqual;
-  return diff_.prover->equal(any, kFalse, diff_.options.conflict_limit);
+  Verdict verdict = diff_.prover->equal(any, kFalse, diff_.options.conflict_limit);
+  if (verdict != Verdict::kUndecided) return verdict;
+
+  // Output by output, as in the joint proof
+  verdict = Verdict::kEqual;
+  for (Lit broken : outputs) {
+    Verdict one = diff_.prover->equal(broken, kFalse, diff_.options.conflict_limit);
+    if (one == Verdict::kDifferent) return one;
+    if (one == Verdict::kUndecided) verdict = one;
+  }
+  return verdict;
 }
 
 // Copies of a signal behind buffers and inverters share one key, the lowest
