@@ -368,6 +368,11 @@ the accepted set.
      - 1,283 fixes, a partial set after round 5
      - 1,392 ``ELECTRICAL``
      - 938 s
+   * - combined
+     - 292eee6
+     - none held, every point at its own pin (logic stage 1,490 s, 143 side-effect checks, 123 refused)
+     - 1,456 (1,362 ``NO_SPARE_FLOP``, 94 ``ELECTRICAL``), 47 cells counted for the rest
+     - 1,740 s
 
 The ten changes that map were planned again with the engines of f162bd0 and
 292eee6 (12 to 109 s each, two runs sharing the machine). All ten map and
@@ -386,7 +391,9 @@ What is left
   old value of ``wr_en``, which the comparators' fixes change.
 - On the combined drop the side-effect check refuses many fixes that are right
   but turn an accidentally equal output wrong while another change is still
-  unfixed, and the greedy stalls with about half its error left.
+  unfixed, and the greedy stalls with about half its error left. With 292eee6
+  no joint set holds, the logic stage takes 1,490 s and the whole plan 1,740 s,
+  against 922 s with 7801e45, so the run-time bar is missed on the combined drop.
 - The side-effect checks take up to 32 SAT calls per greedy set, and on 08 the
   logic stage grew from 148 s to 323 s with the output-by-output repeats.
 - The patches were not applied, routed or signed off.
