@@ -282,3 +282,132 @@ What is left
   at ``mem[0][0]``. The sets of the two engines were not compared, since the earlier
   run kept no trace.
 - The patches were not applied, routed or signed off.
+
+Roots' neighbours, gates on a driver's inputs and side effects
+--------------------------------------------------------------
+
+A fourth look at 08 traced the greedy's ranking (``score`` lines of
+``PENKNIFE_DEBUG_NETS``) with the plan step alone (``penknife-engine plan``,
+``PENKNIFE_DEBUG=1``, ``PENKNIFE_THREADS=4``) on the frozen start's export, two
+runs at a time.
+
+The designer's fix of 08 lies at the least significant stage of each adder and
+comparator. In the netlist it is one gate each:
+
+- the comparators' borrow out of bit 0 (``_04771_`` for queue 0, ``_04688_``,
+  ``_04874_``, ``_04652_``, ``_04741_``, ``_04717_``, ``_04802_``, ``_04839_``), a
+  NOR of ``free_words`` bit 0 and ``~word[0]`` that becomes a NAND;
+- the commit adders' carry out of bit 0 (``_08811_`` and its kind), a NOR of
+  ``~wr_commit`` bit 0 and ``~length_now[0]`` that becomes a NAND;
+- the egress sum bit ``_06850_``, an XOR that becomes an XNOR, and the egress
+  carry ``_06807_``.
+
+The comparator roots were candidates already, but their deciding patterns all
+carry one-word packets (``word[0]`` at 1), so a tie at 1 fitted as well as the
+NAND and cost less. The carries and ``_06850_`` were no candidates at all, and
+the revised netlist has no node of the carry's new function, so the cheapest
+fit was a revised cone of 32 cells.
+
+Fixes
+~~~~~
+
+- f162bd0: unchanged nets one cell before a root (or two through a buffer or
+  inverter) rank with the root's reach, and a candidate may be another
+  two-input gate on its driver's inputs, the dual first. At a root the gate
+  excludes ties, moves and one-cell fits. A tie, or a cheap fix of reach 32 or
+  more, is committed only if one SAT call finds no output that it turns from
+  equal to different, 32 checks at most per greedy set. A fix that drives every
+  load of a gate's net with the complement builds the gate again from its inputs.
+- 292eee6: every fix of reach 32 or more is checked, an undecided
+  check is repeated output by output, and at a root a gate that takes every
+  load costs half a cell, since the old gate is removed.
+
+Without the half cell, a tie on ``free_words`` bit 0 at the comparator passes
+the check, since it corrects every odd ``free_words`` and breaks nothing that
+was equal, and it ranks ahead of the NAND (ratio 2,215 against 1,859). Without
+the check of wider fixes, ``_04738_``, a three-cell refit of four queues'
+admission, hides the other comparators. With an undecided check refusing, the
+NANDs of queues 2, 3 and 5 were lost (``side effects undecided``).
+
+Results
+~~~~~~~
+
+Plan step alone, frozen start's export. Size is the logic stage's estimate of
+the accepted set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - engine
+     - accepted set
+     - unmapped
+     - plan time
+   * - 08
+     - 7801e45
+     - 62 fixes, size 1,039.8
+     - 8 ``TIMING`` (``mem[0][0]`` setup -0.356 ns against 0.943 ns)
+     - 830 s
+   * - 08
+     - f162bd0
+     - 25 fixes, size 251.48, round 0
+     - 64 ``TIMING`` (``mem[0][0]`` setup -0.636 ns against 0.954 ns)
+     - 638 s
+   * - 08
+     - 292eee6
+     - 26 fixes, size 211, round 0
+     - 1,222 ``TIMING`` (``mem[0][0]`` setup 0.168 ns against 0.258 ns)
+     - 809 s
+   * - combined
+     - 7801e45
+     - 72 fixes, size 1,079.2
+     - 2,851 ``TIMING``
+     - 922 s
+   * - combined
+     - f162bd0
+     - 1,283 fixes, a partial set after round 5
+     - 1,392 ``ELECTRICAL``
+     - 938 s
+   * - combined
+     - 292eee6
+     - none held, every point at its own pin (logic stage 1,490 s, 143 side-effect checks, 123 refused)
+     - 1,456 (1,362 ``NO_SPARE_FLOP``, 94 ``ELECTRICAL``), 47 cells counted for the rest
+     - 1,740 s
+
+The ten changes that map were planned again with the engines of f162bd0 and
+292eee6 (12 to 109 s each, two runs sharing the machine). All ten map and
+prove with their change lists byte for byte those of 7801e45. Change 12 keeps
+its patch records and its two ``TIMING`` points at ``u_ingress.word[7]`` D.
+
+What is left
+~~~~~~~~~~~~
+
+- On 08 the accepted set is the designer's kind, but it is one joint set, and
+  the physical stage leaves all of it unmapped, predicting 0.168 ns of setup
+  slack at ``g_queue[0].u_desc.mem[0][0]`` D against a margin of 0.258 ns. Which
+  patch cells lie on that path was not traced.
+- The commit adders' sum bit 0 is still fixed at the register pins, six of the
+  eight as revised cones of about 32 AND nodes, since a fix function reads the
+  old value of ``wr_en``, which the comparators' fixes change.
+- On the combined drop the side-effect check refuses many fixes that are right
+  but turn an accidentally equal output wrong while another change is still
+  unfixed, and the greedy stalls with about half its error left. With 292eee6
+  no joint set holds, the logic stage takes 1,490 s and the whole plan 1,740 s,
+  against 922 s with 7801e45, so the run-time bar is missed on the combined drop.
+- The side-effect checks take up to 32 SAT calls per greedy set, and on 08 the
+  logic stage grew from 148 s to 323 s with the output-by-output repeats.
+- The patches were not applied, routed or signed off.
+
+These rules were not kept. The commits stay in the history through a merge that
+took none of their changes, and the engine on main keeps the rectification of
+7801e45. Besides the combined drop, one more run decided it: the whole run of 08
+(``penknife run -timing_advisory``) with an engine that joined 292eee6 to the
+physical-stage work of the same day (a merge of main at f57bf71 with the hold fix
+and fanout work, not kept) mapped every point and then stopped with code 2 at the
+final check, since the patched netlist had a combinational loop through
+``_21547_``. The loop was not traced. Change 08 thus stays unmapped without
+``-timing_advisory`` after three attempts on its logic (the covering proposal and
+opened frontier of the second full-size runs, the refit of this record's first
+section and the neighbour patterns, and these rules). Its best figure is the
+designer's kind of set of 292eee6, judged 0.090 ns short of its margin at
+``g_queue[0].u_desc.mem[0][0]`` D.
