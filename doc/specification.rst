@@ -473,17 +473,30 @@ inputs, pins that patch records drive from it, and pins that ``move`` records pu
 onto it. Frontier nets whose usable copies overlap are counted together, whatever
 component their loads belong to, because their loads are spread over the same
 copies. A usable copy is one that a load may take in place of the named net (Frontier
-and patch). The free fanout of a copy is its limit less its loads, where a pin that
-a patch record drives or moves away no longer counts as a load. Where the new loads
-exceed the free fanout of the usable copies together, a buffer is added. The
-components whose new loads fit beside the buffer's own input keep them on the net,
-the component with the fewest loads first, so that a small component is not dropped
-along with a large one. The buffer takes the new loads of every other component,
-moved pins included, and the components that share it are accepted or dropped as
-one. The old loads of the named net with the most slack move behind the buffer as
-well, at least one of them and as many as the net needs to take the buffer's input
-within its limit. Where no buffer can be added, the components that would share it
-are reported as ``ELECTRICAL``, or ``DONT_TOUCH`` on a dont_touch net.
+and patch). The free fanout of a copy is its limit less its loads.
+
+A pin that a patch record drives or moves away leaves its net only if the record's
+component is accepted. It therefore frees fanout only for the new loads of the
+components that are accepted or dropped together with that component, which we
+call its group here. Each group's new loads on the copies, less the fanout that its
+own freed pins add there, are summed over the groups, and a group that frees more
+than it adds counts as none. Where the sum exceeds the free fanout of the usable
+copies together, a buffer is added. Any set of groups then keeps within the limits
+whichever of them are dropped, and a group judged alone never counts on a pin that
+another one frees.
+
+The groups whose loads fit beside the buffer's own input keep them on the net,
+counted in the same way and the group with the fewest loads first, so that a small
+component is not dropped along with a large one. The buffer takes the new loads of
+every other group, moved pins included, and the components that share it are
+accepted or dropped as one. It hangs off the named net of the first load that it
+takes, in net-name order, or where that net can't take a load (dont_touch, say) off
+the usable copy of that net with the most free fanout. The old loads of that copy
+with the most slack move behind the buffer as well, at least one of them and as many
+as the copy needs to take the buffer's input within its limit, its freed pins
+counted as above. Where no buffer can be added, the components that would share it
+are reported as ``ELECTRICAL``, or as ``DONT_TOUCH`` when every copy of the net is
+dont_touch.
 
 The engine reads the SDC of each mode for design-wide limits, clock uncertainties
 and exceptions without ``-from``. It follows ``source`` and ``read_sdc`` of a plain
@@ -643,7 +656,10 @@ with the first such check as its detail.
 Components that are feasible alone but fail together are taken in order under the
 same test, so only an electrical violation or a check without a prediction drops
 one of them. A component that the option maps on advice still gets the retry of its
-swaps (Mapping and placement) before it is taken as it is.
+swaps (Mapping and placement) before it is taken as it is. This holds when the whole
+set is acceptable on advice as well: every component whose swaps were cut short by
+the budget and that is infeasible alone is then retried first, within the same
+limits, and the set is judged again.
 
 The report then has a section ``ADVISORY``. It lists every changed endpoint check
 that is predicted to fail (predicted slack below zero) or that breaks the rule above,
