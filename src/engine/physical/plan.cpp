@@ -879,13 +879,20 @@ void Planner::split_full_nets() {
   std::map<int, std::vector<std::string>> pools;
   for (const auto& [name, list] : uses) pools[find(data_.find_net(name))].push_back(name);
 
-  // Pins that patch records drive or move leave their net, so they free
-  // fanout on it.
-  auto free_fanout = [&](int net) {
-    int leaving = 0;
-    for (int pin : data_.nets[net].pins)
-      if (redriven_[pin] && !data_.pins[pin].drives()) ++leaving;
-    return fanout_room(net) + leaving;
+  // A pin that a patch record drives or moves leaves its net only when the
+  // record's component is accepted, so it frees fanout for that component's
+  // group alone. Another group may be judged or dropped without it.
+  std::map<int, int> freeing;  // pin to the component of its record
+  for (const auto& sink : sinks_)
+    if (redriven_[sink.pin] && !data_.pins[sink.pin].drives()) freeing.emplace(sink.pin, sink.component);
+  auto leaving = [&](int net, const std::set<int>& groups) {
+    int count = 0;
+    for (int pin : data_.nets[net].pins) {
+      auto found = freeing.find(pin);
+      if (found != freeing.end() && !components_[found->second].unmapped && groups.count(group_[found->second]))
+        ++count;
+    }
+    return count;
   };
 
   std::vector<Sink> moved_sinks;
@@ -894,48 +901,84 @@ void Planner::split_full_nets() {
     std::vector<Use> list;
     for (const auto& name : names) {
       nets.insert(usable[name].begin(), usable[name].end());
-      list.insert(list.end(), uses[name].begin(), uses[name].end());
+      for (const Use& use : uses[name])
+        if (!components_[use.component].unmapped) list.push_back(use);
     }
+    if (list.empty()) continue;
     int room = 0;
-    for (int copy : nets) room += std::max(0, free_fanout(copy));
-    if (room >= static_cast<int>(list.size())) continue;
+    for (int copy : nets) room += std::max(0, fanout_room(copy));
 
-    // Components whose uses fit beside the buffer's own input keep them on
-    // the net, the smallest first. Only the others share the buffer, so a
+    // Demand by group: its new loads less what its own freed pins add
+    std::map<int, int> loads;
+    for (const Use& use : list) ++loads[group_[use.component]];
+    std::vector<std::pair<int, int>> demand;  // loads less freed fanout, group
+    int needed = 0;
+    for (const auto& [group, count] : loads) {
+      int freed = 0;
+      for (int copy : nets) {
+        int base = fanout_room(copy);
+        freed += std::max(0, base + leaving(copy, {group})) - std::max(0, base);
+      }
+      demand.emplace_back(std::max(0, count - freed), group);
+      needed += demand.back().first;
+    }
+    if (needed <= room) continue;
+
+    // Groups whose demand fits beside the buffer's own input keep their loads
+    // on the net, the smallest first. Only the others share the buffer, so a
     // small component is not dropped along with a large one.
-    std::map<int, int> per_component;
-    for (const Use& use : list) ++per_component[use.component];
-    std::vector<std::pair<int, int>> by_size;  // uses, component
-    for (const auto& [each, count] : per_component) by_size.emplace_back(count, each);
-    std::sort(by_size.begin(), by_size.end());
+    std::sort(demand.begin(), demand.end());
     std::set<int> direct;
     int kept = 0;
-    for (const auto& [count, each] : by_size) {
+    for (const auto& [count, group] : demand) {
       if (kept + count > room - 1) break;
       kept += count;
-      direct.insert(each);
+      direct.insert(group);
     }
     std::vector<Use> buffered;
+    std::set<int> sharing, shared_groups;
     for (const Use& use : list)
-      if (!direct.count(use.component)) buffered.push_back(use);
+      if (!direct.count(group_[use.component])) {
+        buffered.push_back(use);
+        sharing.insert(use.component);
+        shared_groups.insert(group_[use.component]);
+      }
+    int component = buffered[0].component;
 
+    // Buffer host: the named net, else its usable copy with the most room
     Signal probe = signal_of(buffered[0]);
     const std::string name = probe.net;
-    int net = data_.find_net(name);
-    int component = buffered[0].component;
-    std::set<int> sharing;
-    for (const Use& use : buffered) sharing.insert(use.component);
-    if (data_.nets[net].dont_touch) {
-      for (int each : sharing) unmap(each, "DONT_TOUCH", "net " + name + " is at its fanout limit and dont_touch");
+    int named = data_.find_net(name);
+    int net = copy_usable(named, named) ? named : -1;
+    bool all_dont_touch = true;
+    for (int copy : copies_of(probe)) {
+      if (!data_.nets[copy].dont_touch) all_dont_touch = false;
+      if (net == named || !copy_usable(named, copy)) continue;
+      if (net < 0 || fanout_room(copy) + leaving(copy, shared_groups) > fanout_room(net) + leaving(net, shared_groups))
+        net = copy;
+    }
+    if (net < 0 && all_dont_touch) {
+      for (int each : sharing)
+        unmap(each, "DONT_TOUCH", "net " + name + " is at its fanout limit and every copy of it is dont_touch");
       continue;
     }
+    if (net < 0) {
+      for (int each : sharing)
+        unmap(each, "ELECTRICAL", "net " + name + " is at its fanout limit and no copy of it may take a buffer");
+      continue;
+    }
+    if (net != named) {
+      probe.net = data_.nets[net].name;
+      probe.copies.clear();
+    }
+    const std::string host = data_.nets[net].name;
     if (buffer_class < 0) {
       for (int each : sharing)
         unmap(each, options_.metal_only ? "METAL_ONLY" : "ELECTRICAL",
-              "net " + name + " is at its fanout limit and no buffer is free");
+              "net " + host + " is at its fanout limit and no buffer is free");
       continue;
     }
-    int overflow = std::max(1, 1 - free_fanout(net));
+    int overflow = std::max(1, 1 - (fanout_room(net) + leaving(net, shared_groups)));
 
     // The old loads with the most slack move behind the buffer.
     std::vector<std::pair<double, int>> candidates;
@@ -953,7 +996,7 @@ void Planner::split_full_nets() {
     std::sort(candidates.begin(), candidates.end());
     if (static_cast<int>(candidates.size()) < overflow) {
       for (int each : sharing)
-        unmap(each, "ELECTRICAL", "net " + name + " is at its fanout limit with no load free to move");
+        unmap(each, "ELECTRICAL", "net " + host + " is at its fanout limit with no load free to move");
       continue;
     }
 
