@@ -2298,10 +2298,33 @@ bool Planner::acceptable(const Judgement& judgement) const {
 // Components that stay infeasible are judged one at a time and left out.
 void Planner::drop_infeasible() {
   Judgement whole = judge(false);
-  if (acceptable(whole)) return;
-  bool released = false;
+  if (whole.feasible) return;
   Clock::time_point retry_end = Clock::now() + std::chrono::duration_cast<Clock::duration>(
                                                    std::chrono::duration<double>(kRetryTotalSeconds));
+  auto retry = [&] {
+    auto deadline = std::min(retry_end, Clock::now() + std::chrono::duration_cast<Clock::duration>(
+                                                            std::chrono::duration<double>(kRetrySeconds)));
+    improve_component(deadline, result_.judgements + kRetryJudgements);
+  };
+  auto unsettled = [&](size_t c) { return c < settled_.size() && !settled_[c]; };
+
+  // Taken on advice as a whole, but a component whose swaps ran out of time
+  // is placed again first.
+  if (acceptable(whole)) {
+    bool retried = false;
+    for (size_t c = 0; c < components_.size() && Clock::now() < retry_end; ++c) {
+      if (components_[c].unmapped || !unsettled(c)) continue;
+      focus_ = static_cast<int>(c);
+      if (!judge(false).feasible) {
+        retry();
+        retried = true;
+      }
+      focus_ = -1;
+    }
+    if (!retried || acceptable(judge(false))) return;
+  }
+
+  bool released = false;
   for (size_t c = 0; c < components_.size(); ++c) {
     if (components_[c].unmapped) continue;
     focus_ = static_cast<int>(c);
@@ -2309,11 +2332,8 @@ void Planner::drop_infeasible() {
 
     // A component placed while a dropped one held the spares near it, or
     // whose swaps ran out of time, is placed again before it is given up.
-    bool unsettled = c < settled_.size() && !settled_[c];
-    if (!alone.feasible && (released || unsettled) && Clock::now() < retry_end) {
-      auto deadline = std::min(retry_end, Clock::now() + std::chrono::duration_cast<Clock::duration>(
-                                                              std::chrono::duration<double>(kRetrySeconds)));
-      improve_component(deadline, result_.judgements + kRetryJudgements);
+    if (!alone.feasible && (released || unsettled(c)) && Clock::now() < retry_end) {
+      retry();
       alone = judge(false);
     }
     if (!alone.feasible && tracing()) trace_component(static_cast<int>(c));
