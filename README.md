@@ -173,15 +173,14 @@ Each item names its cause and, where one exists, the run that shows it.
   fixed, but no test covers them yet and no route has been run with them. An
   antenna round whose route needs another session is now judged after its last
   check, and a route that ends with code 3 names its cause on the first line of
-  ``error.txt``. Rows Y3 to Y6 have no fix. The patterns written before the
+  ``error.txt``. Row Y3 has no fix. The patterns written before the
   sampling are kept ahead of the samples and their neighbours, so a change with
-  many rare differences loses them at the first rejected sets (Y3). A load that another component takes off a
-  frontier net counts as free fanout, so a component judged alone can break the
-  limit and be dropped as ``ELECTRICAL`` where a buffer would map it (Y4). A split
-  buffer is hung on a dont_touch named net and reported as ``DONT_TOUCH`` where a
-  usable copy could drive it (Y5). With ``-timing_advisory`` a plan that is
-  acceptable as a whole skips the retry of components whose swaps were cut short,
-  which on 08 changed no advisory count (Y6).
+  many rare differences loses them at the first rejected sets (Y3). Rows Y4 to Y6
+  are fixed in the specification and the plan, but no test covers them yet. A pin
+  that one component frees now counts as free fanout only for the components
+  accepted or dropped with it (Y4), a split buffer hangs off a usable copy where
+  the named net is dont_touch (Y5), and with ``-timing_advisory`` a set acceptable
+  on advice first retries its components whose swaps were cut short (Y6).
 - **Frontier fanout count.** A frontier net counts the loads that the patch takes off
   it when its fanout is judged, so it can look full when it is not
   (Plan.FrontierCopyBelowDrivenBuffer depends on this).
