@@ -493,8 +493,8 @@ accepted or dropped as one. It hangs off the named net of the first load that it
 takes, in net-name order, or where that net can't take a load (dont_touch, say) off
 the usable copy of that net with the most free fanout. The old loads of that copy
 with the most slack move behind the buffer as well, at least one of them and as many
-as the copy needs to take the buffer's input within its limit, its freed pins
-counted as above. Where no buffer can be added, the components that would share it
+as the copy needs to take the buffer's input within its limit, where only the pins
+that the groups sharing the buffer free count as freed. Where no buffer can be added, the components that would share it
 are reported as ``ELECTRICAL``, or as ``DONT_TOUCH`` when every copy of the net is
 dont_touch.
 
@@ -659,7 +659,7 @@ one of them. A component that the option maps on advice still gets the retry of 
 swaps (Mapping and placement) before it is taken as it is. This holds when the whole
 set is acceptable on advice as well: every component whose swaps were cut short by
 the budget and that is infeasible alone is then retried first, within the same
-limits, and the set is judged again.
+limits, and the set is judged again before it is taken.
 
 The report then has a section ``ADVISORY``. It lists every changed endpoint check
 that is predicted to fail (predicted slack below zero) or that breaks the rule above,
