@@ -43,6 +43,7 @@ add_executable(penknife_unit_tests
   plan_test.cpp
   advisory_test.cpp
   fanout_room_test.cpp
+  fanout_group_test.cpp
   drop_retry_test.cpp
   input_test.cpp
   changelist_test.cpp

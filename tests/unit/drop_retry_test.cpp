@@ -163,7 +163,7 @@ void expectTablesMatchGenerator(const std::vector<std::string>& names) {
 
 }  // namespace
 
-// Three tests, so that each stays well within its time
+// One test per few cases, so that each stays well within its time
 TEST(Cases, AdvisoryTablesMatchGenerator) {
   expectTablesMatchGenerator({"advisory_capacitance", "failing_endpoint_gain"});
 }
@@ -174,4 +174,8 @@ TEST(Cases, FanoutRoomTablesMatchGenerator) {
 
 TEST(Cases, DropRetryTablesMatchGenerator) {
   expectTablesMatchGenerator({"retry_after_drop", "retry_after_group_drop"});
+}
+
+TEST(Cases, FanoutGroupTablesMatchGenerator) {
+  expectTablesMatchGenerator({"fanout_freed_pin", "dont_touch_port_copy"});
 }

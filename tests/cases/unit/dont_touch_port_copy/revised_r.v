@@ -1,0 +1,44 @@
+module dont_touch_port_copy (clk, rst_n, cfg_en, d0_in, d1_in, d2_in, d3_in, d4_in, d5_in, d6_in, d7_in, c0_in,
+    c1_in, g0_in, g1_in, m0_out, m1_out, m2_out, m3_out, m4_out, m5_out, m6_out, m7_out, r_out, s_out);
+  input clk;
+  input rst_n;
+  input cfg_en;
+  input d0_in;
+  input d1_in;
+  input d2_in;
+  input d3_in;
+  input d4_in;
+  input d5_in;
+  input d6_in;
+  input d7_in;
+  input c0_in;
+  input c1_in;
+  input g0_in;
+  input g1_in;
+  output m0_out;
+  output m1_out;
+  output m2_out;
+  output m3_out;
+  output m4_out;
+  output m5_out;
+  output m6_out;
+  output m7_out;
+  output r_out;
+  output s_out;
+  wire _01_;
+  wire _02_;
+  wire _03_;
+
+  sg13g2_buf_1 _10_ (.A(cfg_en), .X(_01_));
+  sg13g2_and2_1 _20_ (.A(d0_in), .B(_01_), .X(m0_out));
+  sg13g2_and2_1 _21_ (.A(d1_in), .B(_01_), .X(m1_out));
+  sg13g2_and2_1 _22_ (.A(d2_in), .B(_01_), .X(m2_out));
+  sg13g2_and2_1 _23_ (.A(d3_in), .B(_01_), .X(m3_out));
+  sg13g2_and2_1 _24_ (.A(d4_in), .B(_01_), .X(m4_out));
+  sg13g2_and2_1 _25_ (.A(d5_in), .B(_01_), .X(m5_out));
+  sg13g2_and2_1 _26_ (.A(d6_in), .B(_01_), .X(m6_out));
+  sg13g2_and2_1 _27_ (.A(d7_in), .B(_01_), .X(m7_out));
+  sg13g2_and2_1 _11_ (.A(cfg_en), .B(rst_n), .X(_02_));
+  sg13g2_dfrbpq_1 r_q_reg (.CLK(clk), .D(c0_in), .RESET_B(_02_), .Q(r_out));
+  sg13g2_dfrbpq_1 s_q_reg (.CLK(clk), .D(c1_in), .RESET_B(rst_n), .Q(s_out));
+endmodule
