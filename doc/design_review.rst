@@ -400,12 +400,12 @@ specification and the plan. Y3 has no fix yet, so its row names what would fix i
      - A load that another component takes off a frontier net is counted as free fanout, while components are judged and dropped apart. Net N (fanout limit 8) carries 8 loads. Component A drives one of them from its new gate, and component B adds a gate that reads N (a pin move onto N is a component of its own in the same way). The count gives N one free load, so B's load fits and no buffer is added. Whenever the whole set is infeasible, which one ``TIMING`` component anywhere makes it, each component is judged alone, and B with A left out puts 9 loads on N. B then breaks the fanout limit and is dropped as ``ELECTRICAL`` with no retry, where a buffer would have mapped it, as the count before this rule added one for a cell input. If A is dropped for timing, its pin stays on N as well. The components kept beside a split buffer count the freed pins in the same way.
      - medium
      - Fixed (commit "Plan: a freed pin counts as free fanout only for its own group, ..."). A freed pin now frees fanout only for the loads of the components accepted or dropped with its record. The count sums, over these groups, each one's new loads less the room that its own freed pins add, so B's one load on N meets no free fanout, a buffer is added and B is judged alone within the limit whether A is kept or dropped. The groups kept beside a split buffer and the loads moved behind it are counted the same way. The specification (Electrical limits) states the rule.
-     - none yet
+     - unit tests FanoutGroup.FreedPinOfOtherComponentNotCounted, FanoutGroup.MoveBesideFreedPinTakesBuffer, FanoutGroup.FreedPinOfDroppedComponentStays
    * - Y5
      - The split buffer is hung on the named net of the first buffered load in net-name order, and a dont_touch named net there reports the change as ``DONT_TOUCH``. A dont_touch input port net (``cfg_en``, the kind of row T8) drives a repair buffer whose net carries 8 loads. A component reads ``cfg_en`` as its frontier net, so its only usable copy is the buffer's net, which is full. The count adds a buffer, finds ``cfg_en`` dont_touch and reports the change as ``DONT_TOUCH``, although a buffer on the copy, with one of its loads moved behind it, maps it. Through the shared pool the same report reaches every other component whose named net shares the copy and sorts after ``cfg_en``, although its own net is not dont_touch.
      - medium
      - Fixed (commit "Plan: a freed pin counts as free fanout only for its own group, ..."). The buffer hangs off the named net of the first load that it takes only where that net is a usable copy. Otherwise it hangs off the usable copy of that net with the most free fanout and takes its overflow loads from there, so on ``cfg_en`` it goes on the repair buffer's net with one of its loads moved behind it. ``DONT_TOUCH`` is reported only when every copy of the net is dont_touch, and ``ELECTRICAL`` when no copy is usable for another reason. The specification (Electrical limits) states the rule. Note that the plan already replaces a dont_touch frontier net by a copy that the logic stage lists with it, so the fault is reached only where no listed copy may take a load and the usable copy is found through the buffer tree alone.
-     - none yet
+     - unit test FanoutGroup.BufferOnUsableCopyOfDontTouchPort
    * - Y6
      - With ``-timing_advisory`` the text gives a component that it maps on advice the retry of its swaps, but the loop that makes the retry is left at once when the whole set is acceptable on advice. Change 08 was planned at full size with ``-timing_advisory`` on a scratch build of b4c65aa that traces the loop's entry. The whole set was infeasible but acceptable in both plans, and 4 of 17 components in the first plan and 2 of 19 in the second were infeasible alone with their swaps cut short by the budget, and none was retried. With the early return removed the retries ran (plan 1,113 s against 928 s) and changed the placement (240 new cells and 89 spares against 241 and 88), but not the 2,358 advisory checks, so 08 loses nothing. A plan whose advised components are its only infeasible ones keeps their cut-short placements.
      - low
