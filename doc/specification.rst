@@ -623,8 +623,20 @@ its arrival unchanged or gains at least e. An endpoint whose arrival is unchange
 carries no margin here, and the route step keeps new coupling off its nets instead
 (Reroute, below). A hold fix (a delay cell, a buffer or a
 farther spare) is part of the candidate and is judged with it at every corner,
-because a delay cell costs about twice as much at slow as it gains at fast. A
+because a delay cell costs about twice as much at slow as it gains at fast. The
+fix is placed in front of the failing pin, and the pin moves onto its output. A
 change with no feasible candidate is reported as ``TIMING``.
+
+The patch can also break hold at a data pin that it does not touch, where it takes
+load off a net of a short path into that pin. Such a pin gets a hold fix in the same
+way, after the fixes at the patch's own pins, and only where its hold check still
+fails. Its cell, net and pin must be free to edit (Edit rules), so a pin that is
+dont_touch, a clock pin, an output port or on a clock net gets none. The check may
+fail only with several components together, so every trial is judged with the whole
+patch, setup of the same pin included, and kept only if it leaves fewer violations.
+The fix belongs to the group of components that alone gives the pin its lowest hold
+slack less margin, and is accepted or dropped with it. Its cell and the cell of the
+moved pin count towards the patch size like any other.
 
 Timing advisory
 ~~~~~~~~~~~~~~~

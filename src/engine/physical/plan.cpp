@@ -76,6 +76,7 @@ struct Sink {
   bool port = false;       // an output port: the driving cell takes the port's net
   std::string unmapped;    // reason the logic stage gave for the point
   int line = 0;
+  bool outside = false;    // a pin outside the patch, moved behind a hold fix
 };
 
 struct PlacedCell {
@@ -1666,6 +1667,7 @@ ConnectionPlan Planner::connections() const {
   // Sinks: existing pins onto their new nets.
   for (const auto& sink : sinks_) {
     if (!live_component(sink.component) || sink.port) continue;
+    if (sink.outside && !live_cell(sink.signal.cell)) continue;
     bool keep = false;
     NetKey key = resolve(sink.signal, design_.pin_point(sink.pin), -1, keep);
     if (keep) continue;
@@ -1721,7 +1723,7 @@ void Planner::take_over_nets(ConnectionPlan& plan, std::map<std::pair<int, std::
 
   std::map<int, std::vector<const Sink*>> by_net;
   for (const auto& sink : sinks_) {
-    if (!live_component(sink.component) || sink.port || sink.move) continue;
+    if (!live_component(sink.component) || sink.port || sink.move || sink.outside) continue;
     int net = data_.pins[sink.pin].net;
     if (net >= 0) by_net[net].push_back(&sink);
   }
@@ -2061,11 +2063,49 @@ void Planner::fix_hold() {
   Judgement current = judge(true);
   if (current.feasible) return;
   Score best = score(current);
-  std::set<int> failing;
+  std::set<int> failing, hold_checks;
   for (const auto& endpoint : current.endpoints)
-    if (!endpoint.feasible && !endpoint.late && endpoint.pin < static_cast<int>(data_.pins.size()))
+    if (!endpoint.feasible && !endpoint.late && endpoint.pin < static_cast<int>(data_.pins.size())) {
       failing.insert(endpoint.pin);
-  for (int pin : failing) {
+      if (endpoint.check == Check::kHold) hold_checks.insert(endpoint.pin);
+    }
+
+  // A data pin outside the patch may fail hold only with several components
+  // together, so its fix is judged with the whole patch. It goes with the
+  // group that alone brings the check lowest.
+  std::set<std::string> removed(removals_.begin(), removals_.end());
+  auto movable = [&](int pin) {
+    const ExportPin& entry = data_.pins[pin];
+    if (entry.cell < 0 || entry.net < 0 || redriven_[pin] || !hold_checks.count(pin)) return false;
+    const ExportNet& net = data_.nets[entry.net];
+    return !data_.cells[entry.cell].dont_touch && !removed.count(data_.cells[entry.cell].name) &&
+           !net.dont_touch && net.kind == NetKind::kSignal && !design_.is_clock_pin(pin);
+  };
+  std::map<int, int> owner;
+  bool owners_found = false;
+  auto find_owners = [&] {
+    owners_found = true;
+    std::map<int, double> lowest;
+    for (size_t c = 0; c < components_.size(); ++c) {
+      if (components_[c].unmapped || group_[c] != static_cast<int>(c)) continue;
+      focus_ = static_cast<int>(c);
+      Judgement alone = judge(true);
+      for (const auto& endpoint : alone.endpoints) {
+        if (!endpoint.changed || endpoint.late || !hold_checks.count(endpoint.pin)) continue;
+        double judged = endpoint.predicted - endpoint.margin;
+        auto found = lowest.find(endpoint.pin);
+        if (found != lowest.end() && found->second <= judged) continue;
+        lowest[endpoint.pin] = judged;
+        owner[endpoint.pin] = static_cast<int>(c);
+      }
+    }
+    focus_ = -1;
+  };
+
+  // Pins outside the patch come last, since a fix at a sink may already
+  // have mended their check.
+  std::vector<int> later;
+  auto fix_pin = [&](int pin, bool outside_pass) {
     // The sink may be a patch sink or the data pin of a used spare flip-flop.
     int sink_index = -1;
     for (size_t s = 0; s < sinks_.size(); ++s)
@@ -2075,11 +2115,25 @@ void Planner::fix_hold() {
       if (cells_[c].role == "register" && !cells_[c].dropped && cells_[c].spare >= 0 &&
           pin_of(spares_[cells_[c].spare].cell, data_.pins[pin].port) == pin)
         register_index = static_cast<int>(c);
-    if (sink_index < 0 && register_index < 0) continue;
+    bool outside = sink_index < 0 && register_index < 0;
+    if (outside && !outside_pass) {
+      later.push_back(pin);
+      return;
+    }
+    if (outside && !movable(pin)) return;
 
     Signal* target = nullptr;
     int component = -1;
-    if (sink_index >= 0) {
+    Signal outside_net;
+    if (outside) {
+      if (!owners_found) find_owners();
+      auto found = owner.find(pin);
+      if (found == owner.end()) return;
+      component = found->second;
+      outside_net.kind = Signal::kNet;
+      outside_net.net = data_.nets[data_.pins[pin].net].name;
+      target = &outside_net;
+    } else if (sink_index >= 0) {
       target = &sinks_[sink_index].signal;
       component = sinks_[sink_index].component;
     } else {
@@ -2111,7 +2165,7 @@ void Planner::fix_hold() {
         }
       }
     }
-    if (buffer_class < 0) continue;
+    if (buffer_class < 0) return;
 
     PlacedCell hold;
     hold.role = "hold";
@@ -2125,8 +2179,18 @@ void Planner::fix_hold() {
     Signal delayed;
     delayed.kind = Signal::kCell;
     delayed.cell = index;
-    // Pointers into cells_ moved with the push; find the target again.
-    if (sink_index >= 0) target = &sinks_[sink_index].signal;
+    // Pointers into cells_ moved with the push; find the target again. The
+    // pin outside the patch becomes a sink of its own, which follows the
+    // delay cell and is left out with it.
+    if (outside) {
+      Sink moved;
+      moved.pin = pin;
+      moved.component = component;
+      moved.outside = true;
+      moved.signal = delayed;
+      sinks_.push_back(moved);
+      target = &sinks_.back().signal;
+    } else if (sink_index >= 0) target = &sinks_[sink_index].signal;
     else {
       PlacedCell& reg = cells_[register_index];
       std::string data, clear, preset;
@@ -2144,7 +2208,7 @@ void Planner::fix_hold() {
     std::vector<Trial> trials;
     int count = 0;
     for (const auto& [spare, distance] : spare_candidates(index, options_.window_max)) {
-      if (spare_taken_[spare]) continue;
+      if (spare_taken_[spare]) return;
       if (++count > kHoldCandidates) break;
       trials.push_back(Trial{spare, "", Point{}});
     }
@@ -2158,10 +2222,11 @@ void Planner::fix_hold() {
 
     bool kept = false;
     Trial chosen{-1, "", Point{}};
-    // The component without the delay cell is what a trial must beat.
-    focus_ = component;
+    // The component without the delay cell is what a trial must beat, or
+    // the whole patch for a pin outside it.
+    focus_ = outside ? -1 : component;
     cells_[index].dropped = true;
-    *target = original;
+    if (!outside) *target = original;
     best = score(judge(false));
     cells_[index].dropped = false;
     *target = delayed;
@@ -2192,8 +2257,8 @@ void Planner::fix_hold() {
     PlacedCell& cell = cells_[index];
     if (!kept) {
       cell.dropped = true;
-      *target = original;
-      continue;
+      if (!outside) *target = original;
+      return;
     }
     if (chosen.spare >= 0) {
       cell.spare = chosen.spare;
@@ -2209,7 +2274,15 @@ void Planner::fix_hold() {
       cell.at = Point{chosen.corner.x + master.width / 2, chosen.corner.y + master.height / 2};
       sites_.reserve(chosen.corner, master.width);
     }
+  };
+  for (int pin : failing) fix_pin(pin, false);
+  if (later.empty()) return;
+  if (later.size() < failing.size()) {
+    hold_checks.clear();
+    for (const auto& endpoint : judge(true).endpoints)
+      if (!endpoint.feasible && !endpoint.late && endpoint.check == Check::kHold) hold_checks.insert(endpoint.pin);
   }
+  for (int pin : later) fix_pin(pin, true);
 }
 
 // The violation that gives the reason: a limit where a limit is broken, and
