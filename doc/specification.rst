@@ -112,6 +112,19 @@ with code 3. It writes ``changes.tcl`` then only with ``-allow_partial``, whose
 change list holds the mapped part and is proved against the revised netlist only
 at the points it fixes.
 
+A failing point is listed as unmapped when its own component is, and also when its
+value depends on the records of an unmapped component. That is the case where the
+pin of such a record lies in the point's fan-in, through combinational cells of the
+current netlist, and where a mapped component reads a net below such a pin, or the
+register that an unmapped component adds, and its own record pins lie in the
+point's fan-in. A register that the patch removes but the list keeps, because it
+still drives a load, depends on the unmapped component whose record pins lie in the
+fan-out of that load, through combinational cells and cells that the patch removes.
+The point then takes the reason of the unmapped component, with the detail ``reads
+the fixes of POINT, which is left unmapped``. A partial list is thus
+proved at every failing point that ``unmapped.tsv`` does not name, and a point that
+it names may come out equal or not.
+
 Setup file
 ~~~~~~~~~~
 

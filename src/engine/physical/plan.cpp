@@ -172,6 +172,7 @@ class Planner {
   void trace_component(int component);
   Score score(const Judgement& judgement) const;
   void emit(const ConnectionPlan& plan, ChangeList& out);
+  void list_dependent_points();
 
   // HELPERS
   int pin_of(int cell, const std::string& port) const;
@@ -215,6 +216,7 @@ class Planner {
   std::map<int, std::string> state_unmapped_;  // patch state to the logic stage's reason
   std::vector<std::pair<std::string, std::string>> state_point_;  // per patch state: point and kind
   std::vector<std::string> removals_;
+  std::vector<std::string> kept_removals_;  // removals that still drive a load after the list
   std::vector<std::pair<int, int>> tie_nets_;  // net, value
   std::set<int> reused_outputs_;  // nets of buffers whose input moved onto the patch
   std::vector<char> redriven_;     // per pin: driven or moved by a patch record
@@ -2383,6 +2385,132 @@ void Planner::drop_infeasible() {
   held_.clear();
 }
 
+// Failing points downstream of the records of an unmapped component keep
+// their current value there, whatever the rest of the list does, so they are
+// listed with that component. A mapped component that reads a net below such
+// a record, or the register of an unmapped one, passes it on.
+void Planner::list_dependent_points() {
+  std::vector<int> source(components_.size(), -1);  // the unmapped component it depends on
+  std::vector<int> pin_source(data_.pins.size(), -1);
+  std::vector<int> net_source(data_.nets.size(), -1);
+  std::map<std::string, int> reached;  // endpoint pin or register instance to its source
+  std::vector<int> queue;
+
+  auto seed = [&](int component, int origin) {
+    source[component] = origin;
+    for (const auto& sink : sinks_)
+      if (sink.component == component && !sink.outside && pin_source[sink.pin] < 0) {
+        pin_source[sink.pin] = origin;
+        queue.push_back(sink.pin);
+      }
+  };
+  for (size_t c = 0; c < components_.size(); ++c)
+    if (components_[c].unmapped) seed(static_cast<int>(c), static_cast<int>(c));
+  if (queue.empty()) return;
+
+  auto origin_of = [&](const Signal& signal) {
+    if (signal.kind == Signal::kRegister) {
+      auto found = state_cell_.find(signal.state);
+      return found == state_cell_.end() ? -1 : source[cells_[found->second].component];
+    }
+    if (signal.kind != Signal::kNet) return -1;
+    int net = data_.find_net(signal.net);
+    if (net >= 0 && net_source[net] >= 0) return net_source[net];
+    for (const auto& name : signal.copies) {
+      int copy = data_.find_net(name);
+      if (copy >= 0 && net_source[copy] >= 0) return net_source[copy];
+    }
+    return -1;
+  };
+
+  for (bool grown = true; grown;) {
+    // Forward through combinational cells, up to register, latch and macro
+    // pins and output ports
+    while (!queue.empty()) {
+      int pin = queue.back();
+      queue.pop_back();
+      int origin = pin_source[pin];
+      const ExportPin& entry = data_.pins[pin];
+      if (entry.cell < 0) {
+        reached.emplace(entry.name, origin);
+        continue;
+      }
+      const MasterInfo& master = design_.master_of(entry.cell);
+      if (!master.combinational) {
+        reached.emplace(entry.name, origin);
+        reached.emplace(data_.cells[entry.cell].name, origin);
+        continue;
+      }
+      for (int output : data_.cells[entry.cell].pins) {
+        int net = data_.pins[output].net;
+        if (!data_.pins[output].drives() || net < 0 || net_source[net] >= 0) continue;
+        net_source[net] = origin;
+        for (int load : data_.nets[net].pins)
+          if (load != output && pin_source[load] < 0) {
+            pin_source[load] = origin;
+            queue.push_back(load);
+          }
+      }
+    }
+
+    grown = false;
+    for (size_t c = 0; c < components_.size(); ++c) {
+      if (source[c] >= 0) continue;
+      int origin = -1;
+      for (const auto& cell : cells_) {
+        if (cell.component != static_cast<int>(c) || cell.dropped) continue;
+        for (const auto& input : cell.inputs) origin = std::max(origin, origin_of(input));
+        for (const Signal* signal : {&cell.data, &cell.reset, &cell.set}) origin = std::max(origin, origin_of(*signal));
+      }
+      for (const auto& sink : sinks_)
+        if (sink.component == static_cast<int>(c)) origin = std::max(origin, origin_of(sink.signal));
+      if (origin < 0) continue;
+      seed(static_cast<int>(c), origin);
+      grown = true;
+    }
+  }
+
+  // A removal that the list keeps because it still drives a load depends on
+  // the component whose records would have taken that load, found through
+  // the dead logic below it.
+  std::map<int, int> sink_source;
+  for (const auto& sink : sinks_)
+    if (!sink.outside && source[sink.component] >= 0) sink_source.emplace(sink.pin, source[sink.component]);
+  std::set<std::string> removable(removals_.begin(), removals_.end());
+  for (const auto& name : kept_removals_) {
+    int origin = -1;
+    std::vector<int> cells{data_.find_cell(name)};
+    std::set<int> seen(cells.begin(), cells.end());
+    for (size_t i = 0; i < cells.size() && origin < 0; ++i)
+      for (int output : data_.cells[cells[i]].pins) {
+        int net = data_.pins[output].net;
+        if (!data_.pins[output].drives() || net < 0) continue;
+        for (int load : data_.nets[net].pins) {
+          auto found = sink_source.find(load);
+          if (found != sink_source.end() && origin < 0) origin = found->second;
+          int cell = data_.pins[load].cell;
+          if (load == output || cell < 0 || seen.count(cell)) continue;
+          if (design_.master_of(cell).combinational || removable.count(data_.cells[cell].name)) {
+            seen.insert(cell);
+            cells.push_back(cell);
+          }
+        }
+      }
+    if (origin >= 0) reached.emplace(name, origin);
+  }
+
+  std::set<std::string> listed;
+  for (const auto& row : result_.unmapped) listed.insert(row.point);
+  for (const auto& point : patch_.points) {
+    auto found = reached.find(point.name);
+    if (found == reached.end() || !listed.insert(point.name).second) continue;
+    const Component& component = components_[found->second];
+    std::string name = component.point.empty() ? "component " + std::to_string(found->second) : component.point;
+    result_.unmapped.push_back(UnmappedRow{point.name, point.kind.empty() ? "patch" : point.kind, component.reason,
+                                           "reads the fixes of " + name + ", which is left unmapped"});
+  }
+}
+
 // CHANGE LIST
 void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
   std::set<std::string> used;
@@ -2537,10 +2665,12 @@ void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
                                  [&](const std::string& name) { return closed.count(data_.find_cell(name)) > 0; }),
                   pending.end());
 
-    // Dead logic that still has a load is left in place: the netlists are
-    // equal either way, so it is a warning and no unmapped point.
-    for (const auto& name : pending)
+    // Dead logic that still has a load is left in place. With every component
+    // mapped the netlists are equal either way, so it is only a warning.
+    for (const auto& name : pending) {
       result_.warnings.push_back("kept " + name + ": it still drives a load after the patch");
+      kept_removals_.push_back(name);
+    }
   }
   out.end();
 
@@ -2727,6 +2857,8 @@ void Planner::run(ChangeList& out) {
     }
     waiting.clear();
   }
+
+  list_dependent_points();
 
   for (size_t c = 0; c < cells_.size(); ++c) {
     if (!live_cell(static_cast<int>(c))) continue;
