@@ -524,6 +524,58 @@ slew and required time are kept per timing group: launching clock, launch edge a
 exception state, as the timer's path tags separate them. Max and min are taken
 only within one group, and each group is judged against its own required time.
 
+Groups new at a pin
+~~~~~~~~~~~~~~~~~~~
+
+A patch can bring a timing group to a checked pin that had no row of that group in
+the reference. Its required time is then derived at each capture clock of the pin.
+Where the edit leaves the clock pin's arrival unchanged, a reference row at the pin
+with the same capture clock, transition and analysis anchors it, provided that the
+row's exception state does nothing at this check. The row's required time is moved
+by the difference of the capture edges and of the setup or hold value. Without such
+a row, a register pin takes the capture edge and the clock's arrival at its clock
+pin, less the setup value or plus the hold value, and the uncertainty (Electrical
+limits, SDC). A port, an unclocked launch, or launch and capture clocks without a
+common edge give no required time.
+
+The exception state of a group lists, in the timer's own text, each exception whose
+``-from`` the path has met. At a check, an exception takes effect when it applies to
+the check's analysis (``-min`` to hold and removal, ``-max`` to setup and recovery,
+neither to both) and has no ``-to``, or its ``-to`` names the capture clock, the
+checked pin or its instance. It stays out when its ``-to`` is a whole list that
+names none of them. The timer cuts a list after 21 names, so a list that long, or
+one that ends in ``...``, keeps nothing out.
+
+- A false path that takes effect at every capture clock leaves the check
+  unconstrained. The sign-off timer does not time such a check, so it needs no
+  required time and never fails. A false path wins over every other exception, as
+  in the timer.
+- Where every exception of the state stays out, the group is timed as one without
+  an exception.
+- A maximum delay (``set_max_delay``) that takes effect at a setup or recovery check
+  gives a lower bound on the required time. With ``-ignore_clock_latency`` the timer
+  takes the launch edge plus the launch clock's latency plus the delay, less the
+  setup or recovery value. Without it the timer takes the launch edge plus the delay
+  plus the capture clock's latency, less the uncertainty and that value. The state
+  does not show which, so the bound is the launch edge plus the delay, less the
+  value, and less the amount by which the uncertainty exceeds the capture latency.
+  That amount is read off the required time that the group would have without the
+  exception, derived as above. Where the edit moves the capture clock, the anchor row
+  is still taken, shifted by the clock's modeled change, with its margin. Of several
+  such delays the smallest is taken.
+- A minimum delay or multicycle that takes effect, a ``-through`` (the text does not
+  show how far the path has come), a transition on ``-to`` and text that the engine
+  can't read leave the required time unknown, and the check gets no prediction.
+
+The crossings of pktbuf carry ``set_false_path -hold`` from each clock to each other
+clock, which the timer merges into one state per launching clock, for example
+``False -min -from {clk_reg} -to {clk_eg_a, clk_in}``. A new path from a
+``clk_reg`` register into a ``clk_in`` register is therefore not timed for hold, as
+in sign-off, while the same state at a ``clk_reg`` register is timed as usual. Its
+setup check falls under ``set_max_delay 6.0 -ignore_clock_latency``, and the bound
+above takes the whole launch latency (about 1.3 ns at slow for ``clk_reg``) as data
+delay.
+
 Model
 ~~~~~
 
@@ -660,8 +712,9 @@ infeasible is mapped anyway, at the placement that the stage chose for it. Its
 judgement must be electrically clean, and every other rule stays hard: the
 electrical limits, dont_touch, clock nets and the other edit rules. A check that
 gets no prediction at all is no advisory case either. These are a group whose launch
-and capture clocks have no common edge, and a used spare flip-flop with no capture
-reference for its launching clock. Their change is still reported as ``TIMING``,
+and capture clocks have no common edge, a group whose exception state leaves its
+required time unknown (Groups new at a pin), and a used spare flip-flop with no
+capture reference for its launching clock. Their change is still reported as ``TIMING``,
 with the first such check as its detail.
 Components that are feasible alone but fail together are taken in order under the
 same test, so only an electrical violation or a check without a prediction drops

@@ -997,6 +997,137 @@ struct Entry {
   int shared = kNoStart;  // clock pin shared by every start point of the launching clock
 };
 
+// EXCEPTION STATES
+// What the exception state of a path tag does at one check. The label is the
+// timer's own text of each exception whose -from the path met, one after the
+// other. A -through may still be pending, and the timer cuts a list after 21
+// names, so neither can say that an exception stays out of a check.
+enum class StateAt { kNone, kFalse, kMaxDelay, kUnknown };
+
+struct StateEffect {
+  StateAt kind = StateAt::kNone;
+  double delay = 0;  // kMaxDelay: the tightest maximum delay that takes effect, ns
+};
+
+struct ExceptionText {
+  std::string type, analysis;  // analysis: min, max or empty for both
+  double delay = NAN;          // PathDelay, ns
+  bool through = false, to = false, cut = false, unread = false;
+  std::string to_keyword;
+  std::vector<std::string> to_names;
+};
+
+std::string unescape(const std::string& name) {
+  std::string plain;
+  for (size_t i = 0; i < name.size(); ++i) {
+    if (name[i] == '\\' && i + 1 < name.size()) ++i;
+    plain += name[i];
+  }
+  return plain;
+}
+
+bool read_exceptions(const std::string& label, std::vector<ExceptionText>& list) {
+  std::vector<std::string> words;
+  for (size_t i = 0; i < label.size();) {
+    if (label[i] == ' ') {
+      ++i;
+      continue;
+    }
+    size_t end = label[i] == '{' ? label.find('}', i) : label.find(' ', i);
+    if (label[i] == '{' && end == std::string::npos) return false;
+    if (end == std::string::npos) end = label.size();
+    else if (label[i] == '{') ++end;
+    words.push_back(label.substr(i, end - i));
+    i = end;
+  }
+  static const std::set<std::string> types = {"False", "PathDelay", "Multicycle", "Loop", "Filter", "Group"};
+  for (size_t k = 0; k < words.size(); ++k) {
+    const std::string& word = words[k];
+    if (types.count(word)) {
+      list.emplace_back();
+      list.back().type = word;
+      double delay = 0;
+      if (word == "PathDelay" && k + 1 < words.size() && ends_with(words[k + 1], "ns") &&
+          parse_double(words[k + 1].substr(0, words[k + 1].size() - 2), delay)) {
+        list.back().delay = delay;
+        ++k;
+      }
+      continue;
+    }
+    if (list.empty()) return false;  // a mark such as segment_start
+    ExceptionText& entry = list.back();
+    bool braced = k + 1 < words.size() && words[k + 1][0] == '{';
+    if (word == "-min" || word == "-max") {
+      entry.analysis = word.substr(1);
+    } else if (word == "-from" && braced) {
+      ++k;
+    } else if (word == "-thru") {
+      entry.through = true;
+      while (k + 1 < words.size() && (words[k + 1][0] == '{' || words[k + 1] == "&&")) ++k;
+    } else if ((word == "-to" || word == "-rise_to" || word == "-fall_to") && braced) {
+      entry.to = true;
+      entry.to_keyword = word;
+      const std::string& braces = words[++k];
+      std::string inner = braces.substr(1, braces.size() - 2);
+      for (size_t at = 0; at <= inner.size();) {
+        size_t comma = inner.find(", ", at);
+        if (comma == std::string::npos) comma = inner.size();
+        std::string name = inner.substr(at, comma - at);
+        if (name == "...") entry.cut = true;
+        else if (!name.empty()) entry.to_names.push_back(unescape(name));
+        at = comma + 2;
+      }
+      if (entry.to_names.size() > 20) entry.cut = true;
+    } else if (entry.type == "False" || entry.type == "PathDelay") {
+      entry.unread = true;
+    }
+  }
+  return true;
+}
+
+// A false path that takes effect wins over every other exception, as it does
+// in the timer.
+StateEffect exception_at(const std::string& label, bool late, const std::string& capture_clock,
+                         const std::string& pin, const std::string& instance) {
+  StateEffect effect;
+  if (label == "-") return effect;
+  std::vector<ExceptionText> list;
+  effect.kind = StateAt::kUnknown;
+  if (!read_exceptions(label, list)) return effect;
+  bool unknown = false, excluded = false, bounded = false;
+  double delay = kInfinity;
+  for (const auto& entry : list) {
+    // A setup multicycle also moves the hold check, so it is never left aside.
+    if (entry.type == "Multicycle") {
+      unknown = true;
+      continue;
+    }
+    if (!entry.analysis.empty() && (entry.analysis == "max") != late) continue;
+    if (entry.unread || entry.through || (entry.to && entry.to_keyword != "-to")) {
+      unknown = true;
+      continue;
+    }
+    bool named = !entry.to;
+    for (const auto& name : entry.to_names)
+      if (name == capture_clock || name == pin || name == instance) named = true;
+    if (!named) {
+      if (entry.cut) unknown = true;
+      continue;
+    }
+    if (entry.type == "False") {
+      excluded = true;
+    } else if (entry.type == "PathDelay" && late && entry.analysis == "max" && std::isfinite(entry.delay)) {
+      bounded = true;
+      delay = std::min(delay, entry.delay);
+    } else {
+      unknown = true;
+    }
+  }
+  effect.kind = excluded ? StateAt::kFalse : unknown ? StateAt::kUnknown : bounded ? StateAt::kMaxDelay : StateAt::kNone;
+  if (effect.kind == StateAt::kMaxDelay) effect.delay = delay;
+  return effect;
+}
+
 double slack_of(const PinTiming* row) {
   return row && !std::isnan(row->slack) ? static_cast<double>(row->slack) : -kInfinity;
 }
@@ -1564,6 +1695,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
       // gives none.
       struct Derived {
         bool found = false;
+        bool unconstrained = false;  // a false path at every capture clock
         double required = 0, margin = 0;
         Check check = Check::kSetup;
         std::string why;
@@ -1577,12 +1709,9 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
           derived.why = "an unclocked launch has no required time";
           return derived;
         }
-        if (launch.exception != "-") {
-          derived.why = "no required time of exception state " + launch.exception + " at this pin";
-          return derived;
-        }
+        std::string unresolved = "no required time of exception state " + launch.exception + " at this pin";
         if (overlay.is_port(pin)) {
-          derived.why = "no required time of this launching clock at the port";
+          derived.why = launch.exception != "-" ? unresolved : "no required time of this launching clock at the port";
           return derived;
         }
         Constraint now = constraint_of(pin, entry.rise, late, entry.slew, false);
@@ -1606,19 +1735,52 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
         }
         bool clock_moved = value.count(now.clock_pin) > 0;
 
-        // Anchor: a row of the same exception state and capture clock
+        // Exception states per capture clock: a false path that takes effect
+        // leaves the check untimed, one that stays out leaves it plain.
+        const std::string& pin_name = data.pins[pin].name;
+        std::string instance = data.cells[data.pins[pin].cell].name;
+        auto state_at = [&](const std::string& label, const std::string& clock) {
+          return exception_at(label, late, clock, pin_name, instance).kind;
+        };
+        size_t excluded = 0;
+        for (const Entry* capture : captures) {
+          StateAt state = state_at(launch.exception, groups[capture->group].clock);
+          if (state == StateAt::kUnknown) {
+            derived.why = unresolved;
+            return derived;
+          }
+          if (state == StateAt::kFalse) ++excluded;
+        }
+        if (excluded == captures.size()) {
+          derived.unconstrained = true;
+          derived.why = "false path";
+          return derived;
+        }
+
+        // Anchor: a row of the same capture clock whose exception state does
+        // nothing at this check
         double best = late ? 1e30 : -1e30;
         int first = reference.check_first[pin], last = reference.check_first[pin + 1];
         for (const Entry* capture : captures) {
           const TimingGroup& clock_group = groups[capture->group];
+          StateEffect effect = exception_at(launch.exception, late, clock_group.clock, pin_name, instance);
+          if (effect.kind == StateAt::kFalse) continue;
+          const SdcLimits& sdc = limits_[s];
           double capture_at = 0;
           if (!capture_time(launch, clock_group.clock, clock_group.edge, late, capture_at)) continue;
           double required = 0, margin = 0;
           bool anchored = false;
-          for (int r = first; r < last && !clock_moved && !anchored; ++r) {
+          // A maximum delay reads only the capture latency less the uncertainty
+          // off the anchor, so a capture clock that the edit moves is followed.
+          bool bounded = effect.kind == StateAt::kMaxDelay;
+          const PinTiming* clock_reference =
+              clock_moved && bounded ? reference_row(now.clock_pin, capture->group, capture->rise, capture->late) : nullptr;
+          for (int r = first; r < last && (!clock_moved || clock_reference) && !anchored; ++r) {
             const EndpointCheck& row = reference.checks[r];
             if (static_cast<bool>(endpoint_late_[s][r]) != late || row.rise != entry.rise) continue;
-            if (capture_clock(row) != clock_group.clock || groups[row.group].exception != "-") continue;
+            if (capture_clock(row) != clock_group.clock ||
+                state_at(groups[row.group].exception, clock_group.clock) != StateAt::kNone)
+              continue;
             const PinTiming* row_timing = reference_row(pin, row.group, row.rise, late);
             double row_capture = 0;
             if (!row_timing || !capture_time(groups[row.group], clock_group.clock, clock_group.edge, late, row_capture))
@@ -1628,12 +1790,15 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
             double change = now.value - theirs.value;
             required = row.required + (capture_at - row_capture) + (late ? -change : change);
             margin = std::fabs(change) >= kDelayEpsilon ? kChangedCellShare * std::fabs(change) + kChangedCellFloor : 0;
+            if (clock_reference) {
+              required += capture->arrival - clock_reference->arrival;
+              margin += capture->anchored ? capture->loss_margin : capture->margin;
+            }
             anchored = true;
           }
           if (!anchored) {
             // The exported rows carry uncertainty and endpoint exceptions
             // that the edge alone does not show.
-            const SdcLimits& sdc = limits_[s];
             if (!sdc.uncertainty_known || sdc.endpoint_exceptions) {
               derived.why = "no row of its exception state at this pin, and the SDC has endpoint exceptions or an "
                             "uncertainty that is not a plain number";
@@ -1643,6 +1808,16 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
             required = late ? capture_at + latency - now.value - sdc.setup_uncertainty
                              : capture_at + latency + now.value + sdc.hold_uncertainty;
             margin = kNewCellShare * std::fabs(now.value) + kNewCellFloor + (capture->anchored ? capture->loss_margin : capture->margin);
+          }
+          if (effect.kind == StateAt::kMaxDelay) {
+            // A maximum delay counts from the launch edge. With
+            // -ignore_clock_latency the timer adds the launch clock's arrival,
+            // and without it the capture latency less the uncertainty, which
+            // the plain required time above carries. The state does not say
+            // which, so neither is credited unless it is negative.
+            double launch_at = clock_definition(launch.clock)->waveform[launch.edge == 'r' ? 0 : 1];
+            double capture_lead = required - capture_at + now.value;
+            required = launch_at + effect.delay - now.value + std::min(0.0, capture_lead);
           }
           double judged = late ? required - margin : required + margin;
           if (late ? judged < best : judged > best) {
@@ -1799,6 +1974,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
             if (reference.checks[r].check == derived.check)
               reference_slack = std::min(reference_slack, static_cast<double>(reference.checks[r].slack));
           if (reference_slack > 1e29) reference_slack = worst_reference[kind] < 1e29 ? worst_reference[kind] : 0;
+          if (derived.unconstrained) continue;
           if (!derived.found) {
             // No slack to predict, so no row; the candidate fails on it.
             result.feasible = false;
