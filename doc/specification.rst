@@ -112,6 +112,19 @@ with code 3. It writes ``changes.tcl`` then only with ``-allow_partial``, whose
 change list holds the mapped part and is proved against the revised netlist only
 at the points it fixes.
 
+A failing point is listed as unmapped when its own component is, and also when its
+value depends on the records of an unmapped component. That is the case where the
+pin of such a record lies in the point's fan-in, through combinational cells of the
+current netlist, and where a mapped component reads a net below such a pin, or the
+register that an unmapped component adds, and its own record pins lie in the
+point's fan-in. A register that the patch removes but the list keeps, because it
+still drives a load, depends on the unmapped component whose record pins lie in the
+fan-out of that load, through combinational cells and cells that the patch removes.
+The point then takes the reason of the unmapped component, with the detail ``reads
+the fixes of POINT, which is left unmapped``. A partial list is thus
+proved at every failing point that ``unmapped.tsv`` does not name, and a point that
+it names may come out equal or not.
+
 Setup file
 ~~~~~~~~~~
 
@@ -524,6 +537,58 @@ slew and required time are kept per timing group: launching clock, launch edge a
 exception state, as the timer's path tags separate them. Max and min are taken
 only within one group, and each group is judged against its own required time.
 
+Groups new at a pin
+~~~~~~~~~~~~~~~~~~~
+
+A patch can bring a timing group to a checked pin that had no row of that group in
+the reference. Its required time is then derived at each capture clock of the pin.
+Where the edit leaves the clock pin's arrival unchanged, a reference row at the pin
+with the same capture clock, transition and analysis anchors it, provided that the
+row's exception state does nothing at this check. The row's required time is moved
+by the difference of the capture edges and of the setup or hold value. Without such
+a row, a register pin takes the capture edge and the clock's arrival at its clock
+pin, less the setup value or plus the hold value, and the uncertainty (Electrical
+limits, SDC). A port, an unclocked launch, or launch and capture clocks without a
+common edge give no required time.
+
+The exception state of a group lists, in the timer's own text, each exception whose
+``-from`` the path has met. At a check, an exception takes effect when it applies to
+the check's analysis (``-min`` to hold and removal, ``-max`` to setup and recovery,
+neither to both) and has no ``-to``, or its ``-to`` names the capture clock, the
+checked pin or its instance. It stays out when its ``-to`` is a whole list that
+names none of them. The timer cuts a list after 21 names, so a list that long, or
+one that ends in ``...``, keeps nothing out.
+
+- A false path that takes effect at every capture clock leaves the check
+  unconstrained. The sign-off timer does not time such a check, so it needs no
+  required time and never fails. A false path wins over every other exception, as
+  in the timer.
+- Where every exception of the state stays out, the group is timed as one without
+  an exception.
+- A maximum delay (``set_max_delay``) that takes effect at a setup or recovery check
+  gives a lower bound on the required time. With ``-ignore_clock_latency`` the timer
+  takes the launch edge plus the launch clock's latency plus the delay, less the
+  setup or recovery value. Without it the timer takes the launch edge plus the delay
+  plus the capture clock's latency, less the uncertainty and that value. The state
+  does not show which, so the bound is the launch edge plus the delay, less the
+  value, and less the amount by which the uncertainty exceeds the capture latency.
+  That amount is read off the required time that the group would have without the
+  exception, derived as above. Where the edit moves the capture clock, the anchor row
+  is still taken, shifted by the clock's modeled change, with its margin. Of several
+  such delays the smallest is taken.
+- A minimum delay or multicycle that takes effect, a ``-through`` (the text does not
+  show how far the path has come), a transition on ``-to`` and text that the engine
+  can't read leave the required time unknown, and the check gets no prediction.
+
+The crossings of pktbuf carry ``set_false_path -hold`` from each clock to each other
+clock, which the timer merges into one state per launching clock, for example
+``False -min -from {clk_reg} -to {clk_eg_a, clk_in}``. A new path from a
+``clk_reg`` register into a ``clk_in`` register is therefore not timed for hold, as
+in sign-off, while the same state at a ``clk_reg`` register is timed as usual. Its
+setup check falls under ``set_max_delay 6.0 -ignore_clock_latency``, and the bound
+above takes the whole launch latency (about 1.3 ns at slow for ``clk_reg``) as data
+delay.
+
 Model
 ~~~~~
 
@@ -636,8 +701,20 @@ its arrival unchanged or gains at least e. An endpoint whose arrival is unchange
 carries no margin here, and the route step keeps new coupling off its nets instead
 (Reroute, below). A hold fix (a delay cell, a buffer or a
 farther spare) is part of the candidate and is judged with it at every corner,
-because a delay cell costs about twice as much at slow as it gains at fast. A
+because a delay cell costs about twice as much at slow as it gains at fast. The
+fix is placed in front of the failing pin, and the pin moves onto its output. A
 change with no feasible candidate is reported as ``TIMING``.
+
+The patch can also break hold at a data pin that it does not touch, where it takes
+load off a net of a short path into that pin. Such a pin gets a hold fix in the same
+way, after the fixes at the patch's own pins, and only where its hold check still
+fails. Its cell, net and pin must be free to edit (Edit rules), so a pin that is
+dont_touch, a clock pin, an output port or on a clock net gets none. The check may
+fail only with several components together, so every trial is judged with the whole
+patch, setup of the same pin included, and kept only if it leaves fewer violations.
+The fix belongs to the group of components that alone gives the pin its lowest hold
+slack less margin, and is accepted or dropped with it. Its cell and the cell of the
+moved pin count towards the patch size like any other.
 
 Timing advisory
 ~~~~~~~~~~~~~~~
@@ -648,10 +725,9 @@ infeasible is mapped anyway, at the placement that the stage chose for it. Its
 judgement must be electrically clean, and every other rule stays hard: the
 electrical limits, dont_touch, clock nets and the other edit rules. A check that
 gets no prediction at all is no advisory case either. These are a group whose launch
-and capture clocks have no common edge, a used spare flip-flop with no capture
-reference for its launching clock, and a new group at a pin where the SDC sets an
-endpoint exception or an uncertainty that is not a plain number, so that no row of
-the export gives its required time. Their change is still reported as ``TIMING``,
+and capture clocks have no common edge, a group whose exception state leaves its
+required time unknown (Groups new at a pin), and a used spare flip-flop with no
+capture reference for its launching clock. Their change is still reported as ``TIMING``,
 with the first such check as its detail.
 Components that are feasible alone but fail together are taken in order under the
 same test, so only an electrical violation or a check without a prediction drops

@@ -76,6 +76,7 @@ struct Sink {
   bool port = false;       // an output port: the driving cell takes the port's net
   std::string unmapped;    // reason the logic stage gave for the point
   int line = 0;
+  bool outside = false;    // a pin outside the patch, moved behind a hold fix
 };
 
 struct PlacedCell {
@@ -171,6 +172,7 @@ class Planner {
   void trace_component(int component);
   Score score(const Judgement& judgement) const;
   void emit(const ConnectionPlan& plan, ChangeList& out);
+  void list_dependent_points();
 
   // HELPERS
   int pin_of(int cell, const std::string& port) const;
@@ -214,6 +216,7 @@ class Planner {
   std::map<int, std::string> state_unmapped_;  // patch state to the logic stage's reason
   std::vector<std::pair<std::string, std::string>> state_point_;  // per patch state: point and kind
   std::vector<std::string> removals_;
+  std::vector<std::string> kept_removals_;  // removals that still drive a load after the list
   std::vector<std::pair<int, int>> tie_nets_;  // net, value
   std::set<int> reused_outputs_;  // nets of buffers whose input moved onto the patch
   std::vector<char> redriven_;     // per pin: driven or moved by a patch record
@@ -1709,6 +1712,7 @@ ConnectionPlan Planner::connections() const {
   // Sinks: existing pins onto their new nets.
   for (const auto& sink : sinks_) {
     if (!live_component(sink.component) || sink.port) continue;
+    if (sink.outside && !live_cell(sink.signal.cell)) continue;
     bool keep = false;
     NetKey key = resolve(sink.signal, design_.pin_point(sink.pin), -1, keep);
     if (keep) continue;
@@ -1764,7 +1768,7 @@ void Planner::take_over_nets(ConnectionPlan& plan, std::map<std::pair<int, std::
 
   std::map<int, std::vector<const Sink*>> by_net;
   for (const auto& sink : sinks_) {
-    if (!live_component(sink.component) || sink.port || sink.move) continue;
+    if (!live_component(sink.component) || sink.port || sink.move || sink.outside) continue;
     int net = data_.pins[sink.pin].net;
     if (net >= 0) by_net[net].push_back(&sink);
   }
@@ -2104,11 +2108,49 @@ void Planner::fix_hold() {
   Judgement current = judge(true);
   if (current.feasible) return;
   Score best = score(current);
-  std::set<int> failing;
+  std::set<int> failing, hold_checks;
   for (const auto& endpoint : current.endpoints)
-    if (!endpoint.feasible && !endpoint.late && endpoint.pin < static_cast<int>(data_.pins.size()))
+    if (!endpoint.feasible && !endpoint.late && endpoint.pin < static_cast<int>(data_.pins.size())) {
       failing.insert(endpoint.pin);
-  for (int pin : failing) {
+      if (endpoint.check == Check::kHold) hold_checks.insert(endpoint.pin);
+    }
+
+  // A data pin outside the patch may fail hold only with several components
+  // together, so its fix is judged with the whole patch. It goes with the
+  // group that alone brings the check lowest.
+  std::set<std::string> removed(removals_.begin(), removals_.end());
+  auto movable = [&](int pin) {
+    const ExportPin& entry = data_.pins[pin];
+    if (entry.cell < 0 || entry.net < 0 || redriven_[pin] || !hold_checks.count(pin)) return false;
+    const ExportNet& net = data_.nets[entry.net];
+    return !data_.cells[entry.cell].dont_touch && !removed.count(data_.cells[entry.cell].name) &&
+           !net.dont_touch && net.kind == NetKind::kSignal && !design_.is_clock_pin(pin);
+  };
+  std::map<int, int> owner;
+  bool owners_found = false;
+  auto find_owners = [&] {
+    owners_found = true;
+    std::map<int, double> lowest;
+    for (size_t c = 0; c < components_.size(); ++c) {
+      if (components_[c].unmapped || group_[c] != static_cast<int>(c)) continue;
+      focus_ = static_cast<int>(c);
+      Judgement alone = judge(true);
+      for (const auto& endpoint : alone.endpoints) {
+        if (!endpoint.changed || endpoint.late || !hold_checks.count(endpoint.pin)) continue;
+        double judged = endpoint.predicted - endpoint.margin;
+        auto found = lowest.find(endpoint.pin);
+        if (found != lowest.end() && found->second <= judged) continue;
+        lowest[endpoint.pin] = judged;
+        owner[endpoint.pin] = static_cast<int>(c);
+      }
+    }
+    focus_ = -1;
+  };
+
+  // Pins outside the patch come last, since a fix at a sink may already
+  // have mended their check.
+  std::vector<int> later;
+  auto fix_pin = [&](int pin, bool outside_pass) {
     // The sink may be a patch sink or the data pin of a used spare flip-flop.
     int sink_index = -1;
     for (size_t s = 0; s < sinks_.size(); ++s)
@@ -2118,11 +2160,25 @@ void Planner::fix_hold() {
       if (cells_[c].role == "register" && !cells_[c].dropped && cells_[c].spare >= 0 &&
           pin_of(spares_[cells_[c].spare].cell, data_.pins[pin].port) == pin)
         register_index = static_cast<int>(c);
-    if (sink_index < 0 && register_index < 0) continue;
+    bool outside = sink_index < 0 && register_index < 0;
+    if (outside && !outside_pass) {
+      later.push_back(pin);
+      return;
+    }
+    if (outside && !movable(pin)) return;
 
     Signal* target = nullptr;
     int component = -1;
-    if (sink_index >= 0) {
+    Signal outside_net;
+    if (outside) {
+      if (!owners_found) find_owners();
+      auto found = owner.find(pin);
+      if (found == owner.end()) return;
+      component = found->second;
+      outside_net.kind = Signal::kNet;
+      outside_net.net = data_.nets[data_.pins[pin].net].name;
+      target = &outside_net;
+    } else if (sink_index >= 0) {
       target = &sinks_[sink_index].signal;
       component = sinks_[sink_index].component;
     } else {
@@ -2154,7 +2210,7 @@ void Planner::fix_hold() {
         }
       }
     }
-    if (buffer_class < 0) continue;
+    if (buffer_class < 0) return;
 
     PlacedCell hold;
     hold.role = "hold";
@@ -2168,8 +2224,18 @@ void Planner::fix_hold() {
     Signal delayed;
     delayed.kind = Signal::kCell;
     delayed.cell = index;
-    // Pointers into cells_ moved with the push; find the target again.
-    if (sink_index >= 0) target = &sinks_[sink_index].signal;
+    // Pointers into cells_ moved with the push; find the target again. The
+    // pin outside the patch becomes a sink of its own, which follows the
+    // delay cell and is left out with it.
+    if (outside) {
+      Sink moved;
+      moved.pin = pin;
+      moved.component = component;
+      moved.outside = true;
+      moved.signal = delayed;
+      sinks_.push_back(moved);
+      target = &sinks_.back().signal;
+    } else if (sink_index >= 0) target = &sinks_[sink_index].signal;
     else {
       PlacedCell& reg = cells_[register_index];
       std::string data, clear, preset;
@@ -2187,7 +2253,7 @@ void Planner::fix_hold() {
     std::vector<Trial> trials;
     int count = 0;
     for (const auto& [spare, distance] : spare_candidates(index, options_.window_max)) {
-      if (spare_taken_[spare]) continue;
+      if (spare_taken_[spare]) return;
       if (++count > kHoldCandidates) break;
       trials.push_back(Trial{spare, "", Point{}});
     }
@@ -2201,10 +2267,11 @@ void Planner::fix_hold() {
 
     bool kept = false;
     Trial chosen{-1, "", Point{}};
-    // The component without the delay cell is what a trial must beat.
-    focus_ = component;
+    // The component without the delay cell is what a trial must beat, or
+    // the whole patch for a pin outside it.
+    focus_ = outside ? -1 : component;
     cells_[index].dropped = true;
-    *target = original;
+    if (!outside) *target = original;
     best = score(judge(false));
     cells_[index].dropped = false;
     *target = delayed;
@@ -2235,8 +2302,8 @@ void Planner::fix_hold() {
     PlacedCell& cell = cells_[index];
     if (!kept) {
       cell.dropped = true;
-      *target = original;
-      continue;
+      if (!outside) *target = original;
+      return;
     }
     if (chosen.spare >= 0) {
       cell.spare = chosen.spare;
@@ -2252,7 +2319,15 @@ void Planner::fix_hold() {
       cell.at = Point{chosen.corner.x + master.width / 2, chosen.corner.y + master.height / 2};
       sites_.reserve(chosen.corner, master.width);
     }
+  };
+  for (int pin : failing) fix_pin(pin, false);
+  if (later.empty()) return;
+  if (later.size() < failing.size()) {
+    hold_checks.clear();
+    for (const auto& endpoint : judge(true).endpoints)
+      if (!endpoint.feasible && !endpoint.late && endpoint.check == Check::kHold) hold_checks.insert(endpoint.pin);
   }
+  for (int pin : later) fix_pin(pin, true);
 }
 
 // The violation that gives the reason: a limit where a limit is broken, and
@@ -2371,6 +2446,132 @@ void Planner::drop_infeasible() {
     unmap(static_cast<int>(c), together.electrical ? "TIMING" : "ELECTRICAL", detail);
   }
   held_.clear();
+}
+
+// Failing points downstream of the records of an unmapped component keep
+// their current value there, whatever the rest of the list does, so they are
+// listed with that component. A mapped component that reads a net below such
+// a record, or the register of an unmapped one, passes it on.
+void Planner::list_dependent_points() {
+  std::vector<int> source(components_.size(), -1);  // the unmapped component it depends on
+  std::vector<int> pin_source(data_.pins.size(), -1);
+  std::vector<int> net_source(data_.nets.size(), -1);
+  std::map<std::string, int> reached;  // endpoint pin or register instance to its source
+  std::vector<int> queue;
+
+  auto seed = [&](int component, int origin) {
+    source[component] = origin;
+    for (const auto& sink : sinks_)
+      if (sink.component == component && !sink.outside && pin_source[sink.pin] < 0) {
+        pin_source[sink.pin] = origin;
+        queue.push_back(sink.pin);
+      }
+  };
+  for (size_t c = 0; c < components_.size(); ++c)
+    if (components_[c].unmapped) seed(static_cast<int>(c), static_cast<int>(c));
+  if (queue.empty()) return;
+
+  auto origin_of = [&](const Signal& signal) {
+    if (signal.kind == Signal::kRegister) {
+      auto found = state_cell_.find(signal.state);
+      return found == state_cell_.end() ? -1 : source[cells_[found->second].component];
+    }
+    if (signal.kind != Signal::kNet) return -1;
+    int net = data_.find_net(signal.net);
+    if (net >= 0 && net_source[net] >= 0) return net_source[net];
+    for (const auto& name : signal.copies) {
+      int copy = data_.find_net(name);
+      if (copy >= 0 && net_source[copy] >= 0) return net_source[copy];
+    }
+    return -1;
+  };
+
+  for (bool grown = true; grown;) {
+    // Forward through combinational cells, up to register, latch and macro
+    // pins and output ports
+    while (!queue.empty()) {
+      int pin = queue.back();
+      queue.pop_back();
+      int origin = pin_source[pin];
+      const ExportPin& entry = data_.pins[pin];
+      if (entry.cell < 0) {
+        reached.emplace(entry.name, origin);
+        continue;
+      }
+      const MasterInfo& master = design_.master_of(entry.cell);
+      if (!master.combinational) {
+        reached.emplace(entry.name, origin);
+        reached.emplace(data_.cells[entry.cell].name, origin);
+        continue;
+      }
+      for (int output : data_.cells[entry.cell].pins) {
+        int net = data_.pins[output].net;
+        if (!data_.pins[output].drives() || net < 0 || net_source[net] >= 0) continue;
+        net_source[net] = origin;
+        for (int load : data_.nets[net].pins)
+          if (load != output && pin_source[load] < 0) {
+            pin_source[load] = origin;
+            queue.push_back(load);
+          }
+      }
+    }
+
+    grown = false;
+    for (size_t c = 0; c < components_.size(); ++c) {
+      if (source[c] >= 0) continue;
+      int origin = -1;
+      for (const auto& cell : cells_) {
+        if (cell.component != static_cast<int>(c) || cell.dropped) continue;
+        for (const auto& input : cell.inputs) origin = std::max(origin, origin_of(input));
+        for (const Signal* signal : {&cell.data, &cell.reset, &cell.set}) origin = std::max(origin, origin_of(*signal));
+      }
+      for (const auto& sink : sinks_)
+        if (sink.component == static_cast<int>(c)) origin = std::max(origin, origin_of(sink.signal));
+      if (origin < 0) continue;
+      seed(static_cast<int>(c), origin);
+      grown = true;
+    }
+  }
+
+  // A removal that the list keeps because it still drives a load depends on
+  // the component whose records would have taken that load, found through
+  // the dead logic below it.
+  std::map<int, int> sink_source;
+  for (const auto& sink : sinks_)
+    if (!sink.outside && source[sink.component] >= 0) sink_source.emplace(sink.pin, source[sink.component]);
+  std::set<std::string> removable(removals_.begin(), removals_.end());
+  for (const auto& name : kept_removals_) {
+    int origin = -1;
+    std::vector<int> cells{data_.find_cell(name)};
+    std::set<int> seen(cells.begin(), cells.end());
+    for (size_t i = 0; i < cells.size() && origin < 0; ++i)
+      for (int output : data_.cells[cells[i]].pins) {
+        int net = data_.pins[output].net;
+        if (!data_.pins[output].drives() || net < 0) continue;
+        for (int load : data_.nets[net].pins) {
+          auto found = sink_source.find(load);
+          if (found != sink_source.end() && origin < 0) origin = found->second;
+          int cell = data_.pins[load].cell;
+          if (load == output || cell < 0 || seen.count(cell)) continue;
+          if (design_.master_of(cell).combinational || removable.count(data_.cells[cell].name)) {
+            seen.insert(cell);
+            cells.push_back(cell);
+          }
+        }
+      }
+    if (origin >= 0) reached.emplace(name, origin);
+  }
+
+  std::set<std::string> listed;
+  for (const auto& row : result_.unmapped) listed.insert(row.point);
+  for (const auto& point : patch_.points) {
+    auto found = reached.find(point.name);
+    if (found == reached.end() || !listed.insert(point.name).second) continue;
+    const Component& component = components_[found->second];
+    std::string name = component.point.empty() ? "component " + std::to_string(found->second) : component.point;
+    result_.unmapped.push_back(UnmappedRow{point.name, point.kind.empty() ? "patch" : point.kind, component.reason,
+                                           "reads the fixes of " + name + ", which is left unmapped"});
+  }
 }
 
 // CHANGE LIST
@@ -2527,10 +2728,12 @@ void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
                                  [&](const std::string& name) { return closed.count(data_.find_cell(name)) > 0; }),
                   pending.end());
 
-    // Dead logic that still has a load is left in place: the netlists are
-    // equal either way, so it is a warning and no unmapped point.
-    for (const auto& name : pending)
+    // Dead logic that still has a load is left in place. With every component
+    // mapped the netlists are equal either way, so it is only a warning.
+    for (const auto& name : pending) {
       result_.warnings.push_back("kept " + name + ": it still drives a load after the patch");
+      kept_removals_.push_back(name);
+    }
   }
   out.end();
 
@@ -2734,6 +2937,8 @@ void Planner::run(ChangeList& out) {
     }
     waiting.clear();
   }
+
+  list_dependent_points();
 
   for (size_t c = 0; c < cells_.size(); ++c) {
     if (!live_cell(static_cast<int>(c))) continue;
