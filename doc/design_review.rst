@@ -107,6 +107,24 @@ test of a paired register's output follows the current net's rule. Y1 and Y2 hav
 since been fixed in the specification and the route step, and Y4 to Y6 in the
 specification and the plan. Y3 has no fix yet, so its row names what would fix it.
 
+Findings Z1 to Z3 came from a ninth review, of the rules changed between commits
+f57bf71 and 130338e and of the plan and timing code that implements them. These are
+the hold fix at a data pin outside the patch, the exception states of groups new at
+a pin (false paths, maximum delays and the cases left without a prediction), the
+listing of points that read an unmapped component's fixes, and the fixes of rows Y4
+to Y6. All 207 unit tests passed on a build of 130338e. The engine's exception
+reader was run in a small driver built from its own source on the states of the
+frozen pktbuf export and on a hand-written multicycle state (Z2). Z1 and Z3 were
+argued from the code. No full-size plan was run, and none of the ten mapped changes
+adds a hold fix. The same review found no fault in the reading of the pktbuf
+states. A hold check from ``clk_reg`` into ``clk_in`` comes out untimed and one into
+``clk_reg`` plain, a setup check into ``clk_in`` takes the 6.0 ns bound, and a
+``-from`` list cut at 21 names is skipped as it should be. The bound leaves out the
+launch latency, so it stays below the timer's required time as the text gives it. The dependency walk stops at registers, which is right because the
+proof cuts there. The per-group fanout demand keeps every set of groups within the
+limits whichever are dropped, and the split buffer's host follows the text. Z1 to
+Z3 have no fix yet, so each row names what would fix it.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -410,4 +428,19 @@ specification and the plan. Y3 has no fix yet, so its row names what would fix i
      - With ``-timing_advisory`` the text gives a component that it maps on advice the retry of its swaps, but the loop that makes the retry is left at once when the whole set is acceptable on advice. Change 08 was planned at full size with ``-timing_advisory`` on a scratch build of b4c65aa that traces the loop's entry. The whole set was infeasible but acceptable in both plans, and 4 of 17 components in the first plan and 2 of 19 in the second were infeasible alone with their swaps cut short by the budget, and none was retried. With the early return removed the retries ran (plan 1,113 s against 928 s) and changed the placement (240 new cells and 89 spares against 241 and 88), but not the 2,358 advisory checks, so 08 loses nothing. A plan whose advised components are its only infeasible ones keeps their cut-short placements.
      - low
      - Fixed (commit "Plan: with -timing_advisory a set acceptable on advice first retries its unsettled components"). The code now follows the text, because the retry is what gives an advised component a placement that its cut-short swaps did not reach, and it is bounded at 120 s, as the retry after a drop is. Every component whose swaps were cut short and that is infeasible alone is retried before the set is taken on advice, and the set is judged again. If it is then no longer acceptable, the components are judged one by one as without the option. The specification (Timing advisory) states it.
+     - none yet
+   * - Z1
+     - A hold fix stops at the first taken spare in its candidate list and leaves its delay cell half made. The spare loop of ``fix_hold`` returns where it used to skip a taken spare, and by then the delay cell has been added without a spare or master and the sink already points at it. Two patch sinks near one spare buffer both fail hold at fast: the first fix takes that buffer, and the second finds it first in its list by distance and returns. The second sink then stays on a cell that is never placed or emitted, and the connection plan reads the first output of the empty master ``""`` for it. The same return hits a spare flip-flop's data pin and a data pin outside the patch, and it also skips the free-site trials that would have fixed the pin.
+     - high
+     - None yet. A taken spare must be skipped as before, and a fix that returns early must drop its delay cell and put the sink back on its original signal.
+     - none yet
+   * - Z2
+     - A multicycle in the exception state makes every new group of that state unknown, even where its ``-to`` names neither the capture clock, the checked pin nor its instance. The specification (Groups new at a pin) leaves the required time unknown only for a multicycle that takes effect. With ``set_multicycle_path 2 -setup -from [get_clocks clk_a] -to [get_clocks clk_b]``, a new path from a ``clk_a`` register into another ``clk_a`` register has the state ``Multicycle -end 2 -max -from {clk_a} -to {clk_b}``, which has no effect at that check. The engine's ``exception_at`` returns unknown for it at both setup and hold, so the check gets no prediction and the change is reported as ``TIMING``, with ``-timing_advisory`` too. The SDC of pktbuf sets no multicycle, so the ten mapped changes are not affected.
+     - low
+     - None yet. The ``-to`` test must come before the multicycle test, and only a multicycle that takes effect (for either analysis, since a setup multicycle moves the hold check) may leave the required time unknown.
+     - none yet
+   * - Z3
+     - The hold fix at a data pin outside the patch belongs to one group, but every other group that breaks the same check alone is judged without it. Net N drives data pin P on a short path, and groups A and B each take one load off N, so each of them alone brings P's hold slack below zero at fast, A the lower. ``fix_hold`` gives P one delay cell, which belongs to A. When the whole set is infeasible, which one ``TIMING`` component anywhere makes it, ``drop_infeasible`` judges each component alone. B alone then breaks hold at P with no fix, because A's delay cell is not live, and B is dropped as ``TIMING`` with no retry, although a fix of its own at P would have mapped it. The check that fails only with both groups together is not affected.
+     - medium
+     - None yet. A group that breaks the check alone must get a fix of its own, or the fix must be judged as part of every group that breaks the check alone, and accepted or dropped with the last of them.
      - none yet
