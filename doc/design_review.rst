@@ -432,7 +432,7 @@ Z3 have no fix yet, so each row names what would fix it.
    * - Z1
      - A hold fix stops at the first taken spare in its candidate list and leaves its delay cell half made. The spare loop of ``fix_hold`` returns where it used to skip a taken spare, and by then the delay cell has been added without a spare or master and the sink already points at it. Two patch sinks near one spare buffer both fail hold at fast: the first fix takes that buffer, and the second finds it first in its list by distance and returns. The second sink then stays on a cell that is never placed or emitted, and the connection plan reads the first output of the empty master ``""`` for it. The same return hits a spare flip-flop's data pin and a data pin outside the patch, and it also skips the free-site trials that would have fixed the pin.
      - high
-     - None yet. A taken spare must be skipped as before, and a fix that returns early must drop its delay cell and put the sink back on its original signal.
+     - Fixed (commit "Plan: a taken spare is passed over in the hold fix's trials, not the end of them"): a taken spare is skipped again, as before the hold fix outside the patch, so the free-site trials follow and the delay cell always gets a spare or a master.
      - none yet
    * - Z2
      - A multicycle in the exception state makes every new group of that state unknown, even where its ``-to`` names neither the capture clock, the checked pin nor its instance. The specification (Groups new at a pin) leaves the required time unknown only for a multicycle that takes effect. With ``set_multicycle_path 2 -setup -from [get_clocks clk_a] -to [get_clocks clk_b]``, a new path from a ``clk_a`` register into another ``clk_a`` register has the state ``Multicycle -end 2 -max -from {clk_a} -to {clk_b}``, which has no effect at that check. The engine's ``exception_at`` returns unknown for it at both setup and hold, so the check gets no prediction and the change is reported as ``TIMING``, with ``-timing_advisory`` too. The SDC of pktbuf sets no multicycle, so the ten mapped changes are not affected.

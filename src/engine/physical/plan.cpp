@@ -2253,7 +2253,7 @@ void Planner::fix_hold() {
     std::vector<Trial> trials;
     int count = 0;
     for (const auto& [spare, distance] : spare_candidates(index, options_.window_max)) {
-      if (spare_taken_[spare]) return;
+      if (spare_taken_[spare]) continue;
       if (++count > kHoldCandidates) break;
       trials.push_back(Trial{spare, "", Point{}});
     }

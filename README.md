@@ -181,9 +181,9 @@ Each item names its cause and, where one exists, the run that shows it.
   accepted or dropped with it (Y4), a split buffer hangs off a usable copy where
   the named net is dont_touch (Y5), and with ``-timing_advisory`` a set acceptable
   on advice first retries its components whose swaps were cut short (Y6).
-  Rows Z1 to Z3, from the review of the rules changed since commit f57bf71, have
-  no fix. A hold fix whose nearest spare buffer is taken leaves its sink on a delay
-  cell that is never placed (Z1). A multicycle in a new group's exception state
+  Rows Z2 and Z3, from the review of the rules changed since commit f57bf71, have
+  no fix, and Z1 (a hold fix whose nearest spare buffer is taken left its sink on
+  a delay cell that was never placed) is fixed without a test of its own. A multicycle in a new group's exception state
   leaves the check without a prediction even where its ``-to`` keeps it out (Z2).
   A hold fix at a pin outside the patch belongs to one group, so another group that
   breaks the same check alone is dropped as ``TIMING`` when judged alone (Z3).
