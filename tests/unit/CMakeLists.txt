@@ -45,6 +45,8 @@ add_executable(penknife_unit_tests
   fanout_room_test.cpp
   fanout_group_test.cpp
   drop_retry_test.cpp
+  hold_outside_test.cpp
+  exception_state_test.cpp
   input_test.cpp
   changelist_test.cpp
   count_test.cpp
