@@ -571,7 +571,8 @@ one that ends in ``...``, keeps nothing out.
   setup or recovery value. Without it the timer takes the launch edge plus the delay
   plus the capture clock's latency, less the uncertainty and that value. The state
   does not show which, so the bound is the launch edge plus the delay, less the
-  value, and less the amount by which the uncertainty exceeds the capture latency.
+  value, and less the amount by which the uncertainty exceeds the capture latency,
+  which is zero where the uncertainty is the smaller.
   That amount is read off the required time that the group would have without the
   exception, derived as above. Where the edit moves the capture clock, the anchor row
   is still taken, shifted by the clock's modeled change, with its margin. Of several

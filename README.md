@@ -169,24 +169,19 @@ Each item names its cause and, where one exists, the run that shows it.
   and none releases a touched net, so the logs of 05 g3c and 10 g3d argue for code 0
   under the new rules as well. Bar 3 figures in this README come from signoff's
   timing, not from the route code.
-  Rows Y1 and Y2, from the review of the rules changed since commit 6a94308, are
-  fixed, but no test covers them yet and no route has been run with them. An
-  antenna round whose route needs another session is now judged after its last
-  check, and a route that ends with code 3 names its cause on the first line of
-  ``error.txt``. Row Y3 has no fix. The patterns written before the
-  sampling are kept ahead of the samples and their neighbours, so a change with
-  many rare differences loses them at the first rejected sets (Y3). Rows Y4 to Y6
-  are fixed in the specification and the plan, but no test covers them yet. A pin
-  that one component frees now counts as free fanout only for the components
-  accepted or dropped with it (Y4), a split buffer hangs off a usable copy where
-  the named net is dont_touch (Y5), and with ``-timing_advisory`` a set acceptable
-  on advice first retries its components whose swaps were cut short (Y6).
-  Rows Z2 and Z3, from the review of the rules changed since commit f57bf71, have
-  no fix, and Z1 (a hold fix whose nearest spare buffer is taken left its sink on
-  a delay cell that was never placed) is fixed without a test of its own. A multicycle in a new group's exception state
-  leaves the check without a prediction even where its ``-to`` keeps it out (Z2).
-  A hold fix at a pin outside the patch belongs to one group, so another group that
-  breaks the same check alone is dropped as ``TIMING`` when judged alone (Z3).
+  Rows Y1 to Y6 came from the review of the rules changed since commit 6a94308. Y1,
+  Y2, Y4 and Y5 are fixed and covered by unit tests (route_guard_test.cpp,
+  fanout_group_test.cpp). Y6 is fixed, but no small case reaches the swap budget, so
+  it has no test. Y3 has no fix: the patterns written before the sampling are kept
+  ahead of the samples and their neighbours, so a change with many rare differences
+  loses some of them after its first rejected sets. Rows Z1 to Z3 came from the
+  review of the physical-stage rules changed since commit f57bf71. Z1 (a hold fix
+  whose nearest spare buffer was taken left its sink on a delay cell that was never
+  placed) is fixed, without a test of its own. Z2 and Z3 have no fix. A multicycle
+  in a new group's exception state leaves the check without a prediction even where
+  its ``-to`` keeps it out (Z2), and a hold fix at a pin outside the patch belongs to
+  one group, so another group that breaks the same check alone is dropped as
+  ``TIMING`` when judged alone (Z3).
 - **Frontier fanout count.** A frontier net counts the loads that the patch takes off
   it when its fanout is judged, so it can look full when it is not
   (Plan.FrontierCopyBelowDrivenBuffer depends on this).
