@@ -86,6 +86,29 @@ Plans
      - none written
      - 1,325 s
 
+   * - c1
+     - 08
+     - 130338e (built from a merge with the same sources)
+     - ``-timing_advisory``
+     - 0
+     - 0, proved, 2,358 advisory checks, slow setup WNS -3.74 ns and TNS -1,719.6 ns predicted
+     - 340 (240 added, 100 rewired)
+     - 1,588 s (export 367 s, plan 1,216 s)
+   * - c1
+     - combined
+     - 130338e (built from a merge with the same sources)
+     - ``-timing_advisory``
+     - 0
+     - 0, proved, 2,489 advisory checks, slow setup WNS -4.01 ns and TNS -2,349.2 ns predicted
+     - 444 (295 added, 149 rewired)
+     - 1,660 s (export 372 s, plan 1,283 s)
+
+Without ``-timing_advisory`` the engine of commit fdcf74d leaves 1,476 points of the
+combined drop ``TIMING``, of which 4 carry their own failure (``mem[0][0]`` setup
+-0.908 ns against 0.956 ns) and the rest were accepted jointly with them or read
+their fixes. With ``-allow_partial`` the same engine writes every output, and the
+partial list proves at the points it claims (engine runs of that commit).
+
 What each run decided:
 
 - p1 showed that the logic stage of 6a94308 still built 127 AND nodes on 12 and that
@@ -101,6 +124,12 @@ What each run decided:
   (commit 581fea2) adds one buffer there, and h1 maps with the designer's ties.
 - b1 tried the fourth look at 08's logic on top of the physical fixes. It stopped at
   the final check with a loop, and those rectification rules were not kept.
+- c1 maps 08 and the combined drop only on advice. The false-path and maximum-delay
+  rules for new groups (commit fdcf74d) removed the checks without a prediction that
+  had held the combined drop's 312 last points, and the fanout count of commit
+  0e41f8d its fanout violation. Both patches miss timing by several nanoseconds and
+  were not routed. The whole runs took 1,588 and 1,660 s, within the 30 minutes but
+  close to them on a shared machine.
 
 Routes
 ------
@@ -132,14 +161,14 @@ Routes
      - every endpoint check within its margin
    * - 08 a1
      - 3d0788d
-     - see below
+     - not finished: three hours in, its first guard round held 114 stretches and a release followed, with 15 violations left in the detailed route
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
      - 
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - not judged
      - 
    * - 04 g3y
      - 6a94308

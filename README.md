@@ -45,61 +45,83 @@ Full-size runs are make targets outside CI: `make pktbuf-start pktbuf-signoff-st
 `make pktbuf-rerun`, `make pktbuf-eco`, `make pktbuf-baseline`, `make pktbuf-judge` and
 `make pktbuf-correlate` (`mk/eco.mk`), and `make hdrparse-synth hdrparse-revised` for the second block.
 The second full-size runs were made with the same commands by hand, several at once
-(runs/pktbuf/eco_full2.rst); since the route step took `-export`, the make targets
+(the run record "pktbuf, second full-size ECO runs"); since the route step took `-export`, the make targets
 have been checked with `make -n` only.
 
 ## Bars
 
 pktbuf's sources, settings and change set are frozen at commit 88d0656, and its start
-is recorded in runs/pktbuf/start.rst. hdrparse is frozen at commit 9c2022b and has not
+is recorded in the run record "pktbuf start". hdrparse is frozen at commit 9c2022b and has not
 been laid out.
 
 | bar | pktbuf, full size (frozen start, 13 runs) | pktbuf, reduced | hdrparse |
 |---|---|---|---|
-| 1, patched block equal to the revised netlist | open: signoff's equiv passes on every routed result (01 to 07, 09, 10 and 11); 08, 12 and the combined drop are left unmapped | passes on the 11 changes that mapped at commit 8dd03a9; 08 and the combined drop unmapped there | not run |
-| 2, 30% fewer counted cells than the baseline | open: 189 counted cells against the baseline's 9,107 (98% fewer) on the ten changes the tool maps, but 08 and 12 are unmapped, so no full set | 317 against 1,369 on 11 changes (commit 8dd03a9), not the full set | not run |
-| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | not met: met on 01, 02, 05, 07, 09, 10 and 11 (05, 09 and 10 with the third route guard); missed on 03 by 0.3 ps, on 06 by 5.3 ps and on 04 by 36.4 ps (second guard, given up) of slow setup TNS on the start's failing counters, with no endpoint that met now failing and WNS no worse; three attempts (route guard on the next track, on two tracks, then with crossings and extracted capacitance) | no negative slack in any mode or corner; no rerun compared | not run |
-| 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement, antenna, routing and signoff's drc pass on every routed result (01 to 07, 09, 10 and 11), cell area within +0.09% of the start; not judged on 08, 12 and the combined drop, which are not routed | placement and antenna pass | not run |
-| run time of export, plan and apply under 30 minutes | met on every run: export, plan and apply took 192 to 1,108 s on a shared machine in the second full-size runs, and the combined drop took 1,400 s with the engine of commit 153fbd4 (checkout fdbe50f); 08, 12 and the combined drop end unmapped within that time | 10 to 43 s | not run |
+| 1, patched block equal to the revised netlist | open: signoff's equiv passes on every routed result (01 to 07 and 09 to 12); 08 and the combined drop map only with `-timing_advisory`, their patches proved equal by the engine but not routed | passes on the 11 changes that mapped at commit 8dd03a9; 08 and the combined drop unmapped there | not run |
+| 2, 30% fewer counted cells than the baseline | met on the twelve changes by count: 543 counted cells against the baseline's 15,209 (96% fewer), 08's 340 being its patch under `-timing_advisory`; 203 against 10,115 on the eleven changes routed and signed off; the combined drop counts 444 under `-timing_advisory` against 7,406 | 317 against 1,369 on 11 changes (commit 8dd03a9), not the full set | not run |
+| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | not met: met on 01, 02, 05, 07 and 09 to 12 (05, 09 and 10 with the third route guard); missed on 03 by 0.3 ps, on 06 by 5.3 ps and on 04 by 36.4 ps (second guard, given up) of slow setup TNS on the start's failing counters, with no endpoint that met now failing and WNS no worse; 08 and the combined drop are predicted far worse under `-timing_advisory` (slow setup WNS -3.74 and -4.01 ns) and not routed; three attempts on the route guard (next track, two tracks, crossings and extracted capacitance) | no negative slack in any mode or corner; no rerun compared | not run |
+| 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement, antenna, routing and signoff's drc pass on every routed result (01 to 07 and 09 to 12), cell area within +0.09% of the start; not judged on 08 and the combined drop, which are not routed | placement and antenna pass | not run |
+| run time of export, plan and apply under 30 minutes | met on every run: 192 to 1,108 s in the second full-size runs, 499 s for 12 without options, and 1,588 s for 08 and 1,660 s for the combined drop with `-timing_advisory` (engine of commit 130338e), on a machine that other runs shared | 10 to 43 s | not run |
 
 Change 04 was routed again from its applied database with checkout 4fc3e49 and signed
-off after the rest (runs/pktbuf/eco_full2.rst). Full-size figures
-are from runs/pktbuf/eco_full2.rst (second full-size runs, checkouts
-8b7549f, 8b6c4ca and d6ddb4e as that record lists, frozen start of 88d0656), the
-baseline's from doc/baseline.rst on the same start, and reduced ones from
-runs/ci/engine.rst (commit 8dd03a9). Bar 3 on 05, 09 and 10 comes from routes made
-again with the third route guard (checkouts e526c36 and d2b5c4e), and 06's from
-checkout d2b5c4e, all in runs/pktbuf/reroute_disturbance.rst.
+off after the rest (the run record "pktbuf, second full-size ECO runs"). Full-size figures of 01 to 07 and 09
+to 11 are from the run record "pktbuf, second full-size ECO runs" (checkouts 8b7549f,
+8b6c4ca and d6ddb4e as that record lists, frozen start of 88d0656), the baseline's
+from the "Baseline ECO script" document on the same start, and reduced ones from the run record "Reduced pktbuf, the engine through the change set"
+(commit 8dd03a9). Bar 3 on 05, 09 and 10 comes from routes made again with the third
+route guard (checkouts e526c36 and d2b5c4e), and 06's from checkout d2b5c4e, all in
+the run record "pktbuf, slack lost in the reroute of changes 03 and 09". The figures of 08, 12 and the combined drop are
+from the run record "pktbuf, third full-size ECO runs": 12 was planned with the
+engine of commit 581fea2, routed and signed off with that checkout, and 08 and the
+combined drop were planned with the engine of commit 130338e. Counted cells of the
+ten changes are those of their routed lists (10 counts 68 there; the engine of this
+commit gives 66).
 
-No bar is met on a full change set, so neither release is made.
+Bar 2 is met on the full change set by count. Bars 1, 3 and 4 are not, so neither
+release is made.
 
 ## Known issues
 
 Each item names its cause and, where one exists, the run that shows it.
 
-- **Changes 08 and 12 and the combined drop unmapped.** Sampled differing patterns now
-  get neighbours on which the failing point is equal with the logic that shows it
-  still active, and copies of a signal share a constant (runs/pktbuf/rectify_joint.rst).
-  On 12 the logic stage now proposes and proves the designer's fix in its first round,
-  the ties of the length-side sinks of ``word[7]`` and ``word[6]`` and of their inverted
-  copies (12 pins, no new cell, engine of commit 7801e45). Two of the twelve ties stay
-  unmapped, since they take loads off the hold path of the ``word[7]`` register and
-  the physical stage predicts 0.101 ns of fast hold slack there against a margin of
-  0.1178 ns. On 08 the greedy still starts with a tie that hides the one-word packets
-  of the sampled patterns (the comparators' copy of ``~word[1]`` driven at 0), the
-  adders' carry gates are never candidates, and the 8 points that carry the accepted
-  set stay ``TIMING`` at ``g_queue[0].u_desc.mem[0][0]`` (predicted -0.356 ns against a
-  margin of 0.943 ns).
-  The combined drop ends with 2,851 ``TIMING`` points, 1,380 of them the ``async``
-  points of the statistics counters. Bars 1 and 2 are therefore open on the full
-  change set. This is the third attempt on these changes, after the covering
-  proposal of the second full-size runs and the refit of the joint set.
-- **Logic stage slower.** The refit and the longer greedy made the logic stage take
-  344 s on 08 and 424 s on the combined drop, and the plan step 830 s and 922 s (engine
-  alone, commit 7801e45, runs/pktbuf/rectify_joint.rst), against 599 s and about
-  800 s for the plan step before the refit. The whole run of the combined drop, export
-  and apply included, took 1,400 s with checkout fdbe50f on a machine that three
-  routes shared, so the 30-minute bar still holds with 400 s to spare.
+- **Change 08 and the combined drop map only with ``-timing_advisory``.** On 12 the
+  logic stage now proposes the designer's ties of the length-side sinks of
+  ``word[7]`` and ``word[6]`` and their inverted copies, and a hold fix in front of
+  the ``word[7]`` register's own data pin keeps its hold path within its margin, so
+  12 maps, routes and meets every bar (the run record "pktbuf, third full-size ECO runs"). On 08 three
+  attempts on the logic missed: the covering proposal and opened frontier of the
+  second full-size runs, the refit and the neighbour patterns
+  (the run record "pktbuf, joint rectification of changes 08 and 12"), and a fourth look whose rules were not kept.
+  The best of them, the designer's kind of set of commit 292eee6 (not kept), was
+  judged 0.090 ns short of its margin at ``g_queue[0].u_desc.mem[0][0]`` D, and the
+  engine of this commit leaves 08's accepted set unmapped for ``TIMING`` at that
+  endpoint. The combined drop stops at the same endpoint (1,476 points ``TIMING``,
+  engine of commit fdcf74d). With ``-timing_advisory`` both map and prove, 08 with
+  340 counted cells and the combined drop with 444, but their patches are predicted
+  to bring slow setup WNS from the start's -0.40 ns to -3.74 and -4.01 ns, and
+  neither was routed in time.
+  A route of an earlier advisory patch of 08 (558 cells) was still in its guard's
+  detailed route after three hours. Bars 1, 3 and 4 are therefore open on 08 and
+  the combined drop.
+- **Advisory figures pessimistic on new groups.** A new group under a maximum delay
+  gets a lower bound on its required time that credits no clock latency, so its
+  advisory slack can read up to the launch clock's latency (about 1.3 ns for
+  ``clk_reg`` at slow) worse than the timer's.
+- **Clock uncertainty read as unknown.** The engine's SDC reader stops at the word
+  ``source`` inside signoff's ``sdc.tcl``, which the block's SDC sources, so it treats
+  the clock uncertainty as not a plain number, and a new group then needs an anchor
+  row at its pin for a prediction.
+- **Constant 1 without a tie-high cell.** A fix that needs a constant 1 in a block
+  that has only tie-low cells is reported ``UNSUPPORTED`` (no net for the pin), and
+  no new tie cell is placed, although free sites exist.
+- **Fix at a dont_touch side input.** Where a fix lands on a gate input whose net is
+  dont_touch, the change is reported ``DONT_TOUCH``, although moving the fix down to
+  the register's data pin would map it.
+- **Run time close to its limit.** The whole run of the combined drop under
+  ``-timing_advisory`` (export 372 s, plan 1,283 s, apply 5 s) took 1,660 s of the
+  1,800 s allowed, with the engine of commit 130338e on a machine that other
+  full-size plans, a route and a CI run shared (the run record "pktbuf, third full-size ECO runs"). Its plan step
+  took 1,143 to 1,242 s in the engine runs of the same day, against about 800 s
+  before the refit of the joint set.
 - **Bar 3 not met on 03, 04 and 06 after three attempts.** The route guard was tried on
   the next track, on two tracks, and then with crossings counted by layer, each
   guarded net's extracted capacitance checked against the start's and nets that the
@@ -113,10 +135,13 @@ Each item names its cause and, where one exists, the run that shows it.
   ``clknet_leaf_385_clk_in_regs`` for 16 um, and its second round, with 114 shapes
   held, left four Metal2 shorts after 44 detailed-route iterations and was stopped.
   04 has no result with the third guard; with the second its guard was given up and
-  it missed by 36.4 ps (runs/pktbuf/eco_full2.rst). A route of 04 with the third
-  guard (checkout e1b84d5) held 226 shapes in its first round and was still in that
-  round's detailed route, with one violation left, when these figures were taken. Bar 3 is therefore not met on the
-  full change set (runs/pktbuf/reroute_disturbance.rst, section "Crossings, extracted
+  it missed by 36.4 ps (the run record "pktbuf, second full-size ECO runs"). Two routes of 04 with the third
+  guard were stopped by hand: one (checkout e1b84d5) held 226 shapes in its first
+  round and was still in that round's detailed route, and the other (checkout
+  6a94308, the run record "pktbuf, third full-size ECO runs") reached its second round with 31 shapes held,
+  whose detailed route stood at 7 violations after 54 iterations, 3.7 hours after
+  the route began. Bar 3 is therefore not met on the
+  full change set (the run record "pktbuf, slack lost in the reroute of changes 03 and 09", section "Crossings, extracted
   capacitance and the router's own moves").
 - **Guard given up on some routes.** 05 and 10 now route with the guard met (code
   0). 09 ends with code 3 because a new net, ``eco_net_4``, crosses ``net9756`` on
@@ -128,7 +153,7 @@ Each item names its cause and, where one exists, the run that shows it.
   tracks can put hundreds of shapes in a round, which slows the detailed route and
   can leave shorts (03).
 - **Error bounds exceeded.** At full size every routed change except 01 has endpoint
-  checks below the prediction less its margin (runs/pktbuf/eco_full2.rst). On 02,
+  checks below the prediction less its margin (the run record "pktbuf, second full-size ECO runs"). On 02,
   03, 07, 09 and 11 the excess is at most 26 ps, most of it at a margin of zero,
   where the reroute moved an endpoint that the plan did not change. On 05 (82 ps at
   ``u_egress.sel_queue[2]``, whose patch reads frontier nets opened through their
@@ -187,7 +212,7 @@ Each item names its cause and, where one exists, the run that shows it.
   (Plan.FrontierCopyBelowDrivenBuffer depends on this).
 - **Plan pessimism at a rewired pin.** The loss at a rewired pin is charged against
   the smallest slack along the path, which may be another endpoint's. On 05 that
-  charged ``state[1]`` 3.5 ns where OpenSTA sees 1.3 ns (runs/pktbuf/change05_timing.rst).
+  charged ``state[1]`` 3.5 ns where OpenSTA sees 1.3 ns (the run record "pktbuf, change 05 left unmapped on timing").
 - **Reduced pktbuf figures are old.** The reduced change set was last run in full at
   commit 8dd03a9; CI runs changes 01 and 04 of it on every landing.
 - **Tool tuned on the reduced pktbuf before the freeze.** The engine was developed on
@@ -207,7 +232,7 @@ Each item names its cause and, where one exists, the run that shows it.
   export accepts a tie net that is only partly annotated for the same reason.
 - **Metal-only antennas.** Route repairs antennas under -metal_only with jumpers only
   where OpenROAD offers them and connects no spare diode, and that path never ran,
-  since no antenna violation arose (runs/ci/metal_only.rst).
+  since no antenna violation arose (the run record "Metal-only change on the reduced pktbuf").
 - **Incremental routing.** Route makes the router redo a touched net by disconnecting
   and reconnecting one of its pins before global_route -start_incremental, an
   internal behaviour of this OpenROAD checked only on the test blocks. Each guard
