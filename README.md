@@ -113,6 +113,12 @@ Each item names its cause and, where one exists, the run that shows it.
 - **Constant 1 without a tie-high cell.** A fix that needs a constant 1 in a block
   that has only tie-low cells is reported ``UNSUPPORTED`` (no net for the pin), and
   no new tie cell is placed, although free sites exist.
+- **Report details.** The ``TIMING`` section of ``report.txt`` can show a
+  scenario's WNS and TNS unchanged where every failing endpoint gains in
+  ``predicted.tsv`` (unit case ``failing_endpoint_gain``, slow setup -0.4064 and
+  -2.0306 ns). The reason of the first unmapped component of a joint set can read
+  "accepted jointly with" its own point, which hides the real one (on 08 with the
+  rules of commit 292eee6 it was the fanout limit of ``_06850_``).
 - **Fix at a dont_touch side input.** Where a fix lands on a gate input whose net is
   dont_touch, the change is reported ``DONT_TOUCH``, although moving the fix down to
   the register's data pin would map it.
