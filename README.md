@@ -30,15 +30,15 @@ The test command, as CI runs it:
 
     make ci
 
-It builds the engine, runs the 162 unit tests through ctest, takes the reduced pktbuf
+It builds the engine, runs the 212 unit tests through ctest, takes the reduced pktbuf
 (4,600 cells, one SRAM) through the stock flow and sign-off extraction, runs
 `penknife run`, `route` and `count` on changes 01 (one gate) and 04 (a new state bit
 without reset), proves each routed result equal to its revised netlist with signoff's
 equiv, and plants the committed faults of `tests/faults/faults.tsv`. It ends with
 `ci: N passed, M failed` and fails on any failure that `tests/known_misses.tsv` does not
-list. `.ci/run` with an empty HOME, from a fresh clone of commit 5fcda32, ended with
-`ci: 174 passed, 1 failed` in 13.8 minutes on this machine while other runs shared
-it, the failure being the listed miss Diff.RectifyResubstitutionFanIn.
+list. `.ci/run` with an empty HOME, from a fresh clone of commit 5cc9e11, ended with
+`ci: 225 passed, 0 failed` in 17.5 minutes on this machine while full-size plans and
+a route shared it. The commits after it change documents only.
 
 Full-size runs are make targets outside CI: `make pktbuf-start pktbuf-signoff-start`
 (the start, about 20 minutes on 10 cores, then sign-off), `make pktbuf-revised`,
