@@ -56,6 +56,8 @@ $(ECO_BUILD)/rerun/signoff/report.json: $(ECO_BUILD)/rerun/route/routed.odb
 
 # TOOL
 # Runs take a lock so that their times are not shared with another run.
+# ECO_PLAN_OPTIONS passes plan options, for example -timing_advisory.
+ECO_PLAN_OPTIONS ?=
 # Routes and sign-off runs go side by side, up to ECO_ROUTES at once.
 pktbuf-eco:
 	$(MAKE) --no-print-directory -k -j $(ECO_ROUTES) $(foreach case,$(ECO_CASES),\
@@ -64,7 +66,7 @@ pktbuf-eco:
 $(ECO_BUILD)/%/run/time.tsv: $(ECO_REVISED)/%/done $(ECO_BUILD)/start-signoff/report.json
 	mkdir -p $(ECO_BUILD)/$*
 	flock $(ECO_BUILD)/run.lock $(ECO_PENKNIFE) run -setup $(ECO_SETUP) -revised $(ECO_REVISED)/$*/pktbuf.v \
-	  -out $(ECO_BUILD)/$*/run > $(ECO_BUILD)/$*/run.log 2>&1 || { tail -20 $(ECO_BUILD)/$*/run.log; exit 1; }
+	  $(ECO_PLAN_OPTIONS) -out $(ECO_BUILD)/$*/run > $(ECO_BUILD)/$*/run.log 2>&1 || { tail -20 $(ECO_BUILD)/$*/run.log; exit 1; }
 
 $(ECO_BUILD)/%/route/routed.odb: $(ECO_BUILD)/%/run/time.tsv
 	$(ECO_PENKNIFE) route -setup $(ECO_SETUP) -db $(ECO_BUILD)/$*/run/apply/applied.odb \

@@ -44,6 +44,8 @@ Full-size runs are make targets outside CI: `make pktbuf-start pktbuf-signoff-st
 (the start, about 20 minutes on 10 cores, then sign-off), `make pktbuf-revised`,
 `make pktbuf-rerun`, `make pktbuf-eco`, `make pktbuf-baseline`, `make pktbuf-judge` and
 `make pktbuf-correlate` (`mk/eco.mk`), and `make hdrparse-synth hdrparse-revised` for the second block.
+`make pktbuf-eco ECO_PLAN_OPTIONS=-timing_advisory` plans with that option, as the
+third full-size runs did for 08 and the combined drop.
 The second full-size runs were made with the same commands by hand, several at once
 (the run record "pktbuf, second full-size ECO runs"); since the route step took `-export`, the make targets
 have been checked with `make -n` only.
