@@ -105,7 +105,8 @@ after the tie was committed and then chose the move, so the override cost no pat
 size there. The group ranking commits the same copies that it counts, and the fan-in
 test of a paired register's output follows the current net's rule. Y1 and Y2 have
 since been fixed in the specification and the route step, and Y4 to Y6 in the
-specification and the plan. Y3 has no fix yet, so its row names what would fix it.
+specification and the plan, all but Y6 with unit tests. Y3 has no fix yet, so its
+row names what would fix it.
 
 Findings Z1 to Z3 came from a ninth review, of the rules changed between commits
 f57bf71 and 130338e and of the plan and timing code that implements them. These are
@@ -122,8 +123,9 @@ states. A hold check from ``clk_reg`` into ``clk_in`` comes out untimed and one 
 ``-from`` list cut at 21 names is skipped as it should be. The bound leaves out the
 launch latency, so it stays below the timer's required time as the text gives it. The dependency walk stops at registers, which is right because the
 proof cuts there. The per-group fanout demand keeps every set of groups within the
-limits whichever are dropped, and the split buffer's host follows the text. Z1 to
-Z3 have no fix yet, so each row names what would fix it.
+limits whichever are dropped, and the split buffer's host follows the text. Z1 has
+since been fixed in the plan. Z2 and Z3 have no fix yet, so their rows name what
+would fix them.
 
 .. list-table::
    :header-rows: 1
