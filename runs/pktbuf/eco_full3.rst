@@ -210,3 +210,14 @@ The route of 04 with the third guard is the second such attempt after the one of
 previous runs, which was still in its first round when it was stopped. Both held a
 few hundred shapes, or a few dozen in a second round, and left the detailed route
 with violations that it did not clear within hours.
+
+Plans with the engine of this record's last code commit
+-------------------------------------------------------
+
+The plan step alone (``penknife-engine plan``, no options, two at a time) was run
+once more on 01 to 07 and 09 to 12 with the engine of commit d8ce2a5, whose sources
+are those of every code change above. All eleven map and prove, in 10 to 63 s.
+The change lists of 01 to 07 and 11 are byte for byte those of the second full-size
+runs' plans, and that of 12 is byte for byte the h1 list that was routed. 09 takes
+other cells for the same 6 counted cells, and 10 needs 66 cells where its routed
+list had 68.
