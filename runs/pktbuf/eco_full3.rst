@@ -170,6 +170,17 @@ Routes
      - 
      - not judged
      - 
+   * - 08 c1
+     - d8ce2a5
+     - stopped by hand for the end of the session, 31 minutes in: the first detailed route left 14 violations to the guard, whose round 1 held 77 stretches, and that round's detailed route stood at 11 violations after 11 iterations
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 
+     - not judged
+     - 
    * - 04 g3y
      - 6a94308
      - stopped by hand after 3.7 h in guard round 2 (31 stretches held), its detailed route at 7 violations after 54 iterations
