@@ -103,7 +103,8 @@ Each item names its cause and, where one exists, the run that shows it.
   neither was routed in time.
   A route of an earlier advisory patch of 08 (558 cells) was still in its guard's
   detailed route after three and a half hours, and one of the 340-cell patch was
-  in its first guard round at 11 violations when the session ended it. Bars 1, 3 and 4 are therefore open on 08 and
+  in its first guard round at 11 violations when it was stopped for the end of the
+  session. Bars 1, 3 and 4 are therefore open on 08 and
   the combined drop.
 - **Advisory figures pessimistic on new groups.** A new group under a maximum delay
   gets a lower bound on its required time that credits no clock latency, so its
