@@ -157,7 +157,10 @@ pk::session {
         # net as unchanged. Each touched net loses its wire and its first pin
         # before -start_incremental and gets the pin back after it, which marks
         # the net dirty with changed pins and has it rerouted whole.
+        # A cell can hold the first pin of several touched nets, so its
+        # dont_touch flag is restored only once every pin is back.
         set reconnect {}
+        set inst_flags [dict create]
         foreach net $nets {
             set wire [$net getWire]
             if {$wire ne "NULL"} {
@@ -166,18 +169,22 @@ pk::session {
             set iterm [lindex [$net getITerms] 0]
             if {$iterm eq ""} { continue }
             set inst [$iterm getInst]
-            set flags [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+            if {![dict exists $inst_flags $inst]} {
+                dict set inst_flags $inst [$inst isDoNotTouch]
+            }
             $inst setDoNotTouch 0
+            lappend reconnect [list $iterm $net [$net isDoNotTouch]]
             $net setDoNotTouch 0
             $iterm disconnect
-            lappend reconnect [list $iterm $net $inst $flags]
         }
         global_route -start_incremental
         foreach item $reconnect {
-            lassign $item iterm net inst flags
+            lassign $item iterm net flag
             $iterm connect $net
-            $inst setDoNotTouch [lindex $flags 0]
-            $net setDoNotTouch [lindex $flags 1]
+            $net setDoNotTouch $flag
+        }
+        dict for {inst flag} $inst_flags {
+            $inst setDoNotTouch $flag
         }
         global_route -end_incremental
         foreach net $nets {
