@@ -72,7 +72,7 @@ and the router's last messages can be read.
      - ``-setup FILE -revised FILE -out DIR`` and the options of plan
      - ``export/``, ``plan/``, ``apply/`` as above, ``time.tsv``
    * - ``penknife route``
-     - ``-setup FILE -db FILE -changes FILE -export DIR -out DIR``
+     - ``-setup FILE -db FILE -changes FILE -export DIR -out DIR [-no_guard]``
      - ``routed.odb``, ``routed.def``, ``routed.gds``, ``routed.v``, ``route.log``
    * - ``penknife count``
      - ``-start FILE -patched FILE [-lef FILE ...] [-out FILE]``
@@ -990,6 +990,27 @@ given up before anything is routed (``route asked for more than 66 sessions``).
 That session finishes the route and ends with code 3. Should it ask for yet another
 session, the driver stops route with code 1 and keeps ``route.log`` beside
 ``error.txt``.
+
+Routing without the guard
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``-no_guard`` routes the touched nets and repairs antennas as above with no net
+guarded. No pair is measured, the block is not extracted, no round or release is
+made, and no shape is held, so the whole route runs in one session. The export is
+still read and checked (Export errors), and ``route.log`` has the line ``Guard: off
+(-no_guard)`` in place of the guard's first four lines and no other guard line. A
+pin without an access point is handled as above, and the route ends with code 0, or
+with code 1 under the antenna limits, never with code 3.
+
+The option serves a patch that the plan already predicts to fail, for example one
+mapped with ``-timing_advisory``. The guard holds the slack of endpoints that the
+patch does not reach to within 20 ps, while such a patch costs its own endpoints far
+more, and guard rounds around a patch of several hundred cells took hours. On the
+advisory patch of change 08 of pktbuf (340 counted cells), the first guard round
+held 77 stretches and left 11 violations after 31 minutes, and an earlier patch of
+558 cells was still in its guard's detailed route after three and a half hours (run
+record "pktbuf, third full-size ECO runs"). Bar 3 is judged on an unguarded result
+like any other.
 
 Log
 ~~~
