@@ -999,8 +999,9 @@ guarded. No pair is measured, the block is not extracted, no round or release is
 made, and no shape is held, so the whole route runs in one session. The export is
 still read and checked (Export errors), and ``route.log`` has the line ``Guard: off
 (-no_guard)`` in place of the guard's first four lines and no other guard line. A
-pin without an access point is handled as above, and the route ends with code 0, or
-with code 1 under the antenna limits, never with code 3.
+pin without an access point is handled as above, but no net is reported for losing
+its wire. The route thus never ends with code 3. It ends with code 0, or with code 1
+under the antenna limits or when the router fails.
 
 The option serves a patch that the plan already predicts to fail, for example one
 mapped with ``-timing_advisory``. The guard holds the slack of endpoints that the
@@ -1113,8 +1114,10 @@ Export errors
 the folder can't be read or lacks ``design.tsv``, ``pins.tsv`` or a
 ``timing_MODE_CORNER.tsv`` of the setup. The route session stops with code 2 if the
 export's top differs from the setup's, a table has a wrong header, field count or
-slack, a pin of the timing tables has no row in ``pins.tsv``, or a guarded net is
-not in the applied database.
+slack, a pin of the timing tables has no row in ``pins.tsv``, or a net with a pin
+below the guard slack, other than a touched net, is not in the applied database.
+This last check is made with ``-no_guard`` as well, because it is what shows an
+export of another start.
 
 Metal-only option
 -----------------
