@@ -62,6 +62,11 @@ result is legal but must be judged with sign-off timing before it is used. A pla
 that puts the load on another spare, or a manual route of that net, can then be
 tried.
 
+A patch mapped with ``-timing_advisory`` already fails timing on its own endpoints,
+and guard rounds around a patch of several hundred cells can take hours. We route
+such a patch with ``-no_guard``, which routes it in one session with no net guarded
+and never ends with code 3. Its result is judged with sign-off timing like any other.
+
 Reading the results
 -------------------
 

@@ -21,6 +21,7 @@ namespace eval guard {
     variable rules ""
     variable work ""
     variable start_capacitance [dict create]
+    variable enabled 1
     variable script_dir [file dirname [file normalize [info script]]]
 }
 
@@ -329,6 +330,30 @@ proc guard::use_extraction {path folder} {
     set work $folder
 }
 
+# Nets that the guard takes from the export's names, and the count of touched
+# ones left out: {nets left_out}
+proc guard::select {block names touched_names} {
+    set nets [dict create]
+    foreach net [$block getNets] {
+        dict set nets [pk::unescape [$net getName]] $net
+    }
+    set selected {}
+    set left_out 0
+    foreach name $names {
+        if {[dict exists $touched_names $name]} {
+            incr left_out
+            continue
+        }
+        if {![dict exists $nets $name]} {
+            pk::input_error "the export names net $name, which the database does not have, so it is not an export of this block's start"
+        }
+        set net [dict get $nets $name]
+        if {[$net getSigType] in {POWER GROUND}} { continue }
+        lappend selected $net
+    }
+    return [list $selected $left_out]
+}
+
 # Called on the applied database before any wire is destroyed, so the figures
 # measured here are those of the start.
 proc guard::prepare {block names touched_names} {
@@ -346,24 +371,7 @@ proc guard::prepare {block names touched_names} {
     set steps [track_steps $block]
     set neighbours [layer_neighbours $block $steps]
 
-    set nets [dict create]
-    foreach net [$block getNets] {
-        dict set nets [pk::unescape [$net getName]] $net
-    }
-    set guarded {}
-    set left_out 0
-    foreach name $names {
-        if {[dict exists $touched $name]} {
-            incr left_out
-            continue
-        }
-        if {![dict exists $nets $name]} {
-            pk::input_error "the export names net $name, which the database does not have, so it is not an export of this block's start"
-        }
-        set net [dict get $nets $name]
-        if {[$net getSigType] in {POWER GROUND}} { continue }
-        lappend guarded $net
-    }
+    lassign [select $block $names $touched] guarded left_out
     puts "Guard: [llength $guarded] guarded nets, $left_out touched net(s) with a pin under the limit left out"
 
     lassign [measure $block] runs crossings
@@ -385,6 +393,14 @@ proc guard::prepare {block names touched_names} {
         set start_capacitance [capacitances $block]
         puts "Guard: start capacitance of [dict size $start_capacitance] guarded net(s) extracted"
     }
+}
+
+# With -no_guard the export's nets are still looked up, so an export of another
+# start stops route as it would with the guard, but none of them is guarded.
+proc guard::off {block names touched_names} {
+    variable enabled 0
+    select $block $names $touched_names
+    puts "Guard: off (-no_guard)"
 }
 
 # CAPACITANCE
@@ -789,6 +805,10 @@ proc guard::add_obstacle {name regions layer box} {
 # of the block and ignores obstructions added later.
 # Returns 1 when no pair acts, 0 when a round was prepared.
 proc guard::check {block stage} {
+    variable enabled
+    if {!$enabled} {
+        return 1
+    }
     variable rounds
     variable steps
     variable held
@@ -1188,6 +1208,10 @@ proc guard::restore {block file} {
 
 # Held shapes go before fill and the results are written
 proc guard::release {block} {
+    variable enabled
+    if {!$enabled} {
+        return
+    }
     variable held
     set boxes [dict create]
     foreach box $held {

@@ -52,7 +52,10 @@ pk::session {
         error "FLOW_HOME is not set, so the platform's fill cells and GDS route can't be found"
     }
     set platform [file join $::env(FLOW_HOME) platforms ihp-sg13g2]
-    guard::use_extraction [file join $platform rcx_patterns.rules] $out
+    set no_guard [expr {[info exists ::env(PK_NO_GUARD)] && $::env(PK_NO_GUARD) ne ""}]
+    if {!$no_guard} {
+        guard::use_extraction [file join $platform rcx_patterns.rules] $out
+    }
 
     # DATABASES
     set threads 4
@@ -150,7 +153,11 @@ pk::session {
         puts "Touched nets: [llength $nets], new or moved cells: $moved"
 
         # GUARDED NETS
-        guard::prepare $block $guarded_names $touched
+        if {$no_guard} {
+            guard::off $block $guarded_names $touched
+        } else {
+            guard::prepare $block $guarded_names $touched
+        }
 
         # INCREMENTAL GLOBAL ROUTE
         # The edits happened in another session, so the router would take every
