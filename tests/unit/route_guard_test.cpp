@@ -74,11 +74,14 @@ std::string prepareRoute(const std::string& work, const std::string& variant, co
   return "";
 }
 
-// Runs route through the driver on a prepared case, every session included
-ToolRun routeCase(const std::string& work) {
-  return run({tools().driver, "route", "-setup", work + "/setup.tcl", "-db", work + "/applied.odb", "-changes",
-              work + "/changes.tcl", "-export", work + "/export", "-out", work + "/route"},
-             work, 600, {{"OPENROAD_EXE", work + "/openroad"}, {"FLOW_HOME", tools().flowHome}});
+// Runs route through the driver on a prepared case, every session included,
+// with any further options of route after the required ones
+ToolRun routeCase(const std::string& work, const std::vector<std::string>& options = {}) {
+  std::vector<std::string> command{tools().driver, "route", "-setup", work + "/setup.tcl", "-db", work + "/applied.odb",
+                                    "-changes", work + "/changes.tcl", "-export", work + "/export", "-out",
+                                    work + "/route"};
+  command.insert(command.end(), options.begin(), options.end());
+  return run(command, work, 600, {{"OPENROAD_EXE", work + "/openroad"}, {"FLOW_HOME", tools().flowHome}});
 }
 
 std::vector<std::string> textLines(const std::string& text) {
