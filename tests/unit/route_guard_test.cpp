@@ -1,6 +1,8 @@
 #include <algorithm>
 #include <filesystem>
+#include <iterator>
 #include <regex>
+#include <set>
 #include <sstream>
 
 #include "checks.h"
@@ -21,12 +23,18 @@ struct GuardedPin {
 const GuardedPin kGuardNet{"u_free/A", "u_free", "guard_net", "max"};
 const GuardedPin kClockLeaf{"q_reg/CLK", "q_reg", "clk_l", "min"};
 
+const std::string kTouchN1 = "pk::begin\npk::connect u_inv A n1\npk::end\n";
+
 // Builds the start of a route_bench.tcl case in the work folder: the placed and
 // wired tiny block (start.odb, applied.odb), a setup, an export that guards one
-// net, a change list that touches n1, and a stand-in for openroad that runs the
-// bench in place of route.tcl and the real openroad for every other script.
-std::string prepareRoute(const std::string& work, const std::string& variant, const GuardedPin& guarded) {
+// net, a change list (by default one that touches n1), and a stand-in for
+// openroad that runs the bench in place of route.tcl and the real openroad for
+// every other script. The stand-in lists the script of every call in
+// openroad.txt, so a test can count sessions and extractions.
+std::string prepareRoute(const std::string& work, const std::string& variant, const GuardedPin& guarded,
+                         const std::string& changes = kTouchN1) {
   const std::string bench = tools().unitDir + "/tcl/route_bench.tcl";
+  writeText(work + "/changes.tcl", changes);
   ToolRun prepared = run({tools().openroad, "-no_init", "-no_splash", "-exit", bench}, work, 300,
                          {{"PK_TECH_LEF", techLef()},
                           {"PK_CELL_LEF", cellLef()},
@@ -35,7 +43,8 @@ std::string prepareRoute(const std::string& work, const std::string& variant, co
                           {"PK_TOP", "tiny"},
                           {"PK_VARIANT", variant},
                           {"PK_BENCH_STEP", "prepare"},
-                          {"PK_BENCH_DIR", work}});
+                          {"PK_BENCH_DIR", work},
+                          {"PK_TCL_DIR", tools().tclDir}});
   writeText(work + "/prepare.log", prepared.out + prepared.err);
   if (prepared.code != 0) return "the bench could not build the start\n" + prepared.describe();
 
@@ -58,12 +67,12 @@ std::string prepareRoute(const std::string& work, const std::string& variant, co
   writeText(work + "/export/timing_func_slow.tsv",
             "pin\tgroup\trf\tminmax\tarrival\tslew\trequired\tslack\n" + guarded.pin + "\tclk\trise\t" + guarded.minmax +
                 "\t1.0000\t0.1000\t0.9900\t-0.0100\n");
-  writeText(work + "/changes.tcl", "pk::begin\npk::connect u_inv A n1\npk::end\n");
 
   const std::string path = work + "/openroad";
   writeText(path,
             "#!/bin/sh\n"
             "for last; do :; done\n"
+            "echo \"$last\" >> '" + work + "/openroad.txt'\n"
             "case \"$last\" in\n"
             "  */route.tcl)\n"
             "    PK_ROUTE_SCRIPT=\"$last\" PK_BENCH_STEP=route PK_VARIANT='" + variant + "' PK_BENCH_DIR='" + work +
@@ -75,10 +84,12 @@ std::string prepareRoute(const std::string& work, const std::string& variant, co
 }
 
 // Runs route through the driver on a prepared case, every session included
-ToolRun routeCase(const std::string& work) {
-  return run({tools().driver, "route", "-setup", work + "/setup.tcl", "-db", work + "/applied.odb", "-changes",
-              work + "/changes.tcl", "-export", work + "/export", "-out", work + "/route"},
-             work, 600, {{"OPENROAD_EXE", work + "/openroad"}, {"FLOW_HOME", tools().flowHome}});
+ToolRun routeCase(const std::string& work, const std::vector<std::string>& options = {}) {
+  std::vector<std::string> command{tools().driver, "route", "-setup", work + "/setup.tcl", "-db", work + "/applied.odb",
+                                   "-changes", work + "/changes.tcl", "-export", work + "/export", "-out",
+                                   work + "/route"};
+  command.insert(command.end(), options.begin(), options.end());
+  return run(command, work, 600, {{"OPENROAD_EXE", work + "/openroad"}, {"FLOW_HOME", tools().flowHome}});
 }
 
 std::vector<std::string> textLines(const std::string& text) {
@@ -111,6 +122,44 @@ bool hasResults(const std::string& out) {
   for (const std::string& name : kResults)
     if (!exists(out + "/" + name)) return false;
   return true;
+}
+
+std::string join(const std::vector<std::string>& lines) {
+  std::string text;
+  for (const std::string& line : lines) text += (text.empty() ? "" : "\n  ") + line;
+  return text;
+}
+
+// Scripts that the stand-in openroad was started on, by file name
+std::vector<std::string> openroadCalls(const std::string& work) {
+  std::vector<std::string> scripts;
+  for (const std::string& line : textLines(readText(work + "/openroad.txt"))) scripts.push_back(baseName(line));
+  return scripts;
+}
+
+// Lines of a log that the guard writes, every one starting with Guard
+std::vector<std::string> guardLines(const std::string& log) {
+  std::vector<std::string> lines;
+  for (const std::string& line : textLines(log))
+    if (line.rfind("Guard", 0) == 0) lines.push_back(line);
+  return lines;
+}
+
+// dont_touch flags and pins of a saved block, read by the bench, with its
+// count of held shapes last
+std::vector<std::string> blockFacts(const std::string& work, const std::string& database) {
+  const std::string bench = tools().unitDir + "/tcl/route_bench.tcl";
+  ToolRun listed = run({tools().openroad, "-no_init", "-no_splash", "-exit", bench}, work, 300,
+                       {{"PK_VARIANT", "pair_beside"},
+                        {"PK_BENCH_STEP", "flags"},
+                        {"PK_BENCH_DB", database},
+                        {"PK_BENCH_DIR", work}});
+  std::vector<std::string> facts;
+  for (const std::string& line : textLines(listed.out))
+    if (line.rfind("PK ", 0) == 0) facts.push_back(line.substr(3));
+  if (listed.code != 0 || facts.empty() || facts.back().rfind("obstructions ", 0) != 0)
+    ADD_FAILURE() << "the bench could not read " << database << "\n" << listed.describe();
+  return facts;
 }
 
 }  // namespace
@@ -349,4 +398,261 @@ TEST(Route, GivenUpGuardIsNamedFirst) {
   EXPECT_EQ((std::vector<std::string>{"routed, but the guard was given up", lines[1], lines[2], lines[3]}),
             lastLines(log, 4))
       << "route.log does not close with the lines of error.txt\n" << log;
+}
+
+// ROUTING WITHOUT THE GUARD
+// Reroute (routing without the guard): the detailed route lays n1 on
+// guard_net's next track (4.80 um beside it, none in the start), and the next
+// route lays it back on track 12. Guarded, the first check makes guard round 1,
+// which hands over to a second session, and the pair is cleared there. This
+// shows that the bench gives the guard a round to make.
+TEST(Route, PairBesideGuardedNetMakesGuardRound) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "pair_beside", kGuardNet));
+  ToolRun result = routeCase(work);
+  EXPECT_EQ(0, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  const std::string log = readText(out + "/route.log");
+  EXPECT_TRUE(contains(log, "Guard round 1 after detailed route: 1 stretch(es) held, n1 routed again\n")) << log;
+  EXPECT_TRUE(contains(log, "Guard after detailed route: no pair beyond its start run after 1 round(s)\n")) << log;
+  const std::vector<std::string> calls = openroadCalls(work);
+  EXPECT_EQ(2, std::count(calls.begin(), calls.end(), "route.tcl")) << readText(work + "/openroad.txt");
+  EXPECT_TRUE(hasResults(out)) << listDir(out).size();
+}
+
+// Reroute (routing without the guard): the same case with -no_guard. The one
+// detailed route keeps n1 beside guard_net, no pair is measured, nothing is
+// extracted or held, and the route ends with code 0 in one session. route.log
+// has the guard's off line, ahead of the global route, and no other guard line.
+TEST(Route, NoGuardRoutesInOneSession) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "pair_beside", kGuardNet));
+  ToolRun result = routeCase(work, {"-no_guard"});
+  EXPECT_EQ(0, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  const std::string log = readText(out + "/route.log");
+  EXPECT_EQ(std::vector<std::string>{"Guard: off (-no_guard)"}, guardLines(log)) << log;
+  const size_t off = log.find("Guard: off (-no_guard)\n");
+  const size_t global = log.find("PK global_route");
+  ASSERT_NE(std::string::npos, global) << log;
+  EXPECT_LT(off, global) << "the off line does not stand where the guard's first lines would\n" << log;
+  EXPECT_TRUE(contains(log, "PK detailed route 0: 0 violation(s), 0 obstruction(s)\n")) << log;
+  EXPECT_FALSE(contains(log, "PK detailed route 1")) << log;
+  EXPECT_EQ(std::vector<std::string>{"route.tcl"}, openroadCalls(work))
+      << "more than one session, or an extraction\n" << readText(work + "/openroad.txt");
+
+  EXPECT_FALSE(exists(out + "/error.txt")) << readText(out + "/error.txt");
+  EXPECT_EQ((std::vector<std::string>{"route.log", "routed.def", "routed.gds", "routed.odb", "routed.v"}), listDir(out));
+  const std::vector<std::string> facts = blockFacts(work, out + "/routed.odb");
+  ASSERT_FALSE(facts.empty());
+  EXPECT_EQ("obstructions 0", facts.back());
+}
+
+// Reroute (routing without the guard, limits): with -no_guard, antennas are
+// repaired as with the guard. Round 1 takes the violations from 2 to 1 and round
+// 2 from 1 to 0, each route keeps n1 beside guard_net, and all of it runs in one
+// session with code 0.
+TEST(Route, NoGuardRepairsAntennasInOneSession) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "pair_beside_antennas_reduced", kGuardNet));
+  ToolRun result = routeCase(work, {"-no_guard"});
+  EXPECT_EQ(0, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  const std::string log = readText(out + "/route.log");
+  EXPECT_EQ(std::vector<std::string>{"Guard: off (-no_guard)"}, guardLines(log)) << log;
+  EXPECT_EQ(1u, occurrences(log, antennaLine(1, 2, 1))) << log;
+  EXPECT_EQ(1u, occurrences(log, antennaLine(2, 1, 0))) << log;
+  EXPECT_EQ(2u, occurrences(log, std::regex("Antenna round [0-9]+: "))) << log;
+  EXPECT_EQ(3u, occurrences(log, std::regex("PK detailed route [0-9]+: 0 violation\\(s\\), 0 obstruction\\(s\\)\n")))
+      << log;
+  EXPECT_EQ(std::vector<std::string>{"route.tcl"}, openroadCalls(work)) << readText(work + "/openroad.txt");
+  EXPECT_FALSE(exists(out + "/error.txt")) << readText(out + "/error.txt");
+  EXPECT_TRUE(hasResults(out)) << listDir(out).size();
+}
+
+// Reroute (routing without the guard, limits): an antenna round that leaves the
+// 2 violations it found stops route with code 1, never 3, and keeps route.log
+// beside error.txt.
+TEST(Route, NoGuardAntennaRoundNotReducedGivesCode1) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "pair_beside_antennas_not_reduced", kGuardNet));
+  ToolRun result = routeCase(work, {"-no_guard"});
+  EXPECT_EQ(1, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  const std::string log = readText(out + "/route.log");
+  EXPECT_EQ(std::vector<std::string>{"Guard: off (-no_guard)"}, guardLines(log)) << log;
+  EXPECT_EQ(1u, occurrences(log, antennaLine(1, 2, 2))) << log;
+  EXPECT_FALSE(contains(log, "PK repair_antennas 2")) << log;
+  EXPECT_EQ(std::vector<std::string>{"route.tcl"}, openroadCalls(work)) << readText(work + "/openroad.txt");
+  EXPECT_TRUE(contains(readText(out + "/error.txt"), "antenna round 1")) << readText(out + "/error.txt");
+  EXPECT_EQ((std::vector<std::string>{"error.txt", "route.log"}), listDir(out));
+}
+
+// Reroute (routing without the guard, check and rounds): the first detailed
+// route stops with DRT-1231 on q_reg/CLK, so clk_l, guarded in the export, loses
+// its wire and is routed again. Guarded, this gives code 3
+// (Route.LostWireIsNamedFirst). With -no_guard the route ends with code 0 in one
+// session and logs no lost wire.
+TEST(Route, NoGuardLostWireGivesCode0) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "wire_lost", kClockLeaf));
+  ToolRun result = routeCase(work, {"-no_guard"});
+  EXPECT_EQ(0, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  const std::string log = readText(out + "/route.log");
+  EXPECT_EQ(std::vector<std::string>{"Guard: off (-no_guard)"}, guardLines(log)) << log;
+  EXPECT_TRUE(contains(log, "PK detailed route 1: 0 violation(s), 0 obstruction(s)\n"))
+      << "the route was not run again after DRT-1231\n" << log;
+  EXPECT_FALSE(contains(log, "lost their wire")) << log;
+  EXPECT_EQ(std::vector<std::string>{"route.tcl"}, openroadCalls(work)) << readText(work + "/openroad.txt");
+  EXPECT_FALSE(exists(out + "/error.txt")) << readText(out + "/error.txt");
+  EXPECT_TRUE(hasResults(out)) << listDir(out).size();
+}
+
+// Reroute (routing without the guard, export errors): the export is still
+// checked with -no_guard. Without timing_func_slow.tsv the driver stops with
+// code 2 before any session starts, and only error.txt is written.
+TEST(Route, NoGuardExportWithoutTimingTableGivesCode2) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "pair_beside", kGuardNet));
+  fs::remove(work + "/export/timing_func_slow.tsv");
+  const std::string before = sha256(work + "/applied.odb");
+  ToolRun result = routeCase(work, {"-no_guard"});
+  EXPECT_EQ(2, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  EXPECT_TRUE(contains(readText(out + "/error.txt"), "timing_func_slow.tsv")) << readText(out + "/error.txt");
+  EXPECT_EQ(std::vector<std::string>{"error.txt"}, listDir(out));
+  EXPECT_FALSE(exists(work + "/openroad.txt")) << "a session was started\n" << readText(work + "/openroad.txt");
+  EXPECT_EQ(before, sha256(work + "/applied.odb"));
+}
+
+// Reroute (routing without the guard, export errors): an export of another top
+// stops the route session with code 2 before anything is routed, with -no_guard
+// as without it.
+TEST(Route, NoGuardExportOfOtherTopGivesCode2) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "pair_beside", kGuardNet));
+  writeText(work + "/export/design.tsv", "key\tvalue\ntop\tother\n");
+  const std::string before = sha256(work + "/applied.odb");
+  ToolRun result = routeCase(work, {"-no_guard"});
+  EXPECT_EQ(2, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  EXPECT_TRUE(contains(readText(out + "/error.txt"), "design.tsv")) << readText(out + "/error.txt");
+  EXPECT_FALSE(hasResults(out)) << listDir(out).size();
+  EXPECT_FALSE(exists(work + "/routes.txt")) << "the stand-in router was called";
+  EXPECT_EQ(before, sha256(work + "/applied.odb"));
+}
+
+// Reroute (routing without the guard, export errors): a slack that is not a
+// number stops the route session with code 2, naming the table and its line.
+TEST(Route, NoGuardUnparsableSlackGivesCode2) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "pair_beside", kGuardNet));
+  writeText(work + "/export/timing_func_slow.tsv",
+            "pin\tgroup\trf\tminmax\tarrival\tslew\trequired\tslack\n"
+            "u_free/A\tclk\trise\tmax\t1.0000\t0.1000\t0.9900\tslow\n");
+  ToolRun result = routeCase(work, {"-no_guard"});
+  EXPECT_EQ(2, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  const std::string error = readText(out + "/error.txt");
+  EXPECT_TRUE(namesFileAndLine(error, "timing_func_slow.tsv", 2)) << error;
+  EXPECT_FALSE(hasResults(out)) << listDir(out).size();
+  EXPECT_FALSE(exists(work + "/routes.txt")) << "the stand-in router was called";
+}
+
+// Commands: an option that route does not know still gives code 2 before any
+// session, and error.txt names it.
+TEST(Route, UnknownOptionGivesCode2) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "pair_beside", kGuardNet));
+  ToolRun result = routeCase(work, {"-no_guards"});
+  EXPECT_EQ(2, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  EXPECT_TRUE(contains(readText(out + "/error.txt"), "-no_guards")) << readText(out + "/error.txt");
+  EXPECT_EQ(std::vector<std::string>{"error.txt"}, listDir(out));
+  EXPECT_FALSE(exists(work + "/openroad.txt")) << "a session was started\n" << readText(work + "/openroad.txt");
+}
+
+// DONT_TOUCH CELLS IN THE INCREMENTAL GLOBAL ROUTE
+// Reroute, Spares (used spare): spare_and_0 is used as a gate of n1 and tie_hi,
+// so its inputs leave tie_lo (dont_touch) and one joins tie_hi. The touched nets
+// are n1, tie_hi and tie_lo, and the unused spare spare_ff_0 (dont_touch) holds
+// the first pin of both tie nets (D and RESET_B). Route takes these pins off
+// their nets around the incremental global route and must connect both again
+// before spare_ff_0 is dont_touch once more, or OpenDB refuses the second pin
+// (ODB-0369). The route ends with code 0, and routed.odb has every pin on its
+// applied net and every dont_touch flag of the applied block.
+TEST(Route, DontTouchCellHoldingFirstPinsOfTwoTouchedNets) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "dont_touch_first_pins", kGuardNet,
+                          "pk::begin tiny\n"
+                          "pk::use_spare spare_and_0\n"
+                          "pk::disconnect spare_and_0 A\n"
+                          "pk::disconnect spare_and_0 B\n"
+                          "pk::connect spare_and_0 A n1\n"
+                          "pk::connect spare_and_0 B tie_hi\n"
+                          "pk::end\n"));
+  const std::string prepared = readText(work + "/prepare.log");
+  ASSERT_TRUE(contains(prepared, "PK first pin of tie_lo: spare_ff_0/D\n")) << prepared;
+  ASSERT_TRUE(contains(prepared, "PK first pin of tie_hi: spare_ff_0/RESET_B\n")) << prepared;
+  const std::vector<std::string> applied = blockFacts(work, work + "/applied.odb");
+  for (const std::string fact : {"inst spare_ff_0 dont_touch 1", "inst spare_and_0 dont_touch 0",
+                                  "net tie_lo dont_touch 1", "net tie_hi dont_touch 0", "pin spare_and_0/A n1",
+                                  "pin spare_and_0/B tie_hi"})
+    ASSERT_NE(applied.end(), std::find(applied.begin(), applied.end(), fact)) << "the applied block lacks " << fact;
+
+  ToolRun result = routeCase(work);
+  EXPECT_EQ(0, result.code) << result.describe();
+  const std::string out = work + "/route";
+  const std::string log = readText(out + "/route.log");
+  EXPECT_FALSE(contains(log, "ODB-0369")) << log;
+  ASSERT_TRUE(exists(out + "/routed.odb")) << listDir(out).size();
+
+  const std::vector<std::string> routed = blockFacts(work, out + "/routed.odb");
+  const std::set<std::string> before(applied.begin(), applied.end());
+  const std::set<std::string> after(routed.begin(), routed.end());
+  std::vector<std::string> lost;
+  std::vector<std::string> gained;
+  std::set_difference(before.begin(), before.end(), after.begin(), after.end(), std::back_inserter(lost));
+  std::set_difference(after.begin(), after.end(), before.begin(), before.end(), std::back_inserter(gained));
+  EXPECT_TRUE(lost.empty() && gained.empty()) << "applied only:\n  " << join(lost) << "\nrouted only:\n  " << join(gained);
 }

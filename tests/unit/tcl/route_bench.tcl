@@ -94,6 +94,53 @@ set variants {
         }
         antennas {0}
     }
+    pair_beside {
+        start {
+            guard_net {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 12.00 16.80}
+        }
+        routes {
+            {wires {n1 {Metal3 21 12.00 16.80}}}
+            {wires {n1 {Metal3 12 12.00 16.80}}}
+        }
+        antennas {0}
+    }
+    pair_beside_antennas_reduced {
+        start {
+            guard_net {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 12.00 16.80}
+        }
+        routes {
+            {wires {n1 {Metal3 21 12.00 16.80}}}
+            {wires {n1 {Metal3 21 12.00 16.80}}}
+            {wires {n1 {Metal3 21 12.00 16.80}}}
+        }
+        antennas {2 1 0}
+    }
+    pair_beside_antennas_not_reduced {
+        start {
+            guard_net {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 12.00 16.80}
+        }
+        routes {
+            {wires {n1 {Metal3 21 12.00 16.80}}}
+            {wires {n1 {Metal3 21 12.00 16.80}}}
+        }
+        antennas {2 2}
+    }
+    dont_touch_first_pins {
+        start {
+            guard_net {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 12.00 16.80}
+        }
+        routes {
+            {wires {n1 {Metal3 12 12.00 16.80}}}
+        }
+        antennas {0}
+        guided {tie_lo tie_hi}
+        dont_touch_nets {tie_lo}
+        first_pins {spare_ff_0/D tie_lo spare_ff_0/RESET_B tie_hi}
+    }
 }
 if {![dict exists $variants $::env(PK_VARIANT)]} {
     error "unknown variant $::env(PK_VARIANT)"
@@ -121,7 +168,8 @@ proc count_up {name} {
 
 # START DATABASE
 # The placed tiny design with the start wires and a global route guide on
-# every net that the case lays, saved as the start and as the applied block.
+# every net that the case lays or names as guided, saved as the start and as
+# the applied block.
 if {$::env(PK_BENCH_STEP) eq "prepare"} {
     source [file join [file dirname [file normalize [info script]]] tiny_design.tcl]
     make_tracks
@@ -131,13 +179,75 @@ if {$::env(PK_BENCH_STEP) eq "prepare"} {
     foreach route [dict get $variant routes] {
         lappend routed_names {*}[dict keys [dict get $route wires]]
     }
+    set guided {}
+    if {[dict exists $variant guided]} {
+        set guided [dict get $variant guided]
+    }
     lay_all [dict get $variant start]
     set layer [$tech findLayer Metal3]
-    foreach name [lsort -unique [concat [dict keys [dict get $variant start]] $routed_names]] {
+    foreach name [lsort -unique [concat [dict keys [dict get $variant start]] $routed_names $guided]] {
         odb::dbGuide_create [$block findNet $name] $layer $layer [odb::new_Rect 0 0 [expr {60 * $dbu}] [expr {37 * $dbu}]] 0
     }
+    if {[dict exists $variant dont_touch_nets]} {
+        foreach name [dict get $variant dont_touch_nets] {
+            [$block findNet $name] setDoNotTouch 1
+        }
+    }
     write_db [file join $::env(PK_BENCH_DIR) start.odb]
+
+    # APPLIED DATABASE
+    # A case with first pins has its change list applied by the change-list
+    # package. OpenDB lists the pin connected last first on its net, and route
+    # takes the first pin of each touched net off it, so the named pins are
+    # connected again at the end and then checked.
+    if {[dict exists $variant first_pins]} {
+        lappend auto_path $::env(PK_TCL_DIR)
+        package require penknife
+        pk::configure -mode apply -spare_pattern spare_* -clock_nets {clk clk_l}
+        source [file join $::env(PK_BENCH_DIR) changes.tcl]
+        foreach {pin name} [dict get $variant first_pins] {
+            set iterm [$block findITerm $pin]
+            set inst [$iterm getInst]
+            set net [$block findNet $name]
+            set flags [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+            $inst setDoNotTouch 0
+            $net setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $net
+            $inst setDoNotTouch [lindex $flags 0]
+            $net setDoNotTouch [lindex $flags 1]
+        }
+        foreach {pin name} [dict get $variant first_pins] {
+            set first [lindex [[$block findNet $name] getITerms] 0]
+            set first_name [[$first getInst] getName]/[[$first getMTerm] getName]
+            if {$first_name ne $pin} {
+                error "the first pin of $name is $first_name, not $pin"
+            }
+            puts "PK first pin of $name: $pin"
+        }
+    }
     write_db [file join $::env(PK_BENCH_DIR) applied.odb]
+    exit 0
+}
+
+# FLAGS
+# dont_touch flags, pins and held shapes of a saved block, fill left out
+if {$::env(PK_BENCH_STEP) eq "flags"} {
+    read_db $::env(PK_BENCH_DB)
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "CORE_SPACER"} { continue }
+        puts "PK inst [$inst getName] dont_touch [$inst isDoNotTouch]"
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                puts "PK pin [$inst getName]/[[$iterm getMTerm] getName] [[$iterm getNet] getName]"
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        puts "PK net [$net getName] dont_touch [$net isDoNotTouch]"
+    }
+    puts "PK obstructions [llength [$block getObstructions]]"
     exit 0
 }
 
