@@ -376,9 +376,14 @@ void runPlan(const std::string& caseName, PlanResult& r, const std::string& revi
   PK_REQUIRE(missingEngine());
   r.work = freshDir(testName());
   r.exportDir = prepareExport(caseName, r.work);
+  runPlanOn(r, caseDir(caseName) + "/" + revised, options, timeoutSeconds);
+}
+
+void runPlanOn(PlanResult& r, const std::string& revisedPath, const std::vector<std::string>& options,
+               int timeoutSeconds) {
+  PK_REQUIRE(missingEngine());
   r.out = r.work + "/plan";
   fs::create_directories(r.out);
-  const std::string revisedPath = caseDir(caseName) + "/" + revised;
   ASSERT_EQ("", readNetlist(r.exportDir + "/current.v", r.current));
   ASSERT_EQ("", readNetlist(revisedPath, r.revised));
   const bool partial = std::find(options.begin(), options.end(), "-allow_partial") != options.end();

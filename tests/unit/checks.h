@@ -79,6 +79,10 @@ struct PlanResult {
 // runs past the timeout is killed and fails the test.
 void runPlan(const std::string& caseName, PlanResult& result, const std::string& revised = "revised.v",
              const std::vector<std::string>& options = {}, int timeoutSeconds = 900);
+// The same checks for a plan run in result.work on the export folder
+// result.exportDir, written there by penknife export, say.
+void runPlanOn(PlanResult& result, const std::string& revisedPath, const std::vector<std::string>& options = {},
+               int timeoutSeconds = 900);
 
 // The layout of predicted.tsv, and every row against the export: a known
 // mode, corner and group, a reference check for an old endpoint and none for
