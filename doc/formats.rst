@@ -38,11 +38,13 @@ Two columns, ``key`` and ``value``. A value that is a list is space-separated.
    * - ``spef.CORNER``
      - SPEF of the corner
    * - ``sdc.MODE``
-     - SDC of the mode
+     - SDC files of the mode as the setup names them
+   * - ``timer_sdc.MODE``
+     - the file name of ``sdc_MODE.sdc`` in the export folder
    * - ``lef``
      - LEF files
    * - ``derate``
-     - late and early derates as set by the SDC: two figures for cells and nets alike (``1.05 0.95``), or four, cell late and early then net late and early
+     - late and early derates that the timer applied in the first mode: two figures for cells and nets alike (``1.05 0.95``), or four, cell late and early then net late and early
    * - ``source.NAME``
      - sha256 of each input file, NAME being the setup key
 
@@ -108,6 +110,16 @@ clockpins_MODE.tsv
 One row for each clock arriving at each register, latch or macro clock pin in the
 mode, with its case analysis. ``edge`` is ``r`` where the pin sees the clock
 unchanged and ``f`` where it sees it inverted.
+
+sdc_MODE.sdc
+~~~~~~~~~~~~
+
+The constraints of the mode as the timer applied them, written by OpenSTA's
+``write_sdc -no_timestamp -digits 6`` in the export session of the mode's first
+corner, after the setup's SDC files have been read. It is SDC, not a table. A
+command may run over several lines that end in a backslash, and object lists are
+written as ``[list [get_cells {NAME}] ...]``. How the engine reads it is given in the
+Penknife specification (Electrical limits).
 
 groups_MODE_CORNER.tsv
 ~~~~~~~~~~~~~~~~~~~~~~

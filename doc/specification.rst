@@ -511,18 +511,67 @@ that the groups sharing the buffer free count as freed. Where no buffer can be a
 are reported as ``ELECTRICAL``, or as ``DONT_TOUCH`` when every copy of the net is
 dont_touch.
 
-The engine reads the SDC of each mode for design-wide limits, clock uncertainties
-and exceptions without ``-from``. It follows ``source`` and ``read_sdc`` of a plain
-path or of a name beside the sourcing file (``[file join [file dirname [info
-script]] NAME]``). Any other form, one run through ``eval`` or ``uplevel`` or inside
-a command substitution included, leaves the uncertainty unknown and counts as an
-exception without ``-from``. So does an uncertainty or exception command that stands
-inside another command (a loop body on one line, say). A design limit set inside
-another command is refused as bad input (code 2), because its value can't be read.
-With the uncertainty unknown or such an exception present, a timing group that
-reaches a pin without a reference row of its own kind gets no derived required time,
-so its change is reported as ``TIMING``. The largest uncertainty of any clock is
-taken, which is pessimistic where a mode sets several.
+The engine reads the limits, clock uncertainties and exceptions of each mode from
+the constraints that the timer applied in the export session, never from the
+setup's SDC files. Export writes them with the timer's ``write_sdc`` (``sdc_MODE.sdc``
+in the interface formats). That file has no ``source``, procedure or loop, so a
+command is one line once its backslash continuations are joined, and every value
+is a plain number. An export without the file of every mode was written by an
+older Penknife and is refused (code 2) with a request to export again.
+
+Each command of the file is read as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - command
+     - read as
+   * - ``set_clock_uncertainty`` on a clock, a pin or a pair of clocks
+     - the setup or hold uncertainty of the mode, the largest value given
+   * - ``set_max_fanout``, ``set_max_transition``, ``set_max_capacitance`` on ``[current_design]``
+     - the SDC limit of the table above
+   * - ``set_max_transition`` on a clock (clock path or data path)
+     - the SDC transition limit, the smallest value given
+   * - ``set_false_path``, ``set_multicycle_path``, ``set_max_delay``, ``set_min_delay`` without ``-from``, ``-rise_from`` or ``-fall_from``
+     - an exception matched at the endpoint
+   * - the same with a ``-from``
+     - nothing more, since the exception state of the exported groups shows it
+   * - ``set_timing_derate -early`` or ``-late``, for cells, nets or both, on no object
+     - the derates, which must equal the ``derate`` of the export, or the plan stops with code 2
+   * - ``current_design``
+     - the top, which must equal the export's
+
+The largest uncertainty of any clock, pin or clock pair is taken for every check,
+which is pessimistic where a mode sets several.
+
+A limit on a port or pin (``set_max_fanout``, ``set_max_transition`` or
+``set_max_capacitance``) and the lower limits ``set_min_fanout`` and
+``set_min_capacitance`` are left to sign-off's own check. These commands carry
+nothing that the engine uses, because their effect is already in the exported
+tables or they constrain nothing that the engine predicts, and are skipped:
+``create_clock``, ``create_generated_clock``, ``set_propagated_clock``,
+``set_clock_latency``, ``set_clock_transition``, ``set_sense``,
+``set_clock_groups``, ``set_input_delay``, ``set_output_delay``,
+``set_disable_timing``, ``set_data_check``, ``group_path``, ``set_case_analysis``,
+``set_logic_zero``, ``set_logic_one``, ``set_logic_dc``, ``set_load``,
+``set_port_fanout_number``, ``set_drive``, ``set_driving_cell``,
+``set_input_transition``, ``set_resistance``, ``set_operating_conditions``,
+``set_wire_load_mode``, ``set_voltage``, ``set_min_pulse_width``,
+``set_max_time_borrow``, ``set_max_area``, and ``set`` of the timer variables
+``timing_all_clocks_propagated``, ``sta_propagate_all_clocks``,
+``timing_enable_preset_clear_arcs`` and ``sta_preset_clear_arcs_enabled``. A new
+group between clocks of different clock groups still gets a derived required time,
+although sign-off does not time it, so its prediction is pessimistic.
+
+Comment lines and blank lines are skipped. Any other line is bad input (code 2) that
+names the file and line: a command not listed here, a derate with ``-cell_check``,
+``-clock``, ``-data``, ``-rise`` or ``-fall`` or on an object (the model applies one
+late and one early derate to every cell and wire), an uncertainty or limit without
+a number, and a line that is cut off or has unbalanced brackets or braces.
+
+With an exception matched at the endpoint in the mode, a timing group that reaches a
+pin without a reference row of its own kind gets no derived required time, so its
+change is reported as ``TIMING``.
 
 Timing
 ------
@@ -532,10 +581,11 @@ the negative slacks, one per endpoint (its worst over groups and transitions).
 Both are taken per mode, corner and check (setup, hold).
 
 The reference is the export of the routed block with the sign-off SPEF of each
-corner, the SDC derates (late 1.05, early 0.95) and propagated clocks. Arrival,
-slew and required time are kept per timing group: launching clock, launch edge and
-exception state, as the timer's path tags separate them. Max and min are taken
-only within one group, and each group is judged against its own required time.
+corner, the derates that the timer applied (late 1.05, early 0.95) and propagated
+clocks. Arrival, slew and required time are kept per timing group: launching clock,
+launch edge and exception state, as the timer's path tags separate them. Max and
+min are taken only within one group, and each group is judged against its own
+required time.
 
 Groups new at a pin
 ~~~~~~~~~~~~~~~~~~~
@@ -547,9 +597,9 @@ with the same capture clock, transition and analysis anchors it, provided that t
 row's exception state does nothing at this check. The row's required time is moved
 by the difference of the capture edges and of the setup or hold value. Without such
 a row, a register pin takes the capture edge and the clock's arrival at its clock
-pin, less the setup value or plus the hold value, and the uncertainty (Electrical
-limits, SDC). A port, an unclocked launch, or launch and capture clocks without a
-common edge give no required time.
+pin, less the setup value or plus the hold value, and the uncertainty that the
+timer applied in the mode (Electrical limits, SDC). A port, an unclocked launch, or
+launch and capture clocks without a common edge give no required time.
 
 The exception state of a group lists, in the timer's own text, each exception whose
 ``-from`` the path has met. At a check, an exception takes effect when it applies to
