@@ -3,6 +3,7 @@ find_package(Threads REQUIRED)
 
 add_library(penknife_physical STATIC
   table_reader.cpp
+  sdc.cpp
   export_data.cpp
   spef.cpp
   geometry.cpp

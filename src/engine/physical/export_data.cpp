@@ -126,6 +126,23 @@ void read_design(ExportData& data) {
   } else {
     throw bad_input(path, 0, "derate needs late and early figures (two, or four for cells then nets)");
   }
+
+  // Constraints as the timer applied them
+  for (const auto& mode : data.modes) {
+    auto name = data.design.find("timer_sdc." + mode);
+    if (name == data.design.end())
+      throw bad_input(path, 0, "no timer_sdc." + mode + ": the export was written by an older Penknife; export again");
+    if (name->second.empty() || name->second.find('/') != std::string::npos)
+      throw bad_input(path, 0, "timer_sdc." + mode + " must name a file in the export folder");
+    std::string sdc = join_path(data.folder, name->second);
+    SdcLimits limits = read_timer_sdc(sdc, data.top);
+    auto same = [](double one, double other) { return std::fabs(one - other) <= 1e-6 * std::fabs(other); };
+    if (!same(limits.cell_derate_late, data.cell_derate_late) || !same(limits.cell_derate_early, data.cell_derate_early) ||
+        !same(limits.net_derate_late, data.net_derate_late) || !same(limits.net_derate_early, data.net_derate_early))
+      throw bad_input(sdc, 0, "the derates of mode " + mode + " differ from the export's derate " + data.design["derate"] +
+                                  "; the engine applies one set of derates to every mode");
+    data.constraints[mode] = limits;
+  }
 }
 
 void read_cells(ExportData& data) {

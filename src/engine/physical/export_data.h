@@ -6,6 +6,8 @@
 #include <unordered_map>
 #include <vector>
 
+#include "physical/sdc.h"
+
 namespace pk::physical {
 
 struct Rect {
@@ -136,6 +138,7 @@ struct ExportData {
   std::vector<std::string> modes, corners;
   double cell_derate_late = 1, cell_derate_early = 1;
   double net_derate_late = 1, net_derate_early = 1;
+  std::map<std::string, SdcLimits> constraints;  // by mode, from the timer's own SDC
 
   std::vector<ExportCell> cells;
   std::vector<ExportPin> pins;

@@ -3,8 +3,6 @@
 #include <algorithm>
 #include <cmath>
 #include <exception>
-#include <filesystem>
-#include <fstream>
 #include <limits>
 #include <mutex>
 #include <queue>
@@ -231,159 +229,6 @@ WireFit fit_wire(const Design& design, const Spef& spef, int corner) {
   return fit;
 }
 
-namespace {
-
-// Merges the limits of a sourced file into those of the file that sources it
-void merge_limits(SdcLimits& into, const SdcLimits& from) {
-  into.setup_uncertainty = std::max(into.setup_uncertainty, from.setup_uncertainty);
-  into.hold_uncertainty = std::max(into.hold_uncertainty, from.hold_uncertainty);
-  into.uncertainty_known = into.uncertainty_known && from.uncertainty_known;
-  into.endpoint_exceptions = into.endpoint_exceptions || from.endpoint_exceptions;
-  for (auto [target, value] : {std::pair{&into.max_fanout, from.max_fanout},
-                               std::pair{&into.max_transition, from.max_transition},
-                               std::pair{&into.max_capacitance, from.max_capacitance}})
-    if (!std::isnan(value)) *target = std::isnan(*target) ? value : std::min(*target, value);
-}
-
-SdcLimits read_sdc_limits(const std::string& path, int depth);
-
-// A sourced file is followed where its path can be read without Tcl: a plain
-// path, or a name beside the sourcing file written as
-// [file join [file dirname [info script]] NAME]. Any other form leaves the
-// uncertainty unknown.
-void read_sourced(SdcLimits& limits, const std::string& path, const std::string& line, int depth) {
-  namespace fs = std::filesystem;
-  fs::path folder = fs::path(path).parent_path();
-  std::string rest = line.substr(line.find("source") + 6);
-  auto words = split_whitespace(rest);
-  std::string target;
-  static const std::string beside = "[file join [file dirname [info script]] ";
-  std::string compact = rest;
-  compact.erase(0, compact.find_first_not_of(" \t"));
-  if (compact.rfind(beside, 0) == 0 && compact.find(']', beside.size()) != std::string::npos) {
-    std::string name = compact.substr(beside.size(), compact.find(']', beside.size()) - beside.size());
-    auto parts = split_whitespace(name);
-    if (parts.size() == 1) target = (folder / parts[0]).string();
-  } else if (words.size() == 1 && words[0].find_first_of("[]$") == std::string::npos) {
-    fs::path named(words[0]);
-    target = named.is_absolute() || fs::exists(named) ? named.string() : (folder / named).string();
-  }
-  if (target.empty() || depth > 8) {
-    limits.uncertainty_known = false;
-    limits.endpoint_exceptions = true;
-    return;
-  }
-  merge_limits(limits, read_sdc_limits(target, depth + 1));
-}
-
-}  // namespace
-
-SdcLimits read_sdc_limits(const std::string& path) { return read_sdc_limits(path, 0); }
-
-namespace {
-
-SdcLimits read_sdc_limits(const std::string& path, int depth) {
-  SdcLimits limits;
-  std::ifstream in(path);
-  if (!in) throw bad_input(path, 0, "cannot read SDC");
-  std::string line;
-  int number = 0;
-  std::string part;
-  while (std::getline(in, part)) {
-    ++number;
-    line = part;
-    while (!line.empty() && line.back() == '\\' && std::getline(in, part)) {
-      ++number;
-      line.back() = ' ';
-      line += part;
-    }
-    auto words = split_whitespace(line);
-    if (words.size() < 2) continue;
-
-    // Sourced files
-    if (words[0] == "source") {
-      read_sourced(limits, path, line, depth);
-      continue;
-    }
-    if (words[0] == "read_sdc") {
-      read_sourced(limits, path, "source " + line.substr(line.find("read_sdc") + 8), depth);
-      continue;
-    }
-
-    // A command run inside eval, uplevel, a loop body or a substitution can't
-    // be followed line by line. Uncertainty and exceptions are then unknown,
-    // and a design limit set that way is refused.
-    bool nested_limit = false;
-    for (size_t i = 1; i < words.size(); ++i) {
-      std::string word = words[i];
-      word.erase(0, word.find_first_not_of("[{"));
-      if (word == "source" || word == "read_sdc" || word == "set_clock_uncertainty") limits.uncertainty_known = false;
-      if (word == "set_false_path" || word == "set_multicycle_path" || word == "set_max_delay" ||
-          word == "set_min_delay")
-        limits.endpoint_exceptions = true;
-      if (word == "set_max_fanout" || word == "set_max_transition" || word == "set_max_capacitance") nested_limit = true;
-    }
-    if (nested_limit && words[0] != "set_max_fanout" && words[0] != "set_max_transition" &&
-        words[0] != "set_max_capacitance")
-      throw bad_input(path, number, "a design limit set inside another command can't be read; write it as a command of its own");
-
-    // Clock uncertainty, the largest of any clock
-    if (words[0] == "set_clock_uncertainty") {
-      bool setup = true, hold = true;
-      double value = NAN;
-      for (size_t i = 1; i < words.size(); ++i) {
-        if (words[i] == "-setup") hold = false;
-        else if (words[i] == "-hold") setup = false;
-        else if (words[i][0] != '-' && words[i][0] != '[' && std::isnan(value) && !parse_number(words[i], value))
-          limits.uncertainty_known = false;
-      }
-      if (std::isnan(value)) {
-        limits.uncertainty_known = false;
-        continue;
-      }
-      if (setup) limits.setup_uncertainty = std::max(limits.setup_uncertainty, value);
-      if (hold) limits.hold_uncertainty = std::max(limits.hold_uncertainty, value);
-      continue;
-    }
-
-    // An exception without -from is matched at the endpoint, so the exported
-    // timing groups do not show it.
-    if (words[0] == "set_false_path" || words[0] == "set_multicycle_path" || words[0] == "set_max_delay" ||
-        words[0] == "set_min_delay") {
-      if (std::find(words.begin(), words.end(), "-from") == words.end()) limits.endpoint_exceptions = true;
-      continue;
-    }
-
-    double* target = nullptr;
-    if (words[0] == "set_max_fanout") target = &limits.max_fanout;
-    else if (words[0] == "set_max_transition") target = &limits.max_transition;
-    else if (words[0] == "set_max_capacitance") target = &limits.max_capacitance;
-    if (!target) continue;
-    // Only design-wide limits are taken; limits on single objects are left
-    // to the timer's own check.
-    bool design_wide = line.find("current_design") != std::string::npos;
-    bool options = false;
-    double value = NAN;
-    for (size_t i = 1; i < words.size(); ++i) {
-      if (words[i][0] == '-') {
-        options = true;
-        continue;
-      }
-      double parsed = 0;
-      if (parse_number(words[i], parsed)) {
-        value = parsed;
-        break;
-      }
-    }
-    if (std::isnan(value)) throw bad_input(path, number, words[0] + " without a value");
-    if (!design_wide || options) continue;
-    *target = std::isnan(*target) ? value : std::min(*target, value);
-  }
-  return limits;
-}
-
-}  // namespace
-
 // MODEL
 TimingModel::TimingModel(const Design& design, std::vector<Spef> spefs, std::vector<WireFit> fits)
     : design_(design), spefs_(std::move(spefs)), fits_(std::move(fits)), arcs_(std::make_unique<Arcs>()) {
@@ -392,9 +237,7 @@ TimingModel::TimingModel(const Design& design, std::vector<Spef> spefs, std::vec
     int corner = static_cast<int>(std::find(design.corners.begin(), design.corners.end(), scenario.corner) -
                                   design.corners.begin());
     scenario_corner_.push_back(corner);
-    auto sdc = data.design.find("sdc." + scenario.mode);
-    if (sdc == data.design.end()) throw bad_input(data.folder + "/design.tsv", 0, "no sdc." + scenario.mode);
-    limits_.push_back(read_sdc_limits(sdc->second));
+    limits_.push_back(data.constraints.at(scenario.mode));
   }
   build_levels();
   build_reference();
@@ -1797,11 +1640,11 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
             anchored = true;
           }
           if (!anchored) {
-            // The exported rows carry uncertainty and endpoint exceptions
-            // that the edge alone does not show.
-            if (!sdc.uncertainty_known || sdc.endpoint_exceptions) {
-              derived.why = "no row of its exception state at this pin, and the SDC has endpoint exceptions or an "
-                            "uncertainty that is not a plain number";
+            // The exported rows carry endpoint exceptions that the edge alone
+            // does not show.
+            if (sdc.endpoint_exceptions) {
+              derived.why = "no row of its exception state at this pin, and the mode has exceptions matched at "
+                            "the endpoint";
               return derived;
             }
             double latency = capture->arrival - clock_definition(clock_group.clock)->waveform[clock_group.edge == 'r' ? 0 : 1];

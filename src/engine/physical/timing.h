@@ -26,15 +26,6 @@ struct WireFit {
 
 WireFit fit_wire(const Design& design, const Spef& spef, int corner);
 
-// Design-wide limits from the SDC of a mode; NaN where the SDC sets none.
-struct SdcLimits {
-  double max_fanout = NAN, max_transition = NAN, max_capacitance = NAN;
-  double setup_uncertainty = 0, hold_uncertainty = 0;  // largest of any clock
-  bool uncertainty_known = true;   // false when a value is not a plain number
-  bool endpoint_exceptions = false;  // an exception without -from, matched at the endpoint
-};
-SdcLimits read_sdc_limits(const std::string& path);
-
 // EDIT
 // Pins below the export's pin count are existing pins; the rest are the
 // edit's own, in order. Cells are indexed the same way.

@@ -77,6 +77,7 @@ proc pk::export::session {} {
         }
         step timing { timing_tables $mode $corner $stage }
         if {$corner eq [lindex [dict get $setup corners] 0]} {
+            step constraints { write_sdc -no_timestamp -digits 6 [file join $stage sdc_$mode.sdc] }
             step clocks { clock_tables $mode $stage }
         }
         if {$physical} {
@@ -595,7 +596,7 @@ proc pk::export::clock_tables {mode stage} {
 
 proc pk::export::physical_tables {setup mode stage} {
     set block [ord::get_db_block]
-    design_table $setup $block $stage
+    design_table $setup $mode $block $stage
     cell_table $block $stage
     pin_table $block $stage
     net_table $setup $mode $block $stage
@@ -607,13 +608,11 @@ proc pk::export::box {box} {
     list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
 }
 
-proc pk::export::derates {stage} {
-    set path [file join $stage derate.sdc]
-    write_sdc -no_timestamp -digits 6 $path
+# Global derates, read from the constraints that the timer writes for the mode
+proc pk::export::derates {path} {
     set channel [open $path]
     set text [read $channel]
     close $channel
-    file delete $path
     set derate [dict create cell,late 1 cell,early 1 net,late 1 net,early 1]
     foreach line [split $text \n] {
         if {![regexp {^set_timing_derate((?:\s+-\S+)+)\s+([-0-9.eE]+)\s*$} $line -> options value]} continue
@@ -639,7 +638,7 @@ proc pk::export::sha256 {path} {
     lindex [exec sha256sum $path] 0
 }
 
-proc pk::export::design_table {setup block stage} {
+proc pk::export::design_table {setup mode block stage} {
     variable dbu_per_um
     set rows [list [list top [dict get $setup top]] [list dbu $dbu_per_um]]
     lappend rows [list die [join [box [$block getDieArea]] { }]]
@@ -656,11 +655,12 @@ proc pk::export::design_table {setup block stage} {
     foreach corner [dict get $setup corners] {
         lappend rows [list spef.$corner [dict get $setup spef,$corner]]
     }
-    foreach mode [dict get $setup modes] {
-        lappend rows [list sdc.$mode [join [dict get $setup sdc,$mode] { }]]
+    foreach name [dict get $setup modes] {
+        lappend rows [list sdc.$name [join [dict get $setup sdc,$name] { }]]
+        lappend rows [list timer_sdc.$name sdc_$name.sdc]
     }
     lappend rows [list lef [join [dict get $setup lef] { }]]
-    lappend rows [list derate [join [derates $stage] { }]]
+    lappend rows [list derate [join [derates [file join $stage sdc_$mode.sdc]] { }]]
     foreach key [lsort [dict keys $setup]] {
         if {$key in {top corners modes spare_pattern jobs}} continue
         lappend rows [list source.$key [join [lmap path [dict get $setup $key] { sha256 $path }] { }]]
