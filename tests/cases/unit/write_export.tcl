@@ -55,6 +55,7 @@ if {![info exists ::env(PK_MODE)]} {
   puts $design "spef.fast\t\${CASE}/fast.spef"
   foreach mode $modes {
     puts $design "sdc.$mode\t\${CASE}/$mode.sdc"
+    puts $design "timer_sdc.$mode\tsdc_$mode.sdc"
   }
   set lefs "\${FLOW_HOME}/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \${FLOW_HOME}/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef"
   puts $design "lef\t$lefs"
@@ -329,6 +330,9 @@ read_sdc $case/$mode.sdc
 cd $previous
 pk_write_timing $out/export $mode $corner
 pk_write_clocks $out/export $mode
+if {$corner eq "slow"} {
+  write_sdc -no_timestamp -digits 6 $out/export/sdc_$mode.sdc
+}
 
 # PHYSICAL TABLES
 # Written by every session alike; only the net kinds need the clock network.

@@ -1,0 +1,33 @@
+###############################################################################
+# Created by write_sdc
+###############################################################################
+current_design advisory_capacitance
+###############################################################################
+# Timing Constraints
+###############################################################################
+create_clock -name clk -period 5.000000 [get_ports {clk}]
+set_propagated_clock [get_clocks {clk}]
+set_input_delay 1.000000 -clock [get_clocks {clk}] -add_delay [get_ports {en_in}]
+set_input_delay 1.000000 -clock [get_clocks {clk}] -add_delay [get_ports {p_in}]
+set_input_delay 1.000000 -clock [get_clocks {clk}] -add_delay [get_ports {q_in}]
+set_input_delay 1.000000 -clock [get_clocks {clk}] -add_delay [get_ports {rst_n}]
+set_output_delay 1.000000 -clock [get_clocks {clk}] -rise -max -add_delay [get_ports {out_e}]
+set_output_delay 1.000000 -clock [get_clocks {clk}] -fall -max -add_delay [get_ports {out_e}]
+set_output_delay 1.000000 -clock [get_clocks {clk}] -rise -max -add_delay [get_ports {out_en}]
+set_output_delay 1.000000 -clock [get_clocks {clk}] -fall -max -add_delay [get_ports {out_en}]
+###############################################################################
+# Environment
+###############################################################################
+set_load -pin_load 0.005000 [get_ports {out_e}]
+set_load -pin_load 0.005000 [get_ports {out_en}]
+set_input_transition 0.050000 [get_ports {clk}]
+set_input_transition 0.050000 [get_ports {en_in}]
+set_input_transition 0.050000 [get_ports {p_in}]
+set_input_transition 0.050000 [get_ports {q_in}]
+set_input_transition 0.050000 [get_ports {rst_n}]
+set_timing_derate -early 0.950000
+set_timing_derate -late 1.050000
+###############################################################################
+# Design Rules
+###############################################################################
+set_max_capacitance 0.002000 [current_design]

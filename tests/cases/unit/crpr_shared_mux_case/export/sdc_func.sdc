@@ -1,0 +1,35 @@
+###############################################################################
+# Created by write_sdc
+###############################################################################
+current_design crpr_shared_mux_case
+###############################################################################
+# Timing Constraints
+###############################################################################
+create_clock -name clk_a -period 1.000000 [get_ports {clk_a}]
+set_propagated_clock [get_clocks {clk_a}]
+create_clock -name clk_b -period 1.200000 [get_ports {clk_b}]
+set_propagated_clock [get_clocks {clk_b}]
+set_input_delay 0.200000 -clock [get_clocks {clk_b}] -add_delay [get_ports {a_in}]
+set_input_delay 0.200000 -clock [get_clocks {clk_b}] -add_delay [get_ports {b_in}]
+set_input_delay 0.200000 -clock [get_clocks {clk_b}] -add_delay [get_ports {rst_n}]
+set_output_delay 0.200000 -clock [get_clocks {clk_b}] -rise -max -add_delay [get_ports {e_out}]
+set_output_delay 0.200000 -clock [get_clocks {clk_b}] -fall -max -add_delay [get_ports {e_out}]
+set_output_delay 0.200000 -clock [get_clocks {clk_b}] -rise -max -add_delay [get_ports {n_out}]
+set_output_delay 0.200000 -clock [get_clocks {clk_b}] -fall -max -add_delay [get_ports {n_out}]
+###############################################################################
+# Environment
+###############################################################################
+set_load -pin_load 0.005000 [get_ports {e_out}]
+set_load -pin_load 0.005000 [get_ports {n_out}]
+set_input_transition 0.050000 [get_ports {a_in}]
+set_input_transition 0.050000 [get_ports {b_in}]
+set_input_transition 0.050000 [get_ports {clk_a}]
+set_input_transition 0.050000 [get_ports {clk_b}]
+set_input_transition 0.050000 [get_ports {rst_n}]
+set_input_transition 0.050000 [get_ports {sel}]
+set_case_analysis 1 [get_ports {sel}]
+set_timing_derate -early 0.950000
+set_timing_derate -late 1.050000
+###############################################################################
+# Design Rules
+###############################################################################

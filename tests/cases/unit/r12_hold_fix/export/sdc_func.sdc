@@ -1,0 +1,34 @@
+###############################################################################
+# Created by write_sdc
+###############################################################################
+current_design r12_hold_fix
+###############################################################################
+# Timing Constraints
+###############################################################################
+create_clock -name clk -period 5.000000 [get_ports {clk}]
+set_propagated_clock [get_clocks {clk}]
+set_input_delay 0.096000 -clock [get_clocks {clk}] -min -add_delay [get_ports {g_in}]
+set_input_delay 4.744000 -clock [get_clocks {clk}] -max -add_delay [get_ports {g_in}]
+set_input_delay 1.000000 -clock [get_clocks {clk}] -add_delay [get_ports {rst_n}]
+set_input_delay 1.000000 -clock [get_clocks {clk}] -add_delay [get_ports {x_in}]
+set_output_delay 1.000000 -clock [get_clocks {clk}] -rise -max -add_delay [get_ports {flag}]
+set_output_delay 1.000000 -clock [get_clocks {clk}] -fall -max -add_delay [get_ports {flag}]
+set_output_delay 1.000000 -clock [get_clocks {clk}] -rise -max -add_delay [get_ports {out_g}]
+set_output_delay 1.000000 -clock [get_clocks {clk}] -fall -max -add_delay [get_ports {out_g}]
+set_output_delay 1.000000 -clock [get_clocks {clk}] -rise -max -add_delay [get_ports {out_x}]
+set_output_delay 1.000000 -clock [get_clocks {clk}] -fall -max -add_delay [get_ports {out_x}]
+###############################################################################
+# Environment
+###############################################################################
+set_load -pin_load 0.005000 [get_ports {flag}]
+set_load -pin_load 0.005000 [get_ports {out_g}]
+set_load -pin_load 0.005000 [get_ports {out_x}]
+set_input_transition 0.050000 [get_ports {clk}]
+set_input_transition 0.050000 [get_ports {g_in}]
+set_input_transition 0.050000 [get_ports {rst_n}]
+set_input_transition 0.050000 [get_ports {x_in}]
+set_timing_derate -early 0.950000
+set_timing_derate -late 1.050000
+###############################################################################
+# Design Rules
+###############################################################################

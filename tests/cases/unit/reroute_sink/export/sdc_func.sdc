@@ -1,0 +1,27 @@
+###############################################################################
+# Created by write_sdc
+###############################################################################
+current_design reroute_sink
+###############################################################################
+# Timing Constraints
+###############################################################################
+create_clock -name clk -period 1.200000 [get_ports {clk}]
+set_propagated_clock [get_clocks {clk}]
+set_input_delay 0.200000 -clock [get_clocks {clk}] -add_delay [get_ports {a_in}]
+set_input_delay 0.200000 -clock [get_clocks {clk}] -add_delay [get_ports {b_in}]
+set_input_delay 0.200000 -clock [get_clocks {clk}] -add_delay [get_ports {rst_n}]
+###############################################################################
+# Environment
+###############################################################################
+set_load -pin_load 0.005000 [get_ports {f_out}]
+set_load -pin_load 0.005000 [get_ports {n_out}]
+set_load -pin_load 0.005000 [get_ports {t_out}]
+set_input_transition 0.050000 [get_ports {a_in}]
+set_input_transition 0.050000 [get_ports {b_in}]
+set_input_transition 0.050000 [get_ports {clk}]
+set_input_transition 0.050000 [get_ports {rst_n}]
+set_timing_derate -early 0.950000
+set_timing_derate -late 1.050000
+###############################################################################
+# Design Rules
+###############################################################################

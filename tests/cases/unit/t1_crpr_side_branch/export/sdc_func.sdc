@@ -1,0 +1,27 @@
+###############################################################################
+# Created by write_sdc
+###############################################################################
+current_design t1_crpr_side_branch
+###############################################################################
+# Timing Constraints
+###############################################################################
+create_clock -name clk -period 0.780000 [get_ports {clk}]
+set_propagated_clock [get_clocks {clk}]
+set_input_delay 0.200000 -clock [get_clocks {clk}] -add_delay [get_ports {a_in}]
+set_input_delay 0.200000 -clock [get_clocks {clk}] -add_delay [get_ports {b_in}]
+set_input_delay 0.200000 -clock [get_clocks {clk}] -add_delay [get_ports {rst_n}]
+set_output_delay 0.200000 -clock [get_clocks {clk}] -rise -max -add_delay [get_ports {e_out}]
+set_output_delay 0.200000 -clock [get_clocks {clk}] -fall -max -add_delay [get_ports {e_out}]
+###############################################################################
+# Environment
+###############################################################################
+set_load -pin_load 0.005000 [get_ports {e_out}]
+set_input_transition 0.050000 [get_ports {a_in}]
+set_input_transition 0.050000 [get_ports {b_in}]
+set_input_transition 0.050000 [get_ports {clk}]
+set_input_transition 0.050000 [get_ports {rst_n}]
+set_timing_derate -early 0.950000
+set_timing_derate -late 1.050000
+###############################################################################
+# Design Rules
+###############################################################################
