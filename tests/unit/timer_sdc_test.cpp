@@ -233,19 +233,29 @@ std::string sourceThroughBuffers(const PlanResult& r, const std::string& net) {
   return at;
 }
 
-// Code 3 with exactly v_q_reg/D unmapped as TIMING, and y_q_reg/D mapped
-void expectFalsePathAtOneEndpoint(const PlanResult& r) {
+// revised.v with an exception matched at the endpoint in the mode: the new
+// single-cycle group at y_q_reg/D gets no derived required time, so code 3
+// with y_q_reg/D unmapped as TIMING and left on m. The timer does not time
+// v_q_reg/D behind its false path, so the reference has no check there and its
+// change maps.
+void expectNoDerivedRequired(const PlanResult& r) {
   ASSERT_EQ(3, r.run.code) << describe(r);
-  ASSERT_EQ(1u, r.unmapped.rows.size()) << "only v_q_reg/D lies behind the false path\n" << describe(r);
-  EXPECT_EQ("v_q_reg/D", r.unmapped.at(0, "point")) << describe(r);
+  ASSERT_EQ(1u, r.unmapped.rows.size()) << describe(r);
+  EXPECT_EQ("y_q_reg/D", r.unmapped.at(0, "point")) << describe(r);
   EXPECT_EQ("TIMING", r.unmapped.at(0, "reason")) << describe(r);
-  EXPECT_TRUE(contains(r.unmapped.at(0, "detail"), "v_q_reg/D")) << describe(r);
-  EXPECT_EQ("p", r.patched.instances.at("v_q_reg").pins.at("D")) << "v_q_reg/D was mapped\n" << describe(r);
+  EXPECT_TRUE(contains(r.unmapped.at(0, "detail"), "y_q_reg/D")) << describe(r);
+  EXPECT_EQ("m", r.patched.instances.at("y_q_reg").pins.at("D")) << "y_q_reg/D was mapped\n" << describe(r);
+  EXPECT_FALSE(driverOfD(r, "v_q_reg").empty()) << "v_q_reg/D is not driven by a patch cell\n" << describe(r);
+}
 
-  // The false path names v_q_reg/D alone, so y_q_reg/D keeps a derived required time
-  const std::string gate = driverOfD(r, "y_q_reg");
-  ASSERT_FALSE(gate.empty()) << "y_q_reg/D is not driven by a patch cell\n" << describe(r);
-  EXPECT_EQ("sg13g2_and2_1", r.patched.instances.at(gate).cell) << describe(r);
+// revised.v without such an exception: code 0, each register behind a patch and2
+void expectBothMapped(const PlanResult& r) {
+  ASSERT_EQ(0, r.run.code) << describe(r);
+  for (const std::string reg : {"y_q_reg", "v_q_reg"}) {
+    const std::string gate = driverOfD(r, reg);
+    ASSERT_FALSE(gate.empty()) << reg << "/D is not driven by a patch cell\n" << describe(r);
+    EXPECT_EQ("sg13g2_and2_1", r.patched.instances.at(gate).cell) << describe(r);
+  }
 }
 
 // A plan on the export of `b`, run in its own folder under b.work
@@ -270,6 +280,23 @@ std::string refusedPlan(const std::string& exportDir, const std::string& work) {
   EXPECT_EQ(std::vector<std::string>{"error.txt"}, listDir(out)) << "a refused export must leave only error.txt";
   EXPECT_EQ(before, treeHashes(exportDir)) << "plan changed its export";
   return errorText(result, out);
+}
+
+// Deletes every command of the file that starts with `name`, continuation
+// lines included. Returns how many were deleted.
+int removeCommands(const std::string& path, const std::string& name) {
+  int removed = 0;
+  bool inside = false;
+  std::string text;
+  for (const auto& line : textLines(readText(path))) {
+    const bool starts = line.rfind(name + " ", 0) == 0 || line == name || line.rfind(name + "\\", 0) == 0;
+    if (!inside && starts) ++removed;
+    const bool drop = inside || starts;
+    inside = drop && !line.empty() && line.back() == '\\';
+    if (!drop) text += line + "\n";
+  }
+  writeText(path, text);
+  return removed;
 }
 
 // Line number of the first line that holds the text, 0 if none
@@ -319,6 +346,10 @@ TEST(Export, TimerSdcWrittenForEachMode) {
     for (const auto& line : textLines(text)) EXPECT_FALSE(line.rfind(form, 0) == 0) << path << ": " << line;
 }
 
+// The false path withholds every derived required time, so it is taken out of
+// the export's file here. The uncertainty left is the one that the timer read
+// behind read_sdc, and the false path to v_q_reg/D does not touch OpenSTA's
+// slacks at y_q_reg/D.
 TEST(Time, TimerSdcUncertaintyBehindReadSdc) {
   PK_REQUIRE(missingEngine());
   Block b;
@@ -329,9 +360,11 @@ TEST(Time, TimerSdcUncertaintyBehindReadSdc) {
   staSlacks(work, b.sdc, work + "/constraints", slacks);
   if (HasFatalFailure()) return;
 
-  const std::string predicted = timeChanges(b.exportDir, work);
+  const std::string exportDir = copyExport(b, work + "/no_false_path/export");
+  ASSERT_EQ(1, removeCommands(timerSdcPath(exportDir), "set_false_path")) << timerSdcPath(exportDir);
+  const std::string predicted = timeChanges(exportDir, work + "/no_false_path");
   if (HasFailure()) return;
-  expectSingleCycleSlacks(b.exportDir, predicted, slacks);
+  expectSingleCycleSlacks(exportDir, predicted, slacks);
 }
 
 // en has 5 loads. Moving w0_q_reg/D and w1_q_reg/D onto it gives 7, within
@@ -360,7 +393,8 @@ TEST(Plan, TimerSdcFanoutLimitBehindReadSdc) {
 }
 
 // The revision gives y_q_reg/D and v_q_reg/D each a single-cycle group that
-// they had no row of. The false path names v_q_reg/D only.
+// they had no row of. With the false path in the export's file y_q_reg/D does
+// not map, and without it both do.
 TEST(Plan, TimerSdcFalsePathBehindReadSdc) {
   Block b;
   exportBlock(b, freshDir(testName()), "");
@@ -368,7 +402,15 @@ TEST(Plan, TimerSdcFalsePathBehindReadSdc) {
   PlanResult r;
   planOn(b, "false_path", "revised.v", r, {"-allow_partial"});
   if (HasFatalFailure()) return;
-  expectFalsePathAtOneEndpoint(r);
+  expectNoDerivedRequired(r);
+
+  Block edited = b;
+  edited.exportDir = copyExport(b, b.work + "/no_false_path/export");
+  ASSERT_EQ(1, removeCommands(timerSdcPath(edited.exportDir), "set_false_path"));
+  PlanResult without;
+  planOn(edited, "no_false_path", "revised.v", without);
+  if (HasFatalFailure()) return;
+  expectBothMapped(without);
 }
 
 // V2: WHERE PLAN IS STARTED
@@ -382,7 +424,7 @@ TEST(Time, TimerSdcIndependentOfFolder) {
   const std::string work = freshDir(testName());
   const std::string session = work + "/session";
   fs::create_directories(session);
-  fs::copy_file(caseDir(kCase) + "/limits.sdc", session + "/limits.sdc");
+  fs::copy_file(caseDir(kCase) + "/plain/session/limits.sdc", session + "/limits.sdc");
   exportBlock(b, work, "plain");
   if (HasFatalFailure()) return;
   ASSERT_FALSE(exists(work + "/constraints/limits.sdc"));
@@ -426,7 +468,8 @@ TEST(Time, TimerSdcIndependentOfFolder) {
 // write_sdc puts each exception and clock group over several lines joined by
 // backslashes, with lists of pins and clocks. v_q_reg/D sits in the middle of
 // a false path's pin list, and the clock groups and a setup false path to two
-// virtual clocks carry clock lists.
+// virtual clocks carry clock lists. Both false paths are read, and once they
+// are taken out the rest is read or skipped with no error.
 TEST(Plan, TimerSdcMultiLineCommands) {
   PK_REQUIRE(missingEngine());
   Block b;
@@ -453,14 +496,22 @@ TEST(Plan, TimerSdcMultiLineCommands) {
   PlanResult r;
   planOn(b, "plan", "revised.v", r, {"-allow_partial"});
   if (HasFatalFailure()) return;
-  expectFalsePathAtOneEndpoint(r);
+  expectNoDerivedRequired(r);
+
+  Block edited = b;
+  edited.exportDir = copyExport(b, work + "/no_false_path/export");
+  ASSERT_EQ(2, removeCommands(timerSdcPath(edited.exportDir), "set_false_path"));
+  PlanResult without;
+  planOn(edited, "no_false_path", "revised.v", without);
+  if (HasFatalFailure()) return;
+  expectBothMapped(without);
 
   std::map<std::string, double> slacks;
   staSlacks(work, b.sdc, work + "/constraints", slacks);
   if (HasFatalFailure()) return;
-  const std::string predicted = timeChanges(b.exportDir, work);
+  const std::string predicted = timeChanges(edited.exportDir, work + "/no_false_path");
   if (HasFailure()) return;
-  expectSingleCycleSlacks(b.exportDir, predicted, slacks);
+  expectSingleCycleSlacks(edited.exportDir, predicted, slacks);
 }
 
 // COMMANDS THAT ARE SKIPPED
