@@ -310,19 +310,27 @@ TEST(Advisory, ElectricalLimitStaysHard) {
 }
 
 // The new single-cycle group at y_q_reg/D gets no required time where the
-// SDC is sourced through eval, so it has no prediction and stays TIMING
+// mode has an exception matched at the endpoint, so it has no prediction and
+// stays TIMING. The false path to z_q_reg/D is added to the timer's
+// constraints of sdc_source_eval.
 TEST(Advisory, NoRequiredTimeStaysHard) {
+  PK_REQUIRE(missingKit());
   PlanResult r;
-  runPlan("sdc_source_eval", r, "revised.v", {"-allow_partial", "-timing_advisory"}, 120);
+  r.work = freshDir(testName());
+  r.exportDir = prepareExport("sdc_source_eval", r.work);
+  const std::string sdc = r.exportDir + "/sdc_func.sdc";
+  ASSERT_TRUE(exists(sdc));
+  writeText(sdc, readText(sdc) + "set_false_path\\\n    -to [get_pins {z_q_reg/D}]\n");
+  runPlanOn(r, caseDir("sdc_source_eval") + "/revised.v", {"-allow_partial", "-timing_advisory"}, 120);
   if (HasFatalFailure()) return;
   EXPECT_EQ(3, r.run.code) << describe(r);
   EXPECT_EQ(std::set<std::string>{"TIMING"}, reasonSet(r)) << describe(r);
   bool named = false;
   for (size_t i = 0; i < r.unmapped.rows.size(); ++i) {
     const std::string& detail = r.unmapped.at(i, "detail");
-    named = named || (contains(detail, "y_q_reg/D") && contains(detail, "uncertainty"));
+    named = named || contains(detail, "y_q_reg/D");
   }
-  EXPECT_TRUE(named) << "no unmapped row names y_q_reg/D and the unknown uncertainty\n" << describe(r);
+  EXPECT_TRUE(named) << "no unmapped row names y_q_reg/D\n" << describe(r);
   EXPECT_EQ("m", r.patched.instances.at("y_q_reg").pins.at("D")) << "the change was mapped\n" << describe(r);
   std::vector<AdvisoryLine> advisory;
   readAdvisory(r, advisory);

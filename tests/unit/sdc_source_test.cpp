@@ -76,35 +76,6 @@ void expectSingleCycleSlack(const std::string& caseName) {
   }
 }
 
-// A plan whose single-cycle group at y_q_reg/D gets no required time
-void expectUnknownUncertaintyIsTiming(const std::string& caseName) {
-  PlanResult r;
-  runPlan(caseName, r, "revised.v", {"-allow_partial"});
-  if (::testing::Test::HasFatalFailure()) return;
-  EXPECT_EQ(3, r.run.code) << describe(r);
-  auto reasons = unmappedReasons(r);
-  EXPECT_FALSE(reasons.empty()) << describe(r);
-  for (const auto& reason : reasons) EXPECT_EQ("TIMING", reason) << describe(r);
-
-  // Detail of the failing check
-  bool named = false;
-  for (size_t i = 0; i < r.unmapped.rows.size(); ++i) {
-    const std::string& detail = r.unmapped.at(i, "detail");
-    named = named || (contains(detail, "y_q_reg/D") && contains(detail, "uncertainty"));
-  }
-  EXPECT_TRUE(named) << "no unmapped row names y_q_reg/D and the unknown uncertainty\n" << describe(r);
-  EXPECT_EQ("m", r.patched.instances.at("y_q_reg").pins.at("D")) << "the change was mapped\n" << describe(r);
-}
-
-// Line of the first line of a file that holds the text, 0 if none
-int lineOf(const std::string& path, const std::string& text) {
-  std::istringstream in(readText(path));
-  std::string line;
-  for (int number = 1; std::getline(in, line); ++number)
-    if (contains(line, text)) return number;
-  return 0;
-}
-
 }  // namespace
 
 // Shared SDC sourced beside the mode file
@@ -118,20 +89,13 @@ TEST(Time, SdcSourcedPlainPath) {
 }
 
 // Shared SDC sourced through a variable
-TEST(Plan, SdcSourcedOtherFormIsTiming) {
-  // Same change maps where the SDC is followed
-  PlanResult followed;
-  runPlan("sdc_source_beside", followed);
-  if (HasFatalFailure()) return;
-  ASSERT_EQ(0, followed.run.code) << describe(followed);
-  expectFeasible(followed);
-
-  expectUnknownUncertaintyIsTiming("sdc_source_variable");
+TEST(Time, SdcSourcedThroughVariable) {
+  expectSingleCycleSlack("sdc_source_variable");
 }
 
 // Shared SDC sourced through eval
-TEST(Plan, SdcSourcedThroughEvalIsTiming) {
-  expectUnknownUncertaintyIsTiming("sdc_source_eval");
+TEST(Time, SdcSourcedThroughEval) {
+  expectSingleCycleSlack("sdc_source_eval");
 }
 
 // Shared SDC read with read_sdc beside the mode file
@@ -140,34 +104,20 @@ TEST(Time, SdcReadSdcFollowed) {
 }
 
 // Setup uncertainty set inside a one-line foreach
-TEST(Plan, SdcUncertaintyInLoopIsTiming) {
-  expectUnknownUncertaintyIsTiming("sdc_source_loop_uncertainty");
+TEST(Time, SdcUncertaintyInLoop) {
+  expectSingleCycleSlack("sdc_source_loop_uncertainty");
 }
 
-// Fanout limit set inside a one-line foreach
-TEST(Plan, SdcLimitInLoopIsBadInput) {
-  PK_REQUIRE(missingKit());
-  PK_REQUIRE(missingEngine());
-  const std::string name = "sdc_source_loop_limit";
-  const std::string shared = caseDir(name) + "/shared.sdc";
-  const int line = lineOf(shared, "set_max_fanout");
-  ASSERT_GT(line, 0) << shared << " sets no fanout limit";
-
-  const std::string work = freshDir(testName());
-  const std::string exportDir = prepareExport(name, work);
-  const std::string out = work + "/plan";
-  fs::create_directories(out);
-  auto before = treeHashes(exportDir);
-  const std::string sdcBefore = readText(caseDir(name) + "/func.sdc") + readText(shared);
-  ToolRun result =
-      engine({"plan", "-export", exportDir, "-revised", caseDir(name) + "/revised.v", "-out", out}, work);
-  EXPECT_EQ(2, result.code) << result.describe();
-  const std::string message = errorText(result, out);
-  EXPECT_TRUE(namesFileAndLine(message, "shared.sdc", line))
-      << "the error does not name shared.sdc line " << line << ":\n" << message;
-  EXPECT_EQ(std::vector<std::string>{"error.txt"}, listDir(out)) << "a refused SDC must leave only error.txt";
-  EXPECT_EQ(before, treeHashes(exportDir)) << "plan changed its export";
-  EXPECT_EQ(sdcBefore, readText(caseDir(name) + "/func.sdc") + readText(shared));
+// Fanout limit set inside a one-line foreach, which the timer runs
+TEST(Plan, SdcLimitInLoopIsRead) {
+  const std::string limit = "set_max_fanout 8.000000 [current_design]";
+  EXPECT_TRUE(contains(readText(caseDir("sdc_source_loop_limit") + "/export/sdc_func.sdc"), limit))
+      << "the timer's constraints lack " << limit;
+  PlanResult r;
+  runPlan("sdc_source_loop_limit", r);
+  if (HasFatalFailure()) return;
+  ASSERT_EQ(0, r.run.code) << describe(r);
+  expectFeasible(r);
 }
 
 TEST(Time, SdcSourcedTablesMatchGenerator) {
