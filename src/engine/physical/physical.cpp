@@ -52,6 +52,13 @@ void load_block(Block& block, const std::string& folder, const LibrarySet& libra
   block.data = read_export(folder, true);
   log("read export tables of " + std::to_string(block.data.cells.size()) + " cells in " +
       format_double(seconds_since(start), 3) + " s");
+  for (const auto& [mode, limits] : block.data.constraints) {
+    auto limit = [](double value) { return std::isnan(value) ? std::string("-") : format_double(value, 4); };
+    log("mode " + mode + ": uncertainty setup " + format_double(limits.setup_uncertainty, 4) + " ns, hold " +
+        format_double(limits.hold_uncertainty, 4) + " ns, limits fanout " + limit(limits.max_fanout) +
+        ", transition " + limit(limits.max_transition) + ", capacitance " + limit(limits.max_capacitance) +
+        (limits.endpoint_exceptions ? ", exceptions at the endpoint" : ", no exception at the endpoint"));
+  }
   block.design = std::make_unique<Design>(block.data, libraries);
 
   size_t corners = block.data.corners.size();
