@@ -110,10 +110,15 @@ Each item names its cause and, where one exists, the run that shows it.
   gets a lower bound on its required time that credits no clock latency, so its
   advisory slack can read up to the launch clock's latency (about 1.3 ns for
   ``clk_reg`` at slow) worse than the timer's.
-- **Clock uncertainty read as unknown.** The engine's SDC reader stops at the word
-  ``source`` inside signoff's ``sdc.tcl``, which the block's SDC sources, so it treats
-  the clock uncertainty as not a plain number, and a new group then needs an anchor
-  row at its pin for a prediction.
+- **Old SDC reader tests fail.** The engine now reads each mode's constraints from
+  the file that the timer writes in the export (specification, Electrical limits),
+  which fixes review rows V1 and V2. Their own tests are not written yet. Five unit
+  tests of the former reader of the setup's SDC assert rules that are gone (an
+  uncertainty left unknown behind ``eval``, ``source`` of another form or a loop,
+  and a limit in a loop refused) and fail until they are replaced:
+  Plan.SdcSourcedOtherFormIsTiming, Plan.SdcSourcedThroughEvalIsTiming,
+  Plan.SdcUncertaintyInLoopIsTiming, Plan.SdcLimitInLoopIsBadInput and
+  Advisory.NoRequiredTimeStaysHard.
 - **Constant 1 without a tie-high cell.** A fix that needs a constant 1 in a block
   that has only tie-low cells is reported ``UNSUPPORTED`` (no net for the pin), and
   no new tie cell is placed, although free sites exist.
@@ -179,9 +184,8 @@ Each item names its cause and, where one exists, the run that shows it.
   predicted, a held stretch can cover a pin's access, nets with 20 ps or more of
   slack are not guarded, lost coupling under 1 fF is not modeled, and a start point
   behind a borrowing latch gives too deep a shared clock pin. U7's antenna count
-  across a guard round is fixed as Y1 (below). Rows V2 and V4 to V7 have no fix either: a
-  relative ``source`` path is looked for in the engine's folder before the SDC's,
-  a covering set that fails its proof is proposed again each round outside the work
+  across a guard round is fixed as Y1 (below). Rows V4 to V7 have no fix either: a
+  covering set that fails its proof is proposed again each round outside the work
   budget, a copy chosen for one component moves the readers of another, the
   placement swaps and copy trials stop on wall clock (240 s) and on counts that the
   specification does not give, and the 0.5 ns opening test compares arrivals of
