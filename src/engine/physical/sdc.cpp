@@ -68,6 +68,13 @@ bool split_words(const std::string& text, std::vector<std::string>& words) {
   }
 }
 
+// A line that ends in an odd number of backslashes goes on in the next one
+bool continued(const std::string& line) {
+  size_t slashes = 0;
+  for (auto it = line.rbegin(); it != line.rend() && *it == '\\'; ++it) ++slashes;
+  return slashes % 2 == 1;
+}
+
 class Reader {
  public:
   Reader(const std::string& path, const std::string& top) : path_(path), top_(top) {}
@@ -97,11 +104,6 @@ SdcLimits Reader::read() {
     std::string text = part;
 
     // Backslash continuations
-    auto continued = [](const std::string& line) {
-      size_t slashes = 0;
-      for (auto it = line.rbegin(); it != line.rend() && *it == '\\'; ++it) ++slashes;
-      return slashes % 2 == 1;
-    };
     while (continued(text)) {
       text.back() = ' ';
       if (!std::getline(in, part)) throw error("the command is cut off at the end of the file");
