@@ -40,7 +40,7 @@ moves. It also argued that an opening which bypasses a hold buffer is judged for
 hold at every corner in the second plan, which must be feasible as a whole. V3 has since
 been fixed in the specification and the code, with tests. V1 was first fixed in the
 reader of the mode SDC, and V1 and V2 are now fixed by reading the constraints that
-the timer writes in the export instead, with their tests open. V4 to V7 have no fix
+the timer writes in the export instead, with tests. V4 to V7 have no fix
 yet, and their open covers are listed in the known issues.
 
 Findings W1 to W6 came from a sixth review, of the rectification rules of commits
@@ -312,12 +312,12 @@ would fix them.
      - The SDC reader sees a command only where it begins a line and follows ``source`` alone. A mode SDC that sets an uncertainty of 0.05 ns and then runs ``read_sdc`` on a file with an uncertainty of 0.15 ns, ``set_max_fanout 6 [current_design]`` and ``set_false_path -to`` is read as a known uncertainty of 0.05 ns with no fanout limit and no endpoint exception, while the timer applies all three. A derived required time is then 100 ps optimistic at setup and at hold, and a net with 7 loads passes against Liberty's 8. A ``set_max_delay -to`` below the period would likewise be replaced by the capture edge (argued). The same file behind ``eval source`` makes the uncertainty unknown but still drops the fanout limit and the exception. A one-line ``foreach`` body is never read.
      - high
      - The engine no longer reads the setup's SDC. Export writes the constraints that the timer applied in each mode with ``write_sdc`` (``sdc_MODE.sdc``), which has no ``source``, ``read_sdc``, procedure or loop, and the engine reads the uncertainty, design limits, exceptions and derates from it. Every command that ``write_sdc`` writes is either read or on an explicit list of skipped commands, and any other line stops the plan with code 2, as does an export without the file (specification, Electrical limits). The case above is then read with the uncertainty, fanout limit and exception that the timer applied.
-     - open
+     - ``Export.TimerSdcWrittenForEachMode``, ``Time.TimerSdcUncertaintyBehindReadSdc``, ``Plan.TimerSdcFanoutLimitBehindReadSdc`` and ``Plan.TimerSdcFalsePathBehindReadSdc`` export the case above with ``penknife export`` and check each of the three, and a ``set_max_delay -to``. ``Plan.TimerSdcMultiLineCommands`` covers the lines that ``write_sdc`` continues, and three tests cover the lines refused. They pass with the engine and export of commit dccbac6 and fail on the engine of cb96b1e or on an export's file edited to drop what they check
    * - V2
      - A relative path after ``source`` is read from the engine's working folder where a file of that name exists there, and otherwise beside the sourcing file. The timer in the export session resolves it against that session's working folder, and plan can be started from another folder. The same mode SDC with ``source limits.sdc`` gave an uncertainty of 0.15 ns when read from one folder and 0.30 ns from a folder that held another ``limits.sdc``, so the derived required time depends on where plan was started.
      - medium
      - The engine reads no SDC path of the setup. It reads ``sdc_MODE.sdc``, a plain file name in the export folder, which holds what the export session's timer read whatever the folder it resolved ``source`` from (specification, Electrical limits). Where plan is started no longer matters.
-     - open
+     - ``Time.TimerSdcIndependentOfFolder`` runs time and plan from a folder without the sourced file, from one with another of that name and after the setup's SDC files are deleted, with the same results. It passes with the engine and export of commit dccbac6 and fails on the engine of cb96b1e
    * - V3
      - A guard given up names the pairs of the last check with their runs on the route that left violations, never on the last route, which is not checked. On the guard bench, round 1 held n1's next-track stretch beside ``clk_l``, the held route took track 23 and left a violation, and the guard was given up with ``1.92 um in the start, 0.00 um routed``. The last route, without held shapes, put n1 back on the next track for 4.80 um, and code 3 still reported 0.00 um. A guard given up in the first route of an antenna round names no pair at all (argued), because the pairs of the detailed route were cleared before, while every stretch held for them is released for the last route. Bar 3 is still judged by signoff, but the report gives runs that were never measured on the result.
      - medium

@@ -411,6 +411,17 @@ TEST(Plan, TimerSdcFalsePathBehindReadSdc) {
   planOn(edited, "no_false_path", "revised.v", without);
   if (HasFatalFailure()) return;
   expectBothMapped(without);
+
+  // A maximum delay without -from is matched at the endpoint too
+  Block bounded = edited;
+  bounded.exportDir = copyExport(edited, b.work + "/max_delay/export");
+  const std::string path = timerSdcPath(bounded.exportDir);
+  insertLine(path, "set_max_delay\\", lineOf(path, "set_timing_derate -early"));
+  insertLine(path, "    -to [get_pins {z_q_reg/D}] 1.500000", lineOf(path, "set_timing_derate -early"));
+  PlanResult limited;
+  planOn(bounded, "max_delay", "revised.v", limited, {"-allow_partial"});
+  if (HasFatalFailure()) return;
+  expectNoDerivedRequired(limited);
 }
 
 // V2: WHERE PLAN IS STARTED

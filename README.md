@@ -110,15 +110,6 @@ Each item names its cause and, where one exists, the run that shows it.
   gets a lower bound on its required time that credits no clock latency, so its
   advisory slack can read up to the launch clock's latency (about 1.3 ns for
   ``clk_reg`` at slow) worse than the timer's.
-- **Old SDC reader tests fail.** The engine now reads each mode's constraints from
-  the file that the timer writes in the export (specification, Electrical limits),
-  which fixes review rows V1 and V2. Their own tests are not written yet. Five unit
-  tests of the former reader of the setup's SDC assert rules that are gone (an
-  uncertainty left unknown behind ``eval``, ``source`` of another form or a loop,
-  and a limit in a loop refused) and fail until they are replaced:
-  Plan.SdcSourcedOtherFormIsTiming, Plan.SdcSourcedThroughEvalIsTiming,
-  Plan.SdcUncertaintyInLoopIsTiming, Plan.SdcLimitInLoopIsBadInput and
-  Advisory.NoRequiredTimeStaysHard.
 - **Constant 1 without a tie-high cell.** A fix that needs a constant 1 in a block
   that has only tie-low cells is reported ``UNSUPPORTED`` (no net for the pin), and
   no new tie cell is placed, although free sites exist.
