@@ -297,10 +297,24 @@ Plain text with these sections, each headed by its name in capitals: ``INPUTS``
 (files and their sha256), ``DIFFERENCE`` (pairing counts, failing points by kind),
 ``PATCH`` (each accepted point and its records), ``MAPPING`` (each patch cell,
 its spare or site, and its distance), ``WIRE FIT`` (resistance and capacitance
-per um per corner, with the fit's residual), ``TIMING`` (worst predicted slack per
-mode, corner and check, against the reference, and how many changed endpoint checks
-had a shared clock pin, with the mean margin that it saved against the whole capture
-spread), ``UNMAPPED`` (as below) and ``PROOF``.
+per um per corner, with the fit's residual), ``TIMING`` (as below), ``UNMAPPED``
+(as below) and ``PROOF``.
+
+``TIMING`` has one line for each mode, corner and check:
+
+``MODE CORNER CHECK: worst slack R -> P, WNS R -> P, TNS R -> P, less margin W, N, T``
+
+``R`` is the reference figure and ``P`` the predicted one, with WNS and TNS as the
+Penknife specification (Timing) defines them. An endpoint counts at its worst over
+groups and transitions. A group that has a row in ``predicted.tsv`` counts at that
+row's ``predicted``, and every other group at its slack in the export's
+``endpoints_MODE_CORNER.tsv``. Checks of cells that the change list removes are left
+out of the predicted figures, as they are left out of ``predicted.tsv``. ``W``,
+``N`` and ``T`` are the worst slack, WNS and TNS again with each changed row at its
+slack less its margin (s + Δ − e), the figures that the feasibility rule compares
+with the reference. The section ends with the number of changed endpoint checks and
+how many of them had a shared clock pin, with the mean margin that it saved against
+the whole capture spread, followed by the violations of an infeasible result.
 
 A plan with ``-timing_advisory`` has a section ``ADVISORY`` after ``TIMING``. It
 holds one line for each changed endpoint check that is predicted to fail or that
@@ -350,7 +364,7 @@ is one of:
    * - ``UNDECIDED``
      - a proof needed for the point was undecided within its limit
    * - ``UNSUPPORTED``
-     - the point involves a construct the engine does not handle (a latch, a multi-driven net)
+     - the point involves a construct the engine does not handle (a latch, a multi-driven net), or it needs a constant that no tie net can give while ``-metal_only`` forbids a tie cell
 
 predicted.tsv
 ~~~~~~~~~~~~~

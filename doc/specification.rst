@@ -401,6 +401,18 @@ the mix lacks. Free sites are row sites covered by no cell other than fill or de
 outside every placement blockage and macro halo. With ``-metal_only`` no cell is
 added and none removed, and what can't be mapped is reported.
 
+A pin that the patch ties to a constant keeps a tie to that value that it already
+has, as a spare's input may. Otherwise it takes the nearest tie net of the value
+that is not dont_touch and has free fanout. Where no tie net of the value can take
+it, a new tie cell of that value (``sg13g2_tiehi`` or ``sg13g2_tielo``) is placed at a
+free site within the window around the pins, as other new cells are. A new tie cell
+serves only the pins of the components that are accepted or dropped with its own
+(its group, Electrical limits), so that dropping one group never takes the constant
+of another, and it drives no more pins than its fanout limit. It counts towards the
+patch size like any added cell. With ``-metal_only`` none is placed, and the change
+is reported as ``UNSUPPORTED`` with a detail that names the constant and the pin. A
+tie cell with no free site within the window reports the change as ``NO_SITE``.
+
 A frontier net can arrive late because the net that the logic stage proved equal
 sits behind hold buffers or a chain of repeaters, while the gate that drives its
 buffer tree reads much earlier nets. Where timing leaves a change unmapped, the
@@ -529,7 +541,10 @@ Timing
 
 WNS is the worst slack where it is negative, and zero otherwise. TNS is the sum of
 the negative slacks, one per endpoint (its worst over groups and transitions).
-Both are taken per mode, corner and check (setup, hold).
+Both are taken per mode, corner and check (setup, hold). After an edit, a group and
+transition that the edit changes counts at its new slack and every other one at
+its reference slack, so a gain counts as well as a loss. A new endpoint counts at
+its own slack.
 
 The reference is the export of the routed block with the sign-off SPEF of each
 corner, the SDC derates (late 1.05, early 0.95) and propagated clocks. Arrival,
@@ -555,9 +570,13 @@ The exception state of a group lists, in the timer's own text, each exception wh
 ``-from`` the path has met. At a check, an exception takes effect when it applies to
 the check's analysis (``-min`` to hold and removal, ``-max`` to setup and recovery,
 neither to both) and has no ``-to``, or its ``-to`` names the capture clock, the
-checked pin or its instance. It stays out when its ``-to`` is a whole list that
-names none of them. The timer cuts a list after 21 names, so a list that long, or
-one that ends in ``...``, keeps nothing out.
+checked pin or its instance. A multicycle with ``-max`` applies to hold and removal
+as well, because a setup multicycle also moves the hold check. An exception stays
+out when its ``-to`` (or ``-rise_to`` or ``-fall_to``) is a whole list that names
+none of them. This test comes first, so an exception that stays out leaves no
+required time unknown, whatever its type, ``-through``, transition or other words.
+The timer cuts a list after 21 names, so a list that long, or one that ends in
+``...``, keeps nothing out.
 
 - A false path that takes effect at every capture clock leaves the check
   unconstrained. The sign-off timer does not time such a check, so it needs no
@@ -577,9 +596,12 @@ one that ends in ``...``, keeps nothing out.
   exception, derived as above. Where the edit moves the capture clock, the anchor row
   is still taken, shifted by the clock's modeled change, with its margin. Of several
   such delays the smallest is taken.
-- A minimum delay or multicycle that takes effect, a ``-through`` (the text does not
-  show how far the path has come), a transition on ``-to`` and text that the engine
-  can't read leave the required time unknown, and the check gets no prediction.
+- A minimum delay or multicycle that takes effect, a ``-through`` on an exception
+  that takes effect (the text does not show how far the path has come), a
+  transition on a ``-to`` that names the check, and text of such an exception that
+  the engine can't read leave the required time unknown, and the check gets no prediction. A multicycle
+  whose ``-to`` names only another capture clock, pin or instance stays out, and the
+  group is timed as above.
 
 The crossings of pktbuf carry ``set_false_path -hold`` from each clock to each other
 clock, which the timer merges into one state per launching clock, for example
@@ -713,9 +735,14 @@ fails. Its cell, net and pin must be free to edit (Edit rules), so a pin that is
 dont_touch, a clock pin, an output port or on a clock net gets none. The check may
 fail only with several components together, so every trial is judged with the whole
 patch, setup of the same pin included, and kept only if it leaves fewer violations.
-The fix belongs to the group of components that alone gives the pin its lowest hold
-slack less margin, and is accepted or dropped with it. Its cell and the cell of the
-moved pin count towards the patch size like any other.
+The fix belongs to every group of components that alone breaks the pin's hold check.
+It is kept while any of them is accepted and dropped with the last of them, so each
+of these groups is judged alone with the fix in place. A pin whose check fails only
+with several groups together has one owner, the group that alone gives it the lowest
+hold slack less margin. The groups share one fix rather than get one each, because
+the pin can sit behind only one delay cell, and fixes of their own would stand in
+series once two of the groups are accepted. The fix's cell and the cell of the moved
+pin count towards the patch size like any other.
 
 Timing advisory
 ~~~~~~~~~~~~~~~
