@@ -1000,8 +1000,9 @@ struct Entry {
 // EXCEPTION STATES
 // What the exception state of a path tag does at one check. The label is the
 // timer's own text of each exception whose -from the path met, one after the
-// other. A -through may still be pending, and the timer cuts a list after 21
-// names, so neither can say that an exception stays out of a check.
+// other. A -through may still be pending, so it can't say that an exception
+// takes effect, and the timer cuts a list after 21 names, so a cut list can't
+// say that it stays out.
 enum class StateAt { kNone, kFalse, kMaxDelay, kUnknown };
 
 struct StateEffect {
@@ -1097,21 +1098,23 @@ StateEffect exception_at(const std::string& label, bool late, const std::string&
   bool unknown = false, excluded = false, bounded = false;
   double delay = kInfinity;
   for (const auto& entry : list) {
-    // A setup multicycle also moves the hold check, so it is never left aside.
-    if (entry.type == "Multicycle") {
-      unknown = true;
-      continue;
-    }
-    if (!entry.analysis.empty() && (entry.analysis == "max") != late) continue;
-    if (entry.unread || entry.through || (entry.to && entry.to_keyword != "-to")) {
-      unknown = true;
-      continue;
-    }
+    // A setup multicycle also moves the hold check.
+    bool applies = entry.analysis.empty() || (entry.analysis == "max") == late ||
+                   (entry.type == "Multicycle" && entry.analysis == "max");
+    if (!applies) continue;
+
+    // The -to comes first: an exception whose whole -to list names neither the
+    // capture clock, the pin nor its instance does nothing here.
     bool named = !entry.to;
     for (const auto& name : entry.to_names)
       if (name == capture_clock || name == pin || name == instance) named = true;
     if (!named) {
       if (entry.cut) unknown = true;
+      continue;
+    }
+
+    if (entry.unread || entry.through || (entry.to && entry.to_keyword != "-to")) {
+      unknown = true;
       continue;
     }
     if (entry.type == "False") {
