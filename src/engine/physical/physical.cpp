@@ -248,15 +248,17 @@ void write_plan_outputs(const std::string& out_dir, const PlanResult& result, co
            << fixed(fit.capacitance_residual * 100, 1) << "%)  " << fit.nets << " nets against " << fit.length_source
            << "\n";
   report << "\nTIMING\n";
-  report << "  mode corner check: worst slack reference -> predicted, WNS, TNS reference -> predicted (ns)\n";
+  report << "  mode corner check: worst slack, WNS and TNS, reference -> predicted, then less margin (ns)\n";
   for (size_t s = 0; s < result.scenarios.size(); ++s) {
     const ScenarioSummary& summary = result.scenarios[s];
     for (int kind = 0; kind < 2; ++kind) {
       if (!summary.has_reference[kind]) continue;
-      report << "  " << result.scenario_names[s] << (kind == 0 ? " setup" : " hold") << ": "
+      report << "  " << result.scenario_names[s] << (kind == 0 ? " setup" : " hold") << ": worst slack "
              << figure(summary.worst_reference[kind]) << " -> " << figure(summary.worst_predicted[kind]) << ", WNS "
-             << figure(summary.reference_wns[kind]) << " -> " << figure(summary.wns[kind]) << ", TNS "
-             << figure(summary.reference_tns[kind]) << " -> " << figure(summary.tns[kind]) << "\n";
+             << figure(summary.reference_wns[kind]) << " -> " << figure(summary.predicted_wns[kind]) << ", TNS "
+             << figure(summary.reference_tns[kind]) << " -> " << figure(summary.predicted_tns[kind])
+             << ", less margin " << figure(summary.worst_bound[kind]) << ", " << figure(summary.wns[kind]) << ", "
+             << figure(summary.tns[kind]) << "\n";
     }
   }
   std::vector<EndpointResult> changed_rows = worst_rows(result.endpoints);

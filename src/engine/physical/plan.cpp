@@ -2835,9 +2835,11 @@ void Planner::run(ChangeList& out) {
     for (const auto& [component, problem] : plan.problems) unmap(component, "UNSUPPORTED", problem);
     plan = connections();
   }
-  Judgement final_judgement = model_.judge(to_edit(plan), true);
-  ++result_.judgements;
   emit(plan, out);
+  Edit final_edit = to_edit(plan);
+  for (const auto& name : removed_names_) final_edit.removed.push_back(data_.find_cell(name));
+  Judgement final_judgement = model_.judge(final_edit, true);
+  ++result_.judgements;
 
   // REPORT
   // Checks of removed cells no longer exist, so they are not predicted

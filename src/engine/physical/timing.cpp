@@ -6,6 +6,7 @@
 #include <filesystem>
 #include <fstream>
 #include <limits>
+#include <map>
 #include <mutex>
 #include <queue>
 #include <set>
@@ -521,14 +522,19 @@ void TimingModel::build_reference() {
     for (int kind = 0; kind < 2; ++kind) {
       ScenarioSummary& summary = reference_summary_[s];
       double wns = 0, tns = 0, worst_value = 1e30;
+      auto& order = reference_order_[kind];
+      order.resize(data.scenarios.size());
       for (const auto& [pin, slack] : worst[kind]) {
         wns = std::min(wns, slack);
         if (slack < 0) tns += slack;
         worst_value = std::min(worst_value, slack);
+        order[s].emplace_back(slack, pin);
       }
-      summary.reference_wns[kind] = wns;
-      summary.reference_tns[kind] = tns;
+      std::sort(order[s].begin(), order[s].end());
+      summary.reference_wns[kind] = summary.predicted_wns[kind] = summary.wns[kind] = wns;
+      summary.reference_tns[kind] = summary.predicted_tns[kind] = summary.tns[kind] = tns;
       summary.worst_reference[kind] = worst[kind].empty() ? 0 : worst_value;
+      summary.worst_predicted[kind] = summary.worst_bound[kind] = summary.worst_reference[kind];
       summary.has_reference[kind] = !worst[kind].empty();
     }
   }
@@ -1834,7 +1840,9 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
         return derived;
       };
 
-      std::unordered_map<int, double> touched_worst[2];
+      // Per kind and endpoint: the least bound (s + delta - e) and predicted
+      // slack of its changed rows, and the least reference slack of the rest
+      std::unordered_map<int, double> touched_worst[2], touched_predicted[2], untouched[2];
       auto record = [&](EndpointResult endpoint, int kind) {
         endpoint.scenario = static_cast<int>(s);
         double judged = endpoint.is_new ? endpoint.predicted - endpoint.margin
@@ -1842,9 +1850,12 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
         if (endpoint.is_new) endpoint.feasible = judged >= 0;
         else if (endpoint.reference >= 0) endpoint.feasible = judged >= 0;
         else endpoint.feasible = endpoint.delta - endpoint.margin >= 0;
-        auto found = touched_worst[kind].find(endpoint.pin);
-        if (found == touched_worst[kind].end()) touched_worst[kind][endpoint.pin] = judged;
-        else found->second = std::min(found->second, judged);
+        auto least = [](std::unordered_map<int, double>& map, int pin, double value) {
+          auto [found, added] = map.emplace(pin, value);
+          if (!added) found->second = std::min(found->second, value);
+        };
+        least(touched_worst[kind], endpoint.pin, judged);
+        least(touched_predicted[kind], endpoint.pin, endpoint.predicted);
         result.worst_slack = std::min(result.worst_slack, judged);
         if (endpoint.is_new) result.slack_loss += std::max(0.0, -judged);
         else result.slack_loss += std::max(0.0, -(endpoint.delta - endpoint.margin));
@@ -2001,6 +2012,8 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
           for (int r = first; r < last; ++r) {
             if (row_changed[r - first]) continue;
             const EndpointCheck& row = reference.checks[r];
+            auto [kept, added] = untouched[endpoint_late_[s][r] ? 0 : 1].emplace(pin, row.slack);
+            if (!added) kept->second = std::min(kept->second, static_cast<double>(row.slack));
             EndpointResult endpoint;
             endpoint.scenario = static_cast<int>(s);
             endpoint.pin = pin;
@@ -2119,25 +2132,53 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
       }
 
       // BLOCK
+      // Changed endpoints and those of removed cells replace their reference
+      // figures. The least slack left among the others is the first in the
+      // reference order that neither set holds.
+      std::set<int> gone;
+      for (int cell : edit.removed)
+        for (int pin : data.cells[cell].pins)
+          if (reference.check_first[pin] < reference.check_first[pin + 1]) gone.insert(pin);
       for (int kind = 0; kind < 2; ++kind) {
-        double wns = summary.reference_wns[kind], tns = summary.reference_tns[kind];
-        double worst = summary.worst_reference[kind];
-        for (const auto& [pin, judged] : touched_worst[kind]) {
+        std::map<int, std::pair<double, double>> after;  // pin: predicted, bound
+        for (const auto& [pin, bound] : touched_worst[kind]) {
+          auto kept = untouched[kind].find(pin);
+          double rest = kept == untouched[kind].end() ? 1e30 : kept->second;
+          after[pin] = {std::min(touched_predicted[kind].at(pin), rest), std::min(bound, rest)};
+        }
+        for (int pin : gone) after[pin] = {1e30, 1e30};
+
+        double predicted_tns = summary.reference_tns[kind], tns = predicted_tns;
+        double worst_predicted = 1e30, worst_bound = 1e30;
+        for (const auto& [pin, figures] : after) {
           double before = 1e30;
           if (!overlay.is_new(pin))
             for (int r = reference.check_first[pin]; r < reference.check_first[pin + 1]; ++r)
               if ((endpoint_late_[s][r] ? 0 : 1) == kind) before = std::min(before, static_cast<double>(reference.checks[r].slack));
-          double after = std::min(before, judged);
-          // Rows the edit did not touch keep their reference slack.
-          if (before < 1e29) tns -= std::min(0.0, before);
-          tns += std::min(0.0, after);
-          wns = std::min(wns, std::min(0.0, after));
-          worst = std::min(worst, after);
+          if (before < 1e29) {
+            predicted_tns -= std::min(0.0, before);
+            tns -= std::min(0.0, before);
+          }
+          predicted_tns += std::min(0.0, figures.first);
+          tns += std::min(0.0, figures.second);
+          worst_predicted = std::min(worst_predicted, figures.first);
+          worst_bound = std::min(worst_bound, figures.second);
         }
-        summary.wns[kind] = wns;
+        for (const auto& [slack, pin] : reference_order_[kind][s])
+          if (!after.count(pin)) {
+            worst_predicted = std::min(worst_predicted, slack);
+            worst_bound = std::min(worst_bound, slack);
+            break;
+          }
+        if (worst_predicted > 1e29) worst_predicted = 0;
+        if (worst_bound > 1e29) worst_bound = 0;
+        summary.predicted_tns[kind] = predicted_tns;
+        summary.predicted_wns[kind] = std::min(0.0, worst_predicted);
+        summary.worst_predicted[kind] = worst_predicted;
         summary.tns[kind] = tns;
-        summary.worst_predicted[kind] = worst;
-        if (wns < summary.reference_wns[kind] - 1e-9 || tns < summary.reference_tns[kind] - 1e-9) {
+        summary.wns[kind] = std::min(0.0, worst_bound);
+        summary.worst_bound[kind] = worst_bound;
+        if (summary.wns[kind] < summary.reference_wns[kind] - 1e-9 || tns < summary.reference_tns[kind] - 1e-9) {
           result.feasible = false;
           result.violations.push_back(reference.mode + " " + reference.corner + (kind == 0 ? " setup" : " hold") +
                                       ": WNS or TNS worse than the reference");

@@ -70,6 +70,7 @@ struct Edit {
   std::vector<EditPin> pins;
   std::vector<EditNet> nets;
   std::vector<EditRegister> registers;
+  std::vector<int> removed;  // existing cells whose checks are gone, for the block figures
 };
 
 // JUDGEMENT
@@ -88,10 +89,14 @@ struct EndpointResult {
   double margin_saved = 0;    // against the whole capture spread, ns
 };
 
+// Block figures per check kind (late, early). An endpoint counts at its worst
+// over groups and transitions, a row that the edit leaves alone at its
+// reference slack.
 struct ScenarioSummary {
-  double reference_wns[2] = {0, 0}, reference_tns[2] = {0, 0};  // late, early
-  double wns[2] = {0, 0}, tns[2] = {0, 0};  // with each changed endpoint at s + delta - e
-  double worst_reference[2] = {0, 0}, worst_predicted[2] = {0, 0};
+  double reference_wns[2] = {0, 0}, reference_tns[2] = {0, 0};
+  double predicted_wns[2] = {0, 0}, predicted_tns[2] = {0, 0};  // changed rows at s + delta
+  double wns[2] = {0, 0}, tns[2] = {0, 0};  // changed rows at s + delta - e
+  double worst_reference[2] = {0, 0}, worst_predicted[2] = {0, 0}, worst_bound[2] = {0, 0};
   bool has_reference[2] = {false, false};
 };
 
@@ -147,6 +152,7 @@ class TimingModel {
   std::vector<std::vector<float>> reference_load_;  // corner, net
   std::vector<std::vector<uint8_t>> endpoint_late_;  // scenario, check row
   std::vector<ScenarioSummary> reference_summary_;
+  std::vector<std::vector<std::pair<double, int>>> reference_order_[2];  // kind, scenario: worst slack, pin, least first
   std::vector<std::vector<int>> clock_parent_, clock_depth_;   // per scenario and pin; depth -1 off every tree
   std::vector<std::vector<int>> reference_shared_;  // scenario, timing row
   std::unique_ptr<Arcs> arcs_;
