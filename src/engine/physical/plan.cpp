@@ -94,6 +94,7 @@ struct PlacedCell {
   Point estimate;
   bool dropped = false;
   int sink = -1;  // hold: the sink it delays
+  std::vector<int> owners;  // hold fix outside the patch: one component of each group that keeps it
 };
 
 struct Component {
@@ -190,7 +191,14 @@ class Planner {
   }
   bool live_cell(int cell) const {
     const PlacedCell& entry = cells_[cell];
-    return !entry.dropped && (entry.spare >= 0 || entry.fresh) && live_component(entry.component);
+    if (entry.dropped || (entry.spare < 0 && !entry.fresh)) return false;
+    if (entry.owners.empty()) return live_component(entry.component);
+    return std::any_of(entry.owners.begin(), entry.owners.end(), [&](int owner) { return live_component(owner); });
+  }
+  // False once the component of the cell, or every owner of a shared fix, is unmapped.
+  bool kept(const PlacedCell& cell) const {
+    if (cell.owners.empty()) return !components_[cell.component].unmapped;
+    return std::any_of(cell.owners.begin(), cell.owners.end(), [&](int owner) { return !components_[owner].unmapped; });
   }
   double sink_weight(int pin) const;
   std::pair<bool, bool> register_uses(int state) const;  // plain and inverted output used
@@ -243,7 +251,7 @@ void Planner::unmap(int component, const std::string& reason, const std::string&
   entry.reason = reason;
   entry.detail = detail;
   for (auto& cell : cells_)
-    if (cell.component == component) cell.dropped = true;
+    if (!kept(cell)) cell.dropped = true;
 
   // The logic stage proved the records of a point only together, so a part
   // of them is never written.
@@ -1711,8 +1719,7 @@ ConnectionPlan Planner::connections() const {
 
   // Sinks: existing pins onto their new nets.
   for (const auto& sink : sinks_) {
-    if (!live_component(sink.component) || sink.port) continue;
-    if (sink.outside && !live_cell(sink.signal.cell)) continue;
+    if (sink.port || !(sink.outside ? live_cell(sink.signal.cell) : live_component(sink.component))) continue;
     bool keep = false;
     NetKey key = resolve(sink.signal, design_.pin_point(sink.pin), -1, keep);
     if (keep) continue;
@@ -2116,8 +2123,9 @@ void Planner::fix_hold() {
     }
 
   // A data pin outside the patch may fail hold only with several components
-  // together, so its fix is judged with the whole patch. It goes with the
-  // group that alone brings the check lowest.
+  // together, so its fix is judged with the whole patch. It belongs to every
+  // group that alone breaks the check, or where none does to the group that
+  // alone brings it lowest, and stays while any owner is accepted.
   std::set<std::string> removed(removals_.begin(), removals_.end());
   auto movable = [&](int pin) {
     const ExportPin& entry = data_.pins[pin];
@@ -2126,7 +2134,8 @@ void Planner::fix_hold() {
     return !data_.cells[entry.cell].dont_touch && !removed.count(data_.cells[entry.cell].name) &&
            !net.dont_touch && net.kind == NetKind::kSignal && !design_.is_clock_pin(pin);
   };
-  std::map<int, int> owner;
+  std::map<int, int> owner;  // pin to the group that alone brings it lowest
+  std::map<int, std::set<int>> breakers;  // pin to the groups that alone break it
   bool owners_found = false;
   auto find_owners = [&] {
     owners_found = true;
@@ -2137,6 +2146,7 @@ void Planner::fix_hold() {
       Judgement alone = judge(true);
       for (const auto& endpoint : alone.endpoints) {
         if (!endpoint.changed || endpoint.late || !hold_checks.count(endpoint.pin)) continue;
+        if (!endpoint.feasible) breakers[endpoint.pin].insert(static_cast<int>(c));
         double judged = endpoint.predicted - endpoint.margin;
         auto found = lowest.find(endpoint.pin);
         if (found != lowest.end() && found->second <= judged) continue;
@@ -2169,12 +2179,15 @@ void Planner::fix_hold() {
 
     Signal* target = nullptr;
     int component = -1;
+    std::vector<int> owners;
     Signal outside_net;
     if (outside) {
       if (!owners_found) find_owners();
       auto found = owner.find(pin);
       if (found == owner.end()) return;
-      component = found->second;
+      const std::set<int>& alone = breakers[pin];
+      owners = alone.empty() ? std::vector<int>{found->second} : std::vector<int>(alone.begin(), alone.end());
+      component = owners[0];
       outside_net.kind = Signal::kNet;
       outside_net.net = data_.nets[data_.pins[pin].net].name;
       target = &outside_net;
@@ -2219,6 +2232,7 @@ void Planner::fix_hold() {
     hold.inputs = {original};
     hold.estimate = design_.pin_point(pin);
     hold.sink = pin;
+    hold.owners = owners;
     int index = static_cast<int>(cells_.size());
     cells_.push_back(hold);
     Signal delayed;
@@ -2424,7 +2438,7 @@ void Planner::drop_infeasible() {
     for (size_t k = 0; k < cells_.size(); ++k)
       if (live_cell(static_cast<int>(k)) && cells_[k].spare >= 0) held.insert(cells_[k].spare);
     for (auto& cell : cells_)
-      if (components_[cell.component].unmapped && cell.spare >= 0) {
+      if (!kept(cell) && cell.spare >= 0) {
         if (!held.count(cell.spare)) spare_taken_[cell.spare] = false;
         cell.spare = -1;
         released = true;
