@@ -59,12 +59,20 @@ struct Connection {
   NetKey net;
 };
 
+// A pin that needs a constant which no tie net or tie cell can give
+struct Untied {
+  int component = -1;
+  int value = 0;
+  Point at;
+};
+
 struct ConnectionPlan {
   std::vector<std::string> new_nets;
   std::vector<Connection> connects;
   std::vector<std::pair<int, std::string>> problems;  // component, what it lacks
   std::vector<int> disconnects;  // existing pins, in order
   std::vector<int> disconnect_outputs;  // spare outputs left on a loaded net
+  std::vector<Untied> untied;
 };
 
 struct Sink {
@@ -80,7 +88,7 @@ struct Sink {
 };
 
 struct PlacedCell {
-  std::string role;  // logic, register, hold
+  std::string role;  // logic, register, hold, tie
   int cell_class = -1;
   int component = -1;
   std::vector<Signal> inputs;  // logic and hold: by function input
@@ -94,6 +102,7 @@ struct PlacedCell {
   Point estimate;
   bool dropped = false;
   int sink = -1;  // hold: the sink it delays
+  int value = -1;  // tie: the constant it drives
   std::vector<int> owners;  // hold fix outside the patch: one component of each group that keeps it
 };
 
@@ -162,6 +171,10 @@ class Planner {
   void fix_hold();
   bool acceptable(const Judgement& judgement) const;
   void drop_infeasible();
+  std::string tie_master(int value) const;
+  int tie_limit(const std::string& master) const;
+  void add_tie_cells();
+  void prune_tie_cells();
 
   // CONNECTIONS
   ConnectionPlan connections() const;
@@ -1285,7 +1298,7 @@ std::vector<std::pair<int, double>> Planner::spare_candidates(int index, double 
 
 bool Planner::fresh_candidate(int index, double window, Point& corner) const {
   const PlacedCell& cell = cells_[index];
-  if (options_.metal_only || cell.role == "register") return false;
+  if (options_.metal_only || cell.role == "register" || cell.role == "tie") return false;
   std::string master = cell.role == "hold" && !cell.master.empty() ? cell.master : classes_[cell.cell_class].new_master;
   if (master.empty()) return false;
   return sites_.find(design_.master(master).width, cell.estimate, window, corner);
@@ -1446,6 +1459,8 @@ int Planner::tie_net(int value, const Point& consumer) const {
   double best_distance = 1e30;
   for (const auto& [net, tie_value] : tie_nets_) {
     if (tie_value != value || data_.nets[net].dont_touch) continue;
+    auto added = added_loads_.find(net);
+    if (fanout_room(net) - (added == added_loads_.end() ? 0 : added->second) <= 0) continue;
     int driver = data_.nets[net].driver;
     double distance = driver >= 0 ? manhattan(design_.pin_point(driver), consumer) : 1e20;
     if (distance < best_distance) {
@@ -1604,7 +1619,31 @@ ConnectionPlan Planner::connections() const {
     if (port.empty()) return NetKey{};
     return output_of(c, port);
   };
-  auto resolve = [&](const Signal& signal, const Point& consumer, int tied_value, bool& keep) -> NetKey {
+  auto untied_text = [&](int value, const std::string& where) {
+    return "needs a constant " + std::to_string(value) + " at " + where + " and no tie net of that value can take it" +
+           (options_.metal_only ? ", while -metal_only places no tie cell" : "");
+  };
+
+  // New tie cells serve only their own group, each within its fanout limit.
+  std::map<int, int> tie_loads;
+  auto tie_cell = [&](int value, const Point& consumer, int component) {
+    int best = -1;
+    double best_distance = 1e30;
+    for (size_t c = 0; c < cells_.size(); ++c) {
+      const PlacedCell& cell = cells_[c];
+      if (cell.role != "tie" || cell.value != value || group_[cell.component] != group_[component] ||
+          !live_cell(static_cast<int>(c)) || tie_loads[static_cast<int>(c)] >= tie_limit(cell.master))
+        continue;
+      double distance = manhattan(cell.at, consumer);
+      if (distance < best_distance) {
+        best_distance = distance;
+        best = static_cast<int>(c);
+      }
+    }
+    return best;
+  };
+  auto resolve = [&](const Signal& signal, const Point& consumer, int tied_value, int component,
+                     bool& keep) -> NetKey {
     NetKey key;
     keep = false;
     switch (signal.kind) {
@@ -1626,6 +1665,15 @@ ConnectionPlan Planner::connections() const {
           break;
         }
         key.existing = tie_net(signal.value, consumer);
+        if (key.existing < 0) {
+          int tie = tie_cell(signal.value, consumer, component);
+          if (tie >= 0) {
+            ++tie_loads[tie];
+            key = output_of(tie, design_.master(cells_[tie].master).outputs[0]);
+          } else {
+            plan.untied.push_back(Untied{component, signal.value, consumer});
+          }
+        }
         break;
       default: break;
     }
@@ -1706,10 +1754,12 @@ ConnectionPlan Planner::connections() const {
         ref.port = port;
       }
       bool keep = false;
-      NetKey key = resolve(*signal, cell.at, tied, keep);
+      NetKey key = resolve(*signal, cell.at, tied, cell.component, keep);
       if (keep) continue;
       if (key.existing < 0 && key.fresh < 0) {
-        plan.problems.emplace_back(cell.component, "no net for input " + port + " (no tie cell or no output of that polarity)");
+        plan.problems.emplace_back(cell.component, signal->kind == Signal::kConstant
+                                                       ? untied_text(signal->value, "input " + port + " of a " + master_of(cell))
+                                                       : "no net for input " + port + " (no output of that polarity)");
         continue;
       }
       if (ref.pin >= 0 && data_.pins[ref.pin].net >= 0) plan.disconnects.push_back(ref.pin);
@@ -1721,10 +1771,12 @@ ConnectionPlan Planner::connections() const {
   for (const auto& sink : sinks_) {
     if (sink.port || !(sink.outside ? live_cell(sink.signal.cell) : live_component(sink.component))) continue;
     bool keep = false;
-    NetKey key = resolve(sink.signal, design_.pin_point(sink.pin), -1, keep);
+    NetKey key = resolve(sink.signal, design_.pin_point(sink.pin), -1, sink.component, keep);
     if (keep) continue;
     if (key.existing < 0 && key.fresh < 0) {
-      plan.problems.emplace_back(sink.component, "no net for " + data_.pins[sink.pin].name);
+      plan.problems.emplace_back(sink.component, sink.signal.kind == Signal::kConstant
+                                                     ? untied_text(sink.signal.value, data_.pins[sink.pin].name)
+                                                     : "no net for " + data_.pins[sink.pin].name);
       continue;
     }
     if (key.existing >= 0 && key.existing == data_.pins[sink.pin].net) continue;
@@ -2344,6 +2396,108 @@ void Planner::fix_hold() {
   for (int pin : later) fix_pin(pin, true);
 }
 
+// CONSTANTS
+// The smallest tie cell of the library that drives the value, empty if none
+std::string Planner::tie_master(int value) const {
+  std::string best;
+  double best_area = 1e30;
+  for (const auto& library : design_.libraries.libraries.at(design_.corners[0]))
+    for (const auto& cell : library->cells) {
+      if (!cell.tie || cell.dont_use) continue;
+      const MasterInfo& master = design_.master(cell.name);
+      if (master.outputs.size() != 1 || master.width <= 0) continue;
+      const LibPin* output = cell.pin(master.outputs[0]);
+      if (!output || output->function.empty()) continue;
+      bool high = output->function.nodes()[output->function.root()].kind == BoolExpr::kConst1;
+      bool everywhere = std::all_of(master.corner_cells.begin(), master.corner_cells.end(),
+                                    [](const LibCell* corner_cell) { return corner_cell != nullptr; });
+      if (high != (value == 1) || !everywhere || cell.area >= best_area) continue;
+      best = cell.name;
+      best_area = cell.area;
+    }
+  return best;
+}
+
+int Planner::tie_limit(const std::string& master) const {
+  double limit = 1e6;
+  for (size_t s = 0; s < data_.scenarios.size(); ++s) {
+    double value = model_.fanout_limit(static_cast<int>(s), master, design_.master(master).outputs[0]);
+    if (!std::isnan(value)) limit = std::min(limit, value);
+  }
+  return std::max(1, static_cast<int>(limit));
+}
+
+// Pins that need a constant no tie net can take get new tie cells of their
+// own group, at free sites near them. Placements change a spare's tied
+// inputs, so this runs again after each placement step.
+void Planner::add_tie_cells() {
+  if (options_.metal_only) return;
+  ConnectionPlan plan = connections();
+  std::map<std::pair<int, int>, std::vector<Untied>> needs;  // group and value
+  for (const auto& load : plan.untied)
+    if (!components_[load.component].unmapped) needs[{group_[load.component], load.value}].push_back(load);
+
+  for (auto& [key, loads] : needs) {
+    int value = key.second;
+    int component = loads[0].component;
+    std::string name = tie_master(value);
+    if (name.empty()) {
+      unmap(component, "UNSUPPORTED", "needs a constant " + std::to_string(value) + " and the library has no tie cell for it");
+      continue;
+    }
+    const MasterInfo& master = design_.master(name);
+    int limit = tie_limit(name);
+
+    // Parts of at most the fanout limit, taken along the wider spread
+    double x0 = 1e30, x1 = -1e30, y0 = 1e30, y1 = -1e30;
+    for (const auto& load : loads) {
+      x0 = std::min(x0, load.at.x), x1 = std::max(x1, load.at.x);
+      y0 = std::min(y0, load.at.y), y1 = std::max(y1, load.at.y);
+    }
+    bool by_x = x1 - x0 >= y1 - y0;
+    std::stable_sort(loads.begin(), loads.end(),
+                     [&](const Untied& a, const Untied& b) { return by_x ? a.at.x < b.at.x : a.at.y < b.at.y; });
+    for (size_t first = 0; first < loads.size(); first += limit) {
+      size_t last = std::min(loads.size(), first + limit);
+      Point center{0, 0};
+      for (size_t i = first; i < last; ++i) center.x += loads[i].at.x, center.y += loads[i].at.y;
+      center.x /= static_cast<double>(last - first);
+      center.y /= static_cast<double>(last - first);
+      Point corner;
+      if (!sites_.find(master.width, center, options_.window_max, corner)) {
+        unmap(component, "NO_SITE",
+              "no free site within " + fixed(options_.window_max, 0) + " um for a tie cell of value " + std::to_string(value));
+        break;
+      }
+      sites_.reserve(corner, master.width);
+      PlacedCell tie;
+      tie.role = "tie";
+      tie.value = value;
+      tie.component = component;
+      tie.master = name;
+      tie.fresh = true;
+      tie.corner = corner;
+      tie.at = Point{corner.x + master.width / 2, corner.y + master.height / 2};
+      tie.estimate = center;
+      cells_.push_back(tie);
+    }
+  }
+}
+
+// A tie cell whose pins all found a tie since is not placed.
+void Planner::prune_tie_cells() {
+  ConnectionPlan plan = connections();
+  std::set<int> used;
+  for (const auto& connection : plan.connects)
+    if (connection.pin.cell >= 0) used.insert(connection.pin.cell);
+  for (size_t c = 0; c < cells_.size(); ++c) {
+    PlacedCell& cell = cells_[c];
+    if (cell.role != "tie" || cell.dropped || used.count(static_cast<int>(c))) continue;
+    cell.dropped = true;
+    sites_.release(cell.corner, design_.master(cell.master).width);
+  }
+}
+
 // The violation that gives the reason: a limit where a limit is broken, and
 // with -timing_advisory the check without a prediction that held it back.
 std::string first_violation(const Judgement& judgement, bool advisory = false) {
@@ -2840,9 +2994,13 @@ void Planner::run(ChangeList& out) {
   buffer_wide_outputs();
   check_dont_touch();
   assign();
+  add_tie_cells();
   improve();
+  add_tie_cells();
   fix_hold();
   drop_infeasible();
+  add_tie_cells();
+  prune_tie_cells();
 
   ConnectionPlan plan = connections();
   while (!plan.problems.empty()) {
@@ -2963,6 +3121,7 @@ void Planner::run(ChangeList& out) {
     row.cell = cell.name;
     row.function = cell.role == "register" ? "register " + patch_.states[cell.state].name
                    : cell.role == "hold"   ? "hold fix for " + data_.pins[cell.sink].name
+                   : cell.role == "tie"    ? "constant " + std::to_string(cell.value)
                                            : classes_[cell.cell_class].key;
     row.placement = cell.fresh ? "site " + fixed(cell.corner.x, 2) + " " + fixed(cell.corner.y, 2)
                                : "spare " + data_.cells[spares_[cell.spare].cell].master;
