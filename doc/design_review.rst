@@ -124,8 +124,10 @@ states. A hold check from ``clk_reg`` into ``clk_in`` comes out untimed and one 
 launch latency, so it stays below the timer's required time as the text gives it. The dependency walk stops at registers, which is right because the
 proof cuts there. The per-group fanout demand keeps every set of groups within the
 limits whichever are dropped, and the split buffer's host follows the text. Z1 has
-since been fixed in the plan. Z2 and Z3 have no fix yet, so their rows name what
-would fix them.
+since been fixed in the plan, Z2 in the specification and the timing model, and Z3
+in the specification and the plan, none of them with a unit test yet. Row Z4 was
+found later, in the code that ties a pin to a constant, and is fixed in the
+specification and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -439,10 +441,15 @@ would fix them.
    * - Z2
      - A multicycle in the exception state makes every new group of that state unknown, even where its ``-to`` names neither the capture clock, the checked pin nor its instance. The specification (Groups new at a pin) leaves the required time unknown only for a multicycle that takes effect. With ``set_multicycle_path 2 -setup -from [get_clocks clk_a] -to [get_clocks clk_b]``, a new path from a ``clk_a`` register into another ``clk_a`` register has the state ``Multicycle -end 2 -max -from {clk_a} -to {clk_b}``, which has no effect at that check. The engine's ``exception_at`` returns unknown for it at both setup and hold, so the check gets no prediction and the change is reported as ``TIMING``, with ``-timing_advisory`` too. The SDC of pktbuf sets no multicycle, so the ten mapped changes are not affected.
      - low
-     - None yet. The ``-to`` test must come before the multicycle test, and only a multicycle that takes effect (for either analysis, since a setup multicycle moves the hold check) may leave the required time unknown.
+     - Fixed (commit "Timing: an exception's -to is tested before its type, ..."). The ``-to`` list, of any kind, is tested first, and an exception whose whole list names neither the capture clock, the checked pin nor its instance stays out whatever its type, ``-through`` or transition. A multicycle that takes effect leaves the required time unknown at setup and hold with ``-max`` or no analysis, and at hold alone with ``-min``. The state of the example is then plain at the ``clk_a`` check and still unknown at a check into ``clk_b``, for setup and hold alike. The specification (Groups new at a pin) states the order.
      - none yet
    * - Z3
      - The hold fix at a data pin outside the patch belongs to one group, but every other group that breaks the same check alone is judged without it. Net N drives data pin P on a short path, and groups A and B each take one load off N, so each of them alone brings P's hold slack below zero at fast, A the lower. ``fix_hold`` gives P one delay cell, which belongs to A. When the whole set is infeasible, which one ``TIMING`` component anywhere makes it, ``drop_infeasible`` judges each component alone. B alone then breaks hold at P with no fix, because A's delay cell is not live, and B is dropped as ``TIMING`` with no retry, although a fix of its own at P would have mapped it. The check that fails only with both groups together is not affected.
      - medium
-     - None yet. A group that breaks the check alone must get a fix of its own, or the fix must be judged as part of every group that breaks the check alone, and accepted or dropped with the last of them.
+     - Fixed (commit "Plan: an outside hold fix belongs to every group that breaks the check alone, ..."). The groups judged alone to find the owner also name every group whose own hold row at P is infeasible, and all of them own the fix. The delay cell is live while any owner is, so A and B are each judged alone with it in place, and it is dropped and its spare freed only with the last owner. Where no group breaks the check alone, the group that brings it lowest owns the fix as before. A fix for each group was not taken, because P can sit behind one delay cell only and two fixes would stand in series once both groups are accepted. The specification (Feasibility) states the rule.
+     - none yet
+   * - Z4
+     - A tie net takes new loads without regard to its fanout limit, and no check catches it. ``tie_net`` returns the nearest tie net of the value that is not dont_touch, however many pins it already drives, and the timing model skips tie nets in its limit checks. A change that ties nine pins to 1 near one usable ``sg13g2_tiehi`` net puts all nine on it, and the plan writes a net that breaks the Liberty ``default_max_fanout`` of 8 with no ``ELECTRICAL`` report. The plan of pktbuf's change 12 (engine of commit d8ce2a5) ties twelve pins, which go to six tie nets with at most four loads each after the patch, and no other plan of the eleven changes that map ties a pin, so none of them is affected.
+     - low
+     - Fixed (commit "Plan: a pin tied to a constant that no tie net can take gets a new tie cell ..."). A tie net takes a load only while its fanout room, less the loads that the plan has already put on it, is above zero, and the next tie net of the value is tried. Where none is left a new tie cell is placed, which drives at most its own limit. The specification (Mapping and placement) states it.
      - none yet

@@ -114,15 +114,9 @@ Each item names its cause and, where one exists, the run that shows it.
   ``source`` inside signoff's ``sdc.tcl``, which the block's SDC sources, so it treats
   the clock uncertainty as not a plain number, and a new group then needs an anchor
   row at its pin for a prediction.
-- **Constant 1 without a tie-high cell.** A fix that needs a constant 1 in a block
-  that has only tie-low cells is reported ``UNSUPPORTED`` (no net for the pin), and
-  no new tie cell is placed, although free sites exist.
-- **Report details.** The ``TIMING`` section of ``report.txt`` can show a
-  scenario's WNS and TNS unchanged where every failing endpoint gains in
-  ``predicted.tsv`` (unit case ``failing_endpoint_gain``, slow setup -0.4064 and
-  -2.0306 ns). The reason of the first unmapped component of a joint set can read
-  "accepted jointly with" its own point, which hides the real one (on 08 with the
-  rules of commit 292eee6 it was the fanout limit of ``_06850_``).
+- **Report details.** The reason of the first unmapped component of a joint set can
+  read "accepted jointly with" its own point, which hides the real one (on 08 with
+  the rules of commit 292eee6 it was the fanout limit of ``_06850_``).
 - **Fix at a dont_touch side input.** Where a fix lands on a gate input whose net is
   dont_touch, the change is reported ``DONT_TOUCH``, although moving the fix down to
   the register's data pin would map it.
@@ -212,11 +206,11 @@ Each item names its cause and, where one exists, the run that shows it.
   loses some of them after its first rejected sets. Rows Z1 to Z3 came from the
   review of the physical-stage rules changed since commit f57bf71. Z1 (a hold fix
   whose nearest spare buffer was taken left its sink on a delay cell that was never
-  placed) is fixed, without a test of its own. Z2 and Z3 have no fix. A multicycle
-  in a new group's exception state leaves the check without a prediction even where
-  its ``-to`` keeps it out (Z2), and a hold fix at a pin outside the patch belongs to
-  one group, so another group that breaks the same check alone is dropped as
-  ``TIMING`` when judged alone (Z3).
+  placed) is fixed, without a test of its own. Z2 (a multicycle whose ``-to`` keeps
+  it out left a new group without a prediction) and Z3 (a hold fix outside the patch
+  owned by one group, so that another group breaking the same check alone was
+  dropped as ``TIMING``) are fixed, and so is Z4 (a tie net took loads beyond its
+  fanout limit), none of them with a unit test yet.
 - **Frontier fanout count.** A frontier net counts the loads that the patch takes off
   it when its fanout is judged, so it can look full when it is not
   (Plan.FrontierCopyBelowDrivenBuffer depends on this).
