@@ -59,12 +59,20 @@ struct Connection {
   NetKey net;
 };
 
+// A pin that needs a constant which no tie net or tie cell can give
+struct Untied {
+  int component = -1;
+  int value = 0;
+  Point at;
+};
+
 struct ConnectionPlan {
   std::vector<std::string> new_nets;
   std::vector<Connection> connects;
   std::vector<std::pair<int, std::string>> problems;  // component, what it lacks
   std::vector<int> disconnects;  // existing pins, in order
   std::vector<int> disconnect_outputs;  // spare outputs left on a loaded net
+  std::vector<Untied> untied;
 };
 
 struct Sink {
@@ -80,7 +88,7 @@ struct Sink {
 };
 
 struct PlacedCell {
-  std::string role;  // logic, register, hold
+  std::string role;  // logic, register, hold, tie
   int cell_class = -1;
   int component = -1;
   std::vector<Signal> inputs;  // logic and hold: by function input
@@ -94,6 +102,8 @@ struct PlacedCell {
   Point estimate;
   bool dropped = false;
   int sink = -1;  // hold: the sink it delays
+  int value = -1;  // tie: the constant it drives
+  std::vector<int> owners;  // hold fix outside the patch: one component of each group that keeps it
 };
 
 struct Component {
@@ -161,6 +171,10 @@ class Planner {
   void fix_hold();
   bool acceptable(const Judgement& judgement) const;
   void drop_infeasible();
+  std::string tie_master(int value) const;
+  int tie_limit(const std::string& master) const;
+  void add_tie_cells();
+  void prune_tie_cells();
 
   // CONNECTIONS
   ConnectionPlan connections() const;
@@ -190,7 +204,14 @@ class Planner {
   }
   bool live_cell(int cell) const {
     const PlacedCell& entry = cells_[cell];
-    return !entry.dropped && (entry.spare >= 0 || entry.fresh) && live_component(entry.component);
+    if (entry.dropped || (entry.spare < 0 && !entry.fresh)) return false;
+    if (entry.owners.empty()) return live_component(entry.component);
+    return std::any_of(entry.owners.begin(), entry.owners.end(), [&](int owner) { return live_component(owner); });
+  }
+  // False once the component of the cell, or every owner of a shared fix, is unmapped.
+  bool kept(const PlacedCell& cell) const {
+    if (cell.owners.empty()) return !components_[cell.component].unmapped;
+    return std::any_of(cell.owners.begin(), cell.owners.end(), [&](int owner) { return !components_[owner].unmapped; });
   }
   double sink_weight(int pin) const;
   std::pair<bool, bool> register_uses(int state) const;  // plain and inverted output used
@@ -243,7 +264,7 @@ void Planner::unmap(int component, const std::string& reason, const std::string&
   entry.reason = reason;
   entry.detail = detail;
   for (auto& cell : cells_)
-    if (cell.component == component) cell.dropped = true;
+    if (!kept(cell)) cell.dropped = true;
 
   // The logic stage proved the records of a point only together, so a part
   // of them is never written.
@@ -1277,7 +1298,7 @@ std::vector<std::pair<int, double>> Planner::spare_candidates(int index, double 
 
 bool Planner::fresh_candidate(int index, double window, Point& corner) const {
   const PlacedCell& cell = cells_[index];
-  if (options_.metal_only || cell.role == "register") return false;
+  if (options_.metal_only || cell.role == "register" || cell.role == "tie") return false;
   std::string master = cell.role == "hold" && !cell.master.empty() ? cell.master : classes_[cell.cell_class].new_master;
   if (master.empty()) return false;
   return sites_.find(design_.master(master).width, cell.estimate, window, corner);
@@ -1438,6 +1459,8 @@ int Planner::tie_net(int value, const Point& consumer) const {
   double best_distance = 1e30;
   for (const auto& [net, tie_value] : tie_nets_) {
     if (tie_value != value || data_.nets[net].dont_touch) continue;
+    auto added = added_loads_.find(net);
+    if (fanout_room(net) - (added == added_loads_.end() ? 0 : added->second) <= 0) continue;
     int driver = data_.nets[net].driver;
     double distance = driver >= 0 ? manhattan(design_.pin_point(driver), consumer) : 1e20;
     if (distance < best_distance) {
@@ -1596,7 +1619,31 @@ ConnectionPlan Planner::connections() const {
     if (port.empty()) return NetKey{};
     return output_of(c, port);
   };
-  auto resolve = [&](const Signal& signal, const Point& consumer, int tied_value, bool& keep) -> NetKey {
+  auto untied_text = [&](int value, const std::string& where) {
+    return "needs a constant " + std::to_string(value) + " at " + where + " and no tie net of that value can take it" +
+           (options_.metal_only ? ", while -metal_only places no tie cell" : "");
+  };
+
+  // New tie cells serve only their own group, each within its fanout limit.
+  std::map<int, int> tie_loads;
+  auto tie_cell = [&](int value, const Point& consumer, int component) {
+    int best = -1;
+    double best_distance = 1e30;
+    for (size_t c = 0; c < cells_.size(); ++c) {
+      const PlacedCell& cell = cells_[c];
+      if (cell.role != "tie" || cell.value != value || group_[cell.component] != group_[component] ||
+          !live_cell(static_cast<int>(c)) || tie_loads[static_cast<int>(c)] >= tie_limit(cell.master))
+        continue;
+      double distance = manhattan(cell.at, consumer);
+      if (distance < best_distance) {
+        best_distance = distance;
+        best = static_cast<int>(c);
+      }
+    }
+    return best;
+  };
+  auto resolve = [&](const Signal& signal, const Point& consumer, int tied_value, int component,
+                     bool& keep) -> NetKey {
     NetKey key;
     keep = false;
     switch (signal.kind) {
@@ -1618,6 +1665,15 @@ ConnectionPlan Planner::connections() const {
           break;
         }
         key.existing = tie_net(signal.value, consumer);
+        if (key.existing < 0) {
+          int tie = tie_cell(signal.value, consumer, component);
+          if (tie >= 0) {
+            ++tie_loads[tie];
+            key = output_of(tie, design_.master(cells_[tie].master).outputs[0]);
+          } else {
+            plan.untied.push_back(Untied{component, signal.value, consumer});
+          }
+        }
         break;
       default: break;
     }
@@ -1698,10 +1754,12 @@ ConnectionPlan Planner::connections() const {
         ref.port = port;
       }
       bool keep = false;
-      NetKey key = resolve(*signal, cell.at, tied, keep);
+      NetKey key = resolve(*signal, cell.at, tied, cell.component, keep);
       if (keep) continue;
       if (key.existing < 0 && key.fresh < 0) {
-        plan.problems.emplace_back(cell.component, "no net for input " + port + " (no tie cell or no output of that polarity)");
+        plan.problems.emplace_back(cell.component, signal->kind == Signal::kConstant
+                                                       ? untied_text(signal->value, "input " + port + " of a " + master_of(cell))
+                                                       : "no net for input " + port + " (no output of that polarity)");
         continue;
       }
       if (ref.pin >= 0 && data_.pins[ref.pin].net >= 0) plan.disconnects.push_back(ref.pin);
@@ -1711,13 +1769,14 @@ ConnectionPlan Planner::connections() const {
 
   // Sinks: existing pins onto their new nets.
   for (const auto& sink : sinks_) {
-    if (!live_component(sink.component) || sink.port) continue;
-    if (sink.outside && !live_cell(sink.signal.cell)) continue;
+    if (sink.port || !(sink.outside ? live_cell(sink.signal.cell) : live_component(sink.component))) continue;
     bool keep = false;
-    NetKey key = resolve(sink.signal, design_.pin_point(sink.pin), -1, keep);
+    NetKey key = resolve(sink.signal, design_.pin_point(sink.pin), -1, sink.component, keep);
     if (keep) continue;
     if (key.existing < 0 && key.fresh < 0) {
-      plan.problems.emplace_back(sink.component, "no net for " + data_.pins[sink.pin].name);
+      plan.problems.emplace_back(sink.component, sink.signal.kind == Signal::kConstant
+                                                     ? untied_text(sink.signal.value, data_.pins[sink.pin].name)
+                                                     : "no net for " + data_.pins[sink.pin].name);
       continue;
     }
     if (key.existing >= 0 && key.existing == data_.pins[sink.pin].net) continue;
@@ -2116,8 +2175,9 @@ void Planner::fix_hold() {
     }
 
   // A data pin outside the patch may fail hold only with several components
-  // together, so its fix is judged with the whole patch. It goes with the
-  // group that alone brings the check lowest.
+  // together, so its fix is judged with the whole patch. It belongs to every
+  // group that alone breaks the check, or where none does to the group that
+  // alone brings it lowest, and stays while any owner is accepted.
   std::set<std::string> removed(removals_.begin(), removals_.end());
   auto movable = [&](int pin) {
     const ExportPin& entry = data_.pins[pin];
@@ -2126,7 +2186,8 @@ void Planner::fix_hold() {
     return !data_.cells[entry.cell].dont_touch && !removed.count(data_.cells[entry.cell].name) &&
            !net.dont_touch && net.kind == NetKind::kSignal && !design_.is_clock_pin(pin);
   };
-  std::map<int, int> owner;
+  std::map<int, int> owner;  // pin to the group that alone brings it lowest
+  std::map<int, std::set<int>> breakers;  // pin to the groups that alone break it
   bool owners_found = false;
   auto find_owners = [&] {
     owners_found = true;
@@ -2137,6 +2198,7 @@ void Planner::fix_hold() {
       Judgement alone = judge(true);
       for (const auto& endpoint : alone.endpoints) {
         if (!endpoint.changed || endpoint.late || !hold_checks.count(endpoint.pin)) continue;
+        if (!endpoint.feasible) breakers[endpoint.pin].insert(static_cast<int>(c));
         double judged = endpoint.predicted - endpoint.margin;
         auto found = lowest.find(endpoint.pin);
         if (found != lowest.end() && found->second <= judged) continue;
@@ -2169,12 +2231,15 @@ void Planner::fix_hold() {
 
     Signal* target = nullptr;
     int component = -1;
+    std::vector<int> owners;
     Signal outside_net;
     if (outside) {
       if (!owners_found) find_owners();
       auto found = owner.find(pin);
       if (found == owner.end()) return;
-      component = found->second;
+      const std::set<int>& alone = breakers[pin];
+      owners = alone.empty() ? std::vector<int>{found->second} : std::vector<int>(alone.begin(), alone.end());
+      component = owners[0];
       outside_net.kind = Signal::kNet;
       outside_net.net = data_.nets[data_.pins[pin].net].name;
       target = &outside_net;
@@ -2219,6 +2284,7 @@ void Planner::fix_hold() {
     hold.inputs = {original};
     hold.estimate = design_.pin_point(pin);
     hold.sink = pin;
+    hold.owners = owners;
     int index = static_cast<int>(cells_.size());
     cells_.push_back(hold);
     Signal delayed;
@@ -2330,6 +2396,108 @@ void Planner::fix_hold() {
   for (int pin : later) fix_pin(pin, true);
 }
 
+// CONSTANTS
+// The smallest tie cell of the library that drives the value, empty if none
+std::string Planner::tie_master(int value) const {
+  std::string best;
+  double best_area = 1e30;
+  for (const auto& library : design_.libraries.libraries.at(design_.corners[0]))
+    for (const auto& cell : library->cells) {
+      if (!cell.tie || cell.dont_use) continue;
+      const MasterInfo& master = design_.master(cell.name);
+      if (master.outputs.size() != 1 || master.width <= 0) continue;
+      const LibPin* output = cell.pin(master.outputs[0]);
+      if (!output || output->function.empty()) continue;
+      bool high = output->function.nodes()[output->function.root()].kind == BoolExpr::kConst1;
+      bool everywhere = std::all_of(master.corner_cells.begin(), master.corner_cells.end(),
+                                    [](const LibCell* corner_cell) { return corner_cell != nullptr; });
+      if (high != (value == 1) || !everywhere || cell.area >= best_area) continue;
+      best = cell.name;
+      best_area = cell.area;
+    }
+  return best;
+}
+
+int Planner::tie_limit(const std::string& master) const {
+  double limit = 1e6;
+  for (size_t s = 0; s < data_.scenarios.size(); ++s) {
+    double value = model_.fanout_limit(static_cast<int>(s), master, design_.master(master).outputs[0]);
+    if (!std::isnan(value)) limit = std::min(limit, value);
+  }
+  return std::max(1, static_cast<int>(limit));
+}
+
+// Pins that need a constant no tie net can take get new tie cells of their
+// own group, at free sites near them. Placements change a spare's tied
+// inputs, so this runs again after each placement step.
+void Planner::add_tie_cells() {
+  if (options_.metal_only) return;
+  ConnectionPlan plan = connections();
+  std::map<std::pair<int, int>, std::vector<Untied>> needs;  // group and value
+  for (const auto& load : plan.untied)
+    if (!components_[load.component].unmapped) needs[{group_[load.component], load.value}].push_back(load);
+
+  for (auto& [key, loads] : needs) {
+    int value = key.second;
+    int component = loads[0].component;
+    std::string name = tie_master(value);
+    if (name.empty()) {
+      unmap(component, "UNSUPPORTED", "needs a constant " + std::to_string(value) + " and the library has no tie cell for it");
+      continue;
+    }
+    const MasterInfo& master = design_.master(name);
+    int limit = tie_limit(name);
+
+    // Parts of at most the fanout limit, taken along the wider spread
+    double x0 = 1e30, x1 = -1e30, y0 = 1e30, y1 = -1e30;
+    for (const auto& load : loads) {
+      x0 = std::min(x0, load.at.x), x1 = std::max(x1, load.at.x);
+      y0 = std::min(y0, load.at.y), y1 = std::max(y1, load.at.y);
+    }
+    bool by_x = x1 - x0 >= y1 - y0;
+    std::stable_sort(loads.begin(), loads.end(),
+                     [&](const Untied& a, const Untied& b) { return by_x ? a.at.x < b.at.x : a.at.y < b.at.y; });
+    for (size_t first = 0; first < loads.size(); first += limit) {
+      size_t last = std::min(loads.size(), first + limit);
+      Point center{0, 0};
+      for (size_t i = first; i < last; ++i) center.x += loads[i].at.x, center.y += loads[i].at.y;
+      center.x /= static_cast<double>(last - first);
+      center.y /= static_cast<double>(last - first);
+      Point corner;
+      if (!sites_.find(master.width, center, options_.window_max, corner)) {
+        unmap(component, "NO_SITE",
+              "no free site within " + fixed(options_.window_max, 0) + " um for a tie cell of value " + std::to_string(value));
+        break;
+      }
+      sites_.reserve(corner, master.width);
+      PlacedCell tie;
+      tie.role = "tie";
+      tie.value = value;
+      tie.component = component;
+      tie.master = name;
+      tie.fresh = true;
+      tie.corner = corner;
+      tie.at = Point{corner.x + master.width / 2, corner.y + master.height / 2};
+      tie.estimate = center;
+      cells_.push_back(tie);
+    }
+  }
+}
+
+// A tie cell whose pins all found a tie since is not placed.
+void Planner::prune_tie_cells() {
+  ConnectionPlan plan = connections();
+  std::set<int> used;
+  for (const auto& connection : plan.connects)
+    if (connection.pin.cell >= 0) used.insert(connection.pin.cell);
+  for (size_t c = 0; c < cells_.size(); ++c) {
+    PlacedCell& cell = cells_[c];
+    if (cell.role != "tie" || cell.dropped || used.count(static_cast<int>(c))) continue;
+    cell.dropped = true;
+    sites_.release(cell.corner, design_.master(cell.master).width);
+  }
+}
+
 // The violation that gives the reason: a limit where a limit is broken, and
 // with -timing_advisory the check without a prediction that held it back.
 std::string first_violation(const Judgement& judgement, bool advisory = false) {
@@ -2424,7 +2592,7 @@ void Planner::drop_infeasible() {
     for (size_t k = 0; k < cells_.size(); ++k)
       if (live_cell(static_cast<int>(k)) && cells_[k].spare >= 0) held.insert(cells_[k].spare);
     for (auto& cell : cells_)
-      if (components_[cell.component].unmapped && cell.spare >= 0) {
+      if (!kept(cell) && cell.spare >= 0) {
         if (!held.count(cell.spare)) spare_taken_[cell.spare] = false;
         cell.spare = -1;
         released = true;
@@ -2826,18 +2994,24 @@ void Planner::run(ChangeList& out) {
   buffer_wide_outputs();
   check_dont_touch();
   assign();
+  add_tie_cells();
   improve();
+  add_tie_cells();
   fix_hold();
   drop_infeasible();
+  add_tie_cells();
+  prune_tie_cells();
 
   ConnectionPlan plan = connections();
   while (!plan.problems.empty()) {
     for (const auto& [component, problem] : plan.problems) unmap(component, "UNSUPPORTED", problem);
     plan = connections();
   }
-  Judgement final_judgement = model_.judge(to_edit(plan), true);
-  ++result_.judgements;
   emit(plan, out);
+  Edit final_edit = to_edit(plan);
+  for (const auto& name : removed_names_) final_edit.removed.push_back(data_.find_cell(name));
+  Judgement final_judgement = model_.judge(final_edit, true);
+  ++result_.judgements;
 
   // REPORT
   // Checks of removed cells no longer exist, so they are not predicted
@@ -2947,6 +3121,7 @@ void Planner::run(ChangeList& out) {
     row.cell = cell.name;
     row.function = cell.role == "register" ? "register " + patch_.states[cell.state].name
                    : cell.role == "hold"   ? "hold fix for " + data_.pins[cell.sink].name
+                   : cell.role == "tie"    ? "constant " + std::to_string(cell.value)
                                            : classes_[cell.cell_class].key;
     row.placement = cell.fresh ? "site " + fixed(cell.corner.x, 2) + " " + fixed(cell.corner.y, 2)
                                : "spare " + data_.cells[spares_[cell.spare].cell].master;
