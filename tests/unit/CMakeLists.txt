@@ -46,6 +46,7 @@ add_executable(penknife_unit_tests
   fanout_group_test.cpp
   drop_retry_test.cpp
   hold_outside_test.cpp
+  hold_fix_test.cpp
   exception_state_test.cpp
   input_test.cpp
   changelist_test.cpp

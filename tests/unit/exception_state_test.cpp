@@ -106,12 +106,94 @@ TEST(ExceptionState, MaxDelayBoundsNewGroupRequired) {
   }
 }
 
+// MULTICYCLE TO ANOTHER CLOCK
+// Every clk_a path carries set_multicycle_path 2 -setup to clk_b. The
+// revision in revised_b.v wires a_q_reg/Q (clk_a) to b_q_reg/D, which clk_a
+// captures and whose reference rows are launched by clk_b. The state's -to
+// names none of the capture clock, pin or instance there, so the new group is
+// timed as one without an exception, at setup and at hold.
+namespace {
+
+void expectMulticycleGroupPredicted(const PlanResult& r) {
+  EXPECT_EQ("a_out", r.patched.instances.at("b_q_reg").pins.at("D")) << describe(r);
+  for (const std::string check : {"setup", "hold"}) {
+    std::set<std::string> timed;
+    for (const auto& row : rowsLaunchedBy(r, "b_q_reg/D", check, "clk_a")) {
+      timed.insert(row.mode + " " + row.corner);
+      EXPECT_NE(std::string::npos, row.exception.find("Multicycle")) << "the case misses the rule: " << row.exception;
+      EXPECT_FALSE(std::isnan(row.predicted)) << describe(r);
+      EXPECT_GE(row.predicted - row.margin, 0.0) << check << " " << row.mode << " " << row.corner << "\n"
+                                                 << describe(r);
+    }
+    EXPECT_EQ((std::set<std::string>{"func slow", "func fast"}), timed) << check << "\n" << describe(r);
+  }
+}
+
+}  // namespace
+
+TEST(ExceptionState, MulticycleToOtherClockStaysOut) {
+  PlanResult r;
+  runPlan("exception_multicycle", r, "revised_b.v", {}, 60);
+  if (HasFatalFailure()) return;
+  ASSERT_EQ(0, r.run.code) << describe(r);
+  EXPECT_EQ(0u, r.unmapped.rows.size()) << describe(r);
+  expectMulticycleGroupPredicted(r);
+  expectFeasible(r);
+}
+
+TEST(ExceptionState, MulticycleToOtherClockStaysOutWithAdvisory) {
+  PlanResult r;
+  runPlan("exception_multicycle", r, "revised_b.v", {"-timing_advisory"}, 60);
+  if (HasFatalFailure()) return;
+  ASSERT_EQ(0, r.run.code) << describe(r);
+  EXPECT_EQ(0u, r.unmapped.rows.size()) << describe(r);
+  EXPECT_EQ("0", r.summary["advisory_checks"]) << describe(r);
+  expectMulticycleGroupPredicted(r);
+  expectFeasible(r);
+}
+
+// revised.v wires a_q_reg/Q to c_q_reg/D as well, which clk_b captures. There
+// the multicycle takes effect, at setup and at the hold check it moves, so
+// the required time is unknown and the change is TIMING, with the option too.
+// b_q_reg/D maps as above.
+namespace {
+
+void expectMulticycleToCaptureClockUnknown(const PlanResult& r) {
+  ASSERT_EQ(3, r.run.code) << describe(r);
+  ASSERT_EQ(1u, r.unmapped.rows.size()) << describe(r);
+  EXPECT_EQ("c_q_reg/D", r.unmapped.at(0, "point")) << describe(r);
+  EXPECT_EQ("TIMING", r.unmapped.at(0, "reason")) << describe(r);
+  EXPECT_NE(std::string::npos, r.unmapped.at(0, "detail").find("c_q_reg/D")) << describe(r);
+  EXPECT_EQ("c_in", r.patched.instances.at("c_q_reg").pins.at("D")) << describe(r);
+  for (const std::string check : {"setup", "hold"})
+    EXPECT_TRUE(rowsLaunchedBy(r, "c_q_reg/D", check, "clk_a").empty()) << check << "\n" << describe(r);
+  expectMulticycleGroupPredicted(r);
+}
+
+}  // namespace
+
+TEST(ExceptionState, MulticycleToCaptureClockLeavesCheckUnknown) {
+  PlanResult r;
+  runPlan("exception_multicycle", r, "revised.v", {"-allow_partial"}, 60);
+  if (HasFatalFailure()) return;
+  expectMulticycleToCaptureClockUnknown(r);
+}
+
+TEST(ExceptionState, MulticycleToCaptureClockUnknownWithAdvisory) {
+  PlanResult r;
+  runPlan("exception_multicycle", r, "revised.v", {"-allow_partial", "-timing_advisory"}, 60);
+  if (HasFatalFailure()) return;
+  expectMulticycleToCaptureClockUnknown(r);
+  EXPECT_EQ("0", r.summary["advisory_checks"]) << describe(r);
+}
+
 // CASE INPUTS
 TEST(Cases, HoldOutsideAndExceptionTablesMatchGenerator) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingOpenroad());
   const std::string work = freshDir(testName());
-  for (const std::string name : {"hold_fix_outside", "hold_fix_outside_dont_touch", "exception_new_group"}) {
+  for (const std::string name : {"hold_fix_outside", "hold_fix_outside_dont_touch", "exception_new_group", "exception_multicycle",
+                                 "hold_fix_taken_spare"}) {
     SCOPED_TRACE(name);
     const std::string out = work + "/" + name;
     ToolRun result = run({tools().openroad, "-no_init", "-no_splash", "-exit", tools().cases + "/write_export.tcl"},
