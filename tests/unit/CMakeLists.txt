@@ -47,6 +47,7 @@ add_executable(penknife_unit_tests
   drop_retry_test.cpp
   hold_outside_test.cpp
   hold_fix_test.cpp
+  report_timing_test.cpp
   exception_state_test.cpp
   input_test.cpp
   changelist_test.cpp
