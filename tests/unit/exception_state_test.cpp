@@ -193,7 +193,7 @@ TEST(Cases, HoldOutsideAndExceptionTablesMatchGenerator) {
   PK_REQUIRE(missingOpenroad());
   const std::string work = freshDir(testName());
   for (const std::string name : {"hold_fix_outside", "hold_fix_outside_dont_touch", "exception_new_group", "exception_multicycle",
-                                 "hold_fix_taken_spare"}) {
+                                 "hold_fix_taken_spare", "hold_fix_shared"}) {
     SCOPED_TRACE(name);
     const std::string out = work + "/" + name;
     ToolRun result = run({tools().openroad, "-no_init", "-no_splash", "-exit", tools().cases + "/write_export.tcl"},

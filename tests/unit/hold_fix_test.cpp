@@ -1,4 +1,5 @@
 #include <cmath>
+#include <map>
 #include <set>
 
 #include "checks.h"
@@ -101,4 +102,76 @@ TEST(HoldFix, SecondSinkPassesOverTakenSpare) {
     EXPECT_EQ((std::set<std::string>{"slow", "fast"}), corners) << pin << "\n" << describe(r);
   }
   expectFeasible(r);
+}
+
+// HOLD FIX SHARED BY THE GROUPS THAT BREAK THE CHECK ALONE
+// r_q_reg/D keeps +3.0 ps of hold slack at the fast corner through the short
+// loop r_q_reg/Q, u_inv, u_hold_mux. The revision moves u_g0/A onto w0 and
+// u_g1/A onto w1, two components that each take a load off r_n, and each
+// alone breaks that check (OpenSTA: -9.2 ps and -5.4 ps). It also puts an
+// and2 in front of c_q_reg/D, whose late c_in leaves it TIMING on any
+// placement, so the whole set is infeasible and every component is judged
+// alone.
+namespace {
+
+// The one fix cell between u_hold_mux and r_q_reg/D, or empty
+std::string sharedFix(const PlanResult& r) {
+  const std::string fix = fixCellOf(r, "r_q_reg", "D");
+  if (fix.empty()) return "";
+  const auto& pins = r.patched.instances.at(fix).pins;
+  if (!pins.count("A") || driverOf(r.patched, pins.at("A")) != "u_hold_mux/X") return "";
+  return fix;
+}
+
+std::map<std::string, std::string> reasonsByPoint(const PlanResult& r) {
+  std::map<std::string, std::string> reasons;
+  for (size_t i = 0; i < r.unmapped.rows.size(); ++i) reasons[r.unmapped.at(i, "point")] = r.unmapped.at(i, "reason");
+  return reasons;
+}
+
+}  // namespace
+
+TEST(HoldFix, EachGroupAloneBreaksOutsideCheck) {
+  for (const std::string revised : {"revised_a.v", "revised_b.v"}) {
+    SCOPED_TRACE(revised);
+    PlanResult r;
+    runPlan("hold_fix_shared", r, revised, {}, 120);
+    if (HasFatalFailure()) return;
+    ASSERT_EQ(0, r.run.code) << describe(r);
+    EXPECT_FALSE(sharedFix(r).empty()) << "the group alone must need a fix at r_q_reg/D\n" << describe(r);
+    expectFeasible(r);
+  }
+}
+
+TEST(HoldFix, SecondGroupKeepsSharedFix) {
+  PlanResult r;
+  runPlan("hold_fix_shared", r, "revised.v", {"-allow_partial"}, 120);
+  if (HasFatalFailure()) return;
+  EXPECT_EQ(3, r.run.code) << describe(r);
+  EXPECT_EQ((std::map<std::string, std::string>{{"c_q_reg/D", "TIMING"}}), reasonsByPoint(r)) << describe(r);
+  EXPECT_EQ("c_in", r.patched.instances.at("c_q_reg").pins.at("D")) << describe(r);
+  EXPECT_EQ("w0", r.patched.instances.at("u_g0").pins.at("A")) << describe(r);
+  EXPECT_EQ("w1", r.patched.instances.at("u_g1").pins.at("A")) << describe(r);
+  EXPECT_FALSE(sharedFix(r).empty()) << "r_q_reg/D needs one fix cell behind u_hold_mux\n" << describe(r);
+  expectCreatedCellsHaveMasters(r);
+  expectFeasible(r);
+  expectProve(caseDir("hold_fix_shared") + "/revised_ab.v", r.work + "/patched.v", true, r.current.top, r.work);
+}
+
+// revised_late.v moves u_g0/A onto late_in, which arrives after the clock
+// edge, so that component is TIMING on its own setup check at l0_q_reg/D. The
+// fix at r_q_reg/D must stay with the move of u_g1/A, which breaks the check
+// alone as well.
+TEST(HoldFix, FixStaysWhenOtherOwnerIsDropped) {
+  PlanResult r;
+  runPlan("hold_fix_shared", r, "revised_late.v", {"-allow_partial"}, 120);
+  if (HasFatalFailure()) return;
+  EXPECT_EQ(3, r.run.code) << describe(r);
+  EXPECT_EQ((std::map<std::string, std::string>{{"l0_q_reg/D", "TIMING"}}), reasonsByPoint(r)) << describe(r);
+  EXPECT_EQ("r_n", r.patched.instances.at("u_g0").pins.at("A")) << describe(r);
+  EXPECT_EQ("w1", r.patched.instances.at("u_g1").pins.at("A")) << describe(r);
+  EXPECT_FALSE(sharedFix(r).empty()) << "r_q_reg/D needs one fix cell behind u_hold_mux\n" << describe(r);
+  expectCreatedCellsHaveMasters(r);
+  expectFeasible(r);
+  expectProve(caseDir("hold_fix_shared") + "/revised_b.v", r.work + "/patched.v", true, r.current.top, r.work);
 }

@@ -1,0 +1,33 @@
+module hold_fix_shared (clk, rst_n, sel, d_in, c_in, e_in, late_in, x0, x1, y0, y1, w0, w1, r_out, l0_out, l1_out, c_out);
+  input clk;
+  input rst_n;
+  input sel;
+  input d_in;
+  input c_in;
+  input e_in;
+  input late_in;
+  input x0;
+  input x1;
+  input y0;
+  input y1;
+  input w0;
+  input w1;
+  output r_out;
+  output l0_out;
+  output l1_out;
+  output c_out;
+  wire _00_;
+  wire _01_;
+  wire _02_;
+  wire _03_;
+  wire _04_;
+
+  sg13g2_dfrbpq_1 r_q_reg (.CLK(clk), .D(_01_), .RESET_B(rst_n), .Q(r_out));
+  sg13g2_inv_1 _10_ (.A(r_out), .Y(_00_));
+  sg13g2_mux2_1 _11_ (.A0(_00_), .A1(d_in), .S(sel), .X(_01_));
+  sg13g2_and3_1 _12_ (.A(late_in), .B(x0), .C(y0), .X(_02_));
+  sg13g2_dfrbpq_1 l0_q_reg (.CLK(clk), .D(_02_), .RESET_B(rst_n), .Q(l0_out));
+  sg13g2_and3_1 _13_ (.A(w1), .B(x1), .C(y1), .X(_03_));
+  sg13g2_dfrbpq_1 l1_q_reg (.CLK(clk), .D(_03_), .RESET_B(rst_n), .Q(l1_out));
+  sg13g2_dfrbpq_1 c_q_reg (.CLK(clk), .D(c_in), .RESET_B(rst_n), .Q(c_out));
+endmodule
