@@ -1,0 +1,12 @@
+create_clock -name clk -period 5.0 [get_ports clk]
+set_propagated_clock [all_clocks]
+set_input_transition 0.05 [all_inputs]
+set_timing_derate -late 1.05
+set_timing_derate -early 0.95
+# The hold uncertainty leaves r_q_reg/D about 8 ps of hold slack at the fast
+# corner. Tying off the loads of r_n speeds up u_inv by about 18 ps there.
+set_clock_uncertainty -hold 0.256 [get_clocks clk]
+
+set_input_delay 1.0 -clock clk [get_ports {rst_n sel d_in}]
+set_output_delay 1.0 -clock clk [all_outputs]
+set_load 0.005 [all_outputs]
