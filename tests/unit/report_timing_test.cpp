@@ -54,13 +54,13 @@ void readTimingSection(const PlanResult& r, std::map<std::string, TimingLine>& l
   }
 }
 
-// Slack per endpoint, group and transition from the export, then per
-// endpoint and group from predicted.tsv, which stands for both transitions.
-struct Slacks {
-  std::map<std::string, std::map<std::string, double>> reference;  // endpoint -> "group rf" -> slack
-  std::map<std::string, std::map<std::string, double>> predicted;  // endpoint -> group -> predicted slack
-  std::map<std::string, std::map<std::string, double>> judged;     // endpoint -> group -> predicted less margin
-};
+// Late checks count as setup and early ones as hold. The unit cases name the
+// maximum-delay check at an output port "output".
+std::string analysisOf(const std::string& check) {
+  if (check == "setup" || check == "recovery" || check == "output") return "setup";
+  if (check == "hold" || check == "removal") return "hold";
+  return check;
+}
 
 Figures figuresOf(const std::map<std::string, double>& worstByEndpoint) {
   Figures figures;
@@ -73,7 +73,11 @@ Figures figuresOf(const std::map<std::string, double>& worstByEndpoint) {
   return figures;
 }
 
-// The figures that the formats give for one mode, corner and check
+// The figures that the formats give for one mode, corner and check. A row of
+// predicted.tsv gives the least slack over both transitions and the margin of
+// the transition judged worst, which need not be the same one, so the figures
+// less margin are bounded by the row's predicted slack less its margin below
+// and by its predicted slack above.
 void expectedFigures(const PlanResult& r, const std::string& mode, const std::string& corner, const std::string& check,
                      Figures& reference, Figures& predicted, Figures& judged) {
   Table endpoints;
@@ -89,7 +93,7 @@ void expectedFigures(const PlanResult& r, const std::string& mode, const std::st
   std::map<std::string, std::set<std::string>> changedGroups;  // endpoint -> groups with a predicted row
   for (size_t i = 0; i < r.predicted.rows.size(); ++i) {
     if (r.predicted.at(i, "mode") != mode || r.predicted.at(i, "corner") != corner ||
-        r.predicted.at(i, "check") != check)
+        analysisOf(r.predicted.at(i, "check")) != check)
       continue;
     const std::string endpoint = r.predicted.at(i, "endpoint");
     const double slack = number(r.predicted.at(i, "predicted"));
@@ -103,7 +107,7 @@ void expectedFigures(const PlanResult& r, const std::string& mode, const std::st
     lower(judgedWorst, endpoint, slack - margin);
   }
   for (size_t i = 0; i < endpoints.rows.size(); ++i) {
-    if (endpoints.at(i, "check") != check) continue;
+    if (analysisOf(endpoints.at(i, "check")) != check) continue;
     const std::string pin = endpoints.at(i, "pin");
     const double slack = number(endpoints.at(i, "slack"));
     ASSERT_FALSE(std::isnan(slack)) << endpoints.file << ":" << endpoints.lines[i];
@@ -128,6 +132,17 @@ void expectFigures(const Figures& expected, const Figures& reported, const std::
   EXPECT_NEAR(expected.tns, reported.tns, (expected.endpoints + 1) * unit + 1e-9) << what << " TNS\n" << line;
 }
 
+void expectBetween(const Figures& lower, const Figures& upper, const Figures& reported, const std::string& line) {
+  const double unit = 0.00005;
+  const double tolerance = (upper.endpoints + 1) * unit + 1e-9;
+  EXPECT_GE(reported.worst, lower.worst - 2 * unit) << "less margin worst slack\n" << line;
+  EXPECT_LE(reported.worst, upper.worst + 2 * unit) << "less margin worst slack\n" << line;
+  EXPECT_GE(reported.wns, lower.wns - 2 * unit) << "less margin WNS\n" << line;
+  EXPECT_LE(reported.wns, upper.wns + 2 * unit) << "less margin WNS\n" << line;
+  EXPECT_GE(reported.tns, lower.tns - tolerance) << "less margin TNS\n" << line;
+  EXPECT_LE(reported.tns, upper.tns + tolerance) << "less margin TNS\n" << line;
+}
+
 void expectTimingSectionMatches(const PlanResult& r) {
   std::map<std::string, TimingLine> lines;
   readTimingSection(r, lines);
@@ -149,7 +164,7 @@ void expectTimingSectionMatches(const PlanResult& r) {
         const TimingLine& line = lines[key];
         expectFigures(reference, line.reference, "reference", line.text);
         expectFigures(predicted, line.predicted, "predicted", line.text);
-        expectFigures(judged, line.judged, "less margin", line.text);
+        expectBetween(judged, predicted, line.judged, line.text);
       }
   for (const auto& [key, line] : lines) EXPECT_TRUE(expectedKeys.count(key)) << "TIMING line of no scenario: " << line.text;
 }
