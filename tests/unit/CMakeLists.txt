@@ -49,6 +49,7 @@ add_executable(penknife_unit_tests
   hold_fix_test.cpp
   report_timing_test.cpp
   tie_high_test.cpp
+  advisory_retry_test.cpp
   exception_state_test.cpp
   input_test.cpp
   changelist_test.cpp
