@@ -7,7 +7,7 @@ set dont_touch_nets {}
 set blockages {
   {placement 0 0 2.4 3.78 {}}
   {placement 17.76 0 57.6 3.78 {}}
-  {placement 0 3.78 2.4 7.56 {}}
+  {placement 0 3.78 4.8 7.56 {}}
   {placement 17.76 3.78 57.6 7.56 {}}
   {placement 0 7.56 2.4 11.34 {}}
   {placement 11.52 7.56 57.6 11.34 {}}
