@@ -192,12 +192,43 @@ TEST(TieHigh, DroppedGroupLeavesOtherTie) {
   expectProve(caseDir("tie_high_group") + "/revised_a.v", r.work + "/patched.v", true, r.current.top, r.work);
 }
 
+// TIE NET AT ITS FANOUT LIMIT
+// The revision ties the D pins of t0_q_reg to t8_q_reg high. The one tie-high
+// net, hi_n, already drives five spare inputs, so it can take three more pins
+// within the fanout limit of 8, and the others need new tie cells, none of
+// which may drive more than 8 pins either.
+TEST(TieHigh, TieNetTakesLoadsWithinLimit) {
+  PlanResult r;
+  runPlan("tie_net_fanout", r, "revised.v", {}, 60);
+  if (HasFatalFailure()) return;
+  ASSERT_EQ(0, r.run.code) << describe(r);
+  EXPECT_EQ(0u, r.unmapped.rows.size()) << describe(r);
+
+  auto sinks = r.patched.sinks();
+  std::set<std::string> tieNets;
+  for (int k = 0; k < 9; ++k) {
+    const std::string reg = "t" + std::to_string(k) + "_q_reg";
+    const std::string net = r.patched.instances.at(reg).pins.at("D");
+    const std::string driver = driverOf(r.patched, net);
+    ASSERT_FALSE(driver.empty()) << reg << "/D has no single driver\n" << describe(r);
+    EXPECT_EQ("sg13g2_tiehi", r.patched.instances.at(instanceOf(driver)).cell) << reg << "/D on " << driver;
+    tieNets.insert(net);
+  }
+  for (const auto& net : tieNets)
+    EXPECT_LE(sinks[net].size(), 8u) << net << " drives " << sinks[net].size() << " pins\n" << describe(r);
+  EXPECT_LE(sinks["hi_n"].size(), 8u) << describe(r);
+  EXPECT_FALSE(r.changeSummary.created.empty()) << "six pins at least need a new tie cell\n" << describe(r);
+  for (const auto& cell : r.changeSummary.created)
+    EXPECT_EQ("sg13g2_tiehi", r.patched.instances.at(cell).cell) << describe(r);
+  expectFeasible(r);
+}
+
 // CASE INPUTS
 TEST(Cases, TieHighTablesMatchGenerator) {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingOpenroad());
   const std::string work = freshDir(testName());
-  for (const std::string name : {"tie_high_new_cell", "tie_high_no_site", "tie_high_group"}) {
+  for (const std::string name : {"tie_high_new_cell", "tie_high_no_site", "tie_high_group", "tie_net_fanout"}) {
     SCOPED_TRACE(name);
     const std::string out = work + "/" + name;
     ToolRun result = run({tools().openroad, "-no_init", "-no_splash", "-exit", tools().cases + "/write_export.tcl"},
