@@ -105,7 +105,7 @@ after the tie was committed and then chose the move, so the override cost no pat
 size there. The group ranking commits the same copies that it counts, and the fan-in
 test of a paired register's output follows the current net's rule. Y1 and Y2 have
 since been fixed in the specification and the route step, and Y4 to Y6 in the
-specification and the plan, all but Y6 with unit tests. Y3 has no fix yet, so its
+specification and the plan, all with unit tests. Y3 has no fix yet, so its
 row names what would fix it.
 
 Findings Z1 to Z3 came from a ninth review, of the rules changed between commits
@@ -430,12 +430,12 @@ would fix them.
      - With ``-timing_advisory`` the text gives a component that it maps on advice the retry of its swaps, but the loop that makes the retry is left at once when the whole set is acceptable on advice. Change 08 was planned at full size with ``-timing_advisory`` on a scratch build of b4c65aa that traces the loop's entry. The whole set was infeasible but acceptable in both plans, and 4 of 17 components in the first plan and 2 of 19 in the second were infeasible alone with their swaps cut short by the budget, and none was retried. With the early return removed the retries ran (plan 1,113 s against 928 s) and changed the placement (240 new cells and 89 spares against 241 and 88), but not the 2,358 advisory checks, so 08 loses nothing. A plan whose advised components are its only infeasible ones keeps their cut-short placements.
      - low
      - Fixed (commit "Plan: with -timing_advisory a set acceptable on advice first retries its unsettled components"). The code now follows the text, because the retry is what gives an advised component a placement that its cut-short swaps did not reach, and it is bounded at 120 s, as the retry after a drop is. Every component whose swaps were cut short and that is infeasible alone is retried before the set is taken on advice, and the set is judged again. If it is then no longer acceptable, the components are judged one by one as without the option. The specification (Timing advisory) states it.
-     - none yet
+     - unit test Advisory.CutSwapsRetriedBeforeSetTaken, on a case whose 180 components use up the swap budget before the last one
    * - Z1
      - A hold fix stops at the first taken spare in its candidate list and leaves its delay cell half made. The spare loop of ``fix_hold`` returns where it used to skip a taken spare, and by then the delay cell has been added without a spare or master and the sink already points at it. Two patch sinks near one spare buffer both fail hold at fast: the first fix takes that buffer, and the second finds it first in its list by distance and returns. The second sink then stays on a cell that is never placed or emitted, and the connection plan reads the first output of the empty master ``""`` for it. The same return hits a spare flip-flop's data pin and a data pin outside the patch, and it also skips the free-site trials that would have fixed the pin.
      - high
      - Fixed (commit "Plan: a taken spare is passed over in the hold fix's trials, not the end of them"): a taken spare is skipped again, as before the hold fix outside the patch, so the free-site trials follow and the delay cell always gets a spare or a master.
-     - none yet
+     - unit test HoldFix.SecondSinkPassesOverTakenSpare
    * - Z2
      - A multicycle in the exception state makes every new group of that state unknown, even where its ``-to`` names neither the capture clock, the checked pin nor its instance. The specification (Groups new at a pin) leaves the required time unknown only for a multicycle that takes effect. With ``set_multicycle_path 2 -setup -from [get_clocks clk_a] -to [get_clocks clk_b]``, a new path from a ``clk_a`` register into another ``clk_a`` register has the state ``Multicycle -end 2 -max -from {clk_a} -to {clk_b}``, which has no effect at that check. The engine's ``exception_at`` returns unknown for it at both setup and hold, so the check gets no prediction and the change is reported as ``TIMING``, with ``-timing_advisory`` too. The SDC of pktbuf sets no multicycle, so the ten mapped changes are not affected.
      - low

@@ -206,8 +206,8 @@ Each item names its cause and, where one exists, the run that shows it.
   timing, not from the route code.
   Rows Y1 to Y6 came from the review of the rules changed since commit 6a94308. Y1,
   Y2, Y4 and Y5 are fixed and covered by unit tests (route_guard_test.cpp,
-  fanout_group_test.cpp). Y6 is fixed, but no small case reaches the swap budget, so
-  it has no test. Y3 has no fix: the patterns written before the sampling are kept
+  fanout_group_test.cpp), and Y6 is fixed and covered by advisory_retry_test.cpp.
+  Y3 has no fix: the patterns written before the sampling are kept
   ahead of the samples and their neighbours, so a change with many rare differences
   loses some of them after its first rejected sets. Rows Z1 to Z3 came from the
   review of the physical-stage rules changed since commit f57bf71. Z1 (a hold fix
