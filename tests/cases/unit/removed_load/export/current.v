@@ -1,0 +1,47 @@
+module removed_load (clk, rst_n, sel, d_in, x0, y0, x1, y1, p_in, w0, w1, r_out, l0_out, l1_out, s_out);
+  input clk;
+  input rst_n;
+  input sel;
+  input d_in;
+  input x0;
+  input y0;
+  input x1;
+  input y1;
+  input p_in;
+  input w0;
+  input w1;
+  output r_out;
+  output l0_out;
+  output l1_out;
+  output s_out;
+  wire clk_l0;
+  wire clk_l1;
+  wire r_d;
+  wire r_n;
+  wire n0;
+  wire m;
+  wire s_d;
+  wire n1;
+  wire spare_lo;
+  wire spare_hi;
+
+  sg13g2_buf_1 u_ckbuf_0 (.A(clk), .X(clk_l0));
+  sg13g2_buf_1 u_ckbuf_1 (.A(clk_l0), .X(clk_l1));
+  sg13g2_dfrbpq_1 r_q_reg (.CLK(clk_l1), .D(r_d), .RESET_B(rst_n), .Q(r_out));
+  sg13g2_inv_1 u_inv (.A(r_out), .Y(r_n));
+  sg13g2_mux2_1 u_hold_mux (.A0(r_n), .A1(d_in), .S(sel), .X(r_d));
+  sg13g2_and3_1 u_g0 (.A(r_n), .B(x0), .C(y0), .X(n0));
+  sg13g2_dfrbpq_1 l0_q_reg (.CLK(clk_l0), .D(n0), .RESET_B(rst_n), .Q(l0_out));
+  sg13g2_buf_1 u_mbuf (.A(p_in), .X(m));
+  sg13g2_and2_1 u_s (.A(m), .B(x1), .X(s_d));
+  sg13g2_dfrbpq_1 s_q_reg (.CLK(clk_l0), .D(s_d), .RESET_B(rst_n), .Q(s_out));
+  sg13g2_and2_1 u_g1 (.A(m), .B(y1), .X(n1));
+  sg13g2_dfrbpq_1 l1_q_reg (.CLK(clk_l0), .D(n1), .RESET_B(rst_n), .Q(l1_out));
+
+  sg13g2_tielo u_spare_lo (.L_LO(spare_lo));
+  sg13g2_tiehi u_spare_hi (.L_HI(spare_hi));
+  sg13g2_dlygate4sd1_1 spare_dly_0 (.A(spare_lo), .X());
+  sg13g2_buf_1 spare_buf_0 (.A(spare_lo), .X());
+  sg13g2_buf_1 spare_buf_1 (.A(spare_lo), .X());
+  sg13g2_and2_1 spare_and_0 (.A(spare_lo), .B(spare_hi), .X());
+endmodule

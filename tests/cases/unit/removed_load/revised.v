@@ -1,0 +1,32 @@
+module removed_load (clk, rst_n, sel, d_in, x0, y0, x1, y1, p_in, w0, w1, r_out, l0_out, l1_out, s_out);
+  input clk;
+  input rst_n;
+  input sel;
+  input d_in;
+  input x0;
+  input y0;
+  input x1;
+  input y1;
+  input p_in;
+  input w0;
+  input w1;
+  output r_out;
+  output l0_out;
+  output l1_out;
+  output s_out;
+  wire _00_;
+  wire _01_;
+  wire _02_;
+  wire _03_;
+  wire _04_;
+
+  sg13g2_dfrbpq_1 r_q_reg (.CLK(clk), .D(_01_), .RESET_B(rst_n), .Q(r_out));
+  sg13g2_inv_1 _10_ (.A(r_out), .Y(_00_));
+  sg13g2_mux2_1 _11_ (.A0(_00_), .A1(d_in), .S(sel), .X(_01_));
+  sg13g2_dfrbpq_1 l0_q_reg (.CLK(clk), .D(w0), .RESET_B(rst_n), .Q(l0_out));
+  sg13g2_buf_1 _12_ (.A(p_in), .X(_02_));
+  sg13g2_and2_1 _13_ (.A(_02_), .B(x1), .X(_03_));
+  sg13g2_dfrbpq_1 s_q_reg (.CLK(clk), .D(_03_), .RESET_B(rst_n), .Q(s_out));
+  sg13g2_and2_1 _14_ (.A(_02_), .B(y1), .X(_04_));
+  sg13g2_dfrbpq_1 l1_q_reg (.CLK(clk), .D(_04_), .RESET_B(rst_n), .Q(l1_out));
+endmodule
