@@ -47,6 +47,7 @@ add_executable(penknife_unit_tests
   drop_retry_test.cpp
   hold_outside_test.cpp
   hold_fix_test.cpp
+  removal_test.cpp
   report_timing_test.cpp
   tie_high_test.cpp
   advisory_retry_test.cpp
