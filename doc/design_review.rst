@@ -127,9 +127,12 @@ launch latency, so it stays below the timer's required time as the text gives it
 proof cuts there. The per-group fanout demand keeps every set of groups within the
 limits whichever are dropped, and the split buffer's host follows the text. Z1 has
 since been fixed in the plan, Z2 in the specification and the timing model, and Z3
-in the specification and the plan, none of them with a unit test yet. Row Z4 was
+in the specification and the plan, each with unit tests. Row Z4 was
 found later, in the code that ties a pin to a constant, and is fixed in the
-specification and the plan.
+specification and the plan, with a unit test.
+
+Row AA1 was found by a full-size route of the combined drop, which stopped on it, and
+is fixed in the route step.
 
 .. list-table::
    :header-rows: 1
@@ -444,14 +447,19 @@ specification and the plan.
      - A multicycle in the exception state makes every new group of that state unknown, even where its ``-to`` names neither the capture clock, the checked pin nor its instance. The specification (Groups new at a pin) leaves the required time unknown only for a multicycle that takes effect. With ``set_multicycle_path 2 -setup -from [get_clocks clk_a] -to [get_clocks clk_b]``, a new path from a ``clk_a`` register into another ``clk_a`` register has the state ``Multicycle -end 2 -max -from {clk_a} -to {clk_b}``, which has no effect at that check. The engine's ``exception_at`` returns unknown for it at both setup and hold, so the check gets no prediction and the change is reported as ``TIMING``, with ``-timing_advisory`` too. The SDC of pktbuf sets no multicycle, so the ten mapped changes are not affected.
      - low
      - Fixed (commit "Timing: an exception's -to is tested before its type, ..."). The ``-to`` list, of any kind, is tested first, and an exception whose whole list names neither the capture clock, the checked pin nor its instance stays out whatever its type, ``-through`` or transition. A multicycle that takes effect leaves the required time unknown at setup and hold with ``-max`` or no analysis, and at hold alone with ``-min``. The state of the example is then plain at the ``clk_a`` check and still unknown at a check into ``clk_b``, for setup and hold alike. The specification (Groups new at a pin) states the order.
-     - none yet
+     - unit tests ExceptionState.MulticycleToOtherClockStaysOut, ExceptionState.MulticycleToOtherClockStaysOutWithAdvisory, ExceptionState.MulticycleToCaptureClockLeavesCheckUnknown, ExceptionState.MulticycleToCaptureClockUnknownWithAdvisory
    * - Z3
      - The hold fix at a data pin outside the patch belongs to one group, but every other group that breaks the same check alone is judged without it. Net N drives data pin P on a short path, and groups A and B each take one load off N, so each of them alone brings P's hold slack below zero at fast, A the lower. ``fix_hold`` gives P one delay cell, which belongs to A. When the whole set is infeasible, which one ``TIMING`` component anywhere makes it, ``drop_infeasible`` judges each component alone. B alone then breaks hold at P with no fix, because A's delay cell is not live, and B is dropped as ``TIMING`` with no retry, although a fix of its own at P would have mapped it. The check that fails only with both groups together is not affected.
      - medium
      - Fixed (commit "Plan: an outside hold fix belongs to every group that breaks the check alone, ..."). The groups judged alone to find the owner also name every group whose own hold row at P is infeasible, and all of them own the fix. The delay cell is live while any owner is, so A and B are each judged alone with it in place, and it is dropped and its spare freed only with the last owner. Where no group breaks the check alone, the group that brings it lowest owns the fix as before. A fix for each group was not taken, because P can sit behind one delay cell only and two fixes would stand in series once both groups are accepted. The specification (Feasibility) states the rule.
-     - none yet
+     - unit tests HoldFix.EachGroupAloneBreaksOutsideCheck, HoldFix.SecondGroupKeepsSharedFix, HoldFix.FixStaysWhenOtherOwnerIsDropped
    * - Z4
      - A tie net takes new loads without regard to its fanout limit, and no check catches it. ``tie_net`` returns the nearest tie net of the value that is not dont_touch, however many pins it already drives, and the timing model skips tie nets in its limit checks. A change that ties nine pins to 1 near one usable ``sg13g2_tiehi`` net puts all nine on it, and the plan writes a net that breaks the Liberty ``default_max_fanout`` of 8 with no ``ELECTRICAL`` report. The plan of pktbuf's change 12 (engine of commit d8ce2a5) ties twelve pins, which go to six tie nets with at most four loads each after the patch, and no other plan of the eleven changes that map ties a pin, so none of them is affected.
      - low
      - Fixed (commit "Plan: a pin tied to a constant that no tie net can take gets a new tie cell ..."). A tie net takes a load only while its fanout room, less the loads that the plan has already put on it, is above zero, and the next tie net of the value is tried. Where none is left a new tie cell is placed, which drives at most its own limit. The specification (Mapping and placement) states it.
-     - none yet
+     - unit test TieHigh.TieNetTakesLoadsWithinLimit
+   * - AA1
+     - Route restores a cell's dont_touch flag as soon as the pins of one touched net are back, so a dont_touch cell that holds the first pin of a second touched net stops the reconnection of that net. Route makes the router redo a touched net by disconnecting and reconnecting its first pin, and clears the dont_touch flag of the pin's cell for the edit. An unused spare whose inputs sit on two tie nets that the change list touches holds the first pin of both. On the full-size combined drop, ``spare_c44_o21ai_0`` did, and the route stopped with ``[ERROR ODB-0369] Attempt to connect iterm of dont_touch instance spare_c44_o21ai_0`` before any wire was made.
+     - high
+     - Fixed (commit "Route: restore a cell's dont_touch flag only after every touched net's pin is back, ..."). The flags are restored once, after every touched net's pin is reconnected.
+     - unit test Route.DontTouchCellHoldingFirstPinsOfTwoTouchedNets, which stops with ODB-0369 on the route step before that commit; the full-size route of the combined drop in the run record "pktbuf, routes of the advisory patches of 08 and the combined drop"
