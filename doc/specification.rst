@@ -125,6 +125,16 @@ the fixes of POINT, which is left unmapped``. A partial list is thus
 proved at every failing point that ``unmapped.tsv`` does not name, and a point that
 it names may come out equal or not.
 
+Components whose records fix one point, or that share a point through a sink, form a
+joint set, accepted or dropped as one, because the logic stage proved their records
+only together. The component that is left unmapped first gives the reason of the
+set. Each of its own points carries that reason with its own detail (the fanout limit
+of a net, say), and every other point of the set takes the same reason with the
+detail ``accepted jointly with POINT, which is left unmapped``. POINT is the first
+point listed for that component, so no point names itself there. A point without
+records of its own, which the logic stage accepted together with the next point that
+has records, is listed in the same way.
+
 Setup file
 ~~~~~~~~~~
 
@@ -327,11 +337,16 @@ first flip that makes the point equal, and otherwise the first flip drawn. Half 
 the flips are drawn from the support of the roots where any lies in the cone, so
 that most neighbours sit on the edge of the change itself.
 
-The patterns written before the sampling (counterexamples of the difference itself),
-the sampled ones and their neighbours are kept for the whole logic stage, up to
-3,072. A rejected set adds its counterexample, and up to 512 more from the outputs
-that it changes and that still simulate equal, proved one at a time. Counterexamples
-take the other pattern slots in turn, at least 1,024 of them. When
+The sampled patterns and their neighbours take the first pattern slots and are kept
+for the whole logic stage. The patterns written before the sampling (counterexamples
+of the difference itself, about one for each failing point whose difference random
+patterns miss) are kept behind them, in the order they were written, only as far as
+3,072 kept slots allow, so the samples and neighbours always fit however many
+patterns came before. Those that find no room there are written again as
+counterexamples. A rejected set adds its counterexample, and up to
+512 more from the outputs that it changes and that still simulate equal, proved one
+at a time. Counterexamples take the other pattern slots in turn, at least 1,024 of
+them. When
 the cheapest proposal of a round is rejected and not refitted, another round
 starts, which keeps any costlier set that held until a cheaper one is proved. The
 logic stage runs at most six rounds, and each greedy set at most 48 steps. The
@@ -339,6 +354,18 @@ work is bounded by a count of candidate evaluations, one per candidate net and s
 set simulated at both constant values, and one per net whose function a refit finds
 again. No round, greedy step or refit starts after 120,000 evaluations, so the
 patch does not depend on the machine's load.
+
+A fix rewires every pin that it drives, so the edit rules (below) keep it off the
+dont_touch nets and cells, which the plan passes to the logic stage from the export.
+A dont_touch net gives no candidate, and a pin of a dont_touch cell is left out of the
+candidate of its net and of the copies driven with a fix. The gate correspondence
+walks from a failing point towards its inputs, and where it would fix an input pin
+on a dont_touch net or of a dont_touch cell, it stops and fixes the pin below that
+gate instead. The fix thus lands on the first pin on the way to the failing point
+that may be rewired, at the latest the point's own pin (a register's data pin, say).
+Where that pin too is on a dont_touch net or cell, the plan reports the point as
+``DONT_TOUCH``. ``penknife-engine diff`` reads no export, so it treats no net as
+dont_touch.
 
 For ``async`` failing points, rectification is at the pin's own net. The patch
 copies the revised gates gate for gate (buffers and inverter pairs aside), and a
