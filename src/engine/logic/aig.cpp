@@ -95,6 +95,15 @@ void Simulation::set_pattern(int pattern, const std::vector<bool>& input_values)
   }
 }
 
+std::vector<bool> Simulation::pattern(int pattern) const {
+  int word = (pattern / 64) % words_;
+  uint64_t bit = uint64_t(1) << (pattern % 64);
+  std::vector<bool> input_values(aig_.inputs().size());
+  for (size_t i = 0; i < input_values.size(); ++i)
+    input_values[i] = (values_[size_t(aig_.inputs()[i]) * words_ + word] & bit) != 0;
+  return input_values;
+}
+
 void Simulation::resimulate() {
   for (size_t node = 1; node < aig_.size(); ++node)
     if (aig_.is_and(static_cast<uint32_t>(node))) simulate_node(static_cast<uint32_t>(node));

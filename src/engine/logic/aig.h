@@ -61,6 +61,7 @@ class Simulation {
   void update();
   // Sets one pattern bit of an input and resimulates everything.
   void set_pattern(int pattern, const std::vector<bool>& input_values);
+  std::vector<bool> pattern(int pattern) const;  // input values of one pattern
   void resimulate();
   const uint64_t* values(uint32_t node) const { return &values_[size_t(node) * words_]; }
   uint64_t word(Lit lit, int index) const {

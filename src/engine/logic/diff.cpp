@@ -574,18 +574,21 @@ void Diff::refine() {
 
 // Counterexamples go round the pattern slots, past the sampled differing
 // patterns, which stay for the whole logic stage.
-int Diff::next_pattern_slot() {
+int Diff::pattern_slot(int written) const {
   int slots = options.words * 64;
-  int slot = counterexamples_ < slots ? counterexamples_
-                                      : kept_patterns_ + (counterexamples_ - kept_patterns_) % (slots - kept_patterns_);
-  ++counterexamples_;
-  return slot;
+  return written < slots ? written : kept_patterns_ + (written - kept_patterns_) % (slots - kept_patterns_);
+}
+
+int Diff::next_pattern_slot() {
+  return pattern_slot(counterexamples_++);
 }
 
 int Diff::sample_differences(const std::vector<std::pair<Lit, Lit>>& pairs, int count,
                              const std::vector<char>& preferred) {
   if (pairs.empty()) return 0;
   simulation->update();
+  int slots = options.words * 64, limit = slots * 3 / 4;
+  count = std::min(count, limit / 2);
   int found = 0;
   uint64_t state = options.seed * 7919ull + 17;
   auto next = [&]() {
@@ -695,11 +698,28 @@ int Diff::sample_differences(const std::vector<std::pair<Lit, Lit>>& pairs, int 
     neighbours.push_back(std::move(neighbour));
   }
 
-  for (auto& pattern : sampled) pending_.push_back(std::move(pattern));
-  for (auto& pattern : neighbours) pending_.push_back(std::move(pattern));
-  for (const auto& pattern : pending_) simulation->set_pattern(next_pattern_slot(), pattern);
+  // Earlier patterns, oldest first: the kept slots, then the counterexamples
+  // still in the slots that go round, then the batch not yet written
+  std::vector<std::vector<bool>> earlier;
+  int rotating = std::min(counterexamples_ - kept_patterns_, slots - kept_patterns_);
+  for (int slot = 0; slot < kept_patterns_; ++slot) earlier.push_back(simulation->pattern(slot));
+  for (int written = counterexamples_ - rotating; written < counterexamples_; ++written)
+    earlier.push_back(simulation->pattern(pattern_slot(written)));
+  for (auto& pattern : pending_) earlier.push_back(std::move(pattern));
   pending_.clear();
-  kept_patterns_ = std::min(counterexamples_, options.words * 64 * 3 / 4);
+  earlier_patterns = static_cast<int>(earlier.size());
+
+  // Kept slots: samples and neighbours first, the earlier patterns in the
+  // room left. The earlier patterns that don't fit go round with later
+  // counterexamples, so that many rare differences can't push out neighbours.
+  int slot = 0;
+  for (const auto& pattern : sampled) simulation->set_pattern(slot++, pattern);
+  for (const auto& pattern : neighbours) simulation->set_pattern(slot++, pattern);
+  size_t fit = std::min(earlier.size(), static_cast<size_t>(std::max(0, limit - slot)));
+  for (size_t i = 0; i < fit; ++i) simulation->set_pattern(slot++, earlier[i]);
+  kept_patterns_ = slot;
+  counterexamples_ = slot;
+  for (size_t i = fit; i < earlier.size(); ++i) simulation->set_pattern(next_pattern_slot(), earlier[i]);
   simulation->resimulate();
   current_net_index_.clear();
   indexed_nodes_ = 0;

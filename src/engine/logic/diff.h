@@ -62,6 +62,7 @@ class Diff {
   int equal_neighbours = 0;  // neighbours of sampled patterns on which their pair is equal
   std::vector<int> flipped_inputs;  // per neighbour, the input flipped
   int observable_neighbours = 0;  // equal neighbours that a second flip makes differ again
+  int earlier_patterns = 0;       // written before the sampling
   int unpaired_current_outputs = 0;
   int unpaired_revised_outputs = 0;
 
@@ -86,7 +87,6 @@ class Diff {
   int sample_differences(const std::vector<std::pair<Lit, Lit>>& pairs, int count,
                          const std::vector<char>& preferred = {});
   int kept_patterns() const { return kept_patterns_; }
-  int patterns_written() const { return counterexamples_; }
   // Current nets whose simulation equals the literal, unproved.
   std::vector<Copy> simulated_copies(Lit literal);
   // Structural key of a net through buffers and inverter pairs (async rule).
@@ -109,6 +109,7 @@ class Diff {
   size_t indexed_nodes_ = 0;
   int counterexamples_ = 0;
   int kept_patterns_ = 0;  // sampled differing patterns, never overwritten
+  int pattern_slot(int written) const;
   int next_pattern_slot();
   std::vector<std::vector<bool>> pending_;
   std::map<std::pair<int, Lit>, Verdict> proofs_;

@@ -650,15 +650,15 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
     }
     bool minority_one = 2 * ones < bits;
     std::cerr << "    " << netlist.nets[n].name << ": need 1 on " << ones << " of " << bits << " care patterns" << std::endl;
-    // Affected patterns by slot: before sampling, sampled, neighbours, others
+    // Affected patterns by slot: sampled, neighbours, kept from before sampling, others
     long table[4][4] = {};
-    int sampled_end = sample_start_ + sample_count_, neighbour_end = sample_start_ + 2 * sample_count_;
+    int sampled_end = sample_count_, neighbour_end = 2 * sample_count_;
     for (int w = 0; w < words_; ++w)
       for (int b = 0; b < 64; ++b) {
         uint64_t bit = uint64_t(1) << b;
         if (!(affected[w] & bit)) continue;
         int slot = w * 64 + b;
-        int region = slot < sample_start_ ? 0 : slot < sampled_end ? 1 : slot < neighbour_end ? 2 : 3;
+        int region = slot < sampled_end ? 1 : slot < neighbour_end ? 2 : slot < diff_.kept_patterns() ? 0 : 3;
         int kind = (ok0[w] & bit ? 2 : 0) + (ok1[w] & bit ? 1 : 0);
         ++table[region][kind];
       }
@@ -2208,12 +2208,10 @@ void Rectifier::run() {
         pairs.emplace_back(current_.outputs[point.current_output].literal,
                            diff_.revised.outputs[point.revised_output].literal);
       }
-      int before = diff_.patterns_written();
-      sample_start_ = before;
       int found = diff_.sample_differences(pairs, words_ * 16, root_inputs());
       sample_count_ = found;
       if (tracing()) {
-        std::cerr << "patterns written before sampling " << before << std::endl;
+        std::cerr << "patterns written before sampling " << diff_.earlier_patterns << std::endl;
         std::map<int, std::string> names;
         for (size_t n = 0; n < current_.netlist.nets.size(); ++n) {
           Lit lit = current_.net_literal[n];

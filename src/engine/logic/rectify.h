@@ -135,8 +135,7 @@ class Rectifier {
   Fix widest_;  // the single candidate that leaves the fewest wrong bits
   std::vector<Fix> covering_;  // fixes that each set all the points they change right
   long evaluations_ = 0;       // candidates evaluated so far, against candidate_budget
-  int sample_start_ = 0;       // first slot of the sampled differing patterns
-  int sample_count_ = 0;
+  int sample_count_ = 0;       // sampled differing patterns, in the first slots
   std::vector<std::vector<uint64_t>> reference_;                    // protected outputs before any fix
   std::vector<char> forbidden_;      // per net: in the fan-out of a rectification pin
   std::vector<std::pair<Lit, Lit>> last_pairs_;  // of the last joint check
