@@ -20,6 +20,7 @@
 #include "logic/rectify.h"
 #include "physical/physical.h"
 #include "physical/plan.h"
+#include "physical/table_reader.h"
 
 using namespace pk;
 
@@ -347,6 +348,16 @@ int run_plan(const Arguments& arguments) {
                                       std::to_string(options.conflict_limit) + " conflicts");
     logic::RectifyOptions rectify_options;
     rectify_options.metal_only = options.metal_only;
+    // Pins that no fix may rewire
+    {
+      physical::TableReader nets(options.export_dir + "/nets.tsv", {"net", "kind", "dont_touch", "macro", "routed_length"});
+      while (nets.next())
+        if (nets.flag(2)) rectify_options.dont_touch_nets.insert(nets.text(0));
+      physical::TableReader cells(options.export_dir + "/cells.tsv", {"instance", "master", "class", "x", "y", "width",
+                                                                       "height", "orient", "status", "dont_touch"});
+      while (cells.next())
+        if (cells.flag(9)) rectify_options.dont_touch_cells.insert(cells.text(0));
+    }
     logic::Rectifier rectifier(diff, rectify_options);
     rectifier.run();
     double logic_seconds = seconds_since(start);

@@ -5,6 +5,7 @@
 #include <cstdlib>
 #include <iostream>
 #include <functional>
+#include <limits>
 #include <queue>
 #include <set>
 #include <unordered_set>
@@ -89,7 +90,32 @@ void evaluate_words(const BoolExpr& expression, const std::vector<const uint64_t
 
 Rectifier::Rectifier(Diff& diff, const RectifyOptions& options)
     : diff_(diff), options_(options), current_(diff.current), words_(diff.options.words) {
-  forbidden_.assign(current_.netlist.nets.size(), 0);
+  const Netlist& netlist = current_.netlist;
+  forbidden_.assign(netlist.nets.size(), 0);
+  dont_touch_net_.assign(netlist.nets.size(), 0);
+  dont_touch_cell_.assign(netlist.instances.size(), 0);
+  for (const auto& name : options.dont_touch_nets) {
+    int net = netlist.find_net(name);
+    if (net >= 0) dont_touch_net_[net] = 1;
+  }
+  for (const auto& name : options.dont_touch_cells) {
+    int instance = netlist.find_instance(name);
+    if (instance >= 0) dont_touch_cell_[instance] = 1;
+  }
+}
+
+// EDIT RULES
+bool Rectifier::dont_touch_net(int net) const {
+  return net >= 0 && static_cast<size_t>(net) < dont_touch_net_.size() && dont_touch_net_[net];
+}
+
+// Driving a pin takes it off its net, so a pin of a dont_touch net or cell
+// is never driven by a fix.
+bool Rectifier::dont_touch_pin(const Terminal& pin) const {
+  const Netlist& netlist = current_.netlist;
+  if (pin.instance < 0) return pin.index >= 0 && dont_touch_net(netlist.ports[pin.index].net);
+  if (static_cast<size_t>(pin.instance) < dont_touch_cell_.size() && dont_touch_cell_[pin.instance]) return true;
+  return dont_touch_net(netlist.instances[pin.instance].connections[pin.index].net);
 }
 
 // WINDOW
@@ -542,7 +568,7 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
   const Netlist& netlist = current_.netlist;
   size_t n = static_cast<size_t>(net_index);
   const Net& net = netlist.nets[n];
-  if (net.constant >= 0 || current_.clock_net[n]) return false;
+  if (net.constant >= 0 || current_.clock_net[n] || dont_touch_net(net_index)) return false;
   std::vector<uint64_t> zeros(words_, 0), ones(words_, ~0ull);
   std::map<int, std::vector<uint64_t>> v0, v1;
   const std::vector<uint32_t>& revised_nodes = revised_nodes_;
@@ -566,7 +592,7 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
               netlist.connection(load).pin == output.pin)))
           take = true;
       }
-    if (take) fix.pins.push_back(load);
+    if (take && !dont_touch_pin(load)) fix.pins.push_back(load);
   }
   if (fix.pins.empty()) return false;
 
@@ -923,6 +949,10 @@ double Rectifier::correspond(const Terminal& pin, int current_net, int revised_n
   Lit target = negate_if(diff_.revised.net_literal[revised_net], invert);
   if (current_net >= 0 && diff_.simulation->equal(current_.net_literal[current_net], target)) return 0;
 
+  // An input pin that may not be rewired makes the walk fix the pin below
+  // its gate instead.
+  if (depth > 0 && dont_touch_pin(pin)) return std::numeric_limits<double>::infinity();
+
   // Existing net of that function
   for (const auto& copy : diff_.simulated_copies(target)) {
     if (copy.net == current_net || current_.clock_net[copy.net]) continue;
@@ -1109,14 +1139,17 @@ std::vector<Rectifier::Fix> Rectifier::select(bool resume) {
   auto copy_fixes = [&](const Fix& best) {
     std::vector<Fix> extras;
     for (const Copy& copy : diff_.simulated_copies(current_.net_literal[best.net])) {
-      if (copy.net == best.net || committed_nets_.count(copy.net) || current_.clock_net[copy.net]) continue;
+      if (copy.net == best.net || committed_nets_.count(copy.net) || current_.clock_net[copy.net] ||
+          dont_touch_net(copy.net))
+        continue;
       Fix extra;
       extra.net = copy.net;
       extra.depth = best.depth;
       extra.reach = best.reach;
       extra.unshared = true;
       for (const auto& load : netlist.nets[copy.net].loads)
-        if (load.instance >= 0 && in_window_[load.instance] == 1 && !breaks(load)) extra.pins.push_back(load);
+        if (load.instance >= 0 && in_window_[load.instance] == 1 && !breaks(load) && !dont_touch_pin(load))
+          extra.pins.push_back(load);
       if (extra.pins.empty()) continue;
       extra.function = negate_if(best.function, copy.inverted);
       bool constant = extra.function == kFalse || extra.function == kTrue;

@@ -17,6 +17,7 @@ struct RectifyOptions {
   int max_refits = 24;       // proofs of one set with its functions found again
   int max_steps = 48;        // greedy commits a round
   long candidate_budget = 120000;  // candidate evaluations in all; no round or greedy step starts past it
+  std::set<std::string> dont_touch_nets, dont_touch_cells;  // no fix drives a pin of these
 };
 
 // patch.tsv as records, grouped under their failing point.
@@ -73,6 +74,8 @@ class Rectifier {
   void find_candidates();
   bool make_candidate(int net, int depth, int reach, bool root, bool unshared, Fix& fix);
   bool breaks(const Terminal& sink);
+  bool dont_touch_net(int net) const;
+  bool dont_touch_pin(const Terminal& pin) const;
   std::vector<Fix> select(bool resume = false);
   bool settles(const Fix& fix, const std::vector<uint64_t>& words, std::vector<int>& points);
   void cover(const std::vector<std::vector<int>>& settled);
@@ -138,6 +141,7 @@ class Rectifier {
   int sample_count_ = 0;       // sampled differing patterns, in the first slots
   std::vector<std::vector<uint64_t>> reference_;                    // protected outputs before any fix
   std::vector<char> forbidden_;      // per net: in the fan-out of a rectification pin
+  std::vector<char> dont_touch_net_, dont_touch_cell_;
   std::vector<std::pair<Lit, Lit>> last_pairs_;  // of the last joint check
   std::vector<int> last_pair_outputs_;
   std::map<uint32_t, int> cone_cost_;
