@@ -103,6 +103,7 @@ struct Component {
   std::string point, kind;
   bool unmapped = false;
   std::string reason, detail;
+  int origin = -1;  // the component of its joint set that was left unmapped first
   double window = 0;
 };
 
@@ -182,6 +183,7 @@ class Planner {
   std::string master_of(const PlacedCell& cell) const;
   std::vector<std::string> input_pins(const PlacedCell& cell) const;
   void unmap(int component, const std::string& reason, const std::string& detail);
+  std::string first_point(int component) const;
   std::string fresh_name(const std::string& prefix, std::set<std::string>& used, int& counter) const;
   // What the connection plan takes in: every mapped component, or the one in focus.
   bool live_component(int component) const {
@@ -237,22 +239,38 @@ int Planner::pin_of(int cell, const std::string& port) const {
 }
 
 void Planner::unmap(int component, const std::string& reason, const std::string& detail) {
-  Component& entry = components_[component];
-  if (entry.unmapped) return;
-  entry.unmapped = true;
-  entry.reason = reason;
-  entry.detail = detail;
-  for (auto& cell : cells_)
-    if (cell.component == component) cell.dropped = true;
+  if (components_[component].unmapped) return;
+  auto drop = [&](int member, const std::string& text) {
+    Component& entry = components_[member];
+    entry.unmapped = true;
+    entry.reason = reason;
+    entry.detail = text;
+    entry.origin = component;
+    for (auto& cell : cells_)
+      if (cell.component == member) cell.dropped = true;
+  };
+  drop(component, detail);
 
   // The logic stage proved the records of a point only together, so a part
-  // of them is never written.
+  // of them is never written. Every other member names the first point of
+  // this one, which carries the reason itself.
   if (group_.empty()) return;
+  std::string partner = first_point(component);
+  if (partner.empty()) partner = "another record";
   for (size_t other = 0; other < components_.size(); ++other)
-    if (group_[other] == group_[component] && !components_[other].unmapped) {
-      std::string partner = entry.point.empty() ? "another record" : entry.point;
-      unmap(static_cast<int>(other), reason, "accepted jointly with " + partner + ", which is left unmapped");
-    }
+    if (group_[other] == group_[component] && !components_[other].unmapped)
+      drop(static_cast<int>(other), "accepted jointly with " + partner + ", which is left unmapped");
+}
+
+// The first point that the report lists for a component
+std::string Planner::first_point(int component) const {
+  if (!components_[component].point.empty()) return components_[component].point;
+  for (const auto& sink : sinks_)
+    if (sink.component == component && !sink.point.empty()) return sink.point;
+  for (size_t state = 0; state < patch_.states.size(); ++state)
+    if (node_component_[literal_node(patch_.states[state].output)] == component && !state_point_[state].first.empty())
+      return state_point_[state].first;
+  return "";
 }
 
 std::string Planner::fresh_name(const std::string& prefix, std::set<std::string>& used, int& counter) const {
@@ -2900,16 +2918,19 @@ void Planner::run(ChangeList& out) {
     if (point.empty() || !listed.insert(point).second) return;
     result_.unmapped.push_back(UnmappedRow{point, kind.empty() ? "patch" : kind, component.reason, component.detail});
   };
-  for (size_t c = 0; c < components_.size(); ++c) {
-    const Component& component = components_[c];
-    if (!component.unmapped) continue;
-    list(component, component.point, component.kind);
-    for (const auto& sink : sinks_)
-      if (sink.component == static_cast<int>(c)) list(component, sink.point, sink.kind);
-    for (size_t state = 0; state < patch_.states.size(); ++state)
-      if (node_component_[literal_node(patch_.states[state].output)] == static_cast<int>(c))
-        list(component, state_point_[state].first, state_point_[state].second);
-  }
+  // The component left unmapped first goes ahead of the rest of its joint
+  // set, so that a point both share carries the reason itself.
+  for (bool first : {true, false})
+    for (size_t c = 0; c < components_.size(); ++c) {
+      const Component& component = components_[c];
+      if (!component.unmapped || (component.origin == static_cast<int>(c)) != first) continue;
+      list(component, component.point, component.kind);
+      for (const auto& sink : sinks_)
+        if (sink.component == static_cast<int>(c)) list(component, sink.point, sink.kind);
+      for (size_t state = 0; state < patch_.states.size(); ++state)
+        if (node_component_[literal_node(patch_.states[state].output)] == static_cast<int>(c))
+          list(component, state_point_[state].first, state_point_[state].second);
+    }
   // A point the logic stage gave up on may have left no record at all.
   for (const auto& point : patch_.points) {
     if (point.unmapped.empty()) continue;
@@ -2931,6 +2952,8 @@ void Planner::run(ChangeList& out) {
                               [&](const UnmappedRow& row) { return row.point == point.name; });
     if (found != result_.unmapped.end()) {
       UnmappedRow shared = *found;
+      if (shared.detail.rfind("accepted jointly with ", 0) != 0)
+        shared.detail = "accepted jointly with " + shared.point + ", which is left unmapped";
       for (const PatchPoint* other : waiting)
         if (listed.insert(other->name).second)
           result_.unmapped.push_back(UnmappedRow{other->name, other->kind, shared.reason, shared.detail});
