@@ -105,8 +105,8 @@ after the tie was committed and then chose the move, so the override cost no pat
 size there. The group ranking commits the same copies that it counts, and the fan-in
 test of a paired register's output follows the current net's rule. Y1 and Y2 have
 since been fixed in the specification and the route step, and Y4 to Y6 in the
-specification and the plan, all but Y6 with unit tests. Y3 has no fix yet, so its
-row names what would fix it.
+specification and the plan, all but Y6 with unit tests. Y3 has since been fixed in
+the specification and the logic stage, without a unit test.
 
 Findings Z1 to Z3 came from a ninth review, of the rules changed between commits
 f57bf71 and 130338e and of the plan and timing code that implements them. These are
@@ -414,8 +414,8 @@ would fix them.
    * - Y3
      - The patterns written before the sampling are kept ahead of the samples and their neighbours, and nothing bounds their number. The logic stage writes one for nearly every failing point whose difference random patterns miss. On 08 the engine of commit 7801e45 wrote 1,136 of them for 1,222 points, so the neighbours of the last 112 samples lie beyond the 3,072 kept slots, where counterexamples overwrite them once 912 more have been written, after about two rejected sets (02, 11 and 12 lose 48 to 64 in the same way). A change with twice as many such points (08 on a descriptor memory twice as deep) writes about 2,272. Then 224 samples and 800 neighbours lie beyond slot 3,071 and are gone after two rejected sets of 513 patterns, and the other 224 neighbours wrap onto slots 0 to 223 over the oldest counterexamples. From about 3,000 on most of the samples themselves are lost in the same way, and with them the patterns that show a tie hiding the difference.
      - low
-     - None yet. The samples and their neighbours must take the kept slots first, with the earlier patterns kept only in the room left, or the earlier patterns must be capped so that the 2,048 always fit.
-     - none yet
+     - Fixed (commit "Logic: the samples and their neighbours take the first kept pattern slots, ..."). The samples and their neighbours now take slots 0 to 2,047, and the patterns written before the sampling follow in the order they were written, up to slot 3,071. Those beyond go round with later counterexamples. On 08 the engine of this fix writes 1,138 earlier patterns, of which 1,024 are kept and 114 go round, and no sample or neighbour is overwritten however many come before. The specification (Rectification) states the rule.
+     - Plans of the eleven changes that map and of 08 with ``-timing_advisory`` (engine of commit 21857c9) give the same logic patches and counted cells as the engine of d8ce2a5 (08 340, with 2,358 advisory checks). No unit test yet
    * - Y4
      - A load that another component takes off a frontier net is counted as free fanout, while components are judged and dropped apart. Net N (fanout limit 8) carries 8 loads. Component A drives one of them from its new gate, and component B adds a gate that reads N (a pin move onto N is a component of its own in the same way). The count gives N one free load, so B's load fits and no buffer is added. Whenever the whole set is infeasible, which one ``TIMING`` component anywhere makes it, each component is judged alone, and B with A left out puts 9 loads on N. B then breaks the fanout limit and is dropped as ``ELECTRICAL`` with no retry, where a buffer would have mapped it, as the count before this rule added one for a cell input. If A is dropped for timing, its pin stays on N as well. The components kept beside a split buffer count the freed pins in the same way.
      - medium
