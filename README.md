@@ -120,12 +120,7 @@ Each item names its cause and, where one exists, the run that shows it.
 - **Report details.** The ``TIMING`` section of ``report.txt`` can show a
   scenario's WNS and TNS unchanged where every failing endpoint gains in
   ``predicted.tsv`` (unit case ``failing_endpoint_gain``, slow setup -0.4064 and
-  -2.0306 ns). The reason of the first unmapped component of a joint set can read
-  "accepted jointly with" its own point, which hides the real one (on 08 with the
-  rules of commit 292eee6 it was the fanout limit of ``_06850_``).
-- **Fix at a dont_touch side input.** Where a fix lands on a gate input whose net is
-  dont_touch, the change is reported ``DONT_TOUCH``, although moving the fix down to
-  the register's data pin would map it.
+  -2.0306 ns).
 - **Run time close to its limit.** The whole run of the combined drop under
   ``-timing_advisory`` (export 372 s, plan 1,283 s, apply 5 s) took 1,660 s of the
   1,800 s allowed, with the engine of commit 130338e on a machine that other
@@ -207,9 +202,9 @@ Each item names its cause and, where one exists, the run that shows it.
   Rows Y1 to Y6 came from the review of the rules changed since commit 6a94308. Y1,
   Y2, Y4 and Y5 are fixed and covered by unit tests (route_guard_test.cpp,
   fanout_group_test.cpp). Y6 is fixed, but no small case reaches the swap budget, so
-  it has no test. Y3 has no fix: the patterns written before the sampling are kept
-  ahead of the samples and their neighbours, so a change with many rare differences
-  loses some of them after its first rejected sets. Rows Z1 to Z3 came from the
+  it has no test. Y3 is fixed without a test: the samples and their neighbours now
+  take the kept pattern slots first, and the patterns written before the sampling
+  only the room left. Rows Z1 to Z3 came from the
   review of the physical-stage rules changed since commit f57bf71. Z1 (a hold fix
   whose nearest spare buffer was taken left its sink on a delay cell that was never
   placed) is fixed, without a test of its own. Z2 and Z3 have no fix. A multicycle
