@@ -318,10 +318,10 @@ unmapped.tsv
 ``point kind reason detail``
 
 One row for each failing point or patch cell that could not be mapped. ``detail``
-says what stopped it. A point dropped with a joint set that another point's reason
-left unmapped reads ``accepted jointly with POINT, which is left unmapped``, where
-POINT is a point that carries the reason and its own detail (Penknife specification,
-Commands). ``reason`` is one of:
+says what stopped it. A point of a joint set that another component left unmapped
+reads ``accepted jointly with POINT, which is left unmapped``, where POINT carries
+the reason with its own detail (Penknife specification, Commands). ``reason`` is
+one of:
 
 .. list-table::
    :header-rows: 1

@@ -128,7 +128,7 @@ it names may come out equal or not.
 Components whose records fix one point, or that share a point through a sink, form a
 joint set, accepted or dropped as one, because the logic stage proved their records
 only together. The component that is left unmapped first gives the reason of the
-set. Each of its own points carries that reason with its own detail (the fanout limit
+set. Its points carry that reason with the detail that stopped it (the fanout limit
 of a net, say), and every other point of the set takes the same reason with the
 detail ``accepted jointly with POINT, which is left unmapped``. POINT is the first
 point listed for that component, so no point names itself there. A point without
