@@ -348,3 +348,73 @@ TEST(Diff, RectifyNeighbourFallback) {
 
   expectDifferentThenEqual("rectify_neighbour_fallback", r);
 }
+
+// KEPT SLOTS
+namespace {
+
+struct KeptAtEnd {
+  bool found = false;
+  long sampled = 0, sampledOf = 0;
+  long neighbours = 0, neighboursOf = 0;
+  long earlier = 0, earlierOf = 0;
+};
+
+// The trace line that counts, by content, which patterns lie in the kept
+// slots once the rounds are over
+KeptAtEnd keptAtEnd(const std::vector<std::string>& lines) {
+  static const std::regex line(
+      R"(^kept slots at the end: ([0-9]+) of ([0-9]+) sampled, ([0-9]+) of ([0-9]+) neighbours, ([0-9]+) of ([0-9]+) earlier patterns$)");
+  KeptAtEnd result;
+  for (const auto& text : lines) {
+    std::smatch match;
+    if (!std::regex_search(text, match, line)) continue;
+    result.found = true;
+    result.sampled = std::stol(match[1]);
+    result.sampledOf = std::stol(match[2]);
+    result.neighbours = std::stol(match[3]);
+    result.neighboursOf = std::stol(match[4]);
+    result.earlier = std::stol(match[5]);
+    result.earlierOf = std::stol(match[6]);
+  }
+  return result;
+}
+
+}  // namespace
+
+// Rectification: 1,100 rare differences write more patterns before the
+// sampling than the kept slots leave beside the samples and neighbours, and
+// the samples and neighbours still keep their slots
+TEST(Diff, RectifyKeptPatternsFirst) {
+  DiffResult r;
+  runDiff("rectify_kept_patterns", r);
+  if (HasFatalFailure()) return;
+
+  auto failing = failingOf(r, "data", "different");
+  EXPECT_EQ(1100u, failing.size()) << describe(r);
+  EXPECT_EQ(1100u, r.failing.rows.size()) << describe(r);
+  EXPECT_TRUE(unfixedPoints(r).empty()) << describe(r);
+  EXPECT_LE(r.summary.andNodes + r.summary.gateNodes, 4) << describe(r);
+
+  ToolRun traced = tracedDiff("rectify_kept_patterns", r);
+  auto lines = linesOf(traced.err);
+  Sampling s = sampling(lines);
+  expectKeptPatterns(s, traced.err);
+
+  // Samples and neighbours first, earlier patterns in the room left
+  KeptAtEnd kept = keptAtEnd(lines);
+  ASSERT_TRUE(kept.found) << "the trace gives no line of the patterns found in the kept slots at the end\n"
+                          << traced.err;
+  const long room = 3072 - 2 * s.sampled;
+  ASSERT_GT(kept.earlierOf, room) << "the case no longer writes more patterns before the sampling than the kept "
+                                     "slots leave, so it does not reach the rule\n"
+                                  << traced.err;
+  EXPECT_EQ(s.sampled, kept.sampledOf) << traced.err;
+  EXPECT_EQ(s.sampled, kept.neighboursOf) << traced.err;
+  EXPECT_EQ(kept.sampledOf, kept.sampled) << "sampled patterns outside the kept slots\n" << traced.err;
+  EXPECT_EQ(kept.neighboursOf, kept.neighbours) << "neighbours outside the kept slots\n" << traced.err;
+  EXPECT_GE(kept.earlier, room) << "the room beside the samples and neighbours is not filled with earlier patterns\n"
+                                << traced.err;
+  EXPECT_LT(kept.earlier, kept.earlierOf) << "every earlier pattern kept, more than the slots hold\n" << traced.err;
+
+  expectDifferentThenEqual("rectify_kept_patterns", r);
+}
