@@ -211,6 +211,29 @@ void checkUnmapped(PlanResult& r) {
   for (size_t i = 0; i < r.unmapped.rows.size(); ++i)
     EXPECT_TRUE(reasons.count(r.unmapped.at(i, "reason")))
         << "unmapped.tsv:" << r.unmapped.lines[i] << ": unknown reason " << r.unmapped.at(i, "reason");
+
+  // A point dropped with a joint set names another point, listed with the
+  // same reason and its own detail
+  static const std::string joint = "accepted jointly with ";
+  static const std::regex named(R"(^accepted jointly with (\S+), which is left unmapped$)");
+  for (size_t i = 0; i < r.unmapped.rows.size(); ++i) {
+    const std::string& detail = r.unmapped.at(i, "detail");
+    if (detail.rfind(joint, 0) != 0) continue;
+    const std::string where = "unmapped.tsv:" + std::to_string(r.unmapped.lines[i]) + ": ";
+    std::smatch match;
+    if (!std::regex_search(detail, match, named)) {
+      ADD_FAILURE() << where << "not of the form 'accepted jointly with POINT, which is left unmapped': " << detail;
+      continue;
+    }
+    const std::string point = match[1];
+    EXPECT_NE(r.unmapped.at(i, "point"), point) << where << "names its own point";
+    bool carried = false;
+    for (size_t j = 0; j < r.unmapped.rows.size(); ++j)
+      carried = carried || (r.unmapped.at(j, "point") == point && r.unmapped.at(j, "reason") == r.unmapped.at(i, "reason") &&
+                            r.unmapped.at(j, "detail").rfind(joint, 0) != 0);
+    EXPECT_TRUE(carried) << where << point << " is not listed with " << r.unmapped.at(i, "reason")
+                         << " and a detail of its own";
+  }
 }
 
 }  // namespace
