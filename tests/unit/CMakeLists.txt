@@ -58,6 +58,8 @@ add_executable(penknife_unit_tests
   route_guard_test.cpp
   test_review.cpp
   sdc_source_test.cpp
+  joint_set_test.cpp
+  dont_touch_fix_test.cpp
 )
 target_include_directories(penknife_unit_tests PRIVATE ${CMAKE_CURRENT_SOURCE_DIR})
 target_link_libraries(penknife_unit_tests PRIVATE GTest::gtest GTest::gtest_main)

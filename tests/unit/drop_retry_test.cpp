@@ -179,3 +179,7 @@ TEST(Cases, DropRetryTablesMatchGenerator) {
 TEST(Cases, FanoutGroupTablesMatchGenerator) {
   expectTablesMatchGenerator({"fanout_freed_pin", "dont_touch_port_copy"});
 }
+
+TEST(Cases, LogicFixTablesMatchGenerator) {
+  expectTablesMatchGenerator({"joint_set_reason", "dont_touch_side_input", "dont_touch_data_net", "dont_touch_side_cell"});
+}
