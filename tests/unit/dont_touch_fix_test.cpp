@@ -89,12 +89,14 @@ TEST(Plan, DontTouchDataNetReported) {
   runPlan("dont_touch_data_net", r, "revised.v", {"-allow_partial"}, 60);
   if (HasFatalFailure()) return;
   EXPECT_EQ(3, r.run.code) << describe(r);
-  ASSERT_EQ(1u, r.unmapped.rows.size()) << describe(r);
-  EXPECT_EQ("r_q_reg/D", r.unmapped.at(0, "point")) << describe(r);
-  EXPECT_EQ("DONT_TOUCH", r.unmapped.at(0, "reason")) << describe(r);
-  const std::string detail = r.unmapped.at(0, "detail");
-  EXPECT_TRUE(contains(detail, "r_d")) << "the detail does not name r_d: " << detail;
-  EXPECT_FALSE(contains(detail, "t_out")) << "the detail names t_out: " << detail;
+  EXPECT_EQ(1u, r.unmapped.rows.size()) << describe(r);
+  if (r.unmapped.rows.size() == 1) {
+    EXPECT_EQ("r_q_reg/D", r.unmapped.at(0, "point")) << describe(r);
+    EXPECT_EQ("DONT_TOUCH", r.unmapped.at(0, "reason")) << describe(r);
+    const std::string detail = r.unmapped.at(0, "detail");
+    EXPECT_TRUE(contains(detail, "r_d")) << "the detail does not name r_d: " << detail;
+    EXPECT_FALSE(contains(detail, "t_out")) << "the detail names t_out: " << detail;
+  }
   EXPECT_TRUE(r.changeSummary.created.empty()) << describe(r);
   EXPECT_TRUE(r.changeSummary.usedSpares.empty()) << describe(r);
   EXPECT_TRUE(r.changeSummary.rewired.empty()) << describe(r);
