@@ -120,3 +120,25 @@ TEST(Plan, DontTouchSideCellFixedBelow) {
   EXPECT_EQ(0, r.run.code) << "nothing the revision needs is left unmapped\n" << describe(r);
   EXPECT_TRUE(r.unmapped.rows.empty()) << describe(r);
 }
+
+// The cheapest tie is on the one sink of the dont_touch mode, which gives no
+// candidate, so the three data pins below take it
+TEST(Plan, DontTouchNetGivesNoCandidate) {
+  PlanResult r;
+  runPlan("dont_touch_net_candidate", r, "revised.v", {}, 60);
+  if (HasFatalFailure()) return;
+  EXPECT_EQ(0, r.run.code) << describe(r);
+  EXPECT_TRUE(r.unmapped.rows.empty()) << describe(r);
+  auto drivers = r.patched.drivers();
+  for (const std::string reg : {"p_q_reg_0_", "p_q_reg_1_", "p_q_reg_2_"}) {
+    const std::string net = r.patched.instances.at(reg).pins.at("D");
+    ASSERT_TRUE(drivers.count(net) && drivers[net].size() == 1) << reg << "/D on " << net << "\n" << describe(r);
+    const std::string driver = drivers[net].front();
+    const std::string cell = driver.substr(0, driver.rfind('/'));
+    ASSERT_TRUE(r.patched.instances.count(cell)) << reg << "/D driven by " << driver << "\n" << describe(r);
+    EXPECT_EQ("sg13g2_tielo", r.patched.instances.at(cell).cell) << reg << "/D driven by " << driver << "\n"
+                                                                  << describe(r);
+  }
+  expectNoLoadGained(r, "mode");
+  EXPECT_EQ(r.current.instances.at("u_mode_out").pins, r.patched.instances.at("u_mode_out").pins) << describe(r);
+}

@@ -181,5 +181,6 @@ TEST(Cases, FanoutGroupTablesMatchGenerator) {
 }
 
 TEST(Cases, LogicFixTablesMatchGenerator) {
-  expectTablesMatchGenerator({"joint_set_reason", "dont_touch_side_input", "dont_touch_data_net", "dont_touch_side_cell"});
+  expectTablesMatchGenerator({"joint_set_reason", "dont_touch_side_input", "dont_touch_data_net", "dont_touch_side_cell",
+                              "dont_touch_net_candidate"});
 }
