@@ -713,17 +713,50 @@ int Diff::sample_differences(const std::vector<std::pair<Lit, Lit>>& pairs, int 
   // room left. The earlier patterns that don't fit go round with later
   // counterexamples, so that many rare differences can't push out neighbours.
   int slot = 0;
-  for (const auto& pattern : sampled) simulation->set_pattern(slot++, pattern);
-  for (const auto& pattern : neighbours) simulation->set_pattern(slot++, pattern);
+  sampled_written_.clear();
+  neighbours_written_.clear();
+  earlier_written_.clear();
+  for (const auto& pattern : sampled) {
+    simulation->set_pattern(slot, pattern);
+    sampled_written_.push_back(simulation->pattern(slot++));
+  }
+  for (const auto& pattern : neighbours) {
+    simulation->set_pattern(slot, pattern);
+    neighbours_written_.push_back(simulation->pattern(slot++));
+  }
   size_t fit = std::min(earlier.size(), static_cast<size_t>(std::max(0, limit - slot)));
-  for (size_t i = 0; i < fit; ++i) simulation->set_pattern(slot++, earlier[i]);
+  for (size_t i = 0; i < fit; ++i) {
+    simulation->set_pattern(slot, earlier[i]);
+    earlier_written_.push_back(simulation->pattern(slot++));
+  }
   kept_patterns_ = slot;
   counterexamples_ = slot;
-  for (size_t i = fit; i < earlier.size(); ++i) simulation->set_pattern(next_pattern_slot(), earlier[i]);
+  for (size_t i = fit; i < earlier.size(); ++i) {
+    int next = next_pattern_slot();
+    simulation->set_pattern(next, earlier[i]);
+    earlier_written_.push_back(simulation->pattern(next));
+  }
   simulation->resimulate();
   current_net_index_.clear();
   indexed_nodes_ = 0;
   return found;
+}
+
+Diff::KeptContent Diff::kept_content() const {
+  std::set<std::vector<bool>> kept;
+  for (int slot = 0; slot < kept_patterns_; ++slot) kept.insert(simulation->pattern(slot));
+  auto found = [&](const std::vector<std::vector<bool>>& patterns) {
+    return static_cast<int>(std::count_if(patterns.begin(), patterns.end(),
+                                          [&](const std::vector<bool>& pattern) { return kept.count(pattern) > 0; }));
+  };
+  KeptContent content;
+  content.sampled = found(sampled_written_);
+  content.sampled_of = static_cast<int>(sampled_written_.size());
+  content.neighbours = found(neighbours_written_);
+  content.neighbours_of = static_cast<int>(neighbours_written_.size());
+  content.earlier = found(earlier_written_);
+  content.earlier_of = static_cast<int>(earlier_written_.size());
+  return content;
 }
 
 // NET COPIES

@@ -87,6 +87,14 @@ class Diff {
   int sample_differences(const std::vector<std::pair<Lit, Lit>>& pairs, int count,
                          const std::vector<char>& preferred = {});
   int kept_patterns() const { return kept_patterns_; }
+  // Sampled patterns, neighbours and earlier patterns that the kept slots
+  // still hold, matched by content
+  struct KeptContent {
+    int sampled = 0, sampled_of = 0;
+    int neighbours = 0, neighbours_of = 0;
+    int earlier = 0, earlier_of = 0;
+  };
+  KeptContent kept_content() const;
   // Current nets whose simulation equals the literal, unproved.
   std::vector<Copy> simulated_copies(Lit literal);
   // Structural key of a net through buffers and inverter pairs (async rule).
@@ -109,6 +117,7 @@ class Diff {
   size_t indexed_nodes_ = 0;
   int counterexamples_ = 0;
   int kept_patterns_ = 0;  // sampled differing patterns, never overwritten
+  std::vector<std::vector<bool>> sampled_written_, neighbours_written_, earlier_written_;  // as simulated
   int pattern_slot(int written) const;
   int next_pattern_slot();
   std::vector<std::vector<bool>> pending_;

@@ -2391,6 +2391,12 @@ void Rectifier::run() {
       if (!dropped) break;
       last_greedy = kept;
     }
+    if (tracing()) {
+      Diff::KeptContent kept = diff_.kept_content();
+      std::cerr << "kept slots at the end: " << kept.sampled << " of " << kept.sampled_of << " sampled, "
+                << kept.neighbours << " of " << kept.neighbours_of << " neighbours, " << kept.earlier << " of "
+                << kept.earlier_of << " earlier patterns" << std::endl;
+    }
     if (!accepted) {
       // No joint set held: every data point is rectified at its own pin.
       fixes.clear();
