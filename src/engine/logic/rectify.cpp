@@ -2025,7 +2025,11 @@ void Rectifier::emit_removals(const std::vector<Fix>& fixes) {
         if (net >= 0) extra_roots.push_back(net);
       }
 
-  auto live = [&](bool after) {
+  // A dont_touch cell is never removed, so with keep_dont_touch it holds its
+  // fan-in live like a register does. The fixes of a cell that only such a
+  // cell reads are dropped, so its pins keep their nets.
+  std::vector<char> reached;
+  auto live = [&](bool after, bool keep_dont_touch) {
     std::vector<char> cell(netlist.instances.size(), 0);
     std::vector<char> seen(netlist.nets.size(), 0);
     std::vector<int> stack;
@@ -2034,7 +2038,7 @@ void Rectifier::emit_removals(const std::vector<Fix>& fixes) {
       for (size_t c = 0; c < instance.connections.size(); ++c) {
         const Connection& connection = instance.connections[c];
         if (connection.direction != PinDirection::kInput || connection.net < 0) continue;
-        if (after && cut.count({index, static_cast<int>(c)})) continue;
+        if (after && cut.count({index, static_cast<int>(c)}) && (reached.empty() || reached[index])) continue;
         stack.push_back(connection.net);
       }
     };
@@ -2046,6 +2050,12 @@ void Rectifier::emit_removals(const std::vector<Fix>& fixes) {
       cell[element.instance] = 1;
       add_pins(element.instance);
     }
+    if (keep_dont_touch)
+      for (size_t index = 0; index < netlist.instances.size() && index < dont_touch_cell_.size(); ++index)
+        if (dont_touch_cell_[index] && !cell[index]) {
+          cell[index] = 1;
+          add_pins(static_cast<int>(index));
+        }
     if (after) stack.insert(stack.end(), extra_roots.begin(), extra_roots.end());
     while (!stack.empty()) {
       int net = stack.back();
@@ -2060,26 +2070,35 @@ void Rectifier::emit_removals(const std::vector<Fix>& fixes) {
     }
     return cell;
   };
-  std::vector<char> before = live(false), after = live(true);
-  std::vector<int> removed_cells;
+
+  // Dead cells reach no output or kept register. Those that a dead dont_touch
+  // cell still reads stay in place with it, and the plan lists that cell.
+  reached = live(true, false);
+  std::vector<char> before = live(false, true), after = live(true, true);
+  std::vector<int> removed_cells, dead_cells;
   for (auto it = current_.order.rbegin(); it != current_.order.rend(); ++it)
-    if (before[*it] && !after[*it] && !current_.clock_cell[*it] && !netlist.instances[*it].assign &&
-        !(netlist.instances[*it].cell && netlist.instances[*it].cell->tie))
-      removed_cells.push_back(*it);
+    if (before[*it] && !reached[*it] && !current_.clock_cell[*it] && !netlist.instances[*it].assign &&
+        !(netlist.instances[*it].cell && netlist.instances[*it].cell->tie)) {
+      dead_cells.push_back(*it);
+      if (!after[*it]) removed_cells.push_back(*it);
+    }
   for (const auto& element : current_.elements)
-    if (element.partner < 0 && element.kind != ElementKind::kMacro && !after[element.instance])
-      removed_cells.push_back(element.instance);
-  if (removed_cells.empty()) return;
+    if (element.partner < 0 && element.kind != ElementKind::kMacro && !reached[element.instance]) {
+      dead_cells.push_back(element.instance);
+      if (!after[element.instance]) removed_cells.push_back(element.instance);
+    }
+  if (dead_cells.empty()) return;
+
   // A fix on a pin of a cell that the patch leaves dead is dropped.
-  std::set<std::string> removed_names;
-  for (int index : removed_cells) removed_names.insert(netlist.instances[index].name);
+  std::set<std::string> dead_names;
+  for (int index : dead_cells) dead_names.insert(netlist.instances[index].name);
   for (auto& point : points_) {
     std::vector<std::string> kept;
     for (const auto& record : point.records) {
       if (starts_with(record, "drive ") || starts_with(record, "move ")) {
         std::string pin = split_whitespace(record)[1];
         size_t slash = pin.rfind('/');
-        if (slash != std::string::npos && removed_names.count(pin.substr(0, slash))) {
+        if (slash != std::string::npos && dead_names.count(pin.substr(0, slash))) {
           if (starts_with(record, "move ")) --summary_.pin_moves;
           continue;
         }

@@ -2642,28 +2642,28 @@ void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
   }
 
   std::set<int> removed_cells;
+  std::map<int, int> pins_after;  // net to pin count once the plan is applied
+  auto count = [&](int net) -> int& {
+    auto found = pins_after.find(net);
+    if (found != pins_after.end()) return found->second;
+    int pins = static_cast<int>(data_.nets[net].pins.size());
+    for (int pin : disconnected)
+      if (data_.pins[pin].net == net) --pins;
+    for (int pin : plan.disconnect_outputs)
+      if (data_.pins[pin].net == net && !disconnected.count(pin)) --pins;
+    for (const auto& connection : plan.connects)
+      if (connection.net.existing == net) ++pins;
+    return pins_after[net] = pins;
+  };
+  auto on_net = [&](int pin) {
+    return data_.pins[pin].net >= 0 && !disconnected.count(pin) &&
+           std::find(plan.disconnect_outputs.begin(), plan.disconnect_outputs.end(), pin) ==
+               plan.disconnect_outputs.end();
+  };
 
   // Removed cells go last. A removal takes the cell's input pins off their
   // nets, so a chain of dead logic goes from its loads back to its drivers.
   if (!options_.metal_only) {
-    std::map<int, int> pins_after;  // net to pin count once the plan is applied
-    auto count = [&](int net) -> int& {
-      auto found = pins_after.find(net);
-      if (found != pins_after.end()) return found->second;
-      int pins = static_cast<int>(data_.nets[net].pins.size());
-      for (int pin : disconnected)
-        if (data_.pins[pin].net == net) --pins;
-      for (int pin : plan.disconnect_outputs)
-        if (data_.pins[pin].net == net && !disconnected.count(pin)) --pins;
-      for (const auto& connection : plan.connects)
-        if (connection.net.existing == net) ++pins;
-      return pins_after[net] = pins;
-    };
-    auto on_net = [&](int pin) {
-      return data_.pins[pin].net >= 0 && !disconnected.count(pin) &&
-             std::find(plan.disconnect_outputs.begin(), plan.disconnect_outputs.end(), pin) ==
-                 plan.disconnect_outputs.end();
-    };
     std::vector<std::string> pending = removals_;
     bool progress = true;
     while (progress && !pending.empty()) {
@@ -2752,6 +2752,22 @@ void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
       result_.warnings.push_back("kept " + name + ": it still drives a load after the patch");
       kept_removals_.push_back(name);
     }
+  }
+
+  // Dead dont_touch cells stay in place with their fan-in. A tie cell whose
+  // spares were used is no dead logic and is not listed.
+  for (size_t cell = 0; cell < data_.cells.size(); ++cell) {
+    if (!data_.cells[cell].dont_touch || removed_cells.count(static_cast<int>(cell))) continue;
+    if (design_.master_of(static_cast<int>(cell)).tie) continue;
+    bool loaded_before = false, loaded_after = false;
+    for (int pin : data_.cells[cell].pins) {
+      int net = data_.pins[pin].net;
+      if (!data_.pins[pin].drives() || net < 0) continue;
+      if (data_.nets[net].pins.size() > 1) loaded_before = true;
+      if (on_net(pin) && count(net) > 1) loaded_after = true;
+    }
+    if (loaded_before && !loaded_after)
+      result_.warnings.push_back("kept " + data_.cells[cell].name + ": dont_touch, left with no load by the patch");
   }
   out.end();
 
