@@ -296,8 +296,10 @@ report.txt
 Plain text with these sections, each headed by its name in capitals: ``INPUTS``
 (files and their sha256), ``DIFFERENCE`` (pairing counts, failing points by kind),
 ``PATCH`` (each accepted point and its records), ``MAPPING`` (each patch cell,
-its spare or site, and its distance), ``WIRE FIT`` (resistance and capacitance
-per um per corner, with the fit's residual), ``TIMING`` (worst predicted slack per
+its spare or site, and its distance, then a line ``warning: kept NAME: ...`` for
+each dead cell left in place because it is dont_touch or still drives a load),
+``WIRE FIT`` (resistance and capacitance per um per corner, with the fit's
+residual), ``TIMING`` (worst predicted slack per
 mode, corner and check, against the reference, and how many changed endpoint checks
 had a shared clock pin, with the mean margin that it saved against the whole capture
 spread), ``UNMAPPED`` (as below) and ``PROOF``.

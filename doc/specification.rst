@@ -396,7 +396,8 @@ the patch drives or moves, or below a buffer that takes a patch signal at its in
 so that its loads keep their net, no longer carries the value and is never taken,
 because a patch cell reading it would close a loop through that buffer. Logic that
 the patch leaves with no load outside itself is removed, a closed loop through a
-removed register included, except with ``-metal_only``. Before anything is written,
+removed register included, except with ``-metal_only`` and for a dont_touch cell and
+the logic that it reads (Edit rules). Before anything is written,
 the engine proves the whole patched netlist equal to the revised one at every output,
 register and macro input. A failure or an undecided proof there stops the run
 (code 3 or 4).
@@ -470,7 +471,7 @@ Edit rules
    * - object
      - rule
    * - dont_touch net or cell (database flag or SDC)
-     - never rewired, moved or removed, and a dont_touch net never gains a load, as a frontier net or otherwise; the rectification moves downstream or the change is reported as ``DONT_TOUCH``
+     - never rewired, moved or removed, and a dont_touch net never gains a load, as a frontier net or otherwise; the rectification moves downstream or the change is reported as ``DONT_TOUCH``. A dont_touch cell that the patch leaves with no load stays in place together with the logic that it reads, and the report lists it unless it is a tie cell
    * - used spare
      - its dont_touch flag is cleared by ``pk::use_spare`` in the change list, and by nothing else; its inputs may then leave the tie nets that held them, dont_touch or not
    * - clock net
