@@ -106,7 +106,7 @@ size there. The group ranking commits the same copies that it counts, and the fa
 test of a paired register's output follows the current net's rule. Y1 and Y2 have
 since been fixed in the specification and the route step, and Y4 to Y6 in the
 specification and the plan, all but Y6 with unit tests. Y3 has since been fixed in
-the specification and the logic stage, without a unit test.
+the specification and the logic stage, and a unit test now covers it.
 
 Findings Z1 to Z3 came from a ninth review, of the rules changed between commits
 f57bf71 and 130338e and of the plan and timing code that implements them. These are
@@ -126,6 +126,14 @@ proof cuts there. The per-group fanout demand keeps every set of groups within t
 limits whichever are dropped, and the split buffer's host follows the text. Z1 has
 since been fixed in the plan. Z2 and Z3 have no fix yet, so their rows name what
 would fix them.
+
+Finding AA1 came from no review. The unit tests written from the specification for
+a fix that moves below a dont_touch side input found it, and it is kept here with
+the review rows. It was fixed in the logic stage, the plan and the specification
+(Edit rules), and all 220 unit tests passed on a build of commit 4b41233. The kept
+fan-in of a dead dont_touch cell was also planned once on a copy of the case with a
+buffer in front of ``u_side``, which is not committed. The buffer stayed and no
+``remove`` record was written.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +423,7 @@ would fix them.
      - The patterns written before the sampling are kept ahead of the samples and their neighbours, and nothing bounds their number. The logic stage writes one for nearly every failing point whose difference random patterns miss. On 08 the engine of commit 7801e45 wrote 1,136 of them for 1,222 points, so the neighbours of the last 112 samples lie beyond the 3,072 kept slots, where counterexamples overwrite them once 912 more have been written, after about two rejected sets (02, 11 and 12 lose 48 to 64 in the same way). A change with twice as many such points (08 on a descriptor memory twice as deep) writes about 2,272. Then 224 samples and 800 neighbours lie beyond slot 3,071 and are gone after two rejected sets of 513 patterns, and the other 224 neighbours wrap onto slots 0 to 223 over the oldest counterexamples. From about 3,000 on most of the samples themselves are lost in the same way, and with them the patterns that show a tie hiding the difference.
      - low
      - Fixed (commit "Logic: the samples and their neighbours take the first kept pattern slots, ..."). The samples and their neighbours now take slots 0 to 2,047, and the patterns written before the sampling follow in the order they were written, up to slot 3,071. Those beyond go round with later counterexamples. On 08 the engine of this fix writes 1,138 earlier patterns, of which 1,024 are kept and 114 go round, and no sample or neighbour is overwritten however many come before. The specification (Rectification) states the rule.
-     - Plans of the eleven changes that map and of 08 with ``-timing_advisory`` (engine of commit 21857c9) give the same logic patches and counted cells as the engine of d8ce2a5 (08 340, with 2,358 advisory checks). No unit test yet
+     - Plans of the eleven changes that map and of 08 with ``-timing_advisory`` (engine of commit 21857c9) give the same logic patches and counted cells as the engine of d8ce2a5 (08 340, with 2,358 advisory checks). Unit test Diff.RectifyKeptPatternsFirst (1,100 rare differences, 1,100 patterns written before the sampling) reads the trace line that counts the samples, neighbours and earlier patterns found in the kept slots after the last round. On a scratch build that writes the earlier patterns first, the line read 958 of 1,024 neighbours and 1,100 of 1,100 earlier patterns, both of which the test rejects (the test itself was not run on that build)
    * - Y4
      - A load that another component takes off a frontier net is counted as free fanout, while components are judged and dropped apart. Net N (fanout limit 8) carries 8 loads. Component A drives one of them from its new gate, and component B adds a gate that reads N (a pin move onto N is a component of its own in the same way). The count gives N one free load, so B's load fits and no buffer is added. Whenever the whole set is infeasible, which one ``TIMING`` component anywhere makes it, each component is judged alone, and B with A left out puts 9 loads on N. B then breaks the fanout limit and is dropped as ``ELECTRICAL`` with no retry, where a buffer would have mapped it, as the count before this rule added one for a cell input. If A is dropped for timing, its pin stays on N as well. The components kept beside a split buffer count the freed pins in the same way.
      - medium
@@ -446,3 +454,8 @@ would fix them.
      - medium
      - None yet. A group that breaks the check alone must get a fix of its own, or the fix must be judged as part of every group that breaks the check alone, and accepted or dropped with the last of them.
      - none yet
+   * - AA1
+     - A fix that moves below a dont_touch cell leaves that cell without a load, and the logic stage writes a ``remove`` record for it. In unit case ``dont_touch_side_cell`` the dont_touch ``u_side`` (an ``and2`` reading ``a_in`` and ``t_out``) drives ``r_q_reg/D``. The gate correspondence stops at ``u_side/B`` and fixes ``r_q_reg/D`` on the spare ``and2``, so ``u_side`` drives nothing. The dead-logic walk gives it ``remove u_side``, and the plan, which never removes a dont_touch cell, reports it as ``DONT_TOUCH`` (``instance is dont_touch, kept``). The plan then ends with code 3, and without ``-allow_partial`` writes no change list, although every failing point maps. A cell that only the dont_touch cell reads is given a ``remove`` record as well, which the plan can't carry out while the dont_touch cell still reads it (argued from the code).
+     - medium
+     - Fixed (commit "Logic and plan: a dont_touch cell that the patch leaves with no load is no longer removed, ..."). The dead-logic walk takes every dont_touch cell as a root, so a dead dont_touch cell and the logic that it reads stay in place, and a fix on a cell that only such a cell reads is dropped. The plan lists each dont_touch cell that the change list leaves with no load, tie cells aside, as a ``warning: kept`` line in the report's ``MAPPING`` section. The specification (Edit rules) states the rule.
+     - Unit test Plan.DontTouchSideCellFixedBelow, which failed with code 3 on the engine before the fix. The ``warning: kept`` line is not checked by a test

@@ -30,7 +30,7 @@ The test command, as CI runs it:
 
     make ci
 
-It builds the engine, runs the 212 unit tests through ctest, takes the reduced pktbuf
+It builds the engine, runs the 220 unit tests through ctest, takes the reduced pktbuf
 (4,600 cells, one SRAM) through the stock flow and sign-off extraction, runs
 `penknife run`, `route` and `count` on changes 01 (one gate) and 04 (a new state bit
 without reset), proves each routed result equal to its revised netlist with signoff's
@@ -202,16 +202,19 @@ Each item names its cause and, where one exists, the run that shows it.
   Rows Y1 to Y6 came from the review of the rules changed since commit 6a94308. Y1,
   Y2, Y4 and Y5 are fixed and covered by unit tests (route_guard_test.cpp,
   fanout_group_test.cpp). Y6 is fixed, but no small case reaches the swap budget, so
-  it has no test. Y3 is fixed without a test: the samples and their neighbours now
-  take the kept pattern slots first, and the patterns written before the sampling
-  only the room left. Rows Z1 to Z3 came from the
+  it has no test. Y3 is fixed and covered by Diff.RectifyKeptPatternsFirst: the
+  samples and their neighbours now take the kept pattern slots first, and the
+  patterns written before the sampling only the room left. Rows Z1 to Z3 came from the
   review of the physical-stage rules changed since commit f57bf71. Z1 (a hold fix
   whose nearest spare buffer was taken left its sink on a delay cell that was never
   placed) is fixed, without a test of its own. Z2 and Z3 have no fix. A multicycle
   in a new group's exception state leaves the check without a prediction even where
   its ``-to`` keeps it out (Z2), and a hold fix at a pin outside the patch belongs to
   one group, so another group that breaks the same check alone is dropped as
-  ``TIMING`` when judged alone (Z3).
+  ``TIMING`` when judged alone (Z3). Row AA1 (a dont_touch cell left with no load
+  was given a ``remove`` record, so the plan ended with code 3) is fixed and covered
+  by Plan.DontTouchSideCellFixedBelow. The report line that lists such a cell is not
+  checked by a test.
 - **Frontier fanout count.** A frontier net counts the loads that the patch takes off
   it when its fanout is judged, so it can look full when it is not
   (Plan.FrontierCopyBelowDrivenBuffer depends on this).
