@@ -308,7 +308,9 @@ report.txt
 Plain text with these sections, each headed by its name in capitals: ``INPUTS``
 (files and their sha256), ``DIFFERENCE`` (pairing counts, failing points by kind),
 ``PATCH`` (each accepted point and its records), ``MAPPING`` (each patch cell,
-its spare or site, and its distance), ``WIRE FIT`` (resistance and capacitance
+its spare or site, and its distance, then a line ``warning: kept NAME: ...`` for
+each dead cell left in place because it is dont_touch or still drives a load),
+``WIRE FIT`` (resistance and capacitance
 per um per corner, with the fit's residual), ``TIMING`` (as below), ``UNMAPPED``
 (as below) and ``PROOF``.
 
@@ -343,8 +345,11 @@ unmapped.tsv
 
 ``point kind reason detail``
 
-One row for each failing point or patch cell that could not be mapped. ``reason``
-is one of:
+One row for each failing point or patch cell that could not be mapped. ``detail``
+says what stopped it. A point of a joint set that another component left unmapped
+reads ``accepted jointly with POINT, which is left unmapped``, where POINT carries
+the reason with its own detail (Penknife specification, Commands). ``reason`` is
+one of:
 
 .. list-table::
    :header-rows: 1

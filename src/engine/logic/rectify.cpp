@@ -5,6 +5,7 @@
 #include <cstdlib>
 #include <iostream>
 #include <functional>
+#include <limits>
 #include <queue>
 #include <set>
 #include <unordered_set>
@@ -89,7 +90,32 @@ void evaluate_words(const BoolExpr& expression, const std::vector<const uint64_t
 
 Rectifier::Rectifier(Diff& diff, const RectifyOptions& options)
     : diff_(diff), options_(options), current_(diff.current), words_(diff.options.words) {
-  forbidden_.assign(current_.netlist.nets.size(), 0);
+  const Netlist& netlist = current_.netlist;
+  forbidden_.assign(netlist.nets.size(), 0);
+  dont_touch_net_.assign(netlist.nets.size(), 0);
+  dont_touch_cell_.assign(netlist.instances.size(), 0);
+  for (const auto& name : options.dont_touch_nets) {
+    int net = netlist.find_net(name);
+    if (net >= 0) dont_touch_net_[net] = 1;
+  }
+  for (const auto& name : options.dont_touch_cells) {
+    int instance = netlist.find_instance(name);
+    if (instance >= 0) dont_touch_cell_[instance] = 1;
+  }
+}
+
+// EDIT RULES
+bool Rectifier::dont_touch_net(int net) const {
+  return net >= 0 && static_cast<size_t>(net) < dont_touch_net_.size() && dont_touch_net_[net];
+}
+
+// Driving a pin takes it off its net, so a pin of a dont_touch net or cell
+// is never driven by a fix.
+bool Rectifier::dont_touch_pin(const Terminal& pin) const {
+  const Netlist& netlist = current_.netlist;
+  if (pin.instance < 0) return pin.index >= 0 && dont_touch_net(netlist.ports[pin.index].net);
+  if (static_cast<size_t>(pin.instance) < dont_touch_cell_.size() && dont_touch_cell_[pin.instance]) return true;
+  return dont_touch_net(netlist.instances[pin.instance].connections[pin.index].net);
 }
 
 // WINDOW
@@ -542,7 +568,7 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
   const Netlist& netlist = current_.netlist;
   size_t n = static_cast<size_t>(net_index);
   const Net& net = netlist.nets[n];
-  if (net.constant >= 0 || current_.clock_net[n]) return false;
+  if (net.constant >= 0 || current_.clock_net[n] || dont_touch_net(net_index)) return false;
   std::vector<uint64_t> zeros(words_, 0), ones(words_, ~0ull);
   std::map<int, std::vector<uint64_t>> v0, v1;
   const std::vector<uint32_t>& revised_nodes = revised_nodes_;
@@ -566,7 +592,7 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
               netlist.connection(load).pin == output.pin)))
           take = true;
       }
-    if (take) fix.pins.push_back(load);
+    if (take && !dont_touch_pin(load)) fix.pins.push_back(load);
   }
   if (fix.pins.empty()) return false;
 
@@ -650,15 +676,15 @@ bool Rectifier::make_candidate(int net_index, int depth, int reach, bool root, b
     }
     bool minority_one = 2 * ones < bits;
     std::cerr << "    " << netlist.nets[n].name << ": need 1 on " << ones << " of " << bits << " care patterns" << std::endl;
-    // Affected patterns by slot: before sampling, sampled, neighbours, others
+    // Affected patterns by slot: sampled, neighbours, kept from before sampling, others
     long table[4][4] = {};
-    int sampled_end = sample_start_ + sample_count_, neighbour_end = sample_start_ + 2 * sample_count_;
+    int sampled_end = sample_count_, neighbour_end = 2 * sample_count_;
     for (int w = 0; w < words_; ++w)
       for (int b = 0; b < 64; ++b) {
         uint64_t bit = uint64_t(1) << b;
         if (!(affected[w] & bit)) continue;
         int slot = w * 64 + b;
-        int region = slot < sample_start_ ? 0 : slot < sampled_end ? 1 : slot < neighbour_end ? 2 : 3;
+        int region = slot < sampled_end ? 1 : slot < neighbour_end ? 2 : slot < diff_.kept_patterns() ? 0 : 3;
         int kind = (ok0[w] & bit ? 2 : 0) + (ok1[w] & bit ? 1 : 0);
         ++table[region][kind];
       }
@@ -923,6 +949,10 @@ double Rectifier::correspond(const Terminal& pin, int current_net, int revised_n
   Lit target = negate_if(diff_.revised.net_literal[revised_net], invert);
   if (current_net >= 0 && diff_.simulation->equal(current_.net_literal[current_net], target)) return 0;
 
+  // An input pin that may not be rewired makes the walk fix the pin below
+  // its gate instead.
+  if (depth > 0 && dont_touch_pin(pin)) return std::numeric_limits<double>::infinity();
+
   // Existing net of that function
   for (const auto& copy : diff_.simulated_copies(target)) {
     if (copy.net == current_net || current_.clock_net[copy.net]) continue;
@@ -1109,14 +1139,17 @@ std::vector<Rectifier::Fix> Rectifier::select(bool resume) {
   auto copy_fixes = [&](const Fix& best) {
     std::vector<Fix> extras;
     for (const Copy& copy : diff_.simulated_copies(current_.net_literal[best.net])) {
-      if (copy.net == best.net || committed_nets_.count(copy.net) || current_.clock_net[copy.net]) continue;
+      if (copy.net == best.net || committed_nets_.count(copy.net) || current_.clock_net[copy.net] ||
+          dont_touch_net(copy.net))
+        continue;
       Fix extra;
       extra.net = copy.net;
       extra.depth = best.depth;
       extra.reach = best.reach;
       extra.unshared = true;
       for (const auto& load : netlist.nets[copy.net].loads)
-        if (load.instance >= 0 && in_window_[load.instance] == 1 && !breaks(load)) extra.pins.push_back(load);
+        if (load.instance >= 0 && in_window_[load.instance] == 1 && !breaks(load) && !dont_touch_pin(load))
+          extra.pins.push_back(load);
       if (extra.pins.empty()) continue;
       extra.function = negate_if(best.function, copy.inverted);
       bool constant = extra.function == kFalse || extra.function == kTrue;
@@ -1992,7 +2025,11 @@ void Rectifier::emit_removals(const std::vector<Fix>& fixes) {
         if (net >= 0) extra_roots.push_back(net);
       }
 
-  auto live = [&](bool after) {
+  // A dont_touch cell is never removed, so with keep_dont_touch it holds its
+  // fan-in live like a register does. The fixes of a cell that only such a
+  // cell reads are dropped, so its pins keep their nets.
+  std::vector<char> reached;
+  auto live = [&](bool after, bool keep_dont_touch) {
     std::vector<char> cell(netlist.instances.size(), 0);
     std::vector<char> seen(netlist.nets.size(), 0);
     std::vector<int> stack;
@@ -2001,7 +2038,7 @@ void Rectifier::emit_removals(const std::vector<Fix>& fixes) {
       for (size_t c = 0; c < instance.connections.size(); ++c) {
         const Connection& connection = instance.connections[c];
         if (connection.direction != PinDirection::kInput || connection.net < 0) continue;
-        if (after && cut.count({index, static_cast<int>(c)})) continue;
+        if (after && cut.count({index, static_cast<int>(c)}) && (reached.empty() || reached[index])) continue;
         stack.push_back(connection.net);
       }
     };
@@ -2013,6 +2050,12 @@ void Rectifier::emit_removals(const std::vector<Fix>& fixes) {
       cell[element.instance] = 1;
       add_pins(element.instance);
     }
+    if (keep_dont_touch)
+      for (size_t index = 0; index < netlist.instances.size() && index < dont_touch_cell_.size(); ++index)
+        if (dont_touch_cell_[index] && !cell[index]) {
+          cell[index] = 1;
+          add_pins(static_cast<int>(index));
+        }
     if (after) stack.insert(stack.end(), extra_roots.begin(), extra_roots.end());
     while (!stack.empty()) {
       int net = stack.back();
@@ -2027,26 +2070,35 @@ void Rectifier::emit_removals(const std::vector<Fix>& fixes) {
     }
     return cell;
   };
-  std::vector<char> before = live(false), after = live(true);
-  std::vector<int> removed_cells;
+
+  // Dead cells reach no output or kept register. Those that a dead dont_touch
+  // cell still reads stay in place with it, and the plan lists that cell.
+  reached = live(true, false);
+  std::vector<char> before = live(false, true), after = live(true, true);
+  std::vector<int> removed_cells, dead_cells;
   for (auto it = current_.order.rbegin(); it != current_.order.rend(); ++it)
-    if (before[*it] && !after[*it] && !current_.clock_cell[*it] && !netlist.instances[*it].assign &&
-        !(netlist.instances[*it].cell && netlist.instances[*it].cell->tie))
-      removed_cells.push_back(*it);
+    if (before[*it] && !reached[*it] && !current_.clock_cell[*it] && !netlist.instances[*it].assign &&
+        !(netlist.instances[*it].cell && netlist.instances[*it].cell->tie)) {
+      dead_cells.push_back(*it);
+      if (!after[*it]) removed_cells.push_back(*it);
+    }
   for (const auto& element : current_.elements)
-    if (element.partner < 0 && element.kind != ElementKind::kMacro && !after[element.instance])
-      removed_cells.push_back(element.instance);
-  if (removed_cells.empty()) return;
+    if (element.partner < 0 && element.kind != ElementKind::kMacro && !reached[element.instance]) {
+      dead_cells.push_back(element.instance);
+      if (!after[element.instance]) removed_cells.push_back(element.instance);
+    }
+  if (dead_cells.empty()) return;
+
   // A fix on a pin of a cell that the patch leaves dead is dropped.
-  std::set<std::string> removed_names;
-  for (int index : removed_cells) removed_names.insert(netlist.instances[index].name);
+  std::set<std::string> dead_names;
+  for (int index : dead_cells) dead_names.insert(netlist.instances[index].name);
   for (auto& point : points_) {
     std::vector<std::string> kept;
     for (const auto& record : point.records) {
       if (starts_with(record, "drive ") || starts_with(record, "move ")) {
         std::string pin = split_whitespace(record)[1];
         size_t slash = pin.rfind('/');
-        if (slash != std::string::npos && removed_names.count(pin.substr(0, slash))) {
+        if (slash != std::string::npos && dead_names.count(pin.substr(0, slash))) {
           if (starts_with(record, "move ")) --summary_.pin_moves;
           continue;
         }
@@ -2208,12 +2260,10 @@ void Rectifier::run() {
         pairs.emplace_back(current_.outputs[point.current_output].literal,
                            diff_.revised.outputs[point.revised_output].literal);
       }
-      int before = diff_.patterns_written();
-      sample_start_ = before;
       int found = diff_.sample_differences(pairs, words_ * 16, root_inputs());
       sample_count_ = found;
       if (tracing()) {
-        std::cerr << "patterns written before sampling " << before << std::endl;
+        std::cerr << "patterns written before sampling " << diff_.earlier_patterns << std::endl;
         std::map<int, std::string> names;
         for (size_t n = 0; n < current_.netlist.nets.size(); ++n) {
           Lit lit = current_.net_literal[n];
@@ -2359,6 +2409,12 @@ void Rectifier::run() {
       }
       if (!dropped) break;
       last_greedy = kept;
+    }
+    if (tracing()) {
+      Diff::KeptContent kept = diff_.kept_content();
+      std::cerr << "kept slots at the end: " << kept.sampled << " of " << kept.sampled_of << " sampled, "
+                << kept.neighbours << " of " << kept.neighbours_of << " neighbours, " << kept.earlier << " of "
+                << kept.earlier_of << " earlier patterns" << std::endl;
     }
     if (!accepted) {
       // No joint set held: every data point is rectified at its own pin.

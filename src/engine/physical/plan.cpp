@@ -113,6 +113,7 @@ struct Component {
   std::string point, kind;
   bool unmapped = false;
   std::string reason, detail;
+  int origin = -1;  // the component of its joint set that was left unmapped first
   double window = 0;
 };
 
@@ -196,6 +197,7 @@ class Planner {
   std::string master_of(const PlacedCell& cell) const;
   std::vector<std::string> input_pins(const PlacedCell& cell) const;
   void unmap(int component, const std::string& reason, const std::string& detail);
+  std::string first_point(int component) const;
   std::string fresh_name(const std::string& prefix, std::set<std::string>& used, int& counter) const;
   // What the connection plan takes in: every mapped component, or the one in focus.
   bool live_component(int component) const {
@@ -258,22 +260,38 @@ int Planner::pin_of(int cell, const std::string& port) const {
 }
 
 void Planner::unmap(int component, const std::string& reason, const std::string& detail) {
-  Component& entry = components_[component];
-  if (entry.unmapped) return;
-  entry.unmapped = true;
-  entry.reason = reason;
-  entry.detail = detail;
-  for (auto& cell : cells_)
-    if (!kept(cell)) cell.dropped = true;
+  if (components_[component].unmapped) return;
+  auto drop = [&](int member, const std::string& text) {
+    Component& entry = components_[member];
+    entry.unmapped = true;
+    entry.reason = reason;
+    entry.detail = text;
+    entry.origin = component;
+    for (auto& cell : cells_)
+      if (!kept(cell)) cell.dropped = true;
+  };
+  drop(component, detail);
 
   // The logic stage proved the records of a point only together, so a part
-  // of them is never written.
+  // of them is never written. Every other member names the first point of
+  // this one, which carries the reason itself.
   if (group_.empty()) return;
+  std::string partner = first_point(component);
+  if (partner.empty()) partner = "another record";
   for (size_t other = 0; other < components_.size(); ++other)
-    if (group_[other] == group_[component] && !components_[other].unmapped) {
-      std::string partner = entry.point.empty() ? "another record" : entry.point;
-      unmap(static_cast<int>(other), reason, "accepted jointly with " + partner + ", which is left unmapped");
-    }
+    if (group_[other] == group_[component] && !components_[other].unmapped)
+      drop(static_cast<int>(other), "accepted jointly with " + partner + ", which is left unmapped");
+}
+
+// The first point that the report lists for a component
+std::string Planner::first_point(int component) const {
+  if (!components_[component].point.empty()) return components_[component].point;
+  for (const auto& sink : sinks_)
+    if (sink.component == component && !sink.point.empty()) return sink.point;
+  for (size_t state = 0; state < patch_.states.size(); ++state)
+    if (node_component_[literal_node(patch_.states[state].output)] == component && !state_point_[state].first.empty())
+      return state_point_[state].first;
+  return "";
 }
 
 std::string Planner::fresh_name(const std::string& prefix, std::set<std::string>& used, int& counter) const {
@@ -2792,28 +2810,28 @@ void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
   }
 
   std::set<int> removed_cells;
+  std::map<int, int> pins_after;  // net to pin count once the plan is applied
+  auto count = [&](int net) -> int& {
+    auto found = pins_after.find(net);
+    if (found != pins_after.end()) return found->second;
+    int pins = static_cast<int>(data_.nets[net].pins.size());
+    for (int pin : disconnected)
+      if (data_.pins[pin].net == net) --pins;
+    for (int pin : plan.disconnect_outputs)
+      if (data_.pins[pin].net == net && !disconnected.count(pin)) --pins;
+    for (const auto& connection : plan.connects)
+      if (connection.net.existing == net) ++pins;
+    return pins_after[net] = pins;
+  };
+  auto on_net = [&](int pin) {
+    return data_.pins[pin].net >= 0 && !disconnected.count(pin) &&
+           std::find(plan.disconnect_outputs.begin(), plan.disconnect_outputs.end(), pin) ==
+               plan.disconnect_outputs.end();
+  };
 
   // Removed cells go last. A removal takes the cell's input pins off their
   // nets, so a chain of dead logic goes from its loads back to its drivers.
   if (!options_.metal_only) {
-    std::map<int, int> pins_after;  // net to pin count once the plan is applied
-    auto count = [&](int net) -> int& {
-      auto found = pins_after.find(net);
-      if (found != pins_after.end()) return found->second;
-      int pins = static_cast<int>(data_.nets[net].pins.size());
-      for (int pin : disconnected)
-        if (data_.pins[pin].net == net) --pins;
-      for (int pin : plan.disconnect_outputs)
-        if (data_.pins[pin].net == net && !disconnected.count(pin)) --pins;
-      for (const auto& connection : plan.connects)
-        if (connection.net.existing == net) ++pins;
-      return pins_after[net] = pins;
-    };
-    auto on_net = [&](int pin) {
-      return data_.pins[pin].net >= 0 && !disconnected.count(pin) &&
-             std::find(plan.disconnect_outputs.begin(), plan.disconnect_outputs.end(), pin) ==
-                 plan.disconnect_outputs.end();
-    };
     std::vector<std::string> pending = removals_;
     bool progress = true;
     while (progress && !pending.empty()) {
@@ -2902,6 +2920,22 @@ void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
       result_.warnings.push_back("kept " + name + ": it still drives a load after the patch");
       kept_removals_.push_back(name);
     }
+  }
+
+  // Dead dont_touch cells stay in place with their fan-in. A tie cell whose
+  // spares were used is no dead logic and is not listed.
+  for (size_t cell = 0; cell < data_.cells.size(); ++cell) {
+    if (!data_.cells[cell].dont_touch || removed_cells.count(static_cast<int>(cell))) continue;
+    if (design_.master_of(static_cast<int>(cell)).tie) continue;
+    bool loaded_before = false, loaded_after = false;
+    for (int pin : data_.cells[cell].pins) {
+      int net = data_.pins[pin].net;
+      if (!data_.pins[pin].drives() || net < 0) continue;
+      if (data_.nets[net].pins.size() > 1) loaded_before = true;
+      if (on_net(pin) && count(net) > 1) loaded_after = true;
+    }
+    if (loaded_before && !loaded_after)
+      result_.warnings.push_back("kept " + data_.cells[cell].name + ": dont_touch, left with no load by the patch");
   }
   out.end();
 
@@ -3074,16 +3108,19 @@ void Planner::run(ChangeList& out) {
     if (point.empty() || !listed.insert(point).second) return;
     result_.unmapped.push_back(UnmappedRow{point, kind.empty() ? "patch" : kind, component.reason, component.detail});
   };
-  for (size_t c = 0; c < components_.size(); ++c) {
-    const Component& component = components_[c];
-    if (!component.unmapped) continue;
-    list(component, component.point, component.kind);
-    for (const auto& sink : sinks_)
-      if (sink.component == static_cast<int>(c)) list(component, sink.point, sink.kind);
-    for (size_t state = 0; state < patch_.states.size(); ++state)
-      if (node_component_[literal_node(patch_.states[state].output)] == static_cast<int>(c))
-        list(component, state_point_[state].first, state_point_[state].second);
-  }
+  // The component left unmapped first goes ahead of the rest of its joint
+  // set, so that a point both share carries the reason itself.
+  for (bool first : {true, false})
+    for (size_t c = 0; c < components_.size(); ++c) {
+      const Component& component = components_[c];
+      if (!component.unmapped || (component.origin == static_cast<int>(c)) != first) continue;
+      list(component, component.point, component.kind);
+      for (const auto& sink : sinks_)
+        if (sink.component == static_cast<int>(c)) list(component, sink.point, sink.kind);
+      for (size_t state = 0; state < patch_.states.size(); ++state)
+        if (node_component_[literal_node(patch_.states[state].output)] == static_cast<int>(c))
+          list(component, state_point_[state].first, state_point_[state].second);
+    }
   // A point the logic stage gave up on may have left no record at all.
   for (const auto& point : patch_.points) {
     if (point.unmapped.empty()) continue;
@@ -3105,6 +3142,8 @@ void Planner::run(ChangeList& out) {
                               [&](const UnmappedRow& row) { return row.point == point.name; });
     if (found != result_.unmapped.end()) {
       UnmappedRow shared = *found;
+      if (shared.detail.rfind("accepted jointly with ", 0) != 0)
+        shared.detail = "accepted jointly with " + shared.point + ", which is left unmapped";
       for (const PatchPoint* other : waiting)
         if (listed.insert(other->name).second)
           result_.unmapped.push_back(UnmappedRow{other->name, other->kind, shared.reason, shared.detail});

@@ -114,12 +114,6 @@ Each item names its cause and, where one exists, the run that shows it.
   gets a lower bound on its required time that credits no clock latency, so its
   advisory slack can read up to the launch clock's latency (about 1.3 ns for
   ``clk_reg`` at slow) worse than the timer's.
-- **Report details.** The reason of the first unmapped component of a joint set can
-  read "accepted jointly with" its own point, which hides the real one (on 08 with
-  the rules of commit 292eee6 it was the fanout limit of ``_06850_``).
-- **Fix at a dont_touch side input.** Where a fix lands on a gate input whose net is
-  dont_touch, the change is reported ``DONT_TOUCH``, although moving the fix down to
-  the register's data pin would map it.
 - **Run time close to its limit.** The whole run of the combined drop under
   ``-timing_advisory`` (export 372 s, plan 1,283 s, apply 5 s) took 1,660 s of the
   1,800 s allowed, with the engine of commit 130338e on a machine that other
@@ -200,9 +194,9 @@ Each item names its cause and, where one exists, the run that shows it.
   Rows Y1 to Y6 came from the review of the rules changed since commit 6a94308. Y1,
   Y2, Y4 and Y5 are fixed and covered by unit tests (route_guard_test.cpp,
   fanout_group_test.cpp), and Y6 is fixed and covered by advisory_retry_test.cpp.
-  Y3 has no fix: the patterns written before the sampling are kept
-  ahead of the samples and their neighbours, so a change with many rare differences
-  loses some of them after its first rejected sets. Rows Z1 to Z3 came from the
+  Y3 is fixed and covered by Diff.RectifyKeptPatternsFirst: the samples and their
+  neighbours now take the kept pattern slots first, and the patterns written before
+  the sampling only the room left. Rows Z1 to Z3 came from the
   review of the physical-stage rules changed since commit f57bf71. Z1 (a hold fix
   whose nearest spare buffer was taken left its sink on a delay cell that was never
   placed) is fixed. Z2 (a multicycle whose ``-to`` keeps
@@ -212,7 +206,10 @@ Each item names its cause and, where one exists, the run that shows it.
   fanout limit). Z1 to Z4 are each covered by unit tests (hold_fix_test.cpp,
   exception_state_test.cpp, tie_high_test.cpp). Row AA1 (a dont_touch spare holding
   the first pins of two touched nets stopped the route with ODB-0369) is fixed and
-  covered by route_guard_test.cpp.
+  covered by route_guard_test.cpp. Row AA2 (a dont_touch cell left with no load
+  was given a ``remove`` record, so the plan ended with code 3) is fixed and covered
+  by Plan.DontTouchSideCellFixedBelow. The report line that lists such a cell is not
+  checked by a test.
 - **Frontier fanout count.** A frontier net counts the loads that the patch takes off
   it when its fanout is judged, so it can look full when it is not
   (Plan.FrontierCopyBelowDrivenBuffer depends on this).
