@@ -129,7 +129,10 @@ limits whichever are dropped, and the split buffer's host follows the text. Z1 h
 since been fixed in the plan, Z2 in the specification and the timing model, and Z3
 in the specification and the plan, none of them with a unit test yet. Row Z4 was
 found later, in the code that ties a pin to a constant, and is fixed in the
-specification and the plan.
+specification and the plan. Row AA2 was found by timing a patched netlist of a small
+case in OpenSTA, against the engine of commit 371b951. The case (two gates that the
+revision leaves dead beside a short hold path) was written for the row and is not
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -454,4 +457,9 @@ specification and the plan.
      - A tie net takes new loads without regard to its fanout limit, and no check catches it. ``tie_net`` returns the nearest tie net of the value that is not dont_touch, however many pins it already drives, and the timing model skips tie nets in its limit checks. A change that ties nine pins to 1 near one usable ``sg13g2_tiehi`` net puts all nine on it, and the plan writes a net that breaks the Liberty ``default_max_fanout`` of 8 with no ``ELECTRICAL`` report. The plan of pktbuf's change 12 (engine of commit d8ce2a5) ties twelve pins, which go to six tie nets with at most four loads each after the patch, and no other plan of the eleven changes that map ties a pin, so none of them is affected.
      - low
      - Fixed (commit "Plan: a pin tied to a constant that no tie net can take gets a new tie cell ..."). A tie net takes a load only while its fanout room, less the loads that the plan has already put on it, is above zero, and the next tie net of the value is tried. Where none is left a new tie cell is placed, which drives at most its own limit. The specification (Mapping and placement) states it.
+     - none yet
+   * - AA2
+     - A cell that the change list removes takes its input pins off their nets, and no judgement sees it. The plan judges the connection plan alone and finds the dead logic only when it writes the change list, so a net that loses the pin of a removed cell keeps its start load in every judgement, the final one that writes ``predicted.tsv`` included. In the case, net ``r_n`` drives the hold mux into ``r_q_reg/D`` and two ``and2`` gates 18 um away, whose registers the revision feeds from ``d_in``. The plan moves both data pins onto ``d_in``, removes the gates and ends with code 0, with ``r_q_reg/D`` at fast predicted at +0.0079 ns of hold slack, unchanged. OpenSTA on the edited netlist gives −0.0152 ns (falling) and −0.0090 ns (rising) there. A removed register takes its data, reset and set pins off their nets in the same way, and its clock pin off the clock net of every other register on it.
+     - medium
+     - Fixed in the specification (Model, Removed cells, Edit rules). A pin that leaves a net because its cell is removed is a load delta on that net, so every endpoint in the fan-out of the net, and for a clock pin every register on the clock net with the fan-out of its outputs, is judged and listed in ``predicted.tsv``. The removals are judged once the components are settled. A data pin whose hold check they break gets a hold fix, and a dead cell whose removal still breaks a check stays in place, which is always legal, and is named in the report.
      - none yet

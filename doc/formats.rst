@@ -308,9 +308,26 @@ report.txt
 Plain text with these sections, each headed by its name in capitals: ``INPUTS``
 (files and their sha256), ``DIFFERENCE`` (pairing counts, failing points by kind),
 ``PATCH`` (each accepted point and its records), ``MAPPING`` (each patch cell,
-its spare or site, and its distance), ``WIRE FIT`` (resistance and capacitance
+its spare or site, and its distance, then the warnings below), ``WIRE FIT`` (resistance and capacitance
 per um per corner, with the fit's residual), ``TIMING`` (as below), ``UNMAPPED``
 (as below) and ``PROOF``.
+
+``MAPPING`` ends with one warning line for each cell that the patch removes and the
+change list keeps in place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line
+     - cell kept because
+   * - ``warning: kept NAME: it still drives a load after the patch``
+     - a component whose records take its loads is left unmapped
+   * - ``warning: kept NAME: its removal breaks VIOLATION``
+     - its removal breaks a timing check that no hold fix mends (Penknife specification, Removed cells)
+
+``VIOLATION`` is the first check that keeping the cell mended, as judged with the
+cell removed and in the form of the violations that end the ``TIMING`` section
+(``MODE CORNER CHECK ENDPOINT: predicted P margin M`` for an endpoint check).
 
 ``TIMING`` has one line for each mode, corner and check:
 
@@ -384,7 +401,8 @@ predicted.tsv
 ``mode corner endpoint check group reference delta margin predicted new``
 
 One row for each endpoint and group whose timing the chosen patch changes, at each
-mode, corner and check. Checks of cells that the change list removes have no row.
+mode, corner and check. An endpoint in the fan-out of a net that a removed cell's pin
+leaves is one of them. Checks of cells that the change list removes have no row.
 ``predicted`` is ``reference + delta``. Where a group is
 new at an endpoint that the reference has, ``reference`` is that endpoint's
 reference slack for the check (its worst over groups) and ``new`` is 0. For an

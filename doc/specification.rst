@@ -369,7 +369,8 @@ the patch drives or moves, or below a buffer that takes a patch signal at its in
 so that its loads keep their net, no longer carries the value and is never taken,
 because a patch cell reading it would close a loop through that buffer. Logic that
 the patch leaves with no load outside itself is removed, a closed loop through a
-removed register included, except with ``-metal_only``. Before anything is written,
+removed register included, except with ``-metal_only`` and where the removal breaks
+a timing check that no hold fix mends (Removed cells). Before anything is written,
 the engine proves the whole patched netlist equal to the revised one at every output,
 register and macro input. A failure or an undecided proof there stops the run
 (code 3 or 4).
@@ -459,7 +460,7 @@ Edit rules
    * - used spare
      - its dont_touch flag is cleared by ``pk::use_spare`` in the change list, and by nothing else; its inputs may then leave the tie nets that held them, dont_touch or not
    * - clock net
-     - no data sink is added or removed; a spare flip-flop already on the tree takes new state; a register clock pin moves only between clock nets of equal clock function
+     - no data sink is added or removed; a spare flip-flop already on the tree takes new state; a register clock pin moves only between clock nets of equal clock function, and leaves its clock net otherwise only with its register removed (Model)
    * - SRAM or other macro
      - never moved; a net on its input pins may be driven by a patch cell, and the macro pin is judged like any endpoint
    * - placement blockage, macro halo
@@ -671,6 +672,13 @@ Model
   connection, p is its pin count after the edit, and L is its wire length. Its
   driver's delay and slew change by an NLDM lookup at the new load minus a lookup
   at the reference load, and that difference is added to the timer's figure.
+- A pin that leaves a net because the change list removes its cell is a load delta
+  on that net, as a pin moved off it is. The net is a changed net, and every
+  endpoint in its fan-out is a changed endpoint. A removed register takes its data,
+  reset and set pins off their nets in this way and its clock pin off its clock net.
+  Every other register on that clock net then has a changed clock arrival, so its
+  own checks and the endpoints in the fan-out of its outputs are changed endpoints
+  as well. The output nets of removed cells have no load left and are not timed.
 - Wire length is S' + max(0, R − S) · min(1, S'/S), where S and S' are the Steiner
   estimates over the net's pins before and after the edit and R is the net's routed
   length in the start. A new net, or a net without a routed length, has L = S'.
@@ -793,6 +801,52 @@ hold slack less margin. The groups share one fix rather than get one each, becau
 the pin can sit behind only one delay cell, and fixes of their own would stand in
 series once two of the groups are accepted. The fix's cell and the cell of the moved
 pin count towards the patch size like any other.
+
+Removed cells
+~~~~~~~~~~~~~
+
+Which cells the change list removes follows from which components it accepts, so
+the removals are judged last. Components are placed, fixed and dropped as above
+with every cell that the patch removes still in place. Once they are settled, the
+whole patch is judged again with the cells that the change list removes taken out
+(Model), in every mode at every corner, for setup and hold (recovery and removal
+with them). A check is broken by
+the removals when it breaks the feasibility rule with them and meets it without
+them. With ``-timing_advisory`` a check that already breaks the rule without them
+is not counted, so the removals can make an advisory check worse but add none. A
+WNS or TNS that breaks the rule counts as one check per mode, corner and kind, and
+a broken electrical limit as one per net or pin.
+
+Where the removals break checks, the plan takes these steps in order:
+
+1. Each data pin whose hold check the removals break gets a hold fix as a data pin
+   outside the patch does (Feasibility), judged with the whole patch and the
+   removals, and kept only if it leaves fewer checks broken. A pin that a patch
+   record drives or moves, a pin of a used spare flip-flop, a pin that already has
+   a hold fix and a pin that is not free to edit (Edit rules) get none.
+2. Each removed cell that has a pin on a net whose driver stays is then tried in
+   place, the cell that the list removes last first. It stays if that leaves fewer
+   checks broken, and the logic whose only loads it carries stays with it. The
+   trials end once no check is broken.
+3. Each hold fix of step 1 is tried without, and taken out where that leaves no
+   more checks broken.
+4. If a check is still broken, every removed cell stays in place and the hold
+   fixes of step 1 are taken out, which leaves the patch as it was judged without
+   the removals.
+
+Keeping a dead cell in place is always legal, and its pins then load their nets as
+they did in the start. It drives no load that the patch keeps, so the proof and the
+patch size are the same either way. No component is dropped after this step, so a
+hold fix of step 1 belongs to the removals rather than to a component. It counts
+towards the patch size like any other.
+
+The judgement that writes ``predicted.tsv`` and the ``TIMING`` section includes the
+removals that the change list makes. Every endpoint in the fan-out of a net that a
+removed cell leaves therefore has its rows there at every mode, corner and check,
+and only the checks of the removed cells themselves have none. The report's
+``MAPPING`` section names each cell kept for timing with the first check that
+keeping it mended, and the plan's exit code is the same as without it (Penknife
+interface formats, report.txt).
 
 Timing advisory
 ~~~~~~~~~~~~~~~
