@@ -104,6 +104,20 @@ struct PlacedCell {
   int sink = -1;  // hold: the sink it delays
   int value = -1;  // tie: the constant it drives
   std::vector<int> owners;  // hold fix outside the patch: one component of each group that keeps it
+  bool removal = false;     // hold fix that the removals need, kept whatever the components do
+};
+
+// What the change list does to the dead logic, in order
+struct RemovalStep {
+  enum Kind { kDisconnect, kRemoveCell, kRemoveNet };
+  Kind kind = kRemoveCell;
+  int id = -1;  // pin, cell or net
+};
+
+struct RemovalPlan {
+  std::vector<RemovalStep> steps;
+  std::vector<int> cells;  // removed, in the order of the list
+  std::vector<int> kept;   // listed as dead, but still driving a load
 };
 
 struct Component {
@@ -169,6 +183,8 @@ class Planner {
   void improve();
   bool improve_component(Clock::time_point deadline, int judgement_limit);
   void fix_hold();
+  int hold_class();
+  bool place_hold(int index, Score before, const std::function<Score()>& evaluate);
   bool acceptable(const Judgement& judgement) const;
   void drop_infeasible();
   std::string tie_master(int value) const;
@@ -188,6 +204,11 @@ class Planner {
   void emit(const ConnectionPlan& plan, ChangeList& out);
   void list_dependent_points();
 
+  // REMOVALS
+  RemovalPlan removal_plan(const ConnectionPlan& plan) const;
+  std::vector<std::string> removal_breaks(const Judgement& judgement, const std::set<std::string>& known) const;
+  void judge_removals();
+
   // HELPERS
   int pin_of(int cell, const std::string& port) const;
   Point source_point(const Signal& signal) const;
@@ -205,11 +226,13 @@ class Planner {
   bool live_cell(int cell) const {
     const PlacedCell& entry = cells_[cell];
     if (entry.dropped || (entry.spare < 0 && !entry.fresh)) return false;
+    if (entry.removal) return true;
     if (entry.owners.empty()) return live_component(entry.component);
     return std::any_of(entry.owners.begin(), entry.owners.end(), [&](int owner) { return live_component(owner); });
   }
   // False once the component of the cell, or every owner of a shared fix, is unmapped.
   bool kept(const PlacedCell& cell) const {
+    if (cell.removal) return true;
     if (cell.owners.empty()) return !components_[cell.component].unmapped;
     return std::any_of(cell.owners.begin(), cell.owners.end(), [&](int owner) { return !components_[owner].unmapped; });
   }
@@ -238,6 +261,8 @@ class Planner {
   std::vector<std::pair<std::string, std::string>> state_point_;  // per patch state: point and kind
   std::vector<std::string> removals_;
   std::vector<std::string> kept_removals_;  // removals that still drive a load after the list
+  std::set<int> timing_kept_;  // dead cells kept in place because their removal breaks a check
+  bool removals_judged_ = false;  // judgements take the removed cells out
   std::vector<std::pair<int, int>> tie_nets_;  // net, value
   std::set<int> reused_outputs_;  // nets of buffers whose input moved onto the patch
   std::vector<char> redriven_;     // per pin: driven or moved by a patch record
@@ -1956,6 +1981,20 @@ Edit Planner::to_edit(const ConnectionPlan& plan) const {
     touch(net);
     existing_pins[net].erase(pin);
   }
+
+  // Every pin of a removed cell leaves its net, which is a load delta there
+  // like a pin moved off it.
+  if (removals_judged_)
+    for (int cell : removal_plan(plan).cells) {
+      edit.removed.push_back(cell);
+      for (int pin : data_.cells[cell].pins) {
+        int net = data_.pins[pin].net;
+        if (net < 0) continue;
+        touch(net);
+        existing_pins[net].erase(pin);
+      }
+    }
+
   for (const auto& connection : plan.connects) {
     int pin = overlay_pin(connection.pin);
     if (pin < 0) continue;
@@ -2255,26 +2294,7 @@ void Planner::fix_hold() {
       component = reg.component;
     }
     Signal original = *target;
-    int buffer_class = -1;
-    for (size_t k = 0; k < classes_.size(); ++k)
-      if (classes_[k].buffer && classes_[k].key.rfind("gate:", 0) != 0) buffer_class = static_cast<int>(k);
-    if (buffer_class < 0) {
-      for (const char* name : kHoldMasters) {
-        const MasterInfo& master = design_.master(name);
-        if (master.in_liberty && master.buffer) {
-          CellClass entry;
-          entry.key = function_key(master);
-          entry.inputs = 1;
-          entry.function = master.function;
-          entry.buffer = true;
-          entry.pin_names = master.inputs;
-          class_index_[entry.key] = static_cast<int>(classes_.size());
-          classes_.push_back(entry);
-          buffer_class = static_cast<int>(classes_.size()) - 1;
-          break;
-        }
-      }
-    }
+    int buffer_class = hold_class();
     if (buffer_class < 0) return;
 
     PlacedCell hold;
@@ -2311,28 +2331,6 @@ void Planner::fix_hold() {
     }
     *target = delayed;
 
-    struct Trial {
-      int spare;
-      std::string master;
-      Point corner;
-    };
-    std::vector<Trial> trials;
-    int count = 0;
-    for (const auto& [spare, distance] : spare_candidates(index, options_.window_max)) {
-      if (spare_taken_[spare]) continue;
-      if (++count > kHoldCandidates) break;
-      trials.push_back(Trial{spare, "", Point{}});
-    }
-    if (!options_.metal_only)
-      for (const char* name : kHoldMasters) {
-        const MasterInfo& master = design_.master(name);
-        Point corner;
-        if (master.in_liberty && sites_.find(master.width, hold.estimate, options_.window_max, corner))
-          trials.push_back(Trial{-1, name, corner});
-      }
-
-    bool kept = false;
-    Trial chosen{-1, "", Point{}};
     // The component without the delay cell is what a trial must beat, or
     // the whole patch for a pin outside it.
     focus_ = outside ? -1 : component;
@@ -2341,49 +2339,11 @@ void Planner::fix_hold() {
     best = score(judge(false));
     cells_[index].dropped = false;
     *target = delayed;
-    for (const auto& trial : trials) {
-      PlacedCell& cell = cells_[index];
-      if (trial.spare >= 0) {
-        cell.spare = trial.spare;
-        cell.fresh = false;
-        cell.at = spares_[trial.spare].at;
-        spare_taken_[trial.spare] = true;
-      } else {
-        const MasterInfo& master = design_.master(trial.master);
-        cell.spare = -1;
-        cell.fresh = true;
-        cell.master = trial.master;
-        cell.corner = trial.corner;
-        cell.at = Point{trial.corner.x + master.width / 2, trial.corner.y + master.height / 2};
-      }
-      Score value = score(judge(false));
-      if (trial.spare >= 0) spare_taken_[trial.spare] = false;
-      if (value.violations < best.violations || (value.violations == best.violations && kept && value.better(best))) {
-        best = value;
-        chosen = trial;
-        kept = true;
-      }
-    }
+    bool kept = place_hold(index, best, [&] { return score(judge(false)); });
     focus_ = -1;
-    PlacedCell& cell = cells_[index];
     if (!kept) {
-      cell.dropped = true;
+      cells_[index].dropped = true;
       if (!outside) *target = original;
-      return;
-    }
-    if (chosen.spare >= 0) {
-      cell.spare = chosen.spare;
-      cell.fresh = false;
-      cell.at = spares_[chosen.spare].at;
-      spare_taken_[chosen.spare] = true;
-    } else {
-      const MasterInfo& master = design_.master(chosen.master);
-      cell.spare = -1;
-      cell.fresh = true;
-      cell.master = chosen.master;
-      cell.corner = chosen.corner;
-      cell.at = Point{chosen.corner.x + master.width / 2, chosen.corner.y + master.height / 2};
-      sites_.reserve(chosen.corner, master.width);
     }
   };
   for (int pin : failing) fix_pin(pin, false);
@@ -2394,6 +2354,98 @@ void Planner::fix_hold() {
       if (!endpoint.feasible && !endpoint.late && endpoint.check == Check::kHold) hold_checks.insert(endpoint.pin);
   }
   for (int pin : later) fix_pin(pin, true);
+}
+
+// Class of delay cells: the buffer function, added from the delay masters
+// where no spare or master gave it one; -1 where the library has none.
+int Planner::hold_class() {
+  int found = -1;
+  for (size_t k = 0; k < classes_.size(); ++k)
+    if (classes_[k].buffer && classes_[k].key.rfind("gate:", 0) != 0) found = static_cast<int>(k);
+  if (found >= 0) return found;
+  for (const char* name : kHoldMasters) {
+    const MasterInfo& master = design_.master(name);
+    if (!master.in_liberty || !master.buffer) continue;
+    CellClass entry;
+    entry.key = function_key(master);
+    entry.inputs = 1;
+    entry.function = master.function;
+    entry.buffer = true;
+    entry.pin_names = master.inputs;
+    class_index_[entry.key] = static_cast<int>(classes_.size());
+    classes_.push_back(entry);
+    return static_cast<int>(classes_.size()) - 1;
+  }
+  return -1;
+}
+
+// Tries a delay cell on the nearest free spares and at free sites near its
+// sink, and keeps the trial that leaves the fewest violations if it leaves
+// fewer than before. False when none does; the caller then drops the cell.
+bool Planner::place_hold(int index, Score before, const std::function<Score()>& evaluate) {
+  struct Trial {
+    int spare;
+    std::string master;
+    Point corner;
+  };
+  std::vector<Trial> trials;
+  int count = 0;
+  for (const auto& [spare, distance] : spare_candidates(index, options_.window_max)) {
+    if (spare_taken_[spare]) continue;
+    if (++count > kHoldCandidates) break;
+    trials.push_back(Trial{spare, "", Point{}});
+  }
+  if (!options_.metal_only)
+    for (const char* name : kHoldMasters) {
+      const MasterInfo& master = design_.master(name);
+      Point corner;
+      if (master.in_liberty && sites_.find(master.width, cells_[index].estimate, options_.window_max, corner))
+        trials.push_back(Trial{-1, name, corner});
+    }
+
+  bool kept = false;
+  Score best = before;
+  Trial chosen{-1, "", Point{}};
+  for (const auto& trial : trials) {
+    PlacedCell& cell = cells_[index];
+    if (trial.spare >= 0) {
+      cell.spare = trial.spare;
+      cell.fresh = false;
+      cell.at = spares_[trial.spare].at;
+      spare_taken_[trial.spare] = true;
+    } else {
+      const MasterInfo& master = design_.master(trial.master);
+      cell.spare = -1;
+      cell.fresh = true;
+      cell.master = trial.master;
+      cell.corner = trial.corner;
+      cell.at = Point{trial.corner.x + master.width / 2, trial.corner.y + master.height / 2};
+    }
+    Score value = evaluate();
+    if (trial.spare >= 0) spare_taken_[trial.spare] = false;
+    if (value.violations < best.violations || (value.violations == best.violations && kept && value.better(best))) {
+      best = value;
+      chosen = trial;
+      kept = true;
+    }
+  }
+  if (!kept) return false;
+  PlacedCell& cell = cells_[index];
+  if (chosen.spare >= 0) {
+    cell.spare = chosen.spare;
+    cell.fresh = false;
+    cell.at = spares_[chosen.spare].at;
+    spare_taken_[chosen.spare] = true;
+  } else {
+    const MasterInfo& master = design_.master(chosen.master);
+    cell.spare = -1;
+    cell.fresh = true;
+    cell.master = chosen.master;
+    cell.corner = chosen.corner;
+    cell.at = Point{chosen.corner.x + master.width / 2, chosen.corner.y + master.height / 2};
+    sites_.reserve(chosen.corner, master.width);
+  }
+  return true;
 }
 
 // CONSTANTS
@@ -2742,6 +2794,290 @@ void Planner::list_dependent_points() {
   }
 }
 
+// REMOVALS
+// A removal takes the cell's input pins off their nets, so a chain of dead
+// logic goes from its loads back to its drivers. Cells kept for timing stay,
+// and so does the logic that only they load.
+RemovalPlan Planner::removal_plan(const ConnectionPlan& plan) const {
+  RemovalPlan result;
+  if (options_.metal_only) return result;
+  std::set<int> disconnected(plan.disconnects.begin(), plan.disconnects.end());
+  std::set<int> outputs_off(plan.disconnect_outputs.begin(), plan.disconnect_outputs.end());
+  std::set<int> connected;  // cells that the plan connects a pin of
+  for (const auto& connection : plan.connects)
+    if (connection.pin.pin >= 0 && data_.pins[connection.pin.pin].cell >= 0)
+      connected.insert(data_.pins[connection.pin.pin].cell);
+  std::map<int, int> pins_after;  // net to pin count once the plan is applied
+  auto count = [&](int net) -> int& {
+    auto found = pins_after.find(net);
+    if (found != pins_after.end()) return found->second;
+    int pins = static_cast<int>(data_.nets[net].pins.size());
+    for (int pin : disconnected)
+      if (data_.pins[pin].net == net) --pins;
+    for (int pin : outputs_off)
+      if (data_.pins[pin].net == net && !disconnected.count(pin)) --pins;
+    for (const auto& connection : plan.connects)
+      if (connection.net.existing == net) ++pins;
+    return pins_after[net] = pins;
+  };
+  auto on_net = [&](int pin) { return data_.pins[pin].net >= 0 && !disconnected.count(pin) && !outputs_off.count(pin); };
+
+  std::set<int> removed;
+  auto remove = [&](int cell) {
+    result.steps.push_back(RemovalStep{RemovalStep::kRemoveCell, cell});
+    result.cells.push_back(cell);
+    removed.insert(cell);
+    for (int pin : data_.cells[cell].pins) {
+      if (!on_net(pin)) continue;
+      int& pins = count(data_.pins[pin].net);
+      if (--pins == 0) result.steps.push_back(RemovalStep{RemovalStep::kRemoveNet, data_.pins[pin].net});
+    }
+  };
+
+  std::vector<int> pending;
+  for (const auto& name : removals_) {
+    int cell = data_.find_cell(name);
+    if (!timing_kept_.count(cell)) pending.push_back(cell);
+  }
+  for (bool progress = true; progress && !pending.empty();) {
+    progress = false;
+    std::vector<int> kept;
+    for (int cell : pending) {
+      bool free = !connected.count(cell);
+      for (int pin : data_.cells[cell].pins)
+        if (data_.pins[pin].drives() && on_net(pin) && count(data_.pins[pin].net) > 1) free = false;
+      if (!free) {
+        kept.push_back(cell);
+        continue;
+      }
+      remove(cell);
+      progress = true;
+    }
+    pending = kept;
+  }
+
+  // Dead logic on a loop through a removed register never frees itself from
+  // its loads. The largest set whose every load lies inside it loses its
+  // inner connections first and is then removed whole.
+  std::set<int> closed(pending.begin(), pending.end());
+  auto outside_load = [&](int cell) {
+    for (int pin : data_.cells[cell].pins) {
+      if (!data_.pins[pin].drives() || !on_net(pin)) continue;
+      int net = data_.pins[pin].net;
+      for (int other : data_.nets[net].pins) {
+        int owner = data_.pins[other].cell;
+        if (other != pin && on_net(other) && !removed.count(owner) && !closed.count(owner)) return true;
+      }
+      for (const auto& connection : plan.connects)
+        if (connection.net.existing == net) return true;
+    }
+    return false;
+  };
+  for (bool shrinking = true; shrinking;) {
+    shrinking = false;
+    for (auto it = closed.begin(); it != closed.end();)
+      if (outside_load(*it)) {
+        it = closed.erase(it);
+        shrinking = true;
+      } else {
+        ++it;
+      }
+  }
+  for (int cell : closed)
+    for (int pin : data_.cells[cell].pins) {
+      if (data_.pins[pin].drives() || !on_net(pin)) continue;
+      int driver = data_.nets[data_.pins[pin].net].driver;
+      if (driver < 0 || !closed.count(data_.pins[driver].cell)) continue;
+      result.steps.push_back(RemovalStep{RemovalStep::kDisconnect, pin});
+      --count(data_.pins[pin].net);
+      disconnected.insert(pin);
+    }
+  for (int cell : closed) remove(cell);
+  for (int cell : pending)
+    if (!closed.count(cell)) result.kept.push_back(cell);
+  return result;
+}
+
+// One check per endpoint, mode, corner and kind: the violation text without
+// its figures. A broken limit keeps its corner, kind and net or pin.
+std::string violation_key(const std::string& violation) {
+  size_t figures = violation.find(": predicted ");
+  if (figures != std::string::npos) return violation.substr(0, figures);
+  if (violation.find(" over ") == std::string::npos) return violation;
+  auto words = split_whitespace(violation);
+  size_t object = violation.rfind(" on net ");
+  if (object == std::string::npos) object = violation.rfind(" at ");
+  return words[0] + " " + words[1] + (object == std::string::npos ? "" : violation.substr(object));
+}
+
+// Checks that the judgement breaks and `known` does not hold, the first
+// violation of each
+std::vector<std::string> Planner::removal_breaks(const Judgement& judgement, const std::set<std::string>& known) const {
+  std::vector<std::string> broken;
+  std::set<std::string> seen;
+  for (const auto& violation : judgement.violations) {
+    std::string key = violation_key(violation);
+    if (!known.count(key) && seen.insert(key).second) broken.push_back(violation);
+  }
+  return broken;
+}
+
+// Removed cells are judged once the components are settled, since which
+// cells go follows from which components are accepted. A data pin whose hold
+// check the removals break gets a delay cell, and a dead cell whose removal
+// still breaks a check stays in place.
+void Planner::judge_removals() {
+  if (options_.metal_only) return;
+  removals_judged_ = true;
+  if (removal_plan(connections()).cells.empty()) return;
+  removals_judged_ = false;
+  std::set<std::string> known;
+  for (const auto& violation : judge(false).violations) known.insert(violation_key(violation));
+  removals_judged_ = true;
+
+  Judgement with = judge(true);
+  std::vector<std::string> broken = removal_breaks(with, known);
+  if (broken.empty()) return;
+  auto evaluate = [&] {
+    Judgement judgement = judge(false);
+    Score value = score(judgement);
+    value.violations = static_cast<int>(removal_breaks(judgement, known).size());
+    return value;
+  };
+
+  // HOLD FIXES
+  int owner = -1;
+  for (size_t c = 0; c < components_.size() && owner < 0; ++c)
+    if (!components_[c].unmapped) owner = static_cast<int>(c);
+  std::set<int> removed;
+  for (int cell : removal_plan(connections()).cells) removed.insert(cell);
+  std::set<int> fixed_pins;
+  for (const auto& sink : sinks_) fixed_pins.insert(sink.pin);
+  for (const auto& cell : cells_)
+    if (cell.role == "register" && !cell.dropped && cell.spare >= 0)
+      for (int pin : data_.cells[spares_[cell.spare].cell].pins) fixed_pins.insert(pin);
+  std::set<int> hold_pins;
+  for (const auto& endpoint : with.endpoints) {
+    if (endpoint.feasible || endpoint.late || endpoint.check != Check::kHold) continue;
+    if (endpoint.pin >= static_cast<int>(data_.pins.size()) || fixed_pins.count(endpoint.pin)) continue;
+    const Scenario& scenario = data_.scenarios[endpoint.scenario];
+    std::string key = scenario.mode + " " + scenario.corner + " " + check_name(endpoint.check) + " " + endpoint.name;
+    if (known.count(key)) continue;
+    const ExportPin& pin = data_.pins[endpoint.pin];
+    if (pin.cell < 0 || pin.net < 0 || redriven_[endpoint.pin] || removed.count(pin.cell)) continue;
+    const ExportNet& net = data_.nets[pin.net];
+    if (data_.cells[pin.cell].dont_touch || net.dont_touch || net.kind != NetKind::kSignal ||
+        design_.is_clock_pin(endpoint.pin))
+      continue;
+    hold_pins.insert(endpoint.pin);
+  }
+  std::vector<int> fixes;
+  int buffer_class = hold_pins.empty() ? -1 : hold_class();
+  for (int pin : hold_pins) {
+    if (owner < 0 || buffer_class < 0) break;
+    Score before = evaluate();
+    if (before.violations == 0) break;
+    PlacedCell hold;
+    hold.role = "hold";
+    hold.cell_class = buffer_class;
+    hold.component = owner;
+    hold.removal = true;
+    Signal source;
+    source.kind = Signal::kNet;
+    source.net = data_.nets[data_.pins[pin].net].name;
+    hold.inputs = {source};
+    hold.estimate = design_.pin_point(pin);
+    hold.sink = pin;
+    int index = static_cast<int>(cells_.size());
+    cells_.push_back(hold);
+    Sink moved;
+    moved.pin = pin;
+    moved.component = owner;
+    moved.outside = true;
+    moved.signal.kind = Signal::kCell;
+    moved.signal.cell = index;
+    sinks_.push_back(moved);
+    if (place_hold(index, before, evaluate) && connections().problems.empty()) {
+      fixes.push_back(index);
+      continue;
+    }
+    cells_[index].dropped = true;
+  }
+
+  auto take_out = [&](int index) {
+    PlacedCell& cell = cells_[index];
+    cell.dropped = true;
+    if (cell.spare >= 0) spare_taken_[cell.spare] = false;
+    if (cell.fresh) sites_.release(cell.corner, design_.master(cell.master).width);
+  };
+  auto put_back = [&](int index) {
+    PlacedCell& cell = cells_[index];
+    cell.dropped = false;
+    if (cell.spare >= 0) spare_taken_[cell.spare] = true;
+    if (cell.fresh) sites_.reserve(cell.corner, design_.master(cell.master).width);
+  };
+
+  // DEAD CELLS KEPT IN PLACE
+  // Cells whose pins sit on a net whose driver stays, the one removed last
+  // first, so that a kept cell holds as little logic as it can.
+  broken = removal_breaks(judge(false), known);
+  RemovalPlan removal = removal_plan(connections());
+  std::set<int> gone(removal.cells.begin(), removal.cells.end());
+  std::vector<int> boundary;
+  for (auto it = removal.cells.rbegin(); it != removal.cells.rend(); ++it)
+    for (int pin : data_.cells[*it].pins) {
+      int net = data_.pins[pin].net;
+      if (net < 0 || data_.pins[pin].drives()) continue;
+      int driver = data_.nets[net].driver;
+      if (driver >= 0 && (data_.pins[driver].cell < 0 || !gone.count(data_.pins[driver].cell))) {
+        boundary.push_back(*it);
+        break;
+      }
+    }
+  std::vector<std::pair<int, std::string>> kept;  // cell, the check that keeping it mended
+  for (int cell : boundary) {
+    if (broken.empty()) break;
+    std::vector<int> now = removal_plan(connections()).cells;
+    if (std::find(now.begin(), now.end(), cell) == now.end()) continue;
+    timing_kept_.insert(cell);
+    std::vector<std::string> trial = removal_breaks(judge(false), known);
+    if (trial.size() >= broken.size()) {
+      timing_kept_.erase(cell);
+      continue;
+    }
+    std::string mended = broken[0];
+    for (const auto& violation : broken)
+      if (std::none_of(trial.begin(), trial.end(), [&](const std::string& other) {
+            return violation_key(other) == violation_key(violation);
+          })) {
+        mended = violation;
+        break;
+      }
+    kept.emplace_back(cell, mended);
+    broken = trial;
+  }
+
+  // Hold fixes that the kept cells made needless
+  for (int index : fixes) {
+    take_out(index);
+    std::vector<std::string> trial = removal_breaks(judge(false), known);
+    if (trial.size() <= broken.size()) broken = trial;
+    else put_back(index);
+  }
+
+  // Every dead cell in place leaves the patch as the components were judged.
+  if (!broken.empty()) {
+    for (int index : fixes)
+      if (!cells_[index].dropped) take_out(index);
+    for (int cell : removal_plan(connections()).cells) {
+      timing_kept_.insert(cell);
+      kept.emplace_back(cell, broken[0]);
+    }
+  }
+  for (const auto& [cell, violation] : kept)
+    result_.warnings.push_back("kept " + data_.cells[cell].name + ": its removal breaks " + violation);
+}
+
 // CHANGE LIST
 void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
   std::set<std::string> used;
@@ -2791,117 +3127,27 @@ void Planner::emit(const ConnectionPlan& plan, ChangeList& out) {
     out.connect(instance, port, net_name(connection.net));
   }
 
-  std::set<int> removed_cells;
-
-  // Removed cells go last. A removal takes the cell's input pins off their
-  // nets, so a chain of dead logic goes from its loads back to its drivers.
-  if (!options_.metal_only) {
-    std::map<int, int> pins_after;  // net to pin count once the plan is applied
-    auto count = [&](int net) -> int& {
-      auto found = pins_after.find(net);
-      if (found != pins_after.end()) return found->second;
-      int pins = static_cast<int>(data_.nets[net].pins.size());
-      for (int pin : disconnected)
-        if (data_.pins[pin].net == net) --pins;
-      for (int pin : plan.disconnect_outputs)
-        if (data_.pins[pin].net == net && !disconnected.count(pin)) --pins;
-      for (const auto& connection : plan.connects)
-        if (connection.net.existing == net) ++pins;
-      return pins_after[net] = pins;
-    };
-    auto on_net = [&](int pin) {
-      return data_.pins[pin].net >= 0 && !disconnected.count(pin) &&
-             std::find(plan.disconnect_outputs.begin(), plan.disconnect_outputs.end(), pin) ==
-                 plan.disconnect_outputs.end();
-    };
-    std::vector<std::string> pending = removals_;
-    bool progress = true;
-    while (progress && !pending.empty()) {
-      progress = false;
-      std::vector<std::string> kept;
-      for (const auto& name : pending) {
-        int cell = data_.find_cell(name);
-        bool free = true;
-        for (int pin : data_.cells[cell].pins)
-          if (data_.pins[pin].drives() && on_net(pin) && count(data_.pins[pin].net) > 1) free = false;
-        for (const auto& connection : plan.connects)
-          if (connection.pin.pin >= 0 && data_.pins[connection.pin.pin].cell == cell) free = false;
-        if (!free) {
-          kept.push_back(name);
-          continue;
-        }
-        out.remove_instance(name);
-        removed_cells.insert(cell);
-        removed_names_.insert(name);
-        ++result_.removed;
-        progress = true;
-        for (int pin : data_.cells[cell].pins) {
-          if (!on_net(pin)) continue;
-          int& pins = count(data_.pins[pin].net);
-          if (--pins == 0) out.remove_net(data_.nets[data_.pins[pin].net].name);
-        }
-      }
-      pending = kept;
-    }
-
-    // Dead logic on a loop through a removed register never frees itself from
-    // its loads. The largest set whose every load lies inside it loses its
-    // inner connections first and is then removed whole.
-    std::set<int> closed;
-    for (const auto& name : pending) closed.insert(data_.find_cell(name));
-    auto outside_load = [&](int cell) {
-      for (int pin : data_.cells[cell].pins) {
-        if (!data_.pins[pin].drives() || !on_net(pin)) continue;
-        int net = data_.pins[pin].net;
-        for (int other : data_.nets[net].pins) {
-          int owner = data_.pins[other].cell;
-          if (other != pin && on_net(other) && !removed_cells.count(owner) && !closed.count(owner)) return true;
-        }
-        for (const auto& connection : plan.connects)
-          if (connection.net.existing == net) return true;
-      }
-      return false;
-    };
-    for (bool shrinking = true; shrinking;) {
-      shrinking = false;
-      for (auto it = closed.begin(); it != closed.end();)
-        if (outside_load(*it)) {
-          it = closed.erase(it);
-          shrinking = true;
-        } else {
-          ++it;
-        }
-    }
-    for (int cell : closed)
-      for (int pin : data_.cells[cell].pins) {
-        if (data_.pins[pin].drives() || !on_net(pin)) continue;
-        int driver = data_.nets[data_.pins[pin].net].driver;
-        if (driver < 0 || !closed.count(data_.pins[driver].cell)) continue;
-        out.disconnect(data_.cells[cell].name, data_.pins[pin].port);
-        --count(data_.pins[pin].net);
-        disconnected.insert(pin);
-      }
-    for (int cell : closed) {
-      out.remove_instance(data_.cells[cell].name);
-      removed_cells.insert(cell);
-      removed_names_.insert(data_.cells[cell].name);
+  // Removed cells go last.
+  RemovalPlan removal = removal_plan(plan);
+  std::set<int> removed_cells(removal.cells.begin(), removal.cells.end());
+  for (const auto& step : removal.steps) {
+    if (step.kind == RemovalStep::kDisconnect) {
+      const ExportPin& pin = data_.pins[step.id];
+      out.disconnect(data_.cells[pin.cell].name, pin.port);
+    } else if (step.kind == RemovalStep::kRemoveCell) {
+      out.remove_instance(data_.cells[step.id].name);
+      removed_names_.insert(data_.cells[step.id].name);
       ++result_.removed;
-      for (int pin : data_.cells[cell].pins) {
-        if (!on_net(pin)) continue;
-        int& pins = count(data_.pins[pin].net);
-        if (--pins == 0) out.remove_net(data_.nets[data_.pins[pin].net].name);
-      }
+    } else {
+      out.remove_net(data_.nets[step.id].name);
     }
-    pending.erase(std::remove_if(pending.begin(), pending.end(),
-                                 [&](const std::string& name) { return closed.count(data_.find_cell(name)) > 0; }),
-                  pending.end());
+  }
 
-    // Dead logic that still has a load is left in place. With every component
-    // mapped the netlists are equal either way, so it is only a warning.
-    for (const auto& name : pending) {
-      result_.warnings.push_back("kept " + name + ": it still drives a load after the patch");
-      kept_removals_.push_back(name);
-    }
+  // Dead logic that still has a load is left in place. With every component
+  // mapped the netlists are equal either way, so it is only a warning.
+  for (int cell : removal.kept) {
+    result_.warnings.push_back("kept " + data_.cells[cell].name + ": it still drives a load after the patch");
+    kept_removals_.push_back(data_.cells[cell].name);
   }
   out.end();
 
@@ -3007,10 +3253,10 @@ void Planner::run(ChangeList& out) {
     for (const auto& [component, problem] : plan.problems) unmap(component, "UNSUPPORTED", problem);
     plan = connections();
   }
+  judge_removals();
+  plan = connections();
   emit(plan, out);
-  Edit final_edit = to_edit(plan);
-  for (const auto& name : removed_names_) final_edit.removed.push_back(data_.find_cell(name));
-  Judgement final_judgement = model_.judge(final_edit, true);
+  Judgement final_judgement = model_.judge(to_edit(plan), true);
   ++result_.judgements;
 
   // REPORT
