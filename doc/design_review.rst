@@ -461,5 +461,5 @@ committed.
    * - AA2
      - A cell that the change list removes takes its input pins off their nets, and no judgement sees it. The plan judges the connection plan alone and finds the dead logic only when it writes the change list, so a net that loses the pin of a removed cell keeps its start load in every judgement, the final one that writes ``predicted.tsv`` included. In the case, net ``r_n`` drives the hold mux into ``r_q_reg/D`` and two ``and2`` gates 18 um away, whose registers the revision feeds from ``d_in``. The plan moves both data pins onto ``d_in``, removes the gates and ends with code 0, with ``r_q_reg/D`` at fast predicted at +0.0079 ns of hold slack, unchanged. OpenSTA on the edited netlist gives −0.0152 ns (falling) and −0.0090 ns (rising) there. A removed register takes its data, reset and set pins off their nets in the same way, and its clock pin off the clock net of every other register on it.
      - medium
-     - Fixed in the specification (Model, Removed cells, Edit rules). A pin that leaves a net because its cell is removed is a load delta on that net, so every endpoint in the fan-out of the net, and for a clock pin every register on the clock net with the fan-out of its outputs, is judged and listed in ``predicted.tsv``. The removals are judged once the components are settled. A data pin whose hold check they break gets a hold fix, and a dead cell whose removal still breaks a check stays in place, which is always legal, and is named in the report.
+     - Fixed (commit "Plan: removed cells are judged once the components are settled, ..."). A pin that leaves a net because its cell is removed is a load delta on that net, so every endpoint in the fan-out of the net, and for a clock pin every register on the clock net with the fan-out of its outputs, is judged and listed in ``predicted.tsv``. The removals are judged once the components are settled. A data pin whose hold check they break gets a hold fix, and a dead cell whose removal still breaks a check stays in place, which is always legal, and is named in the report. The specification (Model, Removed cells, Edit rules) states the rules. With the engine of commit 840bd03 the plan of the case puts ``spare_dly_0`` in front of ``r_q_reg/D``, predicted at +0.0747 ns of hold slack at fast, where OpenSTA on the edited netlist gives +0.0752 ns (rising) and +0.0794 ns (falling). Its judgement with the gates removed and no fix predicted −0.0152 ns and −0.0096 ns there. With ``r_q_reg`` dont_touch the plan keeps both gates in place and names them in the report. On the unit case ``removed_register`` the removal of ``r_q_reg`` now changes the other three registers of its clock net. The slow setup of ``a_q_reg/D`` is predicted to lose 20.1 ps, against 19.9 ps in OpenSTA, and the slow hold of ``y_q_reg/D`` to gain 6.5 ps where OpenSTA loses 2.5 ps, within its 51.2 ps margin. The OpenSTA figures come from ``write_export.tcl`` run on the edited netlists.
      - none yet

@@ -321,7 +321,7 @@ change list keeps in place:
    * - line
      - cell kept because
    * - ``warning: kept NAME: it still drives a load after the patch``
-     - a component whose records take its loads is left unmapped
+     - a component whose records take its loads is left unmapped, or a cell kept for timing is among its loads
    * - ``warning: kept NAME: its removal breaks VIOLATION``
      - its removal breaks a timing check that no hold fix mends (Penknife specification, Removed cells)
 

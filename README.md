@@ -205,7 +205,8 @@ Each item names its cause and, where one exists, the run that shows it.
   it out left a new group without a prediction) and Z3 (a hold fix outside the patch
   owned by one group, so that another group breaking the same check alone was
   dropped as ``TIMING``) are fixed, and so is Z4 (a tie net took loads beyond its
-  fanout limit), none of them with a unit test yet.
+  fanout limit), none of them with a unit test yet. Row AA2 (a removed cell took
+  its pins off their nets with no judgement) is fixed without a unit test yet.
 - **Frontier fanout count.** A frontier net counts the loads that the patch takes off
   it when its fanout is judged, so it can look full when it is not
   (Plan.FrontierCopyBelowDrivenBuffer depends on this).
