@@ -810,12 +810,11 @@ the removals are judged last. Components are placed, fixed and dropped as above
 with every cell that the patch removes still in place. Once they are settled, the
 whole patch is judged again with the cells that the change list removes taken out
 (Model), in every mode at every corner, for setup and hold (recovery and removal
-with them). A check is broken by
-the removals when it breaks the feasibility rule with them and meets it without
-them. With ``-timing_advisory`` a check that already breaks the rule without them
-is not counted, so the removals can make an advisory check worse but add none. A
-WNS or TNS that breaks the rule counts as one check per mode, corner and kind, and
-a broken electrical limit as one per net or pin.
+with them). A check is broken by the removals when it breaks the feasibility rule
+with them and meets it without them. With ``-timing_advisory`` a check that already
+breaks the rule without them is not counted, so the removals can make an advisory
+check worse but add none. A WNS or TNS that breaks the rule counts as one check per
+mode, corner and kind, and a broken electrical limit as one per net or pin.
 
 Where the removals break checks, the plan takes these steps in order:
 
