@@ -107,8 +107,8 @@ after the tie was committed and then chose the move, so the override cost no pat
 size there. The group ranking commits the same copies that it counts, and the fan-in
 test of a paired register's output follows the current net's rule. Y1 and Y2 have
 since been fixed in the specification and the route step, and Y4 to Y6 in the
-specification and the plan, all with unit tests. Y3 has no fix yet, so its
-row names what would fix it.
+specification and the plan, all with unit tests. Y3 has since been fixed in the
+specification and the logic stage, and a unit test now covers it.
 
 Findings Z1 to Z3 came from a ninth review, of the rules changed between commits
 f57bf71 and 130338e and of the plan and timing code that implements them. These are
@@ -127,9 +127,53 @@ launch latency, so it stays below the timer's required time as the text gives it
 proof cuts there. The per-group fanout demand keeps every set of groups within the
 limits whichever are dropped, and the split buffer's host follows the text. Z1 has
 since been fixed in the plan, Z2 in the specification and the timing model, and Z3
-in the specification and the plan, none of them with a unit test yet. Row Z4 was
+in the specification and the plan, each with unit tests. Row Z4 was
 found later, in the code that ties a pin to a constant, and is fixed in the
-specification and the plan.
+specification and the plan, with a unit test.
+
+Row AA1 was found by a full-size route of the combined drop, which stopped on it, and
+is fixed in the route step.
+
+Finding AA2 came from no review either. The unit tests written from the specification
+for a fix that moves below a dont_touch side input found it, and it is kept here with
+the review rows. It was fixed in the logic stage, the plan and the specification
+(Edit rules), and all 220 unit tests passed on a build of commit 4b41233. The kept
+fan-in of a dead dont_touch cell was also planned once on a copy of the case with a
+buffer in front of ``u_side``, which is not committed. The buffer stayed and no
+``remove`` record was written.
+
+Row AA3 was found by timing a patched netlist of a small
+case in OpenSTA, against the engine of commit 371b951. The case (two gates that the
+revision leaves dead beside a short hold path) was written for the row and is not
+committed.
+
+Findings AB1 to AB6 came from a tenth review, of the rules changed between commits
+130338e and 5e9770d and of the code that implements them. These are the constraints
+that export writes with the timer's ``write_sdc`` and that the engine now reads alone,
+``route -no_guard`` and the restore of dont_touch flags after the reconnection, the
+exception test order, the outside hold fix shared by every group that breaks the check
+alone, the WNS and TNS figures of the ``TIMING`` section, and the new tie cells and a tie
+net's fanout limit. All 250 unit tests passed on a build of 5e9770d. ``penknife
+export``, ``penknife-engine time`` and ``penknife-engine plan`` were run on copies of the
+``timer_sdc`` unit case with constraint sets and revisions written for the review, which
+are not committed, and OpenSTA timed the edited netlists on the case generator's wires.
+``plan`` was also run on the ``tie_net_fanout`` export with such a revision. The route
+changes, the owners of a hold fix and the exception order were argued from the code. No
+full-size plan or route was run. The same review found no fault in the restore of
+dont_touch flags, because a cell's flag is read once before it is first cleared and set
+back only after the last pin is reconnected, while each net's own flag follows its pin.
+With ``-no_guard`` no extraction is set up, every check passes at once and no code 3 can
+follow, and the export's nets are still looked up. A shared hold fix stays live and keeps
+its spare while any owner is accepted, and the ``-to`` list is now tested before the type
+as the text says. The inter-clock uncertainties, which ``write_sdc`` prints once for each
+pair of edges, and the limits it prints one port to a line are read as the text gives
+them. A tie net gets no room back for pins that the patch takes off it. On
+``tie_net_fanout`` a revision that uses a spare and ties five pins high gets a new tie
+cell although ``hi_n`` ends with six loads, but the freed pins belong to another group,
+which the group rule of the fanout count would not credit either, so no row is made. The
+figures of the run records "pktbuf, routes of the advisory patches of 08 and the combined
+drop" and "pktbuf, the timer's constraints at full size" that follow from others
+recompute. AB1 to AB6 have no fix yet, so each row names what would fix it.
 
 .. list-table::
    :header-rows: 1
@@ -418,8 +462,8 @@ specification and the plan.
    * - Y3
      - The patterns written before the sampling are kept ahead of the samples and their neighbours, and nothing bounds their number. The logic stage writes one for nearly every failing point whose difference random patterns miss. On 08 the engine of commit 7801e45 wrote 1,136 of them for 1,222 points, so the neighbours of the last 112 samples lie beyond the 3,072 kept slots, where counterexamples overwrite them once 912 more have been written, after about two rejected sets (02, 11 and 12 lose 48 to 64 in the same way). A change with twice as many such points (08 on a descriptor memory twice as deep) writes about 2,272. Then 224 samples and 800 neighbours lie beyond slot 3,071 and are gone after two rejected sets of 513 patterns, and the other 224 neighbours wrap onto slots 0 to 223 over the oldest counterexamples. From about 3,000 on most of the samples themselves are lost in the same way, and with them the patterns that show a tie hiding the difference.
      - low
-     - None yet. The samples and their neighbours must take the kept slots first, with the earlier patterns kept only in the room left, or the earlier patterns must be capped so that the 2,048 always fit.
-     - none yet
+     - Fixed (commit "Logic: the samples and their neighbours take the first kept pattern slots, ..."). The samples and their neighbours now take slots 0 to 2,047, and the patterns written before the sampling follow in the order they were written, up to slot 3,071. Those beyond go round with later counterexamples. On 08 the engine of this fix writes 1,138 earlier patterns, of which 1,024 are kept and 114 go round, and no sample or neighbour is overwritten however many come before. The specification (Rectification) states the rule.
+     - Plans of the eleven changes that map and of 08 with ``-timing_advisory`` (engine of commit 21857c9) give the same logic patches and counted cells as the engine of d8ce2a5 (08 340, with 2,358 advisory checks). Unit test Diff.RectifyKeptPatternsFirst (1,100 rare differences, 1,100 patterns written before the sampling) reads the trace line that counts the samples, neighbours and earlier patterns found in the kept slots after the last round. On a scratch build that writes the earlier patterns first, the line read 958 of 1,024 neighbours and 1,100 of 1,100 earlier patterns, both of which the test rejects (the test itself was not run on that build)
    * - Y4
      - A load that another component takes off a frontier net is counted as free fanout, while components are judged and dropped apart. Net N (fanout limit 8) carries 8 loads. Component A drives one of them from its new gate, and component B adds a gate that reads N (a pin move onto N is a component of its own in the same way). The count gives N one free load, so B's load fits and no buffer is added. Whenever the whole set is infeasible, which one ``TIMING`` component anywhere makes it, each component is judged alone, and B with A left out puts 9 loads on N. B then breaks the fanout limit and is dropped as ``ELECTRICAL`` with no retry, where a buffer would have mapped it, as the count before this rule added one for a cell input. If A is dropped for timing, its pin stays on N as well. The components kept beside a split buffer count the freed pins in the same way.
      - medium
@@ -444,14 +488,59 @@ specification and the plan.
      - A multicycle in the exception state makes every new group of that state unknown, even where its ``-to`` names neither the capture clock, the checked pin nor its instance. The specification (Groups new at a pin) leaves the required time unknown only for a multicycle that takes effect. With ``set_multicycle_path 2 -setup -from [get_clocks clk_a] -to [get_clocks clk_b]``, a new path from a ``clk_a`` register into another ``clk_a`` register has the state ``Multicycle -end 2 -max -from {clk_a} -to {clk_b}``, which has no effect at that check. The engine's ``exception_at`` returns unknown for it at both setup and hold, so the check gets no prediction and the change is reported as ``TIMING``, with ``-timing_advisory`` too. The SDC of pktbuf sets no multicycle, so the ten mapped changes are not affected.
      - low
      - Fixed (commit "Timing: an exception's -to is tested before its type, ..."). The ``-to`` list, of any kind, is tested first, and an exception whose whole list names neither the capture clock, the checked pin nor its instance stays out whatever its type, ``-through`` or transition. A multicycle that takes effect leaves the required time unknown at setup and hold with ``-max`` or no analysis, and at hold alone with ``-min``. The state of the example is then plain at the ``clk_a`` check and still unknown at a check into ``clk_b``, for setup and hold alike. The specification (Groups new at a pin) states the order.
-     - none yet
+     - unit tests ExceptionState.MulticycleToOtherClockStaysOut, ExceptionState.MulticycleToOtherClockStaysOutWithAdvisory, ExceptionState.MulticycleToCaptureClockLeavesCheckUnknown, ExceptionState.MulticycleToCaptureClockUnknownWithAdvisory
    * - Z3
      - The hold fix at a data pin outside the patch belongs to one group, but every other group that breaks the same check alone is judged without it. Net N drives data pin P on a short path, and groups A and B each take one load off N, so each of them alone brings P's hold slack below zero at fast, A the lower. ``fix_hold`` gives P one delay cell, which belongs to A. When the whole set is infeasible, which one ``TIMING`` component anywhere makes it, ``drop_infeasible`` judges each component alone. B alone then breaks hold at P with no fix, because A's delay cell is not live, and B is dropped as ``TIMING`` with no retry, although a fix of its own at P would have mapped it. The check that fails only with both groups together is not affected.
      - medium
      - Fixed (commit "Plan: an outside hold fix belongs to every group that breaks the check alone, ..."). The groups judged alone to find the owner also name every group whose own hold row at P is infeasible, and all of them own the fix. The delay cell is live while any owner is, so A and B are each judged alone with it in place, and it is dropped and its spare freed only with the last owner. Where no group breaks the check alone, the group that brings it lowest owns the fix as before. A fix for each group was not taken, because P can sit behind one delay cell only and two fixes would stand in series once both groups are accepted. The specification (Feasibility) states the rule.
-     - none yet
+     - unit tests HoldFix.EachGroupAloneBreaksOutsideCheck, HoldFix.SecondGroupKeepsSharedFix, HoldFix.FixStaysWhenOtherOwnerIsDropped
    * - Z4
      - A tie net takes new loads without regard to its fanout limit, and no check catches it. ``tie_net`` returns the nearest tie net of the value that is not dont_touch, however many pins it already drives, and the timing model skips tie nets in its limit checks. A change that ties nine pins to 1 near one usable ``sg13g2_tiehi`` net puts all nine on it, and the plan writes a net that breaks the Liberty ``default_max_fanout`` of 8 with no ``ELECTRICAL`` report. The plan of pktbuf's change 12 (engine of commit d8ce2a5) ties twelve pins, which go to six tie nets with at most four loads each after the patch, and no other plan of the eleven changes that map ties a pin, so none of them is affected.
      - low
      - Fixed (commit "Plan: a pin tied to a constant that no tie net can take gets a new tie cell ..."). A tie net takes a load only while its fanout room, less the loads that the plan has already put on it, is above zero, and the next tie net of the value is tried. Where none is left a new tie cell is placed, which drives at most its own limit. The specification (Mapping and placement) states it.
+     - unit test TieHigh.TieNetTakesLoadsWithinLimit
+   * - AA1
+     - Route restores a cell's dont_touch flag as soon as the pins of one touched net are back, so a dont_touch cell that holds the first pin of a second touched net stops the reconnection of that net. Route makes the router redo a touched net by disconnecting and reconnecting its first pin, and clears the dont_touch flag of the pin's cell for the edit. An unused spare whose inputs sit on two tie nets that the change list touches holds the first pin of both. On the full-size combined drop, ``spare_c44_o21ai_0`` did, and the route stopped with ``[ERROR ODB-0369] Attempt to connect iterm of dont_touch instance spare_c44_o21ai_0`` before any wire was made.
+     - high
+     - Fixed (commit "Route: restore a cell's dont_touch flag only after every touched net's pin is back, ..."). The flags are restored once, after every touched net's pin is reconnected.
+     - unit test Route.DontTouchCellHoldingFirstPinsOfTwoTouchedNets, which stops with ODB-0369 on the route step before that commit; the full-size route of the combined drop in the run record "pktbuf, routes of the advisory patches of 08 and the combined drop"
+   * - AA2
+     - A fix that moves below a dont_touch cell leaves that cell without a load, and the logic stage writes a ``remove`` record for it. In unit case ``dont_touch_side_cell`` the dont_touch ``u_side`` (an ``and2`` reading ``a_in`` and ``t_out``) drives ``r_q_reg/D``. The gate correspondence stops at ``u_side/B`` and fixes ``r_q_reg/D`` on the spare ``and2``, so ``u_side`` drives nothing. The dead-logic walk gives it ``remove u_side``, and the plan, which never removes a dont_touch cell, reports it as ``DONT_TOUCH`` (``instance is dont_touch, kept``). The plan then ends with code 3, and without ``-allow_partial`` writes no change list, although every failing point maps. A cell that only the dont_touch cell reads is given a ``remove`` record as well, which the plan can't carry out while the dont_touch cell still reads it (argued from the code).
+     - medium
+     - Fixed (commit "Logic and plan: a dont_touch cell that the patch leaves with no load is no longer removed, ..."). The dead-logic walk takes every dont_touch cell as a root, so a dead dont_touch cell and the logic that it reads stay in place, and a fix on a cell that only such a cell reads is dropped. The plan lists each dont_touch cell that the change list leaves with no load, tie cells aside, as a ``warning: kept`` line in the report's ``MAPPING`` section. The specification (Edit rules) states the rule.
+     - Unit test Plan.DontTouchSideCellFixedBelow, which failed with code 3 on the engine before the fix. The ``warning: kept`` line is not checked by a test
+   * - AA3
+     - A cell that the change list removes takes its input pins off their nets, and no judgement sees it. The plan judges the connection plan alone and finds the dead logic only when it writes the change list, so a net that loses the pin of a removed cell keeps its start load in every judgement, the final one that writes ``predicted.tsv`` included. In the case, net ``r_n`` drives the hold mux into ``r_q_reg/D`` and two ``and2`` gates 18 um away, whose registers the revision feeds from ``d_in``. The plan moves both data pins onto ``d_in``, removes the gates and ends with code 0, with ``r_q_reg/D`` at fast predicted at +0.0079 ns of hold slack, unchanged. OpenSTA on the edited netlist gives −0.0152 ns (falling) and −0.0090 ns (rising) there. A removed register takes its data, reset and set pins off their nets in the same way, and its clock pin off the clock net of every other register on it.
+     - medium
+     - Fixed (commit "Plan: removed cells are judged once the components are settled, ..."). A pin that leaves a net because its cell is removed is a load delta on that net, so every endpoint in the fan-out of the net, and for a clock pin every register on the clock net with the fan-out of its outputs, is judged and listed in ``predicted.tsv``. The removals are judged once the components are settled. A data pin whose hold check they break gets a hold fix, and a dead cell whose removal still breaks a check stays in place, which is always legal, and is named in the report. The specification (Model, Removed cells, Edit rules) states the rules. With the engine of commit 840bd03 the plan of the case puts ``spare_dly_0`` in front of ``r_q_reg/D``, predicted at +0.0747 ns of hold slack at fast, where OpenSTA on the edited netlist gives +0.0752 ns (rising) and +0.0794 ns (falling). Its judgement with the gates removed and no fix predicted −0.0152 ns and −0.0096 ns there. With ``r_q_reg`` dont_touch the plan keeps both gates in place and names them in the report. On the unit case ``removed_register`` the removal of ``r_q_reg`` now changes the other three registers of its clock net. The slow setup of ``a_q_reg/D`` is predicted to lose 20.1 ps, against 19.9 ps in OpenSTA, and the slow hold of ``y_q_reg/D`` to gain 6.5 ps where OpenSTA loses 2.5 ps, within its 51.2 ps margin. The OpenSTA figures come from ``write_export.tcl`` run on the edited netlists.
+     - none yet
+   * - AB1
+     - A group new at a pin that is anchored on a row of another launching clock keeps that row's uncertainty, while the Penknife specification (Electrical limits) takes the largest uncertainty of any clock, pin or clock pair for every check and calls it pessimistic. The block of the ``timer_sdc`` unit case was given clocks ``clk`` and virtual ``vclk`` of 2 ns, 0.05 ns of uncertainty on each, ``set_clock_uncertainty -from vclk -to clk -setup 0.5`` and ``r_in`` on ``vclk`` (input delay 0.8 ns). ``spare_and_0`` takes ``s_in`` and ``r_in`` in front of ``z_q_reg/D``, and the ``vclk`` group there is anchored on the ``clk`` row. ``penknife-engine time`` predicts its setup slack at 1.0848 ns slow and 1.1196 ns fast, with margins of 0.0288 and 0.0182 ns, where OpenSTA on the edited netlist gives 0.6350 and 0.6696 ns. The prediction is 0.45 ns optimistic, the excess of the pair's uncertainty over the anchor's. A hold uncertainty of a pair takes the same path through the code (argued, not run). A pin uncertainty is the same for every row of the pin, so only inter-clock uncertainties are affected, and the sign-off modes of pktbuf set none.
+     - medium
+     - None yet. An anchor row must have the new group's launching clock, or its required time must be moved by the difference between the uncertainties that the timer's constraints give for the two clock pairs (Penknife specification, Groups new at a pin).
+     - none yet
+   * - AB2
+     - A ``group_path -from``, which the reader skips as carrying nothing that the engine uses, puts a ``Group`` entry in the exception state of every path it names, and ``exception_at`` leaves the required time unknown for every entry that takes effect and is neither a false path nor a maximum delay. The ``timer_sdc`` block with a flat mode SDC (2 ns clock, multicycle from ``m_in`` and ``p_in``, no exception at the endpoint) and ``group_path -name host_in -from [get_ports {s_in r_in}]`` exports the group ``Group -from {r_in, s_in}`` for the paths from ``s_in``. ``plan -allow_partial`` with the case's ``revised.v`` ends with code 3 and leaves ``y_q_reg/D`` and ``v_q_reg/D`` ``TIMING`` (``no required time of exception state Group -from {r_in, s_in} at this pin``). Without the ``group_path`` both map with code 0, and the new group's slow setup prediction at ``y_q_reg/D`` (0.2862 ns) is OpenSTA's (0.2863 ns). A path group moves no required time, and with ``-timing_advisory`` the check still gets no prediction, so the change is lost. The SDCs of pktbuf and hdrparse have no ``group_path``.
+     - medium
+     - None yet. A ``Group`` entry must be passed over at every check, and the Penknife specification (Groups new at a pin) must say so.
+     - none yet
+   * - AB3
+     - The design limits that the engine reads from the timer's constraints are never applied to a net driven by an input port. The electrical check of the timing model skips every net whose driver is a port, and ``fanout_room`` gives such a net unlimited room, while OpenSTA holds an input port to the design limit. The ``timer_sdc`` unit case with its own constraints (``set_max_fanout 6`` from ``limits.sdc``, logged as ``limits fanout 6``) and a revision in which ``z_q_reg`` samples ``s_in & rst_n``: plan ends with code 0 and puts ``spare_and_0/A`` on ``rst_n``, which already drives the six reset pins. ``report_check_types -max_fanout`` with the design limit of 6 reports ``rst_n`` at fanout 7 (VIOLATED) on the patched netlist and nothing on the start, so signoff's electrical check fails on a new item. pktbuf sets no design limit.
+     - medium
+     - None yet. A net driven by an input port must be held to the mode's design limits in the fanout count and in the judgement, as a cell output is.
+     - none yet
+   * - AB4
+     - ``set_driving_cell`` and ``set_load`` are skipped because their effect is said to be in the exported tables, but the model keeps an input port's arrival and slew whatever its net's load, and gives an output port no capacitance. The ``timer_sdc`` block with one 2 ns clock, no multicycle and ``set_driving_cell -lib_cell sg13g2_buf_1 -pin X [all_inputs]``: with ``changes_and.tcl``, which adds ``spare_and_0/B`` to ``s_in``, OpenSTA gives ``z_q_reg/D``, the other load of ``s_in``, 21.9 ps less setup slack at slow (0.8025 to 0.7806 ns), while ``time`` predicts no change with a margin of 7.3 ps. With ``sg13g2_buf_4``, the driving cell of every pktbuf input, the loss is 5.8 ps against a margin of 3.5 ps. With ``set_load 0.05`` and an output delay on ``z_out``, and ``spare_buf_0`` put between ``z_q_reg/Q`` and ``z_out``, the slow setup slack at ``z_out`` is predicted at 0.3588 ns against OpenSTA's 0.4661 ns, and the slow hold slack at 1.3860 ns with a margin of 0.0483 ns against 1.3037 ns. Without the load both agree within 0.5 ps. pktbuf puts 10 fF on every output.
+     - medium
+     - None yet. Export must write each port's driving cell, input transition and load, and the model must time a port's net with them. Otherwise the Penknife specification (Electrical limits) must not list these commands as carried by the tables.
+     - none yet
+   * - AB5
+     - The ``TIMING`` figures count a group that the edit takes off a pin at its reference slack, so a gain made by removing the failing path does not show. The ``timer_sdc`` block with ``s_in`` at an input delay of 2.1 ns, which makes ``z_q_reg/D`` the only failing setup endpoint (-0.0825 ns slow, -0.1237 ns fast), and ``r_in`` on a virtual clock of the same period. The revision makes ``z_q_reg`` sample ``r_in``, and plan maps it as one pin move. ``report.txt`` gives ``func slow setup: worst slack -0.0825 -> -0.0825, WNS -0.0825 -> -0.0825, TNS -0.0825 -> -0.0825``, and the same at fast, while OpenSTA on the revision finds a worst setup slack of +1.2001 ns and no TNS. The ``clk`` row at the pin has no current arrival, so ``judge`` skips it as gone and then counts it with the untouched rows. The Penknife specification (Timing) counts a changed group at its new slack, so the gain should show. The figures err on the pessimistic side, so no bar is put at risk.
+     - low
+     - None yet. A reference row whose group no longer reaches its pin must drop out of the pin's predicted and less-margin figures, as the checks of removed cells do, and the interface formats (report.txt) must say so.
+     - none yet
+   * - AB6
+     - The Penknife specification (Routing without the guard) says that a patch of 558 cells was still in its guard's detailed route after three and a half hours, citing the run record "pktbuf, third full-size ECO runs". That record gives the route of 08 a1 (558 counted cells) as not finished three hours in, after a first guard round of 114 stretches and a release. The 3.7 hours of the record belong to route 04 g3y, stopped in guard round 2. The same sentence says that the first guard round of 08 c1 left 11 violations, where the record says that the round's detailed route stood at 11 violations after 11 iterations when it was stopped.
+     - low
+     - None yet. The text must give the record's figures, three hours and a round still running at 11 violations.
      - none yet

@@ -64,6 +64,8 @@ add_executable(penknife_unit_tests
   test_review.cpp
   sdc_source_test.cpp
   timer_sdc_test.cpp
+  joint_set_test.cpp
+  dont_touch_fix_test.cpp
 )
 target_include_directories(penknife_unit_tests PRIVATE ${CMAKE_CURRENT_SOURCE_DIR})
 target_link_libraries(penknife_unit_tests PRIVATE GTest::gtest GTest::gtest_main)
