@@ -30,7 +30,7 @@ The test command, as CI runs it:
 
     make ci
 
-It builds the engine, runs the 250 unit tests through ctest, takes the reduced pktbuf
+It builds the engine, runs the 262 unit tests through ctest, takes the reduced pktbuf
 (4,600 cells, one SRAM) through the stock flow and sign-off extraction, runs
 `penknife run`, `route` and `count` on changes 01 (one gate) and 04 (a new state bit
 without reset), proves each routed result equal to its revised netlist with signoff's
@@ -210,8 +210,8 @@ Each item names its cause and, where one exists, the run that shows it.
   was given a ``remove`` record, so the plan ended with code 3) is fixed and covered
   by Plan.DontTouchSideCellFixedBelow. The report line that lists such a cell is not
   checked by a test.
-  Row AA3 (a removed cell took its pins off their nets with no judgement) is fixed,
-  without a unit test yet.
+  Row AA3 (a removed cell took its pins off their nets with no judgement) is fixed
+  and covered by removal_test.cpp.
 - **Frontier fanout count.** A frontier net counts the loads that the patch takes off
   it when its fanout is judged, so it can look full when it is not
   (Plan.FrontierCopyBelowDrivenBuffer depends on this).
