@@ -513,7 +513,7 @@ recompute. AB1 to AB6 have no fix yet, so each row names what would fix it.
    * - AA3
      - A cell that the change list removes takes its input pins off their nets, and no judgement sees it. The plan judges the connection plan alone and finds the dead logic only when it writes the change list, so a net that loses the pin of a removed cell keeps its start load in every judgement, the final one that writes ``predicted.tsv`` included. In the case, net ``r_n`` drives the hold mux into ``r_q_reg/D`` and two ``and2`` gates 18 um away, whose registers the revision feeds from ``d_in``. The plan moves both data pins onto ``d_in``, removes the gates and ends with code 0, with ``r_q_reg/D`` at fast predicted at +0.0079 ns of hold slack, unchanged. OpenSTA on the edited netlist gives −0.0152 ns (falling) and −0.0090 ns (rising) there. A removed register takes its data, reset and set pins off their nets in the same way, and its clock pin off the clock net of every other register on it.
      - medium
-     - Fixed (commit "Plan: removed cells are judged once the components are settled, ..."). A pin that leaves a net because its cell is removed is a load delta on that net, so every endpoint in the fan-out of the net, and for a clock pin every register on the clock net with the fan-out of its outputs, is judged and listed in ``predicted.tsv``. The removals are judged once the components are settled. A data pin whose hold check they break gets a hold fix, and a dead cell whose removal still breaks a check stays in place, which is always legal, and is named in the report. The specification (Model, Removed cells, Edit rules) states the rules. With the engine of commit 840bd03 the plan of the case puts ``spare_dly_0`` in front of ``r_q_reg/D``, predicted at +0.0747 ns of hold slack at fast, where OpenSTA on the edited netlist gives +0.0752 ns (rising) and +0.0794 ns (falling). Its judgement with the gates removed and no fix predicted −0.0152 ns and −0.0096 ns there. With ``r_q_reg`` dont_touch the plan keeps both gates in place and names them in the report. On the unit case ``removed_register`` the removal of ``r_q_reg`` now changes the other three registers of its clock net. The slow setup of ``a_q_reg/D`` is predicted to lose 20.1 ps, against 19.9 ps in OpenSTA, and the slow hold of ``y_q_reg/D`` to gain 6.5 ps where OpenSTA loses 2.5 ps, within its 51.2 ps margin. The OpenSTA figures come from ``write_export.tcl`` run on the edited netlists.
+     - Fixed (commit "Plan: removed cells are judged once the components are settled, ..."). A pin that leaves a net because its cell is removed is a load delta on that net, so every endpoint in the fan-out of the net, and for a clock pin every register on the clock net with the fan-out of its outputs, is judged and listed in ``predicted.tsv``. The removals are judged once the components are settled. A data pin whose hold check they break gets a hold fix, and a dead cell whose removal still breaks a check stays in place, which is always legal, and is named in the report. The specification (Model, Removed cells, Edit rules) states the rules. With the engine of commit 840bd03 the plan of the case puts ``spare_dly_0`` in front of ``r_q_reg/D``, predicted at +0.0747 ns of hold slack at fast, where OpenSTA on the edited netlist gives +0.0752 ns (rising) and +0.0794 ns (falling). Its judgement with the gates removed and no fix predicted −0.0152 ns and −0.0096 ns there. With ``r_q_reg`` dont_touch the plan keeps both gates in place and names them in the report. On the unit case ``removed_register`` the removal of ``r_q_reg`` now changes the other three registers of its clock net. The slow setup of ``a_q_reg/D`` is predicted to lose 20.1 ps, against 19.9 ps in OpenSTA, and the slow hold of ``y_q_reg/D`` to gain 6.5 ps where OpenSTA loses 2.5 ps, within its 51.2 ps margin. The OpenSTA figures come from ``write_export.tcl`` run on the edited netlists. On the unit case ``removed_load`` (engine of commit be29ee0, unit test Removal.DeadLoadOnCriticalNetIsNoLoss) the removal of ``u_g1`` is predicted to gain 16.4 ps of slow hold slack at ``s_q_reg/D``, with a margin of 16.4 ps, where OpenSTA loses 0.3 ps. The prediction less its margin thus lies 0.3 ps above OpenSTA, inside the 1 ps that the unit tests allow for the rounding of both figures.
      - unit tests Removal.DeadLoadKeepsHoldMet, Removal.DeadLoadHoldIsPredicted and Removal.DeadLoadOnCriticalNetIsNoLoss, which fail on the engine of commit 371b951 and pass on that of commit 840bd03
    * - AB1
      - A group new at a pin that is anchored on a row of another launching clock keeps that row's uncertainty, while the Penknife specification (Electrical limits) takes the largest uncertainty of any clock, pin or clock pair for every check and calls it pessimistic. The block of the ``timer_sdc`` unit case was given clocks ``clk`` and virtual ``vclk`` of 2 ns, 0.05 ns of uncertainty on each, ``set_clock_uncertainty -from vclk -to clk -setup 0.5`` and ``r_in`` on ``vclk`` (input delay 0.8 ns). ``spare_and_0`` takes ``s_in`` and ``r_in`` in front of ``z_q_reg/D``, and the ``vclk`` group there is anchored on the ``clk`` row. ``penknife-engine time`` predicts its setup slack at 1.0848 ns slow and 1.1196 ns fast, with margins of 0.0288 and 0.0182 ns, where OpenSTA on the edited netlist gives 0.6350 and 0.6696 ns. The prediction is 0.45 ns optimistic, the excess of the pair's uncertainty over the anchor's. A hold uncertainty of a pair takes the same path through the code (argued, not run). A pin uncertainty is the same for every row of the pin, so only inter-clock uncertainties are affected, and the sign-off modes of pktbuf set none.
