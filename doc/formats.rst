@@ -121,6 +121,37 @@ command may run over several lines that end in a backslash, and object lists are
 written as ``[list [get_cells {NAME}] ...]``. How the engine reads it is given in the
 Penknife specification (Electrical limits).
 
+ports_MODE.tsv
+~~~~~~~~~~~~~~
+
+``port minmax rf driving_cell from_pin to_pin transition_rise transition_fall input_transition drive pin_load wire_load``
+
+How the mode's constraints drive and load the top-level ports, as ``sdc_MODE.sdc``
+gives them. One row for each port bit, analysis (``max``, ``min``) and transition
+at the port (``r``, ``f``) where the mode sets any of these, sorted by port, and no
+row for a port that it leaves alone. The file is written for every mode, with its
+header only where no port is constrained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - value
+   * - ``driving_cell``
+     - library cell of ``set_driving_cell``
+   * - ``from_pin``, ``to_pin``
+     - its ``-from_pin`` (``-`` where none is given) and its ``-pin``
+   * - ``transition_rise``, ``transition_fall``
+     - its ``-input_transition_rise`` and ``-input_transition_fall``, 0 where none is given
+   * - ``input_transition``
+     - ``set_input_transition``
+   * - ``drive``
+     - ``set_drive``, the drive resistance
+   * - ``pin_load``, ``wire_load``
+     - ``set_load -pin_load`` (the default) and ``set_load -wire_load`` on the port
+
+Each is ``-`` where the mode does not set it.
+
 groups_MODE_CORNER.tsv
 ~~~~~~~~~~~~~~~~~~~~~~
 

@@ -557,7 +557,8 @@ the constraints that the timer applied in the export session, never from the
 setup's SDC files. Export writes them with the timer's ``write_sdc`` (``sdc_MODE.sdc``
 in the interface formats). That file has no ``source``, procedure or loop, so a
 command is one line once its backslash continuations are joined, and every value
-is a plain number. An export without the file of every mode was written by an
+is a plain number. The same session reads the port constraints back from that file
+into ``ports_MODE.tsv``. An export without both files of every mode was written by an
 older Penknife and is refused (code 2) with a request to export again.
 
 Each command of the file is read as follows:
@@ -579,6 +580,10 @@ Each command of the file is read as follows:
      - nothing more, since the exception state of the exported groups shows it
    * - ``set_timing_derate -early`` or ``-late``, for cells, nets or both, on no object
      - the derates, which must equal the ``derate`` of the export, or the plan stops with code 2
+   * - ``set_driving_cell``, ``set_drive``, ``set_input_transition``, and ``set_load`` on a port
+     - nothing more, since the export's ``ports_MODE.tsv`` carries them (Model)
+   * - ``set_load`` on a net
+     - bad input (code 2), because the timer then takes that figure for the net's wire capacitance in place of the SPEF's, which the model does not follow
    * - ``current_design``
      - the top, which must equal the export's
 
@@ -594,9 +599,8 @@ tables or they constrain nothing that the engine predicts, and are skipped:
 ``set_clock_latency``, ``set_clock_transition``, ``set_sense``,
 ``set_clock_groups``, ``set_input_delay``, ``set_output_delay``,
 ``set_disable_timing``, ``set_data_check``, ``group_path``, ``set_case_analysis``,
-``set_logic_zero``, ``set_logic_one``, ``set_logic_dc``, ``set_load``,
-``set_port_fanout_number``, ``set_drive``, ``set_driving_cell``,
-``set_input_transition``, ``set_resistance``, ``set_operating_conditions``,
+``set_logic_zero``, ``set_logic_one``, ``set_logic_dc``,
+``set_port_fanout_number``, ``set_resistance``, ``set_operating_conditions``,
 ``set_wire_load_mode``, ``set_voltage``, ``set_min_pulse_width``,
 ``set_max_time_borrow``, ``set_max_area``, and ``set`` of the timer variables
 ``timing_all_clocks_propagated``, ``sta_propagate_all_clocks``,
@@ -700,6 +704,29 @@ Model
   connection, p is its pin count after the edit, and L is its wire length. Its
   driver's delay and slew change by an NLDM lookup at the new load minus a lookup
   at the reference load, and that difference is added to the timer's figure.
+- An input port drives its net as the mode's constraints say, read from the
+  export's ``ports_MODE.tsv``. Each arrival takes the row of its own analysis and
+  transition, so ``-min``, ``-max``, ``-rise`` and ``-fall`` are followed. With a
+  driving cell, the port's arrival and slew change by a lookup in the cell's NLDM
+  tables at the new load minus a lookup at the reference load, as for a cell
+  output. The arc runs from the ``-from_pin`` to the ``-pin`` of
+  ``set_driving_cell``, or, where no ``-from_pin`` is given, from the first input
+  pin in Liberty order that has an arc to the ``-pin``, as in the timer. Its input
+  slew is the driving cell's input transition of the arc's input edge. The delay
+  change takes the net derate, because the timer puts the driving cell's delay on
+  the port's wires. With a drive resistance R (``set_drive``) and no driving cell,
+  delay and slew both change by R times the change of load. A port with only an
+  input transition, or with none of these, keeps its arrival and slew at every load,
+  as in the timer.
+- A port's load (``set_load``, pin and wire load together) is pin capacitance on its
+  net, for an input port as for an output port, in the reference load as well as
+  after the edit. The model keeps one capacitance per pin, so a port whose load
+  differs between ``-min`` and ``-max``, between ``-rise`` and ``-fall`` or between
+  modes is refused (code 2).
+- The port models leave out the driving cell's own pin limits, which the engine
+  does not apply to the port's net, and an inout port, which is timed as a load
+  only. The timer itself ignores ``-multiply_by``, ``-dont_scale`` and
+  ``-no_design_rule`` of ``set_driving_cell``.
 - A pin that leaves a net because the change list removes its cell is a load delta
   on that net, as a pin moved off it is. The net is a changed net, and every
   endpoint in its fan-out is a changed endpoint. A removed register takes its data,
@@ -746,9 +773,9 @@ its worst path:
      - the larger of 25% of its modeled delay (timer's wire delay plus the delta) + 2 ps, and 25% of the delta + 1 ps
    * - new cell, modeled absolutely
      - 10% of its modeled delay + 3 ps
-   * - existing cell with a changed load or input slew
+   * - existing cell, or driving cell of an input port, with a changed load or input slew
      - 15% of the delta + 1 ps
-   * - driver of a new or rerouted net, in addition to its cell row
+   * - driver of a new or rerouted net, an input port's driving cell or drive resistance included, in addition to its cell row
      - its delay change when the modeled load moves by u = 25% of the modeled wire capacitance + 1 fF, the larger of up and down
    * - endpoint whose worst path may start elsewhere
      - the capture clock's late-minus-early spread gained between the shared clock pin and the capture register's clock pin
