@@ -4,6 +4,7 @@ namespace eval pk::export {
 }
 
 source [file join $pk::export::here setup.tcl]
+source [file join $pk::export::here export_ports.tcl]
 
 proc pk::export::plain {name} {
     string map {\\ {}} $name
@@ -77,7 +78,10 @@ proc pk::export::session {} {
         }
         step timing { timing_tables $mode $corner $stage }
         if {$corner eq [lindex [dict get $setup corners] 0]} {
-            step constraints { write_sdc -no_timestamp -digits 6 [file join $stage sdc_$mode.sdc] }
+            step constraints {
+                write_sdc -no_timestamp -digits 6 [file join $stage sdc_$mode.sdc]
+                table [file join $stage ports_$mode.tsv] $pk::export::port_header [port_rows [file join $stage sdc_$mode.sdc]]
+            }
             step clocks { clock_tables $mode $stage }
         }
         if {$physical} {

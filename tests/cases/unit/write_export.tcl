@@ -332,6 +332,13 @@ pk_write_timing $out/export $mode $corner
 pk_write_clocks $out/export $mode
 if {$corner eq "slow"} {
   write_sdc -no_timestamp -digits 6 $out/export/sdc_$mode.sdc
+  source $here/../../../src/tcl/penknife/export_ports.tcl
+  set ports [open $out/export/ports_$mode.tsv w]
+  puts $ports [join $pk::export::port_header \t]
+  foreach row [pk::export::port_rows $out/export/sdc_$mode.sdc] {
+    puts $ports [join $row \t]
+  }
+  close $ports
 }
 
 # PHYSICAL TABLES
