@@ -668,7 +668,7 @@ TEST(Cases, ExportTablesMatchGenerator) {
     ASSERT_EQ(0, result.code) << result.describe();
     std::vector<std::string> files{"slow.spef", "fast.spef"};
     for (const auto& file : listDir(out + "/export")) files.push_back("export/" + file);
-    EXPECT_EQ(17u, files.size()) << "one mode, two corners";
+    EXPECT_EQ(18u, files.size()) << "one mode, two corners";
     for (const auto& file : files)
       EXPECT_EQ(readText(caseDir(name) + "/" + file), readText(out + "/" + file)) << name << "/" << file << " is stale";
   }
