@@ -123,6 +123,10 @@ bool Design::is_clock_pin(int pin) const {
 }
 
 double Design::pin_cap(int corner, int pin) const {
+  if (data.pins[pin].cell < 0) {
+    auto load = data.port_load.find(pin);
+    return load == data.port_load.end() ? 0 : load->second;
+  }
   const LibPin* lib = lib_pin(corner, pin);
   if (!lib) return 0;
   return std::max(lib->rise_cap(), lib->fall_cap());

@@ -50,7 +50,7 @@ class Design {
   const LibCell* lib_cell(int corner, const std::string& master) const;
   const Library* library(int corner, const std::string& master) const;
   bool is_clock_pin(int pin) const;
-  double pin_cap(int corner, int pin) const;  // pF, 0 for ports
+  double pin_cap(int corner, int pin) const;  // pF, a port's load from ports_MODE.tsv
   Point pin_point(int pin) const { return Point{data.pins[pin].x, data.pins[pin].y}; }
 
   // Library masters that a free site may take: combinational, in every

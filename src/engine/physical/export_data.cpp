@@ -3,6 +3,7 @@
 #include <algorithm>
 #include <cmath>
 #include <exception>
+#include <fstream>
 #include <limits>
 #include <thread>
 
@@ -300,6 +301,62 @@ void read_clocks(ExportData& data, const std::string& mode) {
   }
 }
 
+// Returns the load of every port that has one. The model keeps one
+// capacitance per pin, so it must be the same for both analyses and both
+// transitions.
+std::map<int, double> read_ports(ExportData& data, const std::string& mode) {
+  std::string path = join_path(data.folder, "ports_" + mode + ".tsv");
+  if (!std::ifstream(path))
+    throw bad_input(path, 0, "no ports_" + mode + ".tsv: the export was written by an older Penknife; export again");
+  TableReader reader(path, {"port", "minmax", "rf", "driving_cell", "from_pin", "to_pin", "transition_rise",
+                            "transition_fall", "input_transition", "drive", "pin_load", "wire_load"});
+  auto& drives = data.port_drives[mode];
+  std::map<int, int> rows;
+  std::map<int, double> loads;
+  auto not_negative = [&](size_t column) {
+    double value = reader.number(column);
+    if (value < 0) throw reader.error("a negative figure");
+    return value;
+  };
+  while (reader.next()) {
+    int pin = data.find_pin(reader.text(0));
+    if (pin < 0 || data.pins[pin].cell >= 0) throw reader.error("no top-level port " + reader.text(0));
+    auto minmax = reader.field(1), rf = reader.field(2);
+    if (minmax != "max" && minmax != "min") throw reader.error("minmax must be max or min");
+    if (rf != "r" && rf != "f") throw reader.error("rf must be r or f");
+    PortDrive& drive = drives[pin].row[minmax == "max" ? 1 : 0][rf == "r" ? 1 : 0];
+    if (drive.given) throw reader.error("port " + reader.text(0) + " listed twice for one analysis and transition");
+    drive.given = true;
+    ++rows[pin];
+
+    if (reader.is_missing(3) != reader.is_missing(5)) throw reader.error("a driving cell needs its cell and its pin");
+    if (!reader.is_missing(3)) {
+      drive.cell = reader.text(3);
+      if (!reader.is_missing(4)) drive.from_pin = reader.text(4);
+      drive.to_pin = reader.text(5);
+      drive.transition_rise = not_negative(6);
+      drive.transition_fall = not_negative(7);
+    }
+    if (!reader.is_missing(8)) not_negative(8);
+    if (!reader.is_missing(9)) drive.resistance = not_negative(9);
+
+    double load = (reader.is_missing(10) ? 0 : not_negative(10)) + (reader.is_missing(11) ? 0 : not_negative(11));
+    auto seen = loads.emplace(pin, load);
+    if (std::fabs(seen.first->second - load) > 1e-9)
+      throw reader.error("port " + reader.text(0) + " has loads that differ between min and max or rise and fall; " +
+                         "the model keeps one load per port");
+  }
+
+  // A row that is not written has no load.
+  for (const auto& [pin, count] : rows)
+    if (count != 4 && loads[pin] != 0)
+      throw bad_input(path, 0, "port " + data.pins[pin].name + " has a load for only some analyses or transitions; " +
+                                   "the model keeps one load per port");
+  for (auto entry = loads.begin(); entry != loads.end();)
+    entry = entry->second == 0 ? loads.erase(entry) : std::next(entry);
+  return loads;
+}
+
 void read_scenario(const ExportData& data, Scenario& scenario) {
   std::string suffix = scenario.mode + "_" + scenario.corner + ".tsv";
 
@@ -405,6 +462,19 @@ ExportData read_export(const std::string& folder, bool with_timing) {
   read_rows(data);
   read_blockages(data);
   for (const auto& mode : data.modes) read_clocks(data, mode);
+  std::map<int, double> loads;
+  for (const auto& mode : data.modes) {
+    std::map<int, double> mode_loads = read_ports(data, mode);
+    if (mode == data.modes.front()) loads = mode_loads;
+    bool same = loads.size() == mode_loads.size();
+    for (const auto& [pin, load] : mode_loads)
+      same = same && loads.count(pin) && std::fabs(loads[pin] - load) <= 1e-9;
+    if (!same)
+      throw bad_input(join_path(data.folder, "ports_" + mode + ".tsv"), 0,
+                      "the port loads of mode " + mode + " differ from those of mode " + data.modes.front() +
+                          "; the model keeps one load per port");
+  }
+  data.port_load.insert(loads.begin(), loads.end());
   if (!with_timing) return data;
 
   for (const auto& mode : data.modes)

@@ -1,5 +1,6 @@
 #pragma once
 
+#include <cmath>
 #include <cstdint>
 #include <map>
 #include <string>
@@ -113,6 +114,21 @@ struct EndpointCheck {
   float required, slack;
 };
 
+// How the constraints of a mode drive an input port, for one analysis and one
+// transition at the port (ports_MODE.tsv).
+struct PortDrive {
+  bool given = false;
+  std::string cell;      // driving cell, empty where none
+  std::string from_pin;  // empty: the first input pin with an arc to to_pin
+  std::string to_pin;
+  double transition_rise = 0, transition_fall = 0;  // at the driving cell's input, ns
+  double resistance = NAN;  // set_drive, kOhm
+};
+
+struct PortDrives {
+  PortDrive row[2][2];  // [late][rise]
+};
+
 struct Scenario {
   std::string mode, corner;
   std::vector<TimingGroup> groups;
@@ -146,6 +162,9 @@ struct ExportData {
   std::vector<SiteRow> rows;
   std::vector<Blockage> blockages;
   std::unordered_map<std::string, int> cell_index, pin_index, net_index;
+
+  std::map<std::string, std::unordered_map<int, PortDrives>> port_drives;  // by mode, input port pin
+  std::unordered_map<int, double> port_load;  // port pin: pin and wire load, pF, the same in every mode
 
   std::map<std::string, std::vector<ClockDefinition>> clocks;                 // by mode
   std::map<std::string, std::unordered_map<int, std::vector<ClockArrival>>> clock_pins;  // by mode

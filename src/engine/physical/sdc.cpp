@@ -13,17 +13,17 @@ namespace pk::physical {
 
 namespace {
 
-// Commands whose effect is already in the exported tables, or that constrain
-// nothing the engine predicts
+// Commands whose effect is already in the exported tables, ports_MODE.tsv
+// included, or that constrain nothing the engine predicts
 const std::set<std::string> kSkipped = {
     "create_clock",         "create_generated_clock", "set_propagated_clock",   "set_clock_latency",
     "set_clock_transition", "set_sense",              "set_clock_groups",       "set_input_delay",
     "set_output_delay",     "set_disable_timing",     "set_data_check",         "group_path",
     "set_case_analysis",    "set_logic_zero",         "set_logic_one",          "set_logic_dc",
-    "set_load",             "set_port_fanout_number", "set_drive",              "set_driving_cell",
-    "set_input_transition", "set_resistance",         "set_operating_conditions", "set_wire_load_mode",
-    "set_voltage",          "set_min_pulse_width",    "set_max_time_borrow",    "set_max_area",
-    "set_min_fanout",       "set_min_capacitance"};
+    "set_port_fanout_number", "set_drive",            "set_driving_cell",       "set_input_transition",
+    "set_resistance",       "set_operating_conditions", "set_wire_load_mode",   "set_voltage",
+    "set_min_pulse_width",  "set_max_time_borrow",    "set_max_area",           "set_min_fanout",
+    "set_min_capacitance"};
 
 const std::set<std::string> kVariables = {"timing_all_clocks_propagated", "sta_propagate_all_clocks",
                                           "timing_enable_preset_clear_arcs", "sta_preset_clear_arcs_enabled"};
@@ -130,6 +130,15 @@ void Reader::command(const std::vector<std::string>& words) {
   }
   if (name == "set") {
     if (words.size() != 3 || !kVariables.count(words[1])) throw error("set of a variable that is not read");
+    return;
+  }
+  // A load on a net replaces its SPEF wire capacitance in the timer, which
+  // the model does not follow; a load on a port is in ports_MODE.tsv.
+  if (name == "set_load") {
+    for (size_t i = 1; i < words.size(); ++i)
+      if (words[i].find("get_nets ") != std::string::npos)
+        throw error("set_load on a net is not modeled: the timer takes it for the net's wire capacitance in place of "
+                    "the SPEF's");
     return;
   }
   if (name == "set_clock_uncertainty") return uncertainty(words);

@@ -160,6 +160,17 @@ struct ArcLibrary {
   }
 };
 
+// Input pin of a driving cell's arc: the given one, or the first input pin in
+// Liberty order with an arc to the output pin, as the timer takes it.
+std::string drive_from_pin(const LibCell* cell, const std::vector<Arc>& arcs, const PortDrive& drive) {
+  if (!drive.from_pin.empty()) return drive.from_pin;
+  if (!cell) return "";
+  for (const auto& pin : cell->pins)
+    for (const Arc& arc : arcs)
+      if (arc.from == pin.name && arc.to == drive.to_pin) return pin.name;
+  return "";
+}
+
 }  // namespace
 
 // Timing arcs of each master per corner, built on first use.
@@ -240,6 +251,7 @@ TimingModel::TimingModel(const Design& design, std::vector<Spef> spefs, std::vec
     scenario_corner_.push_back(corner);
     limits_.push_back(data.constraints.at(scenario.mode));
   }
+  check_port_drives();
   build_levels();
   build_reference();
   build_clock_tree();
@@ -249,6 +261,31 @@ TimingModel::TimingModel(const Design& design, std::vector<Spef> spefs, std::vec
 TimingModel::~TimingModel() = default;
 
 double TimingModel::reference_load(int corner, int net) const { return reference_load_[corner][net]; }
+
+// A driving cell that the model can't look up would leave its port's net
+// untimed, so it stops the plan instead.
+void TimingModel::check_port_drives() const {
+  const ExportData& data = design_.data;
+  for (const auto& [mode, drives] : data.port_drives)
+    for (const auto& [pin, rows] : drives)
+      for (const auto& late : rows.row)
+        for (const PortDrive& drive : late) {
+          if (drive.cell.empty()) continue;
+          for (size_t c = 0; c < design_.corners.size(); ++c) {
+            const LibCell* cell = design_.lib_cell(static_cast<int>(c), drive.cell);
+            std::string where = data.folder + "/ports_" + mode + ".tsv: port " + data.pins[pin].name + ": driving cell " +
+                                drive.cell;
+            if (!cell) throw bad_input(where + " is in no Liberty of corner " + design_.corners[c]);
+            const auto& arcs = arcs_->get(design_, drive.cell, static_cast<int>(c));
+            std::string from = drive_from_pin(cell, arcs, drive);
+            bool found = false;
+            for (const Arc& arc : arcs) found = found || (arc.from == from && arc.to == drive.to_pin);
+            if (!found)
+              throw bad_input(where + " has no arc from " + (from.empty() ? "any input" : from) + " to " + drive.to_pin +
+                              " at corner " + design_.corners[c]);
+          }
+        }
+}
 
 std::string TimingModel::group_label(int scenario, int group) const {
   const Scenario& entry = design_.data.scenarios[scenario];
@@ -330,7 +367,7 @@ void TimingModel::build_reference() {
                fits_[c].connection_capacitance * std::max<double>(0, net.pins.size() - 1);
       }
       for (int pin : net.pins)
-        if (pin != net.driver) load += design_.pin_cap(static_cast<int>(c), pin);
+        if (pin != net.driver || data.pins[pin].cell < 0) load += design_.pin_cap(static_cast<int>(c), pin);
       reference_load_[c][n] = static_cast<float>(load);
     }
   }
@@ -716,7 +753,7 @@ struct TimingModel::Overlay {
     return -1;
   }
   double pin_cap(int corner, int pin) const {
-    if (is_port(pin)) return 0;
+    if (is_port(pin)) return design.pin_cap(corner, pin);
     const LibCell* cell = design.lib_cell(corner, master(pin));
     const LibPin* lib = cell ? cell->pin(port(pin)) : nullptr;
     return lib ? std::max(lib->rise_cap(), lib->fall_cap()) : 0;
@@ -754,7 +791,7 @@ struct TimingModel::Overlay {
     }
     double load = wire_cap(corner, index);
     for (int pin : edit.nets[index].pins)
-      if (!drives(pin)) load += pin_cap(corner, pin);
+      if (!drives(pin) || is_port(pin)) load += pin_cap(corner, pin);
     return load;
   }
 
@@ -1321,6 +1358,85 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
         return result_entries;
       };
 
+      // INPUT PORTS
+      // The mode's driving cell or drive resistance at the new load, as a
+      // delta on the timer's arrival and slew at the port. The timer puts the
+      // driving cell's delay on the port's wires, so the net derate applies.
+      auto mode_drives = data.port_drives.find(scenario.mode);
+      auto port_drives = [&](int pin) -> const PortDrives* {
+        if (mode_drives == data.port_drives.end()) return nullptr;
+        auto found = mode_drives->second.find(pin);
+        return found == mode_drives->second.end() ? nullptr : &found->second;
+      };
+      auto evaluate_port = [&](int pin, const PortDrives& drives) {
+        std::vector<Entry> entries = reference_entries(pin);
+        int net = overlay.net_of(pin);
+        if (net < 0 || net != data.pins[pin].net) return entries;
+        double load_new = overlay.load(corner, net);
+        double load_ref = reference_load_[corner][net];
+        double uncertainty = overlay.load_uncertainty(corner, net);
+        double load_late = load_new, load_early = load_new;
+        if (overlay.coupling_lost.count(net) && overlay.edit_index_of_net(net) < 0) {
+          load_late = load_ref;
+          uncertainty = 0;
+        }
+
+        for (Entry& entry : entries) {
+          const PortDrive& drive = drives.row[entry.late][entry.rise];
+          double load = entry.late ? load_late : load_early;
+          double derate = entry.late ? data.net_derate_late : data.net_derate_early;
+          bool modeled = false;
+          double delay_change = 0, slew_change = 0, load_bound = 0;
+          if (!drive.cell.empty()) {
+            const auto& arcs = arcs_->get(design_, drive.cell, corner);
+            std::string from = drive_from_pin(design_.lib_cell(corner, drive.cell), arcs, drive);
+            double chosen = entry.late ? -kInfinity : kInfinity;
+            for (const Arc& arc : arcs) {
+              if (arc.from != from || arc.to != drive.to_pin) continue;
+              const LookupTable& delay_table = entry.rise ? arc.table->cell_rise : arc.table->cell_fall;
+              const LookupTable& slew_table = entry.rise ? arc.table->rise_transition : arc.table->fall_transition;
+              if (delay_table.empty()) continue;
+              for (int from_rise = 0; from_rise < 2; ++from_rise) {
+                if (arc.edge == ArcEdge::kRising && !from_rise) continue;
+                if (arc.edge == ArcEdge::kFalling && from_rise) continue;
+                if (arc.edge == ArcEdge::kNone && arc.sense == Sense::kPositive && from_rise != entry.rise) continue;
+                if (arc.edge == ArcEdge::kNone && arc.sense == Sense::kNegative && from_rise == entry.rise) continue;
+                double input_slew = from_rise ? drive.transition_rise : drive.transition_fall;
+                double delay = table_lookup(delay_table, input_slew, load) * derate;
+                if (entry.late ? delay <= chosen : delay >= chosen) continue;
+                chosen = delay;
+                modeled = true;
+                delay_change = delay - table_lookup(delay_table, input_slew, load_ref) * derate;
+                slew_change = table_lookup(slew_table, input_slew, load) - table_lookup(slew_table, input_slew, load_ref);
+                load_bound = 0;
+                if (uncertainty > 0) {
+                  double above = table_lookup(delay_table, input_slew, load + uncertainty) * derate;
+                  double below = table_lookup(delay_table, input_slew, std::max(0.0, load - uncertainty)) * derate;
+                  load_bound = std::max(std::fabs(above - delay), std::fabs(delay - below));
+                }
+              }
+            }
+          } else if (!std::isnan(drive.resistance)) {
+            modeled = true;
+            delay_change = drive.resistance * (load - load_ref) * derate;
+            slew_change = drive.resistance * (load - load_ref);
+            load_bound = drive.resistance * uncertainty * derate;
+          }
+          if (!modeled) continue;
+
+          double bound = std::fabs(delay_change) >= kDelayEpsilon
+                             ? kChangedCellShare * std::fabs(delay_change) + kChangedCellFloor
+                             : 0;
+          bound += load_bound;
+          entry.arrival += delay_change;
+          entry.slew = std::max(0.0, entry.slew + slew_change);
+          entry.margin += bound;
+          entry.loss += as_loss(entry.late, delay_change);
+          entry.loss_margin += bound;
+        }
+        return entries;
+      };
+
       // PROPAGATION
       using Item = std::pair<int, int>;  // level, pin
       std::priority_queue<Item, std::vector<Item>, std::greater<Item>> queue;
@@ -1338,7 +1454,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
         if (net < 0) push(pin);
       for (const auto& [net, lost] : overlay.coupling_lost) {
         int source = overlay.driver(net);
-        if (source >= 0 && !overlay.is_port(source)) push(source);
+        if (source >= 0 && (!overlay.is_port(source) || port_drives(source))) push(source);
       }
 
       auto same = [](const std::vector<Entry>& a, const std::vector<Entry>& b) {
@@ -1365,8 +1481,14 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
         queue.pop();
         queued.erase(pin);
         ++evaluations;
-        if (overlay.is_port(pin) && overlay.drives(pin)) continue;
-        std::vector<Entry> entries = overlay.drives(pin) ? evaluate_output(pin) : evaluate_sink(pin);
+        std::vector<Entry> entries;
+        if (overlay.is_port(pin) && overlay.drives(pin)) {
+          const PortDrives* drives = port_drives(pin);
+          if (!drives) continue;
+          entries = evaluate_port(pin, *drives);
+        } else {
+          entries = overlay.drives(pin) ? evaluate_output(pin) : evaluate_sink(pin);
+        }
         if (same(entries, current(pin)) && value.count(pin)) continue;
         bool unchanged = same(entries, current(pin));
         value[pin] = std::move(entries);

@@ -127,6 +127,7 @@ class TimingModel {
   struct Overlay;
   struct Arcs;
   friend struct Overlay;
+  void check_port_drives() const;
   void build_levels();
   void build_reference();
   void build_clock_tree();
