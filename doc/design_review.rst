@@ -532,7 +532,7 @@ recompute. AB1 to AB6 have no fix yet, so each row names what would fix it.
    * - AB4
      - ``set_driving_cell`` and ``set_load`` are skipped because their effect is said to be in the exported tables, but the model keeps an input port's arrival and slew whatever its net's load, and gives an output port no capacitance. The ``timer_sdc`` block with one 2 ns clock, no multicycle and ``set_driving_cell -lib_cell sg13g2_buf_1 -pin X [all_inputs]``: with ``changes_and.tcl``, which adds ``spare_and_0/B`` to ``s_in``, OpenSTA gives ``z_q_reg/D``, the other load of ``s_in``, 21.9 ps less setup slack at slow (0.8025 to 0.7806 ns), while ``time`` predicts no change with a margin of 7.3 ps. With ``sg13g2_buf_4``, the driving cell of every pktbuf input, the loss is 5.8 ps against a margin of 3.5 ps. With ``set_load 0.05`` and an output delay on ``z_out``, and ``spare_buf_0`` put between ``z_q_reg/Q`` and ``z_out``, the slow setup slack at ``z_out`` is predicted at 0.3588 ns against OpenSTA's 0.4661 ns, and the slow hold slack at 1.3860 ns with a margin of 0.0483 ns against 1.3037 ns. Without the load both agree within 0.5 ps. pktbuf puts 10 fF on every output.
      - medium
-     - None yet. Export must write each port's driving cell, input transition and load, and the model must time a port's net with them. Otherwise the Penknife specification (Electrical limits) must not list these commands as carried by the tables.
+     - Fixed (commit "Engine: an input port's driving cell or drive resistance from ports_MODE.tsv times its net at the new load, ..."). Each export session reads the timer's own ``sdc_MODE.sdc`` back into ``ports_MODE.tsv``, with the driving cell, its pins and input transitions, the drive resistance, the input transition and the load of every constrained port, per analysis and transition. The engine changes an input port's arrival and slew by the driving cell's NLDM lookup at the new load less that at the reference load, or by the drive resistance times the change of load, and counts a port's load as pin capacitance on its net. ``set_load`` on a net, and a port load that differs between analyses, transitions or modes, are refused with code 2. The Penknife specification (Electrical limits, Model, Error bounds) and the interface formats (ports_MODE.tsv) say what is modelled and what is not. The review's cases were run again with the engine of commit eb5e4ac and OpenSTA on the edited netlists, with the same wires. With ``sg13g2_buf_1`` the slow setup of ``z_q_reg/D`` is predicted at 0.7827 ns (margin 21.2 ps) against OpenSTA's 0.7806 ns, and with ``sg13g2_buf_4`` at 0.8070 ns (margin 8.8 ps) against 0.8064 ns. With the 50 fF load on ``z_out``, its slow setup is predicted at 0.4666 ns against 0.4661 ns and its slow hold at 1.3059 ns (margin 84.6 ps) against 1.3037 ns. A driving cell with ``-from_pin``, a drive resistance, and different cells for ``-min`` and ``-max`` gave errors between −2.1 ps and +1.2 ps at ``z_q_reg/D``, each within its margin. With input transitions and no driving cell or load, the predictions at ``z_out`` are the same as before the fix.
      - none yet
    * - AB5
      - The ``TIMING`` figures count a group that the edit takes off a pin at its reference slack, so a gain made by removing the failing path does not show. The ``timer_sdc`` block with ``s_in`` at an input delay of 2.1 ns, which makes ``z_q_reg/D`` the only failing setup endpoint (-0.0825 ns slow, -0.1237 ns fast), and ``r_in`` on a virtual clock of the same period. The revision makes ``z_q_reg`` sample ``r_in``, and plan maps it as one pin move. ``report.txt`` gives ``func slow setup: worst slack -0.0825 -> -0.0825, WNS -0.0825 -> -0.0825, TNS -0.0825 -> -0.0825``, and the same at fast, while OpenSTA on the revision finds a worst setup slack of +1.2001 ns and no TNS. The ``clk`` row at the pin has no current arrival, so ``judge`` skips it as gone and then counts it with the untouched rows. The Penknife specification (Timing) counts a changed group at its new slack, so the gain should show. The figures err on the pessimistic side, so no bar is put at risk.

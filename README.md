@@ -211,7 +211,8 @@ Each item names its cause and, where one exists, the run that shows it.
   by Plan.DontTouchSideCellFixedBelow. The report line that lists such a cell is not
   checked by a test.
   Row AA3 (a removed cell took its pins off their nets with no judgement) is fixed,
-  without a unit test yet.
+  without a unit test yet. So is row AB4 (the model kept an input port's arrival and
+  slew whatever the load of its net, and gave an output port no capacitance).
 - **Frontier fanout count.** A frontier net counts the loads that the patch takes off
   it when its fanout is judged, so it can look full when it is not
   (Plan.FrontierCopyBelowDrivenBuffer depends on this).
