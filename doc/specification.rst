@@ -773,7 +773,7 @@ its worst path:
      - the larger of 25% of its modeled delay (timer's wire delay plus the delta) + 2 ps, and 25% of the delta + 1 ps
    * - new cell, modeled absolutely
      - 10% of its modeled delay + 3 ps
-   * - existing cell, or driving cell of an input port, with a changed load or input slew
+   * - existing cell with a changed load or input slew, or an input port's driving cell or drive resistance with a changed load
      - 15% of the delta + 1 ps
    * - driver of a new or rerouted net, an input port's driving cell or drive resistance included, in addition to its cell row
      - its delay change when the modeled load moves by u = 25% of the modeled wire capacitance + 1 fF, the larger of up and down
