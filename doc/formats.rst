@@ -340,8 +340,10 @@ Penknife specification (Timing) defines them. An endpoint counts at its worst ov
 groups and transitions. A group that has a row in ``predicted.tsv`` counts at that
 row's ``predicted``, and every other group at its slack in the export's
 ``endpoints_MODE_CORNER.tsv``. Checks of cells that the change list removes are left
-out of the predicted figures, as they are left out of ``predicted.tsv``. ``W``,
-``N`` and ``T`` are the worst slack, WNS and TNS again with each changed row at its
+out of the predicted figures, as they are left out of ``predicted.tsv``. So is a
+reference row whose group the edit takes off its endpoint, and an endpoint that no
+group reaches any more does not count. ``W``, ``N`` and ``T`` are the worst slack,
+WNS and TNS again, without the same rows and with each changed row at its
 slack less its margin (s + Δ − e), the figures that the feasibility rule compares
 with the reference. The section ends with the number of changed endpoint checks and
 how many of them had a shared clock pin, with the mean margin that it saved against
@@ -407,7 +409,8 @@ predicted.tsv
 
 One row for each endpoint and group whose timing the chosen patch changes, at each
 mode, corner and check. An endpoint in the fan-out of a net that a removed cell's pin
-leaves is one of them. Checks of cells that the change list removes have no row.
+leaves is one of them. Checks of cells that the change list removes have no row,
+and nor has a group that the edit takes off its endpoint.
 ``predicted`` is ``reference + delta``. Where a group is
 new at an endpoint that the reference has, ``reference`` is that endpoint's
 reference slack for the check (its worst over groups) and ``new`` is 0. For an

@@ -518,9 +518,14 @@ limits:
 
 The modeled slew carries the same error bound as delay (below), and the modeled
 capacitance carries the load bound of the Error bounds table. Each must meet the
-limit with its bound. Where the nearest copy of a frontier net is full,
-another copy is taken, or a spare buffer is added and counted. A change that meets
-no limit is reported as ``ELECTRICAL``.
+limit with its bound. Where the nearest copy of a frontier net is full, another
+copy is taken, or a spare buffer is added and counted. A change that meets no limit
+is reported as ``ELECTRICAL``.
+
+A net driven by an input port has no Liberty limit of its own, so it is held to the
+SDC limits of the mode alone, in the fanout count and in the judgement, as the timer
+holds the port. Where the mode sets none, its fanout is free. Its sinks are still
+held to their own Liberty transition limits.
 
 Before placement the new loads on each frontier net are counted: patch cell
 inputs, pins that patch records drive from it, and pins that ``move`` records put
@@ -568,7 +573,7 @@ Each command of the file is read as follows:
    * - command
      - read as
    * - ``set_clock_uncertainty`` on a clock, a pin or a pair of clocks
-     - the setup or hold uncertainty of the mode, the largest value given
+     - the setup or hold uncertainty of the mode, the largest value given, and the value of each clock, pin and pair of clocks
    * - ``set_max_fanout``, ``set_max_transition``, ``set_max_capacitance`` on ``[current_design]``
      - the SDC limit of the table above
    * - ``set_max_transition`` on a clock (clock path or data path)
@@ -582,8 +587,10 @@ Each command of the file is read as follows:
    * - ``current_design``
      - the top, which must equal the export's
 
-The largest uncertainty of any clock, pin or clock pair is taken for every check,
-which is pessimistic where a mode sets several.
+A required time derived from the capture clock's arrival takes the largest
+uncertainty of any clock, pin or clock pair, which is pessimistic where a mode sets
+several. One anchored on a reference row takes the values of the clock pairs
+(Groups new at a pin).
 
 A limit on a port or pin (``set_max_fanout``, ``set_max_transition`` or
 ``set_max_capacitance``) and the lower limits ``set_min_fanout`` and
@@ -621,8 +628,10 @@ WNS is the worst slack where it is negative, and zero otherwise. TNS is the sum 
 the negative slacks, one per endpoint (its worst over groups and transitions).
 Both are taken per mode, corner and check (setup, hold). After an edit, a group and
 transition that the edit changes counts at its new slack and every other one at
-its reference slack, so a gain counts as well as a loss. A new endpoint counts at
-its own slack.
+its reference slack, so a gain counts as well as a loss. A group that the edit takes
+off a pin no longer counts there, and an endpoint that no group reaches any more
+counts as none, as the checks of a removed cell do. A new endpoint counts at its own
+slack.
 
 The reference is the export of the routed block with the sign-off SPEF of each
 corner, the derates that the timer applied (late 1.05, early 0.95) and propagated
@@ -638,24 +647,40 @@ A patch can bring a timing group to a checked pin that had no row of that group 
 the reference. Its required time is then derived at each capture clock of the pin.
 Where the edit leaves the clock pin's arrival unchanged, a reference row at the pin
 with the same capture clock, transition and analysis anchors it, provided that the
-row's exception state does nothing at this check. The row's required time is moved
-by the difference of the capture edges and of the setup or hold value. Without such
-a row, a register pin takes the capture edge and the clock's arrival at its clock
-pin, less the setup value or plus the hold value, and the uncertainty that the
-timer applied in the mode (Electrical limits, SDC). A port, an unclocked launch, or
-launch and capture clocks without a common edge give no required time.
+row's exception state does nothing at this check. A row of the group's own launching
+clock is taken first. The row's required time is moved by the difference of the
+capture edges and of the setup or hold value, and, where the row has another
+launching clock, by the difference of the uncertainties of the two clock pairs.
+
+The uncertainty of a pair of launching and capture clocks is the pair's own value
+where the mode sets one (``-from`` and ``-to``), as in the timer. Otherwise it is the
+uncertainty of the capture clock at the pin, which is the same for both rows, so
+the move is zero where neither pair has a value of its own. Where only one of them
+has, the other is the capture clock's own value, or 0 where the mode sets none for
+it. Where the mode also sets a pin uncertainty, that value may stand in its place,
+so the smallest and the largest of these and every pin value bound it. The new
+group takes the largest value of its pair over these bounds and over the edges of
+the pair, and the anchor row the smallest, so the derived required time is never
+later for setup, or earlier for hold, than the timer's.
+
+Without such a row, a register pin takes the capture edge and the clock's arrival at
+its clock pin, less the setup value or plus the hold value, and the uncertainty that
+the timer applied in the mode (Electrical limits, SDC). A port, an unclocked launch,
+or launch and capture clocks without a common edge give no required time.
 
 The exception state of a group lists, in the timer's own text, each exception whose
-``-from`` the path has met. At a check, an exception takes effect when it applies to
-the check's analysis (``-min`` to hold and removal, ``-max`` to setup and recovery,
-neither to both) and has no ``-to``, or its ``-to`` names the capture clock, the
-checked pin or its instance. A multicycle with ``-max`` applies to hold and removal
-as well, because a setup multicycle also moves the hold check. An exception stays
-out when its ``-to`` (or ``-rise_to`` or ``-fall_to``) is a whole list that names
-none of them. This test comes first, so an exception that stays out leaves no
-required time unknown, whatever its type, ``-through``, transition or other words.
-The timer cuts a list after 21 names, so a list that long, or one that ends in
-``...``, keeps nothing out.
+``-from`` the path has met. A path group (``Group``, from ``group_path``) moves no
+required time, so its entry is passed over at every check, whatever its ``-from`` or
+``-to``, and a state of path groups alone is timed as no exception. At a check, an
+exception takes effect when it applies to the check's analysis (``-min`` to hold and
+removal, ``-max`` to setup and recovery, neither to both) and has no ``-to``, or its
+``-to`` names the capture clock, the checked pin or its instance. A multicycle with
+``-max`` applies to hold and removal as well, because a setup multicycle also moves
+the hold check. An exception stays out when its ``-to`` (or ``-rise_to`` or
+``-fall_to``) is a whole list that names none of them. This test comes first, so an
+exception that stays out leaves no required time unknown, whatever its type,
+``-through``, transition or other words. The timer cuts a list after 21 names, so a
+list that long, or one that ends in ``...``, keeps nothing out.
 
 - A false path that takes effect at every capture clock leaves the check
   unconstrained. The sign-off timer does not time such a check, so it needs no
@@ -1166,9 +1191,10 @@ mapped with ``-timing_advisory``. The guard holds the slack of endpoints that th
 patch does not reach to within 20 ps, while such a patch costs its own endpoints far
 more, and guard rounds around a patch of several hundred cells took hours. On the
 advisory patch of change 08 of pktbuf (340 counted cells), the first guard round
-held 77 stretches and left 11 violations after 31 minutes, and an earlier patch of
-558 cells was still in its guard's detailed route after three and a half hours (run
-record "pktbuf, third full-size ECO runs"). Bar 3 is judged on an unguarded result
+held 77 stretches, and its detailed route stood at 11 violations after 11 iterations
+when the run was stopped 31 minutes in. An earlier patch of 558 cells had not finished three
+hours in, after a first guard round of 114 stretches and a release (run record
+"pktbuf, third full-size ECO runs"). Bar 3 is judged on an unguarded result
 like any other.
 
 Log
