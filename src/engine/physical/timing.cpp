@@ -947,6 +947,9 @@ StateEffect exception_at(const std::string& label, bool late, const std::string&
   bool unknown = false, excluded = false, bounded = false;
   double delay = kInfinity;
   for (const auto& entry : list) {
+    // A path group moves no required time.
+    if (entry.type == "Group") continue;
+
     // A setup multicycle also moves the hold check.
     bool applies = entry.analysis.empty() || (entry.analysis == "max") == late ||
                    (entry.type == "Multicycle" && entry.analysis == "max");
