@@ -68,6 +68,23 @@ bool split_words(const std::string& text, std::vector<std::string>& words) {
   }
 }
 
+// Clock names of a bare name, a braced list or [get_clocks ...]
+bool clock_names(const std::string& word, std::vector<std::string>& names) {
+  std::string list = word;
+  if (starts_with(list, "[get_clocks ") && list.back() == ']') list = trim(list.substr(12, list.size() - 13));
+  else if (list[0] == '[') return false;
+  if (list.size() >= 2 && list.front() == '{' && list.back() == '}') list = list.substr(1, list.size() - 2);
+  size_t before = names.size();
+  for (size_t at = 0; at < list.size();) {
+    while (at < list.size() && std::isspace(static_cast<unsigned char>(list[at]))) ++at;
+    size_t end = at;
+    while (end < list.size() && !std::isspace(static_cast<unsigned char>(list[end]))) ++end;
+    if (end > at) names.push_back(list.substr(at, end - at));
+    at = end;
+  }
+  return names.size() > before;
+}
+
 // A line that ends in an odd number of backslashes goes on in the next one
 bool continued(const std::string& line) {
   size_t slashes = 0;
@@ -152,7 +169,7 @@ void Reader::command(const std::vector<std::string>& words) {
 void Reader::uncertainty(const std::vector<std::string>& words) {
   bool setup = true, hold = true, from = false, to = false;
   double value = NAN;
-  int objects = 0;
+  std::vector<std::string> objects, from_clocks, to_clocks;
   for (size_t i = 1; i < words.size(); ++i) {
     const std::string& word = words[i];
     double parsed = 0;
@@ -163,22 +180,38 @@ void Reader::uncertainty(const std::vector<std::string>& words) {
     } else if (word == "-from" || word == "-rise_from" || word == "-fall_from" || word == "-to" ||
                word == "-rise_to" || word == "-fall_to") {
       if (i + 1 == words.size()) throw error(word + " without a clock");
-      (word.find("from") != std::string::npos ? from : to) = true;
-      ++i;
+      bool is_from = word.find("from") != std::string::npos;
+      (is_from ? from : to) = true;
+      std::vector<std::string> names;
+      if (!clock_names(words[++i], names)) throw error(word + " names no clock");
+      auto& list = is_from ? from_clocks : to_clocks;
+      list.insert(list.end(), names.begin(), names.end());
     } else if (parse_number(word, parsed)) {
       if (!std::isnan(value)) throw error("set_clock_uncertainty with two values");
       value = parsed;
     } else if (word[0] == '-') {
       throw error("set_clock_uncertainty option " + word + " is not read");
     } else {
-      ++objects;
+      objects.push_back(word);
     }
   }
   if (std::isnan(value)) throw error("set_clock_uncertainty without a value");
-  if (from != to || (from ? objects != 0 : objects != 1))
+  if (from != to || (from ? !objects.empty() : objects.size() != 1))
     throw error("set_clock_uncertainty names neither one clock or pin nor a pair of clocks");
   if (setup) limits_.setup_uncertainty = std::max(limits_.setup_uncertainty, value);
   if (hold) limits_.hold_uncertainty = std::max(limits_.hold_uncertainty, value);
+
+  // Values by clock, pin and pair
+  std::vector<std::string> clocks;
+  bool pin = !from && (starts_with(objects[0], "[get_pins ") || starts_with(objects[0], "[get_ports "));
+  if (!from && !pin && !clock_names(objects[0], clocks)) throw error("set_clock_uncertainty on " + objects[0] + " is not read");
+  for (int kind = 0; kind < 2; ++kind) {
+    if (!(kind == 0 ? setup : hold)) continue;
+    if (pin) limits_.pin_uncertainty[kind].add(value);
+    for (const auto& clock : clocks) limits_.clock_uncertainty[kind][clock].add(value);
+    for (const auto& launch : from_clocks)
+      for (const auto& capture : to_clocks) limits_.pair_uncertainty[kind][{launch, capture}].add(value);
+  }
 }
 
 void Reader::limit(const std::vector<std::string>& words) {
@@ -240,6 +273,21 @@ void Reader::derate(const std::vector<std::string>& words) {
 }
 
 }  // namespace
+
+UncertaintyRange SdcLimits::uncertainty(const std::string& launch, const std::string& capture, bool setup) const {
+  int kind = setup ? 0 : 1;
+  auto pair = pair_uncertainty[kind].find({launch, capture});
+  if (pair != pair_uncertainty[kind].end()) return pair->second;
+  UncertaintyRange range;
+  auto own = clock_uncertainty[kind].find(capture);
+  if (own != clock_uncertainty[kind].end()) range = own->second;
+  else range.add(0);
+  if (pin_uncertainty[kind].set()) {
+    range.add(pin_uncertainty[kind].low);
+    range.add(pin_uncertainty[kind].high);
+  }
+  return range;
+}
 
 SdcLimits read_timer_sdc(const std::string& path, const std::string& top) { return Reader(path, top).read(); }
 

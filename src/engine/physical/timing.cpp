@@ -1630,27 +1630,38 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
           bool bounded = effect.kind == StateAt::kMaxDelay;
           const PinTiming* clock_reference =
               clock_moved && bounded ? reference_row(now.clock_pin, capture->group, capture->rise, capture->late) : nullptr;
-          for (int r = first; r < last && (!clock_moved || clock_reference) && !anchored; ++r) {
-            const EndpointCheck& row = reference.checks[r];
-            if (static_cast<bool>(endpoint_late_[s][r]) != late || row.rise != entry.rise) continue;
-            if (capture_clock(row) != clock_group.clock ||
-                state_at(groups[row.group].exception, clock_group.clock) != StateAt::kNone)
-              continue;
-            const PinTiming* row_timing = reference_row(pin, row.group, row.rise, late);
-            double row_capture = 0;
-            if (!row_timing || !capture_time(groups[row.group], clock_group.clock, clock_group.edge, late, row_capture))
-              continue;
-            Constraint theirs = constraint_of(pin, row.rise, late, row_timing->slew, true);
-            if (std::isnan(theirs.value)) continue;
-            double change = now.value - theirs.value;
-            required = row.required + (capture_at - row_capture) + (late ? -change : change);
-            margin = std::fabs(change) >= kDelayEpsilon ? kChangedCellShare * std::fabs(change) + kChangedCellFloor : 0;
-            if (clock_reference) {
-              required += capture->arrival - clock_reference->arrival;
-              margin += capture->anchored ? capture->loss_margin : capture->margin;
+          // A row of the group's own launching clock is tried first. A row of
+          // another one carries the uncertainty of its own clock pair, so the
+          // required time moves by the difference of the two pairs.
+          for (int pass = 0; pass < 2 && !anchored; ++pass)
+            for (int r = first; r < last && (!clock_moved || clock_reference) && !anchored; ++r) {
+              const EndpointCheck& row = reference.checks[r];
+              if (static_cast<bool>(endpoint_late_[s][r]) != late || row.rise != entry.rise) continue;
+              const std::string& row_launch = groups[row.group].clock;
+              if ((row_launch == launch.clock) != (pass == 0)) continue;
+              if (capture_clock(row) != clock_group.clock ||
+                  state_at(groups[row.group].exception, clock_group.clock) != StateAt::kNone)
+                continue;
+              const PinTiming* row_timing = reference_row(pin, row.group, row.rise, late);
+              double row_capture = 0;
+              if (!row_timing || !capture_time(groups[row.group], clock_group.clock, clock_group.edge, late, row_capture))
+                continue;
+              Constraint theirs = constraint_of(pin, row.rise, late, row_timing->slew, true);
+              if (std::isnan(theirs.value)) continue;
+              double change = now.value - theirs.value;
+              if (sdc.pair_set(launch.clock, clock_group.clock, late) || sdc.pair_set(row_launch, clock_group.clock, late))
+                change += sdc.uncertainty(launch.clock, clock_group.clock, late).high -
+                          sdc.uncertainty(row_launch, clock_group.clock, late).low;
+              required = row.required + (capture_at - row_capture) + (late ? -change : change);
+              margin = std::fabs(now.value - theirs.value) >= kDelayEpsilon
+                           ? kChangedCellShare * std::fabs(now.value - theirs.value) + kChangedCellFloor
+                           : 0;
+              if (clock_reference) {
+                required += capture->arrival - clock_reference->arrival;
+                margin += capture->anchored ? capture->loss_margin : capture->margin;
+              }
+              anchored = true;
             }
-            anchored = true;
-          }
           if (!anchored) {
             // The exported rows carry endpoint exceptions that the edge alone
             // does not show.
