@@ -175,6 +175,7 @@ class Planner {
   bool below_patch(int copy) const;
   bool copy_usable(int named, int copy) const;
   int fanout_room(int net) const;
+  double driver_fanout_limit(int driver) const;
   void split_full_nets();
   void estimate_positions();
   std::vector<std::pair<int, double>> spare_candidates(int cell, double window) const;
@@ -1553,14 +1554,23 @@ std::vector<int> Planner::copies_of(const Signal& signal) const {
 
 int Planner::fanout_room(int net) const {
   const ExportNet& entry = data_.nets[net];
-  if (entry.driver < 0 || data_.pins[entry.driver].cell < 0) return 1 << 20;
-  double limit = 1e9;
-  for (size_t s = 0; s < data_.scenarios.size(); ++s) {
-    double value = model_.fanout_limit(static_cast<int>(s), data_.cells[data_.pins[entry.driver].cell].master,
-                                       data_.pins[entry.driver].port);
-    if (!std::isnan(value)) limit = std::min(limit, value);
-  }
+  if (entry.driver < 0) return 1 << 20;
+  double limit = driver_fanout_limit(entry.driver);
+  if (std::isnan(limit)) limit = 1e9;
   return static_cast<int>(std::min(limit, 1e6)) - (static_cast<int>(entry.pins.size()) - 1);
+}
+
+// Tightest fanout limit of a driver pin over the scenarios, NaN where none is
+// set. An input port has only the mode's own.
+double Planner::driver_fanout_limit(int driver) const {
+  int cell = data_.pins[driver].cell;
+  const std::string master = cell >= 0 ? data_.cells[cell].master : "";
+  double limit = NAN;
+  for (size_t s = 0; s < data_.scenarios.size(); ++s) {
+    double value = model_.fanout_limit(static_cast<int>(s), master, data_.pins[driver].port);
+    if (!std::isnan(value)) limit = std::isnan(limit) ? value : std::min(limit, value);
+  }
+  return limit;
 }
 
 // A copy below a buffer whose input a patch record drives or moves, or below
@@ -1606,13 +1616,8 @@ int Planner::net_for(const Signal& signal, const Point& consumer) const {
     int sinks = static_cast<int>(entry.pins.size()) - 1;
     auto added = added_loads_.find(copy);
     if (added != added_loads_.end()) sinks += added->second;
-    double limit = 1e9;
-    for (size_t s = 0; s < data_.scenarios.size(); ++s) {
-      int driver_cell = data_.pins[entry.driver].cell;
-      if (driver_cell < 0) continue;
-      double value = model_.fanout_limit(static_cast<int>(s), data_.cells[driver_cell].master, data_.pins[entry.driver].port);
-      if (!std::isnan(value)) limit = std::min(limit, value);
-    }
+    double limit = driver_fanout_limit(entry.driver);
+    if (std::isnan(limit)) limit = 1e9;
     // The named net is kept unless it is full or a judged swap chose another
     // copy; the logic stage chose it.
     double score = copy == net ? 0 : 1e3 + manhattan(design_.pin_point(entry.driver), consumer);

@@ -259,6 +259,7 @@ std::string TimingModel::group_label(int scenario, int group) const {
 double TimingModel::fanout_limit(int scenario, const std::string& master, const std::string& port) const {
   int corner = scenario_corner_[scenario];
   double limit = limits_[scenario].max_fanout;
+  if (master.empty()) return limit;
   const Library* library = design_.library(corner, master);
   if (library && !std::isnan(library->default_max_fanout))
     limit = std::isnan(limit) ? library->default_max_fanout : std::min(limit, library->default_max_fanout);
@@ -2048,27 +2049,28 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
         int id = overlay.net_id(static_cast<int>(k));
         int source = overlay.driver(id);
         // Constant nets carry no transition; their fanout is the tie cell's own business.
-        if (source < 0 || overlay.is_port(source) || overlay.tied(id)) continue;
+        if (source < 0 || overlay.tied(id)) continue;
+        bool port = overlay.is_port(source);
         bool grew = net.existing < 0;
         if (!grew) {
           for (int pin : net.pins)
             if (overlay.is_new(pin) || data.pins[pin].net != net.existing) grew = true;
         }
         if (!grew) continue;
-        const std::string& master = overlay.master(source);
-        const std::string& port = overlay.port(source);
+        // An input port has the mode's limits alone.
+        const std::string master = port ? std::string() : overlay.master(source);
         int sinks = 0;
         for (int pin : net.pins)
           if (!overlay.drives(pin)) ++sinks;
-        double fanout = fanout_limit(static_cast<int>(s), master, port);
+        double fanout = fanout_limit(static_cast<int>(s), master, overlay.port(source));
         if (!std::isnan(fanout) && sinks > fanout) {
           result.electrical = false;
           result.violations.push_back(reference.corner + " fanout " + std::to_string(sinks) + " over " +
                                       format_double(fanout, 0) + " on net " + net.name);
         }
-        const Library* library = design_.library(corner, master);
-        const LibCell* lib = design_.lib_cell(corner, master);
-        const LibPin* lib_pin = lib ? lib->pin(port) : nullptr;
+        const Library* library = port ? nullptr : design_.library(corner, master);
+        const LibCell* lib = port ? nullptr : design_.lib_cell(corner, master);
+        const LibPin* lib_pin = lib ? lib->pin(overlay.port(source)) : nullptr;
         double max_cap = lib_pin && !std::isnan(lib_pin->max_capacitance) ? lib_pin->max_capacitance
                          : library ? library->default_max_capacitance
                                    : NAN;
@@ -2090,8 +2092,9 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
           double max_transition = NAN;
           const LibCell* owner = overlay.is_port(pin) ? nullptr : design_.lib_cell(corner, overlay.master(pin));
           const LibPin* owner_pin = owner ? owner->pin(overlay.port(pin)) : nullptr;
+          const Library* owner_library = port && owner ? design_.library(corner, overlay.master(pin)) : library;
           if (owner_pin && !std::isnan(owner_pin->max_transition)) max_transition = owner_pin->max_transition;
-          else if (library) max_transition = library->default_max_transition;
+          else if (owner_library) max_transition = owner_library->default_max_transition;
           if (!std::isnan(limits_[s].max_transition))
             max_transition = std::isnan(max_transition) ? limits_[s].max_transition
                                                         : std::min(max_transition, limits_[s].max_transition);

@@ -119,8 +119,8 @@ class TimingModel {
   double reference_load(int corner, int net) const;  // pF, wire and pins
   std::string group_label(int scenario, int group) const;
 
-  // Fanout, capacitance and transition limits of a driver pin at a corner,
-  // the tighter of Liberty and the SDC.
+  // Fanout limit of a driver pin at a corner, the tighter of Liberty and the
+  // SDC. An input port, given with no master, has the SDC's alone.
   double fanout_limit(int scenario, const std::string& master, const std::string& port) const;
 
  private:
