@@ -73,11 +73,42 @@ Figures figuresOf(const std::map<std::string, double>& worstByEndpoint) {
   return figures;
 }
 
+// Groups that still reach each net of the patched netlist: those of the start
+// points (input ports and register outputs) in its fan-in, as the export's
+// timing rows give them. A state that changes along the path (-through) is not
+// followed, and no case of these tests has one.
+std::map<std::string, std::set<std::string>> reachingGroups(const PlanResult& r, const std::string& mode,
+                                                            const std::string& corner) {
+  Table timing;
+  std::map<std::string, std::set<std::string>> reaching;
+  EXPECT_EQ("", readTable(r.exportDir + "/timing_" + mode + "_" + corner + ".tsv",
+                          {"pin", "group", "rf", "minmax", "arrival", "slew", "required", "slack"}, timing));
+  std::map<std::string, std::set<std::string>> groupsAt;
+  for (size_t i = 0; i < timing.rows.size(); ++i) groupsAt[timing.at(i, "pin")].insert(timing.at(i, "group"));
+  const auto& cells = library();
+  for (const auto& [net, drivers] : r.patched.drivers())
+    for (const auto& driver : drivers) {
+      const size_t slash = driver.rfind('/');
+      if (slash != std::string::npos) {
+        auto instance = r.patched.instances.find(driver.substr(0, slash));
+        if (instance == r.patched.instances.end()) continue;
+        auto cell = cells.find(instance->second.cell);
+        if (cell == cells.end() || !cell->second.sequential) continue;
+      }
+      auto groups = groupsAt.find(driver);
+      if (groups == groupsAt.end()) continue;
+      for (const auto& reached : fanoutCone(r.patched, net))
+        reaching[reached].insert(groups->second.begin(), groups->second.end());
+    }
+  return reaching;
+}
+
 // The figures that the formats give for one mode, corner and check. A row of
 // predicted.tsv gives the least slack over both transitions and the margin of
 // the transition judged worst, which need not be the same one, so the figures
 // less margin are bounded by the row's predicted slack less its margin below
-// and by its predicted slack above.
+// and by its predicted slack above. A reference row whose group no longer
+// reaches its endpoint leaves the figures.
 void expectedFigures(const PlanResult& r, const std::string& mode, const std::string& corner, const std::string& check,
                      Figures& reference, Figures& predicted, Figures& judged) {
   Table endpoints;
@@ -89,6 +120,7 @@ void expectedFigures(const PlanResult& r, const std::string& mode, const std::st
     return slash != std::string::npos && removed.count(pin.substr(0, slash));
   };
 
+  const auto reaching = reachingGroups(r, mode, corner);
   std::map<std::string, double> referenceWorst, predictedWorst, judgedWorst;
   std::map<std::string, std::set<std::string>> changedGroups;  // endpoint -> groups with a predicted row
   for (size_t i = 0; i < r.predicted.rows.size(); ++i) {
@@ -114,6 +146,8 @@ void expectedFigures(const PlanResult& r, const std::string& mode, const std::st
     if (!referenceWorst.count(pin) || slack < referenceWorst[pin]) referenceWorst[pin] = slack;
     if (removedPin(pin)) continue;
     if (changedGroups.count(pin) && changedGroups[pin].count(endpoints.at(i, "group"))) continue;
+    const auto reached = reaching.find(r.patched.netOf(pin));
+    if (reached == reaching.end() || !reached->second.count(endpoints.at(i, "group"))) continue;
     for (auto* worst : {&predictedWorst, &judgedWorst})
       if (!worst->count(pin) || slack < (*worst)[pin]) (*worst)[pin] = slack;
   }

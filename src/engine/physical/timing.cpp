@@ -1701,6 +1701,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
       // Per kind and endpoint: the least bound (s + delta - e) and predicted
       // slack of its changed rows, and the least reference slack of the rest
       std::unordered_map<int, double> touched_worst[2], touched_predicted[2], untouched[2];
+      std::set<int> dropped[2];  // pins that lost a group of the kind
       auto record = [&](EndpointResult endpoint, int kind) {
         endpoint.scenario = static_cast<int>(s);
         double judged = endpoint.is_new ? endpoint.predicted - endpoint.margin
@@ -1751,7 +1752,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
         int first = reference.check_first[pin], last = reference.check_first[pin + 1];
         std::set<std::tuple<int, int, int>> seen;
         std::vector<bool> row_changed(last - first, false);
-        bool touched = false;
+        bool touched = false, lost = false;
         double worst_reference[2] = {1e30, 1e30};
         for (int r = first; r < last; ++r) {
           const EndpointCheck& row = reference.checks[r];
@@ -1762,7 +1763,14 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
           const Entry* now = nullptr;
           for (const Entry& entry : entries)
             if (entry.group == row.group && entry.rise == row.rise && entry.late == late) now = &entry;
-          if (!now || !ref) continue;  // the path is gone, so the check no longer applies
+          // A group that no longer reaches the pin takes its check with it.
+          if (!now) {
+            row_changed[r - first] = true;
+            dropped[late ? 0 : 1].insert(pin);
+            lost = true;
+            continue;
+          }
+          if (!ref) continue;
           double required_bound = 0;
           double required_shift = required_change(pin, *now, *ref, late, required_bound);
           Capture capture = capture_of(pin, row, late);
@@ -1866,7 +1874,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
 
         // The other rows of a changed endpoint go along unchanged, so that
         // its worst slack can be read off the results.
-        if (touched)
+        if (touched || lost)
           for (int r = first; r < last; ++r) {
             if (row_changed[r - first]) continue;
             const EndpointCheck& row = reference.checks[r];
@@ -1990,9 +1998,9 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
       }
 
       // BLOCK
-      // Changed endpoints and those of removed cells replace their reference
-      // figures. The least slack left among the others is the first in the
-      // reference order that neither set holds.
+      // Changed endpoints, those that lost a group and those of removed cells
+      // replace their reference figures. The least slack left among the
+      // others is the first in the reference order that none of them holds.
       std::set<int> gone;
       for (int cell : edit.removed)
         for (int pin : data.cells[cell].pins)
@@ -2004,6 +2012,12 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
           double rest = kept == untouched[kind].end() ? 1e30 : kept->second;
           after[pin] = {std::min(touched_predicted[kind].at(pin), rest), std::min(bound, rest)};
         }
+        for (int pin : dropped[kind])
+          if (!after.count(pin)) {
+            auto kept = untouched[kind].find(pin);
+            double rest = kept == untouched[kind].end() ? 1e30 : kept->second;
+            after[pin] = {rest, rest};
+          }
         for (int pin : gone) after[pin] = {1e30, 1e30};
 
         double predicted_tns = summary.reference_tns[kind], tns = predicted_tns;
