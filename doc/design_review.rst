@@ -173,7 +173,11 @@ cell although ``hi_n`` ends with six loads, but the freed pins belong to another
 which the group rule of the fanout count would not credit either, so no row is made. The
 figures of the run records "pktbuf, routes of the advisory patches of 08 and the combined
 drop" and "pktbuf, the timer's constraints at full size" that follow from others
-recompute. AB1 to AB6 have no fix yet, so each row names what would fix it.
+recompute. AB4 has no fix yet, so its row names what would fix it. The fixes of
+AB1, AB2, AB3 and AB5 were checked by running the engine of commit 73913df on the
+review's own copies of ``timer_sdc`` and timing the edited netlists in OpenSTA on
+the case generator's wires, as the review did. All 258 unit tests passed on a build
+of that commit.
 
 .. list-table::
    :header-rows: 1
@@ -517,17 +521,17 @@ recompute. AB1 to AB6 have no fix yet, so each row names what would fix it.
    * - AB1
      - A group new at a pin that is anchored on a row of another launching clock keeps that row's uncertainty, while the Penknife specification (Electrical limits) takes the largest uncertainty of any clock, pin or clock pair for every check and calls it pessimistic. The block of the ``timer_sdc`` unit case was given clocks ``clk`` and virtual ``vclk`` of 2 ns, 0.05 ns of uncertainty on each, ``set_clock_uncertainty -from vclk -to clk -setup 0.5`` and ``r_in`` on ``vclk`` (input delay 0.8 ns). ``spare_and_0`` takes ``s_in`` and ``r_in`` in front of ``z_q_reg/D``, and the ``vclk`` group there is anchored on the ``clk`` row. ``penknife-engine time`` predicts its setup slack at 1.0848 ns slow and 1.1196 ns fast, with margins of 0.0288 and 0.0182 ns, where OpenSTA on the edited netlist gives 0.6350 and 0.6696 ns. The prediction is 0.45 ns optimistic, the excess of the pair's uncertainty over the anchor's. A hold uncertainty of a pair takes the same path through the code (argued, not run). A pin uncertainty is the same for every row of the pin, so only inter-clock uncertainties are affected, and the sign-off modes of pktbuf set none.
      - medium
-     - None yet. An anchor row must have the new group's launching clock, or its required time must be moved by the difference between the uncertainties that the timer's constraints give for the two clock pairs (Penknife specification, Groups new at a pin).
+     - Fixed (commit "Timing: a new group anchored on a row of another launching clock is moved by the difference of the two clock pairs' uncertainties, ..."). The reader keeps the setup and hold uncertainty of each clock, pin and pair of clocks. A row of the new group's own launching clock anchors it first, and a row of another one moves the required time by the difference of the two pairs' uncertainties wherever either pair has a value of its own. A pair without one takes the capture clock's own value, bounded by the pin values where the mode sets any, and each bound is taken against the new group. The Penknife specification (Groups new at a pin) states the rule. On the case of the row, ``time`` now predicts the ``vclk`` setup slack at ``z_q_reg/D`` at 0.6348 ns slow and 0.6696 ns fast, against OpenSTA's 0.6350 and 0.6696 ns. With ``-hold 0.3`` for the pair added to a copy of the export's constraints and to OpenSTA's SDC, without a new export, the hold slack there is predicted at 0.3487 and 0.4507 ns against OpenSTA's 0.3482 and 0.4506 ns. A new group anchored on a row whose own pair has the value (the reverse direction) was argued from the code, not run.
      - none yet
    * - AB2
      - A ``group_path -from``, which the reader skips as carrying nothing that the engine uses, puts a ``Group`` entry in the exception state of every path it names, and ``exception_at`` leaves the required time unknown for every entry that takes effect and is neither a false path nor a maximum delay. The ``timer_sdc`` block with a flat mode SDC (2 ns clock, multicycle from ``m_in`` and ``p_in``, no exception at the endpoint) and ``group_path -name host_in -from [get_ports {s_in r_in}]`` exports the group ``Group -from {r_in, s_in}`` for the paths from ``s_in``. ``plan -allow_partial`` with the case's ``revised.v`` ends with code 3 and leaves ``y_q_reg/D`` and ``v_q_reg/D`` ``TIMING`` (``no required time of exception state Group -from {r_in, s_in} at this pin``). Without the ``group_path`` both map with code 0, and the new group's slow setup prediction at ``y_q_reg/D`` (0.2862 ns) is OpenSTA's (0.2863 ns). A path group moves no required time, and with ``-timing_advisory`` the check still gets no prediction, so the change is lost. The SDCs of pktbuf and hdrparse have no ``group_path``.
      - medium
-     - None yet. A ``Group`` entry must be passed over at every check, and the Penknife specification (Groups new at a pin) must say so.
+     - Fixed (commit "Timing: a path group's entry in an exception state is passed over at every check, ..."). ``exception_at`` skips a ``Group`` entry before any other test, so a state of path groups alone is timed as no exception and a row under one can anchor. The Penknife specification (Groups new at a pin) states it. On the export of the row, ``plan -allow_partial`` now ends with code 0 with both points mapped. The slow setup slack of the ``Group -from {r_in, s_in}`` rows is predicted at 0.2862 ns at ``y_q_reg/D`` and 0.2864 ns at ``v_q_reg/D``, where OpenSTA with the ``group_path`` gives 0.2862 and 0.2865 ns on the edited netlist, and the fast and hold figures agree within 0.3 ps.
      - none yet
    * - AB3
      - The design limits that the engine reads from the timer's constraints are never applied to a net driven by an input port. The electrical check of the timing model skips every net whose driver is a port, and ``fanout_room`` gives such a net unlimited room, while OpenSTA holds an input port to the design limit. The ``timer_sdc`` unit case with its own constraints (``set_max_fanout 6`` from ``limits.sdc``, logged as ``limits fanout 6``) and a revision in which ``z_q_reg`` samples ``s_in & rst_n``: plan ends with code 0 and puts ``spare_and_0/A`` on ``rst_n``, which already drives the six reset pins. ``report_check_types -max_fanout`` with the design limit of 6 reports ``rst_n`` at fanout 7 (VIOLATED) on the patched netlist and nothing on the start, so signoff's electrical check fails on a new item. pktbuf sets no design limit.
      - medium
-     - None yet. A net driven by an input port must be held to the mode's design limits in the fanout count and in the judgement, as a cell output is.
+     - Fixed (commit "Plan and timing: a net driven by an input port is held to the mode's SDC limits in the fanout count and the judgement, ..."). ``fanout_room`` and the choice of a copy give a net driven by an input port the mode's ``set_max_fanout`` alone, and the judgement holds its fanout and capacitance to the mode's limits and its sinks' transitions to their own Liberty limits and the mode's. The Penknife specification (Electrical limits) states it. On the case of the row, plan now ends with code 0 with ``spare_buf_0`` on ``rst_n`` and ``w1_q_reg/RESET_B`` moved behind it, and ``report_check_types -max_fanout`` with the limit of 6 reports no violator on the patched netlist. OpenSTA's slacks at ``z_q_reg/D`` and ``w1_q_reg/RESET_B`` lie within the predicted margins at both corners. ``time`` on the review's own change list now reports ``fanout 7 over 6 on net rst_n`` at both corners, and with a design capacitance and transition limit added to a copy of the constraints it reports both on ``rst_n`` and its sinks.
      - none yet
    * - AB4
      - ``set_driving_cell`` and ``set_load`` are skipped because their effect is said to be in the exported tables, but the model keeps an input port's arrival and slew whatever its net's load, and gives an output port no capacitance. The ``timer_sdc`` block with one 2 ns clock, no multicycle and ``set_driving_cell -lib_cell sg13g2_buf_1 -pin X [all_inputs]``: with ``changes_and.tcl``, which adds ``spare_and_0/B`` to ``s_in``, OpenSTA gives ``z_q_reg/D``, the other load of ``s_in``, 21.9 ps less setup slack at slow (0.8025 to 0.7806 ns), while ``time`` predicts no change with a margin of 7.3 ps. With ``sg13g2_buf_4``, the driving cell of every pktbuf input, the loss is 5.8 ps against a margin of 3.5 ps. With ``set_load 0.05`` and an output delay on ``z_out``, and ``spare_buf_0`` put between ``z_q_reg/Q`` and ``z_out``, the slow setup slack at ``z_out`` is predicted at 0.3588 ns against OpenSTA's 0.4661 ns, and the slow hold slack at 1.3860 ns with a margin of 0.0483 ns against 1.3037 ns. Without the load both agree within 0.5 ps. pktbuf puts 10 fF on every output.
@@ -537,10 +541,10 @@ recompute. AB1 to AB6 have no fix yet, so each row names what would fix it.
    * - AB5
      - The ``TIMING`` figures count a group that the edit takes off a pin at its reference slack, so a gain made by removing the failing path does not show. The ``timer_sdc`` block with ``s_in`` at an input delay of 2.1 ns, which makes ``z_q_reg/D`` the only failing setup endpoint (-0.0825 ns slow, -0.1237 ns fast), and ``r_in`` on a virtual clock of the same period. The revision makes ``z_q_reg`` sample ``r_in``, and plan maps it as one pin move. ``report.txt`` gives ``func slow setup: worst slack -0.0825 -> -0.0825, WNS -0.0825 -> -0.0825, TNS -0.0825 -> -0.0825``, and the same at fast, while OpenSTA on the revision finds a worst setup slack of +1.2001 ns and no TNS. The ``clk`` row at the pin has no current arrival, so ``judge`` skips it as gone and then counts it with the untouched rows. The Penknife specification (Timing) counts a changed group at its new slack, so the gain should show. The figures err on the pessimistic side, so no bar is put at risk.
      - low
-     - None yet. A reference row whose group no longer reaches its pin must drop out of the pin's predicted and less-margin figures, as the checks of removed cells do, and the interface formats (report.txt) must say so.
+     - Fixed (commit "Timing: a reference row whose group no longer reaches its endpoint leaves the TIMING figures, ..."). A row whose group the model no longer carries to its pin is marked as gone, so it is neither judged nor counted among the untouched rows, and an endpoint with no row left counts as none. The Penknife specification (Timing) and the interface formats (report.txt, predicted.tsv) state it. On the case of the row, ``report.txt`` now gives ``func slow setup: worst slack -0.0825 -> 1.2001, WNS -0.0825 -> 0.0000, TNS -0.0825 -> 0.0000`` and a fast worst slack of 1.1685 ns, and OpenSTA on the edited netlist gives worst setup slacks of 1.2001 and 1.1685 ns and no TNS. ``Report.TimingSectionMatchesPredicted`` counted such rows at their reference slack and failed on ``exception_new_group``, whose ``clk_c`` rows leave ``b_q_reg/D`` and ``c_q_reg/D``. Its expected figures now leave out a row whose group no start point in the endpoint's fan-in on the patched netlist carries, and it fails on the engine of commit b5ee7d0.
      - none yet
    * - AB6
      - The Penknife specification (Routing without the guard) says that a patch of 558 cells was still in its guard's detailed route after three and a half hours, citing the run record "pktbuf, third full-size ECO runs". That record gives the route of 08 a1 (558 counted cells) as not finished three hours in, after a first guard round of 114 stretches and a release. The 3.7 hours of the record belong to route 04 g3y, stopped in guard round 2. The same sentence says that the first guard round of 08 c1 left 11 violations, where the record says that the round's detailed route stood at 11 violations after 11 iterations when it was stopped.
      - low
-     - None yet. The text must give the record's figures, three hours and a round still running at 11 violations.
+     - Fixed (commit "Specification and formats: anchored new groups take the clock pairs' uncertainties, ..."). The text now gives the record's figures: the round's detailed route of 08 c1 at 11 violations after 11 iterations when the run was stopped 31 minutes in, and the patch of 558 cells not finished three hours in, after a first guard round of 114 stretches and a release.
      - none yet
