@@ -296,6 +296,7 @@ std::string TimingModel::group_label(int scenario, int group) const {
 double TimingModel::fanout_limit(int scenario, const std::string& master, const std::string& port) const {
   int corner = scenario_corner_[scenario];
   double limit = limits_[scenario].max_fanout;
+  if (master.empty()) return limit;
   const Library* library = design_.library(corner, master);
   if (library && !std::isnan(library->default_max_fanout))
     limit = std::isnan(limit) ? library->default_max_fanout : std::min(limit, library->default_max_fanout);
@@ -984,6 +985,9 @@ StateEffect exception_at(const std::string& label, bool late, const std::string&
   bool unknown = false, excluded = false, bounded = false;
   double delay = kInfinity;
   for (const auto& entry : list) {
+    // A path group moves no required time.
+    if (entry.type == "Group") continue;
+
     // A setup multicycle also moves the hold check.
     bool applies = entry.analysis.empty() || (entry.analysis == "max") == late ||
                    (entry.type == "Multicycle" && entry.analysis == "max");
@@ -1749,27 +1753,38 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
           bool bounded = effect.kind == StateAt::kMaxDelay;
           const PinTiming* clock_reference =
               clock_moved && bounded ? reference_row(now.clock_pin, capture->group, capture->rise, capture->late) : nullptr;
-          for (int r = first; r < last && (!clock_moved || clock_reference) && !anchored; ++r) {
-            const EndpointCheck& row = reference.checks[r];
-            if (static_cast<bool>(endpoint_late_[s][r]) != late || row.rise != entry.rise) continue;
-            if (capture_clock(row) != clock_group.clock ||
-                state_at(groups[row.group].exception, clock_group.clock) != StateAt::kNone)
-              continue;
-            const PinTiming* row_timing = reference_row(pin, row.group, row.rise, late);
-            double row_capture = 0;
-            if (!row_timing || !capture_time(groups[row.group], clock_group.clock, clock_group.edge, late, row_capture))
-              continue;
-            Constraint theirs = constraint_of(pin, row.rise, late, row_timing->slew, true);
-            if (std::isnan(theirs.value)) continue;
-            double change = now.value - theirs.value;
-            required = row.required + (capture_at - row_capture) + (late ? -change : change);
-            margin = std::fabs(change) >= kDelayEpsilon ? kChangedCellShare * std::fabs(change) + kChangedCellFloor : 0;
-            if (clock_reference) {
-              required += capture->arrival - clock_reference->arrival;
-              margin += capture->anchored ? capture->loss_margin : capture->margin;
+          // A row of the group's own launching clock is tried first. A row of
+          // another one carries the uncertainty of its own clock pair, so the
+          // required time moves by the difference of the two pairs.
+          for (int pass = 0; pass < 2 && !anchored; ++pass)
+            for (int r = first; r < last && (!clock_moved || clock_reference) && !anchored; ++r) {
+              const EndpointCheck& row = reference.checks[r];
+              if (static_cast<bool>(endpoint_late_[s][r]) != late || row.rise != entry.rise) continue;
+              const std::string& row_launch = groups[row.group].clock;
+              if ((row_launch == launch.clock) != (pass == 0)) continue;
+              if (capture_clock(row) != clock_group.clock ||
+                  state_at(groups[row.group].exception, clock_group.clock) != StateAt::kNone)
+                continue;
+              const PinTiming* row_timing = reference_row(pin, row.group, row.rise, late);
+              double row_capture = 0;
+              if (!row_timing || !capture_time(groups[row.group], clock_group.clock, clock_group.edge, late, row_capture))
+                continue;
+              Constraint theirs = constraint_of(pin, row.rise, late, row_timing->slew, true);
+              if (std::isnan(theirs.value)) continue;
+              double change = now.value - theirs.value;
+              if (sdc.pair_set(launch.clock, clock_group.clock, late) || sdc.pair_set(row_launch, clock_group.clock, late))
+                change += sdc.uncertainty(launch.clock, clock_group.clock, late).high -
+                          sdc.uncertainty(row_launch, clock_group.clock, late).low;
+              required = row.required + (capture_at - row_capture) + (late ? -change : change);
+              margin = std::fabs(now.value - theirs.value) >= kDelayEpsilon
+                           ? kChangedCellShare * std::fabs(now.value - theirs.value) + kChangedCellFloor
+                           : 0;
+              if (clock_reference) {
+                required += capture->arrival - clock_reference->arrival;
+                margin += capture->anchored ? capture->loss_margin : capture->margin;
+              }
+              anchored = true;
             }
-            anchored = true;
-          }
           if (!anchored) {
             // The exported rows carry endpoint exceptions that the edge alone
             // does not show.
@@ -1808,6 +1823,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
       // Per kind and endpoint: the least bound (s + delta - e) and predicted
       // slack of its changed rows, and the least reference slack of the rest
       std::unordered_map<int, double> touched_worst[2], touched_predicted[2], untouched[2];
+      std::set<int> dropped[2];  // pins that lost a group of the kind
       auto record = [&](EndpointResult endpoint, int kind) {
         endpoint.scenario = static_cast<int>(s);
         double judged = endpoint.is_new ? endpoint.predicted - endpoint.margin
@@ -1858,7 +1874,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
         int first = reference.check_first[pin], last = reference.check_first[pin + 1];
         std::set<std::tuple<int, int, int>> seen;
         std::vector<bool> row_changed(last - first, false);
-        bool touched = false;
+        bool touched = false, lost = false;
         double worst_reference[2] = {1e30, 1e30};
         for (int r = first; r < last; ++r) {
           const EndpointCheck& row = reference.checks[r];
@@ -1869,7 +1885,14 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
           const Entry* now = nullptr;
           for (const Entry& entry : entries)
             if (entry.group == row.group && entry.rise == row.rise && entry.late == late) now = &entry;
-          if (!now || !ref) continue;  // the path is gone, so the check no longer applies
+          // A group that no longer reaches the pin takes its check with it.
+          if (!now) {
+            row_changed[r - first] = true;
+            dropped[late ? 0 : 1].insert(pin);
+            lost = true;
+            continue;
+          }
+          if (!ref) continue;
           double required_bound = 0;
           double required_shift = required_change(pin, *now, *ref, late, required_bound);
           Capture capture = capture_of(pin, row, late);
@@ -1973,7 +1996,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
 
         // The other rows of a changed endpoint go along unchanged, so that
         // its worst slack can be read off the results.
-        if (touched)
+        if (touched || lost)
           for (int r = first; r < last; ++r) {
             if (row_changed[r - first]) continue;
             const EndpointCheck& row = reference.checks[r];
@@ -2097,9 +2120,9 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
       }
 
       // BLOCK
-      // Changed endpoints and those of removed cells replace their reference
-      // figures. The least slack left among the others is the first in the
-      // reference order that neither set holds.
+      // Changed endpoints, those that lost a group and those of removed cells
+      // replace their reference figures. The least slack left among the
+      // others is the first in the reference order that none of them holds.
       std::set<int> gone;
       for (int cell : edit.removed)
         for (int pin : data.cells[cell].pins)
@@ -2111,6 +2134,12 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
           double rest = kept == untouched[kind].end() ? 1e30 : kept->second;
           after[pin] = {std::min(touched_predicted[kind].at(pin), rest), std::min(bound, rest)};
         }
+        for (int pin : dropped[kind])
+          if (!after.count(pin)) {
+            auto kept = untouched[kind].find(pin);
+            double rest = kept == untouched[kind].end() ? 1e30 : kept->second;
+            after[pin] = {rest, rest};
+          }
         for (int pin : gone) after[pin] = {1e30, 1e30};
 
         double predicted_tns = summary.reference_tns[kind], tns = predicted_tns;
@@ -2156,27 +2185,28 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
         int id = overlay.net_id(static_cast<int>(k));
         int source = overlay.driver(id);
         // Constant nets carry no transition; their fanout is the tie cell's own business.
-        if (source < 0 || overlay.is_port(source) || overlay.tied(id)) continue;
+        if (source < 0 || overlay.tied(id)) continue;
+        bool port = overlay.is_port(source);
         bool grew = net.existing < 0;
         if (!grew) {
           for (int pin : net.pins)
             if (overlay.is_new(pin) || data.pins[pin].net != net.existing) grew = true;
         }
         if (!grew) continue;
-        const std::string& master = overlay.master(source);
-        const std::string& port = overlay.port(source);
+        // An input port has the mode's limits alone.
+        const std::string master = port ? std::string() : overlay.master(source);
         int sinks = 0;
         for (int pin : net.pins)
           if (!overlay.drives(pin)) ++sinks;
-        double fanout = fanout_limit(static_cast<int>(s), master, port);
+        double fanout = fanout_limit(static_cast<int>(s), master, overlay.port(source));
         if (!std::isnan(fanout) && sinks > fanout) {
           result.electrical = false;
           result.violations.push_back(reference.corner + " fanout " + std::to_string(sinks) + " over " +
                                       format_double(fanout, 0) + " on net " + net.name);
         }
-        const Library* library = design_.library(corner, master);
-        const LibCell* lib = design_.lib_cell(corner, master);
-        const LibPin* lib_pin = lib ? lib->pin(port) : nullptr;
+        const Library* library = port ? nullptr : design_.library(corner, master);
+        const LibCell* lib = port ? nullptr : design_.lib_cell(corner, master);
+        const LibPin* lib_pin = lib ? lib->pin(overlay.port(source)) : nullptr;
         double max_cap = lib_pin && !std::isnan(lib_pin->max_capacitance) ? lib_pin->max_capacitance
                          : library ? library->default_max_capacitance
                                    : NAN;
@@ -2198,8 +2228,9 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
           double max_transition = NAN;
           const LibCell* owner = overlay.is_port(pin) ? nullptr : design_.lib_cell(corner, overlay.master(pin));
           const LibPin* owner_pin = owner ? owner->pin(overlay.port(pin)) : nullptr;
+          const Library* owner_library = port && owner ? design_.library(corner, overlay.master(pin)) : library;
           if (owner_pin && !std::isnan(owner_pin->max_transition)) max_transition = owner_pin->max_transition;
-          else if (library) max_transition = library->default_max_transition;
+          else if (owner_library) max_transition = owner_library->default_max_transition;
           if (!std::isnan(limits_[s].max_transition))
             max_transition = std::isnan(max_transition) ? limits_[s].max_transition
                                                         : std::min(max_transition, limits_[s].max_transition);
