@@ -7,7 +7,8 @@ proc pk_ns {seconds} {
 
 # Launching clock, launch edge and exception state of a path tag, as a list.
 proc pk_group_key {tag} {
-  if {![regexp {^\S+ \S+ [\^v](?:max|min) (\S+) ([\^v])( \(clock prop\))? clk_src \S+ crpr_pin (?:null|\S+ (?:min|max))(.*)$} \
+  # A virtual clock has no source pin, so its tags carry no clk_src.
+  if {![regexp {^\S+ \S+ [\^v](?:max|min) (\S+) ([\^v])( \(clock prop\))?(?: clk_src \S+)? crpr_pin (?:null|\S+ (?:min|max))(.*)$} \
         $tag -> clock edge prop rest]} {
     if {[regexp {^\S+ \S+ [\^v](?:max|min) (unclocked|NULL)} $tag]} {
       return [list - r -]
@@ -201,7 +202,11 @@ proc pk_write_slacks {file} {
       if {![dict exists $checks $name $mm]} { continue }
       set slack [lindex $values 2]
       if {$slack eq ""} { continue }
-      set id [list $group [lindex [dict get $checks $name $mm] 0]]
+      # The minimum output delay gives a hold check, kept apart from the
+      # setup check of the same output port.
+      set check [lindex [dict get $checks $name $mm] 0]
+      if {$check eq "output" && $mm eq "min"} { set check hold }
+      set id [list $group $check]
       if {![dict exists $worst $id] || $slack < [dict get $worst $id]} { dict set worst $id $slack }
     }
     dict for {id slack} $worst {
