@@ -63,6 +63,7 @@ add_executable(penknife_unit_tests
   test_review.cpp
   sdc_source_test.cpp
   timer_sdc_test.cpp
+  timer_ports_test.cpp
   joint_set_test.cpp
   dont_touch_fix_test.cpp
 )
