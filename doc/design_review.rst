@@ -518,27 +518,27 @@ recompute. AB1 to AB6 have no fix yet, so each row names what would fix it.
      - A group new at a pin that is anchored on a row of another launching clock keeps that row's uncertainty, while the Penknife specification (Electrical limits) takes the largest uncertainty of any clock, pin or clock pair for every check and calls it pessimistic. The block of the ``timer_sdc`` unit case was given clocks ``clk`` and virtual ``vclk`` of 2 ns, 0.05 ns of uncertainty on each, ``set_clock_uncertainty -from vclk -to clk -setup 0.5`` and ``r_in`` on ``vclk`` (input delay 0.8 ns). ``spare_and_0`` takes ``s_in`` and ``r_in`` in front of ``z_q_reg/D``, and the ``vclk`` group there is anchored on the ``clk`` row. ``penknife-engine time`` predicts its setup slack at 1.0848 ns slow and 1.1196 ns fast, with margins of 0.0288 and 0.0182 ns, where OpenSTA on the edited netlist gives 0.6350 and 0.6696 ns. The prediction is 0.45 ns optimistic, the excess of the pair's uncertainty over the anchor's. A hold uncertainty of a pair takes the same path through the code (argued, not run). A pin uncertainty is the same for every row of the pin, so only inter-clock uncertainties are affected, and the sign-off modes of pktbuf set none.
      - medium
      - None yet. An anchor row must have the new group's launching clock, or its required time must be moved by the difference between the uncertainties that the timer's constraints give for the two clock pairs (Penknife specification, Groups new at a pin).
-     - none yet
+     - unit test Time.ClockPairUncertaintyOnNewGroupAgainstSta (fails on the engine of commit fb7e053)
    * - AB2
      - A ``group_path -from``, which the reader skips as carrying nothing that the engine uses, puts a ``Group`` entry in the exception state of every path it names, and ``exception_at`` leaves the required time unknown for every entry that takes effect and is neither a false path nor a maximum delay. The ``timer_sdc`` block with a flat mode SDC (2 ns clock, multicycle from ``m_in`` and ``p_in``, no exception at the endpoint) and ``group_path -name host_in -from [get_ports {s_in r_in}]`` exports the group ``Group -from {r_in, s_in}`` for the paths from ``s_in``. ``plan -allow_partial`` with the case's ``revised.v`` ends with code 3 and leaves ``y_q_reg/D`` and ``v_q_reg/D`` ``TIMING`` (``no required time of exception state Group -from {r_in, s_in} at this pin``). Without the ``group_path`` both map with code 0, and the new group's slow setup prediction at ``y_q_reg/D`` (0.2862 ns) is OpenSTA's (0.2863 ns). A path group moves no required time, and with ``-timing_advisory`` the check still gets no prediction, so the change is lost. The SDCs of pktbuf and hdrparse have no ``group_path``.
      - medium
      - None yet. A ``Group`` entry must be passed over at every check, and the Penknife specification (Groups new at a pin) must say so.
-     - none yet
+     - unit test Plan.PathGroupLeavesNewGroupsMapped (fails on the engine of commit fb7e053); unit test Time.PathGroupNewGroupAgainstSta (fails on the engine of commit fb7e053)
    * - AB3
      - The design limits that the engine reads from the timer's constraints are never applied to a net driven by an input port. The electrical check of the timing model skips every net whose driver is a port, and ``fanout_room`` gives such a net unlimited room, while OpenSTA holds an input port to the design limit. The ``timer_sdc`` unit case with its own constraints (``set_max_fanout 6`` from ``limits.sdc``, logged as ``limits fanout 6``) and a revision in which ``z_q_reg`` samples ``s_in & rst_n``: plan ends with code 0 and puts ``spare_and_0/A`` on ``rst_n``, which already drives the six reset pins. ``report_check_types -max_fanout`` with the design limit of 6 reports ``rst_n`` at fanout 7 (VIOLATED) on the patched netlist and nothing on the start, so signoff's electrical check fails on a new item. pktbuf sets no design limit.
      - medium
      - None yet. A net driven by an input port must be held to the mode's design limits in the fanout count and in the judgement, as a cell output is.
-     - none yet
+     - unit test Plan.InputPortNetKeepsDesignFanout (fails on the engine of commit fb7e053)
    * - AB4
      - ``set_driving_cell`` and ``set_load`` are skipped because their effect is said to be in the exported tables, but the model keeps an input port's arrival and slew whatever its net's load, and gives an output port no capacitance. The ``timer_sdc`` block with one 2 ns clock, no multicycle and ``set_driving_cell -lib_cell sg13g2_buf_1 -pin X [all_inputs]``: with ``changes_and.tcl``, which adds ``spare_and_0/B`` to ``s_in``, OpenSTA gives ``z_q_reg/D``, the other load of ``s_in``, 21.9 ps less setup slack at slow (0.8025 to 0.7806 ns), while ``time`` predicts no change with a margin of 7.3 ps. With ``sg13g2_buf_4``, the driving cell of every pktbuf input, the loss is 5.8 ps against a margin of 3.5 ps. With ``set_load 0.05`` and an output delay on ``z_out``, and ``spare_buf_0`` put between ``z_q_reg/Q`` and ``z_out``, the slow setup slack at ``z_out`` is predicted at 0.3588 ns against OpenSTA's 0.4661 ns, and the slow hold slack at 1.3860 ns with a margin of 0.0483 ns against 1.3037 ns. Without the load both agree within 0.5 ps. pktbuf puts 10 fF on every output.
      - medium
      - None yet. Export must write each port's driving cell, input transition and load, and the model must time a port's net with them. Otherwise the Penknife specification (Electrical limits) must not list these commands as carried by the tables.
-     - none yet
+     - unit test Time.DrivingCellOfInputAgainstSta (fails on the engine of commit fb7e053); unit test Time.OutputPortLoadAgainstSta (fails on the engine of commit fb7e053)
    * - AB5
      - The ``TIMING`` figures count a group that the edit takes off a pin at its reference slack, so a gain made by removing the failing path does not show. The ``timer_sdc`` block with ``s_in`` at an input delay of 2.1 ns, which makes ``z_q_reg/D`` the only failing setup endpoint (-0.0825 ns slow, -0.1237 ns fast), and ``r_in`` on a virtual clock of the same period. The revision makes ``z_q_reg`` sample ``r_in``, and plan maps it as one pin move. ``report.txt`` gives ``func slow setup: worst slack -0.0825 -> -0.0825, WNS -0.0825 -> -0.0825, TNS -0.0825 -> -0.0825``, and the same at fast, while OpenSTA on the revision finds a worst setup slack of +1.2001 ns and no TNS. The ``clk`` row at the pin has no current arrival, so ``judge`` skips it as gone and then counts it with the untouched rows. The Penknife specification (Timing) counts a changed group at its new slack, so the gain should show. The figures err on the pessimistic side, so no bar is put at risk.
      - low
      - None yet. A reference row whose group no longer reaches its pin must drop out of the pin's predicted and less-margin figures, as the checks of removed cells do, and the interface formats (report.txt) must say so.
-     - none yet
+     - unit test Plan.RemovedFailingGroupLeavesTimingFigures (fails on the engine of commit fb7e053)
    * - AB6
      - The Penknife specification (Routing without the guard) says that a patch of 558 cells was still in its guard's detailed route after three and a half hours, citing the run record "pktbuf, third full-size ECO runs". That record gives the route of 08 a1 (558 counted cells) as not finished three hours in, after a first guard round of 114 stretches and a release. The 3.7 hours of the record belong to route 04 g3y, stopped in guard round 2. The same sentence says that the first guard round of 08 c1 left 11 violations, where the record says that the round's detailed route stood at 11 violations after 11 iterations when it was stopped.
      - low
