@@ -174,7 +174,10 @@ cell although ``hi_n`` ends with six loads, but the freed pins belong to another
 which the group rule of the fanout count would not credit either, so no row is made. The
 figures of the run records "pktbuf, routes of the advisory patches of 08 and the combined
 drop" and "pktbuf, the timer's constraints at full size" that follow from others
-recompute. AB4 has no fix yet, so its row names what would fix it. The fixes of
+recompute. AB1 to AB6 have since been fixed, AB4 in the export and the engine, AB6
+in the text only, and the others in the specification and the engine. AB1 to AB5 are
+covered by unit tests written from the rows, each of which failed on the engine
+before the fixes. The fixes of
 AB1, AB2, AB3 and AB5 were checked by running the engine of commit 73913df on the
 review's own copies of ``timer_sdc`` and timing the edited netlists in OpenSTA on
 the case generator's wires, as the review did. All 258 unit tests passed on a build
