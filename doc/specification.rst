@@ -522,10 +522,18 @@ limit with its bound. Where the nearest copy of a frontier net is full, another
 copy is taken, or a spare buffer is added and counted. A change that meets no limit
 is reported as ``ELECTRICAL``.
 
-A net driven by an input port has no Liberty limit of its own, so it is held to the
-SDC limits of the mode alone, in the fanout count and in the judgement, as the timer
-holds the port. Where the mode sets none, its fanout is free. Its sinks are still
-held to their own Liberty transition limits.
+A net driven by an input port is held to the SDC limits of the mode and, where the
+mode's ``ports_MODE.tsv`` gives the port a driving cell, to that cell's own Liberty
+limits as well, as the timer holds the port. These are the fanout, capacitance and
+transition limits of the cell's ``-pin``, or its library's defaults where the pin
+gives none (``default_max_fanout`` is 8 in SG13G2). The tighter of the two applies
+in the fanout count and in the judgement, as at a cell output, and it is taken over
+the driving cells of the ``max`` analysis, since the timer checks these limits in
+that analysis alone. A port with a drive resistance, an input transition or nothing
+has only the SDC limits, so its fanout is free where the mode sets none. The sinks of
+a port's net are held to their own Liberty transition limits either way. pktbuf
+drives every input with ``sg13g2_buf_4`` and sets no design limit, so each of its
+input port nets keeps to a fanout of 8.
 
 Before placement the new loads on each frontier net are counted: patch cell
 inputs, pins that patch records drive from it, and pins that ``move`` records put
@@ -664,8 +672,18 @@ has, the other is the capture clock's own value, or 0 where the mode sets none f
 it. Where the mode also sets a pin uncertainty, that value may stand in its place,
 so the smallest and the largest of these and every pin value bound it. The new
 group takes the largest value of its pair over these bounds and over the edges of
-the pair, and the anchor row the smallest, so the derived required time is never
-later for setup, or earlier for hold, than the timer's.
+the pair, and the anchor row the smallest.
+
+The row's required time carries the clock reconvergence pessimism credit of its
+own worst path, which a path of the new group need not get. A new path from a port
+or from another clock gets none. The credit is therefore taken out, by moving the
+required time earlier for setup, or later for hold, by the largest credit that any
+path to the pin can get. That is the capture clock's late-minus-early spread at the
+register's clock pin (Error bounds), or none where the row's launching clock is a
+virtual clock. Where the new group's launching clock is the capture clock and its
+start points have a shared clock pin (Error bounds), every path of the group gets at
+least the spread at that pin, so it is given back. The derived required time is
+thus never later for setup, or earlier for hold, than the timer's.
 
 Without such a row, a register pin takes the capture edge and the clock's arrival at
 its clock pin, less the setup value or plus the hold value, and the uncertainty that
@@ -748,10 +766,10 @@ Model
   after the edit. The model keeps one capacitance per pin, so a port whose load
   differs between ``-min`` and ``-max``, between ``-rise`` and ``-fall`` or between
   modes is refused (code 2).
-- The port models leave out the driving cell's own pin limits, which the engine
-  does not apply to the port's net, and an inout port, which is timed as a load
-  only. The timer itself ignores ``-multiply_by``, ``-dont_scale`` and
-  ``-no_design_rule`` of ``set_driving_cell``.
+- The port models leave out an inout port, which is timed as a load only. The
+  driving cell's own pin limits apply to the port's net (Electrical limits). The
+  timer itself ignores ``-multiply_by``, ``-dont_scale`` and ``-no_design_rule`` of
+  ``set_driving_cell``.
 - A pin that leaves a net because the change list removes its cell is a load delta
   on that net, as a pin moved off it is. The net is a changed net, and every
   endpoint in its fan-out is a changed endpoint. A removed register takes its data,
