@@ -1561,13 +1561,13 @@ int Planner::fanout_room(int net) const {
 }
 
 // Tightest fanout limit of a driver pin over the scenarios, NaN where none is
-// set. An input port has only the mode's own.
+// set. An input port has the mode's own and its driving cell's.
 double Planner::driver_fanout_limit(int driver) const {
   int cell = data_.pins[driver].cell;
-  const std::string master = cell >= 0 ? data_.cells[cell].master : "";
   double limit = NAN;
   for (size_t s = 0; s < data_.scenarios.size(); ++s) {
-    double value = model_.fanout_limit(static_cast<int>(s), master, data_.pins[driver].port);
+    double value = cell < 0 ? model_.port_limits(static_cast<int>(s), driver).fanout
+                            : model_.fanout_limit(static_cast<int>(s), data_.cells[cell].master, data_.pins[driver].port);
     if (!std::isnan(value)) limit = std::isnan(limit) ? value : std::min(limit, value);
   }
   return limit;

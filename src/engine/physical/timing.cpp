@@ -306,6 +306,37 @@ double TimingModel::fanout_limit(int scenario, const std::string& master, const 
   return limit;
 }
 
+TimingModel::PortLimits TimingModel::port_limits(int scenario, int pin) const {
+  const SdcLimits& sdc = limits_[scenario];
+  PortLimits limits;
+  limits.fanout = sdc.max_fanout;
+  limits.capacitance = sdc.max_capacitance;
+  limits.transition = sdc.max_transition;
+  auto tighten = [](double& limit, double value) {
+    if (!std::isnan(value)) limit = std::isnan(limit) ? value : std::min(limit, value);
+  };
+  const ExportData& data = design_.data;
+  auto mode = data.port_drives.find(data.scenarios[scenario].mode);
+  if (mode == data.port_drives.end()) return limits;
+  auto found = mode->second.find(pin);
+  if (found == mode->second.end()) return limits;
+
+  // The timer checks a port against its driving cell in the max analysis only.
+  int corner = scenario_corner_[scenario];
+  for (const PortDrive& drive : found->second.row[1]) {
+    if (!drive.given || drive.cell.empty()) continue;
+    const Library* library = design_.library(corner, drive.cell);
+    const LibCell* cell = design_.lib_cell(corner, drive.cell);
+    const LibPin* output = cell ? cell->pin(drive.to_pin) : nullptr;
+    tighten(limits.fanout, fanout_limit(scenario, drive.cell, drive.to_pin));
+    if (output && !std::isnan(output->max_capacitance)) tighten(limits.capacitance, output->max_capacitance);
+    else if (library) tighten(limits.capacitance, library->default_max_capacitance);
+    if (output && !std::isnan(output->max_transition)) tighten(limits.transition, output->max_transition);
+    else if (library) tighten(limits.transition, library->default_max_transition);
+  }
+  return limits;
+}
+
 void TimingModel::build_levels() {
   const ExportData& data = design_.data;
   size_t count = data.pins.size();
@@ -2193,12 +2224,12 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
             if (overlay.is_new(pin) || data.pins[pin].net != net.existing) grew = true;
         }
         if (!grew) continue;
-        // An input port has the mode's limits alone.
         const std::string master = port ? std::string() : overlay.master(source);
+        PortLimits port_limit = port ? port_limits(static_cast<int>(s), source) : PortLimits();
         int sinks = 0;
         for (int pin : net.pins)
           if (!overlay.drives(pin)) ++sinks;
-        double fanout = fanout_limit(static_cast<int>(s), master, overlay.port(source));
+        double fanout = port ? port_limit.fanout : fanout_limit(static_cast<int>(s), master, overlay.port(source));
         if (!std::isnan(fanout) && sinks > fanout) {
           result.electrical = false;
           result.violations.push_back(reference.corner + " fanout " + std::to_string(sinks) + " over " +
@@ -2212,6 +2243,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
                                    : NAN;
         if (!std::isnan(limits_[s].max_capacitance))
           max_cap = std::isnan(max_cap) ? limits_[s].max_capacitance : std::min(max_cap, limits_[s].max_capacitance);
+        if (port) max_cap = port_limit.capacitance;
         double load = overlay.load(corner, id);
         double cap_bound = overlay.load_uncertainty(corner, id);
         if (!std::isnan(max_cap) && load + cap_bound > max_cap) {
@@ -2234,6 +2266,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
           if (!std::isnan(limits_[s].max_transition))
             max_transition = std::isnan(max_transition) ? limits_[s].max_transition
                                                         : std::min(max_transition, limits_[s].max_transition);
+          if (pin == source && port) max_transition = port_limit.transition;
           double bound = kNewCellShare * slew + kNewCellFloor;
           if (!std::isnan(max_transition) && slew + bound > max_transition) {
             result.electrical = false;

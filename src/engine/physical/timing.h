@@ -120,8 +120,15 @@ class TimingModel {
   std::string group_label(int scenario, int group) const;
 
   // Fanout limit of a driver pin at a corner, the tighter of Liberty and the
-  // SDC. An input port, given with no master, has the SDC's alone.
+  // SDC. Given with no master, the SDC's alone.
   double fanout_limit(int scenario, const std::string& master, const std::string& port) const;
+
+  // Limits of a net driven by an input port, the tighter of the SDC and the
+  // mode's driving cells; NaN where neither sets one
+  struct PortLimits {
+    double fanout = NAN, capacitance = NAN, transition = NAN;
+  };
+  PortLimits port_limits(int scenario, int pin) const;
 
  private:
   struct Overlay;
