@@ -679,8 +679,9 @@ own worst path, which a path of the new group need not get. A new path from a po
 or from another clock gets none. The credit is therefore taken out, by moving the
 required time earlier for setup, or later for hold, by the largest credit that any
 path to the pin can get. That is the capture clock's late-minus-early spread at the
-register's clock pin (Error bounds), or none where the row's launching clock is a
-virtual clock. Where the new group's launching clock is the capture clock and its
+register's clock pin (Error bounds), or none where no register, latch or macro
+clock pin of the row's launching clock reaches the pin, so that every start point
+is a port. Where the new group's launching clock is the capture clock and its
 start points have a shared clock pin (Error bounds), every path of the group gets at
 least the spread at that pin, so it is given back. The derived required time is
 thus never later for setup, or earlier for hold, than the timer's.

@@ -601,11 +601,14 @@ void TimingModel::build_shared_pins() {
   for (size_t p = 0; p < count; ++p) order[start[level_[p]]++] = static_cast<int>(p);
 
   reference_shared_.resize(data.scenarios.size());
+  reference_clocked_.resize(data.scenarios.size());
   for (size_t s = 0; s < data.scenarios.size(); ++s) {
     const Scenario& scenario = data.scenarios[s];
     int corner = scenario_corner_[s];
     std::vector<int>& shared = reference_shared_[s];
     shared.assign(scenario.timing.size(), kNoShared);
+    std::vector<uint8_t>& clocked = reference_clocked_[s];
+    clocked.assign(scenario.timing.size(), 0);
 
     // Launching clock of each group as a number, -1 for unclocked
     std::unordered_map<std::string, int> clock_ids;
@@ -623,6 +626,11 @@ void TimingModel::build_shared_pins() {
       return kNoStart;
     };
     auto has_clock = [&](int pin, int clock) { return value_at(pin, clock) != kNoStart; };
+    auto clocked_at = [&](int pin, int clock) {
+      for (int t = scenario.timing_first[pin]; t < scenario.timing_first[pin + 1]; ++t)
+        if (group_clock[scenario.timing[t].group] == clock && clocked[t]) return true;
+      return false;
+    };
 
     std::vector<int> clocks;
     for (int pin : order) {
@@ -636,9 +644,11 @@ void TimingModel::build_shared_pins() {
       }
       for (int clock : clocks) {
         int result = kNoStart;
+        bool from_register = false;
         if (!entry.drives()) {
           int source = entry.net >= 0 ? data.nets[entry.net].driver : -1;
           result = source >= 0 ? value_at(source, clock) : kNoShared;
+          from_register = source >= 0 && clocked_at(source, clock);
         } else if (entry.cell >= 0) {
           const auto& arcs = arcs_->get(design_, data.cells[entry.cell].master, corner);
           for (const Arc& arc : arcs) {
@@ -650,13 +660,17 @@ void TimingModel::build_shared_pins() {
             int reached = arc.edge != ArcEdge::kNone ? (clock_depth_[s][input] >= 0 ? input : kNoShared)
                                                      : value_at(input, clock);
             result = common_clock_pin(s, result, reached);
+            from_register = from_register || arc.edge != ArcEdge::kNone || clocked_at(input, clock);
           }
         } else {
           result = kNoShared;  // input port
         }
         if (result == kNoStart) result = kNoShared;
         for (int t = first; t < last; ++t)
-          if (group_clock[scenario.timing[t].group] == clock) shared[t] = result;
+          if (group_clock[scenario.timing[t].group] == clock) {
+            shared[t] = result;
+            clocked[t] = from_register ? 1 : 0;
+          }
       }
     }
   }
@@ -1110,6 +1124,9 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
           if (row.group == group && row.rise == rise && row.late == late) return &row;
         }
         return nullptr;
+      };
+      auto row_from_register = [&](const PinTiming* row) {
+        return reference_clocked_[s][row - scenario.timing.data()] != 0;
       };
 
       std::unordered_map<int, std::vector<Entry>> value;
@@ -1784,6 +1801,17 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
           bool bounded = effect.kind == StateAt::kMaxDelay;
           const PinTiming* clock_reference =
               clock_moved && bounded ? reference_row(now.clock_pin, capture->group, capture->rise, capture->late) : nullptr;
+
+          // A row's required time carries the clock pessimism credit of its own
+          // worst path, at most the whole spread at the clock pin and none where
+          // every start point is a port. The new group is sure of the spread at
+          // its start points' shared pin alone.
+          double spread = clock_spread(pin, clock_group.clock);
+          double kept_credit = 0;
+          if (launch.clock == clock_group.clock && entry.shared >= 0) {
+            int common = common_clock_pin(s, entry.shared, clock_node(now.clock_pin));
+            if (common >= 0) kept_credit = std::min(spread, least_spread(common, clock_group.clock));
+          }
           // A row of the group's own launching clock is tried first. A row of
           // another one carries the uncertainty of its own clock pair, so the
           // required time moves by the difference of the two pairs.
@@ -1806,6 +1834,7 @@ Judgement TimingModel::judge(const Edit& edit, bool keep_endpoints, bool trace) 
               if (sdc.pair_set(launch.clock, clock_group.clock, late) || sdc.pair_set(row_launch, clock_group.clock, late))
                 change += sdc.uncertainty(launch.clock, clock_group.clock, late).high -
                           sdc.uncertainty(row_launch, clock_group.clock, late).low;
+              change += (row_from_register(row_timing) ? spread : 0.0) - kept_credit;
               required = row.required + (capture_at - row_capture) + (late ? -change : change);
               margin = std::fabs(now.value - theirs.value) >= kDelayEpsilon
                            ? kChangedCellShare * std::fabs(now.value - theirs.value) + kChangedCellFloor

@@ -154,6 +154,7 @@ class TimingModel {
   std::vector<std::vector<std::pair<double, int>>> reference_order_[2];  // kind, scenario: worst slack, pin, least first
   std::vector<std::vector<int>> clock_parent_, clock_depth_;   // per scenario and pin; depth -1 off every tree
   std::vector<std::vector<int>> reference_shared_;  // scenario, timing row
+  std::vector<std::vector<uint8_t>> reference_clocked_;  // scenario, timing row: a register start reaches it
   std::unique_ptr<Arcs> arcs_;
 };
 
