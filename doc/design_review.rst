@@ -200,7 +200,11 @@ passed on a build of 7160fdb. The rest of the suite, and any full-size plan or r
 was not run. The same review found the port table's reader consistent with the text for
 ``set_driving_cell``, ``set_drive``, ``set_input_transition`` and ``set_load`` on a
 port. That a drive resistance changes delay and slew by R times the change of load,
-as the timer's load delay does, was argued and not run.
+as the timer's load delay does, was argued and not run. AC1 and AC2 have since been
+fixed in the specification and the engine. The fixes were checked by running
+``penknife export`` and the engine of commit 3b0ddfd on the review's cases and on
+variants of them, and OpenSTA on the edited netlists, as the review did. All 269 unit
+tests passed on a build of that commit. No unit test covers either row yet.
 
 .. list-table::
    :header-rows: 1
@@ -574,10 +578,10 @@ as the timer's load delay does, was argued and not run.
    * - AC1
      - A group new at a pin that is anchored on a reference row takes that row's clock reconvergence pessimism credit, which the new path does not get. The Penknife specification (Groups new at a pin) says that the derived required time is never later for setup, or earlier for hold, than the timer's. The exported ``required`` is the arrival plus the slack, so it carries the credit of the row's own worst path. The ``timer_sdc`` block with the ``clock_pair`` constraints and ``z_q_reg/D`` fed from ``en_q`` (a register on ``clk_l0``), and a change list that moves ``z_q_reg/D`` onto ``r_in`` (on ``vclk``): the ``vclk`` group is new at the pin and is anchored on the ``clk`` row, whose path has 23.9 ps of pessimism removal at slow in OpenSTA. ``time`` predicts slow setup 0.7915 ns (margin 2.0 ps) and slow hold 0.2726 ns (margin 3.5 ps), where OpenSTA on the edited netlist gives 0.7675 and 0.2487 ns, with no pessimism removal on the new path. The prediction less its margin is 22.0 ps and 20.4 ps above OpenSTA's slack. At fast, setup 0.7368 ns (4.0 ps) and hold 0.4160 ns (4.1 ps) against 0.7263 and 0.4055 ns, so 6.5 ps and 6.4 ps above. The same holds for a row of the new group's own launching clock with another exception state, such as a path group entry passed over since AB2, where the anchor row comes from a register and the new path from a port (argued, not run). A new group anchored this way is accepted where the sign-off timer finds it failing by up to the capture clock's late-minus-early spread at the common pin.
      - medium
-     - None yet.
+     - Fixed (commit "Timing: a new group anchored on a reference row leaves out the row's clock pessimism credit, ..."). The anchor row's required time is moved earlier for setup, or later for hold, by the capture clock's late-minus-early spread at the register's clock pin, which bounds the credit of any path to the pin. A row of a launching clock whose start points at the pin are all ports has no credit and is not moved. Where the new group's launching clock is the capture clock, the spread at its start points' shared clock pin is given back, since each of its paths gets at least that credit. The Penknife specification (Groups new at a pin) states the rule. On the case of the row, ``time`` now predicts slow setup 0.7673 ns (margin 2.0 ps) and slow hold 0.2484 ns (margin 3.5 ps) against OpenSTA's 0.7675 and 0.2487 ns, and fast setup 0.7261 ns and fast hold 0.4053 ns against 0.7263 and 0.4055 ns. With ``z_q_reg/D`` fed from the port ``s_in`` before the move, so that the anchor row has no credit, the predictions stay those of commit 7160fdb (0.7676, 0.2486, 0.7263 and 0.4055 ns) against the same OpenSTA figures. With ``group_path -from [get_cells en_q_reg]`` added and ``z_q_reg/D`` moved onto ``y_out``, the new ``clk`` group without exception is anchored on the row of the path group and keeps the credit of the shared clock pin. Its slow setup is predicted at 1.3578 ns (margin 27.7 ps) against OpenSTA's 1.3540 ns, 2.8 ps lower than before the fix, and its slow hold at 0.3237 ns against 0.3321 ns. An anchor row whose group has both port and register start points loses the whole spread, so its prediction can be pessimistic by up to the spread (argued, not run). The flag of register start points is kept per launching clock at the pin, not per group, which errs in the same direction.
      - none yet
    * - AC2
      - An input port behind ``set_driving_cell`` is held by the timer to the driving cell's own Liberty limits, and the engine holds it to the mode's SDC limits alone. The Penknife specification (Electrical limits) says that such a net is held to the SDC limits alone, as the timer holds the port, and that its fanout is free where the mode sets none. The ``timer_sdc`` block with the ``drive_buf1`` constraints (``sg13g2_buf_1`` on every input, no design limit) and a change list that puts ``spare_and_0/A``, ``spare_and_1/A`` and ``spare_and_1/B`` on ``rst_n``, which drives six reset pins: ``time`` reports every one of the 36 changed checks feasible and no electrical violation, while ``report_check_types -max_fanout`` on the edited netlist reports ``rst_n`` at fanout 9 over 8 (VIOLATED) and nothing on the start. Without the driving cell OpenSTA reports no fanout limit on the port, so the limit is the driving cell's Liberty ``default_max_fanout``. The same block with ``set_load 0.295`` on ``s_in``, a 10 ns clock and ``changes_and.tcl``: ``time`` reports every check feasible, and OpenSTA reports ``s_in`` at 0.3025 pF over the ``max_capacitance`` of 0.3 pF of ``sg13g2_buf_1/X`` (VIOLATED), against 0.2995 pF on the start. pktbuf drives every input with ``sg13g2_buf_4`` and sets no design limit, so an input port net there with 8 loads may take a ninth without an ``ELECTRICAL`` report.
      - high
-     - None yet.
+     - Fixed (commit "Plan and timing: an input port net behind a driving cell keeps to the cell's own fanout, capacitance and transition limits as well as the mode's, ..."). Each limit of a net driven by an input port is the tighter of the mode's and those of every driving cell of the ``max`` analysis in ``ports_MODE.tsv``. These are the fanout limit of its ``-pin`` together with the library's ``default_max_fanout``, and the pin's ``max_capacitance`` and ``max_transition`` or the library's defaults. ``fanout_room``, the choice of a copy and the judgement of the port's fanout, capacitance and own transition use them. The Penknife specification (Electrical limits, Model) states the rule. On the review's ``drive_buf1`` case, ``time`` now reports ``fanout 9 over 8 on net rst_n`` at both corners. With the same change list and no driving cell, every check is feasible as before, and OpenSTA reports no limit there either. On the ``set_load 0.295`` case it reports ``capacitance 0.3022 over 0.3 on net s_in`` at slow (0.3021 at fast), and OpenSTA on the edited netlist with its SPEF reports ``s_in`` over 0.30 pF (VIOLATED) and nothing on the start. A revision of the ``drive_buf1`` case that puts ``y_q_reg/D`` and ``v_q_reg/D`` behind ``and2`` gates reading ``rst_n`` and moves ``w0_q_reg/D`` onto ``rst_n`` was planned. With the engine of commit 7160fdb, plan ends with code 0 and leaves nine loads on ``rst_n``. Now it ends with code 0 with ``spare_buf_0`` on ``rst_n`` and ``w1_q_reg/RESET_B``, ``w0_q_reg/D`` and ``spare_and_1/A`` behind it, seven loads on the port. OpenSTA's ``report_check_types -max_fanout`` reports ``rst_n`` at 9 over 8 (VIOLATED) on the first plan's netlist and no violator on the second, both edited by hand from the change lists and read without SPEF. A transition over the driving cell's limit at the port was not run.
      - none yet
