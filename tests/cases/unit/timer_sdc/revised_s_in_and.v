@@ -1,0 +1,45 @@
+module timer_sdc (clk, rst_n, m_in, s_in, r_in, p_in, en_in, run_in, x0_in, x1_in, d0_in, d1_in, d2_in, d3_in, d4_in,
+    y_out, z_out, v_out, m0_out, m1_out, m2_out, m3_out, m4_out, w0_out, w1_out);
+  input clk;
+  input rst_n;
+  input m_in;
+  input s_in;
+  input r_in;
+  input p_in;
+  input en_in;
+  input run_in;
+  input x0_in;
+  input x1_in;
+  input d0_in;
+  input d1_in;
+  input d2_in;
+  input d3_in;
+  input d4_in;
+  output y_out;
+  output z_out;
+  output v_out;
+  output m0_out;
+  output m1_out;
+  output m2_out;
+  output m3_out;
+  output m4_out;
+  output w0_out;
+  output w1_out;
+  wire _00_;
+  wire _02_;
+  wire _03_;
+
+  sg13g2_and2_1 _10_ (.A(m_in), .B(s_in), .X(_00_));
+  sg13g2_dfrbpq_1 y_q_reg (.CLK(clk), .D(_00_), .RESET_B(rst_n), .Q(y_out));
+  sg13g2_dfrbpq_1 z_q_reg (.CLK(clk), .D(s_in), .RESET_B(rst_n), .Q(z_out));
+  sg13g2_dfrbpq_1 v_q_reg (.CLK(clk), .D(p_in), .RESET_B(rst_n), .Q(v_out));
+  sg13g2_dfrbpq_1 en_q_reg (.CLK(clk), .D(en_in), .RESET_B(rst_n), .Q(_02_));
+  sg13g2_and2_1 _12_ (.A(_02_), .B(run_in), .X(_03_));
+  sg13g2_and2_1 _13_ (.A(d0_in), .B(_03_), .X(m0_out));
+  sg13g2_and2_1 _14_ (.A(d1_in), .B(_03_), .X(m1_out));
+  sg13g2_and2_1 _15_ (.A(d2_in), .B(_03_), .X(m2_out));
+  sg13g2_and2_1 _16_ (.A(d3_in), .B(_03_), .X(m3_out));
+  sg13g2_and2_1 _17_ (.A(d4_in), .B(_03_), .X(m4_out));
+  sg13g2_dfrbpq_1 w0_q_reg (.CLK(clk), .D(x0_in), .RESET_B(rst_n), .Q(w0_out));
+  sg13g2_dfrbpq_1 w1_q_reg (.CLK(clk), .D(x1_in), .RESET_B(rst_n), .Q(w1_out));
+endmodule
