@@ -37,6 +37,7 @@ std::string kindOf(const std::string& check) {
 // one variant folder through a setup.
 struct Block {
   std::string work;
+  std::string netlist;      // the start
   std::string exportDir;
   std::string constraints;  // the copied SDC set
   std::string sdc;          // its func.sdc
@@ -53,14 +54,16 @@ void writeWires(const std::string& netlist, const std::string& out) {
   ASSERT_EQ(0, wires.code) << wires.describe();
 }
 
-void exportBlock(Block& b, const std::string& work, const std::string& variant) {
+void exportBlock(Block& b, const std::string& work, const std::string& variant,
+                 const std::string& current = "current.v") {
   PK_REQUIRE(missingKit());
   PK_REQUIRE(missingOpenroad());
   PK_REQUIRE(missingDriver());
   PK_REQUIRE(missingEngine());
   b.work = work;
   fs::create_directories(work);
-  const std::string netlist = caseDir(kCase) + "/current.v";
+  const std::string netlist = caseDir(kCase) + "/" + current;
+  b.netlist = netlist;
   writeWires(netlist, work + "/wires");
   if (::testing::Test::HasFatalFailure()) return;
 
@@ -118,11 +121,11 @@ std::string describeKey(const SlackKey& key) {
   return pin + " " + kind + " (" + clock + " " + edge + " " + exception + ")";
 }
 
-Netlist editedBy(const std::string& changes) {
+Netlist editedBy(const Block& b, const std::string& changes) {
   Netlist current, edited;
   ChangeSummary summary;
   std::vector<Change> list;
-  EXPECT_EQ("", readNetlist(caseDir(kCase) + "/current.v", current));
+  EXPECT_EQ("", readNetlist(b.netlist, current));
   EXPECT_EQ("", readChangeList(caseDir(kCase) + "/" + changes, list));
   EXPECT_EQ("", applyChangeList(current, list, edited, summary));
   return edited;
@@ -320,6 +323,39 @@ std::set<std::string> fanoutViolations(const Block& b, const Netlist& netlist, c
   return violated;
 }
 
+// CAPACITANCE CHECK
+// Pins that OpenSTA's capacitance check reports as violated at each corner,
+// on the wires in the given folder. As with fanout, an empty report fails.
+using Violations = std::map<std::string, std::map<std::string, std::string>>;  // corner -> pin -> line
+
+Violations capacitanceViolations(const Block& b, const std::string& verilog, const std::string& wires,
+                                 const std::string& folder) {
+  Violations violated;
+  fs::create_directories(folder);
+  static const std::regex row(R"(^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+\s+\((MET|VIOLATED)\)\s*$)");
+  for (const std::string corner : {"slow", "fast"}) {
+    const std::string report = folder + "/capacitance_" + corner + ".rpt";
+    ToolRun sta = run({tools().sta, "-no_init", "-no_splash", "-exit", tools().unitDir + "/tcl/sta_capacitance.tcl"},
+                      b.constraints, 300,
+                      {{"PK_LIB", liberty(corner)},
+                       {"PK_NETLIST", verilog},
+                       {"PK_TOP", kCase},
+                       {"PK_SPEF", wires + "/" + corner + ".spef"},
+                       {"PK_SDC", b.sdc},
+                       {"PK_OUT", report}});
+    EXPECT_EQ(0, sta.code) << sta.describe();
+    int rows = 0;
+    for (const auto& line : linesOf(readText(report))) {
+      std::smatch match;
+      if (!std::regex_match(line, match, row)) continue;
+      ++rows;
+      if (match[2] == "VIOLATED") violated[corner][match[1]] = line;
+    }
+    EXPECT_GT(rows, 0) << report << " holds no capacitance check\n" << readText(report);
+  }
+  return violated;
+}
+
 // TIMING SECTION
 struct Figures {
   double worst = NAN, wns = NAN, tns = NAN;
@@ -370,6 +406,66 @@ void planOn(const Block& b, const std::string& folder, const std::string& revise
   runPlanOn(r, caseDir(kCase) + "/" + revised, options, 120);
 }
 
+// Rows of the endpoint that OpenSTA times on the edited netlist. A row that
+// it does not time fails.
+int timedBySta(const std::string& exportDir, const Table& predicted, const Slacks& sta, const std::string& endpoint) {
+  int timed = 0;
+  for (size_t i = 0; i < predicted.rows.size(); ++i) {
+    if (predicted.at(i, "endpoint") != endpoint) continue;
+    const std::string corner = predicted.at(i, "corner");
+    const SlackKey key = predictedKey(exportDir, predicted, i);
+    if (sta.at(corner).count(key)) {
+      ++timed;
+      continue;
+    }
+    ADD_FAILURE() << predicted.file << ":" << predicted.lines[i] << " " << corner << " " << describeKey(key)
+                  << ": OpenSTA has no such slack on the edited netlist";
+  }
+  return timed;
+}
+
+// A plan that puts new loads on a port net over a limit either gives them
+// to a patch buffer on that net, or leaves the points ELECTRICAL.
+void expectBufferedOrElectrical(const PlanResult& r, const std::string& port) {
+  if (r.run.code == 3) {
+    for (size_t i = 0; i < r.unmapped.rows.size(); ++i)
+      EXPECT_EQ("ELECTRICAL", r.unmapped.at(i, "reason"))
+          << r.unmapped.file << ":" << r.unmapped.lines[i] << "\n" << describe(r);
+    return;
+  }
+  std::set<std::string> cells = r.changeSummary.created;
+  cells.insert(r.changeSummary.usedSpares.begin(), r.changeSummary.usedSpares.end());
+  int buffers = 0;
+  for (const auto& cell : cells) {
+    const auto& instance = r.patched.instances.at(cell);
+    if (instance.cell.rfind("sg13g2_buf_", 0) == 0 && instance.pins.count("A") && instance.pins.at("A") == port)
+      ++buffers;
+  }
+  EXPECT_GT(buffers, 0) << "code 0 without a patch buffer on " << port << "\n" << describe(r);
+}
+
+// Neither OpenSTA's fanout check nor its capacitance check on the patched
+// netlist, with its own wires, finds a violation that the start lacks.
+void expectNoNewLimitViolation(const Block& b, const PlanResult& r) {
+  const auto fanoutBefore = fanoutViolations(b, r.current, r.work + "/fanout_start");
+  const auto fanoutAfter = fanoutViolations(b, r.patched, r.work + "/fanout_patched");
+  for (const auto& pin : fanoutAfter)
+    EXPECT_TRUE(fanoutBefore.count(pin)) << "OpenSTA's fanout check finds a new violation at " << pin << "\n"
+                                         << readText(r.work + "/fanout_patched/fanout.rpt") << describe(r);
+
+  const std::string folder = r.work + "/capacitance_patched";
+  fs::create_directories(folder);
+  writeText(folder + "/patched.v", r.patched.write());
+  writeWires(folder + "/patched.v", folder + "/wires");
+  if (::testing::Test::HasFatalFailure()) return;
+  auto capacitanceBefore = capacitanceViolations(b, b.netlist, b.work + "/wires", r.work + "/capacitance_start");
+  auto capacitanceAfter = capacitanceViolations(b, folder + "/patched.v", folder + "/wires", folder);
+  for (const auto& [corner, pins] : capacitanceAfter)
+    for (const auto& [pin, line] : pins)
+      EXPECT_TRUE(capacitanceBefore[corner].count(pin))
+          << "OpenSTA's capacitance check at " << corner << " finds a new violation\n" << line << "\n" << describe(r);
+}
+
 }  // namespace
 
 // AB1: INTER-CLOCK UNCERTAINTY OF A NEW GROUP
@@ -387,7 +483,7 @@ TEST(Time, ClockPairUncertaintyOnNewGroupAgainstSta) {
   timeChanges(b, "changes_and_z.tcl", work, r);
   if (HasFatalFailure()) return;
   Slacks sta;
-  staSlacks(b, editedBy("changes_and_z.tcl"), work + "/edited", sta);
+  staSlacks(b, editedBy(b, "changes_and_z.tcl"), work + "/edited", sta);
   if (HasFatalFailure()) return;
 
   expectRowsOf(b.exportDir, r, "z_q_reg/D", "vclk", "-", "setup");
@@ -427,7 +523,7 @@ TEST(Time, PathGroupNewGroupAgainstSta) {
   timeChanges(b, "changes_and.tcl", work, r);
   if (HasFatalFailure()) return;
   Slacks sta;
-  staSlacks(b, editedBy("changes_and.tcl"), work + "/edited", sta);
+  staSlacks(b, editedBy(b, "changes_and.tcl"), work + "/edited", sta);
   if (HasFatalFailure()) return;
 
   for (const std::string kind : {"setup", "hold"})
@@ -485,7 +581,7 @@ TEST(Time, DrivingCellOfInputAgainstSta) {
     timeChanges(b, "changes_and.tcl", b.work, r);
     if (HasFatalFailure()) return;
     Slacks sta;
-    staSlacks(b, editedBy("changes_and.tcl"), b.work + "/edited", sta);
+    staSlacks(b, editedBy(b, "changes_and.tcl"), b.work + "/edited", sta);
     if (HasFatalFailure()) return;
 
     expectRowsOf(b.exportDir, r, "z_q_reg/D", "clk", "-", "setup");
@@ -509,7 +605,7 @@ TEST(Time, OutputPortLoadAgainstSta) {
   timeChanges(b, "changes_out_buf.tcl", work, r);
   if (HasFatalFailure()) return;
   Slacks sta;
-  staSlacks(b, editedBy("changes_out_buf.tcl"), work + "/edited", sta);
+  staSlacks(b, editedBy(b, "changes_out_buf.tcl"), work + "/edited", sta);
   if (HasFatalFailure()) return;
 
   expectRowsOf(b.exportDir, r, "z_out", "clk", "-", "setup");
@@ -550,4 +646,74 @@ TEST(Plan, RemovedFailingGroupLeavesTimingFigures) {
     EXPECT_NEAR(signoff.tns, predicted.tns, kRounding) << "func " << key << " TNS, OpenSTA on the patched netlist";
     EXPECT_GT(predicted.worst, 0) << "func " << key << ": the removed group still counts in the worst slack";
   }
+}
+
+// AC1: A NEW GROUP WITHOUT THE ANCHOR'S PESSIMISM CREDIT
+// In current_en_q.v z_q_reg samples en_q, whose register shares clk_l0 with
+// it, so the timer removes the clock reconvergence pessimism of that branch
+// from the clk rows at z_q_reg/D. The move onto r_in brings the vclk group,
+// launched by a virtual clock and so without that credit, anchored on them.
+TEST(Time, AnchoredNewGroupWithoutPessimismCreditAgainstSta) {
+  Block b;
+  const std::string work = freshDir(testName());
+  exportBlock(b, work, "clock_pair", "current_en_q.v");
+  if (HasFatalFailure()) return;
+  for (const std::string corner : {"slow", "fast"}) {
+    bool anchor = false;
+    for (const auto& [key, slack] : referenceSlacks(b.exportDir, corner))
+      anchor = anchor || (std::get<0>(key) == "z_q_reg/D" && std::get<1>(key) == "clk");
+    ASSERT_TRUE(anchor) << "the " << corner << " export has no clk row at z_q_reg/D to anchor on";
+  }
+
+  TimeRun r;
+  timeChanges(b, "changes_z_r_in.tcl", work, r);
+  if (HasFatalFailure()) return;
+  Slacks sta;
+  staSlacks(b, editedBy(b, "changes_z_r_in.tcl"), work + "/edited", sta);
+  if (HasFatalFailure()) return;
+
+  expectRowsOf(b.exportDir, r, "z_q_reg/D", "vclk", "-", "setup");
+  expectRowsOf(b.exportDir, r, "z_q_reg/D", "vclk", "-", "hold");
+  EXPECT_GE(timedBySta(b.exportDir, r.predicted, sta, "z_q_reg/D"), 4);
+  expectNoOptimism(b.exportDir, r.predicted, sta);
+  expectNoUnseenLoss(b.exportDir, r.predicted, sta);
+}
+
+// AC2: THE DRIVING CELL'S FANOUT LIMIT ON AN INPUT NET
+// Behind set_driving_cell the timer holds rst_n to the fanout limit of
+// sg13g2_buf_1 (8), with no design limit in the mode. rst_n drives six reset
+// pins, and the revision adds the AND in front of y_q_reg and the D pins of
+// v_q_reg and w0_q_reg.
+TEST(Plan, DrivingCellFanoutLimitOnInputNet) {
+  Block b;
+  const std::string work = freshDir(testName());
+  exportBlock(b, work, "drive_buf1");
+  if (HasFatalFailure()) return;
+  ASSERT_TRUE(contains(timerSdcText(b), "set_driving_cell")) << "the export holds no driving cell";
+
+  PlanResult r;
+  planOn(b, "plan", "revised_reset_fanout.v", r, {"-allow_partial"});
+  if (HasFatalFailure()) return;
+  EXPECT_EQ(6, fanout(r.current, "rst_n"));
+  expectBufferedOrElectrical(r, "rst_n");
+  expectNoNewLimitViolation(b, r);
+}
+
+// AC2: THE DRIVING CELL'S CAPACITANCE LIMIT ON AN INPUT NET
+// s_in carries set_load 0.295 behind sg13g2_buf_1, whose X pin allows 0.3 pF.
+// The start is just within it, and one more input pin on s_in is over.
+TEST(Plan, DrivingCellCapacitanceLimitOnInputNet) {
+  Block b;
+  const std::string work = freshDir(testName());
+  exportBlock(b, work, "drive_load");
+  if (HasFatalFailure()) return;
+  const std::string timerSdc = timerSdcText(b);
+  ASSERT_TRUE(contains(timerSdc, "set_driving_cell") && contains(timerSdc, "set_load"))
+      << "the export holds no driving cell or port load";
+
+  PlanResult r;
+  planOn(b, "plan", "revised_s_in_and.v", r, {"-allow_partial"});
+  if (HasFatalFailure()) return;
+  expectBufferedOrElectrical(r, "s_in");
+  expectNoNewLimitViolation(b, r);
 }
