@@ -575,9 +575,9 @@ as the timer's load delay does, was argued and not run.
      - A group new at a pin that is anchored on a reference row takes that row's clock reconvergence pessimism credit, which the new path does not get. The Penknife specification (Groups new at a pin) says that the derived required time is never later for setup, or earlier for hold, than the timer's. The exported ``required`` is the arrival plus the slack, so it carries the credit of the row's own worst path. The ``timer_sdc`` block with the ``clock_pair`` constraints and ``z_q_reg/D`` fed from ``en_q`` (a register on ``clk_l0``), and a change list that moves ``z_q_reg/D`` onto ``r_in`` (on ``vclk``): the ``vclk`` group is new at the pin and is anchored on the ``clk`` row, whose path has 23.9 ps of pessimism removal at slow in OpenSTA. ``time`` predicts slow setup 0.7915 ns (margin 2.0 ps) and slow hold 0.2726 ns (margin 3.5 ps), where OpenSTA on the edited netlist gives 0.7675 and 0.2487 ns, with no pessimism removal on the new path. The prediction less its margin is 22.0 ps and 20.4 ps above OpenSTA's slack. At fast, setup 0.7368 ns (4.0 ps) and hold 0.4160 ns (4.1 ps) against 0.7263 and 0.4055 ns, so 6.5 ps and 6.4 ps above. The same holds for a row of the new group's own launching clock with another exception state, such as a path group entry passed over since AB2, where the anchor row comes from a register and the new path from a port (argued, not run). A new group anchored this way is accepted where the sign-off timer finds it failing by up to the capture clock's late-minus-early spread at the common pin.
      - medium
      - None yet.
-     - none yet
+     - unit test Time.AnchoredNewGroupWithoutPessimismCreditAgainstSta (fails on the engine of commit c092a70)
    * - AC2
      - An input port behind ``set_driving_cell`` is held by the timer to the driving cell's own Liberty limits, and the engine holds it to the mode's SDC limits alone. The Penknife specification (Electrical limits) says that such a net is held to the SDC limits alone, as the timer holds the port, and that its fanout is free where the mode sets none. The ``timer_sdc`` block with the ``drive_buf1`` constraints (``sg13g2_buf_1`` on every input, no design limit) and a change list that puts ``spare_and_0/A``, ``spare_and_1/A`` and ``spare_and_1/B`` on ``rst_n``, which drives six reset pins: ``time`` reports every one of the 36 changed checks feasible and no electrical violation, while ``report_check_types -max_fanout`` on the edited netlist reports ``rst_n`` at fanout 9 over 8 (VIOLATED) and nothing on the start. Without the driving cell OpenSTA reports no fanout limit on the port, so the limit is the driving cell's Liberty ``default_max_fanout``. The same block with ``set_load 0.295`` on ``s_in``, a 10 ns clock and ``changes_and.tcl``: ``time`` reports every check feasible, and OpenSTA reports ``s_in`` at 0.3025 pF over the ``max_capacitance`` of 0.3 pF of ``sg13g2_buf_1/X`` (VIOLATED), against 0.2995 pF on the start. pktbuf drives every input with ``sg13g2_buf_4`` and sets no design limit, so an input port net there with 8 loads may take a ninth without an ``ELECTRICAL`` report.
      - high
      - None yet.
-     - none yet
+     - unit test Plan.DrivingCellFanoutLimitOnInputNet (fails on the engine of commit c092a70); unit test Plan.DrivingCellCapacitanceLimitOnInputNet (fails on the engine of commit c092a70)
