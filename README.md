@@ -30,7 +30,7 @@ The test command, as CI runs it:
 
     make ci
 
-It builds the engine, runs the 262 unit tests through ctest, takes the reduced pktbuf
+It builds the engine, runs the 272 unit tests through ctest, takes the reduced pktbuf
 (4,600 cells, one SRAM) through the stock flow and sign-off extraction, runs
 `penknife run`, `route` and `count` on changes 01 (one gate) and 04 (a new state bit
 without reset), proves each routed result equal to its revised netlist with signoff's
@@ -62,7 +62,7 @@ been laid out.
 | 2, 30% fewer counted cells than the baseline | met on the twelve changes by count: 543 counted cells against the baseline's 15,209 (96% fewer), 08's 340 being its patch under `-timing_advisory`; the combined drop counts 444 against 7,406. The routed lists count the same (`penknife count`) | 317 against 1,369 on 11 changes (commit 8dd03a9), not the full set | not run |
 | 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | not met: met on 01, 02, 05, 07 and 09 to 12 (05, 09 and 10 with the third route guard); missed on 03 by 0.3 ps, on 06 by 5.3 ps and on 04 by 36.4 ps (second guard, given up) of slow setup TNS on the start's failing counters, with no endpoint that met now failing and WNS no worse; missed on 08 (slow setup WNS -2.92 ns, TNS -704.7 ns, 1,156 endpoints newly failing) and the combined drop (WNS -2.77 ns, 1,247 newly failing in eg_a), whose patches the plan predicted to fail; three attempts on the route guard (next track, two tracks, crossings and extracted capacitance) | no negative slack in any mode or corner; no rerun compared | not run |
 | 4, legal placement, no new DRC or antenna violation, area under +3% | met: placement, antenna, routing and signoff's drc pass on every routed result of the thirteen, cell area within +0.153% of the start (the combined drop) | placement and antenna pass | not run |
-| run time of export, plan and apply under 30 minutes | met on every run: 192 to 1,108 s in the second full-size runs, 499 s for 12 without options, and 1,588 s for 08 and 1,660 s for the combined drop with `-timing_advisory` (engine of commit 130338e), on a machine that other runs shared | 10 to 43 s | not run |
+| run time of export, plan and apply under 30 minutes | open: met on every run of the eleven changes that map without options (export 383 s and plans of 17 to 120 s, engine of commit 7160fdb) and by every earlier run; the combined drop under `-timing_advisory` took 1,660 s with the engine of commit 130338e, and its plan alone 1,587 s with the engine of commit 7160fdb, about 1,975 s with the export, on a shared machine | 10 to 43 s | not run |
 
 Change 04 was routed again from its applied database with checkout 4fc3e49 and signed
 off after the rest (the run record "pktbuf, second full-size ECO runs"). Full-size figures of 01 to 07 and 09
@@ -114,12 +114,13 @@ Each item names its cause and, where one exists, the run that shows it.
   gets a lower bound on its required time that credits no clock latency, so its
   advisory slack can read up to the launch clock's latency (about 1.3 ns for
   ``clk_reg`` at slow) worse than the timer's.
-- **Run time close to its limit.** The whole run of the combined drop under
-  ``-timing_advisory`` (export 372 s, plan 1,283 s, apply 5 s) took 1,660 s of the
-  1,800 s allowed, with the engine of commit 130338e on a machine that other
-  full-size plans, a route and a CI run shared (the run record "pktbuf, third full-size ECO runs"). Its plan step
-  took 1,143 to 1,242 s in the engine runs of the same day, against about 800 s
-  before the refit of the joint set.
+- **Run time over its limit on the combined drop.** The plan step of the combined
+  drop under ``-timing_advisory`` took 1,587 s with the engine of commit 7160fdb,
+  and with the export's 383 s its whole run would take about 1,975 s, over the
+  1,800 s allowed (08: about 1,865 s), on a machine that other plans, builds and unit
+  tests shared (the run record "pktbuf start rebuilt, and the change set planned
+  again"). With the engine of commit 130338e the whole run took 1,660 s. The eleven
+  changes that map without options take 17 to 120 s to plan.
 - **Bar 3 not met on 03, 04 and 06 after three attempts.** The route guard was tried on
   the next track, on two tracks, and then with crossings counted by layer, each
   guarded net's extracted capacitance checked against the start's and nets that the
@@ -211,9 +212,26 @@ Each item names its cause and, where one exists, the run that shows it.
   by Plan.DontTouchSideCellFixedBelow. The report line that lists such a cell is not
   checked by a test.
   Row AA3 (a removed cell took its pins off their nets with no judgement) is fixed
-  and covered by removal_test.cpp. Row AB4 (the model kept an input port's arrival
-  and slew whatever the load of its net, and gave an output port no capacitance) is
-  fixed, without a unit test yet.
+  and covered by removal_test.cpp. Rows AB1 to AB6 came from the review of the rules
+  changed since commit 130338e (the timer's constraints, ``-no_guard``, the plan's
+  timing fixes) and are fixed, AB1 to AB5 with unit tests (timer_ports_test.cpp).
+  Rows AC1 (a new group kept its anchor row's clock pessimism credit) and AC2 (an
+  input port behind a driving cell was not held to that cell's Liberty limits) came
+  from the review of the rules changed since commit 5e9770d and are fixed, with unit
+  tests. The anchor row of AC1 now loses its whole clock spread where its group has
+  both port and register start points, which can be pessimistic by up to that
+  spread (argued, not run).
+- **Weaknesses seen in the unit cases.** After a removal on the worst setup path of
+  ``removed_load``, the slow hold at ``s_q_reg/D`` is predicted to gain 16.4 ps,
+  with a margin of 16.4 ps, where OpenSTA sees a loss of 0.3 ps. A load taken off a
+  net should make its arrival earlier, so the sign looks wrong, and the error is
+  within the unit tests' 1 ps allowance only. A removed register's clock pin leaving
+  its clock net and the ``warning: kept`` lines of the report are not covered by a
+  test. A driving cell's own pin limits are not applied to its port's net, inout
+  ports are not modelled as drivers, and a sink's default transition limit on a net
+  driven by a cell still comes from the driver's library, which matters for SRAM
+  inputs. Limits of transition and capacitance on port-driven nets have no test of
+  their own.
 - **Frontier fanout count.** A frontier net counts the loads that the patch takes off
   it when its fanout is judged, so it can look full when it is not
   (Plan.FrontierCopyBelowDrivenBuffer depends on this).
