@@ -180,6 +180,9 @@ required key or a file that can't be read is an error.
    * - ``jobs``
      - no
      - parallel export sessions, default the number of scenarios
+   * - ``fill_rules``
+     - where the start has metal fill
+     - density fill rules that route gives ``density_fill -rules`` (Reroute, Metal fill)
 
 Netlist check
 ~~~~~~~~~~~~~
@@ -497,6 +500,8 @@ Edit rules
      - never moved
    * - fill and decap cells
      - removed by apply and put back by route, except with ``-metal_only``
+   * - metal fill
+     - kept by apply, removed by route before it routes and put back after (Reroute, Metal fill), with ``-metal_only`` as well
 
 Electrical limits
 -----------------
@@ -1243,6 +1248,44 @@ hours in, after a first guard round of 114 stretches and a release (run record
 "pktbuf, third full-size ECO runs"). Bar 3 is judged on an unguarded result
 like any other.
 
+Metal fill
+~~~~~~~~~~
+
+A start may carry metal fill, the shapes that density fill adds on the routing
+layers to meet the layer density rules (OpenROAD's ``density_fill``, run by the
+stock flow where ``USE_FILL`` is set). The fill belongs to no net, and the detailed
+router does not take it as an obstruction, so a wire routed with the fill in place
+can short to a fill shape or come closer to it than the fill's spacing rule allows.
+On the full-size hdrparse start, which is finished with density fill, the no-edit
+rerun routed with the fill in place left 3 shorts between clock nets and fill on
+Metal3 and Metal4, and change 01 left 10 such shorts and failed the kit's ``M3Fil.c`` and
+``M4Fil.c`` rules (fill space to metal of 0.42 um), in signoff's routing and DRC
+checks of those routes.
+
+Route therefore takes every metal fill shape of the applied database out before it
+routes and puts metal fill back once the routing is done:
+
+- The first session counts the fill shapes of the applied database. If there are
+  any and the setup gives no ``fill_rules``, route stops with code 2 before anything
+  is routed, because a result without the fill would change the layer density
+  without notice.
+- Every fill shape is then destroyed, before the guard's start figures are taken
+  and before the global route. Every figure of the guard is thus taken on the block
+  without metal fill, the start's included.
+- The sessions that follow read the saved database, which holds no fill, and carry
+  the start's count of fill shapes with the guard's state. With ``-no_guard`` the
+  whole route runs in one session as before.
+- After the last check and antenna round, once the held shapes are removed and the
+  fill and decap cells are back, the session that writes the results runs
+  ``density_fill -rules`` with the file of ``fill_rules`` on the whole block, so the new fill keeps the rule file's spacing to every wire that now
+  stands. Only then are the database, DEF, netlist and GDS written.
+
+Fill is put back only where the applied database had fill. A ``fill_rules`` given
+for a start without fill is not used. Route stops with code 1 if ``density_fill``
+fails or adds no fill shape where the start had some. The fill that route puts back
+is laid out afresh around the new wires, as the stock flow's fill stage lays it, so
+its shapes and count differ from the start's and are not judged.
+
 Log
 ~~~
 
@@ -1255,6 +1298,8 @@ after a space, in the check that follows guard round N:
 
    * - when
      - line
+   * - once, before the guard's first line, where the applied database has metal fill
+     - ``Metal fill: N shape(s) removed``
    * - once, before any wire is destroyed
      - ``Guard: G guarded nets, T touched net(s) with a pin under the limit left out``
    * -
@@ -1293,6 +1338,8 @@ after a space, in the check that follows guard round N:
      - ``Guard after STAGE: K pair(s) and L gain(s) left to the router``, where a gain is left when it names nets and every one of them is left to the router
    * - an antenna round is judged (Limits), after the guard lines of its last check
      - ``Antenna round N: V violation(s) before, L after``
+   * - once, before the results are written, where the applied database had metal fill
+     - ``Metal fill: M shape(s) put back with RULES, N in the start``
 
 ``PAIR`` is ``GUARDED beside OTHER: A um in the start, B um routed``, with the runs
 in um to two decimals, followed by ``, crossed on LAYER N time(s) against M`` for
@@ -1301,7 +1348,8 @@ differs from the start count M. Capacitances are in fF to four decimals. ``NAMES
 lists the named nets separated by a comma and a space, each followed, after a
 space, by ``(router)`` when it is not touched or by ``(released)`` when it is a
 released touched net, or reads ``none``. ``H`` counts held run stretches and held
-crossings together. Net names are unescaped.
+crossings together. ``RULES`` is the file that ``fill_rules`` names. Net names are
+unescaped.
 
 A guard given up logs ``Guard given up: REASON`` with one line for each pair that
 acts, held or unheld (``PAIR``), and each gain that makes a pair act or acts
@@ -1355,7 +1403,9 @@ Metal-only option
 With ``-metal_only`` the base layers must stay those of the start. The engine adds
 and removes no cell. Logic left with no load keeps its inputs as they are. Apply
 keeps every fill and decap cell. Route repairs antennas only by routing or by spare
-diodes already placed, and puts back no fill. The result is judged by signoff's
+diodes already placed, and puts back no fill or decap cell. Metal fill is on routing
+layers only, so route takes it out and puts it back as without the option (Reroute,
+Metal fill). The result is judged by signoff's
 frozen check with ``base_layers`` kept.
 
 Patch size

@@ -28,7 +28,10 @@ at slow and the minimum at fast. A setup file describes the block:
    set block(sdc,eg_a)   tests/cases/pktbuf/constraints/pktbuf_eg_a.sdc
    set block(sdc,eg_b)   tests/cases/pktbuf/constraints/pktbuf_eg_b.sdc
 
-The setup files of the test blocks are in ``tests/cases/pktbuf``. The current netlist
+A block finished with density fill also needs ``block(fill_rules)``, the rules file
+that its fill stage used (``$platform/fill.json`` in the stock flow), because route
+takes the metal fill out before it routes and lays it again afterwards. The setup
+files of the test blocks are in ``tests/cases/pktbuf``. The current netlist
 must be the one written from the database. Penknife refuses any other, because the
 patch is computed against it.
 
