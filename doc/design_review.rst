@@ -207,6 +207,10 @@ variants of them, and OpenSTA on the edited netlists, as the review did. All 269
 tests passed on a build of that commit. Unit tests written from the rows, which
 failed on the engine before the fixes, now cover both.
 
+Row AD1 was found by signoff on the first full-size routes of hdrparse, whose start
+is finished with density fill, and not by a review. pktbuf's start has no metal fill,
+so no earlier route met it.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -586,3 +590,8 @@ failed on the engine before the fixes, now cover both.
      - high
      - Fixed (commit "Plan and timing: an input port net behind a driving cell keeps to the cell's own fanout, capacitance and transition limits as well as the mode's, ..."). Each limit of a net driven by an input port is the tighter of the mode's and those of every driving cell of the ``max`` analysis in ``ports_MODE.tsv``. These are the fanout limit of its ``-pin`` together with the library's ``default_max_fanout``, and the pin's ``max_capacitance`` and ``max_transition`` or the library's defaults. ``fanout_room``, the choice of a copy and the judgement of the port's fanout, capacitance and own transition use them. The Penknife specification (Electrical limits, Model) states the rule. On the review's ``drive_buf1`` case, ``time`` now reports ``fanout 9 over 8 on net rst_n`` at both corners. With the same change list and no driving cell, every check is feasible as before, and OpenSTA reports no limit there either. On the ``set_load 0.295`` case it reports ``capacitance 0.3022 over 0.3 on net s_in`` at slow (0.3021 at fast), and OpenSTA on the edited netlist with its SPEF reports ``s_in`` over 0.30 pF (VIOLATED) and nothing on the start. A revision of the ``drive_buf1`` case that puts ``y_q_reg/D`` and ``v_q_reg/D`` behind ``and2`` gates reading ``rst_n`` and moves ``w0_q_reg/D`` onto ``rst_n`` was planned. With the engine of commit 7160fdb, plan ends with code 0 and leaves nine loads on ``rst_n``. Now it ends with code 0 with ``spare_buf_0`` on ``rst_n`` and ``w1_q_reg/RESET_B``, ``w0_q_reg/D`` and ``spare_and_1/A`` behind it, seven loads on the port. OpenSTA's ``report_check_types -max_fanout`` reports ``rst_n`` at 9 over 8 (VIOLATED) on the first plan's netlist and no violator on the second, both edited by hand from the change lists and read without SPEF. A transition over the driving cell's limit at the port was not run.
      - unit test Plan.DrivingCellFanoutLimitOnInputNet (fails on the engine of commit c092a70); unit test Plan.DrivingCellCapacitanceLimitOnInputNet (fails on the engine of commit c092a70)
+   * - AD1
+     - Route leaves the start's metal fill in the database while it routes, and the detailed router takes no fill shape as an obstruction. The full-size hdrparse start is laid out with the stock flow's density fill (``USE_FILL = 1``, ``density_fill -rules`` with the platform's ``fill.json``). Signoff's routing check of its no-edit rerun (an empty change list) found 3 shorts between clock nets and fill on Metal3 and Metal4. On change 01 it found 10 shorts, and the DRC failed ``M3Fil.c`` and ``M4Fil.c`` (fill space to metal of 0.42 um). A start without fill, as pktbuf's, is not affected.
+     - high
+     - Fixed (commit "Route: the block's metal fill is taken out before routing and laid again with density_fill after the last check, ..."). The first route session counts and destroys every fill shape (``dbFill``) of the applied database before the guard's start figures and the global route, and stops with code 2 if the block has fill and the setup gives no ``fill_rules``. The count goes with the guard's state into later sessions. After the last check, once the fill and decap cells are back, ``density_fill -rules`` lays the fill again from the setup's ``fill_rules``, before the database, DEF and GDS are written. The Penknife specification (Setup file, Edit rules, Reroute, Metal-only option) states the rule, and the hdrparse setup names the platform's ``fill.json``.
+     - none yet

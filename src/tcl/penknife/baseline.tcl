@@ -14,7 +14,7 @@ proc baseline::read_setup {file} {
   interp delete $interp
   array set block $entries
   foreach key [array names block] {
-    if {$key ni {top odb current lef corners modes spare_pattern jobs}
+    if {$key ni {top odb current lef corners modes spare_pattern jobs fill_rules}
         && ![regexp {^(lib|spef),[A-Za-z0-9_]+$|^sdc,[A-Za-z0-9_]+$} $key]} {
       fail 2 "$file: unknown key block($key)"
     }

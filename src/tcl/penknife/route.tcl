@@ -98,7 +98,7 @@ pk::session {
     set antenna_round 0
     set antenna_found ""
     if {$resume} {
-        lassign [guard::restore $block $state_file] antenna_round antenna_found
+        lassign [guard::restore $block $state_file] antenna_round antenna_found fill_count
 
         # The driver's last session. The held shapes go before the router
         # first reads the block, so no round or release can follow.
@@ -106,6 +106,22 @@ pk::session {
             guard::give_up $block "route asked for more than $::env(PK_GIVE_UP) sessions" {}
         }
     } else {
+        # METAL FILL
+        # The detailed router takes no fill shape as an obstruction and would
+        # route into the fill, so it goes before anything is measured or routed.
+        # The later sessions read the saved block without it and carry the count.
+        set fills [$block getFills]
+        set fill_count [llength $fills]
+        if {$fill_count && ![dict exists $setup fill_rules]} {
+            pk::input_error "$applied carries $fill_count metal fill shape(s) and the setup gives no block(fill_rules), so the fill could not be put back after routing"
+        }
+        foreach fill $fills {
+            odb::dbFill_destroy $fill
+        }
+        if {$fill_count} {
+            puts "Metal fill: $fill_count shape(s) removed"
+        }
+
         # TOUCHED NETS
         # Named nets, the nets that disconnected or removed pins left, and every
         # net of a cell that is new or moved.
@@ -254,7 +270,7 @@ pk::session {
     # round is routed in a new session (code 10 asks the driver for it).
     # An antenna round's count of violations found goes with the state.
     proc hand_over {antenna_round {found ""}} {
-        guard::save $::state_file [list $antenna_round $found]
+        guard::save $::state_file [list $antenna_round $found $::fill_count]
         write_db $::held_db
         exit 10
     }
@@ -373,6 +389,19 @@ pk::session {
         check_placement -verbose
     }
     global_connect
+
+    # METAL FILL BACK
+    if {$fill_count} {
+        set rules [dict get $setup fill_rules]
+        if {[catch {density_fill -rules $rules} message]} {
+            error "density_fill -rules $rules failed: $message"
+        }
+        set added [llength [$block getFills]]
+        if {!$added} {
+            error "density_fill -rules $rules added no metal fill, where the start had $fill_count shape(s)"
+        }
+        puts "Metal fill: $added shape(s) put back with $rules, $fill_count in the start"
+    }
 
     # RESULTS
     set def [file join $out routed.def]

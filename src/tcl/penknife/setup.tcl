@@ -54,7 +54,7 @@ proc pk::setup::read {file} {
             }
         }
     }
-    set allowed {top odb current lef corners modes spare_pattern jobs}
+    set allowed {top odb current lef corners modes spare_pattern jobs fill_rules}
     foreach corner $corners {
         lappend allowed lib,$corner spef,$corner
         foreach key [list lib,$corner spef,$corner] {
@@ -84,7 +84,7 @@ proc pk::setup::read {file} {
             check_readable $file $key $path
             lappend paths [file normalize $path]
         }
-        if {$key in {odb current} || [string match spef,* $key]} {
+        if {$key in {odb current fill_rules} || [string match spef,* $key]} {
             if {[llength $paths] != 1} {
                 pk::input_error "$file: block($key) must name exactly one file"
             }

@@ -9,6 +9,7 @@ set block(top) hdrparse
 set block(odb) $results/6_final.odb
 set block(current) $results/6_final.v
 set block(lef) [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+set block(fill_rules) $platform/fill.json
 
 # CORNERS
 set block(corners) {slow fast}

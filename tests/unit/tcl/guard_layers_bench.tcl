@@ -1,6 +1,7 @@
 set resume [expr {[info exists ::env(PK_RESUME)] && $::env(PK_RESUME) ne ""}]
 set held_db [file join [pwd] guard.odb]
 set state_file [file join [pwd] guard_state.tcl]
+set fill_count 0 ;# route.tcl's hand_over saves it, and the tiny design has no metal fill
 if {$resume} {
     read_db $held_db
     set block [ord::get_db_block]
