@@ -141,6 +141,29 @@ set variants {
         dont_touch_nets {tie_lo}
         first_pins {spare_ff_0/D tie_lo spare_ff_0/RESET_B tie_hi}
     }
+    metal_fill {
+        start {
+            guard_net {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 12.00 16.80}
+        }
+        routes {
+            {wires {n1 {Metal3 33 12.00 16.80}}}
+        }
+        antennas {0}
+        fill 1
+    }
+    metal_fill_guard_round {
+        start {
+            guard_net {Metal3 20 9.70 24.90}
+            n1 {Metal3 12 12.00 16.80}
+        }
+        routes {
+            {wires {n1 {Metal3 21 12.00 16.80}}}
+            {wires {n1 {Metal3 33 12.00 16.80}}}
+        }
+        antennas {0}
+        fill 1
+    }
 }
 if {![dict exists $variants $::env(PK_VARIANT)]} {
     error "unknown variant $::env(PK_VARIANT)"
@@ -156,6 +179,97 @@ proc counter {name} {
     set count [string trim [read $channel]]
     close $channel
     return $count
+}
+
+# METAL FILL
+# A fill shape must keep the kit's filler space (MnFil.c, TMnFil.c) to every
+# shape of its own layer that is not fill. Each wire and via shape of a net,
+# special wires included, is compared with every fill box of its layer.
+set fill_space {Metal1 0.42 Metal2 0.42 Metal3 0.42 Metal4 0.42 Metal5 0.42 TopMetal1 3.00 TopMetal2 3.00}
+
+proc via_boxes {via x0 y0} {
+    set bbox [$via getBBox]
+    set boxes {}
+    foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} { continue }
+        lappend boxes [list [$layer getName] [expr {$x0 - [$bbox xMin] + [$box xMin]}] \
+            [expr {$y0 - [$bbox yMin] + [$box yMin]}] [expr {$x0 - [$bbox xMin] + [$box xMax]}] \
+            [expr {$y0 - [$bbox yMin] + [$box yMax]}]]
+    }
+    return $boxes
+}
+
+proc shape_boxes {shape layer} {
+    if {![$shape isVia]} {
+        return [list [list [$layer getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+        set via [expr {[catch {$shape getBlockVia} block_via] ? [$shape getVia] : $block_via}]
+    }
+    return [via_boxes $via [$shape xMin] [$shape yMin]]
+}
+
+proc net_boxes {block} {
+    set boxes {}
+    set iterator [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                foreach item [shape_boxes $box [$box getTechLayer]] {
+                    lappend boxes [list [$net getName] {*}$item]
+                }
+            }
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { continue }
+        $iterator begin $wire
+        while {[$iterator getNextPath $path]} {
+            while {[$iterator getNextShape $shape]} {
+                foreach item [shape_boxes [$shape cget -shape] [$shape cget -layer]] {
+                    lappend boxes [list [$net getName] {*}$item]
+                }
+            }
+        }
+    }
+    return $boxes
+}
+
+# Prints the fill count of every layer and one line for each fill box nearer
+# than the filler space to a net shape, and returns the number of such lines
+proc check_fill {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set counts [dict create]
+    set fills [dict create]
+    foreach fill [$block getFills] {
+        set name [[$fill getTechLayer] getName]
+        set rect [$fill getRect]
+        dict incr counts $name
+        dict lappend fills $name [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+    dict for {name count} $counts {
+        puts "PK fills $name $count"
+    }
+    set near 0
+    foreach item [net_boxes $block] {
+        lassign $item net name x0 y0 x1 y1
+        if {![dict exists $fills $name]} { continue }
+        set space [expr {round([dict get $::fill_space $name] * $dbu)}]
+        foreach box [dict get $fills $name] {
+            lassign $box fx0 fy0 fx1 fy1
+            set dx [expr {max(0, max($fx0 - $x1, $x0 - $fx1))}]
+            set dy [expr {max(0, max($fy0 - $y1, $y0 - $fy1))}]
+            set distance [expr {sqrt($dx * $dx + $dy * $dy)}]
+            if {$distance >= $space} { continue }
+            set kind [expr {$distance == 0 ? "overlaps or touches" : "is [format %.3f [expr {$distance / $dbu}]] um from"}]
+            puts "PK fill near net: $name fill ($fx0 $fy0 $fx1 $fy1) $kind $net ($x0 $y0 $x1 $y1)"
+            incr near
+        }
+    }
+    return $near
 }
 
 proc count_up {name} {
@@ -187,6 +301,13 @@ if {$::env(PK_BENCH_STEP) eq "prepare"} {
     set layer [$tech findLayer Metal3]
     foreach name [lsort -unique [concat [dict keys [dict get $variant start]] $routed_names $guided]] {
         odb::dbGuide_create [$block findNet $name] $layer $layer [odb::new_Rect 0 0 [expr {60 * $dbu}] [expr {37 * $dbu}]] 0
+    }
+    # The start gets its density fill last, as the flow lays it after routing
+    if {[dict exists $variant fill]} {
+        density_fill -rules $::env(PK_FILL_RULES)
+        if {![llength [$block getFills]]} {
+            error "density_fill laid no fill"
+        }
     }
     if {[dict exists $variant dont_touch_nets]} {
         foreach name [dict get $variant dont_touch_nets] {
@@ -227,6 +348,22 @@ if {$::env(PK_BENCH_STEP) eq "prepare"} {
         }
     }
     write_db [file join $::env(PK_BENCH_DIR) applied.odb]
+
+    # FILL UNDER THE ROUTE
+    # The first route is laid over the saved start and the fill is checked
+    # against it, which shows that the case puts a new wire where fill stands.
+    # Nothing is saved after this.
+    if {[dict exists $variant fill]} {
+        lay_all [dict get [lindex [dict get $variant routes] 0] wires]
+        puts "PK fill near the first route: [check_fill $block]"
+    }
+    exit 0
+}
+
+# FILL CHECK
+if {$::env(PK_BENCH_STEP) eq "fill"} {
+    read_db $::env(PK_BENCH_DB)
+    puts "PK fill near net shapes: [check_fill [ord::get_db_block]]"
     exit 0
 }
 
@@ -272,6 +409,7 @@ proc detailed_route {args} {
         error "the variant has no route $count"
     }
     set route [lindex $routes $count]
+    puts "PK fill seen by detailed route $count: [llength [$block getFills]]"
     lay_all [dict get $route wires]
     set held [llength [$block getObstructions]]
     set ::drc_left 0
