@@ -1,6 +1,7 @@
 #include <algorithm>
 #include <filesystem>
 #include <iterator>
+#include <map>
 #include <regex>
 #include <set>
 #include <sstream>
@@ -25,6 +26,9 @@ const GuardedPin kClockLeaf{"q_reg/CLK", "q_reg", "clk_l", "min"};
 
 const std::string kTouchN1 = "pk::begin\npk::connect u_inv A n1\npk::end\n";
 
+// The platform's density fill rules, as the flow uses them
+std::string fillRules() { return tools().flowHome + "/platforms/ihp-sg13g2/fill.json"; }
+
 // Builds the start of a route_bench.tcl case in the work folder: the placed and
 // wired tiny block (start.odb, applied.odb), a setup, an export that guards one
 // net, a change list (by default one that touches n1), and a stand-in for
@@ -44,7 +48,8 @@ std::string prepareRoute(const std::string& work, const std::string& variant, co
                           {"PK_VARIANT", variant},
                           {"PK_BENCH_STEP", "prepare"},
                           {"PK_BENCH_DIR", work},
-                          {"PK_TCL_DIR", tools().tclDir}});
+                          {"PK_TCL_DIR", tools().tclDir},
+                          {"PK_FILL_RULES", fillRules()}});
   writeText(work + "/prepare.log", prepared.out + prepared.err);
   if (prepared.code != 0) return "the bench could not build the start\n" + prepared.describe();
 
@@ -161,6 +166,50 @@ std::vector<std::string> blockFacts(const std::string& work, const std::string& 
   if (listed.code != 0 || facts.empty() || facts.back().rfind("obstructions ", 0) != 0)
     ADD_FAILURE() << "the bench could not read " << database << "\n" << listed.describe();
   return facts;
+}
+
+// Metal fill of a saved block, read by the bench: the fill count of each layer
+// and every fill box nearer to a net shape of its layer than the filler space
+struct FillFacts {
+  std::map<std::string, int> counts;
+  std::vector<std::string> near;
+};
+
+FillFacts fillFacts(const std::string& work, const std::string& database) {
+  const std::string bench = tools().unitDir + "/tcl/route_bench.tcl";
+  ToolRun listed = run({tools().openroad, "-no_init", "-no_splash", "-exit", bench}, work, 300,
+                       {{"PK_VARIANT", "metal_fill"},
+                        {"PK_BENCH_STEP", "fill"},
+                        {"PK_BENCH_DB", database},
+                        {"PK_BENCH_DIR", work}});
+  FillFacts facts;
+  std::smatch match;
+  bool finished = false;
+  for (const std::string& line : textLines(listed.out)) {
+    if (std::regex_match(line, match, std::regex("PK fills (\\S+) ([0-9]+)")))
+      facts.counts[match[1]] = std::stoi(match[2]);
+    else if (line.rfind("PK fill near net: ", 0) == 0)
+      facts.near.push_back(line.substr(18));
+    else if (std::regex_match(line, match, std::regex("PK fill near net shapes: ([0-9]+)")))
+      finished = std::stoul(match[1].str()) == facts.near.size();
+  }
+  if (listed.code != 0 || !finished)
+    ADD_FAILURE() << "the bench could not check the fill of " << database << "\n" << listed.describe();
+  return facts;
+}
+
+// The FILLS count that a DEF file declares, or -1 without the section
+int defFillCount(const std::string& def) {
+  std::smatch match;
+  const std::string text = readText(def);
+  if (!std::regex_search(text, match, std::regex("\nFILLS ([0-9]+) ;"))) return -1;
+  return std::stoi(match[1]);
+}
+
+int total(const std::map<std::string, int>& counts) {
+  int sum = 0;
+  for (const auto& [layer, count] : counts) sum += count;
+  return sum;
 }
 
 }  // namespace
@@ -656,4 +705,206 @@ TEST(Route, DontTouchCellHoldingFirstPinsOfTwoTouchedNets) {
   std::set_difference(before.begin(), before.end(), after.begin(), after.end(), std::back_inserter(lost));
   std::set_difference(after.begin(), after.end(), before.begin(), before.end(), std::back_inserter(gained));
   EXPECT_TRUE(lost.empty() && gained.empty()) << "applied only:\n  " << join(lost) << "\nrouted only:\n  " << join(gained);
+}
+
+// METAL FILL
+// The start of metal_fill carries the platform's density fill on Metal1 to
+// TopMetal2, laid around the start wires. The stand-in router lays n1 on Metal3
+// track 33 (y 14.28 um, x 12.00 to 16.80 um), across a Metal3 fill box of the
+// start, which the prepare step shows by checking that route against the
+// start's fill. Route names the rules in the setup (block(fill_rules)).
+namespace {
+
+const std::string kFillRulesKey = "fill_rules";
+
+std::string putBackLine(int routed, int start) {
+  return "Metal fill: " + std::to_string(routed) + " shape(s) put back with " + fillRules() + ", " +
+         std::to_string(start) + " in the start\n";
+}
+
+void addFillRules(const std::string& work, const std::string& rules = fillRules()) {
+  writeText(work + "/setup.tcl", readText(work + "/setup.tcl") + "set block(" + kFillRulesKey + ") " + rules + "\n");
+}
+
+}  // namespace
+
+// Reroute: every detailed route sees a block without fill, and the result has
+// fill again on every layer that had it in the start, none of it nearer to a
+// wire or via of a net than the kit's filler space (0.42 um on Metal1 to
+// Metal5, 3.00 um on TopMetal1 and TopMetal2). routed.def carries the same
+// fill.
+TEST(Route, MetalFillTakenOutAndPutBack) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "metal_fill", kGuardNet));
+  const std::string prepared = readText(work + "/prepare.log");
+  std::smatch match;
+  ASSERT_TRUE(std::regex_search(prepared, match, std::regex("PK fill near the first route: ([0-9]+)\n"))) << prepared;
+  ASSERT_LT(0, std::stoi(match[1])) << "the stand-in route crosses no fill of the start\n" << prepared;
+  const FillFacts start = fillFacts(work, work + "/applied.odb");
+  ASSERT_FALSE(start.counts.empty()) << "the applied block has no fill";
+  ASSERT_TRUE(start.near.empty()) << "the start's fill is too near its wires:\n  " << join(start.near);
+
+  addFillRules(work);
+  ToolRun result = routeCase(work);
+  EXPECT_EQ(0, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  const std::string log = readText(out + "/route.log");
+  const std::string removed = "Metal fill: " + std::to_string(total(start.counts)) + " shape(s) removed\n";
+  EXPECT_EQ(1u, occurrences(log, std::regex("Metal fill: [0-9]+ shape\\(s\\) removed"))) << log;
+  EXPECT_TRUE(contains(log, removed)) << log;
+  const size_t guard = log.find("Guard: ");
+  ASSERT_NE(std::string::npos, guard) << log;
+  EXPECT_LT(log.find(removed), guard) << "the fill was removed after the guard's start figures\n" << log;
+  EXPECT_EQ(1u, occurrences(log, std::regex("PK fill seen by detailed route [0-9]+: "))) << log;
+  EXPECT_TRUE(contains(log, "PK fill seen by detailed route 0: 0\n")) << "the router saw the start's fill\n" << log;
+  EXPECT_FALSE(exists(out + "/error.txt")) << readText(out + "/error.txt");
+  ASSERT_TRUE(exists(out + "/routed.odb")) << listDir(out).size();
+
+  const FillFacts routed = fillFacts(work, out + "/routed.odb");
+  for (const auto& [layer, count] : start.counts)
+    EXPECT_LT(0, routed.counts.count(layer) ? routed.counts.at(layer) : 0) << layer << " has no fill after route";
+  EXPECT_TRUE(routed.near.empty()) << "fill too near net shapes:\n  " << join(routed.near);
+  EXPECT_EQ(total(routed.counts), defFillCount(out + "/routed.def")) << "routed.def and routed.odb differ in fill";
+  EXPECT_EQ(1u, occurrences(log, std::regex("Metal fill: [0-9]+ shape\\(s\\) put back"))) << log;
+  EXPECT_TRUE(contains(log, putBackLine(total(routed.counts), total(start.counts)))) << log;
+}
+
+// Reroute: the same fill with a guard round between two routes. The first
+// route lays n1 beside guard_net (Route.PairBesideGuardedNetMakesGuardRound),
+// and the second, in the next session, across the start's fill. Neither route
+// sees fill, and the fill is put back once, on the result.
+TEST(Route, MetalFillStaysOutAcrossGuardRound) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "metal_fill_guard_round", kGuardNet));
+  const FillFacts start = fillFacts(work, work + "/applied.odb");
+  ASSERT_FALSE(start.counts.empty()) << "the applied block has no fill";
+
+  addFillRules(work);
+  ToolRun result = routeCase(work);
+  EXPECT_EQ(0, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  const std::string log = readText(out + "/route.log");
+  EXPECT_TRUE(contains(log, "Guard round 1 after detailed route: 1 stretch(es) held, n1 routed again\n")) << log;
+  EXPECT_TRUE(contains(log, "PK fill seen by detailed route 0: 0\n")) << log;
+  EXPECT_TRUE(contains(log, "PK fill seen by detailed route 1: 0\n")) << log;
+  const std::vector<std::string> calls = openroadCalls(work);
+  EXPECT_EQ(2, std::count(calls.begin(), calls.end(), "route.tcl")) << readText(work + "/openroad.txt");
+  EXPECT_EQ(1u, occurrences(log, std::regex("Metal fill: [0-9]+ shape\\(s\\) removed"))) << log;
+  ASSERT_TRUE(exists(out + "/routed.odb")) << listDir(out).size();
+
+  const FillFacts routed = fillFacts(work, out + "/routed.odb");
+  for (const auto& [layer, count] : start.counts)
+    EXPECT_LT(0, routed.counts.count(layer) ? routed.counts.at(layer) : 0) << layer << " has no fill after route";
+  EXPECT_TRUE(routed.near.empty()) << "fill too near net shapes:\n  " << join(routed.near);
+  EXPECT_EQ(1u, occurrences(log, std::regex("Metal fill: [0-9]+ shape\\(s\\) put back"))) << log;
+  const size_t putBack = log.find(putBackLine(total(routed.counts), total(start.counts)));
+  ASSERT_NE(std::string::npos, putBack) << "the second session lost the start's count\n" << log;
+  EXPECT_LT(log.find("PK detailed route 1: "), putBack) << "the fill was put back before the last route\n" << log;
+}
+
+// Reroute, Bad input: a block with metal fill and a setup that names no fill
+// rules is refused with code 2 in the first session, before the fill is taken
+// out or the guard starts. error.txt names the key, and route.log, kept beside
+// it as after any failed route, shows no global or detailed route. The applied
+// and start databases are unchanged.
+TEST(Route, MetalFillWithoutRulesGivesCode2) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "metal_fill", kGuardNet));
+  const std::string applied = sha256(work + "/applied.odb");
+  const std::string start = sha256(work + "/start.odb");
+  ToolRun result = routeCase(work);
+  EXPECT_EQ(2, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  const std::string error = readText(out + "/error.txt");
+  EXPECT_TRUE(contains(error, kFillRulesKey)) << error;
+  EXPECT_EQ((std::vector<std::string>{"error.txt", "route.log"}), listDir(out));
+  const std::string log = readText(out + "/route.log");
+  EXPECT_FALSE(contains(log, "Metal fill: ")) << log;
+  EXPECT_TRUE(guardLines(log).empty()) << log;
+  EXPECT_FALSE(contains(log, "PK global_route")) << log;
+  EXPECT_FALSE(exists(work + "/routes.txt")) << "the stand-in router was called";
+  EXPECT_EQ(applied, sha256(work + "/applied.odb"));
+  EXPECT_EQ(start, sha256(work + "/start.odb"));
+}
+
+// Reroute, Metal-only option: a -metal_only change list puts back no fill
+// cell, but the metal fill goes out and comes back as without it.
+TEST(Route, MetalFillPutBackWithMetalOnly) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "metal_fill", kGuardNet, "pk::begin tiny -metal_only\npk::connect u_inv A n1\npk::end\n"));
+  const FillFacts start = fillFacts(work, work + "/applied.odb");
+  ASSERT_FALSE(start.counts.empty()) << "the applied block has no fill";
+  addFillRules(work);
+  ToolRun result = routeCase(work);
+  EXPECT_EQ(0, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  const std::string log = readText(out + "/route.log");
+  EXPECT_FALSE(contains(log, "Restored ")) << "fill cells were put back with -metal_only\n" << log;
+  EXPECT_TRUE(contains(log, "PK fill seen by detailed route 0: 0\n")) << log;
+  ASSERT_TRUE(exists(out + "/routed.odb")) << listDir(out).size();
+  const FillFacts routed = fillFacts(work, out + "/routed.odb");
+  for (const auto& [layer, count] : start.counts)
+    EXPECT_LT(0, routed.counts.count(layer) ? routed.counts.at(layer) : 0) << layer << " has no fill after route";
+  EXPECT_TRUE(routed.near.empty()) << "fill too near net shapes:\n  " << join(routed.near);
+  EXPECT_TRUE(contains(log, putBackLine(total(routed.counts), total(start.counts)))) << log;
+}
+
+// Reroute: fill_rules given for a start without metal fill is not used. The
+// route of pair_beside ends with code 0 as without the key, with no fill in
+// routed.odb and no metal fill line in route.log.
+TEST(Route, FillRulesWithoutMetalFillUnused) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "pair_beside", kGuardNet));
+  addFillRules(work);
+  ToolRun result = routeCase(work);
+  EXPECT_EQ(0, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  const std::string log = readText(out + "/route.log");
+  EXPECT_FALSE(contains(log, "Metal fill: ")) << log;
+  ASSERT_TRUE(exists(out + "/routed.odb")) << listDir(out).size();
+  const FillFacts routed = fillFacts(work, out + "/routed.odb");
+  EXPECT_TRUE(routed.counts.empty()) << total(routed.counts) << " fill shape(s) laid";
+}
+
+// Reroute: rules that fill no layer make density_fill lay nothing where the
+// start had fill, and route stops with code 1 after routing. It writes no
+// result and keeps route.log beside error.txt.
+TEST(Route, MetalFillRulesLayingNothingGivesCode1) {
+  PK_REQUIRE(missingDriver());
+  PK_REQUIRE(missingOpenroad());
+  PK_REQUIRE(missingKit());
+  const std::string work = freshDir(testName());
+  PK_REQUIRE(prepareRoute(work, "metal_fill", kGuardNet));
+  writeText(work + "/no_layers.json", "{\n  \"layers\": {},\n  \"outline\": {\"layer\": 39, \"datatype\": 4}\n}\n");
+  addFillRules(work, work + "/no_layers.json");
+  const std::string applied = sha256(work + "/applied.odb");
+  ToolRun result = routeCase(work);
+  EXPECT_EQ(1, result.code) << result.describe();
+
+  const std::string out = work + "/route";
+  const std::string log = readText(out + "/route.log");
+  EXPECT_TRUE(contains(log, "PK detailed route 0: ")) << log;
+  EXPECT_TRUE(contains(readText(out + "/error.txt"), "density_fill")) << readText(out + "/error.txt");
+  EXPECT_EQ((std::vector<std::string>{"error.txt", "route.log"}), listDir(out));
+  EXPECT_EQ(applied, sha256(work + "/applied.odb"));
 }
