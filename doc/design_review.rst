@@ -594,4 +594,4 @@ so no earlier route met it.
      - Route leaves the start's metal fill in the database while it routes, and the detailed router takes no fill shape as an obstruction. The full-size hdrparse start is laid out with the stock flow's density fill (``USE_FILL = 1``, ``density_fill -rules`` with the platform's ``fill.json``). Signoff's routing check of its no-edit rerun (an empty change list) found 3 shorts between clock nets and fill on Metal3 and Metal4. On change 01 it found 10 shorts, and the DRC failed ``M3Fil.c`` and ``M4Fil.c`` (fill space to metal of 0.42 um). A start without fill, as pktbuf's, is not affected.
      - high
      - Fixed (commit "Route: the block's metal fill is taken out before routing and laid again with density_fill after the last check, ..."). The first route session counts and destroys every fill shape (``dbFill``) of the applied database before the guard's start figures and the global route, and stops with code 2 if the block has fill and the setup gives no ``fill_rules``. The count goes with the guard's state into later sessions. After the last check, once the fill and decap cells are back, ``density_fill -rules`` lays the fill again from the setup's ``fill_rules``, before the database, DEF and GDS are written. The Penknife specification (Setup file, Edit rules, Reroute, Metal-only option) states the rule, and the hdrparse setup names the platform's ``fill.json``. The fix was checked on the flow's own ``gcd`` example for ihp-sg13g2, built by the stock flow with density fill (3,238 fill shapes), with two of its gate inputs moved onto far nets by ``penknife apply``. A KLayout check of each routed GDS, not committed, counted Metal1 to Metal5 shapes that overlap fill or lie under 0.42 um from it. Route of commit 97c0e76 left 2 overlaps and 15 spacings under 0.42 um, route of commit bdd4a46 none, and the start none. The same check found 4 overlaps in the GDS of hdrparse's no-edit rerun. Without ``fill_rules`` the route of the case stopped with code 2. On the route bench with one fill shape added to the applied database, the fill was removed in the first session and laid again in the second, after a guard round. Neither full-size hdrparse route has been run again.
-     - none yet
+     - unit tests Route.MetalFillTakenOutAndPutBack, Route.MetalFillWithoutRulesGivesCode2, Route.MetalFillStaysOutAcrossGuardRound, Route.MetalFillPutBackWithMetalOnly, Route.FillRulesWithoutMetalFillUnused, Route.MetalFillRulesLayingNothingGivesCode1, each failing on the route of commit 97c0e76 (the fill check finds a wire over fill or code 2 for the unknown key); the full-size routes of hdrparse in the run record "hdrparse start"

@@ -222,8 +222,10 @@ Each item names its cause and, where one exists, the run that shows it.
   both port and register start points, which can be pessimistic by up to that
   spread (argued, not run). Row AD1 (route kept the start's metal fill while it
   routed, so new wires on hdrparse shorted to fill) is fixed in route, which now
-  takes the fill out and lays it again from the setup's ``fill_rules``. It has no
-  test yet, and the full-size hdrparse routes have not been run again since.
+  takes the fill out and lays it again from the setup's ``fill_rules``, with unit
+  tests on the route bench, whose stand-in router can't show how the real router
+  routes where the fill stood. In the fill that route lays again, Metal1 keeps 1 of
+  its 52 shapes on the bench, because the filler cells go in first.
 - **Weaknesses seen in the unit cases.** After a removal on the worst setup path of
   ``removed_load``, the slow hold at ``s_q_reg/D`` is predicted to gain 16.4 ps,
   with a margin of 16.4 ps, where OpenSTA sees a loss of 0.3 ps. A load taken off a
