@@ -30,7 +30,7 @@ The test command, as CI runs it:
 
     make ci
 
-It builds the engine, runs the 272 unit tests through ctest, takes the reduced pktbuf
+It builds the engine, runs the 278 unit tests through ctest, takes the reduced pktbuf
 (4,600 cells, one SRAM) through the stock flow and sign-off extraction, runs
 `penknife run`, `route` and `count` on changes 01 (one gate) and 04 (a new state bit
 without reset), proves each routed result equal to its revised netlist with signoff's
