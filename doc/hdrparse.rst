@@ -268,8 +268,9 @@ Clocks and crossing
      - 10.0 ns, provisional
      - chosen for a slow bus, whose own paths need under half of it
 
-Both periods are provisional until the full-size flow has run. The target is a worst
-setup slack at the slow corner of between zero and 15% of the period. We chose the line
+Both periods were provisional until the full-size flow had run. The target is a worst
+setup slack at the slow corner of between zero and 15% of the period, and the routed
+start met it with +0.198 ns (run record "hdrparse start"), so both periods stand. We chose the line
 period from the full configuration placed by the stock flow (``make place`` with the
 settings of ``tests/cases/hdrparse/flow/config.mk`` at a trial period of 6.4 ns, build
 folder ``build/hdrparse/estimate``, spares not inserted), timed with placement

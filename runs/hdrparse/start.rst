@@ -165,13 +165,13 @@ CI run.
      - 32
      - mapped, proved
      - 55 (35, 20)
-     - BASE11
+     - 792
      - 109 s
    * - 12
      - 16
      - mapped, proved
      - 19 (13, 6)
-     - BASE12
+     - 790
      - 40 s
    * - all twelve
      - 1,079
@@ -184,7 +184,9 @@ Nine changes map without options and three more on advice, where each prediction
 still positive but within its margin of zero, except the combined drop, which is
 predicted to fail by 0.35 ns at a checksum register. Its plan alone took 1,683 s,
 which with the export comes to about 1,800 s, the limit. On the twelve changes the
-tool counts 314 cells, 3 in 10 of them on advice, against BASESUM of the baseline.
+tool counts 910 cells, 731 of them on advice (616 on 10). The baseline counts 11,926
+on the eleven changes other than 10, so the tool's count is at least 92% lower on
+the whole set whatever the baseline's count of 10.
 
 ``summary.tsv`` counts 11 cells for 03 and 60 for 06, four more than ``penknife
 count``. The plan counts the four antenna diodes (``ANTENNA_12`` to ``ANTENNA_15``)
@@ -245,17 +247,55 @@ without the kit's extra rules) and ``flow/bar3.tcl`` against the rerun.
      - met
    * - 08
      - code 0, 2,173 s
-     - R08EQ
-     - R08ROUT
-     - R08DRC
-     - R08AREA
-     - R08BAR
+     - pass
+     - fail, 9 shorts to metal fill
+     - fail
+     - +0.006%
+     - met
 
 Every endpoint meets at every corner on the routed changes, as on the start, so
 bar 3 holds trivially there. The shorts are all between rerouted wires and the
 start's metal fill: hdrparse is the first block laid out with density fill
 (``USE_FILL``), and the route step left the fill in place while it routed (review
-row AD1). The route step now takes the fill out and lays it again; FILLRESULT
+row AD1).
+
+Routes with the metal fill taken out
+------------------------------------
+
+Route now takes the block's metal fill out before it routes and lays it again with
+``density_fill`` from the setup's ``fill_rules`` (commit bdd4a46). The rerun and the
+changes were routed again with that checkout and judged the same way, with a rerun of
+their own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - route
+     - equiv, placement, antenna
+     - routing, drc
+     - cell area
+     - bar 3
+   * - rerun
+     - code 0, 790 s, 45,682 fill shapes removed and laid again
+     - not run, pass, pass
+     - pass, pass
+     - 486,043.3 um2
+     - reference
+   * - 01
+     - code 0, 806 s
+     - pass
+     - pass, pass
+     - +0.002%
+     - met
+FILLROWS
+::
+
+  hdrparse-eco-full-01: 13 passed (placement, antenna, parasitics, electrical, slack, corners,
+    equiv, exceptions, constrained, clocks, sdc, routing, drc)
+  func slow_1p08V_125C setup  WNS rerun 0.0000  WNS eco 0.0000  newfail 0   bar 3 met
+
+Change 01 thus meets all four bars after reroute and extraction.
 
 Not run: routes of 06, 07, 11, 12 and the changes mapped on advice, and the
 correlation of predicted and signed-off slack.
