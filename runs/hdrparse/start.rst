@@ -159,7 +159,7 @@ CI run.
      - 32
      - ``TIMING`` (``s4_hash[15]`` setup predicted 1.519 ns against 1.67 ns); on advice mapped and proved, 5 advisory checks
      - 616 (604, 12) on advice
-     - BASE10
+     - not finished: its proof was still running after 105 minutes
      - 412 s, 526 s
    * - 11
      - 32
@@ -177,7 +177,7 @@ CI run.
      - 1,079
      - 84 points ``TIMING`` (``csum_acc[10]`` setup predicted -0.3539 ns against 0.9886 ns)
      - not written
-     - BASEALL
+     - not finished after 50 minutes
      - 1,683 s
 
 Nine changes map without options and three more on advice, where each prediction is
@@ -189,14 +189,15 @@ on the eleven changes other than 10, so the tool's count is at least 92% lower o
 the whole set whatever the baseline's count of 10.
 
 ``summary.tsv`` counts 11 cells for 03 and 60 for 06, four more than ``penknife
-count``. The plan counts the four antenna diodes (``ANTENNA_12`` to ``ANTENNA_15``)
-whose nets it rewires, which the specification's count lists apart.
+count``. On 06 the four are antenna diodes (``ANTENNA_12`` to ``ANTENNA_15``) whose
+nets the plan rewires, which the specification's count lists apart. 03 was not
+looked at.
 
 Routes
 ------
 
 Changes 01, 02, 03, 05 and 08 and an empty change list (the no-edit rerun) were
-routed with ``penknife route`` of commit 7160fdb (guarded) and judged with
+routed with ``penknife route`` of checkout a1b2076 (guarded) and judged with
 ``signoff/hdrparse-eco.toml`` (``--only equiv,timing,placement,routing,antenna,drc``,
 without the kit's extra rules) and ``flow/bar3.tcl`` against the rerun.
 
@@ -288,14 +289,37 @@ their own.
      - pass, pass
      - +0.002%
      - met
-FILLROWS
+   * - 02
+     - code 0, 1,036 s
+     - pass
+     - pass, pass
+     - +0.000%
+     - met
+   * - 03
+     - code 0, 1,030 s
+     - pass
+     - pass, pass
+     - +0.003%
+     - met
+   * - 05
+     - code 0, 1,013 s
+     - pass
+     - pass, pass
+     - -0.010%
+     - met
+   * - 08
+     - code 0, 1,884 s
+     - pass
+     - pass, pass
+     - +0.006%
+     - met
 ::
 
   hdrparse-eco-full-01: 13 passed (placement, antenna, parasitics, electrical, slack, corners,
     equiv, exceptions, constrained, clocks, sdc, routing, drc)
   func slow_1p08V_125C setup  WNS rerun 0.0000  WNS eco 0.0000  newfail 0   bar 3 met
 
-Change 01 thus meets all four bars after reroute and extraction.
+Changes 01, 02, 03, 05 and 08 thus meet all four bars after reroute and extraction.
 
 Not run: routes of 06, 07, 11, 12 and the changes mapped on advice, and the
 correlation of predicted and signed-off slack.

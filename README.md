@@ -36,9 +36,11 @@ It builds the engine, runs the 278 unit tests through ctest, takes the reduced p
 without reset), proves each routed result equal to its revised netlist with signoff's
 equiv, and plants the committed faults of `tests/faults/faults.tsv`. It ends with
 `ci: N passed, M failed` and fails on any failure that `tests/known_misses.tsv` does not
-list. `.ci/run` with an empty HOME, from a fresh clone of commit 5cc9e11, ended with
-`ci: 225 passed, 0 failed` in 17.5 minutes on this machine while full-size plans and
-a route shared it. The commits after it change documents only.
+list. `.ci/run` with an empty HOME, from a fresh clone of commit fbf71e0, ended with
+`ci: 291 passed, 0 failed` in 42 minutes (2,535 s) on this machine, while full-size
+routes and sign-off runs of hdrparse shared it, which is over the 20 minutes that CI
+aims at. The same run from commit a1b2076 took 57 minutes beside more of them. The
+commits after fbf71e0 change documents only.
 
 Full-size runs are make targets outside CI: `make pktbuf-start pktbuf-signoff-start`
 (the start, about 20 minutes on 10 cores, then sign-off), `make pktbuf-revised`,
@@ -60,10 +62,10 @@ the run record "hdrparse start".
 
 | bar | pktbuf, full size (frozen start, 13 runs) | pktbuf, reduced | hdrparse, full size (frozen start) |
 |---|---|---|---|
-| 1, patched block equal to the revised netlist | met: signoff's equiv passes on every routed result of the thirteen, 08 and the combined drop being their patches under `-timing_advisory` routed with `-no_guard` | passes on the 11 changes that mapped at commit 8dd03a9; 08 and the combined drop unmapped there | open: signoff's equiv passes on the five routed changes (01, 02, 03, 05, 08); 04, 09 and 10 map only with `-timing_advisory`, the combined drop leaves 84 points `TIMING`, and 06, 07, 11 and 12 map but were not routed (engine of commit 7160fdb) |
+| 1, patched block equal to the revised netlist | met: signoff's equiv passes on every routed result of the thirteen, 08 and the combined drop being their patches under `-timing_advisory` routed with `-no_guard` | passes on the 11 changes that mapped at commit 8dd03a9; 08 and the combined drop unmapped there | open: signoff's equiv passes on every routed change (01, 02, 03, 05 and 08); 04, 09 and 10 map only with `-timing_advisory`, the combined drop leaves 84 points `TIMING`, and 06, 07, 11 and 12 map but were not routed (engine of commit 7160fdb) |
 | 2, 30% fewer counted cells than the baseline | met on the twelve changes by count: 543 counted cells against the baseline's 15,209 (96% fewer), 08's 340 being its patch under `-timing_advisory`; the combined drop counts 444 against 7,406. The routed lists count the same (`penknife count`) | 317 against 1,369 on 11 changes (commit 8dd03a9), not the full set | met by count on the twelve changes: 910 counted cells (731 of them in the patches of 04, 09 and 10 under `-timing_advisory`) against 11,926 of the baseline on the eleven changes other than 10, whose baseline proof did not finish, so at least 92% fewer |
-| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | not met: met on 01, 02, 05, 07 and 09 to 12 (05, 09 and 10 with the third route guard); missed on 03 by 0.3 ps, on 06 by 5.3 ps and on 04 by 36.4 ps (second guard, given up) of slow setup TNS on the start's failing counters, with no endpoint that met now failing and WNS no worse; missed on 08 (slow setup WNS -2.92 ns, TNS -704.7 ns, 1,156 endpoints newly failing) and the combined drop (WNS -2.77 ns, 1,247 newly failing in eg_a), whose patches the plan predicted to fail; three attempts on the route guard (next track, two tracks, crossings and extracted capacitance) | no negative slack in any mode or corner; no rerun compared | open: met on the five routed changes, whose start and results have no failing endpoint; not judged on the rest |
-| 4, legal placement, no new DRC or antenna violation, area under +3% | met: placement, antenna, routing and signoff's drc pass on every routed result of the thirteen, cell area within +0.153% of the start (the combined drop) | placement and antenna pass | not met: placement and antenna pass and cell area is within +0.006% on the five routed changes, but routing and drc fail on each from shorts between rerouted wires and the start's metal fill (row AD1); route now takes the fill out and lays it again, FILLBAR |
+| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | not met: met on 01, 02, 05, 07 and 09 to 12 (05, 09 and 10 with the third route guard); missed on 03 by 0.3 ps, on 06 by 5.3 ps and on 04 by 36.4 ps (second guard, given up) of slow setup TNS on the start's failing counters, with no endpoint that met now failing and WNS no worse; missed on 08 (slow setup WNS -2.92 ns, TNS -704.7 ns, 1,156 endpoints newly failing) and the combined drop (WNS -2.77 ns, 1,247 newly failing in eg_a), whose patches the plan predicted to fail; three attempts on the route guard (next track, two tracks, crossings and extracted capacitance) | no negative slack in any mode or corner; no rerun compared | open: met on every routed change (01, 02, 03, 05 and 08), whose start and results have no failing endpoint; not judged on the rest |
+| 4, legal placement, no new DRC or antenna violation, area under +3% | met: placement, antenna, routing and signoff's drc pass on every routed result of the thirteen, cell area within +0.153% of the start (the combined drop) | placement and antenna pass | open: met on 01, 02, 03, 05 and 08 routed by checkout bdd4a46, which takes the start's metal fill out and lays it again (placement, antenna, routing and drc pass, cell area -0.010% to +0.006%); their first routes, by checkout a1b2076, failed routing and drc from shorts to the metal fill (row AD1); not judged on the other changes |
 | run time of export, plan and apply under 30 minutes | open: met on every run of the eleven changes that map without options (export 383 s and plans of 17 to 120 s, engine of commit 7160fdb) and by every earlier run; the combined drop under `-timing_advisory` took 1,660 s with the engine of commit 130338e, and its plan alone 1,587 s with the engine of commit 7160fdb, about 1,975 s with the export, on a shared machine | 10 to 43 s | met on every plan that ran: export 2 min, plans of 27 to 456 s; the combined drop's plan took 1,683 s and left it unmapped |
 
 Change 04 was routed again from its applied database with checkout 4fc3e49 and signed
@@ -84,8 +86,9 @@ ten changes are those of their routed lists (10 counts 68 there; the engine of
 commit d8ce2a5 gives 66).
 
 On pktbuf at full size, bars 1, 2 and 4 are met on the full change set and bar 3 is
-not, so the first release is not made. On hdrparse bar 4 is not met on the routed
-changes and bars 1 and 3 are open, so the second release is not made either.
+not, so the first release is not made. On hdrparse the four bars are met on changes 01,
+02, 03, 05 and 08 and not yet measured on the rest, so the second release is not made
+either.
 
 ## Known issues
 
@@ -256,13 +259,14 @@ Each item names its cause and, where one exists, the run that shows it.
 - **hdrparse only partly judged.** Its start was laid out with the frozen settings,
   which lack what pktbuf's start needed (``REMOVE_ABC_BUFFERS``, ``SKIP_REPORT_METRICS``,
   the repair margins), and met its timing target with +0.198 ns of setup slack at
-  slow. Only five changes were routed and judged, all before route took the metal fill
-  out. Changes 04, 09 and 10 stay ``TIMING`` within their margins without
+  slow. Five changes were routed and judged. Routed again with the metal fill taken
+  out, 01, 02, 03, 05 and 08 meet all four bars; 06, 07, 11 and 12 map but were
+  not routed, and no correlation of predicted and signed-off slack was made. Changes 04, 09 and 10 stay ``TIMING`` within their margins without
   ``-timing_advisory``, where the margins are large (1.67 ns at ``s4_hash[15]`` on
   10, against a predicted slack of 1.52 ns), and the combined drop is predicted to
-  fail by 0.35 ns at a checksum register after a plan of 1,683 s. The baseline's proof
-  on 10 was still running after more than 45 minutes. The plan's ``summary.tsv``
-  counts antenna diodes whose nets it rewires, which the specification's count lists
+  fail by 0.35 ns at a checksum register after a plan of 1,683 s. The baseline's proof on
+  10 was still running after 105 minutes, and its run of the combined drop after 50.
+  The plan's ``summary.tsv`` counts antenna diodes whose nets it rewires, which the specification's count lists
   apart (4 cells on 03 and 06). Its reduced configuration is 7,200 cells, and a line
   reset inside a register-bus setup window can leave the bus master and the block
   disagreeing on whether an access was taken.
@@ -283,6 +287,9 @@ Each item names its cause and, where one exists, the run that shows it.
   equivalent. A tightened clock period or delay passes every check that runs without
   a layout, because signoff's sdc check refuses only constraints easier than the
   specification's.
+- **CI time.** The last two CI runs took 42 and 57 minutes, against an aim of 20,
+  because full-size routes and sign-off runs of hdrparse shared the machine. The run
+  of commit 5cc9e11 took 17.5 minutes beside one route.
 - **Reduced pktbuf size.** The CI block has 4,600 cells against an aim of 4,000, most
   of the excess hold buffers at its SRAM.
 - **Export.** Group labels ``clock`` and ``genclk`` for clock-network paths and the
