@@ -159,7 +159,7 @@ CI run.
      - 32
      - ``TIMING`` (``s4_hash[15]`` setup predicted 1.519 ns against 1.67 ns); on advice mapped and proved, 5 advisory checks
      - 616 (604, 12) on advice
-     - not finished: its proof was still running after 105 minutes
+     - not finished: stopped in its proof after 123 minutes
      - 412 s, 526 s
    * - 11
      - 32
@@ -177,7 +177,7 @@ CI run.
      - 1,079
      - 84 points ``TIMING`` (``csum_acc[10]`` setup predicted -0.3539 ns against 0.9886 ns)
      - not written
-     - not finished after 50 minutes
+     - not finished: stopped after 69 minutes
      - 1,683 s
 
 Nine changes map without options and three more on advice, where each prediction is

@@ -264,8 +264,8 @@ Each item names its cause and, where one exists, the run that shows it.
   not routed, and no correlation of predicted and signed-off slack was made. Changes 04, 09 and 10 stay ``TIMING`` within their margins without
   ``-timing_advisory``, where the margins are large (1.67 ns at ``s4_hash[15]`` on
   10, against a predicted slack of 1.52 ns), and the combined drop is predicted to
-  fail by 0.35 ns at a checksum register after a plan of 1,683 s. The baseline's proof on
-  10 was still running after 105 minutes, and its run of the combined drop after 50.
+  fail by 0.35 ns at a checksum register after a plan of 1,683 s. The baseline's runs of
+  10 and the combined drop were stopped unfinished after 123 and 69 minutes.
   The plan's ``summary.tsv`` counts antenna diodes whose nets it rewires, which the specification's count lists
   apart (4 cells on 03 and 06). Its reduced configuration is 7,200 cells, and a line
   reset inside a register-bus setup window can leave the bus master and the block
