@@ -16,9 +16,10 @@ bench in ``tests/cases/pktbuf/tb``, the constraints and flow settings beside the
 Packets
 -------
 
-A packet is one to 64 words of ``DATA_WIDTH`` bits. Its first word is the header, whose
-low 16 bits hold the fields below. The rest of the header word and every later word are
-payload and pass unchanged. ``in_last`` marks the last word.
+A packet is one to 64 words of ``DATA_WIDTH`` bits. With change 12 a header states 1 to
+63 words, so the combined drop takes packets of one to 63 words. The first word is the
+header, whose low 16 bits hold the fields below. The rest of the header word and every
+later word are payload and pass unchanged. ``in_last`` marks the last word.
 
 .. list-table::
    :header-rows: 1
@@ -92,7 +93,7 @@ surely as its enable. The state machine is below.
 Every SRAM output goes straight into a register of its own, and the bank is chosen a
 cycle later, so a word enters the four-word output FIFO two cycles after its read. The
 FIFO counts reads in flight against its room, so ``out_ready`` may fall at any time.
-Each packet costs three cycles of scheduling on top of its words.
+Each packet costs four cycles of scheduling on top of its words.
 
 Parameters
 ----------
@@ -154,7 +155,8 @@ Ports
    * - ``in_ready``
      - out
      - ``clk_in``
-     - a word is taken when ``in_valid`` and ``in_ready`` are both high
+     - a word is taken when ``in_valid`` and ``in_ready`` are both high. A word that has
+       not been taken may be withdrawn or changed.
    * - ``clk_eg_a``, ``clk_eg_b``
      - in
      -
@@ -162,7 +164,8 @@ Ports
    * - ``eg_clk_sel``
      - in
      -
-     - selects ``clk_eg_b`` when high, held for the mode and changed only in egress reset
+     - selects ``clk_eg_b`` when high, held for the mode and changed only in egress reset.
+       The source that it does not select may be stopped.
    * - ``rst_eg_n``
      - in
      -
@@ -174,7 +177,9 @@ Ports
    * - ``out_ready``
      - in
      - egress
-     - a word is taken when ``out_valid`` and ``out_ready`` are both high
+     - a word is taken when ``out_valid`` and ``out_ready`` are both high. ``out_data``,
+       ``out_last`` and ``out_queue`` hold while ``out_valid`` is high and ``out_ready``
+       low.
    * - ``clk_reg``, ``rst_reg_n``
      - in
      -
@@ -186,7 +191,8 @@ Ports
    * - ``reg_ready``
      - out
      - ``clk_reg``
-     - low in reset and while a read is in flight
+     - low in reset, while a read is in flight and, after the answer to a counter read,
+       for up to six cycles of the slower of ``clk_reg`` and the counter's clock
    * - ``reg_rvalid``, ``reg_rdata``
      - out
      - ``clk_reg``
@@ -197,8 +203,12 @@ Registers
 
 Addresses are word addresses. Configuration registers reach the ingress and egress
 domains through a four-phase handshake a few cycles after the write. ``STATUS`` bit 2
-stays high until both domains hold the latest values. Counter reads wait for a snapshot
-from the counter's domain, which takes about ten cycles of the slower clock.
+stays high until every domain that is out of reset holds the latest values. It does not
+wait for a domain in reset or not yet seen out of it, and it rises one ``clk_reg`` cycle
+after bit 0 or 1 does, while the configuration is sent again. ``STATUS`` shows a domain
+in reset from the third ``clk_reg`` edge after its reset is asserted. Counter reads wait
+for a snapshot from the counter's domain, which takes about ten cycles of the slower
+clock.
 
 .. list-table::
    :header-rows: 1
@@ -214,7 +224,8 @@ from the counter's domain, which takes about ten cycles of the slower clock.
    * - ``0x001``
      - ``CTRL``
      - read, write
-     - bit 0 runs the scheduler, bit 1 lets the ingress admit packets, reset 3
+     - bit 0 runs the scheduler, bit 1 lets the ingress admit packets, reset 3. A packet
+       being sent when bit 0 or its queue's enable falls is sent whole.
    * - ``0x002``
      - ``STATUS``
      - read
@@ -226,7 +237,8 @@ from the counter's domain, which takes about ten cycles of the slower clock.
    * - ``0x100 + 16q``
      - ``QCFG``
      - read, write
-     - bit 0 enable, bit 1 strict priority, bits 15:8 quantum, bits 23:16 threshold,
+     - bit 0 enable, bit 1 strict priority, bits 15:8 quantum, bits 23:16 threshold in
+       ring words held by the queue, each packet's guard word included (change 08),
        reset ``0x60_40_01``
    * - ``0x104 + 16q``
      - ``RX_PACKETS``
@@ -239,7 +251,8 @@ from the counter's domain, which takes about ten cycles of the slower clock.
    * - ``0x106 + 16q``
      - ``DROP_CONGESTED``
      - read
-     - discard-eligible packets dropped over the threshold
+     - discard-eligible packets dropped over the threshold. A discard-eligible packet
+       over its threshold counts as congested even when it also lacks room.
    * - ``0x107 + 16q``
      - ``DROP_OVERFLOW``
      - read
@@ -251,13 +264,16 @@ from the counter's domain, which takes about ten cycles of the slower clock.
    * - ``0x10c + 16q``
      - ``TX_PACKETS``
      - read
-     - packets sent from queue q
+     - packets sent from queue q, each counted as its ``out_last`` word leaves through
+       ``out_valid`` and ``out_ready``
    * - ``0x10d + 16q``
      - ``TX_WORDS``
      - read
-     - their words
+     - their words, each counted as it leaves
 
-A read of a counter whose domain is in reset returns zero at once.
+Bits and addresses that the table does not list read zero, and writes to them or to
+read-only registers change nothing. A read of a counter whose domain is in reset returns
+zero at once.
 
 Clocks and modes
 ----------------
@@ -320,7 +336,8 @@ in reset: ``in_ready``, ``out_valid``, ``reg_ready`` and ``reg_rvalid`` are low.
        counters and configuration copy. The ingress side of every queue is cleared by
        the same reset, synchronised to ``clk_in``, and drops the packet it is
        receiving. A packet on the egress port is cut short without ``out_last``.
-       ``in_ready`` stays low until the flush ends.
+       ``in_ready`` stays low until the flush ends. The source then finishes the packet it
+       was sending, which the ingress drops to its last word.
    * - ``rst_reg_n``
      - Every configuration register returns to its default, and the defaults are sent
        to both domains once the reset ends. Traffic goes on, under the old settings
@@ -428,12 +445,15 @@ Change set
 
 Twelve RTL changes stand in ``tests/cases/pktbuf/changes`` as patches for ``patch -p1``
 from the repository root. Each applies alone, and all twelve apply together in number
-order as the combined drop. ``make pktbuf-revised`` synthesises each, and the combined
-drop, with the start's own settings into ``build/pktbuf/<config>/revised/<NN>/pktbuf.v``
-for the full and the reduced configuration. The last column names the near-critical
-path that a change lies on, a path whose worst setup slack at the slow corner in mode
-``eg_a`` was within 15% of its period in the start, with that slack (0.90 ns is 15% of
-``clk_in``, 1.13 ns of ``clk_eg_a`` and 1.05 ns of ``clk_reg``).
+order as the combined drop. The sections above describe the start. The combined drop
+behaves as they say, with every change of this table applied.
+
+``make pktbuf-revised`` synthesises each change, and the combined drop, with the start's
+own settings into ``build/pktbuf/<config>/revised/<NN>/pktbuf.v`` for the full and the
+reduced configuration. The last column names the near-critical path that a change lies
+on, a path whose worst setup slack at the slow corner in mode ``eg_a`` was within 15% of
+its period in the start, with that slack (0.90 ns is 15% of ``clk_in``, 1.13 ns of
+``clk_eg_a`` and 1.05 ns of ``clk_reg``).
 
 .. list-table::
    :header-rows: 1
@@ -461,7 +481,8 @@ path that a change lies on, a path whose worst setup slack at the slow corner in
      -
    * - 04 ``eligible_length_error``
      - a new flop ``cur_eligible`` keeps the header's discard-eligible bit, and a kept
-       packet of the wrong length counts as congested when it was eligible
+       packet of the wrong length counts as congested when the header had bit 12 set,
+       also with change 02. A packet that ends on its header word still counts as other.
      - new state bit without a reset
      - ingress
      - counter events, 0.33 ns
@@ -489,13 +510,13 @@ path that a change lies on, a path whose worst setup slack at the slow corner in
      - ingress and egress
      - commit to ring write pointer, 0.17 ns
    * - 09 ``status_running``
-     - ``STATUS`` bit 3 reads high when the scheduler runs and both domains are out of
-       reset
+     - ``STATUS`` bit 3 is ``CTRL`` bit 0 as written, while bits 0 and 1 are high, and
+       zero otherwise
      - read multiplexer
      - register bus
      - address to ``reg_rdata``, 0.45 ns
    * - 10 ``quantum_floor``
-     - a quantum below 4 counts as 4
+     - a quantum below 4 counts as 4, so a quantum of zero no longer stops a queue
      - compare in the scheduler
      - egress
      - head load, 0.93 ns
@@ -505,7 +526,7 @@ path that a change lies on, a path whose worst setup slack at the slow corner in
      - ingress
      - header check to descriptor write, 0.21 ns
    * - 12 ``length_field``
-     - the length field shrinks to bits 5:0, and bits 7:6 are reserved
+     - the length field shrinks to bits 5:0, and bits 7:6 are reserved and ignored
      - changed header field
      - ingress
      - header check to descriptor write, 0.21 ns
