@@ -39,8 +39,8 @@ packet, and n is its length.
 
 * Ethernet: the type at bytes 12 and 13 is a tag if it equals 0x8100 or the TPID
   register. A second tag follows a first one on the same test. A packet shorter than
-  14 bytes, or than the end of a tag that it announces, is truncated, and all its
-  fields read zero.
+  14 bytes, or than 14 bytes plus four for each tag that it announces, is truncated,
+  and its header fields read zero.
 * VLAN: ``out_vlan`` is the VID of the outer tag, and ``out_tags`` the number of tags.
   ``out_ethertype`` is the type after the tags.
 * IPv4 (type 0x0800): the header starts after the tags. It is truncated if n is below
@@ -55,7 +55,7 @@ packet, and n is its length.
   followed.
 * TCP (protocol 6) and UDP (17) follow a parsed IP header. TCP is truncated below its
   start plus 20 and a header error for a data offset below 5. UDP is truncated below
-  its start plus 8.
+  its start plus 8. A bad IPv4 checksum does not stop TCP and UDP from being parsed.
 * ``out_hdr_len`` is the length of the headers that were parsed: zero for a truncated
   Ethernet header, the IP header's start for a packet with no parsed IP header, and the
   end of the last parsed header otherwise.
@@ -65,16 +65,18 @@ packet, and n is its length.
 address, destination address, protocol, source port and destination port, most
 significant bit first, from a start of all ones and without a final inversion. For
 IPv6 each address is first folded to 32 bits by XOR of its four words. Fields that
-are not parsed enter as zero.
+are not parsed enter as zero, so ``out_hash`` of a packet truncated in its Ethernet or
+IP header is the CRC of 13 zero bytes.
 
 Rules
 ~~~~~
 
-Each rule compares the fields below with the packet. A rule hits when it is enabled
-and every comparison holds. The lowest-numbered rule that hits wins. Its number goes to
+Each rule compares the fields below as the descriptor reports them (the VID of
+``out_vlan``, the last 32 bits of IPv6 addresses). A rule hits when it is enabled and
+every comparison holds. The lowest-numbered rule that hits wins. Its number goes to
 ``out_rule`` and its action to ``out_action``, and its hit counter counts up by one.
 Where no rule hits, or CTRL bit 0 is clear, ``out_hit`` is low and ``out_action`` takes
-the default action from CTRL.
+the default action from CTRL. ``out_rule`` is zero when ``out_hit`` is low.
 
 .. list-table:: Rule words, at 0x100 + 8 x rule + word
    :header-rows: 1
@@ -108,8 +110,9 @@ the default action from CTRL.
      - lowest and highest destination port
 
 The type compared under the type mask is {error, l3 type, l4 type}, in which error is
-the OR of the truncated, checksum and header error flags. Port ranges include both
-ends. Unused bits read zero.
+the OR of the truncated, checksum and header error flags. The source range includes
+both ends. The destination range excludes its upper end (change 09), so no rule matches
+destination port 65535. Unused bits read zero.
 
 Registers
 ~~~~~~~~~
@@ -127,7 +130,8 @@ with ``reg_resp_error`` set, and a write to it changes nothing.
    * - 0x000
      - ID
      - 0x4850nn01
-     - read only, nn the rule count
+     - read only, nn the rule count. A write to ID is answered without error and changes
+       nothing.
    * - 0x001
      - CTRL
      - 0x00000003
@@ -150,6 +154,8 @@ with ``reg_resp_error`` set, and a write to it changes nothing.
      - one for each rule, writable
 
 A write to a counter replaces its value, and it wins over a count in the same cycle.
+Each field of a packet in the pipeline may see the old or the new value of a register
+written meanwhile, and a TPID write may give such a packet a wrong checksum result.
 
 Ports
 -----
@@ -171,7 +177,7 @@ Ports
      - 1
      - in, out
      - line
-     - word handshake
+     - word handshake. A word that has not been taken may be withdrawn or changed.
    * - ``in_data``
      - 64
      - in
@@ -196,7 +202,9 @@ Ports
      - 8
      - out
      - line
-     - fragment, header error, bad checksum, truncated, l4 type (1 TCP, 2 UDP), l3 type (1 IPv4, 2 IPv6), from bit 7 down
+     - fragment, header error, bad checksum, truncated, l4 type (1 TCP, 2 UDP), l3 type
+       (1 IPv4, 2 IPv6), from bit 7 down. The l3 type is set only for an IP header, and
+       the l4 type only for a TCP or UDP header, that is neither truncated nor in error.
    * - ``out_tags``, ``out_vlan``, ``out_ethertype``
      - 2, 12, 16
      - out
@@ -378,9 +386,10 @@ Change set
 
 The twelve changes in ``tests/cases/hdrparse/changes`` each apply alone, and all
 twelve apply together as the combined drop, with ``patch -p1`` from the repository
-root. The revised netlist of a change is the stock synthesis of the changed RTL with
-the start's settings (``make hdrparse-revised``). The frozen figures are in the
-hdrparse freeze record.
+root. The sections above describe the start. The combined drop behaves as they say,
+with every change of this table applied. The revised netlist of a change is the stock
+synthesis of the changed RTL with the start's settings (``make hdrparse-revised``). The
+frozen figures are in the hdrparse freeze record.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +435,8 @@ hdrparse freeze record.
      - changed comparator on the rule path
      - line
    * - 10_symmetric_hash
-     - the hash takes source XOR destination, so both directions of a flow hash alike
+     - the hashed string is source XOR destination, 32 zero bits, protocol, source port
+       XOR destination port and 16 zero bits, so both directions of a flow hash alike
      - changed XOR trees on the hash path
      - line
    * - 11_rdata_error_zero
