@@ -64,7 +64,10 @@ Strict-priority queues go first, the lowest index first. The others share the re
 deficit round robin: a queue whose deficit covers the length of its head packet sends
 it and pays its length, otherwise it earns its quantum and the turn passes to the next
 queue. A queue that runs empty loses its deficit. A quantum of zero stops a queue as
-surely as its enable. The state machine is below.
+surely as its enable. A strict-priority queue neither earns nor pays, so a queue keeps its
+deficit while it is strict and starts from it again when it returns to deficit round
+robin. Each packet is paid for, or not, by the same reading of the strict bit that sent
+it, even if the bit changes while the packet is read. The state machine is below.
 
 .. list-table::
    :header-rows: 1
