@@ -410,7 +410,7 @@ hdrparse freeze record.
      - removed register, with ``in_ready`` rising one cycle earlier after reset
      - line
    * - 06_count_reset
-     - hit counters are held in reset while CTRL bit 0 is clear
+     - hit counters are held in reset while the rules are off
      - changed reset condition (logic into reset pins)
      - line
    * - 07_inner_vlan
