@@ -485,7 +485,7 @@ its period in the start, with that slack (0.90 ns is 15% of ``clk_in``, 1.13 ns 
    * - 04 ``eligible_length_error``
      - a new flop ``cur_eligible`` keeps the header's discard-eligible bit, and a kept
        packet of the wrong length counts as congested when the header had bit 12 set,
-       also with change 02. A packet that ends on its header word still counts as other.
+       also with change 02. A one-word packet counts so too.
      - new state bit without a reset
      - ingress
      - counter events, 0.33 ns
