@@ -11,11 +11,30 @@ HDRPARSE_ORFS = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(HDRPARSE_HOME)
 hdrparse_dirs = WORK_HOME=$(abspath $1) RESULTS_DIR=$(abspath $1)/results LOG_DIR=$(abspath $1)/logs \
   REPORTS_DIR=$(abspath $1)/reports OBJECTS_DIR=$(abspath $1)/objects
 
-.PHONY: hdrparse-bench hdrparse-synth hdrparse-revised hdrparse-revised-bench hdrparse-start
+.PHONY: hdrparse-bench hdrparse-bench-revised hdrparse-synth hdrparse-revised hdrparse-revised-bench hdrparse-start
 
 # BENCH
 hdrparse-bench:
 	sh $(HDRPARSE_HOME)/tb/run_bench.sh $(HDRPARSE_HOME)/rtl build/hdrparse/bench $(HDRPARSE_CORES)
+
+# The runs of bench.revised, each key's own tree patched as in the change set below: all for the
+# combined drop, NN for one change alone.
+hdrparse-bench-revised:
+	@rm -rf build/hdrparse/bench-revised
+	@mkdir -p build/hdrparse/bench-revised
+	@keys=$$(python3 -c "import json; print(' '.join(json.load(open('$(HDRPARSE_HOME)/design.json'))['bench'].get('revised', {})))"); \
+	[ -n "$$keys" ] || echo "FAIL no bench.revised runs in $(HDRPARSE_HOME)/design.json"; \
+	for key in $$keys; do \
+	  out=build/hdrparse/bench-revised/$$key; \
+	  mkdir -p $$out/src/$(HDRPARSE_HOME); \
+	  cp -r $(HDRPARSE_HOME)/rtl $$out/src/$(HDRPARSE_HOME)/; \
+	  if [ $$key = all ]; then patches="$(HDRPARSE_CHANGES)"; else patches=$$(ls $(HDRPARSE_HOME)/changes/$${key}_*.patch 2>/dev/null); fi; \
+	  [ -n "$$patches" ] || { echo "FAIL $$key no such change"; continue; }; \
+	  for patch in $$patches; do patch -d $$out/src -p1 -s < $$patch || { echo "FAIL $$key $$patch does not apply"; continue 2; }; done; \
+	  sh $(HDRPARSE_HOME)/tb/run_bench.sh $$out/src/$(HDRPARSE_HOME)/rtl $$out $(HDRPARSE_CORES) $$key; \
+	done | tee build/hdrparse/bench-revised/summary.txt
+	@passed=$$(grep -c '^pass' build/hdrparse/bench-revised/summary.txt); failed=$$(grep -c '^FAIL' build/hdrparse/bench-revised/summary.txt); \
+	  echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 
 # SYNTHESIS
 hdrparse-synth $(HDRPARSE_BUILD)/results/1_2_yosys.v:
