@@ -464,3 +464,20 @@ Its runs are:
 The bench also checks that ``in_ready``, ``out_valid`` and ``reg_ready`` are low
 while their domain is in reset. A watchdog ends a run that makes no progress for 50,000
 line cycles. The bench has not been run on a netlist.
+
+``make hdrparse-bench-revised`` builds the same bench on changed RTL, one tree for each key
+of ``bench.revised`` in ``tests/cases/hdrparse/design.json`` (``all`` for the combined
+drop, ``NN`` for change NN alone), and runs the plusargs listed under that key. Its run is:
+
+* ``rules_enable``: MISSES and the hit counters on good IPv4 TCP and UDP packets. Rule 0
+  is enabled with source ports 1 to 0, which no packet meets. Ten packets must raise
+  MISSES by 10 while the rules apply, and the same ten with the rules off must raise it
+  by 0 under ``+miss_gate=1`` and by 10 without it. Each rule in turn is then the only one
+  enabled, with action 0x22 and both port ranges 0 to 0xFFFF, and ten packets while the
+  rules apply must raise its hit counter by 10. ``+rules_on`` is the value of CTRL bit 0
+  under which the rules apply (1 by default). Only the match result of each descriptor is
+  compared, because change 10 alters the hash of these packets in the drop.
+
+It runs on the combined drop with ``+rules_on=0 +miss_gate=1``, on change 01 alone with
+``+rules_on=1 +miss_gate=1``, and on changes 02 and 06 alone with the sense of bit 0 that
+each gives and no miss gate.

@@ -87,6 +87,8 @@ module hdrparse_tb;
   bit [31:0] ctrl_value, tpid_value;
   bit [31:0] global_count [5];       // packets, misses, csum errors, truncated, header errors
   bit [31:0] hit_count [NUM_RULES];
+  bit        rules_on  = 1'b1;       // CTRL bit 0 while the rules apply
+  bit        miss_gate = 1'b0;       // MISSES counts only while the rules apply
 
   function automatic void shadow_reset();
     foreach (rule_word[r, w]) rule_word[r][w] = '0;
@@ -301,7 +303,7 @@ module hdrparse_tb;
     d.hit = 0;
     d.rule = 0;
     d.action = ctrl_value[15:8];
-    if (ctrl_value[0]) begin
+    if (ctrl_value[0] == rules_on) begin
       for (int r = 0; r < NUM_RULES; r++) begin
         if (rule_hits(r, d)) begin
           d.hit = 1;
@@ -312,7 +314,7 @@ module hdrparse_tb;
       end
     end
     global_count[0]++;
-    if (!d.hit) global_count[1]++;
+    if (!d.hit && (!miss_gate || ctrl_value[0] == rules_on)) global_count[1]++;
     if (d.flags[5]) global_count[2]++;
     if (d.flags[4]) global_count[3]++;
     if (d.flags[6]) global_count[4]++;
@@ -325,6 +327,7 @@ module hdrparse_tb;
   int    errors = 0;
   int    line_epoch = 0, reg_epoch = 0;
   bit    traffic_done = 0;
+  bit    match_only = 0;
   int    in_gap_pct = 0, out_stall_pct = 0, short_pct = 5, error_pct = 5, trunc_pct = 5;
   int    sent = 0, checked = 0, progress = 0;
   int    rule_wins [NUM_RULES];
@@ -479,6 +482,46 @@ module hdrparse_tb;
     return p;
   endfunction
 
+  // Ports stay below 0xFFFF, which change 09 takes out of the destination range.
+  function automatic bytes_t make_good_packet();
+    bytes_t p;
+    bit tcp = chance(50);
+    int start, sum = 0;
+    bit [15:0] checksum;
+
+    put_random(p, 12);
+    put16(p, 16'h0800);
+    start = p.size();
+    p.push_back(8'h45);
+    p.push_back(8'($urandom));
+    put16(p, 16'($urandom));
+    put16(p, 16'($urandom));
+    put16(p, 16'h4000);
+    p.push_back(8'd64);
+    p.push_back(tcp ? 8'd6 : 8'd17);
+    put16(p, 16'd0);
+    put32(p, pool_ip());
+    put32(p, pool_ip());
+    for (int k = 0; k < 10; k++) sum += {p[start + 2 * k], p[start + 2 * k + 1]};
+    while (sum > 16'hffff) sum = (sum & 16'hffff) + (sum >> 16);
+    checksum = ~16'(sum);
+    p[start + 10] = checksum[15:8];
+    p[start + 11] = checksum[7:0];
+
+    put16(p, 16'(pick(16'hffff)));
+    put16(p, 16'(pick(16'hffff)));
+    if (tcp) begin
+      put_random(p, 8);
+      p.push_back(8'h50);
+      p.push_back(8'($urandom));
+      put_random(p, 6);
+    end else begin
+      put_random(p, 4);
+    end
+    put_random(p, pick(64));
+    return p;
+  endfunction
+
   // STREAM DRIVER
   task automatic send_packet(bytes_t p, output bit aborted);
     int words = (p.size() + 7) / 8;
@@ -552,6 +595,11 @@ module hdrparse_tb;
       d.src_port, d.dst_port, d.tcp_flags, d.hdr_len, d.hash, d.hit, d.rule, d.action);
   endfunction
 
+  // Hit, action, and the rule number of a hit
+  function automatic bit same_match(desc_t seen, desc_t want);
+    return seen.hit == want.hit && seen.action == want.action && (!want.hit || seen.rule == want.rule);
+  endfunction
+
   initial begin : monitor
     desc_t seen, held, want;
     bit valid, ready, holding;
@@ -573,7 +621,7 @@ module hdrparse_tb;
         if (expected.size() == 0) fail($sformatf("unexpected descriptor: %s", show(seen)));
         else begin
           want = expected.pop_front();
-          if (seen != want) fail($sformatf("descriptor %0d\n  got  %s\n  want %s", checked, show(seen), show(want)));
+          if (match_only ? !same_match(seen, want) : seen != want) fail($sformatf("descriptor %0d\n  got  %s\n  want %s", checked, show(seen), show(want)));
           checked++;
           progress++;
           seen_hits += want.hit;
@@ -815,6 +863,72 @@ module hdrparse_tb;
     load_rules();
   endtask
 
+  // COUNTS AND RULE ENABLE
+  task automatic reg_value(input bit [9:0] addr, output bit [31:0] value);
+    bit error, crossed;
+    status_t status;
+    reg_access(0, addr, 0, value, error, status, crossed);
+    if (status != DONE || error) fail($sformatf("read of %03h failed", addr));
+  endtask
+
+  task automatic check_rise(input bit [9:0] addr, inout bit [31:0] last, input int want, input string what);
+    bit [31:0] value;
+    reg_value(addr, value);
+    if (value - last != want) fail($sformatf("%s rose by %0d, want %0d", what, value - last, want));
+    last = value;
+  endtask
+
+  task automatic send_batch(ref bytes_t packets [10]);
+    bytes_t p;
+    bit aborted;
+    desc_t d;
+    foreach (packets[i]) begin
+      p = packets[i];
+      send_packet(p, aborted);
+      d = model_parse(p);
+      model_classify(d);
+      expected.push_back(d);
+      sent++;
+    end
+    drain();
+  endtask
+
+  task automatic rules_enable_test();
+    bytes_t packets [10];
+    bit [31:0] on_ctrl = {30'd0, 1'b1, rules_on};
+    bit [31:0] off_ctrl = {30'd0, 1'b1, !rules_on};
+    bit [31:0] misses, count;
+
+    match_only = 1;
+    for (int r = 0; r < NUM_RULES; r++) for (int w = 0; w < 8; w++) reg_checked(1, rule_addr(r, w), 0);
+
+    // MISSES
+    reg_checked(1, rule_addr(0, 0), 32'h0000_0001);
+    reg_checked(1, rule_addr(0, 6), 32'h0000_0001);     // source ports 1 to 0, so it never hits
+    reg_checked(1, rule_addr(0, 7), 32'hffff_0000);
+    foreach (packets[i]) packets[i] = make_good_packet();
+    reg_checked(1, CTRL, on_ctrl);
+    reg_value(MISSES, misses);
+    send_batch(packets);
+    check_rise(MISSES, misses, 10, "MISSES while the rules apply");
+    reg_checked(1, CTRL, off_ctrl);
+    send_batch(packets);
+    check_rise(MISSES, misses, miss_gate ? 0 : 10, "MISSES while the rules are off");
+
+    // HIT COUNTERS
+    reg_checked(1, CTRL, on_ctrl);
+    for (int r = 0; r < NUM_RULES; r++) begin
+      if (r > 0) reg_checked(1, rule_addr(r - 1, 0), 0);
+      reg_checked(1, rule_addr(r, 0), 32'h0000_2201);
+      reg_checked(1, rule_addr(r, 6), 32'hffff_0000);
+      reg_checked(1, rule_addr(r, 7), 32'hffff_0000);
+      foreach (packets[i]) packets[i] = make_good_packet();
+      reg_value(count_addr(r), count);
+      send_batch(packets);
+      check_rise(count_addr(r), count, 10, $sformatf("hit counter %0d while the rules apply", r));
+    end
+  endtask
+
   // WATCHDOG
   initial begin : watchdog
     int last;
@@ -838,6 +952,8 @@ module hdrparse_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", line_period));
     void'($value$plusargs("reg_period_ns=%f", reg_period));
+    void'($value$plusargs("rules_on=%d", rules_on));
+    void'($value$plusargs("miss_gate=%d", miss_gate));
     void'($urandom(seed));
     shadow_reset();
     clocks_on = 1;
@@ -929,6 +1045,7 @@ module hdrparse_tb;
           end
         join
       end
+      "rules_enable": rules_enable_test();
       default: fail($sformatf("unknown test %s", test));
     endcase
 
