@@ -56,15 +56,32 @@ module pktbuf #(
   sg13g2_mux2_1 u_eg_clk_mux (.A0(clk_eg_a), .A1(clk_eg_b), .S(eg_clk_sel), .X(clk_eg));
 
   // RESETS
-  logic in_rst_n;
-  logic eg_rst_n;
-  logic reg_rst_n;
-  logic flush_n;  // egress reset seen by the ingress side of every queue
+  // Logic that decides registers its reset does not clear takes the reset on the clock, two edges
+  // after it is caught, so that none of those registers sees it fall between edges. The clocks
+  // must therefore run in reset. The ports close at once, and the Gray registers of the pointer
+  // crossings are cleared at once on both sides.
+  logic in_rst_sync_n, in_rst_async_n, in_rst_n;
+  logic eg_rst_n, eg_rst_clocked_n;
+  logic reg_rst_sync_n, reg_rst_async_n, reg_rst_n;
+  logic flush_sync_n, flush_async_n, flush_n;  // egress reset seen by the ingress side of every queue
 
-  pktbuf_reset_sync u_in_rst    (.clk(clk_in),  .rst_n(rst_in_n),  .rst_sync_n(in_rst_n));
+  pktbuf_reset_sync u_in_rst    (.clk(clk_in),  .rst_n(rst_in_n),  .rst_sync_n(in_rst_sync_n));
   pktbuf_reset_sync u_eg_rst    (.clk(clk_eg),  .rst_n(rst_eg_n),  .rst_sync_n(eg_rst_n));
-  pktbuf_reset_sync u_reg_rst   (.clk(clk_reg), .rst_n(rst_reg_n), .rst_sync_n(reg_rst_n));
-  pktbuf_reset_sync u_flush_rst (.clk(clk_in),  .rst_n(rst_eg_n),  .rst_sync_n(flush_n));
+  pktbuf_reset_sync u_reg_rst   (.clk(clk_reg), .rst_n(rst_reg_n), .rst_sync_n(reg_rst_sync_n));
+  pktbuf_reset_sync u_flush_rst (.clk(clk_in),  .rst_n(rst_eg_n),  .rst_sync_n(flush_sync_n));
+
+  pktbuf_reset_clocked u_in_hold (
+    .clk(clk_in), .rst_sync_n(in_rst_sync_n), .rst_async_n(in_rst_async_n), .rst_clocked_n(in_rst_n)
+  );
+  pktbuf_reset_clocked u_eg_hold (
+    .clk(clk_eg), .rst_sync_n(eg_rst_n), .rst_async_n(), .rst_clocked_n(eg_rst_clocked_n)
+  );
+  pktbuf_reset_clocked u_reg_hold (
+    .clk(clk_reg), .rst_sync_n(reg_rst_sync_n), .rst_async_n(reg_rst_async_n), .rst_clocked_n(reg_rst_n)
+  );
+  pktbuf_reset_clocked u_flush_hold (
+    .clk(clk_in), .rst_sync_n(flush_sync_n), .rst_async_n(flush_async_n), .rst_clocked_n(flush_n)
+  );
 
   // CONFIGURATION
   logic                cfg_req;
@@ -80,7 +97,7 @@ module pktbuf #(
   );
 
   pktbuf_cfg_rx #(.WIDTH(CFG_BITS), .RESET_VALUE(CFG_DEFAULT)) u_cfg_eg (
-    .clk(clk_eg), .rst_n(eg_rst_n), .load_req(cfg_req), .load_data(cfg_data),
+    .clk(clk_eg), .rst_n(eg_rst_clocked_n), .load_req(cfg_req), .load_data(cfg_data),
     .load_ack(cfg_ack_eg), .cfg(cfg_eg)
   );
 
@@ -112,15 +129,16 @@ module pktbuf #(
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue
     pktbuf_desc_fifo #(.WIDTH(8), .DEPTH(DESC_DEPTH)) u_desc (
-      .wr_clk(clk_in), .wr_rst_n(flush_n), .wr_en(desc_push[q]), .wr_data(desc_length_in),
-      .wr_full(desc_full[q]),
+      .wr_clk(clk_in), .wr_rst_n(flush_n), .wr_rst_async_n(flush_async_n), .wr_en(desc_push[q]),
+      .wr_data(desc_length_in), .wr_full(desc_full[q]),
       .rd_clk(clk_eg), .rd_rst_n(eg_rst_n), .rd_en(desc_pop[q]), .rd_data(desc_length_eg[q*8 +: 8]),
       .rd_valid(desc_valid[q])
     );
 
     pktbuf_ptr_sync #(.WIDTH(PTR_BITS)) u_ring_ptr (
       .src_clk(clk_eg), .src_rst_n(eg_rst_n), .src_ptr(ring_ptr_eg[q*PTR_BITS +: PTR_BITS]),
-      .dst_clk(clk_in), .dst_rst_n(flush_n), .dst_ptr(ring_ptr_in[q*PTR_BITS +: PTR_BITS])
+      .dst_clk(clk_in), .dst_rst_n(flush_async_n), .dst_ptr_rst_n(flush_n),
+      .dst_ptr(ring_ptr_in[q*PTR_BITS +: PTR_BITS])
     );
   end
 
@@ -151,7 +169,8 @@ module pktbuf #(
     .QUEUES(QUEUES), .BANKS(BANKS), .DATA_WIDTH(DATA_WIDTH), .COUNT_WIDTH(COUNT_WIDTH),
     .MAX_WORDS(MAX_WORDS)
   ) u_ingress (
-    .clk(clk_in), .rst_n(in_rst_n), .flush_n(flush_n), .alive(in_alive),
+    .clk(clk_in), .rst_n(in_rst_n), .rst_async_n(in_rst_async_n), .flush_n(flush_n),
+    .flush_async_n(flush_async_n), .alive(in_alive),
     .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data), .in_last(in_last),
     .cfg_accept(cfg_in[1]), .cfg_enable(in_enable), .cfg_threshold(in_threshold),
     .ring_rd_ptr(ring_ptr_in), .desc_full(desc_full), .desc_push(desc_push),
@@ -171,7 +190,7 @@ module pktbuf #(
   pktbuf_egress #(
     .QUEUES(QUEUES), .BANKS(BANKS), .DATA_WIDTH(DATA_WIDTH), .COUNT_WIDTH(COUNT_WIDTH)
   ) u_egress (
-    .clk(clk_eg), .rst_n(eg_rst_n), .alive(eg_alive),
+    .clk(clk_eg), .rst_n(eg_rst_n), .rst_clocked_n(eg_rst_clocked_n), .alive(eg_alive),
     .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data), .out_last(out_last),
     .out_queue(out_queue),
     .cfg_run(cfg_eg[0]), .cfg_enable(eg_enable), .cfg_strict(eg_strict), .cfg_quantum(eg_quantum),
@@ -183,13 +202,20 @@ module pktbuf #(
   );
 
   // REGISTER BUS
+  // The bus logic takes its reset on the clock, so reg_ready and reg_rvalid are closed here at once.
+  logic regs_ready;
+  logic regs_rvalid;
+
+  assign reg_ready  = regs_ready & reg_rst_async_n;
+  assign reg_rvalid = regs_rvalid & reg_rst_async_n;
+
   pktbuf_regs #(
     .QUEUES(QUEUES), .DATA_WIDTH(DATA_WIDTH), .DESC_DEPTH(DESC_DEPTH), .COUNT_WIDTH(COUNT_WIDTH),
     .QCFG_DEFAULT(QCFG_DEFAULT)
   ) u_regs (
     .clk(clk_reg), .rst_n(reg_rst_n),
-    .reg_valid(reg_valid), .reg_ready(reg_ready), .reg_write(reg_write), .reg_addr(reg_addr),
-    .reg_wdata(reg_wdata), .reg_rvalid(reg_rvalid), .reg_rdata(reg_rdata),
+    .reg_valid(reg_valid), .reg_ready(regs_ready), .reg_write(reg_write), .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata), .reg_rvalid(regs_rvalid), .reg_rdata(reg_rdata),
     .in_alive(in_alive), .eg_alive(eg_alive),
     .cfg_req(cfg_req), .cfg_data(cfg_data), .cfg_ack_in(cfg_ack_in), .cfg_ack_eg(cfg_ack_eg),
     .in_snap_req(in_snap_req), .in_snap_index(in_snap_index), .in_snap_ack(in_snap_ack),

@@ -5,7 +5,8 @@ module pktbuf_desc_fifo #(
   parameter int DEPTH = 8
 ) (
   input  logic             wr_clk,
-  input  logic             wr_rst_n,
+  input  logic             wr_rst_n,        // taken on the clock
+  input  logic             wr_rst_async_n,  // the same reset as it falls, for the crossings
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
@@ -48,14 +49,17 @@ module pktbuf_desc_fifo #(
   assign rd_data  = mem[rd_ptr[ADDR_BITS-1:0]];
 
   // POINTER CROSSINGS
+  // The Gray registers and their synchronisers are cleared as the reset falls, on both sides at
+  // once, so that the jump to zero is never sampled. The write side's own pointers take the
+  // reset on the clock.
   pktbuf_ptr_sync #(.WIDTH(ADDR_BITS + 1)) u_wr_to_rd (
-    .src_clk(wr_clk), .src_rst_n(wr_rst_n), .src_ptr(wr_ptr),
-    .dst_clk(rd_clk), .dst_rst_n(rd_rst_n), .dst_ptr(wr_ptr_at_rd)
+    .src_clk(wr_clk), .src_rst_n(wr_rst_async_n), .src_ptr(wr_ptr),
+    .dst_clk(rd_clk), .dst_rst_n(rd_rst_n), .dst_ptr_rst_n(rd_rst_n), .dst_ptr(wr_ptr_at_rd)
   );
 
   pktbuf_ptr_sync #(.WIDTH(ADDR_BITS + 1)) u_rd_to_wr (
     .src_clk(rd_clk), .src_rst_n(rd_rst_n), .src_ptr(rd_ptr),
-    .dst_clk(wr_clk), .dst_rst_n(wr_rst_n), .dst_ptr(rd_ptr_at_wr)
+    .dst_clk(wr_clk), .dst_rst_n(wr_rst_async_n), .dst_ptr_rst_n(wr_rst_n), .dst_ptr(rd_ptr_at_wr)
   );
 
 endmodule

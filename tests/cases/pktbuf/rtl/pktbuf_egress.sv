@@ -14,6 +14,7 @@ module pktbuf_egress #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         rst_clocked_n,  // the same reset, taken on the clock
   output logic                         alive,
 
   // PACKET OUTPUT
@@ -133,7 +134,7 @@ module pktbuf_egress #(
   always_comb begin
     for (int b = 0; b < BANKS; b++) mem_rd_en[b] = issue && 32'(sel_queue) / PER_BANK == b;
     for (int q = 0; q < QUEUES; q++) desc_pop[q] = issue_last && sel_queue == QUEUE_BITS'(q);
-    for (int q = 0; q < QUEUES; q++) ring_rd_ptr[q*PTR_BITS +: PTR_BITS] = ring_ptr[q];
+    for (int q = 0; q < QUEUES; q++) ring_rd_ptr[q*PTR_BITS +: PTR_BITS] = ring_cross[q];
   end
 
   // SCHEDULER
@@ -206,7 +207,24 @@ module pktbuf_egress #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) alive <= 1'b0;
-    else        alive <= 1'b1;
+    else        alive <= rst_clocked_n;
+  end
+
+  // RING POINTER CROSSING
+  // The ingress sees each ring pointer through a copy that moves by one word a cycle, so that
+  // its Gray code changes in one bit at a time. While its queue is read the copy follows the
+  // reads, and afterwards it catches up with ring_ptr, so it never passes a word still to be read.
+  logic [PTR_BITS-1:0] ring_cross [QUEUES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int q = 0; q < QUEUES; q++) ring_cross[q] <= '0;
+    end else begin
+      for (int q = 0; q < QUEUES; q++) begin
+        if (state == SEND && sel_queue == QUEUE_BITS'(q) ? issue : ring_cross[q] != ring_ptr[q])
+          ring_cross[q] <= ring_cross[q] + 1'b1;
+      end
+    end
   end
 
   // READ RETURN
@@ -303,7 +321,7 @@ module pktbuf_egress #(
   pktbuf_stats #(
     .COUNTERS(COUNTERS), .COUNT_WIDTH(COUNT_WIDTH), .STEP_WIDTH(8), .INDEX_BITS(INDEX_BITS)
   ) u_stats (
-    .clk(clk), .rst_n(rst_n), .inc(stat_inc), .step(stat_step),
+    .clk(clk), .rst_n(rst_clocked_n), .inc(stat_inc), .step(stat_step),
     .snap_req(snap_req), .snap_index(snap_index), .snap_ack(snap_ack), .snap_data(snap_data)
   );
 

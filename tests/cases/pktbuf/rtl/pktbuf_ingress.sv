@@ -13,8 +13,10 @@ module pktbuf_ingress #(
   localparam int INDEX_BITS = $clog2(COUNTERS)
 ) (
   input  logic                         clk,
-  input  logic                         rst_n,     // ingress reset
-  input  logic                         flush_n,   // buffer reset, from the egress domain
+  input  logic                         rst_n,          // ingress reset, taken on the clock
+  input  logic                         rst_async_n,    // the same reset as it falls
+  input  logic                         flush_n,        // egress reset, taken on the clock
+  input  logic                         flush_async_n,  // the same reset as it falls
   output logic                         alive,
 
   // PACKET INPUT
@@ -57,19 +59,26 @@ module pktbuf_ingress #(
   logic [DATA_WIDTH-1:0] word;
   logic                  word_last;
 
-  assign in_ready = ready_q & flush_n & !gap;
+  assign in_ready = ready_q & flush_async_n & flush_n & !gap;
   assign alive    = ready_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      ready_q    <= 1'b0;
-      gap        <= 1'b0;
-      word_valid <= 1'b0;
+  // in_ready falls as soon as a reset is asserted, and rises only after the logic behind it has
+  // left the reset that it takes on the clock.
+  always_ff @(posedge clk or negedge rst_async_n) begin
+    if (!rst_async_n) begin
+      ready_q <= 1'b0;
+      gap     <= 1'b0;
     end else begin
-      ready_q    <= 1'b1;
-      gap        <= in_valid & in_ready & in_last;
-      word_valid <= in_valid & in_ready;
+      ready_q <= rst_n;
+      gap     <= in_valid & in_ready & in_last;
     end
+  end
+
+  // word_valid takes a word exactly when the port does. It is the one register behind the port
+  // that samples a reset falling between clock edges, and only as a single bit.
+  always_ff @(posedge clk) begin
+    if (!rst_n) word_valid <= 1'b0;
+    else        word_valid <= in_valid & in_ready;
   end
 
   always_ff @(posedge clk) begin
@@ -205,7 +214,9 @@ module pktbuf_ingress #(
                     (header ? admit && hdr_length == 8'd1
                             : keep && word_count + 8'd1 == cur_length);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The packet state is reset synchronously, since it decides the commit, the descriptor push and
+  // the SRAM write, whose registers the ingress reset does not clear.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_packet  <= 1'b0;
       keep       <= 1'b0;

@@ -44,12 +44,14 @@ module pktbuf_regs #(
 );
 
   // SYNCHRONISERS
+  // They take no reset, so that the first access after a register reset sees the domains and
+  // their acknowledges as they are.
   logic in_alive_s, eg_alive_s;
   logic cfg_ack_in_s, cfg_ack_eg_s;
   logic in_snap_ack_s, eg_snap_ack_s;
 
   pktbuf_sync #(.WIDTH(6)) u_sync (
-    .clk(clk), .rst_n(rst_n),
+    .clk(clk), .rst_n(1'b1),
     .d({in_alive, eg_alive, cfg_ack_in, cfg_ack_eg, in_snap_ack, eg_snap_ack}),
     .q({in_alive_s, eg_alive_s, cfg_ack_in_s, cfg_ack_eg_s, in_snap_ack_s, eg_snap_ack_s})
   );
@@ -87,8 +89,14 @@ module pktbuf_regs #(
   end
 
   // CONFIGURATION TRANSFER
-  logic cfg_dirty;
-  logic in_alive_d, eg_alive_d;
+  // The request and the word take no reset, and the request falls only when both domains have
+  // acknowledged it, since each domain acknowledges in its own reset too. A register reset thus
+  // never withdraws a word that a domain may still load. A domain that leaves reset is sent the
+  // configuration again, and counts as pending from the cycle in which STATUS shows it.
+  logic                cfg_stale;  // written or reset since the last transfer began
+  logic                cfg_dirty;
+  logic                cfg_send;
+  logic                in_alive_d, eg_alive_d;
   logic [CFG_BITS-1:0] cfg_live;
 
   always_comb begin
@@ -96,26 +104,23 @@ module pktbuf_regs #(
     for (int q = 0; q < QUEUES; q++) cfg_live[2 + 18*q +: 18] = qcfg[q];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_req    <= 1'b0;
-      cfg_dirty  <= 1'b1;
-      cfg_data   <= '0;
-      in_alive_d <= 1'b0;
-      eg_alive_d <= 1'b0;
-    end else begin
-      in_alive_d <= in_alive_s;
-      eg_alive_d <= eg_alive_s;
-      if (!cfg_req && !cfg_ack_in_s && !cfg_ack_eg_s && cfg_dirty) begin
-        cfg_req   <= 1'b1;
-        cfg_data  <= cfg_live;
-        cfg_dirty <= 1'b0;
-      end else if (cfg_req && (cfg_ack_in_s || !in_alive_s) && (cfg_ack_eg_s || !eg_alive_s)) begin
-        cfg_req <= 1'b0;
-      end
-      if (write_ctrl || write_qcfg || (in_alive_s && !in_alive_d) || (eg_alive_s && !eg_alive_d))
-        cfg_dirty <= 1'b1;
+  assign cfg_dirty = cfg_stale || (in_alive_s && !in_alive_d) || (eg_alive_s && !eg_alive_d);
+  assign cfg_send  = rst_n && !cfg_req && !cfg_ack_in_s && !cfg_ack_eg_s && cfg_dirty;
+
+  always_ff @(posedge clk) begin
+    in_alive_d <= in_alive_s;
+    eg_alive_d <= eg_alive_s;
+    if (cfg_send) begin
+      cfg_req  <= 1'b1;
+      cfg_data <= cfg_live;
+    end else if (cfg_req && cfg_ack_in_s && cfg_ack_eg_s) begin
+      cfg_req <= 1'b0;
     end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) cfg_stale <= 1'b1;
+    else        cfg_stale <= write_ctrl || write_qcfg || (cfg_dirty && !cfg_send);
   end
 
   // READ DECODE
@@ -170,57 +175,70 @@ module pktbuf_regs #(
     endcase
   end
 
+  // SNAPSHOT REQUESTS
+  // Like the configuration request, each stays high until acknowledged, whatever the resets do.
+  logic start_in;
+  logic start_eg;
+
+  assign start_in = rst_n && accept && !reg_write && read_in && in_alive_s;
+  assign start_eg = rst_n && accept && !reg_write && read_eg && eg_alive_s;
+
+  always_ff @(posedge clk) begin
+    if (start_in) begin
+      in_snap_req   <= 1'b1;
+      in_snap_index <= index_in;
+    end else if (in_snap_ack_s) begin
+      in_snap_req <= 1'b0;
+    end
+    if (start_eg) begin
+      eg_snap_req   <= 1'b1;
+      eg_snap_index <= index_eg;
+    end else if (eg_snap_ack_s) begin
+      eg_snap_req <= 1'b0;
+    end
+  end
+
   // READ SEQUENCE
+  // A register reset waits in R_DRAIN until no snapshot handshake is left under way.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_state    <= R_IDLE;
-      reg_rvalid    <= 1'b0;
-      reg_rdata     <= '0;
-      in_snap_req   <= 1'b0;
-      eg_snap_req   <= 1'b0;
-      in_snap_index <= '0;
-      eg_snap_index <= '0;
+      read_state <= R_DRAIN;
+      reg_rvalid <= 1'b0;
+      reg_rdata  <= '0;
     end else begin
       reg_rvalid <= 1'b0;
       case (read_state)
         R_IDLE: begin
-          if (accept && !reg_write) begin
-            if (read_in && in_alive_s) begin
-              in_snap_req   <= 1'b1;
-              in_snap_index <= index_in;
-              read_state    <= R_WAIT_IN;
-            end else if (read_eg && eg_alive_s) begin
-              eg_snap_req   <= 1'b1;
-              eg_snap_index <= index_eg;
-              read_state    <= R_WAIT_EG;
-            end else begin
-              reg_rvalid <= 1'b1;
-              reg_rdata  <= read_word;
-            end
+          if (start_in) begin
+            read_state <= R_WAIT_IN;
+          end else if (start_eg) begin
+            read_state <= R_WAIT_EG;
+          end else if (accept && !reg_write) begin
+            reg_rvalid <= 1'b1;
+            reg_rdata  <= read_word;
           end
         end
 
-        // A domain that enters reset mid-read answers zero.
+        // A domain that enters reset mid-read answers zero at once, and its request is left to
+        // finish in R_DRAIN.
         R_WAIT_IN: begin
           if (in_snap_ack_s || !in_alive_s) begin
-            reg_rvalid  <= 1'b1;
-            reg_rdata   <= in_snap_ack_s ? 32'(in_snap_data) : '0;
-            in_snap_req <= 1'b0;
-            read_state  <= R_DRAIN;
+            reg_rvalid <= 1'b1;
+            reg_rdata  <= in_snap_ack_s ? 32'(in_snap_data) : '0;
+            read_state <= R_DRAIN;
           end
         end
 
         R_WAIT_EG: begin
           if (eg_snap_ack_s || !eg_alive_s) begin
-            reg_rvalid  <= 1'b1;
-            reg_rdata   <= eg_snap_ack_s ? 32'(eg_snap_data) : '0;
-            eg_snap_req <= 1'b0;
-            read_state  <= R_DRAIN;
+            reg_rvalid <= 1'b1;
+            reg_rdata  <= eg_snap_ack_s ? 32'(eg_snap_data) : '0;
+            read_state <= R_DRAIN;
           end
         end
 
         R_DRAIN: begin
-          if (!in_snap_ack_s && !eg_snap_ack_s) read_state <= R_IDLE;
+          if (!in_snap_req && !eg_snap_req && !in_snap_ack_s && !eg_snap_ack_s) read_state <= R_IDLE;
         end
 
         default: read_state <= R_IDLE;

@@ -41,18 +41,15 @@ module pktbuf_stats #(
   end
 
   // SNAPSHOT
-  pktbuf_sync u_req_sync (.clk(clk), .rst_n(rst_n), .d(snap_req), .q(req_sync));
+  // The handshake and the snapshot take no reset, so that every request is answered whatever
+  // resets either side sees, and the snapshot never changes while the register domain may be
+  // copying it. A domain in reset answers zero.
+  pktbuf_sync u_req_sync (.clk(clk), .rst_n(1'b1), .d(snap_req), .q(req_sync));
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snap_ack  <= 1'b0;
-      snap_data <= '0;
-    end else if (req_sync && !snap_ack) begin
-      snap_ack  <= 1'b1;
-      snap_data <= (32'(snap_index) < COUNTERS) ? count[snap_index] : '0;
-    end else if (!req_sync) begin
-      snap_ack  <= 1'b0;
-    end
+  always_ff @(posedge clk) begin
+    snap_ack <= req_sync;
+    if (req_sync && !snap_ack)
+      snap_data <= (rst_n && 32'(snap_index) < COUNTERS) ? count[snap_index] : '0;
   end
 
 endmodule
