@@ -84,14 +84,16 @@ set_output_delay {*}$reg_clock -max [expr {0.30 * $reg_period}] $reg_outputs
 set_output_delay {*}$reg_clock -min 0.0 $reg_outputs
 
 # RESETS
-# Each raw reset reaches only reset synchronisers. Bound the skew of its release and drop the hold check.
+# Each raw reset reaches only reset synchronisers, and its clocked copies behind them are paths
+# of their own clock. Bound the skew of the release and drop the hold check.
 set resets [get_ports {rst_in_n rst_eg_n rst_reg_n}]
 set_max_delay $in_period -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 # CLOCK DOMAIN CROSSINGS
-# Gray pointers and handshake flags go flop to flop into two-stage synchronisers. Bound them by
-# the shorter of the two periods so that no bit arrives a cycle late, and drop the hold check.
+# Gray pointers, which move by at most one step a source cycle, and handshake flags go flop to
+# flop into two-stage synchronisers. Bound them by the shorter of the two periods so that no bit
+# arrives a cycle late, and drop the hold check.
 set domains [concat clk_in $eg_clocks clk_reg]
 foreach from $domains {
   foreach to $domains {
@@ -102,8 +104,8 @@ foreach from $domains {
   }
 }
 
-# Descriptors, configuration words and counter snapshots stay still until a synchronised flag
-# qualifies them, so one period of the capturing clock bounds them.
+# Descriptors, configuration words, counter indices and snapshots take no reset and stay still
+# until a synchronised flag qualifies them, so one period of the capturing clock bounds them.
 set held [get_cells {g_queue*.u_desc.mem* u_regs.cfg_data* u_regs.*_snap_index* u_*.u_stats.snap_data*}]
 foreach to $domains {
   set_max_delay [get_property [get_clocks $to] period] -ignore_clock_latency -from $held -to [get_clocks $to]
