@@ -197,8 +197,11 @@ Registers
 
 Addresses are word addresses. Configuration registers reach the ingress and egress
 domains through a four-phase handshake a few cycles after the write. ``STATUS`` bit 2
-stays high until both domains hold the latest values. Counter reads wait for a snapshot
-from the counter's domain, which takes about ten cycles of the slower clock.
+stays high until every domain that bits 0 and 1 show out of reset holds the latest
+values. A domain in reset acknowledges a transfer without taking it, and gets the
+configuration again when it leaves reset, pending from the cycle in which ``STATUS``
+shows it out of reset. Counter reads wait for a snapshot from the counter's domain,
+which takes about ten cycles of the slower clock.
 
 .. list-table::
    :header-rows: 1
@@ -293,17 +296,27 @@ needed, since the mux output carries the source clock unchanged.
 
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` with its hold
 check dropped. Gray pointers and handshake flags get the shorter of the two periods, so
-that no pointer bit arrives a cycle late. Descriptor words, configuration words and
-counter snapshots stay still until a synchronised flag qualifies them and get one
-period of the capturing clock. Port budgets are 30% of the period for inputs and outputs
-and count from the mean clock arrival at the registers.
+that no pointer bit arrives a cycle late. Every Gray pointer moves by at most one step
+per source cycle. A ring pointer therefore crosses as a copy in the egress that follows
+the reads of its queue one word a cycle and then catches up with the ring pointer. The
+handshake flags take no reset, and a request stays high until it is acknowledged.
+Descriptor words, configuration words and counter snapshots take no reset either, stay
+still until a synchronised flag qualifies them and get one period of the capturing
+clock. Port budgets are 30% of the period for inputs and outputs and count from the
+mean clock arrival at the registers.
 
 Resets
 ------
 
-Each domain has its own asynchronous reset, released through a two-stage synchroniser
-in every domain that it clears. No port takes a transfer while the logic behind it is
-in reset: ``in_ready``, ``out_valid``, ``reg_ready`` and ``reg_rvalid`` are low.
+Each domain has its own asynchronous reset, caught by a two-stage synchroniser in every
+domain that it clears. The ports close as soon as a reset is asserted. Logic whose
+outputs decide registers that the reset leaves alone takes the reset on its clock as
+well, two edges later, and leaves it two edges after the synchroniser. This covers the
+ingress packet state, the ingress side of every queue in a flush, the configuration
+copies, the counters and the register bus, so that none of those registers sees a
+reset change between clock edges. Every clock must therefore run while a reset of its domain is
+asserted. No port takes a transfer while the logic behind it is in reset: ``in_ready``,
+``out_valid``, ``reg_ready`` and ``reg_rvalid`` are low.
 
 .. list-table::
    :header-rows: 1
@@ -323,8 +336,10 @@ in reset: ``in_ready``, ``out_valid``, ``reg_ready`` and ``reg_rvalid`` are low.
        ``in_ready`` stays low until the flush ends.
    * - ``rst_reg_n``
      - Every configuration register returns to its default, and the defaults are sent
-       to both domains once the reset ends. Traffic goes on, under the old settings
-       until the new ones arrive. A read in flight is lost.
+       to both domains once the reset ends and a transfer under way has finished.
+       Traffic goes on, under the old settings until the new ones arrive. A read in
+       flight is lost. An access offered in the two ``clk_reg`` cycles in which the bus
+       takes the reset may still take effect, although ``reg_ready`` is low.
 
 SRAM plan
 ---------
@@ -472,7 +487,8 @@ path that a change lies on, a path whose worst setup slack at the slow corner in
      - egress
      -
    * - 06 ``stats_clear_on_flush``
-     - the ingress counters are also cleared by the buffer flush
+     - the ingress counters are also cleared by the buffer flush, and a read of one
+       while the flush holds them returns zero after the usual snapshot time
      - reset condition
      - ingress
      -
