@@ -289,6 +289,33 @@ module pktbuf_tb;
     end
   endtask
 
+  // Traffic that every changed RTL treats alike: no type 15, no length 64, and rings kept below
+  // their threshold with room for a guard word after each packet, so that bit 12 clear is admitted
+  // whichever way the mark is read.
+  function automatic int pick_plain_queue(int length, bit [QUEUES-1:0] allowed = '1);
+    int q = $urandom_range(0, QUEUES - 1);
+    for (int k = 0; k < QUEUES; k++) begin
+      int c = (q + k) % QUEUES;
+      int held = words_held(c) + packets_held(c);
+      if (allowed[c] && queue_on[c] && held + length + 1 <= RING - 4 && held + length < threshold[c] &&
+          packets_held(c) < DESC_DEPTH - 1)
+        return c;
+    end
+    return -1;
+  endfunction
+
+  task automatic plain_traffic(int packets, bit [QUEUES-1:0] allowed = '1);
+    for (int n = 0; n < packets; n++) begin
+      int length = $urandom_range(0, 3) == 0 ? $urandom_range(1, MAX_WORDS - 1) : $urandom_range(1, 6);
+      int q = pick_plain_queue(length, allowed);
+      while (q < 0) begin
+        repeat (4) @(negedge clk_in);
+        q = pick_plain_queue(length, allowed);
+      end
+      send(q, length, $urandom_range(1, 14), 1'b0, length, 30);
+    end
+  endtask
+
   // REGISTER BUS
   bit abort_reg = 0;
 
@@ -325,6 +352,17 @@ module pktbuf_tb;
       tries++;
     end while (status[2] && tries < 200);
     if (status[2]) fail("configuration never reached both domains");
+  endtask
+
+  // Polls STATUS until both domains are out of reset and nothing is pending.
+  task automatic wait_status_idle();
+    logic [31:0] status;
+    int tries = 0;
+    do begin
+      reg_read_word(12'h002, status);
+      tries++;
+    end while (status[2:0] != 3'b011 && tries < 200);
+    if (status[2:0] != 3'b011) fail($sformatf("STATUS still reads %h", status));
   endtask
 
   task automatic set_queue(int q, bit enable, bit strict, int quantum, int limit);
@@ -404,8 +442,7 @@ module pktbuf_tb;
     rst_eg_n = 1;
   endtask
 
-  task automatic reset_register(int cycles);
-    logic [31:0] value;
+  task automatic hold_register_reset(int cycles);
     #(reg_ns * 0.2);
     rst_reg_n = 0;
     abort_reg = 1;
@@ -417,15 +454,24 @@ module pktbuf_tb;
     repeat (cycles) @(negedge clk_reg);
     abort_reg = 0;
     rst_reg_n = 1;
-    // a read offered in the first cycle after the reset ends
+  endtask
+
+  // A read offered in the first cycle after the register reset ends.
+  task automatic read_after_reset(logic [11:0] addr, output logic [31:0] value);
     reg_valid = 1;
     reg_write = 0;
-    reg_addr  = 12'h000;
+    reg_addr  = addr;
     do @(posedge clk_reg); while (!reg_ready);
     @(negedge clk_reg);
     reg_valid = 0;
     while (!reg_rvalid) @(posedge clk_reg);
     value = reg_rdata;
+  endtask
+
+  task automatic reset_register(int cycles);
+    logic [31:0] value;
+    hold_register_reset(cycles);
+    read_after_reset(12'h000, value);
     if (value != {8'h50, 8'(QUEUES), 8'(DW), 8'(DESC_DEPTH)}) fail($sformatf("ID reads %h after reset", value));
   endtask
 
@@ -593,6 +639,172 @@ module pktbuf_tb;
     drain();
   endtask
 
+  // CONFIGURATION AFTER A REGISTER RESET
+  // The first access after rst_reg_n must see both domains running, and writes made just after it
+  // must reach the egress before STATUS shows nothing pending.
+  task automatic test_config_after_reg_reset();
+    logic [31:0] value;
+    int          busiest = 0;
+
+    // first access
+    plain_traffic(24);
+    drain();
+    for (int q = 1; q < QUEUES; q++) if (rx_packets[q] > rx_packets[busiest]) busiest = q;
+    for (int round = 0; round < 8; round++) begin
+      hold_register_reset($urandom_range(2, 31));
+      if (round % 2) begin
+        read_after_reset(12'h002, value);
+        if (value[1:0] != 2'b11)
+          fail($sformatf("STATUS reads %h in the first cycle after a register reset, with both domains running", value));
+      end else begin
+        read_after_reset(12'h104 + 12'(busiest * 16), value);
+        if (int'(value) != rx_packets[busiest])
+          fail($sformatf("rx_packets[%0d] reads %0d in the first cycle after a register reset, expected %0d",
+                         busiest, value, rx_packets[busiest]));
+      end
+      settle_config();
+    end
+
+    // a queue write and CTRL = 2 just after the reset
+    for (int round = 0; round < 280; round++) begin
+      int x = $urandom_range(0, QUEUES - 1);
+      int q = $urandom_range(0, QUEUES - 1);
+      int leaving;
+      hold_register_reset($urandom_range(2, 31));
+      repeat ($urandom_range(0, 7)) @(negedge clk_reg);
+      set_queue(x, $urandom_range(0, 1), $urandom_range(0, 1), $urandom_range(1, 255), $urandom_range(0, 255));
+      reg_write_word(12'h001, 32'h2);
+      wait_status_idle();
+      reg_read_word(12'h001, value);
+      if (value != 32'h2) fail($sformatf("CTRL reads %h after a write of 2", value));
+      if (!queue_on[q]) q = (q + 1) % QUEUES;
+      leaving = delivered;
+      send(q, 3, 1, 0, 3);
+      repeat (60) @(posedge clk_eg);
+      if (delivered != leaving) fail($sformatf("round %0d: a packet left after CTRL = 2 had reached both domains", round));
+      reg_write_word(12'h001, 32'h3);
+      settle_config();
+      drain();
+    end
+  endtask
+
+  // REGISTER RESET DURING A TRANSFER
+  // One-word packets to a queue that the old, the new and the default settings all admit must go
+  // on through register resets that meet a configuration transfer in flight.
+  task automatic test_reg_reset_in_transfer();
+    int q = $urandom_range(0, QUEUES - 1);
+    bit streaming = 1;
+    bit paused = 0;
+    fork
+      while (streaming) begin
+        if (!paused && packets_held(q) < DESC_DEPTH - 1 && words_held(q) < RING - 8) send(q, 1, 1, 0, 1);
+        else @(negedge clk_in);
+      end
+
+      begin
+        for (int round = 0; round < 36; round++) begin
+          logic [31:0] counted;
+          int          base, model_base;
+          repeat ($urandom_range(10, 40)) @(negedge clk_reg);
+          reg_read_word(12'h108 + 12'(q * 16), counted);
+          base = int'(counted);
+          model_base = drop_other[q];
+          case (round % 3)
+            // up to three writes that keep q enabled, then the reset
+            0: begin
+              int writes = $urandom_range(1, 3);
+              for (int n = 0; n < writes; n++) begin
+                int other = $urandom_range(0, QUEUES - 1);
+                case ($urandom_range(0, 2))
+                  0: set_queue(q, 1, $urandom_range(0, 1), $urandom_range(1, 255), $urandom_range(0, 255));
+                  1: if (other != q) set_queue(other, $urandom_range(0, 1), $urandom_range(0, 1), $urandom_range(1, 255),
+                                               $urandom_range(0, 255));
+                     else reg_write_word(12'h001, 32'h3);
+                  default: reg_write_word(12'h001, 32'h3);
+                endcase
+              end
+              repeat ($urandom_range(1, writes == 1 ? 2 : 10)) @(negedge clk_reg);
+              hold_register_reset(6);
+            end
+
+            // a second reset as the defaults go out
+            1: begin
+              hold_register_reset(6);
+              repeat ($urandom_range(2, 7)) @(negedge clk_reg);
+              hold_register_reset(6);
+            end
+
+            // a reset as the configuration is sent again after an ingress or egress reset
+            default: begin
+              if (round % 2) begin
+                @(posedge clk_in);
+                reset_ingress($urandom_range(3, 8));
+                base = 0;
+                model_base = 0;
+              end else begin
+                // the source stops first, so that the flush drops no packet
+                paused = 1;
+                do @(negedge clk_in); while (in_valid);
+                repeat (3) @(posedge clk_eg);
+                reset_egress($urandom_range(3, 8));
+                paused = 0;
+              end
+              repeat ($urandom_range(6, 8)) @(negedge clk_reg);
+              hold_register_reset(6);
+            end
+          endcase
+          settle_config();
+          reg_read_word(12'h108 + 12'(q * 16), counted);
+          if (int'(counted) - base != drop_other[q] - model_base)
+            fail($sformatf("round %0d: drop_other[%0d] went up by %0d, expected %0d", round, q, int'(counted) - base,
+                           drop_other[q] - model_base));
+        end
+        streaming = 0;
+      end
+    join
+    drain();
+  endtask
+
+  // STATUS AFTER AN INGRESS RESET
+  // Once STATUS shows nothing pending after rst_in_n, the ingress must judge packets against the
+  // configured threshold and no longer against its reset value.
+  task automatic test_status_after_in_reset();
+    for (int round = 0; round < 30; round++) begin
+      int q = $urandom_range(0, QUEUES - 1);
+      int target = $urandom_range(13, 22);
+      int words = 0;
+      int length;
+      reg_write_word(12'h001, 32'h2);
+      set_queue(q, 1, 0, 64, 8);
+      settle_config();
+      while (words < target) begin
+        length = $urandom_range(1, target - words < 6 ? target - words : 6);
+        send(q, length, 1, 0, length);
+        words += length;
+      end
+      repeat (10) @(posedge clk_in);
+
+      fork
+        reset_ingress($urandom_range(4, 11));
+        begin
+          @(negedge rst_in_n);
+          repeat (3) @(posedge clk_reg);
+          wait_status_idle();
+        end
+      join
+
+      // discard eligible over the threshold of 8
+      length = $urandom_range(1, 3);
+      send(q, length, 1, 1, length);
+      repeat (10) @(posedge clk_in);
+      check_counter(12'h106 + 12'(q * 16), drop_congested[q], $sformatf("round %0d: drop_congested[%0d]", round, q));
+      reg_write_word(12'h001, 32'h3);
+      set_queue(q, 1, 0, 64, RING * 3 / 4);
+      settle_config();
+      drain();
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     #(3ms);
@@ -602,8 +814,20 @@ module pktbuf_tb;
   end
 
   // SEQUENCE
+  // A run may name several tests, separated by commas, to run one after the other.
+  function automatic void split_tests(string list, ref string names [$]);
+    int from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
     logic [31:0] id;
+    string       tests [$];
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -623,15 +847,32 @@ module pktbuf_tb;
     reg_read_word(12'h000, id);
     if (id != {8'h50, 8'(QUEUES), 8'(DW), 8'(DESC_DEPTH)}) fail($sformatf("ID reads %h", id));
 
-    case (test)
-      "traffic", "stalls", "mode_b": test_traffic();
-      "errors":                      test_errors();
-      "scheduler":                   test_scheduler();
-      "reset_in":                    test_reset_ingress();
-      "reset_eg":                    test_reset_egress();
-      "reset_reg":                   test_reset_register();
-      default:                       fail({"no test named ", test});
-    endcase
+    split_tests(test, tests);
+    foreach (tests[i]) begin
+      // a test that follows another starts from empty queues, whatever the one before left behind
+      if (i > 0) begin
+        drain();
+        for (int q = 0; q < QUEUES; q++) begin
+          expected[q].delete();
+          released[q].delete();
+          released_words[q].delete();
+          outstanding_words[q] = 0;
+          outstanding_packets[q] = 0;
+        end
+      end
+      case (tests[i])
+        "traffic", "stalls", "mode_b": test_traffic();
+        "errors":                      test_errors();
+        "scheduler":                   test_scheduler();
+        "reset_in":                    test_reset_ingress();
+        "reset_eg":                    test_reset_egress();
+        "reset_reg":                   test_reset_register();
+        "config_after_reg_reset":      test_config_after_reg_reset();
+        "reg_reset_in_transfer":       test_reg_reset_in_transfer();
+        "status_after_in_reset":       test_status_after_in_reset();
+        default:                       fail({"no test named ", tests[i]});
+      endcase
+    end
 
     if (delivered == 0) fail("no packet was delivered");
     $display("%0d packets delivered", delivered);
