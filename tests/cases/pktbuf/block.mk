@@ -7,29 +7,58 @@ PKTBUF_CHANGES := $(sort $(wildcard $(PKTBUF_DIR)/changes/[0-9][0-9]_*.patch))
 PKTBUF_NUMBERS := $(foreach patch,$(PKTBUF_CHANGES),$(firstword $(subst _, ,$(notdir $(patch)))))
 PKTBUF_CORES   ?= 10
 
-.PHONY: pktbuf-bench pktbuf-reduced-start pktbuf-start pktbuf-signoff-start pktbuf-revised
+.PHONY: pktbuf-bench pktbuf-bench-revised pktbuf-reduced-start pktbuf-start pktbuf-signoff-start pktbuf-revised
 
 # BENCH
 # Every run that design.json lists, with the first clock's period added last as signoff does.
+PKTBUF_BENCH_JOBS ?= 3
+PKTBUF_MODELS   = $(PKTBUF_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.v $(PKTBUF_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
+PKTBUF_VERILATE = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j $(PKTBUF_BENCH_JOBS) \
+                  --top-module pktbuf_tb -o pktbuf_tb
+pktbuf_json     = python3 -c 'import json, sys; d = json.load(open("$(PKTBUF_DIR)/design.json")); $1'
+
 pktbuf-bench:
 	rm -rf $(PKTBUF_BUILD)/bench
 	mkdir -p $(PKTBUF_BUILD)/bench
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
-	  --top-module pktbuf_tb --Mdir $(PKTBUF_BUILD)/bench/obj -o pktbuf_tb \
-	  $(shell python3 -c 'import json; d = json.load(open("$(PKTBUF_DIR)/design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
-	  $(PKTBUF_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.v $(PKTBUF_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v > $(PKTBUF_BUILD)/bench/build.log 2>&1
-	python3 -c 'import json; d = json.load(open("$(PKTBUF_DIR)/design.json")); \
-	  [print(p + " +period_ns=%g" % d["clocks"][0]["period_ns"]) for p in d["bench"]["plusargs"]]' > $(PKTBUF_BUILD)/bench/runs.txt
-	passed=0; failed=0; n=0; \
-	while read -r args; do \
-	  n=$$((n + 1)); log=$(PKTBUF_BUILD)/bench/run.$$n.log; \
-	  timeout 60 $(PKTBUF_BUILD)/bench/obj/pktbuf_tb $$args > $$log 2>&1; \
-	  if [ "$$(grep -v '^- ' $$log | grep -v '^$$' | tail -1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
-	    passed=$$((passed + 1)); echo "pass  $$args"; \
-	  else failed=$$((failed + 1)); echo "FAIL  $$args (see $$log)"; fi; \
-	done < $(PKTBUF_BUILD)/bench/runs.txt; \
-	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ] && [ $$n -gt 0 ]
+	$(PKTBUF_VERILATE) --Mdir $(PKTBUF_BUILD)/bench/obj \
+	  $(shell $(call pktbuf_json,print(" ".join(d["files"] + d["bench"]["files"])))) $(PKTBUF_MODELS) \
+	  > $(PKTBUF_BUILD)/bench/build.log 2>&1 || { tail -20 $(PKTBUF_BUILD)/bench/build.log; exit 1; }
+	$(call pktbuf_json,[print(p + " +period_ns=%g" % d["clocks"][0]["period_ns"]) for p in d["bench"]["plusargs"]]) \
+	  > $(PKTBUF_BUILD)/bench/runs.txt
+	sh $(PKTBUF_DIR)/tb/run_bench.sh $(PKTBUF_BUILD)/bench/obj/pktbuf_tb $(PKTBUF_BUILD)/bench/runs.txt $(PKTBUF_BUILD)/bench/run
+
+# BENCH ON CHANGED RTL
+# Each key of the bench's "revised" object names a tree: combined is the combined drop, NN change
+# NN alone, patched as pktbuf-revised patches them. Every tree is built and run before the target
+# fails, and a key with no runs fails it.
+PKTBUF_REVISED_KEYS := $(shell $(call pktbuf_json,print(" ".join(d["bench"].get("revised", {})))))
+
+pktbuf-bench-revised:
+	rm -rf $(PKTBUF_BUILD)/bench-revised
+	mkdir -p $(PKTBUF_BUILD)/bench-revised
+	[ -n "$(PKTBUF_REVISED_KEYS)" ] || { echo "no revised runs in $(PKTBUF_DIR)/design.json"; exit 1; }
+	for key in $(PKTBUF_REVISED_KEYS); do \
+	  dir=$(PKTBUF_BUILD)/bench-revised/$$key; \
+	  mkdir -p $$dir/tree/$(PKTBUF_DIR); \
+	  cp -r $(PKTBUF_DIR)/rtl $$dir/tree/$(PKTBUF_DIR)/; \
+	  echo "$$key"; \
+	  ( patches="$$(if [ $$key = combined ]; then echo $(PKTBUF_CHANGES); else ls $(PKTBUF_DIR)/changes/$${key}_*.patch 2>/dev/null; fi)"; \
+	    [ -n "$$patches" ] || { echo "FAIL  no change $$key"; exit; }; \
+	    for patch in $$patches; do patch -s -p1 -d $$dir/tree < $$patch || { echo "FAIL  $$patch does not apply"; exit; }; done; \
+	    $(PKTBUF_VERILATE) --Mdir $$dir/obj \
+	      $$($(call pktbuf_json,print(" ".join([sys.argv[1] + "/" + f for f in d["files"]] + d["bench"]["files"]))) $$dir/tree) \
+	      $(PKTBUF_MODELS) > $$dir/build.log 2>&1 || { echo "FAIL  bench build, see $$dir/build.log"; exit; }; \
+	    $(call pktbuf_json,[print(p + " +period_ns=%g" % d["clocks"][0]["period_ns"]) for p in d["bench"]["revised"][sys.argv[1]]]) $$key \
+	      > $$dir/runs.txt; \
+	    sh $(PKTBUF_DIR)/tb/run_bench.sh $$dir/obj/pktbuf_tb $$dir/runs.txt $$dir/run ) > $$dir/results.txt 2>&1; \
+	  cat $$dir/results.txt; \
+	done
+	@passed=$$(cat $(PKTBUF_BUILD)/bench-revised/*/results.txt | grep -c '^pass'); \
+	failed=$$(cat $(PKTBUF_BUILD)/bench-revised/*/results.txt | grep -c '^FAIL'); \
+	empty=$$(grep -l '^0 passed, 0 failed' $(PKTBUF_BUILD)/bench-revised/*/results.txt | wc -l); \
+	echo "total: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ] && [ $$empty -eq 0 ] && [ $$passed -gt 0 ]
 
 # STOCK FLOW
 # Both start from an empty work folder, so that nothing stale survives a change of sources.

@@ -805,6 +805,155 @@ module pktbuf_tb;
     end
   endtask
 
+  // INGRESS COUNTER READ DURING AN EGRESS RESET
+  // A read of an ingress counter while the egress alone is in reset must be answered within about
+  // ten cycles of the slower clock, with the count or with zero.
+  function automatic int ingress_count(int q, int field);
+    case (field)
+      4:       return rx_packets[q];
+      5:       return rx_words[q];
+      6:       return drop_congested[q];
+      7:       return drop_overflow[q];
+      8:       return drop_other[q];
+      default: return bad_headers;
+    endcase
+  endfunction
+
+  task automatic test_ingress_read_in_flush();
+    real slower = in_ns > reg_ns ? in_ns : reg_ns;
+    plain_traffic(60);
+    drain();
+    for (int round = 0; round < 6; round++) begin
+      int hold = $urandom_range(130, 530);
+      fork
+        reset_egress(hold);
+        begin
+          @(negedge rst_eg_n);
+          for (int n = 0; n < 3; n++) begin
+            int          q = $urandom_range(0, QUEUES - 1);
+            int          field = $urandom_range(3, 8);
+            logic [11:0] addr = field == 3 ? 12'h003 : 12'h100 + 12'(q * 16) + 12'(field);
+            int          want = ingress_count(q, field);
+            logic [31:0] value;
+            realtime     start;
+            repeat ($urandom_range(2, hold / 4)) @(negedge clk_reg);
+            if (rst_eg_n) break;
+            start = $realtime;
+            reg_read_word(addr, value);
+            if ($realtime - start > 20 * slower)
+              fail($sformatf("ingress counter 0x%h took %0.1f ns to read during an egress reset", addr, $realtime - start));
+            if (int'(value) != want && value != 0)
+              fail($sformatf("ingress counter 0x%h reads %0d during an egress reset, expected %0d or 0", addr, value, want));
+          end
+        end
+      join
+      settle_config();
+    end
+    plain_traffic(20);
+    drain();
+  endtask
+
+  // ONE-WORD PACKETS OF THE WRONG LENGTH
+  // A header that is also the last word must be counted where the same header is counted on a
+  // longer packet that ends short of its length.
+  task automatic read_drop_counts(int q, output int counts [4]);
+    logic [31:0] value;
+    int          fields [4] = '{4, 6, 7, 8};
+    repeat (6) @(posedge clk_in);
+    for (int i = 0; i < 4; i++) begin
+      reg_read_word(12'h100 + 12'(q * 16) + 12'(fields[i]), value);
+      counts[i] = int'(value);
+    end
+  endtask
+
+  task automatic test_one_word_wrong_length();
+    plain_traffic(20);
+    drain();
+    for (int round = 0; round < 16; round++) begin
+      int q = $urandom_range(0, QUEUES - 1);
+      int length = $urandom_range(3, MAX_WORDS - 1);
+      int kind = $urandom_range(1, 14);
+      bit eligible = round % 2;
+      int start [4], longer [4], single [4];
+      bit same = 1;
+      read_drop_counts(q, start);
+      send(q, length, kind, eligible, $urandom_range(2, length - 1));
+      read_drop_counts(q, longer);
+      send(q, length, kind, eligible, 1);
+      read_drop_counts(q, single);
+      for (int i = 0; i < 4; i++) if (single[i] - longer[i] != longer[i] - start[i]) same = 0;
+      if (!same)
+        fail($sformatf("queue %0d, length %0d, bit 12 %0d: a short packet counts %0d %0d %0d %0d, a one-word packet %0d %0d %0d %0d (received, congested, overflow, other)",
+                       q, length, eligible, longer[0] - start[0], longer[1] - start[1], longer[2] - start[2],
+                       longer[3] - start[3], single[0] - longer[0], single[1] - longer[1], single[2] - longer[2],
+                       single[3] - longer[3]));
+    end
+  endtask
+
+  // DEFICIT AFTER A CHANGE FROM STRICT TO DRR
+  // A strict queue made DRR while it sends may send no more than the packets already chosen, a
+  // quantum and one packet before another backlogged DRR queue gets its turn. With 2-word packets
+  // and a quantum of 4 that is 12 words, 6 of them for the output FIFO and the packet in SEND.
+  task automatic test_deficit_mode_change();
+    for (int round = 0; round < 40; round++) begin
+      int q = $urandom_range(0, QUEUES - 1);
+      int r = (q + $urandom_range(1, QUEUES - 1)) % QUEUES;
+      bit feeding = 1;
+      bit turned = 0;
+      int words = 0;
+      set_queue(q, 1, 1, 4, RING * 3 / 4);
+      set_queue(r, 1, 0, 255, RING * 3 / 4);
+      settle_config();
+      order.delete();
+
+      fork
+        // q backlogged, r with a few packets waiting
+        while (feeding) begin
+          if (packets_held(q) < DESC_DEPTH - 2) send(q, 2, 1, 0, 2);
+          else if (packets_held(r) < 3) send(r, 2, 1, 0, 2);
+          else @(negedge clk_in);
+        end
+
+        begin
+          int sent = 0;
+          int next;
+          int waited = 0;
+          while (sent < 4) begin
+            @(posedge clk_eg);
+            sent = 0;
+            foreach (order[i]) if (order[i] == q) sent++;
+          end
+          repeat ($urandom_range(0, 8)) @(negedge clk_reg);
+          set_queue(q, 1, 0, 4, RING * 3 / 4);
+          settle_config();
+          next = order.size();
+          while (!turned && words <= 600 && waited < 4000) begin
+            if (order.size() <= next) begin
+              @(posedge clk_eg);
+              waited++;
+            end else begin
+              if (order[next] == r) turned = 1;
+              else if (order[next] == q) words += 2;
+              next++;
+              waited = 0;
+            end
+          end
+          feeding = 0;
+        end
+      join
+
+      if (words > 12)
+        fail($sformatf("round %0d: queue %0d sent %0d words after turning DRR, before queue %0d sent", round, q, words, r));
+      else if (!turned)
+        fail($sformatf("round %0d: queue %0d never sent after queue %0d turned DRR", round, r, q));
+      drain();
+      set_queue(q, 1, 0, 64, RING * 3 / 4);
+      set_queue(r, 1, 0, 64, RING * 3 / 4);
+      settle_config();
+      order.delete();
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     #(3ms);
@@ -870,6 +1019,9 @@ module pktbuf_tb;
         "config_after_reg_reset":      test_config_after_reg_reset();
         "reg_reset_in_transfer":       test_reg_reset_in_transfer();
         "status_after_in_reset":       test_status_after_in_reset();
+        "ingress_read_in_flush":       test_ingress_read_in_flush();
+        "one_word_wrong_length":       test_one_word_wrong_length();
+        "deficit_mode_change":         test_deficit_mode_change();
         default:                       fail({"no test named ", tests[i]});
       endcase
     end
