@@ -10,8 +10,11 @@ PKTBUF_CORES   ?= 10
 .PHONY: pktbuf-bench pktbuf-bench-revised pktbuf-reduced-start pktbuf-start pktbuf-signoff-start pktbuf-revised
 
 # BENCH
-# Every run that design.json lists, with the first clock's period added last as signoff does.
+# Every run that design.json lists, with the first clock's period added last as signoff does. The
+# bound checks are compiled here and not in design.json, since a bench that signoff runs must not
+# reach inside the design.
 PKTBUF_BENCH_JOBS ?= 3
+PKTBUF_CHECKS  := $(PKTBUF_DIR)/tb/pktbuf_checks.sv
 PKTBUF_MODELS   = $(PKTBUF_SRAM)/RM_IHPSG13_2P_256x16_c2_bm_bist.v $(PKTBUF_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                   $(FLOW_HOME)/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v
 PKTBUF_VERILATE = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j $(PKTBUF_BENCH_JOBS) \
@@ -22,7 +25,7 @@ pktbuf-bench:
 	rm -rf $(PKTBUF_BUILD)/bench
 	mkdir -p $(PKTBUF_BUILD)/bench
 	$(PKTBUF_VERILATE) --Mdir $(PKTBUF_BUILD)/bench/obj \
-	  $(shell $(call pktbuf_json,print(" ".join(d["files"] + d["bench"]["files"])))) $(PKTBUF_MODELS) \
+	  $(shell $(call pktbuf_json,print(" ".join(d["files"] + d["bench"]["files"])))) $(PKTBUF_CHECKS) $(PKTBUF_MODELS) \
 	  > $(PKTBUF_BUILD)/bench/build.log 2>&1 || { tail -20 $(PKTBUF_BUILD)/bench/build.log; exit 1; }
 	$(call pktbuf_json,[print(p + " +period_ns=%g" % d["clocks"][0]["period_ns"]) for p in d["bench"]["plusargs"]]) \
 	  > $(PKTBUF_BUILD)/bench/runs.txt
@@ -48,7 +51,7 @@ pktbuf-bench-revised:
 	    for patch in $$patches; do patch -s -p1 -d $$dir/tree < $$patch || { echo "FAIL  $$patch does not apply"; exit; }; done; \
 	    $(PKTBUF_VERILATE) --Mdir $$dir/obj \
 	      $$($(call pktbuf_json,print(" ".join([sys.argv[1] + "/" + f for f in d["files"]] + d["bench"]["files"]))) $$dir/tree) \
-	      $(PKTBUF_MODELS) > $$dir/build.log 2>&1 || { echo "FAIL  bench build, see $$dir/build.log"; exit; }; \
+	      $(PKTBUF_CHECKS) $(PKTBUF_MODELS) > $$dir/build.log 2>&1 || { echo "FAIL  bench build, see $$dir/build.log"; exit; }; \
 	    $(call pktbuf_json,[print(p + " +period_ns=%g" % d["clocks"][0]["period_ns"]) for p in d["bench"]["revised"][sys.argv[1]]]) $$key \
 	      > $$dir/runs.txt; \
 	    sh $(PKTBUF_DIR)/tb/run_bench.sh $$dir/obj/pktbuf_tb $$dir/runs.txt $$dir/run ) > $$dir/results.txt 2>&1; \

@@ -475,6 +475,33 @@ module pktbuf_tb;
     if (value != {8'h50, 8'(QUEUES), 8'(DW), 8'(DESC_DEPTH)}) fail($sformatf("ID reads %h after reset", value));
   endtask
 
+  // READS ACROSS A RESET
+  // Starts a counter read and returns delay_ns after the read is taken, so that a reset asserted
+  // next meets the snapshot on its way back to the register side. The quarter nanosecond keeps
+  // that reset off every clock edge.
+  bit reading = 0;
+
+  task automatic start_read(logic [11:0] addr, real delay_ns);
+    fork
+      begin
+        logic [31:0] unused;
+        reading = 1;
+        reg_read_word(addr, unused);
+        reading = 0;
+      end
+    join_none
+    @(negedge reg_valid);
+    #(delay_ns + 0.25);
+  endtask
+
+  function automatic logic [11:0] busiest_counter(bit egress);
+    int q = 0;
+    for (int c = 1; c < QUEUES; c++) begin
+      if (egress ? tx_words[c] > tx_words[q] : rx_words[c] > rx_words[q]) q = c;
+    end
+    return 12'h100 + 12'(q * 16) + (egress ? 12'hd : 12'h5);
+  endfunction
+
   // TESTS
   task automatic test_traffic();
     random_traffic(400);
@@ -589,12 +616,14 @@ module pktbuf_tb;
       random_traffic(150);
       begin
         repeat (300) @(posedge clk_in);
+        start_read(busiest_counter(0), $urandom_range(12, 19));
         hold_source = 1;
         reset_ingress(5);
         // a header offered in the first cycle after the reset ends
         send(2, 1, 1, 0, 1);
         hold_source = 0;
         repeat (200) @(posedge clk_in);
+        start_read(busiest_counter(0), $urandom_range(12, 19));
         reset_ingress(12);
       end
     join
@@ -609,10 +638,13 @@ module pktbuf_tb;
       random_traffic(150);
       begin
         repeat (300) @(posedge clk_eg);
+        start_read(busiest_counter(1), $urandom_range(18, 26));
         reset_egress(6);
         // a register read of egress state in the first cycle after the reset ends
+        wait (!reading);
         reg_read_word(12'h10c, value);
         repeat (250) @(posedge clk_eg);
+        start_read(busiest_counter(1), $urandom_range(18, 26));
         reset_egress(3);
       end
     join
