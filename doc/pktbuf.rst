@@ -421,7 +421,81 @@ its queue, the drop and byte counters and the port rules in reset. It ends with
        strict priority, the congestion threshold and ring and descriptor overflow
    * - ``reset_in``, ``reset_eg``, ``reset_reg``
      - each domain's reset alone in mid-traffic, with an access in the first cycle after
-       the reset ends
+       the reset ends. The ingress and egress resets are asserted while a read of one of
+       their counters is on its way back.
+   * - ``config_after_reg_reset``
+     - 280 rounds of a register reset of 2 to 31 cycles, a ``QCFG`` write up to 7 cycles
+       after it and ``CTRL`` = 2 next. Once ``STATUS`` reads 0x3, a 3-word packet must
+       stay queued for 60 egress cycles. Before them, 8 reads taken in the first cycle
+       after a register reset, where ``STATUS`` must show both domains out of reset and
+       ``RX_PACKETS`` its count.
+   * - ``reg_reset_in_transfer``
+     - one-word packets to a queue that every setting written admits, through 36
+       register resets of 6 cycles that meet a transfer. They follow up to three writes
+       by 1 to 10 cycles, an earlier register reset by 2 to 7 cycles, or the end of an
+       ingress or egress reset by 6 to 8 cycles. No packet may be lost and
+       ``DROP_OTHER`` must not move.
+   * - ``status_after_in_reset``
+     - 30 rounds with the scheduler stopped, a threshold of 8 and 13 to 22 words queued.
+       ``rst_in_n`` is low for 20 to 70 ns, ``STATUS`` is polled from the third
+       ``clk_reg`` edge after it falls until it reads 0x3, and a discard-eligible packet
+       of 1 to 3 words sent at once must be dropped as congested.
+   * - ``ingress_read_in_flush``
+     - up to three reads of ingress counters, ``BAD_HEADERS`` among them, in each of six
+       egress resets of 1 to 4 us. Each must be answered within 20 cycles of the slower of
+       ``clk_in`` and ``clk_reg``, with the count or zero.
+   * - ``one_word_wrong_length``
+     - 16 headers of length 3 to 63, half of them with bit 12 set, each sent as a packet
+       that ends short of its length and then as a one-word packet. Both must move the
+       same counter.
+   * - ``deficit_mode_change``
+     - 40 rounds of a strict queue with quantum 4 and 2-word packets made DRR while it
+       sends, beside a DRR queue with quantum 255, both backlogged. Once ``STATUS`` bit 2
+       clears, the first queue may send at most 12 words before the other queue's first
+       packet. These are the 6 words that the output FIFO and the packet in ``SEND`` can
+       hold, a quantum and one packet.
+
+A run may name several tests separated by commas, which then run one after the other
+from empty queues. ``config_after_reg_reset``, ``reg_reset_in_transfer`` and
+``status_after_in_reset`` share one run in this way, because the sign-off bench check
+allows twelve runs.
+
+``make pktbuf-bench-revised`` runs the bench on changed RTL. Each key of the bench's
+``revised`` object in ``design.json`` names a tree, ``combined`` for the combined drop
+and ``NN`` for change NN alone, which is patched and built in
+``build/pktbuf/bench-revised/<key>``. Its runs have the same pass rule and time-out as
+those of ``make pktbuf-bench``. The combined drop runs ``ingress_read_in_flush``,
+``one_word_wrong_length`` and ``deficit_mode_change``, and each of them also runs on
+its change alone, 06, 04 and 05 in that order. The packets of these runs avoid type 15
+and length 64, and each ring is kept below its threshold with room for a guard word
+after every packet, so that every change treats them alike.
+
+Some hazards cannot show in a zero-delay run. Three checks bound into the design watch
+for their causes instead. They are in ``tests/cases/pktbuf/tb/pktbuf_checks.sv``,
+which both make targets compile with the bench. Sign-off builds the bench without
+them, since its bench must not reach inside the design and also runs on netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - rule
+     - runs
+   * - ``pktbuf_gray_check``, in every ``pktbuf_ptr_sync``
+     - a Gray pointer that crosses domains changes by at most one bit per source
+       cycle out of reset
+     - ``traffic``, ``stalls``, ``mode_b`` and the reset runs
+   * - ``pktbuf_reset_check``
+     - asserting ``rst_in_n`` or ``rst_reg_n`` leaves unchanged, until the next
+       ``clk_in`` edge, what the ring write commits, the descriptor FIFO write side and
+       the SRAM write enable and address will capture, the address only with its enable.
+       The egress reset is not checked, because its flush clears the commits, the
+       descriptor FIFOs and the enables.
+     - reset runs
+   * - ``pktbuf_snapshot_check``, ingress and egress
+     - a counter snapshot stays still from the rise of its acknowledge until the read
+       is answered, resets included
+     - reset runs
 
 Change set
 ----------
