@@ -289,6 +289,33 @@ module pktbuf_tb;
     end
   endtask
 
+  // Traffic that every changed RTL treats alike: no type 15, no length 64, and rings kept below
+  // their threshold with room for a guard word after each packet, so that bit 12 clear is admitted
+  // whichever way the mark is read.
+  function automatic int pick_plain_queue(int length, bit [QUEUES-1:0] allowed = '1);
+    int q = $urandom_range(0, QUEUES - 1);
+    for (int k = 0; k < QUEUES; k++) begin
+      int c = (q + k) % QUEUES;
+      int held = words_held(c) + packets_held(c);
+      if (allowed[c] && queue_on[c] && held + length + 1 <= RING - 4 && held + length < threshold[c] &&
+          packets_held(c) < DESC_DEPTH - 1)
+        return c;
+    end
+    return -1;
+  endfunction
+
+  task automatic plain_traffic(int packets, bit [QUEUES-1:0] allowed = '1);
+    for (int n = 0; n < packets; n++) begin
+      int length = $urandom_range(0, 3) == 0 ? $urandom_range(1, MAX_WORDS - 1) : $urandom_range(1, 6);
+      int q = pick_plain_queue(length, allowed);
+      while (q < 0) begin
+        repeat (4) @(negedge clk_in);
+        q = pick_plain_queue(length, allowed);
+      end
+      send(q, length, $urandom_range(1, 14), 1'b0, length, 30);
+    end
+  endtask
+
   // REGISTER BUS
   bit abort_reg = 0;
 
@@ -325,6 +352,17 @@ module pktbuf_tb;
       tries++;
     end while (status[2] && tries < 200);
     if (status[2]) fail("configuration never reached both domains");
+  endtask
+
+  // Polls STATUS until both domains are out of reset and nothing is pending.
+  task automatic wait_status_idle();
+    logic [31:0] status;
+    int tries = 0;
+    do begin
+      reg_read_word(12'h002, status);
+      tries++;
+    end while (status[2:0] != 3'b011 && tries < 200);
+    if (status[2:0] != 3'b011) fail($sformatf("STATUS still reads %h", status));
   endtask
 
   task automatic set_queue(int q, bit enable, bit strict, int quantum, int limit);
@@ -404,8 +442,7 @@ module pktbuf_tb;
     rst_eg_n = 1;
   endtask
 
-  task automatic reset_register(int cycles);
-    logic [31:0] value;
+  task automatic hold_register_reset(int cycles);
     #(reg_ns * 0.2);
     rst_reg_n = 0;
     abort_reg = 1;
@@ -417,17 +454,53 @@ module pktbuf_tb;
     repeat (cycles) @(negedge clk_reg);
     abort_reg = 0;
     rst_reg_n = 1;
-    // a read offered in the first cycle after the reset ends
+  endtask
+
+  // A read offered in the first cycle after the register reset ends.
+  task automatic read_after_reset(logic [11:0] addr, output logic [31:0] value);
     reg_valid = 1;
     reg_write = 0;
-    reg_addr  = 12'h000;
+    reg_addr  = addr;
     do @(posedge clk_reg); while (!reg_ready);
     @(negedge clk_reg);
     reg_valid = 0;
     while (!reg_rvalid) @(posedge clk_reg);
     value = reg_rdata;
+  endtask
+
+  task automatic reset_register(int cycles);
+    logic [31:0] value;
+    hold_register_reset(cycles);
+    read_after_reset(12'h000, value);
     if (value != {8'h50, 8'(QUEUES), 8'(DW), 8'(DESC_DEPTH)}) fail($sformatf("ID reads %h after reset", value));
   endtask
+
+  // READS ACROSS A RESET
+  // Starts a counter read and returns delay_ns after the read is taken, so that a reset asserted
+  // next meets the snapshot on its way back to the register side. The quarter nanosecond keeps
+  // that reset off every clock edge.
+  bit reading = 0;
+
+  task automatic start_read(logic [11:0] addr, real delay_ns);
+    fork
+      begin
+        logic [31:0] unused;
+        reading = 1;
+        reg_read_word(addr, unused);
+        reading = 0;
+      end
+    join_none
+    @(negedge reg_valid);
+    #(delay_ns + 0.25);
+  endtask
+
+  function automatic logic [11:0] busiest_counter(bit egress);
+    int q = 0;
+    for (int c = 1; c < QUEUES; c++) begin
+      if (egress ? tx_words[c] > tx_words[q] : rx_words[c] > rx_words[q]) q = c;
+    end
+    return 12'h100 + 12'(q * 16) + (egress ? 12'hd : 12'h5);
+  endfunction
 
   // TESTS
   task automatic test_traffic();
@@ -543,12 +616,14 @@ module pktbuf_tb;
       random_traffic(150);
       begin
         repeat (300) @(posedge clk_in);
+        start_read(busiest_counter(0), $urandom_range(12, 19));
         hold_source = 1;
         reset_ingress(5);
         // a header offered in the first cycle after the reset ends
         send(2, 1, 1, 0, 1);
         hold_source = 0;
         repeat (200) @(posedge clk_in);
+        start_read(busiest_counter(0), $urandom_range(12, 19));
         reset_ingress(12);
       end
     join
@@ -563,10 +638,13 @@ module pktbuf_tb;
       random_traffic(150);
       begin
         repeat (300) @(posedge clk_eg);
+        start_read(busiest_counter(1), $urandom_range(18, 26));
         reset_egress(6);
         // a register read of egress state in the first cycle after the reset ends
+        wait (!reading);
         reg_read_word(12'h10c, value);
         repeat (250) @(posedge clk_eg);
+        start_read(busiest_counter(1), $urandom_range(18, 26));
         reset_egress(3);
       end
     join
@@ -593,6 +671,321 @@ module pktbuf_tb;
     drain();
   endtask
 
+  // CONFIGURATION AFTER A REGISTER RESET
+  // The first access after rst_reg_n must see both domains running, and writes made just after it
+  // must reach the egress before STATUS shows nothing pending.
+  task automatic test_config_after_reg_reset();
+    logic [31:0] value;
+    int          busiest = 0;
+
+    // first access
+    plain_traffic(24);
+    drain();
+    for (int q = 1; q < QUEUES; q++) if (rx_packets[q] > rx_packets[busiest]) busiest = q;
+    for (int round = 0; round < 8; round++) begin
+      hold_register_reset($urandom_range(2, 31));
+      if (round % 2) begin
+        read_after_reset(12'h002, value);
+        if (value[1:0] != 2'b11)
+          fail($sformatf("STATUS reads %h in the first cycle after a register reset, with both domains running", value));
+      end else begin
+        read_after_reset(12'h104 + 12'(busiest * 16), value);
+        if (int'(value) != rx_packets[busiest])
+          fail($sformatf("rx_packets[%0d] reads %0d in the first cycle after a register reset, expected %0d",
+                         busiest, value, rx_packets[busiest]));
+      end
+      settle_config();
+    end
+
+    // a queue write and CTRL = 2 just after the reset
+    for (int round = 0; round < 280; round++) begin
+      int x = $urandom_range(0, QUEUES - 1);
+      int q = $urandom_range(0, QUEUES - 1);
+      int leaving;
+      hold_register_reset($urandom_range(2, 31));
+      repeat ($urandom_range(0, 7)) @(negedge clk_reg);
+      set_queue(x, $urandom_range(0, 1), $urandom_range(0, 1), $urandom_range(1, 255), $urandom_range(0, 255));
+      reg_write_word(12'h001, 32'h2);
+      wait_status_idle();
+      reg_read_word(12'h001, value);
+      if (value != 32'h2) fail($sformatf("CTRL reads %h after a write of 2", value));
+      if (!queue_on[q]) q = (q + 1) % QUEUES;
+      leaving = delivered;
+      send(q, 3, 1, 0, 3);
+      repeat (60) @(posedge clk_eg);
+      if (delivered != leaving) fail($sformatf("round %0d: a packet left after CTRL = 2 had reached both domains", round));
+      reg_write_word(12'h001, 32'h3);
+      settle_config();
+      drain();
+    end
+  endtask
+
+  // REGISTER RESET DURING A TRANSFER
+  // One-word packets to a queue that the old, the new and the default settings all admit must go
+  // on through register resets that meet a configuration transfer in flight.
+  task automatic test_reg_reset_in_transfer();
+    int q = $urandom_range(0, QUEUES - 1);
+    bit streaming = 1;
+    bit paused = 0;
+    fork
+      while (streaming) begin
+        if (!paused && packets_held(q) < DESC_DEPTH - 1 && words_held(q) < RING - 8) send(q, 1, 1, 0, 1);
+        else @(negedge clk_in);
+      end
+
+      begin
+        for (int round = 0; round < 36; round++) begin
+          logic [31:0] counted;
+          int          base, model_base;
+          repeat ($urandom_range(10, 40)) @(negedge clk_reg);
+          reg_read_word(12'h108 + 12'(q * 16), counted);
+          base = int'(counted);
+          model_base = drop_other[q];
+          case (round % 3)
+            // up to three writes that keep q enabled, then the reset
+            0: begin
+              int writes = $urandom_range(1, 3);
+              for (int n = 0; n < writes; n++) begin
+                int other = $urandom_range(0, QUEUES - 1);
+                case ($urandom_range(0, 2))
+                  0: set_queue(q, 1, $urandom_range(0, 1), $urandom_range(1, 255), $urandom_range(0, 255));
+                  1: if (other != q) set_queue(other, $urandom_range(0, 1), $urandom_range(0, 1), $urandom_range(1, 255),
+                                               $urandom_range(0, 255));
+                     else reg_write_word(12'h001, 32'h3);
+                  default: reg_write_word(12'h001, 32'h3);
+                endcase
+              end
+              repeat ($urandom_range(1, writes == 1 ? 2 : 10)) @(negedge clk_reg);
+              hold_register_reset(6);
+            end
+
+            // a second reset as the defaults go out
+            1: begin
+              hold_register_reset(6);
+              repeat ($urandom_range(2, 7)) @(negedge clk_reg);
+              hold_register_reset(6);
+            end
+
+            // a reset as the configuration is sent again after an ingress or egress reset
+            default: begin
+              if (round % 2) begin
+                @(posedge clk_in);
+                reset_ingress($urandom_range(3, 8));
+                base = 0;
+                model_base = 0;
+              end else begin
+                // the source stops first, so that the flush drops no packet
+                paused = 1;
+                do @(negedge clk_in); while (in_valid);
+                repeat (3) @(posedge clk_eg);
+                reset_egress($urandom_range(3, 8));
+                paused = 0;
+              end
+              repeat ($urandom_range(6, 8)) @(negedge clk_reg);
+              hold_register_reset(6);
+            end
+          endcase
+          settle_config();
+          reg_read_word(12'h108 + 12'(q * 16), counted);
+          if (int'(counted) - base != drop_other[q] - model_base)
+            fail($sformatf("round %0d: drop_other[%0d] went up by %0d, expected %0d", round, q, int'(counted) - base,
+                           drop_other[q] - model_base));
+        end
+        streaming = 0;
+      end
+    join
+    drain();
+  endtask
+
+  // STATUS AFTER AN INGRESS RESET
+  // Once STATUS shows nothing pending after rst_in_n, the ingress must judge packets against the
+  // configured threshold and no longer against its reset value.
+  task automatic test_status_after_in_reset();
+    for (int round = 0; round < 30; round++) begin
+      int q = $urandom_range(0, QUEUES - 1);
+      int target = $urandom_range(13, 22);
+      int words = 0;
+      int length;
+      reg_write_word(12'h001, 32'h2);
+      set_queue(q, 1, 0, 64, 8);
+      settle_config();
+      while (words < target) begin
+        length = $urandom_range(1, target - words < 6 ? target - words : 6);
+        send(q, length, 1, 0, length);
+        words += length;
+      end
+      repeat (10) @(posedge clk_in);
+
+      fork
+        reset_ingress($urandom_range(4, 11));
+        begin
+          @(negedge rst_in_n);
+          repeat (3) @(posedge clk_reg);
+          wait_status_idle();
+        end
+      join
+
+      // discard eligible over the threshold of 8
+      length = $urandom_range(1, 3);
+      send(q, length, 1, 1, length);
+      repeat (10) @(posedge clk_in);
+      check_counter(12'h106 + 12'(q * 16), drop_congested[q], $sformatf("round %0d: drop_congested[%0d]", round, q));
+      reg_write_word(12'h001, 32'h3);
+      set_queue(q, 1, 0, 64, RING * 3 / 4);
+      settle_config();
+      drain();
+    end
+  endtask
+
+  // INGRESS COUNTER READ DURING AN EGRESS RESET
+  // A read of an ingress counter while the egress alone is in reset must be answered within about
+  // ten cycles of the slower clock, with the count or with zero.
+  function automatic int ingress_count(int q, int field);
+    case (field)
+      4:       return rx_packets[q];
+      5:       return rx_words[q];
+      6:       return drop_congested[q];
+      7:       return drop_overflow[q];
+      8:       return drop_other[q];
+      default: return bad_headers;
+    endcase
+  endfunction
+
+  task automatic test_ingress_read_in_flush();
+    real slower = in_ns > reg_ns ? in_ns : reg_ns;
+    plain_traffic(60);
+    drain();
+    for (int round = 0; round < 6; round++) begin
+      int hold = $urandom_range(130, 530);
+      fork
+        reset_egress(hold);
+        begin
+          @(negedge rst_eg_n);
+          for (int n = 0; n < 3; n++) begin
+            int          q = $urandom_range(0, QUEUES - 1);
+            int          field = $urandom_range(3, 8);
+            logic [11:0] addr = field == 3 ? 12'h003 : 12'h100 + 12'(q * 16) + 12'(field);
+            int          want = ingress_count(q, field);
+            logic [31:0] value;
+            realtime     start;
+            repeat ($urandom_range(2, hold / 4)) @(negedge clk_reg);
+            if (rst_eg_n) break;
+            start = $realtime;
+            reg_read_word(addr, value);
+            if ($realtime - start > 20 * slower)
+              fail($sformatf("ingress counter 0x%h took %0.1f ns to read during an egress reset", addr, $realtime - start));
+            if (int'(value) != want && value != 0)
+              fail($sformatf("ingress counter 0x%h reads %0d during an egress reset, expected %0d or 0", addr, value, want));
+          end
+        end
+      join
+      settle_config();
+    end
+    plain_traffic(20);
+    drain();
+  endtask
+
+  // ONE-WORD PACKETS OF THE WRONG LENGTH
+  // A header that is also the last word must be counted where the same header is counted on a
+  // longer packet that ends short of its length.
+  task automatic read_drop_counts(int q, output int counts [4]);
+    logic [31:0] value;
+    int          fields [4] = '{4, 6, 7, 8};
+    repeat (6) @(posedge clk_in);
+    for (int i = 0; i < 4; i++) begin
+      reg_read_word(12'h100 + 12'(q * 16) + 12'(fields[i]), value);
+      counts[i] = int'(value);
+    end
+  endtask
+
+  task automatic test_one_word_wrong_length();
+    plain_traffic(20);
+    drain();
+    for (int round = 0; round < 16; round++) begin
+      int q = $urandom_range(0, QUEUES - 1);
+      int length = $urandom_range(3, MAX_WORDS - 1);
+      int kind = $urandom_range(1, 14);
+      bit eligible = round % 2;
+      int start [4], longer [4], single [4];
+      bit same = 1;
+      read_drop_counts(q, start);
+      send(q, length, kind, eligible, $urandom_range(2, length - 1));
+      read_drop_counts(q, longer);
+      send(q, length, kind, eligible, 1);
+      read_drop_counts(q, single);
+      for (int i = 0; i < 4; i++) if (single[i] - longer[i] != longer[i] - start[i]) same = 0;
+      if (!same)
+        fail($sformatf("queue %0d, length %0d, bit 12 %0d: a short packet counts %0d %0d %0d %0d, a one-word packet %0d %0d %0d %0d (received, congested, overflow, other)",
+                       q, length, eligible, longer[0] - start[0], longer[1] - start[1], longer[2] - start[2],
+                       longer[3] - start[3], single[0] - longer[0], single[1] - longer[1], single[2] - longer[2],
+                       single[3] - longer[3]));
+    end
+  endtask
+
+  // DEFICIT AFTER A CHANGE FROM STRICT TO DRR
+  // A strict queue made DRR while it sends may send no more than the packets already chosen, a
+  // quantum and one packet before another backlogged DRR queue gets its turn. With 2-word packets
+  // and a quantum of 4 that is 12 words, 6 of them for the output FIFO and the packet in SEND.
+  task automatic test_deficit_mode_change();
+    for (int round = 0; round < 40; round++) begin
+      int q = $urandom_range(0, QUEUES - 1);
+      int r = (q + $urandom_range(1, QUEUES - 1)) % QUEUES;
+      bit feeding = 1;
+      bit turned = 0;
+      int words = 0;
+      set_queue(q, 1, 1, 4, RING * 3 / 4);
+      set_queue(r, 1, 0, 255, RING * 3 / 4);
+      settle_config();
+      order.delete();
+
+      fork
+        // q backlogged, r with a few packets waiting
+        while (feeding) begin
+          if (packets_held(q) < DESC_DEPTH - 2) send(q, 2, 1, 0, 2);
+          else if (packets_held(r) < 3) send(r, 2, 1, 0, 2);
+          else @(negedge clk_in);
+        end
+
+        begin
+          int sent = 0;
+          int next;
+          int waited = 0;
+          while (sent < 4) begin
+            @(posedge clk_eg);
+            sent = 0;
+            foreach (order[i]) if (order[i] == q) sent++;
+          end
+          repeat ($urandom_range(0, 8)) @(negedge clk_reg);
+          set_queue(q, 1, 0, 4, RING * 3 / 4);
+          settle_config();
+          next = order.size();
+          while (!turned && words <= 600 && waited < 4000) begin
+            if (order.size() <= next) begin
+              @(posedge clk_eg);
+              waited++;
+            end else begin
+              if (order[next] == r) turned = 1;
+              else if (order[next] == q) words += 2;
+              next++;
+              waited = 0;
+            end
+          end
+          feeding = 0;
+        end
+      join
+
+      if (words > 12)
+        fail($sformatf("round %0d: queue %0d sent %0d words after turning DRR, before queue %0d sent", round, q, words, r));
+      else if (!turned)
+        fail($sformatf("round %0d: queue %0d never sent after queue %0d turned DRR", round, r, q));
+      drain();
+      set_queue(q, 1, 0, 64, RING * 3 / 4);
+      set_queue(r, 1, 0, 64, RING * 3 / 4);
+      settle_config();
+      order.delete();
+    end
+  endtask
+
   // WATCHDOG
   initial begin
     #(3ms);
@@ -602,8 +995,20 @@ module pktbuf_tb;
   end
 
   // SEQUENCE
+  // A run may name several tests, separated by commas, to run one after the other.
+  function automatic void split_tests(string list, ref string names [$]);
+    int from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
     logic [31:0] id;
+    string       tests [$];
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -623,15 +1028,35 @@ module pktbuf_tb;
     reg_read_word(12'h000, id);
     if (id != {8'h50, 8'(QUEUES), 8'(DW), 8'(DESC_DEPTH)}) fail($sformatf("ID reads %h", id));
 
-    case (test)
-      "traffic", "stalls", "mode_b": test_traffic();
-      "errors":                      test_errors();
-      "scheduler":                   test_scheduler();
-      "reset_in":                    test_reset_ingress();
-      "reset_eg":                    test_reset_egress();
-      "reset_reg":                   test_reset_register();
-      default:                       fail({"no test named ", test});
-    endcase
+    split_tests(test, tests);
+    foreach (tests[i]) begin
+      // a test that follows another starts from empty queues, whatever the one before left behind
+      if (i > 0) begin
+        drain();
+        for (int q = 0; q < QUEUES; q++) begin
+          expected[q].delete();
+          released[q].delete();
+          released_words[q].delete();
+          outstanding_words[q] = 0;
+          outstanding_packets[q] = 0;
+        end
+      end
+      case (tests[i])
+        "traffic", "stalls", "mode_b": test_traffic();
+        "errors":                      test_errors();
+        "scheduler":                   test_scheduler();
+        "reset_in":                    test_reset_ingress();
+        "reset_eg":                    test_reset_egress();
+        "reset_reg":                   test_reset_register();
+        "config_after_reg_reset":      test_config_after_reg_reset();
+        "reg_reset_in_transfer":       test_reg_reset_in_transfer();
+        "status_after_in_reset":       test_status_after_in_reset();
+        "ingress_read_in_flush":       test_ingress_read_in_flush();
+        "one_word_wrong_length":       test_one_word_wrong_length();
+        "deficit_mode_change":         test_deficit_mode_change();
+        default:                       fail({"no test named ", tests[i]});
+      endcase
+    end
 
     if (delivered == 0) fail("no packet was delivered");
     $display("%0d packets delivered", delivered);
