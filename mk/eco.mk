@@ -55,9 +55,13 @@ $(ECO_BUILD)/rerun/signoff/report.json: $(ECO_BUILD)/rerun/route/routed.odb
 	  --only $(ECO_CHECKS) --out $(@D) > $(ECO_BUILD)/rerun/signoff.log 2>&1 || grep -qs '"verdict"' $@
 
 # TOOL
-# Runs take a lock so that their times are not shared with another run.
-# ECO_PLAN_OPTIONS passes plan options, for example -timing_advisory.
-ECO_PLAN_OPTIONS ?=
+# Runs take a lock so that their times are not shared with another run. A lock path
+# with % in it, replaced by the case, lets runs go side by side and share the time.
+# ECO_PLAN_OPTIONS passes plan options, for example -timing_advisory, and
+# ECO_ROUTE_OPTIONS route options, for example -no_guard.
+ECO_PLAN_OPTIONS  ?=
+ECO_ROUTE_OPTIONS ?=
+ECO_RUN_LOCK      ?= $(ECO_BUILD)/run.lock
 # Routes and sign-off runs go side by side, up to ECO_ROUTES at once.
 pktbuf-eco:
 	$(MAKE) --no-print-directory -k -j $(ECO_ROUTES) $(foreach case,$(ECO_CASES),\
@@ -65,12 +69,12 @@ pktbuf-eco:
 
 $(ECO_BUILD)/%/run/time.tsv: $(ECO_REVISED)/%/done $(ECO_BUILD)/start-signoff/report.json
 	mkdir -p $(ECO_BUILD)/$*
-	flock $(ECO_BUILD)/run.lock $(ECO_PENKNIFE) run -setup $(ECO_SETUP) -revised $(ECO_REVISED)/$*/pktbuf.v \
+	flock $(subst %,$*,$(ECO_RUN_LOCK)) $(ECO_PENKNIFE) run -setup $(ECO_SETUP) -revised $(ECO_REVISED)/$*/pktbuf.v \
 	  $(ECO_PLAN_OPTIONS) -out $(ECO_BUILD)/$*/run > $(ECO_BUILD)/$*/run.log 2>&1 || { tail -20 $(ECO_BUILD)/$*/run.log; exit 1; }
 
 $(ECO_BUILD)/%/route/routed.odb: $(ECO_BUILD)/%/run/time.tsv
 	$(ECO_PENKNIFE) route -setup $(ECO_SETUP) -db $(ECO_BUILD)/$*/run/apply/applied.odb \
-	  -changes $(ECO_BUILD)/$*/run/plan/changes.tcl -export $(ECO_BUILD)/$*/run/export \
+	  -changes $(ECO_BUILD)/$*/run/plan/changes.tcl -export $(ECO_BUILD)/$*/run/export $(ECO_ROUTE_OPTIONS) \
 	  -out $(@D) > $(ECO_BUILD)/$*/route.log 2>&1 \
 	  || { tail -20 $(ECO_BUILD)/$*/route.log; exit 1; }
 

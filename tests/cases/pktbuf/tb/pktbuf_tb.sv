@@ -727,6 +727,10 @@ module pktbuf_tb;
     int q = $urandom_range(0, QUEUES - 1);
     bit streaming = 1;
     bit paused = 0;
+
+    // q starts enabled, so that its old setting admits the stream too
+    set_queue(q, 1, $urandom_range(0, 1), $urandom_range(1, 255), $urandom_range(0, 255));
+    settle_config();
     fork
       while (streaming) begin
         if (!paused && packets_held(q) < DESC_DEPTH - 1 && words_held(q) < RING - 8) send(q, 1, 1, 0, 1);
