@@ -385,8 +385,8 @@ Floorplan and utilization
 -------------------------
 
 The full size has a core of 1800 by 840 um inside a die of 1835 by 875 um. We sized it
-from the standard-cell area after repair, 521,000 um2 in the start, and the SRAMs'
-460,000 um2, to a utilization of 65% as signoff counts it (cells and macros over the
+from the standard-cell area after repair, 534,000 um2 in the start, and the SRAMs'
+460,000 um2, to a utilization of 66% as signoff counts it (cells and macros over the
 core). The rows between the two SRAM rows are then filled to about half, which the router
 needs. The reduced core is 500 by 400 um for about 70,000 um2 of cells and one SRAM.
 
@@ -420,7 +420,7 @@ placement then legalises them with the other cells.
 
 The full size has 96 clusters: 960 combinational spares, 3% of the 32,000 planned
 cells, 96 spare flops and 384 tie cells. The flops are shared over the domains in
-proportion to their registers, in the start 62 on ``clk_in``, 27 on the egress clock
+proportion to their registers, in the start 61 on ``clk_in``, 28 on the egress clock
 behind the mux and 7 on ``clk_reg``. The reduced configuration has 9 clusters. Every spare's name
 starts with ``spare_c<cluster>_`` (``spare_c17_nand2_0``, ``spare_c17_tielo_0``). The
 flops are not dont_touch, because a dont_touch flop stops the tree builder (ODB-0370).
@@ -542,7 +542,8 @@ own settings into ``build/pktbuf/<config>/revised/<NN>/pktbuf.v`` for the full a
 reduced configuration. The last column names the near-critical path that a change lies
 on, a path whose worst setup slack at the slow corner in mode ``eg_a`` was within 15% of
 its period in the start, with that slack (0.90 ns is 15% of ``clk_in``, 1.13 ns of
-``clk_eg_a`` and 1.05 ns of ``clk_reg``).
+``clk_eg_a`` and 1.05 ns of ``clk_reg``). ``runs/pktbuf/paths.tcl`` reports these slacks
+from the start's database and sign-off parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -561,7 +562,7 @@ its period in the start, with that slack (0.90 ns is 15% of ``clk_in``, 1.13 ns 
      - the congestion drop takes the discard-eligible bit as active low
      - inverted condition on an enable
      - ingress
-     - header check to descriptor write, 0.21 ns
+     - header check to descriptor write, 0.42 ns
    * - 03 ``clear_mark_on_read``
      - a new flop ``rd_first`` marks a header word in flight, whose bit 12 is cleared as it
        enters the output FIFO
@@ -574,7 +575,7 @@ its period in the start, with that slack (0.90 ns is 15% of ``clk_in``, 1.13 ns 
        also with change 02. A one-word packet counts so too.
      - new state bit without a reset
      - ingress
-     - counter events, 0.33 ns
+     - counter events, 0.70 ns
    * - 05 ``strict_bit_unregistered``
      - the register ``sel_strict`` goes, and the scheduler reads the strict bit of the
        chosen queue from the configuration
@@ -592,31 +593,31 @@ its period in the start, with that slack (0.90 ns is 15% of ``clk_in``, 1.13 ns 
        being dropped
      - commit condition
      - ingress
-     - header check to descriptor write, 0.21 ns
+     - header check to descriptor write, 0.42 ns
    * - 08 ``ring_guard_word``
      - every packet leaves one unused word after it in its ring, in the room check and
        in both ring pointers
      - arithmetic in two modules
      - ingress and egress
-     - commit to ring write pointer, 0.17 ns
+     - commit to ring write pointer, 0.53 ns
    * - 09 ``status_running``
      - ``STATUS`` bit 3 is ``CTRL`` bit 0 as written, while bits 0 and 1 are high, and
        zero otherwise
      - read multiplexer
      - register bus
-     - address to ``reg_rdata``, 0.45 ns
+     - address to ``reg_rdata``, 0.52 ns
    * - 10 ``quantum_floor``
      - a quantum below 4 counts as 4, so a quantum of zero no longer stops a queue
      - compare in the scheduler
      - egress
-     - head load, 0.93 ns
+     -
    * - 11 ``reserved_type``
      - type 15 is a bad header too
      - header check
      - ingress
-     - header check to descriptor write, 0.21 ns
+     - header check to descriptor write, 0.42 ns
    * - 12 ``length_field``
      - the length field shrinks to bits 5:0, and bits 7:6 are reserved and ignored
      - changed header field
      - ingress
-     - header check to descriptor write, 0.21 ns
+     - header check to descriptor write, 0.42 ns
