@@ -1,6 +1,9 @@
 pktbuf start
 ============
 
+This start was replaced on 2026-12-22 by the one of the record "pktbuf start after the
+crossing and reset mends", and the figures below are those of the earlier RTL.
+
 The start is the full-size pktbuf as the stock flow leaves it, routed, filled and
 signed off. Every later measurement of Penknife on this block starts from its database
 and from the parasitics that sign-off extracted from it. The runs that set its RTL,
