@@ -117,7 +117,8 @@ uint64_t literal_function(const Patch& patch, int literal, const std::vector<int
 }
 
 MappedPatch map_patch(const Patch& patch, const std::vector<CellClass>& classes, const std::vector<int>& roots,
-                      const std::vector<int>& node_component, double new_cell_penalty) {
+                      const std::vector<int>& node_component, double new_cell_penalty,
+                      const std::set<int>& plain_states) {
   MappedPatch result;
   size_t count = patch.nodes.size();
 
@@ -245,7 +246,9 @@ MappedPatch map_patch(const Patch& patch, const std::vector<CellClass>& classes,
           if (copy.second == (phase == 1)) return 0;
         return inverter_cost;
       }
-      case PatchNode::kRegister: return (phase == 1) == entry.complement ? 0 : 0.25;
+      case PatchNode::kRegister:
+        if ((phase == 1) == entry.complement) return 0;
+        return plain_states.count(entry.state) ? inverter_cost : 0.25;
       default: break;
     }
     double cost = best[node][phase].cost;
@@ -363,6 +366,10 @@ MappedPatch map_patch(const Patch& patch, const std::vector<CellClass>& classes,
         break;
       }
       case PatchNode::kRegister:
+        if ((phase == 1) != entry.complement && plain_states.count(entry.state)) {
+          signal = invert_of(literal ^ 1);
+          break;
+        }
         signal.kind = Signal::kRegister;
         signal.state = entry.state;
         signal.inverted = (phase == 1) != entry.complement;

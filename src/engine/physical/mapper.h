@@ -1,6 +1,7 @@
 #pragma once
 
 #include <map>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -57,8 +58,10 @@ struct MappedPatch {
 // Covers the AND nodes of the patch with cuts of up to four inputs matched,
 // under input permutation and input or output complement, onto the classes.
 // Gates keep their own function. `roots` are the literals that must exist.
+// A state in `plain_states` has no inverted output, so an inverter makes it.
 MappedPatch map_patch(const Patch& patch, const std::vector<CellClass>& classes, const std::vector<int>& roots,
-                      const std::vector<int>& node_component, double new_cell_penalty);
+                      const std::vector<int>& node_component, double new_cell_penalty,
+                      const std::set<int>& plain_states = {});
 
 // Truth table of a literal over up to six leaf nodes (leaf i is bit i).
 uint64_t literal_function(const Patch& patch, int literal, const std::vector<int>& leaves);

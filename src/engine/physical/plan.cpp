@@ -635,6 +635,19 @@ void Planner::build_components() {
 
 void Planner::map_components() {
   std::vector<int> claimed(classes_.size(), 0);
+
+  // States that no spare flip-flop of their clock can give inverted
+  std::set<int> plain_states;
+  for (size_t s = 0; s < patch_.states.size(); ++s) {
+    std::string key = clock_function_key(design_, data_.find_pin(patch_.states[s].clock_pin));
+    bool inverted = false;
+    for (const auto& spare : spares_)
+      if (spare.flip_flop && !spare.blocked && spare.clock_key == key &&
+          !register_port(design_.master_of(spare.cell), true).empty())
+        inverted = true;
+    if (!inverted) plain_states.insert(static_cast<int>(s));
+  }
+
   for (size_t c = 0; c < components_.size(); ++c) {
     Component& component = components_[c];
     if (component.roots.empty() || component.unmapped) continue;
@@ -674,7 +687,7 @@ void Planner::map_components() {
       // Where no free site may make up for it, a function used more often
       // than its spares nearby gets dearer until the cover fits.
       for (int attempt = 0; attempt < 8; ++attempt) {
-        mapped = map_patch(patch_, classes, component.roots, node_component_, kMapNewCellPenalty);
+        mapped = map_patch(patch_, classes, component.roots, node_component_, kMapNewCellPenalty, plain_states);
         std::vector<int> uses(classes.size(), 0);
         for (const auto& item : mapped.cells) ++uses[item.cell_class];
         bool over = false;
