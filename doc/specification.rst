@@ -420,7 +420,10 @@ revised register's in every mode. Its reset and set pins are driven from the
 frontier net that equals the revised register's own reset or set, matched
 structurally as for ``async`` points, or stay tied where the revision ties them. A
 clock net gets no new sink in any other way. With no such spare within the window
-the change is reported as ``NO_SPARE_FLOP``.
+the change is reported as ``NO_SPARE_FLOP``. Where the patch reads the inverted
+output of added state and no spare flip-flop of that clock function has one, the
+mapper takes it from an inverter on the plain output, at the cost of an inverter in
+the cover.
 
 Mapping and placement
 ---------------------
