@@ -105,12 +105,16 @@ eco() {
         for name in route count signoff; do blocked $name-$change run-$change; done
         return
     }
+    # Code 3 leaves a routed result on which the guard found something unheld, so it is
+    # still counted and judged.
     step route-$change bin/penknife route -setup tests/cases/pktbuf/setup_reduced.tcl \
         -db "$work/run/apply/applied.odb" -changes "$work/run/plan/changes.tcl" -export "$work/run/export" \
-        -out "$work/route" || {
+        -out "$work/route"
+    local code=$?
+    if [ $code -ne 0 ] && { [ $code -ne 3 ] || [ ! -f "$work/route/routed.odb" ]; }; then
         for name in count signoff; do blocked $name-$change route-$change; done
         return
-    }
+    fi
     step count-$change bin/penknife count -start $start/6_final.odb \
         -patched "$work/route/routed.odb" -out "$work/count.txt"
     step signoff-$change signoff run signoff/pktbuf-eco.toml -j 2 \
