@@ -184,3 +184,5 @@ TEST(Cases, LogicFixTablesMatchGenerator) {
   expectTablesMatchGenerator({"joint_set_reason", "dont_touch_side_input", "dont_touch_data_net", "dont_touch_side_cell",
                               "dont_touch_net_candidate"});
 }
+
+TEST(Cases, InvertedStateTablesMatchGenerator) { expectTablesMatchGenerator({"inverted_state_output"}); }
