@@ -570,6 +570,17 @@ that the groups sharing the buffer free count as freed. Where no buffer can be a
 are reported as ``ELECTRICAL``, or as ``DONT_TOUCH`` when every copy of the net is
 dont_touch.
 
+The output of a patch cell, such a buffer included, is counted in the same way:
+inputs of patch cells and registers that read it and pins that patch records drive
+from it. Where the output takes over the current net of the pins that it drives,
+that net carries these loads. An output with more loads than its limit drives new
+buffers at free sites, each taking a cluster of nearby loads found by halving the
+loads along their wider spread until each part fits. Where the buffers of one level
+are still more than the limit, they are clustered the same way under another level,
+so every net of the tree keeps within the limit (80 loads at a limit of 8 take 16
+buffers under 2). These buffers are added only where a new cell may be placed, so
+with ``-metal_only`` such an output is reported as ``METAL_ONLY``.
+
 The engine reads the limits, clock uncertainties and exceptions of each mode from
 the constraints that the timer applied in the export session, never from the
 setup's SDC files. Export writes them with the timer's ``write_sdc`` (``sdc_MODE.sdc``

@@ -1170,7 +1170,9 @@ void Planner::reuse_buffers() {
 // A patch output with more loads than its fanout limit drives buffers, each
 // taking a cluster of nearby loads, found by halving the loads along their
 // wider spread until each part fits. Loads inside the patch count at the
-// centre of their component, since they are not placed yet.
+// centre of their component, since they are not placed yet. Where the
+// buffers are still more than the limit, they are the loads of another
+// level, clustered the same way, until the output takes them all.
 void Planner::buffer_wide_outputs() {
   int buffer_class = -1;
   for (size_t k = 0; k < classes_.size(); ++k)
@@ -1179,7 +1181,7 @@ void Planner::buffer_wide_outputs() {
 
   struct Load {
     int sink = -1;            // index into sinks_
-    int cell = -1, input = -1;  // else an input of a placed cell
+    int cell = -1, input = -1;  // else an input of a placed cell; -1 to -3 for data, reset and set
     Point at;
   };
   std::map<int, std::vector<Load>> loads;  // by driving placed cell
@@ -1189,21 +1191,35 @@ void Planner::buffer_wide_outputs() {
     loads[sink.signal.cell].push_back(Load{static_cast<int>(i), -1, -1, design_.pin_point(sink.pin)});
   }
   for (size_t c = 0; c < cells_.size(); ++c) {
-    if (cells_[c].dropped || components_[cells_[c].component].unmapped) continue;
-    for (size_t j = 0; j < cells_[c].inputs.size(); ++j) {
-      const Signal& input = cells_[c].inputs[j];
-      if (input.kind == Signal::kCell)
-        loads[input.cell].push_back(
-            Load{-1, static_cast<int>(c), static_cast<int>(j), components_[cells_[c].component].centroid});
+    const PlacedCell& cell = cells_[c];
+    if (cell.dropped || components_[cell.component].unmapped) continue;
+    const Point& centre = components_[cell.component].centroid;
+    for (size_t j = 0; j < cell.inputs.size(); ++j)
+      if (cell.inputs[j].kind == Signal::kCell)
+        loads[cell.inputs[j].cell].push_back(Load{-1, static_cast<int>(c), static_cast<int>(j), centre});
+    int which = -1;
+    for (const Signal* signal : {&cell.data, &cell.reset, &cell.set}) {
+      if (signal->kind == Signal::kCell) loads[signal->cell].push_back(Load{-1, static_cast<int>(c), which, centre});
+      --which;
     }
   }
+  auto connect = [&](const Load& load, const Signal& signal) {
+    if (load.sink >= 0) {
+      sinks_[load.sink].signal = signal;
+      return;
+    }
+    PlacedCell& cell = cells_[load.cell];
+    if (load.input >= 0) cell.inputs[load.input] = signal;
+    else (load.input == -1 ? cell.data : load.input == -2 ? cell.reset : cell.set) = signal;
+  };
 
   for (auto& [driver, list] : loads) {
-    const PlacedCell& cell = cells_[driver];
-    std::string master = cell.cell_class >= 0 ? classes_[cell.cell_class].new_master : "";
-    if (master.empty() && cell.cell_class >= 0)
+    const int component = cells_[driver].component;
+    const int driver_class = cells_[driver].cell_class;
+    std::string master = driver_class >= 0 ? classes_[driver_class].new_master : "";
+    if (master.empty() && driver_class >= 0)
       for (const auto& spare : spares_)
-        if (spare.function_key == classes_[cell.cell_class].key) master = data_.cells[spare.cell].master;
+        if (spare.function_key == classes_[driver_class].key) master = data_.cells[spare.cell].master;
     if (master.empty() || design_.master(master).outputs.empty()) continue;
     double limit = 1e9;
     for (size_t s = 0; s < data_.scenarios.size(); ++s) {
@@ -1213,10 +1229,11 @@ void Planner::buffer_wide_outputs() {
     int capacity = static_cast<int>(std::min(limit, 1e6));
     if (static_cast<int>(list.size()) <= capacity) continue;
     if (buffer_class < 0) {
-      unmap(cell.component, options_.metal_only ? "METAL_ONLY" : "ELECTRICAL",
+      unmap(component, options_.metal_only ? "METAL_ONLY" : "ELECTRICAL",
             std::to_string(list.size()) + " loads on one patch output and no buffer may be placed");
       continue;
     }
+    if (capacity < 2) continue;  // no tree narrows it, the timing model's limit check reports it
 
     std::vector<std::vector<Load>> parts;
     std::function<void(std::vector<Load>)> halve = [&](std::vector<Load> part) {
@@ -1236,27 +1253,36 @@ void Planner::buffer_wide_outputs() {
       halve(std::vector<Load>(part.begin(), part.begin() + middle));
       halve(std::vector<Load>(part.begin() + middle, part.end()));
     };
-    halve(list);
-    if (static_cast<int>(parts.size()) > capacity) continue;  // the timing model's limit check reports it
 
-    int component = cell.component;
+    // Levels from the loads up. Every buffer reads the output until the
+    // next level takes it.
     Signal source;
     source.kind = Signal::kCell;
     source.cell = driver;
-    for (const auto& part : parts) {
-      PlacedCell buffer;
-      buffer.role = "logic";
-      buffer.cell_class = buffer_class;
-      buffer.component = component;
-      buffer.inputs = {source};
-      cells_.push_back(buffer);
-      Signal output;
-      output.kind = Signal::kCell;
-      output.cell = static_cast<int>(cells_.size()) - 1;
-      for (const Load& load : part) {
-        if (load.sink >= 0) sinks_[load.sink].signal = output;
-        else cells_[load.cell].inputs[load.input] = output;
+    std::vector<Load> level = list;
+    while (static_cast<int>(level.size()) > capacity) {
+      parts.clear();
+      halve(level);
+      std::vector<Load> next;
+      for (const auto& part : parts) {
+        PlacedCell buffer;
+        buffer.role = "logic";
+        buffer.cell_class = buffer_class;
+        buffer.component = component;
+        buffer.inputs = {source};
+        cells_.push_back(buffer);
+        Signal output;
+        output.kind = Signal::kCell;
+        output.cell = static_cast<int>(cells_.size()) - 1;
+        Point centre{0, 0};
+        for (const Load& load : part) {
+          connect(load, output);
+          centre.x += load.at.x / static_cast<double>(part.size());
+          centre.y += load.at.y / static_cast<double>(part.size());
+        }
+        next.push_back(Load{-1, output.cell, 0, centre});
       }
+      level = std::move(next);
     }
   }
 }
