@@ -59,7 +59,7 @@ module pktbuf #(
   // Logic that decides registers its reset does not clear takes the reset on the clock, two edges
   // after it is caught, so that none of those registers sees it fall between edges. The clocks
   // must therefore run in reset. The ports close at once, and the Gray registers of the pointer
-  // crossings are cleared at once on both sides.
+  // crossings clear at once.
   logic in_rst_sync_n, in_rst_async_n, in_rst_n;
   logic eg_rst_n, eg_rst_clocked_n;
   logic reg_rst_sync_n, reg_rst_async_n, reg_rst_n;
@@ -137,8 +137,7 @@ module pktbuf #(
 
     pktbuf_ptr_sync #(.WIDTH(PTR_BITS)) u_ring_ptr (
       .src_clk(clk_eg), .src_rst_n(eg_rst_n), .src_ptr(ring_ptr_eg[q*PTR_BITS +: PTR_BITS]),
-      .dst_clk(clk_in), .dst_rst_n(flush_async_n), .dst_ptr_rst_n(flush_n),
-      .dst_ptr(ring_ptr_in[q*PTR_BITS +: PTR_BITS])
+      .dst_clk(clk_in), .dst_rst_n(flush_n), .dst_ptr(ring_ptr_in[q*PTR_BITS +: PTR_BITS])
     );
   end
 

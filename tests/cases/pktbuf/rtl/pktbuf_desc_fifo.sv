@@ -6,7 +6,7 @@ module pktbuf_desc_fifo #(
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,        // taken on the clock
-  input  logic             wr_rst_async_n,  // the same reset as it falls, for the crossings
+  input  logic             wr_rst_async_n,  // the same reset as it falls, for the Gray register
   input  logic             wr_en,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_full,
@@ -49,17 +49,18 @@ module pktbuf_desc_fifo #(
   assign rd_data  = mem[rd_ptr[ADDR_BITS-1:0]];
 
   // POINTER CROSSINGS
-  // The Gray registers and their synchronisers are cleared as the reset falls, on both sides at
-  // once, so that the jump to zero is never sampled. The write side's own pointers take the
-  // reset on the clock.
+  // Both Gray registers clear as the reset falls. The write side takes the read pointer through a
+  // synchroniser that takes the reset on the clock with the rest of the write side, so nothing there
+  // sees it between edges. The jump to zero that this synchroniser may sample is cleared by the
+  // same reset before anything behind it can capture it.
   pktbuf_ptr_sync #(.WIDTH(ADDR_BITS + 1)) u_wr_to_rd (
     .src_clk(wr_clk), .src_rst_n(wr_rst_async_n), .src_ptr(wr_ptr),
-    .dst_clk(rd_clk), .dst_rst_n(rd_rst_n), .dst_ptr_rst_n(rd_rst_n), .dst_ptr(wr_ptr_at_rd)
+    .dst_clk(rd_clk), .dst_rst_n(rd_rst_n), .dst_ptr(wr_ptr_at_rd)
   );
 
   pktbuf_ptr_sync #(.WIDTH(ADDR_BITS + 1)) u_rd_to_wr (
     .src_clk(rd_clk), .src_rst_n(rd_rst_n), .src_ptr(rd_ptr),
-    .dst_clk(wr_clk), .dst_rst_n(wr_rst_async_n), .dst_ptr_rst_n(wr_rst_n), .dst_ptr(rd_ptr_at_wr)
+    .dst_clk(wr_clk), .dst_rst_n(wr_rst_n), .dst_ptr(rd_ptr_at_wr)
   );
 
 endmodule

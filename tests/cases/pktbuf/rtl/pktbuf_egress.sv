@@ -279,14 +279,17 @@ module pktbuf_egress #(
   logic [FIFO_BITS-1:0]  fifo_rd;
   logic                  take;
 
-  assign out_valid = fifo_count != '0;
+  assign out_valid = fifo_count != '0 && rst_n;
   assign out_data  = fifo_data[fifo_rd];
   assign out_last  = fifo_last[fifo_rd];
   assign out_queue = fifo_queue[fifo_rd];
-  assign take      = out_valid && out_ready;
+  assign take      = fifo_count != '0 && out_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The FIFO pointers take the reset on the clock, and only out_valid falls at once, so the word
+  // on the port stays whole while out_valid falls and the counters never see the reset between
+  // edges. What they capture once the reset is asserted is cleared before anything reads it.
+  always_ff @(posedge clk or negedge rst_clocked_n) begin
+    if (!rst_clocked_n) begin
       fifo_count <= '0;
       fifo_wr    <= '0;
       fifo_rd    <= '0;

@@ -50,43 +50,53 @@ module pktbuf_ingress #(
 
   localparam int RING_WORDS = 1 << RING_BITS;
 
-  // INPUT REGISTER
+  // INPUT REGISTERS
   // One idle cycle follows every last word, so the next header meets room figures that already
   // count the packet before it.
   logic                  ready_q;
+  logic                  ready_held;
   logic                  gap;
+  logic                  open;
+  logic                  take;
+  logic                  port_taken;
+  logic [DATA_WIDTH-1:0] port_word;
+  logic                  port_last;
+  logic                  word_held;
   logic                  word_valid;
   logic [DATA_WIDTH-1:0] word;
   logic                  word_last;
 
-  assign in_ready = ready_q & flush_async_n & flush_n & !gap;
+  assign open     = ready_held & rst_n & flush_n & !gap;
+  assign take     = in_valid & open;
+  assign in_ready = open & ready_q & flush_async_n;
   assign alive    = ready_q;
 
   // in_ready falls as soon as a reset is asserted, and rises only after the logic behind it has
   // left the reset that it takes on the clock.
   always_ff @(posedge clk or negedge rst_async_n) begin
-    if (!rst_async_n) begin
-      ready_q <= 1'b0;
-      gap     <= 1'b0;
-    end else begin
-      ready_q <= rst_n;
-      gap     <= in_valid & in_ready & in_last;
-    end
+    if (!rst_async_n) ready_q <= 1'b0;
+    else              ready_q <= rst_n;
   end
 
-  // word_valid takes a word exactly when the port does. It is the one register behind the port
-  // that samples a reset falling between clock edges, and only as a single bit.
+  // The word registers take only terms that change on the clock, so a reset asserted between
+  // edges cannot split a word. A word that the port refused as a reset was asserted can still be
+  // taken here, and word_valid drops it under the clocked reset before it decides anything.
   always_ff @(posedge clk) begin
-    if (!rst_n) word_valid <= 1'b0;
-    else        word_valid <= in_valid & in_ready;
+    ready_held <= rst_n;
+    gap        <= take & in_last;
+    port_taken <= take;
+    port_word  <= in_data;
+    port_last  <= in_last;
+    word       <= port_word;
+    word_last  <= port_last;
   end
 
   always_ff @(posedge clk) begin
-    if (in_valid && in_ready) begin
-      word      <= in_data;
-      word_last <= in_last;
-    end
+    if (!rst_n) word_held <= 1'b0;
+    else        word_held <= port_taken;
   end
+
+  assign word_valid = word_held & rst_n & flush_n;
 
   // HEADER FIELDS
   logic [2:0] hdr_queue;
@@ -181,7 +191,7 @@ module pktbuf_ingress #(
 
   assign length_now = header ? hdr_length : cur_length;
   assign queue_now  = header ? hdr_queue : cur_queue;
-  assign write      = word_valid && flush_n && (header ? admit : keep && word_count < cur_length);
+  assign write      = word_valid && (header ? admit : keep && word_count < cur_length);
 
   always_comb begin
     ptr_now = wr_ptr;
@@ -210,7 +220,7 @@ module pktbuf_ingress #(
   end
 
   // A packet commits on its last word when the word count matches its header.
-  assign complete = word_valid && word_last && flush_n &&
+  assign complete = word_valid && word_last &&
                     (header ? admit && hdr_length == 8'd1
                             : keep && word_count + 8'd1 == cur_length);
 

@@ -7,8 +7,7 @@ module pktbuf_ptr_sync #(
   input  logic             src_rst_n,
   input  logic [WIDTH-1:0] src_ptr,
   input  logic             dst_clk,
-  input  logic             dst_rst_n,      // synchroniser, asserted with the source's reset
-  input  logic             dst_ptr_rst_n,  // decoded pointer
+  input  logic             dst_rst_n,
   output logic [WIDTH-1:0] dst_ptr
 );
 
@@ -32,9 +31,9 @@ module pktbuf_ptr_sync #(
     for (int i = WIDTH - 2; i >= 0; i--) dst_binary[i] = dst_binary[i+1] ^ dst_gray[i];
   end
 
-  always_ff @(posedge dst_clk or negedge dst_ptr_rst_n) begin
-    if (!dst_ptr_rst_n) dst_ptr <= '0;
-    else                dst_ptr <= dst_binary;
+  always_ff @(posedge dst_clk or negedge dst_rst_n) begin
+    if (!dst_rst_n) dst_ptr <= '0;
+    else            dst_ptr <= dst_binary;
   end
 
 endmodule
