@@ -206,12 +206,12 @@ Registers
 
 Addresses are word addresses. Configuration registers reach the ingress and egress
 domains through a four-phase handshake a few cycles after the write. ``STATUS`` bit 2
-stays high until every domain that bits 0 and 1 show out of reset holds the latest
-values. A domain in reset acknowledges a transfer without taking it, and gets the
-configuration again when it leaves reset, pending from the cycle in which ``STATUS``
-shows it out of reset. ``STATUS`` shows a domain in reset from the third ``clk_reg``
-edge after its reset is asserted. Counter reads wait for a snapshot from the counter's domain,
-which takes about ten cycles of the slower clock.
+stays high until every domain that bits 0 and 1 show out of reset, and whose reset is
+not asserted, holds the latest values. A domain in reset acknowledges a transfer without
+taking it, and gets the configuration again when it leaves reset, pending from the cycle
+in which ``STATUS`` shows it out of reset. ``STATUS`` shows a domain in reset from the
+third ``clk_reg`` edge after its reset is asserted. Counter reads wait for a snapshot
+from the counter's domain, which takes about ten cycles of the slower clock.
 
 .. list-table::
    :header-rows: 1
@@ -328,11 +328,19 @@ Each domain has its own asynchronous reset, caught by a two-stage synchroniser i
 domain that it clears. The ports close as soon as a reset is asserted. Logic whose
 outputs decide registers that the reset leaves alone takes the reset on its clock as
 well, two edges later, and leaves it two edges after the synchroniser. This covers the
-ingress packet state, the ingress side of every queue in a flush, the configuration
-copies, the counters and the register bus, so that none of those registers sees a
-reset change between clock edges. Every clock must therefore run while a reset of its domain is
+ingress input stage and packet state, the ingress side of every queue in a flush with
+its pointer synchronisers, the pointers of the egress output FIFO, the
+configuration copies, the counters and the register bus, so that none of those registers
+sees a reset change between clock edges. Every clock must therefore run while a reset of its domain is
 asserted. No port takes a transfer while the logic behind it is in reset: ``in_ready``,
 ``out_valid``, ``reg_ready`` and ``reg_rvalid`` are low.
+
+Only these port flags close at once, and no register captures on them, so a word offered
+as a reset is asserted is taken whole or not at all. The ingress has two input
+registers. The first takes each word on terms of ``clk_in`` alone, also in the cycles in
+which ``in_ready`` has already fallen, and the clocked reset drops such a word in the
+second before it can be written or counted. The egress holds ``out_data``, ``out_last``
+and ``out_queue`` while ``out_valid`` falls.
 
 .. list-table::
    :header-rows: 1
