@@ -454,7 +454,8 @@ its queue, the drop and byte counters and the port rules in reset. It ends with
    * - ``reset_in``, ``reset_eg``, ``reset_reg``
      - each domain's reset alone in mid-traffic, with an access in the first cycle after
        the reset ends. The ingress and egress resets are asserted while a read of one of
-       their counters is on its way back.
+       their counters is on its way back. A third ingress reset is asserted a tenth of a
+       period ahead of the ``clk_in`` edge that would take an offered word.
    * - ``config_after_reg_reset``
      - 280 rounds of a register reset of 2 to 31 cycles, a ``QCFG`` write up to 7 cycles
        after it and ``CTRL`` = 2 next. Once ``STATUS`` reads 0x3, a 3-word packet must
@@ -502,7 +503,7 @@ its change alone, 06, 04 and 05 in that order. The packets of these runs avoid t
 and length 64, and each ring is kept below its threshold with room for a guard word
 after every packet, so that every change treats them alike.
 
-Some hazards cannot show in a zero-delay run. Three checks bound into the design watch
+Some hazards cannot show in a zero-delay run. Four checks bound into the design watch
 for their causes instead. They are in ``tests/cases/pktbuf/tb/pktbuf_checks.sv``,
 which both make targets compile with the bench. Sign-off builds the bench without
 them, since its bench must not reach inside the design and also runs on netlists.
@@ -524,10 +525,21 @@ them, since its bench must not reach inside the design and also runs on netlists
        The egress reset is not checked, because its flush clears the commits, the
        descriptor FIFOs and the enables.
      - reset runs
+   * - ``pktbuf_capture_check``
+     - asserting ``rst_in_n`` leaves unchanged, until the next ``clk_in`` edge, the capture
+       enable and inputs of ``word``, ``word_last`` and ``word_valid``, the registers behind
+       the ingress port that the reset does not clear at once. A word offered as the reset
+       falls is then taken whole or not at all. The rest of the cycle is not judged once
+       ``in_valid``, ``in_data`` or ``in_last`` has moved.
+     - ``reset_in``
    * - ``pktbuf_snapshot_check``, ingress and egress
      - a counter snapshot stays still from the rise of its acknowledge until the read
        is answered, resets included
      - reset runs
+
+The start fails ``pktbuf_capture_check`` in both ``reset_in`` runs. Its ``in_ready`` is
+the capture enable of the ingress input register and falls as soon as ``rst_in_n`` is
+asserted, so a word offered in that cycle can be captured in part.
 
 Change set
 ----------

@@ -1,7 +1,7 @@
 // Checks bound into the packet buffer for hazards that a zero-delay run does not show.
 
 // RUNS
-// The Gray check is on in the traffic and reset runs, the other two in the reset runs alone.
+// The Gray check is on in the traffic and reset runs, the others in the reset runs alone.
 function automatic bit pktbuf_check_on(bit resets_only);
   string test = "traffic";
   void'($value$plusargs("test=%s", test));
@@ -98,6 +98,82 @@ module pktbuf_reset_check #(
 
 endmodule
 
+// PORT CAPTURE
+// A word offered as rst_in_n falls must be taken whole or not at all. The capture enables and data
+// inputs of the registers behind the ingress port that the reset does not clear must therefore stay
+// still from the fall of rst_in_n to the next clk_in edge, or skew can capture a mix of two words.
+// A change after the source has moved its own inputs is not the reset's, so the rest of that window
+// goes unjudged.
+module pktbuf_capture_check #(
+  parameter int PORT_WIDTH = 34,
+  parameter int WIDTH      = 35
+) (
+  input logic                  clk,
+  input logic                  rst_n,
+  input logic [PORT_WIDTH-1:0] port,
+  input logic [WIDTH-1:0]      capture
+);
+
+  bit                    active;
+  bit                    armed;
+  bit                    moved;
+  realtime               moved_at;
+  logic [WIDTH-1:0]      latest;
+  logic [WIDTH-1:0]      settled;
+  logic [WIDTH-1:0]      changed;
+  logic [PORT_WIDTH-1:0] port_latest;
+  logic [PORT_WIDTH-1:0] port_settled;
+
+  initial active = pktbuf_check_on(1'b1);
+
+  // Transparent only out of reset, so that it keeps the values from before the fall although the
+  // asynchronous clears that the fall starts settle in the same time step.
+  always @(rst_n or port or capture) begin
+    if (rst_n) begin
+      latest      = capture;
+      port_latest = port;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    if (active && !armed) begin
+      settled      = latest;
+      port_settled = port_latest;
+      armed        = 1'b1;
+      moved        = 1'b0;
+    end
+  end
+
+  always @(port or capture) begin
+    if (armed && !moved) begin
+      if (port !== port_settled) begin
+        armed = 1'b0;
+      end else if (capture !== settled) begin
+        moved    = 1'b1;
+        moved_at = $realtime;
+        changed  = capture;
+      end
+    end
+  end
+
+  // A change at the edge itself belongs to the edge.
+  always @(posedge clk) begin
+    if (armed) begin
+      if (!moved && capture !== settled) begin
+        moved   = 1'b1;
+        changed = capture;
+      end else if (moved && moved_at == $realtime) begin
+        moved = 1'b0;
+      end
+      if (moved)
+        pktbuf_tb.fail($sformatf("rst_in_n changed what the ingress port registers capture from %h to %h (bits %h) ahead of the clk_in edge",
+                                 settled, changed, settled ^ changed));
+      armed = 1'b0;
+    end
+  end
+
+endmodule
+
 // COUNTER SNAPSHOTS
 // A snapshot must stay still from the rise of its acknowledge until the register side has answered
 // the read, resets included. The register side copies it two edges behind the acknowledge, so a
@@ -150,6 +226,16 @@ bind pktbuf pktbuf_reset_check #(.QUEUES(QUEUES), .ADDR_BITS(RING_BITS)) u_reset
   .clk(clk_in), .rst_in_n(rst_in_n), .rst_reg_n(rst_reg_n), .flush_n(flush_n),
   .commit(desc_push), .commit_length(desc_length_in),
   .write(u_ingress.write), .write_queue(u_ingress.queue_now), .write_addr(u_ingress.ptr_now[RING_BITS-1:0])
+);
+
+// word_valid, word and word_last are the registers behind the ingress port that rst_in_n does not
+// clear at once. Their enable and inputs are expressions in the ingress, carried by no net, so they
+// are written out here. A mend that captures them from other terms must change this binding.
+bind pktbuf pktbuf_capture_check #(.PORT_WIDTH(DATA_WIDTH + 2), .WIDTH(DATA_WIDTH + 3)) u_capture_check (
+  .clk(clk_in), .rst_n(rst_in_n), .port({in_valid, in_data, in_last}),
+  .capture({u_ingress.in_valid && u_ingress.in_ready,
+            u_ingress.rst_n && u_ingress.in_valid && u_ingress.in_ready,
+            u_ingress.in_valid && u_ingress.in_ready ? {u_ingress.in_data, u_ingress.in_last} : (DATA_WIDTH + 1)'(0)})
 );
 
 bind pktbuf pktbuf_snapshot_check #(.WIDTH(COUNT_WIDTH)) u_in_snapshot_check (

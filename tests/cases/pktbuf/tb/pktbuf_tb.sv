@@ -612,6 +612,7 @@ module pktbuf_tb;
 
   task automatic test_reset_ingress();
     logic [31:0] value;
+    int          waited;
     fork
       random_traffic(150);
       begin
@@ -625,6 +626,17 @@ module pktbuf_tb;
         repeat (200) @(posedge clk_in);
         start_read(busiest_counter(0), $urandom_range(12, 19));
         reset_ingress(12);
+
+        // a reset just ahead of the edge that would take an offered word
+        repeat (100) @(posedge clk_in);
+        waited = 0;
+        do begin
+          @(negedge clk_in);
+          #(in_ns * 0.1);
+          waited++;
+        end while (!(in_valid && in_ready) && waited < 1000);
+        if (!(in_valid && in_ready)) fail("no word was offered for the reset");
+        reset_ingress(4);
       end
     join
     drain();
