@@ -545,10 +545,6 @@ them, since its bench must not reach inside the design and also runs on netlists
        is answered, resets included
      - reset runs
 
-The start fails ``pktbuf_capture_check`` in both ``reset_in`` runs. Its ``in_ready`` is
-the capture enable of the ingress input register and falls as soon as ``rst_in_n`` is
-asserted, so a word offered in that cycle can be captured in part.
-
 Change set
 ----------
 

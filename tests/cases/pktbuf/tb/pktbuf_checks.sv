@@ -228,14 +228,14 @@ bind pktbuf pktbuf_reset_check #(.QUEUES(QUEUES), .ADDR_BITS(RING_BITS)) u_reset
   .write(u_ingress.write), .write_queue(u_ingress.queue_now), .write_addr(u_ingress.ptr_now[RING_BITS-1:0])
 );
 
-// word_valid, word and word_last are the registers behind the ingress port that rst_in_n does not
-// clear at once. Their enable and inputs are expressions in the ingress, carried by no net, so they
-// are written out here. A mend that captures them from other terms must change this binding.
+// port_taken, port_word and port_last are the registers behind the ingress port that rst_in_n does
+// not clear at once, and word_held takes port_taken. Their enable and inputs are written out here,
+// since no net carries them all. A mend that captures them from other terms must change this binding.
 bind pktbuf pktbuf_capture_check #(.PORT_WIDTH(DATA_WIDTH + 2), .WIDTH(DATA_WIDTH + 3)) u_capture_check (
   .clk(clk_in), .rst_n(rst_in_n), .port({in_valid, in_data, in_last}),
-  .capture({u_ingress.in_valid && u_ingress.in_ready,
-            u_ingress.rst_n && u_ingress.in_valid && u_ingress.in_ready,
-            u_ingress.in_valid && u_ingress.in_ready ? {u_ingress.in_data, u_ingress.in_last} : (DATA_WIDTH + 1)'(0)})
+  .capture({u_ingress.take,
+            u_ingress.port_taken,
+            u_ingress.take ? {u_ingress.in_data, u_ingress.in_last} : (DATA_WIDTH + 1)'(0)})
 );
 
 bind pktbuf pktbuf_snapshot_check #(.WIDTH(COUNT_WIDTH)) u_in_snapshot_check (
