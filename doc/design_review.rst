@@ -211,6 +211,19 @@ Row AD1 was found by signoff on the first full-size routes of hdrparse, whose st
 is finished with density fill, and not by a review. pktbuf's start has no metal fill,
 so no earlier route met it.
 
+Findings AE1 to AE4 came from a review of pktbuf's mended clock-domain and reset
+crossings (the start RTL and the combined drop of commit 3877ea5), by a reviewer who
+had no part in the mends and had the block's document, its RTL and patches, and the
+list of faults that the mends answered. It ran its own simulations of the start and
+the combined drop, with skew injected in a copy of the RTL for AE1, and a four-state
+run in Icarus for AE2. AE4 rests on reasoning alone. The same review found that the
+bench's ``reg_access`` can wait forever when ``hold_register_reset`` clears
+``abort_reg`` on the edge at which it is checked (row AE7); no committed run meets
+it. It found the mends of the earlier faults in place, and the SDC bounds and the
+``[[crossing]]`` reasons true of the RTL. Rows AE5 and AE6 were found by the first
+full-size plans on the mended start (run record "pktbuf, first plans on the mended
+start"), not by a review.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -595,3 +608,38 @@ so no earlier route met it.
      - high
      - Fixed (commit "Route: the block's metal fill is taken out before routing and laid again with density_fill after the last check, ..."). The first route session counts and destroys every fill shape (``dbFill``) of the applied database before the guard's start figures and the global route, and stops with code 2 if the block has fill and the setup gives no ``fill_rules``. The count goes with the guard's state into later sessions. After the last check, once the fill and decap cells are back, ``density_fill -rules`` lays the fill again from the setup's ``fill_rules``, before the database, DEF and GDS are written. The Penknife specification (Setup file, Edit rules, Reroute, Metal-only option) states the rule, and the hdrparse setup names the platform's ``fill.json``. The fix was checked on the flow's own ``gcd`` example for ihp-sg13g2, built by the stock flow with density fill (3,238 fill shapes), with two of its gate inputs moved onto far nets by ``penknife apply``. A KLayout check of each routed GDS, not committed, counted Metal1 to Metal5 shapes that overlap fill or lie under 0.42 um from it. Route of commit 97c0e76 left 2 overlaps and 15 spacings under 0.42 um, route of commit bdd4a46 none, and the start none. The same check found 4 overlaps in the GDS of hdrparse's no-edit rerun. Without ``fill_rules`` the route of the case stopped with code 2. On the route bench with one fill shape added to the applied database, the fill was removed in the first session and laid again in the second, after a guard round. Neither full-size hdrparse route has been run again.
      - unit tests Route.MetalFillTakenOutAndPutBack, Route.MetalFillWithoutRulesGivesCode2, Route.MetalFillStaysOutAcrossGuardRound, Route.MetalFillPutBackWithMetalOnly, Route.FillRulesWithoutMetalFillUnused, Route.MetalFillRulesLayingNothingGivesCode1, each failing on the route of commit 97c0e76 (the fill check finds a wire over fill or code 2 for the unknown key); the full-size routes of hdrparse in the run record "hdrparse start"
+   * - AE1
+     - pktbuf: ``rst_in_n`` falls inside the setup window of a ``clk_in`` edge while ``in_valid`` is high. ``in_ready``, cleared at once by the reset, was the capture enable of all 33 bits of ``word`` and ``word_last`` and the input of ``word_valid``. With skew in that enable, ``word_valid`` can take 1 while some word bits keep the previous word, and the clocked reset acts only two edges later, so the mixed word was committed and written to the SRAM (a one-word packet to a queue the source never addressed, in the review's skewed copy).
+     - high
+     - Fixed (commit fc28d60). The port registers load only from terms that change on ``clk_in`` edges, and ``word_valid`` drops a word taken after ``in_ready`` fell under the clocked reset. The pointer synchronisers into the ingress and the egress output FIFO pointers take the clocked reset as well. The block's document (Resets) states the rule.
+     - bound check ``pktbuf_capture_check`` in the ``reset_in`` runs, failing on the RTL before the fix (commit 3877ea5) at every reset of seeds 6 and 16; run record "pktbuf start after the crossing and reset mends"
+   * - AE2
+     - pktbuf: in a four-state simulation (Icarus) with all three resets low for 100 ns, ``reg_ready`` stays low and ``read_state`` stays in ``R_DRAIN``, since the synchronisers, ``cfg_req`` and the snapshot requests take no reset and start at X.
+     - low
+     - None yet. Silicon and signoff's gate simulation, which starts from random and all-ones states, settle. The block's verification asks no four-state run.
+     - none
+   * - AE3
+     - pktbuf: after its own reset a domain runs on the configuration copy's reset values (CTRL 3, every queue enabled) until the register domain has sent the configuration again. With CTRL = 1, 2 or 3 packets were admitted after every ``rst_in_n``; with queue 3 disabled, ``RX_PACKETS[3]`` read 3; after ``rst_eg_n`` with CTRL = 2 and a write in flight, 1 to 4 rounds of 60 sent a packet. The fault predates the mends.
+     - medium
+     - None yet. Holding ``in_ready`` and the scheduler until the first load after a reset would mend it, and the alive flag must not wait for that load, which it triggers. Left for the next layout of the block.
+     - none
+   * - AE4
+     - pktbuf document: a ``STATUS`` read up to two ``clk_reg`` edges after a domain's reset is asserted can still show the domain out of reset with bit 2 low while its copy has just been cleared, against "bit 2 stays high until every domain that bits 0 and 1 show out of reset holds the latest values".
+     - low
+     - Fixed in the block's document (Registers): bit 2 covers the domains whose reset is not asserted.
+     - reasoning only
+   * - AE5
+     - Plan: added state whose inverted output the patch reads, on a block whose spare flip-flops all have Q alone (IHP's ``sg13g2_dfrbpq_1``), found no spare and left the change ``NO_SPARE_FLOP`` (pktbuf's mended change 04, 17 points).
+     - high
+     - Fixed (commit 5c6f23c). The mapper takes such an output from an inverter on the plain output, at the cost of an inverter in the cover. The Penknife specification (Spares) states the rule.
+     - unit tests Plan.AddedStateInvertedOutputFromInverter, Plan.AddedStatePlainOutputTakesNoInverter and Plan.AddedStateInvertedOutputFromSpareQN, each failing on the engine of commit aa245d2
+   * - AE6
+     - Plan: a patch cell whose output feeds more loads than one level of buffers can serve (80 loads at a limit of 8 on pktbuf's mended change 05) was left to the final fanout check and the change ``ELECTRICAL`` (101 points).
+     - high
+     - Fixed (commit ee52c60). The buffers of one level become the loads of the next, grouped by the same halving, until the output drives no more than its limit. The Penknife specification (Electrical limits) states the rule.
+     - unit tests of the buffer tree (see the tests' README), failing on the engine of commit ee52c60~1
+   * - AE7
+     - pktbuf bench: ``reg_access`` waits forever for the answer to a read that was never taken when ``hold_register_reset`` clears ``abort_reg`` on the falling ``clk_reg`` edge at which ``reg_access`` checks it. Seen in 2 of 8 seeds of the review's own run with reads overlapping register resets.
+     - low
+     - None yet. No committed run overlaps reads with register resets in that way.
+     - none
