@@ -68,6 +68,7 @@ add_executable(penknife_unit_tests
   joint_set_test.cpp
   dont_touch_fix_test.cpp
   inverted_state_test.cpp
+  buffer_tree_test.cpp
 )
 target_include_directories(penknife_unit_tests PRIVATE ${CMAKE_CURRENT_SOURCE_DIR})
 target_link_libraries(penknife_unit_tests PRIVATE GTest::gtest GTest::gtest_main)

@@ -186,3 +186,7 @@ TEST(Cases, LogicFixTablesMatchGenerator) {
 }
 
 TEST(Cases, InvertedStateTablesMatchGenerator) { expectTablesMatchGenerator({"inverted_state_output"}); }
+
+TEST(Cases, BufferTreeTablesMatchGenerator) {
+  expectTablesMatchGenerator({"buffer_tree_output", "buffer_tree_one_level", "buffer_tree_metal_only"});
+}
