@@ -230,7 +230,8 @@ TEST(Plan, WideOutputMetalOnlyStaysUnmapped) {
   ASSERT_EQ(static_cast<size_t>(kRegisters), r.unmapped.rows.size()) << describe(r);
   for (size_t i = 0; i < r.unmapped.rows.size(); ++i) {
     EXPECT_EQ("METAL_ONLY", r.unmapped.at(i, "reason")) << r.unmapped.at(i, "point") << "\n" << describe(r);
-    EXPECT_FALSE(r.unmapped.at(i, "detail").empty()) << r.unmapped.at(i, "point") << "\n" << describe(r);
+    // The detail gives what stopped the point, which is the ten loads of one output
+    EXPECT_TRUE(contains(r.unmapped.at(i, "detail"), "10")) << r.unmapped.at(i, "point") << "\n" << describe(r);
   }
   EXPECT_TRUE(r.changeSummary.created.empty()) << describe(r);
   EXPECT_TRUE(r.changeSummary.usedSpares.empty()) << describe(r);

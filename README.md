@@ -115,6 +115,11 @@ Each item names its cause and, where one exists, the run that shows it.
   (the run record "pktbuf, routes of the advisory patches of 08 and the combined
   drop"). On both, the correlation finds hundreds of endpoint checks outside their
   margins.
+- **Buffers of a wide patch output do not take nearby loads.** The unit test
+  ``Plan.WideOutputBuffersTakeNearbyLoads`` fails. Loads inside the patch are
+  clustered at the centre of their component, since they are not placed yet, so the
+  halving splits them in an arbitrary order. On ``buffer_tree_output`` one buffer of
+  the lower level takes loads at x 24 and 94 um, across the whole block.
 - **Advisory figures pessimistic on new groups.** A new group under a maximum delay
   gets a lower bound on its required time that credits no clock latency, so its
   advisory slack can read up to the launch clock's latency (about 1.3 ns for
