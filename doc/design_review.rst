@@ -637,7 +637,7 @@ start"), not by a review.
      - Plan: a patch cell whose output feeds more loads than one level of buffers can serve (80 loads at a limit of 8 on pktbuf's mended change 05) was left to the final fanout check and the change ``ELECTRICAL`` (101 points).
      - high
      - Fixed (commit ee52c60). The buffers of one level become the loads of the next, grouped by the same halving, until the output drives no more than its limit. The Penknife specification (Electrical limits) states the rule.
-     - unit tests of the buffer tree (see the tests' README), failing on the engine of commit ee52c60~1
+     - unit test Plan.WideOutputTakesTwoBufferLevels, failing on the engine of commit 5c6f23c; Plan.WideOutputTakesOneBufferLevel and Plan.WideOutputMetalOnlyStaysUnmapped, which pass on both engines; Plan.WideOutputBuffersTakeNearbyLoads, which fails on both and is a listed miss
    * - AE7
      - pktbuf bench: ``reg_access`` waits forever for the answer to a read that was never taken when ``hold_register_reset`` clears ``abort_reg`` on the falling ``clk_reg`` edge at which ``reg_access`` checks it. Seen in 2 of 8 seeds of the review's own run with reads overlapping register resets.
      - low
