@@ -107,9 +107,11 @@ eco() {
     }
     # Code 3 leaves a routed result on which the guard found something unheld, so it is
     # still counted and judged.
+    local options=()
+    [[ " ${CI_NO_GUARD:-} " == *" $change "* ]] && options=(-no_guard)
     step route-$change bin/penknife route -setup tests/cases/pktbuf/setup_reduced.tcl \
         -db "$work/run/apply/applied.odb" -changes "$work/run/plan/changes.tcl" -export "$work/run/export" \
-        -out "$work/route"
+        "${options[@]}" -out "$work/route"
     local code=$?
     if [ $code -ne 0 ] && { [ $code -ne 3 ] || [ ! -f "$work/route/routed.odb" ]; }; then
         for name in count signoff; do blocked $name-$change route-$change; done
