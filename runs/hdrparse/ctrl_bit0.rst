@@ -102,7 +102,8 @@ patch of the old 01 counted 3.
 The combined drop stays unmapped: its plan leaves 790 points ``TIMING``, 1,079
 failing points in all, most of them accepted jointly with ``u_capture.word_index[3]``
 D or ``in_ready``, where the old combined drop left 84. It was not planned with
-``-timing_advisory``, and its baseline had not finished when this record was written.
+``-timing_advisory``, and its baseline was stopped unfinished after 134 minutes, in
+the proof of its patch.
 
 Not run: the correlation of predicted and signed-off slack, the bench on the revised
 netlists, and the changes that this mend does not touch, whose results stand in the
