@@ -30,91 +30,80 @@ The test command, as CI runs it:
 
     make ci
 
-It builds the engine, runs the 278 unit tests through ctest, takes the reduced pktbuf
-(4,600 cells, one SRAM) through the stock flow and sign-off extraction, runs
-`penknife run`, `route` and `count` on changes 01 (one gate) and 04 (a new state bit
-without reset), proves each routed result equal to its revised netlist with signoff's
-equiv, and plants the committed faults of `tests/faults/faults.tsv`. It ends with
-`ci: N passed, M failed` and fails on any failure that `tests/known_misses.tsv` does not
-list. `.ci/run` with an empty HOME, from a fresh clone of commit fbf71e0, ended with
-`ci: 291 passed, 0 failed` in 42 minutes (2,535 s) on this machine, while full-size
-routes and sign-off runs of hdrparse shared it, which is over the 20 minutes that CI
-aims at. The same run from commit a1b2076 took 57 minutes beside more of them. The
-commits after fbf71e0 change documents only.
+It builds the engine, runs the 287 unit tests through ctest, takes the reduced pktbuf
+(one SRAM) through the stock flow and sign-off extraction, runs `penknife run`, `route`
+and `count` on changes 01 (one gate) and 04 (a new state bit without reset, routed
+without the route guard), proves each routed result equal to its revised netlist with
+signoff's equiv, and plants the committed faults of `tests/faults/faults.tsv`. It ends
+with `ci: N passed, M failed` and fails on any failure that `tests/known_misses.tsv`
+does not list. `.ci/run` with an empty HOME, from a fresh clone of commit aa13fe3, ended
+with `ci: 298 passed, 2 failed`, both failures listed misses (the route of 01 ends with
+code 3, and one unit test of the buffer tree fails), in 37 minutes on this machine
+while full-size pktbuf runs shared it, which is over the 20 minutes that CI aims at.
+The commits after aa13fe3 change documents and run records only.
 
 Full-size runs are make targets outside CI: `make pktbuf-start pktbuf-signoff-start`
-(the start, about 20 minutes on 10 cores, then sign-off), `make pktbuf-revised`,
-`make pktbuf-rerun`, `make pktbuf-eco`, `make pktbuf-baseline`, `make pktbuf-judge` and
-`make pktbuf-correlate` (`mk/eco.mk`), and `make hdrparse-synth hdrparse-revised` for the second block.
-`make pktbuf-eco ECO_PLAN_OPTIONS=-timing_advisory` plans with that option, as the
-third full-size runs did for 08 and the combined drop.
-The second full-size runs were made with the same commands by hand, several at once
-(the run record "pktbuf, second full-size ECO runs"); since the route step took `-export`, the make targets
-have been checked with `make -n` only.
+(the start, about 12 minutes on 12 cores, then sign-off), `make pktbuf-revised`,
+`make pktbuf-eco-start`, `make pktbuf-rerun`, `make pktbuf-eco`, `make pktbuf-baseline`,
+`make pktbuf-judge` and `make pktbuf-correlate` (`mk/eco.mk`), and for the second block
+`make hdrparse-start hdrparse-revised` with `make hdrparse-eco-start`, `hdrparse-rerun`,
+`hdrparse-eco`, `hdrparse-baseline` and `hdrparse-judge` (`mk/hdrparse_eco.mk`).
+`make pktbuf-eco ECO_PLAN_OPTIONS=-timing_advisory ECO_ROUTE_OPTIONS=-no_guard` plans
+and routes with those options, and `ECO_RUN_LOCK=build/eco/pktbuf/full/%/run.lock`
+gives each case a lock of its own so that runs go side by side (their times are then
+shared). The benches of the test blocks are `make pktbuf-bench` and `make hdrparse-bench`,
+and `make pktbuf-bench-revised` and `make hdrparse-bench-revised` run the bench on
+changed RTL (the runs that design.json lists under `bench.revised`).
 
 ## Bars
 
-pktbuf's sources, settings and change set are frozen at commit 88d0656, and its start
-is recorded in the run record "pktbuf start", rebuilt on a new machine to the same
-figures ("pktbuf start rebuilt, and the change set planned again"). hdrparse is frozen
-at commit 9c2022b, and its full-size start, plans, baseline and first routes are in
-the run record "hdrparse start".
+pktbuf was frozen at commit 88d0656 and judged on that start until its crossings and
+resets were mended. Its start is now that of commit 3cd3f24, laid out again with the
+same flow settings and periods (the run record "pktbuf start after the crossing and
+reset mends"), with the change set mended for it (changes 04 and 05) and every patch
+refreshed. Its figures are in the run record "pktbuf, the change set on the mended
+start"; the earlier start's are in "pktbuf start" and the records that follow it.
+hdrparse is frozen at commit 9c2022b, with changes 01 and 02 mended since so that
+change 02's sense of CTRL bit 0 reaches every use. Its start was rebuilt on this
+machine to the same figures, and its results are in the run records "hdrparse start"
+and "hdrparse, changes 01, 02 and 06 with change 02's sense of CTRL bit 0". The figures
+below are those of commit 28a9cb8 and the runs those records name.
 
-| bar | pktbuf, full size (frozen start, 13 runs) | pktbuf, reduced | hdrparse, full size (frozen start) |
+| bar | pktbuf, full size (mended start, 13 runs) | pktbuf, reduced (CI) | hdrparse, full size (frozen start) |
 |---|---|---|---|
-| 1, patched block equal to the revised netlist | met: signoff's equiv passes on every routed result of the thirteen, 08 and the combined drop being their patches under `-timing_advisory` routed with `-no_guard` | passes on the 11 changes that mapped at commit 8dd03a9; 08 and the combined drop unmapped there | open: signoff's equiv passes on every routed change (01, 02, 03, 05 and 08); 04, 09 and 10 map only with `-timing_advisory`, the combined drop leaves 84 points `TIMING`, and 06, 07, 11 and 12 map but were not routed (engine of commit 7160fdb) |
-| 2, 30% fewer counted cells than the baseline | met on the twelve changes by count: 543 counted cells against the baseline's 15,209 (96% fewer), 08's 340 being its patch under `-timing_advisory`; the combined drop counts 444 against 7,406. The routed lists count the same (`penknife count`) | 317 against 1,369 on 11 changes (commit 8dd03a9), not the full set | met by count on the twelve changes: 910 counted cells (731 of them in the patches of 04, 09 and 10 under `-timing_advisory`) against 11,926 of the baseline on the eleven changes other than 10, whose baseline proof did not finish, so at least 92% fewer |
-| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | not met: met on 01, 02, 05, 07 and 09 to 12 (05, 09 and 10 with the third route guard); missed on 03 by 0.3 ps, on 06 by 5.3 ps and on 04 by 36.4 ps (second guard, given up) of slow setup TNS on the start's failing counters, with no endpoint that met now failing and WNS no worse; missed on 08 (slow setup WNS -2.92 ns, TNS -704.7 ns, 1,156 endpoints newly failing) and the combined drop (WNS -2.77 ns, 1,247 newly failing in eg_a), whose patches the plan predicted to fail; three attempts on the route guard (next track, two tracks, crossings and extracted capacitance) | no negative slack in any mode or corner; no rerun compared | open: met on every routed change (01, 02, 03, 05 and 08), whose start and results have no failing endpoint; not judged on the rest |
-| 4, legal placement, no new DRC or antenna violation, area under +3% | met: placement, antenna, routing and signoff's drc pass on every routed result of the thirteen, cell area within +0.153% of the start (the combined drop) | placement and antenna pass | open: met on 01, 02, 03, 05 and 08 routed by checkout bdd4a46, which takes the start's metal fill out and lays it again (placement, antenna, routing and drc pass, cell area -0.010% to +0.006%); their first routes, by checkout a1b2076, failed routing and drc from shorts to the metal fill (row AD1); not judged on the other changes |
-| run time of export, plan and apply under 30 minutes | open: met on every run of the eleven changes that map without options (export 383 s and plans of 17 to 120 s, engine of commit 7160fdb) and by every earlier run; the combined drop under `-timing_advisory` took 1,660 s with the engine of commit 130338e, and its plan alone 1,587 s with the engine of commit 7160fdb, about 1,975 s with the export, on a shared machine | 10 to 43 s | met on every plan that ran: export 2 min, plans of 27 to 456 s; the combined drop's plan took 1,683 s and left it unmapped |
+| 1, patched block equal to the revised netlist | open: signoff's equiv passes on the eleven routed changes (01, 05 and 06 planned with `-timing_advisory`); 08 and the combined drop are unmapped | passes on 01 and 04 | open: equiv passes on every routed change (01, 02, 03, 05, 06 and 08); 04, 09 and 10 map only with `-timing_advisory`, 07, 11 and 12 map but were not routed, and the combined drop leaves 790 points `TIMING` |
+| 2, 30% fewer counted cells than the baseline | open on the full set, since 08 is unmapped: on the eleven that map, 985 counted cells against the baseline's 17,710, 94.4% fewer; the baseline counts 5,444 on 08 and 6,095 on the combined drop | not compared | met by count on the twelve changes: 909 counted cells (731 of them in the patches of 04, 09 and 10 under `-timing_advisory`) against 13,353 of the baseline on the eleven changes other than 10, whose baseline did not finish, so at least 93% fewer |
+| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | not met: met on ten routed changes, missed on 05 (advisory, `eg_a` slow setup WNS -1.28 ns, 89 endpoints newly failing in the egress scheduler); 08 and the combined drop not routed | not judged | open: met on every routed change (01, 02, 03, 05, 06 and 08), whose start and results have no failing endpoint; not judged on the rest |
+| 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement, antenna, routing and drc pass on the eleven routed changes, cell area -0.004% to +0.691%; 08 and the combined drop not routed | placement and antenna pass on 01 and 04 | open: met on 01, 02, 03, 05, 06 and 08 (cell area -0.010% to +0.015%); not judged on the rest |
+| run time of export, plan and apply under 30 minutes | open: 301 to 944 s on the eleven that map, taken side by side with up to eight other runs; the combined drop's plan alone took 1,955 s and left it unmapped | 10 to 41 s in CI | met on every plan that mapped (export 41 s to 2 minutes, plans of 10 to 456 s); the combined drop's plan took 940 s and left it unmapped |
 
-Change 04 was routed again from its applied database with checkout 4fc3e49 and signed
-off after the rest (the run record "pktbuf, second full-size ECO runs"). Full-size figures of 01 to 07 and 09
-to 11 are from the run record "pktbuf, second full-size ECO runs" (checkouts 8b7549f,
-8b6c4ca and d6ddb4e as that record lists, frozen start of 88d0656), the baseline's
-from the "Baseline ECO script" document on the same start, and reduced ones from the run record "Reduced pktbuf, the engine through the change set"
-(commit 8dd03a9). Bar 3 on 05, 09 and 10 comes from routes made again with the third
-route guard (checkouts e526c36 and d2b5c4e), and 06's from checkout d2b5c4e, all in
-the run record "pktbuf, slack lost in the reroute of changes 03 and 09". The figures of 08, 12 and the combined drop are
-from the run record "pktbuf, third full-size ECO runs": 12 was planned with the
-engine of commit 581fea2, routed and signed off with that checkout, and 08 and the
-combined drop were planned with the engine of commit 130338e. Their routes, made with
-`-no_guard` by checkout 50665b9, and their sign-off are in the run record "pktbuf,
-routes of the advisory patches of 08 and the combined drop", whose logs were lost
-with the machine they ran on. Counted cells of the
-ten changes are those of their routed lists (10 counts 68 there; the engine of
-commit d8ce2a5 gives 66).
-
-On pktbuf at full size, bars 1, 2 and 4 are met on the full change set and bar 3 is
-not, so the first release is not made. On hdrparse the four bars are met on changes 01,
-02, 03, 05 and 08 and not yet measured on the rest, so the second release is not made
-either.
+On pktbuf at full size, bar 1 and bar 2 cannot be met while 08 and the combined drop
+stay unmapped, and bar 3 is missed on 05, so the first release is not made. On
+hdrparse the four bars are met on changes 01, 02, 03, 05, 06 and 08 and not yet
+measured on the rest, so the second release is not made either.
 
 ## Known issues
 
 Each item names its cause and, where one exists, the run that shows it.
 
-- **Change 08 and the combined drop map only with ``-timing_advisory``.** On 12 the
-  logic stage now proposes the designer's ties of the length-side sinks of
-  ``word[7]`` and ``word[6]`` and their inverted copies, and a hold fix in front of
-  the ``word[7]`` register's own data pin keeps its hold path within its margin, so
-  12 maps, routes and meets every bar (the run record "pktbuf, third full-size ECO runs"). On 08 three
-  attempts on the logic missed: the covering proposal and opened frontier of the
-  second full-size runs, the refit and the neighbour patterns
-  (the run record "pktbuf, joint rectification of changes 08 and 12"), and a fourth look whose rules were not kept.
-  The best of them, the designer's kind of set of commit 292eee6 (not kept), was
-  judged 0.090 ns short of its margin at ``g_queue[0].u_desc.mem[0][0]`` D, and the
-  engine of this commit leaves 08's accepted set unmapped for ``TIMING`` at that
-  endpoint. The combined drop stops at the same endpoint (1,476 points ``TIMING``,
-  engine of commit fdcf74d). With ``-timing_advisory`` both map and prove, 08 with
-  340 counted cells and the combined drop with 444, but their patches are predicted
-  to bring slow setup WNS from the start's -0.40 ns to -3.74 and -4.01 ns. Their
-  guarded routes spent hours in guard rounds, so both were routed with `-no_guard`.
-  They pass equiv, placement, antenna, routing and drc, and miss bar 3 with slow
-  setup WNS of -2.92 and -2.77 ns, over a thousand endpoints newly failing in each
-  (the run record "pktbuf, routes of the advisory patches of 08 and the combined
-  drop"). On both, the correlation finds hundreds of endpoint checks outside their
-  margins.
+- **Change 08 and the combined drop unmapped on pktbuf.** On the mended start 08 stops
+  on ``ELECTRICAL``: its patch puts 15 loads on the register output
+  ``u_ingress.word[7]``, whose fanout limit is 8, and the plan puts no buffer on that
+  frontier net (1,141 points), with 22 points ``TIMING`` (predicted -5.41 ns at a
+  descriptor register). With ``-timing_advisory`` all 1,163 points stop on the same
+  fanout. The combined drop leaves 2,746 points ``TIMING`` and 110 ``ELECTRICAL``, a
+  patch edge reaching 0.614 ns at ``g_bank[0].u_bank.g_lane[0].u_ram/B_ADDR[1]``
+  against the SRAM's 0.595 ns limit, and under ``-timing_advisory`` the same 110 (the
+  run record "pktbuf, the change set on the mended start"). On the earlier start both
+  mapped only under ``-timing_advisory`` and missed bar 3 by nanoseconds after three
+  attempts on their logic (the run records "pktbuf, joint rectification of changes
+  08 and 12" and "pktbuf, routes of the advisory patches of 08 and the combined drop").
+- **Change 05 misses bar 3 on pktbuf.** The mended change 05 pays the deficit at the
+  scheduler's CHECK state, which puts its patch on the egress scheduler's paths. It
+  maps only under ``-timing_advisory``, with a predicted miss of 0.249 ns at
+  ``u_egress.deficit[0]``, and routed it misses by 1.28 ns in ``eg_a`` at slow, with
+  89 endpoints newly failing. Before the buffer tree of review row AE6 it stopped on
+  ``ELECTRICAL``.
 - **Buffers of a wide patch output do not take nearby loads.** The unit test
   ``Plan.WideOutputBuffersTakeNearbyLoads`` fails. Loads inside the patch are
   clustered at the centre of their component, since they are not placed yet, so the
@@ -124,35 +113,18 @@ Each item names its cause and, where one exists, the run that shows it.
   gets a lower bound on its required time that credits no clock latency, so its
   advisory slack can read up to the launch clock's latency (about 1.3 ns for
   ``clk_reg`` at slow) worse than the timer's.
-- **Run time over its limit on the combined drop.** The plan step of the combined
-  drop under ``-timing_advisory`` took 1,587 s with the engine of commit 7160fdb,
-  and with the export's 383 s its whole run would take about 1,975 s, over the
-  1,800 s allowed (08: about 1,865 s), on a machine that other plans, builds and unit
-  tests shared (the run record "pktbuf start rebuilt, and the change set planned
-  again"). With the engine of commit 130338e the whole run took 1,660 s. The eleven
-  changes that map without options take 17 to 120 s to plan.
-- **Bar 3 not met on 03, 04 and 06 after three attempts.** The route guard was tried on
-  the next track, on two tracks, and then with crossings counted by layer, each
-  guarded net's extracted capacitance checked against the start's and nets that the
-  router moved on its own held when they add to it. The third guard meets bar 3 on
-  05, 09 and 10, where the second missed by 0.1 to 0.5 ps. On 06 the best result is
-  -2.4687 ns of slow setup TNS against the rerun's -2.4634 ns (5.3 ps, count[1053]
-  to count[1055] losing 8.8 ps each), where nets that the router moved run beside
-  ``count[1024]`` and ``_15450_`` (+0.54 and +0.41 fF) and one violation with 267
-  shapes held gave the guard up. On 03 the best result is still the second runs'
-  -2.4637 ns (0.3 ps): the third guard's crossing holds pushed ``eco_net_1`` along
-  ``clknet_leaf_385_clk_in_regs`` for 16 um, and its second round, with 114 shapes
-  held, left four Metal2 shorts after 44 detailed-route iterations and was stopped.
-  04 has no result with the third guard; with the second its guard was given up and
-  it missed by 36.4 ps (the run record "pktbuf, second full-size ECO runs"). Two routes of 04 with the third
-  guard were stopped by hand: one (checkout e1b84d5) held 226 shapes in its first
-  round and was still in that round's detailed route, and the other (checkout
-  6a94308, the run record "pktbuf, third full-size ECO runs") reached its second round with 31 shapes held,
-  whose detailed route stood at 7 violations after 54 iterations, 3.7 hours after
-  the route began. Bar 3 is therefore not met on the
-  full change set (the run record "pktbuf, slack lost in the reroute of changes 03 and 09", section "Crossings, extracted
-  capacitance and the router's own moves").
-- **Guard given up on some routes.** 05 and 10 now route with the guard met (code
+- **Run time over its limit on the combined drop.** On the mended pktbuf the combined
+  drop's plan took 1,955 s, and 1,864 s under ``-timing_advisory``, and left it
+  unmapped, beside up to eight other runs. On the earlier start its plan under
+  ``-timing_advisory`` took 1,587 s, about 1,975 s with the export (the run record
+  "pktbuf start rebuilt, and the change set planned again"). The changes that map
+  take 301 to 944 s for export, plan and apply, taken side by side with other runs.
+- **Bar 3 on the earlier pktbuf start.** On the start frozen at commit 88d0656, whose
+  ingress counters failed setup by up to 0.4 ns, 03, 04 and 06 missed bar 3 by 0.3 to
+  36.4 ps of slow setup TNS after three attempts on the route guard (the run record
+  "pktbuf, slack lost in the reroute of changes 03 and 09"). The mended start has no
+  failing endpoint, and on it 03, 04 and 06 meet bar 3.
+- **Guard given up on some routes (earlier pktbuf start).** 05 and 10 now route with the guard met (code
   0). 09 ends with code 3 because a new net, ``eco_net_4``, crosses ``net9756`` on
   Metal3 in every round, a gain of under 0.01 fF that moves no endpoint by 0.1 ps.
   06 gave the guard up on one violation with 267 shapes held. The route step now
@@ -169,6 +141,9 @@ Each item names its cause and, where one exists, the run that shows it.
   gates), 06 (89 ps) and 10 (67 ps), whose routes gave the guard up, it is larger.
   The bounds were raised once from the first correlation record (specification,
   Error bounds) and have not been raised again for these.
+  On the mended start, ``flow/judge.tcl`` finds 20,068 of 140,384 endpoint checks of
+  the eleven routed changes outside their margins, on either side (the run record
+  "pktbuf, the change set on the mended start"); ``make pktbuf-correlate`` was not run.
 - **Clock-net tapers lost in the route step.** The start's DEF has 292 ``TAPER``
   segments, the no-edit rerun's 149 and the routed ECOs' 105 to 113, which moves 12
   clock and delay nets by up to 0.19 fF. It costs no slack on the runs checked, and
@@ -236,6 +211,19 @@ Each item names its cause and, where one exists, the run that shows it.
   tests on the route bench, whose stand-in router can't show how the real router
   routes where the fill stood. In the fill that route lays again, Metal1 keeps 1 of
   its 52 shapes on the bench, because the filler cells go in first.
+  Rows AE1 to AE7 came from the review of pktbuf's mended crossings and from the first
+  plans on the mended start. AE1 (a word captured in part as ``rst_in_n`` falls) and
+  AE4 are fixed in the block, AE5 and AE6 in the engine with unit tests, and AE2, AE3
+  and AE7 are open (below).
+- **pktbuf design rows still open.** Review rows AE2, AE3 and AE7 of the mended
+  crossings have no fix: in a four-state simulation the register bus never opens,
+  since the handshake flags take no reset; after its own reset a domain admits and
+  sends packets under the configuration copy's reset values (CTRL 3, every queue
+  enabled) until the configuration has been sent again, a fault older than the mends;
+  and the bench's ``reg_access`` can wait forever when a register reset clears
+  ``abort_reg`` on the edge at which it is checked, which no committed run meets.
+  pktbuf's bench checks the three hazards that a zero-delay run can't show (Gray steps,
+  reset assertion, snapshot stability) with bound checks, not in gate simulation.
 - **Weaknesses seen in the unit cases.** After a removal on the worst setup path of
   ``removed_load``, the slow hold at ``s_q_reg/D`` is predicted to gain 16.4 ps,
   with a margin of 16.4 ps, where OpenSTA sees a loss of 0.3 ps. A load taken off a
@@ -254,32 +242,43 @@ Each item names its cause and, where one exists, the run that shows it.
   the smallest slack along the path, which may be another endpoint's. On 05 that
   charged ``state[1]`` 3.5 ns where OpenSTA sees 1.3 ns (the run record "pktbuf, change 05 left unmapped on timing").
 - **Reduced pktbuf figures are old.** The reduced change set was last run in full at
-  commit 8dd03a9; CI runs changes 01 and 04 of it on every landing.
+  commit 8dd03a9, on the earlier RTL; CI runs changes 01 and 04 of it on every landing.
 - **Tool tuned on the reduced pktbuf before the freeze.** The engine was developed on
   the reduced configuration of earlier pktbuf revisions (commits 2987c14 to 88d0656)
   and on unit cases. Since the freeze it was changed on the full-size runs of the
   frozen pktbuf. It was first run on hdrparse on 2026-12-21, after the start's
   figures and the baseline's were recorded, and was not changed for it, except that
   route now handles the metal fill that hdrparse's start has.
+  After pktbuf's crossings and resets were mended, its first full-size plans found two
+  faults of the engine, fixed as review rows AE5 (the inverted output of added state)
+  and AE6 (the buffer tree), each with unit tests of its own, before the change set
+  was planned again.
 - **hdrparse only partly judged.** Its start was laid out with the frozen settings,
   which lack what pktbuf's start needed (``REMOVE_ABC_BUFFERS``, ``SKIP_REPORT_METRICS``,
   the repair margins), and met its timing target with +0.198 ns of setup slack at
-  slow. Five changes were routed and judged. Routed again with the metal fill taken
-  out, 01, 02, 03, 05 and 08 meet all four bars; 06, 07, 11 and 12 map but were
-  not routed, and no correlation of predicted and signed-off slack was made. Changes 04, 09 and 10 stay ``TIMING`` within their margins without
-  ``-timing_advisory``, where the margins are large (1.67 ns at ``s4_hash[15]`` on
-  10, against a predicted slack of 1.52 ns), and the combined drop is predicted to
-  fail by 0.35 ns at a checksum register after a plan of 1,683 s. The baseline's runs of
-  10 and the combined drop were stopped unfinished after 123 and 69 minutes.
-  The plan's ``summary.tsv`` counts antenna diodes whose nets it rewires, which the specification's count lists
-  apart (4 cells on 03 and 06). Its reduced configuration is 7,200 cells, and a line
-  reset inside a register-bus setup window can leave the bus master and the block
-  disagreeing on whether an access was taken.
-- **Start sign-off not clean.** pktbuf's start misses setup at slow on 12 ingress
-  counters (-0.399 ns), one SRAM output drives 68.2 fF against 64 fF, and signoff's
-  extraction leaves one spare tie net's cell off the net (listed in signoff/pending,
-  the last as a tool fault, which signoff 1.6d still shows on every ECO run). The
-  export accepts a tie net that is only partly annotated for the same reason.
+  slow. On the start rebuilt on this machine to the same figures, 01, 02 and 06,
+  with change 02's sense of CTRL bit 0 carried to every use, route and meet all four
+  bars (the run record "hdrparse, changes 01, 02 and 06 with change 02's sense of CTRL
+  bit 0"), as 03, 05 and 08 did on the first build of the start (the run record
+  "hdrparse start"). 07, 11 and 12 map but were not routed, and no correlation of
+  predicted and signed-off slack was made. Changes 04, 09 and 10 stay ``TIMING``
+  within their margins without ``-timing_advisory``, where the margins are large (1.67
+  ns at ``s4_hash[15]`` on 10, against a predicted slack of 1.52 ns). The combined
+  drop, planned again with the mended 01 and 02, leaves 790 points ``TIMING`` after a
+  plan of 940 s, most of them accepted jointly with ``u_capture.word_index[3]`` or
+  ``in_ready``, where the earlier combined drop left 84. The baseline's run of 10 was
+  stopped unfinished after 123 minutes, and its runs of the combined drop after 69
+  minutes on the first start and after 134 minutes on this one. The plan's
+  ``summary.tsv`` counts antenna diodes whose nets it rewires, which the
+  specification's count lists apart (4 cells on 03 and 06). Its reduced configuration
+  is 7,200 cells, and a line reset inside a register-bus setup window can leave the bus
+  master and the block disagreeing on whether an access was taken.
+- **Start sign-off not clean.** pktbuf's mended start fails signoff's electrical check
+  on one SRAM output, ``g_bank[1].u_bank.g_lane[1].u_ram/B_DOUT[0]``, which drives
+  64.43 fF at slow against its 64 fF limit (signoff/pending). Every routed ECO result
+  and the no-edit rerun fail it in the same place and nowhere else. The earlier
+  layouts showed an extraction fault on a spare tie net; the export accepts a tie net
+  that is only partly annotated for that reason.
 - **Metal-only antennas.** Route repairs antennas under -metal_only with jumpers only
   where OpenROAD offers them and connects no spare diode, and that path never ran,
   since no antenna violation arose (the run record "Metal-only change on the reduced pktbuf").
@@ -292,11 +291,22 @@ Each item names its cause and, where one exists, the run that shows it.
   equivalent. A tightened clock period or delay passes every check that runs without
   a layout, because signoff's sdc check refuses only constraints easier than the
   specification's.
-- **CI time.** The last two CI runs took 42 and 57 minutes, against an aim of 20,
-  because full-size routes and sign-off runs of hdrparse shared the machine. The run
-  of commit 5cc9e11 took 17.5 minutes beside one route.
-- **Reduced pktbuf size.** The CI block has 4,600 cells against an aim of 4,000, most
-  of the excess hold buffers at its SRAM.
+- **CI time.** `.ci/run` from a fresh clone of commit aa13fe3, with an empty HOME,
+  took 37 minutes beside full-size routes and sign-off runs of pktbuf, at a load
+  average of about 30 on 15 cores, against the aim of 20. Earlier runs took 42 and 57
+  minutes beside other full-size runs, and 17.5 minutes beside one route.
+- **CI's route of 01 ends with code 3.** On the reduced start of the mended RTL the
+  route of change 01 leaves clock nets 0.0001 to 0.0033 fF above their start with no
+  net named, which the guard's rule counts as acting unheld, so route ends with code 3
+  (listed in tests/known_misses.tsv). The result is still counted and proved equal.
+  A gain has no lower bound in the specification.
+- **CI routes 04 without the guard.** On the same reduced start the guard's first round
+  on 04 held 109 stretches, and its detailed route still had 10 violations after 45
+  iterations and 40 minutes, so CI routes 04 with ``-no_guard`` (``CI_NO_GUARD`` in
+  mk/ci.mk). Holding many stretches can leave the router unable to finish, as on the
+  full-size 03 and 06 of the earlier start.
+- **Reduced pktbuf size.** The CI block had 4,600 cells against an aim of 4,000 before
+  the mends, most of the excess hold buffers at its SRAM; it was not counted again.
 - **Export.** Group labels ``clock`` and ``genclk`` for clock-network paths and the
   long exception texts are not in the formats; SDC hashes cover only the named file.
 - **Not run on the start.** Gate-level simulation, coverage, mutants, the kit's extra
