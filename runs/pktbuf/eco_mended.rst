@@ -172,12 +172,18 @@ On the eleven changes that map it reads:
 - correlation of predicted and signed-off slack: 120,316 checks within their margin and
   20,068 outside it, on either side.
 
+``make pktbuf-correlate`` on the eleven, which counts only signed-off slack below the
+prediction less its margin, passes 02 and finds checks outside on the others: 4 on 01,
+390 on 03, 40 on 04, 2,910 on 05, 200 on 06, 88 on 07, 46 on 09, 633 on 10, 6 on 11 and
+30 on 12. The worst excess is 0.201 ns on 05, 0.105 ns on 10, 0.075 ns on 06 and
+0.064 ns on 03, and under 8 ps on the rest.
+
 The baseline's routed combined drop was stopped by mistake when another run was
 stopped, and was started again; it is not in these figures.
 
 Not run
 -------
 
-The correlation of predicted and signed-off slack, the reduced configuration's change
+The reduced configuration's change
 set beyond CI's 01 and 04, and guarded routes of 05, 06 and 08, which were routed
 with ``-no_guard`` to finish within the session.

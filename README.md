@@ -143,7 +143,9 @@ Each item names its cause and, where one exists, the run that shows it.
   Error bounds) and have not been raised again for these.
   On the mended start, ``flow/judge.tcl`` finds 20,068 of 140,384 endpoint checks of
   the eleven routed changes outside their margins, on either side (the run record
-  "pktbuf, the change set on the mended start"); ``make pktbuf-correlate`` was not run.
+  "pktbuf, the change set on the mended start"). ``make pktbuf-correlate``, which counts
+  only the checks below the prediction less the margin, passes 02 alone; the worst
+  excess is 0.201 ns on 05 and 0.105 ns on 10, and under 76 ps on the rest.
 - **Clock-net tapers lost in the route step.** The start's DEF has 292 ``TAPER``
   segments, the no-edit rerun's 149 and the routed ECOs' 105 to 113, which moves 12
   clock and delay nets by up to 0.19 fF. It costs no slack on the runs checked, and
