@@ -36,11 +36,10 @@ and `count` on changes 01 (one gate) and 04 (a new state bit without reset, rout
 without the route guard), proves each routed result equal to its revised netlist with
 signoff's equiv, and plants the committed faults of `tests/faults/faults.tsv`. It ends
 with `ci: N passed, M failed` and fails on any failure that `tests/known_misses.tsv`
-does not list. `.ci/run` with an empty HOME, from a fresh clone of commit aa13fe3, ended
-with `ci: 298 passed, 2 failed`, both failures listed misses (the route of 01 ends with
-code 3, and one unit test of the buffer tree fails), in 37 minutes on this machine
-while full-size pktbuf runs shared it, which is over the 20 minutes that CI aims at.
-The commits after aa13fe3 change documents and run records only.
+does not list. `.ci/run` with an empty HOME, from a fresh clone of commit 5f7df9f, ended with
+`ci: 298 passed, 2 failed`, both failures listed misses (the route of 01 ends with code
+3, and one unit test of the buffer tree fails), in 18.8 minutes on this machine beside
+one full-size route. The commits after 5f7df9f change documents and run records only.
 
 Full-size runs are make targets outside CI: `make pktbuf-start pktbuf-signoff-start`
 (the start, about 12 minutes on 12 cores, then sign-off), `make pktbuf-revised`,
@@ -293,10 +292,9 @@ Each item names its cause and, where one exists, the run that shows it.
   equivalent. A tightened clock period or delay passes every check that runs without
   a layout, because signoff's sdc check refuses only constraints easier than the
   specification's.
-- **CI time.** `.ci/run` from a fresh clone of commit aa13fe3, with an empty HOME,
-  took 37 minutes beside full-size routes and sign-off runs of pktbuf, at a load
-  average of about 30 on 15 cores, against the aim of 20. Earlier runs took 42 and 57
-  minutes beside other full-size runs, and 17.5 minutes beside one route.
+- **CI time.** `.ci/run` from a fresh clone took 18.8 minutes (commit 5f7df9f) beside
+  one full-size route, and 37 minutes (commit aa13fe3) beside full-size routes and
+  sign-off runs at a load average of about 30 on 15 cores, against the aim of 20.
 - **CI's route of 01 ends with code 3.** On the reduced start of the mended RTL the
   route of change 01 leaves clock nets 0.0001 to 0.0033 fF above their start with no
   net named, which the guard's rule counts as acting unheld, so route ends with code 3
