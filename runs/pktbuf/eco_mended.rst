@@ -26,6 +26,8 @@ shared, at a load average of about 30:
    make pktbuf-eco ECO_BUILD=build/eco/pktbuf/full-adv ECO_CASES="01" ECO_PLAN_OPTIONS=-timing_advisory
    make pktbuf-eco ECO_BUILD=build/eco/pktbuf/full-adv ECO_CASES="05 06 08 combined" \
      ECO_PLAN_OPTIONS=-timing_advisory ECO_ROUTE_OPTIONS=-no_guard
+   # 08 and the combined drop once more on a quiet machine
+   make pktbuf-eco ECO_CASES="08 combined" ECO_PLAN_OPTIONS=-timing_advisory ECO_ROUTE_OPTIONS=-no_guard
 
 Every run had a lock of its own, so the times below were taken side by side with
 up to eight other plans, routes and sign-off runs, and are longer than a run alone.
@@ -34,17 +36,17 @@ Plans
 -----
 
 Nine changes map without options. 01, 05 and 06 stop on ``TIMING`` and map under
-``-timing_advisory``:
+``-timing_advisory``, and 08 maps under it only in a second plan (below):
 
 - 01: predicted +0.146 ns at ``u_regs.cfg_live[101]`` D against a margin of 0.204 ns;
 - 05: predicted -0.249 ns at ``u_egress.deficit[0]`` D against 0.861 ns;
 - 06: predicted +0.166 ns at ``g_queue[0].u_desc.mem[10][0]`` D against 0.239 ns.
 
-08 and the combined drop map in neither way. 08 stops on ``ELECTRICAL``: its patch
+In the first plans 08 and the combined drop mapped in neither way. 08 stopped on ``ELECTRICAL``: its patch
 puts 15 loads on the register output ``u_ingress.word[7]``, whose limit is 8, and no
 buffer takes them (1,141 points), and 22 points stay ``TIMING`` (predicted -5.41 ns
 at ``g_queue[0].u_desc.mem[0][0]`` D). Under ``-timing_advisory`` all 1,163 points
-stop on the same fanout. The combined drop leaves 2,746 points ``TIMING`` and 110
+stopped on the same fanout. The combined drop leaves 2,746 points ``TIMING`` and 110
 ``ELECTRICAL``, where a patch edge at ``g_bank[0].u_bank.g_lane[0].u_ram/B_ADDR[1]``
 reaches 0.614 ns against the SRAM's 0.595 ns limit; under ``-timing_advisory`` the
 same 110 points stop on that transition. Its plan took 1,955 s, and 1,864 s with the
@@ -110,11 +112,11 @@ start's 537,786 um2; bar 3 is ``flow/bar3.tcl`` against the no-edit rerun.
      - pass, -0.004%
      - met
    * - 08
-     - unmapped
-     -
-     - none (5,444)
-     - not routed
-     -
+     - ``-timing_advisory``, second plan
+     - 161 s, 1,045 s
+     - 435 (5,444)
+     - pass, +0.200%
+     - missed
    * - 09
      - default
      - 265 s, 28 s
@@ -158,19 +160,20 @@ scheduler (``u_egress.remaining``, ``rd_ptr``, ``deficit``), where the rerun has
 cells and adds 0.69% of cell area. Every other routed change meets bar 3 with no failing endpoint at all.
 
 ``flow/judge.tcl -eco build/eco/pktbuf/full`` (``eco_mended_judge.txt``, with the
-lines of each endpoint left out) finds 9 input problems, the missing results of 08 and
-the combined drop and the routed baseline of the combined drop, so it meets no bar.
-On the eleven changes that map it reads:
+lines of each endpoint left out), run once 08 was routed, finds 3 input problems, the
+missing results of the combined drop, so it meets no bar. On the twelve changes it
+reads:
 
-- bar 1: equiv passes on every routed result, and on every baseline result;
-- bar 2: 985 counted cells against the baseline's 17,710 on the same eleven, 94.4%
-  fewer; the baseline counts 5,444 on 08 and 6,095 on the combined drop;
-- bar 3: met on ten, missed on 05;
-- bar 4: placement, DRC, antenna and routing pass on all eleven, cell area from
+- bar 1: equiv passes on every routed result, and on every baseline result and the
+  baseline's routed combined drop;
+- bar 2: 1,420 counted cells against the baseline's 23,154, 93.9% fewer; the baseline
+  counts 6,095 on the combined drop;
+- bar 3: met on ten, missed on 05 and 08;
+- bar 4: placement, DRC, antenna and routing pass on all twelve, cell area from
   -0.004% to +0.691%;
-- run time: 301 to 944 s for export, plan and apply;
-- correlation of predicted and signed-off slack: 120,316 checks within their margin and
-  20,068 outside it, on either side.
+- run time: 301 to 1,209 s for export, plan and apply;
+- correlation of predicted and signed-off slack: 141,220 checks within their margin and
+  40,626 outside it, on either side.
 
 ``make pktbuf-correlate`` on the eleven, which counts only signed-off slack below the
 prediction less its margin, passes 02 and finds checks outside on the others: 4 on 01,
@@ -179,7 +182,27 @@ prediction less its margin, passes 02 and finds checks outside on the others: 4 
 0.064 ns on 03, and under 8 ps on the rest.
 
 The baseline's routed combined drop was stopped by mistake when another run was
-stopped, and was started again; it is not in these figures.
+stopped, and was started again. Routed, it passes equiv, placement, antenna, routing
+and drc, and misses bar 3 with slow setup WNS -50.95 ns in ``eg_a``.
+
+Load and the plan
+-----------------
+
+08 was planned again under ``-timing_advisory`` once the machine was quiet (load
+average about 4, against about 30 for the first plan), with the same engine, export
+and revised netlist. It then mapped: 435 counted cells, 113 spares and 301 new cells,
+proved, in 1,045 s, where the first plan had left all 1,163 points ``ELECTRICAL`` in
+1,471 s. The plan's placement swaps and copy trials stop on wall clock (review row V6),
+which we take to be the cause; it was not traced further. The combined drop was
+planned again in the same way.
+
+Routed with ``-no_guard``, 08 passes equiv, placement, antenna, routing and drc and
+adds 0.200% of cell area. It misses bar 3 in both modes at slow, with setup WNS
+-2.896 ns, TNS -1,748.7 ns and 1,162 endpoints newly failing, as its plan predicted
+(-5.17 ns at ``u_ingress.wr_commit[9]``). Its sign-off's parasitics check also fails:
+the extraction leaves the tie cell of ``spare_c9_lo_1`` off its net, the fault that the
+earlier layouts showed on other spare tie nets. The combined drop's second plan left
+the same 110 points ``ELECTRICAL`` at the SRAM input in 1,215 s, so it stays unmapped.
 
 Not run
 -------

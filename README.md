@@ -66,18 +66,19 @@ hdrparse is frozen at commit 9c2022b, with changes 01 and 02 mended since so tha
 change 02's sense of CTRL bit 0 reaches every use. Its start was rebuilt on this
 machine to the same figures, and its results are in the run records "hdrparse start"
 and "hdrparse, changes 01, 02 and 06 with change 02's sense of CTRL bit 0". The figures
-below are those of commit 28a9cb8 and the runs those records name.
+below are those of commit COMMIT and the runs those records name.
 
 | bar | pktbuf, full size (mended start, 13 runs) | pktbuf, reduced (CI) | hdrparse, full size (frozen start) |
 |---|---|---|---|
-| 1, patched block equal to the revised netlist | open: signoff's equiv passes on the eleven routed changes (01, 05 and 06 planned with `-timing_advisory`); 08 and the combined drop are unmapped | passes on 01 and 04 | open: equiv passes on every routed change (01, 02, 03, 05, 06 and 08); 04, 09 and 10 map only with `-timing_advisory`, 07, 11 and 12 map but were not routed, and the combined drop leaves 790 points `TIMING` |
-| 2, 30% fewer counted cells than the baseline | open on the full set, since 08 is unmapped: on the eleven that map, 985 counted cells against the baseline's 17,710, 94.4% fewer; the baseline counts 5,444 on 08 and 6,095 on the combined drop | not compared | met by count on the twelve changes: 909 counted cells (731 of them in the patches of 04, 09 and 10 under `-timing_advisory`) against 13,353 of the baseline on the eleven changes other than 10, whose baseline did not finish, so at least 93% fewer |
-| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | not met: met on ten routed changes, missed on 05 (advisory, `eg_a` slow setup WNS -1.28 ns, 89 endpoints newly failing in the egress scheduler); 08 and the combined drop not routed | not judged | open: met on every routed change (01, 02, 03, 05, 06 and 08), whose start and results have no failing endpoint; not judged on the rest |
-| 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement, antenna, routing and drc pass on the eleven routed changes, cell area -0.004% to +0.691%; 08 and the combined drop not routed | placement and antenna pass on 01 and 04 | open: met on 01, 02, 03, 05, 06 and 08 (cell area -0.010% to +0.015%); not judged on the rest |
-| run time of export, plan and apply under 30 minutes | open: 301 to 944 s on the eleven that map, taken side by side with up to eight other runs; the combined drop's plan alone took 1,955 s and left it unmapped | 10 to 41 s in CI | met on every plan that mapped (export 41 s to 2 minutes, plans of 10 to 456 s); the combined drop's plan took 940 s and left it unmapped |
+| 1, patched block equal to the revised netlist | open: signoff's equiv passes on all twelve routed changes (01, 05, 06 and 08 planned with `-timing_advisory`); the combined drop is unmapped | passes on 01 and 04 | open: equiv passes on every routed change (01, 02, 03, 05, 06 and 08); 04, 09 and 10 map only with `-timing_advisory`, 07, 11 and 12 map but were not routed, and the combined drop leaves 790 points `TIMING` |
+| 2, 30% fewer counted cells than the baseline | met on the twelve changes by count: 1,420 counted cells against the baseline's 23,154, 93.9% fewer (08's 435 under `-timing_advisory`); the combined drop is unmapped, where the baseline counts 6,095 | not compared | met by count on the twelve changes: 909 counted cells (731 of them in the patches of 04, 09 and 10 under `-timing_advisory`) against 13,353 of the baseline on the eleven changes other than 10, whose baseline did not finish, so at least 93% fewer |
+| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | not met: met on ten routed changes, missed on 05 (advisory, `eg_a` slow setup WNS -1.28 ns, 89 endpoints newly failing in the egress scheduler) and 08 (advisory, slow setup WNS -2.90 ns in both modes, 1,162 newly failing); the combined drop not routed | not judged | open: met on every routed change (01, 02, 03, 05, 06 and 08), whose start and results have no failing endpoint; not judged on the rest |
+| 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement, antenna, routing and drc pass on all twelve routed changes, cell area -0.004% to +0.691%; the combined drop not routed | placement and antenna pass on 01 and 04 | open: met on 01, 02, 03, 05, 06 and 08 (cell area -0.010% to +0.015%); not judged on the rest |
+| run time of export, plan and apply under 30 minutes | open: 301 to 1,209 s on the twelve changes, taken side by side with other runs; the combined drop's plan alone took 1,955 s and left it unmapped | 10 to 41 s in CI | met on every plan that mapped (export 41 s to 2 minutes, plans of 10 to 456 s); the combined drop's plan took 940 s and left it unmapped |
 
-On pktbuf at full size, bar 1 and bar 2 cannot be met while 08 and the combined drop
-stay unmapped, and bar 3 is missed on 05, so the first release is not made. On
+On pktbuf at full size, bar 2 is met on the twelve changes, bar 1 cannot be met while
+the combined drop stays unmapped, and bar 3 is missed on 05 and 08, so the first release
+is not made. On
 hdrparse the four bars are met on changes 01, 02, 03, 05, 06 and 08 and not yet
 measured on the rest, so the second release is not made either.
 
@@ -85,18 +86,20 @@ measured on the rest, so the second release is not made either.
 
 Each item names its cause and, where one exists, the run that shows it.
 
-- **Change 08 and the combined drop unmapped on pktbuf.** On the mended start 08 stops
-  on ``ELECTRICAL``: its patch puts 15 loads on the register output
-  ``u_ingress.word[7]``, whose fanout limit is 8, and the plan puts no buffer on that
-  frontier net (1,141 points), with 22 points ``TIMING`` (predicted -5.41 ns at a
-  descriptor register). With ``-timing_advisory`` all 1,163 points stop on the same
-  fanout. The combined drop leaves 2,746 points ``TIMING`` and 110 ``ELECTRICAL``, a
-  patch edge reaching 0.614 ns at ``g_bank[0].u_bank.g_lane[0].u_ram/B_ADDR[1]``
-  against the SRAM's 0.595 ns limit, and under ``-timing_advisory`` the same 110 (the
-  run record "pktbuf, the change set on the mended start"). On the earlier start both
-  mapped only under ``-timing_advisory`` and missed bar 3 by nanoseconds after three
-  attempts on their logic (the run records "pktbuf, joint rectification of changes
-  08 and 12" and "pktbuf, routes of the advisory patches of 08 and the combined drop").
+- **The combined drop unmapped on pktbuf, and 08 mapped only on a quiet machine.** On
+  the mended start the combined drop leaves 110 points ``ELECTRICAL``, a patch edge
+  reaching 0.614 ns at ``g_bank[0].u_bank.g_lane[0].u_ram/B_ADDR[1]`` against the
+  SRAM's 0.595 ns limit, and 2,746 ``TIMING`` without options; a second plan under
+  ``-timing_advisory`` on a quiet machine left the same 110. 08's first plan under
+  ``-timing_advisory``, at a load average of about 30, left all 1,163 points
+  ``ELECTRICAL`` on 15 loads of ``u_ingress.word[7]`` against its limit of 8; the same
+  plan at a load average of about 4 mapped with 435 counted cells. The plan's wall-clock
+  limits (review row V6) are the likely cause and were not traced. 08 is predicted to
+  fail by 5.17 ns and, routed, misses bar 3 by 2.90 ns (the run record "pktbuf, the
+  change set on the mended start"). On the earlier start both mapped only under
+  ``-timing_advisory`` and missed bar 3 by nanoseconds after three attempts on their
+  logic (the run records "pktbuf, joint rectification of changes 08 and 12" and
+  "pktbuf, routes of the advisory patches of 08 and the combined drop").
 - **Change 05 misses bar 3 on pktbuf.** The mended change 05 pays the deficit at the
   scheduler's CHECK state, which puts its patch on the egress scheduler's paths. It
   maps only under ``-timing_advisory``, with a predicted miss of 0.249 ns at
@@ -140,10 +143,11 @@ Each item names its cause and, where one exists, the run that shows it.
   gates), 06 (89 ps) and 10 (67 ps), whose routes gave the guard up, it is larger.
   The bounds were raised once from the first correlation record (specification,
   Error bounds) and have not been raised again for these.
-  On the mended start, ``flow/judge.tcl`` finds 20,068 of 140,384 endpoint checks of
-  the eleven routed changes outside their margins, on either side (the run record
-  "pktbuf, the change set on the mended start"). ``make pktbuf-correlate``, which counts
-  only the checks below the prediction less the margin, passes 02 alone; the worst
+  On the mended start, ``flow/judge.tcl`` finds 40,626 of 181,846 endpoint checks of
+  the twelve routed changes outside their margins, on either side (the run record
+  "pktbuf, the change set on the mended start"). ``make pktbuf-correlate`` on all but
+  08, which counts only the
+  checks below the prediction less the margin, passes 02 alone; the worst
   excess is 0.201 ns on 05 and 0.105 ns on 10, and under 76 ps on the rest.
 - **Clock-net tapers lost in the route step.** The start's DEF has 292 ``TAPER``
   segments, the no-edit rerun's 149 and the routed ECOs' 105 to 113, which moves 12
@@ -277,9 +281,10 @@ Each item names its cause and, where one exists, the run that shows it.
 - **Start sign-off not clean.** pktbuf's mended start fails signoff's electrical check
   on one SRAM output, ``g_bank[1].u_bank.g_lane[1].u_ram/B_DOUT[0]``, which drives
   64.43 fF at slow against its 64 fF limit (signoff/pending). Every routed ECO result
-  and the no-edit rerun fail it in the same place and nowhere else. The earlier
-  layouts showed an extraction fault on a spare tie net; the export accepts a tie net
-  that is only partly annotated for that reason.
+  and the no-edit rerun fail it in the same place and nowhere else. The extraction
+  leaves the tie cell of one spare tie net off its net on 08's result
+  (``spare_c9_lo_1``), as on the earlier layouts, although routing finds the net whole;
+  the export accepts a tie net that is only partly annotated for that reason.
 - **Metal-only antennas.** Route repairs antennas under -metal_only with jumpers only
   where OpenROAD offers them and connects no spare diode, and that path never ran,
   since no antenna violation arose (the run record "Metal-only change on the reduced pktbuf").
