@@ -66,7 +66,7 @@ hdrparse is frozen at commit 9c2022b, with changes 01 and 02 mended since so tha
 change 02's sense of CTRL bit 0 reaches every use. Its start was rebuilt on this
 machine to the same figures, and its results are in the run records "hdrparse start"
 and "hdrparse, changes 01, 02 and 06 with change 02's sense of CTRL bit 0". The figures
-below are those of commit COMMIT and the runs those records name.
+below are those of commit cd731ae and the runs those records name.
 
 | bar | pktbuf, full size (mended start, 13 runs) | pktbuf, reduced (CI) | hdrparse, full size (frozen start) |
 |---|---|---|---|
