@@ -48,7 +48,6 @@ module pktbuf #(
   localparam int EG_INDEX   = $clog2(2 * QUEUES);
 
   localparam logic [17:0]         QCFG_DEFAULT = {8'(RING_WORDS * 3 / 4), 8'd64, 1'b0, 1'b1};
-  localparam logic [CFG_BITS-1:0] CFG_DEFAULT  = {{QUEUES{QCFG_DEFAULT}}, 2'b11};
 
   // EGRESS CLOCK MUX
   logic clk_eg;
@@ -91,14 +90,18 @@ module pktbuf #(
   logic [CFG_BITS-1:0] cfg_in;
   logic [CFG_BITS-1:0] cfg_eg;
 
-  pktbuf_cfg_rx #(.WIDTH(CFG_BITS), .RESET_VALUE(CFG_DEFAULT)) u_cfg_in (
+  // A domain leaving its own reset holds a clear copy, so the egress schedules nothing and the
+  // ingress keeps in_ready low until the configuration has arrived.
+  logic cfg_in_loaded;
+
+  pktbuf_cfg_rx #(.WIDTH(CFG_BITS)) u_cfg_in (
     .clk(clk_in), .rst_n(in_rst_n), .load_req(cfg_req), .load_data(cfg_data),
-    .load_ack(cfg_ack_in), .cfg(cfg_in)
+    .load_ack(cfg_ack_in), .cfg(cfg_in), .loaded(cfg_in_loaded)
   );
 
-  pktbuf_cfg_rx #(.WIDTH(CFG_BITS), .RESET_VALUE(CFG_DEFAULT)) u_cfg_eg (
+  pktbuf_cfg_rx #(.WIDTH(CFG_BITS)) u_cfg_eg (
     .clk(clk_eg), .rst_n(eg_rst_clocked_n), .load_req(cfg_req), .load_data(cfg_data),
-    .load_ack(cfg_ack_eg), .cfg(cfg_eg)
+    .load_ack(cfg_ack_eg), .cfg(cfg_eg), .loaded()
   );
 
   logic [QUEUES-1:0]   in_enable;
@@ -171,7 +174,8 @@ module pktbuf #(
     .clk(clk_in), .rst_n(in_rst_n), .rst_async_n(in_rst_async_n), .flush_n(flush_n),
     .flush_async_n(flush_async_n), .alive(in_alive),
     .in_valid(in_valid), .in_ready(in_ready), .in_data(in_data), .in_last(in_last),
-    .cfg_accept(cfg_in[1]), .cfg_enable(in_enable), .cfg_threshold(in_threshold),
+    .cfg_loaded(cfg_in_loaded), .cfg_accept(cfg_in[1]), .cfg_enable(in_enable),
+    .cfg_threshold(in_threshold),
     .ring_rd_ptr(ring_ptr_in), .desc_full(desc_full), .desc_push(desc_push),
     .desc_length(desc_length_in),
     .mem_wr_en(mem_wr_en), .mem_wr_addr(mem_wr_addr), .mem_wr_data(mem_wr_data),

@@ -129,6 +129,8 @@ module pktbuf_egress #(
   assign issue      = state == SEND && 32'(fifo_count) + 32'(inflight) + 32'(returning) < FIFO_DEPTH;
   assign issue_last = issue && remaining == 7'd1;
 
+  logic [PTR_BITS-1:0] ring_cross [QUEUES];
+
   assign mem_rd_addr = 8'((32'(sel_queue) % PER_BANK) * RING_WORDS + 32'(rd_ptr[RING_BITS-1:0]));
 
   always_comb begin
@@ -165,7 +167,7 @@ module pktbuf_egress #(
         ARBITRATE: begin
           sel_queue  <= pick_queue;
           sel_strict <= pick_strict;
-          state      <= pick_found ? LOAD : IDLE;
+          state      <= state_t'(pick_found ? LOAD : IDLE);
         end
 
         LOAD: begin
@@ -214,8 +216,6 @@ module pktbuf_egress #(
   // The ingress sees each ring pointer through a copy that moves by one word a cycle, so that
   // its Gray code changes in one bit at a time. While its queue is read the copy follows the
   // reads, and afterwards it catches up with ring_ptr, so it never passes a word still to be read.
-  logic [PTR_BITS-1:0] ring_cross [QUEUES];
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int q = 0; q < QUEUES; q++) ring_cross[q] <= '0;

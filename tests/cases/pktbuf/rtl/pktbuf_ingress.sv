@@ -26,6 +26,7 @@ module pktbuf_ingress #(
   input  logic                         in_last,
 
   // CONFIGURATION
+  input  logic                         cfg_loaded,
   input  logic                         cfg_accept,
   input  logic [QUEUES-1:0]            cfg_enable,
   input  logic [QUEUES*8-1:0]          cfg_threshold,
@@ -66,7 +67,7 @@ module pktbuf_ingress #(
   logic [DATA_WIDTH-1:0] word;
   logic                  word_last;
 
-  assign open     = ready_held & rst_n & flush_n & !gap;
+  assign open     = ready_held & cfg_loaded & rst_n & flush_n & !gap;
   assign take     = in_valid & open;
   assign in_ready = open & ready_q & flush_async_n;
   assign alive    = ready_q;

@@ -88,6 +88,19 @@ module pktbuf_regs #(
     end
   end
 
+  // REQUEST CLEAR
+  // A register reset starts no transfer, and each domain answers a request under way within four
+  // of its cycles and four of clk_reg, in its own reset too. After twelve cycles of register reset
+  // every request has therefore fallen, and clearing them then changes nothing while the domain
+  // clocks run at no less than half the frequency of clk_reg. It gives the handshake a known
+  // state when every reset is asserted from power-up.
+  logic [11:0] reset_age;
+  logic        requests_clear;
+
+  always_ff @(posedge clk) reset_age <= rst_n ? '0 : {reset_age[10:0], 1'b1};
+
+  assign requests_clear = reset_age[11];
+
   // CONFIGURATION TRANSFER
   // The request and the word take no reset, and the request falls only when both domains have
   // acknowledged it, since each domain acknowledges in its own reset too. A register reset thus
@@ -113,7 +126,7 @@ module pktbuf_regs #(
     if (cfg_send) begin
       cfg_req  <= 1'b1;
       cfg_data <= cfg_live;
-    end else if (cfg_req && cfg_ack_in_s && cfg_ack_eg_s) begin
+    end else if (requests_clear || (cfg_ack_in_s && cfg_ack_eg_s)) begin
       cfg_req <= 1'b0;
     end
   end
@@ -176,7 +189,8 @@ module pktbuf_regs #(
   end
 
   // SNAPSHOT REQUESTS
-  // Like the configuration request, each stays high until acknowledged, whatever the resets do.
+  // Like the configuration request, each stays high until acknowledged, whatever the resets do,
+  // and falls under the request clear at the latest.
   logic start_in;
   logic start_eg;
 
@@ -187,13 +201,13 @@ module pktbuf_regs #(
     if (start_in) begin
       in_snap_req   <= 1'b1;
       in_snap_index <= index_in;
-    end else if (in_snap_ack_s) begin
+    end else if (requests_clear || in_snap_ack_s) begin
       in_snap_req <= 1'b0;
     end
     if (start_eg) begin
       eg_snap_req   <= 1'b1;
       eg_snap_index <= index_eg;
-    end else if (eg_snap_ack_s) begin
+    end else if (requests_clear || eg_snap_ack_s) begin
       eg_snap_req <= 1'b0;
     end
   end
