@@ -194,8 +194,9 @@ Ports
    * - ``reg_ready``
      - out
      - ``clk_reg``
-     - low in reset, while a read is in flight and, after the answer to a counter read,
-       for up to six cycles of the slower of ``clk_reg`` and the counter's clock
+     - low in reset, while a read is in flight and, after the answer to a counter read
+       or the end of a register reset that meets one, for up to twelve cycles of the
+       slower of ``clk_reg`` and the counter's clock
    * - ``reg_rvalid``, ``reg_rdata``
      - out
      - ``clk_reg``
@@ -209,7 +210,8 @@ domains through a four-phase handshake a few cycles after the write. ``STATUS`` 
 stays high until every domain that bits 0 and 1 show out of reset, and whose reset is
 not asserted, holds the latest values. A domain in reset acknowledges a transfer without
 taking it, and gets the configuration again when it leaves reset, pending from the cycle
-in which ``STATUS`` shows it out of reset. ``STATUS`` shows a domain in reset from the
+in which ``STATUS`` shows it out of reset. Until it has arrived, the ingress keeps
+``in_ready`` low and the egress starts no packet. ``STATUS`` shows a domain in reset from the
 third ``clk_reg`` edge after its reset is asserted. Counter reads wait for a snapshot
 from the counter's domain, which takes about ten cycles of the slower clock.
 
@@ -315,7 +317,12 @@ check dropped. Gray pointers and handshake flags get the shorter of the two peri
 that no pointer bit arrives a cycle late. Every Gray pointer moves by at most one step
 per source cycle. A ring pointer therefore crosses as a copy in the egress that follows
 the reads of its queue one word a cycle and then catches up with the ring pointer. The
-handshake flags take no reset, and a request stays high until it is acknowledged.
+handshake flags take no reset, and a request stays high until it is acknowledged or
+until a register reset has lasted twelve ``clk_reg`` cycles. Every domain answers a
+request within four of its own cycles and four of ``clk_reg``, in its own reset too, so
+that clear withdraws nothing while each domain clock runs at half the frequency of
+``clk_reg`` or more. It gives the handshake a known state when all three resets are
+asserted from power-up.
 Descriptor words, configuration words and counter snapshots take no reset either, stay
 still until a synchronised flag qualifies them and get one period of the capturing
 clock. Port budgets are 30% of the period for inputs and outputs and count from the
@@ -332,7 +339,7 @@ ingress input stage and packet state, the ingress side of every queue in a flush
 its pointer synchronisers, the pointers of the egress output FIFO, the
 configuration copies, the counters and the register bus, so that none of those registers
 sees a reset change between clock edges. Every clock must therefore run while a reset of its domain is
-asserted. No port takes a transfer while the logic behind it is in reset: ``in_ready``,
+asserted, and the domain clocks also while ``rst_reg_n`` is asserted. No port takes a transfer while the logic behind it is in reset: ``in_ready``,
 ``out_valid``, ``reg_ready`` and ``reg_rvalid`` are low.
 
 Only these port flags close at once, and no register captures on them, so a word offered
@@ -349,12 +356,15 @@ and ``out_queue`` while ``out_valid`` falls.
      - effect
    * - ``rst_in_n``
      - The packet being received is lost, and the source must start a new packet after
-       the reset. The ingress counters and the ingress copy of the configuration return
-       to their reset values, and the register domain sends the configuration again.
-       Packets already committed stay queued and leave as usual.
+       the reset. The ingress counters return to zero and the ingress copy of the
+       configuration is cleared. ``in_ready`` stays low until the register domain has
+       sent the configuration again, about ten cycles after the reset ends, so the
+       packets offered meanwhile wait at the port. Packets already committed stay
+       queued and leave as usual.
    * - ``rst_eg_n``
      - Every queue is flushed. The egress clears its scheduler, pointers, output FIFO,
-       counters and configuration copy. The ingress side of every queue is cleared by
+       counters and configuration copy, and starts no packet until the register domain
+       has sent the configuration again. The ingress side of every queue is cleared by
        the same reset, synchronised to ``clk_in``, and drops the packet it is
        receiving. A packet on the egress port is cut short without ``out_last``.
        ``in_ready`` stays low until the flush ends. The source then finishes the packet it
