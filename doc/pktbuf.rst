@@ -194,9 +194,10 @@ Ports
    * - ``reg_ready``
      - out
      - ``clk_reg``
-     - low in reset, while a read is in flight and, after the answer to a counter read
-       or the end of a register reset that meets one, for up to twelve cycles of the
-       slower of ``clk_reg`` and the counter's clock
+     - low in reset and for up to eleven ``clk_reg`` cycles after ``rst_reg_n`` rises,
+       while a read is in flight and, after the answer to a counter read or the end of
+       a register reset that meets one, for up to twelve cycles of the slower of
+       ``clk_reg`` and the counter's clock
    * - ``reg_rvalid``, ``reg_rdata``
      - out
      - ``clk_reg``
@@ -318,11 +319,12 @@ that no pointer bit arrives a cycle late. Every Gray pointer moves by at most on
 per source cycle. A ring pointer therefore crosses as a copy in the egress that follows
 the reads of its queue one word a cycle and then catches up with the ring pointer. The
 handshake flags take no reset, and a request stays high until it is acknowledged or
-until a register reset has lasted twelve ``clk_reg`` cycles. Every domain answers a
+until a register reset has lasted ten ``clk_reg`` cycles. Every domain answers a
 request within four of its own cycles and four of ``clk_reg``, in its own reset too, so
-that clear withdraws nothing while each domain clock runs at half the frequency of
-``clk_reg`` or more. It gives the handshake a known state when all three resets are
-asserted from power-up.
+that clear withdraws nothing while no domain clock period exceeds one and a half times
+that of ``clk_reg``. It gives the handshake a known state at power-up. After a register
+reset, no transfer or read starts for six cycles, by which time the synchronised
+acknowledges follow the requests.
 Descriptor words, configuration words and counter snapshots take no reset either, stay
 still until a synchronised flag qualifies them and get one period of the capturing
 clock. Port budgets are 30% of the period for inputs and outputs and count from the
@@ -339,7 +341,9 @@ ingress input stage and packet state, the ingress side of every queue in a flush
 its pointer synchronisers, the pointers of the egress output FIFO, the
 configuration copies, the counters and the register bus, so that none of those registers
 sees a reset change between clock edges. Every clock must therefore run while a reset of its domain is
-asserted, and the domain clocks also while ``rst_reg_n`` is asserted. No port takes a transfer while the logic behind it is in reset: ``in_ready``,
+asserted, and the domain clocks also while ``rst_reg_n`` is asserted. From power-up the
+three resets must be asserted together for at least fourteen ``clk_reg`` cycles, so
+that the handshake has a known state before any domain leaves reset. No port takes a transfer while the logic behind it is in reset: ``in_ready``,
 ``out_valid``, ``reg_ready`` and ``reg_rvalid`` are low.
 
 Only these port flags close at once, and no register captures on them, so a word offered
@@ -371,7 +375,8 @@ and ``out_queue`` while ``out_valid`` falls.
        was sending, which the ingress drops to its last word.
    * - ``rst_reg_n``
      - Every configuration register returns to its default, and the defaults are sent
-       to both domains once the reset ends and a transfer under way has finished.
+       to both domains six cycles after the reset ends, once a transfer under way has
+       finished.
        Traffic goes on, under the old settings until the new ones arrive. A read in
        flight is lost. An access offered in the two ``clk_reg`` cycles in which the bus
        takes the reset may still take effect, although ``reg_ready`` is low.
@@ -491,6 +496,17 @@ its queue, the drop and byte counters and the port rules in reset. It ends with
        ``rst_in_n`` is low for 20 to 70 ns, ``STATUS`` is polled from the third
        ``clk_reg`` edge after it falls until it reads 0x3, and a discard-eligible packet
        of 1 to 3 words sent at once must be dropped as congested.
+   * - ``settings_after_in_reset``
+     - 8 rounds, each with ``CTRL`` = 1 and then with one queue disabled. ``rst_in_n``
+       is low for 3 to 10 cycles of the slowest clock, and 30 one-word packets to that
+       queue are offered from the first ``clk_in`` cycle after it. 200 cycles later
+       ``RX_PACKETS`` must read 0, ``DROP_OTHER`` 30, and no word may have left.
+   * - ``settings_after_eg_reset``
+     - 12 rounds on alternate egress clocks, each with ``CTRL`` = 2 and then with one
+       queue disabled, and two rounds in three with the setting written again in the
+       last cycles of the reset. Packets wait at the port through an egress reset of 3
+       to 10 cycles of the slowest clock, and none may leave in the 200 egress cycles
+       after it.
    * - ``ingress_read_in_flush``
      - up to three reads of ingress counters, ``BAD_HEADERS`` among them, in each of six
        egress resets of 1 to 4 us. Each must be answered within 20 cycles of the slower of
@@ -507,9 +523,9 @@ its queue, the drop and byte counters and the port rules in reset. It ends with
        hold, a quantum and one packet.
 
 A run may name several tests separated by commas, which then run one after the other
-from empty queues. ``config_after_reg_reset``, ``reg_reset_in_transfer`` and
-``status_after_in_reset`` share one run in this way, because the sign-off bench check
-allows twelve runs.
+from empty queues. ``config_after_reg_reset``, ``reg_reset_in_transfer``,
+``status_after_in_reset``, ``settings_after_in_reset`` and ``settings_after_eg_reset``
+share one run in this way, because the sign-off bench check allows twelve runs.
 
 ``make pktbuf-bench-revised`` runs the bench on changed RTL. Each key of the bench's
 ``revised`` object in ``design.json`` names a tree, ``combined`` for the combined drop
@@ -517,9 +533,21 @@ and ``NN`` for change NN alone, which is patched and built in
 ``build/pktbuf/bench-revised/<key>``. Its runs have the same pass rule and time-out as
 those of ``make pktbuf-bench``. The combined drop runs ``ingress_read_in_flush``,
 ``one_word_wrong_length`` and ``deficit_mode_change``, and each of them also runs on
-its change alone, 06, 04 and 05 in that order. The packets of these runs avoid type 15
+its change alone, 06, 04 and 05 in that order. It also runs
+``settings_after_in_reset`` and ``settings_after_eg_reset``. The packets of these runs avoid type 15
 and length 64, and each ring is kept below its threshold with room for a guard word
 after every packet, so that every change treats them alike.
+
+``make pktbuf-bench-xstate`` checks that the block leaves reset in a known state, on
+the start RTL and on the combined drop. A four-state testbench in Icarus
+(``tests/cases/pktbuf/tb/pktbuf_xstate_tb.sv``) holds all three resets from time zero
+for 100 ns, with every clock running and no initial value in the design, and then
+sends packets on every queue among writes, ``STATUS`` reads and counter reads.
+``reg_ready``, ``reg_rvalid``, ``in_ready``, ``out_valid`` and, while ``out_valid`` is
+high, ``out_last`` must be known from 40 ns after the resets end, and the counters
+must agree with the packets. It runs on the RTL and on the RTL after Yosys's ``proc``,
+whose multiplexers pass an unknown select on as gates do, where Icarus takes the else
+branch of an unknown condition.
 
 Some hazards cannot show in a zero-delay run. Four checks bound into the design watch
 for their causes instead. They are in ``tests/cases/pktbuf/tb/pktbuf_checks.sv``,

@@ -7,7 +7,7 @@ PKTBUF_CHANGES := $(sort $(wildcard $(PKTBUF_DIR)/changes/[0-9][0-9]_*.patch))
 PKTBUF_NUMBERS := $(foreach patch,$(PKTBUF_CHANGES),$(firstword $(subst _, ,$(notdir $(patch)))))
 PKTBUF_CORES   ?= 10
 
-.PHONY: pktbuf-bench pktbuf-bench-revised pktbuf-reduced-start pktbuf-start pktbuf-signoff-start pktbuf-revised
+.PHONY: pktbuf-bench pktbuf-bench-revised pktbuf-bench-xstate pktbuf-reduced-start pktbuf-start pktbuf-signoff-start pktbuf-revised
 
 # BENCH
 # Every run that design.json lists, with the first clock's period added last as signoff does. The
@@ -62,6 +62,19 @@ pktbuf-bench-revised:
 	empty=$$(grep -l '^0 passed, 0 failed' $(PKTBUF_BUILD)/bench-revised/*/results.txt | wc -l); \
 	echo "total: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ] && [ $$empty -eq 0 ] && [ $$passed -gt 0 ]
+
+# FOUR-STATE RUN
+# The start and the combined drop in Icarus, from unknown state, both run before the target fails.
+pktbuf-bench-xstate:
+	rm -rf $(PKTBUF_BUILD)/bench-xstate
+	mkdir -p $(PKTBUF_BUILD)/bench-xstate/combined/tree/$(PKTBUF_DIR)
+	cp -r $(PKTBUF_DIR)/rtl $(PKTBUF_BUILD)/bench-xstate/combined/tree/$(PKTBUF_DIR)/
+	for patch in $(PKTBUF_CHANGES); do patch -s -p1 -d $(PKTBUF_BUILD)/bench-xstate/combined/tree < $$patch || exit 1; done
+	status=0; \
+	sh $(PKTBUF_DIR)/tb/run_xstate.sh $(PKTBUF_DIR)/rtl $(PKTBUF_BUILD)/bench-xstate/start start || status=1; \
+	sh $(PKTBUF_DIR)/tb/run_xstate.sh $(PKTBUF_BUILD)/bench-xstate/combined/tree/$(PKTBUF_DIR)/rtl \
+	  $(PKTBUF_BUILD)/bench-xstate/combined/run combined || status=1; \
+	exit $$status
 
 # STOCK FLOW
 # Both start from an empty work folder, so that nothing stale survives a change of sources.

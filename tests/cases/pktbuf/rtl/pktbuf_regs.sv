@@ -90,16 +90,27 @@ module pktbuf_regs #(
 
   // REQUEST CLEAR
   // A register reset starts no transfer, and each domain answers a request under way within four
-  // of its cycles and four of clk_reg, in its own reset too. After twelve cycles of register reset
-  // every request has therefore fallen, and clearing them then changes nothing while the domain
-  // clocks run at no less than half the frequency of clk_reg. It gives the handshake a known
-  // state when every reset is asserted from power-up.
-  logic [11:0] reset_age;
-  logic        requests_clear;
+  // of its cycles and four of clk_reg, in its own reset too. After ten cycles of register reset
+  // every request has therefore fallen while no domain clock period exceeds one and a half of
+  // clk_reg's, and clearing them then changes nothing. It gives the handshake a known state when
+  // every reset is asserted from power-up.
+  logic [9:0] reset_age;
+  logic       requests_clear;
 
-  always_ff @(posedge clk) reset_age <= rst_n ? '0 : {reset_age[10:0], 1'b1};
+  always_ff @(posedge clk) reset_age <= rst_n ? '0 : {reset_age[8:0], 1'b1};
 
-  assign requests_clear = reset_age[11];
+  assign requests_clear = reset_age[9];
+
+  // HANDSHAKE SETTLE
+  // After a register reset no transfer or read starts for six cycles, by which time the
+  // synchronised acknowledges follow a request clear made at least two cycles before the end of
+  // the reset.
+  logic [5:0] settle;
+  logic       settled;
+
+  always_ff @(posedge clk) settle <= rst_n ? {settle[4:0], 1'b1} : '0;
+
+  assign settled = settle[5];
 
   // CONFIGURATION TRANSFER
   // The request and the word take no reset, and the request falls only when both domains have
@@ -118,7 +129,7 @@ module pktbuf_regs #(
   end
 
   assign cfg_dirty = cfg_stale || (in_alive_s && !in_alive_d) || (eg_alive_s && !eg_alive_d);
-  assign cfg_send  = rst_n && !cfg_req && !cfg_ack_in_s && !cfg_ack_eg_s && cfg_dirty;
+  assign cfg_send  = settled && !cfg_req && !cfg_ack_in_s && !cfg_ack_eg_s && cfg_dirty;
 
   always_ff @(posedge clk) begin
     in_alive_d <= in_alive_s;
@@ -213,7 +224,8 @@ module pktbuf_regs #(
   end
 
   // READ SEQUENCE
-  // A register reset waits in R_DRAIN until no snapshot handshake is left under way.
+  // A register reset waits in R_DRAIN until the handshake has settled and no snapshot
+  // handshake is left under way.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_state <= R_DRAIN;
@@ -252,7 +264,8 @@ module pktbuf_regs #(
         end
 
         R_DRAIN: begin
-          if (!in_snap_req && !eg_snap_req && !in_snap_ack_s && !eg_snap_ack_s) read_state <= R_IDLE;
+          if (settled && !in_snap_req && !eg_snap_req && !in_snap_ack_s && !eg_snap_ack_s)
+            read_state <= R_IDLE;
         end
 
         default: read_state <= R_IDLE;

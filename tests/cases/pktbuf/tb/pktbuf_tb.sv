@@ -1002,6 +1002,131 @@ module pktbuf_tb;
     end
   endtask
 
+  // SETTINGS AFTER A DOMAIN'S OWN RESET
+  // A domain that leaves its own reset must admit or send packets only as the configuration held on
+  // the register side allows, never on its reset values. Each round sets a configuration that
+  // differs from them, resets one domain for 3 to 10 cycles of the slowest clock and offers one-word
+  // packets from the first cycle on.
+  int shown_out = 0;  // egress cycles with out_valid high
+
+  always @(posedge clk_eg) if (rst_eg_n && out_valid) shown_out++;
+
+  function automatic real slowest_ns();
+    real slowest = in_ns;
+    if (eg_a_ns > slowest) slowest = eg_a_ns;
+    if (eg_b_ns > slowest) slowest = eg_b_ns;
+    if (reg_ns > slowest) slowest = reg_ns;
+    return slowest;
+  endfunction
+
+  task automatic open_every_queue();
+    reg_write_word(12'h001, 32'h3);
+    accepting = 1;
+    for (int q = 0; q < QUEUES; q++) set_queue(q, 1, 0, 64, RING * 3 / 4);
+    settle_config();
+  endtask
+
+  task automatic test_settings_after_in_reset();
+    open_every_queue();
+    for (int round = 0; round < 8; round++) begin
+      for (int part = 0; part < 2; part++) begin
+        int          q = $urandom_range(0, QUEUES - 1);
+        int          hold = $urandom_range(3, 10);
+        int          shown;
+        logic [31:0] value;
+        string       setting = part == 0 ? "CTRL = 1" : "queue disabled";
+
+        // ingress closed, or queue q alone disabled
+        if (part == 0) begin
+          reg_write_word(12'h001, 32'h1);
+          accepting = 0;
+        end else begin
+          set_queue(q, 0, 0, 64, RING * 3 / 4);
+        end
+        wait_status_idle();
+        shown = shown_out;
+
+        @(posedge clk_in);
+        reset_ingress(int'($ceil(hold * slowest_ns() / in_ns)));
+        for (int n = 0; n < 30; n++) send(q, 1, 1, 0, 1);
+        repeat (200) @(posedge clk_in);
+        reg_read_word(12'h104 + 12'(q * 16), value);
+        if (value != 0)
+          fail($sformatf("round %0d, %s: rx_packets[%0d] reads %0d after an ingress reset of %0d cycles", round,
+                         setting, q, value, hold));
+        if (shown_out != shown)
+          fail($sformatf("round %0d, %s: out_valid was high for %0d cycles after an ingress reset", round, setting,
+                         shown_out - shown));
+        check_counter(12'h108 + 12'(q * 16), drop_other[q], $sformatf("round %0d, %s: drop_other[%0d]", round, setting, q));
+
+        // the queue carries packets again once the settings are restored
+        open_every_queue();
+        for (int n = 0; n < 2; n++) send(q, 1, 1, 0, 1);
+        drain();
+      end
+    end
+  endtask
+
+  // The egress alternates between its two clocks, changing over in the reset, because on the
+  // slower clk_eg_b the configuration reaches the egress later, measured against the ingress. Two
+  // rounds in three write the current setting again in the last cycles of the reset, so that the
+  // egress leaves its reset with a transfer under way and waits for the one after it.
+  task automatic test_settings_after_eg_reset();
+    bit start_mode = eg_clk_sel;
+    open_every_queue();
+    for (int round = 0; round < 12; round++) begin
+      for (int part = 0; part < 2; part++) begin
+        int    q = $urandom_range(0, QUEUES - 1);
+        int    hold = $urandom_range(3, 10);
+        bit    mode = start_mode ^ round[0];
+        int    cycles = int'($ceil(hold * slowest_ns() / (mode ? eg_b_ns : eg_a_ns)));
+        int    shown;
+        string setting = part == 0 ? "CTRL = 2" : "queue disabled";
+
+        // scheduler stopped, or queue q alone disabled
+        if (part == 0) reg_write_word(12'h001, 32'h2);
+        else           set_queue(q, 0, 0, 64, RING * 3 / 4);
+        wait_status_idle();
+        drain();
+        shown = shown_out;
+
+        // The packets wait at the port through the reset, so that each goes in as soon as the
+        // flush ends and the ingress takes it.
+        fork
+          reset_egress(cycles);
+          begin
+            @(negedge rst_eg_n);
+            eg_clk_sel = mode;
+            for (int n = 0; n < 12; n++) send(part == 0 ? (q + n % 3) % QUEUES : q, 1, 1, 0, 1);
+          end
+          if (round % 3 != 0) begin
+            @(negedge rst_eg_n);
+            repeat (cycles - $urandom_range(1, 6)) @(negedge clk_eg);
+            if (part == 0) reg_write_word(12'h001, 32'h2);
+            else           set_queue(q, 0, 0, 64, RING * 3 / 4);
+          end
+        join
+        repeat (200) @(posedge clk_eg);
+        if (shown_out != shown)
+          fail($sformatf("round %0d, %s, egress on %s: out_valid was high for %0d cycles after an egress reset of %0d cycles",
+                         round, setting, mode ? "clk_eg_b" : "clk_eg_a", shown_out - shown, hold));
+
+        open_every_queue();
+        drain();
+      end
+    end
+
+    // back to the run's own mode, with the queues empty
+    fork
+      reset_egress(4);
+      begin
+        @(negedge rst_eg_n);
+        eg_clk_sel = start_mode;
+      end
+    join
+    settle_config();
+  endtask
+
   // WATCHDOG
   initial begin
     #(3ms);
@@ -1070,6 +1195,8 @@ module pktbuf_tb;
         "ingress_read_in_flush":       test_ingress_read_in_flush();
         "one_word_wrong_length":       test_one_word_wrong_length();
         "deficit_mode_change":         test_deficit_mode_change();
+        "settings_after_in_reset":     test_settings_after_in_reset();
+        "settings_after_eg_reset":     test_settings_after_eg_reset();
         default:                       fail({"no test named ", tests[i]});
       endcase
     end
