@@ -194,10 +194,11 @@ Ports
    * - ``reg_ready``
      - out
      - ``clk_reg``
-     - low in reset and for up to eleven ``clk_reg`` cycles after ``rst_reg_n`` rises,
-       while a read is in flight and, after the answer to a counter read or the end of
-       a register reset that meets one, for up to twelve cycles of the slower of
-       ``clk_reg`` and the counter's clock
+     - low in reset, while a read is in flight and, after the answer to a counter read
+       or the end of a register reset that meets one, for up to twelve cycles of the
+       slower of ``clk_reg`` and the counter's clock. After a register reset that
+       overlaps a reset of either other domain, low for up to nineteen ``clk_reg``
+       cycles after ``rst_reg_n`` rises
    * - ``reg_rvalid``, ``reg_rdata``
      - out
      - ``clk_reg``
@@ -318,13 +319,13 @@ check dropped. Gray pointers and handshake flags get the shorter of the two peri
 that no pointer bit arrives a cycle late. Every Gray pointer moves by at most one step
 per source cycle. A ring pointer therefore crosses as a copy in the egress that follows
 the reads of its queue one word a cycle and then catches up with the ring pointer. The
-handshake flags take no reset, and a request stays high until it is acknowledged or
-until a register reset has lasted ten ``clk_reg`` cycles. Every domain answers a
-request within four of its own cycles and four of ``clk_reg``, in its own reset too, so
-that clear withdraws nothing while no domain clock period exceeds one and a half times
-that of ``clk_reg``. It gives the handshake a known state at power-up. After a register
-reset, no transfer or read starts for six cycles, by which time the synchronised
-acknowledges follow the requests.
+handshake flags take no reset, and a request stays high until it is acknowledged. The
+one exception gives the handshake a known state at power-up: while the register domain
+and the domains that a request goes to are all in reset, the register side clears it.
+A domain may still answer a request that it saw, and that answer ends within four of
+its own cycles, three of ``clk_reg`` and two crossing delays. Nothing starts for
+fourteen ``clk_reg`` cycles after a clear, which covers the answer while no domain
+clock period exceeds twice that of ``clk_reg``.
 Descriptor words, configuration words and counter snapshots take no reset either, stay
 still until a synchronised flag qualifies them and get one period of the capturing
 clock. Port budgets are 30% of the period for inputs and outputs and count from the
@@ -342,8 +343,8 @@ its pointer synchronisers, the pointers of the egress output FIFO, the
 configuration copies, the counters and the register bus, so that none of those registers
 sees a reset change between clock edges. Every clock must therefore run while a reset of its domain is
 asserted, and the domain clocks also while ``rst_reg_n`` is asserted. From power-up the
-three resets must be asserted together for at least fourteen ``clk_reg`` cycles, so
-that the handshake has a known state before any domain leaves reset. No port takes a transfer while the logic behind it is in reset: ``in_ready``,
+three resets must be asserted together for at least three cycles of the slowest clock,
+so that the register side clears the handshake before any domain leaves reset. No port takes a transfer while the logic behind it is in reset: ``in_ready``,
 ``out_valid``, ``reg_ready`` and ``reg_rvalid`` are low.
 
 Only these port flags close at once, and no register captures on them, so a word offered
@@ -375,8 +376,9 @@ and ``out_queue`` while ``out_valid`` falls.
        was sending, which the ingress drops to its last word.
    * - ``rst_reg_n``
      - Every configuration register returns to its default, and the defaults are sent
-       to both domains six cycles after the reset ends, once a transfer under way has
-       finished.
+       to both domains once the reset ends and a transfer under way has finished, or
+       fourteen cycles later where the reset overlapped a reset of another domain. A
+       domain that leaves its own reset while ``rst_reg_n`` is asserted waits for them.
        Traffic goes on, under the old settings until the new ones arrive. A read in
        flight is lost. An access offered in the two ``clk_reg`` cycles in which the bus
        takes the reset may still take effect, although ``reg_ready`` is low.

@@ -89,34 +89,29 @@ module pktbuf_regs #(
   end
 
   // REQUEST CLEAR
-  // A register reset starts no transfer, and each domain answers a request under way within four
-  // of its cycles and four of clk_reg, in its own reset too. After ten cycles of register reset
-  // every request has therefore fallen while no domain clock period exceeds one and a half of
-  // clk_reg's, and clearing them then changes nothing. It gives the handshake a known state when
-  // every reset is asserted from power-up.
-  logic [9:0] reset_age;
-  logic       requests_clear;
+  // A request falls without its acknowledge only while this domain and the domains it goes to are
+  // all in reset, as from power-up, where the clear gives the handshake a known state. The word
+  // and the index stay still, since nothing starts in reset. A domain may still answer a request
+  // it saw, and its answer ends within four of its cycles, three of clk_reg and two crossing
+  // delays, so nothing starts for fourteen cycles after a clear while no domain clock period
+  // exceeds twice that of clk_reg.
+  logic        clear_in;
+  logic        clear_eg;
+  logic [13:0] quiet;
+  logic        settled;
 
-  always_ff @(posedge clk) reset_age <= rst_n ? '0 : {reset_age[8:0], 1'b1};
+  assign clear_in = !rst_n && !in_alive_s;
+  assign clear_eg = !rst_n && !eg_alive_s;
 
-  assign requests_clear = reset_age[9];
+  always_ff @(posedge clk) quiet <= clear_in || clear_eg ? '0 : {quiet[12:0], 1'b1};
 
-  // HANDSHAKE SETTLE
-  // After a register reset no transfer or read starts for six cycles, by which time the
-  // synchronised acknowledges follow a request clear made at least two cycles before the end of
-  // the reset.
-  logic [5:0] settle;
-  logic       settled;
-
-  always_ff @(posedge clk) settle <= rst_n ? {settle[4:0], 1'b1} : '0;
-
-  assign settled = settle[5];
+  assign settled = rst_n && quiet[13];
 
   // CONFIGURATION TRANSFER
-  // The request and the word take no reset, and the request falls only when both domains have
-  // acknowledged it, since each domain acknowledges in its own reset too. A register reset thus
-  // never withdraws a word that a domain may still load. A domain that leaves reset is sent the
-  // configuration again, and counts as pending from the cycle in which STATUS shows it.
+  // The request and the word take no reset, and outside the clear the request falls only when
+  // both domains have acknowledged it, since each domain acknowledges in its own reset too. A
+  // domain that leaves reset is sent the configuration again, and counts as pending from the
+  // cycle in which STATUS shows it.
   logic                cfg_stale;  // written or reset since the last transfer began
   logic                cfg_dirty;
   logic                cfg_send;
@@ -137,7 +132,7 @@ module pktbuf_regs #(
     if (cfg_send) begin
       cfg_req  <= 1'b1;
       cfg_data <= cfg_live;
-    end else if (requests_clear || (cfg_ack_in_s && cfg_ack_eg_s)) begin
+    end else if ((clear_in && clear_eg) || (cfg_ack_in_s && cfg_ack_eg_s)) begin
       cfg_req <= 1'b0;
     end
   end
@@ -200,8 +195,7 @@ module pktbuf_regs #(
   end
 
   // SNAPSHOT REQUESTS
-  // Like the configuration request, each stays high until acknowledged, whatever the resets do,
-  // and falls under the request clear at the latest.
+  // Like the configuration request, each stays high until acknowledged or cleared.
   logic start_in;
   logic start_eg;
 
@@ -212,20 +206,20 @@ module pktbuf_regs #(
     if (start_in) begin
       in_snap_req   <= 1'b1;
       in_snap_index <= index_in;
-    end else if (requests_clear || in_snap_ack_s) begin
+    end else if (clear_in || in_snap_ack_s) begin
       in_snap_req <= 1'b0;
     end
     if (start_eg) begin
       eg_snap_req   <= 1'b1;
       eg_snap_index <= index_eg;
-    end else if (requests_clear || eg_snap_ack_s) begin
+    end else if (clear_eg || eg_snap_ack_s) begin
       eg_snap_req <= 1'b0;
     end
   end
 
   // READ SEQUENCE
-  // A register reset waits in R_DRAIN until the handshake has settled and no snapshot
-  // handshake is left under way.
+  // A register reset waits in R_DRAIN until no snapshot handshake is left under way and the
+  // handshake has settled after a clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_state <= R_DRAIN;
