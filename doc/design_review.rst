@@ -224,6 +224,14 @@ it. It found the mends of the earlier faults in place, and the SDC bounds and th
 full-size plans on the mended start (run record "pktbuf, first plans on the mended
 start"), not by a review.
 
+Findings AF1 to AF5 came from a review of the mend of rows AE2 and AE3 at commit
+5f56a81, by a reviewer who had no part in it, with the block's document, the RTL and
+patches and the two rules that the mend answers. It ran its own bench in Icarus and
+Verilator, with monitors on the handshake, through power-up, overlapping, short and
+glitch resets. AF3 rests on reasoning alone. The mend of commit 83dd850 that answers
+them has had no review by a separate reviewer: only runs of that review bench, adapted to
+it by the mend's author, cover it.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 6 30 30
@@ -614,15 +622,15 @@ start"), not by a review.
      - Fixed (commit fc28d60). The port registers load only from terms that change on ``clk_in`` edges, and ``word_valid`` drops a word taken after ``in_ready`` fell under the clocked reset. The pointer synchronisers into the ingress and the egress output FIFO pointers take the clocked reset as well. The block's document (Resets) states the rule.
      - bound check ``pktbuf_capture_check`` in the ``reset_in`` runs, failing on the RTL before the fix (commit 3877ea5) at every reset of seeds 6 and 16; run record "pktbuf start after the crossing and reset mends"
    * - AE2
-     - pktbuf: in a four-state simulation (Icarus) with all three resets low for 100 ns, ``reg_ready`` stays low and ``read_state`` stays in ``R_DRAIN``, since the synchronisers, ``cfg_req`` and the snapshot requests take no reset and start at X.
-     - low
-     - None yet. Silicon and signoff's gate simulation, which starts from random and all-ones states, settle. The block's verification asks no four-state run.
-     - none
+     - pktbuf: in a four-state simulation (Icarus) with all three resets low for 100 ns, ``reg_ready`` stays low and ``read_state`` stays in ``R_DRAIN``, since the synchronisers, ``cfg_req`` and the snapshot requests take no reset and start at X. Where every branch is a multiplexer (the RTL after Yosys's ``proc``), ``reg_ready`` is unknown from 141 ns and, after a first mend that cleared the requests alone, ``in_ready`` from 150 ns too.
+     - medium
+     - Fixed (commit 83dd850). While the register domain and the domains that a request goes to are all in reset, as from power-up, the register side clears the request, and nothing starts for fourteen ``clk_reg`` cycles after such a clear, which covers the answer of a domain that saw the request while no domain clock period exceeds twice that of ``clk_reg``. Outside that overlap every request stays high until acknowledged, as before. The block's document (Clocks and modes, Resets) states the rule and the power-up reset of three cycles of the slowest clock.
+     - ``make pktbuf-bench-xstate``, failing on the RTL of commit 365697d (``reg_ready`` stays low in the RTL run, unknown from 141 ns after ``proc``) and of commit 5f56a81 (``reg_ready`` and ``in_ready`` unknown after ``proc``); run record "pktbuf start with the configuration held after a domain reset"
    * - AE3
      - pktbuf: after its own reset a domain runs on the configuration copy's reset values (CTRL 3, every queue enabled) until the register domain has sent the configuration again. With CTRL = 1, 2 or 3 packets were admitted after every ``rst_in_n``; with queue 3 disabled, ``RX_PACKETS[3]`` read 3; after ``rst_eg_n`` with CTRL = 2 and a write in flight, 1 to 4 rounds of 60 sent a packet. The fault predates the mends.
      - medium
-     - None yet. Holding ``in_ready`` and the scheduler until the first load after a reset would mend it, and the alive flag must not wait for that load, which it triggers. Left for the next layout of the block.
-     - none
+     - Fixed (commit 5f56a81). The configuration copy is cleared under its domain's reset and flags the first word loaded after it. The ingress holds ``in_ready`` low until then, and the cleared egress copy runs no scheduler and enables no queue. The alive flag does not wait for the load. The block's document (Registers, Resets) states the rule.
+     - bench runs ``settings_after_in_reset`` (fails on the RTL of commit 365697d: ``RX_PACKETS`` reads 2 after an ingress reset with ``CTRL`` = 1) and ``settings_after_eg_reset`` (passes on that RTL, since a DRR queue needs two passes to send and the egress window is shorter; it fails on a copy whose default strict bit is set), on the start and the combined drop; run record "pktbuf start with the configuration held after a domain reset"
    * - AE4
      - pktbuf document: a ``STATUS`` read up to two ``clk_reg`` edges after a domain's reset is asserted can still show the domain out of reset with bit 2 low while its copy has just been cleared, against "bit 2 stays high until every domain that bits 0 and 1 show out of reset holds the latest values".
      - low
@@ -643,3 +651,28 @@ start"), not by a review.
      - low
      - None yet. No committed run overlaps reads with register resets in that way.
      - none
+   * - AF1
+     - pktbuf, four-state run of commit 5f56a81: with all three resets asserted together for 74 ns or less the register bus hangs with ``reg_ready`` low; for 75 to 86 ns the configuration is never sent and ``in_ready`` never rises; ``rst_reg_n`` of 88 to 105 ns with the other two released at 20 or 60 ns fails the same way. The request clear acted about 15 ``clk_reg`` edges into the register reset, and the unreset acknowledges were still unknown when the register domain left reset.
+     - medium
+     - Fixed (commit 83dd850), as row AE2 states. The clear acts on the third ``clk_reg`` edge of a power-up reset.
+     - ``make pktbuf-bench-xstate``; the review bench's power-up runs at 20, 30 and 100 ns and with staggered releases (run record "pktbuf start with the configuration held after a domain reset")
+   * - AF2
+     - pktbuf bench: ``make pktbuf-bench`` passed 12 of 12 on the RTL before the mend (commit 365697d), so no run guarded either fault of rows AE2 and AE3.
+     - medium
+     - Fixed (commit 61d50bc): bench runs ``settings_after_in_reset`` and ``settings_after_eg_reset`` and ``make pktbuf-bench-xstate``.
+     - the failures of those runs on the RTL of commit 365697d, as rows AE2 and AE3 give them
+   * - AF3
+     - pktbuf, commit 5f56a81: at the document's clock limit (a domain clock at half the frequency of ``clk_reg``), a domain's worst answer time plus the crossing delays that the SDC allows is 98 ns, longer than the 91 ns after which the register reset cleared the requests, so the clear could withdraw a request under way.
+     - low
+     - Fixed (commit 83dd850). No clear depends on the reset's length. The quiet time after a clear counts two crossing delays, and the block's document (Clocks and modes) states the clock limit that it needs.
+     - reasoning only; the review bench's overlap runs with ``clk_eg_b`` at 14 and 40 ns show no unsafe send or snapshot start
+   * - AF4
+     - pktbuf, commit 5f56a81: the request clear acted about 15 ``clk_reg`` edges after ``rst_reg_n`` fell, where the document said twelve cycles, and signoff's crossing reason still said that no reset withdraws a handshake flag.
+     - low
+     - Fixed (commit 83dd850). The timed clear is gone, and the ``[[crossing]]`` reasons of ``signoff/pktbuf.toml`` state the clear and the quiet time.
+     - reading the document and ``signoff/pktbuf.toml`` against the RTL
+   * - AF5
+     - pktbuf document: a domain reset inside a long register reset keeps ``in_ready`` low, and the egress idle, until the register reset ends (1,716 ns after ``rst_in_n`` rose in a 2 us register reset), which the ``rst_reg_n`` and ``rst_in_n`` rows did not say.
+     - low
+     - Fixed in the block's document (Resets): a domain that leaves its own reset while ``rst_reg_n`` is asserted waits for the defaults.
+     - the review bench's ``long_reg`` run
