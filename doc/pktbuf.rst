@@ -618,7 +618,7 @@ from the start's database and sign-off parasitics.
      - the congestion drop takes the discard-eligible bit as active low
      - inverted condition on an enable
      - ingress
-     - header check to descriptor write, 0.55 ns
+     - header check to descriptor write, 0.41 ns
    * - 03 ``clear_mark_on_read``
      - a new flop ``rd_first`` marks a header word in flight, whose bit 12 is cleared as it
        enters the output FIFO
@@ -631,7 +631,7 @@ from the start's database and sign-off parasitics.
        also with change 02. A one-word packet counts so too.
      - new state bit without a reset
      - ingress
-     - counter events, 0.69 ns
+     - counter events, 0.55 ns
    * - 05 ``strict_bit_unregistered``
      - the register ``sel_strict`` goes, and the scheduler reads the strict bit of the
        chosen queue from the configuration
@@ -649,19 +649,19 @@ from the start's database and sign-off parasitics.
        being dropped
      - commit condition
      - ingress
-     - header check to descriptor write, 0.55 ns
+     - header check to descriptor write, 0.41 ns
    * - 08 ``ring_guard_word``
      - every packet leaves one unused word after it in its ring, in the room check and
        in both ring pointers
      - arithmetic in two modules
      - ingress and egress
-     - commit to ring write pointer, 0.43 ns
+     - commit to ring write pointer, 0.34 ns
    * - 09 ``status_running``
      - ``STATUS`` bit 3 is ``CTRL`` bit 0 as written, while bits 0 and 1 are high, and
        zero otherwise
      - read multiplexer
      - register bus
-     - address to ``reg_rdata``, 0.25 ns
+     - address to ``reg_rdata``, 0.53 ns
    * - 10 ``quantum_floor``
      - a quantum below 4 counts as 4, so a quantum of zero no longer stops a queue
      - compare in the scheduler
@@ -671,9 +671,9 @@ from the start's database and sign-off parasitics.
      - type 15 is a bad header too
      - header check
      - ingress
-     - header check to descriptor write, 0.55 ns
+     - header check to descriptor write, 0.41 ns
    * - 12 ``length_field``
      - the length field shrinks to bits 5:0, and bits 7:6 are reserved and ignored
      - changed header field
      - ingress
-     - header check to descriptor write, 0.55 ns
+     - header check to descriptor write, 0.41 ns
