@@ -228,9 +228,16 @@ Findings AF1 to AF5 came from a review of the mend of rows AE2 and AE3 at commit
 5f56a81, by a reviewer who had no part in it, with the block's document, the RTL and
 patches and the two rules that the mend answers. It ran its own bench in Icarus and
 Verilator, with monitors on the handshake, through power-up, overlapping, short and
-glitch resets. AF3 rests on reasoning alone. The mend of commit 83dd850 that answers
-them has had no review by a separate reviewer: only runs of that review bench, adapted to
-it by the mend's author, cover it.
+glitch resets. AF3 rests on reasoning alone.
+
+Findings AG1 to AG5 came from a review of the mend of commit 83dd850 in the same way, by
+another reviewer who had no part in it, at commit 0fde161. Its bench swept power-up
+resets over five clock sets (1,600 runs on the start and the combined drop), ran random
+resets with writes, counter reads and packets in Icarus and in Verilator with random
+initial values, and modelled the crossing delays that the SDC allows on a copy of the
+synchronisers. It found no overlapped handshake, no load of an unknown or changed word
+and no packet admitted or sent against the written settings. AG4 rests in part on that
+delay model, and AG5's configuration case on reasoning.
 
 .. list-table::
    :header-rows: 1
@@ -676,3 +683,28 @@ it by the mend's author, cover it.
      - low
      - Fixed in the block's document (Resets): a domain that leaves its own reset while ``rst_reg_n`` is asserted waits for the defaults.
      - the review bench's ``long_reg`` run
+   * - AG1
+     - pktbuf, commit 83dd850: a domain reset shorter than one ``clk_reg`` period can go unseen by the register side, whose synchronised alive flag never falls. The domain's copy is cleared and never sent again, so ``in_ready`` stays low, or the egress sends nothing, until the next register write, while ``STATUS`` reads 3. Seen with ``clk_reg`` at 30 ns and more, domain clocks of 6 to 10 ns and resets of half a ``clk_in`` cycle; the clock table's 7 ns ``clk_reg`` can't show it. Before the mend the same unseen reset left the domain on the copy's reset values.
+     - medium
+     - Fixed in the block's document (Resets): a reset of the ingress or the egress must be asserted for at least two ``clk_reg`` cycles, and a shorter one can leave the copy clear until the next write. Resending whenever the register side sees a domain alive with an unloaded copy would remove the rule, at the cost of another crossing and a new layout, and was not done.
+     - the review bench's ``shortdom`` runs, outside the rule now; no committed run checks the rule
+   * - AG2
+     - pktbuf, commit 83dd850: with the resets held from time zero with no falling edge, as the four-state bench holds them, for exactly three cycles of the slowest clock, ``clk_reg`` the slowest and a domain clock about ten times faster, the request clear came one ``clk_reg`` edge after that domain left reset, and ``in_ready`` was unknown after ``proc`` for over 1 us (16 of 800 power-up runs on each tree).
+     - medium
+     - Fixed in the block's document (Resets): the power-up reset is four cycles of the slowest clock. ``make pktbuf-bench-xstate`` runs each tree again with ``clk_reg`` at 70 ns and domain clocks of 3 to 5 ns, and with domain clocks at half the rate of ``clk_reg``, each with resets of four slowest cycles.
+     - ``make pktbuf-bench-xstate``; its slow ``clk_reg`` run fails after ``proc`` with resets of three cycles (210 ns: ``in_ready is x`` at 492 ns, 0 of 24 packets left) and passes with four
+   * - AG3
+     - pktbuf document, commit 83dd850: a register reset that does not overlap a domain reset at the ports, but begins up to about 20 ns after an ingress reset ends or ends up to about 8 ns before one begins, still clears the requests and waits fourteen cycles, so ``reg_ready`` stays low 15 to 18.7 ``clk_reg`` cycles after ``rst_reg_n`` rises, where the document allowed twelve or none; the clear then also acts after the ingress has left reset.
+     - low
+     - Fixed in the block's document: the crossing paragraph states that the register side clears while it sees the domains in reset through their alive flags, the Resets section defines when a register reset meets a domain reset as the register side sees them, and the ``reg_ready`` and ``rst_reg_n`` rows use that term. The nineteen-cycle bound held (18.99 at most).
+     - the review bench's ``gap`` and ``soak`` runs
+   * - AG4
+     - pktbuf document, commit 83dd850: with crossing delays just under the shorter period, as the SDC allows, ``reg_ready`` stayed low up to 14.81 slower-clock cycles after the end of a register reset that met a counter read, against twelve, and 20.59 ``clk_reg`` cycles after an overlapping reset, against nineteen. With zero delay the peaks were 11.25 and 19.00.
+     - medium
+     - Fixed in the block's document (``reg_ready`` row): both counts take no crossing delay, and each of the four crossings of a counter read can add up to the shorter period of its two clocks.
+     - the review bench's ``readin`` and ``readreset`` runs on its delay model; no committed run has crossing delays
+   * - AG5
+     - pktbuf, commit 83dd850: a domain still answers a snapshot request that the clear has withdrawn, where the mend was described as starting no answer from an unsettled request. The register side never takes such an answer, since nothing starts for fourteen cycles after the clear.
+     - low
+     - None needed in the RTL. The block's document says only that a domain may still answer a request that it saw and that nothing starts during the quiet time, which is what happens.
+     - the review bench's ``soak`` runs, whose monitor of answers taken from an earlier request never fired

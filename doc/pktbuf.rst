@@ -196,9 +196,11 @@ Ports
      - ``clk_reg``
      - low in reset, while a read is in flight and, after the answer to a counter read
        or the end of a register reset that meets one, for up to twelve cycles of the
-       slower of ``clk_reg`` and the counter's clock. After a register reset that
-       overlaps a reset of either other domain, low for up to nineteen ``clk_reg``
-       cycles after ``rst_reg_n`` rises
+       slower of ``clk_reg`` and the counter's clock. After a register reset that meets
+       a reset of either other domain, as the Resets section defines, low for up to
+       nineteen ``clk_reg`` cycles after ``rst_reg_n`` rises. Both counts take no
+       crossing delay, and each of the four crossings of a counter read can add up to
+       the shorter period of its two clocks
    * - ``reg_rvalid``, ``reg_rdata``
      - out
      - ``clk_reg``
@@ -321,7 +323,9 @@ per source cycle. A ring pointer therefore crosses as a copy in the egress that 
 the reads of its queue one word a cycle and then catches up with the ring pointer. The
 handshake flags take no reset, and a request stays high until it is acknowledged. The
 one exception gives the handshake a known state at power-up: while the register domain
-and the domains that a request goes to are all in reset, the register side clears it.
+is in reset and sees the domains that a request goes to in reset, the register side
+clears it. It sees a domain's reset through that domain's synchronised alive flag, which
+rises about five domain cycles and two ``clk_reg`` edges after the reset ends.
 A domain may still answer a request that it saw, and that answer ends within four of
 its own cycles, three of ``clk_reg`` and two crossing delays. Nothing starts for
 fourteen ``clk_reg`` cycles after a clear, which covers the answer while no domain
@@ -343,8 +347,14 @@ its pointer synchronisers, the pointers of the egress output FIFO, the
 configuration copies, the counters and the register bus, so that none of those registers
 sees a reset change between clock edges. Every clock must therefore run while a reset of its domain is
 asserted, and the domain clocks also while ``rst_reg_n`` is asserted. From power-up the
-three resets must be asserted together for at least three cycles of the slowest clock,
-so that the register side clears the handshake before any domain leaves reset. No port takes a transfer while the logic behind it is in reset: ``in_ready``,
+three resets must be asserted together for at least four cycles of the slowest clock,
+so that the register side clears the handshake before any domain leaves reset. A reset
+of the ingress or the egress must be asserted for at least two ``clk_reg`` cycles, so that the register side sees it and sends the configuration again. A shorter
+one can go unseen, and the domain then keeps its copy clear until the next register
+write. A register reset meets a domain reset where the two overlap as the register side
+sees them. It sees each reset from the second ``clk_reg`` edge after it is asserted, the
+register reset until the fourth edge after ``rst_reg_n`` rises and a domain reset until
+that domain's alive flag arrives. No port takes a transfer while the logic behind it is in reset: ``in_ready``,
 ``out_valid``, ``reg_ready`` and ``reg_rvalid`` are low.
 
 Only these port flags close at once, and no register captures on them, so a word offered
@@ -377,7 +387,7 @@ and ``out_queue`` while ``out_valid`` falls.
    * - ``rst_reg_n``
      - Every configuration register returns to its default, and the defaults are sent
        to both domains once the reset ends and a transfer under way has finished, or
-       fourteen cycles later where the reset overlapped a reset of another domain. A
+       fourteen cycles later where the reset met a reset of another domain. A
        domain that leaves its own reset while ``rst_reg_n`` is asserted waits for them.
        Traffic goes on, under the old settings until the new ones arrive. A read in
        flight is lost. An access offered in the two ``clk_reg`` cycles in which the bus
@@ -542,12 +552,20 @@ after every packet, so that every change treats them alike.
 
 ``make pktbuf-bench-xstate`` checks that the block leaves reset in a known state, on
 the start RTL and on the combined drop. A four-state testbench in Icarus
-(``tests/cases/pktbuf/tb/pktbuf_xstate_tb.sv``) holds all three resets from time zero
-for 100 ns, with every clock running and no initial value in the design, and then
-sends packets on every queue among writes, ``STATUS`` reads and counter reads.
-``reg_ready``, ``reg_rvalid``, ``in_ready``, ``out_valid`` and, while ``out_valid`` is
-high, ``out_last`` must be known from 40 ns after the resets end, and the counters
-must agree with the packets. It runs on the RTL and on the RTL after Yosys's ``proc``,
+(``tests/cases/pktbuf/tb/pktbuf_xstate_tb.sv``) holds all three resets from time zero,
+with every clock running and no initial value in the design, and then sends packets on
+every queue among writes, ``STATUS`` reads and counter reads. ``reg_ready``,
+``reg_rvalid``, ``in_ready``, ``out_valid`` and, while ``out_valid`` is high,
+``out_last`` must be known from four cycles of the slowest clock after the resets end,
+and the counters must agree with the packets. Each tree runs three times:
+
+- at the clock table's periods, with resets of 100 ns;
+- with ``clk_reg`` at 70 ns and the domain clocks at 3, 4 and 5 ns, with resets of four
+  ``clk_reg`` cycles;
+- with every domain clock at 14 ns, half the rate of ``clk_reg``, with resets of four
+  of those cycles.
+
+Each run is made on the RTL and on the RTL after Yosys's ``proc``,
 whose multiplexers pass an unknown select on as gates do, where Icarus takes the else
 branch of an unknown condition.
 

@@ -34,7 +34,7 @@ scheme = "synchroniser"
 from = ["g_queue[*].u_desc.u_rd_to_wr.src_gray", "g_queue[*].u_desc.u_wr_to_rd.src_gray", "g_queue[*].u_ring_ptr.src_gray",
         "u_cfg_eg.load_ack", "u_cfg_in.load_ack", "u_egress.u_stats.snap_ack", "u_ingress.u_stats.snap_ack",
         "u_regs.cfg_req", "u_regs.eg_snap_req", "u_regs.in_snap_req", "u_egress.alive", "u_ingress.alive"]
-reason = "Gray-coded queue pointers that move by at most one step a source cycle out of reset and jump to zero only under a flush that clears both sides, four-phase handshake flags that a reset withdraws only while the register side and the answering domains are all in reset, after which nothing starts for fourteen clk_reg cycles, and each domain's out-of-reset flag, each bit into its own two-stage synchroniser"
+reason = "Gray-coded queue pointers that move by at most one step a source cycle out of reset and jump to zero only under a flush that clears both sides, four-phase handshake flags that a reset withdraws only while the register side is in reset and sees the answering domains in reset, after which nothing starts for fourteen clk_reg cycles, and each domain's out-of-reset flag, each bit into its own two-stage synchroniser"
 
 [[crossing]]
 scheme = "qualified"

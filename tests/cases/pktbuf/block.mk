@@ -64,16 +64,26 @@ pktbuf-bench-revised:
 	[ $$failed -eq 0 ] && [ $$empty -eq 0 ] && [ $$passed -gt 0 ]
 
 # FOUR-STATE RUN
-# The start and the combined drop in Icarus, from unknown state, both run before the target fails.
+# The start and the combined drop in Icarus, from unknown state, every run made before the target
+# fails: at the clock table's periods, and with a power-up reset of four cycles of the slowest clock
+# where clk_reg is slowest and where the domain clocks run at half its rate.
+PKTBUF_XSTATE_SLOW_REG  := +in_ns=3 +eg_a_ns=4 +eg_b_ns=5 +reg_ns=70 +reset_ns=280
+PKTBUF_XSTATE_SLOW_DOMS := +in_ns=14 +eg_a_ns=14 +eg_b_ns=14 +reg_ns=7 +reset_ns=56
+
 pktbuf-bench-xstate:
 	rm -rf $(PKTBUF_BUILD)/bench-xstate
 	mkdir -p $(PKTBUF_BUILD)/bench-xstate/combined/tree/$(PKTBUF_DIR)
 	cp -r $(PKTBUF_DIR)/rtl $(PKTBUF_BUILD)/bench-xstate/combined/tree/$(PKTBUF_DIR)/
 	for patch in $(PKTBUF_CHANGES); do patch -s -p1 -d $(PKTBUF_BUILD)/bench-xstate/combined/tree < $$patch || exit 1; done
 	status=0; \
-	sh $(PKTBUF_DIR)/tb/run_xstate.sh $(PKTBUF_DIR)/rtl $(PKTBUF_BUILD)/bench-xstate/start start || status=1; \
-	sh $(PKTBUF_DIR)/tb/run_xstate.sh $(PKTBUF_BUILD)/bench-xstate/combined/tree/$(PKTBUF_DIR)/rtl \
-	  $(PKTBUF_BUILD)/bench-xstate/combined/run combined || status=1; \
+	for tree in start combined; do \
+	  if [ $$tree = start ]; then rtl=$(PKTBUF_DIR)/rtl; else rtl=$(PKTBUF_BUILD)/bench-xstate/combined/tree/$(PKTBUF_DIR)/rtl; fi; \
+	  sh $(PKTBUF_DIR)/tb/run_xstate.sh $$rtl $(PKTBUF_BUILD)/bench-xstate/$$tree/run $$tree || status=1; \
+	  sh $(PKTBUF_DIR)/tb/run_xstate.sh $$rtl $(PKTBUF_BUILD)/bench-xstate/$$tree/slow_reg "$$tree, slow clk_reg" \
+	    "$(PKTBUF_XSTATE_SLOW_REG)" || status=1; \
+	  sh $(PKTBUF_DIR)/tb/run_xstate.sh $$rtl $(PKTBUF_BUILD)/bench-xstate/$$tree/slow_domains "$$tree, slow domains" \
+	    "$(PKTBUF_XSTATE_SLOW_DOMS)" || status=1; \
+	done; \
 	exit $$status
 
 # STOCK FLOW

@@ -89,8 +89,8 @@ module pktbuf_regs #(
   end
 
   // REQUEST CLEAR
-  // A request falls without its acknowledge only while this domain and the domains it goes to are
-  // all in reset, as from power-up, where the clear gives the handshake a known state. The word
+  // A request falls without its acknowledge only while this domain is in reset and sees the domains
+  // it goes to in reset, as from power-up, where the clear gives the handshake a known state. The word
   // and the index stay still, since nothing starts in reset. A domain may still answer a request
   // it saw, and its answer ends within four of its cycles, three of clk_reg and two crossing
   // delays, so nothing starts for fourteen cycles after a clear while no domain clock period

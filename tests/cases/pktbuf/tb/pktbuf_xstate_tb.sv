@@ -7,20 +7,39 @@ module pktbuf_xstate_tb;
   localparam int DW     = 32;
 
   // CLOCKS
+  // Periods and the power-up reset default to the clock table and 100 ns, and plusargs
+  // (+in_ns, +eg_a_ns, +eg_b_ns, +reg_ns, +reset_ns) set them for runs at the reset rule's limits.
   logic clk_in = 0, clk_eg_a = 0, clk_eg_b = 0, clk_reg = 0;
+  real  in_ns = 6.0, eg_a_ns = 7.5, eg_b_ns = 10.0, reg_ns = 7.0, reset_ns = 100.0;
+  real  slowest_ns;
 
-  initial forever #3.0 clk_in = ~clk_in;
+  initial begin
+    void'($value$plusargs("in_ns=%f", in_ns));
+    void'($value$plusargs("eg_a_ns=%f", eg_a_ns));
+    void'($value$plusargs("eg_b_ns=%f", eg_b_ns));
+    void'($value$plusargs("reg_ns=%f", reg_ns));
+    void'($value$plusargs("reset_ns=%f", reset_ns));
+    slowest_ns = in_ns;
+    if (eg_a_ns > slowest_ns) slowest_ns = eg_a_ns;
+    if (eg_b_ns > slowest_ns) slowest_ns = eg_b_ns;
+    if (reg_ns > slowest_ns)  slowest_ns = reg_ns;
+  end
+
+  initial begin
+    #0;
+    forever #(in_ns / 2) clk_in = ~clk_in;
+  end
   initial begin
     #1.3;
-    forever #3.75 clk_eg_a = ~clk_eg_a;
+    forever #(eg_a_ns / 2) clk_eg_a = ~clk_eg_a;
   end
   initial begin
     #2.9;
-    forever #5.0 clk_eg_b = ~clk_eg_b;
+    forever #(eg_b_ns / 2) clk_eg_b = ~clk_eg_b;
   end
   initial begin
     #0.7;
-    forever #3.5 clk_reg = ~clk_reg;
+    forever #(reg_ns / 2) clk_reg = ~clk_reg;
   end
 
   // DESIGN
@@ -204,12 +223,13 @@ module pktbuf_xstate_tb;
     int          waited;
     logic [31:0] value;
 
-    // every clock runs through the resets, and judging starts four cycles of clk_eg_b after them
-    #100;
+    // every clock runs through the resets, and judging starts four cycles of the slowest clock after them
+    #0;
+    #(reset_ns);
     rst_in_n  = 1;
     rst_eg_n  = 1;
     rst_reg_n = 1;
-    #40;
+    #(4 * slowest_ns);
     judging = 1;
 
     // the packets go out on the reset settings, which the writes repeat

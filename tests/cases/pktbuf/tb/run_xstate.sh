@@ -1,9 +1,10 @@
 #!/bin/sh
-# Usage: run_xstate.sh RTL_DIR WORK_DIR NAME, from the repository root.
+# Usage: run_xstate.sh RTL_DIR WORK_DIR NAME [PLUSARGS], from the repository root.
 set -u
 rtl=$1
 work=$2
 name=$3
+plusargs=${4:-}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models="$sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
         $FLOW_HOME/platforms/ihp-sg13g2/verilog/sg13g2_stdcell.v"
@@ -30,7 +31,7 @@ for form in rtl proc; do
     status=1
     continue
   fi
-  timeout 120 vvp -n "$work/$form.vvp" >"$work/$form.sim.log" 2>&1
+  timeout 120 vvp -n "$work/$form.vvp" $plusargs >"$work/$form.sim.log" 2>&1
   grep '^ERROR' "$work/$form.sim.log" | head -n 10
   # vvp reports the $finish call after the bench's last line.
   if [ "$(grep -v 'finish called at' "$work/$form.sim.log" | grep -v '^$' | tail -n 1)" = "BENCH PASS" ] &&

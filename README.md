@@ -36,10 +36,10 @@ and `count` on changes 01 (one gate) and 04 (a new state bit without reset, rout
 without the route guard), proves each routed result equal to its revised netlist with
 signoff's equiv, and plants the committed faults of `tests/faults/faults.tsv`. It ends
 with `ci: N passed, M failed` and fails on any failure that `tests/known_misses.tsv`
-does not list. `.ci/run` with an empty HOME, from a fresh clone of commit 5f7df9f, ended with
-`ci: 298 passed, 2 failed`, both failures listed misses (the route of 01 ends with code
-3, and one unit test of the buffer tree fails), in 18.8 minutes on this machine beside
-one full-size route. The commits after 5f7df9f change documents and run records only.
+does not list. `.ci/run` with an empty HOME, from a fresh clone of commit 0fde161, ended with
+`ci: 299 passed, 1 failed`, the failure a listed miss (one unit test of the buffer tree),
+in 39 minutes on this machine beside the full-size pktbuf start and its sign-off. The
+commits after 0fde161 change documents and run records only.
 
 Full-size runs are make targets outside CI: `make pktbuf-start pktbuf-signoff-start`
 (the start, about 12 minutes on 12 cores, then sign-off), `make pktbuf-revised`,
@@ -218,17 +218,24 @@ Each item names its cause and, where one exists, the run that shows it.
   its 52 shapes on the bench, because the filler cells go in first.
   Rows AE1 to AE7 came from the review of pktbuf's mended crossings and from the first
   plans on the mended start. AE1 (a word captured in part as ``rst_in_n`` falls) and
-  AE4 are fixed in the block, AE5 and AE6 in the engine with unit tests, and AE2, AE3
-  and AE7 are open (below).
-- **pktbuf design rows still open.** Review rows AE2, AE3 and AE7 of the mended
-  crossings have no fix: in a four-state simulation the register bus never opens,
-  since the handshake flags take no reset; after its own reset a domain admits and
-  sends packets under the configuration copy's reset values (CTRL 3, every queue
-  enabled) until the configuration has been sent again, a fault older than the mends;
-  and the bench's ``reg_access`` can wait forever when a register reset clears
-  ``abort_reg`` on the edge at which it is checked, which no committed run meets.
-  pktbuf's bench checks the three hazards that a zero-delay run can't show (Gray steps,
-  reset assertion, snapshot stability) with bound checks, not in gate simulation.
+  AE4 are fixed in the block, AE5 and AE6 in the engine with unit tests, AE2 and AE3
+  in the block (commits 83dd850 and 5f56a81), with rows AF1 to AF5 and AG1 to AG5 from
+  the reviews of the two mends, and AE7 is open (below).
+- **pktbuf design rows still open.** Review row AE7 has no fix: the bench's
+  ``reg_access`` can wait forever when a register reset clears ``abort_reg`` on the edge
+  at which it is checked, which no committed run meets. The bench run
+  ``settings_after_eg_reset`` passes on the RTL before the mend of row AE3 as well,
+  since a DRR queue needs two passes to send and the window after ``rst_eg_n`` is
+  shorter, so it guards the egress side of that row only where a strict queue would
+  send. The review of commit 83dd850 (rows AG1 to AG5) led to rules in the block's
+  document, not to RTL changes: a power-up reset of four cycles of the slowest clock,
+  a domain reset of at least two ``clk_reg`` cycles (a shorter one can go unseen and
+  leave that domain's copy clear until the next register write), no domain clock
+  period above twice that of ``clk_reg``, and ``reg_ready`` figures that count no
+  crossing delay. No check enforces the reset lengths or the clock rule, and no
+  committed run has crossing delays. pktbuf's bench checks the three hazards that a
+  zero-delay run can't show (Gray steps, reset assertion, snapshot stability) with
+  bound checks, not in gate simulation.
 - **Weaknesses seen in the unit cases.** After a removal on the worst setup path of
   ``removed_load``, the slow hold at ``s_q_reg/D`` is predicted to gain 16.4 ps,
   with a margin of 16.4 ps, where OpenSTA sees a loss of 0.3 ps. A load taken off a
@@ -297,14 +304,17 @@ Each item names its cause and, where one exists, the run that shows it.
   equivalent. A tightened clock period or delay passes every check that runs without
   a layout, because signoff's sdc check refuses only constraints easier than the
   specification's.
-- **CI time.** `.ci/run` from a fresh clone took 18.8 minutes (commit 5f7df9f) beside
-  one full-size route, and 37 minutes (commit aa13fe3) beside full-size routes and
-  sign-off runs at a load average of about 30 on 15 cores, against the aim of 20.
-- **CI's route of 01 ends with code 3.** On the reduced start of the mended RTL the
-  route of change 01 leaves clock nets 0.0001 to 0.0033 fF above their start with no
-  net named, which the guard's rule counts as acting unheld, so route ends with code 3
-  (listed in tests/known_misses.tsv). The result is still counted and proved equal.
-  A gain has no lower bound in the specification.
+- **CI time.** `.ci/run` from a fresh clone took 39 minutes (commit 0fde161) beside the
+  full-size pktbuf start and its sign-off, 18.8 minutes (commit 5f7df9f) beside one
+  full-size route, and 37 minutes (commit aa13fe3) beside full-size routes and sign-off
+  runs at a load average of about 30 on 15 cores, against the aim of 20. It was not
+  timed on a quiet machine.
+- **CI's route of 01 ended with code 3 before.** On the reduced start of commit 3cd3f24
+  the route of change 01 left clock nets 0.0001 to 0.0033 fF above their start with no
+  net named, which the guard's rule counts as acting unheld, so route ended with code
+  3. It passes on the reduced start of commit 83dd850 (CI of 0fde161), where it is no
+  longer a listed miss. A gain has no lower bound in the specification, so the same
+  small gains can end a route with code 3 again.
 - **CI routes 04 without the guard.** On the same reduced start the guard's first round
   on 04 held 109 stretches, and its detailed route still had 10 violations after 45
   iterations and 40 minutes, so CI routes 04 with ``-no_guard`` (``CI_NO_GUARD`` in
