@@ -65,8 +65,20 @@ On commit 5f56a81 the run after ``proc`` failed too, with ``reg_ready`` unknown 
 review bench of rows AF1 to AF5, adapted to 83dd850 by the mend's author, passed its
 power-up runs (all resets together for 20, 30 and 100 ns, and staggered releases), its
 overlapping, long and short resets, and its reads and transfers under reset, with no
-send, snapshot start or configuration load from an unsettled request. No separate
-reviewer has read 83dd850.
+send, snapshot start or configuration load from an unsettled request.
+
+A review of 83dd850 by a reviewer who had no part in it (rows AG1 to AG5) found no
+overlapped handshake and no packet admitted against the settings, and five cases that
+the document did not cover: a domain reset shorter than one ``clk_reg`` period that the
+register side never sees, a power-up reset of exactly three slow cycles held from time
+zero that leaves ``in_ready`` unknown after ``proc`` where ``clk_reg`` is ten times
+slower than a domain, register resets near a domain reset, the crossing delays in the
+``reg_ready`` figures, and the answer to a withdrawn request. Commit 5840836 answers
+them in the document, with a power-up reset of four slow cycles and a domain reset of
+at least two ``clk_reg`` cycles, and adds two four-state runs for each tree at those
+limits. ``make pktbuf-bench-xstate`` then passes 12 of 12, and its slow ``clk_reg`` run
+fails after ``proc`` with a reset of three cycles (``in_ready is x`` at 492 ns). The
+layout below is unchanged by that commit, whose only RTL change is a comment.
 
 ``settings_after_eg_reset`` does not fail on the RTL before the mend, so it guards the
 egress side of row AE3 only where a strict queue would be sent from.

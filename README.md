@@ -39,7 +39,8 @@ with `ci: N passed, M failed` and fails on any failure that `tests/known_misses.
 does not list. `.ci/run` with an empty HOME, from a fresh clone of commit 0fde161, ended with
 `ci: 299 passed, 1 failed`, the failure a listed miss (one unit test of the buffer tree),
 in 39 minutes on this machine beside the full-size pktbuf start and its sign-off. The
-commits after 0fde161 change documents and run records only.
+commits after 0fde161 change documents, run records, the test block's four-state bench
+and one RTL comment, none of which CI runs or synthesises differently.
 
 Full-size runs are make targets outside CI: `make pktbuf-start pktbuf-signoff-start`
 (the start, about 12 minutes on 12 cores, then sign-off), `make pktbuf-revised`,
