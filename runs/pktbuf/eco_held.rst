@@ -184,7 +184,7 @@ drop passes equiv, placement, antenna, routing, parasitics and drc, and fails sl
 Bars
 ----
 
-``make pktbuf-judge ECO_CHANGES="01 ... 12"`` reads only ``build/eco/pktbuf/full``,
+``make pktbuf-judge ECO_CHANGES="01 ... 12"`` (``eco_held_judge.txt``, without the lines of each endpoint) reads only ``build/eco/pktbuf/full``,
 where 05, 06, 08, 12 and the combined drop have no result, and stops with 15 input
 problems, so it meets no bar. Its rows for the routed cases agree with the table above.
 With the advisory results of ``build/eco/pktbuf/full-adv`` added by hand:
