@@ -237,7 +237,9 @@ resets with writes, counter reads and packets in Icarus and in Verilator with ra
 initial values, and modelled the crossing delays that the SDC allows on a copy of the
 synchronisers. It found no overlapped handshake, no load of an unknown or changed word
 and no packet admitted or sent against the written settings. AG4 rests in part on that
-delay model, and AG5's configuration case on reasoning.
+delay model, and AG5's configuration case on reasoning. Rows AH1 and AH2 came from the
+full-size runs on the start of commit 83dd850 (run record "pktbuf, the change set on
+the held-configuration start"), not from a review.
 
 .. list-table::
    :header-rows: 1
@@ -708,3 +710,13 @@ delay model, and AG5's configuration case on reasoning.
      - low
      - None needed in the RTL. The block's document says only that a domain may still answer a request that it saw and that nothing starts during the quiet time, which is what happens.
      - the review bench's ``soak`` runs, whose monitor of answers taken from an earlier request never fired
+   * - AH1
+     - Plan: change 09 on pktbuf connects new gates to the port nets ``reg_addr[0]``, ``reg_addr[1]`` and ``reg_addr[8]`` ahead of the input buffers that the flow placed, and signoff's ``port_buffers`` item fails on the routed result.
+     - medium
+     - None yet. A frontier net is chosen by function alone, and the buffered copy of a port is not preferred.
+     - none; the routed result of 09 shows it
+   * - AH2
+     - Plan: under ``-timing_advisory`` change 12 on pktbuf maps every point and then stops with code 2, ``combinational loop through instance _20897_``, a gate of the start that the patch closes into a loop.
+     - medium
+     - None yet. The fault was not traced.
+     - none; the advisory plan of 12 shows it

@@ -58,55 +58,68 @@ changed RTL (the runs that design.json lists under `bench.revised`).
 ## Bars
 
 pktbuf was frozen at commit 88d0656 and judged on that start until its crossings and
-resets were mended. Its start is now that of commit 3cd3f24, laid out again with the
-same flow settings and periods (the run record "pktbuf start after the crossing and
-reset mends"), with the change set mended for it (changes 04 and 05) and every patch
-refreshed. Its figures are in the run record "pktbuf, the change set on the mended
-start"; the earlier start's are in "pktbuf start" and the records that follow it.
+resets were mended. Its start is now that of commit 83dd850, laid out again with the
+same flow settings and periods after the configuration copies were held clear after a
+domain reset and the handshake given a known state at power-up (the run record "pktbuf
+start with the configuration held after a domain reset"), with every patch refreshed.
+Its figures are in the run record "pktbuf, the change set on the held-configuration
+start". The start of commit 3cd3f24 and its change set are in "pktbuf start after the
+crossing and reset mends" and "pktbuf, the change set on the mended start", and the
+first start's in "pktbuf start" and the records that follow it. The scripts of those
+records are the tool's own make targets and run at the commits that the records name.
 hdrparse is frozen at commit 9c2022b, with changes 01 and 02 mended since so that
 change 02's sense of CTRL bit 0 reaches every use. Its start was rebuilt on this
 machine to the same figures, and its results are in the run records "hdrparse start"
-and "hdrparse, changes 01, 02 and 06 with change 02's sense of CTRL bit 0". The figures
-below are those of commit cd731ae and the runs those records name.
+and "hdrparse, changes 01, 02 and 06 with change 02's sense of CTRL bit 0". The pktbuf
+figures below are those of commit 1eaed9e and its run records, and the hdrparse figures
+those of commit cd731ae and the runs its records name.
 
-| bar | pktbuf, full size (mended start, 13 runs) | pktbuf, reduced (CI) | hdrparse, full size (frozen start) |
+| bar | pktbuf, full size (start of 83dd850, 13 runs) | pktbuf, reduced (CI) | hdrparse, full size (frozen start) |
 |---|---|---|---|
-| 1, patched block equal to the revised netlist | open: signoff's equiv passes on all twelve routed changes (01, 05, 06 and 08 planned with `-timing_advisory`); the combined drop is unmapped | passes on 01 and 04 | open: equiv passes on every routed change (01, 02, 03, 05, 06 and 08); 04, 09 and 10 map only with `-timing_advisory`, 07, 11 and 12 map but were not routed, and the combined drop leaves 790 points `TIMING` |
-| 2, 30% fewer counted cells than the baseline | met on the twelve changes by count: 1,420 counted cells against the baseline's 23,154, 93.9% fewer (08's 435 under `-timing_advisory`); the combined drop is unmapped, where the baseline counts 6,095 | not compared | met by count on the twelve changes: 909 counted cells (731 of them in the patches of 04, 09 and 10 under `-timing_advisory`) against 13,353 of the baseline on the eleven changes other than 10, whose baseline did not finish, so at least 93% fewer |
-| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | not met: met on ten routed changes, missed on 05 (advisory, `eg_a` slow setup WNS -1.28 ns, 89 endpoints newly failing in the egress scheduler) and 08 (advisory, slow setup WNS -2.90 ns in both modes, 1,162 newly failing); the combined drop not routed | not judged | open: met on every routed change (01, 02, 03, 05, 06 and 08), whose start and results have no failing endpoint; not judged on the rest |
-| 4, legal placement, no new DRC or antenna violation, area under +3% | open: placement, antenna, routing and drc pass on all twelve routed changes, cell area -0.004% to +0.691%; the combined drop not routed | placement and antenna pass on 01 and 04 | open: met on 01, 02, 03, 05, 06 and 08 (cell area -0.010% to +0.015%); not judged on the rest |
-| run time of export, plan and apply under 30 minutes | open: 301 to 1,209 s on the twelve changes, taken side by side with other runs; the combined drop's plan alone took 1,955 s and left it unmapped | 10 to 41 s in CI | met on every plan that mapped (export 41 s to 2 minutes, plans of 10 to 456 s); the combined drop's plan took 940 s and left it unmapped |
+| 1, patched block equal to the revised netlist | open: signoff's equiv passes on the eleven routed changes (05, 06 and 08 planned with `-timing_advisory`); 12 and the combined drop are unmapped | passes on 01 and 04 | open: equiv passes on every routed change (01, 02, 03, 05, 06 and 08); 04, 09 and 10 map only with `-timing_advisory`, 07, 11 and 12 map but were not routed, and the combined drop leaves 790 points `TIMING` |
+| 2, 30% fewer counted cells than the baseline | open: 1,485 counted cells against the baseline's 15,098 on the eleven mapped changes, 90.2% fewer (05 alone 27.0%, 10 alone 24.3%); 12 and the combined drop have no count, where the baseline counts 2,164 and 5,751 | not compared | met by count on the twelve changes: 909 counted cells (731 of them in the patches of 04, 09 and 10 under `-timing_advisory`) against 13,353 of the baseline on the eleven changes other than 10, whose baseline did not finish, so at least 93% fewer |
+| 3, no endpoint that met fails, WNS and TNS no worse than the no-edit rerun | not met: met on the eight default plans (01, 02, 03, 04, 07, 09, 10, 11); missed on 05 (`eg_a` slow setup WNS -1.86 ns, 91 endpoints in the egress scheduler), 06 (-0.240 ns, 25 descriptor writes) and 08 (-4.53 ns, 1,157 endpoints), all three advisory; 12 and the combined drop not routed | not judged | open: met on every routed change (01, 02, 03, 05, 06 and 08), whose start and results have no failing endpoint; not judged on the rest |
+| 4, legal placement, no new DRC or antenna violation, area under +3% | not met: placement, antenna, routing and drc pass on the eleven routed changes, cell area -0.005% to +0.628%; 09 connects new gates to three port nets ahead of their input buffers (signoff's `port_buffers`); 12 and the combined drop not routed | placement and antenna pass on 01 and 04 | open: met on 01, 02, 03, 05, 06 and 08 (cell area -0.010% to +0.015%); not judged on the rest |
+| run time of export, plan and apply under 30 minutes | not met: 331 to 643 s on the eight default plans and 1,179 s on 06, taken side by side with other runs; 05 took 1,823 s and 08 3,427 s under `-timing_advisory`, and the logic stage alone of 12 and of the combined drop took over 30 minutes | 10 to 41 s in CI | met on every plan that mapped (export 41 s to 2 minutes, plans of 10 to 456 s); the combined drop's plan took 940 s and left it unmapped |
 
-On pktbuf at full size, bar 2 is met on the twelve changes, bar 1 cannot be met while
-the combined drop stays unmapped, and bar 3 is missed on 05 and 08, so the first release
-is not made. On
-hdrparse the four bars are met on changes 01, 02, 03, 05, 06 and 08 and not yet
-measured on the rest, so the second release is not made either.
+On pktbuf at full size no bar is met on the whole change set: 12 and the combined drop
+are unmapped, bar 3 is missed on 05, 06 and 08, bar 4 on 09, and the advisory plans of
+05 and 08 take over 30 minutes, so the first release is not made. On hdrparse the four
+bars are met on changes 01, 02, 03, 05, 06 and 08 and not yet measured on the rest, so
+the second release is not made either.
 
 ## Known issues
 
 Each item names its cause and, where one exists, the run that shows it.
 
-- **The combined drop unmapped on pktbuf, and 08 mapped only on a quiet machine.** On
-  the mended start the combined drop leaves 110 points ``ELECTRICAL``, a patch edge
-  reaching 0.614 ns at ``g_bank[0].u_bank.g_lane[0].u_ram/B_ADDR[1]`` against the
-  SRAM's 0.595 ns limit, and 2,746 ``TIMING`` without options; a second plan under
-  ``-timing_advisory`` on a quiet machine left the same 110. 08's first plan under
-  ``-timing_advisory``, at a load average of about 30, left all 1,163 points
-  ``ELECTRICAL`` on 15 loads of ``u_ingress.word[7]`` against its limit of 8; the same
-  plan at a load average of about 4 mapped with 435 counted cells. The plan's wall-clock
-  limits (review row V6) are the likely cause and were not traced. 08 is predicted to
-  fail by 5.17 ns and, routed, misses bar 3 by 2.90 ns (the run record "pktbuf, the
-  change set on the mended start"). On the earlier start both mapped only under
-  ``-timing_advisory`` and missed bar 3 by nanoseconds after three attempts on their
-  logic (the run records "pktbuf, joint rectification of changes 08 and 12" and
-  "pktbuf, routes of the advisory patches of 08 and the combined drop").
-- **Change 05 misses bar 3 on pktbuf.** The mended change 05 pays the deficit at the
-  scheduler's CHECK state, which puts its patch on the egress scheduler's paths. It
-  maps only under ``-timing_advisory``, with a predicted miss of 0.249 ns at
-  ``u_egress.deficit[0]``, and routed it misses by 1.28 ns in ``eg_a`` at slow, with
-  89 endpoints newly failing. Before the buffer tree of review row AE6 it stopped on
-  ``ELECTRICAL``.
+- **The combined drop and 12 unmapped on pktbuf.** On the start of commit 83dd850 the
+  combined drop leaves 1,521 points ``ELECTRICAL``, a patch edge reaching 0.649 ns at
+  ``g_bank[0].u_bank.g_lane[0].u_ram/B_ADDR[0]`` against the SRAM's 0.595 ns limit,
+  with and without ``-timing_advisory``. 12 leaves 1,170 points ``TIMING`` (predicted
+  -1.44 ns at ``g_queue[0].u_desc.mem[0][0]``), and under ``-timing_advisory`` its
+  plan maps every point and then stops with code 2 on ``combinational loop through
+  instance _20897_``, a gate of the start that the patch closes into a loop; the fault
+  was not traced. 08 maps only under ``-timing_advisory`` and misses bar 3 by 4.53 ns
+  (the run record "pktbuf, the change set on the held-configuration start"). On
+  earlier starts the combined drop and 08 mapped only under ``-timing_advisory`` and
+  missed bar 3 by nanoseconds after three attempts on their logic (the run records
+  "pktbuf, joint rectification of changes 08 and 12" and "pktbuf, routes of the
+  advisory patches of 08 and the combined drop"), and 08's advisory plan mapped only
+  on a quiet machine, which the plan's wall-clock limits (review row V6) likely cause.
+  On this start it mapped at a load average of about 25.
+- **A patch reads port nets ahead of their input buffers.** 09's change list connects
+  new gates to ``reg_addr[0]``, ``reg_addr[1]`` and ``reg_addr[8]`` themselves, so
+  signoff's ``port_buffers`` item fails and 09 misses bar 4 on the start of commit
+  83dd850. The plan takes a frontier net by function and does not prefer the buffered
+  copy of a port; no unit test covers it.
+- **Changes 05 and 06 miss bar 3 on pktbuf.** The mended change 05 pays the deficit at
+  the scheduler's CHECK state, which puts its patch on the egress scheduler's paths.
+  It maps only under ``-timing_advisory``, with a predicted miss of 0.307 ns at
+  ``u_egress.deficit[0]``, and routed it misses by 1.86 ns in ``eg_a`` at slow, with 91
+  endpoints newly failing (0.885 ns and 85 in a first run of the same start, 1.28 ns
+  on the start of commit 3cd3f24). 06 stops on ``TIMING`` at a predicted +0.216 ns
+  against a margin of 0.274 ns and, planned with the option, misses by 0.240 ns on 25
+  descriptor writes; on the start of commit 3cd3f24 it met bar 3.
 - **Buffers of a wide patch output do not take nearby loads.** The unit test
   ``Plan.WideOutputBuffersTakeNearbyLoads`` fails. Loads inside the patch are
   clustered at the centre of their component, since they are not placed yet, so the
@@ -116,12 +129,12 @@ Each item names its cause and, where one exists, the run that shows it.
   gets a lower bound on its required time that credits no clock latency, so its
   advisory slack can read up to the launch clock's latency (about 1.3 ns for
   ``clk_reg`` at slow) worse than the timer's.
-- **Run time over its limit on the combined drop.** On the mended pktbuf the combined
-  drop's plan took 1,955 s, and 1,864 s under ``-timing_advisory``, and left it
-  unmapped, beside up to eight other runs. On the earlier start its plan under
-  ``-timing_advisory`` took 1,587 s, about 1,975 s with the export (the run record
-  "pktbuf start rebuilt, and the change set planned again"). The changes that map
-  take 301 to 944 s for export, plan and apply, taken side by side with other runs.
+- **Run time over its limit.** On the start of commit 83dd850, beside up to twelve
+  other runs, the advisory plans of 05 and 08 took 1,823 s and 3,427 s with export and
+  apply, and the logic stage alone of 12 and of the combined drop took 2,050 and 2,300 s
+  under ``-timing_advisory`` (1,360 and 1,570 s without). The default plans that map
+  take 331 to 643 s, most of it the export. On the start of commit 3cd3f24 the combined
+  drop's plan took 1,955 s.
 - **Bar 3 on the earlier pktbuf start.** On the start frozen at commit 88d0656, whose
   ingress counters failed setup by up to 0.4 ns, 03, 04 and 06 missed bar 3 by 0.3 to
   36.4 ps of slow setup TNS after three attempts on the route guard (the run record
@@ -144,12 +157,12 @@ Each item names its cause and, where one exists, the run that shows it.
   gates), 06 (89 ps) and 10 (67 ps), whose routes gave the guard up, it is larger.
   The bounds were raised once from the first correlation record (specification,
   Error bounds) and have not been raised again for these.
-  On the mended start, ``flow/judge.tcl`` finds 40,626 of 181,846 endpoint checks of
-  the twelve routed changes outside their margins, on either side (the run record
-  "pktbuf, the change set on the mended start"). ``make pktbuf-correlate`` on all but
-  08, which counts only the
-  checks below the prediction less the margin, passes 02 alone; the worst
-  excess is 0.201 ns on 05 and 0.105 ns on 10, and under 76 ps on the rest.
+  On the start of commit 83dd850, ``flow/judge.tcl`` finds 9,761 of 56,572 judged
+  endpoint checks of the eight default results outside their margins, on either side,
+  and ``make pktbuf-correlate``, which counts only the checks below the prediction less
+  the margin, passes 11 alone among the eleven routed changes; the worst excess is
+  0.628 ns on 05, 0.182 ns on 08 and at most 52 ps on the rest (the run record "pktbuf,
+  the change set on the held-configuration start").
 - **Clock-net tapers lost in the route step.** The start's DEF has 292 ``TAPER``
   segments, the no-edit rerun's 149 and the routed ECOs' 105 to 113, which moves 12
   clock and delay nets by up to 0.19 fF. It costs no slack on the runs checked, and
@@ -286,13 +299,15 @@ Each item names its cause and, where one exists, the run that shows it.
   specification's count lists apart (4 cells on 03 and 06). Its reduced configuration
   is 7,200 cells, and a line reset inside a register-bus setup window can leave the bus
   master and the block disagreeing on whether an access was taken.
-- **Start sign-off not clean.** pktbuf's mended start fails signoff's electrical check
-  on one SRAM output, ``g_bank[1].u_bank.g_lane[1].u_ram/B_DOUT[0]``, which drives
-  64.43 fF at slow against its 64 fF limit (signoff/pending). Every routed ECO result
-  and the no-edit rerun fail it in the same place and nowhere else. The extraction
-  leaves the tie cell of one spare tie net off its net on 08's result
-  (``spare_c9_lo_1``), as on the earlier layouts, although routing finds the net whole;
-  the export accepts a tie net that is only partly annotated for that reason.
+- **Start sign-off not clean.** pktbuf's start of commit 83dd850 fails signoff's
+  parasitics check on three spare tie nets (``spare_c85_lo_0``, ``spare_c23_lo_0``,
+  ``spare_c73_lo_0``), which have their wires in the routed database and pass routing
+  and LVS, but for which OpenRCX writes no ``D_NET``, in signoff's SPEF and in the
+  flow's own ``6_final.spef`` alike; earlier layouts showed it on one such net. Its
+  electrical check fails on one SRAM output, ``g_bank[2].u_bank.g_lane[1].u_ram/B_DOUT[8]``,
+  which drives 66.39 fF at slow against its 64 fF limit (signoff/pending). Every routed
+  ECO result and the no-edit rerun fail both in the same places. The export accepts a
+  tie net that is only partly annotated for that reason.
 - **Metal-only antennas.** Route repairs antennas under -metal_only with jumpers only
   where OpenROAD offers them and connects no spare diode, and that path never ran,
   since no antenna violation arose (the run record "Metal-only change on the reduced pktbuf").
