@@ -138,8 +138,9 @@ Each item names its cause and, where one exists, the run that shows it.
 - **Bar 3 on the earlier pktbuf start.** On the start frozen at commit 88d0656, whose
   ingress counters failed setup by up to 0.4 ns, 03, 04 and 06 missed bar 3 by 0.3 to
   36.4 ps of slow setup TNS after three attempts on the route guard (the run record
-  "pktbuf, slack lost in the reroute of changes 03 and 09"). The mended start has no
-  failing endpoint, and on it 03, 04 and 06 meet bar 3.
+  "pktbuf, slack lost in the reroute of changes 03 and 09"). The starts of commits
+  3cd3f24 and 83dd850 have no failing endpoint. On both, 03 and 04 meet bar 3, and 06
+  met it on the first.
 - **Guard given up on some routes (earlier pktbuf start).** 05 and 10 now route with the guard met (code
   0). 09 ends with code 3 because a new net, ``eco_net_4``, crosses ``net9756`` on
   Metal3 in every round, a gain of under 0.01 fF that moves no endpoint by 0.1 ps.
