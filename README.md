@@ -36,11 +36,10 @@ and `count` on changes 01 (one gate) and 04 (a new state bit without reset, rout
 without the route guard), proves each routed result equal to its revised netlist with
 signoff's equiv, and plants the committed faults of `tests/faults/faults.tsv`. It ends
 with `ci: N passed, M failed` and fails on any failure that `tests/known_misses.tsv`
-does not list. `.ci/run` with an empty HOME, from a fresh clone of commit 0fde161, ended with
+does not list. `.ci/run` with an empty HOME, from a fresh clone of commit eb6c96a, ended with
 `ci: 299 passed, 1 failed`, the failure a listed miss (one unit test of the buffer tree),
-in 39 minutes on this machine beside the full-size pktbuf start and its sign-off. The
-commits after 0fde161 change documents, run records, the test block's four-state bench
-and one RTL comment, none of which CI runs or synthesises differently.
+in 39 minutes on this machine with no other run, 23 of them in planting the faults. The
+commits after eb6c96a change documents only.
 
 Full-size runs are make targets outside CI: `make pktbuf-start pktbuf-signoff-start`
 (the start, about 12 minutes on 12 cores, then sign-off), `make pktbuf-revised`,
@@ -321,11 +320,10 @@ Each item names its cause and, where one exists, the run that shows it.
   equivalent. A tightened clock period or delay passes every check that runs without
   a layout, because signoff's sdc check refuses only constraints easier than the
   specification's.
-- **CI time.** `.ci/run` from a fresh clone took 39 minutes (commit 0fde161) beside the
-  full-size pktbuf start and its sign-off, 18.8 minutes (commit 5f7df9f) beside one
-  full-size route, and 37 minutes (commit aa13fe3) beside full-size routes and sign-off
-  runs at a load average of about 30 on 15 cores, against the aim of 20. It was not
-  timed on a quiet machine.
+- **CI time.** `.ci/run` from a fresh clone took 39 minutes on a quiet machine (commit
+  eb6c96a), 23 of them in planting the faults, and 39 minutes too beside the full-size
+  pktbuf start (commit 0fde161), against the aim of 20. It took 18.8 minutes at commit
+  5f7df9f beside one full-size route, and why it has grown was not looked into.
 - **CI's route of 01 ended with code 3 before.** On the reduced start of commit 3cd3f24
   the route of change 01 left clock nets 0.0001 to 0.0033 fF above their start with no
   net named, which the guard's rule counts as acting unheld, so route ended with code
